@@ -1,0 +1,160 @@
+.. ==========================================================================
+.. design_review.rst : findings of the architecture reviews
+.. ==========================================================================
+
+==============================
+Kamenz-RXP Design Review
+==============================
+
+1 First review
+==============
+
+Before any design work the architecture plan was reviewed by reviewers who had
+no part in it and were given only the requirements and the plan. They worked
+ordinary traffic, limits, errors, mode changes and budgets through it, and
+reported only faults that they could show with a failing case. Every fix below
+is part of the specification.
+
+The findings are listed in the table below. A bench run is named by its
+plusargs. Runs marked planned have not been made, and their records will be
+kept under runs/.
+
++-------+----------+------------------------------------------------+----------------------------------------+------------------------------+
+| ID    | Severity | Failing case                                   | Fix, or reason for none                | Covered by                   |
++=======+==========+================================================+========================================+==============================+
+| DR-1  | high     | At x16 one beat of eight slots moves a queue's | Only counts that step by at most one   | ``+test=workload``,          |
+|       |          | write pointer from 8 to 16 in one link cycle.  | cross. Every queue keeps a write and a | ``+test=x8_stream``,         |
+|       |          | Two Gray bits change (01100 to 11000), so the  | read count per bank, advanced on the   | ``+test=x4_phases`` and      |
+|       |          | fabric side can capture 11100, which decodes   | macro write and read, as free-running  | ``+test=random +seed=7``     |
+|       |          | as 23 and offers stale slots 16 to 22. The     | 8-bit Gray counters through two flops  | with every slot              |
+|       |          | read pointer steps by up to eight per fabric   | (24 pairs at every width). Row         | scoreboarded, and the sign-  |
+|       |          | cycle and releases credits for unread slots    | addresses stay local to each side.     | off crossings check          |
+|       |          | the same way. A queue of 320 slots wraps from  |                                        |                              |
+|       |          | 319 to 0 with three bits changing.             |                                        |                              |
++-------+----------+------------------------------------------------+----------------------------------------+------------------------------+
+| DR-2  | high     | At x16 under full load flit 100 fails and      | Bypass only while the window is empty. | ``+test=replay_load``        |
+|       |          | flits 101 to 112 are held. Once the replay     | NOP and IDLE flits store no beat, so   | (order, latency after the    |
+|       |          | fills the hole, the window releases one beat   | the backlog drains in their flit       | replay) and                  |
+|       |          | per cycle while new beats arrive at one per    | times. A standard replay replaces the  | ``+test=window_full``        |
+|       |          | cycle. Flit 113 finds no hole and bypasses,    | NAK when fewer entries are free than   | (forced standard replay)     |
+|       |          | overtaking 102 to 112. If it queues instead,   | REPLAY_THRESHOLD. The latency bound    |                              |
+|       |          | the backlog never drains and every later flit  | holds for an empty window.             |                              |
+|       |          | misses the 20-cycle bound.                     |                                        |                              |
++-------+----------+------------------------------------------------+----------------------------------------+------------------------------+
+| DR-3  | high     | A fabric reset in mid-traffic with read count  | Flush handshake. The read side closes  | ``+test=fabric_reset`` and   |
+|       |          | 37 and write count 45 clears the read count at | the crossbar port and stops credit     | ``+test=link_reset``, each   |
+|       |          | once, while the link side clears only after    | release, both sides clear counts and   | with a crossbar transfer and |
+|       |          | the register default has crossed. The read     | synchronizer stages, and the port      | an AHB access in the first   |
+|       |          | side then sees 45 against 0 and offers 45      | reopens only after each side has seen  | cycle after the reset ends   |
+|       |          | stale slots. A link reset alone races its      | the other's reset end.                 |                              |
+|       |          | pointer clear against the link-reset status    |                                        |                              |
+|       |          | through separate synchronizers.                |                                        |                              |
++-------+----------+------------------------------------------------+----------------------------------------+------------------------------+
+| DR-4  | high     | After a fabric reset the link domain is held   | While the synchronized link-reset      | ``+test=fabric_reset``,      |
+|       |          | in reset. A status read then crosses to a      | status is set, reads are answered at   | ``+test=link_reset`` and     |
+|       |          | domain whose acknowledge flop is in reset,     | once with the reset value, and a       | ``+test=registers``          |
+|       |          | HREADYOUT stays low, and software can never    | pending read ends the same way when a  |                              |
+|       |          | write the enable that releases the link        | link reset starts.                     |                              |
+|       |          | domain.                                        |                                        |                              |
++-------+----------+------------------------------------------------+----------------------------------------+------------------------------+
+| DR-5  | medium   | The spare group had dont_touch flops, which    | Two spare groups beside the tracker,   | engine clock-tree run        |
+|       |          | stop the clock tree builder (ODB-0370). The    | each with AND2, OR2, NAND2, NOR2,      | (planned), ECO run with its  |
+|       |          | erratum changes four tracker terms, each       | inverter, mux and two flops. The gates | equivalence and frozen       |
+|       |          | needing a two-input gate with the NOP decode,  | are dont_touch and the flops are not.  | checks (planned)             |
+|       |          | and the group held three such gates.           | The four terms are separate named      |                              |
+|       |          |                                                | signals.                               |                              |
++-------+----------+------------------------------------------------+----------------------------------------+------------------------------+
+| DR-6  | high     | An x16 flit has a RWD header in slot 1 and its | Each link keeps the count of data      | ``+test=rwd_cross`` at every |
+|       |          | line in slots 2 to 5. Data slots carry no      | slots still owed by RWD headers,       | width                        |
+|       |          | format, so a classifier that reads every       | carried across beats and flits.        |                              |
+|       |          | slot's format puts payload in an arbitrary     |                                        |                              |
+|       |          | class. The data can also cross a beat (header  |                                        |                              |
+|       |          | in slot 6) or a flit (header in slot 13).      |                                        |                              |
++-------+----------+------------------------------------------------+----------------------------------------+------------------------------+
+| DR-7  | medium   | At x4 beat 0 enters at t and beat 1 at t+4.    | The engine sends its output beats      | ``+test=x4_phases`` and      |
+|       |          | Both are corrected only after beat 1's         | exactly 16/W cycles apart, and the     | ``+test=x8_stream`` over     |
+|       |          | syndrome, so they leave at t+7 and t+8. If     | hold bound is stated for each width.   | every arrival phase, with an |
+|       |          | beat 0 waits three cycles for its merge slot,  |                                        | assertion that no held beat  |
+|       |          | beat 1 arrives while the single holding stage  |                                        | is overwritten               |
+|       |          | is full.                                       |                                        |                              |
++-------+----------+------------------------------------------------+----------------------------------------+------------------------------+
+| DR-8  | high     | A 24 um band holds 500 M4 and 375 M6 tracks,   | Bands sized from tracks at about 75%   | first top placement and      |
+|       |          | about 656 usable. The merged return needs      | use, north band 38 um and south band   | global route, with the band  |
+|       |          | about 1,040 nets and the x16 gather about 792  | 29 um. The die becomes about 725 x 145 | congestion map in its record |
+|       |          | at the engine 1 to engine 0 boundary.          | um.                                    | (planned)                    |
++-------+----------+------------------------------------------------+----------------------------------------+------------------------------+
+| DR-9  | high     | With the lanes spread over the whole south     | The south band runs the whole length   | floorplan check of pin sides |
+|       |          | edge, lanes 0 to 3 lay under the receive       | of the die and the receive buffer      | and lane positions, and the  |
+|       |          | buffer, where the top had no cells to register | starts above it.                       | placed top (planned)         |
+|       |          | them.                                          |                                        |                              |
++-------+----------+------------------------------------------------+----------------------------------------+------------------------------+
+| DR-10 | high     | At x16 about five beats are held in the        | The engine is sized from its flop      | first synthesis cell and     |
+|       |          | engine, about 5,000 SDFH flops or 1,800 um2,   | count (about 9,500 um2 first) and      | area counts per level        |
+|       |          | which the 22,000-cell estimate at 52% in 107 x | corrected after the first synthesis.   | (planned), and the floorplan |
+|       |          | 75 um cannot hold beside the XOR trees.        |                                        | redrawn from them            |
++-------+----------+------------------------------------------------+----------------------------------------+------------------------------+
+| DR-11 | medium   | With the window macros in columns on the west  | Window macros in one row along the     | rx_buffer global route with  |
+|       |          | side, the nets of 13 macros (1,664) cross the  | north edge and credit macros in one    | no overflow, and its hold-   |
+|       |          | nearest column, where M6 offers about 1,420    | row along the south edge, pairs        | buffer count (planned)       |
+|       |          | usable tracks and M5 cannot carry east-west    | sharing a pin channel, logic between.  |                              |
+|       |          | read data. About 2,500 macro inputs need 50 ps | Macro clock pins are tapped early and  |                              |
+|       |          | of hold each.                                  | delay cells are freed for hold.        |                              |
++-------+----------+------------------------------------------------+----------------------------------------+------------------------------+
+| DR-12 | medium   | Only the window macros were counted at 2 mW in | Both macro types are locked at 2 mW.   | IR-drop run at each level    |
+|       |          | the locked power list, and the 64 mW of all 32 | The IR-drop limit is shared as 0.5%    | with the bumps as power      |
+|       |          | macros on about 0.02 mm2 would exceed a 2%     | per partition and 2.5% at the top,     | sources (planned)            |
+|       |          | top-level share with 50 um bumps.              | with straps widened or bumps added     |                              |
+|       |          |                                                | over the receive buffer.               |                              |
++-------+----------+------------------------------------------------+----------------------------------------+------------------------------+
+
+2 Second review
+===============
+
+The fixed plan was reviewed again in the same way, and five more cases were
+found. They are listed in the table below, and their fixes are also part of the
+specification.
+
++-------+----------+------------------------------------------------+----------------------------------------+------------------------------+
+| ID    | Severity | Failing case                                   | Fix, or reason for none                | Covered by                   |
++=======+==========+================================================+========================================+==============================+
+| SR-1  | high     | A RWD header in slot 13 of flit 40 owes slot   | Slot 0 is always a header and never    | ``+test=rwd_cross``          |
+|       |          | 14 and three slots of flit 41. Counting every  | counted as data. A RWD header adds     |                              |
+|       |          | slot against the owed count makes slot 0 of    | four to the owed count and never       |                              |
+|       |          | flit 41 data, so its header goes into the RWD  | replaces it.                           |                              |
+|       |          | queue as payload and the last data slot of the |                                        |                              |
+|       |          | line is classed by its payload bits. If slot 0 |                                        |                              |
+|       |          | is itself a RWD header and replaces the count, |                                        |                              |
+|       |          | three data slots of the first line are lost.   |                                        |                              |
++-------+----------+------------------------------------------------+----------------------------------------+------------------------------+
+| SR-2  | high     | During a standard replay from flit 100, flit   | Beat 0 is tagged store only when its   | ``+test=replay_load`` and    |
+|       |          | 105, already stored in entry 9, is sent again  | entry is free. A received or releasing | ``+test=window_full``        |
+|       |          | and arrives with an uncorrectable byte. Its    | entry is never overwritten.            |                              |
+|       |          | beat 0 leaves the engine tagged store before   |                                        |                              |
+|       |          | the verdict and overwrites the stored beat 0,  |                                        |                              |
+|       |          | and entry 9 is later released with corrupt     |                                        |                              |
+|       |          | data.                                          |                                        |                              |
++-------+----------+------------------------------------------------+----------------------------------------+------------------------------+
+| SR-3  | medium   | Flit 101 is lost, and NOP flit 103 arrives out | The credit return is reported once, at | ``+test=replay_load``,       |
+|       |          | of order. If credit returns are reported when  | first acceptance (in-order accept or   | ``+test=window_full`` and    |
+|       |          | the receive buffer commits a flit's slots, the | first out-of-order store), for NOP and | ``+test=workload`` (NOP      |
+|       |          | NOP, which has no slots, never reports its     | PAYLOAD flits. Duplicate, discarded,   | flits)                       |
+|       |          | credits. If they are reported at every         | bad and IDLE flits report nothing.     |                              |
+|       |          | arrival, flits resent by a standard replay     |                                        |                              |
+|       |          | report theirs twice.                           |                                        |                              |
++-------+----------+------------------------------------------------+----------------------------------------+------------------------------+
+| SR-4  | high     | The crossbar has taken a RWD header and two of | xbar_flush per link tells the crossbar | ``+test=link_reset`` and     |
+|       |          | its four data slots of link 0 when link_rst_n  | to drop any partial message. The       | ``+test=fabric_reset``       |
+|       |          | falls. The queue is flushed, the last two data | crossbar credit counters are reset     |                              |
+|       |          | slots never come, and the crossbar waits for   | only by a fabric reset and keep        |                              |
+|       |          | them or joins later slots to the old header.   | counting while a port is closed.       |                              |
+|       |          | Clearing the crossbar credit counters on a     |                                        |                              |
+|       |          | link reset also makes them disagree with the   |                                        |                              |
+|       |          | crossbar, which keeps its own count.           |                                        |                              |
++-------+----------+------------------------------------------------+----------------------------------------+------------------------------+
+| SR-5  | medium   | Software writes WIDTH from x16 (2) to x8 (1)   | WIDTH, REPLAY_THRESHOLD and QSPLIT     | ``+test=registers``          |
+|       |          | while the link runs. Both bits change, so the  | take effect only while LINK_ENABLE is  |                              |
+|       |          | link domain can see 0 or 3 for a cycle, and    | 0 and the link domain reports reset.   |                              |
+|       |          | banks change owner while their counts are      | Other writes to them are ignored, so   |                              |
+|       |          | nonzero. A QSPLIT write in traffic moves the   | the fields cross as static signals.    |                              |
+|       |          | row bases under stored slots.                  |                                        |                              |
++-------+----------+------------------------------------------------+----------------------------------------+------------------------------+
