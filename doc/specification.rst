@@ -76,9 +76,9 @@ beat 1 carries the credit return, CRC and FEC bytes.
 =============================
 
 A link of W lanes with base lane B carries flit byte b on lane B + (b mod W) as
-that lane's flit byte q = b div W. Lane byte q is in valid lane word q div 8 of
-the flit, counting from 0 at flit start, at bits [8*(q mod 8) +: 8] of the word. Lane
-byte 0 of a word is the earliest in time. The top uses only the base lane's
+that lane's flit byte q = b div W. Lane flit byte q is in valid lane word q div 8
+of the flit, counting from 0 at flit start, at bits [8*(q mod 8) +: 8] of the
+word. Byte 0 of a lane word is the earliest in time. The top uses only the base lane's
 valid and flit start, because the lanes of one link arrive deskewed. A flit
 start inside a flit discards the partial flit.
 
@@ -136,7 +136,7 @@ p >= n_k
 
 Each codeword spans both beats, so beat 0 is held in the engine until the error
 locations from beat 1 are known. Two byte errors in one codeword can be
-miscorrected, which the CRC then catches. A flit is BAD if any codeword is
+miscorrected, and the CRC is there to detect this. A flit is BAD if any codeword is
 uncorrectable or the CRC fails after correction. It is CORRECTED if it is good
 and at least one byte was corrected, and GOOD otherwise.
 
@@ -196,8 +196,8 @@ and flits and cleared by a link reset. Slots are classified as follows:
 * EMPTY slots are written nowhere.
 
 A RWD header in slot 13 therefore owes slot 14 of its flit and slots 1 to 3 of
-the link's next PAYLOAD flit in sequence order. Slot 0 of that flit is still a header, and
-if it is a RWD header the owed count becomes 7. NOP flits carry no slots and do
+the link's next PAYLOAD flit in sequence order. Slot 0 of that flit is still a
+header, and if it is a RWD header the owed count becomes 7. NOP flits carry no slots and do
 not change the count.
 
 8 Sequence tracking
@@ -218,8 +218,9 @@ Distance            Action
 d = 0               accepted in order (section 9). E advances past s and past
                     every following entry already received, and the ack
                     carries the new E - 1.
-0 < d < N           out of order. Stored and marked received if its entry is
-                    free, else dropped. If no NAK or replay is outstanding for
+0 < d < N           out of order. If its entry is free, the entry is marked
+                    received and a PAYLOAD flit's beats are stored, else the
+                    flit is dropped. If no NAK or replay is outstanding for
                     E, one is sent for E.
 N <= d < 512        beyond the window, dropped. A standard replay from E is
                     requested if none is outstanding.
@@ -237,7 +238,7 @@ flits that follow it during one round trip.
 
 The received credit return R of a NOP or PAYLOAD flit is reported to the
 transmit layer exactly once, when the tracker first accepts the flit, either
-in order or as the first out-of-order store. Discarded, duplicate, bad and IDLE
+in order or when its entry is first marked received out of order. Discarded, duplicate, bad and IDLE
 flits report nothing, so a flit held in the window and later replayed is not
 counted twice.
 
@@ -492,9 +493,13 @@ station
 Total                                                            20
 =================================================  ============  ======
 
+The testbench reports this latency to the crossbar port (figure
+x16_latency_cycles), which adds the clock crossing and the read side to the path
+above and so bounds it from above.
+
 The sustained throughput is given below. It is measured at the crossbar port
-with the crossbar returning credits at full rate, and it holds for any
-CREDIT_DEPTH from 64 to 128.
+with the crossbar returning credits at full rate (figures x16_cycles_per_flit
+and x4_cycles_per_flit), and it holds for any CREDIT_DEPTH from 64 to 128.
 
 =======  ==========================  =========================  =============
 Width    Flit time per link          Slot positions read per    Port total
@@ -535,7 +540,9 @@ Die               kamenz_rxp                                            725 x 14
 Utilization is standard-cell area over the core area less macros and their
 halos, 52% to start in both partitions. Channels between partitions are at most
 12 um and hold no logic. With four engines of 128 um and the receive buffer of
-180 um, the four channels west of the receive buffer are about 8 um each.
+180 um, the four channels west of the receive buffer are about 8 um each. The
+bands and an engine take 141 um of the 145 um height, which leaves about 4 um
+for the channels between the engines and the bands.
 
 14.2 Bands
 ----------
@@ -555,8 +562,10 @@ North        merged return beat with link, last, sequence,   1,040  38 um
              action and good
 ===========  ==============================================  =====  ========
 
-Each engine's output joins the north band at its own position, so the band
-carries one merged bus. The south band also holds the 1,024 lane flops and the
+The north band has room for one merged bus only, so the merge select must be
+placed along the band, with each engine's output joining the bus at its own
+position. Four separate engine buses would need about three times the tracks
+at the engine 1 to engine 0 boundary. The south band also holds the 1,024 lane flops and the
 beat registers. Band heights are confirmed from the global-route congestion map
 of the first top placement.
 
