@@ -122,8 +122,10 @@ A slot is sent only against a crossbar credit of its link and class. The slots
 of one (link, class) queue leave in the order in which the flits were accepted
 and the slots stood in them. Within one cycle they are on increasing lanes in
 that order, and slots of a later cycle follow those of an earlier one. Slots of
-different queues have no order between them. A RWD header is followed, in its
-queue, by its four data slots.
+different queues have no order between them. Data slots keep their order in the
+flits, so a RWD header in slot 0 can stand between the data slots of a RWD
+header in the previous flit, and its own four data slots follow the rest of
+that data.
 
 2.5 AHB-Lite slave
 ------------------
@@ -370,9 +372,9 @@ read of a COUNTER, LINK_IN_RESET = 1       OKAY, no wait, data 0
 
 No port accepts a transfer while the logic behind it is in reset, and a transfer
 in the first cycle after a reset ends is taken normally. The link-domain reset
-is the AND of link_rst_n and LINK_ENABLE, and both the link and fabric resets
-act and release two cycles of their own clock after the pin or the enable
-changes. The table below gives what each interface does.
+is the AND of link_rst_n and LINK_ENABLE. Each domain's reset acts and releases
+on the second edge of its own clock after the first edge that samples the change
+of the pin or the enable. The table below gives what each interface does.
 
 ==================  ===================================  ===================================
 Interface           Link-domain reset                    Fabric reset
