@@ -103,7 +103,7 @@ are gathered from the west along the south band (section 14).
 
 Each flit carries three byte-interleaved codewords of a shortened Reed-Solomon
 code over GF(2^8), built with the primitive polynomial x^8 + x^4 + x^3 + x^2 + 1
-(0x11D) and alpha = 0x02. The generator is g(x) = (x + 1)(x + alpha), so every
+(0x11D) and alpha = 0x02. The generator is g(x) = (x + 1)(x + alpha), and a
 codeword c(x) = sum of c_p x^p has c(1) = 0 and c(alpha) = 0.
 
 Codeword k (k = 0, 1, 2) holds the bytes with b mod 3 = k. Codeword 0 has
@@ -134,7 +134,7 @@ S0 and S1 both nonzero, S1/S0 = alpha^p,       uncorrectable
 p >= n_k
 =============================================  ==========================
 
-Each codeword spans both beats, so beat 0 is held in the engine until the error
+Each codeword spans both beats. Beat 0 is therefore held in the engine until the error
 locations from beat 1 are known. Two byte errors in one codeword can be
 miscorrected, and the CRC is there to detect this. A flit is BAD if any codeword is
 uncorrectable or the CRC fails after correction. It is CORRECTED if it is good
@@ -203,7 +203,7 @@ not change the count.
 8 Sequence tracking
 ===================
 
-Every engine has one sequence tracker for its link. It keeps the expected
+Each engine has one sequence tracker for its link. It keeps the expected
 sequence number E (reset 0), the received and releasing state of the window
 entries, and whether a NAK or replay is outstanding for E. The window has N
 entries per link, and flit s uses entry s mod N. N is 32 at x16, 16 at x8 and
@@ -239,8 +239,8 @@ flits that follow it during one round trip.
 The received credit return R of a NOP or PAYLOAD flit is reported to the
 transmit layer exactly once, when the tracker first accepts the flit, either
 in order or when its entry is first marked received out of order. Discarded, duplicate, bad and IDLE
-flits report nothing, so a flit held in the window and later replayed is not
-counted twice.
+flits report nothing. A flit held in the window and later replayed is
+therefore not counted twice.
 
 9 Replay window
 ===============
@@ -250,7 +250,7 @@ beat. A link's rows start at a base row (0 at x16, 32l at x8 and 16l at x4 for
 link l), and beat i of entry e is in row base + 2e + i. The window therefore
 holds 32 flits at x16, 16 per link at x8 and 8 per link at x4.
 
-The engine tags every beat with an action (0 drop, 1 bypass, 2 store). Beat 0
+The engine tags each beat with an action (0 drop, 1 bypass, 2 store). Beat 0
 carries a tentative action and beat 1 the final action with the verdict. The
 window obeys these rules:
 
@@ -260,22 +260,22 @@ window obeys these rules:
 * At x16 with a non-empty window, and always at x8 and x4, in-order PAYLOAD
   flits are stored and then released.
 * A beat is stored only into a free entry. Beat 0 of a flit that later turns
-  out bad is tagged store only when its entry is free, so it can never
-  overwrite a received, unreleased entry.
+  out bad is tagged store only when its entry is free. It cannot overwrite a
+  received, unreleased entry.
 * Entries are released in sequence order, at most one per flit time
   (2 cycles at x16, 4 at x8, 8 at x4), as E advances.
 * An entry stays busy for RELEASE_HOLD = 12 link cycles after its release.
-  The release reads both rows of the entry within that time at every width,
-  so a new store into the entry never meets an unfinished read.
+  The release reads both rows of the entry within that time at all widths,
+  and a new store into the entry cannot meet an unfinished read.
 
 A release at x16 reads one beat per cycle. At x8 and x4 each link reads 8/L
 slot positions per cycle (L links), 4 or 2 macro pairs, and the links are
-staggered so that they read disjoint macro pairs in every cycle. Every macro
-has its own read address for this. A flit at x4 therefore takes eight read
+staggered so that they read disjoint macro pairs in each cycle. Each macro
+has a read address of its own for this. A flit at x4 therefore takes eight read
 cycles, which RELEASE_HOLD covers.
 
 NOP and IDLE flits store no beat, so a backlog in the window drains during
-their flit times. Release never outruns arrival at line rate.
+their flit times. Release cannot outrun arrival at line rate.
 
 10 Credit buffers
 =================
@@ -299,7 +299,7 @@ x8       4l to 4l+3
 x4       2l and 2l+1
 =======  ==================================================
 
-The three class queues of every link split each of its banks' rows by the
+The three class queues of a link split each of its banks' rows by the
 QSPLIT register. REQ takes REQ_ROWS rows from row 0, RWD takes RWD_ROWS rows
 from row REQ_ROWS, and RSP takes the remaining CREDIT_DEPTH - REQ_ROWS -
 RWD_ROWS rows. Slot k of a queue is written to bank (k mod 8/L) of the link at
@@ -332,7 +332,7 @@ x8       4       at most W + 2            3                   4
 x4       2       at most W + 1            2                   4
 =======  ======  =======================  ==================  =========
 
-The buffer never fills, so the write side never stalls the window or the
+The buffer does not fill, and the write side does not stall the window or the
 merge.
 
 10.3 Read side and crossbar credits
@@ -341,7 +341,7 @@ merge.
 The read side sends up to eight slots per fabric cycle on crossbar lanes 0 to 7.
 Each bank is read at most once per cycle, each queue is read in slot order, and
 a slot is sent only against a crossbar credit. The crossbar credits are kept
-per link and class. A credit return adds its count (1 to 8), and every slot sent
+per link and class. A credit return adds its count (1 to 8), and each slot sent
 subtracts one. These counters are reset by a fabric reset alone, because the
 crossbar grants its credits again after a fabric reset, and they keep counting
 while a link's port is closed.
@@ -355,7 +355,7 @@ margin of 17%.
 
 The link domain derives, per link and class, the number of slots the crossbar
 has drained from the synchronized read counts, and reports them on
-tx_credit_valid and tx_credit_count in every cycle in which any is nonzero.
+tx_credit_valid and tx_credit_count in each cycle in which any is nonzero.
 
 10.5 Selective macro enables
 ----------------------------
@@ -377,11 +377,11 @@ one read count for each of its banks, advanced on the macro write and the macro
 read. A bank takes at most one write per link cycle and serves at most one read
 per fabric cycle, so each count steps by at most one. The counts are
 free-running 8-bit Gray counters through two-flop synchronizers, and row
-addresses stay local to each side and wrap at the queue's size. Every bank
-belongs to one link at every width, so 24 count pairs (8 banks by 3 classes)
-serve every width.
+addresses stay local to each side and wrap at the queue's size. A bank
+belongs to one link at any width, and 24 count pairs (8 banks by 3 classes)
+serve all widths.
 
-The crossings are listed below with the delay bound given to each. Every bound
+The crossings are listed below with the delay bound given to each. Each bound
 is a set_max_delay that ignores clock latency, with the hold check removed.
 
 ==========================  ===============  =======================  =======
@@ -435,7 +435,7 @@ test_mode forces the synchronized resets inactive. Partitions take the
 synchronized resets on ports of the same names. No port accepts a transfer
 while the logic behind it is in reset.
 
-A reset of either domain flushes every credit queue by a handshake between the
+A reset of either domain flushes all credit queues by a handshake between the
 domains:
 
 #. The read side closes the crossbar port. xbar_slot_valid is held 0,
@@ -444,19 +444,19 @@ domains:
 #. The port reopens only after each side has seen the other side's reset end.
 
 No count changes while the other side is open. Because the link domain has one
-reset, every link is affected and all four xbar_flush bits are asserted
+reset, all links are affected and all four xbar_flush bits are asserted
 together. The crossbar drops any partial message of a link whose xbar_flush is
 asserted.
 
-A link reset alone (link_rst_n low, or LINK_ENABLE cleared) keeps every
-register and the crossbar credit counters, clears the engines, the window, the
+A link reset alone (link_rst_n low, or LINK_ENABLE cleared) keeps all
+registers and the crossbar credit counters, clears the engines, the window, the
 owed counts, the write side and the status counters, and closes the crossbar
 port until the link domain leaves reset. While the synchronized link-reset
 status is set, the register block answers a counter read at once with 0, and a
 counter read already pending when a link reset starts ends at once with 0. The
 AHB-Lite port therefore never waits on a domain in reset.
 
-A fabric reset alone returns every register to its default, which clears
+A fabric reset alone returns all registers to their defaults, which clears
 LINK_ENABLE and so holds the link domain in reset until software sets it again.
 The crossbar credit counters, the read side and the register block are cleared.
 
@@ -548,9 +548,9 @@ for the channels between the engines and the bands.
 ----------
 
 The top routes M1 to M7 and the partitions M1 to M6, so the top can cross a
-partition only on M7, which runs north to south. Every east-west bus at the top
-runs in a band on M4 (48 nm pitch) and M6 (64 nm pitch), which together give
-36.5 tracks per um of band height. The bands are sized for 75% use of those
+partition only on M7, which runs north to south. East-west buses at the top
+therefore run in bands on M4 (48 nm pitch) and M6 (64 nm pitch), which together
+give 36.5 tracks per um of band height. The bands are sized for 75% use of those
 tracks, as the table below derives.
 
 ===========  ==============================================  =====  ========
@@ -598,7 +598,7 @@ The receive buffer is about 180 x 114 um (20,500 um2). The 16 window macros
 macros (8.36 x 33.6 um each) in one row along its south edge. Each row is
 133.8 um of macros, and the remaining 46 um give one pin channel of about
 5.8 um to each of the eight macro pairs. The macros alternate R0 and MY, so
-the pins of both macros of a pair face the shared channel. Every signal pin is
+the pins of both macros of a pair face the shared channel. All signal pins are
 on M4 at the macro's side, and the macros block only M1 to M4, so the nets of a
 pair (about 290 with the write masks tied) leave on M3 in the channel and M5
 over the macros.
@@ -621,7 +621,7 @@ rails and M5 and M6 straps, and their supply pins are the M6 straps, which the
 top reaches through M7 via stacks. Each rail is fed at bump sites on a 50 um
 pitch, which are the power sources for IR-drop analysis. The static IR-drop
 limit of 3% per rail is shared as 0.5% inside each partition and 2.5% at the
-top, because the drops of the levels add. Each SRAM macro counts at 2 mW, so the
+top, because the drops of the levels add. Each SRAM macro counts at 2 mW, and the
 32 macros draw 64 mW on about 0.02 mm2 of the receive buffer, and straps are
 widened or bumps added over it.
 
@@ -658,9 +658,9 @@ The engine's beat hold makes it likely to exceed its estimate.
 Every partition pin is registered on the partition side, by an input register or
 an output register right at the pin, so the top takes the wire between levels.
 Budgets are in ps in the func mode, counted from the mean clock arrival at the
-registers, with 30 ps setup and 8 ps hold uncertainty at every level.
+registers, with 30 ps setup and 8 ps hold uncertainty at all levels.
 
-On the link clock the budget at every partition pin is 600 ps. The partition
+On the link clock the budget at each partition pin is 600 ps. The partition
 keeps 1000 - 600 - 30 = 370 ps for its pin register's clock-to-output or setup
 and the stub to the pin. The top keeps 600 ps for its own register, the band wire
 and the repeaters. The longest such wire runs from u_engine3's north edge to the
@@ -694,8 +694,8 @@ kamenz_rxp ahb_*                       fabric_clk    455 / 0    455 / 0
 The top's xbar_* and ahb_* inputs have a minimum of 0 ps at its pins, so the
 top must give the rx_buffer inputs at least 50 ps through its port buffer and,
 where that is short, through hold buffers of its own. The cfg_* outputs cross to
-the link clock as static signals (section 12.3). Every top-level input is driven
-by BUFx2_ASAP7_75t_L, every output carries 4 fF, and each top-level port has a
+the link clock as static signals (section 12.3). Top-level inputs are driven
+by BUFx2_ASAP7_75t_L, outputs carry 4 fF, and each top-level port has a
 buffer in the top. Flat timing with extracted parasitics across both levels is
 the final check of these budgets.
 
@@ -703,7 +703,7 @@ the final check of these budgets.
 ========================
 
 Every flop is a scan flop (ASAP7 SDFH). Chains are kept per clock domain, about
-600 flops each, each with its own scan_in and scan_out port at every level. The
+600 flops each, and each chain has a scan_in and scan_out port at each level. The
 chain counts are given below.
 
 ==============  ===========  =============  ===============
@@ -716,12 +716,12 @@ Total                                       88
 ==============  ===========  =============  ===============
 
 No chain ends on a synchronizer's first stage. The SDFH QN output inverts the
-chain wherever it is used. The scan ports are declared in the RTL at every
-level, with outputs tied low until the flow stitches the chains. scan_en and
+chain wherever it is used. The scan ports are declared in the RTL at all
+levels, with outputs tied low until the flow stitches the chains. scan_en and
 test_mode otherwise reach only the clock gates and the reset synchronizers.
 
 Clock gates are ICG cells behind the clock_gate wrapper with SE tied to
-test_mode, so every gated flop shifts in the shift mode.
+test_mode, and gated flops shift like the others in the shift mode.
 
 17 Late change
 ==============
@@ -732,8 +732,8 @@ applied as an ECO on the signed-off engine database, and the engine's outline
 and pins stay unchanged, so all four instances take it without re-placing the
 top.
 
-Four tracker terms change under that rule, and each is kept as its own named
-signal so that the ECO finds it. They are listed below.
+Four tracker terms change under that rule, and each is kept as a separate
+named signal that the ECO can find. They are listed below.
 
 =================  ========================================================
 Signal             Meaning
@@ -745,7 +745,7 @@ store_tag          the store tag sent to the receive buffer
 =================  ========================================================
 
 Each term needs one two-input gate with the NOP decode. Two spare groups are
-placed beside the tracker in every engine from the first placement, each with
+placed beside the tracker in each engine from the first placement, each with
 an AND2, OR2, NAND2, NOR2, inverter, mux and two flops, inputs tied. The spare
 gates are dont_touch. The spare flops are not, because a dont_touch flop stops
 the clock tree builder.
