@@ -76,11 +76,11 @@ beat 1 carries the credit return, CRC and FEC bytes.
 =============================
 
 A link of W lanes with base lane B carries flit byte b on lane B + (b mod W) as
-that lane's flit byte q = b div W. Lane flit byte q is in valid lane word q div 8
-of the flit, counting from 0 at flit start, at bits [8*(q mod 8) +: 8] of the
-word. Byte 0 of a lane word is the earliest in time. The top uses only the base lane's
-valid and flit start, because the lanes of one link arrive deskewed. A flit
-start inside a flit discards the partial flit.
+that lane's flit byte q = b div W. Lane flit byte q is in the flit's valid lane
+word (q div 8), counting from 0 at flit start, at bits [8*(q mod 8) +: 8] of
+the word. Byte 0 of a lane word is the earliest in time. The top uses only the base
+lane's valid and flit start, because the lanes of one link arrive deskewed. A
+flit start inside a flit discards the partial flit.
 
 Lanes are registered at the pins (one cycle) and unstriped into one beat
 register per engine (one cycle). The widths are summarized in the table below.
@@ -134,11 +134,11 @@ S0 and S1 both nonzero, S1/S0 = alpha^p,       uncorrectable
 p >= n_k
 =============================================  ==========================
 
-Each codeword spans both beats. Beat 0 is therefore held in the engine until the error
-locations from beat 1 are known. Two byte errors in one codeword can be
-miscorrected, and the CRC is there to detect this. A flit is BAD if any codeword is
-uncorrectable or the CRC fails after correction. It is CORRECTED if it is good
-and at least one byte was corrected, and GOOD otherwise.
+Each codeword spans both beats. Beat 0 is therefore held in the engine until the
+error locations from beat 1 are known. Two byte errors in one codeword can be
+miscorrected, and the CRC is there to detect this. A flit is BAD if any codeword
+is uncorrectable or the CRC fails after correction. It is CORRECTED if it is
+good and at least one byte was corrected, and GOOD otherwise.
 
 5 CRC
 =====
@@ -197,8 +197,8 @@ and flits and cleared by a link reset. Slots are classified as follows:
 
 A RWD header in slot 13 therefore owes slot 14 of its flit and slots 1 to 3 of
 the link's next PAYLOAD flit in sequence order. Slot 0 of that flit is still a
-header, and if it is a RWD header the owed count becomes 7. NOP flits carry no slots and do
-not change the count.
+header, and if it is a RWD header the owed count becomes 7. NOP flits carry no
+slots and do not change the count.
 
 8 Sequence tracking
 ===================
@@ -237,10 +237,10 @@ replay from E instead, because a selective NAK would have no room for the
 flits that follow it during one round trip.
 
 The received credit return R of a NOP or PAYLOAD flit is reported to the
-transmit layer exactly once, when the tracker first accepts the flit, either
-in order or when its entry is first marked received out of order. Discarded, duplicate, bad and IDLE
-flits report nothing. A flit held in the window and later replayed is
-therefore not counted twice.
+transmit layer exactly once, when the tracker first accepts the flit, either in
+order or when its entry is first marked received out of order. Discarded,
+duplicate, bad and IDLE flits report nothing. A flit held in the window and
+later replayed is therefore not counted twice.
 
 9 Replay window
 ===============
@@ -564,10 +564,10 @@ North        merged return beat with link, last, sequence,   1,040  38 um
 
 The north band has room for one merged bus only, so the merge select must be
 placed along the band, with each engine's output joining the bus at its own
-position. Four separate engine buses would need about three times the tracks
-at the engine 1 to engine 0 boundary. The south band also holds the 1,024 lane flops and the
-beat registers. Band heights are confirmed from the global-route congestion map
-of the first top placement.
+position. Four separate engine buses would need about three times the tracks at
+the engine 1 to engine 0 boundary. The south band also holds the 1,024 lane
+flops and the beat registers. Band heights are confirmed from the global-route
+congestion map of the first top placement.
 
 14.3 Lanes
 ----------
@@ -621,8 +621,8 @@ rails and M5 and M6 straps, and their supply pins are the M6 straps, which the
 top reaches through M7 via stacks. Each rail is fed at bump sites on a 50 um
 pitch, which are the power sources for IR-drop analysis. The static IR-drop
 limit of 3% per rail is shared as 0.5% inside each partition and 2.5% at the
-top, because the drops of the levels add. Each SRAM macro counts at 2 mW, and the
-32 macros draw 64 mW on about 0.02 mm2 of the receive buffer, and straps are
+top, because the drops of the levels add. Each SRAM macro counts at 2 mW, and
+the 32 macros draw 64 mW on about 0.02 mm2 of the receive buffer, and straps are
 widened or bumps added over it.
 
 14.7 Clock trees
@@ -662,9 +662,9 @@ registers, with 30 ps setup and 8 ps hold uncertainty at all levels.
 
 On the link clock the budget at each partition pin is 600 ps. The partition
 keeps 1000 - 600 - 30 = 370 ps for its pin register's clock-to-output or setup
-and the stub to the pin. The top keeps 600 ps for its own register, the band wire
-and the repeaters. The longest such wire runs from u_engine3's north edge to the
-merge register beside the receive buffer, about 480 um.
+and the stub to the pin. The top keeps 600 ps for its own register, the band
+wire and the repeaters. The longest such wire runs from u_engine3's north edge
+to the merge register beside the receive buffer, about 480 um.
 
 On the fabric clock the receive buffer sits against the east edge, and the top
 adds only its port buffer and a short wire, for which it keeps 60 ps of the
@@ -703,8 +703,8 @@ the final check of these budgets.
 ========================
 
 Every flop is a scan flop (ASAP7 SDFH). Chains are kept per clock domain, about
-600 flops each, and each chain has a scan_in and scan_out port at each level. The
-chain counts are given below.
+600 flops each, and each chain has a scan_in and scan_out port at each level.
+The chain counts are given below.
 
 ==============  ===========  =============  ===============
 Level           link_clk     fabric_clk     Top-level ports
