@@ -72,7 +72,7 @@ package kamenz_pkg;
   // Scan chains per level
   localparam int ENGINE_SCAN_CHAINS  = 16;
   localparam int RXBUF_SCAN_CHAINS   = 16;
-  localparam int TOP_OWN_SCAN_CHAINS = 8;
+  localparam int TOP_OWN_SCAN_CHAINS = 12;
   localparam int TOP_SCAN_CHAINS     = 4 * ENGINE_SCAN_CHAINS + RXBUF_SCAN_CHAINS + TOP_OWN_SCAN_CHAINS;
 
 endpackage
