@@ -70,13 +70,15 @@ module return_merge
   assign selected_link[1] = ~width_x8 & (engine_ready[2] | engine_ready[3]);
   assign selected_link[0] = width_x8 ? engine_ready[2] : (engine_ready[1] | engine_ready[3]);
 
+  // The select is an AND-OR chain from engine 3 in the west to engine 0, so
+  // that each engine joins the one merged bus at its own place in the band.
   always_comb begin
     selected_last   = 1'b0;
     selected_beat   = '0;
     selected_seq    = '0;
     selected_action = '0;
     selected_good   = 1'b0;
-    for (int e = 0; e < 4; e++) begin
+    for (int e = 3; e >= 0; e--) begin
       selected_last   = selected_last   | (engine_last[e] & engine_ready[e]);
       selected_beat   = selected_beat   | (engine_beat[e] & {BEAT_W{engine_ready[e]}});
       selected_seq    = selected_seq    | (engine_seq[e] & {SEQ_W{engine_ready[e]}});
