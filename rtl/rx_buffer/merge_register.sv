@@ -1,0 +1,52 @@
+// ============================================================================
+// merge_register.sv : input register for merged beats and releases
+// ============================================================================
+
+module merge_register (
+  input  logic          clk,
+  input  logic          rst_n,
+
+  input  logic          merge_valid,
+  input  logic [1:0]    merge_link,
+  input  logic          merge_last,
+  input  logic [1023:0] merge_beat,
+  input  logic [9:0]    merge_seq,
+  input  logic [1:0]    merge_action,
+  input  logic          merge_good,
+  input  logic [3:0]    release_valid,
+  input  logic [39:0]   release_seq,
+
+  output logic          beat_valid,
+  output logic [1:0]    beat_link,
+  output logic          beat_last,
+  output logic [1023:0] beat_data,
+  output logic [9:0]    beat_seq,
+  output logic [1:0]    beat_action,
+  output logic          beat_good,
+  output logic [3:0]    release_request,
+  output logic [39:0]   release_request_seq
+);
+
+  // Valids
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_valid      <= 1'b0;
+      release_request <= '0;
+    end else begin
+      beat_valid      <= merge_valid;
+      release_request <= release_valid;
+    end
+  end
+
+  // Payload and tags
+  always_ff @(posedge clk) begin
+    beat_link           <= merge_link;
+    beat_last           <= merge_last;
+    beat_data           <= merge_beat;
+    beat_seq            <= merge_seq;
+    beat_action         <= merge_action;
+    beat_good           <= merge_good;
+    release_request_seq <= release_seq;
+  end
+
+endmodule

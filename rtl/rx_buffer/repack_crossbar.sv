@@ -1,0 +1,116 @@
+// ============================================================================
+// repack_crossbar.sv : credit-bank assignment for classified slots
+// ============================================================================
+
+module repack_crossbar
+  import kamenz_pkg::*;
+(
+  input  logic          clk,
+  input  logic          rst_n,
+  input  logic [1:0]    cfg_width,
+
+  input  logic [7:0]    slot_valid,
+  input  logic [15:0]   slot_link,
+  input  logic [15:0]   slot_class,
+  input  logic [1023:0] slot_data,
+  input  logic          slot_cancel,
+
+  output logic [191:0]  bank_select,
+  output logic [1023:0] bank_slot_data
+);
+
+  localparam int POSITIONS = BEAT_W / SLOT_W;
+  localparam int CLASSES   = 3;
+
+  // Banks per link less one
+  logic [2:0] bank_last;
+
+  always_comb begin
+    case (cfg_width)
+      WIDTH_X16: bank_last = 3'd7;
+      WIDTH_X8:  bank_last = 3'd3;
+      default:   bank_last = 3'd1;
+    endcase
+  end
+
+  // ==========================================================================
+  // Bank of each slot
+  // ==========================================================================
+
+  // Slot k of a queue goes to the link's bank k mod (8/L). next_bank holds
+  // k mod (8/L) of the next slot of every queue.
+  logic [3:0][CLASSES-1:0][2:0] next_bank;
+
+  logic [POSITIONS-1:0]                   accept;
+  logic [POSITIONS-1:0][1:0]              position_link;
+  logic [POSITIONS-1:0][1:0]              position_class;
+  logic [POSITIONS-1:0][2:0]              rank;
+  logic [POSITIONS-1:0][2:0]              local_bank;
+  logic [POSITIONS-1:0][2:0]              bank;
+  logic [CREDIT_BANKS-1:0][CLASSES-1:0][POSITIONS-1:0] select_next;
+
+  always_comb begin
+    for (int position = 0; position < POSITIONS; position++) begin
+      accept[position]         = slot_valid[position] & ~slot_cancel;
+      position_link[position]  = slot_link[2*position +: 2];
+      position_class[position] = slot_class[2*position +: 2];
+    end
+
+    select_next = '0;
+    for (int position = 0; position < POSITIONS; position++) begin
+      rank[position] = '0;
+      for (int earlier = 0; earlier < position; earlier++) begin
+        if (accept[earlier] && (position_link[earlier] == position_link[position]) && (position_class[earlier] == position_class[position])) begin
+          rank[position] = rank[position] + 3'd1;
+        end
+      end
+      local_bank[position] = (next_bank[position_link[position]][position_class[position]] + rank[position]) & bank_last;
+      case (cfg_width)
+        WIDTH_X16: bank[position] = local_bank[position];
+        WIDTH_X8:  bank[position] = {position_link[position][0], local_bank[position][1:0]};
+        default:   bank[position] = {position_link[position], local_bank[position][0]};
+      endcase
+      select_next[bank[position]][position_class[position]][position] = accept[position];
+    end
+  end
+
+  // ==========================================================================
+  // Queue bank counters
+  // ==========================================================================
+
+  logic [3:0][CLASSES-1:0][2:0] next_bank_update;
+
+  always_comb begin
+    next_bank_update = next_bank;
+    for (int position = 0; position < POSITIONS; position++) begin
+      if (accept[position]) begin
+        next_bank_update[position_link[position]][position_class[position]] = (next_bank_update[position_link[position]][position_class[position]] + 3'd1) & bank_last;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      next_bank <= '0;
+    end else begin
+      next_bank <= next_bank_update;
+    end
+  end
+
+  // ==========================================================================
+  // Output register
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bank_select <= '0;
+    end else begin
+      bank_select <= select_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    bank_slot_data <= slot_data;
+  end
+
+endmodule

@@ -1,0 +1,223 @@
+// ============================================================================
+// slot_classifier.sv : per-link slot classes with owed data count
+// ============================================================================
+
+module slot_classifier
+  import kamenz_pkg::*;
+(
+  input  logic          clk,
+  input  logic          rst_n,
+  input  logic [1:0]    cfg_width,
+
+  input  logic          beat_valid,
+  input  logic [1:0]    beat_link,
+  input  logic          beat_last,
+  input  logic [1023:0] beat_data,
+  input  logic [1:0]    beat_action,
+  input  logic          beat_good,
+
+  input  logic [7:0]    read_active,
+  input  logic [15:0]   read_link,
+  input  logic [7:0]    read_last,
+  input  logic [1023:0] read_data,
+
+  output logic [7:0]    slot_valid,
+  output logic [15:0]   slot_link,
+  output logic [15:0]   slot_class,
+  output logic [1023:0] slot_data,
+  output logic          slot_cancel
+);
+
+  localparam int POSITIONS = BEAT_W / SLOT_W;
+
+  // Positions per link group less one
+  logic [2:0] group_last;
+
+  always_comb begin
+    case (cfg_width)
+      WIDTH_X16: group_last = 3'd7;
+      WIDTH_X8:  group_last = 3'd3;
+      default:   group_last = 3'd1;
+    endcase
+  end
+
+  // ==========================================================================
+  // Source select
+  // ==========================================================================
+
+  // Beat 0 of a bypass flit is classified before its verdict and held in the
+  // output register. Beat 1 confirms it in the next cycle or voids it, and
+  // the owed count of the link is then restored from the checkpoint.
+  logic bypass_first;
+  logic bypass_second;
+  logic bypass;
+  logic speculative;
+
+  assign bypass_first  = beat_valid & ~beat_last & (beat_action == ACTION_BYPASS);
+  assign bypass_second = beat_valid & beat_last & (beat_action == ACTION_BYPASS) & beat_good;
+  assign bypass        = bypass_first | bypass_second;
+  assign slot_cancel   = speculative & ~bypass_second;
+
+  logic [POSITIONS-1:0]             position_active;
+  logic [POSITIONS-1:0]             position_last;
+  logic [POSITIONS-1:0][1:0]        position_link;
+  logic [POSITIONS-1:0][SLOT_W-1:0] position_data;
+
+  always_comb begin
+    for (int position = 0; position < POSITIONS; position++) begin
+      if (bypass) begin
+        position_active[position] = 1'b1;
+        position_last[position]   = beat_last;
+        position_link[position]   = beat_link;
+        position_data[position]   = beat_data[SLOT_W*position +: SLOT_W];
+      end else begin
+        position_active[position] = read_active[position];
+        position_last[position]   = read_last[position];
+        position_link[position]   = read_link[2*position +: 2];
+        position_data[position]   = read_data[SLOT_W*position +: SLOT_W];
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Classification
+  // ==========================================================================
+
+  logic [3:0]      payload_flit;
+  logic [3:0][3:0] owed;
+  logic [3:0]      checkpoint;
+  logic [1:0]      checkpoint_link;
+
+  logic                      header_group;
+  logic                      flit_payload;
+  logic [POSITIONS-1:0]      present;
+  logic [POSITIONS-1:0]      first_slot;
+  logic [POSITIONS-1:0]      class_valid;
+  logic [POSITIONS-1:0][1:0] class_code;
+  logic [POSITIONS-1:0][3:0] owed_out;
+  logic [1:0]                format;
+  logic [3:0]                owed_running;
+
+  // Flit type from the flit header in beat 0, pair 0
+  assign header_group = position_active[0] & ~position_last[0];
+  assign flit_payload = position_data[0][1:0] == FLIT_PAYLOAD;
+
+  always_comb begin
+    owed_running = '0;
+    format       = FMT_EMPTY;
+    for (int position = 0; position < POSITIONS; position++) begin
+      first_slot[position] = (position == 0) & ~position_last[position];
+      if (header_group && (3'(position) <= group_last)) begin
+        present[position] = position_active[position] & flit_payload;
+      end else begin
+        present[position] = position_active[position] & payload_flit[position_link[position]];
+      end
+      if (position == POSITIONS - 1) begin
+        present[position] = present[position] & ~position_last[position];
+      end
+
+      if ((3'(position) & group_last) == 3'd0) begin
+        owed_running = owed[position_link[position]];
+      end
+
+      if (first_slot[position]) begin
+        format = position_data[position][17:16];
+      end else begin
+        format = position_data[position][1:0];
+      end
+
+      // Slot 0 is always a header, and a RWD header adds its data slots
+      // to whatever is still owed.
+      class_valid[position] = 1'b0;
+      class_code[position]  = CLASS_RWD;
+      if (present[position] && first_slot[position]) begin
+        class_valid[position] = format != FMT_EMPTY;
+        class_code[position]  = format - 2'd1;
+        if (format == FMT_RWD) begin
+          owed_running = owed_running + 4'(RWD_DATA_SLOTS);
+        end
+      end else if (present[position] && (owed_running != 4'd0)) begin
+        class_valid[position] = 1'b1;
+        owed_running          = owed_running - 4'd1;
+      end else if (present[position]) begin
+        class_valid[position] = format != FMT_EMPTY;
+        class_code[position]  = format - 2'd1;
+        if (format == FMT_RWD) begin
+          owed_running = 4'(RWD_DATA_SLOTS);
+        end
+      end
+      owed_out[position] = owed_running;
+    end
+  end
+
+  // ==========================================================================
+  // Link state
+  // ==========================================================================
+
+  logic [3:0][3:0] owed_next;
+
+  always_comb begin
+    owed_next = owed;
+    for (int position = 0; position < POSITIONS; position++) begin
+      if (position_active[position] && ((3'(position) & group_last) == group_last)) begin
+        owed_next[position_link[position]] = owed_out[position];
+      end
+    end
+    if (slot_cancel) begin
+      owed_next[checkpoint_link] = checkpoint;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      owed         <= '0;
+      payload_flit <= '0;
+      speculative  <= 1'b0;
+    end else begin
+      owed        <= owed_next;
+      speculative <= bypass_first;
+      if (header_group) begin
+        payload_flit[position_link[0]] <= flit_payload;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (bypass_first) begin
+      checkpoint      <= owed[beat_link];
+      checkpoint_link <= beat_link;
+    end
+  end
+
+  // Bypass and release never meet, because the window is empty for a bypass
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(bypass && (read_active != '0)));
+    end
+  end
+
+  // ==========================================================================
+  // Output register
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_valid <= '0;
+    end else begin
+      slot_valid <= class_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int position = 0; position < POSITIONS; position++) begin
+      slot_link[2*position +: 2]  <= position_link[position];
+      slot_class[2*position +: 2] <= class_code[position];
+      if (first_slot[position]) begin
+        slot_data[SLOT_W*position +: SLOT_W] <= {16'd0, position_data[position][SLOT_W-1:16]};
+      end else begin
+        slot_data[SLOT_W*position +: SLOT_W] <= position_data[position];
+      end
+    end
+  end
+
+endmodule
