@@ -1,5 +1,5 @@
 // ============================================================================
-// credit_write_bank.sv : credit-bank write buffer and write counts
+// credit_write_bank.sv : credit-bank write scheduling and write counts
 // ============================================================================
 
 module credit_write_bank
@@ -7,12 +7,11 @@ module credit_write_bank
 (
   input  logic          clk,
   input  logic          rst_n,
-  input  logic          test_mode,
   input  logic [7:0]    cfg_req_rows,
   input  logic [7:0]    cfg_rwd_rows,
 
   input  logic [23:0]   select,
-  input  logic [1023:0] slot_data,
+  input  logic [3071:0] slot_history,
   output logic [23:0]   write_count_gray,
 
   input  logic          read_clk,
@@ -23,97 +22,84 @@ module credit_write_bank
 
   localparam int POSITIONS = BEAT_W / SLOT_W;
   localparam int CLASSES   = 3;
+  localparam int AGES      = 3;
   localparam int ROW_W     = (CREDIT_DEPTH > 64) ? 7 : 6;
-
-  // ==========================================================================
-  // Crossbar output, one slot per class
-  // ==========================================================================
-
-  logic [CLASSES-1:0]             arrival;
-  logic [CLASSES-1:0][SLOT_W-1:0] arrival_data;
-
-  always_comb begin
-    for (int class_index = 0; class_index < CLASSES; class_index++) begin
-      arrival[class_index]      = select[POSITIONS*class_index +: POSITIONS] != '0;
-      arrival_data[class_index] = '0;
-      for (int position = 0; position < POSITIONS; position++) begin
-        arrival_data[class_index] = arrival_data[class_index] | ({SLOT_W{select[POSITIONS*class_index + position]}} & slot_data[SLOT_W*position +: SLOT_W]);
-      end
-    end
-  end
 
   // ==========================================================================
   // Write buffer
   // ==========================================================================
 
-  logic [1:0] write_pointer;
-  logic [1:0] read_pointer;
-  logic [2:0] occupancy;
-  logic [1:0] arrival_count;
-  logic       drain;
-
-  logic [CLASSES-1:0][1:0]                          arrival_entry;
-  logic [WRITE_BUFFER_DEPTH-1:0]                    entry_write;
-  logic [WRITE_BUFFER_DEPTH-1:0][CLASSES-1:0]       entry_source;
-  logic [WRITE_BUFFER_DEPTH-1:0]                    entry_clk;
-  logic [WRITE_BUFFER_DEPTH-1:0][SLOT_W-1:0]        entry_data;
-  logic [WRITE_BUFFER_DEPTH-1:0][1:0]               entry_class;
-
-  // Arrivals of one cycle fill consecutive entries in class order
-  assign arrival_entry[0] = write_pointer;
-  assign arrival_entry[1] = write_pointer + 2'(arrival[0]);
-  assign arrival_entry[2] = write_pointer + 2'(arrival[0]) + 2'(arrival[1]);
-  assign arrival_count    = 2'(arrival[0]) + 2'(arrival[1]) + 2'(arrival[2]);
-  assign drain            = occupancy != 3'd0;
+  // The bank takes at most one slot of each class per cycle and fewer than
+  // W + 3 slots in any W cycles. Writing one per cycle, oldest first, leaves
+  // at most two slots waiting, so no slot is older than two cycles when it
+  // is written. Each waiting slot is kept as its position in the history.
+  logic [AGES-1:0][CLASSES-1:0][POSITIONS-1:0] candidate;
+  logic [AGES-1:1][CLASSES-1:0][POSITIONS-1:0] waiting;
+  logic [AGES-1:0][CLASSES-1:0]                candidate_valid;
+  logic [AGES-1:0][CLASSES-1:0]                chosen;
+  logic                                        found;
+  logic                                        write_enable;
+  logic [1:0]                                  write_class;
+  logic [AGES-1:0][POSITIONS-1:0]              write_select;
+  logic [SLOT_W-1:0]                           write_data;
 
   always_comb begin
-    for (int entry = 0; entry < WRITE_BUFFER_DEPTH; entry++) begin
+    candidate[0] = select;
+    candidate[1] = waiting[1];
+    candidate[2] = waiting[2];
+    for (int age = 0; age < AGES; age++) begin
       for (int class_index = 0; class_index < CLASSES; class_index++) begin
-        entry_source[entry][class_index] = arrival[class_index] & (arrival_entry[class_index] == 2'(entry));
+        candidate_valid[age][class_index] = candidate[age][class_index] != '0;
       end
-      entry_write[entry] = entry_source[entry] != '0;
     end
   end
 
-  for (genvar entry = 0; entry < WRITE_BUFFER_DEPTH; entry++) begin : g_entry
-    clock_gate u_entry_gate (
-      .clk_in    (clk),
-      .enable    (entry_write[entry]),
-      .test_mode (test_mode),
-      .clk_out   (entry_clk[entry])
-    );
-
-    logic [SLOT_W-1:0] data;
-    logic [1:0]        class_code;
-
-    always_ff @(posedge entry_clk[entry]) begin
-      data       <= ({SLOT_W{entry_source[entry][0]}} & arrival_data[0])
-                  | ({SLOT_W{entry_source[entry][1]}} & arrival_data[1])
-                  | ({SLOT_W{entry_source[entry][2]}} & arrival_data[2]);
-      class_code <= {entry_source[entry][2], entry_source[entry][1]};
+  // Oldest first, then by class
+  always_comb begin
+    chosen      = '0;
+    found       = 1'b0;
+    write_class = '0;
+    for (int age = AGES - 1; age >= 0; age--) begin
+      for (int class_index = 0; class_index < CLASSES; class_index++) begin
+        if (candidate_valid[age][class_index] && !found) begin
+          chosen[age][class_index] = 1'b1;
+          found                    = 1'b1;
+          write_class              = 2'(class_index);
+        end
+      end
     end
+  end
 
-    assign entry_data[entry]  = data;
-    assign entry_class[entry] = class_code;
+  assign write_enable = found;
+
+  always_comb begin
+    write_data = '0;
+    for (int age = 0; age < AGES; age++) begin
+      write_select[age] = '0;
+      for (int class_index = 0; class_index < CLASSES; class_index++) begin
+        write_select[age] = write_select[age] | ({POSITIONS{chosen[age][class_index]}} & candidate[age][class_index]);
+      end
+      for (int position = 0; position < POSITIONS; position++) begin
+        write_data = write_data | ({SLOT_W{write_select[age][position]}} & slot_history[BEAT_W*age + SLOT_W*position +: SLOT_W]);
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_pointer <= '0;
-      read_pointer  <= '0;
-      occupancy     <= '0;
+      waiting <= '0;
     end else begin
-      write_pointer <= write_pointer + arrival_count;
-      read_pointer  <= read_pointer + 2'(drain);
-      occupancy     <= occupancy + 3'(arrival_count) - 3'(drain);
+      for (int class_index = 0; class_index < CLASSES; class_index++) begin
+        waiting[1][class_index] <= chosen[0][class_index] ? '0 : candidate[0][class_index];
+        waiting[2][class_index] <= chosen[1][class_index] ? '0 : candidate[1][class_index];
+      end
     end
   end
 
-  // A bank takes fewer than W + 3 slots in any W cycles and writes one per
-  // cycle, so at most three entries are ever held.
+  // A slot left waiting at age two would be lost
   always @(posedge clk) begin
     if (rst_n) begin
-      assert (occupancy + 3'(arrival_count) - 3'(drain) <= 3'(WRITE_BUFFER_DEPTH));
+      assert ((candidate_valid[2] & ~chosen[2]) == '0);
     end
   end
 
@@ -125,7 +111,6 @@ module credit_write_bank
   logic [CLASSES-1:0][ROW_W-1:0]  queue_last;
   logic [CLASSES-1:0][ROW_W-1:0]  row_pointer;
   logic [CLASSES-1:0][GRAY_W-1:0] gray_count;
-  logic [1:0]                     drain_class;
 
   assign queue_first[0] = '0;
   assign queue_first[1] = ROW_W'(cfg_req_rows);
@@ -133,8 +118,6 @@ module credit_write_bank
   assign queue_last[0]  = ROW_W'(cfg_req_rows - 8'd1);
   assign queue_last[1]  = ROW_W'(cfg_req_rows + cfg_rwd_rows - 8'd1);
   assign queue_last[2]  = ROW_W'(CREDIT_DEPTH - 1);
-
-  assign drain_class = entry_class[read_pointer];
 
   function automatic logic [GRAY_W-1:0] gray_increment(input logic [GRAY_W-1:0] gray);
     logic [GRAY_W-1:0] binary;
@@ -152,7 +135,7 @@ module credit_write_bank
       gray_count  <= '0;
     end else begin
       for (int class_index = 0; class_index < CLASSES; class_index++) begin
-        if (drain && (drain_class == 2'(class_index))) begin
+        if (write_enable && (write_class == 2'(class_index))) begin
           if (row_pointer[class_index] == queue_last[class_index]) begin
             row_pointer[class_index] <= queue_first[class_index];
           end else begin
@@ -172,9 +155,9 @@ module credit_write_bank
 
   credit_ram u_credit_ram (
     .write_clk    (clk),
-    .write_enable (drain),
-    .write_row    (row_pointer[drain_class]),
-    .write_data   (entry_data[read_pointer]),
+    .write_enable (write_enable),
+    .write_row    (row_pointer[write_class]),
+    .write_data   (write_data),
     .read_clk     (read_clk),
     .read_enable  (read_enable),
     .read_row     (read_row),

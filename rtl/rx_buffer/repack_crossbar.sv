@@ -7,6 +7,7 @@ module repack_crossbar
 (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          test_mode,
   input  logic [1:0]    cfg_width,
 
   input  logic [7:0]    slot_valid,
@@ -16,7 +17,7 @@ module repack_crossbar
   input  logic          slot_cancel,
 
   output logic [191:0]  bank_select,
-  output logic [1023:0] bank_slot_data
+  output logic [3071:0] slot_history
 );
 
   localparam int POSITIONS = BEAT_W / SLOT_W;
@@ -98,19 +99,54 @@ module repack_crossbar
   end
 
   // ==========================================================================
-  // Output register
+  // Output register and slot history
   // ==========================================================================
+
+  // A slot waits at most two cycles for its bank, so the banks select their
+  // write data from this beat and the two before it.
+  logic          history_valid;
+  logic          age1_clk;
+  logic          age2_clk;
+  logic [1023:0] age0_data;
+  logic [1023:0] age1_data;
+  logic [1023:0] age2_data;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      bank_select <= '0;
+      bank_select   <= '0;
+      history_valid <= 1'b0;
     end else begin
-      bank_select <= select_next;
+      bank_select   <= select_next;
+      history_valid <= bank_select != '0;
     end
   end
 
   always_ff @(posedge clk) begin
-    bank_slot_data <= slot_data;
+    age0_data <= slot_data;
   end
+
+  clock_gate u_age1_gate (
+    .clk_in    (clk),
+    .enable    (bank_select != '0),
+    .test_mode (test_mode),
+    .clk_out   (age1_clk)
+  );
+
+  always_ff @(posedge age1_clk) begin
+    age1_data <= age0_data;
+  end
+
+  clock_gate u_age2_gate (
+    .clk_in    (clk),
+    .enable    (history_valid),
+    .test_mode (test_mode),
+    .clk_out   (age2_clk)
+  );
+
+  always_ff @(posedge age2_clk) begin
+    age2_data <= age1_data;
+  end
+
+  assign slot_history = {age2_data, age1_data, age0_data};
 
 endmodule

@@ -168,7 +168,7 @@ module rx_buffer
   logic [1023:0] slot_data;
   logic          slot_cancel;
   logic [191:0]  bank_select;
-  logic [1023:0] bank_slot_data;
+  logic [3071:0] slot_history;
 
   slot_classifier u_slot_classifier (
     .clk         (link_clk),
@@ -194,6 +194,7 @@ module rx_buffer
   repack_crossbar u_repack_crossbar (
     .clk            (link_clk),
     .rst_n          (link_rst_n),
+    .test_mode      (test_mode),
     .cfg_width      (cfg_width),
     .slot_valid     (slot_valid),
     .slot_link      (slot_link),
@@ -201,7 +202,7 @@ module rx_buffer
     .slot_data      (slot_data),
     .slot_cancel    (slot_cancel),
     .bank_select    (bank_select),
-    .bank_slot_data (bank_slot_data)
+    .slot_history   (slot_history)
   );
 
   // ==========================================================================
@@ -216,11 +217,10 @@ module rx_buffer
     credit_write_bank u_credit_write_bank (
       .clk              (link_clk),
       .rst_n            (link_rst_n),
-      .test_mode        (test_mode),
       .cfg_req_rows     (cfg_req_rows),
       .cfg_rwd_rows     (cfg_rwd_rows),
       .select           (bank_select[24*bank +: 24]),
-      .slot_data        (bank_slot_data),
+      .slot_history     (slot_history),
       .write_count_gray (write_count_gray[24*bank +: 24]),
       .read_clk         (fabric_clk),
       .read_enable      (bank_read_enable[bank]),

@@ -83,27 +83,32 @@ module slot_classifier
   // Classification
   // ==========================================================================
 
-  logic [3:0]      payload_flit;
-  logic [3:0][3:0] owed;
-  logic [3:0]      checkpoint;
-  logic [1:0]      checkpoint_link;
+  // Owed data slots, one-hot from 0 to 8. Slot 0 can add a line to one
+  // still owed from the previous flit, so the count reaches 8. The one-hot
+  // form keeps each step of the chain below to a mux.
+  localparam int OWED_MAX = 2 * RWD_DATA_SLOTS;
 
-  logic                      header_group;
-  logic                      flit_payload;
-  logic [POSITIONS-1:0]      present;
-  logic [POSITIONS-1:0]      first_slot;
-  logic [POSITIONS-1:0]      class_valid;
-  logic [POSITIONS-1:0][1:0] class_code;
-  logic [POSITIONS-1:0][3:0] owed_out;
-  logic [1:0]                format;
-  logic [3:0]                owed_running;
+  logic [3:0]                        payload_flit;
+  logic [3:0][OWED_MAX:0]            owed;
+  logic [OWED_MAX:0]                 checkpoint;
+  logic [1:0]                        checkpoint_link;
+
+  logic                              header_group;
+  logic                              flit_payload;
+  logic [POSITIONS-1:0]              present;
+  logic [POSITIONS-1:0]              first_slot;
+  logic [POSITIONS-1:0]              class_valid;
+  logic [POSITIONS-1:0][1:0]         class_code;
+  logic [POSITIONS-1:0][OWED_MAX:0]  owed_out;
+  logic [1:0]                        format;
+  logic [OWED_MAX:0]                 owed_running;
 
   // Flit type from the flit header in beat 0, pair 0
   assign header_group = position_active[0] & ~position_last[0];
   assign flit_payload = position_data[0][1:0] == FLIT_PAYLOAD;
 
   always_comb begin
-    owed_running = '0;
+    owed_running = (OWED_MAX+1)'(1);
     format       = FMT_EMPTY;
     for (int position = 0; position < POSITIONS; position++) begin
       first_slot[position] = (position == 0) & ~position_last[position];
@@ -126,24 +131,28 @@ module slot_classifier
         format = position_data[position][1:0];
       end
 
-      // Slot 0 is always a header, and a RWD header adds its data slots
-      // to whatever is still owed.
+      // Slot formats REQ, RWD and RSP are one above their classes
       class_valid[position] = 1'b0;
       class_code[position]  = CLASS_RWD;
+      if (format != FMT_EMPTY) begin
+        class_code[position] = format - 2'd1;
+      end
+
+      // Slot 0 is always a header, and a RWD header adds its data slots
+      // to whatever is still owed.
       if (present[position] && first_slot[position]) begin
         class_valid[position] = format != FMT_EMPTY;
-        class_code[position]  = format - 2'd1;
         if (format == FMT_RWD) begin
-          owed_running = owed_running + 4'(RWD_DATA_SLOTS);
+          owed_running = owed_running << RWD_DATA_SLOTS;
         end
-      end else if (present[position] && (owed_running != 4'd0)) begin
+      end else if (present[position] && !owed_running[0]) begin
         class_valid[position] = 1'b1;
-        owed_running          = owed_running - 4'd1;
+        class_code[position]  = CLASS_RWD;
+        owed_running          = owed_running >> 1;
       end else if (present[position]) begin
         class_valid[position] = format != FMT_EMPTY;
-        class_code[position]  = format - 2'd1;
         if (format == FMT_RWD) begin
-          owed_running = 4'(RWD_DATA_SLOTS);
+          owed_running = (OWED_MAX+1)'(1) << RWD_DATA_SLOTS;
         end
       end
       owed_out[position] = owed_running;
@@ -154,7 +163,7 @@ module slot_classifier
   // Link state
   // ==========================================================================
 
-  logic [3:0][3:0] owed_next;
+  logic [3:0][OWED_MAX:0] owed_next;
 
   always_comb begin
     owed_next = owed;
@@ -170,7 +179,7 @@ module slot_classifier
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      owed         <= '0;
+      owed         <= {LINKS{(OWED_MAX+1)'(1)}};
       payload_flit <= '0;
       speculative  <= 1'b0;
     end else begin
