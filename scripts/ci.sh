@@ -43,9 +43,9 @@ step flow_flit_engine make --no-print-directory ci-flit_engine
 # Constraints of every level before routing
 step early_flit_engine signoff run signoff/flit_engine.toml --early build/flow/flit_engine/results/asap7/flit_engine/base/3_3_place_gp.odb --out build/signoff/ci-early-flit_engine
 step synth_rx_buffer make --no-print-directory synth-rx_buffer
-step early_rx_buffer signoff run signoff/rx_buffer.toml --early build/flow/rx_buffer/results/asap7/rx_buffer/base/1_synth.v --out build/signoff/ci-early-rx_buffer
+step early_rx_buffer signoff run signoff/rx_buffer.toml --early build/flow/rx_buffer/results/asap7/rx_buffer/base/1_2_yosys.v --out build/signoff/ci-early-rx_buffer
 step synth_kamenz_rxp make --no-print-directory synth-kamenz_rxp
-step early_kamenz_rxp signoff run signoff/kamenz_rxp.toml --early build/flow/kamenz_rxp/results/asap7/kamenz_rxp/base/1_synth.v --out build/signoff/ci-early-kamenz_rxp
+step early_kamenz_rxp signoff run signoff/kamenz_rxp.toml --early build/flow/kamenz_rxp/results/asap7/kamenz_rxp/base/1_2_yosys.v --out build/signoff/ci-early-kamenz_rxp
 
 # Floorplan and scan targets on the placed engine
 step floorplan_flit_engine make --no-print-directory check-floorplan-flit_engine

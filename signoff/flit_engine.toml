@@ -1,0 +1,34 @@
+# ============================================================================
+# flit_engine.toml : flit engine sign-off configuration
+# ============================================================================
+
+include = "signoff/flit_engine.limits.toml"
+design  = "designs/flit_engine.json"
+patience = 4
+
+[files]
+synth = "build/flow/flit_engine/results/asap7/flit_engine/base/1_2_yosys.v"
+odb   = "build/flow/flit_engine/results/asap7/flit_engine/base/6_final.odb"
+gds   = "build/flow/flit_engine/results/asap7/flit_engine/base/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/flit_engine.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/flit_engine.shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after floorplan and chains are stitched after placement"

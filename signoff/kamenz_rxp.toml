@@ -1,0 +1,46 @@
+# ============================================================================
+# kamenz_rxp.toml : top-level sign-off configuration
+# ============================================================================
+
+include = "signoff/kamenz_rxp.limits.toml"
+design  = "designs/kamenz_rxp.json"
+patience = 6
+
+[files]
+synth = "build/flow/kamenz_rxp/results/asap7/kamenz_rxp/base/1_2_yosys.v"
+odb   = "build/flow/kamenz_rxp/results/asap7/kamenz_rxp/base/6_final.odb"
+gds   = "build/flow/kamenz_rxp/results/asap7/kamenz_rxp/base/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.v"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/kamenz_rxp.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/kamenz_rxp.shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after floorplan and chains are stitched after placement"
