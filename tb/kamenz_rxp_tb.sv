@@ -1,0 +1,2024 @@
+// ============================================================================
+// kamenz_rxp_tb.sv : self-checking top-level testbench of the receive port
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module kamenz_rxp_tb;
+
+  import kamenz_pkg::*;
+  import rxp_ref_pkg::*;
+
+  // ==========================================================================
+  // Registers
+  // ==========================================================================
+
+  localparam logic [11:0] REG_CTRL          = 12'h000;
+  localparam logic [11:0] REG_QSPLIT        = 12'h004;
+  localparam logic [11:0] REG_STATUS        = 12'h008;
+  localparam logic [11:0] REG_COUNTER_CLEAR = 12'h00C;
+  localparam logic [11:0] REG_COUNTER       = 12'h040;
+
+  localparam int CREDIT_GRANT  = 24;
+  localparam int MAX_ERRORS    = 12;
+  localparam int AHB_TIMEOUT   = 200;
+
+  // ==========================================================================
+  // Design under test
+  // ==========================================================================
+
+  logic                        link_clk;
+  logic                        fabric_clk;
+  logic                        link_rst_n;
+  logic                        fabric_rst_n;
+  logic                        scan_en;
+  logic                        test_mode;
+  logic [TOP_SCAN_CHAINS-1:0]  scan_in;
+  logic [TOP_SCAN_CHAINS-1:0]  scan_out;
+  logic [1023:0]               phy_rx_data;
+  logic [15:0]                 phy_rx_valid;
+  logic [15:0]                 phy_rx_flit_start;
+  logic [3:0]                  tx_ack_valid;
+  logic [39:0]                 tx_ack_seq;
+  logic [3:0]                  tx_nak_valid;
+  logic [39:0]                 tx_nak_seq;
+  logic [3:0]                  tx_replay_valid;
+  logic [39:0]                 tx_replay_seq;
+  logic [3:0]                  tx_credit_valid;
+  logic [47:0]                 tx_credit_count;
+  logic [3:0]                  tx_rx_credit_valid;
+  logic [63:0]                 tx_rx_credit;
+  logic [7:0]                  xbar_slot_valid;
+  logic [1023:0]               xbar_slot_data;
+  logic [15:0]                 xbar_slot_link;
+  logic [15:0]                 xbar_slot_class;
+  logic [3:0]                  xbar_flush;
+  logic [11:0]                 xbar_credit_valid;
+  logic [47:0]                 xbar_credit_count;
+  logic                        ahb_hsel;
+  logic [11:0]                 ahb_haddr;
+  logic [1:0]                  ahb_htrans;
+  logic                        ahb_hwrite;
+  logic [2:0]                  ahb_hsize;
+  logic [31:0]                 ahb_hwdata;
+  logic                        ahb_hready;
+  logic [31:0]                 ahb_hrdata;
+  logic                        ahb_hreadyout;
+  logic                        ahb_hresp;
+
+  assign ahb_hready = ahb_hreadyout;
+
+  kamenz_rxp dut (
+    .link_clk           (link_clk),
+    .fabric_clk         (fabric_clk),
+    .link_rst_n         (link_rst_n),
+    .fabric_rst_n       (fabric_rst_n),
+    .scan_en            (scan_en),
+    .test_mode          (test_mode),
+    .scan_in            (scan_in),
+    .scan_out           (scan_out),
+    .phy_rx_data        (phy_rx_data),
+    .phy_rx_valid       (phy_rx_valid),
+    .phy_rx_flit_start  (phy_rx_flit_start),
+    .tx_ack_valid       (tx_ack_valid),
+    .tx_ack_seq         (tx_ack_seq),
+    .tx_nak_valid       (tx_nak_valid),
+    .tx_nak_seq         (tx_nak_seq),
+    .tx_replay_valid    (tx_replay_valid),
+    .tx_replay_seq      (tx_replay_seq),
+    .tx_credit_valid    (tx_credit_valid),
+    .tx_credit_count    (tx_credit_count),
+    .tx_rx_credit_valid (tx_rx_credit_valid),
+    .tx_rx_credit       (tx_rx_credit),
+    .xbar_slot_valid    (xbar_slot_valid),
+    .xbar_slot_data     (xbar_slot_data),
+    .xbar_slot_link     (xbar_slot_link),
+    .xbar_slot_class    (xbar_slot_class),
+    .xbar_flush         (xbar_flush),
+    .xbar_credit_valid  (xbar_credit_valid),
+    .xbar_credit_count  (xbar_credit_count),
+    .ahb_hsel           (ahb_hsel),
+    .ahb_haddr          (ahb_haddr),
+    .ahb_htrans         (ahb_htrans),
+    .ahb_hwrite         (ahb_hwrite),
+    .ahb_hsize          (ahb_hsize),
+    .ahb_hwdata         (ahb_hwdata),
+    .ahb_hready         (ahb_hready),
+    .ahb_hrdata         (ahb_hrdata),
+    .ahb_hreadyout      (ahb_hreadyout),
+    .ahb_hresp          (ahb_hresp)
+  );
+
+  // ==========================================================================
+  // Run control and error reporting
+  // ==========================================================================
+
+  string    test_name;
+  int       seed;
+  real      link_period;
+  real      fabric_period;
+  int       error_count;
+  string    first_error;
+  longint   link_cycle;
+  longint   fabric_cycle;
+  logic [63:0] random_state;
+
+  function automatic void fail(string message);
+    error_count++;
+    if (error_count == 1)
+      first_error = message;
+    if (error_count <= MAX_ERRORS)
+      $display("ERROR %0.1f ns link cycle %0d: %s", $realtime, link_cycle, message);
+  endfunction
+
+  function automatic int unsigned random_word();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 7);
+    random_state = random_state ^ (random_state << 17);
+    return random_state[47:16];
+  endfunction
+
+  function automatic int random_below(int limit);
+    if (limit <= 1)
+      return 0;
+    return int'(random_word() % limit);
+  endfunction
+
+  function automatic bit chance(int per_mille);
+    return random_below(1000) < per_mille;
+  endfunction
+
+  function automatic slot_t random_slot();
+    return {random_word(), random_word(), random_word(), random_word()};
+  endfunction
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  initial begin
+    link_clk = 1'b0;
+    forever #(link_period / 2.0) link_clk = ~link_clk;
+  end
+
+  initial begin
+    fabric_clk = 1'b0;
+    #(0.3);
+    forever #(fabric_period / 2.0) fabric_clk = ~fabric_clk;
+  end
+
+  // ==========================================================================
+  // Link configuration
+  // ==========================================================================
+
+  int link_count;
+  int link_lanes;
+  int flit_words;
+  int flit_cycles;
+  int window_entries;
+  int banks_per_link;
+  int width_code;
+  int replay_threshold;
+  int queue_rows [3];
+
+  function automatic void set_width(int code);
+    width_code = code;
+    case (code)
+      0: link_count = 4;
+      1: link_count = 2;
+      default: link_count = 1;
+    endcase
+    link_lanes     = LANES / link_count;
+    flit_words     = FLIT_BYTES / (8 * link_lanes);
+    flit_cycles    = flit_words;
+    window_entries = 32 / link_count;
+    banks_per_link = CREDIT_BANKS / link_count;
+  endfunction
+
+  function automatic int queue_capacity(int class_index);
+    return queue_rows[class_index] * banks_per_link;
+  endfunction
+
+  // ==========================================================================
+  // Link partner state
+  // ==========================================================================
+
+  typedef struct {
+    flit_t bytes;
+    int    abs;
+    int    uid;
+  } copy_t;
+
+  typedef struct {
+    slot_t data;
+    int    uid;
+    int    epoch;
+    int    slot;
+  } expected_slot_t;
+
+  typedef struct {
+    longint due;
+    int     kind;
+    int     abs;
+  } response_t;
+
+  bit               partner_up      [4];
+  int               epoch           [4];
+  int               next_abs        [4];
+  int               ack_abs         [4];
+  longint           last_progress   [4];
+  int               credits         [4][3];
+  int               generator_owed  [4];
+  int               new_flit_count  [4];
+  int               flits_to_send   [4];
+  int               max_outstanding [4];
+  int               credit_serial   [4];
+  copy_t            current         [4];
+  bit               current_busy    [4];
+  int               current_word    [4];
+  int               gap_left        [4];
+  int               resend_queue    [4][$];
+  copy_t            inject_queue    [4][$];
+  response_t        response_queue  [4][$];
+  flit_t            sent_flit       [4][int];
+  int               sent_uid        [4][int];
+  bit               arrived_good    [4][int];
+  int               credit_owner    [4][int];
+  bit               credit_reported [4][int];
+  expected_slot_t   expected_queue  [4][3][$];
+  int               expected_ack    [4][$];
+  int               expected_kind   [4][$];
+  int               expected_seq    [4][$];
+  int               expected_credit [4][$];
+  int               expected_events [4][EVENTS];
+  int               observed_naks   [4];
+  int               observed_replays[4];
+  int               returned        [4][3];
+  int               delivered       [4][3];
+  longint           down_cycle      [4];
+  bit               flush_needed    [4];
+  bit               flush_seen      [4];
+  int               arrival_phase   [4][4];
+  sequence_tracker  tracker         [4];
+  slot_classifier   classifier      [4];
+
+  // Traffic profile, per link
+  int mix_request  [4];
+  int mix_data     [4];
+  int mix_response [4];
+  int mix_empty    [4];
+  int filler_rate  [4];
+  int nop_share    [4];
+  int gap_rate     [4];
+  int gap_max      [4];
+  int error_correct[4];
+  int error_fec    [4];
+  int error_crc    [4];
+  int repeat_rate  [4];
+  int type3_rate   [4];
+  int nak_delay_min[4];
+  int nak_delay_max[4];
+  int replay_timeout[4];
+  bit idle_fill    [4];
+
+  // Flit bookkeeping by uid
+  int     next_uid;
+  int     slots_left    [int];
+  real    pin_time      [int];
+  real    done_time     [int];
+  bit     measured      [int];
+  int     uid_link      [int];
+  int     measure_from  [4];
+  int     measure_count [4];
+
+  // Stimulus coverage counts
+  int     rwd_header_at [4][SLOTS_PER_FLIT];
+  int     rwd_slot0_owed[4];
+
+  function automatic void set_profile(int link);
+    mix_request[link]    = 30;
+    mix_data[link]       = 20;
+    mix_response[link]   = 30;
+    mix_empty[link]      = 0;
+    filler_rate[link]    = 0;
+    nop_share[link]      = 500;
+    gap_rate[link]       = 0;
+    gap_max[link]        = 0;
+    error_correct[link]  = 0;
+    error_fec[link]      = 0;
+    error_crc[link]      = 0;
+    repeat_rate[link]    = 0;
+    type3_rate[link]     = 0;
+    nak_delay_min[link]  = 2;
+    nak_delay_max[link]  = 4;
+    idle_fill[link]      = 1;
+    flits_to_send[link]  = 0;
+    measure_from[link]   = -1;
+    measure_count[link]  = 0;
+  endfunction
+
+  function automatic void reset_partner(int link);
+    epoch[link]++;
+    partner_up[link]     = 0;
+    next_abs[link]       = 0;
+    ack_abs[link]        = -1;
+    generator_owed[link] = 0;
+    new_flit_count[link] = 0;
+    current_busy[link]   = 0;
+    current_word[link]   = 0;
+    gap_left[link]       = 0;
+    resend_queue[link].delete();
+    inject_queue[link].delete();
+    response_queue[link].delete();
+    sent_flit[link].delete();
+    sent_uid[link].delete();
+    arrived_good[link].delete();
+    expected_ack[link].delete();
+    expected_kind[link].delete();
+    expected_seq[link].delete();
+    expected_credit[link].delete();
+    observed_naks[link]    = 0;
+    observed_replays[link] = 0;
+    for (int e = 0; e < EVENTS; e++)
+      expected_events[link][e] = 0;
+    for (int c = 0; c < 3; c++) begin
+      credits[link][c]   = queue_capacity(c);
+      returned[link][c]  = 0;
+      delivered[link][c] = 0;
+    end
+    max_outstanding[link] = window_entries + window_entries / 2;
+    replay_timeout[link]  = 80 * flit_cycles;
+    tracker[link]    = new(window_entries, replay_threshold, flit_cycles);
+    classifier[link].reset();
+  endfunction
+
+  // Link down: partner restarts at sequence 0, old slots may be lost to the flush
+  function automatic void link_down(int link);
+    if (partner_up[link]) begin
+      flush_needed[link] = 1;
+      flush_seen[link]   = 0;
+    end
+    down_cycle[link] = link_cycle;
+    reset_partner(link);
+  endfunction
+
+  function automatic void link_down_all();
+    for (int link = 0; link < 4; link++)
+      link_down(link);
+  endfunction
+
+  // ==========================================================================
+  // Flit building
+  // ==========================================================================
+
+  function automatic slot_t tagged_slot(int uid, int slot, int link);
+    slot_t value;
+
+    value = random_slot();
+    value[31:8]  = uid[23:0];
+    value[39:32] = slot[7:0];
+    value[47:40] = link[7:0];
+    return value;
+  endfunction
+
+  function automatic int choose_format(int link);
+    int total;
+    int pick;
+
+    total = mix_request[link] + mix_data[link] + mix_response[link] + mix_empty[link];
+    pick  = random_below(total);
+    if (pick < mix_request[link])
+      return int'(FMT_REQ);
+    pick -= mix_request[link];
+    if (pick < mix_data[link])
+      return int'(FMT_RWD);
+    pick -= mix_data[link];
+    if (pick < mix_response[link])
+      return int'(FMT_RSP);
+    return int'(FMT_EMPTY);
+  endfunction
+
+  // Credits are taken when a header is placed, five for a request with data.
+  function automatic bit build_payload(int link, output flit_t flit, output int uid);
+    int    owed;
+    int    placed;
+    int    format;
+    int    spend [3];
+    slot_t value;
+
+    flit   = '0;
+    uid    = next_uid;
+    owed   = generator_owed[link];
+    placed = 0;
+    spend  = '{0, 0, 0};
+
+    for (int slot = 0; slot < SLOTS_PER_FLIT; slot++) begin
+      if (slot != 0 && owed > 0) begin
+        flit = set_slot(flit, slot, tagged_slot(uid, slot, link));
+        owed--;
+        placed++;
+        continue;
+      end
+      format = choose_format(link);
+      if (format == int'(FMT_REQ) && credits[link][0] - spend[0] < 1)
+        format = int'(FMT_EMPTY);
+      if (format == int'(FMT_RSP) && credits[link][2] - spend[2] < 1)
+        format = int'(FMT_EMPTY);
+      if (format == int'(FMT_RWD) && credits[link][1] - spend[1] < 1 + RWD_DATA_SLOTS)
+        format = int'(FMT_EMPTY);
+      if (format == int'(FMT_EMPTY))
+        continue;
+      value = tagged_slot(uid, slot, link);
+      value[1:0] = format[1:0];
+      if (slot == 0)
+        value[127:112] = 16'd0;
+      flit = set_slot(flit, slot, value);
+      placed++;
+      case (format)
+        int'(FMT_REQ): spend[0]++;
+        int'(FMT_RSP): spend[2]++;
+        default: begin
+          spend[1] += 1 + RWD_DATA_SLOTS;
+          if (slot == 0 && owed > 0)
+            rwd_slot0_owed[link]++;
+          rwd_header_at[link][slot]++;
+          owed += RWD_DATA_SLOTS;
+        end
+      endcase
+    end
+
+    if (placed == 0)
+      return 0;
+    next_uid++;
+    generator_owed[link] = owed;
+    for (int c = 0; c < 3; c++)
+      credits[link][c] -= spend[c];
+    return 1;
+  endfunction
+
+  function automatic flit_t finish_flit(flit_t flit, logic [1:0] kind, int abs, logic [15:0] credit);
+    flit = set_header(flit, kind, abs[9:0]);
+    flit = set_credit(flit, credit);
+    return seal_flit(flit);
+  endfunction
+
+  // Record a new sequenced flit and its expected slots
+  function automatic void register_flit(int link, flit_t flit, int uid);
+    int abs;
+    int count;
+    expected_slot_t entry;
+
+    abs = next_abs[link];
+    next_abs[link]++;
+    sent_flit[link][abs] = flit;
+    sent_uid[link][abs]  = uid;
+    credit_owner[link][int'(flit_credit(flit))] = abs + (epoch[link] << 20);
+    uid_link[uid] = link;
+    count = 0;
+    if (flit_type(flit) == FLIT_PAYLOAD) begin
+      classifier[link].classify(flit);
+      for (int slot = 0; slot < SLOTS_PER_FLIT; slot++) begin
+        if (classifier[link].slot_class[slot] < 0)
+          continue;
+        entry.data  = get_slot(flit, slot);
+        entry.uid   = uid;
+        entry.epoch = epoch[link];
+        entry.slot  = slot;
+        expected_queue[link][classifier[link].slot_class[slot]].push_back(entry);
+        count++;
+      end
+      if (classifier[link].owed != generator_owed[link])
+        fail($sformatf("bench: builder and classifier disagree on owed data, link %0d", link));
+    end
+    slots_left[uid] = count;
+    measured[uid]   = 0;
+    if (flit_type(flit) == FLIT_PAYLOAD) begin
+      if (measure_from[link] >= 0 && new_flit_count[link] >= measure_from[link] &&
+          new_flit_count[link] < measure_from[link] + measure_count[link])
+        measured[uid] = 1;
+      new_flit_count[link]++;
+    end
+  endfunction
+
+  function automatic logic [15:0] next_credit_value(int link);
+    credit_serial[link] = (credit_serial[link] + 1) % 65536;
+    return credit_serial[link][15:0];
+  endfunction
+
+  function automatic copy_t new_sequenced(int link, bit payload);
+    copy_t copy;
+    flit_t flit;
+    int    uid;
+
+    copy.abs = next_abs[link];
+    if (payload && build_payload(link, flit, uid)) begin
+      copy.bytes = finish_flit(flit, FLIT_PAYLOAD, copy.abs, next_credit_value(link));
+      copy.uid   = uid;
+    end else begin
+      copy.uid   = next_uid;
+      next_uid++;
+      copy.bytes = finish_flit('0, FLIT_NOP, copy.abs, next_credit_value(link));
+    end
+    register_flit(link, copy.bytes, copy.uid);
+    return copy;
+  endfunction
+
+  function automatic copy_t idle_copy(int link);
+    copy_t copy;
+
+    copy.abs = -1;
+    copy.uid = -1;
+    copy.bytes = finish_flit('0, chance(type3_rate[link]) ? 2'd3 : FLIT_IDLE, 0, 16'hA5A5);
+    return copy;
+  endfunction
+
+  function automatic copy_t resend_copy(int link, int abs);
+    copy_t copy;
+
+    copy.abs   = abs;
+    copy.uid   = sent_uid[link][abs];
+    copy.bytes = sent_flit[link][abs];
+    return copy;
+  endfunction
+
+  // ==========================================================================
+  // Error injection
+  // ==========================================================================
+
+  function automatic flit_t damage_correctable(flit_t flit, int codewords);
+    int first;
+    int position;
+    int index;
+
+    first = random_below(3);
+    for (int i = 0; i < codewords; i++) begin
+      position = random_below(codeword_length((first + i) % 3));
+      index    = position_byte((first + i) % 3, position);
+      flit[8*index +: 8] ^= 8'(1 + random_below(255));
+    end
+    return flit;
+  endfunction
+
+  function automatic flit_t damage_uncorrectable(flit_t flit);
+    int codeword;
+    int first;
+    int second;
+    logic [7:0] pattern;
+
+    codeword = random_below(3);
+    first    = random_below(codeword_length(codeword));
+    second   = (first + 1 + random_below(codeword_length(codeword) - 1)) % codeword_length(codeword);
+    pattern  = 8'(1 + random_below(255));
+    first  = position_byte(codeword, first);
+    second = position_byte(codeword, second);
+    flit[8*first +: 8]  ^= pattern;
+    if (random_below(2) != 0)
+      pattern = 8'(1 + random_below(255));
+    flit[8*second +: 8] ^= pattern;
+    return flit;
+  endfunction
+
+  function automatic flit_t damage_crc(flit_t flit);
+    int index;
+
+    index = random_below(242);
+    flit[8*index +: 8] ^= 8'(1 + random_below(255));
+    return fec_encode(flit);
+  endfunction
+
+  function automatic flit_t random_damage(int link, flit_t flit);
+    int pick;
+
+    pick = random_below(1000);
+    if (pick < error_correct[link])
+      return damage_correctable(flit, 1 + random_below(3));
+    pick -= error_correct[link];
+    if (pick < error_fec[link])
+      return damage_uncorrectable(flit);
+    pick -= error_fec[link];
+    if (pick < error_crc[link])
+      return damage_crc(flit);
+    return flit;
+  endfunction
+
+  // ==========================================================================
+  // Link partner transmitter
+  // ==========================================================================
+
+  function automatic int outstanding(int link);
+    return next_abs[link] - 1 - ack_abs[link];
+  endfunction
+
+  function automatic void schedule_response(int link, int kind, int abs);
+    response_t response;
+
+    response.due  = link_cycle + nak_delay_min[link] +
+                    random_below(nak_delay_max[link] - nak_delay_min[link] + 1);
+    response.kind = kind;
+    response.abs  = abs;
+    response_queue[link].push_back(response);
+  endfunction
+
+  function automatic void start_replay(int link, int from_abs);
+    resend_queue[link].delete();
+    for (int abs = from_abs; abs < next_abs[link]; abs++)
+      resend_queue[link].push_back(abs);
+  endfunction
+
+  function automatic void serve_responses(int link);
+    bit queued;
+
+    while (response_queue[link].size() > 0 && response_queue[link][0].due <= link_cycle) begin
+      response_t response;
+      response = response_queue[link].pop_front();
+      if (response.abs <= ack_abs[link] || response.abs >= next_abs[link])
+        continue;
+      if (response.kind == 0) begin
+        queued = 0;
+        foreach (resend_queue[link][i])
+          if (resend_queue[link][i] == response.abs)
+            queued = 1;
+        if (!queued)
+          resend_queue[link].push_front(response.abs);
+      end else begin
+        start_replay(link, response.abs);
+      end
+    end
+
+    // Replay timer, as a transmitter would run it when a NAK is lost
+    if (outstanding(link) > 0 && resend_queue[link].size() == 0 &&
+        link_cycle - last_progress[link] > replay_timeout[link]) begin
+      start_replay(link, ack_abs[link] + 1);
+      last_progress[link] = link_cycle;
+    end
+  endfunction
+
+  function automatic copy_t choose_copy(int link);
+    copy_t copy;
+    int    abs;
+    bit    room;
+
+    if (inject_queue[link].size() > 0)
+      return inject_queue[link].pop_front();
+
+    while (resend_queue[link].size() > 0) begin
+      abs = resend_queue[link].pop_front();
+      if (abs > ack_abs[link] && abs < next_abs[link]) begin
+        copy = resend_copy(link, abs);
+        copy.bytes = random_damage(link, copy.bytes);
+        return copy;
+      end
+    end
+
+    // Repeat of a flit already sent, stored or acknowledged
+    if (repeat_rate[link] > 0 && next_abs[link] > 2 && chance(repeat_rate[link])) begin
+      abs  = next_abs[link] - 1 - random_below(next_abs[link] < 40 ? next_abs[link] : 40);
+      copy = resend_copy(link, abs);
+      if (chance(500))
+        copy.bytes = damage_uncorrectable(copy.bytes);
+      return copy;
+    end
+
+    room = outstanding(link) < max_outstanding[link];
+    if (room && flits_to_send[link] > 0 && !chance(filler_rate[link])) begin
+      copy = new_sequenced(link, 1);
+      if (flit_type(copy.bytes) == FLIT_PAYLOAD)
+        flits_to_send[link]--;
+    end else if (room && flits_to_send[link] > 0 && chance(nop_share[link])) begin
+      copy = new_sequenced(link, 0);
+    end else begin
+      copy = idle_copy(link);
+    end
+    if (copy.abs >= 0)
+      copy.bytes = random_damage(link, copy.bytes);
+    return copy;
+  endfunction
+
+  // A complete flit has reached the pins: judge it and step the model
+  function automatic void arrive(int link, copy_t copy);
+    flit_t    corrected;
+    verdict_t verdict;
+
+    verdict = check_flit(copy.bytes, corrected);
+    case (verdict)
+      VERDICT_CORRECTED: expected_events[link][EVENT_CORRECTED]++;
+      VERDICT_FEC_BAD:   expected_events[link][EVENT_UNCORRECTABLE]++;
+      VERDICT_CRC_BAD:   expected_events[link][EVENT_CRC_ERROR]++;
+      default: ;
+    endcase
+    if (!verdict_bad(verdict) && copy.abs >= 0)
+      arrived_good[link][copy.abs] = 1;
+
+    tracker[link].step(verdict_bad(verdict), flit_type(corrected), flit_seq(corrected));
+    if (!tracker[link].exact) begin
+      expected_ack[link].delete();
+      expected_kind[link].delete();
+      expected_seq[link].delete();
+      expected_credit[link].delete();
+      return;
+    end
+    if (tracker[link].ack)
+      expected_ack[link].push_back(tracker[link].ack_seq);
+    if (tracker[link].request != REQUEST_NONE) begin
+      expected_kind[link].push_back(int'(tracker[link].request));
+      expected_seq[link].push_back(tracker[link].request_seq);
+    end
+    if (tracker[link].credit_report)
+      expected_credit[link].push_back(int'(flit_credit(corrected)));
+  endfunction
+
+  // One link clock of one link: returns its lane words through the arguments
+  function automatic void partner_cycle(int link, inout logic [1023:0] data,
+                                       inout logic [15:0] valid, inout logic [15:0] start);
+    int base;
+    int q;
+    int index;
+
+    base = link * link_lanes;
+    serve_responses(link);
+    if (!partner_up[link])
+      return;
+
+    if (!current_busy[link]) begin
+      if (gap_left[link] > 0) begin
+        gap_left[link]--;
+        return;
+      end
+      if (gap_rate[link] > 0 && chance(gap_rate[link])) begin
+        gap_left[link] = random_below(gap_max[link]) ;
+        if (gap_left[link] > 0) begin
+          gap_left[link]--;
+          return;
+        end
+      end
+      if (!idle_fill[link] && inject_queue[link].size() == 0 && resend_queue[link].size() == 0 &&
+          flits_to_send[link] == 0)
+        return;
+      current[link]      = choose_copy(link);
+      current_busy[link] = 1;
+      current_word[link] = 0;
+      if (current[link].uid >= 0)
+        pin_time[current[link].uid] = $realtime + link_period;
+      arrival_phase[link][(link_cycle + 1) % 4]++;
+    end
+
+    for (int lane = 0; lane < link_lanes; lane++) begin
+      for (int j = 0; j < 8; j++) begin
+        q     = 8 * current_word[link] + j;
+        index = q * link_lanes + lane;
+        data[64*(base + lane) + 8*j +: 8] = current[link].bytes[8*index +: 8];
+      end
+      valid[base + lane] = 1'b1;
+      start[base + lane] = (current_word[link] == 0);
+    end
+    current_word[link]++;
+    if (current_word[link] == flit_words) begin
+      current_busy[link] = 0;
+      arrive(link, current[link]);
+    end
+  endfunction
+
+  // ==========================================================================
+  // Transmit-layer monitor
+  // ==========================================================================
+
+  function automatic void take_ack(int link, logic [9:0] seq);
+    int distance;
+    int new_abs;
+
+    distance = (int'(seq) - ((ack_abs[link] + 1024) % 1024) + 1024) % 1024;
+    new_abs  = ack_abs[link] + distance;
+    if (distance == 0 || new_abs >= next_abs[link]) begin
+      fail($sformatf("link %0d acknowledged %0d, outside the flits sent (last ack %0d, sent %0d)",
+                     link, seq, ack_abs[link], next_abs[link]));
+      return;
+    end
+    for (int abs = ack_abs[link] + 1; abs <= new_abs; abs++)
+      if (!arrived_good[link].exists(abs)) begin
+        fail($sformatf("link %0d acknowledged sequence %0d before a good copy arrived", link, abs % 1024));
+        break;
+      end
+    if (tracker[link].exact) begin
+      if (expected_ack[link].size() == 0)
+        fail($sformatf("link %0d acknowledged %0d, the model expected none", link, seq));
+      else if (expected_ack[link].pop_front() != int'(seq))
+        fail($sformatf("link %0d acknowledged %0d, the model expected another value", link, seq));
+    end
+    ack_abs[link]       = new_abs;
+    last_progress[link] = link_cycle;
+  endfunction
+
+  function automatic void take_request(int link, int kind, logic [9:0] seq);
+    int expected_kind_value;
+
+    if (int'(seq) != (ack_abs[link] + 1) % 1024)
+      fail($sformatf("link %0d %s names %0d, the next expected is %0d", link,
+                     kind == 0 ? "NAK" : "replay request", seq, (ack_abs[link] + 1) % 1024));
+    if (tracker[link].exact) begin
+      if (expected_kind[link].size() == 0) begin
+        fail($sformatf("link %0d %s for %0d, the model expected none", link,
+                       kind == 0 ? "NAK" : "replay request", seq));
+      end else begin
+        expected_kind_value = expected_kind[link].pop_front();
+        if (expected_seq[link].pop_front() != int'(seq) ||
+            (expected_kind_value == int'(REQUEST_NAK) && kind != 0) ||
+            (expected_kind_value == int'(REQUEST_REPLAY) && kind != 1))
+          fail($sformatf("link %0d %s for %0d differs from the model", link,
+                         kind == 0 ? "NAK" : "replay request", seq));
+      end
+    end
+    if (kind == 0)
+      observed_naks[link]++;
+    else
+      observed_replays[link]++;
+    schedule_response(link, kind, ack_abs[link] + 1);
+  endfunction
+
+  function automatic void take_rx_credit(int link, logic [15:0] value);
+    int key;
+
+    if (!credit_owner[link].exists(int'(value)) ||
+        (credit_owner[link][int'(value)] >> 20) != epoch[link]) begin
+      fail($sformatf("link %0d reported credit return %04h of no flit sent since reset", link, value));
+      return;
+    end
+    key = credit_owner[link][int'(value)];
+    if (credit_reported[link].exists(key))
+      fail($sformatf("link %0d reported the credit return of sequence %0d twice", link,
+                     (key & 20'hFFFFF) % 1024));
+    credit_reported[link][key] = 1;
+    if (!arrived_good[link].exists(key & 20'hFFFFF))
+      fail($sformatf("link %0d reported a credit return before the flit arrived good", link));
+    if (tracker[link].exact) begin
+      if (expected_credit[link].size() == 0 || expected_credit[link].pop_front() != int'(value))
+        fail($sformatf("link %0d credit return %04h out of the model's order", link, value));
+    end
+  endfunction
+
+  function automatic void take_tx_credit(int link, logic [11:0] counts);
+    for (int c = 0; c < 3; c++) begin
+      credits[link][c]  += int'(counts[4*c +: 4]);
+      returned[link][c] += int'(counts[4*c +: 4]);
+      if (returned[link][c] > delivered[link][c] + 16)
+        fail($sformatf("link %0d class %0d freed %0d credits with %0d slots drained", link, c,
+                       returned[link][c], delivered[link][c]));
+      if (credits[link][c] > queue_capacity(c))
+        fail($sformatf("link %0d class %0d credits exceed the queue", link, c));
+    end
+  endfunction
+
+  function automatic void monitor_transmit();
+    for (int link = 0; link < 4; link++) begin
+      bit any;
+      any = tx_ack_valid[link] | tx_nak_valid[link] | tx_replay_valid[link] |
+            tx_credit_valid[link] | tx_rx_credit_valid[link];
+      if (!any)
+        continue;
+      if (link >= link_count) begin
+        fail($sformatf("transmit-layer output of idle link %0d", link));
+        continue;
+      end
+      if (!partner_up[link] && link_cycle - down_cycle[link] > 16) begin
+        fail($sformatf("transmit-layer output of link %0d while its domain is in reset", link));
+        continue;
+      end
+      if (!partner_up[link])
+        continue;
+      if (tx_ack_valid[link])
+        take_ack(link, tx_ack_seq[10*link +: 10]);
+      if (tx_nak_valid[link])
+        take_request(link, 0, tx_nak_seq[10*link +: 10]);
+      if (tx_replay_valid[link])
+        take_request(link, 1, tx_replay_seq[10*link +: 10]);
+      if (tx_rx_credit_valid[link])
+        take_rx_credit(link, tx_rx_credit[16*link +: 16]);
+      if (tx_credit_valid[link])
+        take_tx_credit(link, tx_credit_count[12*link +: 12]);
+    end
+  endfunction
+
+  // ==========================================================================
+  // Link clock process: resets, PHY striper, partners, monitor
+  // ==========================================================================
+
+  int   link_reset_request;
+  int   link_reset_left;
+  bit   link_release_seen;
+  bit   release_on_link_reset [12];
+  event link_reset_released;
+
+  always @(posedge link_clk) begin
+    logic [1023:0] data;
+    logic [15:0]   valid;
+    logic [15:0]   start;
+
+    link_cycle++;
+    monitor_transmit();
+
+    if (link_reset_request > 0) begin
+      link_rst_n        <= 1'b0;
+      link_reset_left    = link_reset_request;
+      link_reset_request = 0;
+      link_down_all();
+    end else if (link_reset_left > 0) begin
+      link_reset_left--;
+      if (link_reset_left == 0) begin
+        link_rst_n <= 1'b1;
+        link_release_seen = 1;
+        -> link_reset_released;
+      end
+    end
+
+    data  = '0;
+    valid = '0;
+    start = '0;
+    for (int link = 0; link < link_count; link++)
+      partner_cycle(link, data, valid, start);
+    phy_rx_data       <= data;
+    phy_rx_valid      <= valid;
+    phy_rx_flit_start <= start;
+  end
+
+  // ==========================================================================
+  // Crossbar model (fabric clock)
+  // ==========================================================================
+
+  int   xbar_credit [12];
+  int   return_due  [12];
+  bit   hold_class  [12];
+  int   partial_owed[4];
+  int   dropped_partial;
+  int   fabric_reset_request;
+  int   fabric_reset_left;
+  bit   fabric_in_reset;
+  int   fabric_reset_age;
+  event fabric_reset_released;
+
+  function automatic void match_slot(int link, int class_index, slot_t data);
+    expected_slot_t head;
+
+    // Slots of an earlier epoch may be lost at the tail only
+    while (expected_queue[link][class_index].size() > 0) begin
+      head = expected_queue[link][class_index][0];
+      if (head.data == data)
+        break;
+      if (head.epoch == epoch[link]) begin
+        fail($sformatf("link %0d class %0d slot out of order: expected flit %0d slot %0d, got flit %0d slot %0d",
+                       link, class_index, head.uid % (1 << 24), head.slot, data[31:8], data[39:32]));
+        expected_queue[link][class_index].pop_front();
+        return;
+      end
+      expected_queue[link][class_index].pop_front();
+    end
+    if (expected_queue[link][class_index].size() == 0) begin
+      fail($sformatf("link %0d class %0d unexpected slot (flit %0d slot %0d)", link, class_index,
+                     data[31:8], data[39:32]));
+      return;
+    end
+    head = expected_queue[link][class_index].pop_front();
+    if (head.epoch == epoch[link])
+      delivered[link][class_index]++;
+    slots_left[head.uid]--;
+    if (slots_left[head.uid] == 0)
+      done_time[head.uid] = $realtime;
+  endfunction
+
+  function automatic void purge_epoch(int link);
+    for (int c = 0; c < 3; c++)
+      while (expected_queue[link][c].size() > 0 && expected_queue[link][c][0].epoch != epoch[link])
+        void'(expected_queue[link][c].pop_front());
+  endfunction
+
+  // Request-with-data messages as the crossbar reassembles them
+  function automatic void track_message(int link, int class_index, slot_t data);
+    if (class_index != int'(CLASS_RWD))
+      return;
+    if (partial_owed[link] > 0)
+      partial_owed[link]--;
+    else
+      partial_owed[link] = RWD_DATA_SLOTS;
+  endfunction
+
+  always @(posedge fabric_clk) begin
+    logic [11:0] valid_out;
+    logic [47:0] count_out;
+    int          link;
+    int          class_index;
+    int          send;
+
+    fabric_cycle++;
+
+    // Held credits go back in the first fabric cycle after a link reset ends
+    if (link_release_seen) begin
+      link_release_seen = 0;
+      for (int i = 0; i < 12; i++)
+        if (release_on_link_reset[i]) begin
+          hold_class[i]            = 0;
+          release_on_link_reset[i] = 0;
+        end
+    end
+
+    // Fabric reset sequencing
+    if (fabric_reset_request > 0) begin
+      fabric_rst_n         <= 1'b0;
+      fabric_reset_left     = fabric_reset_request;
+      fabric_reset_request  = 0;
+      fabric_in_reset       = 1;
+      fabric_reset_age      = 0;
+      link_down_all();
+    end else if (fabric_reset_left > 0) begin
+      fabric_reset_left--;
+      fabric_reset_age++;
+      if (fabric_reset_left == 0) begin
+        fabric_rst_n    <= 1'b1;
+        fabric_in_reset  = 0;
+        for (int i = 0; i < 12; i++) begin
+          xbar_credit[i] = 0;
+          return_due[i]  = CREDIT_GRANT;
+        end
+        -> fabric_reset_released;
+      end
+    end
+
+    // Slots offered
+    for (int lane = 0; lane < 8; lane++) begin
+      if (!xbar_slot_valid[lane])
+        continue;
+      link        = int'(xbar_slot_link[2*lane +: 2]);
+      class_index = int'(xbar_slot_class[2*lane +: 2]);
+      if (fabric_in_reset && fabric_reset_age > 3) begin
+        fail("crossbar slot offered during the fabric reset");
+        continue;
+      end
+      if (link >= link_count || class_index > 2) begin
+        fail($sformatf("crossbar lane %0d carries link %0d class %0d", lane, link, class_index));
+        continue;
+      end
+      if (xbar_flush[link]) begin
+        fail($sformatf("crossbar slot offered for link %0d while it is flushed", link));
+        continue;
+      end
+      if (xbar_credit[3*link + class_index] == 0 && !fabric_in_reset)
+        fail($sformatf("crossbar slot for link %0d class %0d without a credit", link, class_index));
+      else
+        xbar_credit[3*link + class_index]--;
+      return_due[3*link + class_index]++;
+      match_slot(link, class_index, xbar_slot_data[128*lane +: 128]);
+      track_message(link, class_index, xbar_slot_data[128*lane +: 128]);
+    end
+
+    // Flush closes a link's port and ends its old epoch
+    for (int l = 0; l < 4; l++)
+      if (xbar_flush[l]) begin
+        flush_seen[l] = 1;
+        purge_epoch(l);
+        if (partial_owed[l] > 0) begin
+          dropped_partial++;
+          partial_owed[l] = 0;
+        end
+      end
+
+    // Credits back at full rate, except classes held
+    valid_out = '0;
+    count_out = '0;
+    if (!fabric_in_reset)
+      for (int i = 0; i < 12; i++) begin
+        if (hold_class[i] || return_due[i] == 0)
+          continue;
+        send = (return_due[i] > 8) ? 8 : return_due[i];
+        return_due[i]  -= send;
+        xbar_credit[i] += send;
+        valid_out[i]     = 1'b1;
+        count_out[4*i +: 4] = 4'(send);
+      end
+    xbar_credit_valid <= valid_out;
+    xbar_credit_count <= count_out;
+  end
+
+  // ==========================================================================
+  // AHB-Lite master
+  // ==========================================================================
+
+  logic [31:0] ahb_read_data;
+  bit          ahb_error;
+  int          ahb_wait;
+
+  // Starts at the current fabric edge; the caller is aligned to one.
+  task automatic ahb_transfer(input bit write, input logic [11:0] address,
+                              input logic [31:0] write_data, input logic [2:0] size);
+    int  waited;
+    bit  early_error;
+
+    ahb_hsel   <= 1'b1;
+    ahb_htrans <= 2'b10;
+    ahb_haddr  <= address;
+    ahb_hwrite <= write;
+    ahb_hsize  <= size;
+
+    waited = 0;
+    do begin
+      @(posedge fabric_clk);
+      waited++;
+      if (waited > AHB_TIMEOUT) begin
+        fail($sformatf("AHB address phase at %03h never accepted", address));
+        return;
+      end
+    end while (!ahb_hreadyout);
+
+    ahb_hsel   <= 1'b0;
+    ahb_htrans <= 2'b00;
+    ahb_hwdata <= write_data;
+
+    waited      = 0;
+    early_error = 0;
+    do begin
+      @(posedge fabric_clk);
+      waited++;
+      if (!ahb_hreadyout && ahb_hresp)
+        early_error = 1;
+      if (waited > AHB_TIMEOUT) begin
+        fail($sformatf("AHB data phase at %03h never completed", address));
+        return;
+      end
+    end while (!ahb_hreadyout);
+
+    ahb_read_data = ahb_hrdata;
+    ahb_error     = ahb_hresp;
+    ahb_wait      = waited - 1;
+    if (ahb_error && !early_error)
+      fail($sformatf("AHB error response at %03h lacks its first cycle", address));
+  endtask
+
+  task automatic ahb_write(logic [11:0] address, logic [31:0] value);
+    @(posedge fabric_clk);
+    ahb_transfer(1'b1, address, value, 3'd2);
+    if (ahb_error)
+      fail($sformatf("AHB write of %03h answered with ERROR", address));
+  endtask
+
+  task automatic ahb_read(logic [11:0] address, output logic [31:0] value);
+    @(posedge fabric_clk);
+    ahb_transfer(1'b0, address, 32'd0, 3'd2);
+    if (ahb_error)
+      fail($sformatf("AHB read of %03h answered with ERROR", address));
+    value = ahb_read_data;
+  endtask
+
+  task automatic expect_register(logic [11:0] address, logic [31:0] mask, logic [31:0] expected,
+                                 string what);
+    logic [31:0] value;
+
+    ahb_read(address, value);
+    if ((value & mask) != (expected & mask))
+      fail($sformatf("%s: register %03h reads %08h, expected %08h under mask %08h",
+                     what, address, value, expected, mask));
+  endtask
+
+  function automatic logic [11:0] counter_address(int link, int event_index);
+    return REG_COUNTER + 12'(4 * (EVENTS * link + event_index));
+  endfunction
+
+  // ==========================================================================
+  // Sequences shared by the runs
+  // ==========================================================================
+
+  task automatic wait_link_cycles(int cycles);
+    repeat (cycles) @(posedge link_clk);
+  endtask
+
+  task automatic wait_status(bit in_reset);
+    logic [31:0] value;
+
+    for (int i = 0; i < 200; i++) begin
+      ahb_read(REG_STATUS, value);
+      if (value[0] == in_reset)
+        return;
+    end
+    fail($sformatf("STATUS LINK_IN_RESET never reached %0d", in_reset));
+  endtask
+
+  function automatic logic [31:0] ctrl_value(bit enable, int width, int threshold);
+    return {18'd0, 6'(threshold), 5'd0, 2'(width), enable};
+  endfunction
+
+  task automatic power_on_reset();
+    link_rst_n   = 1'b0;
+    fabric_rst_n = 1'b0;
+    fabric_in_reset = 1;
+    repeat (16) @(posedge fabric_clk);
+    @(posedge link_clk);
+    link_rst_n <= 1'b1;
+    @(posedge fabric_clk);
+    fabric_rst_n    <= 1'b1;
+    fabric_in_reset  = 0;
+    for (int i = 0; i < 12; i++) begin
+      xbar_credit[i] = 0;
+      return_due[i]  = CREDIT_GRANT;
+    end
+  endtask
+
+  // Software start: fields while held in reset, enable, then wait for the link
+  task automatic enable_link(int width, int threshold);
+    wait_status(1'b1);
+    set_width(width);
+    replay_threshold = threshold;
+    ahb_write(REG_CTRL, ctrl_value(1'b1, width, threshold));
+    wait_status(1'b0);
+    wait_link_cycles(4);
+    @(posedge link_clk);
+    for (int link = 0; link < 4; link++) begin
+      reset_partner(link);
+      last_progress[link] = link_cycle;
+    end
+    for (int link = 0; link < link_count; link++)
+      partner_up[link] = 1;
+  endtask
+
+  task automatic disable_link();
+    ahb_write(REG_CTRL, ctrl_value(1'b0, width_code, replay_threshold));
+    @(posedge link_clk);
+    link_down_all();
+    wait_status(1'b1);
+  endtask
+
+  function automatic bit link_quiet(int link);
+    if (!partner_up[link])
+      return 1;
+    if (flits_to_send[link] > 0 || current_busy[link] || resend_queue[link].size() > 0 ||
+        inject_queue[link].size() > 0 || outstanding(link) > 0)
+      return 0;
+    for (int c = 0; c < 3; c++)
+      if (expected_queue[link][c].size() > 0)
+        return 0;
+    return 1;
+  endfunction
+
+  // Wait until every flit is acknowledged and every slot has left
+  task automatic drain(int limit_cycles, string what);
+    bit quiet;
+
+    for (int cycle = 0; cycle < limit_cycles; cycle++) begin
+      @(posedge link_clk);
+      quiet = 1;
+      for (int link = 0; link < link_count; link++)
+        quiet &= link_quiet(link);
+      if (quiet) begin
+        wait_link_cycles(60);
+        return;
+      end
+    end
+    for (int link = 0; link < link_count; link++)
+      if (!link_quiet(link))
+        fail($sformatf("%s: link %0d not drained (to send %0d, outstanding %0d, slots %0d/%0d/%0d)",
+                       what, link, flits_to_send[link], outstanding(link),
+                       expected_queue[link][0].size(), expected_queue[link][1].size(),
+                       expected_queue[link][2].size()));
+  endtask
+
+  // Everything that must hold once a link is drained
+  task automatic check_drained(string what);
+    int key;
+
+    for (int link = 0; link < link_count; link++) begin
+      for (int c = 0; c < 3; c++)
+        if (returned[link][c] != delivered[link][c])
+          fail($sformatf("%s: link %0d class %0d freed %0d credits for %0d slots drained", what,
+                         link, c, returned[link][c], delivered[link][c]));
+      for (int abs = 0; abs <= ack_abs[link]; abs++) begin
+        key = abs + (epoch[link] << 20);
+        if (!credit_reported[link].exists(key)) begin
+          fail($sformatf("%s: link %0d never reported the credit return of sequence %0d", what,
+                         link, abs % 1024));
+          break;
+        end
+      end
+      if (tracker[link].exact) begin
+        if (expected_ack[link].size() != 0 || expected_kind[link].size() != 0 ||
+            expected_credit[link].size() != 0)
+          fail($sformatf("%s: link %0d left model events unanswered (ack %0d, request %0d, credit %0d)",
+                         what, link, expected_ack[link].size(), expected_kind[link].size(),
+                         expected_credit[link].size()));
+      end
+    end
+  endtask
+
+  task automatic check_counters(string what);
+    logic [31:0] value;
+    int          expected;
+
+    for (int link = 0; link < link_count; link++)
+      for (int e = 0; e < EVENTS; e++) begin
+        case (e)
+          EVENT_NAK:    expected = observed_naks[link];
+          EVENT_REPLAY: expected = observed_replays[link];
+          default:      expected = expected_events[link][e];
+        endcase
+        ahb_read(counter_address(link, e), value);
+        if (value != expected)
+          fail($sformatf("%s: counter of link %0d event %0d reads %0d, expected %0d", what, link,
+                         e, value, expected));
+      end
+  endtask
+
+  task automatic check_flushes(string what);
+    for (int link = 0; link < 4; link++)
+      if (flush_needed[link] && !flush_seen[link])
+        fail($sformatf("%s: link %0d went down without a crossbar flush", what, link));
+  endtask
+
+  // Throughput over the measured flits of each link, in link cycles per flit
+  function automatic real cycles_per_flit(int link, output real latency_max);
+    real first_done;
+    real last_done;
+    int  count;
+
+    first_done  = -1.0;
+    last_done   = -1.0;
+    count       = 0;
+    latency_max = 0.0;
+    foreach (measured[uid]) begin
+      if (!measured[uid] || uid_link[uid] != link)
+        continue;
+      if (!done_time.exists(uid) || slots_left[uid] != 0)
+        continue;
+      count++;
+      if (first_done < 0.0 || done_time[uid] < first_done)
+        first_done = done_time[uid];
+      if (done_time[uid] > last_done)
+        last_done = done_time[uid];
+      if ((done_time[uid] - pin_time[uid]) / link_period > latency_max)
+        latency_max = (done_time[uid] - pin_time[uid]) / link_period;
+    end
+    if (count < 2 || count != measure_count[link])
+      return -1.0;
+    return (last_done - first_done) / link_period / (count - 1);
+  endfunction
+
+  function automatic void set_all_profiles();
+    for (int link = 0; link < 4; link++)
+      set_profile(link);
+  endfunction
+
+  // Full flits back to back, then a measured stretch
+  task automatic sustained_burst(int flits, int warmup, string figure, real goal, output real worst);
+    real rate;
+    real latency;
+
+    for (int link = 0; link < link_count; link++) begin
+      set_profile(link);
+      mix_empty[link]     = 0;
+      filler_rate[link]   = 0;
+      measure_from[link]  = new_flit_count[link] + warmup;
+      measure_count[link] = flits - 2 * warmup;
+      flits_to_send[link] = flits;
+    end
+    drain(flits * flit_cycles * 4 + 2000, figure);
+    worst = 0.0;
+    for (int link = 0; link < link_count; link++) begin
+      rate = cycles_per_flit(link, latency);
+      if (rate < 0.0)
+        fail($sformatf("%s: link %0d measured flits incomplete", figure, link));
+      if (rate > worst)
+        worst = rate;
+    end
+    $display("FIGURE %s %0.2f", figure, worst);
+    if (worst > goal)
+      fail($sformatf("%s is %0.2f, the goal is at most %0.2f", figure, worst, goal));
+  endtask
+
+  // ==========================================================================
+  // Runs
+  // ==========================================================================
+
+  task automatic run_workload();
+    real rate;
+    real latency;
+    real worst_latency;
+
+    enable_link(2, 6);
+    set_all_profiles();
+    mix_empty[0]     = 10;
+    filler_rate[0]   = 50;
+    nop_share[0]     = 500;
+    flits_to_send[0] = 100;
+    drain(4000, "workload warm-up");
+
+    set_profile(0);
+    measure_from[0]  = new_flit_count[0] + 16;
+    measure_count[0] = 400;
+    flits_to_send[0] = 432;
+    drain(6000, "workload");
+    rate = cycles_per_flit(0, worst_latency);
+    if (rate < 0.0)
+      fail("workload: measured flits incomplete");
+    $display("FIGURE x16_cycles_per_flit %0.2f", rate);
+    $display("FIGURE x16_latency_cycles %0.2f", worst_latency);
+    if (rate > 2.0)
+      fail($sformatf("x16_cycles_per_flit is %0.2f, the goal is at most 2", rate));
+    if (worst_latency > 20.0)
+      fail($sformatf("x16_latency_cycles is %0.2f, the goal is at most 20", worst_latency));
+
+    check_drained("workload");
+    check_counters("workload");
+  endtask
+
+  task automatic run_x8_stream();
+    real worst;
+
+    enable_link(1, 6);
+    set_all_profiles();
+    for (int link = 0; link < 2; link++) begin
+      gap_rate[link]      = 300;
+      gap_max[link]       = 4;
+      mix_empty[link]     = 20;
+      filler_rate[link]   = 60;
+      flits_to_send[link] = 60;
+    end
+    drain(3000, "x8 phases");
+    for (int link = 0; link < 2; link++)
+      for (int phase = 0; phase < 2; phase++)
+        if (arrival_phase[link][phase] + arrival_phase[link][phase + 2] == 0)
+          fail($sformatf("x8 stimulus never started link %0d in merge phase %0d", link, phase));
+    sustained_burst(100, 8, "x8_cycles_per_flit", 4.0, worst);
+    check_drained("x8_stream");
+    check_counters("x8_stream");
+  endtask
+
+  task automatic run_x4_phases();
+    real worst;
+
+    enable_link(0, 6);
+    set_all_profiles();
+    for (int link = 0; link < 4; link++) begin
+      gap_rate[link]      = 400;
+      gap_max[link]       = 4;
+      mix_empty[link]     = 20;
+      filler_rate[link]   = 80;
+      flits_to_send[link] = 40;
+    end
+    drain(5000, "x4 phases");
+    for (int link = 0; link < 4; link++)
+      for (int phase = 0; phase < 4; phase++)
+        if (arrival_phase[link][phase] == 0)
+          fail($sformatf("x4 stimulus never started link %0d in merge phase %0d", link, phase));
+    sustained_burst(48, 6, "x4_cycles_per_flit", 8.0, worst);
+    check_drained("x4_phases");
+    check_counters("x4_phases");
+  endtask
+
+  // Errors are placed far apart so that every NAK is predictable
+  task automatic run_fec_crc();
+    copy_t copy;
+    int    kind;
+
+    enable_link(2, 6);
+    set_all_profiles();
+    nak_delay_min[0] = 4;
+    nak_delay_max[0] = 12;
+    flits_to_send[0] = 24;
+    drain(2000, "fec_crc start");
+
+    for (int round = 0; round < 36; round++) begin
+      kind = round % 6;
+      flits_to_send[0] = 16;
+      wait_link_cycles(4);
+      @(posedge link_clk);
+      copy = new_sequenced(0, 1);
+      flits_to_send[0]--;
+      case (kind)
+        0: copy.bytes = damage_correctable(copy.bytes, 1);
+        1: copy.bytes = damage_correctable(copy.bytes, 3);
+        2: copy.bytes = damage_uncorrectable(copy.bytes);
+        3: copy.bytes = damage_crc(copy.bytes);
+        4: begin
+          // Correctable error in the header and the CRC bytes at once
+          copy.bytes[8*0 +: 8]   ^= 8'h40;
+          copy.bytes[8*244 +: 8] ^= 8'h11;
+        end
+        default: begin
+          // Bad flit whose first replay is bad again: the NAK stays outstanding
+          copy.bytes = damage_uncorrectable(copy.bytes);
+          error_fec[0] = 1000;
+        end
+      endcase
+      inject_queue[0].push_back(copy);
+      wait_link_cycles(24);
+      error_fec[0] = 0;
+      drain(3000, $sformatf("fec_crc round %0d", round));
+    end
+
+    if (expected_events[0][EVENT_CORRECTED] == 0 || expected_events[0][EVENT_UNCORRECTABLE] == 0 ||
+        expected_events[0][EVENT_CRC_ERROR] == 0 || observed_naks[0] == 0)
+      fail("fec_crc stimulus missed an error kind");
+    check_drained("fec_crc");
+    check_counters("fec_crc");
+  endtask
+
+  task automatic run_replay_load();
+    copy_t copy;
+    real   baseline;
+    real   after;
+    real   worst_after;
+    int    recovered;
+    int    bad_uid;
+    int    later;
+
+    enable_link(2, 6);
+    set_all_profiles();
+    measure_from[0]  = 8;
+    measure_count[0] = 80;
+    flits_to_send[0] = 400;
+    nak_delay_min[0] = 1;
+    nak_delay_max[0] = 2;
+    while (new_flit_count[0] < 99)
+      @(posedge link_clk);
+
+    // Flit 100 fails under full load and the following flits are held
+    copy = new_sequenced(0, 1);
+    flits_to_send[0]--;
+    bad_uid = copy.uid;
+    copy.bytes = damage_uncorrectable(copy.bytes);
+    inject_queue[0].push_back(copy);
+    wait_link_cycles(60);
+    filler_rate[0]   = 200;
+    nop_share[0]     = 1000;
+    flits_to_send[0] = 200;
+    drain(8000, "replay_load");
+    void'(cycles_per_flit(0, baseline));
+
+    // Latency of the flits behind the replayed one, until it is back to normal
+    worst_after = 0.0;
+    recovered   = -1;
+    later       = 0;
+    for (int uid = bad_uid; uid < next_uid; uid++) begin
+      if (!done_time.exists(uid) || uid_link[uid] != 0)
+        continue;
+      after = (done_time[uid] - pin_time[uid]) / link_period;
+      if (after > worst_after)
+        worst_after = after;
+      if (recovered < 0 && later > 0 && after <= baseline + 1.0)
+        recovered = later;
+      later++;
+    end
+    $display("FIGURE replay_latency_cycles %0.2f", worst_after);
+    $display("FIGURE replay_recovery_flits %0d", recovered);
+    if (observed_naks[0] == 0)
+      fail("replay_load: the failed flit drew no NAK");
+    if (recovered < 0 || recovered > 150)
+      fail($sformatf("replay_load: latency did not return to %0.2f cycles after the replay", baseline));
+    check_drained("replay_load");
+    check_counters("replay_load");
+  endtask
+
+  task automatic run_window_full();
+    copy_t copy;
+
+    enable_link(2, 6);
+    set_all_profiles();
+    flits_to_send[0] = 40;
+    drain(2000, "window_full start");
+
+    // A NAK answered late lets the window fill and flits run past it
+    max_outstanding[0] = 3 * window_entries;
+    nak_delay_min[0]   = 90;
+    nak_delay_max[0]   = 100;
+    @(posedge link_clk);
+    copy = new_sequenced(0, 1);
+    copy.bytes = damage_uncorrectable(copy.bytes);
+    inject_queue[0].push_back(copy);
+    flits_to_send[0] = 160;
+    drain(12000, "window_full");
+    if (observed_replays[0] == 0)
+      fail("window_full: no standard replay was requested");
+
+    // Every NAK turns into a standard replay above the window size
+    disable_link();
+    enable_link(2, 40);
+    set_all_profiles();
+    flits_to_send[0] = 30;
+    error_fec[0]     = 40;
+    drain(8000, "window_full threshold");
+    check_drained("window_full");
+    check_counters("window_full");
+  endtask
+
+  task automatic run_rwd_cross();
+    for (int width = 2; width >= 0; width--) begin
+      if (width != 2)
+        disable_link();
+      enable_link(width, 6);
+      set_all_profiles();
+      for (int link = 0; link < link_count; link++) begin
+        mix_request[link]   = 15;
+        mix_data[link]      = 50;
+        mix_response[link]  = 15;
+        mix_empty[link]     = 20;
+        rwd_slot0_owed[link] = 0;
+        for (int slot = 0; slot < SLOTS_PER_FLIT; slot++)
+          rwd_header_at[link][slot] = 0;
+        flits_to_send[link] = (width == 2) ? 160 : 60;
+        gap_rate[link]      = 100;
+        gap_max[link]       = 3;
+      end
+      drain(8000, "rwd_cross");
+      for (int link = 0; link < link_count; link++) begin
+        if (rwd_header_at[link][5] + rwd_header_at[link][6] + rwd_header_at[link][7] == 0)
+          fail($sformatf("rwd_cross: width %0d link %0d never had data across a beat", width, link));
+        if (rwd_header_at[link][12] + rwd_header_at[link][13] + rwd_header_at[link][14] == 0)
+          fail($sformatf("rwd_cross: width %0d link %0d never had data across a flit", width, link));
+        if (rwd_slot0_owed[link] == 0)
+          fail($sformatf("rwd_cross: width %0d link %0d never had a header in slot 0 with data owed",
+                         width, link));
+      end
+      check_drained("rwd_cross");
+      check_counters("rwd_cross");
+    end
+  endtask
+
+  // Withheld classes stop at exactly the crossbar's credits; the rest flow
+  task automatic run_class_hold();
+    int baseline [4][3];
+    int during [4][3];
+
+    enable_link(0, 6);
+    set_all_profiles();
+    for (int link = 0; link < 4; link++) begin
+      mix_empty[link]     = 10;
+      flits_to_send[link] = 150;
+    end
+    wait_link_cycles(100);
+    hold_class[3*1 + int'(CLASS_RWD)] = 1;
+    hold_class[3*3 + int'(CLASS_REQ)] = 1;
+    for (int link = 0; link < 4; link++)
+      for (int c = 0; c < 3; c++)
+        baseline[link][c] = delivered[link][c];
+    wait_link_cycles(700);
+    for (int link = 0; link < 4; link++)
+      for (int c = 0; c < 3; c++)
+        during[link][c] = delivered[link][c] - baseline[link][c];
+    for (int link = 0; link < 4; link++)
+      for (int c = 0; c < 3; c++) begin
+        if (hold_class[3*link + c]) begin
+          if (xbar_credit[3*link + c] != 0)
+            fail($sformatf("class_hold: link %0d class %0d stopped with %0d crossbar credits unused",
+                           link, c, xbar_credit[3*link + c]));
+        end else if (during[link][c] < 20) begin
+          fail($sformatf("class_hold: link %0d class %0d moved only %0d slots while others were held",
+                         link, c, during[link][c]));
+        end
+      end
+    hold_class[3*1 + int'(CLASS_RWD)] = 0;
+    hold_class[3*3 + int'(CLASS_REQ)] = 0;
+    drain(12000, "class_hold");
+    check_drained("class_hold");
+    check_counters("class_hold");
+  endtask
+
+  task automatic run_link_reset();
+    logic [31:0] value;
+    bit          read_done;
+
+    enable_link(2, 6);
+    set_all_profiles();
+    flits_to_send[0] = 2000;
+    error_correct[0] = 30;
+    wait_link_cycles(300);
+
+    // Counter read in flight when the link reset starts
+    hold_class[int'(CLASS_REQ)]            = 1;
+    release_on_link_reset[int'(CLASS_REQ)] = 1;
+    read_done = 0;
+    fork
+      begin
+        ahb_read(counter_address(0, EVENT_CORRECTED), value);
+        read_done = 1;
+      end
+    join_none
+    @(posedge fabric_clk);
+    link_reset_request = 10;
+    @(link_reset_released);
+
+    // First fabric cycle after the reset: held credits return, STATUS is read
+    @(posedge fabric_clk);
+    if (!read_done) begin
+      fail("link_reset: counter read pending at the reset start has not ended");
+      wait (read_done);
+      @(posedge fabric_clk);
+    end
+    ahb_transfer(1'b0, REG_STATUS, 32'd0, 3'd2);
+    if (ahb_error)
+      fail("link_reset: STATUS read after the reset answered with ERROR");
+    wait_status(1'b0);
+    wait_link_cycles(4);
+    @(posedge link_clk);
+    for (int link = 0; link < link_count; link++) begin
+      reset_partner(link);
+      last_progress[link] = link_cycle;
+      partner_up[link] = 1;
+    end
+    set_all_profiles();
+    flits_to_send[0] = 300;
+    error_correct[0] = 30;
+    drain(6000, "link_reset");
+    check_flushes("link_reset");
+    credit_audit("link_reset");
+    check_drained("link_reset");
+    check_counters("link_reset");
+  endtask
+
+  task automatic run_fabric_reset();
+    logic [31:0] value;
+
+    enable_link(2, 6);
+    set_all_profiles();
+    flits_to_send[0] = 2000;
+    wait_link_cycles(300);
+
+    fabric_reset_request = 10;
+    @(fabric_reset_released);
+
+    // First fabric cycle after the reset: credits are granted by the model, status read here
+    ahb_transfer(1'b0, REG_STATUS, 32'd0, 3'd2);
+    if (ahb_error)
+      fail("fabric_reset: STATUS read after the reset answered with ERROR");
+    if (ahb_read_data[0] !== 1'b1)
+      fail($sformatf("fabric_reset: STATUS reads %08h after the reset, the link is held in reset",
+                     ahb_read_data));
+    if (ahb_wait > 2)
+      fail($sformatf("fabric_reset: STATUS read waited %0d cycles while the link is in reset", ahb_wait));
+    expect_register(REG_CTRL, 32'h0000_3F07, 32'h0000_0604, "fabric_reset CTRL default");
+    expect_register(counter_address(0, EVENT_CORRECTED), 32'hFFFF_FFFF, 32'd0,
+                    "fabric_reset counter while in reset");
+
+    // Software enables the link again, now as four x4 links
+    enable_link(0, 6);
+    set_all_profiles();
+    for (int link = 0; link < 4; link++)
+      flits_to_send[link] = 40;
+    drain(6000, "fabric_reset");
+    check_flushes("fabric_reset");
+    credit_audit("fabric_reset");
+    check_drained("fabric_reset");
+    check_counters("fabric_reset");
+  endtask
+
+  // Hold every class, send more than the crossbar grants, and expect exactly
+  // the granted number of slots: lost or invented credits show up here.
+  task automatic credit_audit(string what);
+    int granted [12];
+    int baseline  [12];
+    int index;
+
+    for (int i = 0; i < 12; i++) begin
+      hold_class[i] = 1;
+    end
+    wait_link_cycles(20);
+    for (int i = 0; i < 12; i++) begin
+      granted[i] = xbar_credit[i];
+      baseline[i]  = (i / 3 < link_count) ? delivered[i / 3][i % 3] : 0;
+    end
+    for (int link = 0; link < link_count; link++) begin
+      mix_request[link]   = 30;
+      mix_data[link]      = 20;
+      mix_response[link]  = 30;
+      flits_to_send[link] = 30;
+    end
+    wait_link_cycles(600);
+    for (int link = 0; link < link_count; link++)
+      for (int c = 0; c < 3; c++) begin
+        index = 3 * link + c;
+        if (delivered[link][c] - baseline[index] != granted[index])
+          fail($sformatf("%s: link %0d class %0d sent %0d slots on %0d crossbar credits", what,
+                         link, c, delivered[link][c] - baseline[index], granted[index]));
+      end
+    for (int i = 0; i < 12; i++)
+      hold_class[i] = 0;
+    drain(6000, what);
+  endtask
+
+  task automatic run_registers();
+    logic [31:0] value;
+    int          clear_cycle;
+    int          after_clear;
+    int          before_clear;
+
+    // Defaults, held in reset
+    wait_status(1'b1);
+    expect_register(REG_CTRL,   32'h0000_3F07, 32'h0000_0604, "CTRL default");
+    expect_register(REG_QSPLIT, 32'h0000_FFFF, 32'h0000_4020, "QSPLIT default");
+    expect_register(REG_STATUS, 32'h0000_0001, 32'h0000_0001, "STATUS held in reset");
+    expect_register(REG_COUNTER_CLEAR, 32'hFFFF_FFFF, 32'd0, "COUNTER_CLEAR reads zero");
+    for (int i = 0; i < LINKS * EVENTS; i++) begin
+      ahb_read(REG_COUNTER + 12'(4 * i), value);
+      if (value != 0 || ahb_wait > 2)
+        fail($sformatf("counter %0d in reset reads %0d after %0d wait cycles", i, value, ahb_wait));
+    end
+
+    // Unmapped addresses and the size check
+    ahb_write(12'h020, 32'hFFFF_FFFF);
+    expect_register(12'h020, 32'hFFFF_FFFF, 32'd0, "unmapped address");
+    expect_register(12'h0A0, 32'hFFFF_FFFF, 32'd0, "unmapped address above the counters");
+    @(posedge fabric_clk);
+    ahb_transfer(1'b1, REG_CTRL, 32'h0000_0002, 3'd0);
+    if (!ahb_error)
+      fail("byte write to CTRL not answered with ERROR");
+    @(posedge fabric_clk);
+    ahb_transfer(1'b0, REG_QSPLIT, 32'd0, 3'd1);
+    if (!ahb_error)
+      fail("halfword read of QSPLIT not answered with ERROR");
+    expect_register(REG_CTRL, 32'h0000_3F07, 32'h0000_0604, "CTRL after refused byte write");
+
+    // Field checks while the link is held in reset
+    ahb_write(REG_CTRL, ctrl_value(1'b0, 3, 6));
+    expect_register(REG_CTRL, 32'h0000_3F07, ctrl_value(1'b0, 2, 6), "WIDTH 3 refused");
+    ahb_write(REG_QSPLIT, 32'h0000_1E64);
+    expect_register(REG_QSPLIT, 32'h0000_FFFF, 32'h0000_4020, "QSPLIT with sum above 120 refused");
+    ahb_write(REG_QSPLIT, 32'h0000_4003);
+    expect_register(REG_QSPLIT, 32'h0000_FFFF, 32'h0000_4020, "QSPLIT field below 4 refused");
+    ahb_write(REG_QSPLIT, 32'h0000_5010);
+    expect_register(REG_QSPLIT, 32'h0000_FFFF, 32'h0000_5010, "QSPLIT taken");
+    queue_rows[0] = 16;
+    queue_rows[1] = 80;
+    queue_rows[2] = CREDIT_DEPTH - 96;
+
+    // Enable and fields in one write, then the lock
+    enable_link(2, 12);
+    expect_register(REG_CTRL, 32'h0000_3F07, ctrl_value(1'b1, 2, 12), "CTRL enable with fields");
+    ahb_write(REG_CTRL, ctrl_value(1'b1, 0, 30));
+    expect_register(REG_CTRL, 32'h0000_3F07, ctrl_value(1'b1, 2, 12), "CTRL fields locked");
+    ahb_write(REG_QSPLIT, 32'h0000_4020);
+    expect_register(REG_QSPLIT, 32'h0000_FFFF, 32'h0000_5010, "QSPLIT locked");
+    expect_register(REG_STATUS, 32'h0000_0001, 32'h0000_0000, "STATUS out of reset");
+
+    // Traffic on the new split, every flit corrected, and a clear in mid-stream
+    set_all_profiles();
+    error_correct[0] = 1000;
+    flits_to_send[0] = 240;
+    wait_link_cycles(160);
+    @(posedge fabric_clk);
+    before_clear = expected_events[0][EVENT_CORRECTED];
+    ahb_transfer(1'b1, REG_COUNTER_CLEAR, 32'h0000_0001, 3'd2);
+    clear_cycle = expected_events[0][EVENT_CORRECTED];
+    drain(4000, "registers clear");
+    after_clear = expected_events[0][EVENT_CORRECTED];
+    ahb_read(counter_address(0, EVENT_CORRECTED), value);
+    if (int'(value) > after_clear - before_clear + 10 || int'(value) < after_clear - clear_cycle - 10)
+      fail($sformatf("corrected counter reads %0d after a clear in mid-stream, expected %0d to %0d",
+                     value, after_clear - clear_cycle - 10, after_clear - before_clear + 10));
+    expected_events[0][EVENT_CORRECTED] = int'(value);
+    check_drained("registers x16");
+    check_counters("registers x16");
+
+    // Width x16 to x8 to x4 through a link reset
+    for (int width = 1; width >= 0; width--) begin
+      disable_link();
+      expect_register(REG_CTRL, 32'h0000_0001, 32'd0, "CTRL disabled");
+      enable_link(width, 6);
+      expect_register(REG_CTRL, 32'h0000_3F07, ctrl_value(1'b1, width, 6), "CTRL new width");
+      set_all_profiles();
+      for (int link = 0; link < link_count; link++) begin
+        flits_to_send[link] = 30;
+        error_correct[link] = 100;
+      end
+      drain(6000, "registers width");
+      check_drained("registers width");
+      check_counters("registers width");
+    end
+  endtask
+
+  task automatic run_random();
+    enable_link(2, 6);
+    set_all_profiles();
+    mix_empty[0]      = 15;
+    filler_rate[0]    = 80;
+    nop_share[0]      = 600;
+    gap_rate[0]       = 30;
+    gap_max[0]        = 3;
+    error_correct[0]  = 30;
+    error_fec[0]      = 8;
+    error_crc[0]      = 8;
+    repeat_rate[0]    = 15;
+    type3_rate[0]     = 100;
+    nak_delay_min[0]  = 1;
+    nak_delay_max[0]  = 30;
+    flits_to_send[0]  = 1150;
+    drain(40000, "random");
+    if (next_abs[0] < 1100)
+      fail("random: sequence numbers did not wrap");
+    check_drained("random");
+    check_counters("random");
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+
+  initial begin
+    string model_fault;
+    real   period_ns;
+
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.0;
+    link_period   = period_ns;
+    fabric_period = 0.909;
+    random_state  = 64'h9E37_79B9_7F4A_7C15 ^ longint'(seed);
+    error_count   = 0;
+    first_error   = "";
+    link_cycle    = 0;
+    fabric_cycle  = 0;
+    next_uid      = 1;
+    dropped_partial = 0;
+
+    queue_rows[0] = 32;
+    queue_rows[1] = 64;
+    queue_rows[2] = CREDIT_DEPTH - 96;
+    set_width(2);
+    replay_threshold = 6;
+    for (int link = 0; link < 4; link++) begin
+      classifier[link]    = new();
+      credit_serial[link] = 4096 * link;
+      epoch[link]         = 0;
+      flush_needed[link]  = 0;
+      flush_seen[link]    = 0;
+      down_cycle[link]    = 0;
+      partner_up[link]    = 0;
+      set_profile(link);
+      reset_partner(link);
+    end
+    for (int i = 0; i < 12; i++) begin
+      hold_class[i] = 0;
+      return_due[i] = 0;
+      xbar_credit[i] = 0;
+    end
+    link_reset_request   = 0;
+    link_reset_left      = 0;
+    link_release_seen    = 0;
+    for (int i = 0; i < 12; i++)
+      release_on_link_reset[i] = 0;
+    fabric_reset_request = 0;
+    fabric_reset_left    = 0;
+
+    scan_en           = 1'b0;
+    test_mode         = 1'b0;
+    scan_in           = '0;
+    phy_rx_data       = '0;
+    phy_rx_valid      = '0;
+    phy_rx_flit_start = '0;
+    xbar_credit_valid = '0;
+    xbar_credit_count = '0;
+    ahb_hsel          = 1'b0;
+    ahb_haddr         = '0;
+    ahb_htrans        = 2'b00;
+    ahb_hwrite        = 1'b0;
+    ahb_hsize         = 3'd2;
+    ahb_hwdata        = '0;
+
+    model_fault = self_check(seed);
+    if (model_fault != "")
+      fail($sformatf("reference model: %s", model_fault));
+
+    power_on_reset();
+
+    case (test_name)
+      "workload":     run_workload();
+      "x8_stream":    run_x8_stream();
+      "x4_phases":    run_x4_phases();
+      "fec_crc":      run_fec_crc();
+      "replay_load":  run_replay_load();
+      "window_full":  run_window_full();
+      "rwd_cross":    run_rwd_cross();
+      "class_hold":   run_class_hold();
+      "link_reset":   run_link_reset();
+      "fabric_reset": run_fabric_reset();
+      "registers":    run_registers();
+      "random":       run_random();
+      default:        fail($sformatf("unknown run %s", test_name));
+    endcase
+
+    finish_run();
+  end
+
+  task automatic finish_run();
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors, first: %s", error_count, first_error);
+    $finish;
+  endtask
+
+  // Watchdog on simulated time and on the error count
+  initial begin
+    #(100000.0);
+    fail($sformatf("watchdog: run %s did not finish", test_name));
+    finish_run();
+  end
+
+  always @(posedge link_clk)
+    if (error_count > MAX_ERRORS)
+      finish_run();
+
+endmodule
