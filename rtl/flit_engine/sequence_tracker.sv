@@ -1,0 +1,406 @@
+// ============================================================================
+// sequence_tracker.sv : sequence numbers, replay window and acknowledgements
+// ============================================================================
+
+module sequence_tracker
+  import kamenz_pkg::*;
+(
+  input  logic                   link_clk,
+  input  logic                   link_rst_n,
+  input  logic [1:0]             cfg_width,
+  input  logic [5:0]             cfg_replay_threshold,
+
+  input  logic                   first_load,
+  input  logic                   second_load,
+  input  logic [SEQ_W-1:0]       flit_seq,
+  input  logic                   flit_nop,
+  input  logic                   flit_payload,
+  input  logic [15:0]            flit_credit,
+  input  logic                   fec_fixed,
+  input  logic                   fec_bad,
+  input  logic                   crc_match,
+
+  input  logic                   out_valid,
+  input  logic                   out_ready,
+  input  logic                   out_last,
+  input  logic [SEQ_W-1:0]       out_seq,
+
+  output logic [1:0]             first_action,
+  output logic [1:0]             final_action,
+  output logic                   final_good,
+
+  output logic                   release_valid,
+  output logic [SEQ_W-1:0]       release_seq,
+  output logic                   tx_ack_valid,
+  output logic [SEQ_W-1:0]       tx_ack_seq,
+  output logic                   tx_nak_valid,
+  output logic [SEQ_W-1:0]       tx_nak_seq,
+  output logic                   tx_replay_valid,
+  output logic [SEQ_W-1:0]       tx_replay_seq,
+  output logic                   tx_rx_credit_valid,
+  output logic [15:0]            tx_rx_credit,
+  output logic [EVENTS-1:0]      status_event
+);
+
+  localparam int ENTRIES = 32;
+  localparam int ENTRY_W = 5;
+
+  // ==========================================================================
+  // Width
+  // ==========================================================================
+
+  logic               wide;
+  logic [ENTRY_W-1:0] entry_mask;
+  logic [ENTRIES-1:0] window_mask;
+  logic [5:0]         window_size;
+  logic [2:0]         release_spacing;
+
+  always_comb begin
+    case (cfg_width)
+      WIDTH_X16: begin
+        entry_mask      = 5'd31;
+        window_size     = 6'd32;
+        release_spacing = 3'd1;
+      end
+      WIDTH_X8: begin
+        entry_mask      = 5'd15;
+        window_size     = 6'd16;
+        release_spacing = 3'd3;
+      end
+      default: begin
+        entry_mask      = 5'd7;
+        window_size     = 6'd8;
+        release_spacing = 3'd7;
+      end
+    endcase
+  end
+
+  assign wide = (cfg_width == WIDTH_X16);
+
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_window_mask
+    assign window_mask[entry] = ((ENTRY_W'(entry) & ~entry_mask) == '0);
+  end
+
+  // ==========================================================================
+  // Window state
+  // ==========================================================================
+
+  // received and received_nop are indexed by distance from the expected
+  // number, so accepting in order shifts them down. pending and held are
+  // indexed by entry, sequence number modulo the window size.
+  logic [SEQ_W-1:0]        expected;
+  logic [ENTRIES-1:0]      received;
+  logic [ENTRIES-1:0]      received_nop;
+  logic [ENTRIES-1:0]      pending;
+  logic [ENTRIES-1:0]      held;
+  logic                    request_outstanding;
+  logic [ENTRY_W-1:0]      run_length;
+  logic [5:0]              free_entries;
+
+  logic [SEQ_W-1:0]        release_pointer;
+  logic [2:0]              release_pace;
+  logic [RELEASE_HOLD-1:0] hold_valid;
+  logic [RELEASE_HOLD-1:0][ENTRY_W-1:0] hold_entry;
+  logic                    handed_valid;
+  logic [SEQ_W-1:0]        handed_seq;
+
+  // Run of received flits behind the expected one, and free entries.
+  // Both are registered a cycle after the state they read; the state
+  // changes at most once per flit time, which is two cycles or more.
+  function automatic logic [5:0] count_ones(input logic [ENTRIES-1:0] vector);
+    logic [15:0][1:0] pairs;
+    logic [7:0][2:0]  quads;
+    logic [3:0][3:0]  octets;
+    logic [1:0][4:0]  halves;
+    for (int index = 0; index < 16; index++) begin
+      pairs[index] = 2'(vector[2 * index]) + 2'(vector[2 * index + 1]);
+    end
+    for (int index = 0; index < 8; index++) begin
+      quads[index] = 3'(pairs[2 * index]) + 3'(pairs[2 * index + 1]);
+    end
+    for (int index = 0; index < 4; index++) begin
+      octets[index] = 4'(quads[2 * index]) + 4'(quads[2 * index + 1]);
+    end
+    for (int index = 0; index < 2; index++) begin
+      halves[index] = 5'(octets[2 * index]) + 5'(octets[2 * index + 1]);
+    end
+    return 6'(halves[0]) + 6'(halves[1]);
+  endfunction
+
+  logic [ENTRIES-1:0] run_prefix;
+  logic [ENTRY_W-1:0] run_count;
+  logic [5:0]         busy_count;
+  logic [5:0]         nop_count;
+
+  assign run_prefix[0] = 1'b0;
+
+  for (genvar index = 1; index < ENTRIES; index++) begin : g_run
+    assign run_prefix[index] = &received[index:1];
+  end
+
+  // At most 31, the prefix of bit 0 being zero
+  assign run_count  = ENTRY_W'(count_ones(run_prefix));
+  assign busy_count = count_ones((pending | held) & window_mask);
+  assign nop_count  = count_ones(received_nop);
+
+  always_ff @(posedge link_clk) begin
+    run_length   <= run_count;
+    free_entries <= window_size - busy_count - nop_count;
+  end
+
+  // ==========================================================================
+  // First beat: tentative decision
+  // ==========================================================================
+
+  logic [SEQ_W-1:0]   distance;
+  logic [SEQ_W-1:0]   release_distance;
+  logic [ENTRY_W-1:0] entry;
+  logic               in_order;
+  logic               in_window;
+  logic               behind;
+  logic               entry_free;
+  logic               window_empty;
+  logic               bypass;
+  logic               store_first;
+
+  assign distance         = flit_seq - expected;
+  assign release_distance = flit_seq - release_pointer;
+  assign entry            = flit_seq[ENTRY_W-1:0] & entry_mask;
+
+  assign in_order  = (distance == '0);
+  assign in_window = !in_order && (distance[SEQ_W-1:ENTRY_W] == '0) && ((distance[ENTRY_W-1:0] & ~entry_mask) == '0);
+  assign behind    = distance[SEQ_W-1];
+
+  // An entry is taken while a flit waits in it, while it is held after its
+  // release, and until the release pointer has passed its previous flit.
+  assign entry_free = !received[distance[ENTRY_W-1:0]]
+                   && !pending[entry]
+                   && !held[entry]
+                   && (release_distance[SEQ_W-1:ENTRY_W] == '0)
+                   && ((release_distance[ENTRY_W-1:0] & ~entry_mask) == '0);
+
+  assign window_empty = (received == '0) && (pending == '0) && (held == '0);
+  assign bypass       = wide && window_empty && in_order && flit_payload;
+  assign store_first  = flit_payload && entry_free && (in_window || (in_order && !bypass));
+
+  always_comb begin
+    if (bypass) begin
+      first_action = ACTION_BYPASS;
+    end else if (store_first) begin
+      first_action = ACTION_STORE;
+    end else begin
+      first_action = ACTION_DROP;
+    end
+  end
+
+  logic               flit_in_order;
+  logic               flit_in_window;
+  logic               flit_beyond;
+  logic               flit_entry_free;
+  logic               flit_bypass;
+  logic [ENTRY_W-1:0] flit_entry;
+  logic [ENTRY_W-1:0] flit_distance;
+  logic               flit_is_nop;
+  logic               flit_is_payload;
+  logic               flit_fec_fixed;
+  logic               flit_fec_bad;
+
+  always_ff @(posedge link_clk) begin
+    if (first_load) begin
+      flit_in_order   <= in_order;
+      flit_in_window  <= in_window;
+      flit_beyond     <= !in_order && !in_window && !behind;
+      flit_entry_free <= entry_free;
+      flit_bypass     <= bypass;
+      flit_entry      <= entry;
+      flit_distance   <= distance[ENTRY_W-1:0];
+      flit_is_nop     <= flit_nop;
+      flit_is_payload <= flit_payload;
+      flit_fec_fixed  <= fec_fixed;
+      flit_fec_bad    <= fec_bad;
+    end
+  end
+
+  // ==========================================================================
+  // Last beat: verdict and the four erratum terms
+  // ==========================================================================
+
+  logic good;
+  logic payload_in_order;
+  logic nop_in_order;
+  logic expected_advance;
+  logic ack_request;
+  logic received_set;
+  logic store_tag;
+  logic sequenced;
+  logic hole_seen;
+  logic overrun;
+  logic jammed;
+  logic request_needed;
+  logic nak_send;
+  logic replay_send;
+  logic credit_report;
+
+  assign good             = !flit_fec_bad && crc_match;
+  assign payload_in_order = good && flit_in_order && flit_is_payload && (flit_bypass || flit_entry_free);
+  assign nop_in_order     = good && flit_in_order && flit_is_nop;
+
+  assign expected_advance = payload_in_order || nop_in_order;
+  assign ack_request      = payload_in_order || nop_in_order;
+  assign received_set     = good && flit_in_window && flit_entry_free && (flit_is_payload || flit_is_nop);
+  assign store_tag        = good && flit_is_payload && flit_entry_free && (flit_in_window || (flit_in_order && !flit_bypass));
+
+  assign final_good = good;
+
+  always_comb begin
+    if (store_tag) begin
+      final_action = ACTION_STORE;
+    end else if (payload_in_order && flit_bypass) begin
+      final_action = ACTION_BYPASS;
+    end else begin
+      final_action = ACTION_DROP;
+    end
+  end
+
+  // NAK or standard replay, at most one per expected number
+  assign sequenced      = flit_is_payload || flit_is_nop;
+  assign hole_seen      = good && sequenced && flit_in_window;
+  assign overrun        = good && sequenced && flit_beyond;
+  assign jammed         = good && flit_is_payload && flit_in_order && !flit_bypass && !flit_entry_free;
+  assign request_needed = !request_outstanding && (hole_seen || !good || overrun || jammed);
+  assign nak_send       = request_needed && (hole_seen || !good) && (free_entries >= cfg_replay_threshold);
+  assign replay_send    = request_needed && !nak_send;
+
+  assign credit_report  = payload_in_order || nop_in_order || received_set;
+
+  // ==========================================================================
+  // Release
+  // ==========================================================================
+
+  logic               release_active;
+  logic [ENTRY_W-1:0] release_entry;
+  logic               release_waiting;
+  logic               release_blocked;
+  logic               release_now;
+  logic               release_skip;
+
+  assign release_active  = (release_pointer != expected);
+  assign release_entry   = release_pointer[ENTRY_W-1:0] & entry_mask;
+  assign release_waiting = pending[release_entry];
+
+  // Beat 1 must have left the engine a full cycle before its release, so
+  // that the receive buffer has written both rows before it reads them.
+  assign release_blocked = (out_valid && out_last && out_seq == release_pointer)
+                        || (handed_valid && handed_seq == release_pointer);
+
+  assign release_now  = release_active && release_waiting && !release_blocked && (release_pace == '0);
+  assign release_skip = release_active && !release_waiting;
+
+  // ==========================================================================
+  // State update
+  // ==========================================================================
+
+  logic [ENTRIES-1:0] distance_bit;
+  logic [ENTRIES-1:0] entry_bit;
+  logic [ENTRIES-1:0] release_bit;
+  logic [ENTRIES-1:0] expire_bit;
+
+  assign distance_bit = ENTRIES'(1) << flit_distance;
+  assign entry_bit    = ENTRIES'(1) << flit_entry;
+  assign release_bit  = release_now ? (ENTRIES'(1) << release_entry) : '0;
+  assign expire_bit   = hold_valid[RELEASE_HOLD-1] ? (ENTRIES'(1) << hold_entry[RELEASE_HOLD-1]) : '0;
+
+  always_ff @(posedge link_clk) begin
+    if (!link_rst_n) begin
+      expected            <= '0;
+      received            <= '0;
+      received_nop        <= '0;
+      request_outstanding <= 1'b0;
+    end else if (second_load) begin
+      if (expected_advance) begin
+        expected            <= expected + SEQ_W'(run_length) + 1'b1;
+        received            <= received >> ({1'b0, run_length} + 6'd1);
+        received_nop        <= received_nop >> ({1'b0, run_length} + 6'd1);
+        request_outstanding <= 1'b0;
+      end else begin
+        if (received_set) begin
+          received     <= received | distance_bit;
+          received_nop <= received_nop | (distance_bit & {ENTRIES{flit_is_nop}});
+        end
+        if (nak_send || replay_send) begin
+          request_outstanding <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge link_clk) begin
+    if (!link_rst_n) begin
+      pending <= '0;
+      held    <= '0;
+    end else begin
+      pending <= (pending & ~release_bit) | (entry_bit & {ENTRIES{second_load && store_tag}});
+      held    <= (held & ~expire_bit) | release_bit;
+    end
+  end
+
+  always_ff @(posedge link_clk) begin
+    if (!link_rst_n) begin
+      release_pointer <= '0;
+      release_pace    <= '0;
+      hold_valid      <= '0;
+      handed_valid    <= 1'b0;
+      release_valid   <= 1'b0;
+    end else begin
+      if (release_now || release_skip) begin
+        release_pointer <= release_pointer + 1'b1;
+      end
+      if (release_now) begin
+        release_pace <= release_spacing;
+      end else if (release_pace != '0) begin
+        release_pace <= release_pace - 1'b1;
+      end
+      hold_valid    <= {hold_valid[RELEASE_HOLD-2:0], release_now};
+      handed_valid  <= out_valid && out_ready && out_last;
+      release_valid <= release_now;
+    end
+  end
+
+  always_ff @(posedge link_clk) begin
+    hold_entry  <= {hold_entry[RELEASE_HOLD-2:0], release_entry};
+    handed_seq  <= out_seq;
+    release_seq <= release_pointer;
+  end
+
+  // ==========================================================================
+  // Transmit layer and status
+  // ==========================================================================
+
+  always_ff @(posedge link_clk) begin
+    if (!link_rst_n) begin
+      tx_ack_valid       <= 1'b0;
+      tx_nak_valid       <= 1'b0;
+      tx_replay_valid    <= 1'b0;
+      tx_rx_credit_valid <= 1'b0;
+      status_event       <= '0;
+    end else begin
+      tx_ack_valid       <= second_load && ack_request;
+      tx_nak_valid       <= second_load && nak_send;
+      tx_replay_valid    <= second_load && replay_send;
+      tx_rx_credit_valid <= second_load && credit_report;
+      status_event[EVENT_CORRECTED]     <= second_load && good && flit_fec_fixed;
+      status_event[EVENT_UNCORRECTABLE] <= second_load && flit_fec_bad;
+      status_event[EVENT_CRC_ERROR]     <= second_load && !flit_fec_bad && !crc_match;
+      status_event[EVENT_NAK]           <= second_load && nak_send;
+      status_event[EVENT_REPLAY]        <= second_load && replay_send;
+    end
+  end
+
+  always_ff @(posedge link_clk) begin
+    tx_ack_seq    <= expected + SEQ_W'(run_length);
+    tx_nak_seq    <= expected;
+    tx_replay_seq <= expected;
+    tx_rx_credit  <= flit_credit;
+  end
+
+endmodule
