@@ -121,9 +121,9 @@ module ahb_registers
   // Register writes
   // ==========================================================================
 
-  // A write is applied at the end of its data phase. Reads are answered from
-  // the next register values, so a read in the cycle after a write returns
-  // what was written.
+  // A write is applied at the end of its data phase. A read in the same cycle
+  // is answered from the next register values, so it returns what was
+  // written.
   logic                write_phase;
   logic [2:0]          write_target;
   logic                lock_open;
@@ -185,15 +185,22 @@ module ahb_registers
   // Read data
   // ==========================================================================
 
+  // HRDATA follows the address bus whenever no counter read or error is in
+  // progress, and the master samples it only at the end of a read. This keeps
+  // HTRANS, HSIZE and HREADY off the data path. A QSPLIT read right behind an
+  // accepted QSPLIT write takes the written fields straight from HWDATA.
   logic [31:0] register_value;
 
   always_comb begin
-    case (word)
-      WORD_CTRL:   register_value = {18'd0, threshold_next, 5'd0, width_next, enable_next};
-      WORD_QSPLIT: register_value = {16'd0, rwd_rows_next, req_rows_next};
-      WORD_STATUS: register_value = {30'd0, flush_active, link_reset_status};
-      default:     register_value = 32'd0;
+    case (word[1:0])
+      WORD_CTRL[1:0]:   register_value = {18'd0, threshold_next, 5'd0, width_next, enable_next};
+      WORD_QSPLIT[1:0]: register_value = {16'd0, cfg_rwd_rows, cfg_req_rows};
+      WORD_STATUS[1:0]: register_value = {30'd0, flush_active, link_reset_status};
+      default:          register_value = 32'd0;
     endcase
+    if (word[9:2] != 8'd0) begin
+      register_value = 32'd0;
+    end
   end
 
   // ==========================================================================
@@ -251,17 +258,29 @@ module ahb_registers
     end
   end
 
+  // The QSPLIT field check is the last step before the flop, behind a select
+  // that depends only on the address and registered state
+  logic        qsplit_read;
+  logic [31:0] read_value;
+
+  assign qsplit_read = (word == WORD_QSPLIT) && write_phase && write_target[1] && lock_open && !read_pending && !error_first;
+
+  always_comb begin
+    read_value = ahb_hrdata;
+    if (read_abort) begin
+      read_value = '0;
+    end else if (read_done) begin
+      read_value = value_sync;
+    end else if (!read_pending && !error_first) begin
+      read_value = register_value;
+    end
+  end
+
   always_ff @(posedge fabric_clk) begin
-    if (!fabric_rst_n) begin
-      ahb_hrdata <= '0;
-    end else if (read_pending) begin
-      if (read_abort) begin
-        ahb_hrdata <= '0;
-      end else if (read_done) begin
-        ahb_hrdata <= value_sync;
-      end
-    end else if (!error_first && transfer && !ahb_hwrite && !size_error) begin
-      ahb_hrdata <= register_value;
+    if (qsplit_read && qsplit_valid) begin
+      ahb_hrdata <= {16'd0, ahb_hwdata[15:0]};
+    end else begin
+      ahb_hrdata <= read_value;
     end
   end
 

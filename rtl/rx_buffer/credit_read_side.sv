@@ -96,6 +96,7 @@ module credit_read_side
   logic [6:0]        row_last  [CLASSES];
   logic [QUEUES-1:0] available;
   logic [QUEUES-1:0] grant;
+  logic [QUEUES-1:0] grant_sent;
   logic [6:0]        row [QUEUES];
 
   assign row_first[0] = 7'd0;
@@ -111,6 +112,7 @@ module credit_read_side
       .fabric_rst_n     (fabric_rst_n),
       .link_in_reset    (link_in_reset),
       .read             (grant[queue]),
+      .read_sent        (grant_sent[queue]),
       .write_count_gray (write_count_sync[GRAY_W*queue +: GRAY_W]),
       .row_first        (row_first[queue % CLASSES]),
       .row_last         (row_last[queue % CLASSES]),
@@ -125,7 +127,6 @@ module credit_read_side
   // ==========================================================================
 
   logic [3*LINKS*8-1:0] credit_limit;
-  logic [QUEUES-1:0]    grant_sent;
 
   read_allocator u_read_allocator (
     .fabric_clk    (fabric_clk),

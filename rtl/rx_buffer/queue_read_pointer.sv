@@ -9,6 +9,7 @@ module queue_read_pointer
   input  logic              fabric_rst_n,
   input  logic              link_in_reset,
   input  logic              read,
+  input  logic              read_sent,
   input  logic [GRAY_W-1:0] write_count_gray,
   input  logic [6:0]        row_first,
   input  logic [6:0]        row_last,
@@ -17,12 +18,20 @@ module queue_read_pointer
   output logic [GRAY_W-1:0] read_count_gray
 );
 
+  // The registers take the grant one cycle late, from read_sent, so that the
+  // grant itself drives few loads. The current values are formed from the
+  // registers and read_sent ahead of the allocation.
   logic [GRAY_W-1:0] count;
-  logic [GRAY_W-1:0] count_next;
-  logic [GRAY_W-1:0] gray_next;
+  logic [GRAY_W-1:0] count_current;
+  logic [GRAY_W-1:0] count_after;
+  logic [GRAY_W-1:0] gray_current;
+  logic [GRAY_W-1:0] gray_after;
+  logic [6:0]        row_stored;
 
-  assign count_next = count + 1'b1;
-  assign gray_next  = count_next ^ (count_next >> 1);
+  assign count_current = count + GRAY_W'(read_sent);
+  assign count_after   = count_current + 1'b1;
+  assign gray_current  = count_current ^ (count_current >> 1);
+  assign gray_after    = count_after ^ (count_after >> 1);
 
   // ==========================================================================
   // Read count
@@ -35,9 +44,9 @@ module queue_read_pointer
     if (link_in_reset) begin
       count           <= '0;
       read_count_gray <= '0;
-    end else if (read) begin
-      count           <= count_next;
-      read_count_gray <= gray_next;
+    end else begin
+      count           <= count_current;
+      read_count_gray <= gray_current;
     end
   end
 
@@ -47,9 +56,9 @@ module queue_read_pointer
     if (link_in_reset) begin
       available <= 1'b0;
     end else if (read) begin
-      available <= write_count_gray != gray_next;
+      available <= write_count_gray != gray_after;
     end else begin
-      available <= write_count_gray != read_count_gray;
+      available <= write_count_gray != gray_current;
     end
   end
 
@@ -57,15 +66,20 @@ module queue_read_pointer
   // Row within the queue
   // ==========================================================================
 
+  always_comb begin
+    row = row_stored;
+    if (read_sent && (row_stored == row_last)) begin
+      row = row_first;
+    end else if (read_sent) begin
+      row = row_stored + 1'b1;
+    end
+  end
+
   always_ff @(posedge fabric_clk) begin
     if (!fabric_rst_n || link_in_reset) begin
-      row <= row_first;
-    end else if (read) begin
-      if (row == row_last) begin
-        row <= row_first;
-      end else begin
-        row <= row + 1'b1;
-      end
+      row_stored <= row_first;
+    end else begin
+      row_stored <= row;
     end
   end
 
