@@ -42,12 +42,12 @@ module repack_crossbar
   // k mod (8/L) of the next slot of every queue.
   logic [3:0][CLASSES-1:0][2:0] next_bank;
 
-  logic [POSITIONS-1:0]                   accept;
-  logic [POSITIONS-1:0][1:0]              position_link;
-  logic [POSITIONS-1:0][1:0]              position_class;
-  logic [POSITIONS-1:0][2:0]              rank;
-  logic [POSITIONS-1:0][2:0]              local_bank;
-  logic [POSITIONS-1:0][2:0]              bank;
+  logic [POSITIONS-1:0]                                accept;
+  logic [POSITIONS-1:0][1:0]                           position_link;
+  logic [POSITIONS-1:0][1:0]                           position_class;
+  logic [POSITIONS-1:0][2:0]                           rank;
+  logic [POSITIONS-1:0][2:0]                           local_bank;
+  logic [POSITIONS-1:0][2:0]                           bank;
   logic [CREDIT_BANKS-1:0][CLASSES-1:0][POSITIONS-1:0] select_next;
 
   always_comb begin

@@ -95,67 +95,76 @@ module slot_classifier
 
   logic                              header_group;
   logic                              flit_payload;
+  logic [POSITIONS-1:0]              payload;
   logic [POSITIONS-1:0]              present;
   logic [POSITIONS-1:0]              first_slot;
+  logic [POSITIONS-1:0][1:0]         format;
+  logic [POSITIONS-1:0]              rwd_format;
+  logic [POSITIONS-1:0]              data_slot;
   logic [POSITIONS-1:0]              class_valid;
   logic [POSITIONS-1:0][1:0]         class_code;
   logic [POSITIONS-1:0][OWED_MAX:0]  owed_out;
-  logic [1:0]                        format;
   logic [OWED_MAX:0]                 owed_running;
 
   // Flit type from the flit header in beat 0, pair 0
   assign header_group = position_active[0] & ~position_last[0];
   assign flit_payload = position_data[0][1:0] == FLIT_PAYLOAD;
 
+  // Slot formats and presence
   always_comb begin
-    owed_running = (OWED_MAX+1)'(1);
-    format       = FMT_EMPTY;
     for (int position = 0; position < POSITIONS; position++) begin
       first_slot[position] = (position == 0) & ~position_last[position];
       if (header_group && (3'(position) <= group_last)) begin
-        present[position] = position_active[position] & flit_payload;
+        payload[position] = position_active[position] & flit_payload;
       end else begin
-        present[position] = position_active[position] & payload_flit[position_link[position]];
+        payload[position] = position_active[position] & payload_flit[position_link[position]];
       end
+      present[position] = payload[position];
       if (position == POSITIONS - 1) begin
-        present[position] = present[position] & ~position_last[position];
+        present[position] = payload[position] & ~position_last[position];
       end
+      if (first_slot[position]) begin
+        format[position] = position_data[position][17:16];
+      end else begin
+        format[position] = position_data[position][1:0];
+      end
+      rwd_format[position] = format[position] == FMT_RWD;
+    end
+  end
 
+  // Owed count along the positions of each link group. A header is met
+  // where the count is zero, and a RWD header then owes the next four
+  // slots. Slot 0 is always a header and adds its data slots to whatever is
+  // still owed.
+  always_comb begin
+    owed_running = (OWED_MAX+1)'(1);
+    for (int position = 0; position < POSITIONS; position++) begin
       if ((3'(position) & group_last) == 3'd0) begin
         owed_running = owed[position_link[position]];
       end
-
+      data_slot[position] = ~first_slot[position] & ~owed_running[0];
       if (first_slot[position]) begin
-        format = position_data[position][17:16];
-      end else begin
-        format = position_data[position][1:0];
-      end
-
-      // Slot formats REQ, RWD and RSP are one above their classes
-      class_valid[position] = 1'b0;
-      class_code[position]  = CLASS_RWD;
-      if (format != FMT_EMPTY) begin
-        class_code[position] = format - 2'd1;
-      end
-
-      // Slot 0 is always a header, and a RWD header adds its data slots
-      // to whatever is still owed.
-      if (present[position] && first_slot[position]) begin
-        class_valid[position] = format != FMT_EMPTY;
-        if (format == FMT_RWD) begin
+        if (rwd_format[position]) begin
           owed_running = owed_running << RWD_DATA_SLOTS;
         end
-      end else if (present[position] && !owed_running[0]) begin
-        class_valid[position] = 1'b1;
-        class_code[position]  = CLASS_RWD;
-        owed_running          = owed_running >> 1;
-      end else if (present[position]) begin
-        class_valid[position] = format != FMT_EMPTY;
-        if (format == FMT_RWD) begin
-          owed_running = (OWED_MAX+1)'(1) << RWD_DATA_SLOTS;
-        end
+      end else begin
+        owed_running                 = owed_running >> 1;
+        owed_running[RWD_DATA_SLOTS] = owed_running[RWD_DATA_SLOTS] | (~data_slot[position] & rwd_format[position]);
+        owed_running[0]              = owed_running[0] | (~data_slot[position] & ~rwd_format[position]);
       end
       owed_out[position] = owed_running;
+    end
+  end
+
+  // Classes. Slot formats REQ, RWD and RSP are one above their classes.
+  always_comb begin
+    for (int position = 0; position < POSITIONS; position++) begin
+      class_valid[position] = present[position] & (data_slot[position] | (format[position] != FMT_EMPTY));
+      if (data_slot[position] || (format[position] == FMT_EMPTY)) begin
+        class_code[position] = CLASS_RWD;
+      end else begin
+        class_code[position] = format[position] - 2'd1;
+      end
     end
   end
 
@@ -165,11 +174,17 @@ module slot_classifier
 
   logic [3:0][OWED_MAX:0] owed_next;
 
+  // Beat 1 ends at slot 14 in pair 6, so its last group takes the count
+  // from there. Groups of flits without slots leave the count alone.
   always_comb begin
     owed_next = owed;
     for (int position = 0; position < POSITIONS; position++) begin
-      if (position_active[position] && ((3'(position) & group_last) == group_last)) begin
-        owed_next[position_link[position]] = owed_out[position];
+      if (payload[position] && ((3'(position) & group_last) == group_last)) begin
+        if ((position == POSITIONS - 1) && position_last[position]) begin
+          owed_next[position_link[position]] = owed_out[position-1];
+        end else begin
+          owed_next[position_link[position]] = owed_out[position];
+        end
       end
     end
     if (slot_cancel) begin
