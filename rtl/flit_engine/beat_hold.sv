@@ -20,7 +20,7 @@ module beat_hold
   input  logic [CODEWORDS-1:0]                 error_fix,
   input  logic [CODEWORDS-1:0][7:0]            error_value,
 
-  input  logic                                 second_load,
+  input  logic                                 second_soon,
   output logic [BEAT_W-1:0]                    corrected_beat
 );
 
@@ -28,25 +28,27 @@ module beat_hold
   // when its flit leaves. At x16 a beat lives five cycles here, and the
   // slots are written in turn, so beat 0 of a flit is always the slot
   // before beat 1.
-  localparam int SLOT_INDEX_W = $clog2(HOLD_SLOTS);
+  localparam int SLOT_INDEX_W = 3;
 
   logic [SLOT_INDEX_W-1:0]                    write_slot;
   logic [SLOT_INDEX_W-1:0]                    check_slot;
   logic [SLOT_INDEX_W-1:0]                    syndrome_slot;
   logic [SLOT_INDEX_W-1:0]                    locate_slot;
   logic [SLOT_INDEX_W-1:0]                    flit_slot;
-  logic [SLOT_INDEX_W-1:0]                    read_slot;
-  logic [HOLD_SLOTS-1:0]                slot_clk;
-  logic [HOLD_SLOTS-1:0][BEAT_W-1:0]    slot_read;
-  logic [BEAT_W-1:0]                    held_beat;
+  logic [SLOT_INDEX_W-1:0]                    first_slot;
+  logic [HOLD_SLOTS-1:0]                      read_select;
+  logic                                       read_second;
+  logic [HOLD_SLOTS-1:0]                      slot_clk;
+  logic [HOLD_SLOTS-1:0][BEAT_W-1:0]          slot_read;
+  logic [BEAT_W-1:0]                          held_beat;
 
-  logic [CODEWORDS-1:0][POSITION_W-1:0] first_index;
-  logic [CODEWORDS-1:0][POSITION_W-1:0] second_index;
-  logic [CODEWORDS-1:0]                 flit_fix;
-  logic [CODEWORDS-1:0][7:0]            flit_value;
-  logic [CODEWORDS-1:0][POSITION_W-1:0] residue_index;
-  logic [CODEWORDS-1:0]                 residue_fix;
-  logic [CODEWORDS-1:0][7:0]            residue_value;
+  logic [CODEWORDS-1:0][POSITION_W-1:0]       first_index;
+  logic [CODEWORDS-1:0][POSITION_W-1:0]       second_index;
+  logic [CODEWORDS-1:0]                       flit_fix;
+  logic [CODEWORDS-1:0][7:0]                  flit_value;
+  logic [CODEWORDS-1:0][POSITION_W-1:0]       residue_index;
+  logic [CODEWORDS-1:0]                       residue_fix;
+  logic [CODEWORDS-1:0][7:0]                  residue_value;
 
   // Write side
   always_ff @(posedge link_clk) begin
@@ -71,7 +73,7 @@ module beat_hold
       slot_data <= beat_data;
     end
 
-    assign slot_read[slot] = slot_data & {BEAT_W{read_slot == SLOT_INDEX_W'(slot)}};
+    assign slot_read[slot] = slot_data & {BEAT_W{read_select[slot]}};
   end
 
   // Slot of beat 1, along the flit pipeline
@@ -93,14 +95,15 @@ module beat_hold
   end
 
   // Read side
-  always_comb begin
-    if (second_load) begin
-      read_slot = flit_slot;
-    end else if (flit_slot == '0) begin
-      read_slot = SLOT_INDEX_W'(HOLD_SLOTS - 1);
-    end else begin
-      read_slot = flit_slot - 1'b1;
+  // The slot select is registered a cycle ahead of each load because it
+  // fans out to every held bit.
+  assign first_slot = (locate_slot == '0) ? SLOT_INDEX_W'(HOLD_SLOTS - 1) : locate_slot - 1'b1;
+
+  always_ff @(posedge link_clk) begin
+    for (int slot = 0; slot < HOLD_SLOTS; slot++) begin
+      read_select[slot] <= (locate_valid && first_slot == SLOT_INDEX_W'(slot)) || (second_soon && flit_slot == SLOT_INDEX_W'(slot));
     end
+    read_second <= second_soon;
   end
 
   always_comb begin
@@ -125,7 +128,7 @@ module beat_hold
     end
 
     always_comb begin
-      if (second_load) begin
+      if (read_second) begin
         residue_index[residue] = second_index[residue];
         residue_fix[residue]   = flit_fix[CODEWORD];
         residue_value[residue] = flit_value[CODEWORD];

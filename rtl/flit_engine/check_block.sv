@@ -1,23 +1,22 @@
 // ============================================================================
-// check_block.sv : eight rows of the beat check matrix
+// check_block.sv : eight rows of a constant GF(2) matrix
 // ============================================================================
 
 module check_block
   import kamenz_pkg::*;
   import flit_math_pkg::*;
 #(
-  parameter int BLOCK = 0
+  parameter int                 WIDTH  = BEAT_W,
+  parameter logic [WIDTH*8-1:0] SLICES = '0
 ) (
-  input  logic [BEAT_W-1:0] beat,
-  output logic [29:0]       marginals
+  input  logic [WIDTH-1:0] vector,
+  output logic [29:0]      marginals
 );
 
-  // Every beat bit joins the accumulator of its own 8-bit column slice, so
+  // Every input bit joins the accumulator of its own 8-bit column slice, so
   // each of the eight rows is then a sum of accumulators. Summing those by
   // slice nibble first shares the work between rows.
-  localparam logic [BEAT_W*8-1:0] SLICES = check_block_columns(BLOCK);
-
-  localparam int CHUNKS = BEAT_W / 64;
+  localparam int CHUNKS = WIDTH / 64;
 
   logic [CHUNKS-1:0][255:1] chunk_sum;
   logic [255:1]             accumulator;
@@ -29,7 +28,7 @@ module check_block
     localparam logic [256*64-1:0] MASKS = check_chunk_masks(SLICES[512 * chunk +: 512]);
     always_comb begin
       for (int pattern = 1; pattern < 256; pattern++) begin
-        chunk_sum[chunk][pattern] = ^(beat[64 * chunk +: 64] & MASKS[64 * pattern +: 64]);
+        chunk_sum[chunk][pattern] = ^(vector[64 * chunk +: 64] & MASKS[64 * pattern +: 64]);
       end
     end
   end

@@ -19,7 +19,7 @@ module check_tree
   output logic [CRC_BLOCKS-1:0][29:0]         crc_marginals,
   output logic [CODEWORDS-1:0][7:0]           byte_sum,
   output logic [CODEWORDS-1:0][7:0]           weighted_sum,
-  output logic [15:0]                         check_header,
+  output logic [11:0]                         check_header,
   output logic [8*TAIL_BYTES-1:0]             check_tail
 );
 
@@ -40,9 +40,10 @@ module check_tree
   // CRC blocks
   for (genvar block = 0; block < CRC_BLOCKS; block++) begin : g_crc
     check_block #(
-      .BLOCK (block)
+      .WIDTH  (BEAT_W),
+      .SLICES (check_block_columns(block))
     ) u_block (
-      .beat      (crc_beat),
+      .vector    (crc_beat),
       .marginals (crc_marginals_next[block])
     );
   end
@@ -53,16 +54,18 @@ module check_tree
     logic [29:0] weighted_marginals;
 
     check_block #(
-      .BLOCK (CRC_BLOCKS + residue)
+      .WIDTH  (BEAT_W),
+      .SLICES (check_block_columns(CRC_BLOCKS + residue))
     ) u_plain (
-      .beat      (beat_data),
+      .vector    (beat_data),
       .marginals (plain_marginals)
     );
 
     check_block #(
-      .BLOCK (CRC_BLOCKS + CODEWORDS + residue)
+      .WIDTH  (BEAT_W),
+      .SLICES (check_block_columns(CRC_BLOCKS + CODEWORDS + residue))
     ) u_weighted (
-      .beat      (beat_data),
+      .vector    (beat_data),
       .marginals (weighted_marginals)
     );
 
@@ -82,7 +85,7 @@ module check_tree
     crc_marginals <= crc_marginals_next;
     byte_sum      <= byte_sum_next;
     weighted_sum  <= weighted_sum_next;
-    check_header  <= beat_data[15:0];
+    check_header  <= {beat_data[15:6], beat_data[1:0]};
     check_tail    <= beat_data[8 * TAIL_FIRST_BYTE +: 8 * TAIL_BYTES];
   end
 

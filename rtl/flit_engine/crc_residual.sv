@@ -17,8 +17,6 @@ module crc_residual
   output logic [63:0]                 crc_residual
 );
 
-  localparam logic [64*64-1:0] BEAT_SHIFT = crc_beat_shift_matrix();
-
   logic [63:0] crc_rows;
   logic [63:0] crc_carried;
   logic [63:0] crc_carried_next;
@@ -32,9 +30,18 @@ module crc_residual
   // Beat 0 carried across beat 1
   // Beat 0's remainder is multiplied by x^1024 here, off the beat-1 path,
   // so that beat 1 only adds its own remainder.
-  for (genvar row = 0; row < 64; row++) begin : g_carry
-    localparam logic [63:0] MASK = crc_matrix_row(BEAT_SHIFT, row);
-    assign crc_carried_next[row] = ^(crc_rows & MASK);
+  for (genvar block = 0; block < CRC_BLOCKS; block++) begin : g_carry
+    logic [29:0] shift_marginals;
+
+    check_block #(
+      .WIDTH  (64),
+      .SLICES (crc_shift_block_columns(block))
+    ) u_shift (
+      .vector    (crc_rows),
+      .marginals (shift_marginals)
+    );
+
+    assign crc_carried_next[8 * block +: 8] = check_block_rows(shift_marginals);
   end
 
   // Stored CRC, byte 242 in the top bits

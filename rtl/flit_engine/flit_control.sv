@@ -16,11 +16,12 @@ module flit_control
   output logic       syndrome_valid,
   output logic       locate_valid,
   output logic       first_load,
+  output logic       second_soon,
   output logic       second_load
 );
 
   logic       first_seen;
-  logic [4:1] first_delay;
+  logic [3:1] first_delay;
 
   // A beat 1 makes a flit only after a beat 0
   assign pair_complete = check_valid && check_last && first_seen;
@@ -32,6 +33,7 @@ module flit_control
       locate_valid   <= 1'b0;
       first_load     <= 1'b0;
       first_delay    <= '0;
+      second_load    <= 1'b0;
     end else begin
       if (check_valid) begin
         first_seen <= !check_last;
@@ -39,16 +41,17 @@ module flit_control
       syndrome_valid <= pair_complete;
       locate_valid   <= syndrome_valid;
       first_load     <= locate_valid;
-      first_delay    <= {first_delay[3:1], first_load};
+      first_delay    <= {first_delay[2:1], first_load};
+      second_load    <= second_soon;
     end
   end
 
-  // Beat 1 leaves 16/W cycles after beat 0
+  // Beat 1 leaves 16/W cycles after beat 0, and is announced a cycle ahead
   always_comb begin
     case (cfg_width)
-      WIDTH_X16: second_load = first_delay[1];
-      WIDTH_X8:  second_load = first_delay[2];
-      default:   second_load = first_delay[4];
+      WIDTH_X16: second_soon = first_load;
+      WIDTH_X8:  second_soon = first_delay[1];
+      default:   second_soon = first_delay[3];
     endcase
   end
 

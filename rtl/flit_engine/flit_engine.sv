@@ -41,6 +41,8 @@ module flit_engine
   // Input register
   // ==========================================================================
 
+  logic [1:0]        width;
+  logic [5:0]        replay_threshold;
   logic              input_clk;
   logic              beat_valid;
   logic              beat_last;
@@ -55,6 +57,13 @@ module flit_engine
 
   always_ff @(posedge input_clk) begin
     beat_data <= in_beat;
+  end
+
+  // Configuration only changes while the link domain is in reset, and it
+  // is registered at the pin like every other input.
+  always_ff @(posedge link_clk) begin
+    width            <= cfg_width;
+    replay_threshold <= cfg_replay_threshold;
   end
 
   always_ff @(posedge link_clk) begin
@@ -76,7 +85,7 @@ module flit_engine
   logic [CRC_BLOCKS-1:0][29:0]          crc_marginals;
   logic [CODEWORDS-1:0][7:0]            byte_sum;
   logic [CODEWORDS-1:0][7:0]            weighted_sum;
-  logic [15:0]                          check_header;
+  logic [11:0]                          check_header;
   logic [8*TAIL_BYTES-1:0]              check_tail;
 
   check_tree u_check_tree (
@@ -103,18 +112,20 @@ module flit_engine
   logic syndrome_valid;
   logic locate_valid;
   logic first_load;
+  logic second_soon;
   logic second_load;
 
   flit_control u_flit_control (
     .link_clk       (link_clk),
     .link_rst_n     (link_rst_n),
-    .cfg_width      (cfg_width),
+    .cfg_width      (width),
     .check_valid    (check_valid),
     .check_last     (check_last),
     .pair_complete  (pair_complete),
     .syndrome_valid (syndrome_valid),
     .locate_valid   (locate_valid),
     .first_load     (first_load),
+    .second_soon    (second_soon),
     .second_load    (second_load)
   );
 
@@ -208,7 +219,7 @@ module flit_engine
     .error_index    (error_index),
     .error_fix      (error_fix),
     .error_value    (error_value),
-    .second_load    (second_load),
+    .second_soon    (second_soon),
     .corrected_beat (corrected_beat)
   );
 
@@ -223,8 +234,8 @@ module flit_engine
   sequence_tracker u_sequence_tracker (
     .link_clk             (link_clk),
     .link_rst_n           (link_rst_n),
-    .cfg_width            (cfg_width),
-    .cfg_replay_threshold (cfg_replay_threshold),
+    .cfg_width            (width),
+    .cfg_replay_threshold (replay_threshold),
     .first_load           (first_load),
     .second_load          (second_load),
     .flit_seq             (flit_seq),

@@ -129,13 +129,15 @@ package flit_math_pkg;
     return matrix;
   endfunction
 
-  // Row r of a column-packed 64 x 64 matrix
-  function automatic logic [63:0] crc_matrix_row(input logic [64*64-1:0] matrix, input int row);
-    logic [63:0] mask;
+  // Slices of rows 8b to 8b+7 of the beat shift matrix
+  function automatic logic [64*8-1:0] crc_shift_block_columns(input int block);
+    logic [64*64-1:0] matrix;
+    logic [64*8-1:0]  slices;
+    matrix = crc_beat_shift_matrix();
     for (int column = 0; column < 64; column++) begin
-      mask[column] = matrix[64 * column + row];
+      slices[8 * column +: 8] = matrix[64 * column + 8 * block +: 8];
     end
-    return mask;
+    return slices;
   endfunction
 
   // Remainder of a one-byte error at symbol index q of a codeword, for
