@@ -1,0 +1,6 @@
+# ============================================================================
+# flit_engine.func.sdc : flit engine, functional mode
+# ============================================================================
+
+set sdc_mode func
+source constraints/flit_engine.sdc

@@ -1,0 +1,132 @@
+# ============================================================================
+# kamenz_rxp.sdc : receive port clocks, crossings and port budgets
+# ============================================================================
+
+# The flow reads this file alone, so scan_en and test_mode stay free and
+# the shift paths get hold repair. The mode files set sdc_mode first.
+if {![info exists sdc_mode]} {
+  set sdc_mode flow
+}
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+
+set link_period   [expr {$sdc_mode eq "shift" ? 10000 : 1000}]
+set fabric_period [expr {$sdc_mode eq "shift" ? 10000 : 909}]
+create_clock -name link_clk   -period $link_period   [get_ports link_clk]
+create_clock -name fabric_clk -period $fabric_period [get_ports fabric_clk]
+set_clock_uncertainty -setup 30 [get_clocks {link_clk fabric_clk}]
+set_clock_uncertainty -hold 8   [get_clocks {link_clk fabric_clk}]
+
+# OCV derates
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late  -cell_delay 1.05
+set_timing_derate -early -net_delay  0.95
+set_timing_derate -late  -net_delay  1.05
+
+# The register files have typical views only
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeregfile_64x64 */fakeregfile_128x64}]
+set_timing_derate -late  -cell_delay 1.10 [get_lib_cells {*/fakeregfile_64x64 */fakeregfile_128x64}]
+
+# ----------------------------------------------------------------------------
+# Test pins
+# ----------------------------------------------------------------------------
+
+if {$sdc_mode eq "func"} {
+  # Functional mode holds scan shift and test mode off
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+} elseif {$sdc_mode eq "shift"} {
+  # Shift mode holds scan shift and test mode on
+  set_case_analysis 1 [get_ports {scan_en test_mode}]
+}
+
+# ----------------------------------------------------------------------------
+# Drivers and loads
+# ----------------------------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+
+source /opt/signoff/sdc.tcl
+set link_outside   [at_mean_arrival link_clk]
+set fabric_outside [at_mean_arrival fabric_clk]
+
+# PHY lanes
+set_input_delay {*}$link_outside -max 350 [get_ports {phy_*}]
+set_input_delay {*}$link_outside -min 0   [get_ports {phy_*}]
+
+# Transmit layer
+set_output_delay {*}$link_outside -max 400 [get_ports {tx_*}]
+set_output_delay {*}$link_outside -min 0   [get_ports {tx_*}]
+
+# Crossbar port
+set_input_delay  {*}$fabric_outside -max 410 [get_ports {xbar_*} -filter "direction == input"]
+set_input_delay  {*}$fabric_outside -min 0   [get_ports {xbar_*} -filter "direction == input"]
+set_output_delay {*}$fabric_outside -max 410 [get_ports {xbar_*} -filter "direction == output"]
+set_output_delay {*}$fabric_outside -min 0   [get_ports {xbar_*} -filter "direction == output"]
+
+# AHB-Lite
+set_input_delay  {*}$fabric_outside -max 455 [get_ports {ahb_*} -filter "direction == input"]
+set_input_delay  {*}$fabric_outside -min 0   [get_ports {ahb_*} -filter "direction == input"]
+set_output_delay {*}$fabric_outside -max 455 [get_ports {ahb_*} -filter "direction == output"]
+set_output_delay {*}$fabric_outside -min 0   [get_ports {ahb_*} -filter "direction == output"]
+
+# Scan chains: engines 0 to 63, receive buffer 64 to 79 and top level 80
+# to 87, each group with its fabric-clock chains last
+set fabric_chains {76 77 78 79 87}
+set link_scan_in {}
+set link_scan_out {}
+set fabric_scan_in {}
+set fabric_scan_out {}
+for {set bit 0} {$bit < 88} {incr bit} {
+  set domain [expr {$bit in $fabric_chains ? "fabric" : "link"}]
+  lappend ${domain}_scan_in "scan_in\[$bit\]"
+  lappend ${domain}_scan_out "scan_out\[$bit\]"
+}
+set_input_delay  {*}$link_outside   -max 600 [get_ports $link_scan_in]
+set_input_delay  {*}$link_outside   -min 0   [get_ports $link_scan_in]
+set_output_delay {*}$link_outside   -max 600 [get_ports $link_scan_out]
+set_output_delay {*}$link_outside   -min 0   [get_ports $link_scan_out]
+set_input_delay  {*}$fabric_outside -max 545 [get_ports $fabric_scan_in]
+set_input_delay  {*}$fabric_outside -min 0   [get_ports $fabric_scan_in]
+set_output_delay {*}$fabric_outside -max 545 [get_ports $fabric_scan_out]
+set_output_delay {*}$fabric_outside -min 0   [get_ports $fabric_scan_out]
+
+# Test control reaches both clocks
+set test_inputs [get_ports {scan_en test_mode}]
+set_input_delay {*}$link_outside   -max 600 $test_inputs
+set_input_delay {*}$link_outside   -min 0   $test_inputs
+set_input_delay {*}$fabric_outside -max 545 $test_inputs -add_delay
+set_input_delay {*}$fabric_outside -min 0   $test_inputs -add_delay
+
+if {$sdc_mode eq "flow"} {
+  # Each test input is timed against the clock of the register that it
+  # reaches. Its delay on the other clock is no path, because both clocks
+  # carry the one scan clock in shift mode.
+  set_false_path -from [get_clocks link_clk] -through $test_inputs -to [get_clocks fabric_clk]
+  set_false_path -from [get_clocks fabric_clk] -through $test_inputs -to [get_clocks link_clk]
+}
+
+# ----------------------------------------------------------------------------
+# Resets and crossings
+# ----------------------------------------------------------------------------
+
+# The reset pins are asynchronous and enter two-flop reset synchronizers.
+# One period of their clock bounds them, and hold has no meaning there.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports link_rst_n]
+set_false_path -hold -from [get_ports link_rst_n]
+set_max_delay 909 -ignore_clock_latency -from [get_ports fabric_rst_n]
+set_false_path -hold -from [get_ports fabric_rst_n]
+
+# The software enable and the width and threshold fields are fabric-clock
+# registers that change only while the link domain is held in reset. They
+# reach link registers, the link reset synchronizer among them, as static
+# signals within one link period. Hold has no meaning between the clocks.
+set configuration [get_pins {u_rx_buffer/cfg_*}]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks fabric_clk] -through $configuration -to [get_clocks link_clk]
+set_false_path -hold -from [get_clocks fabric_clk] -through $configuration -to [get_clocks link_clk]

@@ -1,0 +1,6 @@
+# ============================================================================
+# kamenz_rxp.shift.sdc : receive port, scan shift mode
+# ============================================================================
+
+set sdc_mode shift
+source constraints/kamenz_rxp.sdc

@@ -1,0 +1,85 @@
+# ============================================================================
+# config.mk : receive port top-level flow settings
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+
+export DESIGN_NAME     = kamenz_rxp
+export DESIGN_NICKNAME = kamenz_rxp
+export PLATFORM        = asap7
+export FLOW_VARIANT    = base
+
+# Sources come from the design file once it exists
+design_file = designs/kamenz_rxp.json
+ifneq ($(wildcard $(design_file)),)
+export VERILOG_FILES        := $(shell flow/scripts/design_files.py files $(design_file))
+export VERILOG_INCLUDE_DIRS := $(shell flow/scripts/design_files.py inc $(design_file))
+else
+export VERILOG_FILES        := rtl/common/kamenz_pkg.sv $(filter-out rtl/common/kamenz_pkg.sv,$(wildcard rtl/common/*.sv)) \
+                               $(wildcard rtl/flit_engine/*.sv) $(wildcard rtl/rx_buffer/*.sv) $(wildcard rtl/top/*.sv)
+endif
+
+export SDC_FILE = constraints/kamenz_rxp.sdc
+
+# Partitions by their placed abstracts, one timing view a corner. Synthesis
+# takes every cell of these views for a black box.
+engine_results = build/flow/flit_engine/results/asap7/flit_engine/base
+buffer_results = build/flow/rx_buffer/results/asap7/rx_buffer/base
+macro_timing   = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export ADDITIONAL_LEFS = $(engine_results)/flit_engine.lef $(buffer_results)/rx_buffer.lef
+export ADDITIONAL_LIBS = $(engine_results)/flit_engine_slow.lib $(buffer_results)/rx_buffer_slow.lib $(macro_timing)
+export GDS_ALLOW_EMPTY = fake.*
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+export SYNTH_HDL_FRONTEND      = slang
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export CORNER                  = WC
+export ASAP7_USE_VT            = LVT RVT
+export ABC_CLOCK_PERIOD_IN_PS  = 909
+
+# The stock adder map uses HAxp5, which the dont-use list bars
+export ADDER_MAP_FILE          =
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# West margin, four engines with three channels, a channel, the receive
+# buffer and an east margin across. South band, engine and north band up.
+export DIE_AREA            = 0 0 846.72 169.83
+export CORE_AREA           = 0.54 0.54 846.18 169.29
+export FOOTPRINT_TCL       = flow/kamenz_rxp/pins.tcl
+export POST_FLOORPLAN_TCL  = flow/scripts/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = flow/kamenz_rxp/macros.tcl
+export MACRO_ROWS_HALO_X   = 0.54
+export MACRO_ROWS_HALO_Y   = 0.54
+export PDN_TCL             = flow/kamenz_rxp/pdn.tcl
+export POST_PDN_TCL        = flow/scripts/check_grid.tcl
+
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export PLACE_DENSITY         = 0.50
+export POST_GLOBAL_PLACE_TCL = flow/kamenz_rxp/post_place.tcl
+export POST_DETAIL_PLACE_TCL = flow/scripts/supplies.tcl
+
+# ----------------------------------------------------------------------------
+# Timing corners
+# ----------------------------------------------------------------------------
+
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(engine_results)/flit_engine_slow.lib \
+                        $(buffer_results)/rx_buffer_slow.lib $(macro_timing)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(engine_results)/flit_engine_fast.lib \
+                        $(buffer_results)/rx_buffer_fast.lib $(macro_timing)

@@ -1,0 +1,79 @@
+# ============================================================================
+# config.mk : receive buffer flow settings
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+
+export DESIGN_NAME     = rx_buffer
+export DESIGN_NICKNAME = rx_buffer
+export PLATFORM        = asap7
+export FLOW_VARIANT    = base
+
+# Sources come from the design file once it exists
+design_file = designs/rx_buffer.json
+ifneq ($(wildcard $(design_file)),)
+export VERILOG_FILES        := $(shell flow/scripts/design_files.py files $(design_file))
+export VERILOG_INCLUDE_DIRS := $(shell flow/scripts/design_files.py inc $(design_file))
+else
+export VERILOG_FILES        := rtl/common/kamenz_pkg.sv $(filter-out rtl/common/kamenz_pkg.sv,$(wildcard rtl/common/*.sv)) \
+                               $(wildcard rtl/rx_buffer/*.sv)
+endif
+
+export SDC_FILE = constraints/rx_buffer.sdc
+
+# Register files, black boxes in synthesis
+macro_views       = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+macro_timing      = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export ADDITIONAL_LEFS = $(macro_views)
+export ADDITIONAL_LIBS = $(macro_timing)
+export GDS_ALLOW_EMPTY = fake.*
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+export SYNTH_HDL_FRONTEND      = slang
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export CORNER                  = WC
+export ASAP7_USE_VT            = LVT RVT
+export ABC_CLOCK_PERIOD_IN_PS  = 909
+
+# The stock adder map uses HAxp5, which the dont-use list bars
+export ADDER_MAP_FILE          =
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+export DIE_AREA            = 0 0 192.24 114.48
+export CORE_AREA           = 1.08 1.08 191.16 113.40
+export FOOTPRINT_TCL       = flow/rx_buffer/pins.tcl
+export POST_FLOORPLAN_TCL  = flow/scripts/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = flow/rx_buffer/macros.tcl
+export MACRO_ROWS_HALO_X   = 1.0
+export MACRO_ROWS_HALO_Y   = 1.0
+export PDN_TCL             = flow/scripts/partition_pdn.tcl
+export POST_PDN_TCL        = flow/scripts/check_grid.tcl
+
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M6
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export PLACE_DENSITY         = 0.60
+export POST_GLOBAL_PLACE_TCL = flow/rx_buffer/post_place.tcl
+export POST_DETAIL_PLACE_TCL = flow/scripts/supplies.tcl
+
+# ----------------------------------------------------------------------------
+# Timing corners
+# ----------------------------------------------------------------------------
+
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(macro_timing)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(macro_timing)

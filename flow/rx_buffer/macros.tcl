@@ -1,0 +1,66 @@
+# ============================================================================
+# macros.tcl : receive buffer window and credit macro rows
+# ============================================================================
+
+# The window macros stand in one row along the north edge and the credit
+# macros in one row along the south edge, with the classifier, crossbar and
+# read side in the band between them. Within each pair the first macro is
+# mirrored (MY), so that both face one shared pin channel.
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_west  [ord::dbu_to_microns [$core xMin]]
+set core_south [ord::dbu_to_microns [$core yMin]]
+set core_north [ord::dbu_to_microns [$core yMax]]
+set site_width 0.054
+set row_height 0.27
+
+# Keep-out around every macro, and the channels between them
+set halo 1.0
+set pin_channel 5.0
+set back_gap 2.0
+
+proc snap {value origin step} {
+  return [expr {$origin + round(($value - $origin) / $step) * $step}]
+}
+
+proc place_macro_row {master_name edge} {
+  global block core_west core_south core_north site_width row_height halo pin_channel back_gap
+  set insts {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend insts [$inst getName]
+    }
+  }
+  if {![llength $insts]} {
+    utl::error FLW 751 "macro rows: no $master_name in the design"
+  }
+
+  # Instance order follows the beat slice and bank index in the names
+  set insts [lsort -dictionary $insts]
+  set master [[ord::get_db] findMaster $master_name]
+  set width [ord::dbu_to_microns [$master getWidth]]
+  set height [ord::dbu_to_microns [$master getHeight]]
+  if {$edge eq "north"} {
+    set y [snap [expr {$core_north - $halo - $height}] $core_south $row_height]
+    if {$y + $height > $core_north - $halo} {
+      set y [expr {$y - $row_height}]
+    }
+  } else {
+    set y [snap [expr {$core_south + $halo}] $core_south $row_height]
+  }
+
+  set x [expr {$core_west + $halo}]
+  set index 0
+  foreach name $insts {
+    set orientation [expr {$index % 2 ? "R0" : "MY"}]
+    place_macro -macro_name $name -location [list [snap $x $core_west $site_width] $y] -orientation $orientation
+    set_macro_halo -macro_name $name -halo [list $halo $halo $halo $halo]
+    set x [expr {$x + $width + ($index % 2 ? $back_gap : $pin_channel)}]
+    incr index
+  }
+  utl::info FLW 752 "macro rows: [llength $insts] $master_name along the $edge edge"
+}
+
+place_macro_row fakeregfile_64x64 north
+place_macro_row fakeregfile_128x64 south

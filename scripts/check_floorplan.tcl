@@ -1,0 +1,349 @@
+# ============================================================================
+# check_floorplan.tcl : placed level against floorplan and scan targets
+# ============================================================================
+
+# Runs in the flow's environment (make run) on 3_place.odb, or CHECK_ODB.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+set database [expr {[info exists ::env(CHECK_ODB)] ? $::env(CHECK_ODB) : "$::env(RESULTS_DIR)/3_place.odb"}]
+read_db $database
+
+set level $::env(DESIGN_NAME)
+set block [ord::get_db_block]
+set failures 0
+proc fail {message} {
+  global failures
+  puts "FAIL: $message"
+  incr failures
+}
+proc microns {value} {
+  return [ord::dbu_to_microns $value]
+}
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+
+# Utilization band, port edges and layers, macro rows, chains per clock
+set targets {
+  flit_engine {
+    utilization {0.45 0.62}
+    edges {
+      {in_beat* south} {in_valid south} {in_last south} {link_clk south} {link_rst_n south}
+      {out_beat* north} {out_* north} {release_* north} {tx_* north} {status_event* north}
+      {cfg_* north} {scan_* north} {test_mode north}
+    }
+    layers {M3 M5}
+    chains {link_clk 16}
+  }
+  rx_buffer {
+    utilization {0.45 0.62}
+    edges {
+      {merge_* west} {release_* west} {status_event* west} {cfg_* west} {tx_credit_* west}
+      {link_* west} {scan_* west} {test_mode west}
+      {xbar_* east} {ahb_* east} {fabric_* east}
+    }
+    layers {M4 M6}
+    macro_rows {
+      {fakeregfile_64x64 16 north}
+      {fakeregfile_128x64 16 south}
+    }
+    halo 1.0
+    chains {link_clk 12 fabric_clk 4}
+  }
+  kamenz_rxp {
+    utilization {0.0 1.0}
+    edges {
+      {phy_* south} {link_clk south} {tx_* north} {xbar_* east} {ahb_* east} {fabric_clk east}
+      {scan_* west} {test_mode west} {link_rst_n west} {fabric_rst_n west}
+    }
+    layers {M4 M5 M6}
+    chains {link_clk 7 fabric_clk 1}
+  }
+}
+if {![dict exists $targets $level]} {
+  fail "no targets for $level"
+  exit 1
+}
+set target [dict get $targets $level]
+
+# ----------------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------------
+
+# The top layer is the specification's, from the level's limits
+set limits [open signoff/$level.limits.toml]
+set top_layer ""
+regexp {top_layer\s*=\s*"(\w+)"} [read $limits] -> top_layer
+close $limits
+if {$top_layer eq ""} {
+  fail "signoff/$level.limits.toml gives no routing top_layer"
+} elseif {$::env(MAX_ROUTING_LAYER) ne $top_layer} {
+  fail "MAX_ROUTING_LAYER is $::env(MAX_ROUTING_LAYER), the specification's top layer is $top_layer"
+}
+set top_level [[[ord::get_db_tech] findLayer $top_layer] getRoutingLevel]
+
+# ----------------------------------------------------------------------------
+# Utilization
+# ----------------------------------------------------------------------------
+
+set core [$block getCoreArea]
+set free [expr {double([$core dx]) * [$core dy]}]
+set cells 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set box [$inst getBBox]
+    set halo [$inst getHalo]
+    set grow [expr {$halo eq "NULL" ? 0 : [$halo xMin]}]
+    set free [expr {$free - double([$box dx] + 2 * $grow) * ([$box dy] + 2 * $grow)}]
+  } elseif {[$master getType] ne "CORE_WELLTAP" && ![$master isFiller]} {
+    set cells [expr {$cells + double([$master getWidth]) * [$master getHeight]}]
+  }
+}
+set utilization [expr {$cells / $free}]
+lassign [dict get $target utilization] lowest highest
+puts [format "utilization %.3f, target %.2f to %.2f" $utilization $lowest $highest]
+if {$utilization < $lowest || $utilization > $highest} {
+  fail [format "utilization %.3f is outside %.2f to %.2f" $utilization $lowest $highest]
+}
+
+# ----------------------------------------------------------------------------
+# Pin sides and layers
+# ----------------------------------------------------------------------------
+
+set die [$block getDieArea]
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    foreach pin [$bterm getBPins] {
+      foreach shape [$pin getBoxes] {
+        if {[[$shape getTechLayer] getRoutingLevel] > $top_level} {
+          fail "supply pin $name reaches [[$shape getTechLayer] getName], above $top_layer"
+        }
+      }
+    }
+    continue
+  }
+  set edge ""
+  foreach rule [dict get $target edges] {
+    if {[string match [lindex $rule 0] $name]} {
+      set edge [lindex $rule 1]
+      break
+    }
+  }
+  if {$edge eq ""} {
+    fail "port $name has no planned edge"
+    continue
+  }
+  set pin [lindex [$bterm getBPins] 0]
+  if {$pin eq ""} {
+    fail "port $name is not placed"
+    continue
+  }
+  set box [lindex [$pin getBoxes] 0]
+  set layer [[$box getTechLayer] getName]
+  set found [expr {
+    [$box yMin] == [$die yMin] ? "south" :
+    [$box yMax] == [$die yMax] ? "north" :
+    [$box xMin] == [$die xMin] ? "west" :
+    [$box xMax] == [$die xMax] ? "east" : "inside"}]
+  if {$found ne $edge} {
+    fail "port $name is on the $found edge, planned $edge"
+  }
+  if {$layer ni [dict get $target layers]} {
+    fail "port $name is on $layer, planned [dict get $target layers]"
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Macro rows, orientation and keep-outs
+# ----------------------------------------------------------------------------
+
+if {[dict exists $target macro_rows]} {
+  foreach row [dict get $target macro_rows] {
+    lassign $row master_name count edge
+    set members {}
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] eq $master_name} {
+        lappend members [list [[$inst getBBox] xMin] $inst]
+      }
+    }
+    if {[llength $members] != $count} {
+      fail "[llength $members] $master_name macros, planned $count"
+      continue
+    }
+    set members [lmap entry [lsort -integer -index 0 $members] {lindex $entry 1}]
+    set bottoms [lsort -unique [lmap inst $members {[$inst getBBox] yMin}]]
+    if {[llength $bottoms] != 1} {
+      fail "$master_name macros do not stand in one row"
+    }
+    set first [[lindex $members 0] getBBox]
+    set gap [expr {$edge eq "north" ? [$core yMax] - [$first yMax] : [$first yMin] - [$core yMin]}]
+    if {[microns $gap] > 2.0} {
+      fail "$master_name row is [microns $gap] um from the core's $edge edge"
+    }
+
+    # Pairs face each other across one pin channel: MY then R0
+    set index 0
+    foreach inst $members {
+      set planned [expr {$index % 2 ? "R0" : "MY"}]
+      if {[$inst getOrient] ne $planned} {
+        fail "[$inst getName] is [$inst getOrient], planned $planned"
+      }
+      incr index
+    }
+  }
+
+  set halo_target [ord::microns_to_dbu [dict get $target halo]]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set halo [$inst getHalo]
+    if {$halo eq "NULL" || [$halo xMin] < $halo_target || [$halo yMin] < $halo_target} {
+      fail "macro [$inst getName] has no [dict get $target halo] um keep-out"
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] eq "CORE_WELLTAP"} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach macro [$block getInsts] {
+      if {![[$macro getMaster] isBlock]} {
+        continue
+      }
+      set keep [$macro getBBox]
+      set out [expr {[$box xMax] <= [$keep xMin] - $halo_target || [$box xMin] >= [$keep xMax] + $halo_target
+        || [$box yMax] <= [$keep yMin] - $halo_target || [$box yMin] >= [$keep yMax] + $halo_target}]
+      if {!$out} {
+        fail "[$inst getName] lies in the keep-out of [$macro getName]"
+      }
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+# Each chain runs from scan_in[i] through SI and QN to scan_out[i], through
+# buffers and inverters only, and holds registers of one clock.
+proc next_flops {net} {
+  set found {}
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal]} {
+      continue
+    }
+    set inst [$term getInst]
+    set master [[$inst getMaster] getName]
+    set pin [[$term getMTerm] getName]
+    if {[[$inst getMaster] isBlock]} {
+      lappend found [list block $inst]
+    } elseif {[string match SDFH* $master] && $pin eq "SI"} {
+      lappend found [list flop $inst]
+    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+      set out [[lindex [lmap t [$inst getITerms] {expr {[$t isOutputSignal] ? $t : [continue]}}] 0] getNet]
+      if {$out ne "NULL"} {
+        lappend found {*}[next_flops $out]
+      }
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[string match scan_out* [$bterm getName]]} {
+      lappend found [list port [$bterm getName]]
+    }
+  }
+  return $found
+}
+
+source flow/scripts/clock_root.tcl
+
+set on_chain {}
+set lengths {}
+foreach bterm [$block getBTerms] {
+  if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> bit]} {
+    continue
+  }
+  set net [$bterm getNet]
+  set clocks {}
+  set length 0
+  set last ""
+  set end ""
+  while {$net ne "NULL" && $end eq ""} {
+    set next [next_flops $net]
+    if {[llength $next] != 1} {
+      fail "chain $bit forks or breaks after [expr {$last eq "" ? "scan_in" : [$last getName]}]"
+      break
+    }
+    lassign [lindex $next 0] kind item
+    if {$kind eq "block"} {
+      break
+    }
+    if {$kind eq "port"} {
+      set end $item
+      break
+    }
+    if {[dict exists $on_chain [$item getName]]} {
+      fail "[$item getName] is on two chains"
+      break
+    }
+    dict set on_chain [$item getName] $bit
+    dict set clocks [clock_root [$item findITerm CLK]] 1
+    set last $item
+    incr length
+    set net [[$item findITerm QN] getNet]
+  }
+  if {$end eq ""} {
+    continue
+  }
+  if {$end ne "scan_out\[$bit\]"} {
+    fail "chain from scan_in\[$bit\] ends on $end"
+  }
+  if {[dict size $clocks] != 1} {
+    fail "chain $bit mixes clocks [dict keys $clocks]"
+  }
+  if {$last ne "" && [string match *stage1* [$last getName]]} {
+    fail "chain $bit ends on synchronizer stage [$last getName]"
+  }
+  dict lappend lengths [lindex [dict keys $clocks] 0] $length
+}
+
+# Every scan flop on a chain, chains balanced per clock
+set stitched [dict size $on_chain]
+if {$stitched} {
+  foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]] && ![dict exists $on_chain [$inst getName]]
+        && ![string match spare* [$inst getName]]} {
+      fail "[$inst getName] is on no chain"
+    }
+  }
+  dict for {clock count} [dict get $target chains] {
+    if {![dict exists $lengths $clock]} {
+      fail "no chain is clocked by $clock"
+      continue
+    }
+    set counts [dict get $lengths $clock]
+    if {[llength $counts] != $count} {
+      fail "[llength $counts] chains on $clock, planned $count"
+    }
+    if {[tcl::mathfunc::max {*}$counts] - [tcl::mathfunc::min {*}$counts] > 1} {
+      fail "chains on $clock are unbalanced: $counts"
+    }
+    puts "scan: $clock, [llength $counts] chains of [tcl::mathfunc::min {*}$counts] to [tcl::mathfunc::max {*}$counts] flops"
+  }
+} else {
+  puts "scan: chains not stitched"
+}
+
+# ----------------------------------------------------------------------------
+# Verdict
+# ----------------------------------------------------------------------------
+
+if {$failures} {
+  puts "check_floorplan: $failures failures in [file tail $database]"
+  exit 1
+}
+puts "check_floorplan: $level in [file tail $database] meets its floorplan and scan targets"
