@@ -50,6 +50,21 @@ module repack_crossbar
   logic [POSITIONS-1:0][2:0]                           bank;
   logic [CREDIT_BANKS-1:0][CLASSES-1:0][POSITIONS-1:0] select_next;
 
+  // Population count as a balanced tree
+  function automatic logic [3:0] count_ones(input logic [POSITIONS-1:0] bits);
+    logic [3:0][1:0] pair_sum;
+    logic [1:0][2:0] quad_sum;
+    for (int pair = 0; pair < 4; pair++) begin
+      pair_sum[pair] = 2'(bits[2*pair]) + 2'(bits[2*pair+1]);
+    end
+    for (int quad = 0; quad < 2; quad++) begin
+      quad_sum[quad] = 3'(pair_sum[2*quad]) + 3'(pair_sum[2*quad+1]);
+    end
+    count_ones = 4'(quad_sum[0]) + 4'(quad_sum[1]);
+  endfunction
+
+  logic [POSITIONS-1:0][POSITIONS-1:0] same_queue;
+
   always_comb begin
     for (int position = 0; position < POSITIONS; position++) begin
       accept[position]         = slot_valid[position] & ~slot_cancel;
@@ -59,12 +74,10 @@ module repack_crossbar
 
     select_next = '0;
     for (int position = 0; position < POSITIONS; position++) begin
-      rank[position] = '0;
-      for (int earlier = 0; earlier < position; earlier++) begin
-        if (accept[earlier] && (position_link[earlier] == position_link[position]) && (position_class[earlier] == position_class[position])) begin
-          rank[position] = rank[position] + 3'd1;
-        end
+      for (int earlier = 0; earlier < POSITIONS; earlier++) begin
+        same_queue[position][earlier] = (earlier < position) && accept[earlier] && (position_link[earlier] == position_link[position]) && (position_class[earlier] == position_class[position]);
       end
+      rank[position]       = 3'(count_ones(same_queue[position]));
       local_bank[position] = (next_bank[position_link[position]][position_class[position]] + rank[position]) & bank_last;
       case (cfg_width)
         WIDTH_X16: bank[position] = local_bank[position];
@@ -79,13 +92,16 @@ module repack_crossbar
   // Queue bank counters
   // ==========================================================================
 
-  logic [3:0][CLASSES-1:0][2:0] next_bank_update;
+  logic [3:0][CLASSES-1:0][POSITIONS-1:0] queue_member;
+  logic [3:0][CLASSES-1:0][2:0]           next_bank_update;
 
   always_comb begin
-    next_bank_update = next_bank;
-    for (int position = 0; position < POSITIONS; position++) begin
-      if (accept[position]) begin
-        next_bank_update[position_link[position]][position_class[position]] = (next_bank_update[position_link[position]][position_class[position]] + 3'd1) & bank_last;
+    for (int link = 0; link < LINKS; link++) begin
+      for (int class_index = 0; class_index < CLASSES; class_index++) begin
+        for (int position = 0; position < POSITIONS; position++) begin
+          queue_member[link][class_index][position] = accept[position] && (position_link[position] == 2'(link)) && (position_class[position] == 2'(class_index));
+        end
+        next_bank_update[link][class_index] = (next_bank[link][class_index] + 3'(count_ones(queue_member[link][class_index]))) & bank_last;
       end
     end
   end

@@ -188,29 +188,24 @@ module replay_window
   end
 
   // ==========================================================================
-  // Read tags and data register
+  // Read tags
   // ==========================================================================
 
-  logic [PAIRS-1:0]      fetch_active;
-  logic [PAIRS-1:0]      fetch_last;
-  logic [PAIRS-1:0][1:0] fetch_link;
-
+  // The classifier takes the macro outputs directly, so the tags follow the
+  // read by one cycle.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      fetch_active <= '0;
-      read_active  <= '0;
+      read_active <= '0;
     end else begin
-      fetch_active <= pair_active;
-      read_active  <= fetch_active;
+      read_active <= pair_active;
     end
   end
 
   always_ff @(posedge clk) begin
-    fetch_link <= pair_link;
-    fetch_last <= pair_last;
-    read_link  <= fetch_link;
-    read_last  <= fetch_last;
-    read_data  <= macro_data;
+    read_link <= pair_link;
+    read_last <= pair_last;
   end
+
+  assign read_data = macro_data;
 
 endmodule

@@ -172,23 +172,42 @@ module slot_classifier
   // Link state
   // ==========================================================================
 
-  logic [3:0][OWED_MAX:0] owed_next;
+  logic [POSITIONS-1:0]              group_end;
+  logic [POSITIONS-1:0][OWED_MAX:0]  group_owed;
+  logic [3:0]                        owed_update;
+  logic [3:0][OWED_MAX:0]            owed_value;
+  logic [3:0][OWED_MAX:0]            owed_next;
 
   // Beat 1 ends at slot 14 in pair 6, so its last group takes the count
   // from there. Groups of flits without slots leave the count alone.
   always_comb begin
-    owed_next = owed;
     for (int position = 0; position < POSITIONS; position++) begin
-      if (payload[position] && ((3'(position) & group_last) == group_last)) begin
-        if ((position == POSITIONS - 1) && position_last[position]) begin
-          owed_next[position_link[position]] = owed_out[position-1];
-        end else begin
-          owed_next[position_link[position]] = owed_out[position];
-        end
+      group_end[position]  = payload[position] & ((3'(position) & group_last) == group_last);
+      group_owed[position] = owed_out[position];
+      if ((position == POSITIONS - 1) && position_last[position]) begin
+        group_owed[position] = owed_out[POSITIONS-2];
       end
     end
-    if (slot_cancel) begin
-      owed_next[checkpoint_link] = checkpoint;
+  end
+
+  // A link has at most one group in a cycle
+  always_comb begin
+    for (int link = 0; link < LINKS; link++) begin
+      owed_update[link] = 1'b0;
+      owed_value[link]  = '0;
+      for (int position = 0; position < POSITIONS; position++) begin
+        if (group_end[position] && (position_link[position] == 2'(link))) begin
+          owed_update[link] = 1'b1;
+          owed_value[link]  = owed_value[link] | group_owed[position];
+        end
+      end
+      if (slot_cancel && (checkpoint_link == 2'(link))) begin
+        owed_next[link] = checkpoint;
+      end else if (owed_update[link]) begin
+        owed_next[link] = owed_value[link];
+      end else begin
+        owed_next[link] = owed[link];
+      end
     end
   end
 
