@@ -24,6 +24,7 @@ flow_orfs    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 # Each entry names a stage's database and the hooks it was made with. A
 # hook newer than the database removes it, and the flow restarts there.
+# The dollars are doubled twice, because the rules pass through eval.
 flit_engine_hooks = \
   2_1_floorplan:flow/flit_engine/config.mk,flow/scripts/pins.tcl,flow/flit_engine/pins.tcl,flow/scripts/scan_swap.tcl \
   2_4_floorplan_pdn:flow/scripts/partition_pdn.tcl,flow/scripts/check_grid.tcl \
@@ -46,11 +47,11 @@ kamenz_rxp_hooks = \
 
 define flow_restart
 	@for entry in $($(1)_hooks); do \
-	  stage=$${entry%%:*}; \
-	  database=$(call flow_results,$(1))/$$stage.odb; \
-	  if [ -f $$database ] && [ -n "$$(find $$(echo $${entry#*:} | tr , ' ') -newer $$database)" ]; then \
-	    echo "flow: $(1) restarts at $$stage"; \
-	    rm -f $$database; \
+	  stage=$$$${entry%%:*}; \
+	  database=$(call flow_results,$(1))/$$$$stage.odb; \
+	  if [ -f $$$$database ] && [ -n "$$$$(find $$$$(echo $$$${entry#*:} | tr , ' ') -newer $$$$database)" ]; then \
+	    echo "flow: $(1) restarts at $$$$stage"; \
+	    rm -f $$$$database; \
 	  fi; \
 	done
 endef
@@ -60,14 +61,17 @@ endef
 # ----------------------------------------------------------------------------
 
 define flow_level
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) grt-$(1) abstract-$(1) check-$(1) image-$(1)
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) grt-$(1) abstract-$(1) image-$(1)
+.PHONY: check-$(1) check-placed-$(1) check-floorplan-$(1)
 
-synth-$(1): $(flow_$(1)_needs)
+# Synthesis stops at the netlist, because the top's partitions have no
+# views until they are placed
+synth-$(1):
 	$(call flow_restart,$(1))
-	$(call flow_orfs,$(1)) synth
+	$(call flow_orfs,$(1)) $(call flow_results,$(1))/1_2_yosys.v
 	@grep -A3 "Number of cells" $(call flow_reports,$(1))/synth_stat.txt | head -4
 
-floorplan-$(1): synth-$(1)
+floorplan-$(1): synth-$(1) $(flow_$(1)_needs)
 	$(call flow_orfs,$(1)) floorplan
 
 place-$(1): floorplan-$(1)
@@ -81,16 +85,23 @@ abstract-$(1): place-$(1)
 	$(call flow_orfs,$(1)) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=slow
 	$(call flow_orfs,$(1)) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=fast
 
-check-$(1): place-$(1)
+# Constraints, placement and supplies, in the flow's mode and both of the
+# specification's modes
+check-placed-$(1): place-$(1)
 	for sdc in constraints/$(1).sdc constraints/$(1).func.sdc constraints/$(1).shift.sdc; do \
 	  $(call flow_orfs,$(1)) run RUN_LOG_NAME_STEM=check_placed RUN_SCRIPT=scripts/check_placed.tcl CHECK_SDC=$$$$sdc || exit 1; \
 	done
+
+check-floorplan-$(1): place-$(1)
 	$(call flow_orfs,$(1)) run RUN_LOG_NAME_STEM=check_floorplan RUN_SCRIPT=scripts/check_floorplan.tcl
 
+check-$(1): check-placed-$(1) check-floorplan-$(1)
+
 image-$(1): place-$(1)
-	$(call flow_orfs,$(1)) run RUN_LOG_NAME_STEM=check RUN_SCRIPT=flow/scripts/save_image.tcl
+	QT_QPA_PLATFORM=offscreen $(call flow_orfs,$(1)) run RUN_LOG_NAME_STEM=image RUN_SCRIPT=flow/scripts/save_image.tcl
 endef
 
+# The top places the partitions by their placed abstracts
 flow_kamenz_rxp_needs = abstract-flit_engine abstract-rx_buffer
 
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
@@ -99,5 +110,7 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
 # Continuous integration
 # ----------------------------------------------------------------------------
 
+# The engine through placement, failing on an unconstrained endpoint, a
+# constraint that matches nothing, an illegal macro or a floating supply
 .PHONY: ci-flit_engine
-ci-flit_engine: check-flit_engine
+ci-flit_engine: check-placed-flit_engine

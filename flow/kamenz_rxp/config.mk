@@ -23,13 +23,17 @@ endif
 
 export SDC_FILE = constraints/kamenz_rxp.sdc
 
-# Partitions by their placed abstracts, one timing view a corner. Synthesis
-# takes every cell of these views for a black box.
+# Partitions are black boxes in synthesis, so that the top synthesizes
+# before they are placed. From the floorplan on they are read by their
+# placed abstracts, one timing view a corner.
+export SYNTH_BLACKBOXES = flit_engine rx_buffer
 engine_results = build/flow/flit_engine/results/asap7/flit_engine/base
 buffer_results = build/flow/rx_buffer/results/asap7/rx_buffer/base
+engine_views   = $(wildcard $(engine_results)/flit_engine.lef)
+buffer_views   = $(wildcard $(buffer_results)/rx_buffer.lef)
 macro_timing   = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
-export ADDITIONAL_LEFS = $(engine_results)/flit_engine.lef $(buffer_results)/rx_buffer.lef
-export ADDITIONAL_LIBS = $(engine_results)/flit_engine_slow.lib $(buffer_results)/rx_buffer_slow.lib $(macro_timing)
+export ADDITIONAL_LEFS = $(engine_views) $(buffer_views)
+export ADDITIONAL_LIBS = $(macro_timing)
 export GDS_ALLOW_EMPTY = fake.*
 
 # ----------------------------------------------------------------------------
@@ -79,7 +83,7 @@ export POST_DETAIL_PLACE_TCL = flow/scripts/supplies.tcl
 # ----------------------------------------------------------------------------
 
 export CORNERS        = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(engine_results)/flit_engine_slow.lib \
-                        $(buffer_results)/rx_buffer_slow.lib $(macro_timing)
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(engine_results)/flit_engine_fast.lib \
-                        $(buffer_results)/rx_buffer_fast.lib $(macro_timing)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(macro_timing) \
+                        $(wildcard $(engine_results)/flit_engine_slow.lib $(buffer_results)/rx_buffer_slow.lib)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(macro_timing) \
+                        $(wildcard $(engine_results)/flit_engine_fast.lib $(buffer_results)/rx_buffer_fast.lib)
