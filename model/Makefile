@@ -21,6 +21,10 @@ export RUMUR CC CFLAGS THREADS TIME_LIMIT MEMORY_KB
 
 RUNS :=
 
+# The pipeline model has an idle cycle that changes nothing, so only a
+# state with no rule enabled counts as a deadlock there.
+STUCK := --deadlock-detection stuck
+
 # Message model
 RUNS += protocol
 protocol.model  := replay_protocol
@@ -62,6 +66,105 @@ protocol_bug4.model  := replay_protocol
 protocol_bug4.set    := BUG=4
 protocol_bug4.expect := delivered out of order
 
+# Pipeline model, x16 unless a beat gap is set
+RUNS += pipeline
+pipeline.model  := window_pipeline
+pipeline.set    :=
+pipeline.expect := pass
+pipeline.flags  := $(STUCK)
+
+RUNS += pipeline_x8
+pipeline_x8.model  := window_pipeline
+pipeline_x8.set    := BEAT_GAP=2
+pipeline_x8.expect := pass
+pipeline_x8.flags  := $(STUCK)
+
+RUNS += pipeline_x4
+pipeline_x4.model  := window_pipeline
+pipeline_x4.set    := BEAT_GAP=4
+pipeline_x4.expect := pass
+pipeline_x4.flags  := $(STUCK)
+
+RUNS += pipeline_store_held
+pipeline_store_held.model  := window_pipeline
+pipeline_store_held.set    := STORE_INTO_HELD=true
+pipeline_store_held.expect := pass
+pipeline_store_held.flags  := $(STUCK)
+
+RUNS += pipeline_store_held_x4
+pipeline_store_held_x4.model  := window_pipeline
+pipeline_store_held_x4.set    := STORE_INTO_HELD=true BEAT_GAP=4
+pipeline_store_held_x4.expect := pass
+pipeline_store_held_x4.flags  := $(STUCK)
+
+RUNS += pipeline_bug1
+pipeline_bug1.model  := window_pipeline
+pipeline_bug1.set    := BUG=1
+pipeline_bug1.expect := release reads a row before it is written
+pipeline_bug1.flags  := $(STUCK)
+
+RUNS += pipeline_bug2
+pipeline_bug2.model  := window_pipeline
+pipeline_bug2.set    := BUG=2 BEAT_GAP=4
+pipeline_bug2.expect := beat 1 stored without its beat 0
+pipeline_bug2.flags  := $(STUCK)
+
+RUNS += pipeline_bug3
+pipeline_bug3.model  := window_pipeline
+pipeline_bug3.set    := BUG=3
+pipeline_bug3.expect := bypass meets a release read
+pipeline_bug3.flags  := $(STUCK)
+
+RUNS += pipeline_bug4
+pipeline_bug4.model  := window_pipeline
+pipeline_bug4.set    := BUG=4 RELEASE_STAGES=1
+pipeline_bug4.expect := release reads a row before it is written
+pipeline_bug4.flags  := $(STUCK)
+
+RUNS += pipeline_bug5
+pipeline_bug5.model  := window_pipeline
+pipeline_bug5.set    := BUG=5 BEAT_GAP=4
+pipeline_bug5.expect := beat 0 overwrites a row not yet released
+pipeline_bug5.flags  := $(STUCK)
+
+RUNS += pipeline_bug6
+pipeline_bug6.model  := window_pipeline
+pipeline_bug6.set    := BUG=6
+pipeline_bug6.expect := flits classified out of order
+pipeline_bug6.flags  := $(STUCK)
+
+RUNS += pipeline_bug7
+pipeline_bug7.model  := window_pipeline
+pipeline_bug7.set    := BUG=7
+pipeline_bug7.expect := liveness property
+pipeline_bug7.flags  := $(STUCK)
+
+# Credit-queue flush model
+RUNS += flush
+flush.model  := credit_flush
+flush.set    :=
+flush.expect := pass
+
+RUNS += flush_bug1
+flush_bug1.model  := credit_flush
+flush_bug1.set    := BUG=1
+flush_bug1.expect := slot read before it is written
+
+RUNS += flush_bug2
+flush_bug2.model  := credit_flush
+flush_bug2.set    := BUG=2
+flush_bug2.expect := flush states differ by at most one ring step
+
+RUNS += flush_bug3
+flush_bug3.model  := credit_flush
+flush_bug3.set    := BUG=3
+flush_bug3.expect := flush states differ by at most one ring step
+
+RUNS += flush_bug4
+flush_bug4.model  := credit_flush
+flush_bug4.set    := BUG=4
+flush_bug4.expect := credit released for a slot not read
+
 # ============================================================================
 # Rules
 # ============================================================================
@@ -72,8 +175,8 @@ protocol_bug4.expect := delivered out of order
 all: $(RUNS:%=$(BUILD)/%.result)
 	@echo "models: $(words $(RUNS)) runs as expected"
 
-$(BUILD)/%.result: $$($$*.model).m run_model.sh
-	sh run_model.sh $(BUILD) $* $($*.model).m "$($*.set)" "$($*.expect)"
+$(BUILD)/%.result: $$($$*.model).m run_model.sh Makefile
+	sh run_model.sh $(BUILD) $* $($*.model).m "$($*.set)" "$($*.expect)" "$($*.flags)"
 
 clean:
 	rm -f $(RUNS:%=$(BUILD)/%*)

@@ -10,6 +10,7 @@ name=$2
 model=$3
 overrides=$4
 expect=$5
+flags=${6:-}
 
 : "${RUMUR:=rumur}" "${CC:=cc}" "${CFLAGS:=-O2 -mcx16}"
 : "${THREADS:=4}" "${TIME_LIMIT:=300}" "${MEMORY_KB:=16000000}"
@@ -32,7 +33,7 @@ for setting in $overrides; do
 done
 
 # Generate and compile
-if ! "$RUMUR" --quiet --threads "$THREADS" --output "$build/$name.c" "$source"; then
+if ! "$RUMUR" --quiet --threads "$THREADS" $flags --output "$build/$name.c" "$source"; then
   echo "$name: FAIL, rumur could not generate the verifier"
   exit 1
 fi
