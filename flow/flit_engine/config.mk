@@ -45,8 +45,8 @@ export ADDER_MAP_FILE          =
 # Floorplan
 # ----------------------------------------------------------------------------
 
-export DIE_AREA           = 0 0 155.52 102.60
-export CORE_AREA          = 1.08 1.08 154.44 101.52
+export DIE_AREA           = 0 0 171.72 93.15
+export CORE_AREA          = 1.08 1.08 170.64 92.07
 export FOOTPRINT_TCL      = flow/flit_engine/pins.tcl
 export POST_FLOORPLAN_TCL = flow/scripts/scan_swap.tcl
 export PDN_TCL            = flow/scripts/partition_pdn.tcl

@@ -56,8 +56,8 @@ export ADDER_MAP_FILE          =
 
 # West margin, four engines with three channels, a channel, the receive
 # buffer and an east margin across. South band, engine and north band up.
-export DIE_AREA            = 0 0 846.72 169.83
-export CORE_AREA           = 0.54 0.54 846.18 169.29
+export DIE_AREA            = 0 0 911.25 182.25
+export CORE_AREA           = 0.54 0.54 910.71 181.71
 export FOOTPRINT_TCL       = flow/kamenz_rxp/pins.tcl
 export POST_FLOORPLAN_TCL  = flow/scripts/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = flow/kamenz_rxp/macros.tcl

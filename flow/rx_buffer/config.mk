@@ -48,8 +48,8 @@ export ADDER_MAP_FILE          =
 # Floorplan
 # ----------------------------------------------------------------------------
 
-export DIE_AREA            = 0 0 192.24 114.48
-export CORE_AREA           = 1.08 1.08 191.16 113.40
+export DIE_AREA            = 0 0 192.24 152.55
+export CORE_AREA           = 1.08 1.08 191.16 151.47
 export FOOTPRINT_TCL       = flow/rx_buffer/pins.tcl
 export POST_FLOORPLAN_TCL  = flow/scripts/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = flow/rx_buffer/macros.tcl
