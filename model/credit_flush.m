@@ -244,7 +244,6 @@ begin
     link_enable := false;
     if BUG = 4 then
       set_source(read_count, 0);
-      credit_debt := 0;
     end;
     if BUG = 2 then
       set_source(fabric_flush, CLOSED);
