@@ -33,6 +33,10 @@ for setting in $overrides; do
 done
 
 # Generate and compile
+if ! command -v "$RUMUR" > /dev/null; then
+  echo "$name: FAIL, $RUMUR not found (Debian package rumur)"
+  exit 1
+fi
 if ! "$RUMUR" --quiet --threads "$THREADS" $flags --output "$build/$name.c" "$source"; then
   echo "$name: FAIL, rumur could not generate the verifier"
   exit 1

@@ -3,11 +3,11 @@
 -- ============================================================================
 
 const
-  SEQ_MOD       : 8;
-  WINDOW        : 2;
-  BEAT_GAP      : 1;
-  RELEASE_HOLD  : 12;
-  RELEASE_STAGES : 2;
+  SEQ_MOD         : 8;
+  WINDOW          : 2;
+  BEAT_GAP        : 1;
+  RELEASE_HOLD    : 12;
+  RELEASE_STAGES  : 2;
 
   -- Alternative rule: an in-order payload may be stored into an entry
   -- that is still in its hold
@@ -17,7 +17,7 @@ const
   -- 2 final store decided again at beat 1, 3 bypass while an entry is held,
   -- 4 release issued with the accepting beat, 5 hold of two cycles,
   -- 6 youngest entry released first, 7 out-of-order NOP entry never freed
-  BUG           : 0;
+  BUG             : 0;
 
 type
   seq_t       : 0..SEQ_MOD-1;
@@ -40,7 +40,7 @@ type
     action : action_t;
   end;
 
-  release_reg_t : record
+  seq_reg_t : record
     valid : boolean;
     seq   : seq_t;
   end;
@@ -69,33 +69,33 @@ type
 
 var
   -- Sequence tracker
-  expected      : seq_t;
-  entries       : array [entry_t] of window_entry_t;
-  nak_pending   : boolean;
-  release_wait  : 0..2*BEAT_GAP-1;
-  current       : flit_t;
-  next_beat     : beat_t;
-  engine_wait   : gap_t;
+  expected       : seq_t;
+  entries        : array [entry_t] of window_entry_t;
+  nak_pending    : boolean;
+  release_wait   : 0..2*BEAT_GAP-1;
+  current        : flit_t;
+  next_beat      : beat_t;
+  engine_wait    : gap_t;
 
   -- Beat path: engine output, top merge register, buffer input register
-  engine_out    : beat_reg_t;
-  merge_reg     : beat_reg_t;
-  input_reg     : beat_reg_t;
-  slot_phase    : gap_t;
+  engine_out     : beat_reg_t;
+  merge_reg      : beat_reg_t;
+  input_reg      : beat_reg_t;
+  slot_phase     : gap_t;
 
   -- Release path: engine output, top link register, buffer input register
-  release_engine : release_reg_t;
-  release_top    : release_reg_t;
-  release_input  : release_reg_t;
+  release_engine : seq_reg_t;
+  release_top    : seq_reg_t;
+  release_input  : seq_reg_t;
 
   -- Receive buffer
-  rows          : array [row_t] of seq_t;
-  staged        : release_reg_t;
-  beat0_stored  : release_reg_t;
-  reading       : read_state_t;
+  rows           : array [row_t] of seq_t;
+  staged         : seq_reg_t;
+  beat0_stored   : seq_reg_t;
+  reading        : read_state_t;
 
   -- Accepted payload flits not yet classified
-  owed          : array [seq_t] of boolean;
+  owed           : array [seq_t] of boolean;
 
   -- Cleared for good at some point, so that progress is also checked
   -- from every state without the help of a reset
@@ -138,7 +138,7 @@ begin
   undefine r.action;
 end;
 
-procedure clear_release(var r : release_reg_t);
+procedure clear_seq_reg(var r : seq_reg_t);
 begin
   r.valid := false;
   undefine r.seq;
@@ -245,13 +245,13 @@ begin
         -- rejected flit: its beat 0 row is free again
         undefine rows[row_of(beat0_stored.seq, 0)];
       end;
-      clear_release(beat0_stored);
+      clear_seq_reg(beat0_stored);
 
       if input_reg.action = BYPASS then
         assert staged.valid & staged.seq = input_reg.seq "bypass without its beat 0";
         classify(input_reg.seq);
       end;
-      clear_release(staged);
+      clear_seq_reg(staged);
     end;
   end;
 end;
@@ -375,7 +375,7 @@ procedure issue_release();
 var best : entry_t;
     found : boolean;
 begin
-  clear_release(release_engine);
+  clear_seq_reg(release_engine);
   if release_wait > 0 then
     release_wait := release_wait - 1;
     return;
@@ -522,14 +522,14 @@ begin
   clear_beat(input_reg);
   slot_phase := 0;
 
-  clear_release(release_engine);
-  clear_release(release_top);
-  clear_release(release_input);
+  clear_seq_reg(release_engine);
+  clear_seq_reg(release_top);
+  clear_seq_reg(release_input);
 
   -- Window rows keep their data but none is owned after a reset
   undefine rows;
-  clear_release(staged);
-  clear_release(beat0_stored);
+  clear_seq_reg(staged);
+  clear_seq_reg(beat0_stored);
   reading.valid := false;
   undefine reading.seq;
   undefine reading.beat;
