@@ -118,7 +118,7 @@ module beat_hold
     localparam int CODEWORD = beat1_codeword(residue);
     localparam int START    = BEAT1_OFFSET + beat1_shift(residue);
 
-    // Beat-1 bytes of this residue start at symbol START of CODEWORD; an
+    // Beat-1 bytes of this residue start at symbol START of CODEWORD. An
     // error in beat 0 wraps to an index above the last byte and hits none.
     always_ff @(posedge link_clk) begin
       if (locate_valid) begin

@@ -20,7 +20,7 @@ module crc_fixup
 
   // The CRC is linear, so the remainder of the corrected flit is the raw
   // remainder plus that of the error pattern. Each corrected byte adds
-  // its value times x^(8 * (255 - byte) + 64); the power comes from a
+  // its value times x^(8 * (255 - byte) + 64). The power comes from a
   // table indexed by symbol, which keeps the check off the beat path.
   logic [CODEWORDS-1:0][63:0] error_remainder;
   logic [CODEWORDS-1:0][7:0]  error_scale;

@@ -69,7 +69,7 @@ package flit_math_pkg;
     return value;
   endfunction
 
-  // Table of (log(x) + offset) mod 255, eight bits per entry; entry 0 is 0
+  // Table of (log(x) + offset) mod 255, eight bits per entry, entry 0 unused
   function automatic logic [2047:0] gf_log_table(input int offset);
     logic [2047:0] table_bits;
     logic [7:0]    power;
@@ -117,7 +117,7 @@ package flit_math_pkg;
     return value;
   endfunction
 
-  // Column m is x^(m + 1024) mod G: the remainder carried across one beat
+  // Column m is x^(m + 1024) mod G, the remainder carried across one beat
   function automatic logic [64*64-1:0] crc_beat_shift_matrix();
     logic [64*64-1:0] matrix;
     logic [63:0]      value;

@@ -105,7 +105,7 @@ module sequence_tracker
   logic [SEQ_W-1:0]        handed_seq;
 
   // Run of received flits behind the expected one, and free entries.
-  // Both are registered a cycle after the state they read; the state
+  // Both are registered a cycle after the state they read. The state
   // changes at most once per flit time, which is two cycles or more.
   function automatic logic [5:0] count_ones(input logic [ENTRIES-1:0] vector);
     logic [15:0][1:0] pairs;
@@ -138,7 +138,7 @@ module sequence_tracker
     assign run_prefix[index] = &received[index:1];
   end
 
-  // At most 31, the prefix of bit 0 being zero
+  // Bit 0 of the prefix is zero, so the count fits five bits
   assign run_count  = ENTRY_W'(count_ones(run_prefix));
   assign busy_count = count_ones((pending | held) & window_mask);
   assign nop_count  = count_ones(received_nop);
@@ -222,7 +222,7 @@ module sequence_tracker
   end
 
   // ==========================================================================
-  // Last beat: verdict and the four erratum terms
+  // Last beat: verdict and window update
   // ==========================================================================
 
   logic good;
@@ -245,6 +245,7 @@ module sequence_tracker
   assign payload_in_order = good && flit_in_order && flit_is_payload && (flit_bypass || flit_entry_free);
   assign nop_in_order     = good && flit_in_order && flit_is_nop;
 
+  // Acceptance terms
   assign expected_advance = payload_in_order || nop_in_order;
   assign ack_request      = payload_in_order || nop_in_order;
   assign received_set     = good && flit_in_window && flit_entry_free && (flit_is_payload || flit_is_nop);
