@@ -11,6 +11,7 @@ module credit_write_bank
   input  logic [7:0]    cfg_rwd_rows,
 
   input  logic [23:0]   select,
+  input  logic [2:0]    arrival,
   input  logic [3071:0] slot_history,
   output logic [23:0]   write_count_gray,
 
@@ -35,6 +36,7 @@ module credit_write_bank
   // is written. Each waiting slot is kept as its position in the history.
   logic [AGES-1:0][CLASSES-1:0][POSITIONS-1:0] candidate;
   logic [AGES-1:1][CLASSES-1:0][POSITIONS-1:0] waiting;
+  logic [AGES-1:1][CLASSES-1:0]                waiting_valid;
   logic [AGES-1:0][CLASSES-1:0]                candidate_valid;
   logic [AGES-1:0][CLASSES-1:0]                chosen;
   logic                                        found;
@@ -43,16 +45,12 @@ module credit_write_bank
   logic [AGES-1:0][POSITIONS-1:0]              write_select;
   logic [SLOT_W-1:0]                           write_data;
 
-  always_comb begin
-    candidate[0] = select;
-    candidate[1] = waiting[1];
-    candidate[2] = waiting[2];
-    for (int age = 0; age < AGES; age++) begin
-      for (int class_index = 0; class_index < CLASSES; class_index++) begin
-        candidate_valid[age][class_index] = candidate[age][class_index] != '0;
-      end
-    end
-  end
+  assign candidate[0]       = select;
+  assign candidate[1]       = waiting[1];
+  assign candidate[2]       = waiting[2];
+  assign candidate_valid[0] = arrival;
+  assign candidate_valid[1] = waiting_valid[1];
+  assign candidate_valid[2] = waiting_valid[2];
 
   // Oldest first, then by class
   always_comb begin
@@ -87,13 +85,16 @@ module credit_write_bank
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      waiting <= '0;
+      waiting_valid <= '0;
     end else begin
-      for (int class_index = 0; class_index < CLASSES; class_index++) begin
-        waiting[1][class_index] <= chosen[0][class_index] ? '0 : candidate[0][class_index];
-        waiting[2][class_index] <= chosen[1][class_index] ? '0 : candidate[1][class_index];
-      end
+      waiting_valid[1] <= candidate_valid[0] & ~chosen[0];
+      waiting_valid[2] <= candidate_valid[1] & ~chosen[1];
     end
+  end
+
+  always_ff @(posedge clk) begin
+    waiting[1] <= candidate[0];
+    waiting[2] <= candidate[1];
   end
 
   // A slot left waiting at age two would be lost

@@ -17,6 +17,7 @@ module repack_crossbar
   input  logic          slot_cancel,
 
   output logic [191:0]  bank_select,
+  output logic [23:0]   bank_arrival,
   output logic [3071:0] slot_history
 );
 
@@ -127,13 +128,27 @@ module repack_crossbar
   logic [1023:0] age1_data;
   logic [1023:0] age2_data;
 
+  // The banks take one flag per class with the selects, which keeps the
+  // position OR off their write-data path.
+  logic [CREDIT_BANKS-1:0][CLASSES-1:0] arrival_next;
+
+  always_comb begin
+    for (int bank_index = 0; bank_index < CREDIT_BANKS; bank_index++) begin
+      for (int class_index = 0; class_index < CLASSES; class_index++) begin
+        arrival_next[bank_index][class_index] = select_next[bank_index][class_index] != '0;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bank_select   <= '0;
+      bank_arrival  <= '0;
       history_valid <= 1'b0;
     end else begin
       bank_select   <= select_next;
-      history_valid <= bank_select != '0;
+      bank_arrival  <= arrival_next;
+      history_valid <= bank_arrival != '0;
     end
   end
 
@@ -143,7 +158,7 @@ module repack_crossbar
 
   clock_gate u_age1_gate (
     .clk_in    (clk),
-    .enable    (bank_select != '0),
+    .enable    (bank_arrival != '0),
     .test_mode (test_mode),
     .clk_out   (age1_clk)
   );

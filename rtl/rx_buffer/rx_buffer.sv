@@ -168,11 +168,13 @@ module rx_buffer
   logic [1023:0] slot_data;
   logic          slot_cancel;
   logic [191:0]  bank_select;
+  logic [23:0]   bank_arrival;
   logic [3071:0] slot_history;
 
   slot_classifier u_slot_classifier (
     .clk         (link_clk),
     .rst_n       (link_rst_n),
+    .test_mode   (test_mode),
     .cfg_width   (cfg_width),
     .beat_valid  (beat_valid),
     .beat_link   (beat_link),
@@ -202,6 +204,7 @@ module rx_buffer
     .slot_data      (slot_data),
     .slot_cancel    (slot_cancel),
     .bank_select    (bank_select),
+    .bank_arrival   (bank_arrival),
     .slot_history   (slot_history)
   );
 
@@ -220,6 +223,7 @@ module rx_buffer
       .cfg_req_rows     (cfg_req_rows),
       .cfg_rwd_rows     (cfg_rwd_rows),
       .select           (bank_select[24*bank +: 24]),
+      .arrival          (bank_arrival[3*bank +: 3]),
       .slot_history     (slot_history),
       .write_count_gray (write_count_gray[24*bank +: 24]),
       .read_clk         (fabric_clk),

@@ -7,6 +7,7 @@ module slot_classifier
 (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          test_mode,
   input  logic [1:0]    cfg_width,
 
   input  logic          beat_valid,
@@ -63,18 +64,21 @@ module slot_classifier
   logic [POSITIONS-1:0][1:0]        position_link;
   logic [POSITIONS-1:0][SLOT_W-1:0] position_data;
 
+  // A position reads the window whenever a release is read there and the
+  // input register otherwise. The select is then a flop per position rather
+  // than the decoded bypass, which would load the classifier with a
+  // 1,024-bit fanout.
   always_comb begin
     for (int position = 0; position < POSITIONS; position++) begin
-      if (bypass) begin
-        position_active[position] = 1'b1;
-        position_last[position]   = beat_last;
-        position_link[position]   = beat_link;
-        position_data[position]   = beat_data[SLOT_W*position +: SLOT_W];
+      position_active[position] = read_active[position] | bypass;
+      if (read_active[position]) begin
+        position_last[position] = read_last[position];
+        position_link[position] = read_link[2*position +: 2];
+        position_data[position] = read_data[SLOT_W*position +: SLOT_W];
       end else begin
-        position_active[position] = read_active[position];
-        position_last[position]   = read_last[position];
-        position_link[position]   = read_link[2*position +: 2];
-        position_data[position]   = read_data[SLOT_W*position +: SLOT_W];
+        position_last[position] = beat_last;
+        position_link[position] = beat_link;
+        position_data[position] = beat_data[SLOT_W*position +: SLOT_W];
       end
     end
   end
@@ -103,7 +107,6 @@ module slot_classifier
   logic [POSITIONS-1:0]              data_slot;
   logic [POSITIONS-1:0]              class_valid;
   logic [POSITIONS-1:0][1:0]         class_code;
-  logic [POSITIONS-1:0][OWED_MAX:0]  owed_out;
   logic [OWED_MAX:0]                 owed_running;
 
   // Flit type from the flit header in beat 0, pair 0
@@ -135,24 +138,46 @@ module slot_classifier
   // Owed count along the positions of each link group. A header is met
   // where the count is zero, and a RWD header then owes the next four
   // slots. Slot 0 is always a header and adds its data slots to whatever is
-  // still owed.
+  // still owed. The count runs once for each group size and the width picks
+  // the result, which keeps group restarts off the x16 chain.
+  localparam int GROUP_SIZES = 3;
+
+  logic [GROUP_SIZES-1:0][POSITIONS-1:0][OWED_MAX:0] owed_before;
+  logic [GROUP_SIZES-1:0][POSITIONS-1:0][OWED_MAX:0] owed_after;
+  logic [POSITIONS-1:0][OWED_MAX:0]                  owed_out;
+  logic [1:0]                                        size_index;
+
   always_comb begin
-    owed_running = (OWED_MAX+1)'(1);
-    for (int position = 0; position < POSITIONS; position++) begin
-      if ((3'(position) & group_last) == 3'd0) begin
-        owed_running = owed[position_link[position]];
-      end
-      data_slot[position] = ~first_slot[position] & ~owed_running[0];
-      if (first_slot[position]) begin
-        if (rwd_format[position]) begin
-          owed_running = owed_running << RWD_DATA_SLOTS;
+    for (int size = 0; size < GROUP_SIZES; size++) begin
+      owed_running = (OWED_MAX+1)'(1);
+      for (int position = 0; position < POSITIONS; position++) begin
+        if ((position % (2 << size)) == 0) begin
+          owed_running = owed[position_link[position]];
         end
-      end else begin
-        owed_running                 = owed_running >> 1;
-        owed_running[RWD_DATA_SLOTS] = owed_running[RWD_DATA_SLOTS] | (~data_slot[position] & rwd_format[position]);
-        owed_running[0]              = owed_running[0] | (~data_slot[position] & ~rwd_format[position]);
+        owed_before[size][position] = owed_running;
+        if (first_slot[position]) begin
+          if (rwd_format[position]) begin
+            owed_running = owed_running << RWD_DATA_SLOTS;
+          end
+        end else begin
+          owed_running                 = owed_running >> 1;
+          owed_running[RWD_DATA_SLOTS] = owed_running[RWD_DATA_SLOTS] | (owed_before[size][position][0] & rwd_format[position]);
+          owed_running[0]              = owed_running[0] | (owed_before[size][position][0] & ~rwd_format[position]);
+        end
+        owed_after[size][position] = owed_running;
       end
-      owed_out[position] = owed_running;
+    end
+  end
+
+  always_comb begin
+    case (cfg_width)
+      WIDTH_X16: size_index = 2'd2;
+      WIDTH_X8:  size_index = 2'd1;
+      default:   size_index = 2'd0;
+    endcase
+    for (int position = 0; position < POSITIONS; position++) begin
+      data_slot[position] = ~first_slot[position] & ~owed_before[size_index][position][0];
+      owed_out[position]  = owed_after[size_index][position];
     end
   end
 
@@ -251,7 +276,18 @@ module slot_classifier
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Slot data load only with a beat, so that stored traffic passing
+  // through the input register does not toggle the pipeline behind it
+  logic slot_clk;
+
+  clock_gate u_slot_gate (
+    .clk_in    (clk),
+    .enable    (position_active != '0),
+    .test_mode (test_mode),
+    .clk_out   (slot_clk)
+  );
+
+  always_ff @(posedge slot_clk) begin
     for (int position = 0; position < POSITIONS; position++) begin
       slot_link[2*position +: 2]  <= position_link[position];
       slot_class[2*position +: 2] <= class_code[position];
