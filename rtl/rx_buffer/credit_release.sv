@@ -90,11 +90,15 @@ module credit_release
     for (int queue = 0; queue < QUEUES; queue++) begin
       if (!link_rst_n || !release_enable) begin
         count_previous[queue] <= '0;
-        drained[queue]        <= '0;
       end else begin
         count_previous[queue] <= count_low[queue];
-        drained[queue]        <= count_low[queue] - count_previous[queue];
       end
+    end
+  end
+
+  always_comb begin
+    for (int queue = 0; queue < QUEUES; queue++) begin
+      drained[queue] = release_enable ? count_low[queue] - count_previous[queue] : 3'd0;
     end
   end
 

@@ -58,7 +58,7 @@ module read_allocator
   // Queue heads
   // ==========================================================================
 
-  // One-hot per link and class: the bank holding the queue's next slot
+  // One bit per link and class marks the bank holding the queue's next slot
   logic [3*BANKS-1:0] head;
   logic [3*BANKS-1:0] head_next;
 
