@@ -62,23 +62,29 @@ module slot_classifier
   logic [POSITIONS-1:0]             position_active;
   logic [POSITIONS-1:0]             position_last;
   logic [POSITIONS-1:0][1:0]        position_link;
+  logic [POSITIONS-1:0][3:0]        position_format;
   logic [POSITIONS-1:0][SLOT_W-1:0] position_data;
 
-  // A position reads the window whenever a release is read there and the
-  // input register otherwise. The select is then a flop per position rather
-  // than the decoded bypass, which would load the classifier with a
-  // 1,024-bit fanout.
+  // Slot data come from the window wherever a release is read and from the
+  // input register otherwise, selected by the read flag of each position.
+  // The few bits that feed the owed count are selected by the bypass
+  // instead, so that they stay off the wide data fanout.
   always_comb begin
     for (int position = 0; position < POSITIONS; position++) begin
       position_active[position] = read_active[position] | bypass;
       if (read_active[position]) begin
-        position_last[position] = read_last[position];
-        position_link[position] = read_link[2*position +: 2];
         position_data[position] = read_data[SLOT_W*position +: SLOT_W];
       end else begin
-        position_last[position] = beat_last;
-        position_link[position] = beat_link;
         position_data[position] = beat_data[SLOT_W*position +: SLOT_W];
+      end
+      if (bypass) begin
+        position_last[position]   = beat_last;
+        position_link[position]   = beat_link;
+        position_format[position] = {beat_data[SLOT_W*position+16 +: 2], beat_data[SLOT_W*position +: 2]};
+      end else begin
+        position_last[position]   = read_last[position];
+        position_link[position]   = read_link[2*position +: 2];
+        position_format[position] = {read_data[SLOT_W*position+16 +: 2], read_data[SLOT_W*position +: 2]};
       end
     end
   end
@@ -111,7 +117,7 @@ module slot_classifier
 
   // Flit type from the flit header in beat 0, pair 0
   assign header_group = position_active[0] & ~position_last[0];
-  assign flit_payload = position_data[0][1:0] == FLIT_PAYLOAD;
+  assign flit_payload = position_format[0][1:0] == FLIT_PAYLOAD;
 
   // Slot formats and presence
   always_comb begin
@@ -127,9 +133,9 @@ module slot_classifier
         present[position] = payload[position] & ~position_last[position];
       end
       if (first_slot[position]) begin
-        format[position] = position_data[position][17:16];
+        format[position] = position_format[position][3:2];
       end else begin
-        format[position] = position_data[position][1:0];
+        format[position] = position_format[position][1:0];
       end
       rwd_format[position] = format[position] == FMT_RWD;
     end
