@@ -34,73 +34,115 @@ module credit_write_bank
   // W + 3 slots in any W cycles. Writing one per cycle, oldest first, leaves
   // at most two slots waiting, so no slot is older than two cycles when it
   // is written. Each waiting slot is kept as its position in the history.
-  logic [AGES-1:0][CLASSES-1:0][POSITIONS-1:0] candidate;
-  logic [AGES-1:1][CLASSES-1:0][POSITIONS-1:0] waiting;
-  logic [AGES-1:1][CLASSES-1:0]                waiting_valid;
-  logic [AGES-1:0][CLASSES-1:0]                candidate_valid;
-  logic [AGES-1:0][CLASSES-1:0]                chosen;
-  logic                                        found;
+  logic [CLASSES-1:0][POSITIONS-1:0]           waiting_position;
+  logic [CLASSES-1:0]                          waiting_valid;
+  logic [CLASSES-1:0]                          arrival_chosen;
+  logic [CLASSES-1:0]                          younger_valid;
+  logic [CLASSES-1:0]                          older_valid;
+  logic [AGES-1:1][CLASSES-1:0]                pending_choice_next;
+  logic [AGES-1:1][POSITIONS-1:0]              pending_select_next;
+  logic [1:0]                                  pending_class_next;
+  logic                                        pending_valid_next;
+  logic [AGES-1:1][POSITIONS-1:0]              pending_select;
+  logic [1:0]                                  pending_class;
+  logic                                        pending_valid;
   logic                                        write_enable;
   logic [1:0]                                  write_class;
   logic [AGES-1:0][POSITIONS-1:0]              write_select;
   logic [SLOT_W-1:0]                           write_data;
 
-  assign candidate[0]       = select;
-  assign candidate[1]       = waiting[1];
-  assign candidate[2]       = waiting[2];
-  assign candidate_valid[0] = arrival;
-  assign candidate_valid[1] = waiting_valid[1];
-  assign candidate_valid[2] = waiting_valid[2];
-
-  // Oldest first, then by class
+  // New slots by class, when nothing waits
   always_comb begin
-    chosen      = '0;
-    found       = 1'b0;
-    write_class = '0;
-    for (int age = AGES - 1; age >= 0; age--) begin
-      for (int class_index = 0; class_index < CLASSES; class_index++) begin
-        if (candidate_valid[age][class_index] && !found) begin
-          chosen[age][class_index] = 1'b1;
-          found                    = 1'b1;
-          write_class              = 2'(class_index);
-        end
+    arrival_chosen = '0;
+    if (!pending_valid) begin
+      if (arrival[0]) begin
+        arrival_chosen[0] = 1'b1;
+      end else if (arrival[1]) begin
+        arrival_chosen[1] = 1'b1;
+      end else if (arrival[2]) begin
+        arrival_chosen[2] = 1'b1;
       end
     end
   end
 
-  assign write_enable = found;
-
+  // The oldest slot waiting in the next cycle is chosen a cycle ahead, so
+  // that only flops and the choice among new slots drive the macro inputs.
+  // Slots that wait into the next cycle are one or two beats old then.
   always_comb begin
+    younger_valid = arrival & ~arrival_chosen;
+    older_valid   = waiting_valid;
+    if (pending_valid && (pending_select[1] != '0)) begin
+      older_valid[pending_class] = 1'b0;
+    end
+
+    pending_choice_next = '0;
+    pending_valid_next  = 1'b0;
+    pending_class_next  = '0;
+    for (int class_index = 0; class_index < CLASSES; class_index++) begin
+      if (older_valid[class_index] && !pending_valid_next) begin
+        pending_choice_next[2][class_index] = 1'b1;
+        pending_valid_next                  = 1'b1;
+        pending_class_next                  = 2'(class_index);
+      end
+    end
+    for (int class_index = 0; class_index < CLASSES; class_index++) begin
+      if (younger_valid[class_index] && !pending_valid_next) begin
+        pending_choice_next[1][class_index] = 1'b1;
+        pending_valid_next                  = 1'b1;
+        pending_class_next                  = 2'(class_index);
+      end
+    end
+
+    pending_select_next = '0;
+    for (int class_index = 0; class_index < CLASSES; class_index++) begin
+      pending_select_next[1] = pending_select_next[1] | ({POSITIONS{pending_choice_next[1][class_index]}} & select[POSITIONS*class_index +: POSITIONS]);
+      pending_select_next[2] = pending_select_next[2] | ({POSITIONS{pending_choice_next[2][class_index]}} & waiting_position[class_index]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      waiting_valid  <= '0;
+      pending_select <= '0;
+      pending_class  <= '0;
+      pending_valid  <= 1'b0;
+    end else begin
+      waiting_valid  <= younger_valid;
+      pending_select <= pending_select_next;
+      pending_class  <= pending_class_next;
+      pending_valid  <= pending_valid_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    waiting_position <= select;
+  end
+
+  // Macro write
+  always_comb begin
+    write_enable    = pending_valid | (arrival != '0);
+    write_class     = pending_class;
+    write_select[1] = pending_select[1];
+    write_select[2] = pending_select[2];
+    write_select[0] = '0;
+    for (int class_index = 0; class_index < CLASSES; class_index++) begin
+      write_select[0] = write_select[0] | ({POSITIONS{arrival_chosen[class_index]}} & select[POSITIONS*class_index +: POSITIONS]);
+      if (arrival_chosen[class_index]) begin
+        write_class = 2'(class_index);
+      end
+    end
     write_data = '0;
     for (int age = 0; age < AGES; age++) begin
-      write_select[age] = '0;
-      for (int class_index = 0; class_index < CLASSES; class_index++) begin
-        write_select[age] = write_select[age] | ({POSITIONS{chosen[age][class_index]}} & candidate[age][class_index]);
-      end
       for (int position = 0; position < POSITIONS; position++) begin
         write_data = write_data | ({SLOT_W{write_select[age][position]}} & slot_history[BEAT_W*age + SLOT_W*position +: SLOT_W]);
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      waiting_valid <= '0;
-    end else begin
-      waiting_valid[1] <= candidate_valid[0] & ~chosen[0];
-      waiting_valid[2] <= candidate_valid[1] & ~chosen[1];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    waiting[1] <= candidate[0];
-    waiting[2] <= candidate[1];
-  end
-
   // A slot left waiting at age two would be lost
   always @(posedge clk) begin
     if (rst_n) begin
-      assert ((candidate_valid[2] & ~chosen[2]) == '0);
+      assert ((older_valid & ~pending_choice_next[2]) == '0);
     end
   end
 
