@@ -30,10 +30,12 @@ module credit_write_bank
   // Write buffer
   // ==========================================================================
 
-  // The bank takes at most one slot of each class per cycle and fewer than
-  // W + 3 slots in any W cycles. Writing one per cycle, oldest first, leaves
-  // at most two slots waiting, so no slot is older than two cycles when it
-  // is written. Each waiting slot is kept as its position in the history.
+  // A link hands its 8/L banks at most 8/L slots per cycle and each queue
+  // deals its slots to them in turn, so a bank takes at most one slot of
+  // each class per cycle and fewer than W + 3 slots in any W cycles.
+  // Writing one slot per cycle, oldest first, leaves at most two waiting
+  // (one at x4), so no slot is older than two cycles when it is written.
+  // A waiting slot is kept as its position in the slot history.
   logic [CLASSES-1:0][POSITIONS-1:0]           waiting_position;
   logic [CLASSES-1:0]                          waiting_valid;
   logic [CLASSES-1:0]                          arrival_chosen;
