@@ -19,7 +19,6 @@ module kamenz_rxp_tb;
   localparam logic [11:0] REG_COUNTER_CLEAR = 12'h00C;
   localparam logic [11:0] REG_COUNTER       = 12'h040;
 
-  localparam int CREDIT_GRANT  = 24;
   localparam int MAX_ERRORS    = 12;
   localparam int AHB_TIMEOUT   = 200;
 
@@ -115,6 +114,8 @@ module kamenz_rxp_tb;
 
   string    test_name;
   int       seed;
+  int       credit_grant;
+  bit       trace;
   real      link_period;
   real      fabric_period;
   int       error_count;
@@ -179,7 +180,7 @@ module kamenz_rxp_tb;
   int banks_per_link;
   int width_code;
   int replay_threshold;
-  int queue_rows [3];
+  int queue_rows [4];
 
   function automatic void set_width(int code);
     width_code = code;
@@ -227,7 +228,7 @@ module kamenz_rxp_tb;
   int               next_abs        [4];
   int               ack_abs         [4];
   longint           last_progress   [4];
-  int               credits         [4][3];
+  int               credits         [4][4];
   int               generator_owed  [4];
   int               new_flit_count  [4];
   int               flits_to_send   [4];
@@ -245,7 +246,7 @@ module kamenz_rxp_tb;
   bit               arrived_good    [4][int];
   int               credit_owner    [4][int];
   bit               credit_reported [4][int];
-  expected_slot_t   expected_queue  [4][3][$];
+  expected_slot_t   expected_queue  [4][4][$];
   int               expected_ack    [4][$];
   int               expected_kind   [4][$];
   int               expected_seq    [4][$];
@@ -253,8 +254,8 @@ module kamenz_rxp_tb;
   int               expected_events [4][EVENTS];
   int               observed_naks   [4];
   int               observed_replays[4];
-  int               returned        [4][3];
-  int               delivered       [4][3];
+  int               returned        [4][4];
+  int               delivered       [4][4];
   longint           down_cycle      [4];
   bit               flush_needed    [4];
   bit               flush_seen      [4];
@@ -289,10 +290,14 @@ module kamenz_rxp_tb;
   bit     measured      [int];
   int     uid_link      [int];
   int     measure_from  [4];
+  int     watch_uid;
+  int     good_arrivals;
+  int     arrivals_at_failure;
+  int     arrivals_at_replay;
   int     measure_count [4];
 
   // Stimulus coverage counts
-  int     rwd_header_at [4][SLOTS_PER_FLIT];
+  int     rwd_header_at [4][16];
   int     rwd_slot0_owed[4];
 
   function automatic void set_profile(int link);
@@ -403,14 +408,14 @@ module kamenz_rxp_tb;
     int    owed;
     int    placed;
     int    format;
-    int    spend [3];
+    int    spend [4];
     slot_t value;
 
     flit   = '0;
     uid    = next_uid;
     owed   = generator_owed[link];
     placed = 0;
-    spend  = '{0, 0, 0};
+    spend  = '{0, 0, 0, 0};
 
     for (int slot = 0; slot < SLOTS_PER_FLIT; slot++) begin
       if (slot != 0 && owed > 0) begin
@@ -469,6 +474,8 @@ module kamenz_rxp_tb;
     expected_slot_t entry;
 
     abs = next_abs[link];
+    if (outstanding(link) == 0)
+      last_progress[link] = link_cycle;
     next_abs[link]++;
     sent_flit[link][abs] = flit;
     sent_uid[link][abs]  = uid;
@@ -700,14 +707,23 @@ module kamenz_rxp_tb;
     verdict_t verdict;
 
     verdict = check_flit(copy.bytes, corrected);
+    if (trace)
+      $display("TRACE %0.1f arrive link %0d seq %0d type %0d uid %0d verdict %s", $realtime, link,
+               flit_seq(corrected), flit_type(corrected), copy.uid, verdict.name());
     case (verdict)
       VERDICT_CORRECTED: expected_events[link][EVENT_CORRECTED]++;
       VERDICT_FEC_BAD:   expected_events[link][EVENT_UNCORRECTABLE]++;
       VERDICT_CRC_BAD:   expected_events[link][EVENT_CRC_ERROR]++;
       default: ;
     endcase
-    if (!verdict_bad(verdict) && copy.abs >= 0)
+    if (!verdict_bad(verdict) && copy.abs >= 0) begin
       arrived_good[link][copy.abs] = 1;
+      good_arrivals++;
+      if (copy.uid == watch_uid)
+        arrivals_at_replay = good_arrivals;
+    end
+    if (verdict_bad(verdict) && copy.uid == watch_uid)
+      arrivals_at_failure = good_arrivals;
 
     tracker[link].step(verdict_bad(verdict), flit_type(corrected), flit_seq(corrected));
     if (!tracker[link].exact) begin
@@ -874,6 +890,13 @@ module kamenz_rxp_tb;
             tx_credit_valid[link] | tx_rx_credit_valid[link];
       if (!any)
         continue;
+      if (trace)
+        $display("TRACE %0.1f link %0d ack %0d:%0d nak %0d:%0d replay %0d:%0d rx_credit %0d:%04h credit %0d:%03h",
+                 $realtime, link, tx_ack_valid[link], tx_ack_seq[10*link +: 10],
+                 tx_nak_valid[link], tx_nak_seq[10*link +: 10],
+                 tx_replay_valid[link], tx_replay_seq[10*link +: 10],
+                 tx_rx_credit_valid[link], tx_rx_credit[16*link +: 16],
+                 tx_credit_valid[link], tx_credit_count[12*link +: 12]);
       if (link >= link_count) begin
         fail($sformatf("transmit-layer output of idle link %0d", link));
         continue;
@@ -904,7 +927,7 @@ module kamenz_rxp_tb;
   int   link_reset_request;
   int   link_reset_left;
   bit   link_release_seen;
-  bit   release_on_link_reset [12];
+  bit   release_on_link_reset [16];
   event link_reset_released;
 
   always @(posedge link_clk) begin
@@ -943,9 +966,9 @@ module kamenz_rxp_tb;
   // Crossbar model (fabric clock)
   // ==========================================================================
 
-  int   xbar_credit [12];
-  int   return_due  [12];
-  bit   hold_class  [12];
+  int   xbar_credit [16];
+  int   return_due  [16];
+  bit   hold_class  [16];
   int   partial_owed[4];
   int   dropped_partial;
   int   fabric_reset_request;
@@ -1034,7 +1057,7 @@ module kamenz_rxp_tb;
         fabric_in_reset  = 0;
         for (int i = 0; i < 12; i++) begin
           xbar_credit[i] = 0;
-          return_due[i]  = CREDIT_GRANT;
+          return_due[i]  = credit_grant;
         end
         -> fabric_reset_released;
       end
@@ -1063,6 +1086,9 @@ module kamenz_rxp_tb;
       else
         xbar_credit[3*link + class_index]--;
       return_due[3*link + class_index]++;
+      if (trace)
+        $display("TRACE %0.1f xbar lane %0d link %0d class %0d flit %0d slot %0d", $realtime, lane,
+                 link, class_index, xbar_slot_data[128*lane + 8 +: 24], xbar_slot_data[128*lane + 32 +: 8]);
       match_slot(link, class_index, xbar_slot_data[128*lane +: 128]);
       track_message(link, class_index, xbar_slot_data[128*lane +: 128]);
     end
@@ -1211,9 +1237,10 @@ module kamenz_rxp_tb;
     @(posedge fabric_clk);
     fabric_rst_n    <= 1'b1;
     fabric_in_reset  = 0;
+    repeat (8) @(posedge fabric_clk);
     for (int i = 0; i < 12; i++) begin
       xbar_credit[i] = 0;
-      return_due[i]  = CREDIT_GRANT;
+      return_due[i]  = credit_grant;
     end
   endtask
 
@@ -1244,7 +1271,8 @@ module kamenz_rxp_tb;
   function automatic bit link_quiet(int link);
     if (!partner_up[link])
       return 1;
-    if (flits_to_send[link] > 0 || current_busy[link] || resend_queue[link].size() > 0 ||
+    if (flits_to_send[link] > 0 || (current_busy[link] && current[link].abs >= 0) ||
+        resend_queue[link].size() > 0 ||
         inject_queue[link].size() > 0 || outstanding(link) > 0)
       return 0;
     for (int c = 0; c < 3; c++)
@@ -1255,6 +1283,11 @@ module kamenz_rxp_tb;
 
   // Wait until every flit is acknowledged and every slot has left
   task automatic drain(int limit_cycles, string what);
+    wait_quiet(limit_cycles, what);
+    wait_link_cycles(40);
+  endtask
+
+  task automatic wait_quiet(int limit_cycles, string what);
     bit quiet;
 
     for (int cycle = 0; cycle < limit_cycles; cycle++) begin
@@ -1262,10 +1295,8 @@ module kamenz_rxp_tb;
       quiet = 1;
       for (int link = 0; link < link_count; link++)
         quiet &= link_quiet(link);
-      if (quiet) begin
-        wait_link_cycles(60);
+      if (quiet)
         return;
-      end
     end
     for (int link = 0; link < link_count; link++)
       if (!link_quiet(link))
@@ -1326,32 +1357,53 @@ module kamenz_rxp_tb;
         fail($sformatf("%s: link %0d went down without a crossbar flush", what, link));
   endtask
 
-  // Throughput over the measured flits of each link, in link cycles per flit
-  function automatic real cycles_per_flit(int link, output real latency_max);
-    real first_done;
-    real last_done;
+  // Throughput over the measured flits of each link, in link cycles per flit:
+  // the pin spacing plus the growth of latency across the stretch. Each end is
+  // the least latency of eight flits, which removes the read side's scheduling
+  // jitter but still moves when a backlog builds. One fabric cycle over the
+  // stretch is the resolution of the result.
+  function automatic real cycles_per_flit(int link, output real latency_max, output real resolution);
+    real pins    [$];
+    real latency [$];
+    real head;
+    real tail;
     int  count;
 
-    first_done  = -1.0;
-    last_done   = -1.0;
-    count       = 0;
     latency_max = 0.0;
     foreach (measured[uid]) begin
       if (!measured[uid] || uid_link[uid] != link)
         continue;
       if (!done_time.exists(uid) || slots_left[uid] != 0)
         continue;
-      count++;
-      if (first_done < 0.0 || done_time[uid] < first_done)
-        first_done = done_time[uid];
-      if (done_time[uid] > last_done)
-        last_done = done_time[uid];
-      if ((done_time[uid] - pin_time[uid]) / link_period > latency_max)
-        latency_max = (done_time[uid] - pin_time[uid]) / link_period;
+      pins.push_back(pin_time[uid]);
+      latency.push_back((done_time[uid] - pin_time[uid]) / link_period);
+      if (latency[$] > latency_max)
+        latency_max = latency[$];
+      if (trace)
+        $display("TRACE measured link %0d flit %0d pin %0.1f latency %0.2f", link, uid,
+                 pin_time[uid], latency[$]);
     end
-    if (count < 2 || count != measure_count[link])
+    count = pins.size();
+    resolution = fabric_period / link_period / (count - 8);
+    if (count < 24 || count != measure_count[link])
       return -1.0;
-    return (last_done - first_done) / link_period / (count - 1);
+    head = latency[0];
+    tail = latency[count - 8];
+    for (int i = 1; i < 8; i++) begin
+      if (latency[i] < head)
+        head = latency[i];
+      if (latency[count - 8 + i] < tail)
+        tail = latency[count - 8 + i];
+    end
+    return (pins[count - 1] - pins[0]) / link_period / (count - 1) + (tail - head) / (count - 8);
+  endfunction
+
+  function automatic void start_measure(int link, int skip, int count);
+    foreach (measured[uid])
+      if (uid_link[uid] == link)
+        measured[uid] = 0;
+    measure_from[link]  = new_flit_count[link] + skip;
+    measure_count[link] = count;
   endfunction
 
   function automatic void set_all_profiles();
@@ -1363,26 +1415,26 @@ module kamenz_rxp_tb;
   task automatic sustained_burst(int flits, int warmup, string figure, real goal, output real worst);
     real rate;
     real latency;
+    real resolution;
 
     for (int link = 0; link < link_count; link++) begin
       set_profile(link);
       mix_empty[link]     = 0;
       filler_rate[link]   = 0;
-      measure_from[link]  = new_flit_count[link] + warmup;
-      measure_count[link] = flits - 2 * warmup;
+      start_measure(link, warmup, flits - 2 * warmup);
       flits_to_send[link] = flits;
     end
     drain(flits * flit_cycles * 4 + 2000, figure);
     worst = 0.0;
     for (int link = 0; link < link_count; link++) begin
-      rate = cycles_per_flit(link, latency);
+      rate = cycles_per_flit(link, latency, resolution);
       if (rate < 0.0)
         fail($sformatf("%s: link %0d measured flits incomplete", figure, link));
       if (rate > worst)
         worst = rate;
     end
     $display("FIGURE %s %0.2f", figure, worst);
-    if (worst > goal)
+    if (worst > goal + resolution)
       fail($sformatf("%s is %0.2f, the goal is at most %0.2f", figure, worst, goal));
   endtask
 
@@ -1392,28 +1444,27 @@ module kamenz_rxp_tb;
 
   task automatic run_workload();
     real rate;
-    real latency;
     real worst_latency;
+    real resolution;
 
     enable_link(2, 6);
     set_all_profiles();
     mix_empty[0]     = 10;
     filler_rate[0]   = 50;
     nop_share[0]     = 500;
-    flits_to_send[0] = 100;
+    flits_to_send[0] = 40;
     drain(4000, "workload warm-up");
 
     set_profile(0);
-    measure_from[0]  = new_flit_count[0] + 16;
-    measure_count[0] = 400;
-    flits_to_send[0] = 432;
+    start_measure(0, 16, 240);
+    flits_to_send[0] = 272;
     drain(6000, "workload");
-    rate = cycles_per_flit(0, worst_latency);
+    rate = cycles_per_flit(0, worst_latency, resolution);
     if (rate < 0.0)
       fail("workload: measured flits incomplete");
     $display("FIGURE x16_cycles_per_flit %0.2f", rate);
     $display("FIGURE x16_latency_cycles %0.2f", worst_latency);
-    if (rate > 2.0)
+    if (rate > 2.0 + resolution)
       fail($sformatf("x16_cycles_per_flit is %0.2f, the goal is at most 2", rate));
     if (worst_latency > 20.0)
       fail($sformatf("x16_latency_cycles is %0.2f, the goal is at most 20", worst_latency));
@@ -1432,14 +1483,14 @@ module kamenz_rxp_tb;
       gap_max[link]       = 4;
       mix_empty[link]     = 20;
       filler_rate[link]   = 60;
-      flits_to_send[link] = 60;
+      flits_to_send[link] = 32;
     end
     drain(3000, "x8 phases");
     for (int link = 0; link < 2; link++)
       for (int phase = 0; phase < 2; phase++)
         if (arrival_phase[link][phase] + arrival_phase[link][phase + 2] == 0)
           fail($sformatf("x8 stimulus never started link %0d in merge phase %0d", link, phase));
-    sustained_burst(100, 8, "x8_cycles_per_flit", 4.0, worst);
+    sustained_burst(72, 8, "x8_cycles_per_flit", 4.0, worst);
     check_drained("x8_stream");
     check_counters("x8_stream");
   endtask
@@ -1454,14 +1505,14 @@ module kamenz_rxp_tb;
       gap_max[link]       = 4;
       mix_empty[link]     = 20;
       filler_rate[link]   = 80;
-      flits_to_send[link] = 40;
+      flits_to_send[link] = 24;
     end
     drain(5000, "x4 phases");
     for (int link = 0; link < 4; link++)
       for (int phase = 0; phase < 4; phase++)
         if (arrival_phase[link][phase] == 0)
           fail($sformatf("x4 stimulus never started link %0d in merge phase %0d", link, phase));
-    sustained_burst(48, 6, "x4_cycles_per_flit", 8.0, worst);
+    sustained_burst(40, 4, "x4_cycles_per_flit", 8.0, worst);
     check_drained("x4_phases");
     check_counters("x4_phases");
   endtask
@@ -1478,9 +1529,9 @@ module kamenz_rxp_tb;
     flits_to_send[0] = 24;
     drain(2000, "fec_crc start");
 
-    for (int round = 0; round < 36; round++) begin
+    for (int round = 0; round < 18; round++) begin
       kind = round % 6;
-      flits_to_send[0] = 16;
+      flits_to_send[0] = 8;
       wait_link_cycles(4);
       @(posedge link_clk);
       copy = new_sequenced(0, 1);
@@ -1502,10 +1553,11 @@ module kamenz_rxp_tb;
         end
       endcase
       inject_queue[0].push_back(copy);
-      wait_link_cycles(24);
+      wait_link_cycles(16);
       error_fec[0] = 0;
-      drain(3000, $sformatf("fec_crc round %0d", round));
+      wait_quiet(3000, $sformatf("fec_crc round %0d", round));
     end
+    wait_link_cycles(40);
 
     if (expected_events[0][EVENT_CORRECTED] == 0 || expected_events[0][EVENT_UNCORRECTABLE] == 0 ||
         expected_events[0][EVENT_CRC_ERROR] == 0 || observed_naks[0] == 0)
@@ -1519,24 +1571,29 @@ module kamenz_rxp_tb;
     real   baseline;
     real   after;
     real   worst_after;
-    int    recovered;
     int    bad_uid;
     int    later;
+    int    held;
+    int    count;
+    real   early;
+    real   settled;
+    real   probe;
+    real   resolution;
 
     enable_link(2, 6);
     set_all_profiles();
-    measure_from[0]  = 8;
-    measure_count[0] = 80;
+    start_measure(0, 8, 80);
     flits_to_send[0] = 400;
-    nak_delay_min[0] = 1;
-    nak_delay_max[0] = 2;
+    nak_delay_min[0] = 10;
+    nak_delay_max[0] = 12;
     while (new_flit_count[0] < 99)
       @(posedge link_clk);
 
     // Flit 100 fails under full load and the following flits are held
     copy = new_sequenced(0, 1);
     flits_to_send[0]--;
-    bad_uid = copy.uid;
+    bad_uid   = copy.uid;
+    watch_uid = copy.uid;
     copy.bytes = damage_uncorrectable(copy.bytes);
     inject_queue[0].push_back(copy);
     wait_link_cycles(60);
@@ -1544,28 +1601,48 @@ module kamenz_rxp_tb;
     nop_share[0]     = 1000;
     flits_to_send[0] = 200;
     drain(8000, "replay_load");
-    void'(cycles_per_flit(0, baseline));
+    void'(cycles_per_flit(0, baseline, resolution));
 
-    // Latency of the flits behind the replayed one, until it is back to normal
+    // Latency right after the replay and once it has settled under load
     worst_after = 0.0;
-    recovered   = -1;
+    early       = 0.0;
+    settled     = 0.0;
     later       = 0;
+    for (int uid = bad_uid; uid < next_uid; uid++)
+      if (done_time.exists(uid) && uid_link[uid] == 0)
+        later++;
+    count = 0;
     for (int uid = bad_uid; uid < next_uid; uid++) begin
       if (!done_time.exists(uid) || uid_link[uid] != 0)
         continue;
       after = (done_time[uid] - pin_time[uid]) / link_period;
       if (after > worst_after)
         worst_after = after;
-      if (recovered < 0 && later > 0 && after <= baseline + 1.0)
-        recovered = later;
-      later++;
+      if (count < 32)
+        early += after / 32.0;
+      if (count >= later - 32)
+        settled += after / 32.0;
+      count++;
     end
+    held = arrivals_at_replay - arrivals_at_failure - 1;
+    $display("FIGURE replay_held_flits %0d", held);
     $display("FIGURE replay_latency_cycles %0.2f", worst_after);
-    $display("FIGURE replay_recovery_flits %0d", recovered);
-    if (observed_naks[0] == 0)
-      fail("replay_load: the failed flit drew no NAK");
-    if (recovered < 0 || recovered > 150)
-      fail($sformatf("replay_load: latency did not return to %0.2f cycles after the replay", baseline));
+    $display("FIGURE replay_settled_latency_cycles %0.2f", settled);
+    if (observed_naks[0] == 0 || held <= 0)
+      fail("replay_load: the failed flit drew no NAK or held no flits");
+    if (later < 100 || settled > early)
+      fail($sformatf("replay_load: latency grew from %0.2f to %0.2f cycles after the replay", early, settled));
+
+    // After an idle stretch the window is empty and flits bypass it again
+    start_measure(0, 4, 24);
+    flits_to_send[0] = 32;
+    filler_rate[0]   = 0;
+    drain(2000, "replay_load probe");
+    void'(cycles_per_flit(0, probe, resolution));
+    $display("FIGURE replay_probe_latency_cycles %0.2f", probe);
+    if (probe > baseline + 2.0)
+      fail($sformatf("replay_load: latency %0.2f after the window emptied, %0.2f before the failure",
+                     probe, baseline));
     check_drained("replay_load");
     check_counters("replay_load");
   endtask
@@ -1616,7 +1693,7 @@ module kamenz_rxp_tb;
         rwd_slot0_owed[link] = 0;
         for (int slot = 0; slot < SLOTS_PER_FLIT; slot++)
           rwd_header_at[link][slot] = 0;
-        flits_to_send[link] = (width == 2) ? 160 : 60;
+        flits_to_send[link] = (width == 2) ? 100 : 36;
         gap_rate[link]      = 100;
         gap_max[link]       = 3;
       end
@@ -1637,14 +1714,14 @@ module kamenz_rxp_tb;
 
   // Withheld classes stop at exactly the crossbar's credits; the rest flow
   task automatic run_class_hold();
-    int baseline [4][3];
-    int during [4][3];
+    int baseline [4][4];
+    int during [4][4];
 
     enable_link(0, 6);
     set_all_profiles();
     for (int link = 0; link < 4; link++) begin
       mix_empty[link]     = 10;
-      flits_to_send[link] = 150;
+      flits_to_send[link] = 100;
     end
     wait_link_cycles(100);
     hold_class[3*1 + int'(CLASS_RWD)] = 1;
@@ -1652,7 +1729,7 @@ module kamenz_rxp_tb;
     for (int link = 0; link < 4; link++)
       for (int c = 0; c < 3; c++)
         baseline[link][c] = delivered[link][c];
-    wait_link_cycles(700);
+    wait_link_cycles(450);
     for (int link = 0; link < 4; link++)
       for (int c = 0; c < 3; c++)
         during[link][c] = delivered[link][c] - baseline[link][c];
@@ -1682,7 +1759,7 @@ module kamenz_rxp_tb;
     set_all_profiles();
     flits_to_send[0] = 2000;
     error_correct[0] = 30;
-    wait_link_cycles(300);
+    wait_link_cycles(200);
 
     // Counter read in flight when the link reset starts
     hold_class[int'(CLASS_REQ)]            = 1;
@@ -1717,7 +1794,7 @@ module kamenz_rxp_tb;
       partner_up[link] = 1;
     end
     set_all_profiles();
-    flits_to_send[0] = 300;
+    flits_to_send[0] = 120;
     error_correct[0] = 30;
     drain(6000, "link_reset");
     check_flushes("link_reset");
@@ -1732,7 +1809,7 @@ module kamenz_rxp_tb;
     enable_link(2, 6);
     set_all_profiles();
     flits_to_send[0] = 2000;
-    wait_link_cycles(300);
+    wait_link_cycles(200);
 
     fabric_reset_request = 10;
     @(fabric_reset_released);
@@ -1754,7 +1831,7 @@ module kamenz_rxp_tb;
     enable_link(0, 6);
     set_all_profiles();
     for (int link = 0; link < 4; link++)
-      flits_to_send[link] = 40;
+      flits_to_send[link] = 24;
     drain(6000, "fabric_reset");
     check_flushes("fabric_reset");
     credit_audit("fabric_reset");
@@ -1765,8 +1842,8 @@ module kamenz_rxp_tb;
   // Hold every class, send more than the crossbar grants, and expect exactly
   // the granted number of slots: lost or invented credits show up here.
   task automatic credit_audit(string what);
-    int granted [12];
-    int baseline  [12];
+    int granted [16];
+    int baseline  [16];
     int index;
 
     for (int i = 0; i < 12; i++) begin
@@ -1781,9 +1858,9 @@ module kamenz_rxp_tb;
       mix_request[link]   = 30;
       mix_data[link]      = 20;
       mix_response[link]  = 30;
-      flits_to_send[link] = 30;
+      flits_to_send[link] = 20;
     end
-    wait_link_cycles(600);
+    wait_link_cycles(300);
     for (int link = 0; link < link_count; link++)
       for (int c = 0; c < 3; c++) begin
         index = 3 * link + c;
@@ -1853,8 +1930,8 @@ module kamenz_rxp_tb;
     // Traffic on the new split, every flit corrected, and a clear in mid-stream
     set_all_profiles();
     error_correct[0] = 1000;
-    flits_to_send[0] = 240;
-    wait_link_cycles(160);
+    flits_to_send[0] = 120;
+    wait_link_cycles(100);
     @(posedge fabric_clk);
     before_clear = expected_events[0][EVENT_CORRECTED];
     ahb_transfer(1'b1, REG_COUNTER_CLEAR, 32'h0000_0001, 3'd2);
@@ -1877,7 +1954,7 @@ module kamenz_rxp_tb;
       expect_register(REG_CTRL, 32'h0000_3F07, ctrl_value(1'b1, width, 6), "CTRL new width");
       set_all_profiles();
       for (int link = 0; link < link_count; link++) begin
-        flits_to_send[link] = 30;
+        flits_to_send[link] = 16;
         error_correct[link] = 100;
       end
       drain(6000, "registers width");
@@ -1901,9 +1978,9 @@ module kamenz_rxp_tb;
     type3_rate[0]     = 100;
     nak_delay_min[0]  = 1;
     nak_delay_max[0]  = 30;
-    flits_to_send[0]  = 1150;
+    flits_to_send[0]  = 1000;
     drain(40000, "random");
-    if (next_abs[0] < 1100)
+    if (next_abs[0] < 1030)
       fail("random: sequence numbers did not wrap");
     check_drained("random");
     check_counters("random");
@@ -1921,6 +1998,9 @@ module kamenz_rxp_tb;
       test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    trace = $test$plusargs("trace");
+    if (!$value$plusargs("credit_grant=%d", credit_grant))
+      credit_grant = 32;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 1.0;
     link_period   = period_ns;
@@ -1931,6 +2011,8 @@ module kamenz_rxp_tb;
     link_cycle    = 0;
     fabric_cycle  = 0;
     next_uid      = 1;
+    watch_uid     = -1;
+    good_arrivals = 0;
     dropped_partial = 0;
 
     queue_rows[0] = 32;

@@ -266,7 +266,7 @@ package rxp_ref_pkg;
 
   class slot_classifier;
     int owed;
-    int slot_class [SLOTS_PER_FLIT];
+    int slot_class [16];
 
     function new();
       owed = 0;
