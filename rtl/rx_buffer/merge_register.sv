@@ -2,7 +2,9 @@
 // merge_register.sv : input register for merged beats and releases
 // ============================================================================
 
-module merge_register (
+module merge_register
+  import kamenz_pkg::*;
+(
   input  logic          clk,
   input  logic          rst_n,
 
@@ -22,18 +24,23 @@ module merge_register (
   output logic [1023:0] beat_data,
   output logic [9:0]    beat_seq,
   output logic [1:0]    beat_action,
-  output logic          beat_good,
+  output logic          bypass_first,
+  output logic          bypass_second,
   output logic [3:0]    release_request,
   output logic [39:0]   release_request_seq
 );
 
-  // Valids
+  // Valids, with the bypass decoded ahead of the classifier
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       beat_valid      <= 1'b0;
+      bypass_first    <= 1'b0;
+      bypass_second   <= 1'b0;
       release_request <= '0;
     end else begin
       beat_valid      <= merge_valid;
+      bypass_first    <= merge_valid & ~merge_last & (merge_action == ACTION_BYPASS);
+      bypass_second   <= merge_valid & merge_last & (merge_action == ACTION_BYPASS) & merge_good;
       release_request <= release_valid;
     end
   end
@@ -45,7 +52,6 @@ module merge_register (
     beat_data           <= merge_beat;
     beat_seq            <= merge_seq;
     beat_action         <= merge_action;
-    beat_good           <= merge_good;
     release_request_seq <= release_seq;
   end
 

@@ -104,7 +104,8 @@ module rx_buffer
   logic [1023:0] beat_data;
   logic [9:0]    beat_seq;
   logic [1:0]    beat_action;
-  logic          beat_good;
+  logic          bypass_first;
+  logic          bypass_second;
   logic [3:0]    release_request;
   logic [39:0]   release_request_seq;
 
@@ -126,7 +127,8 @@ module rx_buffer
     .beat_data           (beat_data),
     .beat_seq            (beat_seq),
     .beat_action         (beat_action),
-    .beat_good           (beat_good),
+    .bypass_first        (bypass_first),
+    .bypass_second       (bypass_second),
     .release_request     (release_request),
     .release_request_seq (release_request_seq)
   );
@@ -172,25 +174,24 @@ module rx_buffer
   logic [3071:0] slot_history;
 
   slot_classifier u_slot_classifier (
-    .clk         (link_clk),
-    .rst_n       (link_rst_n),
-    .test_mode   (test_mode),
-    .cfg_width   (cfg_width),
-    .beat_valid  (beat_valid),
-    .beat_link   (beat_link),
-    .beat_last   (beat_last),
-    .beat_data   (beat_data),
-    .beat_action (beat_action),
-    .beat_good   (beat_good),
-    .read_active (read_active),
-    .read_link   (read_link),
-    .read_last   (read_last),
-    .read_data   (read_data),
-    .slot_valid  (slot_valid),
-    .slot_link   (slot_link),
-    .slot_class  (slot_class),
-    .slot_data   (slot_data),
-    .slot_cancel (slot_cancel)
+    .clk           (link_clk),
+    .rst_n         (link_rst_n),
+    .test_mode     (test_mode),
+    .cfg_width     (cfg_width),
+    .beat_link     (beat_link),
+    .beat_last     (beat_last),
+    .beat_data     (beat_data),
+    .bypass_first  (bypass_first),
+    .bypass_second (bypass_second),
+    .read_active   (read_active),
+    .read_link     (read_link),
+    .read_last     (read_last),
+    .read_data     (read_data),
+    .slot_valid    (slot_valid),
+    .slot_link     (slot_link),
+    .slot_class    (slot_class),
+    .slot_data     (slot_data),
+    .slot_cancel   (slot_cancel)
   );
 
   repack_crossbar u_repack_crossbar (

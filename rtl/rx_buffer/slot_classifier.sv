@@ -10,12 +10,11 @@ module slot_classifier
   input  logic          test_mode,
   input  logic [1:0]    cfg_width,
 
-  input  logic          beat_valid,
   input  logic [1:0]    beat_link,
   input  logic          beat_last,
   input  logic [1023:0] beat_data,
-  input  logic [1:0]    beat_action,
-  input  logic          beat_good,
+  input  logic          bypass_first,
+  input  logic          bypass_second,
 
   input  logic [7:0]    read_active,
   input  logic [15:0]   read_link,
@@ -49,13 +48,9 @@ module slot_classifier
   // Beat 0 of a bypass flit is classified before its verdict and held in the
   // output register. Beat 1 confirms it in the next cycle or voids it, and
   // the owed count of the link is then restored from the checkpoint.
-  logic bypass_first;
-  logic bypass_second;
   logic bypass;
   logic speculative;
 
-  assign bypass_first  = beat_valid & ~beat_last & (beat_action == ACTION_BYPASS);
-  assign bypass_second = beat_valid & beat_last & (beat_action == ACTION_BYPASS) & beat_good;
   assign bypass        = bypass_first | bypass_second;
   assign slot_cancel   = speculative & ~bypass_second;
 
