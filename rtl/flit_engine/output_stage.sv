@@ -46,8 +46,17 @@ module output_stage
   // Flit fields
   always_ff @(posedge link_clk) begin
     if (load) begin
+      out_seq <= flit_seq;
+    end
+  end
+
+  always_ff @(posedge link_clk) begin
+    if (!link_rst_n) begin
+      out_last   <= 1'b0;
+      out_action <= ACTION_DROP;
+      out_good   <= 1'b0;
+    end else if (load) begin
       out_last   <= second_load;
-      out_seq    <= flit_seq;
       out_action <= second_load ? final_action : first_action;
       out_good   <= second_load && final_good;
     end

@@ -51,7 +51,6 @@ module sequence_tracker
 
   logic               wide;
   logic [ENTRY_W-1:0] entry_mask;
-  logic [ENTRIES-1:0] window_mask;
   logic [5:0]         window_size;
   logic [2:0]         release_spacing;
 
@@ -77,24 +76,22 @@ module sequence_tracker
 
   assign wide = (cfg_width == WIDTH_X16);
 
-  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_window_mask
-    assign window_mask[entry] = ((ENTRY_W'(entry) & ~entry_mask) == '0);
-  end
-
   // ==========================================================================
   // Window state
   // ==========================================================================
 
-  // received and received_nop are indexed by distance from the expected
-  // number, so accepting in order shifts them down. pending and held are
-  // indexed by entry, sequence number modulo the window size.
+  // received is indexed by distance from the expected number, so
+  // accepting in order shifts it down. pending, held and nop_taken are
+  // indexed by entry, sequence number modulo the window size. A NOP taken
+  // out of order keeps its entry until the release pointer passes it.
   logic [SEQ_W-1:0]        expected;
   logic [ENTRIES-1:0]      received;
-  logic [ENTRIES-1:0]      received_nop;
+  logic [ENTRIES-1:0]      nop_taken;
   logic [ENTRIES-1:0]      pending;
   logic [ENTRIES-1:0]      held;
   logic                    request_outstanding;
   logic [ENTRY_W-1:0]      run_length;
+  logic [5:0]              busy_entries;
   logic [5:0]              free_entries;
 
   logic [SEQ_W-1:0]        release_pointer;
@@ -104,48 +101,32 @@ module sequence_tracker
   logic                    handed_valid;
   logic [SEQ_W-1:0]        handed_seq;
 
-  // Run of received flits behind the expected one, and free entries.
-  // Both are registered a cycle after the state they read. The state
-  // changes at most once per flit time, which is two cycles or more.
-  function automatic logic [5:0] count_ones(input logic [ENTRIES-1:0] vector);
-    logic [15:0][1:0] pairs;
-    logic [7:0][2:0]  quads;
-    logic [3:0][3:0]  octets;
-    logic [1:0][4:0]  halves;
-    for (int index = 0; index < 16; index++) begin
-      pairs[index] = 2'(vector[2 * index]) + 2'(vector[2 * index + 1]);
-    end
-    for (int index = 0; index < 8; index++) begin
-      quads[index] = 3'(pairs[2 * index]) + 3'(pairs[2 * index + 1]);
-    end
-    for (int index = 0; index < 4; index++) begin
-      octets[index] = 4'(quads[2 * index]) + 4'(quads[2 * index + 1]);
-    end
-    for (int index = 0; index < 2; index++) begin
-      halves[index] = 5'(octets[2 * index]) + 5'(octets[2 * index + 1]);
-    end
-    return 6'(halves[0]) + 6'(halves[1]);
-  endfunction
-
-  logic [ENTRIES-1:0] run_prefix;
+  // Run of received flits behind the expected one. It is registered a
+  // cycle after the state it reads, which changes at most once per flit
+  // time, two cycles or more.
+  logic [ENTRIES:0]   run_prefix;
+  logic [ENTRIES-1:0] run_end;
   logic [ENTRY_W-1:0] run_count;
-  logic [5:0]         busy_count;
-  logic [5:0]         nop_count;
 
-  assign run_prefix[0] = 1'b0;
+  // The run ends where the prefix of received flags first drops
+  assign run_prefix[0]       = 1'b1;
+  assign run_prefix[ENTRIES] = 1'b0;
 
   for (genvar index = 1; index < ENTRIES; index++) begin : g_run
     assign run_prefix[index] = &received[index:1];
   end
 
-  // Bit 0 of the prefix is zero, so the count fits five bits
-  assign run_count  = ENTRY_W'(count_ones(run_prefix));
-  assign busy_count = count_ones((pending | held) & window_mask);
-  assign nop_count  = count_ones(received_nop);
+  assign run_end = run_prefix[ENTRIES-1:0] & ~run_prefix[ENTRIES:1];
+
+  always_comb begin
+    run_count = '0;
+    for (int length = 0; length < ENTRIES; length++) begin
+      run_count = run_count | (ENTRY_W'(length) & {ENTRY_W{run_end[length]}});
+    end
+  end
 
   always_ff @(posedge link_clk) begin
-    run_length   <= run_count;
-    free_entries <= window_size - busy_count - nop_count;
+    run_length <= run_count;
   end
 
   // ==========================================================================
@@ -305,28 +286,30 @@ module sequence_tracker
   logic [ENTRIES-1:0] entry_bit;
   logic [ENTRIES-1:0] release_bit;
   logic [ENTRIES-1:0] expire_bit;
+  logic [ENTRIES-1:0] skip_bit;
+  logic               occupy;
+  logic               vacate_hold;
+  logic               vacate_nop;
 
   assign distance_bit = ENTRIES'(1) << flit_distance;
   assign entry_bit    = ENTRIES'(1) << flit_entry;
   assign release_bit  = release_now ? (ENTRIES'(1) << release_entry) : '0;
   assign expire_bit   = hold_valid[RELEASE_HOLD-1] ? (ENTRIES'(1) << hold_entry[RELEASE_HOLD-1]) : '0;
+  assign skip_bit     = release_skip ? (ENTRIES'(1) << release_entry) : '0;
 
   always_ff @(posedge link_clk) begin
     if (!link_rst_n) begin
       expected            <= '0;
       received            <= '0;
-      received_nop        <= '0;
       request_outstanding <= 1'b0;
     end else if (second_load) begin
       if (expected_advance) begin
         expected            <= expected + SEQ_W'(run_length) + 1'b1;
         received            <= received >> ({1'b0, run_length} + 6'd1);
-        received_nop        <= received_nop >> ({1'b0, run_length} + 6'd1);
         request_outstanding <= 1'b0;
       end else begin
         if (received_set) begin
-          received     <= received | distance_bit;
-          received_nop <= received_nop | (distance_bit & {ENTRIES{flit_is_nop}});
+          received <= received | distance_bit;
         end
         if (nak_send || replay_send) begin
           request_outstanding <= 1'b1;
@@ -337,13 +320,31 @@ module sequence_tracker
 
   always_ff @(posedge link_clk) begin
     if (!link_rst_n) begin
-      pending <= '0;
-      held    <= '0;
+      pending   <= '0;
+      held      <= '0;
+      nop_taken <= '0;
     end else begin
-      pending <= (pending & ~release_bit) | (entry_bit & {ENTRIES{second_load && store_tag}});
-      held    <= (held & ~expire_bit) | release_bit;
+      pending   <= (pending & ~release_bit) | (entry_bit & {ENTRIES{second_load && store_tag}});
+      held      <= (held & ~expire_bit) | release_bit;
+      nop_taken <= (nop_taken & ~skip_bit) | (entry_bit & {ENTRIES{second_load && received_set && flit_is_nop}});
     end
   end
+
+  // Taken entries, counted as they change. Pending, held and NOP entries
+  // are disjoint, and a release moves an entry from pending to held.
+  assign occupy      = second_load && (store_tag || (received_set && flit_is_nop));
+  assign vacate_hold = hold_valid[RELEASE_HOLD-1];
+  assign vacate_nop  = release_skip && nop_taken[release_entry];
+
+  always_ff @(posedge link_clk) begin
+    if (!link_rst_n) begin
+      busy_entries <= '0;
+    end else begin
+      busy_entries <= busy_entries + 6'(occupy) - 6'(vacate_hold) - 6'(vacate_nop);
+    end
+  end
+
+  assign free_entries = window_size - busy_entries;
 
   always_ff @(posedge link_clk) begin
     if (!link_rst_n) begin
