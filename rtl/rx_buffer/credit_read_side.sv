@@ -29,7 +29,7 @@ module credit_read_side
   localparam int CLASSES       = 3;
   localparam int BANKS         = CREDIT_BANKS;
   localparam int QUEUES        = CLASSES * BANKS;
-  localparam int REOPEN_CYCLES = 4;
+  localparam int REOPEN_CYCLES = 6;
 
   // ==========================================================================
   // Port state
@@ -37,9 +37,10 @@ module credit_read_side
 
   // After a fabric reset the port stays closed until the link reset that the
   // cleared LINK_ENABLE causes has been seen and has ended. The reopen delay
-  // keeps flush_active high for more than two link cycles and lets the
-  // cleared read counts settle in the link domain before it may release
-  // credits again.
+  // keeps flush_active high for several link cycles, lets the cleared read
+  // counts settle in the link domain before it may release credits again,
+  // and keeps this reopening apart from an earlier one in the link side's
+  // view.
   logic       wait_for_link_reset;
   logic [2:0] reopen_count;
   logic       port_closed;

@@ -10,6 +10,7 @@ module credit_release
   input  logic [1:0]                cfg_width,
   input  logic [GRAY_W*3*CREDIT_BANKS-1:0] read_count_gray,
   input  logic                      flush_active,
+  input  logic                      link_reset_flag,
   output logic [LINKS-1:0]          tx_credit_valid,
   output logic [12*LINKS-1:0]       tx_credit_count
 );
@@ -51,15 +52,32 @@ module credit_release
   // closed and then open again. By then its read counts have been cleared and
   // stable for longer than the synchronizer delay, so the first difference
   // is taken from zero and holds only slots read after the reopening.
-  logic flush_seen;
-  logic release_enable;
+  //
+  // The watch starts ARM_CYCLES after the reset flag falls. A reopening seen
+  // earlier can belong to a previous flush that ended before the fabric side
+  // saw this reset, and the read counts would then be cleared under an open
+  // release. Such a reopening shows here at most four cycles after the flag
+  // falls, and the one that answers this reset at least nine.
+  localparam int ARM_CYCLES = 6;
+
+  logic [2:0] arm_count;
+  logic       flush_seen;
+  logic       release_enable;
+
+  always_ff @(posedge link_clk) begin
+    if (!link_rst_n || link_reset_flag) begin
+      arm_count <= 3'(ARM_CYCLES);
+    end else if (arm_count != 3'd0) begin
+      arm_count <= arm_count - 1'b1;
+    end
+  end
 
   always_ff @(posedge link_clk) begin
     if (!link_rst_n) begin
       flush_seen     <= 1'b0;
       release_enable <= 1'b0;
     end else begin
-      if (flush_sync) begin
+      if (flush_sync && (arm_count == 3'd0)) begin
         flush_seen <= 1'b1;
       end
       if (flush_seen && !flush_sync) begin

@@ -123,6 +123,7 @@ module rx_control
     .cfg_width       (cfg_width),
     .read_count_gray (read_count_gray),
     .flush_active    (flush_active),
+    .link_reset_flag (link_reset_flag),
     .tx_credit_valid (tx_credit_valid),
     .tx_credit_count (tx_credit_count)
   );
