@@ -49,10 +49,16 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival link_clk]
 
-# Beat in, merge slot, configuration, reset and test
-set inputs [get_ports {in_* out_ready cfg_* link_rst_n scan_en test_mode scan_in*}]
+# Beat in, merge slot, configuration, reset and scan in
+set inputs [get_ports {in_* out_ready cfg_* link_rst_n scan_in*}]
 set_input_delay {*}$outside -max 600 $inputs
 set_input_delay {*}$outside -min 50  $inputs
+
+# Scan enable and test mode are held by case analysis in both modes. In the
+# flow they are free but static, so they take the whole period instead of
+# a data budget that would size a shift-speed tree for 1 GHz.
+set_input_delay {*}$outside -max 0 [get_ports {scan_en test_mode}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_en test_mode}]
 
 # Beat out, release, transmit layer, status and scan out
 set_output_delay {*}$outside -max 600 [all_outputs]

@@ -97,12 +97,14 @@ set_input_delay  {*}$fabric_outside -min 0   [get_ports $fabric_scan_in]
 set_output_delay {*}$fabric_outside -max 545 [get_ports $fabric_scan_out]
 set_output_delay {*}$fabric_outside -min 0   [get_ports $fabric_scan_out]
 
-# Test control reaches both clocks
+# Test control reaches both clocks. Scan enable and test mode are held by
+# case analysis in both modes. In the flow they are free but static, so
+# they take the whole period instead of a data budget.
 set test_inputs [get_ports {scan_en test_mode}]
-set_input_delay {*}$link_outside   -max 600 $test_inputs
-set_input_delay {*}$link_outside   -min 0   $test_inputs
-set_input_delay {*}$fabric_outside -max 545 $test_inputs -add_delay
-set_input_delay {*}$fabric_outside -min 0   $test_inputs -add_delay
+set_input_delay {*}$link_outside   -max 0 $test_inputs
+set_input_delay {*}$link_outside   -min 0 $test_inputs
+set_input_delay {*}$fabric_outside -max 0 $test_inputs -add_delay
+set_input_delay {*}$fabric_outside -min 0 $test_inputs -add_delay
 
 if {$sdc_mode eq "flow"} {
   # Each test input is timed against the clock of the register that it

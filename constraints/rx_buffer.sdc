@@ -82,12 +82,14 @@ set_input_delay  {*}$fabric_outside -min 50  [get_ports {ahb_h*} -filter "direct
 set_output_delay {*}$fabric_outside -max 515 [get_ports {ahb_h*} -filter "direction == output"]
 set_output_delay {*}$fabric_outside -min 0   [get_ports {ahb_h*} -filter "direction == output"]
 
-# Test control reaches both clocks
+# Test control reaches both clocks. Scan enable and test mode are held by
+# case analysis in both modes. In the flow they are free but static, so
+# they take the whole period instead of a data budget.
 set test_inputs [get_ports {scan_en test_mode}]
-set_input_delay {*}$link_outside   -max 600 $test_inputs
-set_input_delay {*}$link_outside   -min 50  $test_inputs
-set_input_delay {*}$fabric_outside -max 470 $test_inputs -add_delay
-set_input_delay {*}$fabric_outside -min 50  $test_inputs -add_delay
+set_input_delay {*}$link_outside   -max 0 $test_inputs
+set_input_delay {*}$link_outside   -min 0 $test_inputs
+set_input_delay {*}$fabric_outside -max 0 $test_inputs -add_delay
+set_input_delay {*}$fabric_outside -min 0 $test_inputs -add_delay
 
 if {$sdc_mode eq "flow"} {
   # Each test input is timed against the clock of the register that it
@@ -101,22 +103,14 @@ if {$sdc_mode eq "flow"} {
 # Crossings
 # ----------------------------------------------------------------------------
 
-# Every crossing but the configuration enters the first stage of a two-flop
-# synchronizer: the Gray write and read counts, the link-reset status, the
-# flush status and the counter handshake with its held value.
-set first_stages [get_cells -hierarchical {*_sync/stage1*}]
-
-# A synchronized signal must arrive within one period of the receiving clock,
-# so that a Gray count is never seen with two steps in flight. Hold is
-# meaningless between asynchronous clocks.
-set_max_delay 909 -ignore_clock_latency -from [get_clocks link_clk] -to $first_stages
-set_false_path -hold -from [get_clocks link_clk] -to $first_stages
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks fabric_clk] -to $first_stages
-set_false_path -hold -from [get_clocks fabric_clk] -to $first_stages
-
-# Width, queue split and replay threshold change only while the link domain
-# is held in reset, so they reach link registers as static signals within
-# one link period. Hold is meaningless between asynchronous clocks.
-set configuration [get_cells -hierarchical {*u_ahb_registers/cfg_*}]
-set_max_delay 1000 -ignore_clock_latency -from $configuration -to [get_clocks link_clk]
-set_false_path -hold -from $configuration -to [get_clocks link_clk]
+# Only the Gray write and read counts, the link-reset and flush status and
+# the counter handshake cross, each into a two-flop synchronizer, and the
+# width, queue split and threshold, which change only while the link domain
+# is held in reset. Each must arrive within one period of the receiving
+# clock, so that a Gray count is never seen with two steps in flight. Hold
+# has no meaning between asynchronous clocks. The bounds name the clocks
+# because the scan swap after floorplan replaces every register cell.
+set_max_delay 909 -ignore_clock_latency -from [get_clocks link_clk] -to [get_clocks fabric_clk]
+set_false_path -hold -from [get_clocks link_clk] -to [get_clocks fabric_clk]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks link_clk]
+set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks link_clk]

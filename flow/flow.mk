@@ -61,7 +61,7 @@ endef
 # ----------------------------------------------------------------------------
 
 define flow_level
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) grt-$(1) abstract-$(1) image-$(1)
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) grt-$(1) abstract-$(1) timing-$(1) image-$(1)
 .PHONY: check-$(1) check-placed-$(1) check-floorplan-$(1)
 
 # Synthesis stops at the netlist, because the top's partitions have no
@@ -96,6 +96,9 @@ check-floorplan-$(1): place-$(1)
 	$(call flow_orfs,$(1)) run RUN_LOG_NAME_STEM=check_floorplan RUN_SCRIPT=scripts/check_floorplan.tcl
 
 check-$(1): check-placed-$(1) check-floorplan-$(1)
+
+timing-$(1): place-$(1)
+	$(call flow_orfs,$(1)) run RUN_LOG_NAME_STEM=timing RUN_SCRIPT=flow/scripts/report_timing.tcl
 
 image-$(1): place-$(1)
 	QT_QPA_PLATFORM=offscreen $(call flow_orfs,$(1)) run RUN_LOG_NAME_STEM=image RUN_SCRIPT=flow/scripts/save_image.tcl

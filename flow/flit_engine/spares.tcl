@@ -3,7 +3,8 @@
 # ============================================================================
 
 # Two groups are placed west and east of the tracker's cells. Every input is
-# tied low. Gates are dont_touch so that repair leaves them alone. Flops are
+# tied low. Gates are dont_touch so that repair leaves them alone, which also
+# keeps global_connect away, so their supplies are joined here. Flops are
 # not, because a dont_touch flop stops the clock tree builder, and they sit
 # on the root clock so that the tree reaches them.
 
@@ -28,6 +29,8 @@ set east [tcl::mathfunc::max {*}$xs]
 set middle_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
 
 set clock_net [[$block findBTerm link_clk] getNet]
+set power [$block findNet VDD]
+set ground [$block findNet VSS]
 set gates {AND2x2 OR2x2 NAND2x1 NOR2x1 INVx1 AO22x1}
 set flops {SDFHx1 SDFHx1}
 set step [ord::microns_to_dbu 1.5]
@@ -36,6 +39,8 @@ foreach group {0 1} column [list [expr {$west - $step}] [expr {$east + $step}]] 
   set tie [odb::dbInst_create $block [$db findMaster TIELOx1_ASAP7_75t_L] spare${group}_tie]
   set low [odb::dbNet_create $block spare${group}_low]
   [$tie findITerm L] connect $low
+  [$tie findITerm VDD] connect $power
+  [$tie findITerm VSS] connect $ground
   $tie setLocation $column $middle_y
   $tie setPlacementStatus PLACED
   $tie setDoNotTouch 1
@@ -48,6 +53,8 @@ foreach group {0 1} column [list [expr {$west - $step}] [expr {$east + $step}]] 
       append name _b
     }
     set inst [odb::dbInst_create $block $master $name]
+    [$inst findITerm VDD] connect $power
+    [$inst findITerm VSS] connect $ground
     foreach term [$inst getITerms] {
       if {![$term isInputSignal]} {
         continue
