@@ -18,41 +18,42 @@ module merge_register
   input  logic [3:0]    release_valid,
   input  logic [39:0]   release_seq,
 
-  output logic          beat_valid,
   output logic [1:0]    beat_link,
   output logic          beat_last,
   output logic [1023:0] beat_data,
-  output logic [9:0]    beat_seq,
-  output logic [1:0]    beat_action,
+  output logic [4:0]    beat_entry,
+  output logic          store_beat,
   output logic          bypass_first,
   output logic          bypass_second,
   output logic [3:0]    release_request,
-  output logic [39:0]   release_request_seq
+  output logic [19:0]   release_entry
 );
 
-  // Valids, with the bypass decoded ahead of the classifier
+  // Valids, with the window store and the bypass decoded ahead of use
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      beat_valid      <= 1'b0;
+      store_beat      <= 1'b0;
       bypass_first    <= 1'b0;
       bypass_second   <= 1'b0;
       release_request <= '0;
     end else begin
-      beat_valid      <= merge_valid;
+      store_beat      <= merge_valid & (merge_action == ACTION_STORE);
       bypass_first    <= merge_valid & ~merge_last & (merge_action == ACTION_BYPASS);
       bypass_second   <= merge_valid & merge_last & (merge_action == ACTION_BYPASS) & merge_good;
       release_request <= release_valid;
     end
   end
 
-  // Payload and tags
+  // Payload and tags. Only the low five bits of a sequence number select a
+  // window entry, at 32 entries for x16.
   always_ff @(posedge clk) begin
-    beat_link           <= merge_link;
-    beat_last           <= merge_last;
-    beat_data           <= merge_beat;
-    beat_seq            <= merge_seq;
-    beat_action         <= merge_action;
-    release_request_seq <= release_seq;
+    beat_link  <= merge_link;
+    beat_last  <= merge_last;
+    beat_data  <= merge_beat;
+    beat_entry <= merge_seq[4:0];
+    for (int link = 0; link < LINKS; link++) begin
+      release_entry[5*link +: 5] <= release_seq[10*link +: 5];
+    end
   end
 
 endmodule

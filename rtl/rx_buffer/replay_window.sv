@@ -9,15 +9,14 @@ module replay_window
   input  logic          rst_n,
   input  logic [1:0]    cfg_width,
 
-  input  logic          beat_valid,
+  input  logic          store_beat,
   input  logic [1:0]    beat_link,
   input  logic          beat_last,
+  input  logic [4:0]    beat_entry,
   input  logic [1023:0] beat_data,
-  input  logic [9:0]    beat_seq,
-  input  logic [1:0]    beat_action,
 
   input  logic [3:0]    release_request,
-  input  logic [39:0]   release_request_seq,
+  input  logic [19:0]   release_entry,
 
   output logic [7:0]    read_active,
   output logic [15:0]   read_link,
@@ -56,12 +55,10 @@ module replay_window
   // Window write
   // ==========================================================================
 
-  logic                     store_beat;
   logic [5:0]               write_row;
   logic [WINDOW_MACROS-1:0] write_enable;
 
-  assign store_beat = beat_valid & (beat_action == ACTION_STORE);
-  assign write_row  = window_row(cfg_width, beat_link, beat_seq[4:0], beat_last);
+  assign write_row = window_row(cfg_width, beat_link, beat_entry, beat_last);
 
   // Beat 1 bytes 240 to 255 hold the credit return, CRC and FEC, which no
   // release reads, so macros 14 and 15 stay idle on beat 1 writes.
@@ -97,7 +94,7 @@ module replay_window
       beat_done[link]     = reading[link] & (link_group[link] == last_group) & ~read_beat[link];
       finishing[link]     = reading[link] & (link_group[link] == last_group) & read_beat[link];
       request[link]       = pending[link] | release_request[link];
-      request_entry[link] = pending[link] ? pending_entry[link] : release_request_seq[10*link +: 5];
+      request_entry[link] = pending[link] ? pending_entry[link] : release_entry[5*link +: 5];
       start[link]         = request[link] & (~reading[link] | finishing[link]) & (next_group[link] == 2'd0);
     end
   end
@@ -128,7 +125,7 @@ module replay_window
         read_entry[link] <= request_entry[link];
       end
       if (release_request[link]) begin
-        pending_entry[link] <= release_request_seq[10*link +: 5];
+        pending_entry[link] <= release_entry[5*link +: 5];
       end
     end
   end

@@ -98,16 +98,15 @@ module rx_buffer
   // Input register
   // ==========================================================================
 
-  logic          beat_valid;
   logic [1:0]    beat_link;
   logic          beat_last;
   logic [1023:0] beat_data;
-  logic [9:0]    beat_seq;
-  logic [1:0]    beat_action;
+  logic [4:0]    beat_entry;
+  logic          store_beat;
   logic          bypass_first;
   logic          bypass_second;
   logic [3:0]    release_request;
-  logic [39:0]   release_request_seq;
+  logic [19:0]   release_entry;
 
   merge_register u_merge_register (
     .clk                 (link_clk),
@@ -121,16 +120,15 @@ module rx_buffer
     .merge_good          (merge_good),
     .release_valid       (release_valid),
     .release_seq         (release_seq),
-    .beat_valid          (beat_valid),
     .beat_link           (beat_link),
     .beat_last           (beat_last),
     .beat_data           (beat_data),
-    .beat_seq            (beat_seq),
-    .beat_action         (beat_action),
+    .beat_entry          (beat_entry),
+    .store_beat          (store_beat),
     .bypass_first        (bypass_first),
     .bypass_second       (bypass_second),
     .release_request     (release_request),
-    .release_request_seq (release_request_seq)
+    .release_entry       (release_entry)
   );
 
   // ==========================================================================
@@ -143,21 +141,20 @@ module rx_buffer
   logic [1023:0] read_data;
 
   replay_window u_replay_window (
-    .clk                 (link_clk),
-    .rst_n               (link_rst_n),
-    .cfg_width           (cfg_width),
-    .beat_valid          (beat_valid),
-    .beat_link           (beat_link),
-    .beat_last           (beat_last),
-    .beat_data           (beat_data),
-    .beat_seq            (beat_seq),
-    .beat_action         (beat_action),
-    .release_request     (release_request),
-    .release_request_seq (release_request_seq),
-    .read_active         (read_active),
-    .read_link           (read_link),
-    .read_last           (read_last),
-    .read_data           (read_data)
+    .clk             (link_clk),
+    .rst_n           (link_rst_n),
+    .cfg_width       (cfg_width),
+    .store_beat      (store_beat),
+    .beat_link       (beat_link),
+    .beat_last       (beat_last),
+    .beat_entry      (beat_entry),
+    .beat_data       (beat_data),
+    .release_request (release_request),
+    .release_entry   (release_entry),
+    .read_active     (read_active),
+    .read_link       (read_link),
+    .read_last       (read_last),
+    .read_data       (read_data)
   );
 
   // ==========================================================================
