@@ -1,5 +1,5 @@
 // ============================================================================
-// repack_crossbar.sv : credit-bank assignment for classified slots
+// repack_crossbar.sv : credit-bank assignment and slot history
 // ============================================================================
 
 module repack_crossbar
