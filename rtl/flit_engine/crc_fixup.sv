@@ -7,6 +7,7 @@ module crc_fixup
   import flit_math_pkg::*;
 (
   input  logic                                 link_clk,
+  input  logic                                 test_mode,
 
   input  logic                                 locate_valid,
   input  logic                                 remainder_valid,
@@ -22,6 +23,8 @@ module crc_fixup
   // remainder plus that of the error pattern. Each corrected byte adds
   // its value times x^(8 * (255 - byte) + 64). The power comes from a
   // table indexed by symbol, which keeps the check off the beat path.
+  logic                       remainder_clk;
+  logic                       mismatch_clk;
   logic [CODEWORDS-1:0][63:0] error_remainder;
   logic [CODEWORDS-1:0][7:0]  error_scale;
   logic [63:0]                residual_fixed;
@@ -48,11 +51,9 @@ module crc_fixup
 
     logic [70:0] product;
 
-    always_ff @(posedge link_clk) begin
-      if (locate_valid) begin
-        error_remainder[codeword] <= ERROR_TABLE[64 * error_index[codeword] +: 64];
-        error_scale[codeword]     <= error_fix[codeword] ? error_value[codeword] : 8'h00;
-      end
+    always_ff @(posedge remainder_clk) begin
+      error_remainder[codeword] <= ERROR_TABLE[64 * error_index[codeword] +: 64];
+      error_scale[codeword]     <= error_fix[codeword] ? error_value[codeword] : 8'h00;
     end
 
     // Carry-less product
@@ -81,13 +82,27 @@ module crc_fixup
     end
   end
 
-  always_ff @(posedge link_clk) begin
-    if (locate_valid) begin
-      residual_fixed <= crc_residual ^ stored_fix;
-    end
-    if (remainder_valid) begin
-      mismatch <= residual_fixed ^ error_crc[0] ^ error_crc[1] ^ error_crc[2];
-    end
+  // Stage registers
+  clock_gate u_remainder_gate (
+    .clk_in    (link_clk),
+    .enable    (locate_valid),
+    .test_mode (test_mode),
+    .clk_out   (remainder_clk)
+  );
+
+  clock_gate u_mismatch_gate (
+    .clk_in    (link_clk),
+    .enable    (remainder_valid),
+    .test_mode (test_mode),
+    .clk_out   (mismatch_clk)
+  );
+
+  always_ff @(posedge remainder_clk) begin
+    residual_fixed <= crc_residual ^ stored_fix;
+  end
+
+  always_ff @(posedge mismatch_clk) begin
+    mismatch <= residual_fixed ^ error_crc[0] ^ error_crc[1] ^ error_crc[2];
   end
 
   assign crc_match = (mismatch == 64'h0);

@@ -166,6 +166,7 @@ module flit_engine
 
   crc_fixup u_crc_fixup (
     .link_clk        (link_clk),
+    .test_mode       (test_mode),
     .locate_valid    (locate_valid),
     .remainder_valid (first_load),
     .crc_residual    (crc_residual),
