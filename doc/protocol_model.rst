@@ -3,7 +3,7 @@
 .. ==========================================================================
 
 The replay rules of section 8, the window bookkeeping of section 9 and the
-flush of section 12.2 are checked with three Murphi models in model/, explored
+flush of section 12.2 are checked with four Murphi models in model/, explored
 exhaustively by rumur. Each model is kept at the smallest size at which
 requests meet on one entry, one row or one count, and each holds a constant
 BUG that injects a known fault so that every check is seen to fail. make model
@@ -14,7 +14,7 @@ longer than five minutes.
 18.1 Models
 -----------
 
-The three models are listed below with their sizes.
+The four models are listed below with their sizes.
 
 ===================  =========================================  ==========================
 Model                Contents                                   Sizes
@@ -32,8 +32,15 @@ window_pipeline.m    tracker, engine output, top merge and      8 sequence numbe
                      any cycle
 credit_flush.m       write and read counts of one bank queue    2 rows, 2-bit Gray counts,
                      through two-flop synchronizers, flush      both resets at any time
-                     state machines of both sides, reset
+                     state rings of both sides, reset
                      synchronizers, LINK_ENABLE
+credit_status.m      the same counts with the flush of the      2 rows, 2-bit Gray counts,
+                     receive buffer as built: link-reset        reopen after 4 fabric
+                     status held one cycle past the reset,      cycles, first slot write 3
+                     read count cleared while the status is     link cycles after a link
+                     seen, reopen delay, credit release         reset, both resets at any
+                     restarted from zero, link partner's        time
+                     credits set again by a link reset
 ===================  =========================================  ==========================
 
 In the message model a flit carries its absolute sequence number modulo 16 as
@@ -83,20 +90,26 @@ credit_flush.m       no slot is read before it is written or written over an
                      flush state the other side never held. Every state can
                      reach an open port on both sides with a slot passed, with
                      no further reset.
+credit_status.m      as credit_flush.m, with each slot tagged by the link
+                     reset after which it was written. A slot written before
+                     a link reset is never read as one written after it, and
+                     the link partner never holds more credits than rows.
 ===================  ==========================================================
 
 18.3 Results
 ------------
 
 The runs of make model are listed below. Times are on 4 threads. A fault run
-passes when the verifier reports the named error.
+passes when the verifier reports the named error, and its state count, which
+depends on the search order, is not given. The whole set takes about seven
+minutes, much of it in generating and compiling the verifiers.
 
 =======================  ========================  ==========  ======  ===================================
 Run                      Settings                  States      Time    Result
 =======================  ========================  ==========  ======  ===================================
 protocol                 window 2, limit 4         1,025,024   9 s     pass
 protocol_window4         window 4, limit 3         338,608     3 s     pass
-protocol_lag             window 4, limit 4         96,624      0 s     fails (finding 4)
+protocol_lag             window 4, limit 4                             fails (finding 4)
 protocol_no_timer        no replay timer           1,025,024   9 s     fails (finding 1)
 protocol_bug1            window edge off by one                        ownership invariant
 protocol_bug2            credit on duplicate                           credit reported twice
@@ -114,11 +127,18 @@ pipeline_bug4            release early and short                       row read 
 pipeline_bug5            x4, hold of 2 cycles                          row overwritten before read
 pipeline_bug6            youngest released first                       classified out of order
 pipeline_bug7            NOP entry never freed                         liveness
-flush                    both resets               1,175,768   85 s    pass
+flush                    both resets               1,209,560   78 s    pass
 flush_bug1               write count reset                             slot read before written
 flush_bug2               read-side state forced                        flush states out of step
 flush_bug3               reopen before clear                           flush states out of step
 flush_bug4               read count reset                              credit released, slot not read
+status                   as built                                      fails (finding 9)
+status_echo              status echoed back        10,241,944  67 s    pass, progress not checked
+status_echo_latency1     write latency 1                               fails (finding 10)
+status_bug1              status not stretched                          slot of an earlier reset read
+status_bug2              read count reset                              credit released, slot not read
+status_bug3              release not waiting                           credit released, slot not read
+status_bug4              port open on status                           slot read before written
 =======================  ========================  ==========  ======  ===================================
 
 RELEASE_HOLD was also varied from 1 to 9 cycles in the pipeline model by
@@ -155,9 +175,10 @@ design, with the rule adopted. Each is a case for the testbench.
 #. **Verdict re-decided.** At x4, the transmitter sends flits 0 to 7, flit 0
    is corrupted, flits 1 to 7 are stored, and the transmitter sends the
    replayed flit 0 followed by flit 8. E jumps to 8, and entry 0 is released
-   and held. The beat 0 of flit 8 is tagged drop because entry 0 is still held. The hold ends before beat 1. A final action decided
-   again at beat 1 would store beat 1 alone, and the release of 8 would read a
-   beat-0 row never written. The final action is the beat-0 tag, or drop when
+   and held. The beat 0 of flit 8 is tagged drop because entry 0 is still
+   held, and the hold ends before beat 1. A final action decided again at
+   beat 1 would store beat 1 alone, and the release of 8 would read a beat-0
+   row never written. The final action is the beat-0 tag, or drop when
    the verdict is bad. Bench case (x4_phases): the sequence above at each phase
    of flit 8 against the hold.
 
@@ -191,39 +212,88 @@ design, with the rule adopted. Each is a case for the testbench.
    cycle it is written, which returns old data (pipeline_bug4). The top
    registers release_valid and release_seq once, like merge_valid.
 
-#. **Count cleared by its own reset (DR-3).** Link reset alone: a slot is
-   written and read, so both counts are 1, and the link reset clears the write
-   count to 0. The read side sees the write count fall behind its read count,
-   takes three slots as available and reads rows never written (flush_bug1).
-   A count cleared from 2 (Gray 11) would also be seen as 01 or 10 for one
-   cycle. Fabric reset alone: the read count is cleared from 1 to 0 while the
-   link side still runs, because LINK_ENABLE needs several link cycles to reset
-   it, and the link side releases three credits for slots not read
-   (flush_bug4). Each count holds through its own domain's reset and is
-   cleared only in the flush sequence of section 18.5.
+#. **Count cleared by its own reset (DR-3).** A count may jump only while the
+   other side does not use it. Link reset alone, with the port closed by
+   nothing but a flush handshake: a slot is written and read, so both counts
+   are 1, and the link reset clears the write count to 0. The read side sees
+   the write count fall behind its read count, takes three slots as available
+   and reads rows never written (flush_bug1). The receive buffer as built
+   closes the port on the link-reset status, which is set in the same cycle as
+   the write counts clear and reaches the allocation one register earlier, and
+   that passes (status_echo). Fabric reset alone: a read count cleared by the
+   fabric reset changes while the link side still releases credits, because
+   LINK_ENABLE needs several link cycles to reset it, and the link side
+   releases three credits for slots not read (flush_bug4, status_bug2). The
+   read count is cleared only while the link-reset status is seen.
 
 #. **Stale acknowledge.** The flush was first modeled as one request and one
    acknowledge level, which section 11 lists as one bit each way, and failed in
    two ways. After a fabric reset, an acknowledge from before the reset still
-   in the link side's synchronizer let the link side reopen while the read side
-   was still flushing. The read side then cleared its read count from 1 to 0,
-   and the open link side counted three credits for slots not read. A link reset that cut a request short left the read
-   side acknowledging it, and the link side took that acknowledge as the
-   answer to its next request and cleared a write count of 1 while the read
-   side was open. The flush states cross as two-bit Gray values instead
-   (section 18.5). Bench cases (link_reset, fabric_reset): a link reset of two
-   link cycles during the flush of a previous link reset, and a fabric reset
-   during a link-reset flush, each followed by traffic checked slot by slot.
+   in the link side's synchronizer let the link side reopen while the read
+   side was still flushing, and the read side then cleared a read count of 1
+   that the open link side counted as three released credits. A link reset
+   that cut a request short left the read side acknowledging it, and the link
+   side took that acknowledge as the answer to its next request and cleared a
+   write count of 1 while the read side was open. The ring of section 18.5
+   passes both cases.
+
+#. **Credit release restarted by the previous flush.** This is the flush of
+   the receive buffer as built (run status). A link reset ends, and the read
+   side counts down its reopen delay. A second link reset of one cycle starts
+   just before the delay ends. The read side reopens in the cycle in which the
+   new status arrives, because the status synchronizer resolves one cycle
+   late, and reads one slot written before the second reset. The link side
+   meanwhile sees flush_active go from 1 to 0 at the end of the first flush,
+   enables its credit release, and releases a credit for that slot, whose
+   credit the link partner had already received again with the second reset.
+   The read side then clears its read count from 1 to 0, which the link side
+   would count as three more credits. The fix is to synchronize the read
+   side's link-reset status back to the link domain in place of flush_active,
+   and to enable the credit release once that status has been seen set and
+   then clear after the link reset. That status is set only by a link reset,
+   and a stale set value cannot end before the read count has been cleared,
+   because the port stays closed for the reopen delay after the status clears.
+   The fixed form passes (status_echo, 10,241,944 states), and its progress
+   check was not completed in five minutes. Bench case (link_reset): two link
+   resets of one cycle, the second within four fabric cycles of the end of the
+   first flush, with the transmit-layer credits checked against the rows.
+
+#. **Write latency after a link reset.** With the status scheme, the first
+   slot written after a link reset must come at least 2 link cycles after the
+   reset ends. With 1 cycle, a one-cycle link reset lets a new slot overwrite
+   an unread row before the read side has closed, and the read side reads the
+   new slot and, after its flush, reads it again (status_echo_latency1). The
+   lane register, gather, second beat, engine and merge alone make this
+   latency at least 11 cycles.
 
 18.5 Flush sequence
 -------------------
 
-Each side keeps a flush state that steps around the ring closed (00), cleared
-(01), open (11), closing (10), one bit at a time and only forward. The state
-crosses to the other side through two-flop synchronizers, so every sampled
-state is one the other side held. A reset does not jump the state. It only
-keeps a side from leaving closed or cleared, and it moves open to closing. Both
-sides start closed. The link side's transitions are given below.
+The receive buffer flushes by the link-reset status with the fix of finding
+9. Its rules, as checked in credit_status.m, are listed below.
+
+=============================  ==============================================
+Event                          Action
+=============================  ==============================================
+link reset                     write counts and row pointers cleared, status
+                               set, held one cycle past the reset
+status seen (fabric)           port closed in the same cycle, read counts and
+                               write-count synchronizers cleared
+status seen clear (fabric)     port reopens after 4 more fabric cycles
+fabric reset                   registers to defaults, port closed until the
+                               status has been seen, read counts kept
+status echo seen set, then     credit release starts from read count 0
+clear (link)
+=============================  ==============================================
+
+A flush by state rings was also checked (credit_flush.m) and passes with its
+progress check. Each side keeps a flush state that steps around the ring
+closed (00), cleared (01), open (11), closing (10), one bit at a time and only
+forward, and the state crosses to the other side through two-flop
+synchronizers, so every sampled state is one the other side held. A reset
+does not jump the state. It only keeps a side from leaving closed or cleared,
+and it moves open to closing. Both sides start closed. The link side's
+transitions are given below.
 
 ==========  ==============================================  ========  ==========================
 State       Leaves when                                     To        Action
@@ -251,13 +321,9 @@ closing     link side seen closing or closed                closed
 ==========  ==============================================  ========  ==========================
 
 A side passing through open because it saw the other side closing leaves open
-in the next cycle and moves no slot. A link reset in the cleared state needs no
-second flush, because nothing was written since the counts were cleared. Each
-side uses the other side's count only while it is open, and the count
-synchronizer stages are held clear in every other state. The model also passes
-with the stages left running, because a count and a flush state cross with the
-same latency. The flush state resets through the default branch of its next-state
-logic, which leaves a state that is unknown at power-on closed.
+in the next cycle and moves no slot. The ring needs no write latency after a
+link reset, because the link side writes only once it is open, but it needs
+two bits each way where section 11 lists one.
 
 18.6 Decisions
 --------------
@@ -289,6 +355,8 @@ The models are reduced as follows.
   slot classification or repack, and no check of NAK outputs, which the
   message model covers. A released flit counts as classified once both its rows
   are read. The staggered reads of several links at x8 and x4 are not modeled.
-* The flush model has one bank and one class queue, and leaves out the
+* The flush models have one bank and one class queue, and leave out the
   register block's AHB-Lite side, the status counters and the crossbar credit
-  counters.
+  counters. In credit_status.m a slot's reset tag stops counting at two
+  resets, and the progress check of the fixed form is switched off
+  (CHECK_PROGRESS), because it did not end within five minutes.

@@ -17,7 +17,8 @@ export RUMUR CC CFLAGS THREADS TIME_LIMIT MEMORY_KB
 # ============================================================================
 
 # Each run names its model, its constant overrides and the expected result:
-# pass, or the text of the error that a seeded fault must raise.
+# pass, or the text of the error that a seeded fault or a known
+# counterexample must raise.
 
 RUNS :=
 
@@ -139,7 +140,7 @@ pipeline_bug7.set    := BUG=7
 pipeline_bug7.expect := liveness property
 pipeline_bug7.flags  := $(STUCK)
 
-# Credit-queue flush model
+# Credit-queue flush by a state ring
 RUNS += flush
 flush.model  := credit_flush
 flush.set    :=
@@ -164,6 +165,42 @@ RUNS += flush_bug4
 flush_bug4.model  := credit_flush
 flush_bug4.set    := BUG=4
 flush_bug4.expect := credit released for a slot not read
+
+# Credit-queue flush by link-reset status, as in the receive buffer
+RUNS += status
+status.model  := credit_status
+status.set    :=
+status.expect := credit released for a slot not read
+
+RUNS += status_echo
+status_echo.model  := credit_status
+status_echo.set    := STATUS_ECHO=true CHECK_PROGRESS=false
+status_echo.expect := pass
+
+RUNS += status_echo_latency1
+status_echo_latency1.model  := credit_status
+status_echo_latency1.set    := STATUS_ECHO=true CHECK_PROGRESS=false WRITE_LATENCY=1
+status_echo_latency1.expect := slot read out of order or from another reset epoch
+
+RUNS += status_bug1
+status_bug1.model  := credit_status
+status_bug1.set    := STATUS_ECHO=true CHECK_PROGRESS=false BUG=1
+status_bug1.expect := slot read out of order or from another reset epoch
+
+RUNS += status_bug2
+status_bug2.model  := credit_status
+status_bug2.set    := STATUS_ECHO=true CHECK_PROGRESS=false BUG=2
+status_bug2.expect := credit released for a slot not read
+
+RUNS += status_bug3
+status_bug3.model  := credit_status
+status_bug3.set    := STATUS_ECHO=true CHECK_PROGRESS=false BUG=3
+status_bug3.expect := credit released for a slot not read
+
+RUNS += status_bug4
+status_bug4.model  := credit_status
+status_bug4.set    := STATUS_ECHO=true CHECK_PROGRESS=false BUG=4
+status_bug4.expect := slot read before it is written
 
 # ============================================================================
 # Rules

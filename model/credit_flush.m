@@ -139,6 +139,7 @@ end;
 procedure link_edge(pick : pick_t; write : boolean);
 var in_reset : boolean;
     seen : sync_t;
+    read_seen : sync_t;
     released : count_t;
 begin
   in_reset := link_reset_stage[1];
@@ -148,6 +149,7 @@ begin
   seen := fabric_seen[1];
   fabric_seen[1] := fabric_seen[0];
   fabric_seen[0] := sample(fabric_flush, pick / 4);
+  read_seen := read_sync[1];
   read_sync[1] := read_sync[0];
   read_sync[0] := sample(read_count, pick % 4);
   fabric_flush.changed := false;
@@ -186,11 +188,11 @@ begin
       set_source(link_flush, CLOSING);
     else
       -- credits for slots the read side has taken
-      assert read_sync[1].held "link side uses a read count never held";
-      released := (binary(read_sync[1].value) + COUNT - read_released) % COUNT;
+      assert read_seen.held "link side uses a read count never held";
+      released := (binary(read_seen.value) + COUNT - read_released) % COUNT;
       assert released <= credit_debt "credit released for a slot not read";
       credit_debt := credit_debt - released;
-      read_released := binary(read_sync[1].value);
+      read_released := binary(read_seen.value);
 
       -- slot write while the link side sees room
       if write & (binary(write_count.value) + COUNT - read_released) % COUNT < ROWS then
@@ -219,6 +221,7 @@ end;
 procedure fabric_edge(pick : pick_t; read : boolean);
 var in_reset : boolean;
     seen : sync_t;
+    write_seen : sync_t;
     available : count_t;
     row : row_t;
 begin
@@ -229,6 +232,7 @@ begin
   seen := link_seen[1];
   link_seen[1] := link_seen[0];
   link_seen[0] := sample(link_flush, pick / 4);
+  write_seen := write_sync[1];
   write_sync[1] := write_sync[0];
   write_sync[0] := sample(write_count, pick % 4);
   link_flush.changed := false;
@@ -268,8 +272,8 @@ begin
     if in_reset | seen.value = CLOSING then
       set_source(fabric_flush, CLOSING);
     else
-      assert write_sync[1].held "read side uses a write count never held";
-      available := (binary(write_sync[1].value) + COUNT - binary(read_count.value)) % COUNT;
+      assert write_seen.held "read side uses a write count never held";
+      available := (binary(write_seen.value) + COUNT - binary(read_count.value)) % COUNT;
       if read & available > 0 then
         row := binary(read_count.value) % ROWS;
         assert !isundefined(rows[row]) "slot read before it is written";
