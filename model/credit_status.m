@@ -3,17 +3,17 @@
 -- ============================================================================
 
 const
-  ROWS   : 2;
-  COUNT  : 4;
-  REOPEN : 4;
+  ROWS           : 2;
+  COUNT          : 4;
+  REOPEN         : 4;
 
   -- Link cycles from the end of a link reset to the first slot write. The
-  -- window pipeline makes it at least 14 in the design.
-  WRITE_LATENCY : 3;
+  -- lane, engine and merge stages make it at least 11 in the design.
+  WRITE_LATENCY  : 3;
 
   -- Credit release waits for the link-reset status echoed back from the
   -- read side, rather than for the port to be seen closed and open
-  STATUS_ECHO : false;
+  STATUS_ECHO    : false;
 
   -- The progress check takes longer than five minutes with STATUS_ECHO
   CHECK_PROGRESS : true;
@@ -21,7 +21,7 @@ const
   -- Fault injection: 0 clean, 1 link-reset status not stretched,
   -- 2 read count cleared by the fabric reset, 3 credit release enabled
   -- without seeing the port closed, 4 port not closed by the status
-  BUG    : 0;
+  BUG            : 0;
 
 type
   count_t : 0..COUNT-1;
