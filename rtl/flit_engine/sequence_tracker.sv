@@ -95,6 +95,7 @@ module sequence_tracker
   logic [5:0]              free_entries;
 
   logic [SEQ_W-1:0]        release_pointer;
+  logic [ENTRIES-1:0]      release_slot;
   logic [2:0]              release_pace;
   logic [RELEASE_HOLD-1:0] hold_valid;
   logic [RELEASE_HOLD-1:0][ENTRY_W-1:0] hold_entry;
@@ -261,6 +262,8 @@ module sequence_tracker
 
   logic               release_active;
   logic [ENTRY_W-1:0] release_entry;
+  logic [ENTRIES-1:0] release_slot_next;
+  logic [ENTRIES-1:0] last_slot;
   logic               release_waiting;
   logic               release_blocked;
   logic               release_now;
@@ -268,7 +271,18 @@ module sequence_tracker
 
   assign release_active  = (release_pointer != expected);
   assign release_entry   = release_pointer[ENTRY_W-1:0] & entry_mask;
-  assign release_waiting = pending[release_entry];
+  assign release_waiting = |(pending & release_slot);
+
+  // The release entry is also kept one-hot, which keeps the pending lookup
+  // off the pointer's own increment path.
+  assign last_slot         = ENTRIES'(1) << entry_mask;
+  assign release_slot_next = ((release_slot & last_slot) != '0) ? ENTRIES'(1) : (release_slot << 1);
+
+  always_ff @(posedge link_clk) begin
+    if (link_rst_n) begin
+      release_slot_matches_pointer : assert (release_slot == (ENTRIES'(1) << release_entry));
+    end
+  end
 
   // Beat 1 must have left the engine a full cycle before its release, so
   // that the receive buffer has written both rows before it reads them.
@@ -293,9 +307,9 @@ module sequence_tracker
 
   assign distance_bit = ENTRIES'(1) << flit_distance;
   assign entry_bit    = ENTRIES'(1) << flit_entry;
-  assign release_bit  = release_now ? (ENTRIES'(1) << release_entry) : '0;
+  assign release_bit  = release_slot & {ENTRIES{release_now}};
   assign expire_bit   = hold_valid[RELEASE_HOLD-1] ? (ENTRIES'(1) << hold_entry[RELEASE_HOLD-1]) : '0;
-  assign skip_bit     = release_skip ? (ENTRIES'(1) << release_entry) : '0;
+  assign skip_bit     = release_slot & {ENTRIES{release_skip}};
 
   always_ff @(posedge link_clk) begin
     if (!link_rst_n) begin
@@ -334,7 +348,7 @@ module sequence_tracker
   // are disjoint, and a release moves an entry from pending to held.
   assign occupy      = second_load && (store_tag || (received_set && flit_is_nop));
   assign vacate_hold = hold_valid[RELEASE_HOLD-1];
-  assign vacate_nop  = release_skip && nop_taken[release_entry];
+  assign vacate_nop  = release_skip && |(nop_taken & release_slot);
 
   always_ff @(posedge link_clk) begin
     if (!link_rst_n) begin
@@ -349,6 +363,7 @@ module sequence_tracker
   always_ff @(posedge link_clk) begin
     if (!link_rst_n) begin
       release_pointer <= '0;
+      release_slot    <= ENTRIES'(1);
       release_pace    <= '0;
       hold_valid      <= '0;
       handed_valid    <= 1'b0;
@@ -356,6 +371,7 @@ module sequence_tracker
     end else begin
       if (release_now || release_skip) begin
         release_pointer <= release_pointer + 1'b1;
+        release_slot    <= release_slot_next;
       end
       if (release_now) begin
         release_pace <= release_spacing;
