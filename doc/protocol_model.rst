@@ -55,7 +55,7 @@ The pipeline model advances every register of the link domain once per rule.
 A flit's sequence number, type and distance from E are chosen with beat 0 and
 its verdict with beat 1. The tracker reads its state when a beat is loaded into
 the engine output register and writes it at the end of that cycle. Releases
-are issued in sequence order, at most one per flit time, and the read of a row
+are sent in sequence order, at most one per flit time, and the read of a row
 returns the old data when the row is written in the same cycle.
 
 In the flush model the two clocks are interleaved with at least one fabric
@@ -205,9 +205,9 @@ design, with the rule adopted. Each is a case for the testbench.
 
 #. **Release timing.** The beat path from the engine output to the
    receive-buffer input and the release path are both two registers. With a
-   release issued at the earliest in the cycle after the beat 1 that accepts the
+   release sent at the earliest in the cycle after the beat 1 that accepts the
    flit, beat 1's row is written one cycle before the release reads it at x16.
-   A release issued with that beat, or a release path one register shorter,
+   A release sent with that beat, or a release path one register shorter,
    alone still passes, and both together make the release read the row in the
    cycle it is written, which returns old data (pipeline_bug4). The top
    registers release_valid and release_seq once, like merge_valid.

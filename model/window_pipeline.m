@@ -15,7 +15,7 @@ const
 
   -- Fault injection: 0 clean, 1 NOP entries released like payload entries,
   -- 2 final store decided again at beat 1, 3 bypass while an entry is held,
-  -- 4 release issued with the accepting beat, 5 hold of two cycles,
+  -- 4 release sent with the accepting beat, 5 hold of two cycles,
   -- 6 youngest entry released first, 7 out-of-order NOP entry never freed
   BUG             : 0;
 
@@ -102,7 +102,7 @@ var
   resets_enabled : boolean;
 
 -- ============================================================================
--- Helpers
+-- Functions
 -- ============================================================================
 
 function entry_of(s : seq_t) : entry_t;
@@ -371,7 +371,7 @@ begin
 end;
 
 -- Oldest accepted entry, released at most once per flit time
-procedure issue_release();
+procedure send_release();
 var best : entry_t;
     found : boolean;
 begin
@@ -448,7 +448,7 @@ begin
   slot_phase := (slot_phase + 1) % BEAT_GAP;
 
   if BUG != 4 then
-    issue_release();
+    send_release();
   end;
 
   -- engine output
@@ -492,7 +492,7 @@ begin
   end;
 
   if BUG = 4 then
-    issue_release();
+    send_release();
   end;
 
   count_holds();
