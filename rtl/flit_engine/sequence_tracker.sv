@@ -102,7 +102,7 @@ module sequence_tracker
   logic                    handed_valid;
   logic [SEQ_W-1:0]        handed_seq;
 
-  // Run of received flits behind the expected one. It is registered a
+  // Run of received flits that follow the expected one. It is registered a
   // cycle after the state it reads, which changes at most once per flit
   // time, two cycles or more.
   logic [ENTRIES:0]   run_prefix;
