@@ -25,8 +25,9 @@ also the names of the sign-off configurations and limits files.
 =============  ==================  ==============================================
 Level          Instances           Contents
 =============  ==================  ==============================================
-kamenz_rxp     top                 lane registers, unstripe, return merge,
-                                   transmit-layer output registers, reset
+kamenz_rxp     top                 lane registers, unstripe into the engines'
+                                   beat registers, return merge, release,
+                                   status and transmit-layer registers, reset
                                    synchronizers
 flit_engine    u_engine0 to        FEC correction, CRC check, header decode,
                u_engine3           sequence tracker (one per x4 lane group)
@@ -42,9 +43,10 @@ only engine 0 runs at x16.
 
 Each engine accepts one 1,024-bit beat per cycle and never stalls its input.
 The return merge shares one 1,024-bit bus into the receive buffer among the
-engines in fixed turns. The receive buffer commits a flit's slots only on a
-good verdict, either straight from the merge (bypass) or from the replay window
-in sequence order.
+engines in fixed turns. The engines' releases and status events are registered
+once in the top on their way to the receive buffer, like the merged beat. The
+receive buffer commits a flit's slots only on a good verdict, either straight
+from the merge (bypass) or from the replay window in sequence order.
 
 2 Flit format
 =============
@@ -70,7 +72,8 @@ Slot 0 has its 14 bytes in bits [111:0] and bits [127:112] zero.
 
 Slot position j of a beat (j = 0 to 7) is its bytes 16j to 16j+15. In the
 replay window these lie in macro pair j (macros 2j and 2j+1). Position 7 of
-beat 1 carries the credit return, CRC and FEC bytes.
+beat 1 carries the credit return, CRC and FEC bytes, which the window neither
+stores nor reads.
 
 3 Lane interface and unstripe
 =============================
@@ -78,12 +81,20 @@ beat 1 carries the credit return, CRC and FEC bytes.
 A link of W lanes with base lane B carries flit byte b on lane B + (b mod W) as
 that lane's flit byte q = b div W. Lane flit byte q is in the flit's valid lane
 word (q div 8), counting from 0 at flit start, at bits [8*(q mod 8) +: 8] of
-the word. Byte 0 of a lane word is the earliest in time. The top uses only the base
-lane's valid and flit start, because the lanes of one link arrive deskewed. A
-flit start inside a flit discards the partial flit.
+the word. Byte 0 of a lane word is the earliest in time.
 
-Lanes are registered at the pins (one cycle) and unstriped into one beat
-register per engine (one cycle). The widths are summarized in the table below.
+The lanes of one link arrive deskewed, so the top registers the valid and flit
+start of lanes 0, 4, 8 and 12 only and uses those of the active base lanes. The
+valid and flit start inputs of the other twelve lanes are never read. A flit
+start inside a flit restarts the link's word count at 0, which discards the
+partial flit. When the partial flit's beat 0 has already been handed on, the
+engine receives a second beat 0 with no beat 1 between them and keeps the newer
+one.
+
+Lanes are registered at the pins and unstriped straight into one beat register
+per engine, with no pipeline station between them. Each beat register is
+clock-gated in quarters of 256 bits: a lane word fills one quarter at x4, two
+at x8 and all four at x16. The widths are summarized in the table below.
 
 =======  =====  ===========  ==========  ===============  ==================
 Width    Links  Base lanes   Engines     Valid cycles     Engine beat rate
@@ -95,8 +106,8 @@ x4       4      0, 4, 8, 12  0, 1, 2, 3  8                1 per 4 cycles
 =======  =====  ===========  ==========  ===============  ==================
 
 Link k is on engine k at x4. At x8, link 0 is on engine 0 and link 1 on
-engine 2. At x16 engine 0 takes all sixteen lanes every cycle, so lanes 4 to 15
-are gathered from the west along the south band (section 14).
+engine 2. At x16 engine 0 takes all sixteen lanes every cycle, and lanes 4 to
+15 reach its beat register from the west along the south band (section 14.3).
 
 4 Forward error correction
 ==========================
@@ -198,7 +209,8 @@ and flits and cleared by a link reset. Slots are classified as follows:
 A RWD header in slot 13 therefore owes slot 14 of its flit and slots 1 to 3 of
 the link's next PAYLOAD flit in sequence order. Slot 0 of that flit is still a
 header, and if it is a RWD header the owed count becomes 7. NOP flits carry no
-slots and do not change the count.
+slots and do not change the count. The classifier takes the flit type from the
+header in beat 0 and ignores the slots of any flit that is not PAYLOAD.
 
 8 Sequence tracking
 ===================
@@ -217,7 +229,8 @@ Distance            Action
 ==================  ==========================================================
 d = 0               accepted in order (section 9). E advances past s and past
                     every following entry already received, and the ack
-                    carries the new E - 1.
+                    carries the new E - 1. A PAYLOAD flit whose entry is not
+                    free is not accepted, see below.
 0 < d < N           out of order. If its entry is free, the entry is marked
                     received and a PAYLOAD flit's beats are stored, else the
                     flit is dropped. If no NAK or replay is outstanding for
@@ -231,10 +244,26 @@ A bad flit of any type is dropped and counted, and a NAK or replay for E is sent
 if none is outstanding. IDLE and type 3 flits are ignored. The outstanding
 state clears when E advances.
 
+An entry is free when it holds no received or stored flit, is not within
+RELEASE_HOLD of its release (section 9), and the release pointer has passed
+the flit that used it before. An in-order PAYLOAD flit that finds its entry
+still held from an earlier release is dropped unaccepted. It reports no credit
+return, and a standard replay from E is requested if none is outstanding. A NOP
+accepted out of order marks its entry received with no beat stored. The entry
+stays taken until the release pointer passes it and is then freed without a
+release, so that no release reads rows left by an earlier flit.
+
 A NAK is selective (it names E only) while at least REPLAY_THRESHOLD window
 entries are free. With fewer free entries the tracker requests a standard
 replay from E instead, because a selective NAK would have no room for the
-flits that follow it during one round trip.
+flits that follow it during one round trip. Free entries are counted after
+the store of the flit that causes the request.
+
+The tracker sends one NAK or replay request per value of E. The transmit layer
+must therefore restart a standard replay from its oldest unacknowledged flit
+when its own replay timer expires, must keep at most 512 flits
+unacknowledged, and must deliver acknowledgements, NAKs and replay requests to
+its partner in order and without loss (section 18.4, findings 1 and 4).
 
 The received credit return R of a NOP or PAYLOAD flit is reported to the
 transmit layer exactly once, when the tracker first accepts the flit, either in
@@ -251,28 +280,46 @@ link l), and beat i of entry e is in row base + 2e + i. The window therefore
 holds 32 flits at x16, 16 per link at x8 and 8 per link at x4.
 
 The engine tags each beat with an action (0 drop, 1 bypass, 2 store). Beat 0
-carries a tentative action and beat 1 the final action with the verdict. The
-window obeys these rules:
+carries the action decided when it leaves the engine. Beat 1 carries the same
+action, or drop when the verdict is bad, and the verdict itself. The window
+obeys these rules:
 
-* Bypass is used at x16 only, and only while the window holds no received or
-  releasing entry. Beat 0 is staged in the receive buffer, and on a good
-  beat 1 the flit goes straight to classification.
+* Bypass is used at x16 only, and only while no entry of the window is
+  received, stored or within its hold after a release. The receive buffer
+  classifies beat 0 before the verdict is known and holds its slots in the
+  classifier output register for one cycle. Beat 1 follows in the next cycle.
+  If it is a good bypass beat, the slots of both beats go on to the credit
+  banks. Otherwise the slots of beat 0 are dropped and the link's owed count
+  is restored to its value before beat 0.
 * At x16 with a non-empty window, and always at x8 and x4, in-order PAYLOAD
   flits are stored and then released.
 * A beat is stored only into a free entry. Beat 0 of a flit that later turns
-  out bad is tagged store only when its entry is free. It cannot overwrite a
-  received, unreleased entry.
+  out bad is tagged store only when its entry is free, so it cannot overwrite
+  a received, unreleased entry. Its row is left as written, and the entry
+  stays free.
 * Entries are released in sequence order, at most one per flit time
   (2 cycles at x16, 4 at x8, 8 at x4), as E advances.
 * An entry stays busy for RELEASE_HOLD = 12 link cycles after its release.
-  The release reads both rows of the entry within that time at all widths,
-  and a new store into the entry cannot meet an unfinished read.
+  A new store into the entry therefore cannot meet an unfinished read.
 
 A release at x16 reads one beat per cycle. At x8 and x4 each link reads 8/L
 slot positions per cycle (L links), 4 or 2 macro pairs, and the links are
-staggered so that they read disjoint macro pairs in each cycle. Each macro
-has a read address of its own for this. A flit at x4 therefore takes eight read
-cycles, which RELEASE_HOLD covers.
+staggered so that they read disjoint macro pairs in each cycle. Each macro pair
+has a read row of its own for this. A release starts only on its link's turn
+at the first group of positions, so that slots reach the classifier in flit
+order. The classifier takes the macro outputs directly, with no read-data
+register. Counted from the RTL, the reads of a release end within 3, 6 and 12
+link cycles of the release reaching the receive buffer's pins at x16, x8 and
+x4, which RELEASE_HOLD covers.
+
+The release read reaches the beat-1 row 16/W - 1 link cycles after the beat-0
+row (0 at x16, 1 at x8, 3 at x4). The receive buffer therefore requires a
+release to reach its pins no earlier than that many cycles before beat 1 of
+the same flit. The tracker raises release_valid no earlier than three cycles
+after the cycle in which its flit's beat 1 is taken from the engine output, and
+the top registers the release once, like the merged beat. A release therefore
+reaches the receive buffer at least three cycles after its flit's beat 1, at
+every width.
 
 NOP and IDLE flits store no beat, so a backlog in the window drains during
 their flit times. Release cannot outrun arrival at line rate.
@@ -306,45 +353,57 @@ RWD_ROWS rows. Slot k of a queue is written to bank (k mod 8/L) of the link at
 the queue's row base plus ((k div 8/L) mod rows). A reader therefore finds the
 next 8/L slots of one queue in distinct banks.
 
-10.2 Write buffers
-------------------
+10.2 Bank writes
+----------------
 
-Slots of different classes in one beat can want the same bank, so each bank
-has a first-in first-out write buffer of WRITE_BUFFER_DEPTH = 4 slots. Order
-within a queue is kept, and the order between queues is free.
+Slots of different classes in one beat can want the same bank, so a bank may
+have to delay a slot. Each bank writes at most one slot per link cycle, the
+oldest first, and among slots of one age REQ before RWD before RSP. A slot that
+finds its bank free is written in the cycle in which its bank select leaves
+the repack crossbar's register. A slot that has to wait is kept only as its
+position in a slot history that holds the current beat and the two before it,
+so a bank holds no slot data of its own. The slot that a bank will write in the
+next cycle is chosen one cycle ahead. Order within a queue is kept, and the
+order between queues is free.
 
-The depth is derived as follows. Let B = 8/L be the number of banks a link
-owns. The link delivers at most B slots per cycle, one beat at x16 and B slot
-positions of a release at x8 and x4. Any n consecutive slots of one queue put at
-most ceil(n/B) <= (n + B - 1)/B writes into one bank. Over any W cycles the
-three queues of the link deliver at most B*W slots, so one bank receives at
-most W + 3 - 3/B writes and retires W. Taking W as the length of the bank's
-busy period, the slots waiting at once, including those arriving in the current
-cycle, number at most (W + 3 - 3/B) - (W - 1). The result for each width is
-given below.
+The history is deep enough because no slot waits more than two cycles, which
+is derived as follows. Let B = 8/L be the number of banks a link owns. The link
+delivers at most B slots per cycle, one beat of at most eight slots at x16 and
+B slot positions of a release at x8 and x4, and each queue deals its slots to
+the link's banks in turn. A bank therefore takes at most one slot of each class
+in a cycle. Any n consecutive slots of one queue put at most ceil(n/B) into one
+bank. Over any W consecutive cycles the three queues of the link deliver at
+most B*W slots, so one bank receives at most (B*W + 3(B - 1))/B = W + 3 - 3/B
+of them. In a busy period of W cycles the bank writes W slots, so the slots
+still waiting at the end of any cycle number at most the excess over W. Each
+of them is older than any slot that arrives later, so it is written within
+that many cycles. The result for each width is given below.
 
-=======  ======  =======================  ==================  =========
-Width    B       Writes to one bank in    Most slots waiting  Depth
-                 any W cycles             at once
-=======  ======  =======================  ==================  =========
-x16      8       at most W + 2            3                   4
-x8       4       at most W + 2            3                   4
-x4       2       at most W + 1            2                   4
-=======  ======  =======================  ==================  =========
+=======  ======  =======================  ==================  ============
+Width    B       Slots into one bank in   Most slots waiting  Longest wait
+                 any W cycles             at a cycle's end    (cycles)
+=======  ======  =======================  ==================  ============
+x16      8       at most W + 2            2                   2
+x8       4       at most W + 2            2                   2
+x4       2       at most W + 1            1                   1
+=======  ======  =======================  ==================  ============
 
-The buffer does not fill, and the write side does not stall the window or the
-merge.
+The banks never stall the window or the merge. Each bank carries an assertion
+that fails if a slot would be left waiting for a third cycle.
 
 10.3 Read side and crossbar credits
 -----------------------------------
 
-The read side sends up to eight slots per fabric cycle on crossbar lanes 0 to 7.
-Each bank is read at most once per cycle, each queue is read in slot order, and
-a slot is sent only against a crossbar credit. The crossbar credits are kept
-per link and class. A credit return adds its count (1 to 8), and each slot sent
-subtracts one. These counters are reset by a fabric reset alone, because the
-crossbar grants its credits again after a fabric reset, and they keep counting
-while a link's port is closed.
+The read side sends up to eight slots per fabric cycle on crossbar lanes 0 to
+7. Lane i carries only slots read from bank i, so its link is fixed by the
+width (i div 8/L). Each bank is read at most once per cycle, and each queue is
+read in slot order from its head bank towards the last bank of its link, with
+no wrap within a cycle, so the slots of one queue sit on increasing lanes. A
+slot is sent only against a crossbar credit. The crossbar credits are kept per
+link and class. A credit return is registered, then adds its count (1 to 8),
+and each slot sent subtracts one. These counters are reset by a fabric reset
+alone, because the crossbar grants its credits again after a fabric reset, and
+they keep counting while a link's port is closed.
 
 The crossbar port carries 8 slots per fabric cycle, or 8.8 slots per ns. At x16
 a full load is 15 slots every 2 ns, or 7.5 slots per ns, so the port has a
@@ -353,19 +412,25 @@ margin of 17%.
 10.4 Credits released to the transmit layer
 -------------------------------------------
 
-The link domain derives, per link and class, the number of slots the crossbar
-has drained from the synchronized read counts, and reports them on
-tx_credit_valid and tx_credit_count in each cycle in which any is nonzero.
+The link domain takes the synchronized read count of each bank queue and forms
+the number of slots drained since the previous link cycle from its three low
+bits, because a count advances by at most two between link cycles. The counts
+are summed per link and class and reported on tx_credit_valid and
+tx_credit_count in each cycle in which any is nonzero. A field holds at most
+15, and a larger sum is carried into the following cycles. Release stops at a
+link reset and restarts as section 12.2 gives.
 
 10.5 Selective macro enables
 ----------------------------
 
-A credit-buffer write enables only the two macros of its bank, and a release
-read at x8 and x4 enables only the macro pairs holding the slot positions read
-in that cycle. Macros not touched by an access stay disabled. This carries
-over the selective access of Architectural Improvements for Low-power Processor
-Cache, chapter 3 (Selective Word Reading), in which only the part of a cache
-block that a request needs is activated.
+A credit-buffer write enables only the two macros of its bank, a credit-buffer
+read only the banks granted in that cycle, and a release read at x8 and x4
+only the macro pairs holding the slot positions read in that cycle. Macros not
+touched by an access stay disabled. A window write enables all 16 macros for
+beat 0 and 14 for beat 1, whose bytes 240 to 255 in macros 14 and 15 are not
+stored. This carries over the selective access of Architectural Improvements
+for Low-power Processor Cache, chapter 3 (Selective Word Reading), in which
+only the part of a cache block that a request needs is activated.
 
 11 Clock-domain crossings
 =========================
@@ -390,9 +455,8 @@ Signals                     Direction        Scheme                   Bound
 write counts (24 x 8 bits)  link to fabric   Gray, two flops          909 ps
 read counts (24 x 8 bits)   fabric to link   Gray, two flops          1000 ps
 link-reset status           link to fabric   two flops                909 ps
-flush handshake             fabric to link   two flops                1000 ps
-flush handshake             link to fabric   two flops                909 ps
-counter request and clear   fabric to link   request, two flops       1000 ps
+flush_active                fabric to link   two flops                1000 ps
+counter command             fabric to link   request, two flops       1000 ps
 counter acknowledge         link to fabric   two flops                909 ps
 counter value               link to fabric   held until acknowledge   909 ps
 configuration fields        fabric to link   static (section 12.3)    1000 ps
@@ -435,30 +499,70 @@ test_mode forces the synchronized resets inactive. Partitions take the
 synchronized resets on ports of the same names. No port accepts a transfer
 while the logic behind it is in reset.
 
-A reset of either domain flushes all credit queues by a handshake between the
-domains:
-
-#. The read side closes the crossbar port. xbar_slot_valid is held 0,
-   xbar_flush is asserted and credit release to the transmit layer stops.
-#. Both sides clear their counts and synchronizer stages.
-#. The port reopens only after each side has seen the other side's reset end.
-
-No count changes while the other side is open. Because the link domain has one
-reset, all links are affected and all four xbar_flush bits are asserted
-together. The crossbar drops any partial message of a link whose xbar_flush is
-asserted.
-
 A link reset alone (link_rst_n low, or LINK_ENABLE cleared) keeps all
 registers and the crossbar credit counters, clears the engines, the window, the
 owed counts, the write side and the status counters, and closes the crossbar
-port until the link domain leaves reset. While the synchronized link-reset
-status is set, the register block answers a counter read at once with 0, and a
-counter read already pending when a link reset starts ends at once with 0. The
+port until after the link domain leaves reset. While the link-reset status is
+set, the register block answers a counter read at once with 0, and a counter
+read already pending when a link reset starts ends at once with 0. The
 AHB-Lite port therefore never waits on a domain in reset.
 
 A fabric reset alone returns all registers to their defaults, which clears
-LINK_ENABLE and so holds the link domain in reset until software sets it again.
-The crossbar credit counters, the read side and the register block are cleared.
+LINK_ENABLE and so puts the link domain in reset within three link cycles and
+holds it there until software sets LINK_ENABLE again. The crossbar credit
+counters, the read side's queue rows and the register block are cleared. The
+read counts are kept until the link reset that follows, so that the link side
+never samples them in mid-jump while it still releases credits. STATUS reports
+the link domain in reset from the fabric reset on.
+
+A reset of either domain flushes every credit queue. The link domain has one
+reset, so every link is flushed at once and all four xbar_flush bits are
+asserted together. The flush is driven by the link-reset status, a flag that is
+set during a link-domain reset and for one link cycle after it, so that even a
+one-cycle reset lasts longer than a fabric period. The flag reaches the fabric
+clock through a two-flop synchronizer that a fabric reset does not clear. The
+steps are listed below.
+
+=============================  ==========  ====================================
+Event                          Side        Action
+=============================  ==========  ====================================
+link-domain reset              link        write counts, row pointers and
+                                           credit release cleared, status
+                                           flag set
+status seen set                fabric      no new grant from that cycle on,
+                                           read counts, queue heads and
+                                           write-count synchronizers cleared
+                                           while it stays set
+status seen set, 3 cycles on   fabric      xbar_flush asserted, after the
+                                           slots already granted have left
+status seen clear              fabric      grants resume REOPEN_CYCLES = 6
+                                           fabric cycles later, flush_active
+                                           falls a cycle after, and
+                                           xbar_flush falls with the first
+                                           slot sent
+fabric reset                   fabric      port closed until the status has
+                                           been seen set and then clear
+flush_active seen set and      link        credit release restarts, with the
+then clear                                 drained counts taken from zero
+=============================  ==========  ====================================
+
+The link side watches flush_active only from ARM_CYCLES = 6 link cycles after
+the status flag falls. A reopening seen earlier can belong to a flush that
+ended before the fabric side saw this reset, and taking it would release
+credits before the read counts are cleared. By a count of the RTL's stages,
+such a stale reopening shows at the link side at most four link cycles after
+the flag falls, and the reopening that answers the reset at least nine.
+
+The protocol models of section 18 checked two forms of this flush. The first
+form of the receive buffer (run status) restarted credit release on the first
+reopening seen after the reset, with a reopen delay of 4 fabric cycles. It
+fails when a second one-cycle link reset starts just before the first flush
+ends (section 18.4, finding 9). The models fix it by echoing the link-reset
+status back to the link domain (run status_echo). The receive buffer fixes it
+instead by the watch delay and the reopen delay of 6 fabric cycles given
+above, and that form has not been model-checked. Finding 10
+requires the first slot write after a link reset to come at least 2 link cycles
+after the reset ends, which the pipeline ahead of the credit banks exceeds.
 
 12.3 Configuration lock
 -----------------------
@@ -469,37 +573,52 @@ A write to them at any other time is ignored. A CTRL write that sets
 LINK_ENABLE and new field values together takes the fields, because the lock
 condition held before the write, and locks them in the same cycle. The fields
 therefore cross to the link clock as static signals, and their crossing is
-timed against a bound of one link period with no hold check.
+timed against a bound of one link period with no hold check. A WIDTH of 3
+cannot be written, and the link side would decode it as x4.
 
 13 Latency and throughput
 =========================
 
-At x16, with no hole pending and an empty window, a flit's last slot is written
-into its class buffer at most 20 link cycles after the flit's first lane word
-reaches the pins. The allocation is given below.
+At x16, with no hole pending and an empty window, a flit's last slot must be
+written into its class buffer at most 20 link cycles after the flit's first
+lane word reaches the pins. The stages on that path are counted from the RTL
+in the table below. The count is not a measurement. Beat 1 follows beat 0 by
+one cycle, and the engine row counts from beat 0 in its input register to beat
+1 in its output register.
 
-=================================================  ============  ======
-Stage                                              Level         Cycles
-=================================================  ============  ======
-Lane input register                                kamenz_rxp    1
-x16 gather and unstripe                            kamenz_rxp    1
-Second beat behind the first                       link          1
-Engine, input register to verdict with beat 1      flit_engine   8
-Return merge into the receive-buffer input         kamenz_rxp    1
-register
-Classify, repack, write buffer and macro write     rx_buffer     6
-Margin, of which one cycle may become a gather                   2
-station
-Total                                                            20
-=================================================  ============  ======
+====================================================  ============  ==========
+Stage                                                 Level         Cycles
+====================================================  ============  ==========
+Lane input register                                   kamenz_rxp    1
+Beat register (unstripe, no gather station)           kamenz_rxp    1
+Engine input register, beat 0                         flit_engine   1
+Engine, beat 0 in to beat 1 out                       flit_engine   7
+Merge register                                        kamenz_rxp    1
+Receive-buffer input register                         rx_buffer     1
+Classifier output register                            rx_buffer     1
+Bank select register                                  rx_buffer     1
+Macro write, with up to two cycles of waiting         rx_buffer     1 to 3
+(section 10.2)
+Total                                                               15 to 17
+====================================================  ============  ==========
 
-The testbench reports this latency to the crossbar port (figure
-x16_latency_cycles), which adds the clock crossing and the read side to the path
-above and so bounds it from above.
+The bound therefore holds with at least 3 cycles of margin. The top uses 3 of
+the cycles, the engine 8 and the receive buffer at most 6.
+
+The write into a class buffer cannot be seen at the ports. The testbench
+therefore reports figure x16_latency_cycles from the first lane word at the
+pins to the last slot of the flit at the crossbar port. That path adds the
+Gray write-count crossing into the fabric clock, the read side's allocation
+and macro read, the crossbar output register and any wait for a read turn or a
+crossbar credit. The figure is an upper bound of the specified latency, not
+the specified latency itself. As measured by +test=workload it exceeds the
+20-cycle goal, and it does not show whether the bound above is met.
 
 The sustained throughput is given below. It is measured at the crossbar port
 with the crossbar returning credits at full rate (figures x16_cycles_per_flit
-and x4_cycles_per_flit), and it holds for any CREDIT_DEPTH from 64 to 128.
+from +test=workload, x8_cycles_per_flit from +test=x8_stream and
+x4_cycles_per_flit from +test=x4_phases), and it holds for any CREDIT_DEPTH
+from 64 to 128.
 
 =======  ==========================  =========================  =============
 Width    Flit time per link          Slot positions read per    Port total
@@ -520,29 +639,36 @@ One beat per link cycle is 1,024 Gb/s, the rate of sixteen lanes at 64 GT/s.
 
 The outline is a 5:1 strip between the PHY's lane interface on the south edge
 and the transmit link layer on the north edge. The crossbar and AHB-Lite connect
-on the east short edge, and the scan ports sit on the west edge. The sizes below
-are the first floorplan, derived from the planned cell counts and from the
-engine's beat-hold flops. It is redrawn from the first synthesis, and the
-outline is fixed at RTL freeze.
+on the east short edge, and the scan ports sit on the west edge. The first
+floorplan was sized from the planned cell counts and the engine's beat-hold
+flops. It was redrawn from the first synthesis (section 14.8), and the outline
+is fixed at RTL freeze. The redrawn regions are listed below.
 
 ================  ===========  =======================================  ==================
-Region            Level        Place                                    First size (um)
+Region            Level        Place                                    Size (um)
 ================  ===========  =======================================  ==================
-South band        kamenz_rxp   whole south edge                         725 x 29
-u_engine3 to      flit_engine  west to east, above the south band       128 x 74 each
-u_engine0
-North band        kamenz_rxp   north edge, west end to the receive      545 x 38
+South band        kamenz_rxp   whole south edge                         911.25 x 29.16
+u_engine3 to      flit_engine  west to east, above the south band       171.72 x 93.15
+u_engine0                                                               each
+North band        kamenz_rxp   north edge, west end to the receive      713.88 x 59.94
                                buffer
-u_rx_buffer       rx_buffer    east end, south band to north edge       180 x 114
-Die               kamenz_rxp                                            725 x 145
+u_rx_buffer       rx_buffer    east end, south band to 0.54 um below    192.24 x 152.55
+                               the north edge
+Die               kamenz_rxp                                            911.25 x 182.25
 ================  ===========  =======================================  ==================
+
+From west to east the die holds a 5.4 um margin, the four engines with a
+5.4 um channel after each, the receive buffer and a 5.13 um margin, 911.25 um
+in all. From south to north it holds the south band, an engine and the north
+band, 29.16 + 93.15 + 59.94 = 182.25 um, so the strip is exactly 5:1. The
+receive buffer's height sets the die's height and the ratio sets its width,
+so the north band is wider than its tracks need (section 14.2). Channels
+between partitions are 5.4 um, within the 12 um limit, and are kept free of
+logic by placement blockages.
 
 Utilization is standard-cell area over the core area less macros and their
-halos, 52% to start in both partitions. Channels between partitions are at most
-12 um and hold no logic. With four engines of 128 um and the receive buffer of
-180 um, the four channels west of the receive buffer are about 8 um each. The
-bands and an engine take 141 um of the 145 um height, which leaves about 4 um
-for the channels between the engines and the bands.
+keep-outs, 52% to start in both partitions. Partition cores are inset 1.08 um
+from the outline.
 
 14.2 Bands
 ----------
@@ -553,61 +679,76 @@ therefore run in bands on M4 (48 nm pitch) and M6 (64 nm pitch), which together
 give 36.5 tracks per um of band height. The bands are sized for 75% use of those
 tracks, as the table below derives.
 
-===========  ==============================================  =====  ========
-Band         Widest crossing                                 Nets   Height
-===========  ==============================================  =====  ========
-South        x16 gather of lanes 4 to 15 at the engine 1     792    29 um
+===========  ==============================================  =====  ========  ========
+Band         Widest crossing                                 Nets   Needed    Built
+===========  ==============================================  =====  ========  ========
+South        x16 gather of lanes 4 to 15 at the engine 1     792    29 um     29.16 um
              to engine 0 boundary
-North        merged return beat with link, last, sequence,   1,040  38 um
+North        merged return beat with link, last, sequence,   1,040  38 um     59.94 um
              action and good
-===========  ==============================================  =====  ========
+===========  ==============================================  =====  ========  ========
 
-The north band has room for one merged bus only, so the merge select must be
-placed along the band, with each engine's output joining the bus at its own
-position. Four separate engine buses would need about three times the tracks at
-the engine 1 to engine 0 boundary. The south band also holds the 1,024 lane
-flops and the beat registers. Band heights are confirmed from the global-route
-congestion map of the first top placement.
+The north band has room for one merged bus only at the planned height, so the
+merge select is an AND-OR chain along the band from engine 3 to engine 0, with
+each engine's output joining the bus at its own position. The south band also
+holds the 1,024 lane flops and the engines' beat registers. Band heights are to
+be confirmed from the global-route congestion map of the first top placement,
+which has not been run.
 
 14.3 Lanes
 ----------
 
-The lanes are spread along the south edge at the PHY's pitch, about 45 um per
-lane, with lane 0 at the east end. Lanes 0 to 3 therefore lie under the receive
-buffer, and the south band runs the whole length of the die so that the top can
-register them and carry them west to engine 0. The x16 gather from lane 15 at
-the west end to engine 0 spans about 450 um, for which one margin cycle of the
-latency budget may become a pipeline station.
+The lanes are spread along the whole south edge at 56.95 um per lane, with
+lane 0 at the east end. Lanes 0 to 3 therefore lie under the receive buffer
+and the east end of engine 0, and the south band runs the whole length of the
+die so that the top can register them and carry them west to engine 0. The
+x16 unstripe has no pipeline station, so the wire from lane 15's register at
+the west end to engine 0's beat register, up to about 700 um, must close in
+one link cycle between two top-level registers. Section 13 leaves 3 cycles of
+latency margin, one of which can take a station if flat timing requires it.
 
 14.4 Engines
 ------------
 
-An engine is about 128 x 74 um (9,500 um2). At 52% it holds about 4,900 um2 of
-cells, of which the beat hold at x16 (about 5,000 scan flops) takes about
-1,800 um2. The engine is sized from these flops rather than from its cell
-estimate. Beat input pins (about 1,100) are on the south edge and beat output,
-acknowledgement and status pins (about 1,200) on the north edge, on M5 with M3
-where M5 is full. M5 gives about 2,670 tracks along a 128 um edge. Two spare
-groups are placed beside the sequence tracker (section 17).
+An engine is 171.72 x 93.15 um, with a core of 169.56 x 90.99 um
+(15,428 um2), which holds about 8,020 um2 of cells at 52%. Its first synthesis
+gives 7,370 um2, and the swap of its 8,704 flops to scan flops adds about
+635 um2 (0.073 um2 each), so the engine starts near 52%. This is an estimate
+from synthesis. About 5,000 of the flops are the beat hold at x16.
+
+Beat input pins (1,024, with in_valid, in_last, link_rst_n and link_clk near
+the middle) are on the south edge, and beat output, tag, release,
+transmit-layer, status, configuration and scan pins (about 1,150) on the north
+edge. The beat buses use M5, which gives about 3,530 tracks along the edge, and
+the other pins M3. Bit 0 of each beat bus is at the east end. Two spare groups
+are placed beside the sequence tracker (section 17).
 
 14.5 Receive buffer
 -------------------
 
-The receive buffer is about 180 x 114 um (20,500 um2). The 16 window macros
-(8.36 x 28.0 um each) stand in one row along its north edge and the 16 credit
-macros (8.36 x 33.6 um each) in one row along its south edge. Each row is
-133.8 um of macros, and the remaining 46 um give one pin channel of about
-5.8 um to each of the eight macro pairs. The macros alternate R0 and MY, so
-the pins of both macros of a pair face the shared channel. All signal pins are
-on M4 at the macro's side, and the macros block only M1 to M4, so the nets of a
-pair (about 290 with the write masks tied) leave on M3 in the channel and M5
-over the macros.
+The receive buffer is 192.24 x 152.55 um, with a core of 190.08 x 150.39 um
+(28,586 um2). The 16 window macros (8.36 x 28.0 um each) stand in one row along
+its north edge and the 16 credit macros (8.36 x 33.6 um each) in one row along
+its south edge, each with a 1 um keep-out. Within a pair the first macro is
+mirrored (MY) and the second is not (R0), so the pins of both face a shared
+5.0 um pin channel, and pairs stand 2.0 um apart. A row is
+16 x 8.36 + 8 x 5.0 + 7 x 2.0 = 187.76 um long, which the core width sets. All
+signal pins are on M4 at the macro's side, and the macros block only M1 to M4,
+so the nets of a pair (about 290 with the write masks tied) leave on M3 in the
+channel and M5 over the macros.
 
-The rows leave a band of about 52 um between them for the classifier, repack
-crossbar, write buffers, read side and register block, so no net crosses a
-macro. The core less macros is about 12,300 um2, which at 52% holds about
-6,400 um2 of cells. The merged beat enters the west edge beside the window row,
-and the crossbar port leaves the east edge beside the credit row.
+The rows leave a band of about 84.5 um between their keep-outs for the
+classifier, repack crossbar, bank write logic, read side and register block,
+so no net crosses a macro. The macros with their keep-outs take 10,874 um2, and
+the remaining 17,712 um2 of core hold about 9,210 um2 of cells at 52%. The
+utilization of the first placement has not been measured.
+
+The merged beat, the tags, releases, status events, configuration and credit
+release enter the top 40 um of the west edge beside the window row, with even
+beat bits on M4 and odd bits on M6, where they meet the top's north band. The
+crossbar slot data leave the lower 65% of the east edge on M4 and M6, beside
+the credit row, and the crossbar tags and credits, AHB-Lite, fabric clock and
+fabric reset take the east edge above them.
 
 Each macro input needs about 50 ps of hold at every corner. The macros' clock
 pins are tapped early from the register tree, and the remaining hold is fixed
@@ -638,33 +779,49 @@ afterwards.
 14.8 Cells per level
 --------------------
 
-The planned cells per level are given below with the ceiling locked for each
-level. The figures are corrected after the first synthesis, and no logic is
-added or removed to meet them.
+The cells per level are given below with the specification's estimate, the
+ceiling locked for each level and the first synthesis. The planned sizes are
+corrected to the first-synthesis counts, and the floorplan of sections 14.1
+to 14.5 was redrawn from them. No logic is added or removed to meet a size.
 
-==========================  ===========  ========  ================
-Level                       Estimate     Ceiling   First synthesis
-==========================  ===========  ========  ================
-flit_engine (each)          22,000       44,000    pending
-rx_buffer                   18,000       36,000    pending
-kamenz_rxp own cells        14,000       28,000    pending
-==========================  ===========  ========  ================
+=====================  ========  ========  ==========  ======  ==================================
+Level                  Estimate  Ceiling   First       Flops   Synthesis
+                                           synthesis
+=====================  ========  ========  ==========  ======  ==================================
+flit_engine (each)     22,000    44,000    47,876      8,704   OpenROAD-flow-scripts, SS (WC)
+                                                               corner, 7,370 um2
+rx_buffer              18,000    36,000    39,890      10,375  Yosys, mapped to ASAP7 RVT, no
+                                                               timing
+kamenz_rxp own cells   14,000    28,000    11,154      6,517   Yosys, mapped to ASAP7 RVT, no
+                                                               timing
+=====================  ========  ========  ==========  ======  ==================================
 
-The engine's beat hold makes it likely to exceed its estimate.
+The flop counts are from the Yosys mapping of each level, which gives 38,958
+cells for the engine. The engine and the receive buffer exceed their ceilings.
+The engine's beat hold was expected to take it over its estimate. The largest
+cost in the receive buffer is the write-data choice of each bank, 128 bits from
+any of 24 slot positions of the history (section 10.2), which the slot-to-bank
+mapping forces.
 
 15 Partition port budgets
 =========================
 
-Every partition pin is registered on the partition side, by an input register or
-an output register right at the pin, so the top takes the wire between levels.
-Budgets are in ps in the func mode, counted from the mean clock arrival at the
-registers, with 30 ps setup and 8 ps hold uncertainty at all levels.
+Every partition output comes from a register, and every input reaches a
+register of the partition through a few gates at most (the merge action
+decode, the engine's output handshake, the AHB-Lite address phase). The top
+therefore takes the wire between levels. Budgets are in ps in the func mode,
+counted from the mean clock arrival at the registers, with 30 ps setup and
+8 ps hold uncertainty at all levels.
 
 On the link clock the budget at each partition pin is 600 ps. The partition
 keeps 1000 - 600 - 30 = 370 ps for its pin register's clock-to-output or setup
 and the stub to the pin. The top keeps 600 ps for its own register, the band
-wire and the repeaters. The longest such wire runs from u_engine3's north edge
-to the merge register beside the receive buffer, about 480 um.
+wire and the repeaters. Every path between partitions on the link clock passes
+a top register (merge, release, status and transmit-layer registers), because
+an engine output budget and a receive-buffer input budget of 600 ps each would
+leave the wire nothing. The longest such wire runs from u_engine3's north edge
+along the merge select to the merge register beside the receive buffer, up to
+about 710 um.
 
 On the fabric clock the receive buffer sits against the east edge, and the top
 adds only its port buffer and a short wire, for which it keeps 60 ps of the
@@ -678,47 +835,52 @@ Pins                                   Clock         Input      Output
                                                      max / min  max / min
 =====================================  ============  =========  =========
 flit_engine in_*, out_ready, cfg_*,    link_clk      600 / 50
-link_rst_n
+link_rst_n, scan_in
 flit_engine outputs                    link_clk                 600 / 0
 rx_buffer merge_*, release_*,          link_clk      600 / 50
 status_event, link_rst_n
 rx_buffer tx_credit_*, cfg_*           link_clk                 600 / 0
 rx_buffer xbar_*, fabric_rst_n         fabric_clk    470 / 50   470 / 0
 rx_buffer ahb_*                        fabric_clk    515 / 50   515 / 0
+scan_en, test_mode, every level        both          0 / 0
 kamenz_rxp phy_*                       link_clk      350 / 0
 kamenz_rxp tx_*                        link_clk                 400 / 0
 kamenz_rxp xbar_*                      fabric_clk    410 / 0    410 / 0
 kamenz_rxp ahb_*                       fabric_clk    455 / 0    455 / 0
 =====================================  ============  =========  =========
 
-The top's xbar_* and ahb_* inputs have a minimum of 0 ps at its pins, so the
-top must give the rx_buffer inputs at least 50 ps through its port buffer and,
-where that is short, through hold buffers of its own. The cfg_* outputs cross to
-the link clock as static signals (section 12.3). Top-level inputs are driven
-by BUFx2_ASAP7_75t_L, outputs carry 4 fF, and each top-level port has a
-buffer in the top. Flat timing with extracted parasitics across both levels is
-the final check of these budgets.
+scan_en and test_mode are held by case analysis in both modes and are static
+otherwise, so they take the whole period. The top's xbar_* and ahb_* inputs
+have a minimum of 0 ps at its pins, so the top must give the rx_buffer inputs
+at least 50 ps through its port buffer and, where that is short, through hold
+buffers of its own. The cfg_* outputs cross to the link clock as static signals
+(section 12.3). Top-level inputs are driven by BUFx2_ASAP7_75t_L, outputs
+carry 4 fF, and each top-level port has a buffer in the top. Flat timing with
+extracted parasitics across both levels is the final check of these budgets.
 
 16 Scan and clock gating
 ========================
 
 Every flop is a scan flop (ASAP7 SDFH). Chains are kept per clock domain, about
 600 flops each, and each chain has a scan_in and scan_out port at each level.
-The chain counts are given below.
+The top passes the partitions' chains straight to its own ports. The chain
+counts and their top-level ports are given below.
 
-==============  ===========  =============  ===============
+==============  ===========  =============  ====================================
 Level           link_clk     fabric_clk     Top-level ports
-==============  ===========  =============  ===============
-flit_engine     16           0              64 (four copies)
-rx_buffer       12           4              16
-kamenz_rxp own  7            1              8
-Total                                       88
-==============  ===========  =============  ===============
+==============  ===========  =============  ====================================
+flit_engine     16           0              0 to 63, u_engine k at 16k to 16k+15
+rx_buffer       12           4              64 to 79, fabric chains 76 to 79
+kamenz_rxp own  12 in all                   80 to 91
+Total                                       92 (TOP_SCAN_CHAINS)
+==============  ===========  =============  ====================================
 
-No chain ends on a synchronizer's first stage. The SDFH QN output inverts the
-chain wherever it is used. The scan ports are declared in the RTL at all
-levels, with outputs tied low until the flow stitches the chains. scan_en and
-test_mode otherwise reach only the clock gates and the reset synchronizers.
+The top's own fabric-clock flops are the two stages of the fabric reset
+synchronizer, and all its other flops are on the link clock. No chain ends on
+a synchronizer's first stage. The SDFH QN output inverts the chain wherever it
+is used. The scan ports are declared in the RTL at all levels, with outputs
+tied low until the flow stitches the chains. scan_en and test_mode otherwise
+reach only the clock gates and the reset synchronizers.
 
 Clock gates are ICG cells behind the clock_gate wrapper with SE tied to
 test_mode, and gated flops shift like the others in the shift mode.
