@@ -39,8 +39,9 @@ fabric_rst_n  1      in   async           fabric-domain reset
 scan_en       1      in   shift           scan shift enable
 test_mode     1      in   shift           holds clock gates open and the
                                           synchronized resets inactive
-scan_in       88     in   shift           chain inputs
-scan_out      88     out  shift           chain outputs
+scan_in       92     in   shift           chain inputs (specification,
+                                          section 16)
+scan_out      92     out  shift           chain outputs
 ============  =====  ===  ======  ======  =======================================
 
 2.2 PHY lanes
@@ -48,8 +49,9 @@ scan_out      88     out  shift           chain outputs
 
 The lane ports are listed below. Lane l is on bits [64l +: 64] of phy_rx_data,
 and lane byte j of a word is bits [8j +: 8], with byte 0 first in time. Only
-the base lane's valid and flit start are used (lane 0 at x16, lanes 0 and 8 at
-x8, lanes 0, 4, 8 and 12 at x4).
+the base lanes' valid and flit start are used (lane 0 at x16, lanes 0 and 8 at
+x8, lanes 0, 4, 8 and 12 at x4). The valid and flit start inputs of every other
+lane are never read.
 
 ==================  =====  ===  ========  ======  ================================
 Name                Width  Dir  Clock     Budget  Meaning
@@ -61,7 +63,8 @@ phy_rx_flit_start   16     in   link_clk  350/0   first lane word of a flit
 ==================  =====  ===  ========  ======  ================================
 
 The byte order within a link is given in the specification, section 3. A flit
-start inside a flit discards the partial flit.
+start inside a flit discards the partial flit, and nothing of it reaches the
+credit buffers.
 
 2.3 Transmit layer
 ------------------
@@ -90,10 +93,13 @@ tx_rx_credit         64     out  link_clk  400/0   [16k +: 16] = {byte 241, byte
 
 A received credit return is reported exactly once per NOP or PAYLOAD flit, when
 the flit is first accepted (in order, or by its first out-of-order store).
-Duplicate, discarded, bad and IDLE flits report none. The sum of all
-tx_credit_count fields of a link and class equals the number of slots of that
-queue sent on the crossbar port. A count above 15 in one cycle is reported over
-more than one cycle.
+Duplicate, discarded, bad and IDLE flits report none. Between link resets, the
+sum of all tx_credit_count fields of a link and class equals the number of
+slots of that queue sent on the crossbar port. A count above 15 in one cycle is
+reported over more than one cycle. After a link reset, tx_credit_valid stays 0
+until the crossbar port has closed and reopened (specification, section 12.2),
+and slots sent shortly before the reset may go unreported, because the link
+partner takes back its credits at a link reset.
 
 2.4 Crossbar port
 -----------------
@@ -118,14 +124,22 @@ xbar_credit_count    48     in   fabric_clk  410/0   [4i +: 4] credits returned 
                                                      bit i, 1 to 8
 ===================  =====  ===  ==========  ======  ==================================
 
-A slot is sent only against a crossbar credit of its link and class. The slots
-of one (link, class) queue leave in the order in which the flits were accepted
-and the slots stood in them. Within one cycle they are on increasing lanes in
-that order, and slots of a later cycle follow those of an earlier one. Slots of
+Lane i carries only slots of credit bank i, so its link is fixed by the width:
+0 at x16, i div 4 at x8 and i div 2 at x4. A slot is sent only against a
+crossbar credit of its link and class, and a credit return is counted from the
+cycle after it arrives. The slots of one (link, class) queue leave in the order
+in which the flits were accepted and the slots stood in them. Within one cycle
+they are on increasing lanes in that order, and slots of a later cycle follow
+those of an earlier one. Slots of
 different queues have no order between them. Data slots keep their order in the
 flits, so a RWD header in slot 0 can stand between the data slots of a RWD
 header in the previous flit, and its own four data slots follow the rest of
 that data.
+
+All four xbar_flush bits rise and fall together. When a flush starts, the slots
+already granted leave first, and xbar_flush rises no earlier than the cycle
+after the last of them, so a slot and a flush never share a cycle. When the port reopens,
+xbar_flush falls in the cycle in which the first new slot can appear.
 
 2.5 AHB-Lite slave
 ------------------
@@ -152,8 +166,9 @@ Every input is driven by BUFx2_ASAP7_75t_L and every output carries 4 fF.
 3 flit_engine
 =============
 
-The engine runs on link_clk alone. Its ports are listed below. Inputs are
-registered at the pin, and the engine never stalls its input.
+The engine runs on link_clk alone. Its ports are listed below. Inputs other
+than out_ready are registered at the pin, and the engine never stalls its
+input.
 
 =====================  =====  ===  ========  ======  ==================================
 Name                   Width  Dir  Clock     Budget  Meaning
@@ -193,11 +208,26 @@ status_event           5      out  link_clk  600/0   one-cycle event pulses
 
 Beat 0 and then beat 1 of a flit enter at most one beat per cycle. A beat 0 that
 follows a beat 0 replaces it, as the top's discard of a partial flit requires.
-The corrected beats leave exactly 16/W cycles apart (1 at x16, 2 at x8, 4 at
-x4), beat 0 first. Beat 0 carries a tentative action, and beat 1 carries the
-final action and out_good. IDLE, type 3, NOP and bad flits leave with action 0
-on both beats and still use their merge slots. From beat 0 at the input
-register to beat 1 at the output register takes at most 8 cycles at x16.
+The corrected beats are loaded into the output register exactly 16/W cycles
+apart (1 at x16, 2 at x8, 4 at x4), beat 0 first, and each is held until
+out_ready. Beat 1 carries the action of beat 0, or drop when the verdict is
+bad, and out_good. IDLE, type 3, NOP and bad flits leave with action 0 on both
+beats and still use their merge slots. The cycles from beat 0 in the input
+register to each beat in the output register are given below, counted from the
+RTL.
+
+=======  ======================  ======================
+Width    Beat 0 in the output    Beat 1 in the output
+         register                register
+=======  ======================  ======================
+x16      6                       7
+x8       7                       9
+x4       9                       13
+=======  ======================  ======================
+
+release_valid for a flit rises no earlier than three cycles after the cycle in
+which out_ready takes its beat 1, and releases of one engine are at least one
+flit time apart.
 
 The status_event bits are listed below.
 
@@ -216,7 +246,8 @@ Bit    Event
 
 The receive buffer has ports on both clocks. They are listed below, with the
 crossbar and AHB-Lite ports exactly as at the top (sections 2.4 and 2.5) but
-with the partition budgets. Inputs are registered at the pin.
+with the partition budgets. Inputs reach a register within a few gates of the
+pin.
 
 =====================  =====  ===  ==========  ======  ===============================
 Name                   Width  Dir  Clock       Budget  Meaning
@@ -260,6 +291,14 @@ ahb_* outputs                 out  fabric_clk  515/0   as at the top
 The cfg_* outputs come from fabric_clk registers and are static in the link
 domain, which is held in reset whenever they can change. Their budget is
 therefore against link_clk.
+
+The merged beats of one link arrive 16/W cycles apart, beat 0 first, and a
+beat with merge_action bypass occurs at x16 only, with its beat 1 in the next
+cycle. release_valid[k] for a flit must arrive no earlier than 16/W - 1 cycles
+before that flit's beat 1 on merge_* (0 at x16, 1 at x8, 3 at x4), because the
+release read reaches the beat-1 row that many cycles after the beat-0 row.
+Releases of one link must be at least one flit time apart. The top delivers
+every release at least three cycles after its flit's beat 1.
 
 5 Registers
 ===========
@@ -333,12 +372,15 @@ The STATUS fields are listed below. STATUS is answered at once in every state.
 Bits     Field             Reset   Meaning
 =======  ================  ======  =====================================================
 [0]      LINK_IN_RESET     1       the link domain is in reset (synchronized to
-                                   fabric_clk)
+                                   fabric_clk and held one link cycle past the
+                                   reset), or a fabric reset has cleared
+                                   LINK_ENABLE and the link reset that follows has
+                                   not yet been seen
 [1]      FLUSH_ACTIVE      1       the crossbar port is closed for a flush
 =======  ================  ======  =====================================================
 
-FLUSH_ACTIVE is 1 from the start of either reset until the port reopens, which
-is after both domains have left reset.
+FLUSH_ACTIVE is 1 from a fabric reset, and from the cycle after LINK_IN_RESET
+rises, until 7 fabric cycles after LINK_IN_RESET falls.
 
 5.5 Counters
 ------------
@@ -347,8 +389,11 @@ COUNTER i, at offset 0x040 + 4i with i = 5*link + event, counts the
 status_event pulses of its link and event (section 3). The counters live in the
 link domain, are cleared by a link reset, and wrap at 2^32. A read crosses to
 the link domain by a request and acknowledge handshake, and HREADYOUT is low
-until the value returns. Writing 1 to bit i of COUNTER_CLEAR clears counter i.
-A counter read that follows a clear returns the count after the clear.
+until the value returns. Writing 1 to bit i of COUNTER_CLEAR clears counter i
+through the same handshake, and a clear waiting beside a read is performed
+first, so a counter read that follows a clear returns the count after the
+clear. A COUNTER_CLEAR write while LINK_IN_RESET is 1 is ignored, because the
+link reset holds the counters cleared.
 
 5.6 Responses
 -------------
@@ -360,7 +405,9 @@ Transfer                                   Response
 =========================================  ==================================
 IDLE or BUSY, or HSEL low                  OKAY, no wait
 HSIZE other than 2                         two-cycle ERROR, nothing written
-write to a register                        OKAY, no wait
+write to a register                        OKAY, no wait (a COUNTER_CLEAR
+                                           write while LINK_IN_RESET = 1 is
+                                           ignored)
 read of CTRL, QSPLIT, STATUS,              OKAY, no wait
 COUNTER_CLEAR or an unmapped address
 read of a COUNTER, link domain running     OKAY after the handshake
@@ -381,18 +428,21 @@ Interface           Link-domain reset                    Fabric reset
 ==================  ===================================  ===================================
 phy_*               ignored                              ignored (the link domain is held in
                                                          reset by LINK_ENABLE = 0)
-tx_*                all valids 0                         all valids 0
+tx_*                all valids 0                         all valids 0 once LINK_ENABLE = 0
+                                                         has put the link domain in reset
 xbar_slot_valid     0                                    0
 xbar_flush          1 on every link                      1 on every link
 xbar_credit_*       counted                              ignored, counters cleared
 AHB-Lite            served, COUNTER reads give 0         HREADYOUT 1 and HRESP OKAY,
-                    at once                              transfers ignored, registers
+                    at once, COUNTER_CLEAR ignored       transfers ignored, registers
                                                          to defaults
 ==================  ===================================  ===================================
 
-After a fabric reset, the link domain stays in reset until software writes
-LINK_ENABLE = 1. The crossbar port reopens only after each domain has seen the
-other leave reset, so xbar_flush stays 1 until then.
+After a fabric reset, the link domain enters reset within three link cycles
+of LINK_ENABLE clearing and stays there until software writes LINK_ENABLE = 1.
+The crossbar port reopens 6 fabric cycles after LINK_IN_RESET falls, so
+xbar_flush stays 1 until then. Credit release on tx_credit_* restarts only
+after the link domain has seen the port close and reopen.
 
 7 Requests that meet
 ====================
@@ -407,9 +457,14 @@ counter increment and COUNTER_CLEAR in     the counter becomes 1, so no event is
 one link cycle
 write to WIDTH, REPLAY_THRESHOLD or        the fields are unchanged, while LINK_ENABLE in the
 QSPLIT while the lock is closed            same CTRL write is taken
-two classes of one link writing one bank   both are taken through the bank's write buffer,
-in one cycle                               with order within a queue kept and order
-                                           between queues free
+slots of several classes of one link       all are written, one per link cycle, the
+for one bank in one cycle                  older slot first and REQ, RWD, RSP within one
+                                           age. Order within a queue is kept, and order
+                                           between queues is free.
+register write followed at once by a       the read returns the written value
+read of the same register
+COUNTER_CLEAR and a counter read           the clear is performed first
+waiting together
 window write and window read of one row    the read returns the old data. The tracker's
 in one cycle                               RELEASE_HOLD of 12 cycles keeps a store out of a
                                            releasing entry, so this does not occur in
