@@ -16,96 +16,98 @@ reported only faults that they could show with a failing case. Every fix below
 is part of the specification.
 
 The findings are listed in the table below. A bench run is named by its
-plusargs. Runs marked planned have not been made, and their records will be
-kept under runs/.
+plusargs, a protocol-model run by its name in make model, and a layout run by
+the name of its record under runs/. Runs marked planned have not been made.
 
-+-------+----------+------------------------------------------------+----------------------------------------+------------------------------+
-| ID    | Severity | Failing case                                   | Fix, or reason for none                | Covered by                   |
-+=======+==========+================================================+========================================+==============================+
-| DR-1  | high     | At x16 one beat of eight slots moves a queue's | Only counts that step by at most one   | ``+test=workload``,          |
-|       |          | write pointer from 8 to 16 in one link cycle.  | cross. Every queue keeps a write and a | ``+test=x8_stream``,         |
-|       |          | Two Gray bits change (01100 to 11000), so the  | read count per bank, advanced on the   | ``+test=x4_phases`` and      |
-|       |          | fabric side can capture 11100, which decodes   | macro write and read, as free-running  | ``+test=random +seed=7``     |
-|       |          | as 23 and offers stale slots 16 to 22. The     | 8-bit Gray counters through two flops  | with every slot              |
-|       |          | read pointer steps by up to eight per fabric   | (24 pairs at every width). Row         | scoreboarded, and the sign-  |
-|       |          | cycle and releases credits for unread slots    | addresses stay local to each side.     | off crossings check          |
-|       |          | the same way. A queue of 320 slots wraps from  |                                        |                              |
-|       |          | 319 to 0 with three bits changing.             |                                        |                              |
-+-------+----------+------------------------------------------------+----------------------------------------+------------------------------+
-| DR-2  | high     | At x16 under full load flit 100 fails and      | Bypass only while the window is empty. | ``+test=replay_load``        |
-|       |          | flits 101 to 112 are held. Once the replay     | NOP and IDLE flits store no beat, so   | (order, latency after the    |
-|       |          | fills the hole, the window releases one beat   | the backlog drains in their flit       | replay) and                  |
-|       |          | per cycle while new beats arrive at one per    | times. A standard replay replaces the  | ``+test=window_full``        |
-|       |          | cycle. Flit 113 finds no hole and bypasses,    | NAK when fewer entries are free than   | (forced standard replay)     |
-|       |          | overtaking 102 to 112. If it queues instead,   | REPLAY_THRESHOLD. The latency bound    |                              |
-|       |          | the backlog never drains and every later flit  | holds for an empty window.             |                              |
-|       |          | misses the 20-cycle bound.                     |                                        |                              |
-+-------+----------+------------------------------------------------+----------------------------------------+------------------------------+
-| DR-3  | high     | A fabric reset in mid-traffic with read count  | Flush handshake. The read side closes  | ``+test=fabric_reset`` and   |
-|       |          | 37 and write count 45 clears the read count at | the crossbar port and stops credit     | ``+test=link_reset``, each   |
-|       |          | once, while the link side clears only after    | release, both sides clear counts and   | with a crossbar transfer and |
-|       |          | the register default has crossed. The read     | synchronizer stages, and the port      | an AHB access in the first   |
-|       |          | side then sees 45 against 0 and offers 45      | reopens only after each side has seen  | cycle after the reset ends   |
-|       |          | stale slots. A link reset alone races its      | the other's reset end.                 |                              |
-|       |          | pointer clear against the link-reset status    |                                        |                              |
-|       |          | through separate synchronizers.                |                                        |                              |
-+-------+----------+------------------------------------------------+----------------------------------------+------------------------------+
-| DR-4  | high     | After a fabric reset the link domain is held   | While the synchronized link-reset      | ``+test=fabric_reset``,      |
-|       |          | in reset. A status read then crosses to a      | status is set, reads are answered at   | ``+test=link_reset`` and     |
-|       |          | domain whose acknowledge flop is in reset,     | once with the reset value, and a       | ``+test=registers``          |
-|       |          | HREADYOUT stays low, and software can never    | pending read ends the same way when a  |                              |
-|       |          | write the enable that releases the link        | link reset starts.                     |                              |
-|       |          | domain.                                        |                                        |                              |
-+-------+----------+------------------------------------------------+----------------------------------------+------------------------------+
-| DR-5  | medium   | The spare group had dont_touch flops, which    | Two spare groups beside the tracker,   | engine clock-tree run        |
-|       |          | stop the clock tree builder (ODB-0370). The    | each with AND2, OR2, NAND2, NOR2,      | (planned), ECO run with its  |
-|       |          | erratum changes four tracker terms, each       | inverter, mux and two flops. The gates | equivalence and frozen       |
-|       |          | needing a two-input gate with the NOP decode,  | are dont_touch and the flops are not.  | checks (planned)             |
-|       |          | and the group held three such gates.           | The four terms are separate named      |                              |
-|       |          |                                                | signals.                               |                              |
-+-------+----------+------------------------------------------------+----------------------------------------+------------------------------+
-| DR-6  | high     | An x16 flit has a RWD header in slot 1 and its | Each link keeps the count of data      | ``+test=rwd_cross`` at every |
-|       |          | line in slots 2 to 5. Data slots carry no      | slots still owed by RWD headers,       | width                        |
-|       |          | format, so a classifier that reads every       | carried across beats and flits.        |                              |
-|       |          | slot's format puts payload in an arbitrary     |                                        |                              |
-|       |          | class. The data can also cross a beat (header  |                                        |                              |
-|       |          | in slot 6) or a flit (header in slot 13).      |                                        |                              |
-+-------+----------+------------------------------------------------+----------------------------------------+------------------------------+
-| DR-7  | medium   | At x4 beat 0 enters at t and beat 1 at t+4.    | The engine sends its output beats      | ``+test=x4_phases`` and      |
-|       |          | Both are corrected only after beat 1's         | exactly 16/W cycles apart, and the     | ``+test=x8_stream`` over     |
-|       |          | syndrome, so they leave at t+7 and t+8. If     | hold bound is stated for each width.   | every arrival phase, with an |
-|       |          | beat 0 waits three cycles for its merge slot,  |                                        | assertion that no held beat  |
-|       |          | beat 1 arrives while the single holding stage  |                                        | is overwritten               |
-|       |          | is full.                                       |                                        |                              |
-+-------+----------+------------------------------------------------+----------------------------------------+------------------------------+
-| DR-8  | high     | A 24 um band holds 500 M4 and 375 M6 tracks,   | Bands sized from tracks at about 75%   | first top placement and      |
-|       |          | about 656 usable. The merged return needs      | use, north band 38 um and south band   | global route, with the band  |
-|       |          | about 1,040 nets and the x16 gather about 792  | 29 um. The die becomes about 725 x 145 | congestion map in its record |
-|       |          | at the engine 1 to engine 0 boundary.          | um.                                    | (planned)                    |
-+-------+----------+------------------------------------------------+----------------------------------------+------------------------------+
-| DR-9  | high     | With the lanes spread over the whole south     | The south band runs the whole length   | floorplan check of pin sides |
-|       |          | edge, lanes 0 to 3 lay under the receive       | of the die and the receive buffer      | and lane positions, and the  |
-|       |          | buffer, where the top had no cells to register | starts above it.                       | placed top (planned)         |
-|       |          | them.                                          |                                        |                              |
-+-------+----------+------------------------------------------------+----------------------------------------+------------------------------+
-| DR-10 | high     | At x16 about five beats are held in the        | The engine is sized from its flop      | first synthesis cell and     |
-|       |          | engine, about 5,000 SDFH flops or 1,800 um2,   | count (about 9,500 um2 first) and      | area counts per level        |
-|       |          | which the 22,000-cell estimate at 52% in 107 x | corrected after the first synthesis.   | (planned), and the floorplan |
-|       |          | 75 um cannot hold beside the XOR trees.        |                                        | redrawn from them            |
-+-------+----------+------------------------------------------------+----------------------------------------+------------------------------+
-| DR-11 | medium   | With the window macros in columns on the west  | Window macros in one row along the     | rx_buffer global route with  |
-|       |          | side, the nets of 13 macros (1,664) cross the  | north edge and credit macros in one    | no overflow, and its hold-   |
-|       |          | nearest column, where M6 offers about 1,420    | row along the south edge, pairs        | buffer count (planned)       |
-|       |          | usable tracks and M5 cannot carry east-west    | sharing a pin channel, logic between.  |                              |
-|       |          | read data. About 2,500 macro inputs need 50 ps | Macro clock pins are tapped early and  |                              |
-|       |          | of hold each.                                  | delay cells are freed for hold.        |                              |
-+-------+----------+------------------------------------------------+----------------------------------------+------------------------------+
-| DR-12 | medium   | Only the window macros were counted at 2 mW in | Both macro types are locked at 2 mW.   | IR-drop run at each level    |
-|       |          | the locked power list, and the 64 mW of all 32 | The IR-drop limit is shared as 0.5%    | with the bumps as power      |
-|       |          | macros on about 0.02 mm2 would exceed a 2%     | per partition and 2.5% at the top,     | sources (planned)            |
-|       |          | top-level share with 50 um bumps.              | with straps widened or bumps added     |                              |
-|       |          |                                                | over the receive buffer.               |                              |
-+-------+----------+------------------------------------------------+----------------------------------------+------------------------------+
++-------+----------+------------------------------------------------+----------------------------------------+----------------------------------+
+| ID    | Severity | Failing case                                   | Fix, or reason for none                | Covered by                       |
++=======+==========+================================================+========================================+==================================+
+| DR-1  | high     | At x16 one beat of eight slots moves a queue's | Only counts that step by at most one   | ``+test=workload``,              |
+|       |          | write pointer from 8 to 16 in one link cycle.  | cross. Every queue keeps a write and a | ``+test=x8_stream``,             |
+|       |          | Two Gray bits change (01100 to 11000), so the  | read count per bank, advanced on the   | ``+test=x4_phases``,             |
+|       |          | fabric side can capture 11100, which decodes   | macro write and read, as free-running  | ``+test=class_hold`` and         |
+|       |          | as 23 and offers stale slots 16 to 22. The     | 8-bit Gray counters through two flops  | ``+test=random +seed=7``, with   |
+|       |          | read pointer steps by up to eight per fabric   | (24 pairs at every width). Row         | every slot scoreboarded. Model   |
+|       |          | cycle and releases credits for unread slots    | addresses stay local to each side.     | run ``flush``. The sign-off      |
+|       |          | the same way. A queue of 320 slots wraps from  |                                        | crossings check                  |
+|       |          | 319 to 0 with three bits changing.             |                                        |                                  |
++-------+----------+------------------------------------------------+----------------------------------------+----------------------------------+
+| DR-2  | high     | At x16 under full load flit 100 fails and      | Bypass only while the window is empty. | ``+test=replay_load`` (order,    |
+|       |          | flits 101 to 112 are held. Once the replay     | NOP and IDLE flits store no beat, so   | latency after the replay) and    |
+|       |          | fills the hole, the window releases one beat   | the backlog drains in their flit       | ``+test=window_full`` (forced    |
+|       |          | per cycle while new beats arrive at one per    | times. A standard replay replaces the  | standard replay). Model runs     |
+|       |          | cycle. Flit 113 finds no hole and bypasses,    | NAK when fewer entries are free than   | ``pipeline`` and                 |
+|       |          | overtaking 102 to 112. If it queues instead,   | REPLAY_THRESHOLD. The latency bound    | ``pipeline_bug3``                |
+|       |          | the backlog never drains and every later flit  | holds for an empty window.             |                                  |
+|       |          | misses the 20-cycle bound.                     |                                        |                                  |
++-------+----------+------------------------------------------------+----------------------------------------+----------------------------------+
+| DR-3  | high     | A fabric reset in mid-traffic with read count  | Flush handshake. The read side closes  | ``+test=fabric_reset`` and       |
+|       |          | 37 and write count 45 clears the read count at | the crossbar port and stops credit     | ``+test=link_reset``, each with  |
+|       |          | once, while the link side clears only after    | release, both sides clear counts and   | a crossbar transfer and an AHB   |
+|       |          | the register default has crossed. The read     | synchronizer stages, and the port      | access in the first cycle after  |
+|       |          | side then sees 45 against 0 and offers 45      | reopens only after each side has seen  | the reset ends. Model runs       |
+|       |          | stale slots. A link reset alone races its      | the other's reset end.                 | ``flush``, ``flush_bug1`` to     |
+|       |          | pointer clear against the link-reset status    |                                        | ``flush_bug4``, ``status`` and   |
+|       |          | through separate synchronizers.                |                                        | ``status_echo``, none of which   |
+|       |          |                                                |                                        | models the flush as now built    |
++-------+----------+------------------------------------------------+----------------------------------------+----------------------------------+
+| DR-4  | high     | After a fabric reset the link domain is held   | While the synchronized link-reset      | ``+test=fabric_reset``,          |
+|       |          | in reset. A status read then crosses to a      | status is set, reads are answered at   | ``+test=link_reset`` and         |
+|       |          | domain whose acknowledge flop is in reset,     | once with the reset value, and a       | ``+test=registers``              |
+|       |          | HREADYOUT stays low, and software can never    | pending read ends the same way when a  |                                  |
+|       |          | write the enable that releases the link        | link reset starts.                     |                                  |
+|       |          | domain.                                        |                                        |                                  |
++-------+----------+------------------------------------------------+----------------------------------------+----------------------------------+
+| DR-5  | medium   | The spare group had dont_touch flops, which    | Two spare groups beside the tracker,   | Run ``flit_engine_place_1``      |
+|       |          | stop the clock tree builder (ODB-0370). The    | each with AND2, OR2, NAND2, NOR2,      | (spares placed). Engine          |
+|       |          | erratum changes four tracker terms, each       | inverter, mux and two flops. The gates | clock-tree run (planned). ECO    |
+|       |          | needing a two-input gate with the NOP decode,  | are dont_touch and the flops are not.  | run with its equivalence and     |
+|       |          | and the group held three such gates.           | The four terms are separate named      | frozen checks (planned)          |
+|       |          |                                                | signals.                               |                                  |
++-------+----------+------------------------------------------------+----------------------------------------+----------------------------------+
+| DR-6  | high     | An x16 flit has a RWD header in slot 1 and its | Each link keeps the count of data      | ``+test=rwd_cross`` at every     |
+|       |          | line in slots 2 to 5. Data slots carry no      | slots still owed by RWD headers,       | width                            |
+|       |          | format, so a classifier that reads every       | carried across beats and flits.        |                                  |
+|       |          | slot's format puts payload in an arbitrary     |                                        |                                  |
+|       |          | class. The data can also cross a beat (header  |                                        |                                  |
+|       |          | in slot 6) or a flit (header in slot 13).      |                                        |                                  |
++-------+----------+------------------------------------------------+----------------------------------------+----------------------------------+
+| DR-7  | medium   | At x4 beat 0 enters at t and beat 1 at t+4.    | The engine sends its output beats      | ``+test=x4_phases`` and          |
+|       |          | Both are corrected only after beat 1's         | exactly 16/W cycles apart, and the     | ``+test=x8_stream`` over every   |
+|       |          | syndrome, so they leave at t+7 and t+8. If     | hold bound is stated for each width.   | arrival phase, with an assertion |
+|       |          | beat 0 waits three cycles for its merge slot,  |                                        | in the engine that no held beat  |
+|       |          | beat 1 arrives while the single holding stage  |                                        | is overwritten. Model runs       |
+|       |          | is full.                                       |                                        | ``pipeline_x8``, ``pipeline_x4`` |
+|       |          |                                                |                                        | and ``pipeline_bug2``            |
++-------+----------+------------------------------------------------+----------------------------------------+----------------------------------+
+| DR-8  | high     | A 24 um band holds 500 M4 and 375 M6 tracks,   | Bands sized from tracks at about 75%   | First top placement and global   |
+|       |          | about 656 usable. The merged return needs      | use, north band 38 um and south band   | route, with the band congestion  |
+|       |          | about 1,040 nets and the x16 gather about 792  | 29 um. The die becomes about 725 x 145 | map in its record (planned)      |
+|       |          | at the engine 1 to engine 0 boundary.          | um.                                    |                                  |
++-------+----------+------------------------------------------------+----------------------------------------+----------------------------------+
+| DR-9  | high     | With the lanes spread over the whole south     | The south band runs the whole length   | Floorplan check of pin sides and |
+|       |          | edge, lanes 0 to 3 lay under the receive       | of the die and the receive buffer      | lane positions, and the placed   |
+|       |          | buffer, where the top had no cells to register | starts above it.                       | top (planned)                    |
+|       |          | them.                                          |                                        |                                  |
++-------+----------+------------------------------------------------+----------------------------------------+----------------------------------+
+| DR-10 | high     | At x16 about five beats are held in the        | The engine is sized from its flop      | Run ``first_synthesis``, and the |
+|       |          | engine, about 5,000 SDFH flops or 1,800 um2,   | count (about 9,500 um2 first) and      | floorplan redrawn from it in the |
+|       |          | which the 22,000-cell estimate at 52% in 107 x | corrected after the first synthesis.   | specification, section 14        |
+|       |          | 75 um cannot hold beside the XOR trees.        |                                        |                                  |
++-------+----------+------------------------------------------------+----------------------------------------+----------------------------------+
+| DR-11 | medium   | With the window macros in columns on the west  | Window macros in one row along the     | Rx_buffer global route with no   |
+|       |          | side, the nets of 13 macros (1,664) cross the  | north edge and credit macros in one    | overflow, and its hold-buffer    |
+|       |          | nearest column, where M6 offers about 1,420    | row along the south edge, pairs        | count (planned). Run             |
+|       |          | usable tracks and M5 cannot carry east-west    | sharing a pin channel, logic between.  | ``rx_buffer_floorplan_1``        |
+|       |          | read data. About 2,500 macro inputs need 50 ps | Macro clock pins are tapped early and  | stopped at macro placement       |
+|       |          | of hold each.                                  | delay cells are freed for hold.        |                                  |
++-------+----------+------------------------------------------------+----------------------------------------+----------------------------------+
+| DR-12 | medium   | Only the window macros were counted at 2 mW in | Both macro types are locked at 2 mW.   | IR-drop run at each level with   |
+|       |          | the locked power list, and the 64 mW of all 32 | The IR-drop limit is shared as 0.5%    | the bumps as power sources       |
+|       |          | macros on about 0.02 mm2 would exceed a 2%     | per partition and 2.5% at the top,     | (planned)                        |
+|       |          | top-level share with 50 um bumps.              | with straps widened or bumps added     |                                  |
+|       |          |                                                | over the receive buffer.               |                                  |
++-------+----------+------------------------------------------------+----------------------------------------+----------------------------------+
 
 2 Second review
 ===============
@@ -114,47 +116,64 @@ The fixed plan was reviewed again in the same way, and five more cases were
 found. They are listed in the table below, and their fixes are also part of the
 specification.
 
-+-------+----------+------------------------------------------------+----------------------------------------+------------------------------+
-| ID    | Severity | Failing case                                   | Fix, or reason for none                | Covered by                   |
-+=======+==========+================================================+========================================+==============================+
-| SR-1  | high     | A RWD header in slot 13 of flit 40 owes slot   | Slot 0 is always a header and never    | ``+test=rwd_cross``          |
-|       |          | 14 and three slots of flit 41. Counting every  | counted as data. A RWD header adds     |                              |
-|       |          | slot against the owed count makes slot 0 of    | four to the owed count and never       |                              |
-|       |          | flit 41 data, so its header goes into the RWD  | replaces it.                           |                              |
-|       |          | queue as payload and the last data slot of the |                                        |                              |
-|       |          | line is classed by its payload bits. If slot 0 |                                        |                              |
-|       |          | is itself a RWD header and replaces the count, |                                        |                              |
-|       |          | three data slots of the first line are lost.   |                                        |                              |
-+-------+----------+------------------------------------------------+----------------------------------------+------------------------------+
-| SR-2  | high     | During a standard replay from flit 100, flit   | Beat 0 is tagged store only when its   | ``+test=replay_load`` and    |
-|       |          | 105, already stored in entry 9, is sent again  | entry is free. A received or releasing | ``+test=window_full``        |
-|       |          | and arrives with an uncorrectable byte. Its    | entry is never overwritten.            |                              |
-|       |          | beat 0 leaves the engine tagged store before   |                                        |                              |
-|       |          | the verdict and overwrites the stored beat 0,  |                                        |                              |
-|       |          | and entry 9 is later released with corrupt     |                                        |                              |
-|       |          | data.                                          |                                        |                              |
-+-------+----------+------------------------------------------------+----------------------------------------+------------------------------+
-| SR-3  | medium   | Flit 101 is lost, and NOP flit 103 arrives out | The credit return is reported once, at | ``+test=replay_load``,       |
-|       |          | of order. If credit returns are reported when  | first acceptance (in-order accept or   | ``+test=window_full`` and    |
-|       |          | the receive buffer commits a flit's slots, the | first out-of-order store), for NOP and | ``+test=workload`` (NOP      |
-|       |          | NOP, which has no slots, never reports its     | PAYLOAD flits. Duplicate, discarded,   | flits)                       |
-|       |          | credits. If they are reported at every         | bad and IDLE flits report nothing.     |                              |
-|       |          | arrival, flits resent by a standard replay     |                                        |                              |
-|       |          | report theirs twice.                           |                                        |                              |
-+-------+----------+------------------------------------------------+----------------------------------------+------------------------------+
-| SR-4  | high     | The crossbar has taken a RWD header and two of | xbar_flush per link tells the crossbar | ``+test=link_reset`` and     |
-|       |          | its four data slots of link 0 when link_rst_n  | to drop any partial message. The       | ``+test=fabric_reset``       |
-|       |          | falls. The queue is flushed, the last two data | crossbar credit counters are reset     |                              |
-|       |          | slots never come, and the crossbar waits for   | only by a fabric reset and keep        |                              |
-|       |          | them or joins later slots to the old header.   | counting while a port is closed.       |                              |
-|       |          | Clearing the crossbar credit counters on a     |                                        |                              |
-|       |          | link reset also makes them disagree with the   |                                        |                              |
-|       |          | crossbar, which keeps its own count.           |                                        |                              |
-+-------+----------+------------------------------------------------+----------------------------------------+------------------------------+
-| SR-5  | medium   | Software writes WIDTH from x16 (2) to x8 (1)   | WIDTH, REPLAY_THRESHOLD and QSPLIT     | ``+test=registers``          |
-|       |          | while the link runs. Both bits change, so the  | take effect only while LINK_ENABLE is  |                              |
-|       |          | link domain can see 0 or 3 for a cycle, and    | 0 and the link domain reports reset.   |                              |
-|       |          | banks change owner while their counts are      | Other writes to them are ignored, so   |                              |
-|       |          | nonzero. A QSPLIT write in traffic moves the   | the fields cross as static signals.    |                              |
-|       |          | row bases under stored slots.                  |                                        |                              |
-+-------+----------+------------------------------------------------+----------------------------------------+------------------------------+
++-------+----------+------------------------------------------------+----------------------------------------+----------------------------------+
+| ID    | Severity | Failing case                                   | Fix, or reason for none                | Covered by                       |
++=======+==========+================================================+========================================+==================================+
+| SR-1  | high     | A RWD header in slot 13 of flit 40 owes slot   | Slot 0 is always a header and never    | ``+test=rwd_cross``              |
+|       |          | 14 and three slots of flit 41. Counting every  | counted as data. A RWD header adds     |                                  |
+|       |          | slot against the owed count makes slot 0 of    | four to the owed count and never       |                                  |
+|       |          | flit 41 data, so its header goes into the RWD  | replaces it.                           |                                  |
+|       |          | queue as payload and the last data slot of the |                                        |                                  |
+|       |          | line is classed by its payload bits. If slot 0 |                                        |                                  |
+|       |          | is itself a RWD header and replaces the count, |                                        |                                  |
+|       |          | three data slots of the first line are lost.   |                                        |                                  |
++-------+----------+------------------------------------------------+----------------------------------------+----------------------------------+
+| SR-2  | high     | During a standard replay from flit 100, flit   | Beat 0 is tagged store only when its   | ``+test=replay_load`` and        |
+|       |          | 105, already stored in entry 9, is sent again  | entry is free. A received or releasing | ``+test=window_full``. Model     |
+|       |          | and arrives with an uncorrectable byte. Its    | entry is never overwritten.            | runs ``pipeline`` and            |
+|       |          | beat 0 leaves the engine tagged store before   |                                        | ``pipeline_bug5``                |
+|       |          | the verdict and overwrites the stored beat 0,  |                                        |                                  |
+|       |          | and entry 9 is later released with corrupt     |                                        |                                  |
+|       |          | data.                                          |                                        |                                  |
++-------+----------+------------------------------------------------+----------------------------------------+----------------------------------+
+| SR-3  | medium   | Flit 101 is lost, and NOP flit 103 arrives out | The credit return is reported once, at | ``+test=replay_load``,           |
+|       |          | of order. If credit returns are reported when  | first acceptance (in-order accept or   | ``+test=window_full`` and        |
+|       |          | the receive buffer commits a flit's slots, the | first out-of-order store), for NOP and | ``+test=workload`` (NOP flits).  |
+|       |          | NOP, which has no slots, never reports its     | PAYLOAD flits. Duplicate, discarded,   | Model runs ``protocol`` and      |
+|       |          | credits. If they are reported at every         | bad and IDLE flits report nothing.     | ``protocol_bug2``                |
+|       |          | arrival, flits resent by a standard replay     |                                        |                                  |
+|       |          | report theirs twice.                           |                                        |                                  |
++-------+----------+------------------------------------------------+----------------------------------------+----------------------------------+
+| SR-4  | high     | The crossbar has taken a RWD header and two of | xbar_flush per link tells the crossbar | ``+test=link_reset`` and         |
+|       |          | its four data slots of link 0 when link_rst_n  | to drop any partial message. The       | ``+test=fabric_reset``, each     |
+|       |          | falls. The queue is flushed, the last two data | crossbar credit counters are reset     | checking the flush of every link |
+|       |          | slots never come, and the crossbar waits for   | only by a fabric reset and keep        | and the crossbar credits         |
+|       |          | them or joins later slots to the old header.   | counting while a port is closed.       | afterwards                       |
+|       |          | Clearing the crossbar credit counters on a     |                                        |                                  |
+|       |          | link reset also makes them disagree with the   |                                        |                                  |
+|       |          | crossbar, which keeps its own count.           |                                        |                                  |
++-------+----------+------------------------------------------------+----------------------------------------+----------------------------------+
+| SR-5  | medium   | Software writes WIDTH from x16 (2) to x8 (1)   | WIDTH, REPLAY_THRESHOLD and QSPLIT     | ``+test=registers``              |
+|       |          | while the link runs. Both bits change, so the  | take effect only while LINK_ENABLE is  |                                  |
+|       |          | link domain can see 0 or 3 for a cycle, and    | 0 and the link domain reports reset.   |                                  |
+|       |          | banks change owner while their counts are      | Other writes to them are ignored, so   |                                  |
+|       |          | nonzero. A QSPLIT write in traffic moves the   | the fields cross as static signals.    |                                  |
+|       |          | row bases under stored slots.                  |                                        |                                  |
++-------+----------+------------------------------------------------+----------------------------------------+----------------------------------+
+
+3 Departures from the reviewed plan
+===================================
+
+The RTL departs from the reviewed plan in the points listed below. The
+specification describes each of them as built.
+
+* Each credit bank writes from a history of three beats and keeps only the
+  positions of waiting slots, in place of a write buffer of four slots
+  (specification, section 10.2).
+* The flush is driven by the link-reset status, with a watch delay on the link
+  side and a reopen delay on the fabric side, in place of a handshake in which
+  each side waits for the other's reset to end (section 12.2).
+* The x16 unstripe has no gather station, and releases and status events are
+  registered once in the top (sections 3 and 9).
+* The outline was redrawn to 911.25 x 182.25 um from the first synthesis, which
+  keeps both bands at or above the heights of DR-8 (section 14).
