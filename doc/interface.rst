@@ -296,7 +296,7 @@ The merged beats of one link arrive 16/W cycles apart, beat 0 first, and a
 beat with merge_action bypass occurs at x16 only, with its beat 1 in the next
 cycle. release_valid[k] for a flit must arrive no earlier than 16/W - 1 cycles
 before that flit's beat 1 on merge_* (0 at x16, 1 at x8, 3 at x4), because the
-release read reaches the beat-1 row that many cycles after the beat-0 row.
+release read reaches the beat-1 row 16/W cycles after it starts.
 Releases of one link must be at least one flit time apart. The top delivers
 every release at least three cycles after its flit's beat 1.
 

@@ -312,10 +312,10 @@ register. Counted from the RTL, the reads of a release end within 3, 6 and 12
 link cycles of the release reaching the receive buffer's pins at x16, x8 and
 x4, which RELEASE_HOLD covers.
 
-The release read reaches the beat-1 row 16/W - 1 link cycles after the beat-0
-row (0 at x16, 1 at x8, 3 at x4). The receive buffer therefore requires a
-release to reach its pins no earlier than that many cycles before beat 1 of
-the same flit. The tracker raises release_valid no earlier than three cycles
+A release read reaches the beat-1 row 16/W link cycles after it starts, and a
+row read in the cycle in which it is written returns the old data. The receive
+buffer therefore requires a release to reach its pins no earlier than
+16/W - 1 cycles before beat 1 of the same flit (0 at x16, 1 at x8, 3 at x4). The tracker raises release_valid no earlier than three cycles
 after the cycle in which its flit's beat 1 is taken from the engine output, and
 the top registers the release once, like the merged beat. A release therefore
 reaches the receive buffer at least three cycles after its flit's beat 1, at
@@ -688,9 +688,10 @@ North        merged return beat with link, last, sequence,   1,040  38 um     59
              action and good
 ===========  ==============================================  =====  ========  ========
 
-The north band has room for one merged bus only at the planned height, so the
-merge select is an AND-OR chain along the band from engine 3 to engine 0, with
-each engine's output joining the bus at its own position. The south band also
+The merge select is an AND-OR chain along the north band from engine 3 to
+engine 0, with each engine's output joining the one merged bus at its own
+position. Four separate engine buses would need about three times the tracks
+at the engine 1 to engine 0 boundary, more than the band holds. The south band also
 holds the 1,024 lane flops and the engines' beat registers. Band heights are to
 be confirmed from the global-route congestion map of the first top placement,
 which has not been run.
@@ -732,7 +733,8 @@ its north edge and the 16 credit macros (8.36 x 33.6 um each) in one row along
 its south edge, each with a 1 um keep-out. Within a pair the first macro is
 mirrored (MY) and the second is not (R0), so the pins of both face a shared
 5.0 um pin channel, and pairs stand 2.0 um apart. A row is
-16 x 8.36 + 8 x 5.0 + 7 x 2.0 = 187.76 um long, which the core width sets. All
+16 x 8.36 + 8 x 5.0 + 7 x 2.0 = 187.76 um long, and the rows set the
+receive buffer's width. All
 signal pins are on M4 at the macro's side, and the macros block only M1 to M4,
 so the nets of a pair (about 290 with the write masks tied) leave on M3 in the
 channel and M5 over the macros.
