@@ -62,7 +62,6 @@ package kamenz_pkg;
   // Credit buffers
   localparam int CREDIT_DEPTH   = 128;
   localparam int CREDIT_BANKS   = 8;
-  localparam int WRITE_BUFFER_DEPTH = 4;
   localparam int GRAY_W         = 8;
 
   // FEC and CRC
