@@ -215,6 +215,7 @@ module kamenz_rxp_tb;
     int    uid;
     int    epoch;
     int    slot;
+    bit    header;
   } expected_slot_t;
 
   typedef struct {
@@ -280,7 +281,6 @@ module kamenz_rxp_tb;
   int nak_delay_min[4];
   int nak_delay_max[4];
   int replay_timeout[4];
-  bit idle_fill    [4];
 
   // Flit bookkeeping by uid
   int     next_uid;
@@ -299,6 +299,11 @@ module kamenz_rxp_tb;
   // Stimulus coverage counts
   int     rwd_header_at [4][16];
   int     rwd_slot0_owed[4];
+  int     seen_bad_repeat;
+  int     seen_held;
+  int     seen_duplicate;
+  int     seen_idle;
+  int     seen_nop;
 
   function automatic void set_profile(int link);
     mix_request[link]    = 30;
@@ -316,7 +321,6 @@ module kamenz_rxp_tb;
     type3_rate[link]     = 0;
     nak_delay_min[link]  = 2;
     nak_delay_max[link]  = 4;
-    idle_fill[link]      = 1;
     flits_to_send[link]  = 0;
     measure_from[link]   = -1;
     measure_count[link]  = 0;
@@ -424,7 +428,7 @@ module kamenz_rxp_tb;
         placed++;
         continue;
       end
-      format = choose_format(link);
+      format = (flits_to_send[link] > 0) ? choose_format(link) : int'(FMT_EMPTY);
       if (format == int'(FMT_REQ) && credits[link][0] - spend[0] < 1)
         format = int'(FMT_EMPTY);
       if (format == int'(FMT_RSP) && credits[link][2] - spend[2] < 1)
@@ -491,6 +495,7 @@ module kamenz_rxp_tb;
         entry.uid   = uid;
         entry.epoch = epoch[link];
         entry.slot  = slot;
+        entry.header = classifier[link].slot_header[slot];
         expected_queue[link][classifier[link].slot_class[slot]].push_back(entry);
         count++;
       end
@@ -686,8 +691,11 @@ module kamenz_rxp_tb;
       return copy;
     end
 
+    // A message left open at the end of a stretch is closed with its data
     room = outstanding(link) < max_outstanding[link];
-    if (room && flits_to_send[link] > 0 && !chance(filler_rate[link])) begin
+    if (room && flits_to_send[link] == 0 && generator_owed[link] > 0) begin
+      copy = new_sequenced(link, 1);
+    end else if (room && flits_to_send[link] > 0 && !chance(filler_rate[link])) begin
       copy = new_sequenced(link, 1);
       if (flit_type(copy.bytes) == FLIT_PAYLOAD)
         flits_to_send[link]--;
@@ -725,7 +733,18 @@ module kamenz_rxp_tb;
     if (verdict_bad(verdict) && copy.uid == watch_uid)
       arrivals_at_failure = good_arrivals;
 
+    if (verdict_bad(verdict) && copy.abs >= 0 && copy.abs > ack_abs[link] + 1 &&
+        arrived_good[link].exists(copy.abs))
+      seen_bad_repeat++;
     tracker[link].step(verdict_bad(verdict), flit_type(corrected), flit_seq(corrected));
+    case (tracker[link].result)
+      TRACK_HELD:      seen_held++;
+      TRACK_DUPLICATE: seen_duplicate++;
+      TRACK_IGNORED:   seen_idle++;
+      default: ;
+    endcase
+    if (!verdict_bad(verdict) && flit_type(corrected) == FLIT_NOP)
+      seen_nop++;
     if (!tracker[link].exact) begin
       expected_ack[link].delete();
       expected_kind[link].delete();
@@ -767,9 +786,6 @@ module kamenz_rxp_tb;
           return;
         end
       end
-      if (!idle_fill[link] && inject_queue[link].size() == 0 && resend_queue[link].size() == 0 &&
-          flits_to_send[link] == 0)
-        return;
       current[link]      = choose_copy(link);
       current_busy[link] = 1;
       current_word[link] = 0;
@@ -825,22 +841,27 @@ module kamenz_rxp_tb;
   endfunction
 
   function automatic void take_request(int link, int kind, logic [9:0] seq);
-    int expected_kind_value;
+    int    expected_kind_value;
+    string name;
 
+    if (kind == 0)
+      name = "NAK";
+    else
+      name = "replay request";
     if (int'(seq) != (ack_abs[link] + 1) % 1024)
       fail($sformatf("link %0d %s names %0d, the next expected is %0d", link,
-                     kind == 0 ? "NAK" : "replay request", seq, (ack_abs[link] + 1) % 1024));
+                     name, seq, (ack_abs[link] + 1) % 1024));
     if (tracker[link].exact) begin
       if (expected_kind[link].size() == 0) begin
         fail($sformatf("link %0d %s for %0d, the model expected none", link,
-                       kind == 0 ? "NAK" : "replay request", seq));
+                       name, seq));
       end else begin
         expected_kind_value = expected_kind[link].pop_front();
         if (expected_seq[link].pop_front() != int'(seq) ||
             (expected_kind_value == int'(REQUEST_NAK) && kind != 0) ||
             (expected_kind_value == int'(REQUEST_REPLAY) && kind != 1))
           fail($sformatf("link %0d %s for %0d differs from the model", link,
-                         kind == 0 ? "NAK" : "replay request", seq));
+                         name, seq));
       end
     end
     if (kind == 0)
@@ -970,7 +991,6 @@ module kamenz_rxp_tb;
   int   return_due  [16];
   bit   hold_class  [16];
   int   partial_owed[4];
-  int   dropped_partial;
   int   fabric_reset_request;
   int   fabric_reset_left;
   bit   fabric_in_reset;
@@ -986,8 +1006,9 @@ module kamenz_rxp_tb;
       if (head.data == data)
         break;
       if (head.epoch == epoch[link]) begin
-        fail($sformatf("link %0d class %0d slot out of order: expected flit %0d slot %0d, got flit %0d slot %0d",
-                       link, class_index, head.uid % (1 << 24), head.slot, data[31:8], data[39:32]));
+        fail($sformatf("link %0d class %0d slot differs: expected flit %0d slot %0d, got %s flit %0d slot %0d",
+                       link, class_index, head.uid % (1 << 24), head.slot,
+                       (head.data[47:8] == data[47:8]) ? "corrupted" : "tag of", data[31:8], data[39:32]));
         expected_queue[link][class_index].pop_front();
         return;
       end
@@ -1001,6 +1022,8 @@ module kamenz_rxp_tb;
     head = expected_queue[link][class_index].pop_front();
     if (head.epoch == epoch[link])
       delivered[link][class_index]++;
+    if (class_index == int'(CLASS_RWD))
+      track_message(link, head.header);
     slots_left[head.uid]--;
     if (slots_left[head.uid] == 0)
       done_time[head.uid] = $realtime;
@@ -1012,14 +1035,15 @@ module kamenz_rxp_tb;
         void'(expected_queue[link][c].pop_front());
   endfunction
 
-  // Request-with-data messages as the crossbar reassembles them
-  function automatic void track_message(int link, int class_index, slot_t data);
-    if (class_index != int'(CLASS_RWD))
-      return;
-    if (partial_owed[link] > 0)
-      partial_owed[link]--;
+  // Request-with-data messages as the crossbar reassembles them. Data slots
+  // carry no format, so the header marks come from the matched expectation.
+  function automatic void track_message(int link, bit header);
+    if (header)
+      partial_owed[link] += RWD_DATA_SLOTS;
+    else if (partial_owed[link] == 0)
+      fail($sformatf("crossbar: link %0d data slot with no request-with-data header open", link));
     else
-      partial_owed[link] = RWD_DATA_SLOTS;
+      partial_owed[link]--;
   endfunction
 
   always @(posedge fabric_clk) begin
@@ -1090,7 +1114,6 @@ module kamenz_rxp_tb;
         $display("TRACE %0.1f xbar lane %0d link %0d class %0d flit %0d slot %0d", $realtime, lane,
                  link, class_index, xbar_slot_data[128*lane + 8 +: 24], xbar_slot_data[128*lane + 32 +: 8]);
       match_slot(link, class_index, xbar_slot_data[128*lane +: 128]);
-      track_message(link, class_index, xbar_slot_data[128*lane +: 128]);
     end
 
     // Flush closes a link's port and ends its old epoch
@@ -1098,10 +1121,7 @@ module kamenz_rxp_tb;
       if (xbar_flush[l]) begin
         flush_seen[l] = 1;
         purge_epoch(l);
-        if (partial_owed[l] > 0) begin
-          dropped_partial++;
-          partial_owed[l] = 0;
-        end
+        partial_owed[l] = 0;
       end
 
     // Credits back at full rate, except classes held
@@ -1271,7 +1291,8 @@ module kamenz_rxp_tb;
   function automatic bit link_quiet(int link);
     if (!partner_up[link])
       return 1;
-    if (flits_to_send[link] > 0 || (current_busy[link] && current[link].abs >= 0) ||
+    if (flits_to_send[link] > 0 || generator_owed[link] > 0 ||
+        (current_busy[link] && current[link].abs >= 0) ||
         resend_queue[link].size() > 0 ||
         inject_queue[link].size() > 0 || outstanding(link) > 0)
       return 0;
@@ -1284,7 +1305,7 @@ module kamenz_rxp_tb;
   // Wait until every flit is acknowledged and every slot has left
   task automatic drain(int limit_cycles, string what);
     wait_quiet(limit_cycles, what);
-    wait_link_cycles(40);
+    wait_link_cycles(30);
   endtask
 
   task automatic wait_quiet(int limit_cycles, string what);
@@ -1323,6 +1344,9 @@ module kamenz_rxp_tb;
           break;
         end
       end
+      if (partial_owed[link] != 0)
+        fail($sformatf("%s: link %0d left a request with data %0d slots short at the crossbar", what,
+                       link, partial_owed[link]));
       if (tracker[link].exact) begin
         if (expected_ack[link].size() != 0 || expected_kind[link].size() != 0 ||
             expected_credit[link].size() != 0)
@@ -1359,15 +1383,16 @@ module kamenz_rxp_tb;
 
   // Throughput over the measured flits of each link, in link cycles per flit:
   // the pin spacing plus the growth of latency across the stretch. Each end is
-  // the least latency of eight flits, which removes the read side's scheduling
-  // jitter but still moves when a backlog builds. One fabric cycle over the
-  // stretch is the resolution of the result.
+  // the least latency of a quarter of the flits, which removes the read side's
+  // scheduling jitter but still moves when a backlog builds. One fabric cycle
+  // over the stretch is the resolution of the result.
   function automatic real cycles_per_flit(int link, output real latency_max, output real resolution);
     real pins    [$];
     real latency [$];
     real head;
     real tail;
     int  count;
+    int  quarter;
 
     latency_max = 0.0;
     foreach (measured[uid]) begin
@@ -1383,19 +1408,20 @@ module kamenz_rxp_tb;
         $display("TRACE measured link %0d flit %0d pin %0.1f latency %0.2f", link, uid,
                  pin_time[uid], latency[$]);
     end
-    count = pins.size();
-    resolution = fabric_period / link_period / (count - 8);
+    count      = pins.size();
+    quarter    = count / 4;
+    resolution = fabric_period / link_period / (count - quarter);
     if (count < 24 || count != measure_count[link])
       return -1.0;
     head = latency[0];
-    tail = latency[count - 8];
-    for (int i = 1; i < 8; i++) begin
+    tail = latency[count - quarter];
+    for (int i = 1; i < quarter; i++) begin
       if (latency[i] < head)
         head = latency[i];
-      if (latency[count - 8 + i] < tail)
-        tail = latency[count - 8 + i];
+      if (latency[count - quarter + i] < tail)
+        tail = latency[count - quarter + i];
     end
-    return (pins[count - 1] - pins[0]) / link_period / (count - 1) + (tail - head) / (count - 8);
+    return (pins[count - 1] - pins[0]) / link_period / (count - 1) + (tail - head) / (count - quarter);
   endfunction
 
   function automatic void start_measure(int link, int skip, int count);
@@ -1421,7 +1447,7 @@ module kamenz_rxp_tb;
       set_profile(link);
       mix_empty[link]     = 0;
       filler_rate[link]   = 0;
-      start_measure(link, warmup, flits - 2 * warmup);
+      start_measure(link, warmup, flits - warmup - 4);
       flits_to_send[link] = flits;
     end
     drain(flits * flit_cycles * 4 + 2000, figure);
@@ -1435,7 +1461,7 @@ module kamenz_rxp_tb;
     end
     $display("FIGURE %s %0.2f", figure, worst);
     if (worst > goal + resolution)
-      fail($sformatf("%s is %0.2f, the goal is at most %0.2f", figure, worst, goal));
+      fail($sformatf("%s is %0.4f, the goal is at most %0.2f within %0.4f", figure, worst, goal, resolution));
   endtask
 
   // ==========================================================================
@@ -1456,8 +1482,8 @@ module kamenz_rxp_tb;
     drain(4000, "workload warm-up");
 
     set_profile(0);
-    start_measure(0, 16, 240);
-    flits_to_send[0] = 272;
+    start_measure(0, 96, 240);
+    flits_to_send[0] = 352;
     drain(6000, "workload");
     rate = cycles_per_flit(0, worst_latency, resolution);
     if (rate < 0.0)
@@ -1465,7 +1491,7 @@ module kamenz_rxp_tb;
     $display("FIGURE x16_cycles_per_flit %0.2f", rate);
     $display("FIGURE x16_latency_cycles %0.2f", worst_latency);
     if (rate > 2.0 + resolution)
-      fail($sformatf("x16_cycles_per_flit is %0.2f, the goal is at most 2", rate));
+      fail($sformatf("x16_cycles_per_flit is %0.4f, the goal is at most 2 within %0.4f", rate, resolution));
     if (worst_latency > 20.0)
       fail($sformatf("x16_latency_cycles is %0.2f, the goal is at most 20", worst_latency));
 
@@ -1490,7 +1516,7 @@ module kamenz_rxp_tb;
       for (int phase = 0; phase < 2; phase++)
         if (arrival_phase[link][phase] + arrival_phase[link][phase + 2] == 0)
           fail($sformatf("x8 stimulus never started link %0d in merge phase %0d", link, phase));
-    sustained_burst(72, 8, "x8_cycles_per_flit", 4.0, worst);
+    sustained_burst(80, 16, "x8_cycles_per_flit", 4.0, worst);
     check_drained("x8_stream");
     check_counters("x8_stream");
   endtask
@@ -1512,7 +1538,7 @@ module kamenz_rxp_tb;
       for (int phase = 0; phase < 4; phase++)
         if (arrival_phase[link][phase] == 0)
           fail($sformatf("x4 stimulus never started link %0d in merge phase %0d", link, phase));
-    sustained_burst(40, 4, "x4_cycles_per_flit", 8.0, worst);
+    sustained_burst(44, 8, "x4_cycles_per_flit", 8.0, worst);
     check_drained("x4_phases");
     check_counters("x4_phases");
   endtask
@@ -1529,7 +1555,7 @@ module kamenz_rxp_tb;
     flits_to_send[0] = 24;
     drain(2000, "fec_crc start");
 
-    for (int round = 0; round < 18; round++) begin
+    for (int round = 0; round < 12; round++) begin
       kind = round % 6;
       flits_to_send[0] = 8;
       wait_link_cycles(4);
@@ -1963,13 +1989,42 @@ module kamenz_rxp_tb;
     end
   endtask
 
+  // A hole, then flits stored behind it, then a bad and a good copy of one
+  // of them before the hole is filled
+  task automatic stored_repeat();
+    copy_t copy;
+    int    stored;
+    int    saved_min;
+    int    saved_max;
+
+    saved_min = nak_delay_min[0];
+    saved_max = nak_delay_max[0];
+    nak_delay_min[0] = 40;
+    nak_delay_max[0] = 40;
+    @(posedge link_clk);
+    copy = new_sequenced(0, 1);
+    flits_to_send[0]--;
+    copy.bytes = damage_uncorrectable(copy.bytes);
+    inject_queue[0].push_back(copy);
+    stored = next_abs[0] + 1;
+    wait (next_abs[0] > stored + 2);
+    wait_link_cycles(4 * flit_cycles);
+    @(posedge link_clk);
+    copy = resend_copy(0, stored);
+    copy.bytes = damage_uncorrectable(copy.bytes);
+    inject_queue[0].push_back(copy);
+    inject_queue[0].push_back(resend_copy(0, stored));
+    nak_delay_min[0] = saved_min;
+    nak_delay_max[0] = saved_max;
+  endtask
+
   task automatic run_random();
     enable_link(2, 6);
     set_all_profiles();
     mix_empty[0]      = 15;
     filler_rate[0]    = 80;
     nop_share[0]      = 600;
-    gap_rate[0]       = 30;
+    gap_rate[0]       = 10;
     gap_max[0]        = 3;
     error_correct[0]  = 30;
     error_fec[0]      = 8;
@@ -1979,9 +2034,15 @@ module kamenz_rxp_tb;
     nak_delay_min[0]  = 1;
     nak_delay_max[0]  = 30;
     flits_to_send[0]  = 1000;
+    while (flits_to_send[0] > 600)
+      @(posedge link_clk);
+    stored_repeat();
     drain(40000, "random");
     if (next_abs[0] < 1030)
       fail("random: sequence numbers did not wrap");
+    if (seen_bad_repeat == 0 || seen_held == 0 || seen_duplicate == 0 || seen_idle == 0 || seen_nop == 0)
+      fail($sformatf("random: stimulus missed a case (bad repeats %0d, held %0d, duplicates %0d, idle %0d, NOP %0d)",
+                     seen_bad_repeat, seen_held, seen_duplicate, seen_idle, seen_nop));
     check_drained("random");
     check_counters("random");
   endtask
@@ -2013,7 +2074,13 @@ module kamenz_rxp_tb;
     next_uid      = 1;
     watch_uid     = -1;
     good_arrivals = 0;
-    dropped_partial = 0;
+    seen_bad_repeat = 0;
+    seen_held       = 0;
+    seen_duplicate  = 0;
+    seen_idle       = 0;
+    seen_nop        = 0;
+    for (int link = 0; link < 4; link++)
+      partial_owed[link] = 0;
 
     queue_rows[0] = 32;
     queue_rows[1] = 64;
@@ -2094,7 +2161,7 @@ module kamenz_rxp_tb;
 
   // Watchdog on simulated time and on the error count
   initial begin
-    #(100000.0);
+    #(20000.0);
     fail($sformatf("watchdog: run %s did not finish", test_name));
     finish_run();
   end

@@ -267,6 +267,7 @@ package rxp_ref_pkg;
   class slot_classifier;
     int owed;
     int slot_class [16];
+    bit slot_header [16];
 
     function new();
       owed = 0;
@@ -283,6 +284,7 @@ package rxp_ref_pkg;
 
       for (int slot = 0; slot < SLOTS_PER_FLIT; slot++) begin
         value = get_slot(flit, slot);
+        slot_header[slot] = (slot == 0 || owed == 0);
         if (slot != 0 && owed > 0) begin
           slot_class[slot] = int'(CLASS_RWD);
           owed--;
