@@ -947,6 +947,7 @@ module kamenz_rxp_tb;
 
   int   link_reset_request;
   int   link_reset_left;
+  int   link_release_count;
   bit   link_release_seen;
   bit   release_on_link_reset [16];
   event link_reset_released;
@@ -967,7 +968,21 @@ module kamenz_rxp_tb;
     end else if (link_reset_left > 0) begin
       link_reset_left--;
       if (link_reset_left == 0) begin
-        link_rst_n <= 1'b1;
+        link_rst_n        <= 1'b1;
+        link_release_count = 3;
+      end
+    end else if (link_release_count > 0) begin
+      link_release_count--;
+
+      // The reset releases on the second edge after the one that samples the
+      // pin. The partners drive their first word to be taken on that edge.
+      if (link_release_count == 1)
+        for (int link = 0; link < link_count; link++) begin
+          reset_partner(link);
+          last_progress[link] = link_cycle;
+          partner_up[link]    = 1;
+        end
+      if (link_release_count == 0) begin
         link_release_seen = 1;
         -> link_reset_released;
       end
@@ -993,6 +1008,7 @@ module kamenz_rxp_tb;
   int   partial_owed[4];
   int   fabric_reset_request;
   int   fabric_reset_left;
+  int   fabric_release_count;
   bit   fabric_in_reset;
   int   fabric_reset_age;
   event fabric_reset_released;
@@ -1077,8 +1093,13 @@ module kamenz_rxp_tb;
       fabric_reset_left--;
       fabric_reset_age++;
       if (fabric_reset_left == 0) begin
-        fabric_rst_n    <= 1'b1;
-        fabric_in_reset  = 0;
+        fabric_rst_n        <= 1'b1;
+        fabric_release_count = 2;
+      end
+    end else if (fabric_release_count > 0) begin
+      fabric_release_count--;
+      if (fabric_release_count == 0) begin
+        fabric_in_reset = 0;
         for (int i = 0; i < 12; i++) begin
           xbar_credit[i] = 0;
           return_due[i]  = credit_grant;
@@ -1137,6 +1158,12 @@ module kamenz_rxp_tb;
         valid_out[i]     = 1'b1;
         count_out[4*i +: 4] = 4'(send);
       end
+    // Credits offered on the two edges that still see the fabric reset must
+    // be ignored, so the model does not count them.
+    if (fabric_release_count > 0) begin
+      valid_out = 12'hFFF;
+      count_out = {12{4'd8}};
+    end
     xbar_credit_valid <= valid_out;
     xbar_credit_count <= count_out;
   end
@@ -1801,7 +1828,8 @@ module kamenz_rxp_tb;
     link_reset_request = 10;
     @(link_reset_released);
 
-    // First fabric cycle after the reset: held credits return, STATUS is read
+    // First fabric cycle after the reset: held credits return, STATUS is read.
+    // The partner has sent its first word into the first link cycle already.
     @(posedge fabric_clk);
     if (!read_done) begin
       fail("link_reset: counter read pending at the reset start has not ended");
@@ -1811,14 +1839,8 @@ module kamenz_rxp_tb;
     ahb_transfer(1'b0, REG_STATUS, 32'd0, 3'd2);
     if (ahb_error)
       fail("link_reset: STATUS read after the reset answered with ERROR");
-    wait_status(1'b0);
-    wait_link_cycles(4);
-    @(posedge link_clk);
-    for (int link = 0; link < link_count; link++) begin
-      reset_partner(link);
-      last_progress[link] = link_cycle;
-      partner_up[link] = 1;
-    end
+    if (ahb_wait > 0)
+      fail($sformatf("link_reset: STATUS read waited %0d cycles", ahb_wait));
     set_all_profiles();
     flits_to_send[0] = 120;
     error_correct[0] = 30;
@@ -2106,6 +2128,8 @@ module kamenz_rxp_tb;
     link_reset_request   = 0;
     link_reset_left      = 0;
     link_release_seen    = 0;
+    link_release_count   = 0;
+    fabric_release_count = 0;
     for (int i = 0; i < 12; i++)
       release_on_link_reset[i] = 0;
     fabric_reset_request = 0;
