@@ -78,7 +78,7 @@ place-$(1): floorplan-$(1)
 	$(call flow_orfs,$(1)) place
 
 grt-$(1): place-$(1)
-	$(call flow_orfs,$(1)) grt SKIP_CTS_REPAIR_TIMING=1
+	$(call flow_orfs,$(1)) grt
 
 # Placed views for the level above, one corner per run
 abstract-$(1): place-$(1)
@@ -100,8 +100,9 @@ check-$(1): check-placed-$(1) check-floorplan-$(1)
 timing-$(1): place-$(1)
 	$(call flow_orfs,$(1)) run RUN_LOG_NAME_STEM=timing RUN_SCRIPT=flow/scripts/report_timing.tcl
 
+# Placement picture and, routed globally in the same run, the congestion map
 image-$(1): place-$(1)
-	QT_QPA_PLATFORM=offscreen $(call flow_orfs,$(1)) run RUN_LOG_NAME_STEM=image RUN_SCRIPT=flow/scripts/save_image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_CONGESTION=1 $(call flow_orfs,$(1)) run RUN_LOG_NAME_STEM=image RUN_SCRIPT=flow/scripts/save_image.tcl
 endef
 
 # The top places the partitions by their placed abstracts

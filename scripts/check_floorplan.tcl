@@ -58,7 +58,8 @@ set targets {
       {phy_* south} {link_clk south} {tx_* north} {xbar_* east} {ahb_* east} {fabric_clk east}
       {scan_* west} {test_mode west} {link_rst_n west} {fabric_rst_n west}
     }
-    layers {M4 M5 M6}
+    layers {M3 M4 M5 M6}
+    channel 12.0
     chains {link_clk 7 fabric_clk 1}
   }
 }
@@ -222,6 +223,27 @@ if {[dict exists $target macro_rows]} {
         fail "[$inst getName] lies in the keep-out of [$macro getName]"
       }
     }
+  }
+}
+
+# Channels between partitions, west to east
+if {[dict exists $target channel]} {
+  set partitions {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend partitions [list [[$inst getBBox] xMin] $inst]
+    }
+  }
+  set previous ""
+  foreach entry [lsort -integer -index 0 $partitions] {
+    set inst [lindex $entry 1]
+    if {$previous ne ""} {
+      set gap [microns [expr {[[$inst getBBox] xMin] - [[$previous getBBox] xMax]}]]
+      if {$gap > [dict get $target channel] || $gap < 0} {
+        fail "channel of $gap um between [$previous getName] and [$inst getName]"
+      }
+    }
+    set previous $inst
   }
 }
 

@@ -65,6 +65,14 @@ export POST_GLOBAL_PLACE_TCL = flow/flit_engine/post_place.tcl
 export POST_DETAIL_PLACE_TCL = flow/scripts/supplies.tcl
 
 # ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = flow/scripts/post_cts.tcl
+export FLOW_SDC               = constraints/flit_engine.sdc
+
+# ----------------------------------------------------------------------------
 # Timing corners
 # ----------------------------------------------------------------------------
 

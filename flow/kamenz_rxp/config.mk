@@ -79,6 +79,14 @@ export POST_GLOBAL_PLACE_TCL = flow/kamenz_rxp/post_place.tcl
 export POST_DETAIL_PLACE_TCL = flow/scripts/supplies.tcl
 
 # ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = flow/scripts/post_cts.tcl
+export FLOW_SDC               = constraints/kamenz_rxp.sdc
+
+# ----------------------------------------------------------------------------
 # Timing corners
 # ----------------------------------------------------------------------------
 

@@ -71,6 +71,14 @@ export POST_GLOBAL_PLACE_TCL = flow/rx_buffer/post_place.tcl
 export POST_DETAIL_PLACE_TCL = flow/scripts/supplies.tcl
 
 # ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = flow/scripts/post_cts.tcl
+export FLOW_SDC               = constraints/rx_buffer.sdc
+
+# ----------------------------------------------------------------------------
 # Timing corners
 # ----------------------------------------------------------------------------
 

@@ -1,11 +1,17 @@
 # ============================================================================
-# save_image.tcl : picture of a placed level
+# save_image.tcl : pictures of a placed or routed level
 # ============================================================================
 
-source $::env(SCRIPTS_DIR)/load.tcl
-read_db $::env(RESULTS_DIR)/3_place.odb
+# IMAGE_STAGE names the database (default 3_place). With IMAGE_CONGESTION
+# set, the level is routed globally here and the congestion map is saved.
 
-# Cells, macros and pins, without the supply grid
-set image $::env(REPORTS_DIR)/placed.png
-save_image -width 1200 -display_option {Nets/Power false} -display_option {Nets/Ground false} $image
-puts "image: $image"
+source $::env(SCRIPTS_DIR)/load.tcl
+set stage [expr {[info exists ::env(IMAGE_STAGE)] ? $::env(IMAGE_STAGE) : "3_place"}]
+load_design $stage.odb $stage.sdc
+
+if {[info exists ::env(IMAGE_CONGESTION)]} {
+  source $::env(FASTROUTE_TCL)
+  global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/image_congestion.rpt
+}
+
+gui::show "source flow/scripts/image_views.tcl" false

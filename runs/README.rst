@@ -1,0 +1,26 @@
+==========================================
+Implementation runs
+==========================================
+
+1. Runs
+=======
+
+Every run that decided something has a record beside this file. Each ran
+the flow of its commit from a clean export of that commit, with 8 threads.
+Timing is at SS with ideal clocks and placement parasitics, hold at FF, so
+every figure before routing is an estimate. Area is standard-cell area as
+the placer reports it, and utilization is over the free core.
+
+The table lists the runs in order.
+
+=========================  ========  ===============  ==========  ==========  ==========  ==========  =====  ===================
+Run                        Commit    Stage reached    WNS (ps)    TNS (ps)    Hold (ps)   Overflow    DRC    Area (um2)
+=========================  ========  ===============  ==========  ==========  ==========  ==========  =====  ===================
+first_synthesis            d31950c   synthesis        --          --          --          --          --     see record
+flit_engine_place_1        d31950c   placement        -120.2      -372,530    +14.7       3.4% (gp)   --     8,331 (54%)
+rx_buffer_floorplan_1      a1f9287   floorplan        --          --          --          --          --     --
+flit_engine_place_2        ffd4d86   placement        +13.3       0           +14.7       4.1% (gp)   --     8,233 (53%)
+=========================  ========  ===============  ==========  ==========  ==========  ==========  =====  ===================
+
+Overflow marked (gp) is global placement's own estimate of the routing
+tiles overflowed, not a global route.
