@@ -12,6 +12,18 @@ odb   = "build/flow/flit_engine/results/asap7/flit_engine/base/6_final.odb"
 gds   = "build/flow/flit_engine/results/asap7/flit_engine/base/6_final.gds"
 
 # ----------------------------------------------------------------------------
+# Macros of the rest of the port, which the testbench simulates
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.v"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 
