@@ -1176,7 +1176,7 @@ module kamenz_rxp_tb;
   bit          ahb_error;
   int          ahb_wait;
 
-  // Starts at the current fabric edge; the caller is aligned to one.
+  // Starts at the current fabric edge, so the caller must be aligned to one.
   task automatic ahb_transfer(input bit write, input logic [11:0] address,
                               input logic [31:0] write_data, input logic [2:0] size);
     int  waited;
@@ -1252,7 +1252,7 @@ module kamenz_rxp_tb;
   endfunction
 
   // ==========================================================================
-  // Sequences shared by the runs
+  // Common sequences
   // ==========================================================================
 
   task automatic wait_link_cycles(int cycles);
@@ -1765,7 +1765,7 @@ module kamenz_rxp_tb;
     end
   endtask
 
-  // Withheld classes stop at exactly the crossbar's credits; the rest flow
+  // Withheld classes stop at exactly the crossbar's credits while the rest flow
   task automatic run_class_hold();
     int baseline [4][4];
     int during [4][4];
@@ -1862,7 +1862,7 @@ module kamenz_rxp_tb;
     fabric_reset_request = 10;
     @(fabric_reset_released);
 
-    // First fabric cycle after the reset: credits are granted by the model, status read here
+    // First cycle after the release: the model grants credits and STATUS is read
     ahb_transfer(1'b0, REG_STATUS, 32'd0, 3'd2);
     if (ahb_error)
       fail("fabric_reset: STATUS read after the reset answered with ERROR");

@@ -277,7 +277,7 @@ package rxp_ref_pkg;
       owed = 0;
     endfunction
 
-    // Slot 0 is a header even while data is owed; a RWD header adds its
+    // Slot 0 is a header even while data is owed. A RWD header adds its
     // data slots to whatever is still owed.
     function void classify(flit_t flit);
       slot_t value;
@@ -326,9 +326,9 @@ package rxp_ref_pkg;
 
   // Decisions follow arrival order alone. The free-entry count and the
   // busy time after a release depend on timing, so the model carries an
-  // upper bound on entries still releasing. A NAK against a standard replay
-  // inside that bound is reported as either; a store into an entry that may
-  // still be releasing clears exact, after which only the invariants hold.
+  // upper bound on entries still releasing. Inside that bound a NAK and a
+  // standard replay are both accepted. A store into an entry that may still
+  // be releasing clears exact, after which only the invariants are checked.
   class sequence_tracker;
     int       entries;
     int       threshold;
