@@ -19,9 +19,13 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# Macro supply pins on M4 meet the M5 straps
+# Macros get their own M5 and M6 straps, because the core grid stops at
+# their keep-outs. Their supply pins are M4 stripes across the full width.
 set macro_masters [lsort -unique [lmap inst [find_macros] {[$inst getMaster] getName}]]
 if {[llength $macro_masters]} {
   define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_masters -halo {1.0 1.0 1.0 1.0}
+  add_pdn_stripe -grid macros -layer M5 -width 0.12  -spacing 0.072 -pitch 2.7 -offset 0.6
+  add_pdn_stripe -grid macros -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
   add_pdn_connect -grid macros -layers {M4 M5}
+  add_pdn_connect -grid macros -layers {M5 M6}
 }

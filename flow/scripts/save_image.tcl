@@ -11,7 +11,7 @@ load_design $stage.odb $stage.sdc
 
 if {[info exists ::env(IMAGE_CONGESTION)]} {
   source $::env(FASTROUTE_TCL)
-  global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/image_congestion.rpt
+  global_route -allow_congestion -verbose -congestion_report_file $::env(REPORTS_DIR)/image_congestion.rpt
 }
 
 gui::show "source flow/scripts/image_views.tcl" false
