@@ -16,6 +16,7 @@ if {[llength $loose]} {
   utl::error FLW 741 "[llength $loose] supply pins are on no net: [lrange $loose 0 9]"
 }
 
+# Cells are not placed yet, so only the grid's own shapes are judged here
 foreach net {VDD VSS} {
-  check_power_grid -net $net -error_file $::env(REPORTS_DIR)/grid_$net.rpt
+  check_power_grid -net $net -floorplanning -error_file $::env(REPORTS_DIR)/grid_$net.rpt
 }
