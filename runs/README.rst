@@ -19,8 +19,10 @@ Run                        Commit    Stage reached    WNS (ps)    TNS (ps)    Ho
 first_synthesis            d31950c   synthesis        --          --          --          --          --     see record
 flit_engine_place_1        d31950c   placement        -120.2      -372,530    +14.7       3.4% (gp)   --     8,331 (54%)
 rx_buffer_floorplan_1      a1f9287   floorplan        --          --          --          --          --     --
-flit_engine_place_2        ffd4d86   placement        +13.3       0           +14.7       4.1% (gp)   --     8,233 (53%)
+flit_engine_place_2        ffd4d86   placement        +13.3       0           +14.7       0 (grt)     --     8,233 (53%)
+rx_buffer_floorplan_2      2342626   floorplan        --          --          --          --          --     --
 =========================  ========  ===============  ==========  ==========  ==========  ==========  =====  ===================
 
 Overflow marked (gp) is global placement's own estimate of the routing
-tiles overflowed, not a global route.
+tiles overflowed. Overflow marked (grt) is the total of a global route of
+the placed database.

@@ -44,8 +44,28 @@ slots and the syndrome trees, for repair after the clock tree.
 =============
 
 Global placement's routability passes ended with 4.1% of the routing
-tiles overflowed (total 129.5), down from 7.2% at their start. The engine
-has not been routed globally yet, so this is the placer's estimate only.
+tiles overflowed (total 129.5), down from 7.2% at their start. A global
+route of the placed database, before the clock tree and with the
+platform's layer adjustment of 0.25, found no overflow on any layer:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              374232        251423           67.18%             0 /  0 /  0
+   M3              550236        324132           58.91%             0 /  0 /  0
+   M4              423732        226442           53.44%             0 /  0 /  0
+   M5              406215         97812           24.08%             0 /  0 /  0
+   M6              260030        110536           42.51%             0 /  0 /  0
+   Total          2014445       1010345           50.16%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 683225 um
+
+The placer's estimate was pessimistic. The congestion map shows the
+densest region in the southern half, where the beat-hold slots and the
+CRC and syndrome trees take the beat from the south pins. M5 carries a
+quarter of its capacity, so the beat-in and beat-out pins on M5 leave
+room for the clock tree.
+
+.. image:: images/flit_engine_congestion.png
 
 4. Checks
 =========

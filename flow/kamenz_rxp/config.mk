@@ -56,12 +56,14 @@ export ADDER_MAP_FILE          =
 
 # West margin, four engines with three channels, a channel, the receive
 # buffer and an east margin across. South band, engine and north band up.
+# Row keep-outs of half a channel beside each partition leave the channels
+# without rows.
 export DIE_AREA            = 0 0 911.25 182.25
 export CORE_AREA           = 0.54 0.54 910.71 181.71
 export FOOTPRINT_TCL       = flow/kamenz_rxp/pins.tcl
 export POST_FLOORPLAN_TCL  = flow/scripts/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = flow/kamenz_rxp/macros.tcl
-export MACRO_ROWS_HALO_X   = 0.54
+export MACRO_ROWS_HALO_X   = 2.7
 export MACRO_ROWS_HALO_Y   = 0.54
 export PDN_TCL             = flow/kamenz_rxp/pdn.tcl
 export POST_PDN_TCL        = flow/scripts/check_grid.tcl

@@ -11,10 +11,17 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Rails for the band cells, straps on M7 to M9
 # Vias between M6 and M7 get a cut pitch of 78 nm and between M8 and M9 of
 # 114 nm, because the default arrays break the deck's via spacing.
+# The rows of the west and east margins are 2 um strips beside the
+# partitions' keep-outs, so the M7 pitch is chosen to put the first strap
+# pair into the west strip and the last into the east strip.
+set core_width [ord::dbu_to_microns [[[ord::get_db_block] getCoreArea] dx]]
+set pair 1.312
+set m7_offset 0.5
+set m7_pitch [expr {($core_width - 2 * $m7_offset - $pair) / 84.0}]
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.224 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.224 -pitch $m7_pitch -offset $m7_offset
 add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 0.8   -pitch 25.0 -offset 5.0
 add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 0.8   -pitch 50.0 -offset 10.0
 add_pdn_connect -grid core -layers {M1 M2}
