@@ -1409,19 +1409,24 @@ module kamenz_rxp_tb;
   endtask
 
   // Throughput over the measured flits of each link, in link cycles per flit:
-  // the pin spacing plus the growth of latency across the stretch. Each end is
-  // the least latency of a quarter of the flits, which removes the read side's
-  // scheduling jitter but still moves when a backlog builds. One fabric cycle
-  // over the stretch is the resolution of the result.
-  function automatic real cycles_per_flit(int link, output real latency_max, output real resolution);
+  // the pin spacing plus the least-squares growth of latency per flit. A link
+  // that keeps up shows no growth, and one that falls behind builds a backlog.
+  // The tolerance is three standard errors of the slope, because single
+  // delivery times scatter with the read side's scheduling and the fabric clock.
+  function automatic real cycles_per_flit(int link, output real latency_max, output real tolerance);
     real pins    [$];
     real latency [$];
-    real head;
-    real tail;
+    real mean_index;
+    real mean_latency;
+    real sum_xx;
+    real sum_xy;
+    real sum_rr;
+    real slope;
+    real residual;
     int  count;
-    int  quarter;
 
     latency_max = 0.0;
+    tolerance   = 0.0;
     foreach (measured[uid]) begin
       if (!measured[uid] || uid_link[uid] != link)
         continue;
@@ -1435,20 +1440,28 @@ module kamenz_rxp_tb;
         $display("TRACE measured link %0d flit %0d pin %0.1f latency %0.2f", link, uid,
                  pin_time[uid], latency[$]);
     end
-    count      = pins.size();
-    quarter    = count / 4;
-    resolution = fabric_period / link_period / (count - quarter);
+    count = pins.size();
     if (count < 24 || count != measure_count[link])
       return -1.0;
-    head = latency[0];
-    tail = latency[count - quarter];
-    for (int i = 1; i < quarter; i++) begin
-      if (latency[i] < head)
-        head = latency[i];
-      if (latency[count - quarter + i] < tail)
-        tail = latency[count - quarter + i];
+
+    mean_index   = (count - 1) / 2.0;
+    mean_latency = 0.0;
+    foreach (latency[i])
+      mean_latency += latency[i] / count;
+    sum_xx = 0.0;
+    sum_xy = 0.0;
+    foreach (latency[i]) begin
+      sum_xx += (i - mean_index) * (i - mean_index);
+      sum_xy += (i - mean_index) * (latency[i] - mean_latency);
     end
-    return (pins[count - 1] - pins[0]) / link_period / (count - 1) + (tail - head) / (count - quarter);
+    slope  = sum_xy / sum_xx;
+    sum_rr = 0.0;
+    foreach (latency[i]) begin
+      residual = latency[i] - mean_latency - slope * (i - mean_index);
+      sum_rr  += residual * residual;
+    end
+    tolerance = 3.0 * $sqrt(sum_rr / (count - 2) / sum_xx);
+    return (pins[count - 1] - pins[0]) / link_period / (count - 1) + slope;
   endfunction
 
   function automatic void start_measure(int link, int skip, int count);
@@ -1468,7 +1481,7 @@ module kamenz_rxp_tb;
   task automatic sustained_burst(int flits, int warmup, string figure, real goal, output real worst);
     real rate;
     real latency;
-    real resolution;
+    real tolerance;
 
     for (int link = 0; link < link_count; link++) begin
       set_profile(link);
@@ -1480,15 +1493,16 @@ module kamenz_rxp_tb;
     drain(flits * flit_cycles * 4 + 2000, figure);
     worst = 0.0;
     for (int link = 0; link < link_count; link++) begin
-      rate = cycles_per_flit(link, latency, resolution);
+      rate = cycles_per_flit(link, latency, tolerance);
       if (rate < 0.0)
         fail($sformatf("%s: link %0d measured flits incomplete", figure, link));
+      if (rate > goal + tolerance)
+        fail($sformatf("%s of link %0d is %0.4f, the goal is at most %0.2f within %0.4f", figure, link,
+                       rate, goal, tolerance));
       if (rate > worst)
         worst = rate;
     end
     $display("FIGURE %s %0.2f", figure, worst);
-    if (worst > goal + resolution)
-      fail($sformatf("%s is %0.4f, the goal is at most %0.2f within %0.4f", figure, worst, goal, resolution));
   endtask
 
   // ==========================================================================
@@ -1498,7 +1512,7 @@ module kamenz_rxp_tb;
   task automatic run_workload();
     real rate;
     real worst_latency;
-    real resolution;
+    real tolerance;
 
     enable_link(2, 6);
     set_all_profiles();
@@ -1512,13 +1526,13 @@ module kamenz_rxp_tb;
     start_measure(0, 96, 240);
     flits_to_send[0] = 352;
     drain(6000, "workload");
-    rate = cycles_per_flit(0, worst_latency, resolution);
+    rate = cycles_per_flit(0, worst_latency, tolerance);
     if (rate < 0.0)
       fail("workload: measured flits incomplete");
     $display("FIGURE x16_cycles_per_flit %0.2f", rate);
     $display("FIGURE x16_latency_cycles %0.2f", worst_latency);
-    if (rate > 2.0 + resolution)
-      fail($sformatf("x16_cycles_per_flit is %0.4f, the goal is at most 2 within %0.4f", rate, resolution));
+    if (rate > 2.0 + tolerance)
+      fail($sformatf("x16_cycles_per_flit is %0.4f, the goal is at most 2 within %0.4f", rate, tolerance));
     if (worst_latency > 20.0)
       fail($sformatf("x16_latency_cycles is %0.2f, the goal is at most 20", worst_latency));
 
@@ -1631,7 +1645,7 @@ module kamenz_rxp_tb;
     real   early;
     real   settled;
     real   probe;
-    real   resolution;
+    real   tolerance;
 
     enable_link(2, 6);
     set_all_profiles();
@@ -1654,7 +1668,7 @@ module kamenz_rxp_tb;
     nop_share[0]     = 1000;
     flits_to_send[0] = 200;
     drain(8000, "replay_load");
-    void'(cycles_per_flit(0, baseline, resolution));
+    void'(cycles_per_flit(0, baseline, tolerance));
 
     // Latency right after the replay and once it has settled under load
     worst_after = 0.0;
@@ -1691,7 +1705,7 @@ module kamenz_rxp_tb;
     flits_to_send[0] = 32;
     filler_rate[0]   = 0;
     drain(2000, "replay_load probe");
-    void'(cycles_per_flit(0, probe, resolution));
+    void'(cycles_per_flit(0, probe, tolerance));
     $display("FIGURE replay_probe_latency_cycles %0.2f", probe);
     if (probe > baseline + 2.0)
       fail($sformatf("replay_load: latency %0.2f after the window emptied, %0.2f before the failure",
