@@ -9,8 +9,7 @@ module credit_release
   input  logic                      link_rst_n,
   input  logic [1:0]                cfg_width,
   input  logic [GRAY_W*3*CREDIT_BANKS-1:0] read_count_gray,
-  input  logic                      flush_active,
-  input  logic                      link_reset_flag,
+  input  logic                      reset_echo,
   output logic [LINKS-1:0]          tx_credit_valid,
   output logic [12*LINKS-1:0]       tx_credit_count
 );
@@ -24,7 +23,7 @@ module credit_release
   // ==========================================================================
 
   logic [GRAY_W*QUEUES-1:0] read_count_sync;
-  logic                     flush_sync;
+  logic                     echo_sync;
 
   sync_2ff #(
     .WIDTH (GRAY_W * QUEUES)
@@ -37,50 +36,35 @@ module credit_release
 
   sync_2ff #(
     .WIDTH (1)
-  ) u_flush_sync (
+  ) u_echo_sync (
     .clk   (link_clk),
     .rst_n (link_rst_n),
-    .d     (flush_active),
-    .q     (flush_sync)
+    .d     (reset_echo),
+    .q     (echo_sync)
   );
 
   // ==========================================================================
   // Release enable
   // ==========================================================================
 
-  // After a reset nothing is released until the fabric side has been seen
-  // closed and then open again. By then its read counts have been cleared and
-  // stable for longer than the synchronizer delay, so the first difference
-  // is taken from zero and holds only slots read after the reopening.
-  //
-  // The watch starts ARM_CYCLES after the reset flag falls. A reopening seen
-  // earlier can belong to a previous flush that ended before the fabric side
-  // saw this reset, and the read counts would then be cleared under an open
-  // release. Such a reopening shows here at most four cycles after the flag
-  // falls, and the one that answers this reset at least nine.
-  localparam int ARM_CYCLES = 6;
-
-  logic [2:0] arm_count;
-  logic       flush_seen;
-  logic       release_enable;
-
-  always_ff @(posedge link_clk) begin
-    if (!link_rst_n || link_reset_flag) begin
-      arm_count <= 3'(ARM_CYCLES);
-    end else if (arm_count != 3'd0) begin
-      arm_count <= arm_count - 1'b1;
-    end
-  end
+  // After a link reset nothing is released until the read side's own view of
+  // the link reset has come back set and then clear. Only a link reset sets
+  // it, and the read counts are cleared while it is set and stay at zero for
+  // the reopen delay after it falls, so the first difference is taken from
+  // zero. A reopening of the port cannot stand in for this, because it may
+  // belong to an earlier flush that ended before this reset was seen.
+  logic echo_seen;
+  logic release_enable;
 
   always_ff @(posedge link_clk) begin
     if (!link_rst_n) begin
-      flush_seen     <= 1'b0;
+      echo_seen      <= 1'b0;
       release_enable <= 1'b0;
     end else begin
-      if (flush_sync && (arm_count == 3'd0)) begin
-        flush_seen <= 1'b1;
+      if (echo_sync) begin
+        echo_seen <= 1'b1;
       end
-      if (flush_seen && !flush_sync) begin
+      if (echo_seen && !echo_sync) begin
         release_enable <= 1'b1;
       end
     end

@@ -65,6 +65,19 @@ module rx_control
     .q     (link_in_reset)
   );
 
+  // Read side's view of the link reset, returned to the credit release
+  logic reset_echo_held;
+  logic reset_echo;
+
+  // The echo is held one cycle longer than the status. A synchronizer that
+  // resolves late at both ends can shorten the status to one fabric cycle,
+  // which the link clock could miss, and credit release would then never
+  // restart.
+  always_ff @(posedge fabric_clk) begin
+    reset_echo_held <= link_in_reset;
+    reset_echo      <= link_in_reset || reset_echo_held;
+  end
+
   // ==========================================================================
   // Register block
   // ==========================================================================
@@ -122,8 +135,7 @@ module rx_control
     .link_rst_n      (link_rst_n),
     .cfg_width       (cfg_width),
     .read_count_gray (read_count_gray),
-    .flush_active    (flush_active),
-    .link_reset_flag (link_reset_flag),
+    .reset_echo      (reset_echo),
     .tx_credit_valid (tx_credit_valid),
     .tx_credit_count (tx_credit_count)
   );
