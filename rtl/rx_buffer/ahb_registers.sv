@@ -136,9 +136,25 @@ module ahb_registers
   logic [7:0]          rwd_rows_next;
   logic [COUNTERS-1:0] clear_request;
 
-  assign lock_open    = !cfg_link_enable && link_reset_status;
+  assign lock_open    = !cfg_link_enable && link_in_reset;
   assign qsplit_sum   = 9'(ahb_hwdata[7:0]) + 9'(ahb_hwdata[15:8]);
   assign qsplit_valid = (ahb_hwdata[7:0] >= 8'd4) && (ahb_hwdata[15:8] >= 8'd4) && (qsplit_sum <= 9'd120);
+
+  // A fabric reset clears LINK_ENABLE at once but leaves the link domain
+  // running for a few more cycles. The fields that reach it therefore keep
+  // their values until the link reset is seen and take their defaults then.
+  logic defaults_pending;
+  logic load_defaults;
+
+  always_ff @(posedge fabric_clk) begin
+    if (!fabric_rst_n) begin
+      defaults_pending <= 1'b1;
+    end else if (link_in_reset) begin
+      defaults_pending <= 1'b0;
+    end
+  end
+
+  assign load_defaults = (!fabric_rst_n || defaults_pending) && link_in_reset;
 
   always_comb begin
     enable_next    = cfg_link_enable;
@@ -147,6 +163,12 @@ module ahb_registers
     req_rows_next  = cfg_req_rows;
     rwd_rows_next  = cfg_rwd_rows;
     clear_request  = '0;
+    if (load_defaults) begin
+      width_next     = WIDTH_RESET;
+      threshold_next = THRESHOLD_RESET;
+      req_rows_next  = REQ_ROWS_RESET;
+      rwd_rows_next  = RWD_ROWS_RESET;
+    end
     if (write_phase && write_target[0]) begin
       enable_next = ahb_hwdata[0];
       if (lock_open && (ahb_hwdata[2:1] != 2'd3)) begin
@@ -167,13 +189,14 @@ module ahb_registers
 
   always_ff @(posedge fabric_clk) begin
     if (!fabric_rst_n) begin
-      cfg_link_enable      <= 1'b0;
-      cfg_width            <= WIDTH_RESET;
-      cfg_replay_threshold <= THRESHOLD_RESET;
-      cfg_req_rows         <= REQ_ROWS_RESET;
-      cfg_rwd_rows         <= RWD_ROWS_RESET;
+      cfg_link_enable <= 1'b0;
     end else begin
-      cfg_link_enable      <= enable_next;
+      cfg_link_enable <= enable_next;
+    end
+  end
+
+  always_ff @(posedge fabric_clk) begin
+    if (fabric_rst_n || load_defaults) begin
       cfg_width            <= width_next;
       cfg_replay_threshold <= threshold_next;
       cfg_req_rows         <= req_rows_next;
