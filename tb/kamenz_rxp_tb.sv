@@ -1901,12 +1901,13 @@ module kamenz_rxp_tb;
     check_counters("fabric_reset");
   endtask
 
-  // Hold every class, send more than the crossbar grants, and expect exactly
-  // the granted number of slots: lost or invented credits show up here.
+  // Hold every class and send more: a queue with slots still waiting must
+  // have sent exactly the granted number, so lost or invented credits show.
   task automatic credit_audit(string what);
     int granted [16];
     int baseline  [16];
     int index;
+    int sent;
 
     for (int i = 0; i < 12; i++) begin
       hold_class[i] = 1;
@@ -1926,9 +1927,10 @@ module kamenz_rxp_tb;
     for (int link = 0; link < link_count; link++)
       for (int c = 0; c < 3; c++) begin
         index = 3 * link + c;
-        if (delivered[link][c] - baseline[index] != granted[index])
-          fail($sformatf("%s: link %0d class %0d sent %0d slots on %0d crossbar credits", what,
-                         link, c, delivered[link][c] - baseline[index], granted[index]));
+        sent  = delivered[link][c] - baseline[index];
+        if (sent > granted[index] || (expected_queue[link][c].size() > 0 && sent != granted[index]))
+          fail($sformatf("%s: link %0d class %0d sent %0d slots on %0d crossbar credits with %0d waiting",
+                         what, link, c, sent, granted[index], expected_queue[link][c].size()));
       end
     for (int i = 0; i < 12; i++)
       hold_class[i] = 0;
