@@ -22,14 +22,23 @@ module crossbar_credits
   // Input register
   // ==========================================================================
 
+  // The return is also kept as a thermometer, so that it can join the read
+  // limit in the cycle after it arrives
   logic [QUEUES-1:0]   return_valid;
   logic [4*QUEUES-1:0] return_count;
+  logic [8*QUEUES-1:0] return_level;
 
   always_ff @(posedge fabric_clk) begin
     if (!fabric_rst_n) begin
       return_valid <= '0;
+      return_level <= '0;
     end else begin
       return_valid <= xbar_credit_valid;
+      for (int queue = 0; queue < QUEUES; queue++) begin
+        for (int level = 0; level < 8; level++) begin
+          return_level[8*queue + level] <= xbar_credit_valid[queue] && (xbar_credit_count[4*queue +: 4] > 4'(level));
+        end
+      end
     end
   end
 
@@ -74,19 +83,26 @@ module crossbar_credits
   // Credit counters and read limits
   // ==========================================================================
 
-  // The counter lags the grants by one cycle. The limit for the next cycle
-  // therefore assumes that the current cycle uses its whole limit, which
-  // keeps the subtraction out of the allocation path at the cost of up to
-  // eight credits of slack per queue.
+  // The counter lags the grants by one cycle, so the limit for the next
+  // cycle assumes that the current cycle uses its whole limit. This keeps
+  // the subtraction out of the allocation path. The registered return is
+  // added to the limit on its way to the allocator, so a returned credit is
+  // used one cycle earlier than the counter could offer it.
   logic [CREDIT_W-1:0] credit [QUEUES];
   logic [3:0]          limit_count [QUEUES];
+  logic [7:0]          limit_level [QUEUES];
+  logic [4:0]          used_count [QUEUES];
   logic [CREDIT_W-1:0] credit_next [QUEUES];
   logic [CREDIT_W:0]   spare [QUEUES];
 
   always_comb begin
     for (int queue = 0; queue < QUEUES; queue++) begin
+      used_count[queue]  = 5'(limit_count[queue]) + (return_valid[queue] ? 5'(return_count[4*queue +: 4]) : 5'd0);
+      if (used_count[queue] > 5'd8) begin
+        used_count[queue] = 5'd8;
+      end
       credit_next[queue] = credit[queue] + (return_valid[queue] ? CREDIT_W'(return_count[4*queue +: 4]) : '0) - CREDIT_W'(sent_count[queue]);
-      spare[queue]       = {1'b0, credit_next[queue]} - (CREDIT_W+1)'(limit_count[queue]);
+      spare[queue]       = {1'b0, credit_next[queue]} - (CREDIT_W+1)'(used_count[queue]);
     end
   end
 
@@ -95,8 +111,8 @@ module crossbar_credits
       for (int queue = 0; queue < QUEUES; queue++) begin
         credit[queue]      <= '0;
         limit_count[queue] <= '0;
+        limit_level[queue] <= '0;
       end
-      credit_limit <= '0;
     end else begin
       for (int queue = 0; queue < QUEUES; queue++) begin
         credit[queue] <= credit_next[queue];
@@ -106,7 +122,20 @@ module crossbar_credits
           limit_count[queue] <= 4'(spare[queue][2:0]);
         end
         for (int more = 0; more < 8; more++) begin
-          credit_limit[8*queue + more] <= (spare[queue][CREDIT_W:3] != '0) || (spare[queue][2:0] > 3'(more));
+          limit_level[queue][more] <= (spare[queue][CREDIT_W:3] != '0) || (spare[queue][2:0] > 3'(more));
+        end
+      end
+    end
+  end
+
+  // Limit plus return, as thermometers: at least more+1 credits when either
+  // part alone has them or the two together do
+  always_comb begin
+    for (int queue = 0; queue < QUEUES; queue++) begin
+      for (int more = 0; more < 8; more++) begin
+        credit_limit[8*queue + more] = limit_level[queue][more] | return_level[8*queue + more];
+        for (int part = 0; part < more; part++) begin
+          credit_limit[8*queue + more] = credit_limit[8*queue + more] | (limit_level[queue][part] & return_level[8*queue + more - 1 - part]);
         end
       end
     end
