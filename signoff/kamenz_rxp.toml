@@ -23,6 +23,19 @@ model = ["models/fakeregfile_64x64.v"]
 name  = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.v"]
 
+# Hardened partitions, by the views their own flows write
+[[macro]]
+name = "flit_engine"
+lef  = "build/flow/flit_engine/results/asap7/flit_engine/base/flit_engine.lef"
+gds  = "build/flow/flit_engine/results/asap7/flit_engine/base/6_final.gds"
+lib  = { slow = "build/flow/flit_engine/results/asap7/flit_engine/base/flit_engine_slow.lib", fast = "build/flow/flit_engine/results/asap7/flit_engine/base/flit_engine_fast.lib" }
+
+[[macro]]
+name = "rx_buffer"
+lef  = "build/flow/rx_buffer/results/asap7/rx_buffer/base/rx_buffer.lef"
+gds  = "build/flow/rx_buffer/results/asap7/rx_buffer/base/6_final.gds"
+lib  = { slow = "build/flow/rx_buffer/results/asap7/rx_buffer/base/rx_buffer_slow.lib", fast = "build/flow/rx_buffer/results/asap7/rx_buffer/base/rx_buffer_fast.lib" }
+
 # ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
