@@ -28,13 +28,13 @@ model = ["models/fakeregfile_128x64.v"]
 name = "flit_engine"
 lef  = "build/flow/flit_engine/results/asap7/flit_engine/base/flit_engine.lef"
 gds  = "build/flow/flit_engine/results/asap7/flit_engine/base/6_final.gds"
-lib  = { slow = "build/flow/flit_engine/results/asap7/flit_engine/base/flit_engine_slow.lib", fast = "build/flow/flit_engine/results/asap7/flit_engine/base/flit_engine_fast.lib" }
+lib  = { slow = "build/flow/flit_engine/results/asap7/flit_engine/base/flit_engine_slow.lib", typical = "build/flow/flit_engine/results/asap7/flit_engine/base/flit_engine_typical.lib", fast = "build/flow/flit_engine/results/asap7/flit_engine/base/flit_engine_fast.lib" }
 
 [[macro]]
 name = "rx_buffer"
 lef  = "build/flow/rx_buffer/results/asap7/rx_buffer/base/rx_buffer.lef"
 gds  = "build/flow/rx_buffer/results/asap7/rx_buffer/base/6_final.gds"
-lib  = { slow = "build/flow/rx_buffer/results/asap7/rx_buffer/base/rx_buffer_slow.lib", fast = "build/flow/rx_buffer/results/asap7/rx_buffer/base/rx_buffer_fast.lib" }
+lib  = { slow = "build/flow/rx_buffer/results/asap7/rx_buffer/base/rx_buffer_slow.lib", typical = "build/flow/rx_buffer/results/asap7/rx_buffer/base/rx_buffer_typical.lib", fast = "build/flow/rx_buffer/results/asap7/rx_buffer/base/rx_buffer_fast.lib" }
 
 # ----------------------------------------------------------------------------
 # Modes
