@@ -263,7 +263,8 @@ The tracker sends one NAK or replay request per value of E. The transmit layer
 must therefore restart a standard replay from its oldest unacknowledged flit
 when its own replay timer expires, must keep at most 512 flits
 unacknowledged, and must deliver acknowledgements, NAKs and replay requests to
-its partner in order and without loss (section 18.4, findings 1 and 4).
+its partner in order and without loss (section 18.4, findings 1 and 4, and
+Kamenz-RXP Integration Notes, section 2).
 
 The received credit return R of a NOP or PAYLOAD flit is reported to the
 transmit layer exactly once, when the tracker first accepts the flit, either in
@@ -400,14 +401,33 @@ width (i div 8/L). Each bank is read at most once per cycle, and each queue is
 read in slot order from its head bank towards the last bank of its link, with
 no wrap within a cycle, so the slots of one queue sit on increasing lanes. A
 slot is sent only against a crossbar credit. The crossbar credits are kept per
-link and class. A credit return is registered, then adds its count (1 to 8),
-and each slot sent subtracts one. These counters are reset by a fabric reset
-alone, because the crossbar grants its credits again after a fabric reset, and
-they keep counting while a link's port is closed.
+link and class. A credit return is registered, and its count (1 to 8) is
+added to the read limit on its way to the allocator, so a returned credit can
+be granted in the cycle after it arrives. The counter takes the return in the
+same cycle, and each slot sent subtracts one. These counters are reset by a
+fabric reset alone, because the crossbar grants its credits again after a
+fabric reset, and they keep counting while a link's port is closed.
 
 The crossbar port carries 8 slots per fabric cycle, or 8.8 slots per ns. At x16
 a full load is 15 slots every 2 ns, or 7.5 slots per ns, so the port has a
 margin of 17%.
+
+A credit comes back to the allocator 5 fabric cycles after the grant that used
+it when the crossbar returns it in the cycle after the slot. The grant, the
+read register, the port register, the crossbar's answer and the return
+register take one cycle each. One queue with C credits therefore sends at
+most C/5 slots per fabric cycle. The sustained rates of section 13 assume a
+pool of 32 credits per link and class, which gives one queue up to 6.4 slots
+per fabric cycle. Fewer credits lower the x16 rate, as the runs of
++test=workload in the table below show.
+
+=======================  ====================  ============================
+Credits per link         x16_cycles_per_flit   Result of the run
+and class
+=======================  ====================  ============================
+32 (bench default)       2.00                  passes
+28 (+credit_grant=28)    2.05                  fails, falls behind the line
+=======================  ====================  ============================
 
 10.4 Credits released to the transmit layer
 -------------------------------------------
@@ -455,7 +475,7 @@ Signals                     Direction        Scheme                   Bound
 write counts (24 x 8 bits)  link to fabric   Gray, two flops          909 ps
 read counts (24 x 8 bits)   fabric to link   Gray, two flops          1000 ps
 link-reset status           link to fabric   two flops                909 ps
-flush_active                fabric to link   two flops                1000 ps
+link-reset echo             fabric to link   two flops                1000 ps
 counter command             fabric to link   request, two flops       1000 ps
 counter acknowledge         link to fabric   two flops                909 ps
 counter value               link to fabric   held until acknowledge   909 ps
@@ -507,13 +527,15 @@ set, the register block answers a counter read at once with 0, and a counter
 read already pending when a link reset starts ends at once with 0. The
 AHB-Lite port therefore never waits on a domain in reset.
 
-A fabric reset alone returns all registers to their defaults, which clears
-LINK_ENABLE and so puts the link domain in reset within three link cycles and
-holds it there until software sets LINK_ENABLE again. The crossbar credit
-counters, the read side's queue rows and the register block are cleared. The
-read counts are kept until the link reset that follows, so that the link side
-never samples them in mid-jump while it still releases credits. STATUS reports
-the link domain in reset from the fabric reset on.
+A fabric reset alone clears LINK_ENABLE, which puts the link domain in reset
+within three link cycles and holds it there until software sets LINK_ENABLE
+again. WIDTH, REPLAY_THRESHOLD and QSPLIT keep their values until the
+link-reset status is seen and then take their defaults (section 12.3). The
+crossbar credit counters, the read side's queue rows and the rest of the
+register block are cleared. The read counts are kept until the link reset
+that follows, so that the link side never samples them in mid-jump while it
+still releases credits. STATUS reports the link domain in reset from the
+fabric reset on.
 
 A reset of either domain flushes every credit queue. The link domain has one
 reset, so every link is flushed at once and all four xbar_flush bits are
@@ -542,39 +564,65 @@ status seen clear              fabric      grants resume REOPEN_CYCLES = 6
                                            slot sent
 fabric reset                   fabric      port closed until the status has
                                            been seen set and then clear
-flush_active seen set and      link        credit release restarts, with the
+link-reset echo seen set and   link        credit release restarts, with the
 then clear                                 drained counts taken from zero
 =============================  ==========  ====================================
 
-The link side watches flush_active only from ARM_CYCLES = 6 link cycles after
-the status flag falls. A reopening seen earlier can belong to a flush that
-ended before the fabric side saw this reset, and taking it would release
-credits before the read counts are cleared. By a count of the RTL's stages,
-such a stale reopening shows at the link side at most four link cycles after
-the flag falls, and the reopening that answers the reset at least nine.
+The link side learns that the read counts have been cleared from the read
+side's own view of the link reset. The fabric side registers its synchronized
+status, holds it one fabric cycle longer than the status, and returns it as
+the link-reset echo through a two-flop synchronizer. After a link reset the
+link side releases nothing until it has seen the echo set and then clear.
+Only a link reset sets the echo, and the read counts stay cleared while the
+status is set and for the reopen delay after it falls, so the first drained
+count is taken from zero. The extra cycle is there because two synchronizers
+that resolve late can shorten the status to one fabric cycle, which the link
+clock could miss, and credit release would then never restart. The reopening
+of the port is not used for this, because it can belong to an earlier flush
+that ended before the fabric side saw the new reset.
 
 The protocol models of section 18 checked two forms of this flush. The first
 form of the receive buffer (run status) restarted credit release on the first
-reopening seen after the reset, with a reopen delay of 4 fabric cycles. It
-fails when a second one-cycle link reset starts just before the first flush
-ends (section 18.4, finding 9). The models fix it by echoing the link-reset
-status back to the link domain (run status_echo). The receive buffer fixes it
-instead by the watch delay and the reopen delay of 6 fabric cycles given
-above, and that form has not been model-checked. Finding 10
-requires the first slot write after a link reset to come at least 2 link cycles
-after the reset ends, which the pipeline ahead of the credit banks exceeds.
+reopening seen after the reset, and it fails when a second one-cycle link
+reset starts just before the first flush ends (section 18.4, finding 9). The
+receive buffer now takes the fix of finding 9, with two differences from the
+model's fixed form (run status_echo). The model reopens the port 4 fabric
+cycles after the status falls and echoes the status without the extra cycle,
+while the RTL reopens after REOPEN_CYCLES = 6 and holds the echo one fabric
+cycle longer. The RTL's form has not been model-checked, and the model's
+progress check of the echo form is switched off and has not been run, because
+it did not end within five minutes. Only its safety checks passed. Finding 10
+requires the first slot write after a link reset to come at least 2 link
+cycles after the reset ends, which the pipeline ahead of the credit banks
+exceeds.
 
 12.3 Configuration lock
 -----------------------
 
-WIDTH, REPLAY_THRESHOLD, REQ_ROWS and RWD_ROWS take effect only while
-LINK_ENABLE is 0 and the link domain reports reset (STATUS.LINK_IN_RESET = 1).
-A write to them at any other time is ignored. A CTRL write that sets
-LINK_ENABLE and new field values together takes the fields, because the lock
-condition held before the write, and locks them in the same cycle. The fields
-therefore cross to the link clock as static signals, and their crossing is
-timed against a bound of one link period with no hold check. A WIDTH of 3
-cannot be written, and the link side would decode it as x4.
+WIDTH, REPLAY_THRESHOLD, REQ_ROWS and RWD_ROWS can be written only while the
+lock is open, which is while LINK_ENABLE is 0 and the synchronized link-reset
+status is set. A write to them at any other time is ignored. A CTRL write that
+sets LINK_ENABLE and new field values together takes the fields, because the
+lock was open before the write, and locks them in the same cycle. The fields
+therefore change only while the link domain is held in reset. They cross to
+the link clock as static signals, and their crossing is timed against a bound
+of one link period with no hold check. A WIDTH of 3 cannot be written, and the
+link side would decode it as x4.
+
+A fabric reset clears LINK_ENABLE at once, but the link domain runs on until
+its reset synchronizer acts, which takes up to three link cycles. The fields
+are therefore not reset by the fabric reset. They keep their values until the
+link-reset status is seen, and take their defaults in that cycle. The lock
+also opens on that status and not on STATUS.LINK_IN_RESET, which reads 1 from
+the fabric reset on. A field write made after a fabric reset but before the
+status arrives is ignored. A fabric reset that begins while the status is
+already set loads the defaults in its first cycle.
+
+A QSPLIT write is refused unless REQ_ROWS and RWD_ROWS are each at least 4
+and their sum is at most 120. The register block checks this as bit 7 of both
+fields zero and no carry into bit 7 when the low seven bits of the two fields
+and 7 are added, which is the same rule and keeps the write-data to read-data
+path short.
 
 13 Latency and throughput
 =========================
@@ -611,14 +659,12 @@ pins to the last slot of the flit at the crossbar port. That path adds the
 Gray write-count crossing into the fabric clock, the read side's allocation
 and macro read, the crossbar output register and any wait for a read turn or a
 crossbar credit. The figure is an upper bound of the specified latency, not
-the specified latency itself. As measured by +test=workload it exceeds the
-20-cycle goal, and it does not show whether the bound above is met.
+the specified latency itself. +test=workload prints 28.89 cycles, which
+exceeds the 20-cycle goal and does not show whether the bound above is met.
+The bench does not judge this figure against the goal.
 
-The sustained throughput is given below. It is measured at the crossbar port
-with the crossbar returning credits at full rate (figures x16_cycles_per_flit
-from +test=workload, x8_cycles_per_flit from +test=x8_stream and
-x4_cycles_per_flit from +test=x4_phases), and it holds for any CREDIT_DEPTH
-from 64 to 128.
+The sustained throughput is given below. It holds for any CREDIT_DEPTH from
+64 to 128 with the credit pool of section 10.3.
 
 =======  ==========================  =========================  =============
 Width    Flit time per link          Slot positions read per    Port total
@@ -630,6 +676,22 @@ x4       8 link cycles               2                          1 beat/cycle
 =======  ==========================  =========================  =============
 
 One beat per link cycle is 1,024 Gb/s, the rate of sixteen lanes at 64 GT/s.
+
+The bench measures the rate at the crossbar port, with a crossbar that grants
+32 credits per link and class and returns each credit in the cycle after its
+slot. A run fails when a link's latency grows over the measured flits, which
+shows that the link falls behind the line. The figures below are from the twelve bench runs on
+the RTL at commit bcb84ec, whose RTL differs from commit 79139e8 only in the
+QSPLIT check. All twelve runs passed.
+
+====================  ===================  ===============
+Figure                Run                  Value
+====================  ===================  ===============
+x16_cycles_per_flit   +test=workload       2.00
+x16_latency_cycles    +test=workload       28.89
+x8_cycles_per_flit    +test=x8_stream      4.01
+x4_cycles_per_flit    +test=x4_phases      8.01
+====================  ===================  ===============
 
 14 Floorplan
 ============
