@@ -97,9 +97,10 @@ Duplicate, discarded, bad and IDLE flits report none. Between link resets, the
 sum of all tx_credit_count fields of a link and class equals the number of
 slots of that queue sent on the crossbar port. A count above 15 in one cycle is
 reported over more than one cycle. After a link reset, tx_credit_valid stays 0
-until the crossbar port has closed and reopened (specification, section 12.2),
-and slots sent shortly before the reset may go unreported, because the link
-partner takes back its credits at a link reset.
+until the link domain has seen the read side's link-reset echo set and then
+clear (specification, section 12.2), and slots sent shortly before the reset
+may go unreported, because the link partner takes back its credits at a link
+reset.
 
 2.4 Crossbar port
 -----------------
@@ -126,9 +127,11 @@ xbar_credit_count    48     in   fabric_clk  410/0   [4i +: 4] credits returned 
 
 Lane i carries only slots of credit bank i, so its link is fixed by the width:
 0 at x16, i div 4 at x8 and i div 2 at x4. A slot is sent only against a
-crossbar credit of its link and class, and a credit return is counted from the
-cycle after it arrives. The slots of one (link, class) queue leave in the order
-in which the flits were accepted and the slots stood in them. Within one cycle
+crossbar credit of its link and class, and a returned credit can carry a slot
+granted in the cycle after the return arrives. The specified rates assume the
+crossbar credit pool of the specification, section 10.3. The slots of one
+(link, class) queue leave in the order in which the flits were accepted and
+the slots stood in them. Within one cycle
 they are on increasing lanes in that order, and slots of a later cycle follow
 those of an earlier one. Slots of
 different queues have no order between them. Data slots keep their order in the
@@ -328,22 +331,30 @@ ignored with an OKAY response.
 
 The CTRL fields are listed below.
 
-=======  ==================  ======  ==================================================
-Bits     Field               Reset   Meaning
-=======  ==================  ======  ==================================================
-[0]      LINK_ENABLE         0       1 releases the link domain from reset, and 0 holds
-                                     it in reset
-[2:1]    WIDTH               2       0 x4, 1 x8, 2 x16 (a write of 3 leaves WIDTH
-                                     unchanged)
-[13:8]   REPLAY_THRESHOLD    6       fewest free window entries for a selective NAK
-=======  ==================  ======  ==================================================
+=======  ==================  =======  ==================================================
+Bits     Field               Default  Meaning
+=======  ==================  =======  ==================================================
+[0]      LINK_ENABLE         0        1 releases the link domain from reset, and 0 holds
+                                      it in reset
+[2:1]    WIDTH               2        0 x4, 1 x8, 2 x16 (a write of 3 leaves WIDTH
+                                      unchanged)
+[13:8]   REPLAY_THRESHOLD    6        fewest free window entries for a selective NAK
+=======  ==================  =======  ==================================================
 
-LINK_ENABLE is written by every CTRL write. WIDTH and REPLAY_THRESHOLD are
-written only while the lock is open, which is while LINK_ENABLE is 0 and
-STATUS.LINK_IN_RESET is 1 before the write. A CTRL write that opens the link
-and changes the fields in one transfer takes the fields, because the lock was
-open, and closes the lock in the same cycle. A threshold above the window
-entries per link (32, 16 or 8) turns every NAK into a standard replay.
+LINK_ENABLE is written by every CTRL write and cleared by a fabric reset.
+WIDTH and REPLAY_THRESHOLD are written only while the lock is open, which is
+while LINK_ENABLE is 0 and the synchronized link-reset status is set before
+the write. A CTRL write that opens the link and changes the fields in one
+transfer takes the fields, because the lock was open, and closes the lock in
+the same cycle. A threshold above the window entries per link (32, 16 or 8)
+turns every NAK into a standard replay.
+
+A fabric reset does not change WIDTH, REPLAY_THRESHOLD or QSPLIT at once. They
+take their defaults in the fabric cycle in which the link-reset status is
+first seen after the reset, or in the first cycle of the reset when the status
+is already set. STATUS.LINK_IN_RESET reads 1 from the fabric reset on, before
+that status arrives, so a field write made in that gap is ignored. Software
+can confirm a field write by reading CTRL or QSPLIT back.
 
 5.3 QSPLIT
 ----------
@@ -351,17 +362,18 @@ entries per link (32, 16 or 8) turns every NAK into a standard replay.
 The QSPLIT fields are listed below. They set the rows of every bank given to
 each class queue, the same for every link.
 
-=======  ==========  ======  =========================================================
-Bits     Field       Reset   Meaning
-=======  ==========  ======  =========================================================
-[7:0]    REQ_ROWS    32      rows for REQ, from row 0
-[15:8]   RWD_ROWS    64      rows for RWD, from row REQ_ROWS
-=======  ==========  ======  =========================================================
+=======  ==========  =======  =========================================================
+Bits     Field       Default  Meaning
+=======  ==========  =======  =========================================================
+[7:0]    REQ_ROWS    32       rows for REQ, from row 0
+[15:8]   RWD_ROWS    64       rows for RWD, from row REQ_ROWS
+=======  ==========  =======  =========================================================
 
 RSP takes the remaining 128 - REQ_ROWS - RWD_ROWS rows. A write whose
 REQ_ROWS + RWD_ROWS exceeds 120, or with either field below 4, is refused and
 leaves both fields unchanged, so every queue keeps at least 4 rows and RSP at
-least 8. QSPLIT is written only while the lock of section 5.2 is open.
+least 8. QSPLIT is written only while the lock of section 5.2 is open, and it
+takes its defaults after a fabric reset as CTRL does.
 
 5.4 STATUS
 ----------
@@ -434,15 +446,18 @@ xbar_slot_valid     0                                    0
 xbar_flush          1 on every link                      1 on every link
 xbar_credit_*       counted                              ignored, counters cleared
 AHB-Lite            served, COUNTER reads give 0         HREADYOUT 1 and HRESP OKAY,
-                    at once, COUNTER_CLEAR ignored       transfers ignored, registers
-                                                         to defaults
+                    at once, COUNTER_CLEAR ignored       transfers ignored, LINK_ENABLE
+                                                         cleared, other fields to
+                                                         defaults once the link-reset
+                                                         status is seen (section 5.2)
 ==================  ===================================  ===================================
 
 After a fabric reset, the link domain enters reset within three link cycles
 of LINK_ENABLE clearing and stays there until software writes LINK_ENABLE = 1.
 The crossbar port reopens 6 fabric cycles after LINK_IN_RESET falls, so
 xbar_flush stays 1 until then. Credit release on tx_credit_* restarts only
-after the link domain has seen the port close and reopen.
+after the link domain has seen the read side's link-reset echo set and then
+clear.
 
 7 Requests that meet
 ====================
@@ -456,7 +471,11 @@ Requests                                   Outcome
 counter increment and COUNTER_CLEAR in     the counter becomes 1, so no event is lost
 one link cycle
 write to WIDTH, REPLAY_THRESHOLD or        the fields are unchanged, while LINK_ENABLE in the
-QSPLIT while the lock is closed            same CTRL write is taken
+QSPLIT while the lock is closed            same CTRL write is taken. This includes a write
+                                           after a fabric reset made before the link-reset
+                                           status arrives.
+loading of the defaults after a fabric     the write is taken, and the defaults are not
+reset and a field write in one cycle       loaded again
 slots of several classes of one link       all are written, one per link cycle, the
 for one bank in one cycle                  older slot first and REQ, RWD, RSP within one
                                            age. Order within a queue is kept, and order
