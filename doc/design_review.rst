@@ -170,9 +170,11 @@ specification describes each of them as built.
 * Each credit bank writes from a history of three beats and keeps only the
   positions of waiting slots, in place of a write buffer of four slots
   (specification, section 10.2).
-* The flush is driven by the link-reset status, with a watch delay on the link
-  side and a reopen delay on the fabric side, in place of a handshake in which
-  each side waits for the other's reset to end (section 12.2).
+* The flush is driven by the link-reset status, with a reopen delay on the
+  fabric side, in place of a handshake in which each side waits for the
+  other's reset to end (section 12.2). The link side first restarted its
+  credit release after a watch delay, and now restarts it on the read side's
+  link-reset echo (section 5).
 * The x16 unstripe has no gather station, and releases and status events are
   registered once in the top (sections 3 and 9).
 * The outline was redrawn to 911.25 x 182.25 um from the first synthesis, which
@@ -188,100 +190,128 @@ constraints and the flow scripts and by hand calculation, and nothing was
 simulated or run. The bank-write wait bound, the stage count of the latency
 table, the release timing and the stage counts behind the flush's watch and
 reopen delays (specification, sections 10.2, 13, 9 and 12.2) were worked
-through cycle by cycle and hold as stated.
+through cycle by cycle and hold as stated. The watch delay has since been
+removed (section 5).
 
-The seven faults found are listed in the table below. None has been fixed
-yet, and no existing bench, model or layout run shows any of them.
+The seven faults found are listed in the table below. AR-5 has since been
+fixed, and the others are open. When the review was made, no bench, model or
+layout run showed any of them.
 
-+--------+----------+----------------------------------------------------------+------------------------------------------+--------+----------+
-| ID     | Severity | Failing case                                             | Suggested fix                            | Fix    | Covered  |
-|        |          |                                                          |                                          | status | by       |
-+========+==========+==========================================================+==========================================+========+==========+
-| AR-1   | high     | The receive buffer's link-side pins, 654 on M4 and 512   | Open a routing strip at the west end of  | open   | none yet |
-|        |          | on M6, are spread evenly over 112.55 to 151.55 um of its | the window row, for example by narrowing |        |          |
-|        |          | west edge. The window row starts 2.1 um from that edge   | its eight pin channels from 5.0 to 3.0   |        |          |
-|        |          | and spans 122.31 to 150.31 um, and the macros block M1   | um and starting the row 16 um from the   |        |          |
-|        |          | to M4, so 72% of these pins (about 837 nets) enter       | west edge. That strip gives about 770    |        |          |
-|        |          | beside a macro. They can leave that 2.2 um strip only    | vertical M3 and M5 tracks, and each pair |        |          |
-|        |          | eastward on M6 over the macro (437 tracks in 28 um) or   | keeps about 480 M3 and M5 tracks for its |        |          |
-|        |          | along the strip on M3 and M5 (106 vertical tracks, each  | 290 nets.                                |        |          |
-|        |          | usable once southward and once northward). That gives at |                                          |        |          |
-|        |          | most 649 exits for 837 nets before any supply strap is   |                                          |        |          |
-|        |          | counted, so at least 188 nets cannot be routed.          |                                          |        |          |
-+--------+----------+----------------------------------------------------------+------------------------------------------+--------+----------+
-| AR-2   | medium   | Section 14.2 of the specification sizes the south band   | Size both bands from the tracks left     | open   | none yet |
-|        |          | for the 792 nets of the x16 gather at 75% of the raw M4  | between the stacks, about 29 per um. The |        |          |
-|        |          | and M6 tracks, 29 um needed against 29.16 um built. The  | south band then needs about 36.3 um west |        |          |
-|        |          | top's grid joins each of the band's M2 rails (about 105, | of the receive buffer and the north band |        |          |
-|        |          | one every 0.27 um) to the M7 straps of its net every     | about 47.7 um, which fit if the engine   |        |          |
-|        |          | 10.8 um, and every such via stack puts pads on the M4    | row is raised by 7.29 um (27 rows).      |        |          |
-|        |          | and M6 tracks at its rail's height. With one M4 and one  | Under the receive buffer the south band  |        |          |
-|        |          | M6 track lost per rail, the band keeps 502 of 607 M4 and | carries only lanes 0 to 3 and can stay   |        |          |
-|        |          | 350 of 455 M6 tracks, 852 in all, and the gather takes   | as built.                                |        |          |
-|        |          | 93% of them. The north band keeps about 1,740 tracks for |                                          |        |          |
-|        |          | 1,040 nets (60%).                                        |                                          |        |          |
-+--------+----------+----------------------------------------------------------+------------------------------------------+--------+----------+
-| AR-3   | medium   | The read counts cross from the fabric clock to the link  | Bound the fabric-to-link crossings by    | open   | none yet |
-|        |          | clock under a 1,000 ps bound, but a count can step every | 909 ps, the period at which a read count |        |          |
-|        |          | 909 ps, so two steps can be in flight at once. A bank    | can step, and state that reason in       |        |          |
-|        |          | queue's count goes 1, 2, 3 at fabric edges 0 and 909 ps  | section 11 of the specification and in   |        |          |
-|        |          | (Gray 0000_0001, 0000_0011, 0000_0010). Within the       | the receive buffer's constraints.        |        |          |
-|        |          | bound, bit 1 arrives at 990 ps and bit 0 clears at 969   |                                          |        |          |
-|        |          | ps, so a link edge at 980 ps captures 0000_0000, which   |                                          |        |          |
-|        |          | is count 0. The three-bit difference from the previous   |                                          |        |          |
-|        |          | sample (1) is 7, and the next sample (3) adds 3, so 10   |                                          |        |          |
-|        |          | credits are released for 2 reads and the transmitter can |                                          |        |          |
-|        |          | overrun the queue. The constraints give one receiving    |                                          |        |          |
-|        |          | period as the reason, which is short enough only for the |                                          |        |          |
-|        |          | link-to-fabric direction.                                |                                          |        |          |
-+--------+----------+----------------------------------------------------------+------------------------------------------+--------+----------+
-| AR-4   | medium   | The top's constraints, the only ones written for the top | Carry the receive buffer's crossing      | open   | none yet |
-|        |          | level, bound between the clocks just the reset pins and  | bounds and hold exclusions into the      |        |          |
-|        |          | the configuration fields. Flat timing across both levels | top's constraints by clock pair (909 ps  |        |          |
-|        |          | with them times the receive buffer's own crossings (24   | each way after AR-3), so that flat       |        |          |
-|        |          | write counts and 24 read counts of 8 bits, the           | timing applies the same exceptions as    |        |          |
-|        |          | link-reset status, flush_active and the counter          | the partition.                           |        |          |
-|        |          | handshake, about 440 endpoints) as synchronous paths.    |                                          |        |          |
-|        |          | With periods of 1,000 and 909 ps the nearest launch and  |                                          |        |          |
-|        |          | capture edges are 1 ps apart (fabric edge at 9,999 ps,   |                                          |        |          |
-|        |          | link edge at 10,000 ps), so every one of them fails      |                                          |        |          |
-|        |          | setup by its clock-to-output and setup time plus the 30  |                                          |        |          |
-|        |          | ps uncertainty.                                          |                                          |        |          |
-+--------+----------+----------------------------------------------------------+------------------------------------------+--------+----------+
-| AR-5   | low      | A fabric reset returns WIDTH, REPLAY_THRESHOLD and       | Keep the three fields through a fabric   | open   | none yet |
-|        |          | QSPLIT to their defaults in the same fabric edge that    | reset and load their defaults only once  |        |          |
-|        |          | clears LINK_ENABLE, while the link domain runs on for up | STATUS.LINK_IN_RESET has been seen, as   |        |          |
-|        |          | to three link cycles until its reset synchronizer acts.  | the read counts are kept.                |        |          |
-|        |          | With two x8 links running, WIDTH goes from 01 to 10      |                                          |        |          |
-|        |          | under running logic. The engines' pin registers can      |                                          |        |          |
-|        |          | capture 00 or 11 for a cycle, which is the case of SR-5, |                                          |        |          |
-|        |          | and the credit release, now decoding x16, sums the slots |                                          |        |          |
-|        |          | drained from link 1's banks 4 to 7 into link 0's         |                                          |        |          |
-|        |          | tx_credit_count until the reset lands. The fields are    |                                          |        |          |
-|        |          | timed as static (1,000 ps, no hold check), which holds   |                                          |        |          |
-|        |          | only while the link domain is in reset.                  |                                          |        |          |
-+--------+----------+----------------------------------------------------------+------------------------------------------+--------+----------+
-| AR-6   | medium   | Section 16 of the specification gives the top 12 own     | Stitch 11 link-clock chains and the      | open   | none yet |
-|        |          | chains on scan ports 80 to 91, about 600 flops each. The | fabric-clock chain on ports 80 to 91,    |        |          |
-|        |          | top's placement hook stitches 7 link-clock chains and 1  | constrain all 92 ports, and set the      |        |          |
-|        |          | fabric-clock chain on ports 80 to 87, the top's          | floorplan check to 11 and 1. Otherwise   |        |          |
-|        |          | constraints time ports 0 to 87 only, and the floorplan   | declare 88 chains and correct the        |        |          |
-|        |          | check expects 7 and 1. Ports 88 to 91 carry no chain     | specification.                           |        |          |
-|        |          | (scan_out tied low), so a shift simulation through every |                                          |        |          |
-|        |          | one of the 92 chains fails on four of them, and the      |                                          |        |          |
-|        |          | top's 6,515 link-clock flops sit about 931 to a chain.   |                                          |        |          |
-+--------+----------+----------------------------------------------------------+------------------------------------------+--------+----------+
-| AR-7   | medium   | Section 14.8 of the specification gives the receive      | Synthesize the receive buffer with the   | open   | none yet |
-|        |          | buffer's first synthesis as 39,890 cells and 10,375      | flow's settings at the current RTL, keep |        |          |
-|        |          | flops from an untimed RVT mapping that has no run        | the run record, and use its figure in    |        |          |
-|        |          | record. Run ``first_synthesis``, with the flow's         | section 14.8. Carry each level above its |        |          |
-|        |          | settings, gave 64,060 cells and 11,541 flops, and 58,884 | ceiling in signoff/pending with its      |        |          |
-|        |          | cells without buffers, 1.64 times the 36,000 ceiling and | figure and cause.                        |        |          |
-|        |          | above the 1.5 times that the size check allows. The      |                                          |        |          |
-|        |          | later removal of the 1,024-flop read-data register and   |                                          |        |          |
-|        |          | 72 credit-release flops explains the flops but not       |                                          |        |          |
-|        |          | 24,000 cells. Both partitions stand above their ceilings |                                          |        |          |
-|        |          | (47,876 against 44,000 and at least 39,890 against       |                                          |        |          |
-|        |          | 36,000), and the plan does not say how the misses are    |                                          |        |          |
-|        |          | carried.                                                 |                                          |        |          |
-+--------+----------+----------------------------------------------------------+------------------------------------------+--------+----------+
++--------+----------+----------------------------------------------------------+------------------------------------------+------------+--------------------------------+
+| ID     | Severity | Failing case                                             | Suggested fix                            | Fix status | Covered by                     |
++========+==========+==========================================================+==========================================+============+================================+
+| AR-1   | high     | The receive buffer's link-side pins, 654 on M4 and 512   | Open a routing strip at the west end of  | open       | none yet                       |
+|        |          | on M6, are spread evenly over 112.55 to 151.55 um of its | the window row, for example by narrowing |            |                                |
+|        |          | west edge. The window row starts 2.1 um from that edge   | its eight pin channels from 5.0 to 3.0   |            |                                |
+|        |          | and spans 122.31 to 150.31 um, and the macros block M1   | um and starting the row 16 um from the   |            |                                |
+|        |          | to M4, so 72% of these pins (about 837 nets) enter       | west edge. That strip gives about 770    |            |                                |
+|        |          | beside a macro. They can leave that 2.2 um strip only    | vertical M3 and M5 tracks, and each pair |            |                                |
+|        |          | eastward on M6 over the macro (437 tracks in 28 um) or   | keeps about 480 M3 and M5 tracks for its |            |                                |
+|        |          | along the strip on M3 and M5 (106 vertical tracks, each  | 290 nets.                                |            |                                |
+|        |          | usable once southward and once northward). That gives at |                                          |            |                                |
+|        |          | most 649 exits for 837 nets before any supply strap is   |                                          |            |                                |
+|        |          | counted, so at least 188 nets cannot be routed.          |                                          |            |                                |
++--------+----------+----------------------------------------------------------+------------------------------------------+------------+--------------------------------+
+| AR-2   | medium   | Section 14.2 of the specification sizes the south band   | Size both bands from the tracks left     | open       | none yet                       |
+|        |          | for the 792 nets of the x16 gather at 75% of the raw M4  | between the stacks, about 29 per um. The |            |                                |
+|        |          | and M6 tracks, 29 um needed against 29.16 um built. The  | south band then needs about 36.3 um west |            |                                |
+|        |          | top's grid joins each of the band's M2 rails (about 105, | of the receive buffer and the north band |            |                                |
+|        |          | one every 0.27 um) to the M7 straps of its net every     | about 47.7 um, which fit if the engine   |            |                                |
+|        |          | 10.8 um, and every such via stack puts pads on the M4    | row is raised by 7.29 um (27 rows).      |            |                                |
+|        |          | and M6 tracks at its rail's height. With one M4 and one  | Under the receive buffer the south band  |            |                                |
+|        |          | M6 track lost per rail, the band keeps 502 of 607 M4 and | carries only lanes 0 to 3 and can stay   |            |                                |
+|        |          | 350 of 455 M6 tracks, 852 in all, and the gather takes   | as built.                                |            |                                |
+|        |          | 93% of them. The north band keeps about 1,740 tracks for |                                          |            |                                |
+|        |          | 1,040 nets (60%).                                        |                                          |            |                                |
++--------+----------+----------------------------------------------------------+------------------------------------------+------------+--------------------------------+
+| AR-3   | medium   | The read counts cross from the fabric clock to the link  | Bound the fabric-to-link crossings by    | open       | none yet                       |
+|        |          | clock under a 1,000 ps bound, but a count can step every | 909 ps, the period at which a read count |            |                                |
+|        |          | 909 ps, so two steps can be in flight at once. A bank    | can step, and state that reason in       |            |                                |
+|        |          | queue's count goes 1, 2, 3 at fabric edges 0 and 909 ps  | section 11 of the specification and in   |            |                                |
+|        |          | (Gray 0000_0001, 0000_0011, 0000_0010). Within the       | the receive buffer's constraints.        |            |                                |
+|        |          | bound, bit 1 arrives at 990 ps and bit 0 clears at 969   |                                          |            |                                |
+|        |          | ps, so a link edge at 980 ps captures 0000_0000, which   |                                          |            |                                |
+|        |          | is count 0. The three-bit difference from the previous   |                                          |            |                                |
+|        |          | sample (1) is 7, and the next sample (3) adds 3, so 10   |                                          |            |                                |
+|        |          | credits are released for 2 reads and the transmitter can |                                          |            |                                |
+|        |          | overrun the queue. The constraints give one receiving    |                                          |            |                                |
+|        |          | period as the reason, which is short enough only for the |                                          |            |                                |
+|        |          | link-to-fabric direction.                                |                                          |            |                                |
++--------+----------+----------------------------------------------------------+------------------------------------------+------------+--------------------------------+
+| AR-4   | medium   | The top's constraints, the only ones written for the top | Carry the receive buffer's crossing      | open       | none yet                       |
+|        |          | level, bound between the clocks just the reset pins and  | bounds and hold exclusions into the      |            |                                |
+|        |          | the configuration fields. Flat timing across both levels | top's constraints by clock pair (909 ps  |            |                                |
+|        |          | with them times the receive buffer's own crossings (24   | each way after AR-3), so that flat       |            |                                |
+|        |          | write counts and 24 read counts of 8 bits, the           | timing applies the same exceptions as    |            |                                |
+|        |          | link-reset status, flush_active and the counter          | the partition.                           |            |                                |
+|        |          | handshake, about 440 endpoints) as synchronous paths.    |                                          |            |                                |
+|        |          | With periods of 1,000 and 909 ps the nearest launch and  |                                          |            |                                |
+|        |          | capture edges are 1 ps apart (fabric edge at 9,999 ps,   |                                          |            |                                |
+|        |          | link edge at 10,000 ps), so every one of them fails      |                                          |            |                                |
+|        |          | setup by its clock-to-output and setup time plus the 30  |                                          |            |                                |
+|        |          | ps uncertainty.                                          |                                          |            |                                |
++--------+----------+----------------------------------------------------------+------------------------------------------+------------+--------------------------------+
+| AR-5   | low      | A fabric reset returns WIDTH, REPLAY_THRESHOLD and       | Keep the three fields through a fabric   | fixed in   | ``+test=fabric_reset`` and     |
+|        |          | QSPLIT to their defaults in the same fabric edge that    | reset and load their defaults only once  | dfb33fd    | ``+test=registers`` pass on    |
+|        |          | clears LINK_ENABLE, while the link domain runs on for up | STATUS.LINK_IN_RESET has been seen, as   |            | the RTL at bcb84ec. Neither    |
+|        |          | to three link cycles until its reset synchronizer acts.  | the read counts are kept.                |            | changes a field value across a |
+|        |          | With two x8 links running, WIDTH goes from 01 to 10      |                                          |            | fabric reset in x8 traffic, so |
+|        |          | under running logic. The engines' pin registers can      |                                          |            | the failing case itself is not |
+|        |          | capture 00 or 11 for a cycle, which is the case of SR-5, |                                          |            | run                            |
+|        |          | and the credit release, now decoding x16, sums the slots |                                          |            |                                |
+|        |          | drained from link 1's banks 4 to 7 into link 0's         |                                          |            |                                |
+|        |          | tx_credit_count until the reset lands. The fields are    |                                          |            |                                |
+|        |          | timed as static (1,000 ps, no hold check), which holds   |                                          |            |                                |
+|        |          | only while the link domain is in reset.                  |                                          |            |                                |
++--------+----------+----------------------------------------------------------+------------------------------------------+------------+--------------------------------+
+| AR-6   | medium   | Section 16 of the specification gives the top 12 own     | Stitch 11 link-clock chains and the      | open       | none yet                       |
+|        |          | chains on scan ports 80 to 91, about 600 flops each. The | fabric-clock chain on ports 80 to 91,    |            |                                |
+|        |          | top's placement hook stitches 7 link-clock chains and 1  | constrain all 92 ports, and set the      |            |                                |
+|        |          | fabric-clock chain on ports 80 to 87, the top's          | floorplan check to 11 and 1. Otherwise   |            |                                |
+|        |          | constraints time ports 0 to 87 only, and the floorplan   | declare 88 chains and correct the        |            |                                |
+|        |          | check expects 7 and 1. Ports 88 to 91 carry no chain     | specification.                           |            |                                |
+|        |          | (scan_out tied low), so a shift simulation through every |                                          |            |                                |
+|        |          | one of the 92 chains fails on four of them, and the      |                                          |            |                                |
+|        |          | top's 6,515 link-clock flops sit about 931 to a chain.   |                                          |            |                                |
++--------+----------+----------------------------------------------------------+------------------------------------------+------------+--------------------------------+
+| AR-7   | medium   | Section 14.8 of the specification gives the receive      | Synthesize the receive buffer with the   | open       | none yet                       |
+|        |          | buffer's first synthesis as 39,890 cells and 10,375      | flow's settings at the current RTL, keep |            |                                |
+|        |          | flops from an untimed RVT mapping that has no run        | the run record, and use its figure in    |            |                                |
+|        |          | record. Run ``first_synthesis``, with the flow's         | section 14.8. Carry each level above its |            |                                |
+|        |          | settings, gave 64,060 cells and 11,541 flops, and 58,884 | ceiling in signoff/pending with its      |            |                                |
+|        |          | cells without buffers, 1.64 times the 36,000 ceiling and | figure and cause.                        |            |                                |
+|        |          | above the 1.5 times that the size check allows. The      |                                          |            |                                |
+|        |          | later removal of the 1,024-flop read-data register and   |                                          |            |                                |
+|        |          | 72 credit-release flops explains the flops but not       |                                          |            |                                |
+|        |          | 24,000 cells. Both partitions stand above their ceilings |                                          |            |                                |
+|        |          | (47,876 against 44,000 and at least 39,890 against       |                                          |            |                                |
+|        |          | 36,000), and the plan does not say how the misses are    |                                          |            |                                |
+|        |          | carried.                                                 |                                          |            |                                |
++--------+----------+----------------------------------------------------------+------------------------------------------+------------+--------------------------------+
+
+5 Changes since the review of the departures
+============================================
+
+The RTL changed after the review of section 4 in the points listed below. The
+specification describes each of them. They have not been reviewed in the way
+of sections 1 to 4.
+
+================================  ==========  ========================================
+Change                            Commit      Specification
+================================  ==========  ========================================
+credit release restarted on the   3709c1d     section 12.2, fix of protocol-model
+read side's link-reset echo,                  finding 9 with a one-cycle hold on the
+watch delay removed                           echo
+configuration fields kept         dfb33fd     section 12.3, fix of AR-5
+through a fabric reset, lock
+opened on the link-reset status
+crossbar credit return joins the  79139e8     section 10.3, credit round trip of 5
+read limit in the cycle after it              fabric cycles
+arrives
+QSPLIT refusal rule checked as a  d374275     section 12.3
+carry out of seven bits
+================================  ==========  ========================================
+
+The twelve bench runs pass on the RTL at commit bcb84ec, which includes all
+four changes. The flush as now built has not been model-checked (specification,
+section 12.2).
