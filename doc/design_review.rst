@@ -315,3 +315,27 @@ carry out of seven bits
 The twelve bench runs pass on the RTL at commit bcb84ec, which includes all
 four changes. The flush as now built has not been model-checked (specification,
 section 12.2).
+
+6 Cases found while integrating
+===============================
+
+The case below was found by working the crossbar's message counting through
+the classifier's queue order. Nothing was run to show it, because the bench's
+crossbar model takes message boundaries from its own records of the slots it
+expects.
+
++--------+----------+----------------------------------------------------------+------------------------------------------+------------+--------------------------------+
+| ID     | Severity | Failing case                                             | Suggested fix                            | Status     | Covering test or run           |
++========+==========+==========================================================+==========================================+============+================================+
+| AR-8   | high     | A request-with-data header in slot 13 owes four data     | Write an owed run ahead of a slot-0      | open       | none yet                       |
+|        |          | slots, and slot 14 carries the first. The next flit has  | request-with-data header in the queue    |            |                                |
+|        |          | another request-with-data header in slot 0, so slots 1   | (the classifier holds slot 0's queue     |            |                                |
+|        |          | to 3 carry the old line's three remaining data slots and | position until the owed slots of the     |            |                                |
+|        |          | slots 4 to 7 the new line. The classifier files them all | same beat are placed), or mark header    |            |                                |
+|        |          | correctly as RWD (SR-1), but the RWD queue then holds    | slots on the crossbar port. Add a        |            |                                |
+|        |          | header, data, header, data, data, data, data, data,      | crossbar model that finds boundaries by  |            |                                |
+|        |          | data, data in slot order. A crossbar that counts four    | counting alone.                          |            |                                |
+|        |          | data slots after each header, as the port's format       |                                          |            |                                |
+|        |          | requires, takes the second header as data and loses      |                                          |            |                                |
+|        |          | every later message boundary of that link.               |                                          |            |                                |
++--------+----------+----------------------------------------------------------+------------------------------------------+------------+--------------------------------+
