@@ -21,6 +21,7 @@ flit_engine_place_1        d31950c   placement        -120.2      -372,530    +1
 rx_buffer_floorplan_1      a1f9287   floorplan        --          --          --          --          --     --
 flit_engine_place_2        ffd4d86   placement        +13.3       0           +14.7       0 (grt)     --     8,233 (53%)
 rx_buffer_floorplan_2      2342626   floorplan        --          --          --          --          --     --
+rx_buffer_place_1          2342626   placement        -184.9      -171,733    -13.4       20.3% (gp)  --     17,645 (62%)
 =========================  ========  ===============  ==========  ==========  ==========  ==========  =====  ===================
 
 Overflow marked (gp) is global placement's own estimate of the routing

@@ -96,9 +96,8 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
     set box [$inst getBBox]
-    set halo [$inst getHalo]
-    set grow [expr {$halo eq "NULL" ? 0 : [$halo xMin]}]
-    set free [expr {$free - double([$box dx] + 2 * $grow) * ([$box dy] + 2 * $grow)}]
+    set grow [expr {[dict exists $target halo] ? [ord::microns_to_dbu [dict get $target halo]] : 0}]
+    set free [expr {$free - double([$box getDX] + 2 * $grow) * ([$box getDY] + 2 * $grow)}]
   } elseif {[$master getType] ne "CORE_WELLTAP" && ![$master isFiller]} {
     set cells [expr {$cells + double([$master getWidth]) * [$master getHeight]}]
   }
@@ -197,32 +196,38 @@ if {[dict exists $target macro_rows]} {
     }
   }
 
+  # The keep-out is the rows' halo around each macro: no cell, tap included,
+  # may lie within it
   set halo_target [ord::microns_to_dbu [dict get $target halo]]
+  set keep_outs {}
   foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-      continue
-    }
-    set halo [$inst getHalo]
-    if {$halo eq "NULL" || [$halo xMin] < $halo_target || [$halo yMin] < $halo_target} {
-      fail "macro [$inst getName] has no [dict get $target halo] um keep-out"
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend keep_outs [list [$inst getName] [expr {[$box xMin] - $halo_target}] [expr {[$box yMin] - $halo_target}] \
+        [expr {[$box xMax] + $halo_target}] [expr {[$box yMax] + $halo_target}]]
     }
   }
+  set intruders 0
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] eq "CORE_WELLTAP"} {
+    if {[[$inst getMaster] isBlock]} {
       continue
     }
     set box [$inst getBBox]
-    foreach macro [$block getInsts] {
-      if {![[$macro getMaster] isBlock]} {
-        continue
-      }
-      set keep [$macro getBBox]
-      set out [expr {[$box xMax] <= [$keep xMin] - $halo_target || [$box xMin] >= [$keep xMax] + $halo_target
-        || [$box yMax] <= [$keep yMin] - $halo_target || [$box yMin] >= [$keep yMax] + $halo_target}]
-      if {!$out} {
-        fail "[$inst getName] lies in the keep-out of [$macro getName]"
+    set x0 [$box xMin]
+    set y0 [$box yMin]
+    set x1 [$box xMax]
+    set y1 [$box yMax]
+    foreach keep $keep_outs {
+      lassign $keep macro kx0 ky0 kx1 ky1
+      if {$x1 > $kx0 && $x0 < $kx1 && $y1 > $ky0 && $y0 < $ky1} {
+        if {[incr intruders] <= 5} {
+          fail "[$inst getName] lies in the keep-out of $macro"
+        }
       }
     }
+  }
+  if {$intruders > 5} {
+    fail "[expr {$intruders - 5}] more cells lie in macro keep-outs"
   }
 }
 
@@ -263,7 +268,9 @@ proc next_flops {net} {
     set master [[$inst getMaster] getName]
     set pin [[$term getMTerm] getName]
     if {[[$inst getMaster] isBlock]} {
-      lappend found [list block $inst]
+      if {[string match scan_in* $pin]} {
+        lappend found [list block $inst]
+      }
     } elseif {[string match SDFH* $master] && $pin eq "SI"} {
       lappend found [list flop $inst]
     } elseif {[regexp {^(BUF|INV|HB)} $master]} {

@@ -26,7 +26,8 @@ export SDC_FILE = constraints/kamenz_rxp.sdc
 # Partitions are black boxes in synthesis, so that the top synthesizes
 # before they are placed. From the floorplan on they are read by their
 # placed abstracts, one timing view a corner.
-export SYNTH_BLACKBOXES = flit_engine rx_buffer
+export SYNTH_BLACKBOXES       = flit_engine rx_buffer
+export SYNTH_CANONICALIZE_TCL = flow/kamenz_rxp/blackboxes.tcl
 engine_results = build/flow/flit_engine/results/asap7/flit_engine/base
 buffer_results = build/flow/rx_buffer/results/asap7/rx_buffer/base
 engine_views   = $(wildcard $(engine_results)/flit_engine.lef)

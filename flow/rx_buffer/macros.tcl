@@ -15,7 +15,8 @@ set core_north [ord::dbu_to_microns [$core yMax]]
 set site_width 0.054
 set row_height 0.27
 
-# Keep-out around every macro, and the channels between them
+# Keep-out around every macro, which the rows' halo enforces, and the
+# channels between them
 set halo 1.0
 set pin_channel 5.0
 set back_gap 2.0
@@ -55,7 +56,6 @@ proc place_macro_row {master_name edge} {
   foreach name $insts {
     set orientation [expr {$index % 2 ? "R0" : "MY"}]
     place_macro -macro_name $name -location [list [snap $x $core_west $site_width] $y] -orientation $orientation
-    set_macro_halo -macro_name $name -halo [list $halo $halo $halo $halo]
     set x [expr {$x + $width + ($index % 2 ? $back_gap : $pin_channel)}]
     incr index
   }
