@@ -22,39 +22,10 @@ flow_orfs    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # Restart points
 # ----------------------------------------------------------------------------
 
-# Each entry names a stage's database and the hooks it was made with. A
-# hook newer than the database removes it, and the flow restarts there.
-# The dollars are doubled twice, because the rules pass through eval.
-flit_engine_hooks = \
-  2_1_floorplan:flow/flit_engine/config.mk,flow/scripts/pins.tcl,flow/flit_engine/pins.tcl,flow/scripts/scan_swap.tcl \
-  2_4_floorplan_pdn:flow/scripts/partition_pdn.tcl,flow/scripts/check_grid.tcl \
-  3_3_place_gp:flow/flit_engine/post_place.tcl,flow/scripts/scan_stitch.tcl,flow/flit_engine/spares.tcl \
-  3_5_place_dp:flow/scripts/supplies.tcl
-
-rx_buffer_hooks = \
-  2_1_floorplan:flow/rx_buffer/config.mk,flow/scripts/pins.tcl,flow/rx_buffer/pins.tcl,flow/scripts/scan_swap.tcl \
-  2_2_floorplan_macro:flow/rx_buffer/macros.tcl \
-  2_4_floorplan_pdn:flow/scripts/partition_pdn.tcl,flow/scripts/check_grid.tcl \
-  3_3_place_gp:flow/rx_buffer/post_place.tcl,flow/scripts/scan_stitch.tcl \
-  3_5_place_dp:flow/scripts/supplies.tcl
-
-kamenz_rxp_hooks = \
-  2_1_floorplan:flow/kamenz_rxp/config.mk,flow/scripts/pins.tcl,flow/kamenz_rxp/pins.tcl,flow/scripts/scan_swap.tcl \
-  2_2_floorplan_macro:flow/kamenz_rxp/macros.tcl \
-  2_4_floorplan_pdn:flow/kamenz_rxp/pdn.tcl,flow/scripts/check_grid.tcl \
-  3_3_place_gp:flow/kamenz_rxp/post_place.tcl,flow/scripts/scan_stitch.tcl \
-  3_5_place_dp:flow/scripts/supplies.tcl
-
-define flow_restart
-	@for entry in $($(1)_hooks); do \
-	  stage=$$$${entry%%:*}; \
-	  database=$(call flow_results,$(1))/$$$$stage.odb; \
-	  if [ -f $$$$database ] && [ -n "$$$$(find $$$$(echo $$$${entry#*:} | tr , ' ') -newer $$$$database)" ]; then \
-	    echo "flow: $(1) restarts at $$$$stage"; \
-	    rm -f $$$$database; \
-	  fi; \
-	done
-endef
+# A stage is redone when the content of its inputs changed since it was
+# built, whatever their dates: a fresh checkout keeps every result whose
+# RTL, constraints and hooks are unchanged.
+flow_stamps = python3 flow/scripts/stage_stamps.py
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -67,15 +38,18 @@ define flow_level
 # Synthesis stops at the netlist, because the top's partitions have no
 # views until they are placed
 synth-$(1):
-	$(call flow_restart,$(1))
+	$(flow_stamps) check $(1)
 	$(call flow_orfs,$(1)) $(call flow_results,$(1))/1_2_yosys.v
+	$(flow_stamps) record $(1) synth
 	@grep -A3 "Number of cells" $(call flow_reports,$(1))/synth_stat.txt | head -4
 
 floorplan-$(1): synth-$(1) $(flow_$(1)_needs)
 	$(call flow_orfs,$(1)) floorplan
+	$(flow_stamps) record $(1) floorplan
 
 place-$(1): floorplan-$(1)
 	$(call flow_orfs,$(1)) place
+	$(flow_stamps) record $(1) place
 
 grt-$(1): place-$(1)
 	$(call flow_orfs,$(1)) grt
