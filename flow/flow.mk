@@ -58,6 +58,7 @@ grt-$(1): place-$(1)
 abstract-$(1): place-$(1)
 	$(call flow_orfs,$(1)) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=slow
 	$(call flow_orfs,$(1)) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=fast
+	$(call flow_orfs,$(1)) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=typical
 
 # Constraints, placement and supplies, in the flow's mode and both of the
 # specification's modes

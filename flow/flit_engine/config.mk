@@ -77,5 +77,6 @@ export FLOW_SDC               = constraints/flit_engine.sdc
 # ----------------------------------------------------------------------------
 
 export CORNERS        = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+export SLOW_LIB_FILES    = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES    = $(BC_NLDM_LIB_FILES)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)

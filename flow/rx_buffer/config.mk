@@ -83,5 +83,6 @@ export FLOW_SDC               = constraints/rx_buffer.sdc
 # ----------------------------------------------------------------------------
 
 export CORNERS        = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(macro_timing)
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(macro_timing)
+export SLOW_LIB_FILES    = $(WC_NLDM_LIB_FILES) $(macro_timing)
+export FAST_LIB_FILES    = $(BC_NLDM_LIB_FILES) $(macro_timing)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(macro_timing)
