@@ -304,6 +304,13 @@ module kamenz_rxp_tb;
   int     seen_duplicate;
   int     seen_idle;
   int     seen_nop;
+  int     nop_credit_reports;
+  int     credit_reports  [4];
+  int     rwd_headers_seen[4];
+  int     rwd_data_seen   [4];
+  int     bad_repeat_uid  [$];
+  int     reset_mid_message;
+  int     flushed_partial;
 
   function automatic void set_profile(int link);
     mix_request[link]    = 30;
@@ -348,6 +355,7 @@ module kamenz_rxp_tb;
     expected_credit[link].delete();
     observed_naks[link]    = 0;
     observed_replays[link] = 0;
+    credit_reports[link]   = 0;
     for (int e = 0; e < EVENTS; e++)
       expected_events[link][e] = 0;
     for (int c = 0; c < 3; c++) begin
@@ -367,6 +375,8 @@ module kamenz_rxp_tb;
       flush_needed[link] = 1;
       flush_seen[link]   = 0;
     end
+    if (partial_owed[link] > 0)
+      reset_mid_message++;
     down_cycle[link] = link_cycle;
     reset_partner(link);
   endfunction
@@ -734,8 +744,11 @@ module kamenz_rxp_tb;
       arrivals_at_failure = good_arrivals;
 
     if (verdict_bad(verdict) && copy.abs >= 0 && copy.abs > ack_abs[link] + 1 &&
-        arrived_good[link].exists(copy.abs))
+        arrived_good[link].exists(copy.abs)) begin
       seen_bad_repeat++;
+      if (copy.uid >= 0 && slots_left.exists(copy.uid) && slots_left[copy.uid] > 0)
+        bad_repeat_uid.push_back(copy.uid);
+    end
     tracker[link].step(verdict_bad(verdict), flit_type(corrected), flit_seq(corrected));
     case (tracker[link].result)
       TRACK_HELD:      seen_held++;
@@ -884,6 +897,10 @@ module kamenz_rxp_tb;
       fail($sformatf("link %0d reported the credit return of sequence %0d twice", link,
                      (key & 20'hFFFFF) % 1024));
     credit_reported[link][key] = 1;
+    credit_reports[link]++;
+    if (sent_flit[link].exists(key & 20'hFFFFF) &&
+        flit_type(sent_flit[link][key & 20'hFFFFF]) == FLIT_NOP)
+      nop_credit_reports++;
     if (!arrived_good[link].exists(key & 20'hFFFFF))
       fail($sformatf("link %0d reported a credit return before the flit arrived good", link));
     if (tracker[link].exact) begin
@@ -896,7 +913,7 @@ module kamenz_rxp_tb;
     for (int c = 0; c < 3; c++) begin
       credits[link][c]  += int'(counts[4*c +: 4]);
       returned[link][c] += int'(counts[4*c +: 4]);
-      if (returned[link][c] > delivered[link][c] + 16)
+      if (returned[link][c] > delivered[link][c])
         fail($sformatf("link %0d class %0d freed %0d credits with %0d slots drained", link, c,
                        returned[link][c], delivered[link][c]));
       if (credits[link][c] > queue_capacity(c))
@@ -1010,6 +1027,7 @@ module kamenz_rxp_tb;
   int   fabric_reset_left;
   int   fabric_release_count;
   bit   fabric_in_reset;
+  bit   fabric_reset_pending;
   int   fabric_reset_age;
   event fabric_reset_released;
 
@@ -1036,8 +1054,26 @@ module kamenz_rxp_tb;
       return;
     end
     head = expected_queue[link][class_index].pop_front();
-    if (head.epoch == epoch[link])
+
+    // Slot 0 is a header of its own format, whatever data is owed
+    if (data[39:32] == 8'd0 && class_index != int'(data[1:0]) - 1)
+      fail($sformatf("link %0d slot 0 of flit %0d delivered in class %0d, its format is %0d", link,
+                     data[31:8], class_index, data[1:0]));
+
+    // A reset link sends nothing new until the crossbar has seen its flush
+    if (head.epoch == epoch[link] && flush_needed[link] && !flush_seen[link])
+      fail($sformatf("link %0d slot of flit %0d sent after a link reset before any flush", link,
+                     data[31:8]));
+
+    if (head.epoch == epoch[link]) begin
       delivered[link][class_index]++;
+      if (class_index == int'(CLASS_RWD)) begin
+        if (head.header)
+          rwd_headers_seen[link]++;
+        else
+          rwd_data_seen[link]++;
+      end
+    end
     if (class_index == int'(CLASS_RWD))
       track_message(link, head.header);
     slots_left[head.uid]--;
@@ -1087,6 +1123,7 @@ module kamenz_rxp_tb;
       fabric_reset_left     = fabric_reset_request;
       fabric_reset_request  = 0;
       fabric_in_reset       = 1;
+      fabric_reset_pending  = 1;
       fabric_reset_age      = 0;
       link_down_all();
     end else if (fabric_reset_left > 0) begin
@@ -1100,10 +1137,6 @@ module kamenz_rxp_tb;
       fabric_release_count--;
       if (fabric_release_count == 0) begin
         fabric_in_reset = 0;
-        for (int i = 0; i < 12; i++) begin
-          xbar_credit[i] = 0;
-          return_due[i]  = credit_grant;
-        end
         -> fabric_reset_released;
       end
     end
@@ -1137,11 +1170,23 @@ module kamenz_rxp_tb;
       match_slot(link, class_index, xbar_slot_data[128*lane +: 128]);
     end
 
+    // Credits restart only after the slots seen on the release edge, because
+    // a one-cycle reset acts on that edge and those slots used older credits
+    if (fabric_reset_pending && !fabric_in_reset) begin
+      fabric_reset_pending = 0;
+      for (int i = 0; i < 12; i++) begin
+        xbar_credit[i] = 0;
+        return_due[i]  = credit_grant;
+      end
+    end
+
     // Flush closes a link's port and ends its old epoch
     for (int l = 0; l < 4; l++)
       if (xbar_flush[l]) begin
         flush_seen[l] = 1;
         purge_epoch(l);
+        if (partial_owed[l] > 0)
+          flushed_partial++;
         partial_owed[l] = 0;
       end
 
@@ -1371,6 +1416,9 @@ module kamenz_rxp_tb;
           break;
         end
       end
+      if (credit_reports[link] != ack_abs[link] + 1)
+        fail($sformatf("%s: link %0d reported %0d credit returns for %0d flits accepted", what,
+                       link, credit_reports[link], ack_abs[link] + 1));
       if (partial_owed[link] != 0)
         fail($sformatf("%s: link %0d left a request with data %0d slots short at the crossbar", what,
                        link, partial_owed[link]));
@@ -1758,6 +1806,8 @@ module kamenz_rxp_tb;
         mix_response[link]  = 15;
         mix_empty[link]     = 20;
         rwd_slot0_owed[link] = 0;
+        rwd_headers_seen[link] = 0;
+        rwd_data_seen[link]    = 0;
         for (int slot = 0; slot < SLOTS_PER_FLIT; slot++)
           rwd_header_at[link][slot] = 0;
         flits_to_send[link] = (width == 2) ? 100 : 36;
@@ -1773,6 +1823,9 @@ module kamenz_rxp_tb;
         if (rwd_slot0_owed[link] == 0)
           fail($sformatf("rwd_cross: width %0d link %0d never had a header in slot 0 with data owed",
                          width, link));
+        if (rwd_data_seen[link] != RWD_DATA_SLOTS * rwd_headers_seen[link])
+          fail($sformatf("rwd_cross: width %0d link %0d delivered %0d data slots for %0d headers",
+                         width, link, rwd_data_seen[link], rwd_headers_seen[link]));
       end
       check_drained("rwd_cross");
       check_counters("rwd_cross");
@@ -1821,6 +1874,7 @@ module kamenz_rxp_tb;
   task automatic run_link_reset();
     logic [31:0] value;
     bit          read_done;
+    int          double_reset_gap [] = '{1, 3, 5, 7, 9, 11, 13, 16, 20, 24};
 
     enable_link(2, 6);
     set_all_profiles();
@@ -1863,6 +1917,30 @@ module kamenz_rxp_tb;
     credit_audit("link_reset");
     check_drained("link_reset");
     check_counters("link_reset");
+
+    // Two one-cycle link resets in traffic, the second a few fabric cycles
+    // after the first ends, so that it can meet the end of the first flush
+    set_all_profiles();
+    flits_to_send[0] = 3000;
+    foreach (double_reset_gap[i]) begin
+      wait_link_cycles(60);
+      @(posedge link_clk);
+      link_reset_request = 1;
+      wait (link_rst_n === 1'b0);
+      wait (link_rst_n === 1'b1);
+      repeat (double_reset_gap[i]) @(posedge fabric_clk);
+      @(posedge link_clk);
+      link_reset_request = 1;
+      @(link_reset_released);
+    end
+    flits_to_send[0] = 60;
+    drain(6000, "link_reset double");
+    if (reset_mid_message == 0 || flushed_partial == 0)
+      fail($sformatf("link_reset: no reset met a partial request with data (at reset %0d, at flush %0d)",
+                     reset_mid_message, flushed_partial));
+    check_flushes("link_reset double");
+    check_drained("link_reset double");
+    check_counters("link_reset double");
   endtask
 
   task automatic run_fabric_reset();
@@ -1899,6 +1977,38 @@ module kamenz_rxp_tb;
     credit_audit("fabric_reset");
     check_drained("fabric_reset");
     check_counters("fabric_reset");
+
+    // A one-cycle fabric reset leaves the link domain running for a few
+    // cycles, and field writes in that time must not reach it
+    disable_link();
+    ahb_write(REG_QSPLIT, 32'h0000_5010);
+    queue_rows[0] = 16;
+    queue_rows[1] = 80;
+    queue_rows[2] = CREDIT_DEPTH - 96;
+    enable_link(1, 6);
+    set_all_profiles();
+    for (int link = 0; link < link_count; link++)
+      flits_to_send[link] = 400;
+    wait_link_cycles(150);
+    fabric_reset_request = 1;
+    @(fabric_reset_released);
+    ahb_transfer(1'b1, REG_QSPLIT, 32'h0000_3030, 3'd2);
+    ahb_transfer(1'b0, REG_QSPLIT, 32'd0, 3'd2);
+    if (ahb_read_data[15:0] == 16'h3030)
+      fail("fabric_reset: QSPLIT write in the first cycle after a short fabric reset was taken");
+    repeat (20) @(posedge fabric_clk);
+    expect_register(REG_CTRL, 32'h0000_3F07, 32'h0000_0604, "fabric_reset CTRL default after the short reset");
+    expect_register(REG_QSPLIT, 32'h0000_FFFF, 32'h0000_4020, "fabric_reset QSPLIT default after the short reset");
+    queue_rows[0] = 32;
+    queue_rows[1] = 64;
+    queue_rows[2] = CREDIT_DEPTH - 96;
+    enable_link(2, 6);
+    set_all_profiles();
+    flits_to_send[0] = 60;
+    drain(6000, "fabric_reset short");
+    check_flushes("fabric_reset short");
+    check_drained("fabric_reset short");
+    check_counters("fabric_reset short");
   endtask
 
   // Hold every class and send more: a queue with slots still waiting must
@@ -2010,6 +2120,22 @@ module kamenz_rxp_tb;
     check_drained("registers x16");
     check_counters("registers x16");
 
+    // Fields written with LINK_ENABLE cleared, and a split written before
+    // the link domain enters reset, are both ignored
+    @(posedge fabric_clk);
+    ahb_transfer(1'b1, REG_CTRL, ctrl_value(1'b0, 0, 30), 3'd2);
+    ahb_transfer(1'b1, REG_QSPLIT, 32'h0000_3030, 3'd2);
+    ahb_transfer(1'b0, REG_STATUS, 32'd0, 3'd2);
+    if (ahb_read_data[0] !== 1'b0)
+      fail("registers: the link domain was seen in reset before the split write ended");
+    expect_register(REG_CTRL, 32'h0000_3F07, ctrl_value(1'b0, 2, 12), "CTRL fields with the enable cleared");
+    expect_register(REG_QSPLIT, 32'h0000_FFFF, 32'h0000_5010, "QSPLIT before the link domain is in reset");
+    @(posedge link_clk);
+    link_down_all();
+    wait_status(1'b1);
+    enable_link(2, 12);
+    expect_register(REG_QSPLIT, 32'h0000_FFFF, 32'h0000_5010, "QSPLIT after the link reset");
+
     // Width x16 to x8 to x4 through a link reset
     for (int width = 1; width >= 0; width--) begin
       disable_link();
@@ -2081,6 +2207,14 @@ module kamenz_rxp_tb;
     if (seen_bad_repeat == 0 || seen_held == 0 || seen_duplicate == 0 || seen_idle == 0 || seen_nop == 0)
       fail($sformatf("random: stimulus missed a case (bad repeats %0d, held %0d, duplicates %0d, idle %0d, NOP %0d)",
                      seen_bad_repeat, seen_held, seen_duplicate, seen_idle, seen_nop));
+    if (bad_repeat_uid.size() == 0)
+      fail("random: no bad copy of a stored payload flit arrived while it waited");
+    foreach (bad_repeat_uid[i])
+      if (slots_left[bad_repeat_uid[i]] != 0)
+        fail($sformatf("random: flit %0d lost %0d slots after a bad copy arrived while it was stored",
+                       bad_repeat_uid[i], slots_left[bad_repeat_uid[i]]));
+    if (nop_credit_reports == 0)
+      fail("random: no credit return of a NOP flit was reported");
     check_drained("random");
     check_counters("random");
   endtask
@@ -2117,6 +2251,9 @@ module kamenz_rxp_tb;
     seen_duplicate  = 0;
     seen_idle       = 0;
     seen_nop        = 0;
+    nop_credit_reports = 0;
+    reset_mid_message  = 0;
+    flushed_partial    = 0;
     for (int link = 0; link < 4; link++)
       partial_owed[link] = 0;
 
@@ -2150,6 +2287,7 @@ module kamenz_rxp_tb;
       release_on_link_reset[i] = 0;
     fabric_reset_request = 0;
     fabric_reset_left    = 0;
+    fabric_reset_pending = 0;
 
     scan_en           = 1'b0;
     test_mode         = 1'b0;
