@@ -57,3 +57,36 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after floorplan and chains are stitched after placement"
+
+# ----------------------------------------------------------------------------
+# Port budgets beyond the locked ones
+# ----------------------------------------------------------------------------
+
+# Scan chains of both clocks: the tighter fabric-clock budget covers both
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+input_ns  = [0.0, 0.545]
+output_ns = [0.0, 0.545]
+
+# Shift mode reads the functional budgets of the same constraints
+[[timing.port]]
+name     = ["phy_*"]
+modes    = ["shift"]
+input_ns = [0.0, 0.350]
+
+[[timing.port]]
+name      = ["tx_*"]
+modes     = ["shift"]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name      = ["xbar_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.410]
+output_ns = [0.0, 0.410]
+
+[[timing.port]]
+name      = ["ahb_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.455]
+output_ns = [0.0, 0.455]
