@@ -35,11 +35,13 @@ credit_flush.m       write and read counts of one bank queue    2 rows, 2-bit Gr
                      state rings of both sides, reset
                      synchronizers, LINK_ENABLE
 credit_status.m      the same counts with the flush of the      2 rows, 2-bit Gray counts,
-                     receive buffer as built: link-reset        reopen after 4 fabric
+                     receive buffer as built: link-reset        reopen after 6 fabric
                      status held one cycle past the reset,      cycles, first slot write 3
                      read count cleared while the status is     link cycles after a link
-                     seen, reopen delay, credit release         reset, both resets at any
-                     restarted from zero, link partner's        time
+                     seen, reopen delay, status echoed back     reset, both resets at any
+                     with a one-cycle hold, credit release      time
+                     restarted from zero once the echo is
+                     seen set and then clear, link partner's
                      credits set again by a link reset
 ===================  =========================================  ==========================
 
@@ -58,10 +60,14 @@ the engine output register and writes it at the end of that cycle. Releases
 are sent in sequence order, at most one per flit time, and the read of a row
 returns the old data when the row is written in the same cycle.
 
-In the flush model the two clocks are interleaved with at least one fabric
+In the flush models the two clocks are interleaved with at least one fabric
 edge between two link edges. A synchronizer stage that samples a value whose
 bits changed at the source's last edge may resolve each changed bit either
-way.
+way. credit_status.m also keeps the ratio of the clocks: two link edges have
+at most two fabric edges between them, and only one when the first link edge
+resolved a changing bit to its old value, because that edge then closely
+follows the fabric edge. Without this bound the link side could miss an echo
+of any length.
 
 18.2 Checks
 -----------
@@ -94,12 +100,14 @@ credit_status.m      as credit_flush.m, with each slot tagged by the link
                      reset after which it was written. A slot written before
                      a link reset is never read as one written after it, and
                      the link partner never holds more credits than rows.
+                     Progress is checked without fabric resets after power-on
+                     (run status_progress).
 ===================  ==========================================================
 
 18.3 Results
 ------------
 
-The runs of make model are listed below. Times are on 4 threads. A fault run
+The runs of make model are listed below. Times are on 3 threads. A fault run
 passes when the verifier reports the named error, and its state count, which
 depends on the search order, is not given. The whole set takes about seven
 minutes, much of it in generating and compiling the verifiers.
@@ -107,18 +115,18 @@ minutes, much of it in generating and compiling the verifiers.
 =======================  ========================  ==========  ======  ===================================
 Run                      Settings                  States      Time    Result
 =======================  ========================  ==========  ======  ===================================
-protocol                 window 2, limit 4         1,025,024   9 s     pass
+protocol                 window 2, limit 4         1,025,024   10 s    pass
 protocol_window4         window 4, limit 3         338,608     3 s     pass
 protocol_lag             window 4, limit 4                             fails (finding 4)
-protocol_no_timer        no replay timer           1,025,024   9 s     fails (finding 1)
+protocol_no_timer        no replay timer           1,025,024   12 s    fails (finding 1)
 protocol_bug1            window edge off by one                        ownership invariant
 protocol_bug2            credit on duplicate                           credit reported twice
 protocol_bug3            in-order flit refused                         liveness
 protocol_bug4            release out of order                          delivered out of order
 pipeline                 x16                       307,168     11 s    pass
-pipeline_x8              x8                        137,680     4 s     pass
+pipeline_x8              x8                        137,680     3 s     pass
 pipeline_x4              x4                        122,032     2 s     pass
-pipeline_store_held      x16, store into held      353,152     11 s    pass
+pipeline_store_held      x16, store into held      353,152     13 s    pass
 pipeline_store_held_x4   x4, store into held       131,376     2 s     pass
 pipeline_bug1            NOP entries released                          row read before written
 pipeline_bug2            x4, verdict re-decided                        beat 1 stored without beat 0
@@ -127,15 +135,18 @@ pipeline_bug4            release early and short                       row read 
 pipeline_bug5            x4, hold of 2 cycles                          row overwritten before read
 pipeline_bug6            youngest released first                       classified out of order
 pipeline_bug7            NOP entry never freed                         liveness
-flush                    both resets               1,209,560   78 s    pass
+flush                    both resets               1,209,560   73 s    pass
 flush_bug1               write count reset                             slot read before written
-flush_bug2               read-side state forced                        flush states out of step
-flush_bug3               reopen before clear                           flush states out of step
+flush_bug2               read-side state forced                        flush state out of step
+flush_bug3               reopen before clear                           flush state out of step
 flush_bug4               read count reset                              credit released, slot not read
-status                   as built                                      fails (finding 9)
-status_echo              status echoed back        10,241,944  67 s    pass, progress not checked
-status_echo_latency1     write latency 1                               fails (finding 10)
-status_bug1              status not stretched                          slot of an earlier reset read
+status                   as built, both resets     8,105,096   60 s    pass, progress not checked
+status_progress          as built, link resets     443,364     24 s    pass
+status_no_hold           echo not held                                 liveness
+status_first             first form, reopen after                      fails (finding 9)
+                         4 fabric cycles
+status_latency1          write latency 1                               fails (finding 10)
+status_bug1              status not stretched                          slot read unwritten or stale
 status_bug2              read count reset                              credit released, slot not read
 status_bug3              release not waiting                           credit released, slot not read
 status_bug4              port open on status                           slot read before written
@@ -220,7 +231,7 @@ design, with the rule adopted. Each is a case for the testbench.
    and reads rows never written (flush_bug1). The receive buffer as built
    closes the port on the link-reset status, which is set in the same cycle as
    the write counts clear and reaches the allocation one register earlier, and
-   that passes (status_echo). Fabric reset alone: a read count cleared by the
+   that passes (status). Fabric reset alone: a read count cleared by the
    fabric reset changes while the link side still releases credits, because
    LINK_ENABLE needs several link cycles to reset it, and the link side
    releases three credits for slots not read (flush_bug4, status_bug2). The
@@ -237,8 +248,8 @@ design, with the rule adopted. Each is a case for the testbench.
    write count of 1 while the read side was open. The ring of section 18.5
    passes both cases.
 
-#. **Credit release restarted by the previous flush.** This is the flush of
-   the receive buffer as built (run status). A link reset ends, and the read
+#. **Credit release restarted by the previous flush.** This is the first form
+   of the receive buffer's flush (run status_first). A link reset ends, and the read
    side counts down its reopen delay. A second link reset of one cycle starts
    just before the delay ends. The read side reopens in the cycle in which the
    new status arrives, because the status synchronizer resolves one cycle
@@ -253,16 +264,23 @@ design, with the rule adopted. Each is a case for the testbench.
    then clear after the link reset. That status is set only by a link reset,
    and a stale set value cannot end before the read count has been cleared,
    because the port stays closed for the reopen delay after the status clears.
-   The fixed form passes (status_echo, 10,241,944 states), and its progress
-   check was not completed in five minutes. Bench case (link_reset): two link
-   resets of one cycle, the second within four fabric cycles of the end of the
-   first flush, with the transmit-layer credits checked against the rows.
+   The receive buffer now has this fix, with the echo held one fabric cycle
+   past the status, and the model of it passes (run status). Without the hold
+   a status shortened to one fabric cycle by two late synchronizers can be
+   missed by the link side, and credit release never restarts
+   (status_no_hold, liveness). Bench case (link_reset): ten pairs of
+   one-cycle link resets in traffic, the second 1 to 24 fabric cycles after
+   the first ends, with every tx_credit_count checked against the slots that
+   the crossbar has taken for that link and class. In simulation every
+   synchronizer resolves at once, and the receive buffer's form before this
+   fix (with the watch delay) also passes that case, so the late resolutions
+   rest on the model alone.
 
 #. **Write latency after a link reset.** With the status scheme, the first
    slot written after a link reset must come at least 2 link cycles after the
    reset ends. With 1 cycle, a one-cycle link reset lets a new slot overwrite
    an unread row before the read side has closed, and the read side reads the
-   new slot and, after its flush, reads it again (status_echo_latency1). The
+   new slot and, after its flush, reads it again (status_latency1). The
    lane register, gather, second beat, engine and merge alone make this
    latency at least 11 cycles.
 
@@ -278,12 +296,14 @@ Event                          Action
 link reset                     write counts and row pointers cleared, status
                                set, held one cycle past the reset
 status seen (fabric)           port closed in the same cycle, read counts and
-                               write-count synchronizers cleared
-status seen clear (fabric)     port reopens after 4 more fabric cycles
+                               write-count synchronizers cleared, echo set in
+                               the next cycle
+status seen clear (fabric)     port reopens after 6 more fabric cycles, echo
+                               cleared one cycle after the status
 fabric reset                   registers to defaults, port closed until the
                                status has been seen, read counts kept
-status echo seen set, then     credit release starts from read count 0
-clear (link)
+echo seen set, then clear      credit release starts from read count 0
+(link)
 =============================  ==============================================
 
 A flush by state rings was also checked (credit_flush.m) and passes with its
@@ -358,5 +378,8 @@ The models are reduced as follows.
 * The flush models have one bank and one class queue, and leave out the
   register block's AHB-Lite side, the status counters and the crossbar credit
   counters. In credit_status.m a slot's reset tag stops counting at two
-  resets, and the progress check of the fixed form is switched off
-  (CHECK_PROGRESS), because it did not end within five minutes.
+  resets. Its progress check runs only in status_progress, which leaves out
+  fabric resets after power-on, so a fabric reset is checked for safety alone.
+  In a trial with fabric resets and a looser clock bound, the progress check
+  was stopped after three and a half minutes with 8.4 million of about
+  8.7 million liveness constraints still open.

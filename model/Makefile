@@ -6,7 +6,7 @@ BUILD      ?= ../build/model
 RUMUR      ?= rumur
 CC         ?= cc
 CFLAGS     ?= -O2 -mcx16
-THREADS    ?= 4
+THREADS    ?= 3
 TIME_LIMIT ?= 300
 MEMORY_KB  ?= 16000000
 
@@ -151,15 +151,17 @@ flush_bug1.model  := credit_flush
 flush_bug1.set    := BUG=1
 flush_bug1.expect := slot read before it is written
 
+# The threads of a search can meet either of two failures of a seeded fault
+# first, so flush_bug2, flush_bug3 and status_bug1 accept both.
 RUNS += flush_bug2
 flush_bug2.model  := credit_flush
 flush_bug2.set    := BUG=2
-flush_bug2.expect := flush states differ by at most one ring step
+flush_bug2.expect := flush state\(s differ by at most one ring step\| the .* side never held\)
 
 RUNS += flush_bug3
 flush_bug3.model  := credit_flush
 flush_bug3.set    := BUG=3
-flush_bug3.expect := flush states differ by at most one ring step
+flush_bug3.expect := flush state\(s differ by at most one ring step\| the .* side never held\)
 
 RUNS += flush_bug4
 flush_bug4.model  := credit_flush
@@ -169,37 +171,47 @@ flush_bug4.expect := credit released for a slot not read
 # Credit-queue flush by link-reset status, as in the receive buffer
 RUNS += status
 status.model  := credit_status
-status.set    :=
-status.expect := credit released for a slot not read
+status.set    := CHECK_PROGRESS=false
+status.expect := pass
 
-RUNS += status_echo
-status_echo.model  := credit_status
-status_echo.set    := STATUS_ECHO=true CHECK_PROGRESS=false
-status_echo.expect := pass
+RUNS += status_progress
+status_progress.model  := credit_status
+status_progress.set    := FABRIC_RESETS=false
+status_progress.expect := pass
 
-RUNS += status_echo_latency1
-status_echo_latency1.model  := credit_status
-status_echo_latency1.set    := STATUS_ECHO=true CHECK_PROGRESS=false WRITE_LATENCY=1
-status_echo_latency1.expect := slot read out of order or from another reset epoch
+RUNS += status_no_hold
+status_no_hold.model  := credit_status
+status_no_hold.set    := FABRIC_RESETS=false ECHO_HOLD=false
+status_no_hold.expect := liveness property
+
+RUNS += status_first
+status_first.model  := credit_status
+status_first.set    := STATUS_ECHO=false ECHO_HOLD=false REOPEN=4 CHECK_PROGRESS=false
+status_first.expect := credit released for a slot not read
+
+RUNS += status_latency1
+status_latency1.model  := credit_status
+status_latency1.set    := CHECK_PROGRESS=false WRITE_LATENCY=1
+status_latency1.expect := slot read out of order or from another reset epoch
 
 RUNS += status_bug1
 status_bug1.model  := credit_status
-status_bug1.set    := STATUS_ECHO=true CHECK_PROGRESS=false BUG=1
-status_bug1.expect := slot read out of order or from another reset epoch
+status_bug1.set    := CHECK_PROGRESS=false BUG=1
+status_bug1.expect := slot read \(before it is written\|out of order\)
 
 RUNS += status_bug2
 status_bug2.model  := credit_status
-status_bug2.set    := STATUS_ECHO=true CHECK_PROGRESS=false BUG=2
+status_bug2.set    := CHECK_PROGRESS=false BUG=2
 status_bug2.expect := credit released for a slot not read
 
 RUNS += status_bug3
 status_bug3.model  := credit_status
-status_bug3.set    := STATUS_ECHO=true CHECK_PROGRESS=false BUG=3
+status_bug3.set    := CHECK_PROGRESS=false BUG=3
 status_bug3.expect := credit released for a slot not read
 
 RUNS += status_bug4
 status_bug4.model  := credit_status
-status_bug4.set    := STATUS_ECHO=true CHECK_PROGRESS=false BUG=4
+status_bug4.set    := CHECK_PROGRESS=false BUG=4
 status_bug4.expect := slot read before it is written
 
 # ============================================================================

@@ -5,7 +5,7 @@
 const
   ROWS           : 2;
   COUNT          : 4;
-  REOPEN         : 4;
+  REOPEN         : 6;
 
   -- Link cycles from the end of a link reset to the first slot write. The
   -- lane, engine and merge stages make it at least 11 in the design.
@@ -13,9 +13,20 @@ const
 
   -- Credit release waits for the link-reset status echoed back from the
   -- read side, rather than for the port to be seen closed and open
-  STATUS_ECHO    : false;
+  STATUS_ECHO    : true;
 
-  -- The progress check takes longer than five minutes with STATUS_ECHO
+  -- The echo stays set one fabric cycle after the status falls
+  ECHO_HOLD      : true;
+
+  -- Fabric resets after power-on, left out of the progress run
+  FABRIC_RESETS  : true;
+
+  -- One or two fabric edges between two link edges (1.1 GHz against
+  -- 1.0 GHz), and only one after a link edge that resolved a changing bit
+  -- to its old value, because that edge closely follows the fabric edge.
+  -- Without this the link side can miss the two-cycle echo entirely.
+  CLOCK_RATIO    : true;
+
   CHECK_PROGRESS : true;
 
   -- Fault injection: 0 clean, 1 link-reset status not stretched,
@@ -60,6 +71,8 @@ var
   link_reset_stage   : array [0..1] of boolean;
   fabric_reset_stage : array [0..1] of boolean;
   fabric_ticked      : boolean;
+  fabric_edges       : 0..2;
+  link_sampled_change: boolean;
   resets_enabled     : boolean;
 
   -- Link side
@@ -80,6 +93,7 @@ var
   read_count      : source_t;
   flush_active    : bit_source_t;
   status_echo     : bit_source_t;
+  echo_held       : boolean;
   status_sync     : array [0..1] of boolean;
   write_sync      : array [0..1] of sync_t;
   available       : boolean;
@@ -310,7 +324,12 @@ begin
   read_count.changed := false;
   flush_active.changed := false;
   status_echo.changed := false;
-  set_bit(status_echo, link_in_reset);
+  if ECHO_HOLD then
+    set_bit(status_echo, link_in_reset | echo_held);
+  else
+    set_bit(status_echo, link_in_reset);
+  end;
+  echo_held := link_in_reset;
 
   port_closed := in_reset | wait_for_link | reopen_count != 0;
   if BUG != 4 then
@@ -396,6 +415,8 @@ begin
   fabric_reset_stage[0] := true;
   fabric_reset_stage[1] := true;
   fabric_ticked := false;
+  fabric_edges := 0;
+  link_sampled_change := false;
   resets_enabled := true;
 
   write_count.value := 0;
@@ -423,6 +444,7 @@ begin
   flush_active.changed := false;
   status_echo.value := true;
   status_echo.changed := false;
+  echo_held := true;
   status_sync[0] := true;
   status_sync[1] := true;
   clear_sync(write_sync);
@@ -441,28 +463,45 @@ end;
 -- Rules
 -- ============================================================================
 
--- The fabric clock is the faster one, so two link edges always have a
--- fabric edge between them. pick resolves the bits sampled during a change.
+-- The fabric clock is the faster one, so two link edges have one or two
+-- fabric edges between them. pick resolves the bits sampled during a change.
 ruleset pick : pick_t; write : boolean do
   rule "link edge"
     fabric_ticked
     & (flush_active.changed | status_echo.changed | pick / 4 = 0)
     & (read_count.changed | pick % 4 = 0)
   ==>
+  var read_seen : sync_t;
   begin
+    read_seen := sample(read_count, pick % 4);
+    if CLOCK_RATIO then
+      if STATUS_ECHO then
+        link_sampled_change := status_echo.changed & pick / 4 = 1;
+      else
+        link_sampled_change := flush_active.changed & pick / 4 = 1;
+      end;
+      if read_seen.value != gray(read_count.value) then
+        link_sampled_change := true;
+      end;
+    end;
     link_edge(pick, write);
     fabric_ticked := false;
+    fabric_edges := 0;
   end;
 end;
 
 ruleset pick : pick_t; read : boolean do
   rule "fabric edge"
-    (reset_flag.changed | pick / 4 = 0)
+    (!CLOCK_RATIO | fabric_edges = 0 | (fabric_edges = 1 & !link_sampled_change))
+    & (reset_flag.changed | pick / 4 = 0)
     & (write_count.changed | pick % 4 = 0)
   ==>
   begin
     fabric_edge(pick, read);
     fabric_ticked := true;
+    if CLOCK_RATIO then
+      fabric_edges := fabric_edges + 1;
+    end;
   end;
 end;
 
@@ -481,7 +520,7 @@ begin
 end;
 
 rule "fabric reset asserted"
-  !fabric_pin_reset & resets_enabled
+  !fabric_pin_reset & resets_enabled & FABRIC_RESETS
 ==>
 begin
   fabric_pin_reset := true;

@@ -13,7 +13,7 @@ expect=$5
 flags=${6:-}
 
 : "${RUMUR:=rumur}" "${CC:=cc}" "${CFLAGS:=-O2 -mcx16}"
-: "${THREADS:=4}" "${TIME_LIMIT:=300}" "${MEMORY_KB:=16000000}"
+: "${THREADS:=3}" "${TIME_LIMIT:=300}" "${MEMORY_KB:=16000000}"
 
 mkdir -p "$build"
 source="$build/$name.m"
