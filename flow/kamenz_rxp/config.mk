@@ -77,9 +77,16 @@ export MAX_ROUTING_LAYER     = M7
 # Placement
 # ----------------------------------------------------------------------------
 
-export PLACE_DENSITY         = 0.50
-export POST_GLOBAL_PLACE_TCL = flow/kamenz_rxp/post_place.tcl
-export POST_DETAIL_PLACE_TCL = flow/scripts/supplies.tcl
+export PLACE_DENSITY          = 0.50
+export POST_GLOBAL_PLACE_TCL  = flow/kamenz_rxp/post_place.tcl
+export POST_DETAIL_PLACE_TCL  = flow/scripts/supplies.tcl
+
+# Global placement runs without its timing and routability passes. The top's
+# cells fill 5% of the free core, so the first timing pass buffered the clump
+# at the core centre, and the routability passes chased overflow over the
+# partitions, where no cell can go.
+export GPL_TIMING_DRIVEN      = 0
+export GPL_ROUTABILITY_DRIVEN = 0
 
 # ----------------------------------------------------------------------------
 # Clock tree
