@@ -93,7 +93,9 @@
   "model": "tb/rxp_ref_pkg.sv",
   "macros": [
     "fakeregfile_64x64",
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "flit_engine",
+    "rx_buffer"
   ],
   "platform": "asap7",
   "flow": {
