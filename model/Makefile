@@ -152,7 +152,7 @@ flush_bug1.set    := BUG=1
 flush_bug1.expect := slot read before it is written
 
 # The threads of a search can meet either of two failures of a seeded fault
-# first, so flush_bug2, flush_bug3 and status_bug1 accept both.
+# first, so flush_bug2, flush_bug3, status_bug1 and status_bug4 accept both.
 RUNS += flush_bug2
 flush_bug2.model  := credit_flush
 flush_bug2.set    := BUG=2
@@ -212,7 +212,7 @@ status_bug3.expect := credit released for a slot not read
 RUNS += status_bug4
 status_bug4.model  := credit_status
 status_bug4.set    := CHECK_PROGRESS=false BUG=4
-status_bug4.expect := slot read before it is written
+status_bug4.expect := \(slot read before it is written\|write count never held\)
 
 # ============================================================================
 # Rules
