@@ -149,7 +149,7 @@ status_latency1          write latency 1                               fails (fi
 status_bug1              status not stretched                          slot read unwritten or stale
 status_bug2              read count reset                              credit released, slot not read
 status_bug3              release not waiting                           credit released, slot not read
-status_bug4              port open on status                           slot read before written
+status_bug4              port open on status                           unheld count or unwritten slot
 =======================  ========================  ==========  ======  ===================================
 
 RELEASE_HOLD was also varied from 1 to 9 cycles in the pipeline model by
