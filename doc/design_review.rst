@@ -48,8 +48,8 @@ the name of its record under runs/. Runs marked planned have not been made.
 |       |          | side then sees 45 against 0 and offers 45      | reopens only after each side has seen  | the reset ends. Model runs       |
 |       |          | stale slots. A link reset alone races its      | the other's reset end.                 | ``flush``, ``flush_bug1`` to     |
 |       |          | pointer clear against the link-reset status    |                                        | ``flush_bug4``, ``status`` and   |
-|       |          | through separate synchronizers.                |                                        | ``status_echo``, none of which   |
-|       |          |                                                |                                        | models the flush as now built    |
+|       |          | through separate synchronizers.                |                                        | ``status_progress`` (the flush   |
+|       |          |                                                |                                        | as built)                        |
 +-------+----------+------------------------------------------------+----------------------------------------+----------------------------------+
 | DR-4  | high     | After a fabric reset the link domain is held   | While the synchronized link-reset      | ``+test=fabric_reset``,          |
 |       |          | in reset. A status read then crosses to a      | status is set, reads are answered at   | ``+test=link_reset`` and         |

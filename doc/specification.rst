@@ -581,17 +581,14 @@ clock could miss, and credit release would then never restart. The reopening
 of the port is not used for this, because it can belong to an earlier flush
 that ended before the fabric side saw the new reset.
 
-The protocol models of section 18 checked two forms of this flush. The first
-form of the receive buffer (run status) restarted credit release on the first
-reopening seen after the reset, and it fails when a second one-cycle link
-reset starts just before the first flush ends (section 18.4, finding 9). The
-receive buffer now takes the fix of finding 9, with two differences from the
-model's fixed form (run status_echo). The model reopens the port 4 fabric
-cycles after the status falls and echoes the status without the extra cycle,
-while the RTL reopens after REOPEN_CYCLES = 6 and holds the echo one fabric
-cycle longer. The RTL's form has not been model-checked, and the model's
-progress check of the echo form is switched off and has not been run, because
-it did not end within five minutes. Only its safety checks passed. Finding 10
+The protocol models of section 18 check the flush as built and its first
+form. The first form restarted credit release on the first reopening seen
+after the reset, and it fails when a second one-cycle link reset starts just
+before the first flush ends (run status_first, section 18.4, finding 9). The
+form built here, with the echo held one fabric cycle and the port reopened 6
+fabric cycles after the status falls, passes its safety checks (run status)
+and its progress check with fabric resets left out after power-on (run
+status_progress). Without the hold on the echo the progress check fails. Finding 10
 requires the first slot write after a link reset to come at least 2 link
 cycles after the reset ends, which the pipeline ahead of the credit banks
 exceeds.
