@@ -563,6 +563,17 @@ module kamenz_rxp_tb;
     return copy;
   endfunction
 
+  // Flits lost on the wire, so that the next new flit lands past them
+  function automatic void lose_flits(int link, int count);
+    copy_t copy;
+
+    for (int i = 0; i < count; i++) begin
+      copy = new_sequenced(link, 1);
+      if (flit_type(copy.bytes) == FLIT_PAYLOAD && flits_to_send[link] > 0)
+        flits_to_send[link]--;
+    end
+  endfunction
+
   // ==========================================================================
   // Error injection
   // ==========================================================================
@@ -1611,7 +1622,9 @@ module kamenz_rxp_tb;
   endtask
 
   task automatic run_x4_phases();
-    real worst;
+    real   worst;
+    copy_t copy;
+    int    count;
 
     enable_link(0, 6);
     set_all_profiles();
@@ -1630,6 +1643,49 @@ module kamenz_rxp_tb;
     sustained_burst(44, 8, "x4_cycles_per_flit", 8.0, worst);
     check_drained("x4_phases");
     check_counters("x4_phases");
+
+    // Every error kind and a lost window on every link. Five rounds, because
+    // a double error can be miscorrected into a CRC error.
+    for (int round = 0; round < 5; round++) begin
+      wait_link_cycles(4);
+      @(posedge link_clk);
+      for (int link = 0; link < 4; link++) begin
+        flits_to_send[link] = 8;
+        copy = new_sequenced(link, 1);
+        copy.bytes = damage_correctable(copy.bytes, 3);
+        inject_queue[link].push_back(copy);
+        copy = new_sequenced(link, 1);
+        copy.bytes = damage_uncorrectable(copy.bytes);
+        inject_queue[link].push_back(copy);
+        copy = new_sequenced(link, 1);
+        copy.bytes = damage_crc(copy.bytes);
+        inject_queue[link].push_back(copy);
+      end
+      wait_quiet(3000, $sformatf("x4 errors round %0d", round));
+
+      wait_link_cycles(4);
+      @(posedge link_clk);
+      for (int link = 0; link < 4; link++) begin
+        flits_to_send[link] = window_entries + 4;
+        lose_flits(link, window_entries);
+      end
+      wait_quiet(3000, $sformatf("x4 lost window round %0d", round));
+    end
+    wait_link_cycles(40);
+
+    // Each counter must pass 4 before the exact reads below
+    for (int link = 0; link < 4; link++)
+      for (int e = 0; e < EVENTS; e++) begin
+        case (e)
+          EVENT_NAK:    count = observed_naks[link];
+          EVENT_REPLAY: count = observed_replays[link];
+          default:      count = expected_events[link][e];
+        endcase
+        if (count < 4)
+          fail($sformatf("x4 errors: link %0d event %0d seen only %0d times", link, e, count));
+      end
+    check_drained("x4 errors");
+    check_counters("x4 errors");
   endtask
 
   // Errors are placed far apart so that every NAK is predictable
@@ -1764,11 +1820,22 @@ module kamenz_rxp_tb;
 
   task automatic run_window_full();
     copy_t copy;
+    int    replays_before;
 
     enable_link(2, 6);
     set_all_profiles();
     flits_to_send[0] = 40;
     drain(2000, "window_full start");
+
+    // A whole window lost on the wire: the next flit is beyond it
+    flits_to_send[0] = window_entries + 8;
+    @(posedge link_clk);
+    lose_flits(0, window_entries);
+    drain(3000, "window_full beyond");
+    if (observed_replays[0] != 1)
+      fail($sformatf("window_full: a flit beyond the window drew %0d standard replays, expected 1",
+                     observed_replays[0]));
+    replays_before = observed_replays[0];
 
     // A NAK answered late lets the window fill and flits run past it
     max_outstanding[0] = 3 * window_entries;
@@ -1780,7 +1847,7 @@ module kamenz_rxp_tb;
     inject_queue[0].push_back(copy);
     flits_to_send[0] = 160;
     drain(12000, "window_full");
-    if (observed_replays[0] == 0)
+    if (observed_replays[0] == replays_before)
       fail("window_full: no standard replay was requested");
 
     // Every NAK turns into a standard replay above the window size
@@ -2009,6 +2076,18 @@ module kamenz_rxp_tb;
     check_flushes("fabric_reset short");
     check_drained("fabric_reset short");
     check_counters("fabric_reset short");
+
+    // A counter read in the first cycle after a one-cycle fabric reset is
+    // answered at once, before the link-reset status has crossed back
+    fabric_reset_request = 1;
+    @(fabric_reset_released);
+    ahb_transfer(1'b0, counter_address(0, EVENT_CORRECTED), 32'd0, 3'd2);
+    if (ahb_error || ahb_wait > 0 || ahb_read_data != 32'd0)
+      fail($sformatf("fabric_reset: counter read after a short reset gave %08h after %0d wait cycles",
+                     ahb_read_data, ahb_wait));
+    ahb_transfer(1'b0, REG_STATUS, 32'd0, 3'd2);
+    if (ahb_read_data[0] !== 1'b1)
+      fail($sformatf("fabric_reset: STATUS reads %08h just after a short reset", ahb_read_data));
   endtask
 
   // Hold every class and send more: a queue with slots still waiting must
