@@ -44,9 +44,12 @@ set north_band [expr {$die_height - $south_band - $engine_height}]
 utl::info FLW 763 "partitions: south band $south_band um, north band $north_band um, east margin [expr {$die_width - $east}] um"
 
 # No logic in the channels
+# The last channel ends at the engine row's top too. Above it the north
+# band's rows run up to the receive buffer's row keep-out, and a blockage
+# there would hold the end caps of those rows.
 set x [expr {$west_margin + $engine_width}]
+set top [expr {$south_band + $engine_height}]
 for {set gap 0} {$gap < 4} {incr gap} {
-  set top [expr {$gap < 3 ? $south_band + $engine_height : $north}]
   create_blockage -region [list $x $south_band [expr {$x + $channel}] $top]
   set x [expr {$x + $engine_width + $channel}]
 }
