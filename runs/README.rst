@@ -22,8 +22,13 @@ rx_buffer_floorplan_1      a1f9287   floorplan        --          --          --
 flit_engine_place_2        ffd4d86   placement        +13.3       0           +14.7       0 (grt)     --     8,233 (53%)
 rx_buffer_floorplan_2      2342626   floorplan        --          --          --          --          --     --
 rx_buffer_place_1          2342626   placement        -184.9      -171,733    -13.4       20.3% (gp)  --     17,645 (62%)
+kamenz_rxp_place_1         4f9c538   global place,    --          --          --          39.6% (gp)  --     --
+                                     stopped
+kamenz_rxp_place_2         48ce760   placement        -624.3      -2,780      +1.6        581k (grt)  --     6,060 (9%)
 =========================  ========  ===============  ==========  ==========  ==========  ==========  =====  ===================
 
 Overflow marked (gp) is global placement's own estimate of the routing
 tiles overflowed. Overflow marked (grt) is the total of a global route of
-the placed database.
+the placed database. The top's timing covers only paths between its own
+registers and ports, because the partitions' placed abstracts have no clock
+trees.
