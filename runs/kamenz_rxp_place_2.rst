@@ -164,5 +164,6 @@ buffer's own area (DR-11), which is the partition's own route.
 The placed checks (``check-placed``, ``check-floorplan``) and sign-off's
 early run were not run on this database. The route was not repeated with
 the flow's 50 congestion iterations, and its figures are from one
-rip-up pass. Timing across the partitions' pins waits for their clock
+rip-up pass. A route with ten iterations took two to three minutes for
+each and was stopped in its fifth without a result. Timing across the partitions' pins waits for their clock
 trees.
