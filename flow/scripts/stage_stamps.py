@@ -69,7 +69,7 @@ def main():
     action, level = sys.argv[1], sys.argv[2]
     stamps = Path(f"build/flow/{level}/stamps")
     previous = ""
-    moment = time.time() - 60.0
+    moment = time.time() - 1.0
     for stage in STAGES:
         current = digest(level, stage, previous)
         stamp = stamps / stage
@@ -80,7 +80,7 @@ def main():
                 return
         elif stamp.is_file() and stamp.read_text().strip() == current and outputs(level, stage):
             for path in outputs(level, stage):
-                moment += 0.01
+                moment += 0.001
                 os.utime(path, (moment, moment))
         else:
             for later in STAGES[STAGES.index(stage):]:
