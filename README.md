@@ -36,7 +36,7 @@ Closed:
 - Protocol model checks (`make model`): the message model, the window pipeline at x16, x8 and x4, and the credit-queue flush in its first form and as built, each with seeded faults that must be caught.
 - Full RTL of every unit and all 32 macros at full size. The twelve testbench runs pass on it, and the bench catches 28 of 30 mutants over all modules and 17 of 20 in control logic.
 - Constraints for both modes at every level; every level synthesized and placed at the specification's clocks; `flit_engine` meets timing before the clock tree.
-- CI on a clean checkout in about 35 minutes on this machine.
+- CI on a clean checkout in about 35 minutes on a 15-core machine.
 
 Open (misses of the checks that CI runs stand in `signoff/pending` with their figures):
 - The locked goal `bench_x16_latency_cycles <= 20` is measured at the crossbar port, because a class-buffer write cannot be seen from the ports. That figure includes the clock crossing and the read side and is 28.89; the specified pin-to-class-buffer latency is 15 to 17 cycles by count of the RTL's stages.
@@ -54,7 +54,7 @@ Nothing is signed off: no level has a `signoff run` that ends in SIGNOFF PASS.
 make ci
 ```
 
-`make ci` runs, on a clean checkout: `signoff run` on the top level for the lock, the design file, the twelve testbench runs and the mutants; the Verilator lint of the whole design; the lock and design checks of both partitions; the flow of `flit_engine` through global placement with its constraint, macro and supply checks; `signoff run --early` on every level (the placed engine, the synthesized netlists of the others); and the floorplan and scan-target check. It ends with a line `N passed, N failed`, and takes about 35 minutes on a 15-core machine.
+`make ci` runs, on a clean checkout: `signoff run` on the top level for the lock, the design file, the twelve testbench runs and the mutants; the Verilator lint of the whole design; the lock and design checks of both partitions; the flow of `flit_engine` through placement with its constraint, macro and supply checks; `signoff run --early` on every level (the placed engine, the synthesized netlists of the others); and the floorplan and scan-target check. It ends with a line `N passed, N failed`, and takes about 35 minutes on a 15-core machine.
 
 Other entry points: `make model` (protocol model checks, outside CI), `make lint`, `make synth-LEVEL`, `make place-LEVEL`, `make grt-kamenz_rxp`.
 
