@@ -274,7 +274,7 @@ layout run showed any of them.
 |        |          | one of the 92 chains fails on four of them, and the      |                                          |            |                                |
 |        |          | top's 6,515 link-clock flops sit about 931 to a chain.   |                                          |            |                                |
 +--------+----------+----------------------------------------------------------+------------------------------------------+------------+--------------------------------+
-| AR-7   | medium   | Section 14.8 of the specification gives the receive      | Synthesize the receive buffer with the   | open       | none yet                       |
+| AR-7   | medium   | Section 14.8 of the specification gives the receive      | Synthesize the receive buffer with the   | fixed      | none yet                       |
 |        |          | buffer's first synthesis as 39,890 cells and 10,375      | flow's settings at the current RTL, keep |            |                                |
 |        |          | flops from an untimed RVT mapping that has no run        | the run record, and use its figure in    |            |                                |
 |        |          | record. Run ``first_synthesis``, with the flow's         | section 14.8. Carry each level above its |            |                                |

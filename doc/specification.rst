@@ -845,24 +845,27 @@ ceiling locked for each level and the first synthesis. The planned sizes are
 corrected to the first-synthesis counts, and the floorplan of sections 14.1
 to 14.5 was redrawn from them. No logic is added or removed to meet a size.
 
-=====================  ========  ========  ==========  ======  ==================================
-Level                  Estimate  Ceiling   First       Flops   Synthesis
-                                           synthesis
-=====================  ========  ========  ==========  ======  ==================================
-flit_engine (each)     22,000    44,000    47,876      8,704   OpenROAD-flow-scripts, SS (WC)
-                                                               corner, 7,370 um2
-rx_buffer              18,000    36,000    39,890      10,375  Yosys, mapped to ASAP7 RVT, no
-                                                               timing
-kamenz_rxp own cells   14,000    28,000    11,154      6,517   Yosys, mapped to ASAP7 RVT, no
-                                                               timing
-=====================  ========  ========  ==========  ======  ==================================
+======================  ========  ========  ==========  =============  ======  ============
+Level                   Estimate  Ceiling   First       Without        Flops   Area (um2)
+                                            synthesis   buffers
+======================  ========  ========  ==========  =============  ======  ============
+flit_engine (each)      22,000    44,000    46,631      43,907         8,704   7,282
+rx_buffer               18,000    36,000    64,060      58,884         11,541  8,448
+kamenz_rxp own cells    14,000    28,000    18,977      18,145         6,517   2,832
+======================  ========  ========  ==========  =============  ======  ============
 
-The flop counts are from the Yosys mapping of each level, which gives 38,958
-cells for the engine. The engine and the receive buffer exceed their ceilings.
-The engine's beat hold was expected to take it over its estimate. The largest
-cost in the receive buffer is the write-data choice of each bank, 128 bits from
-any of 24 slot positions of the history (section 10.2), which the slot-to-bank
-mapping forces.
+The counts are those of the run first_synthesis (runs/), with the flow's own
+settings at the SS corner, the engine and receive buffer at commit d31950c and
+the top at 9a8042b with its partitions as black boxes. Area is standard cells
+only. The engine and the receive buffer exceed their estimates, and the
+receive buffer's count without buffers is 1.64 times its ceiling, above the 1.5
+times that the size check allows. The engine's beat hold was expected to take
+it over its estimate. The largest cost in the receive buffer is the write-data
+choice of each bank, 128 bits from any of 24 slot positions of the history
+(section 10.2), which the slot-to-bank mapping forces. The receive buffer's
+RTL has changed since that run (the window's read-data register and part of
+the credit release were removed), and a count at the current RTL is not yet
+recorded.
 
 15 Partition port budgets
 =========================
