@@ -106,11 +106,12 @@ if {$sdc_mode eq "flow"} {
 # Only the Gray write and read counts, the link-reset and flush status and
 # the counter handshake cross, each into a two-flop synchronizer, and the
 # width, queue split and threshold, which change only while the link domain
-# is held in reset. Each must arrive within one period of the receiving
-# clock, so that a Gray count is never seen with two steps in flight. Hold
-# has no meaning between asynchronous clocks. The bounds name the clocks
-# because the scan swap after floorplan replaces every register cell.
+# is held in reset. Each must arrive within the shorter of the two periods,
+# 909 ps both ways: a fabric-clock count can step every 909 ps, so a longer
+# bound into link_clk would let two steps be in flight. Hold has no meaning
+# between asynchronous clocks. The bounds name the clocks because the scan
+# swap after floorplan replaces every register cell.
 set_max_delay 909 -ignore_clock_latency -from [get_clocks link_clk] -to [get_clocks fabric_clk]
 set_false_path -hold -from [get_clocks link_clk] -to [get_clocks fabric_clk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks link_clk]
+set_max_delay 909 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks link_clk]
 set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks link_clk]

@@ -224,7 +224,7 @@ layout run showed any of them.
 |        |          | 93% of them. The north band keeps about 1,740 tracks for |                                          |            |                                |
 |        |          | 1,040 nets (60%).                                        |                                          |            |                                |
 +--------+----------+----------------------------------------------------------+------------------------------------------+------------+--------------------------------+
-| AR-3   | medium   | The read counts cross from the fabric clock to the link  | Bound the fabric-to-link crossings by    | open       | none yet                       |
+| AR-3   | medium   | The read counts cross from the fabric clock to the link  | Bound the fabric-to-link crossings by    | fixed      | none yet                       |
 |        |          | clock under a 1,000 ps bound, but a count can step every | 909 ps, the period at which a read count |            |                                |
 |        |          | 909 ps, so two steps can be in flight at once. A bank    | can step, and state that reason in       |            |                                |
 |        |          | queue's count goes 1, 2, 3 at fabric edges 0 and 909 ps  | section 11 of the specification and in   |            |                                |

@@ -468,18 +468,20 @@ serve all widths.
 
 The crossings are listed below with the delay bound given to each. Each bound
 is a set_max_delay that ignores clock latency, with the hold check removed.
+Inside the receive buffer every crossing is bounded by the shorter period,
+909 ps, because a fabric-clock count can step every 909 ps.
 
 ==========================  ===============  =======================  =======
 Signals                     Direction        Scheme                   Bound
 ==========================  ===============  =======================  =======
 write counts (24 x 8 bits)  link to fabric   Gray, two flops          909 ps
-read counts (24 x 8 bits)   fabric to link   Gray, two flops          1000 ps
+read counts (24 x 8 bits)   fabric to link   Gray, two flops          909 ps
 link-reset status           link to fabric   two flops                909 ps
-link-reset echo             fabric to link   two flops                1000 ps
-counter command             fabric to link   request, two flops       1000 ps
+link-reset echo             fabric to link   two flops                909 ps
+counter command             fabric to link   request, two flops       909 ps
 counter acknowledge         link to fabric   two flops                909 ps
 counter value               link to fabric   held until acknowledge   909 ps
-configuration fields        fabric to link   static (section 12.3)    1000 ps
+configuration fields        fabric to link   static (section 12.3)    909 ps
 LINK_ENABLE, link_rst_n     into link        reset synchronizer       1000 ps
 fabric_rst_n                into fabric      reset synchronizer       909 ps
 ==========================  ===============  =======================  =======
