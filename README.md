@@ -43,7 +43,7 @@ Open (misses of the checks that CI runs stand in `signoff/pending` with their fi
 - The x4 rate prints 8.01 against 8.
 - The receive buffer's first synthesis is over the size check's 1.5 times its ceiling, and its placed timing misses the target by about 85 and 140 ps (the synchronous resets and the width field into the window's write addresses).
 - The top's global route overflows in both bands along the engines; its own placed timing misses at the scan outputs and `test_mode`; boundary timing waits for the partitions' clock trees.
-- Review findings AR-1 to AR-4, AR-6 and AR-8 (design review sections 4 and 6); mutant survivors 11 and 26.
+- Review findings AR-1, AR-2, AR-4, AR-6 and AR-8 (design review sections 4 and 6); mutant survivors 11 and 26.
 - Clock trees, routing, GDS, hand-off views and every sign-off check beyond function and early constraints.
 
 Nothing is signed off: no level has a `signoff run` that ends in SIGNOFF PASS.
