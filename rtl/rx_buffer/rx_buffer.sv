@@ -166,6 +166,7 @@ module rx_buffer
   logic [15:0]   slot_class;
   logic [1023:0] slot_data;
   logic          slot_cancel;
+  logic [2:0]    first_owed;
   logic [191:0]  bank_select;
   logic [23:0]   bank_arrival;
   logic [3071:0] slot_history;
@@ -188,7 +189,8 @@ module rx_buffer
     .slot_link     (slot_link),
     .slot_class    (slot_class),
     .slot_data     (slot_data),
-    .slot_cancel   (slot_cancel)
+    .slot_cancel   (slot_cancel),
+    .first_owed    (first_owed)
   );
 
   repack_crossbar u_repack_crossbar (
@@ -201,6 +203,7 @@ module rx_buffer
     .slot_class     (slot_class),
     .slot_data      (slot_data),
     .slot_cancel    (slot_cancel),
+    .first_owed     (first_owed),
     .bank_select    (bank_select),
     .bank_arrival   (bank_arrival),
     .slot_history   (slot_history)

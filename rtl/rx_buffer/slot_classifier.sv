@@ -25,7 +25,8 @@ module slot_classifier
   output logic [15:0]   slot_link,
   output logic [15:0]   slot_class,
   output logic [1023:0] slot_data,
-  output logic          slot_cancel
+  output logic          slot_cancel,
+  output logic [2:0]    first_owed
 );
 
   localparam int POSITIONS = BEAT_W / SLOT_W;
@@ -269,11 +270,35 @@ module slot_classifier
   // Output register
   // ==========================================================================
 
+  // Data slots still owed ahead of a RWD header in slot 0, which the repack
+  // crossbar writes behind them. The count at slot 0 is at most four,
+  // because a flit ends owing at most the line of a header in slot 14.
+  logic [2:0] owed_ahead;
+
+  always_comb begin
+    owed_ahead = '0;
+    if (first_slot[0] && rwd_format[0]) begin
+      for (int count = 1; count <= RWD_DATA_SLOTS; count++) begin
+        if (owed_before[size_index][0][count]) begin
+          owed_ahead = 3'(count);
+        end
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && first_slot[0] && payload[0]) begin
+      assert (owed_before[size_index][0][OWED_MAX:RWD_DATA_SLOTS+1] == '0);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot_valid <= '0;
+      first_owed <= '0;
     end else begin
       slot_valid <= class_valid;
+      first_owed <= owed_ahead;
     end
   end
 
