@@ -49,18 +49,18 @@ module repack_crossbar
     count_ones = 4'(quad_sum[0]) + 4'(quad_sum[1]);
   endfunction
 
+
   // ==========================================================================
-  // Order of request-with-data slots
+  // Order of request-with-data headers
   // ==========================================================================
 
   // A RWD header in slot 0 goes into its queue behind the data slots that an
   // earlier header still owes (first_owed), so that every RWD message leaves
   // as a header followed by its own four data slots. When the owed slots
   // reach past the link's group of positions, the header is held and placed
-  // in a later group. A held slot that finds its group full takes the place
-  // of the group's last RWD slot, which is held in turn. The last group of a
-  // flit always has a free position (beat 1, position 7), so nothing is held
-  // past the end of a flit.
+  // at the last position of a later group, and the slot found there is held
+  // for the link's next group in turn. The last group of a flit has its last
+  // position free (beat 1, position 7), so nothing is held past a flit.
   //
   // A link reads its groups in consecutive cycles, so a held slot goes to the
   // register of the group that the link reads next. Register j serves
@@ -69,6 +69,7 @@ module repack_crossbar
   localparam int HOLDS = 4;
 
   logic [HOLDS-1:0]                held_valid;
+  logic [HOLDS-1:0][1:0]           held_class;
   logic [HOLDS-1:0][2:0]           held_wait;
   logic [HOLDS-1:0][SLOT_W-1:0]    held_data;
 
@@ -76,19 +77,28 @@ module repack_crossbar
   logic [POSITIONS-1:0][1:0]       position_link;
   logic [POSITIONS-1:0][1:0]       position_class;
   logic [POSITIONS-1:0][1:0]       position_hold;
+  logic [POSITIONS-1:0]            group_end;
   logic [HOLDS-1:0][POSITIONS-1:0] member;
   logic [POSITIONS-1:0]            taken;
   logic [POSITIONS-1:0]            original;
   logic [POSITIONS-1:0]            data_class;
-  logic [POSITIONS-1:0]            free;
 
-  // Hold register of each position's group
+  // Hold register and last position of each position's group
   always_comb begin
     for (int position = 0; position < POSITIONS; position++) begin
       case (cfg_width)
-        WIDTH_X16: position_hold[position] = 2'd0;
-        WIDTH_X8:  position_hold[position] = 2'((position / 4) * 2);
-        default:   position_hold[position] = 2'(position / 2);
+        WIDTH_X16: begin
+          position_hold[position] = 2'd0;
+          group_end[position]     = 1'b0;
+        end
+        WIDTH_X8: begin
+          position_hold[position] = 2'((position / 4) * 2);
+          group_end[position]     = (position % 4) == 3;
+        end
+        default: begin
+          position_hold[position] = 2'(position / 2);
+          group_end[position]     = (position % 2) == 1;
+        end
       endcase
       for (int hold = 0; hold < HOLDS; hold++) begin
         member[hold][position] = position_hold[position] == 2'(hold);
@@ -96,7 +106,7 @@ module repack_crossbar
     end
   end
 
-  // Slots in their own place, and free positions
+  // Slots in their own place
   always_comb begin
     for (int position = 0; position < POSITIONS; position++) begin
       accept[position]         = slot_valid[position] & ~slot_cancel;
@@ -105,23 +115,22 @@ module repack_crossbar
       taken[position]          = (position == 0) && accept[position] && (position_class[position] == CLASS_RWD) && (first_owed != '0);
       original[position]       = accept[position] & ~taken[position];
       data_class[position]     = original[position] & (position_class[position] == CLASS_RWD);
-      free[position]           = ~original[position];
     end
   end
 
   logic [HOLDS-1:0]          move_taken;
   logic [HOLDS-1:0]          move_valid;
+  logic [HOLDS-1:0][1:0]     move_class;
   logic [HOLDS-1:0][2:0]     move_wait;
   logic [HOLDS-1:0][3:0]     group_rwd;
-  logic [HOLDS-1:0]          group_free;
-  logic [HOLDS-1:0]          place;
-  logic [HOLDS-1:0]          swap;
+  logic [HOLDS-1:0][3:0]     front_rwd;
+  logic [HOLDS-1:0]          in_place;
+  logic [HOLDS-1:0]          at_end;
   logic [HOLDS-1:0]          settle;
   logic [HOLDS-1:0]          keep;
   logic [HOLDS-1:0][2:0]     keep_wait;
-  logic [POSITIONS-1:0]      first_free;
-  logic [POSITIONS-1:0]      last_rwd;
   logic [POSITIONS-1:0]      position_settle;
+  logic [POSITIONS-1:0][1:0] position_move_class;
   logic [POSITIONS-1:0][2:0] position_wait;
   logic [POSITIONS-1:0]      moved;
   logic [POSITIONS-1:0]      deferred;
@@ -130,51 +139,36 @@ module repack_crossbar
   logic [POSITIONS-1:0]      substitute;
   logic [POSITIONS-1:0][1:0] queue_class;
 
-  // The held or slot-0 header is placed once its group holds the owed slots
-  // still ahead of it, at the group's first free position or else in place
-  // of the group's last RWD slot. Otherwise it moves on with the link.
+  // The slot-0 header keeps its own position when its group holds all the
+  // owed slots. A held slot is placed at the group's last position once the
+  // slots ahead of it there hold the rest of the owed slots, else it moves on
+  // with the link.
   always_comb begin
     for (int hold = 0; hold < HOLDS; hold++) begin
       move_taken[hold] = (hold == 0) && taken[0];
       move_valid[hold] = held_valid[hold] | move_taken[hold];
+      move_class[hold] = move_taken[hold] ? CLASS_RWD : held_class[hold];
       move_wait[hold]  = move_taken[hold] ? first_owed : held_wait[hold];
       group_rwd[hold]  = count_ones(data_class & member[hold]);
-      group_free[hold] = (free & member[hold]) != '0;
-      place[hold]      = move_valid[hold] && (4'(move_wait[hold]) <= group_rwd[hold]);
-      swap[hold]       = place[hold] && !group_free[hold] && (4'(move_wait[hold]) < group_rwd[hold]);
-      settle[hold]     = place[hold] && (group_free[hold] || swap[hold]);
+      front_rwd[hold]  = count_ones(data_class & member[hold] & ~group_end);
+      in_place[hold]   = move_taken[hold] && (4'(move_wait[hold]) <= group_rwd[hold]);
+      at_end[hold]     = held_valid[hold] && (4'(move_wait[hold]) <= front_rwd[hold]);
+      settle[hold]     = in_place[hold] | at_end[hold];
       keep[hold]       = move_valid[hold] & ~settle[hold];
-      if (place[hold]) begin
-        keep_wait[hold] = '0;
-      end else begin
-        keep_wait[hold] = move_wait[hold] - group_rwd[hold][2:0];
-      end
+      keep_wait[hold]  = move_wait[hold] - group_rwd[hold][2:0];
     end
 
     for (int position = 0; position < POSITIONS; position++) begin
-      first_free[position] = free[position];
-      last_rwd[position]   = data_class[position];
-      for (int other = 0; other < POSITIONS; other++) begin
-        if ((other < position) && (position_hold[other] == position_hold[position]) && free[other]) begin
-          first_free[position] = 1'b0;
-        end
-        if ((other > position) && (position_hold[other] == position_hold[position]) && data_class[other]) begin
-          last_rwd[position] = 1'b0;
-        end
-      end
-      position_settle[position] = settle[position_hold[position]];
-      position_wait[position]   = move_wait[position_hold[position]];
-      if (group_free[position_hold[position]]) begin
-        moved[position] = position_settle[position] & first_free[position];
-      end else begin
-        moved[position] = position_settle[position] & last_rwd[position];
-      end
-      deferred[position]   = swap[position_hold[position]] & last_rwd[position];
-      stay[position]       = original[position] & ~deferred[position];
-      deliver[position]    = stay[position] | moved[position];
-      substitute[position] = moved[position] & held_valid[position_hold[position]];
-      if (moved[position]) begin
-        queue_class[position] = CLASS_RWD;
+      position_settle[position]     = settle[position_hold[position]];
+      position_move_class[position] = move_class[position_hold[position]];
+      position_wait[position]       = move_wait[position_hold[position]];
+      substitute[position]          = at_end[position_hold[position]] & group_end[position];
+      moved[position]               = substitute[position] | (taken[position] & in_place[0]);
+      deferred[position]            = substitute[position] & original[position];
+      stay[position]                = original[position] & ~deferred[position];
+      deliver[position]             = stay[position] | moved[position];
+      if (substitute[position]) begin
+        queue_class[position] = position_move_class[position];
       end else begin
         queue_class[position] = position_class[position];
       end
@@ -186,8 +180,9 @@ module repack_crossbar
   // ==========================================================================
 
   // Slot k of a queue goes to the link's bank k mod (8/L). next_bank holds
-  // k mod (8/L) of the next slot of every queue. A placed header takes the
-  // rank after the owed slots, and each RWD slot behind it one rank later.
+  // k mod (8/L) of the next slot of every queue. A placed slot takes the rank
+  // after the owed slots of its group, and each slot of its queue behind it
+  // one rank later.
   logic [3:0][CLASSES-1:0][2:0] next_bank;
 
   logic [POSITIONS-1:0][POSITIONS-1:0]                 same_queue;
@@ -205,7 +200,7 @@ module repack_crossbar
         same_queue[position][earlier] = (earlier < position) && stay[earlier] && (position_link[earlier] == position_link[position]) && (queue_class[earlier] == queue_class[position]);
       end
       fixed_rank[position] = 3'(count_ones(same_queue[position]));
-      behind[position]     = stay[position] && (queue_class[position] == CLASS_RWD) && position_settle[position] && (position_wait[position] <= fixed_rank[position]);
+      behind[position]     = stay[position] && position_settle[position] && (queue_class[position] == position_move_class[position]) && (position_wait[position] <= fixed_rank[position]);
       if (moved[position]) begin
         rank[position] = position_wait[position];
       end else begin
@@ -251,77 +246,83 @@ module repack_crossbar
   // Held slots
   // ==========================================================================
 
-  // Group whose held slot each register takes, by the order in which a link
-  // reads its groups. Registers 1 and 3 are unused at x8, and all at x16.
-  logic [HOLDS-1:0]      producer_valid;
-  logic [HOLDS-1:0][1:0] producer;
-
-  always_comb begin
-    for (int hold = 0; hold < HOLDS; hold++) begin
-      case (cfg_width)
-        WIDTH_X16: begin
-          producer_valid[hold] = 1'b0;
-          producer[hold]       = 2'(hold);
-        end
-        WIDTH_X8: begin
-          producer_valid[hold] = (hold % 2) == 0;
-          producer[hold]       = 2'(hold + 2);
-        end
-        default: begin
-          producer_valid[hold] = 1'b1;
-          producer[hold]       = 2'(hold + 3);
-        end
-      endcase
-    end
-  end
-
-  // A register loads from its producer's deferred slot, from slot 0 of
-  // group 0 while that header waits, or from the producer's own register.
-  // Only the positions that some width can route to it are wired.
-  logic [HOLDS-1:0]              load;
+  // Register loads, by the order in which a link reads its groups. Only a
+  // slot-0 header waits more than one group, in register 1 at x4 (owed count
+  // 3 or 4), so only that register passes its slot on.
   logic [HOLDS-1:0]              held_valid_next;
+  logic [HOLDS-1:0][1:0]         held_class_next;
   logic [HOLDS-1:0][2:0]         held_wait_next;
   logic [HOLDS-1:0][SLOT_W-1:0]  held_data_next;
-  logic [POSITIONS-1:0]          carry;
 
   always_comb begin
-    for (int position = 0; position < POSITIONS; position++) begin
-      carry[position] = deferred[position] | (taken[position] & keep[0]);
-    end
+    held_valid_next = '0;
+    held_class_next = '0;
+    held_wait_next  = '0;
+    held_data_next  = '0;
 
-    for (int hold = 0; hold < HOLDS; hold++) begin
-      held_valid_next[hold] = producer_valid[hold] & (keep[producer[hold]] | swap[producer[hold]]);
-      if (swap[producer[hold]]) begin
-        held_wait_next[hold] = '0;
-      end else begin
-        held_wait_next[hold] = keep_wait[producer[hold]];
-      end
-      load[hold] = held_valid_next[hold];
+    case (cfg_width)
+      WIDTH_X8: begin
+        held_valid_next[2] = keep[0];
+        held_class_next[2] = CLASS_RWD;
+        held_wait_next[2]  = keep_wait[0];
+        held_data_next[2]  = slot_data[0 +: SLOT_W];
+        if (deferred[3]) begin
+          held_valid_next[2] = 1'b1;
+          held_class_next[2] = position_class[3];
+          held_wait_next[2]  = '0;
+          held_data_next[2]  = slot_data[SLOT_W*3 +: SLOT_W];
+        end
 
-      held_data_next[hold] = '0;
-      for (int position = 0; position < POSITIONS; position++) begin
-        if ((position / 2 == (hold + 3) % 4) || (hold % 2 == 0 && position / 4 == ((hold + 2) % 4) / 2)) begin
-          if (carry[position] && position_hold[position] == producer[hold]) begin
-            held_data_next[hold] = held_data_next[hold] | slot_data[SLOT_W*position +: SLOT_W];
-          end
-        end
+        held_valid_next[0] = deferred[7];
+        held_class_next[0] = position_class[7];
+        held_data_next[0]  = slot_data[SLOT_W*7 +: SLOT_W];
       end
-      for (int source = 0; source < HOLDS; source++) begin
-        if ((source == (hold + 3) % 4) || (hold % 2 == 0 && source == (hold + 2) % 4)) begin
-          if (held_valid[source] && keep[source] && producer[hold] == 2'(source)) begin
-            held_data_next[hold] = held_data_next[hold] | held_data[source];
-          end
+
+      WIDTH_X4: begin
+        held_valid_next[1] = keep[0];
+        held_class_next[1] = CLASS_RWD;
+        held_wait_next[1]  = keep_wait[0];
+        held_data_next[1]  = slot_data[0 +: SLOT_W];
+        if (deferred[1]) begin
+          held_valid_next[1] = 1'b1;
+          held_class_next[1] = position_class[1];
+          held_wait_next[1]  = '0;
+          held_data_next[1]  = slot_data[SLOT_W*1 +: SLOT_W];
         end
+
+        held_valid_next[2] = keep[1];
+        held_class_next[2] = CLASS_RWD;
+        held_wait_next[2]  = keep_wait[1];
+        held_data_next[2]  = held_data[1];
+        if (deferred[3]) begin
+          held_valid_next[2] = 1'b1;
+          held_class_next[2] = position_class[3];
+          held_wait_next[2]  = '0;
+          held_data_next[2]  = slot_data[SLOT_W*3 +: SLOT_W];
+        end
+
+        held_valid_next[3] = deferred[5];
+        held_class_next[3] = position_class[5];
+        held_data_next[3]  = slot_data[SLOT_W*5 +: SLOT_W];
+
+        held_valid_next[0] = deferred[7];
+        held_class_next[0] = position_class[7];
+        held_data_next[0]  = slot_data[SLOT_W*7 +: SLOT_W];
       end
-    end
+
+      default: begin
+      end
+    endcase
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       held_valid <= '0;
+      held_class <= '0;
       held_wait  <= '0;
     end else begin
       held_valid <= held_valid_next;
+      held_class <= held_class_next;
       held_wait  <= held_wait_next;
     end
   end
@@ -332,7 +333,7 @@ module repack_crossbar
 
     clock_gate u_held_gate (
       .clk_in    (clk),
-      .enable    (load[hold]),
+      .enable    (held_valid_next[hold]),
       .test_mode (test_mode),
       .clk_out   (held_clk)
     );
@@ -344,14 +345,14 @@ module repack_crossbar
     assign held_data[hold] = data;
   end
 
-  // A held slot is placed in the link's next group or later, and the last
-  // group of a flit always places it, so a register's slot is never left
-  // behind. Slot 0's header finds no held slot in its group.
+  // A held slot is placed in the link's next group, or for a waiting header
+  // the one after, so no register is left holding when its group passes.
+  // Slot 0's header finds no held slot in its group, and x16 holds nothing.
   always @(posedge clk) begin
     if (rst_n) begin
       assert (!(held_valid[0] && taken[0]));
-      assert (!(cfg_width == WIDTH_X16 && (keep != '0 || swap != '0)));
-      assert (!(cfg_width == WIDTH_X8 && (held_valid[1] || held_valid[3])));
+      assert ((held_valid & keep) == '0 || (cfg_width == WIDTH_X4 && (held_valid & keep) == 4'b0010));
+      assert (!(cfg_width == WIDTH_X16 && (keep != '0 || held_valid != '0)));
     end
   end
 
@@ -392,7 +393,7 @@ module repack_crossbar
     end
   end
 
-  // A placed slot takes its data from the register of its group
+  // Placed slots, from their group's register
   logic [POSITIONS-1:0][SLOT_W-1:0] held_for_position;
 
   always_comb begin
