@@ -322,20 +322,22 @@ section 12.2).
 The case below was found by working the crossbar's message counting through
 the classifier's queue order. Nothing was run to show it, because the bench's
 crossbar model takes message boundaries from its own records of the slots it
-expects.
+expects. Its fix is described in the specification and has not been reviewed
+in the way of sections 1 to 4.
 
 +--------+----------+----------------------------------------------------------+------------------------------------------+------------+--------------------------------+
 | ID     | Severity | Failing case                                             | Suggested fix                            | Status     | Covering test or run           |
 +========+==========+==========================================================+==========================================+============+================================+
-| AR-8   | high     | A request-with-data header in slot 13 owes four data     | Write an owed run ahead of a slot-0      | open       | none yet                       |
-|        |          | slots, and slot 14 carries the first. The next flit has  | request-with-data header in the queue    |            |                                |
-|        |          | another request-with-data header in slot 0, so slots 1   | (the classifier holds slot 0's queue     |            |                                |
-|        |          | to 3 carry the old line's three remaining data slots and | position until the owed slots of the     |            |                                |
-|        |          | slots 4 to 7 the new line. The classifier files them all | same beat are placed), or mark header    |            |                                |
-|        |          | correctly as RWD (SR-1), but the RWD queue then holds    | slots on the crossbar port. Add a        |            |                                |
-|        |          | header, data, header, data, data, data, data, data,      | crossbar model that finds boundaries by  |            |                                |
-|        |          | data, data in slot order. A crossbar that counts four    | counting alone.                          |            |                                |
-|        |          | data slots after each header, as the port's format       |                                          |            |                                |
-|        |          | requires, takes the second header as data and loses      |                                          |            |                                |
-|        |          | every later message boundary of that link.               |                                          |            |                                |
+| AR-8   | high     | A request-with-data header in slot 13 owes four data     | Written as suggested, with the port      | fixed in   | none yet. The bench still      |
+|        |          | slots, and slot 14 carries the first. The next flit has  | unchanged. The repack crossbar ranks a   | ce93b08    | expects flit order in every    |
+|        |          | another request-with-data header in slot 0, so slots 1   | slot-0 request-with-data header behind   |            | queue, so all twelve runs fail |
+|        |          | to 3 carry the old line's three remaining data slots and | the owed data slots in the same cycle at |            | on the fixed RTL at the first  |
+|        |          | slots 4 to 7 the new line. The classifier files them all | x16. At x8 and x4 it holds the header    |            | slot-0 header behind owed data |
+|        |          | correctly as RWD (SR-1), but the RWD queue then holds    | until a group holds the rest of the owed |            |                                |
+|        |          | header, data, header, data, data, data, data, data,      | slots, places it at that group's last    |            |                                |
+|        |          | data, data in slot order. A crossbar that counts four    | position and holds the slot found there  |            |                                |
+|        |          | data slots after each header, as the port's format       | for the link's next group                |            |                                |
+|        |          | requires, takes the second header as data and loses      | (specification, sections 7 and 10.6). A  |            |                                |
+|        |          | every later message boundary of that link.               | crossbar model that finds boundaries by  |            |                                |
+|        |          |                                                          | counting alone is still to be added.     |            |                                |
 +--------+----------+----------------------------------------------------------+------------------------------------------+------------+--------------------------------+

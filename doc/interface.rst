@@ -131,13 +131,17 @@ crossbar credit of its link and class, and a returned credit can carry a slot
 granted in the cycle after the return arrives. The specified rates assume the
 crossbar credit pool of the specification, section 10.3. The slots of one
 (link, class) queue leave in the order in which the flits were accepted and
-the slots stood in them. Within one cycle
-they are on increasing lanes in that order, and slots of a later cycle follow
-those of an earlier one. Slots of
-different queues have no order between them. Data slots keep their order in the
-flits, so a RWD header in slot 0 can stand between the data slots of a RWD
-header in the previous flit, and its own four data slots follow the rest of
-that data.
+the slots stood in them, with the one exception below. Within one cycle they
+are on increasing lanes in that order, and slots of a later cycle follow those
+of an earlier one. Slots of different queues have no order between them.
+
+Every RWD message leaves its queue as the header followed by its own four data
+slots, with no other slot of the queue between them. After a reset or a flush
+of its link, the first RWD slot is a header, and so is every fifth one after
+it, so the crossbar finds message boundaries by counting. A RWD header in
+slot 0 that arrives while k data slots of an earlier header are still owed (k
+= 1 to 4) leaves directly after slot k of its own flit, which is the last of
+that data (specification, section 7). All other slots keep flit order.
 
 All four xbar_flush bits rise and fall together. When a flush starts, the slots
 already granted leave first, and xbar_flush rises no earlier than the cycle
@@ -488,6 +492,9 @@ window write and window read of one row    the read returns the old data. The tr
 in one cycle                               RELEASE_HOLD of 12 cycles keeps a store out of a
                                            releasing entry, so this does not occur in
                                            operation.
+RWD header in slot 0 while data slots of   the header leaves after the owed data slots,
+an earlier header are owed                 which are slots 1 to k of its flit, and before
+                                           its own four data slots
 crossbar credit return and slot send on    both are counted, so the credit count rises by
 one queue in one cycle                     the returned count and falls by the slots sent
 status read while LINK_IN_RESET = 1        answered at once with the reset value (STATUS

@@ -212,6 +212,26 @@ header, and if it is a RWD header the owed count becomes 7. NOP flits carry no
 slots and do not change the count. The classifier takes the flit type from the
 header in beat 0 and ignores the slots of any flit that is not PAYLOAD.
 
+Slots enter their class queue in flit order, with one exception. A RWD header
+in slot 0 that finds k data slots still owed (k = 1 to 4) is written into the
+RWD queue directly behind slot k of its own flit, which is the last data slot
+of the earlier header. Each RWD message therefore leaves the queue as its
+header followed by its own four data slots, and the crossbar finds message
+boundaries by counting. Section 10.6 describes how the repack crossbar keeps
+this order. For the case above, with RWD headers in slot 13 of flit n and in
+slot 0 of flit n+1, the link's RWD queue takes the slots in the order given
+below at every width.
+
+=========  ==============  ============================
+Position   Flit and slot   Content
+=========  ==============  ============================
+1          n, 13           header of line A
+2          n, 14           line A, data slot 1
+3 to 5     n+1, 1 to 3     line A, data slots 2 to 4
+6          n+1, 0          header of line B
+7 to 10    n+1, 4 to 7     line B, data slots 1 to 4
+=========  ==============  ============================
+
 8 Sequence tracking
 ===================
 
@@ -452,6 +472,46 @@ stored. This carries over the selective access of Architectural Improvements
 for Low-power Processor Cache, chapter 3 (Selective Word Reading), in which
 only the part of a cache block that a request needs is activated.
 
+10.6 Order of request-with-data headers
+---------------------------------------
+
+The repack crossbar gives each slot its rank in its queue for the cycle, and
+the rank picks the bank (section 10.1). The classifier passes it the owed
+count k found at a RWD header in slot 0 (three flops). The header then takes
+rank k, directly behind the k owed slots, which each move one rank ahead, and
+the other slots keep their ranks. At x16 the owed slots lie in beat 0 with the
+header, so this is a change of ranks within one cycle and nothing is held.
+
+At x8 and x4 a link reads its flit in groups of B = 8/L positions in
+consecutive cycles (section 9), and the owed slots can reach into the link's
+next groups. The header is then held in a register and moves on with the link
+until it meets a group in which the positions ahead of the last one hold the
+rest of the owed slots. It is placed there at the group's last position, and
+the slot found at that position, of any class, is held in turn. A held slot
+other than the header is placed in the link's next group, at its last
+position, and takes the first rank of its queue in that group. The last group
+of every flit has its last position free (beat 1, position 7), so nothing is
+held past the end of a flit. Only the header waits more than one group, and
+only at x4 with 3 or 4 slots owed. The header in slot 0 never meets a held
+slot, and nothing is held at x16. Assertions check all three.
+
+The crossbar keeps one held slot for each group of positions, four registers
+of 128 bits with their class, owed count and valid flag. A held slot goes to
+the register of the group that its link reads in the next cycle (register j
+serves positions 2j and 2j+1 at x4, and positions 2j to 2j+3 at x8). This
+costs 512 data flops with four clock gates, 24 control flops, a choice of the
+slot history entry at the last position of each group (positions 1, 3, 5 and
+7) between the slot and its group's register, and a choice of each register's
+input among at most three sources. The credit banks and the read side are
+unchanged.
+
+The link still delivers at most B slots in a cycle, one per position of its
+group, and every queue deals consecutive ranks to its banks in turn, so the
+wait bound of section 10.2 holds as derived. At x16 no cycle is added. At x8
+and x4 a held slot reaches its bank one link cycle later than it would
+otherwise, and a held header at most two, never after the last group of its
+flit, so the time to a flit's last slot is unchanged at every width.
+
 11 Clock-domain crossings
 =========================
 
@@ -650,7 +710,8 @@ Total                                                               15 to 17
 ====================================================  ============  ==========
 
 The bound therefore holds with at least 3 cycles of margin. The top uses 3 of
-the cycles, the engine 8 and the receive buffer at most 6.
+the cycles, the engine 8 and the receive buffer at most 6. The order of
+section 10.6 is decided within the bank select stage and adds no cycle.
 
 The write into a class buffer cannot be seen at the ports. The testbench
 therefore reports figure x16_latency_cycles from the first lane word at the
