@@ -120,13 +120,11 @@ X6    On xbar_flush of a link, drop any         The rest of a message that was c
       its count.
 ====  ========================================  ==========================================
 
-Counting alone fails in one case. A RWD header in slot 0 of a flit can stand
+Counting alone holds in every case. A RWD header in slot 0 of a flit can stand
 between the data slots of a RWD header near the end of the previous flit
-(specification, section 7), so the RWD queue carries the second header before
-the last data of the first. The port gives that header no mark that tells it
-from data, and a crossbar that only counts will take it for data. This case
-is open. The bench's crossbar model takes its header marks from the expected
-slots and does not show it.
+(specification, section 7), and the port then writes it to the queue behind
+the data still owed, so every RWD message leaves the port as a header and
+four data slots (specification, section 10.6).
 
 Lane i carries only slots of credit bank i, so its link follows from the
 width. Slots of one link and class arrive in order, on increasing lanes within
