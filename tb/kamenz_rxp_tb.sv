@@ -299,6 +299,8 @@ module kamenz_rxp_tb;
   // Stimulus coverage counts
   int     rwd_header_at [4][16];
   int     rwd_slot0_owed[4];
+  int     last_rwd_slot [4];
+  int     rwd_tail_slot0[4];
   int     seen_bad_repeat;
   int     seen_held;
   int     seen_duplicate;
@@ -339,6 +341,7 @@ module kamenz_rxp_tb;
     next_abs[link]       = 0;
     ack_abs[link]        = -1;
     generator_owed[link] = 0;
+    last_rwd_slot[link]  = -1;
     new_flit_count[link] = 0;
     current_busy[link]   = 0;
     current_word[link]   = 0;
@@ -460,7 +463,10 @@ module kamenz_rxp_tb;
           spend[1] += 1 + RWD_DATA_SLOTS;
           if (slot == 0 && owed > 0)
             rwd_slot0_owed[link]++;
+          if (slot == 0 && owed > 0 && last_rwd_slot[link] >= SLOTS_PER_FLIT - 2)
+            rwd_tail_slot0[link]++;
           rwd_header_at[link][slot]++;
+          last_rwd_slot[link] = slot;
           owed += RWD_DATA_SLOTS;
         end
       endcase
@@ -485,6 +491,7 @@ module kamenz_rxp_tb;
   function automatic void register_flit(int link, flit_t flit, int uid);
     int abs;
     int count;
+    int slot;
     expected_slot_t entry;
 
     abs = next_abs[link];
@@ -498,9 +505,8 @@ module kamenz_rxp_tb;
     count = 0;
     if (flit_type(flit) == FLIT_PAYLOAD) begin
       classifier[link].classify(flit);
-      for (int slot = 0; slot < SLOTS_PER_FLIT; slot++) begin
-        if (classifier[link].slot_class[slot] < 0)
-          continue;
+      foreach (classifier[link].queue_order[i]) begin
+        slot        = classifier[link].queue_order[i];
         entry.data  = get_slot(flit, slot);
         entry.uid   = uid;
         entry.epoch = epoch[link];
@@ -1034,6 +1040,11 @@ module kamenz_rxp_tb;
   int   return_due  [16];
   bit   hold_class  [16];
   int   partial_owed[4];
+  int   reference_owed[4];
+  int   message_uid [4];
+  int   message_slot[4];
+  int   boundary_losses;
+  bit   boundary_reported[4];
   int   fabric_reset_request;
   int   fabric_reset_left;
   int   fabric_release_count;
@@ -1044,11 +1055,26 @@ module kamenz_rxp_tb;
 
   function automatic void match_slot(int link, int class_index, slot_t data);
     expected_slot_t head;
+    bit             out_of_order;
 
-    // Slots of an earlier epoch may be lost at the tail only
+    // Slots of an earlier epoch may be lost at the tail only. A RWD slot
+    // found a few places early is taken out of turn, so that one misplaced
+    // header is reported once and the slots behind it are still matched.
+    out_of_order = 0;
     while (expected_queue[link][class_index].size() > 0) begin
       head = expected_queue[link][class_index][0];
       if (head.data == data)
+        break;
+      if (class_index == int'(CLASS_RWD))
+        for (int i = 1; i <= RWD_DATA_SLOTS && i < expected_queue[link][class_index].size(); i++)
+          if (expected_queue[link][class_index][i].data == data &&
+              expected_queue[link][class_index][i].epoch == head.epoch) begin
+            head = expected_queue[link][class_index][i];
+            expected_queue[link][class_index].delete(i);
+            out_of_order = 1;
+            break;
+          end
+      if (out_of_order)
         break;
       if (head.epoch == epoch[link]) begin
         fail($sformatf("link %0d class %0d slot differs: expected flit %0d slot %0d, got %s flit %0d slot %0d",
@@ -1059,12 +1085,13 @@ module kamenz_rxp_tb;
       end
       expected_queue[link][class_index].pop_front();
     end
-    if (expected_queue[link][class_index].size() == 0) begin
+    if (expected_queue[link][class_index].size() == 0 && !out_of_order) begin
       fail($sformatf("link %0d class %0d unexpected slot (flit %0d slot %0d)", link, class_index,
                      data[31:8], data[39:32]));
       return;
     end
-    head = expected_queue[link][class_index].pop_front();
+    if (!out_of_order)
+      head = expected_queue[link][class_index].pop_front();
 
     // Slot 0 is a header of its own format, whatever data is owed
     if (data[39:32] == 8'd0 && class_index != int'(data[1:0]) - 1)
@@ -1086,7 +1113,7 @@ module kamenz_rxp_tb;
       end
     end
     if (class_index == int'(CLASS_RWD))
-      track_message(link, head.header);
+      count_message(link, head, out_of_order);
     slots_left[head.uid]--;
     if (slots_left[head.uid] == 0)
       done_time[head.uid] = $realtime;
@@ -1098,15 +1125,42 @@ module kamenz_rxp_tb;
         void'(expected_queue[link][c].pop_front());
   endfunction
 
-  // Request-with-data messages as the crossbar reassembles them. Data slots
-  // carry no format, so the header marks come from the matched expectation.
-  function automatic void track_message(int link, bit header);
-    if (header)
-      partial_owed[link] += RWD_DATA_SLOTS;
-    else if (partial_owed[link] == 0)
-      fail($sformatf("crossbar: link %0d data slot with no request-with-data header open", link));
-    else
+  // Request-with-data messages as a crossbar finds them: data slots carry no
+  // format, so a RWD slot is a header exactly when no data is owed, and each
+  // header owes four. The reference model's mark of the slot must agree.
+  // After a miss the count is set to the reference's, so each misplaced slot
+  // is counted once.
+  function automatic void count_message(int link, expected_slot_t slot, bit out_of_order);
+    bit    counted_header;
+    string message;
+
+    counted_header = (partial_owed[link] == 0);
+    if (counted_header) begin
+      partial_owed[link] = RWD_DATA_SLOTS;
+      message_uid[link]  = slot.uid;
+      message_slot[link] = slot.slot;
+    end else begin
       partial_owed[link]--;
+    end
+    reference_owed[link] += slot.header ? RWD_DATA_SLOTS : -1;
+
+    if (counted_header != slot.header) begin
+      if (slot.header)
+        message = $sformatf("crossbar: link %0d takes the request-with-data header of flit %0d slot %0d as data, with %0d data slots still owed to flit %0d slot %0d (message boundary lost)",
+                            link, slot.uid % (1 << 24), slot.slot, partial_owed[link] + 1,
+                            message_uid[link] % (1 << 24), message_slot[link]);
+      else
+        message = $sformatf("crossbar: link %0d takes data slot %0d of flit %0d as a request-with-data header (message boundary lost)",
+                            link, slot.slot, slot.uid % (1 << 24));
+      boundary_losses++;
+      if (!boundary_reported[link])
+        fail(message);
+      boundary_reported[link] = 1;
+      partial_owed[link] = reference_owed[link];
+    end else if (out_of_order) begin
+      fail($sformatf("link %0d class 1 slot of flit %0d slot %0d arrived out of order", link,
+                     slot.uid % (1 << 24), slot.slot));
+    end
   endfunction
 
   always @(posedge fabric_clk) begin
@@ -1198,7 +1252,8 @@ module kamenz_rxp_tb;
         purge_epoch(l);
         if (partial_owed[l] > 0)
           flushed_partial++;
-        partial_owed[l] = 0;
+        partial_owed[l]   = 0;
+        reference_owed[l] = 0;
       end
 
     // Credits back at full rate, except classes held
@@ -1873,6 +1928,7 @@ module kamenz_rxp_tb;
         mix_response[link]  = 15;
         mix_empty[link]     = 20;
         rwd_slot0_owed[link] = 0;
+        rwd_tail_slot0[link] = 0;
         rwd_headers_seen[link] = 0;
         rwd_data_seen[link]    = 0;
         for (int slot = 0; slot < SLOTS_PER_FLIT; slot++)
@@ -1889,6 +1945,9 @@ module kamenz_rxp_tb;
           fail($sformatf("rwd_cross: width %0d link %0d never had data across a flit", width, link));
         if (rwd_slot0_owed[link] == 0)
           fail($sformatf("rwd_cross: width %0d link %0d never had a header in slot 0 with data owed",
+                         width, link));
+        if (rwd_tail_slot0[link] == 0)
+          fail($sformatf("rwd_cross: width %0d link %0d never had a header in slot 0 with data owed by slot 13 or 14",
                          width, link));
         if (rwd_data_seen[link] != RWD_DATA_SLOTS * rwd_headers_seen[link])
           fail($sformatf("rwd_cross: width %0d link %0d delivered %0d data slots for %0d headers",
@@ -2294,6 +2353,8 @@ module kamenz_rxp_tb;
                        bad_repeat_uid[i], slots_left[bad_repeat_uid[i]]));
     if (nop_credit_reports == 0)
       fail("random: no credit return of a NOP flit was reported");
+    if (rwd_tail_slot0[0] == 0)
+      fail("random: no header in slot 0 with data owed by slot 13 or 14");
     check_drained("random");
     check_counters("random");
   endtask
@@ -2333,8 +2394,14 @@ module kamenz_rxp_tb;
     nop_credit_reports = 0;
     reset_mid_message  = 0;
     flushed_partial    = 0;
-    for (int link = 0; link < 4; link++)
-      partial_owed[link] = 0;
+    boundary_losses    = 0;
+    for (int link = 0; link < 4; link++) begin
+      partial_owed[link]      = 0;
+      reference_owed[link]    = 0;
+      boundary_reported[link] = 0;
+      last_rwd_slot[link]     = -1;
+      rwd_tail_slot0[link]    = 0;
+    end
 
     queue_rows[0] = 32;
     queue_rows[1] = 64;
@@ -2409,6 +2476,8 @@ module kamenz_rxp_tb;
   end
 
   task automatic finish_run();
+    if (boundary_losses > 0)
+      $display("crossbar: %0d request-with-data message boundaries lost in all", boundary_losses);
     if (error_count == 0)
       $display("BENCH PASS");
     else

@@ -264,10 +264,14 @@ package rxp_ref_pkg;
   // Slot classifier
   // ==========================================================================
 
+  // Queue order puts every RWD header directly ahead of its four data slots.
+  // A RWD header in slot 0 that finds data still owed by the previous flit
+  // therefore enters its queue after the last of that data.
   class slot_classifier;
     int owed;
     int slot_class [16];
     bit slot_header [16];
+    int queue_order [$];
 
     function new();
       owed = 0;
@@ -281,7 +285,12 @@ package rxp_ref_pkg;
     // data slots to whatever is still owed.
     function void classify(flit_t flit);
       slot_t value;
+      int    owed_before;
+      int    deferred_left;
 
+      owed_before   = owed;
+      deferred_left = 0;
+      queue_order.delete();
       for (int slot = 0; slot < SLOTS_PER_FLIT; slot++) begin
         value = get_slot(flit, slot);
         slot_header[slot] = (slot == 0 || owed == 0);
@@ -298,6 +307,20 @@ package rxp_ref_pkg;
             FMT_RSP: slot_class[slot] = int'(CLASS_RSP);
             default: slot_class[slot] = -1;
           endcase
+        end
+
+        // Queue order
+        if (slot_class[slot] < 0)
+          continue;
+        if (slot == 0 && slot_class[0] == int'(CLASS_RWD) && owed_before > 0) begin
+          deferred_left = owed_before;
+          continue;
+        end
+        queue_order.push_back(slot);
+        if (deferred_left > 0 && !slot_header[slot]) begin
+          deferred_left--;
+          if (deferred_left == 0)
+            queue_order.push_back(0);
         end
       end
     endfunction
@@ -579,6 +602,10 @@ package rxp_ref_pkg;
           classifier.slot_class[7] != 1 || classifier.slot_class[8] != -1 ||
           classifier.owed != 0)
         return "classifier misreads data owed into slot 0";
+      if (classifier.queue_order.size() != 8 || classifier.queue_order[0] != 1 ||
+          classifier.queue_order[2] != 3 || classifier.queue_order[3] != 0 ||
+          classifier.queue_order[4] != 4)
+        return "classifier queues a slot-0 header ahead of data still owed";
     end
 
     return "";
