@@ -269,6 +269,9 @@ def chain_length(inputs, outputs, longest):
 
 def check(arguments):
     out = Path(arguments.out)
+    for path in (out / "expect.json", Path(arguments.log)):
+        if not path.is_file():
+            fail(f"cannot read {path}")
     expect = json.loads((out / "expect.json").read_text())
     chains = expect["chains"]
     rows = []
