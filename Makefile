@@ -36,3 +36,4 @@ ci:
 	bash scripts/ci.sh
 
 -include flow/flow.mk
+-include flow/targets.mk
