@@ -222,6 +222,8 @@ module sequence_tracker
   logic nak_send;
   logic replay_send;
   logic credit_report;
+  logic room_now;
+  logic room_after_store;
 
   assign good             = !flit_fec_bad && crc_match;
   assign payload_in_order = good && flit_in_order && flit_is_payload && (flit_bypass || flit_entry_free);
@@ -245,13 +247,19 @@ module sequence_tracker
     end
   end
 
+  // Free entries are judged after the store of the flit that causes the
+  // request. A flit out of order in the window takes its entry exactly when
+  // the entry was free, so both comparisons are made ahead of the CRC verdict.
+  assign room_now         = (free_entries >= cfg_replay_threshold);
+  assign room_after_store = flit_entry_free ? (free_entries > cfg_replay_threshold) : room_now;
+
   // NAK or standard replay, at most one per expected number
   assign sequenced      = flit_is_payload || flit_is_nop;
   assign hole_seen      = good && sequenced && flit_in_window;
   assign overrun        = good && sequenced && flit_beyond;
   assign jammed         = good && flit_is_payload && flit_in_order && !flit_bypass && !flit_entry_free;
   assign request_needed = !request_outstanding && (hole_seen || !good || overrun || jammed);
-  assign nak_send       = request_needed && (hole_seen || !good) && (free_entries >= cfg_replay_threshold);
+  assign nak_send       = request_needed && ((hole_seen && room_after_store) || (!good && room_now));
   assign replay_send    = request_needed && !nak_send;
 
   assign credit_report  = payload_in_order || nop_in_order || received_set;
