@@ -273,6 +273,7 @@ module kamenz_rxp_tb;
   int nop_share    [4];
   int gap_rate     [4];
   int gap_max      [4];
+  bit phy_silent   [4];
   int error_correct[4];
   int error_fec    [4];
   int error_crc    [4];
@@ -323,6 +324,7 @@ module kamenz_rxp_tb;
     nop_share[link]      = 500;
     gap_rate[link]       = 0;
     gap_max[link]        = 0;
+    phy_silent[link]     = 0;
     error_correct[link]  = 0;
     error_fec[link]      = 0;
     error_crc[link]      = 0;
@@ -617,6 +619,21 @@ module kamenz_rxp_tb;
     return flit;
   endfunction
 
+  // Two bytes of one codeword with different patterns can be miscorrected,
+  // so the damage is drawn again until the decoder must refuse it
+  function automatic flit_t damage_fec_bad(flit_t flit);
+    flit_t damaged;
+    flit_t repaired;
+
+    for (int attempt = 0; attempt < 16; attempt++) begin
+      damaged = damage_uncorrectable(flit);
+      if (check_flit(damaged, repaired) == VERDICT_FEC_BAD)
+        return damaged;
+    end
+    fail("bench: no uncorrectable damage found in 16 draws");
+    return damaged;
+  endfunction
+
   function automatic flit_t damage_crc(flit_t flit);
     int index;
 
@@ -816,7 +833,12 @@ module kamenz_rxp_tb;
           return;
         end
       end
-      current[link]      = choose_copy(link);
+      current[link] = choose_copy(link);
+
+      // A silent PHY sends no word in place of an IDLE flit, so nothing
+      // behind the last flit pushes it through the port
+      if (current[link].abs < 0 && phy_silent[link])
+        return;
       current_busy[link] = 1;
       current_word[link] = 0;
       if (current[link].uid >= 0)
@@ -1662,6 +1684,7 @@ module kamenz_rxp_tb;
     for (int link = 0; link < 2; link++) begin
       gap_rate[link]      = 300;
       gap_max[link]       = 4;
+      phy_silent[link]    = 1;
       mix_empty[link]     = 20;
       filler_rate[link]   = 60;
       flits_to_send[link] = 32;
@@ -1686,6 +1709,7 @@ module kamenz_rxp_tb;
     for (int link = 0; link < 4; link++) begin
       gap_rate[link]      = 400;
       gap_max[link]       = 4;
+      phy_silent[link]    = 1;
       mix_empty[link]     = 20;
       filler_rate[link]   = 80;
       flits_to_send[link] = 24;
@@ -1699,8 +1723,8 @@ module kamenz_rxp_tb;
     check_drained("x4_phases");
     check_counters("x4_phases");
 
-    // Every error kind and a lost window on every link. Five rounds, because
-    // a double error can be miscorrected into a CRC error.
+    // Every error kind and a lost window on every link. Five rounds leave a
+    // margin over the 4 that each counter must reach.
     for (int round = 0; round < 5; round++) begin
       wait_link_cycles(4);
       @(posedge link_clk);
@@ -1710,7 +1734,7 @@ module kamenz_rxp_tb;
         copy.bytes = damage_correctable(copy.bytes, 3);
         inject_queue[link].push_back(copy);
         copy = new_sequenced(link, 1);
-        copy.bytes = damage_uncorrectable(copy.bytes);
+        copy.bytes = damage_fec_bad(copy.bytes);
         inject_queue[link].push_back(copy);
         copy = new_sequenced(link, 1);
         copy.bytes = damage_crc(copy.bytes);
@@ -2187,6 +2211,7 @@ module kamenz_rxp_tb;
 
   task automatic run_registers();
     logic [31:0] value;
+    int          threshold;
     int          clear_cycle;
     int          after_clear;
     int          before_clear;
@@ -2274,21 +2299,59 @@ module kamenz_rxp_tb;
     enable_link(2, 12);
     expect_register(REG_QSPLIT, 32'h0000_FFFF, 32'h0000_5010, "QSPLIT after the link reset");
 
-    // Width x16 to x8 to x4 through a link reset
+    // Width x16 to x8 to x4 through a link reset. The threshold is the
+    // whole window at x8 and one above it at x4, and the x4 traffic meets a
+    // one-cycle link reset.
     for (int width = 1; width >= 0; width--) begin
+      threshold = (width == 1) ? 16 : 9;
       disable_link();
       expect_register(REG_CTRL, 32'h0000_0001, 32'd0, "CTRL disabled");
-      enable_link(width, 6);
-      expect_register(REG_CTRL, 32'h0000_3F07, ctrl_value(1'b1, width, 6), "CTRL new width");
+      enable_link(width, threshold);
+      expect_register(REG_CTRL, 32'h0000_3F07, ctrl_value(1'b1, width, threshold), "CTRL new width");
       set_all_profiles();
       for (int link = 0; link < link_count; link++) begin
         flits_to_send[link] = 16;
         error_correct[link] = 100;
       end
+      if (width == 0) begin
+        wait_link_cycles(80);
+        @(posedge link_clk);
+        link_reset_request = 1;
+        @(link_reset_released);
+        for (int link = 0; link < link_count; link++)
+          flits_to_send[link] = 8;
+      end
       drain(6000, "registers width");
+      check_flushes("registers width");
       check_drained("registers width");
       check_counters("registers width");
+      loss_draws_replay("registers width", threshold);
     end
+  endtask
+
+  // One flit lost on every link once its window is idle. The flit after it
+  // is stored before the free entries are counted, so with the threshold at
+  // or above the whole window every link must ask for a standard replay.
+  task automatic loss_draws_replay(string what, int threshold);
+    int naks [4];
+    int replays [4];
+
+    wait_link_cycles(30);
+    @(posedge link_clk);
+    for (int link = 0; link < link_count; link++) begin
+      naks[link]    = observed_naks[link];
+      replays[link] = observed_replays[link];
+      flits_to_send[link] = 8;
+      lose_flits(link, 1);
+    end
+    drain(3000, what);
+    for (int link = 0; link < link_count; link++)
+      if (observed_naks[link] != naks[link] || observed_replays[link] != replays[link] + 1)
+        fail($sformatf("%s: link %0d answered a lost flit with %0d NAKs and %0d standard replays, threshold %0d with %0d of %0d entries free after the store",
+                       what, link, observed_naks[link] - naks[link], observed_replays[link] - replays[link],
+                       threshold, window_entries - 1, window_entries));
+    check_drained(what);
+    check_counters(what);
   endtask
 
   // A hole, then flits stored behind it, then a bad and a good copy of one
