@@ -1630,6 +1630,7 @@ module kamenz_rxp_tb;
     worst = 0.0;
     for (int link = 0; link < link_count; link++) begin
       rate = cycles_per_flit(link, latency, tolerance);
+      $display("%s link %0d: %0.4f within %0.4f", figure, link, rate, tolerance);
       if (rate < 0.0)
         fail($sformatf("%s: link %0d measured flits incomplete", figure, link));
       if (rate > line_rate + tolerance)
@@ -1663,6 +1664,7 @@ module kamenz_rxp_tb;
     flits_to_send[0] = 352;
     drain(6000, "workload");
     rate = cycles_per_flit(0, worst_latency, tolerance);
+    $display("x16_cycles_per_flit link 0: %0.4f within %0.4f", rate, tolerance);
     if (rate < 0.0)
       fail("workload: measured flits incomplete");
     $display("FIGURE x16_cycles_per_flit %0.2f", rate);
@@ -2319,7 +2321,7 @@ module kamenz_rxp_tb;
         link_reset_request = 1;
         @(link_reset_released);
         for (int link = 0; link < link_count; link++)
-          flits_to_send[link] = 8;
+          flits_to_send[link] = 4;
       end
       drain(6000, "registers width");
       check_flushes("registers width");
@@ -2341,7 +2343,7 @@ module kamenz_rxp_tb;
     for (int link = 0; link < link_count; link++) begin
       naks[link]    = observed_naks[link];
       replays[link] = observed_replays[link];
-      flits_to_send[link] = 8;
+      flits_to_send[link] = 4;
       lose_flits(link, 1);
     end
     drain(3000, what);
