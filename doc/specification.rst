@@ -678,19 +678,34 @@ One beat per link cycle is 1,024 Gb/s, the rate of sixteen lanes at 64 GT/s.
 
 The bench measures the rate at the crossbar port, with a crossbar that grants
 32 credits per link and class and returns each credit in the cycle after its
-slot. A run fails when a link's latency grows over the measured flits, which
-shows that the link falls behind the line. The figures below are from the twelve bench runs on
-the RTL at commit bcb84ec, whose RTL differs from commit 79139e8 only in the
-QSPLIT check. All twelve runs passed.
+slot. Each link's figure is the flit spacing at the pins plus the
+least-squares growth of latency per flit over the measured flits, which follow
+a warm-up of 96 flits at x16, 16 at x8 and 8 at x4. A run fails when that
+growth exceeds three standard errors of the slope, which shows that the link
+falls behind the line. Single delivery times scatter by a few cycles with the
+read side's turns and the phase of the fabric clock, so over the 32 measured
+flits of an x4 link the tolerance is 0.04 to 0.09 cycles per flit. The figure
+printed is the worst link.
+
+The figures below are from the twelve bench runs at commit 3f15fff, whose RTL
+is that of commit 06d0281. Every run fails there at the check of
+request-with-data message boundaries (finding AR-8), and registers also at the
+free-entry count of section 8. Both checks leave the traffic unchanged, so the
+rates are those of that RTL.
 
 ====================  ===================  ===============
 Figure                Run                  Value
 ====================  ===================  ===============
 x16_cycles_per_flit   +test=workload       2.00
 x16_latency_cycles    +test=workload       28.89
-x8_cycles_per_flit    +test=x8_stream      4.01
+x8_cycles_per_flit    +test=x8_stream      4.00
 x4_cycles_per_flit    +test=x4_phases      8.01
 ====================  ===================  ===============
+
+The x4 figure exceeds 8 by less than its tolerance. In that run every measured
+flit reaches the pins exactly 8 cycles after the one before, and the four links
+give 8.0114, 7.9672, 7.9862 and 7.9840 cycles per flit within 0.0414, 0.0902,
+0.0931 and 0.0552, so no link falls behind.
 
 14 Floorplan
 ============
