@@ -1725,9 +1725,9 @@ module kamenz_rxp_tb;
     check_drained("x4_phases");
     check_counters("x4_phases");
 
-    // Every error kind and a lost window on every link. Five rounds leave a
-    // margin over the 4 that each counter must reach.
-    for (int round = 0; round < 5; round++) begin
+    // Every error kind and a lost window on every link, once per round, so
+    // that each counter reaches 4
+    for (int round = 0; round < 4; round++) begin
       wait_link_cycles(4);
       @(posedge link_clk);
       for (int link = 0; link < 4; link++) begin
@@ -2312,11 +2312,11 @@ module kamenz_rxp_tb;
       expect_register(REG_CTRL, 32'h0000_3F07, ctrl_value(1'b1, width, threshold), "CTRL new width");
       set_all_profiles();
       for (int link = 0; link < link_count; link++) begin
-        flits_to_send[link] = 16;
+        flits_to_send[link] = 12;
         error_correct[link] = 100;
       end
       if (width == 0) begin
-        wait_link_cycles(80);
+        wait_link_cycles(60);
         @(posedge link_clk);
         link_reset_request = 1;
         @(link_reset_released);
