@@ -745,14 +745,13 @@ a warm-up of 96 flits at x16, 16 at x8 and 8 at x4. A run fails when that
 growth exceeds three standard errors of the slope, which shows that the link
 falls behind the line. Single delivery times scatter by a few cycles with the
 read side's turns and the phase of the fabric clock, so over the 32 measured
-flits of an x4 link the tolerance is 0.04 to 0.09 cycles per flit. The figure
-printed is the worst link.
+flits of an x4 link the tolerance is a few hundredths of a cycle per flit. The
+figure printed is the worst link.
 
-The figures below are from the twelve bench runs at commit 3f15fff, whose RTL
-is that of commit 06d0281. Every run fails there at the check of
-request-with-data message boundaries (finding AR-8), and registers also at the
-free-entry count of section 8. Both checks leave the traffic unchanged, so the
-rates are those of that RTL.
+The figures below are from the twelve bench runs at commit 859e456, whose RTL
+is that of commit ce93b08 with the fix of finding AR-8. Eleven runs pass. The
+registers run fails at the free-entry count of section 8, which does not touch
+these figures.
 
 ====================  ===================  ===============
 Figure                Run                  Value
@@ -765,8 +764,8 @@ x4_cycles_per_flit    +test=x4_phases      8.01
 
 The x4 figure exceeds 8 by less than its tolerance. In that run every measured
 flit reaches the pins exactly 8 cycles after the one before, and the four links
-give 8.0114, 7.9672, 7.9862 and 7.9840 cycles per flit within 0.0414, 0.0902,
-0.0931 and 0.0552, so no link falls behind.
+give 8.0115, 7.9672, 8.0000 and 7.9917 cycles per flit within 0.0394, 0.0739,
+0.0466 and 0.0504, so no link falls behind.
 
 14 Floorplan
 ============
