@@ -328,11 +328,11 @@ in the way of sections 1 to 4.
 +--------+----------+----------------------------------------------------------+------------------------------------------+------------+--------------------------------+
 | ID     | Severity | Failing case                                             | Suggested fix                            | Status     | Covering test or run           |
 +========+==========+==========================================================+==========================================+============+================================+
-| AR-8   | high     | A request-with-data header in slot 13 owes four data     | Written as suggested, with the port      | fixed in   | none yet. The bench still      |
-|        |          | slots, and slot 14 carries the first. The next flit has  | unchanged. The repack crossbar ranks a   | ce93b08    | expects flit order in every    |
-|        |          | another request-with-data header in slot 0, so slots 1   | slot-0 request-with-data header behind   |            | queue, so all twelve runs fail |
-|        |          | to 3 carry the old line's three remaining data slots and | the owed data slots in the same cycle at |            | on the fixed RTL at the first  |
-|        |          | slots 4 to 7 the new line. The classifier files them all | x16. At x8 and x4 it holds the header    |            | slot-0 header behind owed data |
+| AR-8   | high     | A request-with-data header in slot 13 owes four data     | Written as suggested, with the port      | fixed in   | ``+test=rwd_cross`` at every   |
+|        |          | slots, and slot 14 carries the first. The next flit has  | unchanged. The repack crossbar ranks a   | ce93b08    | width and ``+test=random``,    |
+|        |          | another request-with-data header in slot 0, so slots 1   | slot-0 request-with-data header behind   |            | whose crossbar model finds     |
+|        |          | to 3 carry the old line's three remaining data slots and | the owed data slots in the same cycle at |            | boundaries by counting alone;  |
+|        |          | slots 4 to 7 the new line. The classifier files them all | x16. At x8 and x4 it holds the header    |            | all twelve runs pass (b38eb65) |
 |        |          | correctly as RWD (SR-1), but the RWD queue then holds    | until a group holds the rest of the owed |            |                                |
 |        |          | header, data, header, data, data, data, data, data,      | slots, places it at that group's last    |            |                                |
 |        |          | data, data in slot order. A crossbar that counts four    | position and holds the slot found there  |            |                                |

@@ -748,10 +748,9 @@ read side's turns and the phase of the fabric clock, so over the 32 measured
 flits of an x4 link the tolerance is a few hundredths of a cycle per flit. The
 figure printed is the worst link.
 
-The figures below are from the twelve bench runs at commit 859e456, whose RTL
-is that of commit ce93b08 with the fix of finding AR-8. Eleven runs pass. The
-registers run fails at the free-entry count of section 8, which does not touch
-these figures.
+The figures below are from the twelve bench runs at commit b38eb65, which
+holds the fix of finding AR-8 and the free-entry count of section 8. Every run
+passes.
 
 ====================  ===================  ===============
 Figure                Run                  Value
