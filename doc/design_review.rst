@@ -338,6 +338,6 @@ in the way of sections 1 to 4.
 |        |          | data, data in slot order. A crossbar that counts four    | position and holds the slot found there  |            |                                |
 |        |          | data slots after each header, as the port's format       | for the link's next group                |            |                                |
 |        |          | requires, takes the second header as data and loses      | (specification, sections 7 and 10.6).    |            |                                |
-|        |          | every later message boundary of that link.               | The bench's crossbar model finds        |            |                                |
+|        |          | every later message boundary of that link.               | The bench's crossbar model finds         |            |                                |
 |        |          |                                                          | boundaries by counting alone.            |            |                                |
 +--------+----------+----------------------------------------------------------+------------------------------------------+------------+--------------------------------+
