@@ -7,6 +7,7 @@ module credit_read_side
 (
   input  logic          fabric_clk,
   input  logic          fabric_rst_n,
+  input  logic          fabric_pin_rst_n,
   input  logic          link_in_reset,
   input  logic [1:0]    cfg_width,
   input  logic [7:0]    cfg_req_rows,
@@ -66,8 +67,14 @@ module credit_read_side
   // the allocation, so a count caught in mid-jump is never acted on.
   assign port_closed = !fabric_rst_n || wait_for_link_reset || link_in_reset || (reopen_count != 3'd0);
 
+  // Registers seen at the ports, flush_active through STATUS, are held in
+  // reset from the pin's reset until the registered one ends
+  logic port_rst_n;
+
+  assign port_rst_n = fabric_rst_n && fabric_pin_rst_n;
+
   always_ff @(posedge fabric_clk) begin
-    if (!fabric_rst_n) begin
+    if (!port_rst_n) begin
       flush_active <= 1'b1;
     end else begin
       flush_active <= port_closed;
@@ -143,6 +150,7 @@ module credit_read_side
   crossbar_credits u_crossbar_credits (
     .fabric_clk        (fabric_clk),
     .fabric_rst_n      (fabric_rst_n),
+    .fabric_pin_rst_n  (fabric_pin_rst_n),
     .cfg_width         (cfg_width),
     .xbar_credit_valid (xbar_credit_valid),
     .xbar_credit_count (xbar_credit_count),
@@ -210,15 +218,21 @@ module credit_read_side
 
   always_ff @(posedge fabric_clk) begin
     if (!fabric_rst_n) begin
-      read_valid      <= '0;
-      closed_read     <= 1'b1;
-      closed_data     <= 1'b1;
+      read_valid  <= '0;
+      closed_read <= 1'b1;
+      closed_data <= 1'b1;
+    end else begin
+      read_valid  <= bank_read_enable;
+      closed_read <= port_closed;
+      closed_data <= closed_read;
+    end
+  end
+
+  always_ff @(posedge fabric_clk) begin
+    if (!port_rst_n) begin
       xbar_slot_valid <= '0;
       xbar_flush      <= '1;
     end else begin
-      read_valid      <= bank_read_enable;
-      closed_read     <= port_closed;
-      closed_data     <= closed_read;
       xbar_slot_valid <= read_valid;
       xbar_flush      <= {LINKS{closed_data}};
     end

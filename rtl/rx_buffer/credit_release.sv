@@ -7,6 +7,7 @@ module credit_release
 (
   input  logic                      link_clk,
   input  logic                      link_rst_n,
+  input  logic                      link_pin_rst_n,
   input  logic [1:0]                cfg_width,
   input  logic [GRAY_W*3*CREDIT_BANKS-1:0] read_count_gray,
   input  logic                      reset_echo,
@@ -108,6 +109,13 @@ module credit_release
   // Sums per link and class
   // ==========================================================================
 
+  // Own copy of the static width, so the crossing ends in one register
+  logic [1:0] link_width;
+
+  always_ff @(posedge link_clk) begin
+    link_width <= cfg_width;
+  end
+
   logic [3:0] pair_sum [4][CLASSES];
   logic [4:0] quad_sum [2][CLASSES];
   logic [5:0] all_sum  [CLASSES];
@@ -131,7 +139,7 @@ module credit_release
         if (!link_rst_n) begin
           link_sum[link][cls] <= '0;
         end else begin
-          case (cfg_width)
+          case (link_width)
             WIDTH_X16: link_sum[link][cls] <= (link == 0) ? all_sum[cls] : 6'd0;
             WIDTH_X8:  link_sum[link][cls] <= (link < 2) ? 6'(quad_sum[link % 2][cls]) : 6'd0;
             default:   link_sum[link][cls] <= 6'(pair_sum[link][cls]);
@@ -167,17 +175,28 @@ module credit_release
 
   always_ff @(posedge link_clk) begin
     for (int link = 0; link < LINKS; link++) begin
-      if (!link_rst_n) begin
-        tx_credit_valid[link]              <= 1'b0;
-        tx_credit_count[12*link +: 12]     <= '0;
-        for (int cls = 0; cls < CLASSES; cls++) begin
+      for (int cls = 0; cls < CLASSES; cls++) begin
+        if (!link_rst_n) begin
           carry[link][cls] <= '0;
+        end else begin
+          carry[link][cls] <= total[link][cls] - 8'(release_count[link][cls]);
         end
+      end
+    end
+  end
+
+  // The port register is held in reset from the pin's reset until the
+  // registered one ends, so nothing computed in the cycle between them
+  // leaves the partition
+  always_ff @(posedge link_clk) begin
+    for (int link = 0; link < LINKS; link++) begin
+      if (!link_rst_n || !link_pin_rst_n) begin
+        tx_credit_valid[link]          <= 1'b0;
+        tx_credit_count[12*link +: 12] <= '0;
       end else begin
         tx_credit_valid[link] <= (release_count[link][0] != 4'd0) || (release_count[link][1] != 4'd0) || (release_count[link][2] != 4'd0);
         for (int cls = 0; cls < CLASSES; cls++) begin
           tx_credit_count[12*link + 4*cls +: 4] <= release_count[link][cls];
-          carry[link][cls]                      <= total[link][cls] - 8'(release_count[link][cls]);
         end
       end
     end

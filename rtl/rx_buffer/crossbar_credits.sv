@@ -7,6 +7,7 @@ module crossbar_credits
 (
   input  logic                      fabric_clk,
   input  logic                      fabric_rst_n,
+  input  logic                      fabric_pin_rst_n,
   input  logic [1:0]                cfg_width,
   input  logic [3*LINKS-1:0]        xbar_credit_valid,
   input  logic [4*3*LINKS-1:0]      xbar_credit_count,
@@ -23,13 +24,14 @@ module crossbar_credits
   // ==========================================================================
 
   // The return is also kept as a thermometer, so that it can join the read
-  // limit in the cycle after it arrives
+  // limit in the cycle after it arrives. This register takes the pin's
+  // reset, so a return in the first cycle after the reset is counted.
   logic [QUEUES-1:0]   return_valid;
   logic [4*QUEUES-1:0] return_count;
   logic [8*QUEUES-1:0] return_level;
 
   always_ff @(posedge fabric_clk) begin
-    if (!fabric_rst_n) begin
+    if (!fabric_pin_rst_n) begin
       return_valid <= '0;
       return_level <= '0;
     end else begin

@@ -40,11 +40,18 @@ module replay_window
     endcase
   endfunction
 
+  // Own copy of the static width beside the macro address logic
+  logic [1:0] link_width;
+
+  always_ff @(posedge clk) begin
+    link_width <= cfg_width;
+  end
+
   // Number of links less one, also the last read group
   logic [1:0] last_group;
 
   always_comb begin
-    case (cfg_width)
+    case (link_width)
       WIDTH_X16: last_group = 2'd0;
       WIDTH_X8:  last_group = 2'd1;
       default:   last_group = 2'd3;
@@ -58,7 +65,7 @@ module replay_window
   logic [5:0]               write_row;
   logic [WINDOW_MACROS-1:0] write_enable;
 
-  assign write_row = window_row(cfg_width, beat_link, beat_entry, beat_last);
+  assign write_row = window_row(link_width, beat_link, beat_entry, beat_last);
 
   // Beat 1 bytes 240 to 255 hold the credit return, CRC and FEC, which no
   // release reads, so macros 14 and 15 stay idle on beat 1 writes.
@@ -153,7 +160,7 @@ module replay_window
 
   always_comb begin
     for (int pair = 0; pair < PAIRS; pair++) begin
-      case (cfg_width)
+      case (link_width)
         WIDTH_X16: pair_group = 2'd0;
         WIDTH_X8:  pair_group = 2'(pair / 4);
         default:   pair_group = 2'(pair / 2);
@@ -161,7 +168,7 @@ module replay_window
       pair_link[pair]   = (pair_group - phase) & last_group;
       pair_active[pair] = reading[pair_link[pair]];
       pair_last[pair]   = read_beat[pair_link[pair]];
-      pair_row[pair]    = window_row(cfg_width, pair_link[pair], read_entry[pair_link[pair]], read_beat[pair_link[pair]]);
+      pair_row[pair]    = window_row(link_width, pair_link[pair], read_entry[pair_link[pair]], read_beat[pair_link[pair]]);
       pair_read[pair]   = pair_active[pair] & ~(pair_last[pair] & (pair == PAIRS - 1));
     end
   end

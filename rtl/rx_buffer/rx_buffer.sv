@@ -56,6 +56,31 @@ module rx_buffer
   assign scan_out = '0;
 
   // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  // Each reset is registered once more before it reaches the whole domain.
+  // The port registers keep the pin's reset, so they take a transfer in the
+  // first cycle after the reset ends and hand it on in the next, when the
+  // logic behind them has left reset.
+  logic link_reset_q;
+  logic fabric_reset_q;
+  logic link_reset_n;
+  logic fabric_reset_n;
+
+  always_ff @(posedge link_clk) begin
+    link_reset_q <= link_rst_n;
+  end
+
+  always_ff @(posedge fabric_clk) begin
+    fabric_reset_q <= fabric_rst_n;
+  end
+
+  // Scan capture must not see a reset shifted into these flops
+  assign link_reset_n   = link_reset_q | test_mode;
+  assign fabric_reset_n = fabric_reset_q | test_mode;
+
+  // ==========================================================================
   // Configuration and control
   // ==========================================================================
 
@@ -69,8 +94,10 @@ module rx_buffer
   rx_control u_rx_control (
     .link_clk             (link_clk),
     .fabric_clk           (fabric_clk),
-    .link_rst_n           (link_rst_n),
-    .fabric_rst_n         (fabric_rst_n),
+    .link_rst_n           (link_reset_n),
+    .fabric_rst_n         (fabric_reset_n),
+    .link_pin_rst_n       (link_rst_n),
+    .fabric_pin_rst_n     (fabric_rst_n),
     .ahb_hsel             (ahb_hsel),
     .ahb_haddr            (ahb_haddr),
     .ahb_htrans           (ahb_htrans),
@@ -93,6 +120,24 @@ module rx_buffer
     .tx_credit_valid      (tx_credit_valid),
     .tx_credit_count      (tx_credit_count)
   );
+
+  // ==========================================================================
+  // Static fields in the link domain
+  // ==========================================================================
+
+  // The fields change only while the link domain is held in reset, which it
+  // leaves at least two link cycles after they settle. One register stage
+  // near the users therefore takes the crossing, and the fan-out to the
+  // classifier, the repack crossbar and the bank rows gets a whole period.
+  logic [1:0] link_width;
+  logic [7:0] link_req_rows;
+  logic [7:0] link_rwd_rows;
+
+  always_ff @(posedge link_clk) begin
+    link_width    <= cfg_width;
+    link_req_rows <= cfg_req_rows;
+    link_rwd_rows <= cfg_rwd_rows;
+  end
 
   // ==========================================================================
   // Input register
@@ -142,7 +187,7 @@ module rx_buffer
 
   replay_window u_replay_window (
     .clk             (link_clk),
-    .rst_n           (link_rst_n),
+    .rst_n           (link_reset_n),
     .cfg_width       (cfg_width),
     .store_beat      (store_beat),
     .beat_link       (beat_link),
@@ -172,9 +217,9 @@ module rx_buffer
 
   slot_classifier u_slot_classifier (
     .clk           (link_clk),
-    .rst_n         (link_rst_n),
+    .rst_n         (link_reset_n),
     .test_mode     (test_mode),
-    .cfg_width     (cfg_width),
+    .cfg_width     (link_width),
     .beat_link     (beat_link),
     .beat_last     (beat_last),
     .beat_data     (beat_data),
@@ -193,9 +238,9 @@ module rx_buffer
 
   repack_crossbar u_repack_crossbar (
     .clk            (link_clk),
-    .rst_n          (link_rst_n),
+    .rst_n          (link_reset_n),
     .test_mode      (test_mode),
-    .cfg_width      (cfg_width),
+    .cfg_width      (link_width),
     .slot_valid     (slot_valid),
     .slot_link      (slot_link),
     .slot_class     (slot_class),
@@ -217,9 +262,9 @@ module rx_buffer
   for (genvar bank = 0; bank < CREDIT_BANKS; bank++) begin : g_bank
     credit_write_bank u_credit_write_bank (
       .clk              (link_clk),
-      .rst_n            (link_rst_n),
-      .cfg_req_rows     (cfg_req_rows),
-      .cfg_rwd_rows     (cfg_rwd_rows),
+      .rst_n            (link_reset_n),
+      .cfg_req_rows     (link_req_rows),
+      .cfg_rwd_rows     (link_rwd_rows),
       .select           (bank_select[24*bank +: 24]),
       .arrival          (bank_arrival[3*bank +: 3]),
       .slot_history     (slot_history),
@@ -233,7 +278,8 @@ module rx_buffer
 
   credit_read_side u_credit_read_side (
     .fabric_clk        (fabric_clk),
-    .fabric_rst_n      (fabric_rst_n),
+    .fabric_rst_n      (fabric_reset_n),
+    .fabric_pin_rst_n  (fabric_rst_n),
     .link_in_reset     (link_in_reset),
     .cfg_width         (cfg_width),
     .cfg_req_rows      (cfg_req_rows),

@@ -9,6 +9,8 @@ module rx_control
   input  logic          fabric_clk,
   input  logic          link_rst_n,
   input  logic          fabric_rst_n,
+  input  logic          link_pin_rst_n,
+  input  logic          fabric_pin_rst_n,
 
   input  logic          ahb_hsel,
   input  logic [11:0]   ahb_haddr,
@@ -82,6 +84,10 @@ module rx_control
   // Register block
   // ==========================================================================
 
+  // The register block takes the pin's reset. It answers the first transfer
+  // after a reset in the same cycle as the top's own logic would, and its
+  // few flops sit beside the AHB-Lite pins.
+
   logic                    command_request;
   logic                    command_read;
   logic [LINKS*EVENTS-1:0] command_mask;
@@ -90,7 +96,7 @@ module rx_control
 
   ahb_registers u_ahb_registers (
     .fabric_clk           (fabric_clk),
-    .fabric_rst_n         (fabric_rst_n),
+    .fabric_rst_n         (fabric_pin_rst_n),
     .ahb_hsel             (ahb_hsel),
     .ahb_haddr            (ahb_haddr),
     .ahb_htrans           (ahb_htrans),
@@ -122,6 +128,7 @@ module rx_control
   status_counters u_status_counters (
     .link_clk            (link_clk),
     .link_rst_n          (link_rst_n),
+    .link_pin_rst_n      (link_pin_rst_n),
     .status_event        (status_event),
     .command_request     (command_request),
     .command_read        (command_read),
@@ -133,6 +140,7 @@ module rx_control
   credit_release u_credit_release (
     .link_clk        (link_clk),
     .link_rst_n      (link_rst_n),
+    .link_pin_rst_n  (link_pin_rst_n),
     .cfg_width       (cfg_width),
     .read_count_gray (read_count_gray),
     .reset_echo      (reset_echo),

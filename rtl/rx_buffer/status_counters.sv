@@ -7,6 +7,7 @@ module status_counters
 (
   input  logic                    link_clk,
   input  logic                    link_rst_n,
+  input  logic                    link_pin_rst_n,
   input  logic [LINKS*EVENTS-1:0] status_event,
   input  logic                    command_request,
   input  logic                    command_read,
@@ -21,10 +22,11 @@ module status_counters
   // Event input register
   // ==========================================================================
 
+  // Takes the pin's reset, one cycle ahead of the counters
   logic [COUNTERS-1:0] event_pulse;
 
   always_ff @(posedge link_clk) begin
-    if (!link_rst_n) begin
+    if (!link_pin_rst_n) begin
       event_pulse <= '0;
     end else begin
       event_pulse <= status_event;
