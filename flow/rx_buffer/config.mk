@@ -53,7 +53,9 @@ export CORE_AREA           = 1.08 1.08 191.16 151.47
 export FOOTPRINT_TCL       = flow/rx_buffer/pins.tcl
 export POST_FLOORPLAN_TCL  = flow/scripts/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = flow/rx_buffer/macros.tcl
-export MACRO_ROWS_HALO_X   = 1.0
+# Rows stop 1.5 um beside a macro, so none stand in the 3.0 um pin
+# channels, where rails that short would meet no supply strap
+export MACRO_ROWS_HALO_X   = 1.5
 export MACRO_ROWS_HALO_Y   = 1.0
 export PDN_TCL             = flow/scripts/partition_pdn.tcl
 export POST_PDN_TCL        = flow/scripts/check_grid.tcl

@@ -10,6 +10,7 @@
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set core_west  [ord::dbu_to_microns [$core xMin]]
+set core_east  [ord::dbu_to_microns [$core xMax]]
 set core_south [ord::dbu_to_microns [$core yMin]]
 set core_north [ord::dbu_to_microns [$core yMax]]
 set site_width 0.054
@@ -18,15 +19,19 @@ set row_height 0.27
 # Keep-out around every macro, which the rows' halo enforces, and the
 # channels between them
 set halo 1.0
-set pin_channel 5.0
+set pin_channel 3.0
 set back_gap 2.0
 
 proc snap {value origin step} {
   return [expr {$origin + round(($value - $origin) / $step) * $step}]
 }
 
-proc place_macro_row {master_name edge} {
-  global block core_west core_south core_north site_width row_height halo pin_channel back_gap
+# A row stands against one end of the core and leaves a routing strip at
+# the other. The window row leaves it at the west end, where the link-side
+# pins beside the row escape southward, and the credit row at the east end
+# for the crossbar pins beside it.
+proc place_macro_row {master_name edge flush} {
+  global block core_west core_east core_south core_north site_width row_height halo pin_channel back_gap
   set insts {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $master_name} {
@@ -51,7 +56,17 @@ proc place_macro_row {master_name edge} {
     set y [snap [expr {$core_south + $halo}] $core_south $row_height]
   }
 
-  set x [expr {$core_west + $halo}]
+  set count [llength $insts]
+  set pairs [expr {$count / 2}]
+  set length [expr {$count * $width + $pairs * $pin_channel + ($pairs - 1) * $back_gap}]
+  # One site of margin, because each macro snaps to the nearest site
+  if {$flush eq "east"} {
+    set x [expr {$core_east - $halo - $length - $site_width}]
+  } else {
+    set x [expr {$core_west + $halo}]
+  }
+  utl::info FLW 753 [format "macro rows: %s row %.2f um long from x %.2f, strip %.2f um" $master_name $length $x \
+    [expr {$flush eq "east" ? $x - $halo - $core_west : $core_east - $halo - $x - $length}]]
   set index 0
   foreach name $insts {
     set orientation [expr {$index % 2 ? "R0" : "MY"}]
@@ -62,5 +77,5 @@ proc place_macro_row {master_name edge} {
   utl::info FLW 752 "macro rows: [llength $insts] $master_name along the $edge edge"
 }
 
-place_macro_row fakeregfile_64x64 north
-place_macro_row fakeregfile_128x64 south
+place_macro_row fakeregfile_64x64 north east
+place_macro_row fakeregfile_128x64 south west

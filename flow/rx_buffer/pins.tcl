@@ -17,9 +17,11 @@ proc odd_bits {names} {
 }
 
 # Merged beat, tags, release, status, configuration and credit release
-# They meet the top's north band, so they share the 40 um of the west edge
-# beside the window row. Even beat bits take M4 and odd bits M6.
-set band_south [expr {$height - 40.0}]
+# They meet the top's north band, which faces the upper 59.4 um of the west
+# edge, so they spread over 55 um of it. The pins below the window row enter
+# the logic band directly, and those beside it escape through the strip at
+# the row's west end. Even beat bits take M4 and odd bits M6.
+set band_south [expr {$height - 56.0}]
 set beat [bus_ports {merge_beat[*]}]
 set link_side [concat merge_valid merge_last merge_good [bus_ports {merge_link[*]}] [bus_ports {merge_seq[*]}] \
   [bus_ports {merge_action[*]}] [bus_ports {release_valid[*]}] [bus_ports {release_seq[*]}] \
@@ -28,8 +30,8 @@ set link_side [concat merge_valid merge_last merge_good [bus_ports {merge_link[*
 place_pin_row [concat [even_bits $beat] $link_side] west M4 [expr {$height - $margin}] $band_south
 place_pin_row [odd_bits $beat] west M6 [expr {$height - $margin}] $band_south
 
-# Link clock and reset below the band
-place_pin_row {link_clk link_rst_n} west M4 [expr {$band_south - 10.0}] [expr {$band_south - 11.0}]
+# Link clock and reset below the beat, still within the top's band
+place_pin_row {link_clk link_rst_n} west M4 [expr {$band_south - 1.5}] [expr {$band_south - 2.0}]
 
 # Scan
 set test [concat scan_en test_mode [bus_ports {scan_in[*]}] [bus_ports {scan_out[*]}]]
