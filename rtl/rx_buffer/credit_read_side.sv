@@ -119,7 +119,6 @@ module credit_read_side
       .fabric_clk       (fabric_clk),
       .fabric_rst_n     (fabric_rst_n),
       .link_in_reset    (link_in_reset),
-      .read             (grant[queue]),
       .read_sent        (grant_sent[queue]),
       .write_count_gray (write_count_sync[GRAY_W*queue +: GRAY_W]),
       .row_first        (row_first[queue % CLASSES]),

@@ -8,7 +8,6 @@ module queue_read_pointer
   input  logic              fabric_clk,
   input  logic              fabric_rst_n,
   input  logic              link_in_reset,
-  input  logic              read,
   input  logic              read_sent,
   input  logic [GRAY_W-1:0] write_count_gray,
   input  logic [6:0]        row_first,
@@ -52,15 +51,23 @@ module queue_read_pointer
 
   // Equal Gray codes mean equal counts, so no decode is needed. The write
   // count only grows, so a comparison one cycle old never offers a slot early.
+  // Both outcomes of this cycle's grant are registered, and read_sent, the
+  // same grant one cycle later, picks one. The grant then reaches no
+  // comparison, which keeps the allocation loop to one mux.
+  logic available_if_read;
+  logic available_if_idle;
+
   always_ff @(posedge fabric_clk) begin
     if (link_in_reset) begin
-      available <= 1'b0;
-    end else if (read) begin
-      available <= write_count_gray != gray_after;
+      available_if_read <= 1'b0;
+      available_if_idle <= 1'b0;
     end else begin
-      available <= write_count_gray != gray_current;
+      available_if_read <= write_count_gray != gray_after;
+      available_if_idle <= write_count_gray != gray_current;
     end
   end
+
+  assign available = read_sent ? available_if_read : available_if_idle;
 
   // ==========================================================================
   // Row within the queue

@@ -84,6 +84,9 @@ module rx_buffer
   // Configuration and control
   // ==========================================================================
 
+  logic         field_link_enable;
+  logic [1:0]   field_width;
+  logic [5:0]   field_replay_threshold;
   logic [7:0]   cfg_req_rows;
   logic [7:0]   cfg_rwd_rows;
   logic         link_in_reset;
@@ -111,15 +114,37 @@ module rx_buffer
     .status_event         (status_event),
     .read_count_gray      (read_count_gray),
     .flush_active         (flush_active),
-    .cfg_link_enable      (cfg_link_enable),
-    .cfg_width            (cfg_width),
-    .cfg_replay_threshold (cfg_replay_threshold),
+    .cfg_link_enable      (field_link_enable),
+    .cfg_width            (field_width),
+    .cfg_replay_threshold (field_replay_threshold),
     .cfg_req_rows         (cfg_req_rows),
     .cfg_rwd_rows         (cfg_rwd_rows),
     .link_in_reset        (link_in_reset),
     .tx_credit_valid      (tx_credit_valid),
     .tx_credit_count      (tx_credit_count)
   );
+
+  // ==========================================================================
+  // Configuration outputs
+  // ==========================================================================
+
+  // The fields leave through registers of their own, which can stand beside
+  // the west edge, 190 um from the register block. All three follow a write
+  // one fabric cycle later, so WIDTH still settles before LINK_ENABLE can
+  // release the link domain. LINK_ENABLE clears in the reset's first cycle
+  // like its source.
+  always_ff @(posedge fabric_clk) begin
+    if (!fabric_rst_n) begin
+      cfg_link_enable <= 1'b0;
+    end else begin
+      cfg_link_enable <= field_link_enable;
+    end
+  end
+
+  always_ff @(posedge fabric_clk) begin
+    cfg_width            <= field_width;
+    cfg_replay_threshold <= field_replay_threshold;
+  end
 
   // ==========================================================================
   // Static fields in the link domain
@@ -134,7 +159,7 @@ module rx_buffer
   logic [7:0] link_rwd_rows;
 
   always_ff @(posedge link_clk) begin
-    link_width    <= cfg_width;
+    link_width    <= field_width;
     link_req_rows <= cfg_req_rows;
     link_rwd_rows <= cfg_rwd_rows;
   end
@@ -188,7 +213,7 @@ module rx_buffer
   replay_window u_replay_window (
     .clk             (link_clk),
     .rst_n           (link_reset_n),
-    .cfg_width       (cfg_width),
+    .cfg_width       (field_width),
     .store_beat      (store_beat),
     .beat_link       (beat_link),
     .beat_last       (beat_last),
@@ -281,7 +306,7 @@ module rx_buffer
     .fabric_rst_n      (fabric_reset_n),
     .fabric_pin_rst_n  (fabric_rst_n),
     .link_in_reset     (link_in_reset),
-    .cfg_width         (cfg_width),
+    .cfg_width         (field_width),
     .cfg_req_rows      (cfg_req_rows),
     .cfg_rwd_rows      (cfg_rwd_rows),
     .write_count_gray  (write_count_gray),
