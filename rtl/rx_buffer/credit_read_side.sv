@@ -119,7 +119,7 @@ module credit_read_side
       .fabric_clk       (fabric_clk),
       .fabric_rst_n     (fabric_rst_n),
       .link_in_reset    (link_in_reset),
-      .read_sent        (grant_sent[queue]),
+      .read             (grant[queue]),
       .write_count_gray (write_count_sync[GRAY_W*queue +: GRAY_W]),
       .row_first        (row_first[queue % CLASSES]),
       .row_last         (row_last[queue % CLASSES]),
@@ -153,7 +153,7 @@ module credit_read_side
     .cfg_width         (cfg_width),
     .xbar_credit_valid (xbar_credit_valid),
     .xbar_credit_count (xbar_credit_count),
-    .sent              (grant_sent),
+    .grant             (grant),
     .credit_limit      (credit_limit)
   );
 

@@ -11,7 +11,7 @@ module crossbar_credits
   input  logic [1:0]                cfg_width,
   input  logic [3*LINKS-1:0]        xbar_credit_valid,
   input  logic [4*3*LINKS-1:0]      xbar_credit_count,
-  input  logic [3*CREDIT_BANKS-1:0] sent,
+  input  logic [3*CREDIT_BANKS-1:0] grant,
   output logic [3*LINKS*8-1:0]      credit_limit
 );
 
@@ -51,6 +51,18 @@ module crossbar_credits
   // ==========================================================================
   // Slots sent per link and class
   // ==========================================================================
+
+  // The grants are registered here rather than taken from the read side's
+  // copy, whose other loads lie along the credit macro row
+  logic [3*CREDIT_BANKS-1:0] sent;
+
+  always_ff @(posedge fabric_clk) begin
+    if (!fabric_rst_n) begin
+      sent <= '0;
+    end else begin
+      sent <= grant;
+    end
+  end
 
   logic [1:0] pair_sum [4][CLASSES];
   logic [2:0] quad_sum [2][CLASSES];

@@ -8,7 +8,7 @@ module queue_read_pointer
   input  logic              fabric_clk,
   input  logic              fabric_rst_n,
   input  logic              link_in_reset,
-  input  logic              read_sent,
+  input  logic              read,
   input  logic [GRAY_W-1:0] write_count_gray,
   input  logic [6:0]        row_first,
   input  logic [6:0]        row_last,
@@ -19,13 +19,23 @@ module queue_read_pointer
 
   // The registers take the grant one cycle late, from read_sent, so that the
   // grant itself drives few loads. The current values are formed from the
-  // registers and read_sent ahead of the allocation.
+  // registers and read_sent ahead of the allocation. Each queue registers
+  // its own grant, so the copy drives only this queue's logic.
+  logic              read_sent;
   logic [GRAY_W-1:0] count;
   logic [GRAY_W-1:0] count_current;
   logic [GRAY_W-1:0] count_after;
   logic [GRAY_W-1:0] gray_current;
   logic [GRAY_W-1:0] gray_after;
   logic [6:0]        row_stored;
+
+  always_ff @(posedge fabric_clk) begin
+    if (!fabric_rst_n) begin
+      read_sent <= 1'b0;
+    end else begin
+      read_sent <= read;
+    end
+  end
 
   assign count_current = count + GRAY_W'(read_sent);
   assign count_after   = count_current + 1'b1;
