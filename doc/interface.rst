@@ -293,7 +293,15 @@ ahb_* outputs                 out  fabric_clk  515/0   as at the top
 
 The cfg_* outputs come from fabric_clk registers and are static in the link
 domain, which is held in reset whenever they can change. Their budget is
-therefore against link_clk.
+therefore against link_clk. All three follow a CTRL write one fabric
+cycle after it takes effect in the register block, and cfg_link_enable clears
+in the first cycle of a fabric reset.
+
+The receive buffer acts on link_rst_n and fabric_rst_n on the edge that
+samples them, and an input transfer in the first cycle after either ends is
+taken. Its logic behind the port registers leaves reset one cycle later, so
+tx_credit_valid and xbar_slot_valid stay 0 and xbar_flush stays 1 for one cycle
+more after its reset pin rises (specification, section 12.2).
 
 The merged beats of one link arrive 16/W cycles apart, beat 0 first, and a
 beat with merge_action bypass occurs at x16 only, with its beat 1 in the next
@@ -383,9 +391,10 @@ The STATUS fields are listed below. STATUS is answered at once in every state.
 =======  ================  ======  =====================================================
 Bits     Field             Reset   Meaning
 =======  ================  ======  =====================================================
-[0]      LINK_IN_RESET     1       the link domain is in reset (synchronized to
-                                   fabric_clk and held one link cycle past the
-                                   reset), or a fabric reset has cleared
+[0]      LINK_IN_RESET     1       the link domain is in reset (set one link
+                                   cycle after the reset starts, held two link
+                                   cycles past its end and synchronized to
+                                   fabric_clk), or a fabric reset has cleared
                                    LINK_ENABLE and the link reset that follows has
                                    not yet been seen
 [1]      FLUSH_ACTIVE      1       the crossbar port is closed for a flush

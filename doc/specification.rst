@@ -471,6 +471,20 @@ is a set_max_delay that ignores clock latency, with the hold check removed.
 Inside the receive buffer every crossing is bounded by the shorter period,
 909 ps, because a fabric-clock count can step every 909 ps.
 
+WIDTH and QSPLIT enter the link domain through one register stage beside
+their users, one for the replay window, one for the credit release and one
+for the classifier, the repack crossbar and the bank rows. A field changes
+only while the link domain is held in reset, and that domain leaves reset at
+least two link cycles after the field has crossed, so one stage is enough.
+The crossing then ends in a register a short wire away, and the fan-out to
+the 16 window macros' addresses and the bank rows has a whole link period.
+The cfg_* outputs leave through fabric-clock registers of their own, which
+can stand beside the west edge while the register block stands at the east
+edge. They follow the register block one fabric cycle later, LINK_ENABLE
+together with the fields, so a new WIDTH still reaches the engines before
+LINK_ENABLE can release them. A link-clock stage there would not keep that
+order.
+
 ==========================  ===============  =======================  =======
 Signals                     Direction        Scheme                   Bound
 ==========================  ===============  =======================  =======
@@ -481,7 +495,8 @@ link-reset echo             fabric to link   two flops                909 ps
 counter command             fabric to link   request, two flops       909 ps
 counter acknowledge         link to fabric   two flops                909 ps
 counter value               link to fabric   held until acknowledge   909 ps
-configuration fields        fabric to link   static (section 12.3)    909 ps
+configuration fields        fabric to link   static, one register     909 ps
+                                             (section 12.3)
 LINK_ENABLE, link_rst_n     into link        reset synchronizer       1000 ps
 fabric_rst_n                into fabric      reset synchronizer       909 ps
 ==========================  ===============  =======================  =======
@@ -520,6 +535,40 @@ synchronizers delay assertion and release by two cycles of their clock, and
 test_mode forces the synchronized resets inactive. Partitions take the
 synchronized resets on ports of the same names. No port accepts a transfer
 while the logic behind it is in reset.
+
+The receive buffer registers each reset once more before it reaches the
+whole domain, because a reset that fans out to several thousand flops cannot
+meet the 600 ps (link) and 470 ps (fabric) input budgets of section 15. The
+registered reset asserts and releases one cycle of its clock after the
+partition's reset pin, and test_mode holds it inactive. The registers that are
+seen at the ports are divided as the table below gives, so that the ports
+behave as if the whole partition took the pin's reset.
+
+=============================  ==================  ============================
+Registers                      Reset               Reason
+=============================  ==================  ============================
+merge and release valids,      pin                 a transfer in the first
+status event inputs,                               cycle after a reset is
+crossbar credit returns                            taken, and it reaches the
+                                                   logic behind them one cycle
+                                                   later, when that logic has
+                                                   left reset
+register block with its        pin                 an AHB-Lite transfer in the
+AHB-Lite port, cfg_link_enable                     first cycle after a reset
+                                                   is answered, and
+                                                   LINK_ENABLE clears in the
+                                                   reset's first cycle
+tx_credit_valid and count,     pin or registered   nothing that the logic
+xbar_slot_valid, xbar_flush,                       computes between the two
+FLUSH_ACTIVE                                       resets leaves the partition
+all others                     registered          the reset has a whole period
+=============================  ==================  ============================
+
+Seen at its ports, the receive buffer therefore takes a reset on the edge
+that samples the pin, and its output valids and flush keep their reset values
+for one cycle after the pin's reset ends. The link-reset status comes from the
+registered reset, so it is set one link cycle after link_rst_n falls and is
+held until two link cycles after it rises.
 
 A link reset alone (link_rst_n low, or LINK_ENABLE cleared) keeps all
 registers and the crossbar credit counters, clears the engines, the window, the
@@ -604,9 +653,9 @@ status is set. A write to them at any other time is ignored. A CTRL write that
 sets LINK_ENABLE and new field values together takes the fields, because the
 lock was open before the write, and locks them in the same cycle. The fields
 therefore change only while the link domain is held in reset. They cross to
-the link clock as static signals, and their crossing is timed against a bound
-of one link period with no hold check. A WIDTH of 3 cannot be written, and the
-link side would decode it as x4.
+the link clock as static signals, and their crossing is timed against the
+909 ps bound of section 11 with no hold check. A WIDTH of 3 cannot be
+written, and the link side would decode it as x4.
 
 A fabric reset clears LINK_ENABLE at once, but the link domain runs on until
 its reset synchronizer acts, which takes up to three link cycles. The fields
@@ -791,27 +840,50 @@ are placed beside the sequence tracker (section 17).
 The receive buffer is 192.24 x 152.55 um, with a core of 190.08 x 150.39 um
 (28,586 um2). The 16 window macros (8.36 x 28.0 um each) stand in one row along
 its north edge and the 16 credit macros (8.36 x 33.6 um each) in one row along
-its south edge, each with a 1 um keep-out. Within a pair the first macro is
-mirrored (MY) and the second is not (R0), so the pins of both face a shared
-5.0 um pin channel, and pairs stand 2.0 um apart. A row is
-16 x 8.36 + 8 x 5.0 + 7 x 2.0 = 187.76 um long, and the rows set the
-receive buffer's width. All
-signal pins are on M4 at the macro's side, and the macros block only M1 to M4,
-so the nets of a pair (about 290 with the write masks tied) leave on M3 in the
-channel and M5 over the macros.
+its south edge. Each macro has a keep-out of 1.5 um at its sides and 1 um
+above and below, so no rows stand in the pin channels, whose short rails
+would meet no supply strap. Within a pair the first macro is mirrored (MY) and
+the second is not (R0), so the pins of both face a shared 3.0 um pin channel,
+and pairs stand 2.0 um apart. A row is 16 x 8.36 + 8 x 3.0 + 7 x 2.0 =
+171.76 um long. All signal pins are on M4 at the macro's side, and the macros
+block only M1 to M4, so the nets of a pair (about 290 with the write masks
+tied) leave on M3 in the channel and on M5 over the pair. At pitches of 36 nm
+on M3 and 48 nm on M5, a pair offers 3.0 x 27.8 + 19.72 x 20.8 = 493 vertical
+tracks, so its nets take 59% of them.
+
+The window row stands 1 um from the east end of the core and the credit row
+1 um from the west end. Each row therefore leaves a strip of
+190.08 - 171.76 - 1.0 = 17.32 um between its last macro and the core's other
+end (17.27 um beside the window row, which keeps one site of margin for
+snapping). The strips hold only standard cells, in rows 15.8 um long. The
+west strip carries the link-side pins that lie beside the window row south
+into the band, and the east strip does the same for the crossbar pins beside
+the credit row. A strip offers 17.3 x (27.8 + 20.8) = 840 vertical tracks on
+M3 and M5.
 
 The rows leave a band of about 84.5 um between their keep-outs for the
 classifier, repack crossbar, bank write logic, read side and register block,
-so no net crosses a macro. The macros with their keep-outs take 10,874 um2, and
-the remaining 17,712 um2 of core hold about 9,210 um2 of cells at 52%. The
-utilization of the first placement has not been measured.
+so no net crosses a macro. With their keep-outs the rows take
+(171.76 + 2 x 1.5) x (30.0 + 35.6) = 11,464 um2, and the remaining 17,122 um2
+of core hold about 8,900 um2 of cells at 52%. The synthesis of section 14.8
+with its flops swapped to scan flops gives 8,250 + 10,615 x 0.073 = 9,025 um2,
+or 52.7%. Runs rx_buffer_place_2 and rx_buffer_place_3 placed the receive
+buffer at 52.8% and 53.0% of the free core by the floorplan check, with
+placement's buffers and resizing included.
 
 The merged beat, the tags, releases, status events, configuration and credit
-release enter the top 40 um of the west edge beside the window row, with even
-beat bits on M4 and odd bits on M6, where they meet the top's north band. The
-crossbar slot data leave the lower 65% of the east edge on M4 and M6, beside
-the credit row, and the crossbar tags and credits, AHB-Lite, fabric clock and
-fabric reset take the east edge above them.
+release (1,166 pins) enter the west edge over the 55 um below its top, with
+even beat bits and the other link-side pins on M4 (654) and odd beat bits on
+M6 (512). There they meet the top's north band, which faces the upper 59.4 um
+of the west edge. The window row's keep-out covers the upper 30.2 um of that
+span, so about 640 of these nets enter beside the row and the other 525 enter
+the band directly. The nets beside the row leave through the west strip,
+where they take 76% of its vertical tracks, or eastward on M6 over the row
+(437 tracks in 28 um). The link clock and reset enter just below the beat. The
+crossbar slot data leave the lower 65% of the east edge on M4 and M6, about
+370 of them beside the credit row and through the east strip, and the
+crossbar tags and credits, AHB-Lite, fabric clock and fabric reset take the
+east edge above them.
 
 Each macro input needs about 50 ps of hold at every corner. The macros' clock
 pins are tapped early from the register tree, and the remaining hold is fixed
@@ -866,8 +938,11 @@ it over its estimate. The largest cost in the receive buffer is the write-data
 choice of each bank, 128 bits from any of 24 slot positions of the history
 (section 10.2), which the slot-to-bank mapping forces. The receive buffer's
 RTL has changed since that run (the window's read-data register and part of
-the credit release were removed), and a count at the current RTL is not yet
-recorded.
+the credit release were removed, and its resets and static fields gained a
+register stage). At commit 9ea8a7c it synthesizes to 62,673 cells, of which
+4,957 are buffers, with 10,615 flops and 8,250 um2 of standard cells (run
+rx_buffer_place_4). Its 57,716 cells without buffers are 1.60 times the
+ceiling, still above the 1.5 times that the size check allows.
 
 15 Partition port budgets
 =========================
@@ -916,7 +991,9 @@ kamenz_rxp ahb_*                       fabric_clk    455 / 0    455 / 0
 =====================================  ============  =========  =========
 
 scan_en and test_mode are held by case analysis in both modes and are static
-otherwise, so they take the whole period. The top's xbar_* and ahb_* inputs
+otherwise, so they take the whole period. The receive buffer's reset pins keep
+the data budgets, because inside the partition they reach only the port
+registers and a register of their own (section 12.2). The top's xbar_* and ahb_* inputs
 have a minimum of 0 ps at its pins, so the top must give the rx_buffer inputs
 at least 50 ps through its port buffer and, where that is short, through hold
 buffers of its own. The cfg_* outputs cross to the link clock as static signals
