@@ -200,14 +200,14 @@ layout run showed any of them.
 +--------+----------+----------------------------------------------------------+------------------------------------------+------------+--------------------------------+
 | ID     | Severity | Failing case                                             | Suggested fix                            | Fix status | Covered by                     |
 +========+==========+==========================================================+==========================================+============+================================+
-| AR-1   | high     | The receive buffer's link-side pins, 654 on M4 and 512   | Open a routing strip at the west end of  | fixed in   | Run ``rx_buffer_place_2``:     |
-|        |          | on M6, are spread evenly over 112.55 to 151.55 um of its | the window row, for example by narrowing | 583fe15    | placed with the strips and     |
-|        |          | west edge. The window row starts 2.1 um from that edge   | its eight pin channels from 5.0 to 3.0   |            | pins of specification,         |
-|        |          | and spans 122.31 to 150.31 um, and the macros block M1   | um and starting the row 16 um from the   |            | section 14.5. Floorplan and    |
-|        |          | to M4, so 72% of these pins (about 837 nets) enter       | west edge. That strip gives about 770    |            | placed checks pass, and its    |
-|        |          | beside a macro. They can leave that 2.2 um strip only    | vertical M3 and M5 tracks, and each pair |            | global route is in its         |
-|        |          | eastward on M6 over the macro (437 tracks in 28 um) or   | keeps about 480 M3 and M5 tracks for its |            | record. No routed run yet      |
-|        |          | along the strip on M3 and M5 (106 vertical tracks, each  | 290 nets.                                |            |                                |
+| AR-1   | high     | The receive buffer's link-side pins, 654 on M4 and 512   | Open a routing strip at the west end of  | fixed in   | Runs ``rx_buffer_place_2`` and |
+|        |          | on M6, are spread evenly over 112.55 to 151.55 um of its | the window row, for example by narrowing | 583fe15    | ``rx_buffer_place_3``, placed  |
+|        |          | west edge. The window row starts 2.1 um from that edge   | its eight pin channels from 5.0 to 3.0   |            | with the strips of section     |
+|        |          | and spans 122.31 to 150.31 um, and the macros block M1   | um and starting the row 16 um from the   |            | 14.5 of the specification. A   |
+|        |          | to M4, so 72% of these pins (about 837 nets) enter       | west edge. That strip gives about 770    |            | global route of the second     |
+|        |          | beside a macro. They can leave that 2.2 um strip only    | vertical M3 and M5 tracks, and each pair |            | leaves 9 of its 23,443         |
+|        |          | eastward on M6 over the macro (437 tracks in 28 um) or   | keeps about 480 M3 and M5 tracks for its |            | overflows in the west strip.   |
+|        |          | along the strip on M3 and M5 (106 vertical tracks, each  | 290 nets.                                |            | No routed run yet              |
 |        |          | usable once southward and once northward). That gives at |                                          |            |                                |
 |        |          | most 649 exits for 837 nets before any supply strap is   |                                          |            |                                |
 |        |          | counted, so at least 188 nets cannot be routed.          |                                          |            |                                |

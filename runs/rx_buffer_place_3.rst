@@ -68,6 +68,38 @@ copy drives only its own logic. Run rx_buffer_place_4 places it.
 
 The flow's picture target was stopped on rx_buffer_place_2 after 19 of its
 50 extra global-route iterations (about an hour), without a result. The
-map in runs/images comes from a global route of this database limited to 5
-extra iterations, so it shows where the overflow lies, not what a full
-route would leave.
+pictures in runs/images (rx_buffer_placed.png, rx_buffer_congestion.png)
+come from a global route of this database limited to 5 extra iterations
+(9 minutes), so they show where the overflow lies, not what a full route
+would leave:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              531685        345272           64.94%             3 /  1 / 1093
+   M3              691338        466633           67.50%             0 /  6 / 3307
+   M4              550125        364613           66.28%             4 /  1 / 4195
+   M5              581448        316258           54.39%             0 /  6 / 12605
+   M6              477160        313503           65.70%             3 /  1 / 2243
+   Total          2831756       1806279           63.79%            10 / 15 / 23443
+
+Summed by region from the congestion report, the overflow lies over the
+macro rows and in the band, and hardly in the strips of finding AR-1.
+
+===============================================  ==========  =========
+Region                                           Overflow    Gcells
+===============================================  ==========  =========
+credit row                                       13,075      7,450
+window row                                       7,890       3,610
+band between the rows                            2,468       1,822
+west strip beside the window row                 9           8
+west edge below the window row                   0           0
+east strip beside the credit row                 1           1
+===============================================  ==========  =========
+
+The nets named over the credit row are the banks' read data, their write
+data and the slot history that feeds every bank's write choice. The
+link-side pins therefore leave the window row's side as section 14.5 of the
+specification derives, but the block as a whole does not yet route. The
+bank write choice among 24 slot sources, which the size item of the open
+items names, is the likely cause, and no run has tested that.
