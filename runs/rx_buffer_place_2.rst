@@ -125,4 +125,6 @@ miscorrected), and its trace holds 382 link-1 arrivals against 379 here,
 so the draws follow the cycle timing of the design. The bound is not
 assured by the stimulus, and the run stays listed as a miss.
 One slew violation remains after placement (335.9 ps against 320 ps at a
-buffer in front of window macro 15).
+buffer in front of window macro 15). The flow's picture target routed this
+database globally for about an hour and was stopped after 19 of its 50
+extra iterations, so the congestion map is that of rx_buffer_place_3.
