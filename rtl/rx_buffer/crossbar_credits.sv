@@ -7,10 +7,11 @@ module crossbar_credits
 (
   input  logic                      fabric_clk,
   input  logic                      fabric_rst_n,
+  input  logic                      fabric_pin_rst_n,
   input  logic [1:0]                cfg_width,
   input  logic [3*LINKS-1:0]        xbar_credit_valid,
   input  logic [4*3*LINKS-1:0]      xbar_credit_count,
-  input  logic [3*CREDIT_BANKS-1:0] sent,
+  input  logic [3*CREDIT_BANKS-1:0] grant,
   output logic [3*LINKS*8-1:0]      credit_limit
 );
 
@@ -23,13 +24,14 @@ module crossbar_credits
   // ==========================================================================
 
   // The return is also kept as a thermometer, so that it can join the read
-  // limit in the cycle after it arrives
+  // limit in the cycle after it arrives. This register takes the pin's
+  // reset, so a return in the first cycle after the reset is counted.
   logic [QUEUES-1:0]   return_valid;
   logic [4*QUEUES-1:0] return_count;
   logic [8*QUEUES-1:0] return_level;
 
   always_ff @(posedge fabric_clk) begin
-    if (!fabric_rst_n) begin
+    if (!fabric_pin_rst_n) begin
       return_valid <= '0;
       return_level <= '0;
     end else begin
@@ -49,6 +51,18 @@ module crossbar_credits
   // ==========================================================================
   // Slots sent per link and class
   // ==========================================================================
+
+  // The grants are registered here rather than taken from the read side's
+  // copy, whose other loads lie along the credit macro row
+  logic [3*CREDIT_BANKS-1:0] sent;
+
+  always_ff @(posedge fabric_clk) begin
+    if (!fabric_rst_n) begin
+      sent <= '0;
+    end else begin
+      sent <= grant;
+    end
+  end
 
   logic [1:0] pair_sum [4][CLASSES];
   logic [2:0] quad_sum [2][CLASSES];
