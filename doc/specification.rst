@@ -867,8 +867,8 @@ so no net crosses a macro. With their keep-outs the rows take
 (171.76 + 2 x 1.5) x (30.0 + 35.6) = 11,464 um2, and the remaining 17,122 um2
 of core hold about 8,900 um2 of cells at 52%. The synthesis of section 14.8
 with its flops swapped to scan flops gives 8,250 + 10,615 x 0.073 = 9,025 um2,
-or 52.7%. Runs rx_buffer_place_2 and rx_buffer_place_3 placed the receive
-buffer at 52.8% and 53.0% of the free core by the floorplan check, with
+or 52.7%. Runs rx_buffer_place_2 to rx_buffer_place_4 placed the receive
+buffer at 52.8% to 53.3% of the free core by the floorplan check, with
 placement's buffers and resizing included.
 
 The merged beat, the tags, releases, status events, configuration and credit
