@@ -66,7 +66,7 @@ proc place_macro_row {master_name edge flush} {
     set x [expr {$core_west + $halo}]
   }
   utl::info FLW 753 [format "macro rows: %s row %.2f um long from x %.2f, strip %.2f um" $master_name $length $x \
-    [expr {$flush eq "east" ? $x - $halo - $core_west : $core_east - $halo - $x - $length}]]
+    [expr {$flush eq "east" ? $x - $core_west : $core_east - $x - $length}]]
   set index 0
   foreach name $insts {
     set orientation [expr {$index % 2 ? "R0" : "MY"}]
