@@ -6,7 +6,8 @@ Implementation runs
 =======
 
 Every run that decided something has a record beside this file. Each ran
-the flow of its commit from a clean export of that commit, with 8 threads.
+the flow of its commit, and its record gives the thread count and whether
+the working tree was a clean export of that commit.
 Timing is at SS with ideal clocks and placement parasitics, hold at FF, so
 every figure before routing is an estimate. Area is standard-cell area as
 the placer reports it, and utilization is over the free core.
@@ -25,6 +26,10 @@ rx_buffer_place_1          2342626   placement        -184.9      -171,733    -1
 kamenz_rxp_place_1         4f9c538   global place,    --          --          --          39.6% (gp)  --     --
                                      stopped
 kamenz_rxp_place_2         48ce760   placement        -624.3      -2,780      +1.6        581k (grt)  --     6,060 (9%)
+rx_buffer_place_2          583fe15   placement        -289.5      -12,242     -3.0        19.7% (gp)  --     17,661 (62%)
+rx_buffer_place_3          c78c11e   placement        -115.4      -10,249     -6.4        23,443      --     17,697 (62%)
+                                                                                          (grt)
+rx_buffer_place_4          9ea8a7c   placement        -78.4       -2,454      -0.3        19.4% (gp)  --     17,748 (62%)
 =========================  ========  ===============  ==========  ==========  ==========  ==========  =====  ===================
 
 Overflow marked (gp) is global placement's own estimate of the routing
