@@ -1,5 +1,5 @@
 # ============================================================================
-# flow.mk : implementation targets through global routing
+# flow.mk : implementation targets from synthesis to routed views
 # ============================================================================
 
 FLOW_HOME   ?= /opt/orfs/flow
@@ -32,7 +32,8 @@ flow_stamps = python3 flow/scripts/stage_stamps.py
 # ----------------------------------------------------------------------------
 
 define flow_level
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) grt-$(1) abstract-$(1) timing-$(1) image-$(1)
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) grt-$(1) route-$(1) views-$(1) abstract-$(1)
+.PHONY: timing-$(1) image-$(1) skew-$(1) signoff-$(1)
 .PHONY: check-$(1) check-placed-$(1) check-floorplan-$(1)
 
 # Synthesis stops at the netlist, because the top's partitions have no
@@ -51,14 +52,49 @@ place-$(1): floorplan-$(1)
 	$(call flow_orfs,$(1)) place
 	$(flow_stamps) record $(1) place
 
-grt-$(1): place-$(1)
-	$(call flow_orfs,$(1)) grt
+cts-$(1): place-$(1)
+	$(call flow_orfs,$(1)) cts
+	$(flow_stamps) record $(1) cts
 
-# Placed views for the level above, one corner per run
+# Global routing ends with its own repair and antenna passes. It is run
+# and judged on its own before detailed routing starts.
+grt-$(1): cts-$(1)
+	$(call flow_orfs,$(1)) grt
+	$(flow_stamps) record $(1) grt
+
+route-$(1): grt-$(1)
+	$(call flow_orfs,$(1)) finish
+	$(flow_stamps) record $(1) route
+
+# Routed views for the level above, one corner per session
+views-$(1): route-$(1)
+	$(flow_stamps) current $(1) views || { \
+	  for corner in slow fast typical; do \
+	    $(call flow_orfs,$(1)) run RUN_LOG_NAME_STEM=views_$$$$corner RUN_SCRIPT=flow/scripts/write_views.tcl \
+	      CORNERS=$$$$corner || exit 1; \
+	  done; \
+	  $(flow_stamps) record $(1) views; }
+
+# Views for the level above: routed ones once the level is routed, else
+# placed ones, one corner per run
 abstract-$(1): place-$(1)
-	$(call flow_orfs,$(1)) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=slow
-	$(call flow_orfs,$(1)) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=fast
-	$(call flow_orfs,$(1)) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=typical
+	if [ -f $(call flow_results,$(1))/6_final.odb ]; then \
+	  $(MAKE) --no-print-directory views-$(1); \
+	else \
+	  $(flow_stamps) forget $(1) views; \
+	  $(call flow_orfs,$(1)) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=slow && \
+	  $(call flow_orfs,$(1)) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=fast && \
+	  $(call flow_orfs,$(1)) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=typical; \
+	fi
+
+# Skew and insertion delay at the level's own registers, on the latest
+# database from the tree on
+skew-$(1): cts-$(1)
+	$(call flow_orfs,$(1)) run RUN_LOG_NAME_STEM=clock_skew RUN_SCRIPT=flow/scripts/clock_skew.tcl \
+	  SKEW_STAGE=$$$$(if [ -f $(call flow_results,$(1))/6_final.odb ]; then echo 6_final; else echo 4_cts; fi)
+
+signoff-$(1): views-$(1)
+	signoff run signoff/$(1).toml --out build/signoff/$(1)
 
 # Constraints, placement and supplies, in the flow's mode and both of the
 # specification's modes

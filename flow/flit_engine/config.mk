@@ -80,3 +80,10 @@ export CORNERS        = slow fast
 export SLOW_LIB_FILES    = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES    = $(BC_NLDM_LIB_FILES)
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)
+
+# ----------------------------------------------------------------------------
+# Clock tree, routing and views
+# ----------------------------------------------------------------------------
+
+# Kept apart, so that a change there restarts the flow at the clock tree
+include flow/flit_engine/route.mk

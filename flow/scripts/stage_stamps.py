@@ -2,13 +2,16 @@
 # ============================================================================
 # stage_stamps.py : restart flow stages by input content
 # ============================================================================
-"""stage_stamps.py check|record LEVEL [STAGE]
+"""stage_stamps.py check|record|current|forget LEVEL [STAGE]
 
 check: walk the stages in order. A stage whose inputs hash as when it was
 built has its results touched in order, so that the flow's own date checks
 pass on a fresh checkout. The first stage whose inputs changed loses its
 results and those of every later stage.
 record: store the hash of STAGE's inputs once the flow has built it.
+current: exit 0 when STAGE and every stage before it are as built.
+forget: drop STAGE's stamp, so that its results count as those of the
+stage before (placed views written over routed ones).
 """
 
 import hashlib
@@ -18,8 +21,18 @@ import sys
 import time
 from pathlib import Path
 
-STAGES = ["synth", "floorplan", "place"]
-PREFIX = {"synth": "1_", "floorplan": "2_", "place": "3_"}
+STAGES = ["synth", "floorplan", "place", "cts", "grt", "route", "views"]
+# The clock period file is made from the constraints ahead of synthesis,
+# so it is dated first
+RESULTS = {
+    "synth": ["clock_period.txt", "1_*"],
+    "floorplan": ["2_*"],
+    "place": ["3_*"],
+    "cts": ["4_*"],
+    "grt": ["5_1_*", "route.guide"],
+    "route": ["5_2_*", "5_3_*", "5_route*", "6_*"],
+    "views": [],
+}
 
 # Hooks of each stage, beside the level's own files
 SHARED = {
@@ -27,11 +40,19 @@ SHARED = {
     "floorplan": ["flow/scripts/pins.tcl", "flow/scripts/scan_swap.tcl", "flow/scripts/partition_pdn.tcl",
                   "flow/scripts/check_grid.tcl"],
     "place": ["flow/scripts/scan_stitch.tcl", "flow/scripts/supplies.tcl", "flow/scripts/clock_root.tcl"],
+    "cts": ["flow/scripts/clock_tree.tcl", "flow/scripts/post_cts.tcl"],
+    "grt": [],
+    "route": [],
+    "views": ["flow/scripts/write_views.tcl"],
 }
 OWN = {
     "synth": ["config.mk", "blackboxes.tcl"],
     "floorplan": ["pins.tcl", "macros.tcl", "pdn.tcl"],
     "place": ["post_place.tcl", "spares.tcl"],
+    "cts": ["route.mk"],
+    "grt": [],
+    "route": [],
+    "views": [],
 }
 
 
@@ -40,9 +61,11 @@ def inputs(level, stage):
     if stage == "synth":
         design = json.loads(Path(f"designs/{level}.json").read_text())
         files += design["files"] + [f"constraints/{level}.sdc"]
+    if stage == "views":
+        files += [f"constraints/{level}.views.sdc"]
     if stage == "floorplan" and level == "kamenz_rxp":
         for part in ("flit_engine", "rx_buffer"):
-            files += [str(path) for path in outputs(part, "place") if path.suffix in (".lef", ".lib")]
+            files += [str(path) for path in views(part)]
     return [name for name in files if Path(name).is_file()]
 
 
@@ -57,17 +80,31 @@ def results(level):
     return Path(f"build/flow/{level}/results/asap7/{level}/base")
 
 
+def views(level):
+    folder = results(level)
+    return sorted(p for p in folder.glob(f"{level}*") if p.suffix in (".lef", ".lib"))
+
+
+# LEF and Liberty belong to the views stage once it is stamped, and to the
+# placement while they are the placed abstract
 def outputs(level, stage):
     folder = results(level)
-    found = sorted(folder.glob(PREFIX[stage] + "*")) if folder.is_dir() else []
-    if stage == "place":
-        found += sorted(p for p in folder.glob(f"{level}*") if p.suffix in (".lef", ".lib"))
+    found = []
+    if folder.is_dir():
+        for pattern in RESULTS[stage]:
+            found += sorted(folder.glob(pattern))
+    routed = Path(f"build/flow/{level}/stamps/views").is_file()
+    if stage == ("views" if routed else "place"):
+        found += views(level)
     return found
 
 
 def main():
     action, level = sys.argv[1], sys.argv[2]
     stamps = Path(f"build/flow/{level}/stamps")
+    if action == "forget":
+        (stamps / sys.argv[3]).unlink(missing_ok=True)
+        return
     previous = ""
     moment = time.time() - 1.0
     for stage in STAGES:
@@ -77,6 +114,11 @@ def main():
             if stage == sys.argv[3]:
                 stamps.mkdir(parents=True, exist_ok=True)
                 stamp.write_text(current + "\n")
+                return
+        elif action == "current":
+            if not (stamp.is_file() and stamp.read_text().strip() == current and outputs(level, stage)):
+                sys.exit(1)
+            if stage == sys.argv[3]:
                 return
         elif stamp.is_file() and stamp.read_text().strip() == current and outputs(level, stage):
             for path in outputs(level, stage):
