@@ -839,6 +839,41 @@ and serves the receive buffer's read side and the register block. SRAM clock
 pins are left out while the tree is built and join the register tree
 afterwards.
 
+In each engine the link clock enters at the middle of the south edge and
+drives 848 registers, among them the four spare flops, and ten clock gates
+directly. The gated nets and their registers are listed below.
+
+====================================  ==========  =========
+Gated clock                           Gate        Registers
+====================================  ==========  =========
+input_clk                             engine      1,024
+u_beat_hold/slot_clk[0] to [4]        beat hold   1,024 each
+u_output_stage/beat_clk               output      1,024
+u_check_tree/stage_clk                check tree  380
+u_crc_fixup/remainder_clk             CRC fixup   280
+u_crc_fixup/mismatch_clk              CRC fixup   64
+====================================  ==========  =========
+
+The tree is built of BUFx12 (LVT) buffers on M4 to M6 and is planned with
+the wire resistance of M5. The builder gives each gated net a tree of its
+own and balances their latencies at the root. Hold is repaired after the
+tree with an 8 ps margin, which covers the 4 to 6 ps by which flat timing
+reads hold worse than the engine alone. Most hold repairs are on scan
+inputs, where one flop feeds the next of its chain directly, so the HB
+delay cells are freed for that repair.
+
+The run flit_engine_route_1 (commit ca1212f) measured the tree at the
+engine's 8,740 registers after timing repair, with placement parasitics,
+as listed below. These are estimates before routing.
+
+======  ==============  ==============
+Corner  Skew (ps)       Mean insertion
+                        delay (ps)
+======  ==============  ==============
+SS      53              321
+FF      47              195
+======  ==============  ==============
+
 14.8 Cells per level
 --------------------
 

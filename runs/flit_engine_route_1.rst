@@ -20,6 +20,9 @@ Stage                                Time (min)  Note
 Clock tree and repair, attempt 1     8           stopped, RSZ-0060
 Clock tree and repair, attempt 2     7
 Global route and repair              25          pin access 10 min
+Detailed route, attempt 1            68          stopped in iteration 1
+Detailed route, attempt 2            95          iterations 0 and 1
+Fill, final report and GDS           10
 ===================================  ==========  =======================
 
 2. Clock tree
@@ -122,3 +125,112 @@ buffers (the HB cells are barred again at this stage):
 With zero overflow, setup met by 0.6 ps and hold above its margin, the
 run went on to detailed routing. Design area was 8,938 um2 (58%) against
 8,151 um2 (53%) after placement, mostly the hold cells.
+
+4. Detailed route
+=================
+
+The first detailed route ran with the flow's 64 iterations. Its first
+iteration took 49 minutes and left 21,312 violations, 12,503 of them on
+M2 and 5,385 on M3:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 21312.
+   Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+   CutSpcTbl            0      0      0      0      0    259      0     89      0     60      0
+   EOL                  0      0    985      0    318      0    191      0      9      0      0
+   Metal Spacing       26      0    529      0   1249      0    358      0     21      0     28
+   Recheck             21      0   3022      0   2202      0    619      0     91      0     12
+   Short                0      1   2489     98    587     15    470      8     37      7    105
+   eolKeepOut           0      0   5478      0   1029      0    854      0     45      0      0
+
+The second iteration ran at the same pace, so the route would not have
+ended in time for the views and sign-off of this pass. It was stopped
+68 minutes in and started again with ``DETAILED_ROUTE_END_ITERATION=1``
+on the make command line, which the router takes as its last iteration
+index, so it ran iterations 0 and 1 and stopped with 4,114 violations.
+That setting is not in the flow's files, and the route stage's stamp does
+not record it, so the routed database of this run must be removed before
+the route is run again in full.
+
+The second iteration cut the violations to 4,114, still mostly end-of-line
+keep-outs and shorts on M2 to M4:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 4114.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+   CutSpcTbl            0      0      0      0     78      0     55      0      5      0
+   EOL                  0    224      0    102      0     64      0      3      0      0
+   Metal Spacing       18     86      0    667      0     81      0      3      0      0
+   Recheck             11    293      0    206      0     31      0      6      0      1
+   Short                0    180      7    137      2    115      0      2      0      0
+   eolKeepOut           0   1071      0    351      0    294      0     21      0      0
+   [INFO ANT-0001] Found 0 pin violations.
+
+The routed picture below shows the router's markers spread over the
+whole engine, densest in its middle.
+
+.. image:: images/flit_engine_routed.png
+
+5. Final timing
+===============
+
+The flow's final report extracts the routed database once and reads the
+parasitics into both corners. The table compares it with global route.
+
+=====================  ============  ============  ==============
+Stage                  WNS SS (ps)   TNS SS (ps)   Hold FF (ps)
+=====================  ============  ============  ==============
+Global route, repaired +0.6          0             +8.0
+Routed, extracted      -43.5         -758.7        +3.8
+=====================  ============  ============  ==============
+
+The worst setup path runs from ``beat_last`` to
+``u_check_tree/crc_marginals[82]``. With 4,114 router violations left,
+the wires of this database are not final, so these figures show the
+direction only. The final report's own static IR analysis gave a 5.07%
+worst drop, from the flow's default sources and activity, which the
+sign-off's drop check replaces.
+
+The design area was 8,938 um2 (58% of the core) in 11,016 repair
+buffers, 8,740 registers, 30,899 other logic cells and 1,462 clock cells.
+
+6. Sign-off and views
+=====================
+
+The whole sign-off run was not started, because the routed database was
+ready only after the time set for the last long run of this pass. A run
+of the checks that need no layout passed on the RTL and the synthesized
+netlist:
+
+.. code-block:: text
+
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   PASS  size         2 of 2 items passed, 21 s
+   PASS  design       14 of 14 items passed, 55 s
+   PASS  bench        15 of 15 items passed, 550 s
+
+The routed database, its GDS and its parasitics no longer exist. The flow
+file had been edited after the route (the thread count of sign-off runs),
+and the flow file is an input of synthesis in the stage stamps. The next
+``make views-flit_engine`` therefore found the synthesis stage changed and
+removed the results of every stage, as the stamps are meant to do:
+
+.. code-block:: text
+
+   python3 flow/scripts/stage_stamps.py check flit_engine
+   flow: flit_engine starts at synth
+
+The views were not written, so the views script and its constraint file
+have not been run. The figures above come from the logs and reports of
+the run, which remain.
+
+7. Not done
+===========
+
+The engine has to be taken from synthesis to the route again, with the
+route run in full, and then ``make signoff-flit_engine`` in full, in both
+modes. Coverage, mutants, gate simulation, equivalence, the layout and
+deck checks and all timing checks of the sign-off have not been run on a
+routed engine, so no pending row was added for them.
