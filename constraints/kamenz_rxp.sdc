@@ -77,13 +77,13 @@ set_output_delay {*}$fabric_outside -max 455 [get_ports {ahb_*} -filter "directi
 set_output_delay {*}$fabric_outside -min 0   [get_ports {ahb_*} -filter "direction == output"]
 
 # Scan chains: engines 0 to 63, receive buffer 64 to 79 and top level 80
-# to 87, each group with its fabric-clock chains last
-set fabric_chains {76 77 78 79 87}
+# to 91, each group with its fabric-clock chains last
+set fabric_chains {76 77 78 79 91}
 set link_scan_in {}
 set link_scan_out {}
 set fabric_scan_in {}
 set fabric_scan_out {}
-for {set bit 0} {$bit < 88} {incr bit} {
+for {set bit 0} {$bit < 92} {incr bit} {
   set domain [expr {$bit in $fabric_chains ? "fabric" : "link"}]
   lappend ${domain}_scan_in "scan_in\[$bit\]"
   lappend ${domain}_scan_out "scan_out\[$bit\]"
@@ -112,6 +112,13 @@ if {$sdc_mode eq "flow"} {
   # carry the one scan clock in shift mode.
   set_false_path -from [get_clocks link_clk] -through $test_inputs -to [get_clocks fabric_clk]
   set_false_path -from [get_clocks fabric_clk] -through $test_inputs -to [get_clocks link_clk]
+
+  # Both modes hold scan_en and test_mode constant, so their paths exist only
+  # in this view. They may change no faster than the scan clock, so setup is
+  # checked over ten periods (10 ns, the shift period) and hold at the launch
+  # edge as before.
+  set_multicycle_path 10 -setup -from $test_inputs
+  set_multicycle_path 9  -hold  -from $test_inputs
 }
 
 # ----------------------------------------------------------------------------
@@ -120,6 +127,9 @@ if {$sdc_mode eq "flow"} {
 
 # The reset pins are asynchronous and enter two-flop reset synchronizers.
 # One period of their clock bounds them, and hold has no meaning there.
+# Each is given to its own clock at the pin, so that the bound has a launch.
+set_input_delay 0 -clock link_clk   [get_ports link_rst_n]
+set_input_delay 0 -clock fabric_clk [get_ports fabric_rst_n]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports link_rst_n]
 set_false_path -hold -from [get_ports link_rst_n]
 set_max_delay 909 -ignore_clock_latency -from [get_ports fabric_rst_n]
@@ -132,3 +142,16 @@ set_false_path -hold -from [get_ports fabric_rst_n]
 set configuration [get_pins {u_rx_buffer/cfg_*}]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks fabric_clk] -through $configuration -to [get_clocks link_clk]
 set_false_path -hold -from [get_clocks fabric_clk] -through $configuration -to [get_clocks link_clk]
+
+# The receive buffer's own crossings are bounded by clock pair, as in its
+# own constraints: each must arrive within 909 ps, the shorter period,
+# because a fabric-clock count can step every 909 ps, and hold has no
+# meaning between the asynchronous clocks. Only flat timing sees the
+# partition's registers. With its placed view no path between the clocks
+# starts or ends inside it, and the bounds would match nothing.
+if {[get_property [get_cells u_rx_buffer] is_hierarchical]} {
+  set_max_delay 909 -ignore_clock_latency -from [get_clocks link_clk] -to [get_clocks fabric_clk]
+  set_false_path -hold -from [get_clocks link_clk] -to [get_clocks fabric_clk]
+  set_max_delay 909 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks link_clk]
+  set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks link_clk]
+}

@@ -56,11 +56,13 @@ set targets {
     utilization {0.0 1.0}
     edges {
       {phy_* south} {link_clk south} {tx_* north} {xbar_* east} {ahb_* east} {fabric_clk east}
-      {scan_* west} {test_mode west} {link_rst_n west} {fabric_rst_n west}
+      {fabric_rst_n east} {scan_in\\[91\\] east} {scan_out\\[91\\] east}
+      {scan_* west} {test_mode west} {link_rst_n west}
     }
     layers {M3 M4 M5 M6}
+    supply_layers {M9}
     channel 12.0
-    chains {link_clk 7 fabric_clk 1}
+    chains {link_clk 11 fabric_clk 1}
   }
 }
 if {![dict exists $targets $level]} {
@@ -117,10 +119,17 @@ set die [$block getDieArea]
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {[$bterm getSigType] in {POWER GROUND}} {
+    # Partitions take their supply below the top's routing layers, and the
+    # top takes its own on the power layers above them
     foreach pin [$bterm getBPins] {
       foreach shape [$pin getBoxes] {
-        if {[[$shape getTechLayer] getRoutingLevel] > $top_level} {
-          fail "supply pin $name reaches [[$shape getTechLayer] getName], above $top_layer"
+        set layer [$shape getTechLayer]
+        if {[dict exists $target supply_layers]} {
+          if {[$layer getName] ni [dict get $target supply_layers]} {
+            fail "supply pin $name is on [$layer getName], planned [dict get $target supply_layers]"
+          }
+        } elseif {[$layer getRoutingLevel] > $top_level} {
+          fail "supply pin $name reaches [$layer getName], above $top_layer"
         }
       }
     }

@@ -56,18 +56,18 @@ export ADDER_MAP_FILE          =
 # ----------------------------------------------------------------------------
 
 # West margin, four engines with three channels, a channel, the receive
-# buffer and an east margin across. South band, engine and north band up.
-# Row keep-outs of half a channel beside each partition leave the channels
-# without rows.
-export DIE_AREA            = 0 0 911.25 182.25
-export CORE_AREA           = 0.54 0.54 910.71 181.71
+# buffer and an east margin across. South band, engine and north band up,
+# with a strip above the receive buffer. Row keep-outs of half a channel
+# beside each partition leave the channels without rows.
+export DIE_AREA            = 0 0 999.0 199.8
+export CORE_AREA           = 0.54 0.54 998.46 199.26
 export FOOTPRINT_TCL       = flow/kamenz_rxp/pins.tcl
 export POST_FLOORPLAN_TCL  = flow/scripts/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = flow/kamenz_rxp/macros.tcl
 export MACRO_ROWS_HALO_X   = 2.7
 export MACRO_ROWS_HALO_Y   = 0.54
 export PDN_TCL             = flow/kamenz_rxp/pdn.tcl
-export POST_PDN_TCL        = flow/scripts/check_grid.tcl
+export POST_PDN_TCL        = flow/kamenz_rxp/post_pdn.tcl
 
 export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
@@ -77,7 +77,9 @@ export MAX_ROUTING_LAYER     = M7
 # Placement
 # ----------------------------------------------------------------------------
 
-export PLACE_DENSITY          = 0.50
+# Band cells carry several long nets each. At 0.5 the merge select packed
+# into the rows along the engines' north edges, beside their beat pins.
+export PLACE_DENSITY          = 0.30
 export POST_GLOBAL_PLACE_TCL  = flow/kamenz_rxp/post_place.tcl
 export POST_DETAIL_PLACE_TCL  = flow/scripts/supplies.tcl
 

@@ -12,8 +12,11 @@ set die [$block getDieArea]
 set die_width  [ord::dbu_to_microns [$die xMax]]
 set die_height [ord::dbu_to_microns [$die yMax]]
 
-set south_band 29.16
-set west_margin 5.4
+# The engines' x is a multiple of 0.432 um, so that their M3 and M5 pins
+# fall on the top's tracks and their edges on the site grid together.
+# Otherwise the placer shifts them onto the tracks and off the sites.
+set south_band 37.8
+set west_margin 5.616
 set channel 5.4
 
 proc master_size {name} {
