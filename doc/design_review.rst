@@ -80,15 +80,26 @@ the name of its record under runs/. Runs marked planned have not been made.
 |       |          | is full.                                       |                                        | ``pipeline_x8``, ``pipeline_x4`` |
 |       |          |                                                |                                        | and ``pipeline_bug2``            |
 +-------+----------+------------------------------------------------+----------------------------------------+----------------------------------+
-| DR-8  | high     | A 24 um band holds 500 M4 and 375 M6 tracks,   | Bands sized from tracks at about 75%   | First top placement and global   |
-|       |          | about 656 usable. The merged return needs      | use, north band 38 um and south band   | route, with the band congestion  |
-|       |          | about 1,040 nets and the x16 gather about 792  | 29 um. The die becomes about 725 x 145 | map in its record (planned)      |
-|       |          | at the engine 1 to engine 0 boundary.          | um.                                    |                                  |
+| DR-8  | high     | A 24 um band holds 500 M4 and 375 M6 tracks,   | Bands sized from tracks at about 75%   | Run kamenz_rxp_place_3, after    |
+|       |          | about 656 usable. The merged return needs      | use, north band 38 um and south band   | the bands were resized to 37.8   |
+|       |          | about 1,040 nets and the x16 gather about 792  | 29 um. The die becomes about 725 x 145 | and 68.85 um (specification,     |
+|       |          | at the engine 1 to engine 0 boundary.          | um.                                    | section 14.2): global route with |
+|       |          |                                                |                                        | 20 congestion iterations, no     |
+|       |          |                                                |                                        | overflowed tile in either band   |
+|       |          |                                                |                                        | (178 overflow in all, 163 of it  |
+|       |          |                                                |                                        | one net over engine 1, and 15 on |
+|       |          |                                                |                                        | M4 and M6 that the report does   |
+|       |          |                                                |                                        | not place), congestion map in    |
+|       |          |                                                |                                        | its record                       |
 +-------+----------+------------------------------------------------+----------------------------------------+----------------------------------+
-| DR-9  | high     | With the lanes spread over the whole south     | The south band runs the whole length   | Floorplan check of pin sides and |
-|       |          | edge, lanes 0 to 3 lay under the receive       | of the die and the receive buffer      | lane positions, and the placed   |
-|       |          | buffer, where the top had no cells to register | starts above it.                       | top (planned)                    |
-|       |          | them.                                          |                                        |                                  |
+| DR-9  | high     | With the lanes spread over the whole south     | The south band runs the whole length   | Floorplan check of pin sides,    |
+|       |          | edge, lanes 0 to 3 lay under the receive       | of the die and the receive buffer      | run kamenz_rxp_place_3, which    |
+|       |          | buffer, where the top had no cells to register | starts above it.                       | passes. Lane positions are set   |
+|       |          | them.                                          |                                        | by the pin plan and not checked. |
+|       |          |                                                |                                        | The south band under the receive |
+|       |          |                                                |                                        | buffer, which carries lanes 0 to |
+|       |          |                                                |                                        | 3, has no overflow in the global |
+|       |          |                                                |                                        | route of run kamenz_rxp_place_3  |
 +-------+----------+------------------------------------------------+----------------------------------------+----------------------------------+
 | DR-10 | high     | At x16 about five beats are held in the        | The engine is sized from its flop      | Run ``first_synthesis``, and the |
 |       |          | engine, about 5,000 SDFH flops or 1,800 um2,   | count (about 9,500 um2 first) and      | floorplan redrawn from it in the |
@@ -212,17 +223,20 @@ layout run showed any of them.
 |        |          | most 649 exits for 837 nets before any supply strap is   |                                          |            |                                |
 |        |          | counted, so at least 188 nets cannot be routed.          |                                          |            |                                |
 +--------+----------+----------------------------------------------------------+------------------------------------------+------------+--------------------------------+
-| AR-2   | medium   | Section 14.2 of the specification sizes the south band   | Size both bands from the tracks left     | open       | none yet                       |
-|        |          | for the 792 nets of the x16 gather at 75% of the raw M4  | between the stacks, about 29 per um. The |            |                                |
-|        |          | and M6 tracks, 29 um needed against 29.16 um built. The  | south band then needs about 36.3 um west |            |                                |
-|        |          | top's grid joins each of the band's M2 rails (about 105, | of the receive buffer and the north band |            |                                |
-|        |          | one every 0.27 um) to the M7 straps of its net every     | about 47.7 um, which fit if the engine   |            |                                |
-|        |          | 10.8 um, and every such via stack puts pads on the M4    | row is raised by 7.29 um (27 rows).      |            |                                |
-|        |          | and M6 tracks at its rail's height. With one M4 and one  | Under the receive buffer the south band  |            |                                |
-|        |          | M6 track lost per rail, the band keeps 502 of 607 M4 and | carries only lanes 0 to 3 and can stay   |            |                                |
-|        |          | 350 of 455 M6 tracks, 852 in all, and the gather takes   | as built.                                |            |                                |
-|        |          | 93% of them. The north band keeps about 1,740 tracks for |                                          |            |                                |
-|        |          | 1,040 nets (60%).                                        |                                          |            |                                |
+| AR-2   | medium   | Section 14.2 of the specification sizes the south band   | Size both bands from the tracks left     | fixed in   | Run kamenz_rxp_place_3: a      |
+|        |          | for the 792 nets of the x16 gather at 75% of the raw M4  | between the stacks, about 29 per um. The | 27bc213    | strap column kept 14.0 M4 and  |
+|        |          | and M6 tracks, 29 um needed against 29.16 um built. The  | south band then needs about 36.3 um west |            | 7.1 M6 tracks per um with      |
+|        |          | top's grid joins each of the band's M2 rails (about 105, | of the receive buffer and the north band |            | every rail stacked and keeps   |
+|        |          | one every 0.27 um) to the M7 straps of its net every     | about 47.7 um, which fit if the engine   |            | 18.5 and 12.8 with one stack   |
+|        |          | 10.8 um, and every such via stack puts pads on the M4    | row is raised by 7.29 um (27 rows).      |            | in three. Bands of 37.8 and    |
+|        |          | and M6 tracks at its rail's height. With one M4 and one  | Under the receive buffer the south band  |            | 68.85 um, sized from those     |
+|        |          | M6 track lost per rail, the band keeps 502 of 607 M4 and | carries only lanes 0 to 3 and can stay   |            | tracks and the placed          |
+|        |          | 350 of 455 M6 tracks, 852 in all, and the gather takes   | as built.                                |            | crossings (specification,      |
+|        |          | 93% of them. The north band keeps about 1,740 tracks for |                                          |            | section 14.2), route with no   |
+|        |          | 1,040 nets (60%).                                        |                                          |            | overflowed tile after 20       |
+|        |          |                                                          |                                          |            | congestion iterations. The     |
+|        |          |                                                          |                                          |            | rails' IR drop has not been    |
+|        |          |                                                          |                                          |            | analysed                       |
 +--------+----------+----------------------------------------------------------+------------------------------------------+------------+--------------------------------+
 | AR-3   | medium   | The read counts cross from the fabric clock to the link  | Bound the fabric-to-link crossings by    | fixed      | none yet                       |
 |        |          | clock under a 1,000 ps bound, but a count can step every | 909 ps, the period at which a read count |            |                                |
@@ -238,14 +252,14 @@ layout run showed any of them.
 |        |          | period as the reason, which is short enough only for the |                                          |            |                                |
 |        |          | link-to-fabric direction.                                |                                          |            |                                |
 +--------+----------+----------------------------------------------------------+------------------------------------------+------------+--------------------------------+
-| AR-4   | medium   | The top's constraints, the only ones written for the top | Carry the receive buffer's crossing      | open       | none yet                       |
-|        |          | level, bound between the clocks just the reset pins and  | bounds and hold exclusions into the      |            |                                |
-|        |          | the configuration fields. Flat timing across both levels | top's constraints by clock pair (909 ps  |            |                                |
-|        |          | with them times the receive buffer's own crossings (24   | each way after AR-3), so that flat       |            |                                |
-|        |          | write counts and 24 read counts of 8 bits, the           | timing applies the same exceptions as    |            |                                |
-|        |          | link-reset status, flush_active and the counter          | the partition.                           |            |                                |
-|        |          | handshake, about 440 endpoints) as synchronous paths.    |                                          |            |                                |
-|        |          | With periods of 1,000 and 909 ps the nearest launch and  |                                          |            |                                |
+| AR-4   | medium   | The top's constraints, the only ones written for the top | Carry the receive buffer's crossing      | fixed in   | none yet: the top's            |
+|        |          | level, bound between the clocks just the reset pins and  | bounds and hold exclusions into the      | 27bc213    | constraints bound both clock   |
+|        |          | the configuration fields. Flat timing across both levels | top's constraints by clock pair (909 ps  |            | pairs by 909 ps with the hold  |
+|        |          | with them times the receive buffer's own crossings (24   | each way after AR-3), so that flat       |            | check removed, as the receive  |
+|        |          | write counts and 24 read counts of 8 bits, the           | timing applies the same exceptions as    |            | buffer's do, wherever the      |
+|        |          | link-reset status, flush_active and the counter          | the partition.                           |            | receive buffer is read as a    |
+|        |          | handshake, about 440 endpoints) as synchronous paths.    |                                          |            | netlist. No flat timing has    |
+|        |          | With periods of 1,000 and 909 ps the nearest launch and  |                                          |            | been run                       |
 |        |          | capture edges are 1 ps apart (fabric edge at 9,999 ps,   |                                          |            |                                |
 |        |          | link edge at 10,000 ps), so every one of them fails      |                                          |            |                                |
 |        |          | setup by its clock-to-output and setup time plus the 30  |                                          |            |                                |
@@ -264,15 +278,17 @@ layout run showed any of them.
 |        |          | timed as static (1,000 ps, no hold check), which holds   |                                          |            |                                |
 |        |          | only while the link domain is in reset.                  |                                          |            |                                |
 +--------+----------+----------------------------------------------------------+------------------------------------------+------------+--------------------------------+
-| AR-6   | medium   | Section 16 of the specification gives the top 12 own     | Stitch 11 link-clock chains and the      | open       | none yet                       |
-|        |          | chains on scan ports 80 to 91, about 600 flops each. The | fabric-clock chain on ports 80 to 91,    |            |                                |
-|        |          | top's placement hook stitches 7 link-clock chains and 1  | constrain all 92 ports, and set the      |            |                                |
-|        |          | fabric-clock chain on ports 80 to 87, the top's          | floorplan check to 11 and 1. Otherwise   |            |                                |
-|        |          | constraints time ports 0 to 87 only, and the floorplan   | declare 88 chains and correct the        |            |                                |
-|        |          | check expects 7 and 1. Ports 88 to 91 carry no chain     | specification.                           |            |                                |
-|        |          | (scan_out tied low), so a shift simulation through every |                                          |            |                                |
-|        |          | one of the 92 chains fails on four of them, and the      |                                          |            |                                |
-|        |          | top's 6,515 link-clock flops sit about 931 to a chain.   |                                          |            |                                |
+| AR-6   | medium   | Section 16 of the specification gives the top 12 own     | Stitch 11 link-clock chains and the      | fixed in   | Run kamenz_rxp_place_3: the    |
+|        |          | chains on scan ports 80 to 91, about 600 flops each. The | fabric-clock chain on ports 80 to 91,    | 27bc213    | floorplan check finds 11       |
+|        |          | top's placement hook stitches 7 link-clock chains and 1  | constrain all 92 ports, and set the      |            | link-clock chains of 592 to    |
+|        |          | fabric-clock chain on ports 80 to 87, the top's          | floorplan check to 11 and 1. Otherwise   |            | 593 flops on ports 80 to 90    |
+|        |          | constraints time ports 0 to 87 only, and the floorplan   | declare 88 chains and correct the        |            | and the fabric-clock chain of  |
+|        |          | check expects 7 and 1. Ports 88 to 91 carry no chain     | specification.                           |            | 2 flops on port 91, and fails  |
+|        |          | (scan_out tied low), so a shift simulation through every |                                          |            | on the test case               |
+|        |          | one of the 92 chains fails on four of them, and the      |                                          |            | merged_chains. The constraints |
+|        |          | top's 6,515 link-clock flops sit about 931 to a chain.   |                                          |            | time all 92 scan ports. The    |
+|        |          |                                                          |                                          |            | shift simulation through every |
+|        |          |                                                          |                                          |            | chain has not been run         |
 +--------+----------+----------------------------------------------------------+------------------------------------------+------------+--------------------------------+
 | AR-7   | medium   | Section 14.8 of the specification gives the receive      | Synthesize the receive buffer with the   | fixed      | none yet                       |
 |        |          | buffer's first synthesis as 39,890 cells and 10,375      | flow's settings at the current RTL, keep |            |                                |

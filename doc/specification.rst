@@ -699,33 +699,43 @@ x4_cycles_per_flit    +test=x4_phases      8.01
 ------------
 
 The outline is a 5:1 strip between the PHY's lane interface on the south edge
-and the transmit link layer on the north edge. The crossbar and AHB-Lite connect
-on the east short edge, and the scan ports sit on the west edge. The first
+and the transmit link layer on the north edge. The crossbar, AHB-Lite, the
+fabric clock and the fabric reset connect on the east short edge, and the link
+reset and the scan ports sit on the west edge, except the ports of the top's
+fabric-clock chain, which sit on the east edge (section 16). The first
 floorplan was sized from the planned cell counts and the engine's beat-hold
-flops. It was redrawn from the first synthesis (section 14.8), and the outline
-is fixed at RTL freeze. The redrawn regions are listed below.
+flops and redrawn from the first synthesis (section 14.8). The bands were
+then sized again from the tracks that the power grid leaves and from the
+crossings of the placed top (section 14.2). The outline is fixed at RTL
+freeze. The regions are listed below.
 
 ================  ===========  =======================================  ==================
 Region            Level        Place                                    Size (um)
 ================  ===========  =======================================  ==================
-South band        kamenz_rxp   whole south edge                         911.25 x 29.16
+South band        kamenz_rxp   whole south edge                         999.0 x 37.8
 u_engine3 to      flit_engine  west to east, above the south band       171.72 x 93.15
 u_engine0                                                               each
-North band        kamenz_rxp   north edge, west end to the receive      713.88 x 59.94
+North band        kamenz_rxp   north edge, west end to the receive      713.88 x 68.85
                                buffer
-u_rx_buffer       rx_buffer    east end, south band to 0.54 um below    192.24 x 152.55
-                               the north edge
-Die               kamenz_rxp                                            911.25 x 182.25
+u_rx_buffer       rx_buffer    east end, above the south band           192.24 x 152.55
+Top strip         kamenz_rxp   above the receive buffer                 192.24 x 9.45
+East margin       kamenz_rxp   east edge, above the south band          92.66 x 162.0
+Die               kamenz_rxp                                            999.0 x 199.8
 ================  ===========  =======================================  ==================
 
-From west to east the die holds a 5.4 um margin, the four engines with a
-5.4 um channel after each, the receive buffer and a 5.13 um margin, 911.25 um
-in all. From south to north it holds the south band, an engine and the north
-band, 29.16 + 93.15 + 59.94 = 182.25 um, so the strip is exactly 5:1. The
-receive buffer's height sets the die's height and the ratio sets its width,
-so the north band is wider than its tracks need (section 14.2). Channels
-between partitions are 5.4 um, within the 12 um limit, and are kept free of
-logic by placement blockages.
+From south to north the die holds the south band, an engine and the north
+band, 37.8 + 93.15 + 68.85 = 199.8 um, and the 5:1 ratio sets its width to
+999.0 um. From west to east it holds a 5.616 um margin, the four engines with
+a 5.4 um channel after each, the receive buffer and a 92.66 um east margin.
+The engines stand at multiples of 0.432 um, so that their M3 and M5 pins fall
+on the top's tracks and their edges on the site grid. The width beyond the
+partitions goes to the east margin, not between the lanes and engine 0, so
+that the x16 gather (section 14.3) is not lengthened. The
+east margin holds the port buffers of the crossbar and AHB-Lite ports and the
+fabric reset synchronizer. The receive buffer stands on the south band like
+the engines and ends 9.45 um below the north edge. Channels between
+partitions are 5.4 um, within the 12 um limit, and are kept free of logic by
+placement blockages.
 
 Utilization is standard-cell area over the core area less macros and their
 keep-outs, 52% to start in both partitions. Partition cores are inset 1.08 um
@@ -735,34 +745,73 @@ from the outline.
 ----------
 
 The top routes M1 to M7 and the partitions M1 to M6, so the top can cross a
-partition only on M7, which runs north to south. East-west buses at the top
-therefore run in bands on M4 (48 nm pitch) and M6 (64 nm pitch), which together
-give 36.5 tracks per um of band height. The bands are sized for 75% use of those
-tracks, as the table below derives.
+partition only on M7, which runs north to south. East-west wiring at the top
+therefore runs in the bands, on the horizontal layers M2 (36 nm pitch), M4
+(48 nm) and M6 (64 nm).
 
-===========  ==============================================  =====  ========  ========
-Band         Widest crossing                                 Nets   Needed    Built
-===========  ==============================================  =====  ========  ========
-South        x16 gather of lanes 4 to 15 at the engine 1     792    29 um     29.16 um
-             to engine 0 boundary
-North        merged return beat with link, last, sequence,   1,040  38 um     59.94 um
-             action and good
-===========  ==============================================  =====  ========  ========
+Every band row has an M2 rail of each supply, tied to the M7 straps by via
+stacks, and each stack puts a pad on M4 and on M6 at its rail's height that
+takes two tracks of each. A strap pair crosses the bands every 11.85 um, so
+an east-west wire passes the stacks of every strap column, and a band offers
+only the tracks that are free at a column. With a stack on every rail, a
+column kept 14.0 M4 and 7.1 M6 tracks per um of band height. Each rail now
+keeps one stack in three along its length (section 14.6), and a column keeps
+18.5 and 12.8. The global router derates every layer by 25%. The tracks per
+um of band height are given below, counted at one strap column of the placed
+databases of runs kamenz_rxp_place_2 and kamenz_rxp_place_3.
 
-The merge select is an AND-OR chain along the north band from engine 3 to
-engine 0, with each engine's output joining the one merged bus at its own
-position. Four separate engine buses would need about three times the tracks
-at the engine 1 to engine 0 boundary, more than the band holds. The south band also
-holds the 1,024 lane flops and the engines' beat registers. Band heights are to
-be confirmed from the global-route congestion map of the first top placement,
-which has not been run.
+=================  =====  ===============  ================  ================
+Layer              Pitch  Between columns  Column, every     Column, one rail
+                   (nm)                    rail stacked      in three stacked
+=================  =====  ===============  ================  ================
+M2                 36     22.3             22.3              22.3
+M4                 48     20.8             14.0              18.5
+M6                 64     15.6             7.1               12.8
+All, derated 25%          44.0             32.6              40.2
+=================  =====  ===============  ================  ================
+
+The demand is the number of nets whose pins in a band lie on both sides of a
+north-south cut, counted every 20 um on the placed top. Synthesis maps the
+merge select to an AO22 and an AO221 for each bit, each of which takes two
+engines, rather than to a chain of one gate per engine. About two nets per
+merged bit therefore cross the engine 1 to engine 0 boundary, and the north
+band carries about 2,250 nets there, not the 1,040 of the merged beat alone.
+The south band carries the x16 gather, the x8 and x4 lanes of engines 0 and 1
+and the beat registers' inputs. The table below gives the widest crossing of
+each band and its use of the derated tracks, for the first floorplan with its
+grid and for the present one.
+
+=====  ====================  ======  ===========  =========  ===========  =========
+Band   Widest crossing       Nets    Before       Use        Now          Use
+=====  ====================  ======  ===========  =========  ===========  =========
+South  x = 560 to 580 um     1,218   29.16 um     128%       37.8 um      64%
+                             (971)
+North  engine 1 to engine 0  2,274   59.94 um     116%       68.85 um     80%
+                             (2,214)
+=====  ====================  ======  ===========  =========  ===========  =========
+
+Before and Use before are for the crossings of run kamenz_rxp_place_2, and the
+figures in parentheses are those of run kamenz_rxp_place_3, placed at a target
+density of 0.30, to which Use now refers. The bands are sized for about 80%
+use, because a band also carries the local wiring of its cells and the pin
+escapes of the partitions' edges. The merge select is an AND-OR chain in the
+RTL, and a synthesis that kept one gate per engine would halve the north
+band's widest crossing. The south band also holds the 1,024 lane flops and
+the engines' beat registers.
+
+The global route of run kamenz_rxp_place_3, with 20 congestion iterations,
+left no overflowed tile in either band, against 4,480 tiles in the bands
+after one pass on the first floorplan. Its report places all 163 remaining
+tiles over engine 1, on one net of the link reset's fanout, and does not
+place 15 further overflows on M4 and M6.
 
 14.3 Lanes
 ----------
 
-The lanes are spread along the whole south edge at 56.95 um per lane, with
-lane 0 at the east end. Lanes 0 to 3 therefore lie under the receive buffer
-and the east end of engine 0, and the south band runs the whole length of the
+The lanes are spread along the whole south edge at 62.44 um per lane, with
+lane 0 at the east end. Lanes 0 and 1 lie under the east margin and the
+receive buffer's east end, lanes 2 and 3 under the receive buffer and lane 4
+under the east end of engine 0. The south band runs the whole length of the
 die so that the top can register them and carry them west to engine 0. The
 x16 unstripe has no pipeline station, so the wire from lane 15's register at
 the west end to engine 0's beat register, up to about 700 um, must close in
@@ -828,6 +877,18 @@ limit of 3% per rail is shared as 0.5% inside each partition and 2.5% at the
 top, because the drops of the levels add. Each SRAM macro counts at 2 mW, and
 the 32 macros draw 64 mW on about 0.02 mm2 of the receive buffer, and straps are
 widened or bumps added over it.
+
+The top's grid has M1 and M2 rails in the band rows and M7 strap pairs
+(0.544 um straps, 0.224 um apart) every 11.85 um, which also meet the
+partitions' M6 supply pins. The M7 pitch puts the first pair into the west
+margin and the last into the east margin. A rail is tied to the straps of
+its net by via stacks from M2 to M7, and every stack blocks two M4 and two
+M6 tracks at its rail's height (section 14.2). Each rail keeps one stack in
+three along its length, and the columns kept are offset from rail to rail,
+so that a rail is fed every 35.6 um and a strap column blocks a third of the
+tracks that a stack on every rail would. Rails with three
+stacks or fewer keep them all. The rails' IR drop with this feed has not
+been analysed.
 
 14.7 Clock trees
 ----------------
@@ -937,13 +998,22 @@ Level           link_clk     fabric_clk     Top-level ports
 ==============  ===========  =============  ====================================
 flit_engine     16           0              0 to 63, u_engine k at 16k to 16k+15
 rx_buffer       12           4              64 to 79, fabric chains 76 to 79
-kamenz_rxp own  12 in all                   80 to 91
+kamenz_rxp own  11           1              80 to 90, fabric chain 91
 Total                                       92 (TOP_SCAN_CHAINS)
 ==============  ===========  =============  ====================================
 
 The top's own fabric-clock flops are the two stages of the fabric reset
-synchronizer, and all its other flops are on the link clock. No chain ends on
-a synchronizer's first stage. The SDFH QN output inverts the chain wherever it
+synchronizer, and all its 6,515 other flops are on the link clock, 592 or 593
+to a chain. The fabric reset synchronizer stands in the east margin beside
+the receive buffer's fabric reset pin, and the ports of its chain (scan_in[91]
+and scan_out[91]) sit on the east edge beside it. The link-clock chains start
+and end on the west edge. The top's link-clock flops are ordered along a
+tour that runs east along the north band and back west along the south band,
+and they are dealt to the eleven chains in turn along it. Every chain
+therefore starts at the west end of the north band beside its scan_in port
+and ends at the west end of the south band beside its scan_out port, and
+consecutive flops of a chain lie a few um apart. No chain ends on a
+synchronizer's first stage. The SDFH QN output inverts the chain wherever it
 is used. The scan ports are declared in the RTL at all levels, with outputs
 tied low until the flow stitches the chains. scan_en and test_mode otherwise
 reach only the clock gates and the reset synchronizers.

@@ -11,9 +11,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Rails for the band cells, straps on M7 to M9
 # Vias between M6 and M7 get a cut pitch of 78 nm and between M8 and M9 of
 # 114 nm, because the default arrays break the deck's via spacing.
-# The rows of the west and east margins are 2 um strips beside the
-# partitions' keep-outs, so the M7 pitch is chosen to put the first strap
-# pair into the west strip and the last into the east strip.
+# The west margin's rows are a 2.4 um strip beside engine 3's keep-out, so
+# the M7 pitch is chosen to put the first strap pair into that strip and
+# the last at the east end of the core.
 set core_width [ord::dbu_to_microns [[[ord::get_db_block] getCoreArea] dx]]
 set pair 1.312
 set m7_offset 0.5
