@@ -781,14 +781,14 @@ and the beat registers' inputs. The table below gives the widest crossing of
 each band and its use of the derated tracks, for the first floorplan with its
 grid and for the present one.
 
-=====  ====================  ======  ===========  =========  ===========  =========
-Band   Widest crossing       Nets    Before       Use        Now          Use
-=====  ====================  ======  ===========  =========  ===========  =========
-South  x = 560 to 580 um     1,218   29.16 um     128%       37.8 um      64%
+=====  ====================  =======  ===========  =========  ===========  =========
+Band   Widest crossing       Nets     Before       Use        Now          Use
+=====  ====================  =======  ===========  =========  ===========  =========
+South  x = 560 to 580 um     1,218    29.16 um     128%       37.8 um      64%
                              (971)
-North  engine 1 to engine 0  2,274   59.94 um     116%       68.85 um     80%
+North  engine 1 to engine 0  2,274    59.94 um     116%       68.85 um     80%
                              (2,214)
-=====  ====================  ======  ===========  =========  ===========  =========
+=====  ====================  =======  ===========  =========  ===========  =========
 
 Before and Use before are for the crossings of run kamenz_rxp_place_2, and the
 figures in parentheses are those of run kamenz_rxp_place_3, placed at a target

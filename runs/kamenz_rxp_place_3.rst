@@ -213,11 +213,27 @@ placed view drives from no register:
 
    FAIL: constraints/kamenz_rxp.func.sdc: Warning: There are 6 unconstrained endpoints.
 
+Sign-off's early run on this database fails two checks. The six crossbar
+outputs above are unconstrained in both modes, and the two exceptions of the
+configuration bound, which this commit does not change, are reported as
+matching no path, although a session of the flow's own timer on the same
+database applies that bound to the paths through u_rx_buffer/cfg_width[1]:
+
+.. code-block:: text
+
+   FAIL  exceptions   2 of 3 items passed, 88 s
+         fail paths: 2 of 8 exceptions match no path in any mode: set_max_delay
+         at constraints/kamenz_rxp.sdc:143, set_false_path at constraints/kamenz_rxp.sdc:144
+   FAIL  constrained  17 of 19 items passed, 88 s
+   PASS  sdc          21 of 21 items passed, 93 s
+
 8. Not done
 ===========
 
 The twenty-iteration route of placement 2 gave no figures (section 2). The
-rails' IR drop with one stack in three was not analysed, and the grid was
-judged only for connectivity. The flat timing of the receive buffer's
-crossings under the top's clock-pair bounds was not run, because no flat
-netlist exists yet. Sign-off's early check was not run on this database.
+15 overflows on M4 and M6 were not located, and the reset net over engine 1
+was not moved to M7. The rails' IR drop with one stack in three was not
+analysed, and the grid was judged only for connectivity. The flat timing of
+the receive buffer's crossings under the top's clock-pair bounds was not
+run, because no flat netlist exists yet. No shift simulation was run through
+the new chains.

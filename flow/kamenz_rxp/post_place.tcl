@@ -1,13 +1,6 @@
 # ============================================================================
-# post_place.tcl : receive port scan chains
+# post_place.tcl : receive port scan chains and port buffers
 # ============================================================================
-
-# The top's chains run out along the north band and back along the south
-# band, and the link-clock flops are dealt to the chains in turn along that
-# tour. Every chain then starts beside its scan_in port and ends beside its
-# scan_out port on the west edge, and consecutive flops of a chain lie a
-# few microns apart. The fabric-clock chain holds the fabric reset
-# synchronizer and has its ports on the east edge beside it.
 
 source flow/scripts/clock_root.tcl
 
@@ -66,7 +59,11 @@ foreach inst [$block getInsts] {
 }
 
 # Tour: north band west to east, then south band east to west. The engine
-# row's middle divides the bands.
+# row's middle divides the bands. The flops are dealt to the chains in turn
+# along the tour, so that every link-clock chain starts beside its scan_in
+# port and ends beside its scan_out port on the west edge, and consecutive
+# flops of a chain lie a few microns apart. The fabric-clock chain holds the
+# fabric reset synchronizer, and its ports are on the east edge beside it.
 set engine_row {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "flit_engine"} {
