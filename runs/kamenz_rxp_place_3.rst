@@ -185,6 +185,10 @@ and the engines were put on the site grid, routed to 337 (M3 164, M4 3,
 M5 163, M6 6, M7 1), with two such reset nets over engines 1 and 0 and three
 tiles in the north band.
 
+The picture is the congestion map of a one-pass route of the same
+database (503,462 overflow), which the twenty iterations reduce to the 178
+above. The map of the twenty-iteration route was not saved.
+
 .. image:: images/kamenz_rxp_place_3_congestion.png
 
 7. Checks
