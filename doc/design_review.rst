@@ -83,14 +83,16 @@ the name of its record under runs/. Runs marked planned have not been made.
 | DR-8  | high     | A 24 um band holds 500 M4 and 375 M6 tracks,   | Bands sized from tracks at about 75%   | Run kamenz_rxp_place_3, after    |
 |       |          | about 656 usable. The merged return needs      | use, north band 38 um and south band   | the bands were resized to 37.8   |
 |       |          | about 1,040 nets and the x16 gather about 792  | 29 um. The die becomes about 725 x 145 | and 68.85 um (specification,     |
-|       |          | at the engine 1 to engine 0 boundary.          | um.                                    | section 14.2): global route with |
-|       |          |                                                |                                        | 20 congestion iterations, no     |
-|       |          |                                                |                                        | overflowed tile in either band   |
-|       |          |                                                |                                        | (178 overflow in all, 163 of it  |
-|       |          |                                                |                                        | one net over engine 1, and 15 on |
-|       |          |                                                |                                        | M4 and M6 that the report does   |
-|       |          |                                                |                                        | not place), congestion map in    |
-|       |          |                                                |                                        | its record                       |
+|       |          | at the engine 1 to engine 0 boundary.          | um.                                    | section 14.2): with 8 congestion |
+|       |          |                                                |                                        | iterations 102 overflowed band   |
+|       |          |                                                |                                        | tiles, against 3,272 for the     |
+|       |          |                                                |                                        | first floorplan, and with 20     |
+|       |          |                                                |                                        | none in either band (178         |
+|       |          |                                                |                                        | overflow in all, 163 of it one   |
+|       |          |                                                |                                        | net over engine 1, and 15 on M4  |
+|       |          |                                                |                                        | and M6 that the report does not  |
+|       |          |                                                |                                        | place). Congestion map in its    |
+|       |          |                                                |                                        | record                           |
 +-------+----------+------------------------------------------------+----------------------------------------+----------------------------------+
 | DR-9  | high     | With the lanes spread over the whole south     | The south band runs the whole length   | Floorplan check of pin sides,    |
 |       |          | edge, lanes 0 to 3 lay under the receive       | of the die and the receive buffer      | run kamenz_rxp_place_3, which    |

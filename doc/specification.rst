@@ -799,11 +799,12 @@ RTL, and a synthesis that kept one gate per engine would halve the north
 band's widest crossing. The south band also holds the 1,024 lane flops and
 the engines' beat registers.
 
-The global route of run kamenz_rxp_place_3, with 20 congestion iterations,
-left no overflowed tile in either band, against 4,480 tiles in the bands
-after one pass on the first floorplan. Its report places all 163 remaining
-tiles over engine 1, on one net of the link reset's fanout, and does not
-place 15 further overflows on M4 and M6.
+With 8 congestion iterations the global route left 3,272 overflowed tiles
+in the bands of the first floorplan and 102 in those of the present one
+(both in the record of run kamenz_rxp_place_3). With 20 iterations the
+present floorplan has none in either band. That route's report places all
+163 remaining tiles over engine 1, on one net of the link reset's fanout,
+and does not place 15 further overflows on M4 and M6.
 
 14.3 Lanes
 ----------

@@ -21,10 +21,9 @@ top's own registers and ports).
 
 The global route of placement 2 with 20 congestion iterations was ended by
 a termination signal in its 18th iteration, after 78 minutes, and gave no
-figures, so the
-figures before remain those of its one-pass route (580,947). The cause was
-found from the congestion map, the grid's shapes and the placed nets
-instead.
+figures. A route with 8 iterations ended at 6,501 overflow, 4,476 of it in
+the bands (section 6). The cause was found from the congestion map, the
+grid's shapes and the placed nets.
 
 The map of placement 2 shows the bands striped at the M7 strap pitch
 (10.8 um): tiles at the strap columns are overflowed through the whole band
@@ -156,23 +155,25 @@ The placed top routed globally with 20 congestion iterations in 60 minutes:
    Total         16141114       4318632           26.76%             2 /  1 / 178
    [INFO GRT-0018] Total wirelength: 2607194 um
 
-The table compares it with the route of placement 2. The figures before are
-from one pass of rip-up and reroute and those after from twenty, so the
-table does not separate the floorplan's share from the router's. Regions
-count the overflowed tiles of the route's congestion report.
+The table compares it with routes of placement 2, of which only those with
+one pass and with 8 iterations ended. Placement 3 was also routed with 8
+iterations, so the two middle columns compare the floorplans alone. Regions
+count the overflowed tiles of each route's congestion report, with the
+overflow in parentheses.
 
-=========================  ==========================  ===========================
-Figure                     Placement 2, one pass       Placement 3, 20 iterations
-=========================  ==========================  ===========================
-M2 / M3 overflow           222,684 / 40,480            0 / 163
-M4 / M5 overflow           189,126 / 10,289            7 / 0
-M6 / M7 overflow           117,088 / 1,280             8 / 0
-Total overflow             580,947                     178
-South band                 1,105 tiles (2,794)         none
-North band                 3,375 tiles (40,005)        none
-Over the engines           40,087 H and 25,432 V       163 tiles of one net, V
-Wirelength (um)            2,361,605                   2,607,194
-=========================  ==========================  ===========================
+==================  ==================  =================  =================  ==================
+Figure              Placement 2,        Placement 2,       Placement 3,       Placement 3,
+                    one pass            8 iterations       8 iterations       20 iterations
+==================  ==================  =================  =================  ==================
+M2 / M3 overflow    222,684 / 40,480    1,654 / 1,702      7 / 543            0 / 163
+M4 / M5 overflow    189,126 / 10,289    1,564 / 589        35 / 570           7 / 0
+M6 / M7 overflow    117,088 / 1,280     775 / 217          20 / 10            8 / 0
+Total overflow      580,947             6,501              1,185              178
+South band          1,105 (2,794)       1,915 (2,550)      none               none
+North band          3,375 (40,005)      1,357 (1,926)      102 (143)          none
+Over the engines    (65,519)            1,548 (1,718)      982 (989)          163 (163)
+Wirelength (um)     2,361,605           2,752,909          2,638,762          2,607,194
+==================  ==================  =================  =================  ==================
 
 All 163 tiles of the report belong to one net (net3481), a repeater stage of
 the link reset's fanout that runs from a buffer at the south band's top edge
