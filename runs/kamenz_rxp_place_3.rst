@@ -11,7 +11,8 @@ placement 2. The top's synthesis, floorplan and placement steps were called
 directly, so that the partitions' abstracts were not written again. Each
 placed top was routed globally in a separate OpenROAD session with the flow's
 routing settings (M2 to M7, layer adjustment 0.25) and
-``global_route -allow_congestion -congestion_iterations 20``, on 4 threads.
+``global_route -allow_congestion -congestion_iterations 20`` (or 8), on 2 to
+4 threads.
 The top's own timing was read by ``flow/kamenz_rxp/own_timing.tcl`` (setup
 at SS and hold at FF, ideal clocks, placement parasitics, paths between the
 top's own registers and ports).
