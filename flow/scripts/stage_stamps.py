@@ -17,6 +17,7 @@ stage before (placed views written over routed ones).
 import hashlib
 import json
 import os
+import re
 import sys
 import time
 from pathlib import Path
@@ -69,10 +70,28 @@ def inputs(level, stage):
     return [name for name in files if Path(name).is_file()]
 
 
+# Only the settings of flow.mk count, so that a change to a later stage's
+# recipe does not send every level back to synthesis
+def settings(text):
+    lines = []
+    inside = False
+    for line in text.replace("\\\n", " ").splitlines():
+        if line.startswith("define "):
+            inside = True
+        elif line.startswith("endef"):
+            inside = False
+        elif not inside and re.match(r"^[A-Za-z_]+\s*[:?+]?=", line):
+            lines.append(line)
+    return "\n".join(lines).encode()
+
+
 def digest(level, stage, previous):
     hash_ = hashlib.sha256(previous.encode())
     for name in inputs(level, stage):
-        hash_.update(name.encode() + b"\0" + Path(name).read_bytes())
+        content = Path(name).read_bytes()
+        if name == "flow/flow.mk":
+            content = settings(content.decode())
+        hash_.update(name.encode() + b"\0" + content)
     return hash_.hexdigest()
 
 
