@@ -30,9 +30,14 @@ rx_buffer_place_2          583fe15   placement        -289.5      -12,242     -3
 rx_buffer_place_3          c78c11e   placement        -115.4      -10,249     -6.4        23,443      --     17,697 (62%)
                                                                                           (grt)
 rx_buffer_place_4          9ea8a7c   placement        -78.4       -2,454      -0.3        19.4% (gp)  --     17,748 (62%)
+flit_engine_route_1        ca1212f   detailed route,  -43.5       -758.7      +3.8        0 (grt)     4,114  8,938 (58%)
+                                     database lost
+rx_buffer_place_5          74b3503   placement        -136.0      -38,243     +1.7        --          --     18,327 (64%)
 =========================  ========  ===============  ==========  ==========  ==========  ==========  =====  ===================
 
-Overflow marked (gp) is global placement's own estimate of the routing
+The figures of flit_engine_route_1 come from the flow's final report after
+two iterations of detailed routing, with the flow's own extraction, and its
+DRC count is the router's. Overflow marked (gp) is global placement's own estimate of the routing
 tiles overflowed. Overflow marked (grt) is the total of a global route of
 the placed database. The top's timing covers only paths between its own
 registers and ports, because the partitions' placed abstracts have no clock
