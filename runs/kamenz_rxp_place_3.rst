@@ -187,9 +187,10 @@ and the engines were put on the site grid, routed to 337 (M3 164, M4 3,
 M5 163, M6 6, M7 1), with two such reset nets over engines 1 and 0 and three
 tiles in the north band.
 
-The picture is the congestion map of a one-pass route of the same
-database (503,462 overflow), which the twenty iterations reduce to the 178
-above. The map of the twenty-iteration route was not saved.
+The picture is the congestion map of a second twenty-iteration route of
+the same database, which ended at the same 178 overflow. It shows each
+tile's use, so the bands read orange where their use is high and not
+overflowed. A one-pass route of this database ended at 503,462 overflow.
 
 .. image:: images/kamenz_rxp_place_3_congestion.png
 
