@@ -48,7 +48,7 @@ SHARED = {
 }
 OWN = {
     "synth": ["config.mk", "blackboxes.tcl"],
-    "floorplan": ["pins.tcl", "macros.tcl", "pdn.tcl"],
+    "floorplan": ["pins.tcl", "macros.tcl", "pdn.tcl", "post_pdn.tcl"],
     "place": ["post_place.tcl", "spares.tcl"],
     "cts": ["route.mk"],
     "grt": [],
