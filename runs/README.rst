@@ -33,6 +33,8 @@ rx_buffer_place_4          9ea8a7c   placement        -78.4       -2,454      -0
 flit_engine_route_1        ca1212f   detailed route,  -43.5       -758.7      +3.8        0 (grt)     4,114  8,938 (58%)
                                      database lost
 rx_buffer_place_5          74b3503   placement        -136.0      -38,243     +1.7        --          --     18,327 (64%)
+kamenz_rxp_place_3         27bc213   placement,       -15.6       -15.6       +1.6        178 (grt)   --     6,200 (6%)
+                                     global route
 =========================  ========  ===============  ==========  ==========  ==========  ==========  =====  ===================
 
 The figures of flit_engine_route_1 come from the flow's final report after
