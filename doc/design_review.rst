@@ -191,7 +191,9 @@ specification describes each of them as built.
 * The x16 unstripe has no gather station, and releases and status events are
   registered once in the top (sections 3 and 9).
 * The outline was redrawn to 911.25 x 182.25 um from the first synthesis, which
-  keeps both bands at or above the heights of DR-8 (section 14).
+  keeps both bands at or above the heights of DR-8 (section 14). It has since
+  been redrawn to 999.0 x 199.8 um from the first top-level global route
+  (section 5).
 
 4 Review of the departures
 ==========================
@@ -206,9 +208,11 @@ reopen delays (specification, sections 10.2, 13, 9 and 12.2) were worked
 through cycle by cycle and hold as stated. The watch delay has since been
 removed (section 5).
 
-The seven faults found are listed in the table below. AR-5 has since been
-fixed, and the others are open. When the review was made, no bench, model or
-layout run showed any of them.
+The seven faults found are listed in the table below. When the review was
+made, no bench, model or layout run showed any of them. All seven have since
+been fixed as the status column gives, and the fixes are listed in section 5
+where they changed the RTL or the floorplan. AR-3 and AR-4 have no covering
+run yet, because flat timing across the levels has not been run.
 
 +--------+----------+----------------------------------------------------------+------------------------------------------+------------+--------------------------------+
 | ID     | Severity | Failing case                                             | Suggested fix                            | Fix status | Covered by                     |
@@ -328,10 +332,26 @@ read limit in the cycle after it              fabric cycles
 arrives
 QSPLIT refusal rule checked as a  d374275     section 12.3
 carry out of seven bits
+receive buffer resets registered  6b21022     sections 11, 12.2 and 15
+once inside, link-domain copies
+of WIDTH and QSPLIT
+read-side grant registered for    c78c11e,    section 11
+each queue, cfg outputs           9ea8a7c
+registered
+receive buffer macro rows moved   583fe15     section 14.5, fix of AR-1
+to open pin strips
+slot-0 RWD header written behind  ce93b08     sections 7 and 10.6, fix of AR-8
+the data still owed
+free window entries counted       b2db679     section 8, as the protocol model's
+after the store of the flit that              decisions state
+causes a NAK
+outline 999.0 x 199.8 um, bands   27bc213     sections 14.1, 14.2, 14.6 and 16,
+37.8 and 68.85 um, one grid                   fix of AR-2 and AR-6
+stack in three, 12 top chains
 ================================  ==========  ========================================
 
-The twelve bench runs pass on the RTL at commit bcb84ec, which includes all
-four changes. The flush as now built has not been model-checked (specification,
+The twelve bench runs pass on the RTL at commit b38eb65, which includes every
+RTL change above. The flush as now built has not been model-checked (specification,
 section 12.2).
 
 6 Cases found while integrating
