@@ -614,8 +614,8 @@ crossbar credit returns                            taken, and it reaches the
                                                    later, when that logic has
                                                    left reset
 register block with its        pin                 an AHB-Lite transfer in the
-AHB-Lite port, cfg_link_enable                     first cycle after a reset
-                                                   is answered, and
+AHB-Lite port and                                  first cycle after a reset
+cfg_link_enable                                    is answered, and
                                                    LINK_ENABLE clears in the
                                                    reset's first cycle
 tx_credit_valid and count,     pin or registered   nothing that the logic

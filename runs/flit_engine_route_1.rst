@@ -182,7 +182,7 @@ parasitics into both corners. The table compares it with global route.
 =====================  ============  ============  ==============
 Stage                  WNS SS (ps)   TNS SS (ps)   Hold FF (ps)
 =====================  ============  ============  ==============
-Global route, repaired +0.6          0             +8.0
+Global route repaired  +0.6          0             +8.0
 Routed, extracted      -43.5         -758.7        +3.8
 =====================  ============  ============  ==============
 

@@ -60,17 +60,17 @@ Placed timing has ideal clocks and placement parasitics, with setup at SS
 and hold at FF. The crossing bound is 1,000 ps in rx_buffer_place_1 and
 909 ps here, after finding AR-3.
 
-==============  ===================  ===================
-Group           rx_buffer_place_1    rx_buffer_place_2
-==============  ===================  ===================
-link_clk WNS    -133.0 ps            +28.6 ps
-link_clk TNS    -121,466 ps          0
-fabric_clk WNS  -184.9 ps            -289.5 ps
-fabric_clk TNS  -50,267 ps           -12,242 ps
-crossings WNS   -79.2 ps             -95.7 ps
-hold FF, link   -13.4 ps             -3.0 ps
-hold FF, fabric +14.5 ps             +11.4 ps
-==============  ===================  ===================
+================  ===================  ===================
+Group             rx_buffer_place_1    rx_buffer_place_2
+================  ===================  ===================
+link_clk WNS      -133.0 ps            +28.6 ps
+link_clk TNS      -121,466 ps          0
+fabric_clk WNS    -184.9 ps            -289.5 ps
+fabric_clk TNS    -50,267 ps           -12,242 ps
+crossings WNS     -79.2 ps             -95.7 ps
+hold FF, link     -13.4 ps             -3.0 ps
+hold FF, fabric   +14.5 ps             +11.4 ps
+================  ===================  ===================
 
 The link clock meets setup. Its worst path runs from the repack crossbar's
 bank select into a credit macro:

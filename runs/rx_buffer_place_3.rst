@@ -32,18 +32,18 @@ cycle for cycle. The cfg_* outputs leave through registers of their own
 Placed timing has ideal clocks and placement parasitics, with setup at SS
 and hold at FF.
 
-==============  ===================  ===================
-Group           rx_buffer_place_2    rx_buffer_place_3
-==============  ===================  ===================
-link_clk WNS    +28.6 ps             +41.1 ps
-link_clk TNS    0                    0
-fabric_clk WNS  -289.5 ps            -115.4 ps
-fabric_clk TNS  -12,242 ps           -10,249 ps
-crossings WNS   -95.7 ps             +65.7 ps
-xbar outputs    -121.3 ps            +19.6 ps
-hold FF, link   -3.0 ps              -6.4 ps
-hold FF, fabric +11.4 ps             +15.2 ps
-==============  ===================  ===================
+================  ===================  ===================
+Group             rx_buffer_place_2    rx_buffer_place_3
+================  ===================  ===================
+link_clk WNS      +28.6 ps             +41.1 ps
+link_clk TNS      0                    0
+fabric_clk WNS    -289.5 ps            -115.4 ps
+fabric_clk TNS    -12,242 ps           -10,249 ps
+crossings WNS     -95.7 ps             +65.7 ps
+xbar outputs      -121.3 ps            +19.6 ps
+hold FF, link     -3.0 ps              -6.4 ps
+hold FF, fabric   +11.4 ps             +15.2 ps
+================  ===================  ===================
 
 Every failing path of the fabric clock now starts at one register, the
 read side's registered grant. It fed the 24 queue pointers, the crossbar

@@ -29,17 +29,17 @@ gives the same result as at c78c11e.
 Placed timing has ideal clocks and placement parasitics, with setup at SS
 and hold at FF.
 
-==============  ===================  ===================
-Group           rx_buffer_place_3    rx_buffer_place_4
-==============  ===================  ===================
-link_clk WNS    +41.1 ps             -2.1 ps
-link_clk TNS    0                    -2.1 ps
-fabric_clk WNS  -115.4 ps            -78.4 ps
-fabric_clk TNS  -10,249 ps           -2,452 ps
-crossings WNS   +65.7 ps             +91.8 ps
-hold FF, link   -6.4 ps              -0.3 ps
-hold FF, fabric +15.2 ps             +14.8 ps
-==============  ===================  ===================
+================  ===================  ===================
+Group             rx_buffer_place_3    rx_buffer_place_4
+================  ===================  ===================
+link_clk WNS      +41.1 ps             -2.1 ps
+link_clk TNS      0                    -2.1 ps
+fabric_clk WNS    -115.4 ps            -78.4 ps
+fabric_clk TNS    -10,249 ps           -2,452 ps
+crossings WNS     +65.7 ps             +91.8 ps
+hold FF, link     -6.4 ps              -0.3 ps
+hold FF, fabric   +15.2 ps             +14.8 ps
+================  ===================  ===================
 
 The link clock is within the milestone's -50 ps, at one credit macro's
 write port. The fabric clock misses its -45 ps by 33 ps. Its worst paths

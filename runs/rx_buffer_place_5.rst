@@ -18,16 +18,16 @@ area of 18,327 um2 (64% by the placer, with the macros).
 Placed timing has ideal clocks and placement parasitics, with setup at SS
 and hold at FF.
 
-==============  ===================  ===================
-Group           rx_buffer_place_4    rx_buffer_place_5
-==============  ===================  ===================
-link_clk WNS    -2.1 ps              -128.2 ps
-link_clk TNS    --                   -26,809 ps
-fabric_clk WNS  -78.4 ps             -136.0 ps
-fabric_clk TNS  -2,454 ps            -11,434 ps
-hold FF, link   -0.3 ps              +1.7 ps
-hold FF, fabric --                   +11.8 ps
-==============  ===================  ===================
+================  ===================  ===================
+Group             rx_buffer_place_4    rx_buffer_place_5
+================  ===================  ===================
+link_clk WNS      -2.1 ps              -128.2 ps
+link_clk TNS      --                   -26,809 ps
+fabric_clk WNS    -78.4 ps             -136.0 ps
+fabric_clk TNS    -2,454 ps            -11,434 ps
+hold FF, link     -0.3 ps              +1.7 ps
+hold FF, fabric   --                   +11.8 ps
+================  ===================  ===================
 
 The link clock's worst paths are new. They run from the merge register's
 bypass flag through the repack crossbar's rank logic, which now takes the
