@@ -202,18 +202,19 @@ buffers, 8,740 registers, 30,899 other logic cells and 1,462 clock cells.
 The whole sign-off run was not started, because the routed database was
 ready only after the time set for the last long run of this pass. A run
 of the checks that need no layout passed on the RTL and the synthesized
-netlist:
+netlist (the lock check had no locked copy to compare in that working tree
+and was not applicable):
 
 .. code-block:: text
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    PASS  size         2 of 2 items passed, 21 s
    PASS  design       14 of 14 items passed, 55 s
    PASS  bench        15 of 15 items passed, 550 s
 
 The routed database, its GDS and its parasitics no longer exist. The flow
 file had been edited after the route (the thread count of sign-off runs),
-and the flow file is an input of synthesis in the stage stamps. The next
+and the flow file was then an input of synthesis in the stage stamps (only
+its settings are since commit f9bfa52). The next
 ``make views-flit_engine`` therefore found the synthesis stage changed and
 removed the results of every stage, as the stamps are meant to do:
 
