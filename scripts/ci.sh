@@ -37,6 +37,7 @@ chain() {
 
 declare -A steps=(
   [function_top]="signoff run signoff/kamenz_rxp.toml --only lock,design,bench,mutants -j 4 --out build/signoff/ci-function-top"
+  [coverage_top]="signoff run signoff/kamenz_rxp.toml --only coverage --out build/signoff/ci-coverage-top"
   [lint]="bash scripts/lint.sh"
   [design_flit_engine]="signoff run signoff/flit_engine.toml --only lock,design --out build/signoff/ci-design-flit_engine"
   [design_rx_buffer]="signoff run signoff/rx_buffer.toml --only lock,design --out build/signoff/ci-design-rx_buffer"
@@ -48,11 +49,12 @@ declare -A steps=(
   [early_flit_engine]="signoff run signoff/flit_engine.toml --early build/flow/flit_engine/results/asap7/flit_engine/base/3_place.odb --out build/signoff/ci-early-flit_engine"
   [floorplan_flit_engine]="make --no-print-directory check-floorplan-flit_engine"
 )
-order=(function_top lint design_flit_engine design_rx_buffer synth_rx_buffer early_rx_buffer
+order=(function_top coverage_top lint design_flit_engine design_rx_buffer synth_rx_buffer early_rx_buffer
        synth_kamenz_rxp early_kamenz_rxp place_flit_engine early_flit_engine floorplan_flit_engine)
 
 # Function beside the implementation
 chain function_top &
+chain coverage_top &
 chain lint design_flit_engine design_rx_buffer &
 chain synth_rx_buffer early_rx_buffer &
 chain synth_kamenz_rxp early_kamenz_rxp &
