@@ -40,7 +40,7 @@ Closed:
 - Full RTL of every unit and all 32 macros at full size. The twelve testbench runs pass on it, including a crossbar model that finds message boundaries by counting alone.
 - Constraints for both modes at every level. `flit_engine` and the top's own paths meet the placed timing target, and the top's bands route globally without overflow.
 - Own checks of the targets that `signoff` does not measure (`make targets`, `make reset-x`, `make scan-shift-LEVEL`), each seen to fail on a committed bad input. The scan flush passes through all 92 chains of the placed top (`kamenz_rxp_place_3` with the partitions' earlier placements), and no control output is unknown after reset in the four-state simulation of commit fc9a769.
-- CI on a clean checkout (`make ci`), 11 steps passed at 4af5266.
+- CI on a clean checkout (`make ci`), 12 steps passed at a57b687, coverage among them.
 
 Open (misses of the checks that CI runs stand in `signoff/pending` with their figures):
 - The receive buffer misses its placed timing target (the owed count of the AR-8 fix into the repack crossbar's rank logic, and the read side's grant fan-out), does not yet route globally (overflow over both macro rows), and is over the size check's 1.5 times its ceiling.
@@ -58,7 +58,7 @@ Nothing is signed off: no level has a `signoff run` that ends in SIGNOFF PASS.
 make ci
 ```
 
-`make ci` runs, on a clean checkout: `signoff run` on the top level for the lock, the design file, the twelve testbench runs and the mutants, and for line and branch coverage; the Verilator lint of the whole design; the lock and design checks of both partitions; the flow of `flit_engine` through placement with its constraint, macro and supply checks; `signoff run --early` on every level (the placed engine, the synthesized netlists of the others); and the floorplan and scan-target check. It ends with a line `N passed, N failed`, and took 42 minutes on a clean clone of commit 4af5266 (11 passed, 0 failed) on a 15-core machine that was running other flows.
+`make ci` runs, on a clean checkout: `signoff run` on the top level for the lock, the design file, the twelve testbench runs and the mutants, and for line and branch coverage; the Verilator lint of the whole design; the lock and design checks of both partitions; the flow of `flit_engine` through placement with its constraint, macro and supply checks; `signoff run --early` on every level (the placed engine, the synthesized netlists of the others); and the floorplan and scan-target check. It ends with a line `N passed, N failed`, and took 40 minutes on a clean clone of commit a57b687 (12 passed, 0 failed) on a 15-core machine that was running other flows.
 
 Other entry points: `make model` (protocol model checks, outside CI), `make lint`, the flow stages `make synth-LEVEL`, `place-LEVEL`, `cts-LEVEL`, `grt-LEVEL`, `route-LEVEL`, `views-LEVEL` and `signoff-LEVEL`, the own checks `make targets-test`, `reset-x-test` and `scan-shift-test`, and `make signoff`, which builds every level to GDS and runs `signoff` and the own checks (hours, outside CI; it cannot pass until flat timing has a script).
 
