@@ -1059,6 +1059,7 @@ module kamenz_rxp_tb;
   // ==========================================================================
 
   int   xbar_credit [16];
+  int   trickle     [16];
   int   return_due  [16];
   bit   hold_class  [16];
   int   partial_owed[4];
@@ -1283,9 +1284,13 @@ module kamenz_rxp_tb;
     count_out = '0;
     if (!fabric_in_reset)
       for (int i = 0; i < 12; i++) begin
-        if (hold_class[i] || return_due[i] == 0)
+        if (return_due[i] == 0 || (hold_class[i] && trickle[i] == 0))
           continue;
         send = (return_due[i] > 8) ? 8 : return_due[i];
+        if (hold_class[i] && send > trickle[i])
+          send = trickle[i];
+        if (hold_class[i])
+          trickle[i] -= send;
         return_due[i]  -= send;
         xbar_credit[i] += send;
         valid_out[i]     = 1'b1;
@@ -1524,13 +1529,16 @@ module kamenz_rxp_tb;
     logic [31:0] value;
     int          expected;
 
-    for (int link = 0; link < link_count; link++)
+    // Links that the width leaves idle count nothing
+    for (int link = 0; link < LINKS; link++)
       for (int e = 0; e < EVENTS; e++) begin
         case (e)
           EVENT_NAK:    expected = observed_naks[link];
           EVENT_REPLAY: expected = observed_replays[link];
           default:      expected = expected_events[link][e];
         endcase
+        if (link >= link_count)
+          expected = 0;
         ahb_read(counter_address(link, e), value);
         if (value != expected)
           fail($sformatf("%s: counter of link %0d event %0d reads %0d, expected %0d", what, link,
@@ -1767,6 +1775,12 @@ module kamenz_rxp_tb;
       end
     check_drained("x4 errors");
     check_counters("x4 errors");
+
+    // Every counter has passed 4, and a link reset clears them all
+    @(posedge link_clk);
+    link_reset_request = 1;
+    @(link_reset_released);
+    check_counters("x4 counters after a link reset");
   endtask
 
   // Errors are placed far apart so that every NAK is predictable
@@ -2023,6 +2037,39 @@ module kamenz_rxp_tb;
     check_counters("class_hold");
   endtask
 
+  // The read starts in the fabric cycle after link_rst_n falls, before the
+  // link-reset status has crossed, so its request is still raised when the
+  // one-cycle reset ends. It must end with OKAY and 0, although the read
+  // just before it left a nonzero count in the crossing register. The status
+  // reaches the fabric clock within about seven fabric cycles of the pin, so
+  // eight wait cycles are allowed. The read after the reset must count only
+  // events that followed it.
+  task automatic one_cycle_reset_read();
+    logic [31:0] value;
+
+    error_correct[0] = 300;
+    wait_link_cycles(80);
+    ahb_read(counter_address(0, EVENT_CORRECTED), value);
+    if (value == 0 || int'(value) > expected_events[0][EVENT_CORRECTED])
+      fail($sformatf("link_reset: corrected counter reads %0d before the one-cycle reset, %0d events arrived",
+                     value, expected_events[0][EVENT_CORRECTED]));
+
+    @(posedge link_clk);
+    link_reset_request = 1;
+    wait (link_rst_n === 1'b0);
+    @(posedge fabric_clk);
+    ahb_transfer(1'b0, counter_address(0, EVENT_CORRECTED), 32'd0, 3'd2);
+    if (ahb_error || ahb_read_data != 32'd0 || ahb_wait > 8)
+      fail($sformatf("link_reset: counter read pending across a one-cycle reset gave %08h with HRESP %0d after %0d wait cycles",
+                     ahb_read_data, ahb_error, ahb_wait));
+    wait_status(1'b0);
+    ahb_read(counter_address(0, EVENT_CORRECTED), value);
+    if (int'(value) > expected_events[0][EVENT_CORRECTED])
+      fail($sformatf("link_reset: first counter read after a one-cycle reset gave %0d with %0d events since the reset",
+                     value, expected_events[0][EVENT_CORRECTED]));
+    error_correct[0] = 0;
+  endtask
+
   task automatic run_link_reset();
     logic [31:0] value;
     bit          read_done;
@@ -2085,6 +2132,10 @@ module kamenz_rxp_tb;
       link_reset_request = 1;
       @(link_reset_released);
     end
+
+    // Counter read pending across a one-cycle link reset
+    one_cycle_reset_read();
+
     flits_to_send[0] = 60;
     drain(6000, "link_reset double");
     if (reset_mid_message == 0 || flushed_partial == 0)
@@ -2178,10 +2229,8 @@ module kamenz_rxp_tb;
   // Hold every class and send more: a queue with slots still waiting must
   // have sent exactly the granted number, so lost or invented credits show.
   task automatic credit_audit(string what);
-    int granted [16];
-    int baseline  [16];
-    int index;
-    int sent;
+    int granted  [16];
+    int baseline [16];
 
     for (int i = 0; i < 12; i++) begin
       hold_class[i] = 1;
@@ -2198,6 +2247,28 @@ module kamenz_rxp_tb;
       flits_to_send[link] = 20;
     end
     wait_link_cycles(300);
+    audit_sent(what, granted, baseline);
+
+    // Returns of one to three credits, each spent at once while slots wait.
+    // The queue heads move by the amounts returned, so each queue stops at
+    // seven of its eight head banks at x16.
+    for (int step = 0; step < 8; step++) begin
+      for (int i = 0; i < 3 * link_count; i++) begin
+        trickle[i]  = 1 + (step + i) % 3;
+        granted[i] += trickle[i];
+      end
+      wait_link_cycles(12);
+      audit_sent($sformatf("%s return %0d", what, step), granted, baseline);
+    end
+    for (int i = 0; i < 12; i++)
+      hold_class[i] = 0;
+    drain(6000, what);
+  endtask
+
+  function automatic void audit_sent(string what, int granted [16], int baseline [16]);
+    int index;
+    int sent;
+
     for (int link = 0; link < link_count; link++)
       for (int c = 0; c < 3; c++) begin
         index = 3 * link + c;
@@ -2206,10 +2277,7 @@ module kamenz_rxp_tb;
           fail($sformatf("%s: link %0d class %0d sent %0d slots on %0d crossbar credits with %0d waiting",
                          what, link, c, sent, granted[index], expected_queue[link][c].size()));
       end
-    for (int i = 0; i < 12; i++)
-      hold_class[i] = 0;
-    drain(6000, what);
-  endtask
+  endfunction
 
   task automatic run_registers();
     logic [31:0] value;
@@ -2486,6 +2554,7 @@ module kamenz_rxp_tb;
     end
     for (int i = 0; i < 12; i++) begin
       hold_class[i] = 0;
+      trickle[i]    = 0;
       return_due[i] = 0;
       xbar_credit[i] = 0;
     end
