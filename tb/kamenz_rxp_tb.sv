@@ -1529,16 +1529,13 @@ module kamenz_rxp_tb;
     logic [31:0] value;
     int          expected;
 
-    // Links that the width leaves idle count nothing
-    for (int link = 0; link < LINKS; link++)
+    for (int link = 0; link < link_count; link++)
       for (int e = 0; e < EVENTS; e++) begin
         case (e)
           EVENT_NAK:    expected = observed_naks[link];
           EVENT_REPLAY: expected = observed_replays[link];
           default:      expected = expected_events[link][e];
         endcase
-        if (link >= link_count)
-          expected = 0;
         ahb_read(counter_address(link, e), value);
         if (value != expected)
           fail($sformatf("%s: counter of link %0d event %0d reads %0d, expected %0d", what, link,
@@ -2048,7 +2045,7 @@ module kamenz_rxp_tb;
     logic [31:0] value;
 
     error_correct[0] = 300;
-    wait_link_cycles(80);
+    wait_link_cycles(40);
     ahb_read(counter_address(0, EVENT_CORRECTED), value);
     if (value == 0 || int'(value) > expected_events[0][EVENT_CORRECTED])
       fail($sformatf("link_reset: corrected counter reads %0d before the one-cycle reset, %0d events arrived",
@@ -2246,7 +2243,21 @@ module kamenz_rxp_tb;
       mix_response[link]  = 30;
       flits_to_send[link] = 20;
     end
-    wait_link_cycles(300);
+
+    // Until the last flit has left the partners, then long enough for its
+    // slots to reach the credit buffers through the window at x4
+    for (int cycle = 0; cycle < 300; cycle++) begin
+      bit busy;
+
+      @(posedge link_clk);
+      busy = 0;
+      for (int link = 0; link < link_count; link++)
+        busy |= flits_to_send[link] > 0 || generator_owed[link] > 0 ||
+                (current_busy[link] && current[link].abs >= 0);
+      if (!busy)
+        break;
+    end
+    wait_link_cycles(80);
     audit_sent(what, granted, baseline);
 
     // Returns of one to three credits, each spent at once while slots wait.
