@@ -1,0 +1,22 @@
+# ============================================================================
+# flat_estimate.tcl : netlist and estimated parasitics of an unrouted stage
+# ============================================================================
+
+# Flat timing reads each level as a netlist and a SPEF. Before routing the
+# flow writes neither, so this session writes both from a placed database.
+# The SPEF holds the placement estimate, not an extraction, and every
+# figure from it is an estimate.
+source $::env(SCRIPTS_DIR)/load.tcl
+set stage $::env(FLAT_STAGE)
+load_design $stage.odb $stage.sdc
+
+set netlist $::env(RESULTS_DIR)/$stage.v
+write_verilog -remove_cells [find_physical_only_masters] $netlist
+
+set spef $::env(RESULTS_DIR)/$stage.spef
+estimate_parasitics -placement -spef_file $spef
+
+if {![file exists $spef]} {
+  utl::error FLW 791 "flat estimate: no SPEF was written to $spef"
+}
+puts "flat estimate: $netlist and $spef (placement estimate)"
