@@ -118,6 +118,18 @@ flat-timing-test:
 	$(call flat_expect,no_parasitics,timed drivers have no parasitics,FLAT_SPEF_rx_buffer=$(FLAT_CASES)/bare_rx_buffer.spef)
 
 # ---------------------------------------------------------------------------
+# IR-drop feed points
+# ---------------------------------------------------------------------------
+
+# The [power] sources of every level, from the top's floorplan. Each file is
+# copied by hand into the [power] table of its level's configuration.
+.PHONY: power-sources
+
+power-sources:
+	SOURCES_DB=build/flow/kamenz_rxp/results/asap7/kamenz_rxp/base/2_floorplan.odb SOURCES_OUT=build/power_sources \
+	  openroad -no_init -no_splash -exit flow/scripts/power_sources.tcl
+
+# ---------------------------------------------------------------------------
 # Continuous integration
 # ---------------------------------------------------------------------------
 

@@ -1021,9 +1021,12 @@ rails and M5 and M6 straps, and their supply pins are the M6 straps, which the
 top reaches through M7 via stacks. Each rail is fed at bump sites on a 50 um
 pitch, which are the power sources for IR-drop analysis. The static IR-drop
 limit of 3% per rail is shared as 0.5% inside each partition and 2.5% at the
-top, because the drops of the levels add. Each SRAM macro counts at 2 mW, and
-the 32 macros draw 64 mW on about 0.02 mm2 of the receive buffer, and straps are
-widened or bumps added over it.
+top, because the drops of the levels add. The limit applies at the SS corner,
+where the supply is 0.63 V, so the shares are 3.2 mV in a partition and
+15.8 mV at the top. Each SRAM macro counts at 2 mW, and the 32 macros draw
+64 mW on about 0.02 mm2 of the receive buffer. Straps are to be widened or
+bumps added over it if the IR-drop analysis shows the need, and the grid as
+built has neither.
 
 The top's grid has M1 and M2 rails in the band rows and M7 strap pairs
 (0.544 um straps, 0.224 um apart) every 11.85 um, which also meet the
@@ -1036,6 +1039,59 @@ so that a rail is fed every 35.6 um and a strap column blocks a third of the
 tracks that a stack on every rail would. Rails with three
 stacks or fewer keep them all. The rails' IR drop with this feed has not
 been analysed.
+
+Above M7 the top has M8 strap pairs (1.6 um straps, 0.8 um apart) every
+25 um and M9 strap pairs of the same size every 50 um, the bump pitch. The
+M9 straps are the top's supply pins. Their centres lie at x = 10.54 + 50k um
+(VSS) and 12.94 + 50k um (VDD), k = 0 to 19, so 20 columns of each rail cross
+the die, and the last 35 um at its east end have none.
+
+14.6.1 Feed points for IR-drop analysis
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The bump sites of each rail form a 50 um square grid whose columns are the
+rail's M9 straps. The die is 199.8 um high, which holds four rows of each
+rail: VDD sites at y = 12.5, 62.5, 112.5 and 162.5 um, and VSS sites 25 um
+further north, at 37.5 to 187.5 um. Each rail thus has 80 sites, and each
+site's nearest site of the other rail is the one 25 um away on the other
+strap of its pair. The receive buffer (x = 714.1 to 906.3 um) lies under
+three columns of each rail. The specification states no bump size, so each
+site is given as one point at the centre of its strap. A pad that met its
+strap over a length would spread the current and lower the drop, so one
+point per site is the pessimistic choice.
+
+A partition has no bumps of its own. The top reaches every M6 supply strap
+of a partition with a via from each M7 strap of the same net that crosses
+it, so the partition is fed at those vias, and the drop from the bumps down
+to them belongs to the top's share. The top's M7 pairs stand 11.852 um apart
+and a partition's M6 pairs 5.4 um apart. The feed points are the via centres
+in the first copy of each partition, in the partition's own coordinates. The
+engines stand at other phases of the M7 pitch, so the points of u_engine1 to
+u_engine3 lie 0.66, 1.32 and 1.98 um further west than those of u_engine0,
+with the same spacing.
+
+The feed points of each level are listed below. They are written by ``make
+power-sources`` from the top's floorplan database (here the flow's database
+of commit 7b60383) and are copied into the power sources of each level's
+sign-off configuration. They must be written again when the top's grid or
+the place of a partition changes.
+
+===========  =====  ===============  =============================================
+Level        Layer  Points per rail  Derived from
+===========  =====  ===============  =============================================
+kamenz_rxp   M9     80               20 M9 strap columns, 4 rows at a 50 um pitch
+flit_engine  M6     238              14 M7 straps over u_engine0, 17 M6 straps
+rx_buffer    M6     448              16 M7 straps over u_rx_buffer, 28 M6 straps
+===========  =====  ===============  =============================================
+
+Sign-off computes the drop at the power of a workload simulated on the final
+netlist with extracted parasitics, so it can be run only on a routed level,
+and no level has been routed through to its final database. The drop has not
+been analysed at any level. The grid check alone was run with these feed
+points, from a copy of the engine's configuration that names its clock-tree
+database, and found both rails fed and without cut-off shapes. It also found
+13,070 supply pins of the cells that the tree and repair steps added on no
+net, which the final stage's global connection ties.
 
 14.7 Clock trees
 ----------------

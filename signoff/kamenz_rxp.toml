@@ -90,3 +90,58 @@ name      = ["ahb_*"]
 modes     = ["shift"]
 input_ns  = [0.0, 0.455]
 output_ns = [0.0, 0.455]
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+# IR drop is judged at the slow corner, where the specification sets every
+# target
+[power]
+corner = "slow"
+
+# Bump sites on the M9 straps, written by flow/scripts/power_sources.tcl
+sources.VDD = [
+  ["M9", 12.940, 12.500], ["M9", 12.940, 62.500], ["M9", 12.940, 112.500], ["M9", 12.940, 162.500], ["M9", 62.940, 12.500],
+  ["M9", 62.940, 62.500], ["M9", 62.940, 112.500], ["M9", 62.940, 162.500], ["M9", 112.940, 12.500], ["M9", 112.940, 62.500],
+  ["M9", 112.940, 112.500], ["M9", 112.940, 162.500], ["M9", 162.940, 12.500], ["M9", 162.940, 62.500],
+  ["M9", 162.940, 112.500], ["M9", 162.940, 162.500], ["M9", 212.940, 12.500], ["M9", 212.940, 62.500],
+  ["M9", 212.940, 112.500], ["M9", 212.940, 162.500], ["M9", 262.940, 12.500], ["M9", 262.940, 62.500],
+  ["M9", 262.940, 112.500], ["M9", 262.940, 162.500], ["M9", 312.940, 12.500], ["M9", 312.940, 62.500],
+  ["M9", 312.940, 112.500], ["M9", 312.940, 162.500], ["M9", 362.940, 12.500], ["M9", 362.940, 62.500],
+  ["M9", 362.940, 112.500], ["M9", 362.940, 162.500], ["M9", 412.940, 12.500], ["M9", 412.940, 62.500],
+  ["M9", 412.940, 112.500], ["M9", 412.940, 162.500], ["M9", 462.940, 12.500], ["M9", 462.940, 62.500],
+  ["M9", 462.940, 112.500], ["M9", 462.940, 162.500], ["M9", 512.940, 12.500], ["M9", 512.940, 62.500],
+  ["M9", 512.940, 112.500], ["M9", 512.940, 162.500], ["M9", 562.940, 12.500], ["M9", 562.940, 62.500],
+  ["M9", 562.940, 112.500], ["M9", 562.940, 162.500], ["M9", 612.940, 12.500], ["M9", 612.940, 62.500],
+  ["M9", 612.940, 112.500], ["M9", 612.940, 162.500], ["M9", 662.940, 12.500], ["M9", 662.940, 62.500],
+  ["M9", 662.940, 112.500], ["M9", 662.940, 162.500], ["M9", 712.940, 12.500], ["M9", 712.940, 62.500],
+  ["M9", 712.940, 112.500], ["M9", 712.940, 162.500], ["M9", 762.940, 12.500], ["M9", 762.940, 62.500],
+  ["M9", 762.940, 112.500], ["M9", 762.940, 162.500], ["M9", 812.940, 12.500], ["M9", 812.940, 62.500],
+  ["M9", 812.940, 112.500], ["M9", 812.940, 162.500], ["M9", 862.940, 12.500], ["M9", 862.940, 62.500],
+  ["M9", 862.940, 112.500], ["M9", 862.940, 162.500], ["M9", 912.940, 12.500], ["M9", 912.940, 62.500],
+  ["M9", 912.940, 112.500], ["M9", 912.940, 162.500], ["M9", 962.940, 12.500], ["M9", 962.940, 62.500],
+  ["M9", 962.940, 112.500], ["M9", 962.940, 162.500],
+]
+sources.VSS = [
+  ["M9", 10.540, 37.500], ["M9", 10.540, 87.500], ["M9", 10.540, 137.500], ["M9", 10.540, 187.500], ["M9", 60.540, 37.500],
+  ["M9", 60.540, 87.500], ["M9", 60.540, 137.500], ["M9", 60.540, 187.500], ["M9", 110.540, 37.500], ["M9", 110.540, 87.500],
+  ["M9", 110.540, 137.500], ["M9", 110.540, 187.500], ["M9", 160.540, 37.500], ["M9", 160.540, 87.500],
+  ["M9", 160.540, 137.500], ["M9", 160.540, 187.500], ["M9", 210.540, 37.500], ["M9", 210.540, 87.500],
+  ["M9", 210.540, 137.500], ["M9", 210.540, 187.500], ["M9", 260.540, 37.500], ["M9", 260.540, 87.500],
+  ["M9", 260.540, 137.500], ["M9", 260.540, 187.500], ["M9", 310.540, 37.500], ["M9", 310.540, 87.500],
+  ["M9", 310.540, 137.500], ["M9", 310.540, 187.500], ["M9", 360.540, 37.500], ["M9", 360.540, 87.500],
+  ["M9", 360.540, 137.500], ["M9", 360.540, 187.500], ["M9", 410.540, 37.500], ["M9", 410.540, 87.500],
+  ["M9", 410.540, 137.500], ["M9", 410.540, 187.500], ["M9", 460.540, 37.500], ["M9", 460.540, 87.500],
+  ["M9", 460.540, 137.500], ["M9", 460.540, 187.500], ["M9", 510.540, 37.500], ["M9", 510.540, 87.500],
+  ["M9", 510.540, 137.500], ["M9", 510.540, 187.500], ["M9", 560.540, 37.500], ["M9", 560.540, 87.500],
+  ["M9", 560.540, 137.500], ["M9", 560.540, 187.500], ["M9", 610.540, 37.500], ["M9", 610.540, 87.500],
+  ["M9", 610.540, 137.500], ["M9", 610.540, 187.500], ["M9", 660.540, 37.500], ["M9", 660.540, 87.500],
+  ["M9", 660.540, 137.500], ["M9", 660.540, 187.500], ["M9", 710.540, 37.500], ["M9", 710.540, 87.500],
+  ["M9", 710.540, 137.500], ["M9", 710.540, 187.500], ["M9", 760.540, 37.500], ["M9", 760.540, 87.500],
+  ["M9", 760.540, 137.500], ["M9", 760.540, 187.500], ["M9", 810.540, 37.500], ["M9", 810.540, 87.500],
+  ["M9", 810.540, 137.500], ["M9", 810.540, 187.500], ["M9", 860.540, 37.500], ["M9", 860.540, 87.500],
+  ["M9", 860.540, 137.500], ["M9", 860.540, 187.500], ["M9", 910.540, 37.500], ["M9", 910.540, 87.500],
+  ["M9", 910.540, 137.500], ["M9", 910.540, 187.500], ["M9", 960.540, 37.500], ["M9", 960.540, 87.500],
+  ["M9", 960.540, 137.500], ["M9", 960.540, 187.500],
+]
