@@ -24,6 +24,13 @@ proc existing {name path} {
   return $path
 }
 
+# Reads an input, and stops on any error of the reader
+proc read_input {name args} {
+  if {[catch {{*}$args} message]} {
+    stop "$name does not read: $message"
+  }
+}
+
 # Every slack that the summary gives also counts for the verdict
 proc count_slack {value} {
   if {$::worst_all eq "" || $value < $::worst_all} {
@@ -61,7 +68,7 @@ file mkdir $output
 
 set liberty [setting FLAT_LIBERTY]
 foreach path $liberty {
-  read_liberty [existing Liberty $path]
+  read_input "Liberty $path" read_liberty [existing Liberty $path]
 }
 
 # ----------------------------------------------------------------------------
@@ -75,10 +82,14 @@ foreach level [concat $top $partitions] {
   set spef($level)    [existing "$level SPEF" [setting FLAT_SPEF_$level]]
 }
 foreach level [concat $top $partitions] {
-  read_verilog $netlist($level)
+  read_input "$level netlist" read_verilog $netlist($level)
 }
+# A missing module or cell leaves the design unlinked with a warning only
 if {[catch {link_design -no_black_boxes $top} message]} {
   stop "$top does not link: $message"
+}
+if {![sta::network_is_linked]} {
+  stop "$top does not link, a module or cell named in the warnings above is missing"
 }
 
 # Every leaf instance needs a Liberty cell
@@ -114,10 +125,10 @@ foreach level $partitions {
 # network in sta, and each copy's SPEF then adds its side of that net. Read
 # the other way round, the top's SPEF replaces the partition's side, and
 # every net across an edge is left partly annotated.
-read_spef $spef($top)
+read_input "$top SPEF" read_spef $spef($top)
 foreach level $partitions {
   foreach copy $copies($level) {
-    read_spef -path $copy $spef($level)
+    read_input "$level SPEF" read_spef -path $copy $spef($level)
   }
 }
 
@@ -129,7 +140,7 @@ foreach level $partitions {
 # the constraints take from the built trees once this flag is set. Ideal
 # clocks serve only levels that have no tree yet.
 set ::clock_tree_built [expr {$clocks eq "propagated"}]
-read_sdc [existing SDC [setting FLAT_SDC]]
+read_input SDC read_sdc [existing SDC [setting FLAT_SDC]]
 if {$clocks eq "propagated"} {
   set_propagated_clock [all_clocks]
 }
@@ -271,12 +282,19 @@ foreach from $clock_names {
       puts $channel [format "crossing %-32s no $check path" "$from -> $to"]
       continue
     }
-    set first [lindex $paths 0]
-    set worst [get_property $first slack]
+    set worst [get_property [lindex $paths 0] slack]
+    set total 0.0
+    set failing 0
     foreach path $paths {
-      set worst [expr {min($worst, [get_property $path slack])}]
+      set slack [get_property $path slack]
+      set worst [expr {min($worst, $slack)}]
+      if {$slack < 0} {
+        set total [expr {$total + $slack}]
+        incr failing
+      }
     }
-    puts $channel [format "crossing %-32s worst %s  endpoints %d" "$from -> $to" [count_slack $worst] [llength $paths]]
+    puts $channel [format "crossing %-32s worst %s  total %12.1f  failing %d of %d" "$from -> $to" \
+      [count_slack $worst] $total $failing [llength $paths]]
     report_checks -from [get_clocks $from] -to [get_clocks $to] -path_delay $side -group_path_count 3 \
       -digits 1 >> $crossings
   }
