@@ -66,7 +66,15 @@ file mkdir $output
 # Liberty
 # ----------------------------------------------------------------------------
 
+# The kit's standard-cell files name their corner (SS or FF), and every one
+# must be of this session's corner
 set liberty [setting FLAT_LIBERTY]
+set tag [dict get {slow _SS_ fast _FF_} $corner]
+foreach path $liberty {
+  if {[string match asap7sc7p5t_* [file tail $path]] && ![string match *${tag}* [file tail $path]]} {
+    stop "Liberty $path is not of the $corner corner"
+  }
+}
 foreach path $liberty {
   read_input "Liberty $path" read_liberty [existing Liberty $path]
 }
