@@ -1228,6 +1228,84 @@ buffers of its own. The cfg_* outputs cross to the link clock as static signals
 carry 4 fF, and each top-level port has a buffer in the top. Flat timing with
 extracted parasitics across both levels is the final check of these budgets.
 
+15.1 Flat timing
+----------------
+
+Flat timing times the top's netlist with the four engine copies and the
+receive buffer linked as their own netlists, so that every path between the
+levels is timed from register to register through both levels' cells, trees
+and parasitics. It runs in OpenSTA, in one session for each mode and corner,
+as listed below (``make flat-timing``).
+
+=====  ======  =======  ===================================================
+Mode   Corner  Check    Constraints
+=====  ======  =======  ===================================================
+func   SS      setup    the top's functional constraints
+func   FF      hold     the top's functional constraints
+shift  SS      setup    the top's shift constraints
+shift  FF      hold     the top's shift constraints
+=====  ======  =======  ===================================================
+
+A session reads the LVT, RVT and SLVT Liberty files of its corner with the
+typical views of the register files, the final netlist and SPEF of each
+level, and the top's constraints of the mode, in which clocks are propagated.
+The top's SPEF is read first, and each copy's SPEF follows under the copy's
+instance path. A net that crosses a partition edge is one parasitic network
+in OpenSTA, and each SPEF adds its side of it. Read in the other order, the
+top's SPEF replaces the partition's side and the nets across the edges are
+timed without their wires.
+
+A session stops with exit status 2 when a Liberty file, netlist, SPEF or the
+constraint file is missing or does not read, when a Liberty file is of
+another corner, when an instance has no Liberty cell, or when a timed driver
+has no parasitics or lacks some of its loads in its network. It ends with
+status 1 when a slack is negative, and passes only on a PASS line at the end
+of its summary. The summary gives the worst slack, total negative slack and
+failing endpoints of each clock, the same for the paths between the clocks
+under the bounds of section 11 (review findings AR-3 and AR-4), and the worst
+path into and out of every copy, which is where the budgets of this section
+are spent. ``make flat-timing-test`` gives a session five bad inputs and
+passes only if each stops on its own ERROR line: a missing Liberty file,
+Liberty files of the FF corner in a setup session, a missing SPEF, an engine
+netlist with one unknown cell, and a receive-buffer SPEF cut down to one net.
+
+Before routing, ``make flat-estimate FLAT_STAGE=3_place`` writes each level's
+placed netlist and a SPEF of the placement estimate, and ``make flat-timing
+FLAT_STAGE=3_place FLAT_CLOCKS=ideal`` times them with ideal clocks, because
+the receive buffer and the top have no tree at that stage.
+
+No level has been routed, so flat timing has not been run on extracted
+parasitics. The run flat_timing_place_1 timed the placed levels of commit
+7b60383 with the script of commit 2f7841c, on the placement estimate and
+with ideal clocks. Its figures are estimates and are given below.
+
+=============  ==========  ===========  =========  ==============================
+Mode, check    Worst (ps)  Total (ps)   Failing    Worst path
+=============  ==========  ===========  =========  ==============================
+func, setup    -2,402.0    -195,142.4   2,039      scan_in[75] to a receive-buffer
+                                                   scan flop
+func, hold     +1.6        0            0          PHY lane input to its flop
+shift, setup   -1,043.5    -16,251.8    57         configuration field to
+                                                   u_engine3
+shift, hold    +1.6        0            0          PHY lane input to its flop
+=============  ==========  ===========  =========  ==============================
+
+Of the 2,039 functional endpoints, 872 are on wires of the top that the
+placed top leaves without repeaters: 57 from the scan inputs to the
+partitions' first scan flops, 78 from their last scan flops to the scan
+outputs, and 737 configuration fields from the receive buffer, which miss
+their 1,000 ps bound by up to 1,043.5 ps. The paths inside the receive
+buffer give -136.0 ps over 765 endpoints, as its own placed run does. The
+others cross an edge: 230 from top registers into u_engine3, the worst from
+the link-reset synchronizer (-148.5 ps), 152 between the receive buffer and
+the crossbar and AHB-Lite ports (-255.2 ps), one from a top register to a
+transmit-layer output (-70.9 ps), and 19 inside u_engine3 (-57.3 ps). The
+first flop of those 19 has an output net that also leaves the engine, and it
+carries 41.3 fF in u_engine3 against 30.0 fF in u_engine0. Between the clocks
+the link-to-fabric paths meet their 909 ps bound by 640.4 ps or more at all
+226 endpoints, and every failing fabric-to-link path is a configuration
+field.
+
 16 Scan and clock gating
 ========================
 
