@@ -1088,10 +1088,11 @@ Sign-off computes the drop at the power of a workload simulated on the final
 netlist with extracted parasitics, so it can be run only on a routed level,
 and no level has been routed through to its final database. The drop has not
 been analysed at any level. The grid check alone was run with these feed
-points, from a copy of the engine's configuration that names its clock-tree
-database, and found both rails fed and without cut-off shapes. It also found
-13,070 supply pins of the cells that the tree and repair steps added on no
-net, which the final stage's global connection ties.
+points, from copies of the configurations that name earlier databases of
+commit 7b60383. It passed on the placed receive buffer and the placed top.
+On the engine's clock-tree database it found both rails fed and without
+cut-off shapes, and 13,070 supply pins of the cells that the tree and repair
+steps added on no net, which the final stage's global connection ties.
 
 14.7 Clock trees
 ----------------

@@ -93,6 +93,10 @@ output net also leaves the engine. It carries 41.3 fF in u_engine3 and
 ==============
 
 Clock trees, extracted parasitics, the routed levels and the propagated
-mean-arrival budgets were not part of this run. Hold at +1.6 ps comes from
+mean-arrival budgets were not part of this run. Propagated clocks were tried
+only on the engine's clock-tree database with its placement estimate, under
+a one-copy wrapper written for that test and not kept. That session passed
+the annotation check and counted the input budgets from the mean arrival of
+345.2 ps at SS. Hold at +1.6 ps comes from
 ideal clocks and says nothing about the trees. The register files have
 typical views only, and the timing of their pins is an estimate.
