@@ -2,9 +2,8 @@
 # flat_timing.tcl : timing of the linked hierarchy in one corner
 # ============================================================================
 
-# Exit 0 ends on a PASS line, 1 on a FAIL line (negative slack), and 2 on an
-# ERROR line for an input that is missing or cannot be linked or annotated.
-# A Tcl error inside sta also exits non-zero.
+# An input fault ends on an ERROR line with exit 2, so that it is never taken
+# for a timing miss, which ends on a FAIL line with exit 1
 proc stop {message} {
   puts "ERROR: flat timing: $message"
   exit 2
@@ -24,7 +23,7 @@ proc existing {name path} {
   return $path
 }
 
-# Reads an input, and stops on any error of the reader
+# Reader errors stop the session
 proc read_input {name args} {
   if {[catch {{*}$args} message]} {
     stop "$name does not read: $message"
@@ -231,7 +230,7 @@ foreach level $partitions {
   puts $channel [format "copies %-11s %s" $level $copies($level)]
 }
 
-set worst_all ""
+set ::worst_all ""
 if {![llength [get_clocks -quiet *]]} {
   close $channel
   stop "$mode constraints define no clock"
