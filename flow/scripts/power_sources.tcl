@@ -2,10 +2,9 @@
 # power_sources.tcl : IR-drop feed points of every level
 # ============================================================================
 
-# Reads the top's database and writes the [power] sources of each level.
-# The top is fed at its bump sites on the M9 straps. A partition is fed
-# where the top's M6 to M7 vias meet its M6 supply pins, in the partition's
-# own coordinates.
+# A partition has no bumps of its own. It is fed by the top's vias from M7
+# onto its M6 supply pins, so its points are those vias, moved into the
+# partition's own coordinates.
 read_db $::env(SOURCES_DB)
 set block [ord::get_db_block]
 set output $::env(SOURCES_OUT)
