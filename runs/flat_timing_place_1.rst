@@ -84,10 +84,20 @@ was not run here.
 The receive buffer's own paths give the -136.0 ps of its placed run, from
 the same queue pointer's grant into the crossbar credit counters, which
 shows that flat timing reads the partition's netlist and SPEF as its own
-run does. The 19 paths inside u_engine3 start at beat_data[1009], whose
-output net also leaves the engine. It carries 41.3 fF in u_engine3 and
-30.0 fF in u_engine0, so the same path gives -57.3 ps in one copy and
-+14.4 ps in the other. The engine's own run cannot see that load.
+run does. The 19 paths inside u_engine3 start at beat_data[1009], the last
+flop of scan chain 0. The placed netlist joins its output net straight to
+the port:
+
+.. code-block:: text
+
+   assign scan_out[0] = _0022_;
+
+so the top's wire to the scan output loads a functional path. The net
+carries 41.3 fF in u_engine3 and 30.0 fF in u_engine0, and the same path
+gives -57.3 ps in one copy and +14.4 ps in the other. The engine's own run
+sees only the port's budgeted load. Four of the engine's 16 scan outputs
+and six of the receive buffer's 16 are driven without a port buffer in this
+way.
 
 5. Not checked
 ==============
