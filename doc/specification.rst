@@ -1303,8 +1303,8 @@ the crossbar and AHB-Lite ports (-255.2 ps), one from a top register to a
 transmit-layer output (-70.9 ps), and 19 inside u_engine3 (-57.3 ps). The
 first flop of those 19 (beat_data[1009]) ends scan chain 0, and the placed
 netlist joins its output net to the port scan_out[0] without a port buffer,
-so the top's wire loads it with 41.3 fF in u_engine3 against 30.0 fF in
-u_engine0. Four of the engine's scan outputs and six of the receive
+so the top's wire adds to its load, which is 41.3 fF in u_engine3 against
+30.0 fF in u_engine0. Four of the engine's scan outputs and six of the receive
 buffer's are driven in this way. Between the clocks
 the link-to-fabric paths meet their 909 ps bound by 640.4 ps or more at all
 226 endpoints, and every failing fabric-to-link path is a configuration
