@@ -79,14 +79,15 @@ flat_session  = env FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_CLOCKS=$(FLAT_CLOCKS) F
                     FLAT_SPEF_$(level)=$(call flat_results,$(level))/$(FLAT_STAGE).spef) \
                   $(4) sta -no_init -no_splash -exit flow/scripts/flat_timing.tcl
 
-# Every session runs, and the step fails unless each ended on its PASS line
+# Every session runs, and the step fails unless each ended on its PASS line.
+# Each prints its last line, and its log lies beside its reports.
 flat_run = status=0; $(call flat_session,$(1),$(2),$(FLAT_OUT)/$(1)_$(2)) >$(FLAT_OUT)/$(1)_$(2).log 2>&1 || status=$$?; \
            verdict=$$(tail -n 1 $(FLAT_OUT)/$(1)_$(2).log); echo "$(1) $(2) (exit $$status): $$verdict"; \
            if [ $$status -ne 0 ] || ! grep -q '^PASS' <<<"$$verdict"; then failed=1; fi;
 
 flat-timing:
 	mkdir -p $(FLAT_OUT)
-	failed=0; $(foreach mode,func shift,$(foreach corner,slow fast,$(call flat_run,$(mode),$(corner)))) exit $$failed
+	@failed=0; $(foreach mode,func shift,$(foreach corner,slow fast,$(call flat_run,$(mode),$(corner)))) exit $$failed
 
 # Netlists and placement-estimate SPEFs of an unrouted stage
 flat-estimate:
@@ -103,13 +104,13 @@ flat_expect = status=0; $(call flat_session,func,slow,$(FLAT_CASES)/$(1),$(3)) >
 
 flat-timing-test:
 	mkdir -p $(FLAT_CASES)
-	$(call flat_expect,missing_liberty,Liberty .*missing,FLAT_LIBERTY="$(call flat_liberty,SS) $(FLAT_CASES)/missing.lib")
-	$(call flat_expect,wrong_corner,not of the slow corner,FLAT_LIBERTY="$(call flat_liberty,FF)")
-	$(call flat_expect,missing_spef,rx_buffer SPEF .*missing,FLAT_SPEF_rx_buffer=$(FLAT_CASES)/missing.spef)
+	@$(call flat_expect,missing_liberty,Liberty .*missing,FLAT_LIBERTY="$(call flat_liberty,SS) $(FLAT_CASES)/missing.lib")
+	@$(call flat_expect,wrong_corner,not of the slow corner,FLAT_LIBERTY="$(call flat_liberty,FF)")
+	@$(call flat_expect,missing_spef,rx_buffer SPEF .*missing,FLAT_SPEF_rx_buffer=$(FLAT_CASES)/missing.spef)
 	tests/cases/flat_timing/unlinked_cell.tcl $(call flat_results,flit_engine)/$(FLAT_STAGE).v $(FLAT_CASES)/unlinked_engine.v
-	$(call flat_expect,unlinked_instance,does not link,FLAT_NETLIST_flit_engine=$(FLAT_CASES)/unlinked_engine.v)
+	@$(call flat_expect,unlinked_instance,does not link,FLAT_NETLIST_flit_engine=$(FLAT_CASES)/unlinked_engine.v)
 	tests/cases/flat_timing/bare_spef.tcl $(call flat_results,rx_buffer)/$(FLAT_STAGE).spef $(FLAT_CASES)/bare_rx_buffer.spef
-	$(call flat_expect,no_parasitics,timed drivers lack parasitics,FLAT_SPEF_rx_buffer=$(FLAT_CASES)/bare_rx_buffer.spef)
+	@$(call flat_expect,no_parasitics,timed drivers lack parasitics,FLAT_SPEF_rx_buffer=$(FLAT_CASES)/bare_rx_buffer.spef)
 
 # ---------------------------------------------------------------------------
 # IR-drop feed points
