@@ -1021,9 +1021,12 @@ rails and M5 and M6 straps, and their supply pins are the M6 straps, which the
 top reaches through M7 via stacks. Each rail is fed at bump sites on a 50 um
 pitch, which are the power sources for IR-drop analysis. The static IR-drop
 limit of 3% per rail is shared as 0.5% inside each partition and 2.5% at the
-top, because the drops of the levels add. Each SRAM macro counts at 2 mW, and
-the 32 macros draw 64 mW on about 0.02 mm2 of the receive buffer, and straps are
-widened or bumps added over it.
+top, because the drops of the levels add. The limit applies at the SS corner,
+where the supply is 0.63 V, so the shares are 3.2 mV in a partition and
+15.8 mV at the top. Each SRAM macro counts at 2 mW, and the 32 macros draw
+64 mW on about 0.02 mm2 of the receive buffer. Straps are to be widened or
+bumps added over it if the IR-drop analysis shows the need, and the grid as
+built has neither.
 
 The top's grid has M1 and M2 rails in the band rows and M7 strap pairs
 (0.544 um straps, 0.224 um apart) every 11.85 um, which also meet the
@@ -1036,6 +1039,60 @@ so that a rail is fed every 35.6 um and a strap column blocks a third of the
 tracks that a stack on every rail would. Rails with three
 stacks or fewer keep them all. The rails' IR drop with this feed has not
 been analysed.
+
+Above M7 the top has M8 strap pairs (1.6 um straps, 0.8 um apart) every
+25 um and M9 strap pairs of the same size every 50 um, the bump pitch. The
+M9 straps are the top's supply pins. Their centres lie at x = 10.54 + 50k um
+(VSS) and 12.94 + 50k um (VDD), k = 0 to 19, so 20 columns of each rail cross
+the die, and the last 35 um at its east end have none.
+
+14.6.1 Feed points for IR-drop analysis
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The bump sites of each rail form a 50 um square grid whose columns are the
+rail's M9 straps. The die is 199.8 um high, which holds four rows of each
+rail: VDD sites at y = 12.5, 62.5, 112.5 and 162.5 um, and VSS sites 25 um
+further north, at 37.5 to 187.5 um. Each rail thus has 80 sites, and each
+site's nearest site of the other rail is the one 25 um away on the other
+strap of its pair. The receive buffer (x = 714.1 to 906.3 um) lies under
+three columns of each rail. The specification states no bump size, so each
+site is given as one point at the centre of its strap. A pad that met its
+strap over a length would spread the current and lower the drop, so one
+point per site is the pessimistic choice.
+
+A partition has no bumps of its own. The top reaches every M6 supply strap
+of a partition with a via from each M7 strap of the same net that crosses
+it, so the partition is fed at those vias, and the drop from the bumps down
+to them belongs to the top's share. The top's M7 pairs stand 11.852 um apart
+and a partition's M6 pairs 5.4 um apart. The feed points are the via centres
+in the first copy of each partition, in the partition's own coordinates. The
+engines stand at other phases of the M7 pitch, so the points of u_engine1 to
+u_engine3 lie 0.66, 1.32 and 1.98 um further west than those of u_engine0,
+with the same spacing.
+
+The feed points of each level are listed below. They are written by ``make
+power-sources`` from the top's floorplan database (here the flow's database
+of commit 7b60383) and are copied into the power sources of each level's
+sign-off configuration. They must be written again when the top's grid or
+the place of a partition changes.
+
+===========  =====  ===============  =============================================
+Level        Layer  Points per rail  Derived from
+===========  =====  ===============  =============================================
+kamenz_rxp   M9     80               20 M9 strap columns, 4 rows at a 50 um pitch
+flit_engine  M6     238              14 M7 straps over u_engine0, 17 M6 straps
+rx_buffer    M6     448              16 M7 straps over u_rx_buffer, 28 M6 straps
+===========  =====  ===============  =============================================
+
+Sign-off computes the drop at the power of a workload simulated on the final
+netlist with extracted parasitics, so it can be run only on a routed level,
+and no level has been routed through to its final database. The drop has not
+been analysed at any level. The grid check alone was run with these feed
+points, from copies of the configurations that name earlier databases of
+commit 7b60383. It passed on the placed receive buffer and the placed top.
+On the engine's clock-tree database it found both rails fed and without
+cut-off shapes, and 13,070 supply pins of the cells that the tree and repair
+steps added on no net, which the final stage's global connection ties.
 
 14.7 Clock trees
 ----------------
@@ -1171,6 +1228,87 @@ buffers of its own. The cfg_* outputs cross to the link clock as static signals
 (section 12.3). Top-level inputs are driven by BUFx2_ASAP7_75t_L, outputs
 carry 4 fF, and each top-level port has a buffer in the top. Flat timing with
 extracted parasitics across both levels is the final check of these budgets.
+
+15.1 Flat timing
+----------------
+
+Flat timing times the top's netlist with the four engine copies and the
+receive buffer linked as their own netlists, so that every path between the
+levels is timed from register to register through both levels' cells, trees
+and parasitics. It runs in OpenSTA, in one session for each mode and corner,
+as listed below (``make flat-timing``).
+
+=====  ======  =======  ===================================================
+Mode   Corner  Check    Constraints
+=====  ======  =======  ===================================================
+func   SS      setup    the top's functional constraints
+func   FF      hold     the top's functional constraints
+shift  SS      setup    the top's shift constraints
+shift  FF      hold     the top's shift constraints
+=====  ======  =======  ===================================================
+
+A session reads the LVT, RVT and SLVT Liberty files of its corner with the
+typical views of the register files, the final netlist and SPEF of each
+level, and the top's constraints of the mode, in which clocks are propagated.
+The top's SPEF is read first, and each copy's SPEF follows under the copy's
+instance path. A net that crosses a partition edge is one parasitic network
+in OpenSTA, and each SPEF adds its side of it. Read in the other order, the
+top's SPEF replaces the partition's side and the nets across the edges are
+timed without their wires.
+
+A session stops with exit status 2 when a Liberty file, netlist, SPEF or the
+constraint file is missing or does not read, when a Liberty file is of
+another corner, when an instance has no Liberty cell, or when a timed driver
+has no parasitics or lacks some of its loads in its network. It ends with
+status 1 when a slack is negative, and passes only on a PASS line at the end
+of its summary. The summary gives the worst slack, total negative slack and
+failing endpoints of each clock, the same for the paths between the clocks
+under the bounds of section 11 (review findings AR-3 and AR-4), and the worst
+path into and out of every copy, which is where the budgets of this section
+are spent. ``make flat-timing-test`` gives a session five bad inputs and
+passes only if each stops on its own ERROR line: a missing Liberty file,
+Liberty files of the FF corner in a setup session, a missing SPEF, an engine
+netlist with one unknown cell, and a receive-buffer SPEF cut down to one net.
+
+Before routing, ``make flat-estimate FLAT_STAGE=3_place`` writes each level's
+placed netlist and a SPEF of the placement estimate, and ``make flat-timing
+FLAT_STAGE=3_place FLAT_CLOCKS=ideal`` times them with ideal clocks, because
+the receive buffer and the top have no tree at that stage.
+
+No level has been routed, so flat timing has not been run on extracted
+parasitics. The run flat_timing_place_1 timed the placed levels of commit
+7b60383 with the script of commit 2f7841c, on the placement estimate and
+with ideal clocks. Its figures are estimates and are given below.
+
+=============  ==========  ===========  =========  ==============================
+Mode, check    Worst (ps)  Total (ps)   Failing    Worst path
+=============  ==========  ===========  =========  ==============================
+func, setup    -2,402.0    -195,142.4   2,039      scan_in[75] to a receive-buffer
+                                                   scan flop
+func, hold     +1.6        0            0          PHY lane input to its flop
+shift, setup   -1,043.5    -16,251.8    57         configuration field to
+                                                   u_engine3
+shift, hold    +1.6        0            0          PHY lane input to its flop
+=============  ==========  ===========  =========  ==============================
+
+Of the 2,039 functional endpoints, 872 are on wires of the top that the
+placed top leaves without repeaters: 57 from the scan inputs to the
+partitions' first scan flops, 78 from their last scan flops to the scan
+outputs, and 737 configuration fields from the receive buffer, which miss
+their 1,000 ps bound by up to 1,043.5 ps. The paths inside the receive
+buffer give -136.0 ps over 765 endpoints, as its own placed run does. The
+others cross an edge: 230 from top registers into u_engine3, the worst from
+the link-reset synchronizer (-148.5 ps), 152 between the receive buffer and
+the crossbar and AHB-Lite ports (-255.2 ps), one from a top register to a
+transmit-layer output (-70.9 ps), and 19 inside u_engine3 (-57.3 ps). The
+first flop of those 19 (beat_data[1009]) ends scan chain 0, and the placed
+netlist joins its output net to the port scan_out[0] without a port buffer,
+so the top's wire adds to its load, which is 41.3 fF in u_engine3 against
+30.0 fF in u_engine0. Four of the engine's scan outputs and six of the receive
+buffer's are driven in this way. Between the clocks
+the link-to-fabric paths meet their 909 ps bound by 640.4 ps or more at all
+226 endpoints, and every failing fabric-to-link path is a configuration
+field.
 
 16 Scan and clock gating
 ========================
