@@ -48,6 +48,12 @@ if {$sdc_mode eq "func"} {
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
+# The partitions' views set no slew limit at their inputs, so the resizer
+# left long nets into them unrepeated (scan_in[75] reached the receive
+# buffer's pin at a 4.8 ns slew). The library's 320 ps limit now holds at
+# every pin of the top.
+set_max_transition 320 [current_design]
+
 # ----------------------------------------------------------------------------
 # Port budgets
 # ----------------------------------------------------------------------------
@@ -69,6 +75,18 @@ set_input_delay  {*}$fabric_outside -max 410 [get_ports {xbar_*} -filter "direct
 set_input_delay  {*}$fabric_outside -min 0   [get_ports {xbar_*} -filter "direction == input"]
 set_output_delay {*}$fabric_outside -max 410 [get_ports {xbar_*} -filter "direction == output"]
 set_output_delay {*}$fabric_outside -min 0   [get_ports {xbar_*} -filter "direction == output"]
+
+# Lane i carries bank i, whose link is fixed by the width, so lanes 0 and 1
+# always carry link 0 and lanes 2 and 3 link 0 or 1. The receive buffer ties
+# those six link bits to 0, and its Liberty view has no arc for a tied pin,
+# which would leave their crossbar ports without a launch. The case analysis
+# gives the view's pins the value of the ties. A netlist of the receive
+# buffer shows the ties itself.
+if {![get_property [get_cells u_rx_buffer] is_hierarchical]} {
+  set_case_analysis 0 [get_pins {u_rx_buffer/xbar_slot_link[0] u_rx_buffer/xbar_slot_link[1]
+    u_rx_buffer/xbar_slot_link[2] u_rx_buffer/xbar_slot_link[3] u_rx_buffer/xbar_slot_link[5]
+    u_rx_buffer/xbar_slot_link[7]}]
+}
 
 # AHB-Lite
 set_input_delay  {*}$fabric_outside -max 455 [get_ports {ahb_*} -filter "direction == input"]

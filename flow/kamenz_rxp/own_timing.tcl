@@ -57,3 +57,38 @@ close $channel
 report_checks -from $starts -to $ends -path_delay max -corner slow -group_path_count 3 \
   -fields {slew cap fanout} -digits 1 > $::env(REPORTS_DIR)/own_paths_setup.rpt
 puts [exec grep summary $report]
+
+# Scan wires between the top's ports and the partitions' scan pins, at SS.
+# The partitions' budgets for these pins must leave the top this time.
+proc partition_point {path} {
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    set cell [get_cells -quiet -of_objects $pin]
+    if {[llength $cell] && [get_property [get_property $cell liberty_cell] name] in {flit_engine rx_buffer}} {
+      return $point
+    }
+  }
+  return ""
+}
+
+set wires $::env(REPORTS_DIR)/own_scan_wires.rpt
+set channel [open $wires w]
+foreach port [get_ports {scan_in[*] scan_out[*]}] {
+  set name [get_full_name $port]
+  set side [expr {[string match scan_in* $name] ? "-from" : "-to"}]
+  set path [lindex [find_timing_paths $side $port -path_delay max -corner slow] 0]
+  if {$path eq ""} {
+    puts $channel [format "%-14s no path" $name]
+    continue
+  }
+  set inner [partition_point $path]
+  if {$inner eq ""} {
+    continue
+  }
+  set points [get_property $path points]
+  set outer [lindex $points [expr {$side eq "-from" ? 0 : "end"}]]
+  set wire [expr {abs([get_property $outer arrival] - [get_property $inner arrival])}]
+  puts $channel [format "%-14s %-32s wire %7.1f  slack %7.1f  %s" $name [get_full_name [get_property $inner pin]] \
+    $wire [get_property $path slack] [get_name [get_property $path endpoint_clock]]]
+}
+close $channel

@@ -170,6 +170,184 @@ foreach bterm [$block getBTerms] {
 }
 utl::info FLW 776 "port buffers: $moved moved beside their pins"
 
+# ----------------------------------------------------------------------------
+# Crossings of the engine row
+# ----------------------------------------------------------------------------
+
+# A net with pins in both bands must cross the engine row, where the engines
+# leave the top only M7. The global router put a repeater stage of the link
+# reset straight over engine 1 on M3 (163 overflowed tiles in run
+# kamenz_rxp_place_3). Each such net now crosses in the channel or margin
+# nearest its driver, between a buffer at each mouth, and the net between
+# them is kept from the resizer so that it stays a straight two-pin run.
+set engines {}
+set buffer_west {}
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {$master_name eq "flit_engine"} {
+    lappend engines [$inst getBBox]
+  } elseif {$master_name eq "rx_buffer"} {
+    set buffer_west [[$inst getBBox] xMin]
+  }
+}
+set engines [lsort -integer -command {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}} $engines]
+set row_south [[lindex $engines 0] yMin]
+set row_north [[lindex $engines 0] yMax]
+set row_middle [expr {($row_south + $row_north) / 2}]
+set band_east [expr {$buffer_west + [ord::microns_to_dbu 1.0]}]
+
+# Crossing sites: the west margin and the channel east of each engine
+set sites [list [expr {([$core xMin] + [[lindex $engines 0] xMin]) / 2}]]
+for {set index 0} {$index < [llength $engines]} {incr index} {
+  set east [[lindex $engines $index] xMax]
+  set next [expr {$index + 1 < [llength $engines] ? [[lindex $engines $index+1] xMin] : $buffer_west}]
+  lappend sites [expr {($east + $next) / 2}]
+}
+
+# West margin and channels, where nothing blocks a north-south run
+proc in_margin {x engines buffer_west} {
+  if {$x < [[lindex $engines 0] xMin]} {
+    return 1
+  }
+  foreach box $engines {
+    if {$x >= [$box xMin] && $x <= [$box xMax]} {
+      return 0
+    }
+  }
+  return [expr {$x < $buffer_west}]
+}
+
+proc term_location {term} {
+  if {[string match *dbBTerm* $term]} {
+    set box [$term getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  lassign [$term getAvgXY] found x y
+  if {!$found} {
+    set box [[$term getInst] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  return [list $x $y]
+}
+
+proc is_driver {term} {
+  if {[string match *dbBTerm* $term]} {
+    return [expr {[$term getIoType] eq "INPUT"}]
+  }
+  return [$term isOutputSignal]
+}
+
+# Clock nets are left to the tree
+proc is_clock_net {net} {
+  if {[$net getSigType] eq "CLOCK"} {
+    return 1
+  }
+  foreach term [$net getITerms] {
+    set master_name [[[$term getInst] getMaster] getName]
+    set pin_name [[$term getMTerm] getName]
+    if {$pin_name in {CLK GCLK} || ($pin_name in {link_clk fabric_clk} && $master_name in {flit_engine rx_buffer})} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set crossing_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set row_height [ord::microns_to_dbu 0.27]
+proc mouth_buffer {block master name x y} {
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+set crossings {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [is_clock_net $net]} {
+    continue
+  }
+  set driver {}
+  set north {}
+  set south {}
+  set reaches_band 0
+  foreach term [concat [$net getITerms] [$net getBTerms]] {
+    lassign [term_location $term] x y
+    if {$y > $row_middle && $x <= $band_east} {
+      set reaches_band 1
+    }
+    if {[is_driver $term]} {
+      set driver [list $term $x $y]
+    } elseif {[in_margin $x $engines $buffer_west]} {
+      continue
+    } elseif {$y > $row_middle} {
+      lappend north $term
+    } else {
+      lappend south $term
+    }
+  }
+  if {$driver eq "" || !$reaches_band} {
+    continue
+  }
+
+  # A driver in the margin or a channel reaches its own side of the row
+  # along it, so only loads on both sides need a crossing. Loads there
+  # are reached from either side.
+  lassign $driver term driver_x driver_y
+  if {[in_margin $driver_x $engines $buffer_west]} {
+    if {![llength $north] || ![llength $south]} {
+      continue
+    }
+    set driver_y [expr {[llength $north] >= [llength $south] ? $row_north : $row_south}]
+    set driver [list $term $driver_x $driver_y]
+  }
+  set far_loads [expr {$driver_y > $row_middle ? $south : $north}]
+  if {[llength $far_loads]} {
+    lappend crossings [list $net $driver $far_loads]
+  }
+}
+
+set count 0
+foreach crossing $crossings {
+  lassign $crossing net driver far_loads
+  lassign $driver term driver_x driver_y
+  set site [lindex $sites 0]
+  foreach candidate $sites {
+    if {abs($candidate - $driver_x) < abs($site - $driver_x)} {
+      set site $candidate
+    }
+  }
+
+  # Near mouth on the driver's side, far mouth on the other
+  set south_y [expr {$row_south - 4 * $row_height}]
+  set north_y [expr {$row_north + 3 * $row_height}]
+  if {$driver_y > $row_middle} {
+    set near_y $north_y
+    set far_y $south_y
+  } else {
+    set near_y $south_y
+    set far_y $north_y
+  }
+  set near [mouth_buffer $block $crossing_master "row_crossing_${count}_near" $site $near_y]
+  set far  [mouth_buffer $block $crossing_master "row_crossing_${count}_far" $site $far_y]
+
+  foreach load $far_loads {
+    $load disconnect
+  }
+  [$near findITerm A] connect $net
+  set through [odb::dbNet_create $block "row_crossing_${count}"]
+  [$near findITerm Y] connect $through
+  [$far findITerm A] connect $through
+  $through setDoNotTouch 1
+  set beyond [odb::dbNet_create $block "row_crossing_${count}_loads"]
+  [$far findITerm Y] connect $beyond
+  foreach load $far_loads {
+    $load connect $beyond
+  }
+  utl::info FLW 777 "row crossing $count: [$net getName], [llength $far_loads] loads, at x = [ord::dbu_to_microns $site] um"
+  incr count
+}
+utl::info FLW 778 "row crossings: $count nets cross the engine row between mouth buffers"
+
 # Every scan flop must now sit on a chain
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]] && ![$inst isDoNotTouch] \
