@@ -284,7 +284,7 @@ run yet, because flat timing across the levels has not been run.
 |        |          | timed as static (1,000 ps, no hold check), which holds   |                                          |            |                                |
 |        |          | only while the link domain is in reset.                  |                                          |            |                                |
 +--------+----------+----------------------------------------------------------+------------------------------------------+------------+--------------------------------+
-| AR-6   | medium   | Section 16 of the specification gives the top 12 own     | Stitch 11 link-clock chains and the      | fixed in   | Run kamenz_rxp_place_3: the    |
+| AR-6   | medium   | Section 16 of the specification gives the top 12 own     | Stitch 11 link-clock chains and the      | fixed in   | Run kamenz_rxp_place_4: the    |
 |        |          | chains on scan ports 80 to 91, about 600 flops each. The | fabric-clock chain on ports 80 to 91,    | 27bc213    | floorplan check finds 11       |
 |        |          | top's placement hook stitches 7 link-clock chains and 1  | constrain all 92 ports, and set the      |            | link-clock chains of 592 to    |
 |        |          | fabric-clock chain on ports 80 to 87, the top's          | floorplan check to 11 and 1. Otherwise   |            | 593 flops on ports 80 to 90    |
@@ -292,9 +292,10 @@ run yet, because flat timing across the levels has not been run.
 |        |          | check expects 7 and 1. Ports 88 to 91 carry no chain     | specification.                           |            | 2 flops on port 91, and fails  |
 |        |          | (scan_out tied low), so a shift simulation through every |                                          |            | on the test case               |
 |        |          | one of the 92 chains fails on four of them, and the      |                                          |            | merged_chains. The constraints |
-|        |          | top's 6,515 link-clock flops sit about 931 to a chain.   |                                          |            | time all 92 scan ports. The    |
-|        |          |                                                          |                                          |            | shift simulation through every |
-|        |          |                                                          |                                          |            | chain has not been run         |
+|        |          | top's 6,515 link-clock flops sit about 931 to a chain.   |                                          |            | time all 92 scan ports, and    |
+|        |          |                                                          |                                          |            | the scan flush of the placed   |
+|        |          |                                                          |                                          |            | top passes through all 92      |
+|        |          |                                                          |                                          |            | chains (52,524 flops)          |
 +--------+----------+----------------------------------------------------------+------------------------------------------+------------+--------------------------------+
 | AR-7   | medium   | Section 14.8 of the specification gives the receive      | Synthesize the receive buffer with the   | fixed      | none yet                       |
 |        |          | buffer's first synthesis as 39,890 cells and 10,375      | flow's settings at the current RTL, keep |            |                                |

@@ -867,10 +867,14 @@ from the outline.
 14.2 Bands
 ----------
 
-The top routes M1 to M7 and the partitions M1 to M6, so the top can cross a
-partition only on M7, which runs north to south. East-west wiring at the top
-therefore runs in the bands, on the horizontal layers M2 (36 nm pitch), M4
-(48 nm) and M6 (64 nm).
+The top routes M1 to M7 and the partitions M1 to M6, and the partitions'
+views block M1 to M6. The global router gives the tiles over an engine no
+track on M7 either: a lone net from the south band to the north band over
+engine 1 was routed 84 um around to the strip beside the engine's
+obstruction (run kamenz_rxp_place_4). East-west wiring at the top therefore
+runs in the bands, on the horizontal layers M2 (36 nm pitch), M4 (48 nm) and
+M6 (64 nm), and north-south wiring crosses the engine row only in the west
+margin and the channels.
 
 Every band row has an M2 rail of each supply, tied to the M7 straps by via
 stacks, and each stack puts a pad on M4 and on M6 at its rail's height that
@@ -1204,6 +1208,36 @@ synchronizer's first stage. The SDFH QN output inverts the chain wherever it
 is used. The scan ports are declared in the RTL at all levels, with outputs
 tied low until the flow stitches the chains. scan_en and test_mode otherwise
 reach only the clock gates and the reset synchronizers.
+
+The partitions' chains pass through the top between the west edge and the
+partitions' scan pins, and the func mode times them at the clock of their
+chain. The top's wire from port to pin and back was measured at SS on the
+placement of run kamenz_rxp_place_4, with its repeaters and placement
+parasitics. The partitions' share is the setup time at their scan inputs and
+the clock-to-pin delay at their scan outputs in their placed views, which
+have no clock tree yet, so both columns are estimates. The figures per chain
+group, in ps, are listed below.
+
+====================  ========  ===========  ===========  ===========  ===========
+Chains                Clock     Top wire in  Top wire     Partition    Partition
+                                             out          in           out
+====================  ========  ===========  ===========  ===========  ===========
+u_engine3 (48-63)     link      75 to 141    89 to 134    142          291
+u_engine2 (32-47)     link      212 to 249   243 to 344   142          291
+u_engine1 (16-31)     link      394 to 425   391 to 464   142          291
+u_engine0 (0-15)      link      532 to 586   533 to 591   142          291
+u_rx_buffer (64-75)   link      757 to 845   660 to 730   262          255
+u_rx_buffer (76-79)   fabric    761 to 812   664 to 666   282          268
+====================  ========  ===========  ===========  ===========  ===========
+
+A chain meets its period when the budget outside the top's port, the top's
+wire and the partition's share add up to no more than the period less the
+30 ps setup uncertainty. The receive buffer's chains exceed it with no
+outside budget at all (by 137 ps on the link-clock inputs and 215 ps on the
+fabric-clock inputs), and engine 0's outputs leave 88 ps for the outside.
+The present budgets give the top's wire no time: 600 ps at the top's port and
+at the partition's pin on the link clock, and 545 ps at the top's port
+against 470 ps at the receive buffer's pin on the fabric clock.
 
 Clock gates are ICG cells behind the clock_gate wrapper with SE tied to
 test_mode, and gated flops shift like the others in the shift mode.

@@ -174,10 +174,10 @@ utl::info FLW 776 "port buffers: $moved moved beside their pins"
 # Crossings of the engine row
 # ----------------------------------------------------------------------------
 
-# A net with pins in both bands must cross the engine row, where the engines
-# leave the top only M7. The global router put a repeater stage of the link
-# reset straight over engine 1 on M3 (163 overflowed tiles in run
-# kamenz_rxp_place_3). Each such net now crosses in the channel or margin
+# A net with pins in both bands must cross the engine row, and the global
+# router gives the tiles over an engine no track on any layer, M7 included.
+# It left a repeater stage of the link reset straight over engine 1 on M3,
+# 163 tiles overflowed. Each such net now crosses in the channel or margin
 # nearest its driver, between a buffer at each mouth, and the net between
 # them is kept from the resizer so that it stays a straight two-pin run.
 set engines {}
