@@ -87,21 +87,25 @@ the name of its record under runs/. Runs marked planned have not been made.
 |       |          |                                                |                                        | iterations 102 overflowed band   |
 |       |          |                                                |                                        | tiles, against 3,272 for the     |
 |       |          |                                                |                                        | first floorplan, and with 20     |
-|       |          |                                                |                                        | none in either band (178         |
-|       |          |                                                |                                        | overflow in all, 163 of it one   |
-|       |          |                                                |                                        | net over engine 1, and 15 on M4  |
-|       |          |                                                |                                        | and M6 that the report does not  |
-|       |          |                                                |                                        | place). Congestion map in its    |
-|       |          |                                                |                                        | record                           |
+|       |          |                                                |                                        | none in either band. Run         |
+|       |          |                                                |                                        | kamenz_rxp_place_4, with the     |
+|       |          |                                                |                                        | crossings of the engine row in   |
+|       |          |                                                |                                        | the channels: 15 overflow in all |
+|       |          |                                                |                                        | after 30 iterations, all in the  |
+|       |          |                                                |                                        | north band above engine 1's      |
+|       |          |                                                |                                        | north edge, none in the south    |
+|       |          |                                                |                                        | band                             |
 +-------+----------+------------------------------------------------+----------------------------------------+----------------------------------+
 | DR-9  | high     | With the lanes spread over the whole south     | The south band runs the whole length   | Floorplan check of pin sides,    |
-|       |          | edge, lanes 0 to 3 lay under the receive       | of the die and the receive buffer      | run kamenz_rxp_place_3, which    |
+|       |          | edge, lanes 0 to 3 lay under the receive       | of the die and the receive buffer      | run kamenz_rxp_place_4, which    |
 |       |          | buffer, where the top had no cells to register | starts above it.                       | passes. Lane positions are set   |
 |       |          | them.                                          |                                        | by the pin plan and not checked. |
 |       |          |                                                |                                        | The south band under the receive |
 |       |          |                                                |                                        | buffer, which carries lanes 0 to |
 |       |          |                                                |                                        | 3, has no overflow in the global |
-|       |          |                                                |                                        | route of run kamenz_rxp_place_3  |
+|       |          |                                                |                                        | routes of runs                   |
+|       |          |                                                |                                        | kamenz_rxp_place_3 and           |
+|       |          |                                                |                                        | kamenz_rxp_place_4               |
 +-------+----------+------------------------------------------------+----------------------------------------+----------------------------------+
 | DR-10 | high     | At x16 about five beats are held in the        | The engine is sized from its flop      | Run ``first_synthesis``, and the |
 |       |          | engine, about 5,000 SDFH flops or 1,800 um2,   | count (about 9,500 um2 first) and      | floorplan redrawn from it in the |

@@ -929,9 +929,16 @@ the engines' beat registers.
 With 8 congestion iterations the global route left 3,272 overflowed tiles
 in the bands of the first floorplan and 102 in those of the present one
 (both in the record of run kamenz_rxp_place_3). With 20 iterations the
-present floorplan has none in either band. That route's report places all
-163 remaining tiles over engine 1, on one net of the link reset's fanout,
-and does not place 15 further overflows on M4 and M6.
+present floorplan has none in either band, and that route's report places
+163 remaining tiles over engine 1, on one net of the link reset's fanout.
+Every net with pins on both sides of the engine row now crosses in the west
+margin or the channel nearest its driver, between a buffer at each mouth,
+and the run between the two buffers is kept from the resizer. In run
+kamenz_rxp_place_4 these are 17 nets (the link reset, scan_en, test_mode,
+three width decodes and eleven transmit-layer outputs). Its global route
+with 30 iterations left 15 overflow in all, each a tile of overflow 1 in
+the north band just above engine 1's north edge, where the merge select
+gathers that engine's beat, and none over the engines or in the south band.
 
 14.3 Lanes
 ----------

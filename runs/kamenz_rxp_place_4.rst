@@ -14,8 +14,8 @@ placement repeats run rx_buffer_place_5 (worst setup -136.05 ps, total
 -38,243 ps). Its pins and the constraints of findings AR-1 and AR-3 are
 new to the top. The placed top was routed globally by
 ``flow/kamenz_rxp/global_route.tcl`` with the flow's routing settings and
-30 congestion iterations on 4 threads, and its pictures were saved in the
-same session by the views of ``make image-kamenz_rxp``. The top's own
+30 congestion iterations on 4 threads. Commit 39327f5 changed only a
+comment of the placement hook after this placement. The top's own
 timing was read by ``flow/kamenz_rxp/own_timing.tcl`` (setup at SS and hold
 at FF, ideal clocks, placement parasitics, paths between the top's own
 registers and ports).
@@ -172,9 +172,60 @@ pins on the fabric clock) cannot be met with the ports on the west edge.
 6. Global route
 ===============
 
-The global route of the placed top, with 30 congestion iterations on 4
-threads, had not ended when this record was written, in its 24th extra
-iteration after 115 minutes, so this record gives no overflow yet.
+The placed top routed globally with 30 congestion iterations in 150
+minutes:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             2928210       1186029           40.50%             1 /  0 /  1
+   M3             3753940        945802           25.19%             0 /  1 /  6
+   M4             2910548       1236390           42.48%             0 /  0 /  0
+   M5             2814704        456082           16.20%             0 /  1 /  3
+   M6             1973004        538408           27.29%             0 /  0 /  0
+   M7             1760812        103993            5.91%             0 /  1 /  5
+   Total         16141218       4466704           27.67%             1 /  3 / 15
+   [INFO GRT-0018] Total wirelength: 2720864 um
+
+The table compares it with the 20-iteration route of run
+kamenz_rxp_place_3. Regions count the overflowed tiles of each route's
+congestion report, with the overflow in parentheses. The report gives no
+layer for a tile, only its direction.
+
+==================  ===================  ===================
+Figure              Placement 3,         Placement 4,
+                    20 iterations        30 iterations
+==================  ===================  ===================
+M2 / M3 overflow    0 / 163              1 / 6
+M4 / M5 overflow    7 / 0                0 / 3
+M6 / M7 overflow    8 / 0                0 / 5
+Total overflow      178                  15
+South band          none                 none
+North band          none                 15 (15), 14 of
+                                         them vertical
+Over the engines    163 (163)            none
+Wirelength (um)     2,607,194            2,720,864
+==================  ===================  ===================
+
+No net crosses an engine any more. The 15 tiles of overflow 1 lie in the
+north band at x = 362 to 441 um and y = 136 to 142 um, just above engine
+1's north edge, and their nets are the merge select's (selected_beat,
+merge_beat and the repeaters between them). The merge select picks each
+engine's output beat up at the engine's north edge and gathers it over the
+north band, so the vertical escapes of engine 1's beat pins and the select's
+gates share those tiles.
+
+The region script stopped on its first run, because its pattern took the
+whole report as one entry, and the route session ended there, before the
+pictures were saved. The script was corrected and read the saved report
+again:
+
+.. code-block:: text
+
+   region                     direction     tiles  overflow
+   north band                 Horizontal        1         1
+   north band                 Vertical         14        14
+   entries 15
 
 7. Checks
 =========
@@ -270,8 +321,10 @@ only through the placed views, whose clock nets have no tree. The scan
 ports were not moved, and the partitions' scan budgets were not changed,
 because both belong to others or change the plan (the derivation is given
 to the owners). The rails' IR drop with one stack in three was not
-analysed. The merge select was not kept as a chain in synthesis
-(the congestion map that would call for it is not yet there). ``make image-kamenz_rxp``
-itself was not run, because it routes the database again with the
-router's default iterations. The pictures were saved by its views in the
-session of the global route of section 6.
+analysed. No picture of this placement or its congestion was saved
+(section 6), and ``make image-kamenz_rxp`` was not run, because it routes
+the database again for two to three hours. The merge select was not kept
+as a chain in synthesis: the only overflow left is where it gathers engine
+1's beat, which such a chain would halve, but the RTL's AND-OR loop is
+mapped into two-engine gates by the synthesis, and keeping one gate per
+engine needs the select written as separate kept stages in the top's RTL.

@@ -35,15 +35,22 @@ proc congestion_regions {report output} {
 
   # Every entry must parse, or the counts would be short
   set entries [regexp -all {violation type:} $text]
-  set pattern {violation type: (\w+) congestion.*?overflow:\s*(\d+).*?bbox = \(\s*([\d.]+),\s*([\d.]+)\)\s*-\s*\(\s*([\d.]+),\s*([\d.]+)\)}
-  set parsed [regexp -all -inline $pattern $text]
-  if {[llength $parsed] / 7 != $entries} {
-    utl::error FLW 793 "congestion regions: [expr {[llength $parsed] / 7}] of $entries entries parsed"
+  set parsed {}
+  foreach entry [lrange [split [string map [list "violation type:" \x01] $text] \x01] 1 end] {
+    if {[regexp {^\s*(\w+) congestion} $entry -> direction]
+        && [regexp {overflow:\s*(\d+)} $entry -> amount]
+        && [regexp {bbox = \(\s*([\d.]+),\s*([\d.]+)\)\s*-\s*\(\s*([\d.]+),\s*([\d.]+)\)} $entry -> x0 y0 x1 y1]} {
+      lappend parsed [list $direction $amount $x0 $y0 $x1 $y1]
+    }
+  }
+  if {[llength $parsed] != $entries} {
+    utl::error FLW 793 "congestion regions: [llength $parsed] of $entries entries parsed"
   }
 
   set tiles {}
   set overflow {}
-  foreach {whole direction amount x0 y0 x1 y1} $parsed {
+  foreach item $parsed {
+    lassign $item direction amount x0 y0 x1 y1
     set x [expr {($x0 + $x1) / 2}]
     set y [expr {($y0 + $y1) / 2}]
     if {$y < $row_south} {
