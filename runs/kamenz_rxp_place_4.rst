@@ -321,9 +321,12 @@ only through the placed views, whose clock nets have no tree. The scan
 ports were not moved, and the partitions' scan budgets were not changed,
 because both belong to others or change the plan (the derivation is given
 to the owners). The rails' IR drop with one stack in three was not
-analysed. No picture of this placement or its congestion was saved
-(section 6), and ``make image-kamenz_rxp`` was not run, because it routes
-the database again for two to three hours. The merge select was not kept
+analysed. The placement picture below was saved afterwards from the same
+3_place database by save_image.tcl without its global route. No congestion
+picture was saved (section 6), and ``make image-kamenz_rxp`` was not run,
+because it routes the database again for two to three hours.
+
+.. image:: images/kamenz_rxp_place_4_placed.png The merge select was not kept
 as a chain in synthesis: the only overflow left is where it gathers engine
 1's beat, which such a chain would halve, but the RTL's AND-OR loop is
 mapped into two-engine gates by the synthesis, and keeping one gate per
