@@ -7,12 +7,13 @@ module credit_write_bank
 (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          test_mode,
   input  logic [7:0]    cfg_req_rows,
   input  logic [7:0]    cfg_rwd_rows,
 
   input  logic [23:0]   select,
   input  logic [2:0]    arrival,
-  input  logic [3071:0] slot_history,
+  input  logic [1023:0] slot_beat,
   output logic [23:0]   write_count_gray,
 
   input  logic          read_clk,
@@ -23,8 +24,16 @@ module credit_write_bank
 
   localparam int POSITIONS = BEAT_W / SLOT_W;
   localparam int CLASSES   = 3;
-  localparam int AGES      = 3;
   localparam int ROW_W     = (CREDIT_DEPTH > 64) ? 7 : 6;
+
+  function automatic logic [1:0] class_code(input logic [CLASSES-1:0] choice);
+    class_code = '0;
+    for (int class_index = 0; class_index < CLASSES; class_index++) begin
+      if (choice[class_index]) begin
+        class_code = 2'(class_index);
+      end
+    end
+  endfunction
 
   // ==========================================================================
   // Write buffer
@@ -35,23 +44,33 @@ module credit_write_bank
   // each class per cycle and fewer than W + 3 slots in any W cycles.
   // Writing one slot per cycle, oldest first, leaves at most two waiting
   // (one at x4), so no slot is older than two cycles when it is written.
-  // A waiting slot is kept as its position in the slot history.
-  logic [CLASSES-1:0][POSITIONS-1:0]           waiting_position;
-  logic [CLASSES-1:0]                          waiting_valid;
-  logic [CLASSES-1:0]                          arrival_chosen;
-  logic [CLASSES-1:0]                          younger_valid;
-  logic [CLASSES-1:0]                          older_valid;
-  logic [AGES-1:1][CLASSES-1:0]                pending_choice_next;
-  logic [AGES-1:1][POSITIONS-1:0]              pending_select_next;
-  logic [1:0]                                  pending_class_next;
-  logic                                        pending_valid_next;
-  logic [AGES-1:1][POSITIONS-1:0]              pending_select;
-  logic [1:0]                                  pending_class;
-  logic                                        pending_valid;
-  logic                                        write_enable;
-  logic [1:0]                                  write_class;
-  logic [AGES-1:0][POSITIONS-1:0]              write_select;
-  logic [SLOT_W-1:0]                           write_data;
+  //
+  // A slot that is not written in the cycle it arrives is copied from the
+  // beat into the bank's own slot registers: the pending slot, written in
+  // the next cycle, and the spare slot, which becomes the pending slot in
+  // the cycle after. Only the current beat then runs to every bank.
+  logic [CLASSES-1:0]   arrival_chosen;
+  logic [CLASSES-1:0]   younger_valid;
+  logic [CLASSES-1:0]   pending_choice;
+  logic [CLASSES-1:0]   spare_choice;
+  logic [POSITIONS-1:0] write_pick;
+  logic [POSITIONS-1:0] pending_pick;
+  logic [POSITIONS-1:0] spare_pick;
+  logic                 pending_valid_next;
+  logic [1:0]           pending_class_next;
+  logic [SLOT_W-1:0]    pending_data_next;
+  logic                 spare_valid_next;
+  logic [1:0]           spare_class_next;
+  logic [SLOT_W-1:0]    spare_data_next;
+  logic                 pending_valid;
+  logic [1:0]           pending_class;
+  logic [SLOT_W-1:0]    pending_data;
+  logic                 spare_valid;
+  logic [1:0]           spare_class;
+  logic [SLOT_W-1:0]    spare_data;
+  logic                 write_enable;
+  logic [1:0]           write_class;
+  logic [SLOT_W-1:0]    write_data;
 
   // New slots by class, when nothing waits
   always_comb begin
@@ -67,84 +86,105 @@ module credit_write_bank
     end
   end
 
-  // The oldest slot waiting in the next cycle is chosen a cycle ahead, so
-  // that only flops and the choice among new slots drive the macro inputs.
-  // Slots that wait into the next cycle are one or two beats old then.
+  // The slot written in the next cycle is chosen a cycle ahead: the spare
+  // slot if there is one, else the first new slot left over, REQ before RWD
+  // before RSP. A new slot left over beside it becomes the spare slot.
   always_comb begin
-    younger_valid = arrival & ~arrival_chosen;
-    older_valid   = waiting_valid;
-    if (pending_valid && (pending_select[1] != '0)) begin
-      older_valid[pending_class] = 1'b0;
-    end
-
-    pending_choice_next = '0;
-    pending_valid_next  = 1'b0;
-    pending_class_next  = '0;
-    for (int class_index = 0; class_index < CLASSES; class_index++) begin
-      if (older_valid[class_index] && !pending_valid_next) begin
-        pending_choice_next[2][class_index] = 1'b1;
-        pending_valid_next                  = 1'b1;
-        pending_class_next                  = 2'(class_index);
+    younger_valid  = arrival & ~arrival_chosen;
+    pending_choice = '0;
+    if (!spare_valid) begin
+      for (int class_index = 0; class_index < CLASSES; class_index++) begin
+        if (younger_valid[class_index] && (pending_choice == '0)) begin
+          pending_choice[class_index] = 1'b1;
+        end
       end
     end
+    spare_choice = younger_valid & ~pending_choice;
+
+    pending_valid_next = spare_valid | (younger_valid != '0);
+    pending_class_next = spare_valid ? spare_class : class_code(pending_choice);
+    spare_valid_next   = spare_choice != '0;
+    spare_class_next   = class_code(spare_choice);
+  end
+
+  // Beat positions of the slot written now, the next pending slot and the
+  // next spare slot. Each class has at most one position in the bank's
+  // selects, so each pick has at most one bit set.
+  always_comb begin
+    write_pick   = '0;
+    pending_pick = '0;
+    spare_pick   = '0;
     for (int class_index = 0; class_index < CLASSES; class_index++) begin
-      if (younger_valid[class_index] && !pending_valid_next) begin
-        pending_choice_next[1][class_index] = 1'b1;
-        pending_valid_next                  = 1'b1;
-        pending_class_next                  = 2'(class_index);
-      end
+      write_pick   = write_pick | ({POSITIONS{arrival_chosen[class_index]}} & select[POSITIONS*class_index +: POSITIONS]);
+      pending_pick = pending_pick | ({POSITIONS{pending_choice[class_index]}} & select[POSITIONS*class_index +: POSITIONS]);
+      spare_pick   = spare_pick | ({POSITIONS{spare_choice[class_index]}} & select[POSITIONS*class_index +: POSITIONS]);
     end
 
-    pending_select_next = '0;
-    for (int class_index = 0; class_index < CLASSES; class_index++) begin
-      pending_select_next[1] = pending_select_next[1] | ({POSITIONS{pending_choice_next[1][class_index]}} & select[POSITIONS*class_index +: POSITIONS]);
-      pending_select_next[2] = pending_select_next[2] | ({POSITIONS{pending_choice_next[2][class_index]}} & waiting_position[class_index]);
+    write_data        = pending_valid ? pending_data : '0;
+    pending_data_next = spare_valid ? spare_data : '0;
+    spare_data_next   = '0;
+    for (int position = 0; position < POSITIONS; position++) begin
+      write_data        = write_data | ({SLOT_W{write_pick[position]}} & slot_beat[SLOT_W*position +: SLOT_W]);
+      pending_data_next = pending_data_next | ({SLOT_W{pending_pick[position]}} & slot_beat[SLOT_W*position +: SLOT_W]);
+      spare_data_next   = spare_data_next | ({SLOT_W{spare_pick[position]}} & slot_beat[SLOT_W*position +: SLOT_W]);
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      waiting_valid  <= '0;
-      pending_select <= '0;
-      pending_class  <= '0;
-      pending_valid  <= 1'b0;
+      pending_valid <= 1'b0;
+      pending_class <= '0;
+      spare_valid   <= 1'b0;
+      spare_class   <= '0;
     end else begin
-      waiting_valid  <= younger_valid;
-      pending_select <= pending_select_next;
-      pending_class  <= pending_class_next;
-      pending_valid  <= pending_valid_next;
+      pending_valid <= pending_valid_next;
+      pending_class <= pending_class_next;
+      spare_valid   <= spare_valid_next;
+      spare_class   <= spare_class_next;
     end
   end
 
-  always_ff @(posedge clk) begin
-    waiting_position <= select;
+  // Slot registers load only when they take a slot
+  logic pending_clk;
+  logic spare_clk;
+
+  clock_gate u_pending_gate (
+    .clk_in    (clk),
+    .enable    (pending_valid_next),
+    .test_mode (test_mode),
+    .clk_out   (pending_clk)
+  );
+
+  always_ff @(posedge pending_clk) begin
+    pending_data <= pending_data_next;
+  end
+
+  clock_gate u_spare_gate (
+    .clk_in    (clk),
+    .enable    (spare_valid_next),
+    .test_mode (test_mode),
+    .clk_out   (spare_clk)
+  );
+
+  always_ff @(posedge spare_clk) begin
+    spare_data <= spare_data_next;
   end
 
   // Macro write
   always_comb begin
-    write_enable    = pending_valid | (arrival != '0);
-    write_class     = pending_class;
-    write_select[1] = pending_select[1];
-    write_select[2] = pending_select[2];
-    write_select[0] = '0;
+    write_enable = pending_valid | (arrival != '0);
+    write_class  = pending_class;
     for (int class_index = 0; class_index < CLASSES; class_index++) begin
-      write_select[0] = write_select[0] | ({POSITIONS{arrival_chosen[class_index]}} & select[POSITIONS*class_index +: POSITIONS]);
       if (arrival_chosen[class_index]) begin
         write_class = 2'(class_index);
       end
     end
-    write_data = '0;
-    for (int age = 0; age < AGES; age++) begin
-      for (int position = 0; position < POSITIONS; position++) begin
-        write_data = write_data | ({SLOT_W{write_select[age][position]}} & slot_history[BEAT_W*age + SLOT_W*position +: SLOT_W]);
-      end
-    end
   end
 
-  // A slot left waiting at age two would be lost
+  // A second slot left over would be lost
   always @(posedge clk) begin
     if (rst_n) begin
-      assert ((older_valid & ~pending_choice_next[2]) == '0);
+      assert ((spare_choice & (spare_choice - 1'b1)) == '0);
     end
   end
 

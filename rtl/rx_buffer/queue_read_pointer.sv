@@ -61,11 +61,21 @@ module queue_read_pointer
 
   // Equal Gray codes mean equal counts, so no decode is needed. The write
   // count only grows, so a comparison one cycle old never offers a slot early.
-  // Both outcomes of this cycle's grant are registered, and read_sent, the
-  // same grant one cycle later, picks one. The grant then reaches no
-  // comparison, which keeps the allocation loop to one mux.
+  // Both outcomes of this cycle's grant are registered, and a copy of the
+  // grant one cycle later picks one. The grant then reaches no comparison,
+  // which keeps the allocation loop to one mux.
+  //
+  // read_pick is that copy. It drives the mux alone, because read_sent also
+  // drives the count and row adders. It has no reset, so that synthesis
+  // cannot merge it with read_sent. The grant is low while the fabric reset
+  // is asserted, so read_pick equals read_sent from the reset's first edge on.
+  logic read_pick;
   logic available_if_read;
   logic available_if_idle;
+
+  always_ff @(posedge fabric_clk) begin
+    read_pick <= read;
+  end
 
   always_ff @(posedge fabric_clk) begin
     if (link_in_reset) begin
@@ -77,7 +87,7 @@ module queue_read_pointer
     end
   end
 
-  assign available = read_sent ? available_if_read : available_if_idle;
+  assign available = read_pick ? available_if_read : available_if_idle;
 
   // ==========================================================================
   // Row within the queue

@@ -1,5 +1,5 @@
 // ============================================================================
-// repack_crossbar.sv : credit-bank assignment and slot history
+// repack_crossbar.sv : credit-bank assignment and held slots
 // ============================================================================
 
 module repack_crossbar
@@ -16,10 +16,12 @@ module repack_crossbar
   input  logic [1023:0] slot_data,
   input  logic          slot_cancel,
   input  logic [2:0]    first_owed,
+  input  logic          first_taken,
+  input  logic [7:0]    slot_rwd,
 
   output logic [191:0]  bank_select,
   output logic [23:0]   bank_arrival,
-  output logic [3071:0] slot_history
+  output logic [1023:0] slot_beat
 );
 
   localparam int POSITIONS = BEAT_W / SLOT_W;
@@ -81,7 +83,6 @@ module repack_crossbar
   logic [HOLDS-1:0][POSITIONS-1:0] member;
   logic [POSITIONS-1:0]            taken;
   logic [POSITIONS-1:0]            original;
-  logic [POSITIONS-1:0]            data_class;
 
   // Hold register and last position of each position's group
   always_comb begin
@@ -112,9 +113,8 @@ module repack_crossbar
       accept[position]         = slot_valid[position] & ~slot_cancel;
       position_link[position]  = slot_link[2*position +: 2];
       position_class[position] = slot_class[2*position +: 2];
-      taken[position]          = (position == 0) && accept[position] && (position_class[position] == CLASS_RWD) && (first_owed != '0);
+      taken[position]          = (position == 0) && first_taken && !slot_cancel;
       original[position]       = accept[position] & ~taken[position];
-      data_class[position]     = original[position] & (position_class[position] == CLASS_RWD);
     end
   end
 
@@ -142,15 +142,16 @@ module repack_crossbar
   // The slot-0 header keeps its own position when its group holds all the
   // owed slots. A held slot is placed at the group's last position once the
   // slots ahead of it there hold the rest of the owed slots, else it moves on
-  // with the link.
+  // with the link. The counts are cleared after the sum, not per slot, so
+  // that a cancelled beat stays off the count's path.
   always_comb begin
     for (int hold = 0; hold < HOLDS; hold++) begin
       move_taken[hold] = (hold == 0) && taken[0];
       move_valid[hold] = held_valid[hold] | move_taken[hold];
       move_class[hold] = move_taken[hold] ? CLASS_RWD : held_class[hold];
       move_wait[hold]  = move_taken[hold] ? first_owed : held_wait[hold];
-      group_rwd[hold]  = count_ones(data_class & member[hold]);
-      front_rwd[hold]  = count_ones(data_class & member[hold] & ~group_end);
+      group_rwd[hold]  = count_ones(slot_rwd & member[hold]) & {4{~slot_cancel}};
+      front_rwd[hold]  = count_ones(slot_rwd & member[hold] & ~group_end) & {4{~slot_cancel}};
       in_place[hold]   = move_taken[hold] && (4'(move_wait[hold]) <= group_rwd[hold]);
       at_end[hold]     = held_valid[hold] && (4'(move_wait[hold]) <= front_rwd[hold]);
       settle[hold]     = in_place[hold] | at_end[hold];
@@ -357,17 +358,12 @@ module repack_crossbar
   end
 
   // ==========================================================================
-  // Output register and slot history
+  // Output register
   // ==========================================================================
 
-  // A slot waits at most two cycles for its bank, so the banks select their
-  // write data from this beat and the two before it.
-  logic          history_valid;
-  logic          age1_clk;
-  logic          age2_clk;
-  logic [1023:0] age0_data;
-  logic [1023:0] age1_data;
-  logic [1023:0] age2_data;
+  // The beat is registered with its bank selects. A bank copies a slot that
+  // has to wait into its own slot registers, so no older beat is kept here.
+  logic [1023:0] beat_data;
 
   // The banks take one flag per class with the selects, which keeps the
   // position OR off their write-data path.
@@ -383,13 +379,11 @@ module repack_crossbar
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      bank_select   <= '0;
-      bank_arrival  <= '0;
-      history_valid <= 1'b0;
+      bank_select  <= '0;
+      bank_arrival <= '0;
     end else begin
-      bank_select   <= select_next;
-      bank_arrival  <= arrival_next;
-      history_valid <= bank_arrival != '0;
+      bank_select  <= select_next;
+      bank_arrival <= arrival_next;
     end
   end
 
@@ -405,35 +399,13 @@ module repack_crossbar
   always_ff @(posedge clk) begin
     for (int position = 0; position < POSITIONS; position++) begin
       if (substitute[position]) begin
-        age0_data[SLOT_W*position +: SLOT_W] <= held_for_position[position];
+        beat_data[SLOT_W*position +: SLOT_W] <= held_for_position[position];
       end else begin
-        age0_data[SLOT_W*position +: SLOT_W] <= slot_data[SLOT_W*position +: SLOT_W];
+        beat_data[SLOT_W*position +: SLOT_W] <= slot_data[SLOT_W*position +: SLOT_W];
       end
     end
   end
 
-  clock_gate u_age1_gate (
-    .clk_in    (clk),
-    .enable    (bank_arrival != '0),
-    .test_mode (test_mode),
-    .clk_out   (age1_clk)
-  );
-
-  always_ff @(posedge age1_clk) begin
-    age1_data <= age0_data;
-  end
-
-  clock_gate u_age2_gate (
-    .clk_in    (clk),
-    .enable    (history_valid),
-    .test_mode (test_mode),
-    .clk_out   (age2_clk)
-  );
-
-  always_ff @(posedge age2_clk) begin
-    age2_data <= age1_data;
-  end
-
-  assign slot_history = {age2_data, age1_data, age0_data};
+  assign slot_beat = beat_data;
 
 endmodule

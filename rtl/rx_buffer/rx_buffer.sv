@@ -237,9 +237,11 @@ module rx_buffer
   logic [1023:0] slot_data;
   logic          slot_cancel;
   logic [2:0]    first_owed;
+  logic          first_taken;
+  logic [7:0]    slot_rwd;
   logic [191:0]  bank_select;
   logic [23:0]   bank_arrival;
-  logic [3071:0] slot_history;
+  logic [1023:0] slot_beat;
 
   slot_classifier u_slot_classifier (
     .clk           (link_clk),
@@ -260,7 +262,9 @@ module rx_buffer
     .slot_class    (slot_class),
     .slot_data     (slot_data),
     .slot_cancel   (slot_cancel),
-    .first_owed    (first_owed)
+    .first_owed    (first_owed),
+    .first_taken   (first_taken),
+    .slot_rwd      (slot_rwd)
   );
 
   repack_crossbar u_repack_crossbar (
@@ -274,9 +278,11 @@ module rx_buffer
     .slot_data      (slot_data),
     .slot_cancel    (slot_cancel),
     .first_owed     (first_owed),
+    .first_taken    (first_taken),
+    .slot_rwd       (slot_rwd),
     .bank_select    (bank_select),
     .bank_arrival   (bank_arrival),
-    .slot_history   (slot_history)
+    .slot_beat      (slot_beat)
   );
 
   // ==========================================================================
@@ -291,11 +297,12 @@ module rx_buffer
     credit_write_bank u_credit_write_bank (
       .clk              (link_clk),
       .rst_n            (link_reset_n),
+      .test_mode        (test_mode),
       .cfg_req_rows     (link_req_rows),
       .cfg_rwd_rows     (link_rwd_rows),
       .select           (bank_select[24*bank +: 24]),
       .arrival          (bank_arrival[3*bank +: 3]),
-      .slot_history     (slot_history),
+      .slot_beat        (slot_beat),
       .write_count_gray (write_count_gray[24*bank +: 24]),
       .read_clk         (fabric_clk),
       .read_enable      (bank_read_enable[bank]),

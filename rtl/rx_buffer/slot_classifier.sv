@@ -26,7 +26,9 @@ module slot_classifier
   output logic [15:0]   slot_class,
   output logic [1023:0] slot_data,
   output logic          slot_cancel,
-  output logic [2:0]    first_owed
+  output logic [2:0]    first_owed,
+  output logic          first_taken,
+  output logic [7:0]    slot_rwd
 );
 
   localparam int POSITIONS = BEAT_W / SLOT_W;
@@ -292,13 +294,31 @@ module slot_classifier
     end
   end
 
+  // RWD slots that the repack crossbar counts against the owed data, and
+  // the slot-0 header that it places behind them. They are formed here so
+  // that the crossbar's rank logic starts from flops.
+  logic [POSITIONS-1:0] rwd_counted;
+  logic                 header_taken;
+
+  always_comb begin
+    header_taken = class_valid[0] & (class_code[0] == CLASS_RWD) & (owed_ahead != '0);
+    for (int position = 0; position < POSITIONS; position++) begin
+      rwd_counted[position] = class_valid[position] & (class_code[position] == CLASS_RWD);
+    end
+    rwd_counted[0] = rwd_counted[0] & ~header_taken;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      slot_valid <= '0;
-      first_owed <= '0;
+      slot_valid  <= '0;
+      first_owed  <= '0;
+      first_taken <= 1'b0;
+      slot_rwd    <= '0;
     end else begin
-      slot_valid <= class_valid;
-      first_owed <= owed_ahead;
+      slot_valid  <= class_valid;
+      first_owed  <= owed_ahead;
+      first_taken <= header_taken;
+      slot_rwd    <= rwd_counted;
     end
   end
 
