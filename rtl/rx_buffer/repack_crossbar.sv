@@ -18,6 +18,9 @@ module repack_crossbar
   input  logic [2:0]    first_owed,
   input  logic          first_taken,
   input  logic [7:0]    slot_rwd,
+  input  logic [7:0]    rwd_pairs,
+  input  logic [3:0]    rwd_threes,
+  input  logic [5:0]    rwd_quads,
 
   output logic [191:0]  bank_select,
   output logic [23:0]   bank_arrival,
@@ -139,6 +142,35 @@ module repack_crossbar
   logic [POSITIONS-1:0]      substitute;
   logic [POSITIONS-1:0][1:0] queue_class;
 
+  // RWD slots of each group, and of each group ahead of its last position,
+  // from the classifier's partial sums. A group is all eight positions at
+  // x16, four at x8 (registers 0 and 2) and two at x4.
+  logic [HOLDS-1:0][3:0] group_sum;
+  logic [HOLDS-1:0][3:0] front_sum;
+
+  always_comb begin
+    group_sum = '0;
+    front_sum = '0;
+    case (cfg_width)
+      WIDTH_X16: begin
+        group_sum[0] = 4'(rwd_quads[2:0]) + 4'(rwd_quads[5:3]);
+        front_sum[0] = group_sum[0];
+      end
+      WIDTH_X8: begin
+        group_sum[0] = 4'(rwd_quads[2:0]);
+        front_sum[0] = 4'(rwd_threes[1:0]);
+        group_sum[2] = 4'(rwd_quads[5:3]);
+        front_sum[2] = 4'(rwd_threes[3:2]);
+      end
+      default: begin
+        for (int hold = 0; hold < HOLDS; hold++) begin
+          group_sum[hold] = 4'(rwd_pairs[2*hold +: 2]);
+          front_sum[hold] = 4'(slot_rwd[2*hold]);
+        end
+      end
+    endcase
+  end
+
   // The slot-0 header keeps its own position when its group holds all the
   // owed slots. A held slot is placed at the group's last position once the
   // slots ahead of it there hold the rest of the owed slots, else it moves on
@@ -150,8 +182,8 @@ module repack_crossbar
       move_valid[hold] = held_valid[hold] | move_taken[hold];
       move_class[hold] = move_taken[hold] ? CLASS_RWD : held_class[hold];
       move_wait[hold]  = move_taken[hold] ? first_owed : held_wait[hold];
-      group_rwd[hold]  = count_ones(slot_rwd & member[hold]) & {4{~slot_cancel}};
-      front_rwd[hold]  = count_ones(slot_rwd & member[hold] & ~group_end) & {4{~slot_cancel}};
+      group_rwd[hold]  = group_sum[hold] & {4{~slot_cancel}};
+      front_rwd[hold]  = front_sum[hold] & {4{~slot_cancel}};
       in_place[hold]   = move_taken[hold] && (4'(move_wait[hold]) <= group_rwd[hold]);
       at_end[hold]     = held_valid[hold] && (4'(move_wait[hold]) <= front_rwd[hold]);
       settle[hold]     = in_place[hold] | at_end[hold];

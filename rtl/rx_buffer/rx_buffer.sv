@@ -239,6 +239,9 @@ module rx_buffer
   logic [2:0]    first_owed;
   logic          first_taken;
   logic [7:0]    slot_rwd;
+  logic [7:0]    rwd_pairs;
+  logic [3:0]    rwd_threes;
+  logic [5:0]    rwd_quads;
   logic [191:0]  bank_select;
   logic [23:0]   bank_arrival;
   logic [1023:0] slot_beat;
@@ -264,7 +267,10 @@ module rx_buffer
     .slot_cancel   (slot_cancel),
     .first_owed    (first_owed),
     .first_taken   (first_taken),
-    .slot_rwd      (slot_rwd)
+    .slot_rwd      (slot_rwd),
+    .rwd_pairs     (rwd_pairs),
+    .rwd_threes    (rwd_threes),
+    .rwd_quads     (rwd_quads)
   );
 
   repack_crossbar u_repack_crossbar (
@@ -280,6 +286,9 @@ module rx_buffer
     .first_owed     (first_owed),
     .first_taken    (first_taken),
     .slot_rwd       (slot_rwd),
+    .rwd_pairs      (rwd_pairs),
+    .rwd_threes     (rwd_threes),
+    .rwd_quads      (rwd_quads),
     .bank_select    (bank_select),
     .bank_arrival   (bank_arrival),
     .slot_beat      (slot_beat)

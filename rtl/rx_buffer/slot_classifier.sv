@@ -28,7 +28,10 @@ module slot_classifier
   output logic          slot_cancel,
   output logic [2:0]    first_owed,
   output logic          first_taken,
-  output logic [7:0]    slot_rwd
+  output logic [7:0]    slot_rwd,
+  output logic [7:0]    rwd_pairs,
+  output logic [3:0]    rwd_threes,
+  output logic [5:0]    rwd_quads
 );
 
   localparam int POSITIONS = BEAT_W / SLOT_W;
@@ -295,10 +298,15 @@ module slot_classifier
   end
 
   // RWD slots that the repack crossbar counts against the owed data, and
-  // the slot-0 header that it places behind them. They are formed here so
-  // that the crossbar's rank logic starts from flops.
+  // the slot-0 header that it places behind them. They are formed and
+  // partly summed here, so that the crossbar's rank logic starts from
+  // flops: sums over pairs, over the first three of each four positions and
+  // over each four.
   logic [POSITIONS-1:0] rwd_counted;
   logic                 header_taken;
+  logic [3:0][1:0]      pair_sum;
+  logic [1:0][1:0]      three_sum;
+  logic [1:0][2:0]      quad_sum;
 
   always_comb begin
     header_taken = class_valid[0] & (class_code[0] == CLASS_RWD) & (owed_ahead != '0);
@@ -306,6 +314,14 @@ module slot_classifier
       rwd_counted[position] = class_valid[position] & (class_code[position] == CLASS_RWD);
     end
     rwd_counted[0] = rwd_counted[0] & ~header_taken;
+
+    for (int pair = 0; pair < 4; pair++) begin
+      pair_sum[pair] = 2'(rwd_counted[2*pair]) + 2'(rwd_counted[2*pair+1]);
+    end
+    for (int quad = 0; quad < 2; quad++) begin
+      three_sum[quad] = pair_sum[2*quad] + 2'(rwd_counted[4*quad+2]);
+      quad_sum[quad]  = 3'(pair_sum[2*quad]) + 3'(pair_sum[2*quad+1]);
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -314,11 +330,17 @@ module slot_classifier
       first_owed  <= '0;
       first_taken <= 1'b0;
       slot_rwd    <= '0;
+      rwd_pairs   <= '0;
+      rwd_threes  <= '0;
+      rwd_quads   <= '0;
     end else begin
       slot_valid  <= class_valid;
       first_owed  <= owed_ahead;
       first_taken <= header_taken;
       slot_rwd    <= rwd_counted;
+      rwd_pairs   <= pair_sum;
+      rwd_threes  <= three_sum;
+      rwd_quads   <= quad_sum;
     end
   end
 
