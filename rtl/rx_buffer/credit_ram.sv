@@ -13,10 +13,6 @@ module credit_ram (
   output logic [127:0] read_data
 );
 
-  // The write mask follows the write enable instead of a tie. Its 64 pins
-  // then share one net in the macro's pin channel, where 64 tie cells
-  // would each bring a net of their own. A masked-off write is never made.
-
   // Low half
   fakeregfile_128x64 u_macro_low (
     .rclk      (read_clk),
@@ -26,7 +22,7 @@ module credit_ram (
     .raddr_in  (read_row),
     .waddr_in  (write_row),
     .wdata_in  (write_data[63:0]),
-    .wmask_in  ({64{write_enable}}),
+    .wmask_in  ({64{1'b1}}),
     .rdata_out (read_data[63:0])
   );
 
@@ -39,7 +35,7 @@ module credit_ram (
     .raddr_in  (read_row),
     .waddr_in  (write_row),
     .wdata_in  (write_data[127:64]),
-    .wmask_in  ({64{write_enable}}),
+    .wmask_in  ({64{1'b1}}),
     .rdata_out (read_data[127:64])
   );
 

@@ -12,9 +12,6 @@ module window_ram (
   output logic [63:0] read_data
 );
 
-  // The write mask follows the write enable instead of a tie. Its 64 pins
-  // then share one net in the macro's pin channel, where 64 tie cells
-  // would each bring a net of their own. A masked-off write is never made.
   fakeregfile_64x64 u_macro (
     .rclk      (clk),
     .wclk      (clk),
@@ -23,7 +20,7 @@ module window_ram (
     .raddr_in  (read_row),
     .waddr_in  (write_row),
     .wdata_in  (write_data),
-    .wmask_in  ({64{write_enable}}),
+    .wmask_in  ({64{1'b1}}),
     .rdata_out (read_data)
   );
 
