@@ -58,6 +58,13 @@ export MACRO_PLACEMENT_TCL = flow/rx_buffer/macros.tcl
 export MACRO_ROWS_HALO_X   = 1.5
 export MACRO_ROWS_HALO_Y   = 1.0
 export PDN_TCL             = flow/scripts/partition_pdn.tcl
+
+# One tie cell of each module drives all the write-mask pins of its macros.
+# Split into a tie cell per pin, 2,048 short nets each entered a pin channel
+# from the band and crowded it (run rx_buffer_place_6). On the write-enable
+# net instead, the masks' fanout was buffered into a chain of eight buffers
+# per macro, 413 ps late (run rx_buffer_place_7).
+export SKIP_REPAIR_TIE_FANOUT = 1
 export POST_PDN_TCL        = flow/scripts/check_grid.tcl
 
 export MIN_ROUTING_LAYER     = M2

@@ -17,10 +17,13 @@ set site_width 0.054
 set row_height 0.27
 
 # Keep-out around every macro, which the rows' halo enforces, and the
-# channels between them
+# channels between them. Both macros of a pair face one pin channel, which
+# every one of their 290 nets enters, so the channel takes the width that
+# the pairs' backs can spare, and the strips at the rows' ends gain the
+# rest.
 set halo 1.0
-set pin_channel 3.0
-set back_gap 2.0
+set pin_channel 4.0
+set back_gap 0.5
 
 proc snap {value origin step} {
   return [expr {$origin + round(($value - $origin) / $step) * $step}]
@@ -79,3 +82,30 @@ proc place_macro_row {master_name edge flush} {
 
 place_macro_row fakeregfile_64x64 north east
 place_macro_row fakeregfile_128x64 south west
+
+# Keep cells out of the west strip beside the window row. The merged beat's
+# input register otherwise stands there beside its pins, and its 1,024
+# outputs run east over the row on M6 to the window macros and the
+# classifier. Blocked, the strip carries the pins' wires south into the
+# band, and the register stands below the row. A column along the west edge
+# stays open for the port buffers of the pins beside the row, which cannot
+# legalize 30 um away, and the blockage stops 1 um short of the rows' end,
+# where each strip row takes its endcap.
+set port_column 3.24
+set endcap_column 1.0
+set window_west $core_east
+set window_south $core_north
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeregfile_64x64"} {
+    set box [$inst getBBox]
+    set window_west [expr {min($window_west, [ord::dbu_to_microns [$box xMin]])}]
+    set window_south [expr {min($window_south, [ord::dbu_to_microns [$box yMin]])}]
+  }
+}
+set strip_east [expr {$window_west - $::env(MACRO_ROWS_HALO_X) - $endcap_column}]
+set strip_south [expr {$window_south - $halo}]
+set strip_west [expr {$core_west + $port_column}]
+odb::dbBlockage_create $block [ord::microns_to_dbu $strip_west] [ord::microns_to_dbu $strip_south] \
+  [ord::microns_to_dbu $strip_east] [ord::microns_to_dbu $core_north]
+utl::info FLW 754 [format "macro rows: placement blockage over the west strip, x %.2f to %.2f, y %.2f to %.2f" \
+  $strip_west $strip_east $strip_south $core_north]
