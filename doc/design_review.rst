@@ -348,10 +348,24 @@ causes a NAK
 outline 999.0 x 199.8 um, bands   27bc213     sections 14.1, 14.2, 14.6 and 16,
 37.8 and 68.85 um, one grid                   fix of AR-2 and AR-6
 stack in three, 12 top chains
+credit banks keep waiting slots   d87e975     section 10.2, in place of the history
+in two slot registers of their                of three beats
+own
+RWD flags of each position and    d87e975,    section 10.6
+their partial sums registered in  c8fb48e
+the classifier
+grant copy for each queue's       d87e975     section 11
+availability mux
+pin channels 4.0 um, pair backs   fbfed1e     section 14.5
+0.5 um, west strip blocked
+beside the window row, one tie
+cell per module for the write
+masks
 ================================  ==========  ========================================
 
-The twelve bench runs pass on the RTL at commit b38eb65, which includes every
-RTL change above. The flush as now built has not been model-checked (specification,
+The twelve bench runs pass on the RTL at commit d87e975, which includes every
+RTL change above, with the figures they give at 7b60383 (x16 2.00, x8 3.99,
+x4 8.05 cycles per flit). The flush as now built has not been model-checked (specification,
 section 12.2).
 
 6 Cases found while integrating

@@ -380,14 +380,16 @@ next 8/L slots of one queue in distinct banks.
 Slots of different classes in one beat can want the same bank, so a bank may
 have to delay a slot. Each bank writes at most one slot per link cycle, the
 oldest first, and among slots of one age REQ before RWD before RSP. A slot that
-finds its bank free is written in the cycle in which its bank select leaves
-the repack crossbar's register. A slot that has to wait is kept only as its
-position in a slot history that holds the current beat and the two before it,
-so a bank holds no slot data of its own. The slot that a bank will write in the
-next cycle is chosen one cycle ahead. Order within a queue is kept, and the
-order between queues is free.
+finds its bank free is written in the cycle in which its bank select and the
+beat leave the repack crossbar's register. A slot that has to wait is copied
+from that beat register into one of the bank's two slot registers. The pending
+slot is the one the bank writes in the next cycle, chosen one cycle ahead, and
+the spare slot becomes the pending slot in the cycle after. Only the current
+beat therefore runs to all eight banks, and each bank picks each of its slots
+from its eight positions. Order within a queue is kept, and the order between
+queues is free.
 
-The history is deep enough because no slot waits more than two cycles, which
+Two slot registers are enough because no slot waits more than two cycles, which
 is derived as follows. Let B = 8/L be the number of banks a link owns. The link
 delivers at most B slots per cycle, one beat of at most eight slots at x16 and
 B slot positions of a release at x8 and x4, and each queue deals its slots to
@@ -409,8 +411,10 @@ x8       4       at most W + 2            2                   2
 x4       2       at most W + 1            1                   1
 =======  ======  =======================  ==================  ============
 
-The banks never stall the window or the merge. Each bank carries an assertion
-that fails if a slot would be left waiting for a third cycle.
+The banks never stall the window or the merge. With at most two slots waiting,
+the pending and spare slots hold them all. Each bank carries an assertion that
+fails if a second slot would be left over for the spare slot, which is the
+case of a slot waiting for a third cycle.
 
 10.3 Read side and crossbar credits
 -----------------------------------
@@ -477,7 +481,13 @@ only the part of a cache block that a request needs is activated.
 
 The repack crossbar gives each slot its rank in its queue for the cycle, and
 the rank picks the bank (section 10.1). The classifier passes it the owed
-count k found at a RWD header in slot 0 (three flops). The header then takes
+count k found at a RWD header in slot 0 (three flops), a flag that the header
+is to be placed behind them, a flag for each position that holds a RWD slot
+other than that header, and the sums of those flags over each pair of
+positions, over the first three of each four and over each four (27 flops).
+The crossbar forms the count of each group from these sums and compares it
+with k. It clears the counts, not the flags, when beat 0 of a bypass is
+cancelled, so that its rank logic starts from flops. The header then takes
 rank k, directly behind the k owed slots, which each move one rank ahead, and
 the other slots keep their ranks. At x16 the owed slots lie in beat 0 with the
 header, so this is a change of ranks within one cycle and nothing is held.
@@ -500,10 +510,10 @@ of 128 bits with their class, owed count and valid flag. A held slot goes to
 the register of the group that its link reads in the next cycle (register j
 serves positions 2j and 2j+1 at x4, and positions 2j to 2j+3 at x8). This
 costs 512 data flops with four clock gates, 24 control flops, a choice of the
-slot history entry at the last position of each group (positions 1, 3, 5 and
-7) between the slot and its group's register, and a choice of each register's
-input among at most three sources. The credit banks and the read side are
-unchanged.
+beat register's entry at the last position of each group (positions 1, 3, 5
+and 7) between the slot and its group's register, and a choice of each
+register's input among at most three sources. The credit banks and the read
+side are unchanged.
 
 The link still delivers at most B slots in a cycle, one per position of its
 group, and every queue deals consecutive ranks to its banks in turn, so the
@@ -967,33 +977,42 @@ its north edge and the 16 credit macros (8.36 x 33.6 um each) in one row along
 its south edge. Each macro has a keep-out of 1.5 um at its sides and 1 um
 above and below, so no rows stand in the pin channels, whose short rails
 would meet no supply strap. Within a pair the first macro is mirrored (MY) and
-the second is not (R0), so the pins of both face a shared 3.0 um pin channel,
-and pairs stand 2.0 um apart. A row is 16 x 8.36 + 8 x 3.0 + 7 x 2.0 =
-171.76 um long. All signal pins are on M4 at the macro's side, and the macros
-block only M1 to M4, so the nets of a pair (about 290 with the write masks
-tied) leave on M3 in the channel and on M5 over the pair. At pitches of 36 nm
-on M3 and 48 nm on M5, a pair offers 3.0 x 27.8 + 19.72 x 20.8 = 493 vertical
-tracks, so its nets take 59% of them.
+the second is not (R0), so the pins of both face a shared 4.0 um pin channel,
+and pairs stand 0.5 um apart. A row is 16 x 8.36 + 8 x 4.0 + 7 x 0.5 =
+169.26 um long. All signal pins are on M4 at the macro's side, and the macros
+block only M1 to M4, so the nets of a pair (about 290) reach their pins on M3
+in the channel and on M5 over the pair with a short M6 step. The 64
+write-mask pins of each macro are on its write-enable net rather than on 64
+tie cells, each of which would bring a net of its own into the channel. At
+pitches of 36 nm on M3 and 48 nm on M5, a pair offers
+4.0 x 27.8 + 20.72 x 20.8 = 542 vertical tracks, so its nets take 54% of them.
+The channel alone offers 4.0 x (27.8 + 20.8) = 194, which is why the pairs'
+backs are only 0.5 um apart.
 
 The window row stands 1 um from the east end of the core and the credit row
 1 um from the west end. Each row therefore leaves a strip of
-190.08 - 171.76 - 1.0 = 17.32 um between its last macro and the core's other
-end (17.27 um beside the window row, which keeps one site of margin for
-snapping). The strips hold only standard cells, in rows 15.8 um long. The
-west strip carries the link-side pins that lie beside the window row south
-into the band, and the east strip does the same for the crossbar pins beside
-the credit row. A strip offers 17.3 x (27.8 + 20.8) = 840 vertical tracks on
-M3 and M5.
+190.08 - 169.26 - 1.0 = 19.82 um between its last macro and the core's other
+end (19.77 um beside the window row, which keeps one site of margin for
+snapping). The west strip carries the link-side pins that lie beside the
+window row south into the band, and the east strip does the same for the
+crossbar pins beside the credit row. A strip offers 19.8 x (27.8 + 20.8) = 962
+vertical tracks on M3 and M5. Beside the window row the west strip is a
+placement blockage, except for a 3.24 um column along the west edge for the
+port buffers and a 1.0 um column for the rows' endcaps. Without it, the
+merged beat's input register stands there beside its pins, and its 1,024
+outputs run east over the window row, where only M5 and M6 are free. The east
+strip holds standard cells in rows 18.3 um long.
 
 The rows leave a band of about 84.5 um between their keep-outs for the
 classifier, repack crossbar, bank write logic, read side and register block,
 so no net crosses a macro. With their keep-outs the rows take
-(171.76 + 2 x 1.5) x (30.0 + 35.6) = 11,464 um2, and the remaining 17,122 um2
-of core hold about 8,900 um2 of cells at 52%. The synthesis of section 14.8
-with its flops swapped to scan flops gives 8,250 + 10,615 x 0.073 = 9,025 um2,
-or 52.7%. Runs rx_buffer_place_2 to rx_buffer_place_4 placed the receive
-buffer at 52.8% to 53.3% of the free core by the floorplan check, with
-placement's buffers and resizing included.
+(169.26 + 2 x 1.5) x (30.0 + 35.6) = 11,301 um2, and the remaining 17,285 um2
+of core hold about 8,990 um2 of cells at 52%. The synthesis of section 14.8
+with its flops swapped to scan flops gives 8,703 + 10,878 x 0.073 = 9,497 um2,
+or 54.9%, so the receive buffer starts above the specification's 52%. Runs
+rx_buffer_place_2 to rx_buffer_place_4 placed an earlier RTL at 52.8% to
+53.3% of the free core by the floorplan check, with placement's buffers and
+resizing included.
 
 The merged beat, the tags, releases, status events, configuration and credit
 release (1,166 pins) enter the west edge over the 55 um below its top, with
@@ -1002,7 +1021,7 @@ M6 (512). There they meet the top's north band, which faces the upper 59.4 um
 of the west edge. The window row's keep-out covers the upper 30.2 um of that
 span, so about 640 of these nets enter beside the row and the other 525 enter
 the band directly. The nets beside the row leave through the west strip,
-where they take 76% of its vertical tracks, or eastward on M6 over the row
+where they take 67% of its vertical tracks, or eastward on M6 over the row
 (437 tracks in 28 um). The link clock and reset enter just below the beat. The
 crossbar slot data leave the lower 65% of the east edge on M4 and M6, about
 370 of them beside the credit row and through the east strip, and the
@@ -1105,15 +1124,17 @@ the top at 9a8042b with its partitions as black boxes. Area is standard cells
 only. The engine and the receive buffer exceed their estimates, and the
 receive buffer's count without buffers is 1.64 times its ceiling, above the 1.5
 times that the size check allows. The engine's beat hold was expected to take
-it over its estimate. The largest cost in the receive buffer is the write-data
-choice of each bank, 128 bits from any of 24 slot positions of the history
-(section 10.2), which the slot-to-bank mapping forces. The receive buffer's
-RTL has changed since that run (the window's read-data register and part of
-the credit release were removed, and its resets and static fields gained a
-register stage). At commit 9ea8a7c it synthesizes to 62,673 cells, of which
-4,957 are buffers, with 10,615 flops and 8,250 um2 of standard cells (run
-rx_buffer_place_4). Its 57,716 cells without buffers are 1.60 times the
-ceiling, still above the 1.5 times that the size check allows.
+it over its estimate. In that run the largest cost in the receive buffer was
+the write-data choice of each bank, 128 bits from any of 24 slot positions of
+a history of three beats, which the slot-to-bank mapping forces. The receive
+buffer's RTL has changed since that run (the window's read-data register and
+part of the credit release were removed, its resets and static fields gained
+a register stage, the AR-8 fix added the held slots of section 10.6, and the
+banks now keep waiting slots in registers of their own, section 10.2). At
+commit 320d93a it synthesizes to 66,268 cells, of which 5,534 are buffers,
+with 10,878 flops and 8,703 um2 of standard cells (run rx_buffer_place_8).
+Its 60,734 cells without buffers are 1.69 times the ceiling, still above the
+1.5 times that the size check allows.
 
 15 Partition port budgets
 =========================
