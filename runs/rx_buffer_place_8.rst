@@ -24,9 +24,15 @@ Detailed placement failed on three wire buffers, as in rx_buffer_place_7:
 The stage was run again from the resized database with the flow's own
 makefile and DETAIL_PLACEMENT_ARGS = -max_displacement {500 300} on the
 command line, which legalized all cells. The committed settings do not hold
-this, so make place-rx_buffer still stops there. The placed checks passed
-with rx_buffer.sdc and rx_buffer.func.sdc, and the early sign-off run passed
-its placement check.
+this, so make place-rx_buffer still stops there. The placed checks passed in
+all three modes, and the early sign-off run on this database passed its
+placement, exceptions, constrained and sdc checks. The floorplan check
+found a utilization of 0.554, 12 link-clock chains of 667 to 668 flops and
+4 fabric-clock chains of 693 to 694, and failed on one point:
+
+.. code-block:: text
+
+   FAIL: chain 1 ends on synchronizer stage u_rx_control/u_credit_release/u_read_count_sync/stage1\[5\]$_SDFF_PN0_
 
 2. Timing
 =========
