@@ -23,8 +23,9 @@ Detailed placement failed on three wire buffers, as in rx_buffer_place_7:
 
 The stage was run again from the resized database with the flow's own
 makefile and DETAIL_PLACEMENT_ARGS = -max_displacement {500 300} on the
-command line, which legalized all cells. The committed settings do not hold
-this, so make place-rx_buffer still stops there. The placed checks passed in
+command line, which legalized all cells. The setting was then added to the
+receive buffer's flow settings, so make place-rx_buffer holds it from the
+next run, which restarts at synthesis (not yet run). The placed checks passed in
 all three modes, and the early sign-off run on this database passed its
 placement, exceptions, constrained and sdc checks. The floorplan check
 found a utilization of 0.554, 12 link-clock chains of 667 to 668 flops and

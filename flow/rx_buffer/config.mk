@@ -77,6 +77,10 @@ export MAX_ROUTING_LAYER     = M6
 
 export PLACE_DENSITY         = 0.60
 export POST_GLOBAL_PLACE_TCL = flow/rx_buffer/post_place.tcl
+
+# Three long-wire buffers beside the window row find no site within the
+# default displacement (DPL-0036, run rx_buffer_place_8)
+export DETAIL_PLACEMENT_ARGS = -max_displacement {500 300}
 export POST_DETAIL_PLACE_TCL = flow/scripts/supplies.tcl
 
 # ----------------------------------------------------------------------------
