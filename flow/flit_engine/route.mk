@@ -18,7 +18,8 @@ export HOLD_SLACK_MARGIN = 8
 # Routing
 # ----------------------------------------------------------------------------
 
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 10 -verbose
+export PRE_GLOBAL_ROUTE_TCL = flow/flit_engine/global_route.tcl
+export GLOBAL_ROUTE_ARGS    = -congestion_iterations 60 -congestion_report_iter_step 10 -verbose
 
 # ----------------------------------------------------------------------------
 # Views

@@ -23,13 +23,17 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 
+# Chains in clock-leaf order, ahead of hold repair
+source flow/scripts/scan_restitch.tcl
+estimate_parasitics -placement
+
 # Slew and capacitance first, because placement left a few fan-out nets over
 repair_design_helper
 
 # Delay cells for hold
 # The platform bars every *xp* cell, which takes the HB delay cells too.
-# With buffers alone, the engine's scan paths needed more than the
-# resizer's limit of 10,000.
+# They are freed here, where a delay cell serves a hold repair better
+# than a chain of buffers.
 unset_dont_use [get_lib_cells HB*]
 repair_timing_helper
 set_dont_use [get_lib_cells HB*]

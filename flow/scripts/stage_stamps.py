@@ -41,7 +41,7 @@ SHARED = {
     "floorplan": ["flow/scripts/pins.tcl", "flow/scripts/scan_swap.tcl", "flow/scripts/partition_pdn.tcl",
                   "flow/scripts/check_grid.tcl"],
     "place": ["flow/scripts/scan_stitch.tcl", "flow/scripts/supplies.tcl", "flow/scripts/clock_root.tcl"],
-    "cts": ["flow/scripts/clock_tree.tcl", "flow/scripts/post_cts.tcl"],
+    "cts": ["flow/scripts/clock_tree.tcl", "flow/scripts/post_cts.tcl", "flow/scripts/scan_restitch.tcl"],
     "grt": [],
     "route": [],
     "views": ["flow/scripts/write_views.tcl"],
@@ -51,7 +51,7 @@ OWN = {
     "floorplan": ["pins.tcl", "macros.tcl", "pdn.tcl", "post_pdn.tcl"],
     "place": ["post_place.tcl", "spares.tcl"],
     "cts": ["route.mk"],
-    "grt": [],
+    "grt": ["global_route.tcl"],
     "route": [],
     "views": [],
 }

@@ -1,0 +1,14 @@
+# ============================================================================
+# global_route.tcl : flit engine layer adjustments for global routing
+# ============================================================================
+
+# The platform derates M2 to M6 by 25% alike. The first route then left M2
+# at 71% and M3 at 61% of their capacity against 28% on M5, and detailed
+# routing spent its time on end-of-line and short violations on M2 and M3,
+# where every cell pin is reached. M2 and M3 are held back for pin access,
+# and M5 and M6 are offered more.
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4 0.25
+set_global_routing_layer_adjustment M5 0.15
+set_global_routing_layer_adjustment M6 0.15
