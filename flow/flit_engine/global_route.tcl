@@ -6,9 +6,14 @@
 # at 71% and M3 at 61% of their capacity against 28% on M5, and detailed
 # routing spent its time on end-of-line and short violations on M2 and M3,
 # where every cell pin is reached. M2 and M3 are held back for pin access,
-# and M5 and M6 are offered more.
-set_global_routing_layer_adjustment M2 0.50
-set_global_routing_layer_adjustment M3 0.35
-set_global_routing_layer_adjustment M4 0.25
-set_global_routing_layer_adjustment M5 0.15
-set_global_routing_layer_adjustment M6 0.15
+# and M4 to M6 are offered more.
+#
+# At 0.50 on M2 the router kept one track of overflow in ten tiles beside
+# the CRC trees after 28 iterations, because it had less horizontal room
+# than the stock setting. The values below keep the horizontal total above
+# the stock one.
+set_global_routing_layer_adjustment M2 0.40
+set_global_routing_layer_adjustment M3 0.30
+set_global_routing_layer_adjustment M4 0.20
+set_global_routing_layer_adjustment M5 0.10
+set_global_routing_layer_adjustment M6 0.10
