@@ -1066,9 +1066,20 @@ The tree is built of BUFx12 (LVT) buffers on M4 to M6 and is planned with
 the wire resistance of M5. The builder gives each gated net a tree of its
 own and balances their latencies at the root. Hold is repaired after the
 tree with an 8 ps margin, which covers the 4 to 6 ps by which flat timing
-reads hold worse than the engine alone. Most hold repairs are on scan
-inputs, where one flop feeds the next of its chain directly, so the HB
-delay cells are freed for that repair.
+reads hold worse than the engine alone. The HB delay cells are freed for
+that repair only.
+
+A shift path runs from one flop's QN straight to the next flop's SI, and
+its fast-corner delay (about 30 ps) leaves little above the SI hold time,
+the hold uncertainty and the margin. Chains stitched by placement alone
+hop between leaves of different gated trees at almost every flop, so the
+capturing flop is often clocked later than the launching one. Once the tree
+is built, every chain is therefore stitched again from its own domain's
+flops, with its ports and length unchanged. The flops are dealt to the
+chains by tree and location, neighbours in a chain share a leaf buffer,
+and the chain steps from the leaf with the latest clock arrival to the
+earliest. The flops nearest the scan_in and scan_out pins start and end
+each chain. No chain ends on a synchronizer's first stage.
 
 The run flit_engine_route_1 (commit ca1212f) measured the tree at the
 engine's 8,740 registers after timing repair, with placement parasitics,
