@@ -1,0 +1,136 @@
+==========================================
+flit_engine routing 2
+==========================================
+
+1. Run
+======
+
+The run took the placed database of flit_engine_place_2 (commit ffd4d86,
+whose stage stamps still matched the sources) through the clock tree,
+global and detailed routing, fill and GDS, 6 threads, on a shared machine.
+The clock tree ran with the flow of commit d669fb2 and global routing with
+that of efe0e72. ``make cts-flit_engine``, ``grt-flit_engine`` and
+``route-flit_engine`` were run one after the other, so that global routing
+could be judged before detailed routing started.
+
+The stage times are listed below.
+
+===================================  ==========  ===========================
+Stage                                Time (min)  Note
+===================================  ==========  ===========================
+Clock tree, restitch and repair      6
+Global route, attempt 1              50          stopped, overflow stayed
+Global route, attempt 2              26          pin access 11 min
+Detailed route, attempt 1            26          killed by the kernel's
+                                                 out-of-memory handler
+===================================  ==========  ===========================
+
+2. Hold on the scan chains
+==========================
+
+In flit_engine_route_1 hold repair after the tree inserted 5,147 delay
+cells, and every one of them drove the SI pin of a scan flop. A timing
+report of that database at FF (placement parasitics) shows the cause on
+one chain hop:
+
+.. code-block:: text
+
+   Startpoint: beat_data[1019]$_DFF_P_
+   Endpoint: beat_data[1002]$_DFF_P_
+     22   13.3   13.5   33.8  176.7 ^ clkbuf_leaf_12_input_clk/Y (BUFx12_ASAP7_75t_L)
+                14.1    1.5  178.1 ^ beat_data[1019]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+      2    1.2   13.7   29.1  207.2 v beat_data[1019]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+      1    0.7   14.5   43.8  251.0 v hold17159/Y (HB4xp67_ASAP7_75t_R)
+     19   19.8   17.6   40.7  206.1 ^ clkbuf_leaf_14_input_clk/Y (BUFx12_ASAP7_75t_L)
+                19.0    2.8  208.9 ^ beat_data[1002]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+                        8.0  216.9   clock uncertainty
+                      -22.5  194.4   clock reconvergence pessimism
+                        6.6  200.9   library hold time
+                              50.2   slack (MET)
+
+The two flops are neighbours in the chain but hang on different leaf
+buffers, and the capturing leaf is 8.3 ps later once the common path is
+credited. Without the delay cell, QN would reach SI at 207.2 ps against a
+required time of 200.9 ps (8.3 ps of skew, 8 ps of uncertainty and 6.6 ps
+of SI hold time), which is 1.7 ps short of the 8 ps margin, so the hop
+took a 44 ps delay cell. Chains stitched by location run
+north to south through strips in which the flops of eleven gated trees
+mix, so almost every hop crosses leaves.
+
+The post-tree hook now stitches the chains again before any repair. Each
+chain is traced from its scan_in port, and the flops of all chains of a
+clock domain are dealt again by tree and location, with the chains'
+lengths and ports kept. Inside a chain, the flops of one leaf follow each
+other, and the leaves go from the latest clock arrival at FF to the
+earliest, so that no hop captures on a later leaf. The flops nearest the
+scan pins start and end each chain.
+
+.. code-block:: text
+
+   [INFO FLW-0795] scan restitch: link_clk, 8736 flops of 16 chains on 700 clock leaves
+   [INFO FLW-0796] scan restitch: 699 hops between leaves, 0 of them into a later leaf
+   [INFO RSZ-0046] Found 35 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 35 hold buffers.
+
+The cost is scan wire. The driver-to-SI distance summed over all chain
+hops rose from 23.9 mm (chains as stitched at placement) to 59.0 mm, since
+leaves in latency order lie apart. A trial on the tree's database that
+dealt the chains by strips and ordered each strip by tree gave 49.3 mm but
+130 hold cells, and was not taken. The table compares the two routes.
+
+=================================  ===================  ===================
+Figure                             flit_engine_route_1  flit_engine_route_2
+=================================  ===================  ===================
+Hold cells after the tree          5,147                35
+Hold cells at global route         241                  7
+Setup WNS after the tree (ps)      +2.8                 +4.4
+Design area at global route (um2)  9,011 (58%)          8,491 (55%)
+Nets routed globally               56,115               51,092
+Global wirelength (um)             735,991              756,473
+=================================  ===================  ===================
+
+The flush of all 16 chains passed on the tree's database
+(``make scan-shift-flit_engine SCAN_STAGE=4_cts``):
+
+.. code-block:: text
+
+   SCAN_SHIFT PASS: flit_engine, 16 chains of 546 to 546 flops, 8736 scan flops, each pattern seen for 128 or more cycles
+
+3. Global route
+===============
+
+The first route had left M2 at 71% and M3 at 61% of their derated capacity
+and M5 at 28%, and its detailed route failed mostly on M2 and M3. The
+layer adjustments were therefore raised on M2 and M3, which hold every cell
+pin, and lowered on M4 to M6. At 0.50 on M2 and 0.35 on M3, the router
+left ten tiles with one track of overflow beside the CRC trees after 20
+iterations, all horizontal, and still ten after 28. It was stopped there,
+because the horizontal capacity had dropped below the stock setting. The
+second attempt used 0.40, 0.30, 0.20, 0.10 and 0.10 on M2 to M6, which
+keeps the horizontal total above the stock one, and reached zero overflow
+after 9 iterations:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              291781        212342           72.77%             0 /  0 /  0
+   M3              507421        302384           59.59%             0 /  0 /  0
+   M4              428250        288732           67.42%             0 /  0 /  0
+   M5              457729        148327           32.40%             0 /  0 /  0
+   M6              336044        169902           50.56%             0 /  0 /  0
+   Total          2021225       1121687           55.50%             0 /  0 /  0
+
+M2 carries 20% less demand than in the first route (212,342 against
+266,199) and M3 10% less, while M4 to M6 take the rest. Repair at global
+route resized 12 cells and added 7 hold cells:
+
+.. code-block:: text
+
+   [INFO RSZ-0094] Found 53 endpoints with setup violations.
+          0* |  ... |  -76.565 |     -159.7 |    -1703.4 |     53 | u_crc_residual/crc_carried\[39\]$_DFFE_PP_/D
+       final |  ... |    0.481 |        0.0 |        0.0 |      0 | u_crc_residual/crc_carried\[56\]$_DFFE_PP_/D
+   [INFO RSZ-0032] Inserted 7 hold buffers.
+   [INFO ANT-0002] Found 0 net violations.
+
+With zero overflow, setup met by 0.5 ps and hold at its margin, the run
+went on to detailed routing.
