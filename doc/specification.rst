@@ -1081,7 +1081,7 @@ and the chain steps from the leaf with the latest clock arrival to the
 earliest. The flops nearest the scan_in and scan_out pins start and end
 each chain. No chain ends on a synchronizer's first stage.
 
-The run flit_engine_route_1 (commit ca1212f) measured the tree at the
+The run flit_engine_route_2 (commit d669fb2) measured the tree at the
 engine's 8,740 registers after timing repair, with placement parasitics,
 as listed below. These are estimates before routing.
 
@@ -1089,8 +1089,8 @@ as listed below. These are estimates before routing.
 Corner  Skew (ps)       Mean insertion
                         delay (ps)
 ======  ==============  ==============
-SS      53              321
-FF      47              195
+SS      61              320
+FF      52              193
 ======  ==============  ==============
 
 14.8 Cells per level

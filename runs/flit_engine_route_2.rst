@@ -23,6 +23,8 @@ Global route, attempt 1              50          stopped, overflow stayed
 Global route, attempt 2              26          pin access 11 min
 Detailed route, attempt 1            26          killed by the kernel's
                                                  out-of-memory handler
+Detailed route, attempt 2            see 4       pin access 10 min,
+                                                 iteration 0 45 min
 ===================================  ==========  ===========================
 
 2. Hold on the scan chains
@@ -134,3 +136,60 @@ route resized 12 cells and added 7 hold cells:
 
 With zero overflow, setup met by 0.5 ps and hold at its margin, the run
 went on to detailed routing.
+
+The picture below is the congestion map of the global-routed database,
+routed again with the same layer adjustments (``make image-flit_engine``
+with ``IMAGE_STAGE=5_1_grt``). Usage is high over the southern two thirds,
+where the beat-hold slots and the CRC and syndrome trees sit, and the
+west and east ends of the core are nearly empty.
+
+.. image:: images/flit_engine_route_2_congestion.png
+
+4. Detailed route
+=================
+
+The first attempt was killed by the kernel 26 minutes in, as the router
+began its first iteration, while other jobs on the machine used most of
+its 47 GB:
+
+.. code-block:: text
+
+   Command terminated by signal 9
+   Elapsed time: 25:56.21[h:]min:sec. CPU time: user 4668.26 sys 37.02 (302%). Peak memory: 6063048KB.
+
+The second attempt ran the flow's 64 iterations. Its first iteration took
+45 minutes at a peak of 18.9 GB and left 20,609 violations, against 21,312
+in flit_engine_route_1:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 20609.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+   CutSpcTbl            0      0      0      0    282      0    148      0    132      0
+   EOL                  0    819      0    232      0    230      0     17      0      2
+   Metal Spacing       21    423      0   1133      0    540      0     49      0     47
+   Recheck             28   3226      0   2368      0    700      0    172      0     28
+   Short                0   1725     81    420      9    709     11     93     15    249
+   eolKeepOut           0   4737      0    772      0   1095      0     84      0     12
+   [INFO DRT-0267] cpu time = 04:01:45, elapsed time = 00:45:01, memory = 17367.50 (MB), peak = 18868.02 (MB)
+
+The table compares the first iteration of both routes.
+
+=======================  ===================  ===================
+Violations, iteration 0  flit_engine_route_1  flit_engine_route_2
+=======================  ===================  ===================
+M2                       12,503               10,930
+M3                       5,385                4,925
+All layers               21,312               20,609
+=======================  ===================  ===================
+
+Removing 5,300 hold cells and a fifth of the M2 demand of global routing
+took only 13% off the M2 violations, most of them end-of-line keep-outs
+and shorts where the router reaches cell pins. The hold cells were
+therefore not the main cause. The congestion map points to the cell
+density in the south of the engine: the placer packed the cells to its
+density target of 0.60 there and left the ends of the core nearly empty,
+so the M2 tracks over the XOR trees serve more pins than the router can
+reach cleanly. Spreading the cells over the whole core (a placement
+density near the 55% utilization, or padding on the trees' cells) is the
+next change, and it restarts the flow at placement.

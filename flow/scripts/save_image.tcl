@@ -11,6 +11,9 @@ load_design $stage.odb $stage.sdc
 
 if {[info exists ::env(IMAGE_CONGESTION)]} {
   source $::env(FASTROUTE_TCL)
+  if {[info exists ::env(PRE_GLOBAL_ROUTE_TCL)]} {
+    source $::env(PRE_GLOBAL_ROUTE_TCL)
+  }
   global_route -allow_congestion -verbose -congestion_report_file $::env(REPORTS_DIR)/image_congestion.rpt
 }
 
