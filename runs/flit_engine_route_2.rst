@@ -138,8 +138,8 @@ With zero overflow, setup met by 0.5 ps and hold at its margin, the run
 went on to detailed routing.
 
 The picture below is the congestion map of the global-routed database,
-routed again with the same layer adjustments (``make image-flit_engine``
-with ``IMAGE_STAGE=5_1_grt``). Usage is high over the southern two thirds,
+routed again with the same layer adjustments by the picture target's
+script with ``IMAGE_STAGE=5_1_grt``. Usage is high over the southern two thirds,
 where the beat-hold slots and the CRC and syndrome trees sit, and the
 west and east ends of the core are nearly empty.
 
@@ -193,3 +193,60 @@ so the M2 tracks over the XOR trees serve more pins than the router can
 reach cleanly. Spreading the cells over the whole core (a placement
 density near the 55% utilization, or padding on the trees' cells) is the
 next change, and it restarts the flow at placement.
+
+5. Checks on the global-routed database
+=======================================
+
+An early sign-off run on the global-routed database
+(``signoff run signoff/flit_engine.toml --early`` on ``5_1_grt.odb``)
+judged the constraints in both modes and the taps:
+
+.. code-block:: text
+
+   PASS  placement    2 of 2 items passed, 15 s
+   PASS  exceptions   3 of 3 items passed, 295 s
+   PASS  constrained  19 of 19 items passed, 296 s
+   PASS  sdc          20 of 20 items passed, 300 s
+   figures: timed_endpoints=37206 exceptions=2 excepted_endpoints=0
+
+The checks on the RTL and the synthesized netlist passed in two partial
+runs. The lock check found no locked copy beside this working tree and
+was not applicable.
+
+.. code-block:: text
+
+   PASS  coverage     3 of 3 items passed, 915 s
+   PASS  mutants      2 of 2 items passed, 1214 s
+   PASS  size         2 of 2 items passed, 24 s
+   PASS  design       14 of 14 items passed, 83 s
+
+The mutant check passed with three survivors, in the header decode's
+credit field, the tracker's release block and the tracker's entry-free
+term, which need stronger tests.
+
+The restitch was seen to fail on a bad input, a copy of the tree's
+database with every scan_in port cut from its net:
+
+.. code-block:: text
+
+   [ERROR FLW-0794] scan restitch: no chain from a scan_in port was found
+
+The skew script on the tree's database (placement parasitics) gave the
+figures below.
+
+======  ==============  ===============  ==============  ===========
+Corner  Min (ps)        Mean (ps)        Max (ps)        Skew (ps)
+======  ==============  ===============  ==============  ===========
+slow    296.6           319.5            357.1           60.5
+fast    174.5           193.3            226.9           52.4
+======  ==============  ===============  ==============  ===========
+
+6. Not done
+===========
+
+The detailed route had not ended when this record was written, so the
+engine has no routed database, GDS, views or extracted timing from this
+run. The views script, the whole sign-off run in both modes, the skew
+script on extracted parasitics, the own targets on the routed database and
+the flush of the chains on it have not been run, and no pending row was
+added for them.
