@@ -173,14 +173,26 @@ in flit_engine_route_1:
    eolKeepOut           0   4737      0    772      0   1095      0     84      0     12
    [INFO DRT-0267] cpu time = 04:01:45, elapsed time = 00:45:01, memory = 17367.50 (MB), peak = 18868.02 (MB)
 
-The table compares the first iteration of both routes.
+The second iteration took 58 minutes and left 3,746 violations, against
+4,114 after the same two iterations of flit_engine_route_1:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 3746.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+   Metal Spacing        8     49      0    572      0     98      0      5      0      2
+   Short                0    141      7     92      0    116      0      8      0      2
+   eolKeepOut           0    942      0    217      0    293      0     18      0      3
+
+The table compares the first two iterations of both routes.
 
 =======================  ===================  ===================
-Violations, iteration 0  flit_engine_route_1  flit_engine_route_2
+Violations               flit_engine_route_1  flit_engine_route_2
 =======================  ===================  ===================
-M2                       12,503               10,930
-M3                       5,385                4,925
-All layers               21,312               20,609
+Iteration 0, M2          12,503               10,930
+Iteration 0, M3          5,385                4,925
+Iteration 0, all layers  21,312               20,609
+Iteration 1, all layers  4,114                3,746
 =======================  ===================  ===================
 
 Removing 5,300 hold cells and a fifth of the M2 demand of global routing
