@@ -1381,8 +1381,10 @@ and they are dealt to the eleven chains in turn along it. Every chain
 therefore starts at the west end of the north band beside its scan_in port
 and ends at the west end of the south band beside its scan_out port, and
 consecutive flops of a chain lie a few um apart. No chain ends on a
-synchronizer's first stage. The SDFH QN output inverts the chain wherever it
-is used. The scan ports are declared in the RTL at all levels, with outputs
+synchronizer's first stage. This order holds at placement; once the clock
+tree is built, the chains of every level are stitched again by clock leaf as
+section 14.7 describes, with the same ports and lengths. The SDFH QN output
+inverts the chain wherever it is used. The scan ports are declared in the RTL at all levels, with outputs
 tied low until the flow stitches the chains. scan_en and test_mode otherwise
 reach only the clock gates and the reset synchronizers.
 

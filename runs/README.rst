@@ -35,6 +35,20 @@ flit_engine_route_1        ca1212f   detailed route,  -43.5       -758.7      +3
 rx_buffer_place_5          74b3503   placement        -136.0      -38,243     +1.7        --          --     18,327 (64%)
 kamenz_rxp_place_3         27bc213   placement,       -15.6       -15.6       +1.6        178 (grt)   --     6,200 (6%)
                                      global route
+rx_buffer_place_6          d87e975   placement,       -117.8      -17,855     -3.9        58,511      --     --
+                                     legalization                                         (grt 0)
+                                     failed
+rx_buffer_place_7          c8fb48e   placement,       -413.0      -102,047    -4.8        9,694       --     --
+                                     legalization                                         (grt)
+                                     failed
+rx_buffer_place_8          320d93a   placement        -92.6       -4,095      -4.3        11,201      --     18,225 (64%)
+                                                                                          (grt)
+kamenz_rxp_place_4         a175517   placement,       +41.5       0           +1.7        15 (grt)    --     6,852 (6.5%)
+                                     global route
+flit_engine_route_2        efe0e72   detailed route,  +0.5 (grt)  0           +8.4        0 (grt)     3,746  8,491 (55%)
+                                     2 iterations
+flat_timing_place_1        2f7841c   flat, placed     -2,402.0    -195,142    +1.6        --          --     --
+                                     levels
 =========================  ========  ===============  ==========  ==========  ==========  ==========  =====  ===================
 
 The figures of flit_engine_route_1 come from the flow's final report after
@@ -43,4 +57,5 @@ DRC count is the router's. Overflow marked (gp) is global placement's own estima
 tiles overflowed. Overflow marked (grt) is the total of a global route of
 the placed database. The top's timing covers only paths between its own
 registers and ports, because the partitions' placed abstracts have no clock
-trees.
+trees. The flat run's figures come from the placed netlists of every level
+linked at the top with placement-estimate parasitics and ideal clocks.
