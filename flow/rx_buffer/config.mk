@@ -76,6 +76,9 @@ export MAX_ROUTING_LAYER     = M6
 # ----------------------------------------------------------------------------
 
 export PLACE_DENSITY         = 0.60
+# Sourced on both sides of global placement: the crossbar output registers
+# are held beside their pins while the rest is placed
+export PRE_GLOBAL_PLACE_TCL  = flow/rx_buffer/post_place.tcl
 export POST_GLOBAL_PLACE_TCL = flow/rx_buffer/post_place.tcl
 
 # Three long-wire buffers beside the window row find no site within the
@@ -99,3 +102,10 @@ export CORNERS        = slow fast
 export SLOW_LIB_FILES    = $(WC_NLDM_LIB_FILES) $(macro_timing)
 export FAST_LIB_FILES    = $(BC_NLDM_LIB_FILES) $(macro_timing)
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(macro_timing)
+
+# ----------------------------------------------------------------------------
+# Clock tree and routing
+# ----------------------------------------------------------------------------
+
+# Kept apart, so that a change there restarts the flow at the clock tree
+include flow/rx_buffer/route.mk

@@ -5,7 +5,14 @@
 # The window macros stand in one row along the north edge and the credit
 # macros in one row along the south edge, with the classifier, crossbar and
 # read side in the band between them. Within each pair the first macro is
-# mirrored (MY), so that both face one shared pin channel.
+# mirrored about the y axis, so that both face one shared pin channel.
+#
+# A register file has its read data at the bottom of its pin edge and its
+# write data just above. Both rows therefore turn that end towards the band.
+# The window row keeps the library's orientation (MY and R0), and the
+# credit row is turned upside down (R180 and MX). With the library's
+# orientation, the credit read data left the macros 25 to 34 um below the
+# band and crowded M5 and M6 over the row (run rx_buffer_place_9).
 
 set block [ord::get_db_block]
 set core [$block getCoreArea]
@@ -33,7 +40,7 @@ proc snap {value origin step} {
 # the other. The window row leaves it at the west end, where the link-side
 # pins beside the row escape southward, and the credit row at the east end
 # for the crossbar pins beside it.
-proc place_macro_row {master_name edge flush} {
+proc place_macro_row {master_name edge flush orientations} {
   global block core_west core_east core_south core_north site_width row_height halo pin_channel back_gap
   set insts {}
   foreach inst [$block getInsts] {
@@ -72,7 +79,7 @@ proc place_macro_row {master_name edge flush} {
     [expr {$flush eq "east" ? $x - $core_west : $core_east - $x - $length}]]
   set index 0
   foreach name $insts {
-    set orientation [expr {$index % 2 ? "R0" : "MY"}]
+    set orientation [lindex $orientations [expr {$index % 2}]]
     place_macro -macro_name $name -location [list [snap $x $core_west $site_width] $y] -orientation $orientation
     set x [expr {$x + $width + ($index % 2 ? $back_gap : $pin_channel)}]
     incr index
@@ -80,8 +87,8 @@ proc place_macro_row {master_name edge flush} {
   utl::info FLW 752 "macro rows: [llength $insts] $master_name along the $edge edge"
 }
 
-place_macro_row fakeregfile_64x64 north east
-place_macro_row fakeregfile_128x64 south west
+place_macro_row fakeregfile_64x64 north east {MY R0}
+place_macro_row fakeregfile_128x64 south west {R180 MX}
 
 # Keep cells out of the west strip beside the window row. The merged beat's
 # input register otherwise stands there beside its pins, and its 1,024
