@@ -46,8 +46,8 @@ set targets {
     }
     layers {M4 M6}
     macro_rows {
-      {fakeregfile_64x64 16 north}
-      {fakeregfile_128x64 16 south}
+      {fakeregfile_64x64 16 north {MY R0}}
+      {fakeregfile_128x64 16 south {R180 MX}}
     }
     halo 1.0
     chains {link_clk 12 fabric_clk 4}
@@ -172,7 +172,7 @@ foreach bterm [$block getBTerms] {
 
 if {[dict exists $target macro_rows]} {
   foreach row [dict get $target macro_rows] {
-    lassign $row master_name count edge
+    lassign $row master_name count edge orientations
     set members {}
     foreach inst [$block getInsts] {
       if {[[$inst getMaster] getName] eq $master_name} {
@@ -194,10 +194,10 @@ if {[dict exists $target macro_rows]} {
       fail "$master_name row is [microns $gap] um from the core's $edge edge"
     }
 
-    # Pairs face each other across one pin channel: MY then R0
+    # Pairs face each other across one pin channel
     set index 0
     foreach inst $members {
-      set planned [expr {$index % 2 ? "R0" : "MY"}]
+      set planned [lindex $orientations [expr {$index % 2}]]
       if {[$inst getOrient] ne $planned} {
         fail "[$inst getName] is [$inst getOrient], planned $planned"
       }
