@@ -987,10 +987,17 @@ The receive buffer is 192.24 x 152.55 um, with a core of 190.08 x 150.39 um
 its north edge and the 16 credit macros (8.36 x 33.6 um each) in one row along
 its south edge. Each macro has a keep-out of 1.5 um at its sides and 1 um
 above and below, so no rows stand in the pin channels, whose short rails
-would meet no supply strap. Within a pair the first macro is mirrored (MY) and
-the second is not (R0), so the pins of both face a shared 4.0 um pin channel,
-and pairs stand 0.5 um apart. A row is 16 x 8.36 + 8 x 4.0 + 7 x 0.5 =
-169.26 um long. All signal pins are on M4 at the macro's side, and the macros
+would meet no supply strap. Within a pair the pins of both macros face a
+shared 4.0 um pin channel, and pairs stand 0.5 um apart. A row is
+16 x 8.36 + 8 x 4.0 + 7 x 0.5 = 169.26 um long. All signal pins are on M4 at
+the macro's side, with the read data at one end of the pin edge and the
+write data next to them (0.05 to 18.7 um of the credit macro's 33.6 um, and
+0.1 to 13.4 um of the window macro's 28.0 um). Both rows turn that end
+towards the band. The window row therefore keeps the library's orientation
+(MY for the first macro of a pair and R0 for the second), and the credit row
+is turned upside down (R180 and MX). In the library's orientation the credit
+read data left their macros 25 to 34 um below the band and crowded M5 and M6
+over the row (run rx_buffer_place_9). The macros
 block only M1 to M4, so the nets of a pair (about 290) reach their pins on M3
 in the channel and on M5 over the pair with a short M6 step. The 64
 write-mask pins of each macro are on its write-enable net rather than on 64
@@ -1038,6 +1045,20 @@ crossbar slot data leave the lower 65% of the east edge on M4 and M6, about
 370 of them beside the credit row and through the east strip, and the
 crossbar tags and credits, AHB-Lite, fabric clock and fabric reset take the
 east edge above them.
+
+The 1,024 crossbar slot data registers, each with its output inverter, are
+set in the row of their pin before global placement, in four lanes of
+1.944 um that end 1.62 um from the east edge, and held there until global
+placement ends. The port buffers are placed in the strip at the edge. The
+long wire then runs from the macro's read data, which reaches the register
+with over 450 ps of slack, and the output keeps its 409 ps budget with over
+200 ps to spare (run rx_buffer_place_9). Left to the placer, whose nets on
+both sides of such a register are two-pin nets, many registers stood half
+way to the pin and missed the budget by up to 92.6 ps.
+
+Global routing derates M2 to M6 by 0.30, 0.25, 0.20, 0.10 and 0.10 in place of
+the platform's 0.25 on every layer. M5 and M6 are the only free layers over
+the macro rows and carry no pin access.
 
 Each macro input needs about 50 ps of hold at every corner. The macros' clock
 pins are tapped early from the register tree, and the remaining hold is fixed
