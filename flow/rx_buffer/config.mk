@@ -76,10 +76,12 @@ export MAX_ROUTING_LAYER     = M6
 # ----------------------------------------------------------------------------
 
 export PLACE_DENSITY         = 0.60
-# Sourced on both sides of global placement: the crossbar output registers
-# are held beside their pins while the rest is placed
+# Sourced on both sides of global placement, where the crossbar output
+# registers are held beside their pins while the rest is placed, and after
+# the resizer for setup repair
 export PRE_GLOBAL_PLACE_TCL  = flow/rx_buffer/post_place.tcl
 export POST_GLOBAL_PLACE_TCL = flow/rx_buffer/post_place.tcl
+export POST_RESIZE_TCL       = flow/rx_buffer/post_place.tcl
 
 # Three long-wire buffers beside the window row find no site within the
 # default displacement (DPL-0036, run rx_buffer_place_8)

@@ -2,10 +2,11 @@
 # post_place.tcl : receive buffer output registers and scan chains
 # ============================================================================
 
-# The flow sources this file before global placement and again after it.
-# Before, the crossbar output registers are set beside their pins and held
-# there. After, they are released to legalization and repair, and the scan
-# chains are stitched.
+# The flow sources this file before global placement, after it and after
+# the resizer's repair. Before, the crossbar output registers are set beside
+# their pins and held there. After global placement, they are released and
+# the scan chains are stitched. After the resizer, setup is repaired. The
+# registers' placement status (none, FIRM, PLACED) tells the calls apart.
 
 set block [ord::get_db_block]
 set core [$block getCoreArea]
@@ -46,7 +47,8 @@ foreach bterm [$block getBTerms] {
 }
 set outputs [lsort -integer -index 0 $outputs]
 
-if {[[lindex [lindex $outputs 0 1] end] getPlacementStatus] eq "NONE"} {
+set status [[lindex [lindex $outputs 0 1] end] getPlacementStatus]
+if {$status eq "NONE"} {
 
   # --------------------------------------------------------------------------
   # Crossbar slot data outputs, before global placement
@@ -143,7 +145,7 @@ if {[[lindex [lindex $outputs 0 1] end] getPlacementStatus] eq "NONE"} {
   }
   utl::info FLW 764 "output registers: [llength $outputs] held beside the crossbar slot data pins"
 
-} else {
+} elseif {$status eq "FIRM"} {
 
   # --------------------------------------------------------------------------
   # Crossbar slot data outputs, after global placement
@@ -217,4 +219,17 @@ if {[[lindex [lindex $outputs 0 1] end] getPlacementStatus] eq "NONE"} {
       utl::info FLW 768 "scan chain ends: chain $bit now ends on [$flop getName] in place of [$end getName]"
     }
   }
+
+} else {
+
+  # --------------------------------------------------------------------------
+  # Setup repair, after the resizer
+  # --------------------------------------------------------------------------
+
+  # The repack crossbar's bank selects and arrivals are about 20 cells deep,
+  # and placement alone left them 45 to 85 ps short on the link clock (runs
+  # rx_buffer_place_8 and rx_buffer_place_9). Setup is repaired here, once
+  # the resizer has mended slew and capacitance and ahead of legalization.
+  estimate_parasitics -placement
+  repair_timing_helper -setup
 }
