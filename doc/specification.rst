@@ -1232,7 +1232,8 @@ part of the credit release were removed, its resets and static fields gained
 a register stage, the AR-8 fix added the held slots of section 10.6, and the
 banks now keep waiting slots in registers of their own, section 10.2). At
 commit 320d93a it synthesizes to 66,268 cells, of which 5,534 are buffers,
-with 10,878 flops and 8,703 um2 of standard cells (run rx_buffer_place_8).
+with 10,878 flops and 8,703 um2 of standard cells (runs rx_buffer_place_8 and
+rx_buffer_place_10).
 Its 60,734 cells without buffers are 1.69 times the ceiling, still above the
 1.5 times that the size check allows.
 
