@@ -76,7 +76,12 @@ export MAX_ROUTING_LAYER     = M6
 # ----------------------------------------------------------------------------
 
 export PLACE_DENSITY         = 0.60
+# Sourced on both sides of global placement, where the crossbar output
+# registers are held beside their pins while the rest is placed, and after
+# the resizer for setup repair
+export PRE_GLOBAL_PLACE_TCL  = flow/rx_buffer/post_place.tcl
 export POST_GLOBAL_PLACE_TCL = flow/rx_buffer/post_place.tcl
+export POST_RESIZE_TCL       = flow/rx_buffer/post_place.tcl
 
 # Three long-wire buffers beside the window row find no site within the
 # default displacement (DPL-0036, run rx_buffer_place_8)
@@ -99,3 +104,10 @@ export CORNERS        = slow fast
 export SLOW_LIB_FILES    = $(WC_NLDM_LIB_FILES) $(macro_timing)
 export FAST_LIB_FILES    = $(BC_NLDM_LIB_FILES) $(macro_timing)
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(macro_timing)
+
+# ----------------------------------------------------------------------------
+# Clock tree and routing
+# ----------------------------------------------------------------------------
+
+# Kept apart, so that a change there restarts the flow at the clock tree
+include flow/rx_buffer/route.mk
