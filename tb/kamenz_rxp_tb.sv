@@ -304,6 +304,8 @@ module kamenz_rxp_tb;
   int     rwd_tail_slot0[4];
   int     seen_bad_repeat;
   int     seen_held;
+  int     seen_nop_held;
+  int     seen_jammed;
   int     seen_duplicate;
   int     seen_idle;
   int     seen_nop;
@@ -530,9 +532,11 @@ module kamenz_rxp_tb;
     end
   endfunction
 
+  // The serial is multiplied by an odd constant, which keeps the values of
+  // every link distinct and toggles all 16 bits, the top ones included.
   function automatic logic [15:0] next_credit_value(int link);
     credit_serial[link] = (credit_serial[link] + 1) % 65536;
-    return credit_serial[link][15:0];
+    return 16'(credit_serial[link] * 32'h9E3B);
   endfunction
 
   function automatic copy_t new_sequenced(int link, bit payload);
@@ -783,9 +787,14 @@ module kamenz_rxp_tb;
       if (copy.uid >= 0 && slots_left.exists(copy.uid) && slots_left[copy.uid] > 0)
         bad_repeat_uid.push_back(copy.uid);
     end
-    tracker[link].step(verdict_bad(verdict), flit_type(corrected), flit_seq(corrected));
+    tracker[link].step(verdict_bad(verdict), flit_type(corrected), flit_seq(corrected), link_cycle);
     case (tracker[link].result)
-      TRACK_HELD:      seen_held++;
+      TRACK_HELD: begin
+        seen_held++;
+        if (flit_type(corrected) == FLIT_NOP)
+          seen_nop_held++;
+      end
+      TRACK_JAMMED:    seen_jammed++;
       TRACK_DUPLICATE: seen_duplicate++;
       TRACK_IGNORED:   seen_idle++;
       default: ;
@@ -1730,6 +1739,12 @@ module kamenz_rxp_tb;
     check_drained("x4_phases");
     check_counters("x4_phases");
 
+    // From here the PHY sends no word between flits. The last flit of a
+    // window backlog is then the last beat through its engine, and its
+    // release must not wait for a beat behind it.
+    for (int link = 0; link < 4; link++)
+      phy_silent[link] = 1;
+
     // Every error kind and a lost window on every link, once per round, so
     // that each counter reaches 4
     for (int round = 0; round < 4; round++) begin
@@ -1910,6 +1925,59 @@ module kamenz_rxp_tb;
     check_counters("replay_load");
   endtask
 
+  // A whole window taken behind a hole. The good copy of the hole takes E
+  // past every entry at once, and the flit after it arrives four flit times
+  // later, while its entry is either not yet released or within its
+  // RELEASE_HOLD at any release time. It must be dropped unaccepted, with a
+  // standard replay from it. The NAK answer is held back until the hole
+  // has been filled by the bench.
+  task automatic held_entry();
+    copy_t refill;
+    copy_t copy;
+    int    naks_before;
+    int    replays_before;
+    int    jammed_before;
+    int    data_share;
+
+    naks_before      = observed_naks[0];
+    replays_before   = observed_replays[0];
+    jammed_before    = seen_jammed;
+    nak_delay_min[0] = 200;
+    nak_delay_max[0] = 200;
+    @(posedge link_clk);
+
+    // No request with data, so that no message stays open behind the window
+    data_share       = mix_data[0];
+    mix_data[0]      = 0;
+    flits_to_send[0] = 2;
+    refill = new_sequenced(0, 1);
+    copy   = refill;
+    copy.bytes = damage_fec_bad(copy.bytes);
+    inject_queue[0].push_back(copy);
+    for (int i = 1; i < window_entries; i++)
+      inject_queue[0].push_back(new_sequenced(0, 0));
+    inject_queue[0].push_back(refill);
+    for (int i = 0; i < 3; i++)
+      inject_queue[0].push_back(idle_copy(0));
+    copy = new_sequenced(0, 1);
+    inject_queue[0].push_back(copy);
+    flits_to_send[0] = 0;
+    mix_data[0]      = data_share;
+    if (flit_type(refill.bytes) != FLIT_PAYLOAD || flit_type(copy.bytes) != FLIT_PAYLOAD)
+      fail("bench: held_entry built a NOP where it needs a PAYLOAD flit");
+
+    for (int cycle = 0; cycle < 200 && observed_naks[0] == naks_before; cycle++)
+      @(posedge link_clk);
+    nak_delay_min[0] = 2;
+    nak_delay_max[0] = 4;
+    drain(3000, "window_full held entry");
+    if (seen_jammed != jammed_before + 1 || observed_naks[0] != naks_before + 1 ||
+        observed_replays[0] != replays_before + 1)
+      fail($sformatf("window_full: a flit on an entry within its hold drew %0d NAKs and %0d standard replays, expected 1 and 1 (model drops %0d)",
+                     observed_naks[0] - naks_before, observed_replays[0] - replays_before,
+                     seen_jammed - jammed_before));
+  endtask
+
   task automatic run_window_full();
     copy_t copy;
     int    replays_before;
@@ -1927,6 +1995,8 @@ module kamenz_rxp_tb;
     if (observed_replays[0] != 1)
       fail($sformatf("window_full: a flit beyond the window drew %0d standard replays, expected 1",
                      observed_replays[0]));
+    replays_before = observed_replays[0];
+    held_entry();
     replays_before = observed_replays[0];
 
     // A NAK answered late lets the window fill and flits run past it
@@ -2436,10 +2506,12 @@ module kamenz_rxp_tb;
   endtask
 
   // A hole, then flits stored behind it, then a bad and a good copy of one
-  // of them before the hole is filled
+  // of them and a second good copy of a NOP taken out of order, all before
+  // the hole is filled
   task automatic stored_repeat();
     copy_t copy;
     int    stored;
+    int    nop;
     int    saved_min;
     int    saved_max;
 
@@ -2452,6 +2524,9 @@ module kamenz_rxp_tb;
     flits_to_send[0]--;
     copy.bytes = damage_uncorrectable(copy.bytes);
     inject_queue[0].push_back(copy);
+    copy = new_sequenced(0, 0);
+    nop  = copy.abs;
+    inject_queue[0].push_back(copy);
     stored = next_abs[0] + 1;
     wait (next_abs[0] > stored + 2);
     wait_link_cycles(4 * flit_cycles);
@@ -2460,6 +2535,7 @@ module kamenz_rxp_tb;
     copy.bytes = damage_uncorrectable(copy.bytes);
     inject_queue[0].push_back(copy);
     inject_queue[0].push_back(resend_copy(0, stored));
+    inject_queue[0].push_back(resend_copy(0, nop));
     nak_delay_min[0] = saved_min;
     nak_delay_max[0] = saved_max;
   endtask
@@ -2491,6 +2567,8 @@ module kamenz_rxp_tb;
                      seen_bad_repeat, seen_held, seen_duplicate, seen_idle, seen_nop));
     if (bad_repeat_uid.size() == 0)
       fail("random: no bad copy of a stored payload flit arrived while it waited");
+    if (seen_nop_held == 0)
+      fail("random: no second copy of a NOP arrived while its entry was taken");
     foreach (bad_repeat_uid[i])
       if (slots_left[bad_repeat_uid[i]] != 0)
         fail($sformatf("random: flit %0d lost %0d slots after a bad copy arrived while it was stored",
@@ -2532,6 +2610,8 @@ module kamenz_rxp_tb;
     good_arrivals = 0;
     seen_bad_repeat = 0;
     seen_held       = 0;
+    seen_nop_held   = 0;
+    seen_jammed     = 0;
     seen_duplicate  = 0;
     seen_idle       = 0;
     seen_nop        = 0;

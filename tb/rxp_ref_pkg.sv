@@ -335,6 +335,7 @@ package rxp_ref_pkg;
     TRACK_ACCEPT,
     TRACK_STORE,
     TRACK_HELD,
+    TRACK_JAMMED,
     TRACK_DUPLICATE,
     TRACK_BEYOND,
     TRACK_BAD
@@ -352,6 +353,10 @@ package rxp_ref_pkg;
   // upper bound on entries still releasing. Inside that bound a NAK and a
   // standard replay are both accepted. A store into an entry that may still
   // be releasing clears exact, after which only the invariants are checked.
+  // The one decision taken from time is an in-order PAYLOAD flit that
+  // arrives less than RELEASE_HOLD cycles after E passed a stored PAYLOAD
+  // flit in its entry. That entry is either not yet released or within its
+  // hold at any release time, so the flit is dropped.
   class sequence_tracker;
     int       entries;
     int       threshold;
@@ -359,6 +364,8 @@ package rxp_ref_pkg;
     int       expected;
     bit       received [32];
     int       releasing [32];
+    bit       stored [32];
+    longint   passed_cycle [32];
     bit       outstanding;
     bit       exact;
 
@@ -381,8 +388,10 @@ package rxp_ref_pkg;
       outstanding = 0;
       exact       = 1;
       for (int i = 0; i < 32; i++) begin
-        received[i]  = 0;
-        releasing[i] = 0;
+        received[i]     = 0;
+        releasing[i]    = 0;
+        stored[i]       = 0;
+        passed_cycle[i] = -1000;
       end
     endfunction
 
@@ -425,10 +434,11 @@ package rxp_ref_pkg;
       outstanding = 1;
     endfunction
 
-    function void step(bit bad, logic [1:0] kind, logic [9:0] seq);
+    function void step(bit bad, logic [1:0] kind, logic [9:0] seq, longint cycle);
       int distance;
       int entry;
       int released;
+      bit certain;
 
       result        = TRACK_IGNORED;
       request       = REQUEST_NONE;
@@ -451,9 +461,14 @@ package rxp_ref_pkg;
       distance = (int'(seq) - expected + 1024) % 1024;
       entry    = int'(seq) % entries;
 
-      if (distance == 0) begin
+      if (distance == 0 && kind == FLIT_PAYLOAD && cycle - passed_cycle[entry] < RELEASE_HOLD) begin
+        result = TRACK_JAMMED;
+        ask(REQUEST_REPLAY);
+      end else if (distance == 0) begin
         if (releasing[entry] > 0 && stored_count() > 0)
           exact = 0;
+        // At x16 an in-order flit is certainly stored only behind others
+        certain       = entries < 32 || stored_count() > 0;
         result        = TRACK_ACCEPT;
         credit_report = 1;
         released      = 0;
@@ -461,10 +476,15 @@ package rxp_ref_pkg;
         while (received[expected % entries]) begin
           received[expected % entries]  = 0;
           releasing[expected % entries] = hold_arrivals + released;
+          if (stored[expected % entries])
+            passed_cycle[expected % entries] = cycle;
+          stored[expected % entries] = 0;
           released++;
           expected = (expected + 1) % 1024;
         end
         releasing[entry] = hold_arrivals + released;
+        if (kind == FLIT_PAYLOAD && certain)
+          passed_cycle[entry] = cycle;
         outstanding = 0;
         ack         = 1;
         ack_seq     = (expected + 1023) % 1024;
@@ -481,6 +501,7 @@ package rxp_ref_pkg;
             exact = 0;
           result          = TRACK_STORE;
           received[entry] = 1;
+          stored[entry]   = kind == FLIT_PAYLOAD;
           credit_report   = 1;
         end
         ask(choose_request());
