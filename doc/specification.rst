@@ -1452,3 +1452,117 @@ the clock tree builder.
 =================
 
 .. include:: protocol_model.rst
+
+19 Testbench
+============
+
+The testbench kamenz_rxp_tb drives the port as up to four link partners, a
+crossbar with its credits and an AHB-Lite master, and judges every port against
+the reference model rxp_ref_pkg, which is written from this specification. The
+model gives the verdict of every flit (sections 4 and 5), its slots in queue
+order (section 7) and the tracker's decisions (section 8) in arrival order.
+Where a decision depends on when an entry is released, the model accepts
+either outcome and from then on checks only the invariants. The one exception
+is an in-order PAYLOAD flit that arrives less than RELEASE_HOLD cycles after E
+passed a stored PAYLOAD flit in its entry. That entry is then either not yet
+released or within its hold at any release time, so the model drops the flit
+and expects a standard replay from it.
+
+The received credit return of each flit is its link's serial number multiplied
+by 0x9E3B, modulo 2^16. The values of one link stay distinct, the links keep
+apart, and every bit of tx_rx_credit toggles.
+
+19.1 Runs
+---------
+
+The twelve runs are selected by +test and listed below.
+
+=================  ======  ======================================================
+Run                Width   Stimulus
+=================  ======  ======================================================
+workload           x16     NOP and IDLE fillers, then 352 full flits; figures
+                           x16_cycles_per_flit and x16_latency_cycles
+x8_stream          x8      gaps that start flits in every merge phase, then 80
+                           flits per link; figure x8_cycles_per_flit
+x4_phases          x4      every merge phase, 44 flits per link (figure
+                           x4_cycles_per_flit), then four rounds of a corrected,
+                           an uncorrectable and a CRC-failed flit and a lost
+                           window on every link, with no PHY word between flits,
+                           and a link reset that clears the counters
+fec_crc            x16     one to three corrected bytes, uncorrectable and
+                           CRC-failed flits, corrections in the header and the
+                           CRC bytes, a replay that is bad again
+replay_load        x16     flit 100 fails under full load; order and latency
+                           after the replay (figures replay_*)
+window_full        x16     a lost window, a window stored behind a hole with the
+                           next flit on an entry within its hold, a late NAK
+                           that fills the window, a threshold above the window
+rwd_cross          all     request-with-data lines across beats and flits, and
+                           slot-0 headers with data owed
+class_hold         x4      two classes held at the crossbar while the rest flow
+link_reset         x16     link resets of 10 and 1 cycles in traffic, pairs of
+                           one-cycle resets, counter reads across them, credit
+                           audit
+fabric_reset       all     fabric resets of 10 and 1 cycles in traffic, field
+                           writes just after them, credit audit
+registers          all     register map, refused writes, the lock, a counter
+                           clear in traffic, width changes, a loss with the
+                           threshold at the window size
+random +seed=7     x16     random errors, repeats, IDLE and type 3 flits and NAK
+                           delays over a sequence wrap, and a hole with a bad
+                           and a good copy of a stored flit
+=================  ======  ======================================================
+
+19.2 Mutants that no port shows
+-------------------------------
+
+The mutants listed below survive the twelve runs. Each is named by its draw:
+engine for the engine partition's own draw, top for the top's, and seed 2 for
+the top's draw with seed 2. For each, the change was traced through the RTL by
+hand, and every run passes with and without it on the mutant netlist of its
+draw. The reasons are reasoning from the RTL and this specification, not
+proofs.
+
+=============  =========================  ============================================
+Mutant         Change                     Reason no port shows it
+=============  =========================  ============================================
+engine 16      sequence_tracker.sv:297,   release_valid can then rise one cycle after
+               release_blocked stuck at   beat 1 enters the output register, where
+               0                          beat 1 waits at most 16/W - 1 cycles for its
+                                          merge slot. The release reaches the receive
+                                          buffer at most 16/W - 2 cycles before beat
+                                          1, within the 16/W - 1 that the receive
+                                          buffer allows (interface, section 4). Only
+                                          the engine's own rule of three cycles after
+                                          the take, at a port inside the top, is
+                                          broken.
+seed 2, 96     sequence_tracker.sv:298,   As engine 16, with the release one or two
+               handed term stuck at 0 in  cycles earlier and after beat 1.
+               engine 1
+top 26         header_decode.sv:39,       The register's output is inverted on its own
+               credit_raw[3] output       hold path too, so it toggles every cycle
+               inverted in engine 2       after its load. Its one reader samples it
+                                          two cycles after the load, which sees the
+                                          loaded value.
+seed 2, 92     sequence_tracker.sv:190,   As top 26. The reader samples it 2 or 4
+               flit_is_payload output     cycles after the load at x8 and x4, and
+               inverted in engine 3       engine 3 never runs at x16.
+top 95         sequence_tracker.sv:164,   window_empty is used only to bypass at x16,
+               window_empty inverted in   which engine 2 never runs.
+               engine 2
+top 103, 108   read_allocator.sv:158, a   The term matters only when one queue has a
+               cover term stuck           head both at or before the bank it serves
+                                          and after it, or a head before bank 0. A
+                                          queue has one head bank among its link's
+                                          banks.
+seed 2, 0      beat_hold.sv:65, slot 4    The slot that write_slot names holds the
+               written without a beat in  oldest of five beats, which has left the
+               engine 3                   engine by the edge at which a new beat could
+                                          first be written there. The extra write is
+                                          never read.
+seed 2, 28     credit_ram.sv:17, bank 1   The macro reads every fabric cycle, so
+               low macro read in every    xbar_slot_data bits [191:128] change while
+               cycle                      lane 1 is idle. The interface gives no value
+                                          for the data of an idle lane, so no check of
+                                          it can be written.
+=============  =========================  ============================================

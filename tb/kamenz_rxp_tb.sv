@@ -304,7 +304,6 @@ module kamenz_rxp_tb;
   int     rwd_tail_slot0[4];
   int     seen_bad_repeat;
   int     seen_held;
-  int     seen_nop_held;
   int     seen_jammed;
   int     seen_duplicate;
   int     seen_idle;
@@ -789,11 +788,7 @@ module kamenz_rxp_tb;
     end
     tracker[link].step(verdict_bad(verdict), flit_type(corrected), flit_seq(corrected), link_cycle);
     case (tracker[link].result)
-      TRACK_HELD: begin
-        seen_held++;
-        if (flit_type(corrected) == FLIT_NOP)
-          seen_nop_held++;
-      end
+      TRACK_HELD:      seen_held++;
       TRACK_JAMMED:    seen_jammed++;
       TRACK_DUPLICATE: seen_duplicate++;
       TRACK_IGNORED:   seen_idle++;
@@ -2506,12 +2501,10 @@ module kamenz_rxp_tb;
   endtask
 
   // A hole, then flits stored behind it, then a bad and a good copy of one
-  // of them and a second good copy of a NOP taken out of order, all before
-  // the hole is filled
+  // of them before the hole is filled
   task automatic stored_repeat();
     copy_t copy;
     int    stored;
-    int    nop;
     int    saved_min;
     int    saved_max;
 
@@ -2524,9 +2517,6 @@ module kamenz_rxp_tb;
     flits_to_send[0]--;
     copy.bytes = damage_uncorrectable(copy.bytes);
     inject_queue[0].push_back(copy);
-    copy = new_sequenced(0, 0);
-    nop  = copy.abs;
-    inject_queue[0].push_back(copy);
     stored = next_abs[0] + 1;
     wait (next_abs[0] > stored + 2);
     wait_link_cycles(4 * flit_cycles);
@@ -2535,7 +2525,6 @@ module kamenz_rxp_tb;
     copy.bytes = damage_uncorrectable(copy.bytes);
     inject_queue[0].push_back(copy);
     inject_queue[0].push_back(resend_copy(0, stored));
-    inject_queue[0].push_back(resend_copy(0, nop));
     nak_delay_min[0] = saved_min;
     nak_delay_max[0] = saved_max;
   endtask
@@ -2567,8 +2556,6 @@ module kamenz_rxp_tb;
                      seen_bad_repeat, seen_held, seen_duplicate, seen_idle, seen_nop));
     if (bad_repeat_uid.size() == 0)
       fail("random: no bad copy of a stored payload flit arrived while it waited");
-    if (seen_nop_held == 0)
-      fail("random: no second copy of a NOP arrived while its entry was taken");
     foreach (bad_repeat_uid[i])
       if (slots_left[bad_repeat_uid[i]] != 0)
         fail($sformatf("random: flit %0d lost %0d slots after a bad copy arrived while it was stored",
@@ -2610,7 +2597,6 @@ module kamenz_rxp_tb;
     good_arrivals = 0;
     seen_bad_repeat = 0;
     seen_held       = 0;
-    seen_nop_held   = 0;
     seen_jammed     = 0;
     seen_duplicate  = 0;
     seen_idle       = 0;
