@@ -1461,12 +1461,13 @@ crossbar with its credits and an AHB-Lite master, and judges every port against
 the reference model rxp_ref_pkg, which is written from this specification. The
 model gives the verdict of every flit (sections 4 and 5), its slots in queue
 order (section 7) and the tracker's decisions (section 8) in arrival order.
-Where a decision depends on when an entry is released, the model accepts
-either outcome and from then on checks only the invariants. The one exception
-is an in-order PAYLOAD flit that arrives less than RELEASE_HOLD cycles after E
-passed a stored PAYLOAD flit in its entry. That entry is then either not yet
-released or within its hold at any release time, so the model drops the flit
-and expects a standard replay from it.
+Where a decision depends on when an entry is released, the model accepts a NAK
+and a standard replay alike, and after a store into an entry that may still be
+releasing it checks only the invariants until the link is reset. The one
+exception is an in-order PAYLOAD flit that arrives less than RELEASE_HOLD
+cycles after E passed a stored PAYLOAD flit in its entry. That entry is then
+either not yet released or within its hold at any release time, so the model
+drops the flit and expects a standard replay from it.
 
 The received credit return of each flit is its link's serial number multiplied
 by 0x9E3B, modulo 2^16. The values of one link stay distinct, the links keep
@@ -1480,10 +1481,10 @@ The twelve runs are selected by +test and listed below.
 =================  ======  ======================================================
 Run                Width   Stimulus
 =================  ======  ======================================================
-workload           x16     NOP and IDLE fillers, then 352 full flits; figures
-                           x16_cycles_per_flit and x16_latency_cycles
+workload           x16     NOP and IDLE fillers, then 352 full flits (figures
+                           x16_cycles_per_flit and x16_latency_cycles)
 x8_stream          x8      gaps that start flits in every merge phase, then 80
-                           flits per link; figure x8_cycles_per_flit
+                           flits per link (figure x8_cycles_per_flit)
 x4_phases          x4      every merge phase, 44 flits per link (figure
                            x4_cycles_per_flit), then four rounds of a corrected,
                            an uncorrectable and a CRC-failed flit and a lost
@@ -1492,8 +1493,8 @@ x4_phases          x4      every merge phase, 44 flits per link (figure
 fec_crc            x16     one to three corrected bytes, uncorrectable and
                            CRC-failed flits, corrections in the header and the
                            CRC bytes, a replay that is bad again
-replay_load        x16     flit 100 fails under full load; order and latency
-                           after the replay (figures replay_*)
+replay_load        x16     flit 100 fails under full load, with order and
+                           latency after the replay (figures replay_*)
 window_full        x16     a lost window, a window stored behind a hole with the
                            next flit on an entry within its hold, a late NAK
                            that fills the window, a threshold above the window
@@ -1513,15 +1514,28 @@ random +seed=7     x16     random errors, repeats, IDLE and type 3 flits and NAK
                            and a good copy of a stored flit
 =================  ======  ======================================================
 
-19.2 Mutants that no port shows
--------------------------------
+19.2 Mutants
+------------
 
-The mutants listed below survive the twelve runs. Each is named by its draw:
-engine for the engine partition's own draw, top for the top's, and seed 2 for
-the top's draw with seed 2. For each, the change was traced through the RTL by
-hand, and every run passes with and without it on the mutant netlist of its
-draw. The reasons are reasoning from the RTL and this specification, not
-proofs.
+The mutant check of the engine partition draws from its RTL alone and runs the
+twelve runs with every engine instance changed. The top's check draws from the
+whole design. Each draw is named below: engine for the engine partition's, top
+for the top's, and seed 2 for the top's draw with seed 2. Mutants proved
+equivalent, or set aside by the check's rule for register-file pins, are
+replaced by new draws and not counted. The table below gives the mutants
+caught at commit 739dc4e.
+
+======  =========  =========  ==============================
+Draw    All        Control    Survivors
+======  =========  =========  ==============================
+engine  29 of 30   20 of 20   16
+top     29 of 30   17 of 20   26, 95, 103 and 109
+======  =========  =========  ==============================
+
+The mutants listed below survive the twelve runs. For each, the change was
+traced through the RTL by hand, and every run passes with and without it on
+the mutant netlist of its draw. The reasons are reasoning from the RTL and
+this specification, not proofs.
 
 =============  =========================  ============================================
 Mutant         Change                     Reason no port shows it
@@ -1550,7 +1564,7 @@ seed 2, 92     sequence_tracker.sv:190,   As top 26. The reader samples it 2 or 
 top 95         sequence_tracker.sv:164,   window_empty is used only to bypass at x16,
                window_empty inverted in   which engine 2 never runs.
                engine 2
-top 103, 108   read_allocator.sv:158, a   The term matters only when one queue has a
+top 103, 109   read_allocator.sv:158, a   The term matters only when one queue has a
                cover term stuck           head both at or before the bank it serves
                                           and after it, or a head before bank 0. A
                                           queue has one head bank among its link's
