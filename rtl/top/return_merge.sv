@@ -70,22 +70,32 @@ module return_merge
   assign selected_link[1] = ~width_x8 & (engine_ready[2] | engine_ready[3]);
   assign selected_link[0] = width_x8 ? engine_ready[2] : (engine_ready[1] | engine_ready[3]);
 
-  // The select is an AND-OR chain from engine 3 in the west to engine 0, so
-  // that each engine joins the one merged bus at its own place in the band.
-  always_comb begin
-    selected_last   = 1'b0;
-    selected_beat   = '0;
-    selected_seq    = '0;
-    selected_action = '0;
-    selected_good   = 1'b0;
-    for (int e = 3; e >= 0; e--) begin
-      selected_last   = selected_last   | (engine_last[e] & engine_ready[e]);
-      selected_beat   = selected_beat   | (engine_beat[e] & {BEAT_W{engine_ready[e]}});
-      selected_seq    = selected_seq    | (engine_seq[e] & {SEQ_W{engine_ready[e]}});
-      selected_action = selected_action | (engine_action[e] & {2{engine_ready[e]}});
-      selected_good   = selected_good   | (engine_good[e] & engine_ready[e]);
-    end
+  // The select is a chain from engine 3 in the west to engine 0, one kept
+  // module per engine. Flat, the mapper merges two or three engines into one
+  // AO222 and pulls engine 1's beat east over the north band.
+  localparam int PART_W = BEAT_W + SEQ_W + 4;
+
+  logic [3:0][PART_W-1:0] engine_part;
+  logic [3:0][PART_W-1:0] select_chain;
+
+  for (genvar e = 0; e < 4; e++) begin : g_part
+    assign engine_part[e] = {engine_last[e], engine_beat[e], engine_seq[e], engine_action[e], engine_good[e]};
   end
+
+  assign select_chain[3] = engine_part[3] & {PART_W{engine_ready[3]}};
+
+  for (genvar e = 2; e >= 0; e--) begin : g_chain
+    merge_stage #(
+      .WIDTH (PART_W)
+    ) u_stage (
+      .chain_in     (select_chain[e+1]),
+      .engine_part  (engine_part[e]),
+      .engine_owner (engine_ready[e]),
+      .chain_out    (select_chain[e])
+    );
+  end
+
+  assign {selected_last, selected_beat, selected_seq, selected_action, selected_good} = select_chain[0];
 
   // ==========================================================================
   // Merge register
