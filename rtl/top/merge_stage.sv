@@ -3,14 +3,33 @@
 // ============================================================================
 
 module merge_stage #(
-  parameter int WIDTH = 1
+  parameter int WIDTH = 1,
+  parameter bit FIRST = 1'b0
 ) (
+  input  logic             link_clk,
+  input  logic             link_rst_n,
+  input  logic             owner_next,
   input  logic [WIDTH-1:0] chain_in,
   input  logic [WIDTH-1:0] engine_part,
-  input  logic             engine_owner,
+  output logic             engine_owner,
   output logic [WIDTH-1:0] chain_out
 );
 
-  assign chain_out = chain_in | (engine_part & {WIDTH{engine_owner}});
+  // Own copy of the engine's slot owner bit, equal to the return merge's
+  // owner register in every cycle, so that the select fans out beside the
+  // engine instead of from the owner register in the east.
+  always_ff @(posedge link_clk) begin
+    if (!link_rst_n) begin
+      engine_owner <= 1'b0;
+    end else begin
+      engine_owner <= owner_next;
+    end
+  end
+
+  if (FIRST) begin : g_first
+    assign chain_out = engine_part & {WIDTH{engine_owner}};
+  end else begin : g_link
+    assign chain_out = chain_in | (engine_part & {WIDTH{engine_owner}});
+  end
 
 endmodule

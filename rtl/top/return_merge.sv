@@ -30,25 +30,28 @@ module return_merge
   // Slot owner
   // ==========================================================================
 
-  // engine_ready is the one-hot owner of the current cycle. It is all zero
-  // only after reset, and the x4 rotation starts from engine 0 in that case.
+  // owner is the one-hot owner of the current cycle. It is all zero only
+  // after reset, and the x4 rotation starts from engine 0 in that case. The
+  // merge stages keep copies of it, and one of each engine's drives
+  // engine_ready.
+  logic [3:0] owner;
   logic [3:0] owner_next;
 
   always_comb begin
     owner_next = 4'b0001;
     if (width_x8) begin
-      owner_next = engine_ready[0] ? 4'b0100 : 4'b0001;
+      owner_next = owner[0] ? 4'b0100 : 4'b0001;
     end
     if (width_x4) begin
-      owner_next = {engine_ready[2:0], engine_ready[3] | ~|engine_ready};
+      owner_next = {owner[2:0], owner[3] | ~|owner};
     end
   end
 
   always_ff @(posedge link_clk) begin
     if (!link_rst_n) begin
-      engine_ready <= '0;
+      owner <= '0;
     end else begin
-      engine_ready <= owner_next;
+      owner <= owner_next;
     end
   end
 
@@ -64,35 +67,52 @@ module return_merge
   logic [1:0]        selected_action;
   logic              selected_good;
 
-  assign slot_taken = |(engine_ready & engine_valid);
+  assign slot_taken = |(owner & engine_valid);
 
   // Engine 2 is link 1 at x8, and engine k is link k at x4
-  assign selected_link[1] = ~width_x8 & (engine_ready[2] | engine_ready[3]);
-  assign selected_link[0] = width_x8 ? engine_ready[2] : (engine_ready[1] | engine_ready[3]);
+  assign selected_link[1] = ~width_x8 & (owner[2] | owner[3]);
+  assign selected_link[0] = width_x8 ? owner[2] : (owner[1] | owner[3]);
 
   // The select is a chain from engine 3 in the west to engine 0, one kept
-  // module per engine. Flat, the mapper merges two or three engines into one
-  // AO222 and pulls engine 1's beat east over the north band.
-  localparam int PART_W = BEAT_W + SEQ_W + 4;
+  // module per engine and slice of 65 bits. Flat, the mapper merges two or
+  // three engines into one AO222 and pulls engine 1's beat east over the
+  // north band. Each slice keeps its own copy of the owner bit, because one
+  // copy for all 1,038 bits of an engine took 540 ps to fan out.
+  localparam int PART_W  = BEAT_W + SEQ_W + 4;
+  localparam int SLICES  = 16;
+  localparam int SLICE_W = (PART_W + SLICES - 1) / SLICES;
 
   logic [3:0][PART_W-1:0] engine_part;
-  logic [3:0][PART_W-1:0] select_chain;
+  logic [4:0][PART_W-1:0] select_chain;
+  logic [3:0][SLICES-1:0] owner_copy;
 
   for (genvar e = 0; e < 4; e++) begin : g_part
     assign engine_part[e] = {engine_last[e], engine_beat[e], engine_seq[e], engine_action[e], engine_good[e]};
+    assign engine_ready[e] = owner_copy[e][0];
   end
 
-  assign select_chain[3] = engine_part[3] & {PART_W{engine_ready[3]}};
+  // The first stage ignores its chain input. A constant there would leave
+  // a tie cell driving nothing, so the input takes the stage's own beat.
+  assign select_chain[4] = engine_part[3];
 
-  for (genvar e = 2; e >= 0; e--) begin : g_chain
-    merge_stage #(
-      .WIDTH (PART_W)
-    ) u_stage (
-      .chain_in     (select_chain[e+1]),
-      .engine_part  (engine_part[e]),
-      .engine_owner (engine_ready[e]),
-      .chain_out    (select_chain[e])
-    );
+  for (genvar e = 3; e >= 0; e--) begin : g_chain
+    for (genvar s = 0; s < SLICES; s++) begin : g_slice
+      localparam int LOW  = s * SLICE_W;
+      localparam int HIGH = (LOW + SLICE_W < PART_W ? LOW + SLICE_W : PART_W) - 1;
+
+      merge_stage #(
+        .WIDTH (HIGH - LOW + 1),
+        .FIRST (e == 3)
+      ) u_stage (
+        .link_clk     (link_clk),
+        .link_rst_n   (link_rst_n),
+        .owner_next   (owner_next[e]),
+        .chain_in     (select_chain[e+1][HIGH:LOW]),
+        .engine_part  (engine_part[e][HIGH:LOW]),
+        .engine_owner (owner_copy[e][s]),
+        .chain_out    (select_chain[e][HIGH:LOW])
+      );
+    end
   end
 
   assign {selected_last, selected_beat, selected_seq, selected_action, selected_good} = select_chain[0];
