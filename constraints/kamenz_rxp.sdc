@@ -115,6 +115,27 @@ set_input_delay  {*}$fabric_outside -min 0   [get_ports $fabric_scan_in]
 set_output_delay {*}$fabric_outside -max 545 [get_ports $fabric_scan_out]
 set_output_delay {*}$fabric_outside -min 0   [get_ports $fabric_scan_out]
 
+# Scan ports carry data only while scan_en is 1, at the 10 ns scan clock
+set scan_inputs  [get_ports {scan_in[*]}]
+set scan_outputs [get_ports {scan_out[*]}]
+if {$sdc_mode eq "func"} {
+  # scan_en is 0 here by case analysis, so every scan flop takes its D input,
+  # no value at a scan_in port is captured, and a scan_out port is read only
+  # while shifting. Setup at these ports is cut in this mode and timed in the
+  # shift mode. Hold stays, so every clocked port keeps its hold check. The
+  # floorplan check holds each scan_in port to its chain's first scan input
+  # alone and every scan flop's SE to scan_en.
+  set_false_path -setup -from $scan_inputs
+  set_false_path -setup -to $scan_outputs
+} elseif {$sdc_mode eq "flow"} {
+  # scan_en is free here, so the chains' ports are timed as in the shift
+  # mode: setup over ten periods (10 ns), hold at the launch edge
+  set_multicycle_path 10 -setup -from $scan_inputs
+  set_multicycle_path 9  -hold  -from $scan_inputs
+  set_multicycle_path 10 -setup -to $scan_outputs
+  set_multicycle_path 9  -hold  -to $scan_outputs
+}
+
 # Test control reaches both clocks. Scan enable and test mode are held by
 # case analysis in both modes. In the flow they are free but static, so
 # they take the whole period instead of a data budget.

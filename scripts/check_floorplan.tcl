@@ -349,6 +349,111 @@ foreach bterm [$block getBTerms] {
   dict lappend lengths [lindex [dict keys $clocks] 0] $length
 }
 
+# ----------------------------------------------------------------------------
+# Scan ports and scan enable
+# ----------------------------------------------------------------------------
+
+# The func mode cuts setup at the scan ports because scan_en is 0 there. That
+# holds only while a scan_in port reaches nothing but its chain's first scan
+# input and every scan flop's SE follows scan_en without inversion.
+proc is_repeater {master} {
+  return [regexp {^(BUF|INV|HB)} $master]
+}
+
+proc reached_inputs {net} {
+  set found {}
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal]} {
+      continue
+    }
+    set inst [$term getInst]
+    set master [[$inst getMaster] getName]
+    if {![[$inst getMaster] isBlock] && [is_repeater $master]} {
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend found {*}[reached_inputs [$out getNet]]
+        }
+      }
+    } else {
+      lappend found $term
+    }
+  }
+  return $found
+}
+
+foreach bterm [$block getBTerms] {
+  if {![string match scan_in* [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  foreach term [reached_inputs [$bterm getNet]] {
+    set inst [$term getInst]
+    set pin [[$term getMTerm] getName]
+    if {!([[$inst getMaster] isBlock] && [string match scan_in* $pin])
+        && !([string match SDFH* [[$inst getMaster] getName]] && $pin eq "SI")} {
+      fail "[$bterm getName] reaches [$inst getName]/$pin"
+    }
+  }
+}
+
+# Source of a net through repeaters, with the number of inversions
+proc net_source {net} {
+  set inversions 0
+  while 1 {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list [$bterm getName] $inversions]
+      }
+    }
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver $term
+      }
+    }
+    if {$driver eq ""} {
+      return [list none $inversions]
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock] || ![is_repeater $master]} {
+      return [list "[$inst getName]/[[$driver getMTerm] getName]" $inversions]
+    }
+    if {[string match INV* $master]} {
+      incr inversions
+    }
+    set net ""
+    foreach term [$inst getITerms] {
+      if {[$term isInputSignal]} {
+        set net [$term getNet]
+      }
+    }
+    if {$net eq "" || $net eq "NULL"} {
+      return [list none $inversions]
+    }
+  }
+}
+
+set enable_sources {}
+set enabled 0
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare* [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm SE] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  if {![dict exists $enable_sources [$net getName]]} {
+    dict set enable_sources [$net getName] [net_source $net]
+  }
+  lassign [dict get $enable_sources [$net getName]] source inversions
+  if {$source ne "scan_en" || $inversions % 2} {
+    fail "SE of [$inst getName] comes from $source through $inversions inversions"
+  }
+  incr enabled
+}
+puts "scan: $enabled scan enables traced"
+
 # Every scan flop on a chain, chains balanced per clock
 set stitched [dict size $on_chain]
 if {$stitched} {

@@ -5,7 +5,7 @@
 # The router's congestion report gives each overflowed tile with its
 # direction and overflow, but no layer. The regions come from the placed
 # partitions of the loaded block.
-proc congestion_regions {report output} {
+proc congestion_regions {report output overflow_total} {
   set block [ord::get_db_block]
   set engines {}
   foreach inst [$block getInsts] {
@@ -26,8 +26,16 @@ proc congestion_regions {report output} {
   set buffer_east [expr {double([$buffer xMax]) / $micron}]
   set buffer_north [expr {double([$buffer yMax]) / $micron}]
 
-  if {![file readable $report]} {
-    utl::error FLW 792 "congestion regions: no report $report"
+  # A route without overflow writes no report
+  if {![file exists $report]} {
+    if {$overflow_total > 0} {
+      utl::error FLW 792 "congestion regions: overflow $overflow_total but no report $report"
+    }
+    set out [open $output w]
+    puts $out "no overflowed tile, total overflow 0"
+    close $out
+    puts [exec cat $output]
+    return
   }
   set channel [open $report r]
   set text [read $channel]
@@ -45,6 +53,9 @@ proc congestion_regions {report output} {
   }
   if {[llength $parsed] != $entries} {
     utl::error FLW 793 "congestion regions: [llength $parsed] of $entries entries parsed"
+  }
+  if {($entries == 0) != ($overflow_total == 0)} {
+    utl::error FLW 795 "congestion regions: $entries entries against a total overflow of $overflow_total"
   }
 
   set tiles {}

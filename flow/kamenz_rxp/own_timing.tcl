@@ -92,3 +92,109 @@ foreach port [get_ports {scan_in[*] scan_out[*]}] {
     $wire [get_property $path slack] [get_name [get_property $path endpoint_clock]]]
 }
 close $channel
+
+# ----------------------------------------------------------------------------
+# Partition pins against their budgets
+# ----------------------------------------------------------------------------
+
+# The placed views carry clock nets without a tree, so a path through a
+# partition pin is judged by the top's share alone. At an input pin that is
+# the arrival, against the pin's input budget. At an output pin the view's
+# arrival drops out of the slack plus that arrival, less the partition's
+# own share (period, less budget, less 30 ps of uncertainty). Configuration
+# pins are bounded by their own maximum delay, and the scan pins are timed
+# in the shift mode.
+proc pin_budget {cell pin} {
+  if {$cell eq "rx_buffer" && [regexp {^(xbar_|fabric_rst_n)} $pin]} {
+    return {470 909}
+  }
+  if {$cell eq "rx_buffer" && [string match ahb_* $pin]} {
+    return {515 909}
+  }
+  return {600 1000}
+}
+
+set inputs {}
+set outputs {}
+set partitions [concat [get_cells -filter "ref_name == flit_engine" *] [get_cells -filter "ref_name == rx_buffer" *]]
+foreach inst $partitions {
+  foreach pin [get_pins -of_objects $inst] {
+    set name [get_property $pin lib_pin_name]
+    if {[regexp {^(scan_|cfg_|test_mode|link_clk|fabric_clk)} $name]} {
+      continue
+    }
+    if {[get_property $pin direction] eq "input"} {
+      lappend inputs $pin
+    } else {
+      lappend outputs $pin
+    }
+  }
+}
+
+set budgets $::env(REPORTS_DIR)/own_partition_pins.rpt
+set channel [open $budgets w]
+set worst {}
+set failing {}
+proc record_budget {channel instance direction pin slack} {
+  upvar worst worst failing failing
+  set key "$instance $direction"
+  if {![dict exists $worst $key] || $slack < [dict get $worst $key]} {
+    dict set worst $key $slack
+  }
+  if {$slack < 0} {
+    dict incr failing $key
+    puts $channel [format "%-8s %-26s %9.1f" $direction $pin $slack]
+  }
+}
+
+proc on_partition {pin} {
+  set cell [get_cells -quiet -of_objects $pin]
+  return [expr {[llength $cell] && [get_property $cell ref_name] in {flit_engine rx_buffer}}]
+}
+
+foreach path [find_timing_paths -to $inputs -path_delay max -corner slow -group_path_count 100000 \
+                -endpoint_path_count 1 -slack_max 100000] {
+  set pin [get_property $path endpoint]
+  if {[on_partition [get_property $path startpoint]]} {
+    continue
+  }
+  lassign [pin_budget [get_property [get_cells -of_objects $pin] ref_name] [get_property $pin lib_pin_name]] \
+    budget period
+  set arrival [get_property [lindex [get_property $path points] end] arrival]
+  record_budget $channel [get_name [get_cells -of_objects $pin]] in [get_full_name $pin] [expr {$budget - $arrival}]
+}
+
+# One search a partition, because the engines' outputs share the merge
+# registers and the worst path of an endpoint names only one of them
+foreach inst $partitions {
+  set own_outputs [lmap pin $outputs {expr {[get_cells -of_objects $pin] eq $inst ? $pin : [continue]}}]
+  if {![llength $own_outputs]} {
+    continue
+  }
+  foreach path [find_timing_paths -through $own_outputs -path_delay max -corner slow -group_path_count 100000 \
+                  -endpoint_path_count 1 -slack_max 100000] {
+    set point ""
+    foreach candidate [get_property $path points] {
+      set pin [get_property $candidate pin]
+      if {[on_partition $pin] && [get_property $pin direction] eq "output"} {
+        set point $candidate
+        break
+      }
+    }
+    if {$point eq "" || [on_partition [get_property $path endpoint]]} {
+      continue
+    }
+    lassign [pin_budget [get_property $inst ref_name] [get_property $pin lib_pin_name]] budget period
+    set share [expr {$period - $budget - 30}]
+    set slack [expr {[get_property $path slack] + [get_property $point arrival] - $share}]
+    record_budget $channel [get_name $inst] out [get_full_name $pin] $slack
+  }
+}
+
+dict for {key slack} $worst {
+  lassign $key instance direction
+  puts $channel [format "summary %-12s %-4s worst %9.1f  failing %d" $instance $direction $slack \
+    [value_or_zero $failing $key]]
+}
+close $channel
+puts [exec grep summary $budgets]

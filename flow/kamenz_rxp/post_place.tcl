@@ -171,6 +171,123 @@ foreach bterm [$block getBTerms] {
 utl::info FLW 776 "port buffers: $moved moved beside their pins"
 
 # ----------------------------------------------------------------------------
+# Merge stage owner copies
+# ----------------------------------------------------------------------------
+
+# Each merge stage keeps its own copy of the owner bit for its 65 gates.
+# Global placement pulls the copy towards the owner logic in the east, so
+# each copy is moved to the centre of its own stage's cells before the
+# resizer builds the select's buffers.
+set stage_pattern {^(u_return_merge/g_chain\\?\[\d\\?\]\.g_slice\\?\[\d+\\?\]\.u_stage/)(.*)$}
+set stage_cells {}
+set owners {}
+foreach inst [$block getInsts] {
+  if {![regexp $stage_pattern [$inst getName] -> stage leaf]} {
+    continue
+  }
+  if {[string match engine_owner* $leaf]} {
+    dict set owners $stage $inst
+    continue
+  }
+  lassign [$inst getLocation] x y
+  dict lappend stage_cells $stage [list $x $y]
+}
+if {[dict size $owners] == 0} {
+  utl::error FLW 781 "merge stages: no owner copy found"
+}
+dict for {stage inst} $owners {
+  if {![dict exists $stage_cells $stage]} {
+    utl::error FLW 783 "merge stages: no cells beside [$inst getName]"
+  }
+  set points [dict get $stage_cells $stage]
+  set x [expr {round([tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / double([llength $points]))}]
+  set y [expr {round([tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / double([llength $points]))}]
+  $inst setLocation $x $y
+}
+utl::info FLW 782 "merge stages: [dict size $owners] owner copies moved to the centre of their stages"
+
+# Pin centre, or the cell centre where a pin has no shape
+proc term_location {term} {
+  if {[string match *dbBTerm* $term]} {
+    set box [$term getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  lassign [$term getAvgXY] found x y
+  if {!$found} {
+    set box [[$term getInst] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  return [list $x $y]
+}
+
+# ----------------------------------------------------------------------------
+# Buffers at partition outputs
+# ----------------------------------------------------------------------------
+
+# The partitions close their outputs against a 4 fF load. Their scan outputs
+# have no port buffer, so the top's wire to a scan_out port loaded the last
+# flop of the chain, a functional register (57.3 ps lost inside u_engine3).
+# Every partition output whose top net would exceed that load, and every
+# partition scan output, now drives one buffer beside its pin. The stub to
+# the buffer is kept from the resizer, which repeats the net beyond it.
+set pin_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set budget_load 4e-15
+set gap [ord::microns_to_dbu 1.0]
+set pin_buffers 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni {flit_engine rx_buffer}} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {![$term isOutputSignal] || $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    set pin_name [[$term getMTerm] getName]
+    set sta_pin [sta::find_pin "[$inst getName]/$pin_name"]
+    if {$sta_pin eq "NULL" || $sta_pin eq ""} {
+      utl::error FLW 779 "partition outputs: no timing pin for [$inst getName]/$pin_name"
+    }
+    set load [[$sta_pin net] capacitance [sta::cmd_scene] max]
+    if {$load <= $budget_load && ![string match scan_out* $pin_name]} {
+      continue
+    }
+
+    # Just outside the partition edge nearest the pin
+    lassign [term_location $term] x y
+    set west  [expr {$x - [$box xMin]}]
+    set east  [expr {[$box xMax] - $x}]
+    set south [expr {$y - [$box yMin]}]
+    set north [expr {[$box yMax] - $y}]
+    set nearest [tcl::mathfunc::min $west $east $south $north]
+    if {$nearest == $north} {
+      set y [expr {[$box yMax] + $gap}]
+    } elseif {$nearest == $south} {
+      set y [expr {[$box yMin] - $gap - [$pin_master getHeight]}]
+    } elseif {$nearest == $west} {
+      set x [expr {[$box xMin] - $gap - [$pin_master getWidth]}]
+    } else {
+      set x [expr {[$box xMax] + $gap}]
+    }
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$pin_master getWidth])}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$pin_master getHeight])}]
+
+    set buffer [odb::dbInst_create $block $pin_master "partition_pin_buffer_$pin_buffers"]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set stub [odb::dbNet_create $block "partition_pin_stub_$pin_buffers"]
+    $term disconnect
+    $term connect $stub
+    [$buffer findITerm A] connect $stub
+    [$buffer findITerm Y] connect $net
+    $stub setDoNotTouch 1
+    incr pin_buffers
+  }
+}
+utl::info FLW 780 "partition outputs: $pin_buffers pins drive a buffer beside them"
+
+# ----------------------------------------------------------------------------
 # Crossings of the engine row
 # ----------------------------------------------------------------------------
 
@@ -217,19 +334,6 @@ proc in_margin {x engines buffer_west} {
   return [expr {$x < $buffer_west}]
 }
 
-proc term_location {term} {
-  if {[string match *dbBTerm* $term]} {
-    set box [$term getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-  }
-  lassign [$term getAvgXY] found x y
-  if {!$found} {
-    set box [[$term getInst] getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-  }
-  return [list $x $y]
-}
-
 proc is_driver {term} {
   if {[string match *dbBTerm* $term]} {
     return [expr {[$term getIoType] eq "INPUT"}]
@@ -263,7 +367,7 @@ proc mouth_buffer {block master name x y} {
 
 set crossings {}
 foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [is_clock_net $net]} {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net isDoNotTouch] || [is_clock_net $net]} {
     continue
   }
   set driver {}
