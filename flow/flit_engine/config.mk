@@ -65,6 +65,20 @@ export POST_GLOBAL_PLACE_TCL = flow/flit_engine/post_place.tcl
 export POST_DETAIL_PLACE_TCL = flow/scripts/supplies.tcl
 
 # ----------------------------------------------------------------------------
+# Repair margins
+# ----------------------------------------------------------------------------
+
+# Run flit_engine_route_3 met slew and setup with global-route parasitics
+# but its extracted final report had 323 max-slew violations (worst 423 ps
+# against the 320 ps limit, on the CRC and syndrome trees and on scan hops)
+# and setup at -78.8 ps, since routed wires came out longer than the
+# global-route estimate. Every repair from placement on keeps a fifth of the
+# slew limit and 40 ps of setup in hand, so that detailed routing starts
+# with room for that growth.
+export SLEW_MARGIN        = 20
+export SETUP_SLACK_MARGIN = 40
+
+# ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
 
