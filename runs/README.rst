@@ -54,14 +54,16 @@ rx_buffer_place_9          8636e43   placement        -85.0       -4,990      -3
 rx_buffer_place_10         e11313f   placement        -4.4        -8          -3.5        --          --     18,239 (64%)
 flit_engine_route_3        efe0e72   detailed route,  -78.8       -2,129      met         0 (grt)     0      --
                                      fill, GDS
+flit_engine_route_4        1aa3c44   detailed route,  -41.1       -187        met         0 (grt)     0      8,537 (55%)
+                                     fill, GDS
 =========================  ========  ===============  ==========  ==========  ==========  ==========  =====  ===================
 
 The figures of flit_engine_route_1 come from the flow's final report after
-two iterations of detailed routing, and those of flit_engine_route_3 from
-its final report after a converged detailed route, both with the flow's own
+two iterations of detailed routing, and those of flit_engine_route_3 and 4
+from their final reports after a converged detailed route, both with the flow's own
 extraction at SS, and their DRC counts are the router's. Hold of
-flit_engine_route_3 is given as met, since its report listed no hold
-violation and its slack figure was lost with the machine. Overflow marked (gp) is global placement's own estimate of the routing
+flit_engine_route_3 and 4 is given as met, since their reports list no hold
+violation. Overflow marked (gp) is global placement's own estimate of the routing
 tiles overflowed. Overflow marked (grt) is the total of a global route of
 the placed database. The top's timing covers only paths between its own
 registers and ports, because the partitions' placed abstracts have no clock

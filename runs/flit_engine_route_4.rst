@@ -1,0 +1,112 @@
+==========================================
+flit_engine routing 4
+==========================================
+
+1. Run
+======
+
+Commit 1aa3c44, from synthesis through detailed routing, fill, the final
+report and GDS, 8 threads, in a worktree of that commit on a machine that
+was running other flows. ``make grt-flit_engine`` was run first and judged,
+then ``make route-flit_engine``. Every repair from placement on kept 20% of
+the slew limit and 40 ps of setup in hand (section 4 of flit_engine_route_3).
+The stage times are listed below.
+
+===================  ==========  ==========
+Stage                Time (min)  Peak (GB)
+===================  ==========  ==========
+Synthesis            4           0.8
+Floorplan            3           0.8
+Placement            20          1.2
+Clock tree           6           1.3
+Global route         18          2.3
+Detailed route       125         21.5
+Fill and report      8           2.2
+===================  ==========  ==========
+
+Synthesis gave 45,472 cells. The placer reports a design area of
+8,537 um2 (55%).
+
+2. Clock tree and global route
+==============================
+
+The tree and the restitch by clock leaf behaved as in flit_engine_route_2:
+
+.. code-block:: text
+
+   [INFO FLW-0795] scan restitch: link_clk, 8736 flops of 16 chains on 704 clock leaves
+   [INFO FLW-0796] scan restitch: 699 hops between leaves, 0 of them into a later leaf
+   [INFO RSZ-0032] Inserted 36 hold buffers.
+
+Setup repair after the tree ended at +14.6 ps. Global routing reached zero
+overflow with the layer adjustments of flit_engine_route_2, and its repair
+buffered 157 nets for slew and met setup:
+
+.. code-block:: text
+
+   Total          2021285       1122862           55.55%             0 /  0 /  0
+   [INFO RSZ-0038] Inserted 280 buffers in 157 nets.
+       final |       0 |      24 |        5 |      0 |     3 |    +0.0% |   40.826 |        0.0 |        0.0 |      0 | scan_out[14]
+   [INFO RSZ-0032] Inserted 3 hold buffers.
+
+The global-route report gave a worst setup slack of +29.3 ps and a worst
+slew slack of +64.3 ps.
+
+3. Detailed route
+=================
+
+Detailed routing converged to zero violations in six iterations. The
+counts per iteration are listed below.
+
+=========  ==========  ==========
+Iteration  Violations  Time (min)
+=========  ==========  ==========
+0          20,674      29
+1          3,877       37
+2          2,681       32
+3          150         15
+4          1           3
+5          0           --
+=========  ==========  ==========
+
+The picture shows the routed block without its supply nets.
+
+.. image:: images/flit_engine_route_4_routed.png
+
+4. Final report
+===============
+
+The flow's final report at SS with its own extraction compares with
+flit_engine_route_3 as follows.
+
+==========================  ===================  ===================
+Check                       flit_engine_route_3  flit_engine_route_4
+==========================  ===================  ===================
+Setup WNS                   -78.8 ps             -41.1 ps
+Setup TNS                   -2,129 ps            -187 ps
+Setup endpoints violated    98                   12
+Hold violations             0                    0
+Max slew violations         323, worst 423 ps    10, worst 343 ps
+Max capacitance violations  0                    0
+Router DRC                  0                    0
+==========================  ===================  ===================
+
+The worst path is the one of flit_engine_route_3. beat_last fans out
+through the check tree's enable buffers to the CRC blocks, and the check
+tree's gated clock reaches the capturing flop 56 ps before the register
+tree reaches the launching one (293.5 against 349.4 ps):
+
+.. code-block:: text
+
+   349.41 ^ beat_last$_SDFF_PN0_/CLK (SDFHx1_ASAP7_75t_L)
+   561.21 ^ u_check_tree/place8959/Y (BUFx6f_ASAP7_75t_L)
+   775.01 ^ u_check_tree/place8714/Y (BUFx6f_ASAP7_75t_R)
+  1182.89 ^ u_check_tree/g_crc[7].u_block/_1273_/Y (XNOR2x1_ASAP7_75t_L)
+  1274.72 ^ u_check_tree/crc_marginals[210]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+  1293.52 ^ u_check_tree/crc_marginals[210]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+   -41.11   slack (VIOLATED)
+
+Eight of the ten slew violations lie on the CRC and syndrome blocks of the
+check tree and two on beat_hold scan inputs. The flow's final report has no
+OCV derate, so the sign-off figures will be worse. The remaining
+violations are left to the ECO stage on this database.
