@@ -81,6 +81,7 @@ export MAX_ROUTING_LAYER     = M7
 # into the rows along the engines' north edges, beside their beat pins.
 export PLACE_DENSITY          = 0.30
 export POST_GLOBAL_PLACE_TCL  = flow/kamenz_rxp/post_place.tcl
+export POST_RESIZE_TCL        = flow/kamenz_rxp/post_place.tcl
 export POST_DETAIL_PLACE_TCL  = flow/scripts/supplies.tcl
 
 # Global placement runs without its timing and routability passes. The top's

@@ -1,13 +1,37 @@
 # ============================================================================
-# post_place.tcl : receive port scan chains and port buffers
+# post_place.tcl : receive port chains, buffers and setup repair
 # ============================================================================
 
 source flow/scripts/clock_root.tcl
 
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Setup repair of the top's own paths
+# ----------------------------------------------------------------------------
+
+# The flow sources this file after global placement and again after the
+# resizer, which the partition pin buffers of the first call tell apart.
+# Placement repairs only slew and capacitance, and left the merge chain from
+# engine 3's owner copies to the merged beat register 92 ps short, with the
+# AND2 at engine 3 and the last AO21 at engine 0 driving their wires
+# unrepeated. The partitions' placed views carry their clock nets without a
+# tree, which leaves paths through their pins up to 6.7 ns short in a way
+# that no top cell can change, so their arcs and checks are set aside for
+# the repair and restored after it.
+if {[$block findInst partition_pin_buffer_0] ne "NULL"} {
+  estimate_parasitics -placement
+  set partitions [get_cells -filter "ref_name == flit_engine || ref_name == rx_buffer" *]
+  set_disable_timing $partitions
+  set_false_path -to $partitions
+  repair_timing_helper -setup
+  unset_path_exceptions -to $partitions
+  unset_disable_timing $partitions
+  return
+}
+
 set link_chains   {80 90}
 set fabric_chains {91 91}
-
-set block [ord::get_db_block]
 
 # Net that a chain starts from, behind the port buffer if there is one
 proc scan_in_net {block name} {
