@@ -4,7 +4,20 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 set stage [expr {[info exists ::env(TIMING_STAGE)] ? $::env(TIMING_STAGE) : "3_place"}]
-load_design $stage.odb $stage.sdc
+set mode [expr {[info exists ::env(TIMING_MODE)] ? $::env(TIMING_MODE) : "flow"}]
+
+# The flow's mode reads the stage's own constraints, func and shift read the
+# committed mode files
+if {$mode eq "flow"} {
+  load_design $stage.odb $stage.sdc
+  set suffix ""
+} else {
+  source $::env(SCRIPTS_DIR)/read_liberty.tcl
+  read_db $::env(RESULTS_DIR)/$stage.odb
+  read_sdc constraints/kamenz_rxp.$mode.sdc
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set suffix ".$mode"
+}
 estimate_parasitics -placement
 
 # Paths that start and end at the top's own registers and ports. The
@@ -26,7 +39,7 @@ proc value_or_zero {table key} {
   return [expr {[dict exists $table $key] ? [dict get $table $key] : 0}]
 }
 
-set report $::env(REPORTS_DIR)/own_timing.rpt
+set report $::env(REPORTS_DIR)/own_timing${suffix}.rpt
 set channel [open $report w]
 foreach {corner side} {slow max fast min} {
   set paths [find_timing_paths -from $starts -to $ends -path_delay $side -corner $corner \
@@ -55,7 +68,7 @@ foreach {corner side} {slow max fast min} {
 close $channel
 
 report_checks -from $starts -to $ends -path_delay max -corner slow -group_path_count 3 \
-  -fields {slew cap fanout} -digits 1 > $::env(REPORTS_DIR)/own_paths_setup.rpt
+  -fields {slew cap fanout} -digits 1 > $::env(REPORTS_DIR)/own_paths_setup${suffix}.rpt
 puts [exec grep summary $report]
 
 # Scan wires between the top's ports and the partitions' scan pins, at SS.
@@ -71,7 +84,7 @@ proc partition_point {path} {
   return ""
 }
 
-set wires $::env(REPORTS_DIR)/own_scan_wires.rpt
+set wires $::env(REPORTS_DIR)/own_scan_wires${suffix}.rpt
 set channel [open $wires w]
 foreach port [get_ports {scan_in[*] scan_out[*]}] {
   set name [get_full_name $port]
@@ -103,7 +116,8 @@ close $channel
 # arrival drops out of the slack plus that arrival, less the partition's
 # own share (period, less budget, less 30 ps of uncertainty). Configuration
 # pins are bounded by their own maximum delay, and the scan pins are timed
-# in the shift mode.
+# in the shift mode. The budgets are those of the func mode, so the shift
+# mode skips them.
 proc pin_budget {cell pin} {
   if {$cell eq "rx_buffer" && [regexp {^(xbar_|fabric_rst_n)} $pin]} {
     return {470 909}
@@ -114,87 +128,89 @@ proc pin_budget {cell pin} {
   return {600 1000}
 }
 
-set inputs {}
-set outputs {}
-set partitions [concat [get_cells -filter "ref_name == flit_engine" *] [get_cells -filter "ref_name == rx_buffer" *]]
-foreach inst $partitions {
-  foreach pin [get_pins -of_objects $inst] {
-    set name [get_property $pin lib_pin_name]
-    if {[regexp {^(scan_|cfg_|test_mode|link_clk|fabric_clk)} $name]} {
-      continue
-    }
-    if {[get_property $pin direction] eq "input"} {
-      lappend inputs $pin
-    } else {
-      lappend outputs $pin
-    }
-  }
-}
-
-set budgets $::env(REPORTS_DIR)/own_partition_pins.rpt
-set channel [open $budgets w]
-set worst {}
-set failing {}
-proc record_budget {channel instance direction pin slack} {
-  upvar worst worst failing failing
-  set key "$instance $direction"
-  if {![dict exists $worst $key] || $slack < [dict get $worst $key]} {
-    dict set worst $key $slack
-  }
-  if {$slack < 0} {
-    dict incr failing $key
-    puts $channel [format "%-8s %-26s %9.1f" $direction $pin $slack]
-  }
-}
-
-proc on_partition {pin} {
-  set cell [get_cells -quiet -of_objects $pin]
-  return [expr {[llength $cell] && [get_property $cell ref_name] in {flit_engine rx_buffer}}]
-}
-
-foreach path [find_timing_paths -to $inputs -path_delay max -corner slow -group_path_count 100000 \
-                -endpoint_path_count 1 -slack_max 100000] {
-  set pin [get_property $path endpoint]
-  if {[on_partition [get_property $path startpoint]]} {
-    continue
-  }
-  lassign [pin_budget [get_property [get_cells -of_objects $pin] ref_name] [get_property $pin lib_pin_name]] \
-    budget period
-  set arrival [get_property [lindex [get_property $path points] end] arrival]
-  record_budget $channel [get_name [get_cells -of_objects $pin]] in [get_full_name $pin] [expr {$budget - $arrival}]
-}
-
-# One search a partition, because the engines' outputs share the merge
-# registers and the worst path of an endpoint names only one of them
-foreach inst $partitions {
-  set own_outputs [lmap pin $outputs {expr {[get_cells -of_objects $pin] eq $inst ? $pin : [continue]}}]
-  if {![llength $own_outputs]} {
-    continue
-  }
-  foreach path [find_timing_paths -through $own_outputs -path_delay max -corner slow -group_path_count 100000 \
-                  -endpoint_path_count 1 -slack_max 100000] {
-    set point ""
-    foreach candidate [get_property $path points] {
-      set pin [get_property $candidate pin]
-      if {[on_partition $pin] && [get_property $pin direction] eq "output"} {
-        set point $candidate
-        break
+if {$mode ne "shift"} {
+  set inputs {}
+  set outputs {}
+  set partitions [concat [get_cells -filter "ref_name == flit_engine" *] [get_cells -filter "ref_name == rx_buffer" *]]
+  foreach inst $partitions {
+    foreach pin [get_pins -of_objects $inst] {
+      set name [get_property $pin lib_pin_name]
+      if {[regexp {^(scan_|cfg_|test_mode|link_clk|fabric_clk)} $name]} {
+        continue
+      }
+      if {[get_property $pin direction] eq "input"} {
+        lappend inputs $pin
+      } else {
+        lappend outputs $pin
       }
     }
-    if {$point eq "" || [on_partition [get_property $path endpoint]]} {
+  }
+
+  set budgets $::env(REPORTS_DIR)/own_partition_pins${suffix}.rpt
+  set channel [open $budgets w]
+  set worst {}
+  set failing {}
+  proc record_budget {channel instance direction pin slack} {
+    upvar worst worst failing failing
+    set key "$instance $direction"
+    if {![dict exists $worst $key] || $slack < [dict get $worst $key]} {
+      dict set worst $key $slack
+    }
+    if {$slack < 0} {
+      dict incr failing $key
+      puts $channel [format "%-8s %-26s %9.1f" $direction $pin $slack]
+    }
+  }
+
+  proc on_partition {pin} {
+    set cell [get_cells -quiet -of_objects $pin]
+    return [expr {[llength $cell] && [get_property $cell ref_name] in {flit_engine rx_buffer}}]
+  }
+
+  foreach path [find_timing_paths -to $inputs -path_delay max -corner slow -group_path_count 100000 \
+                  -endpoint_path_count 1 -slack_max 100000] {
+    set pin [get_property $path endpoint]
+    if {[on_partition [get_property $path startpoint]]} {
       continue
     }
-    lassign [pin_budget [get_property $inst ref_name] [get_property $pin lib_pin_name]] budget period
-    set share [expr {$period - $budget - 30}]
-    set slack [expr {[get_property $path slack] + [get_property $point arrival] - $share}]
-    record_budget $channel [get_name $inst] out [get_full_name $pin] $slack
+    lassign [pin_budget [get_property [get_cells -of_objects $pin] ref_name] [get_property $pin lib_pin_name]] \
+      budget period
+    set arrival [get_property [lindex [get_property $path points] end] arrival]
+    record_budget $channel [get_name [get_cells -of_objects $pin]] in [get_full_name $pin] [expr {$budget - $arrival}]
   }
-}
 
-dict for {key slack} $worst {
-  lassign $key instance direction
-  puts $channel [format "summary %-12s %-4s worst %9.1f  failing %d" $instance $direction $slack \
-    [value_or_zero $failing $key]]
+  # One search a partition, because the engines' outputs share the merge
+  # registers and the worst path of an endpoint names only one of them
+  foreach inst $partitions {
+    set own_outputs [lmap pin $outputs {expr {[get_cells -of_objects $pin] eq $inst ? $pin : [continue]}}]
+    if {![llength $own_outputs]} {
+      continue
+    }
+    foreach path [find_timing_paths -through $own_outputs -path_delay max -corner slow -group_path_count 100000 \
+                    -endpoint_path_count 1 -slack_max 100000] {
+      set point ""
+      foreach candidate [get_property $path points] {
+        set pin [get_property $candidate pin]
+        if {[on_partition $pin] && [get_property $pin direction] eq "output"} {
+          set point $candidate
+          break
+        }
+      }
+      if {$point eq "" || [on_partition [get_property $path endpoint]]} {
+        continue
+      }
+      lassign [pin_budget [get_property $inst ref_name] [get_property $pin lib_pin_name]] budget period
+      set share [expr {$period - $budget - 30}]
+      set slack [expr {[get_property $path slack] + [get_property $point arrival] - $share}]
+      record_budget $channel [get_name $inst] out [get_full_name $pin] $slack
+    }
+  }
+
+  dict for {key slack} $worst {
+    lassign $key instance direction
+    puts $channel [format "summary %-12s %-4s worst %9.1f  failing %d" $instance $direction $slack \
+      [value_or_zero $failing $key]]
+  }
+  close $channel
+  puts [exec grep summary $budgets]
 }
-close $channel
-puts [exec grep summary $budgets]
