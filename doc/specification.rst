@@ -908,11 +908,12 @@ All, derated 25%          44.0             32.6              40.2
 =================  =====  ===============  ================  ================
 
 The demand is the number of nets whose pins in a band lie on both sides of a
-north-south cut, counted every 20 um on the placed top. Synthesis maps the
-merge select to an AO22 and an AO221 for each bit, each of which takes two
-engines, rather than to a chain of one gate per engine. About two nets per
-merged bit therefore cross the engine 1 to engine 0 boundary, and the north
-band carries about 2,250 nets there, not the 1,040 of the merged beat alone.
+north-south cut, counted every 20 um on the placed top. Up to run
+kamenz_rxp_place_4 synthesis mapped the merge select to an AO22 and an AO221
+for each bit, each of which takes two engines, rather than to a chain of one
+gate per engine. About two nets per merged bit therefore crossed the engine 1
+to engine 0 boundary, and the north band carried about 2,250 nets there, not
+the 1,040 of the merged beat alone.
 The south band carries the x16 gather, the x8 and x4 lanes of engines 0 and 1
 and the beat registers' inputs. The table below gives the widest crossing of
 each band and its use of the derated tracks, for the first floorplan with its
@@ -931,10 +932,19 @@ Before and Use before are for the crossings of run kamenz_rxp_place_2, and the
 figures in parentheses are those of run kamenz_rxp_place_3, placed at a target
 density of 0.30, to which Use now refers. The bands are sized for about 80%
 use, because a band also carries the local wiring of its cells and the pin
-escapes of the partitions' edges. The merge select is an AND-OR chain in the
-RTL, and a synthesis that kept one gate per engine would halve the north
-band's widest crossing. The south band also holds the 1,024 lane flops and
-the engines' beat registers.
+escapes of the partitions' edges. The south band also holds the 1,024 lane
+flops and the engines' beat registers.
+
+The merge select is now a chain of kept modules (merge_stage), from engine 3
+in the west to engine 0, one for each engine and 65-bit slice of its output.
+Synthesis keeps each as one AND2 (engine 3) or AO21 per bit, so every
+engine's beat joins the chain beside the engine and one net per merged bit
+crosses each engine boundary. Each slice keeps its own copy of the engine's
+owner bit, equal to the return merge's owner register in every cycle, and the
+placement hook moves each copy to the centre of its slice. One copy per
+engine fanned out to its 1,038 gates in 540 ps and left the merge paths at
+-328.2 ps in placement. The crossings were not counted again on this
+placement.
 
 With 8 congestion iterations the global route left 3,272 overflowed tiles
 in the bands of the first floorplan and 102 in those of the present one
@@ -949,6 +959,11 @@ three width decodes and eleven transmit-layer outputs). Its global route
 with 30 iterations left 15 overflow in all, each a tile of overflow 1 in
 the north band just above engine 1's north edge, where the merge select
 gathers that engine's beat, and none over the engines or in the south band.
+In run kamenz_rxp_place_5 the merge select is the chain of merge stages, and
+six nets cross the engine row (the link reset, scan_en, test_mode and the
+three width decodes). Its global route with 30 iterations leaves no overflow
+anywhere, with 1,946,149 um of wire against 2,720,864 um in run
+kamenz_rxp_place_4.
 
 14.3 Lanes
 ----------
@@ -1294,6 +1309,39 @@ buffers of its own. The cfg_* outputs cross to the link clock as static signals
 carry 4 fF, and each top-level port has a buffer in the top. Flat timing with
 extracted parasitics across both levels is the final check of these budgets.
 
+The partitions close their outputs against a 4 fF load. Every partition
+output whose net at the top would exceed that load, and every partition scan
+output, therefore drives one BUFx4 placed just outside the partition edge
+beside its pin. The stub to the buffer is kept from the resizer, which
+repeats the net beyond it. Run kamenz_rxp_place_5 places 1,202 of these
+buffers.
+
+The top's own timing script compares the top's share of every path through a
+partition pin with these budgets, on the placed top with its placement
+parasitics and ideal clocks. The figures of run kamenz_rxp_place_5 at SS are
+estimates and are listed below.
+
+========================  ==========  =======  ===========================
+Partition pins            Worst (ps)  Failing  Worst pin
+========================  ==========  =======  ===========================
+u_engine0, u_engine1      +165.4      0
+u_engine2 inputs          -25.0       1        link_rst_n
+u_engine2 outputs         -10.2       6        out_beat[635]
+u_engine3 inputs          -139.0      1        link_rst_n
+u_engine3 outputs         -238.3      994      out_beat[524]
+u_rx_buffer inputs        -87.9       97       xbar_credit_count[7]
+u_rx_buffer outputs       -45.4       1,096    ahb_hrdata[30]
+========================  ==========  =======  ===========================
+
+Engine 3's beat leaves its north edge and passes the merge stages of engines
+2, 1 and 0 on its way to the merged beat register beside the receive buffer,
+about 600 um in one link cycle, which the 600 ps left to the top cannot hold.
+The receive buffer's crossbar and AHB-Lite budgets leave the top 60 ps
+(909 - 30 - 410 - 409) for the wire across the east margin with its two
+buffers, and those wires take about 100 ps. The link reset reaches engines 2
+and 3 from its synchronizer in the east. These paths are judged again by flat
+timing.
+
 15.1 Flat timing
 ----------------
 
@@ -1411,34 +1459,54 @@ tied low until the flow stitches the chains. scan_en and test_mode otherwise
 reach only the clock gates and the reset synchronizers.
 
 The partitions' chains pass through the top between the west edge and the
-partitions' scan pins, and the func mode times them at the clock of their
-chain. The top's wire from port to pin and back was measured at SS on the
-placement of run kamenz_rxp_place_4, with its repeaters and placement
-parasitics. The partitions' share is the setup time at their scan inputs and
-the clock-to-pin delay at their scan outputs in their placed views, which
-have no clock tree yet, so both columns are estimates. The figures per chain
+partitions' scan pins. A chain moves data only while scan_en is 1, in the
+shift mode, where both clock pins carry the 10 ns scan clock. In the func
+mode scan_en is 0 by case analysis, every scan flop takes its D input, no
+value at a scan_in port is captured, and a scan_out port is read only while
+shifting. The top's func constraints therefore cut setup from every scan_in
+port and to every scan_out port and keep their hold checks, and the shift
+mode times the same paths at 10 ns. The cut is sound only while each scan_in
+port reaches nothing but its chain's first scan input and every scan flop's
+SE follows scan_en without inversion. The floorplan check holds every level
+to both rules, and fails on the flow's test case scan_port_reach, which
+breaks each once. The flow's own constraints leave scan_en free, so they time
+the scan ports as the shift mode does, over ten link periods for setup and
+at the launch edge for hold.
+
+The top's wire from port to pin and back was measured at SS on the
+placement of run kamenz_rxp_place_5, with its repeaters and placement
+parasitics. The outputs include the buffer that stands beside each partition
+scan output (section 15). The partitions' share is the largest setup time at
+their scan inputs and the largest clock-to-pin delay at their scan outputs,
+at the lightest load of each table, in the placed views that this run read.
+Both partitions were placed with the flow of commit 1aa3c44, and their views
+have no clock tree, so both columns are estimates. The figures per chain
 group, in ps, are listed below.
 
 ====================  ========  ===========  ===========  ===========  ===========
 Chains                Clock     Top wire in  Top wire     Partition    Partition
                                              out          in           out
 ====================  ========  ===========  ===========  ===========  ===========
-u_engine3 (48-63)     link      75 to 141    89 to 134    142          291
-u_engine2 (32-47)     link      212 to 249   243 to 344   142          291
-u_engine1 (16-31)     link      394 to 425   391 to 464   142          291
-u_engine0 (0-15)      link      532 to 586   533 to 591   142          291
-u_rx_buffer (64-75)   link      757 to 845   660 to 730   262          255
-u_rx_buffer (76-79)   fabric    761 to 812   664 to 666   282          268
+u_engine3 (48-63)     link      75 to 141    142 to 152   142          291
+u_engine2 (32-47)     link      212 to 249   299 to 304   142          291
+u_engine1 (16-31)     link      394 to 424   430 to 434   142          291
+u_engine0 (0-15)      link      532 to 587   562 to 570   142          291
+u_rx_buffer (64-75)   link      754 to 798   660 to 696   267          280
+u_rx_buffer (76-79)   fabric    757 to 769   683 to 686   286          279
 ====================  ========  ===========  ===========  ===========  ===========
 
-A chain meets its period when the budget outside the top's port, the top's
-wire and the partition's share add up to no more than the period less the
-30 ps setup uncertainty. The receive buffer's chains exceed it with no
-outside budget at all (by 137 ps on the link-clock inputs and 215 ps on the
-fabric-clock inputs), and engine 0's outputs leave 88 ps for the outside.
-The present budgets give the top's wire no time: 600 ps at the top's port and
-at the partition's pin on the link clock, and 545 ps at the top's port
-against 470 ps at the receive buffer's pin on the fabric clock.
+In the shift mode a chain meets its period when the budget outside the top's
+port, the top's wire and the partition's share add up to no more than
+10,000 - 30 ps. The longest, a receive-buffer link-clock input, takes
+600 + 798 + 267 = 1,665 ps. The same wires could not close in the
+func mode with the ports on the west edge. The 600 ps port budget leaves
+1000 - 600 - 30 = 370 ps to the first register, about 310 um of wire at the
+1.18 ps/um of these repeated wires (845 ps over 714 um in run
+kamenz_rxp_place_4). A pipeline flop beside the partition pin would get
+another 600 - 75 ps of wire. The chains of engines 0 and 1 and the receive
+buffer's link-clock chains would therefore need such a flop at both ends, and
+the receive buffer's fabric-clock chains two, to time a path that the func
+mode never uses.
 
 Clock gates are ICG cells behind the clock_gate wrapper with SE tied to
 test_mode, and gated flops shift like the others in the shift mode.
