@@ -1466,10 +1466,10 @@ value at a scan_in port is captured, and a scan_out port is read only while
 shifting. The top's func constraints therefore cut setup from every scan_in
 port and to every scan_out port and keep their hold checks, and the shift
 mode times the same paths at 10 ns. The cut is sound only while each scan_in
-port reaches nothing but its chain's first scan input and every scan flop's
-SE follows scan_en without inversion. The floorplan check holds every level
-to both rules, and fails on the flow's test case scan_port_reach, which
-breaks each once. The flow's own constraints leave scan_en free, so they time
+port reaches nothing but its chain's first scan input, and every scan flop's
+SE and every partition's scan_en pin follow scan_en without inversion. The
+floorplan check holds every level to these rules, and fails on the flow's
+test case scan_port_reach, which breaks each once. The flow's own constraints leave scan_en free, so they time
 the scan ports as the shift mode does, over ten link periods for setup and
 at the launch edge for hold.
 

@@ -452,6 +452,24 @@ foreach inst [$block getInsts] {
   }
   incr enabled
 }
+
+# A partition's own check holds its flops to its scan_en pin, so that pin
+# must follow scan_en here
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] || [[$inst getMaster] findMTerm scan_en] eq "NULL"} {
+    continue
+  }
+  set net [[$inst findITerm scan_en] getNet]
+  if {$net eq "NULL"} {
+    fail "scan_en of [$inst getName] is not connected"
+    continue
+  }
+  lassign [net_source $net] source inversions
+  if {$source ne "scan_en" || $inversions % 2} {
+    fail "scan_en of [$inst getName] comes from $source through $inversions inversions"
+  }
+  incr enabled
+}
 puts "scan: $enabled scan enables traced"
 
 # Every scan flop on a chain, chains balanced per clock
