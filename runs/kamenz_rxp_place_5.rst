@@ -218,27 +218,56 @@ floorplan and scan check passes:
    check_placed: 3_place.odb with kamenz_rxp.sdc passes
    check_placed: 3_place.odb with kamenz_rxp.func.sdc passes
    check_placed: 3_place.odb with kamenz_rxp.shift.sdc passes
-   scan: 6581 scan enables traced
+   scan: 6586 scan enables traced
    scan: link_clk, 11 chains of 598 to 599 flops
    scan: fabric_clk, 1 chains of 2 to 2 flops
    check_floorplan: kamenz_rxp in 3_place.odb meets its floorplan and scan targets
 
-The floorplan check fails, as it must, on both of the flow's test cases made
-from this database:
+The floorplan check now also holds every partition's scan_en pin to the
+top's scan_en, because the func mode's cut at the scan ports rests on the
+partitions' scan enables as much as on the top's own (commit 3f8eecf).
+The case scan_port_reach moves engine 0's scan_en pin to test_mode for it.
+The lines above are from the check with this rule, and the engine's and the
+receive buffer's placed databases of this run pass it as well. The check
+fails, as it must, on both of the flow's test cases made from this database:
 
 .. code-block:: text
 
    fault: _1044_/A now on scan_in[0]
    fault: SE of g_gather\[0\].u_gather/beat_valid$_SDFF_PN0_ now on the output of g_gather\[0\].u_gather/beat_last$_SDFF_PN0_
+   fault: scan_en of u_engine0 now on test_mode
    FAIL: scan_in[0] reaches _1044_/A
    FAIL: SE of g_gather\[0\].u_gather/beat_valid$_SDFF_PN0_ comes from g_gather\[0\].u_gather/beat_last$_SDFF_PN0_/QN through 0 inversions
-   check_floorplan: 2 failures in scan_port_reach.odb
+   FAIL: scan_en of u_engine0 comes from test_mode through 0 inversions
+   check_floorplan: 3 failures in scan_port_reach.odb
 
    FAIL: chain from scan_in[89] ends on scan_out[90]
    FAIL: chain 90 forks or breaks after scan_in
    FAIL: 10 chains on link_clk, planned 11
    FAIL: chains on link_clk are unbalanced: 599 598 598 598 598 598 598 598 598 1196
    check_floorplan: 4 failures in merged_chains.odb
+
+The scan flush (``make scan-shift-kamenz_rxp SCAN_STAGE=3_place``) of the
+placed top, with the partitions' placed netlists, passes through every
+chain:
+
+.. code-block:: text
+
+   SCAN_SHIFT PASS: kamenz_rxp, 92 chains of 2 to 694 flops, 52309 scan flops,
+   each pattern seen for 128 or more cycles
+
+The own targets (``make -k targets``) on these databases all pass.
+
+========================  ====================================  ======
+Target                    Figure                                Result
+========================  ====================================  ======
+Engine utilization        50.57% against at most 52%            pass
+Receive buffer            51.25% against at most 52%            pass
+utilization
+SLVT share                0 of 297,344 cells                    pass
+Channel width             5.40 um widest of 4, at most 12 um    pass
+Aspect ratio              5.0000:1 against 5:1                  pass
+========================  ====================================  ======
 
 Sign-off's early run on the placed top (signoff 1.6d, ``signoff run
 signoff/kamenz_rxp.toml --early`` on 3_place.odb) fails only the
@@ -260,7 +289,6 @@ lists. The scan-port cuts of the func mode match paths there.
 ``make image-kamenz_rxp`` was not run, because it would route the database
 again with the router's own iteration count. The pictures come from the
 global route session of section 5, with the same views. The flow's grt
-stage was not run, because it follows the clock tree. The scan flush, the
-own targets (``make targets``), flat timing and the IR drop were not run on
-this placement. The bench was not run, because no RTL changed. The partition
+stage was not run, because it follows the clock tree. Flat timing and the
+IR drop were not run on this placement. The bench was not run, because no RTL changed. The partition
 pin misses of section 4 stand, and no fix was tried for them.
