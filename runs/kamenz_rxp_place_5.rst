@@ -197,6 +197,7 @@ beat over the north band, and no tile overflows there now. The use of every
 layer fell as well (M4 from 42.5% to 34.9%, M5 from 16.2% to 7.1%). The
 placement changed in several ways at once, so neither gain is traced to one
 of them. The path behind placement 4's fabric-clock figure was not traced.
+The placement and the congestion map of this route are shown below.
 
 .. image:: images/kamenz_rxp_place_5_placed.png
 
