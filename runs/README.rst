@@ -45,6 +45,8 @@ rx_buffer_place_8          320d93a   placement        -92.6       -4,095      -4
                                                                                           (grt)
 kamenz_rxp_place_4         a175517   placement,       +41.5       0           +1.7        15 (grt)    --     6,852 (6.5%)
                                      global route
+kamenz_rxp_place_5         ba942bb   placement,       -0.1        -0.1        +1.6        0 (grt)     --     5,426 (5.2%)
+                                     global route
 flit_engine_route_2        efe0e72   detailed route,  +0.5 (grt)  0           +8.4        0 (grt)     3,746  8,491 (55%)
                                      2 iterations
 flat_timing_place_1        2f7841c   flat, placed     -2,402.0    -195,142    +1.6        --          --     --
