@@ -1060,9 +1060,20 @@ Global routing derates M2 to M6 by 0.30, 0.25, 0.20, 0.10 and 0.10 in place of
 the platform's 0.25 on every layer. M5 and M6 are the only free layers over
 the macro rows and carry no pin access.
 
-Each macro input needs about 50 ps of hold at every corner. The macros' clock
-pins are tapped early from the register tree, and the remaining hold is fixed
-with the platform's delay cells, which the flow frees for this.
+Each macro input needs 50 ps of hold at every corner (the register files'
+Liberty). The clock pins of a register file lie at the end of its pin edge
+away from the data, so in both rows they stand 27 to 33 um up the pin
+channel from the band, where no row stands. The tree builder would set the
+buffers of a macro tree beside them, in the rows' keep-out, where they
+cannot be legalized (run rx_buffer_route_1). The 64 macro clock pins are
+therefore taken off the clock nets while the tree is built. Afterwards each
+pin gets a BUFx12 of its own in the band row at the mouth of its channel,
+so that the channel wire carries one 25 fF pin. Its input is tapped from
+the path of the nearest leaf buffer, at the stage whose arrival at SS, with
+67 ps allowed for the buffer and the channel wire, comes nearest 30 ps
+before the registers' mean arrival. The remaining hold is fixed with the
+platform's delay cells, which the flow frees for this. Section 14.7 gives
+the resulting arrivals.
 
 14.6 Power grid
 ---------------
@@ -1200,6 +1211,36 @@ Corner  Skew (ps)       Mean insertion
 SS      61              320
 FF      52              193
 ======  ==============  ==============
+
+In the receive buffer the link clock enters the west edge and drives 8,010
+flops, 21 clock gates and 48 macro clock pins. The fabric clock enters the
+east edge and drives 2,774 flops and the 16 read clocks of the credit
+macros. The tree is built of the same BUFx12 buffers, without the tree
+builder's clock-net repair, which inserts nothing here because no clock
+wire approaches its 203 um limit. The macro clock pins are tapped as
+section 14.5 describes.
+
+The run rx_buffer_route_4 (commit 6761e68) measured the tree at the
+registers after timing repair, with placement parasitics, as listed below.
+These are estimates before routing.
+
+============  ======  =========  ==============
+Clock         Corner  Skew (ps)  Mean insertion
+                                 delay (ps)
+============  ======  =========  ==============
+link_clk      SS      117        387
+link_clk      FF      106        245
+fabric_clk    SS      118        395
+fabric_clk    FF      101        267
+============  ======  =========  ==============
+
+With the flow's clock wire model, the macro clock pins of that run led the
+registers' mean arrival by -17.4 to 62.1 ps at SS and by -31.7 to 31.9 ps
+at FF, over both clocks, so some macros are still clocked after the mean.
+These figures rest on the register files' typical-only timing model and
+are estimates. Hold repair after this tree added 1,880 delay cells, against
+2,725 when each pair of macros had one buffer tapped one stage above the
+leaves (run rx_buffer_route_3).
 
 14.8 Cells per level
 --------------------
