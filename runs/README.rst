@@ -54,6 +54,18 @@ flat_timing_place_1        2f7841c   flat, placed     -2,402.0    -195,142    +1
 rx_buffer_place_9          8636e43   placement        -85.0       -4,990      -3.7        1,848       --     18,236 (64%)
                                                                                           (grt)
 rx_buffer_place_10         e11313f   placement        -4.4        -8          -3.5        --          --     18,239 (64%)
+rx_buffer_route_1          1aa3c44   clock tree,      -4.4        -8          -3.5        --          --     18,239 (64%)
+                                     legalization
+                                     failed
+rx_buffer_route_2          6761e68   clock tree,      --          --          --          --          --     --
+                           (earlier  repair crashed
+                           hook)
+rx_buffer_route_3          6761e68   clock tree,      -12.6       -27.6       +8.0        --          --     18,863 (66%)
+                           (earlier  global route
+                           hook)     stopped
+rx_buffer_route_4          6761e68   clock tree,      -21.1       -192.3      +7.6        1,161       --     18,786 (66%)
+                                     global route                                         (grt, it.
+                                     stopped                                              20)
 flit_engine_route_3        efe0e72   detailed route,  -78.8       -2,129      met         0 (grt)     0      --
                                      fill, GDS
 flit_engine_route_4        1aa3c44   detailed route,  -41.1       -187        met         0 (grt)     0      8,537 (55%)
