@@ -58,6 +58,33 @@ proc scan_loads {net} {
   return [list $inputs $ports $buffers $exit]
 }
 
+# Point where a scan_out port's own path leaves the chain's last flop. A
+# buffer on the way that also drives functional loads stays with the old
+# flop, because moving its input would hand those loads the new flop's value.
+proc scan_exit {bterm} {
+  set exit $bterm
+  set net [$bterm getNet]
+  while {1} {
+    set terms [$net getITerms]
+    if {[string match *dbBTerm* $exit]} {
+      set exclusive [expr {[llength $terms] == 1 && [llength [$net getBTerms]] == 1}]
+    } else {
+      set exclusive [expr {[llength $terms] == 2 && [llength [$net getBTerms]] == 0}]
+    }
+    set driver ""
+    foreach term $terms {
+      if {[$term isOutputSignal]} {
+        set driver $term
+      }
+    }
+    if {!$exclusive || $driver eq "" || ![scan_buffer [$driver getInst]]} {
+      return $exit
+    }
+    set exit [[$driver getInst] findITerm A]
+    set net [$exit getNet]
+  }
+}
+
 # Net of a leaf's clock pin and the gated or port net of its tree
 proc scan_tree {net} {
   while {1} {
@@ -159,6 +186,7 @@ foreach bterm [$block getBTerms] {
       utl::error FLW 793 "scan restitch: chain scan_in\[$bit\] mixes clock domains at [$inst getName]"
     }
   }
+  set exit [scan_exit [$block findBTerm "scan_out\[$bit\]"]]
   dict lappend chains $root [list $bit $start $exit $members [scan_end_location $entry] [scan_end_location $exit]]
 }
 if {![dict size $chains]} {
