@@ -66,8 +66,9 @@ route-$(1): grt-$(1)
 	$(call flow_orfs,$(1)) finish
 	$(flow_stamps) record $(1) route
 
-# Routed views for the level above, one corner per session
-views-$(1): route-$(1)
+# Routed views for the level above, one corner per session, from the ECO's
+# database where the level has an ECO stage
+views-$(1): route-$(1) $(if $(wildcard flow/$(1)/eco.tcl),eco-$(1))
 	$(flow_stamps) current $(1) views || { \
 	  for corner in slow fast typical; do \
 	    $(call flow_orfs,$(1)) run RUN_LOG_NAME_STEM=views_$$$$corner RUN_SCRIPT=flow/scripts/write_views.tcl \
@@ -116,10 +117,34 @@ image-$(1): place-$(1)
 	QT_QPA_PLATFORM=offscreen IMAGE_CONGESTION=1 $(call flow_orfs,$(1)) run RUN_LOG_NAME_STEM=image RUN_SCRIPT=flow/scripts/save_image.tcl
 endef
 
+# ----------------------------------------------------------------------------
+# ECO on the routed database
+# ----------------------------------------------------------------------------
+
+# Timing is extracted from 5_route.odb, the repair runs on it, and the
+# result goes through the flow's final report and GDS as 6_1_fill.odb, so
+# that 6_final.* come from the ECO. The stage counts as built only while
+# 6_1_fill.odb is still the ECO's database.
+define flow_eco
+.PHONY: eco-$(1)
+eco-$(1): route-$(1)
+	$(flow_stamps) current $(1) eco && cmp -s $(call flow_results,$(1))/6_eco.odb $(call flow_results,$(1))/6_1_fill.odb || { \
+	  rm -f $(call flow_results,$(1))/6_eco.odb && \
+	  $(call flow_orfs,$(1)) run RUN_LOG_NAME_STEM=6_eco_before RUN_SCRIPT=flow/$(1)/eco_timing.tcl \
+	    ECO_SOURCE=5_route ECO_TITLE=before && \
+	  $(call flow_orfs,$(1)) run RUN_LOG_NAME_STEM=6_eco RUN_SCRIPT=flow/$(1)/eco.tcl && \
+	  cp $(call flow_results,$(1))/6_eco.odb $(call flow_results,$(1))/6_1_fill.odb && \
+	  $(call flow_orfs,$(1)) do-6_report do-gds && \
+	  $(call flow_orfs,$(1)) run RUN_LOG_NAME_STEM=6_eco_after RUN_SCRIPT=flow/$(1)/eco_timing.tcl \
+	    ECO_SOURCE=6_final ECO_TITLE=after && \
+	  $(flow_stamps) record $(1) eco; }
+endef
+
 # The top places the partitions by their placed abstracts
 flow_kamenz_rxp_needs = abstract-flit_engine abstract-rx_buffer
 
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
+$(foreach level,$(FLOW_LEVELS),$(if $(wildcard flow/$(level)/eco.tcl),$(eval $(call flow_eco,$(level)))))
 
 # ----------------------------------------------------------------------------
 # Continuous integration

@@ -22,7 +22,7 @@ import sys
 import time
 from pathlib import Path
 
-STAGES = ["synth", "floorplan", "place", "cts", "grt", "route", "views"]
+STAGES = ["synth", "floorplan", "place", "cts", "grt", "route", "eco", "views"]
 # The clock period file is made from the constraints ahead of synthesis,
 # so it is dated first
 RESULTS = {
@@ -32,6 +32,7 @@ RESULTS = {
     "cts": ["4_*"],
     "grt": ["5_1_*", "route.guide"],
     "route": ["5_2_*", "5_3_*", "5_route*", "6_*"],
+    "eco": ["6_eco*"],
     "views": [],
 }
 
@@ -44,6 +45,7 @@ SHARED = {
     "cts": ["flow/scripts/clock_tree.tcl", "flow/scripts/post_cts.tcl", "flow/scripts/scan_restitch.tcl"],
     "grt": [],
     "route": [],
+    "eco": [],
     "views": ["flow/scripts/write_views.tcl"],
 }
 OWN = {
@@ -53,6 +55,7 @@ OWN = {
     "cts": ["route.mk"],
     "grt": ["global_route.tcl"],
     "route": [],
+    "eco": ["eco.tcl", "eco_timing.tcl"],
     "views": [],
 }
 
@@ -118,6 +121,11 @@ def outputs(level, stage):
     return found
 
 
+# Only a level with an ECO script of its own has the ECO stage
+def stages(level):
+    return [stage for stage in STAGES if stage != "eco" or Path(f"flow/{level}/eco.tcl").is_file()]
+
+
 def main():
     action, level = sys.argv[1], sys.argv[2]
     stamps = Path(f"build/flow/{level}/stamps")
@@ -126,7 +134,7 @@ def main():
         return
     previous = ""
     moment = time.time() - 1.0
-    for stage in STAGES:
+    for stage in stages(level):
         current = digest(level, stage, previous)
         stamp = stamps / stage
         if action == "record":
@@ -144,7 +152,7 @@ def main():
                 moment += 0.001
                 os.utime(path, (moment, moment))
         else:
-            for later in STAGES[STAGES.index(stage):]:
+            for later in stages(level)[stages(level).index(stage):]:
                 for path in outputs(level, later):
                     path.unlink()
                 (stamps / later).unlink(missing_ok=True)

@@ -1,0 +1,208 @@
+# ============================================================================
+# eco.tcl : flit engine repair on the routed database
+# ============================================================================
+
+# The stage reads 5_route.odb, which it never writes. Its own database is
+# handed to the flow's final report as 6_1_fill.odb, so that 6_final.* and
+# everything built on them come from the ECO.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+set block [ord::get_db_block]
+if {![design_is_routed]} {
+  utl::error FLW 801 "eco: 5_route.odb is not routed"
+}
+set_dont_use $::env(DONT_USE_CELLS)
+global_connect
+
+# ----------------------------------------------------------------------------
+# Extracted parasitics
+# ----------------------------------------------------------------------------
+
+# The SPEF comes from eco_timing.tcl in a session of its own, because
+# extraction in this session leaves the detailed router with pins outside
+# their nets' guides. Nets that the repair changes are estimated from
+# placement. estimate_parasitics would estimate every net and drop the
+# extracted values, so only the source is set.
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(OBJECTS_DIR)/6_eco_before.spef
+}
+est::set_parasitics_src placement
+
+# Budgets count from the mean clock arrival, which moves with the
+# extracted clock wires
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+report_worst_slack -max
+report_worst_slack -min
+
+# ----------------------------------------------------------------------------
+# Cells before the repair
+# ----------------------------------------------------------------------------
+
+# Master, location and connections of every cell, to find afterwards the
+# cells that moved or changed and the nets that must be routed again
+proc cell_state {inst} {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL"} {
+      lappend pins [[$iterm getMTerm] getName] [$net getName]
+    }
+  }
+  list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $pins
+}
+
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [cell_state $inst]
+}
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+remove_fillers
+global_route -start_incremental
+
+# Only the wires of new and moved cells are estimated from here on, so the
+# margins are smaller than those of the flow's repairs from placement
+repair_design -slew_margin 10 -cap_margin 10 -verbose
+
+# Setup is repaired without buffering, because its moves take their trees
+# from global routes, which a routed database has only as wires, and stop
+# with RSZ-0074
+repair_timing -setup -setup_margin 15 -skip_buffering -skip_buffer_removal -verbose
+
+# The platform bars every *xp* cell, the HB delay cells too
+unset_dont_use [get_lib_cells HB*]
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+set_dont_use [get_lib_cells HB*]
+
+# ----------------------------------------------------------------------------
+# Legalization of new and resized cells
+# ----------------------------------------------------------------------------
+
+# Every other cell is locked, so that the legalizer moves none of them
+set locked {}
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    incr changed
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+utl::info FLW 804 "eco: $changed new or resized cells, [llength $locked] locked"
+
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Wires of touched nets
+# ----------------------------------------------------------------------------
+
+# A net is touched when a cell on it is new, removed, resized or moved, or
+# when its pins changed. Its old wires would end on pins that are gone or
+# have another shape.
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [cell_state $inst]
+  set old {}
+  if {[dict exists $before $name]} {
+    set old [dict get $before $name]
+    dict unset before $name
+  }
+  if {$now ne $old} {
+    foreach {pin net} [concat [lindex $now 3] [lindex $old 3]] {
+      dict set touched $net 1
+    }
+  }
+}
+dict for {name old} $before {
+  foreach {pin net} [lindex $old 3] {
+    dict set touched $net 1
+  }
+}
+
+proc destroy_wires {names} {
+  set destroyed 0
+  foreach name $names {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  return $destroyed
+}
+set destroyed [destroy_wires [dict keys $touched]]
+utl::info FLW 805 "eco: [dict size $touched] touched nets, wires of $destroyed destroyed"
+
+# ----------------------------------------------------------------------------
+# Routing of touched nets
+# ----------------------------------------------------------------------------
+
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion.rpt
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1]
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+
+# The router can stop with DRT-1231 on a pin without an access point, on a
+# net that the ECO did not touch. That net's wires are destroyed too and
+# the route is run again.
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route {*}$route_args} message]} {
+    break
+  }
+  set pins [regexp -all -inline {No access point for (\S+)/([^/\s]+) } $message]
+  if {![string match "*DRT-1231*" $message] || $attempt == 3 || ![llength $pins]} {
+    error $message
+  }
+  set nets {}
+  foreach {match inst_name pin_name} $pins {
+    set iterm [$block findITerm $inst_name/$pin_name]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      lappend nets [[$iterm getNet] getName]
+    }
+  }
+  utl::warn FLW 806 "eco: no access point on nets $nets, routed again after destroying their wires"
+  destroy_wires $nets
+}
+
+# Rerouted long nets can break the antenna rules again
+if {!$::env(SKIP_ANTENNA_REPAIR_POST_DRT)} {
+  for {set round 0} {$round < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) && [check_antennas]} {incr round} {
+    repair_antennas
+    detailed_route {*}$route_args
+  }
+}
+check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
+if {![design_is_routed]} {
+  utl::error FLW 807 "eco: nets are left unrouted after detailed routing"
+}
+utl::info FLW 808 "eco: [drt::detailed_route_num_drvs] violations after detailed routing"
+
+# ----------------------------------------------------------------------------
+# Fill and write
+# ----------------------------------------------------------------------------
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+write_db $::env(RESULTS_DIR)/6_eco.odb
