@@ -164,22 +164,34 @@ append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 
 # The router can stop with DRT-1231 on a pin without an access point, on a
-# net that the ECO did not touch. That net's wires are destroyed too and
-# the route is run again.
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route {*}$route_args} message]} {
-    break
+# net that the ECO did not touch. The error carries only its number, so the
+# pins are read from this run's log. Their nets' wires are destroyed too
+# and the route is run again.
+proc unreachable_nets {} {
+  set log $::env(LOG_DIR)/6_eco.log
+  if {![file exists $log]} {
+    return {}
   }
-  set pins [regexp -all -inline {No access point for (\S+)/([^/\s]+) } $message]
-  if {![string match "*DRT-1231*" $message] || $attempt == 3 || ![llength $pins]} {
-    error $message
-  }
+  set stream [open $log]
+  set text [read $stream]
+  close $stream
   set nets {}
-  foreach {match inst_name pin_name} $pins {
-    set iterm [$block findITerm $inst_name/$pin_name]
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-      lappend nets [[$iterm getNet] getName]
+  foreach line [split $text "\n"] {
+    if {[string match "*DRT-1231*" $line]
+        && [regexp {(?:for|Pin) (\S+)/([^/\s]+)} $line -> inst_name pin_name]} {
+      set iterm [[ord::get_db_block] findITerm $inst_name/$pin_name]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        lappend nets [[$iterm getNet] getName]
+      }
     }
+  }
+  lsort -unique $nets
+}
+
+for {set attempt 1} {[catch {detailed_route {*}$route_args} message]} {incr attempt} {
+  set nets [unreachable_nets]
+  if {$message ne "DRT-1231" || $attempt == 3 || ![llength $nets]} {
+    error $message
   }
   utl::warn FLW 806 "eco: no access point on nets $nets, routed again after destroying their wires"
   destroy_wires $nets
