@@ -1,0 +1,125 @@
+==========================================
+flit_engine ECO 1
+==========================================
+
+1. Stage
+========
+
+The ECO stage repairs the routed engine on its extracted parasitics, so
+that the misses that only extraction shows (flit_engine_route_3) are
+closed without another detailed route of the whole block. It runs after
+the route stage with ``make eco-flit_engine`` and consists of three
+openroad sessions and the flow's own final steps:
+
+1. ``eco_timing.tcl`` extracts ``5_route.odb`` with the platform's RCX
+   rules and reports setup, hold, slew, capacitance and fanout at both
+   corners, with the SPEF read once for each corner.
+2. ``eco.tcl`` reads the same database and SPEF, repairs slew and
+   capacitance, then setup, then hold with the flow's hold margin of
+   8 ps, legalizes only new and resized cells, destroys the wires of every
+   net that touches them and routes those nets again.
+3. The result is copied to ``6_1_fill.odb`` and the flow's final report
+   and GDS write ``6_final.odb``, ``.v``, ``.def``, ``.spef`` and ``.gds``
+   from it, which the views and sign-off read.
+4. ``eco_timing.tcl`` reports ``6_final.odb`` in the same way.
+
+``5_route.odb`` is never written, so a changed ECO script starts again
+from the routed database. The stage counts as built while its stamp
+matches and ``6_1_fill.odb`` is still the ECO's database.
+
+The repair margins are smaller than those of the flow, because only the
+wires of new and moved cells are estimated (from placement) and every
+other net keeps its extracted parasitics. The values in the table apply.
+
+============================  ===========================================
+Repair                        Setting
+============================  ===========================================
+Slew and capacitance          10% under the limits (320 ps slew)
+Setup                         15 ps, by sizing, pin swaps and cloning
+Hold                          ``HOLD_SLACK_MARGIN`` (8 ps), with HB cells
+============================  ===========================================
+
+2. Trials
+=========
+
+The scripts were first run end to end on a small routed example outside
+the project. Two traps were found there and are avoided by the scripts.
+Extraction in the repair session left the detailed router with pins
+outside their nets' guides:
+
+.. code-block:: text
+
+   Error: _009_ 2 pin not visited #guides = 9
+   [ERROR DRT-0206] checkConnectivity error.
+
+The SPEF is therefore written by a session of its own. Setup repair with
+buffering stopped on its first buffer, because its moves take their trees
+from global routes, which a routed database holds only as wires:
+
+.. code-block:: text
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin '_496_/CON' and net '_075_' at grid (2565, 5985): found route to 1 pins, expected 2
+
+Setup is therefore repaired without buffering. With both changes the
+example routed to zero violations. The detailed router keeps the wires of
+untouched nets, and its first iteration on an unchanged routed database
+found only the violations already there.
+
+The repair and legalization steps were then run on a copy of the engine's
+global-routed database of flit_engine_route_4 (placement parasitics in
+place of the SPEF, detailed routing left out). All 51,113 other cells were
+locked, hold repair placed 21 cells, and 127 nets were marked for
+rerouting. ``eco_timing.tcl`` stopped on the same database as intended:
+
+.. code-block:: text
+
+   [ERROR FLW-0811] eco timing: 5_1_grt.odb is not routed
+
+3. Run
+======
+
+The run took the routed database of flit_engine_route_4 (commit 1aa3c44,
+route stamp current in its own build) into this stage's build and ran
+``make eco-flit_engine FLOW_CORES=8`` with the flow of commit 0e26034, in
+the working tree, on a shared machine. The stamps of synthesis to routing
+matched, so make started at the ECO stage. The route stage's final report
+and GDS were remade first, because the stamp check dates every result
+again but not the flow's logs.
+
+The extracted timing of the routed database agrees with route_4's own
+final report at SS (-41.1 ps, -187.4 ps, 12 endpoints, 10 slew
+violations). Hold is read here with the SPEF loaded for each corner.
+
+.. code-block:: text
+
+   [INFO FLW-0812] eco before slow setup WNS    -41.1 ps  TNS     -187.4 ps     12 endpoints
+   [INFO FLW-0812] eco before slow hold  WNS      4.4 ps  TNS        0.0 ps      0 endpoints
+   [INFO FLW-0813] eco before slow max slew   10  max capacitance    0  max fanout    0
+   [INFO FLW-0812] eco before fast setup WNS    141.4 ps  TNS        0.0 ps      0 endpoints
+   [INFO FLW-0812] eco before fast hold  WNS      7.2 ps  TNS        0.0 ps      0 endpoints
+   [INFO FLW-0813] eco before fast max slew    0  max capacitance    0  max fanout    0
+
+The worst setup path runs from ``beat_last$_SDFF_PN0_`` to
+``u_check_tree/crc_marginals[210]``, and eight of the ten slew violations
+are on the check tree's CRC and syndrome nets (worst 343.2 ps on
+``u_check_tree/g_crc[3].u_block/_1438_/A``). The other two are scan hops
+into ``u_beat_hold`` (322.7 ps and 320.7 ps at SI).
+
+The repair added 58 buffers on 57 nets within 10% of the slew limit,
+resized 18 cells (11 of them by threshold voltage) and swapped pins on 3
+for setup, and added 3 hold cells:
+
+.. code-block:: text
+
+   [INFO RSZ-0038] Inserted 58 buffers in 57 nets.
+          0* |  ... |  -41.112 |      -41.1 |     -176.9 |     34 | u_check_tree/crc_marginals\[210\]$_DFF_P_/D
+       final |  ... |   16.320 |        0.0 |        0.0 |      0 | u_check_tree/crc_marginals\[130\]$_DFF_P_/D
+   [INFO RSZ-0051] Resized 18 instances: 7 up, 0 up match, 0 down, 11 VT
+   [INFO RSZ-0032] Inserted 3 hold buffers.
+   [INFO FLW-0804] eco: 81 new or resized cells, 51095 locked
+   [INFO FLW-0805] eco: 704 touched nets, wires of 639 destroyed
+
+The slack of +16.3 ps is the repair's own estimate, with placement
+parasitics on the changed nets. 704 nets were marked for rerouting,
+because every net of a cell counts as touched once any of its pins
+changed net, so each buffer's loads add their other nets too.
