@@ -110,9 +110,10 @@ check_placement -verbose
 # Wires of touched nets
 # ----------------------------------------------------------------------------
 
-# A net is touched when a cell on it is new, removed, resized or moved, or
-# when its pins changed. Its old wires would end on pins that are gone or
-# have another shape.
+# Every net of a new, removed, resized or moved cell is touched. Where a
+# cell only had a pin moved to another net (the loads of a new buffer),
+# only that pin's old and new nets are, since the cell's other wires still
+# end on the same pins.
 set touched [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -122,8 +123,26 @@ foreach inst [$block getInsts] {
     set old [dict get $before $name]
     dict unset before $name
   }
-  if {$now ne $old} {
+  if {$now eq $old} {
+    continue
+  }
+  if {[lrange $now 0 2] ne [lrange $old 0 2]} {
     foreach {pin net} [concat [lindex $now 3] [lindex $old 3]] {
+      dict set touched $net 1
+    }
+    continue
+  }
+  set old_nets [lindex $old 3]
+  foreach {pin net} [lindex $now 3] {
+    if {![dict exists $old_nets $pin] || [dict get $old_nets $pin] ne $net} {
+      dict set touched $net 1
+      if {[dict exists $old_nets $pin]} {
+        dict set touched [dict get $old_nets $pin] 1
+      }
+    }
+  }
+  foreach {pin net} $old_nets {
+    if {![dict exists [lindex $now 3] $pin]} {
       dict set touched $net 1
     }
   }
