@@ -123,3 +123,67 @@ The slack of +16.3 ps is the repair's own estimate, with placement
 parasitics on the changed nets. 704 nets were marked for rerouting,
 because every net of a cell counts as touched once any of its pins
 changed net, so each buffer's loads add their other nets too.
+
+4. Detailed route
+=================
+
+The detailed router kept the wires of the other nets and routed the
+touched ones in the whole-block iterations of the route stage, 8 threads.
+Pin access took 7 min 44 s. The violation count and time of each
+iteration are listed below, against those of the route stage of
+flit_engine_route_4.
+
+=========  ==============  ==============  ===================  ===================
+Iteration  ECO             ECO (min)       route_4              route_4 (min)
+=========  ==============  ==============  ===================  ===================
+0          4,722           22.7            20,674               29.3
+1          301             24.0            3,877                37.2
+2          running                         2,681                31.5
+=========  ==============  ==============  ===================  ===================
+
+The first iteration ended with mostly shorts and end-of-line keep-outs on
+M2 to M4, where the touched nets were routed again among the existing
+wires of the check tree:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 4722.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+   Short                0    677     46    699      4    495      6     92      9     89
+   eolKeepOut           0    435      0    321      0    335      0     45      0      9
+   [INFO DRT-0267] cpu time = 02:46:46, elapsed time = 00:22:41, memory = 20641.29 (MB), peak = 22879.51 (MB)
+
+Of the 704 touched nets, 639 still had their wires and were routed again
+only because a cell on them had another pin moved to a buffer's net.
+From commit 7a73034 such a cell touches only the old and new nets of the
+moved pin, which took the routed example outside the project from 117 to
+75 touched nets. That script has not yet run on the engine.
+
+5. Not done
+===========
+
+When this record was written the third iteration of the ECO's detailed
+route was running at 210 violations, so the ECO has no database, final
+report, GDS or after-ECO timing yet, and the table of results below has
+only the column before the ECO. The views, the sign-off run and the flush
+of the scan chains on the ECO's database have not been run.
+
+The figures before the ECO are those of ``eco_timing.tcl`` on the routed
+database of flit_engine_route_4, in the flow's constraints (scan enable
+free), with extracted parasitics.
+
+=========================  ============  ============
+Check                      SS            FF
+=========================  ============  ============
+Setup WNS                  -41.1 ps      +141.4 ps
+Setup TNS                  -187.4 ps     0
+Setup endpoints failing    12            0
+Hold WNS                   +4.4 ps       +7.2 ps
+Max slew violations        10            0
+Max capacitance            0             0
+Max fanout                 0             0
+=========================  ============  ============
+
+The stage's checks were seen to fail on a bad input only for the routed
+database test (FLW-0811 on the global-routed database). The DRT-1231
+retry has not been exercised, because no run has met that error.
