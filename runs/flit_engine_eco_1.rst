@@ -138,8 +138,14 @@ Iteration  ECO             ECO (min)       route_4              route_4 (min)
 =========  ==============  ==============  ===================  ===================
 0          4,722           22.7            20,674               29.3
 1          301             24.0            3,877                37.2
-2          running                         2,681                31.5
+2          200             7.9             2,681                31.5
+3          7               4.9             150                  15.3
+4          1               0.8             1
+5          1                               0
 =========  ==============  ==============  ===================  ===================
+
+The ECO's sixth iteration was running on the one violation left when this
+record was written.
 
 The first iteration ended with mostly shorts and end-of-line keep-outs on
 M2 to M4, where the touched nets were routed again among the existing
@@ -162,10 +168,9 @@ moved pin, which took the routed example outside the project from 117 to
 5. Not done
 ===========
 
-When this record was written the third iteration of the ECO's detailed
-route was running at 210 violations, so the ECO has no database, final
-report, GDS or after-ECO timing yet, and the table of results below has
-only the column before the ECO. The views, the sign-off run and the flush
+When this record was written the detailed route of the ECO was still
+running, so the ECO has no database, final report, GDS or after-ECO timing
+yet, and the table of results below has only the column before the ECO. The views, the sign-off run and the flush
 of the scan chains on the ECO's database have not been run.
 
 The figures before the ECO are those of ``eco_timing.tcl`` on the routed
