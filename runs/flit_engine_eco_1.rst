@@ -144,8 +144,16 @@ Iteration  ECO             ECO (min)       route_4              route_4 (min)
 5          1                               0
 =========  ==============  ==============  ===================  ===================
 
-The ECO's sixth iteration was running on the one violation left when this
-record was written.
+The sixth iteration cleared the last violation, and the antenna check
+found no net or pin violation. The detailed route took 1 h 3 min with pin
+access, at a peak of 23.7 GB:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 07:09:25, elapsed time = 01:03:10, memory = 21072.89 (MB), peak = 23729.55 (MB)
+   [INFO FLW-0808] eco: 0 violations after detailed routing
+   [INFO DPL-0001] Placed 65124 filler instances.
 
 The first iteration ended with mostly shorts and end-of-line keep-outs on
 M2 to M4, where the touched nets were routed again among the existing
@@ -168,9 +176,24 @@ moved pin, which took the routed example outside the project from 117 to
 5. Not done
 ===========
 
-When this record was written the detailed route of the ECO was still
-running, so the ECO has no database, final report, GDS or after-ECO timing
-yet, and the table of results below has only the column before the ECO. The views, the sign-off run and the flush
+The ECO session wrote ``6_eco.odb`` and then stopped with an error,
+because ``eco.tcl`` had been changed in the working tree (commit 7a73034)
+while the session was still reading it, and the interpreter read the new
+file's extra lines past the old end:
+
+.. code-block:: text
+
+   Error: eco.tcl, 221 Ambiguous command name "s": save_animated_gif save_clocktree_image ...
+   make: *** [flow/flow.mk:147: eco-flit_engine] Error 2
+
+The commands of the old script had all run by then, with ``write_db`` the
+last of them. The remaining steps of the target (copy to ``6_1_fill.odb``,
+final report and GDS, then ``eco_timing.tcl`` on ``6_final.odb``) were
+started by hand with the same commands and had not ended when this record
+was written. The ECO stage's stamp was not recorded, because the script
+in the tree is no longer the one that ran. The ECO therefore has no final
+report, GDS or after-ECO timing yet, and the table of results below has
+only the column before the ECO. The views, the sign-off run and the flush
 of the scan chains on the ECO's database have not been run.
 
 The figures before the ECO are those of ``eco_timing.tcl`` on the routed
