@@ -191,9 +191,14 @@ last of them. The remaining steps of the target (copy to ``6_1_fill.odb``,
 final report and GDS, then ``eco_timing.tcl`` on ``6_final.odb``) were
 started by hand with the same commands and had not ended when this record
 was written. The ECO stage's stamp was not recorded, because the script
-in the tree is no longer the one that ran. The ECO therefore has no final
-report, GDS or after-ECO timing yet, and the table of results below has
-only the column before the ECO. The views, the sign-off run and the flush
+in the tree is no longer the one that ran. Of these, the flow's final report on
+the ECO's database ended before this record was written, with one SPEF
+read at SS: setup WNS -34.4 ps and TNS -68.8 ps on 4 endpoints (against
+-41.1 ps, -187.4 ps and 12 before), no slew, capacitance, fanout or hold
+violation, and a design area of 8,537 um2 (55%). Setup was therefore not
+closed, because the routed wires of the changed nets lost the repair's
+estimated +16.3 ps. The GDS, the after-ECO timing at both corners, the
+views and sign-off have not been read. The views, the sign-off run and the flush
 of the scan chains on the ECO's database have not been run.
 
 The figures before the ECO are those of ``eco_timing.tcl`` on the routed
