@@ -52,7 +52,7 @@ OWN = {
     "synth": ["config.mk", "blackboxes.tcl"],
     "floorplan": ["pins.tcl", "macros.tcl", "pdn.tcl", "post_pdn.tcl"],
     "place": ["post_place.tcl", "spares.tcl"],
-    "cts": ["route.mk"],
+    "cts": ["route.mk", "clock_tree.tcl", "post_cts.tcl"],
     "grt": ["global_route.tcl"],
     "route": [],
     "eco": ["eco.tcl", "eco_timing.tcl"],
