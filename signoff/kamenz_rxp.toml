@@ -98,7 +98,7 @@ output_ns = [0.0, 0.455]
 # IR drop is judged at the slow corner, where the specification sets every
 # target
 [power]
-corner = "slow"
+corner = "SS"
 
 # Bump sites on the M9 straps, written by flow/scripts/power_sources.tcl
 sources.VDD = [

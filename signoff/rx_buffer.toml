@@ -92,7 +92,7 @@ load_ff = 4.0
 # IR drop is judged at the slow corner, where the specification sets every
 # target
 [power]
-corner = "slow"
+corner = "SS"
 
 # Vias from the top's M7 straps onto u_rx_buffer, written by flow/scripts/power_sources.tcl
 sources.VDD = [
