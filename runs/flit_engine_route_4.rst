@@ -110,3 +110,60 @@ Eight of the ten slew violations lie on the CRC and syndrome blocks of the
 check tree and two on beat_hold scan inputs. The flow's final report has no
 OCV derate, so the sign-off figures will be worse. The remaining
 violations are left to the ECO stage on this database.
+
+5. Sign-off
+===========
+
+``make signoff-flit_engine FLOW_CORES=4`` wrote the routed views, one
+corner per session, and ran ``signoff run signoff/flit_engine.toml`` on
+this database, before any ECO. The checks that had ended when this record
+was written gave the verdicts below.
+
+==============  ========  ==================================================
+Check           Verdict   Finding
+==============  ========  ==================================================
+placement       PASS
+size            PASS
+structure       PASS
+design          PASS
+grid            PASS
+lvs             PASS      metal and vias traced to the cells' pins (the kit
+                          has no LVS deck)
+crossings       PASS
+routing         PASS
+parasitics      PASS
+corners         PASS
+bench           PASS      15 of 15, the engine's netlist in all four places
+equiv           FAIL      48 of 8,736 registers differ from synthesis
+electrical      FAIL      10 slew pins over 320 ps, 6 scan_in ports reach a
+                          flop with no buffer between
+slack           FAIL      setup -41.1 ps (func, SS), 12 endpoints
+power, ir       ERROR     the configuration named the corner 'slow'
+==============  ========  ==================================================
+
+The equivalence failure is a fault of the flow. Every differing register
+lies in the fan-out of beat_data[127] or beat_data[913]. In the routed
+database the inverters that drive those bits to beat_hold and the check
+tree take their input from the scan_out[14] and scan_out[13] nets, whose
+drivers are the chains' new last flops:
+
+.. code-block:: text
+
+   _1943_/A net=net12063            (INVx2, drives beat_data[127] to 10 loads)
+   load_slew12090/A net=scan_out[14] bterms=scan_out[14]
+   load_slew12090/Y net=net12063
+
+At placement both flops ended their chains, and a buffer on the old chain
+end's QN net drove the scan_out port and the functional inverter alike.
+The restitch after the tree moved that buffer's input to the new last
+flop, and the functional load moved with it. From commit a36db7c the new
+last flop takes over only the part of the path that serves the port
+alone. A comparison of the functional driver of every cell input between
+the placed database and the tree's database found these two inputs
+changed with the old script, and none with the new one (8 swapped pins of
+commutative gates aside). The engine has not been routed again with the
+fix, so this database and the ECO run on it (flit_engine_eco_1) keep the
+fault. The receive buffer's trees of rx_buffer_route_1 to 4 were built
+with the old script as well.
+
+The power corner is named SS from commit 564fc95.
