@@ -144,7 +144,7 @@ power, ir       ERROR     the configuration named the corner 'slow'
 The equivalence failure is a fault of the flow. Every differing register
 lies in the fan-out of beat_data[127] or beat_data[913]. In the routed
 database the inverters that drive those bits to beat_hold and the check
-tree take their input from the scan_out[14] and scan_out[13] nets, whose
+tree take their input from the scan_out[14] and scan_out[1] nets, whose
 drivers are the chains' new last flops:
 
 .. code-block:: text
