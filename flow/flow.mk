@@ -33,7 +33,7 @@ flow_stamps = python3 flow/scripts/stage_stamps.py
 
 define flow_level
 .PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) grt-$(1) route-$(1) views-$(1) abstract-$(1)
-.PHONY: timing-$(1) image-$(1) skew-$(1) signoff-$(1)
+.PHONY: timing-$(1) image-$(1) image-routed-$(1) skew-$(1) signoff-$(1)
 .PHONY: check-$(1) check-placed-$(1) check-floorplan-$(1)
 
 # Synthesis stops at the netlist, because the top's partitions have no
@@ -115,6 +115,10 @@ timing-$(1): place-$(1)
 # Placement picture and, routed globally in the same run, the congestion map
 image-$(1): place-$(1)
 	QT_QPA_PLATFORM=offscreen IMAGE_CONGESTION=1 $(call flow_orfs,$(1)) run RUN_LOG_NAME_STEM=image RUN_SCRIPT=flow/scripts/save_image.tcl
+
+# Routing picture of the routed database, supply nets hidden
+image-routed-$(1): route-$(1)
+	QT_QPA_PLATFORM=offscreen IMAGE_ROUTED=1 IMAGE_STAGE=6_final $(call flow_orfs,$(1)) run RUN_LOG_NAME_STEM=image_routed RUN_SCRIPT=flow/scripts/save_image.tcl
 endef
 
 # ----------------------------------------------------------------------------
