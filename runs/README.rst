@@ -68,16 +68,20 @@ rx_buffer_route_4          6761e68   clock tree,      -21.1       -192.3      +7
                                      stopped                                              20)
 flit_engine_route_3        efe0e72   detailed route,  -78.8       -2,129      met         0 (grt)     0      --
                                      fill, GDS
-flit_engine_route_4        1aa3c44   detailed route,  -41.1       -187        met         0 (grt)     0      8,537 (55%)
-                                     fill, GDS
+flit_engine_route_4        1aa3c44   detailed route,  -41.1       -187        +7.2        0 (grt)     0      8,537 (55%)
+                                     fill, GDS,
+                                     sign-off
+flit_engine_eco_1          0e26034   ECO, final       -34.4       -68.8       met         --          0      8,537 (55%)
+                                     report
 =========================  ========  ===============  ==========  ==========  ==========  ==========  =====  ===================
 
 The figures of flit_engine_route_1 come from the flow's final report after
 two iterations of detailed routing, and those of flit_engine_route_3 and 4
 from their final reports after a converged detailed route, both with the flow's own
 extraction at SS, and their DRC counts are the router's. Hold of
-flit_engine_route_3 and 4 is given as met, since their reports list no hold
-violation. Overflow marked (gp) is global placement's own estimate of the routing
+flit_engine_route_3 and flit_engine_eco_1 is given as met, since their
+reports list no hold violation; that of flit_engine_route_4 was read at FF
+with extracted parasitics by the ECO stage's timing script. Overflow marked (gp) is global placement's own estimate of the routing
 tiles overflowed. Overflow marked (grt) is the total of a global route of
 the placed database. The top's timing covers only paths between its own
 registers and ports, because the partitions' placed abstracts have no clock

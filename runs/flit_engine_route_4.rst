@@ -116,8 +116,14 @@ violations are left to the ECO stage on this database.
 
 ``make signoff-flit_engine FLOW_CORES=4`` wrote the routed views, one
 corner per session, and ran ``signoff run signoff/flit_engine.toml`` on
-this database, before any ECO. The checks that had ended when this record
-was written gave the verdicts below.
+this database, before any ECO, in 83 minutes. It ended in SIGNOFF FAIL
+with 18 checks passed:
+
+.. code-block:: text
+
+   SIGNOFF FAIL flit_engine (not signed off): 18 passed; failed: gatesim, equiv, rtl, power, ir, slack, electrical, record; not applicable: lock, frozen, macros, antenna, rebuilt, levels, goals, faults
+
+The verdicts are listed below.
 
 ==============  ========  ==================================================
 Check           Verdict   Finding
@@ -133,6 +139,10 @@ crossings       PASS
 routing         PASS
 parasitics      PASS
 corners         PASS
+clocks          PASS
+constrained     PASS
+sdc             PASS
+exceptions      PASS
 bench           PASS      15 of 15, the engine's netlist in all four places
 drc             PASS      36 of 180 windows, 16,088 markers in the 15 rules
                           that stock blocks break too
@@ -144,6 +154,7 @@ electrical      FAIL      10 slew pins over 320 ps, 6 scan_in ports reach a
                           flop with no buffer between
 slack           FAIL      setup -41.1 ps (func, SS), 12 endpoints
 power, ir       ERROR     the configuration named the corner 'slow'
+record          ERROR     runs/signoff.csv holds no row for the engine
 ==============  ========  ==================================================
 
 The equivalence failure is a fault of the flow. Every differing register
