@@ -2,60 +2,68 @@
 
 Kamenz-RXP is the x16 CXL flit-mode receive port of a 256-lane memory-fabric switch, on ASAP7 at a 1.0 GHz link clock. It takes sixteen deskewed lanes of 64 bits per cycle from the PHY and runs them as one x16, two x8 or four x4 links. Each 256-byte flit is corrected (three interleaved single-byte-correcting codewords), CRC-checked and sequence-tracked with selective NAK. Good flits behind a bad one wait in a 32-flit replay window, and protocol slots are repacked into per-link, per-class credit buffers that the switch crossbar drains on a 1.1 GHz fabric clock. The top level `kamenz_rxp` holds the lane interface, unstripe, return merge and reset synchronizers; the partition `flit_engine` is placed four times; the partition `rx_buffer` holds the 32 register-file macros and the AHB-Lite register block.
 
-![Placed top level, run kamenz_rxp_place_4](runs/images/kamenz_rxp_place_4_placed.png)
+![Placed top level, run kamenz_rxp_place_5](runs/images/kamenz_rxp_place_5_placed.png)
 
-The placed top level (999.0 x 199.8 um, run `kamenz_rxp_place_4`): engines 3 to 0 from west to east between the south and north bands, the receive buffer at the east end.
+The placed top level (999.0 x 199.8 um, run `kamenz_rxp_place_5`): engines 3 to 0 from west to east between the south and north bands, the receive buffer at the east end.
 
 ## Targets and results
 
-The table compares the specification's targets with the latest measured figures. Bench, mutant and coverage figures come from `signoff run signoff/kamenz_rxp.toml` (`--only lock,design,bench,mutants` and `--only coverage`) in the clean-checkout run of `make ci` on commit 95afa1b, which holds the RTL and testbench of this release state. Layout figures come from the runs recorded in `runs/`. Every figure before detailed routing has ideal clocks and placement parasitics, and every figure rests on the register files' abstract views, so all layout figures are estimates.
+The table compares the specification's targets with the latest measured figures. Bench, mutant and coverage figures come from `signoff run signoff/kamenz_rxp.toml` (`--only lock,design,bench,mutants` and `--only coverage`) in the clean-checkout run of `make ci` on commit 564fc95, which holds the RTL and testbench of this release state. Layout figures come from the runs recorded in `runs/`. Every figure before detailed routing has ideal clocks and placement parasitics, and every figure rests on the register files' abstract views, so all layout figures are estimates.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| x16 sustained rate | at most 2 link cycles per flit | 2.00 | `+test=workload`, 95afa1b |
-| x8 sustained rate | 4 link cycles per flit per link | 3.99 | `+test=x8_stream`, 95afa1b |
-| x4 sustained rate | at most 8 link cycles per flit per link | 8.05 (every link within its tolerance of 8) | `+test=x4_phases`, 95afa1b |
+| x16 sustained rate | at most 2 link cycles per flit | 2.00 | `+test=workload`, 564fc95 |
+| x8 sustained rate | 4 link cycles per flit per link | 3.99 | `+test=x8_stream`, 564fc95 |
+| x4 sustained rate | at most 8 link cycles per flit per link | 8.05 (every link within its tolerance of 8) | `+test=x4_phases`, 564fc95 |
 | x16 latency, pins to class buffer | at most 20 link cycles | 15 to 17 by count of RTL stages (not measured) | specification section 13 |
-| x16 latency, pins to crossbar port | (the locked goal's figure) at most 20 | 28.89 | `+test=workload`, 95afa1b |
-| Testbench | every run passes on the RTL | 12 of 12 | 95afa1b |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30 (96.7%), 17 of 20 in control (85%), 2 more in control proved equivalent | 95afa1b |
-| Code coverage | 90% of lines and branches | 100% of 1,420 lines, 99.8% of 491 branches (the one missed branch cannot be reached) | 95afa1b |
-| flit_engine cells | 22,000 planned, 44,000 ceiling | 46,631 (43,907 without buffers) | `first_synthesis`, d31950c |
-| rx_buffer cells | 18,000 planned, 36,000 ceiling | 66,268 (60,734 without buffers) | `rx_buffer_place_8`, 320d93a |
-| kamenz_rxp own cells | 14,000 planned, 28,000 ceiling | 18,977 | `first_synthesis`, 9a8042b |
-| flit_engine placed setup slack, SS | no worse than -50 ps | +0.7 ps | CI placement, 95afa1b |
-| flit_engine clock tree | skew and insertion recorded | 60.5 ps skew, 319.5 ps mean insertion at SS (52.4 and 193.3 ps at FF), placement parasitics | `flit_engine_route_2`, d669fb2 |
-| flit_engine hold cells after the tree (DR-11) | recorded | 42 (5,388 with chains in placement order) | `flit_engine_route_2`, efe0e72 |
-| flit_engine global route | no overflow | 0 overflow, setup +0.5 ps, hold +8.4 ps | `flit_engine_route_2`, efe0e72 |
-| flit_engine detailed route | no violations | 3,746 router violations after two iterations (route still open) | `flit_engine_route_2`, efe0e72 |
-| rx_buffer placed setup slack, SS | no worse than -50 ps (link), -45 ps (fabric) | -45.0 ps (link), -92.6 ps (fabric) | `rx_buffer_place_8`, 320d93a |
-| rx_buffer global route | no overflow | 11,201 after five iterations, over both macro rows | `rx_buffer_place_8`, 320d93a |
-| kamenz_rxp placed setup slack, SS (own paths) | no worse than -50 ps (link), -45 ps (fabric) | +41.5 ps (link), +107.6 ps (fabric) | `kamenz_rxp_place_4`, a175517 |
-| Top global route | no overflow in the bands | 15 overflow, all in the north band above engine 1 (none over the engines) | `kamenz_rxp_place_4`, a175517 |
+| x16 latency, pins to crossbar port | (the locked goal's figure) at most 20 | 28.89 | `+test=workload`, 564fc95 |
+| Testbench | every run passes on the RTL | 12 of 12 | 564fc95 |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30 (96.7%), 17 of 20 in control (85%) | 564fc95 |
+| Code coverage | 90% of lines and branches | 100% of lines, 99.8% of branches (the one missed branch cannot be reached) | 564fc95 |
+| flit_engine cells | 22,000 planned, 44,000 ceiling | 45,472 | `flit_engine_route_4`, 1aa3c44 |
+| rx_buffer cells | 18,000 planned, 36,000 ceiling | 66,268 (60,734 without buffers) | `rx_buffer_place_10`, e11313f |
+| kamenz_rxp own cells | 14,000 planned, 28,000 ceiling | 21,242 | synthesis in CI, 564fc95 |
+| flit_engine placed setup slack, SS | no worse than -50 ps | +1.5 ps | CI placement, 564fc95 |
+| flit_engine hold cells after the tree (DR-11) | recorded | 36 | `flit_engine_route_4`, 1aa3c44 |
+| flit_engine global route | no overflow | 0 overflow, setup +29.3 ps | `flit_engine_route_4`, 1aa3c44 |
+| flit_engine detailed route | no violations | 0 router violations after six iterations | `flit_engine_route_4`, 1aa3c44 |
+| flit_engine routed timing, SS, flow's extraction | 0 violations | -41.1 ps setup (12 endpoints), 10 slew violations, no hold violation | `flit_engine_route_4`, 1aa3c44 |
+| flit_engine ECO on the routed database | setup met, no slew violation | -34.4 ps setup (4 endpoints), no slew, capacitance or hold violation, 0 router violations, in the flow's final report | `flit_engine_eco_1`, 0e26034 |
+| flit_engine sign-off | SIGNOFF PASS | SIGNOFF FAIL (18 checks passed) on the database of `flit_engine_route_4` before its ECO: equivalence and the RTL comparison (48 registers), the gate-level runs (all stop before the first reset), slew (10 pins), unbuffered scan_in ports (6) and setup (-41.1 ps) fail, and power and IR drop did not run | `flit_engine_route_4`, 1aa3c44 |
+| rx_buffer placed setup slack, SS | no worse than -50 ps (link), -45 ps (fabric) | +0.1 ps (link), -4.4 ps (fabric) | `rx_buffer_place_10`, e11313f |
+| rx_buffer clock tree | skew and insertion recorded | 117 ps (link) and 118 ps (fabric) skew at SS, hold met with 1,880 delay cells, link_clk -21.1 ps after the tree (placement parasitics) | `rx_buffer_route_4`, 6761e68 |
+| rx_buffer global route | no overflow | 1,161 after 20 extra iterations (stopped), over the band ends of both macro rows | `rx_buffer_route_4`, 6761e68 |
+| kamenz_rxp placed setup slack, SS (own paths) | no worse than -50 ps (link), -45 ps (fabric) | -0.1 ps (link), +767.4 ps (fabric) | `kamenz_rxp_place_5`, ba942bb |
+| Top global route | no overflow in the bands | 0 overflow | `kamenz_rxp_place_5`, ba942bb |
+| Partition pins at the top | within the partition budgets | engine 3 outputs -238.3 ps, receive buffer -87.9 ps (inputs) and -45.4 ps (outputs), link_rst_n -139.0 ps (estimates, views without a clock tree) | `kamenz_rxp_place_5`, ba942bb |
 | Flat timing across the levels | 0 at sign-off | -2,402.0 ps setup (func, SS), +1.6 ps hold (FF), on placed levels with placement-estimate parasitics | `flat_timing_place_1`, 2f7841c |
-| Outline | 5:1 strip | 999.0 x 199.8 um | `kamenz_rxp_place_4`, a175517 |
+| Outline | 5:1 strip | 999.0 x 199.8 um | `kamenz_rxp_place_5`, ba942bb |
 
 ## Status
 
 Closed:
 - Specification, interface, integration notes and design review in `doc/`. All findings of the review of the departures (AR-1 to AR-7) and the integration finding AR-8 are fixed; AR-3 and AR-4 wait for flat timing on routed levels as their covering run.
 - Protocol model checks (`make model`): the message model, the window pipeline at x16, x8 and x4, and the credit-queue flush, each with seeded faults that must be caught.
-- Full RTL of every unit and all 32 macros at full size. The twelve testbench runs pass on it, including a crossbar model that finds message boundaries by counting alone, a counter read pending across a one-cycle link reset, and crossbar credits returned a few at a time.
-- Constraints for both modes at every level. `flit_engine`, the receive buffer's link clock and the top's own paths meet the placed timing target.
-- Scan chains of every level are stitched again by clock leaf once the tree is built (specification section 14.7), which took the engine's hold cells from 5,388 to 42.
-- Own checks of the targets that `signoff` does not measure (`make targets`, `make reset-x`, `make scan-shift-LEVEL`), each seen to fail on a committed bad input; the scan flush passes through all 92 chains of `kamenz_rxp_place_4`. Flat timing (`make flat-timing`, four sessions of mode and corner) and the IR-drop feed points of every level (`make power-sources`, from the top's bump sites) are written; flat timing fails on each of five committed bad inputs (`make flat-timing-test`).
-- CI on a clean checkout (`make ci`), 12 steps passed, 0 failed, in 45 minutes on a clean clone of commit 95afa1b, coverage among them.
+- Full RTL of every unit and all 32 macros at full size. The twelve testbench runs pass on it. The return merge is a chain of kept stages, one per engine and 65-bit slice, each with its own copy of the engine's owner bit.
+- Milestone "trial netlist": every level is placed within the placed timing targets (`flit_engine` +1.5 ps in CI placement, `rx_buffer` +0.1 ps and -4.4 ps in `rx_buffer_place_10`, the top's own paths -0.1 ps and +767.4 ps in `kamenz_rxp_place_5`), and the top routes globally without overflow in its bands.
+- `flit_engine` is routed to GDS with zero router violations (`flit_engine_route_4`). Its repairs keep a slew and setup margin for the growth of routed wires, which took the final report from -78.8 ps and 323 slew violations (`flit_engine_route_3`) to -41.1 ps and 10.
+- The ECO stage (`make eco-flit_engine`) repairs a routed level on its extracted parasitics, legalizes only the changed cells and reroutes only the touched nets. On the database of `flit_engine_route_4` it removed every slew violation and took setup from -41.1 ps (12 endpoints) to -34.4 ps (4) with zero router violations (`flit_engine_eco_1`).
+- Constraints for both modes at every level. The func mode cuts setup at the top's scan ports, which carry data only in the shift mode; the floorplan check holds each scan_in port to its chain's first scan input and every scan enable to scan_en, and fails on the committed case `scan_port_reach`.
+- Scan chains of every level are stitched again by clock leaf once the tree is built (specification section 14.7); the engine needed 36 hold cells after its tree.
+- Own checks of the targets that `signoff` does not measure (`make targets`, `make reset-x`, `make scan-shift-LEVEL`), each seen to fail on a committed bad input; the scan flush passes through all 92 chains of `kamenz_rxp_place_5`. Flat timing (`make flat-timing`, four sessions of mode and corner) and the IR-drop feed points of every level (`make power-sources`, from the top's bump sites) are written; flat timing fails on each of five committed bad inputs (`make flat-timing-test`).
+- CI on a clean checkout (`make ci`), 12 passed, 0 failed on a clean clone of commit 564fc95, coverage among them.
 
-Open (misses of the checks that CI runs stand in `signoff/pending` with their figures):
-- Milestone "trial netlist" is not closed. The receive buffer misses its fabric-clock placed target (-92.6 ps against -45, only on the `xbar_slot_data` output registers, which sit half way to the east edge), overflows in global route over both macro rows (11,201, mostly read data heading east over the credit row), and is over the size check's 1.5 times its ceiling. Its floorplan check fails: link chain 1 ends on a synchronizer's first stage at placement (the restitch after the tree avoids it, but the placement stitch does not). The top keeps 15 overflow tiles in the north band where the return merge gathers engine 1's beat; keeping the merge select a chain of per-engine stages in the RTL is the remaining fix, not made.
-- The engine's detailed route had 3,746 violations after two iterations and was still running; its placement packs the south two thirds to the 0.60 density target, which the next pass lowers. No level has a routed database, GDS, views or a full `signoff run` yet.
-- The top's early run counts none of the configuration bound's 2,117 endpoints as covered when the bound is written through the receive buffer's cfg pins; the same bound written from its clock pin is counted. This is listed as a tool fault (`kamenz_rxp:exceptions:paths`), and the flow's timer, which applies the bound to the same 2,117 endpoints, stands in.
-- The scan ports on the west edge leave the receive buffer's chains no time in the func mode (top wire up to 845 ps); moving the partitions' scan pins to the north and south edges is proposed in run `kamenz_rxp_place_4` and needs a change of the plan's pin sides. The partitions' scan outputs have no port buffer, so the top's wire loads a functional path in engine 3 (run `flat_timing_place_1`).
+Open (misses of the checks that CI runs, and the partition-pin budgets, stand in `signoff/pending` with their figures):
+- Milestone "first full pass" is not closed. The first full `signoff run` of `flit_engine` (on the database of `flit_engine_route_4`, before the ECO) ends in SIGNOFF FAIL (18 checks passed). Placement, structure, grid, DRC, the LVS trace, routing, crossings, parasitics, constraints, clocks, mutants and the bench on its netlist pass. Every gate-level run stops in its first cycles, because RTL assertions and a bench check are armed before the first reset. Equivalence fails on 48 registers because the scan restitch after the tree handed the functional loads of two beat bits to the chains' new last flops. The restitch is fixed (a36db7c) and checked on the tree's database, but the engine has not been routed again with the fix, so neither the routed database nor its ECO is usable. Setup misses by 41.1 ps (34.4 ps after the ECO, whose database has not been through sign-off), 6 scan_in ports have no buffer, and power and IR drop did not run because the configuration named the corner 'slow' (now SS).
+- The receive buffer's global route keeps 1,161 tracks of overflow after 20 extra iterations (`rx_buffer_route_4`), all vertical, within 3.4 um of the macro rows' band-facing ends where the data pins are; its cause is not settled and the buffer has no routed database. After its tree the repack crossbar misses setup by 21.1 ps at 33 endpoints, and some macros are clocked up to 17.4 ps after the registers' mean.
+- The top's partition pins miss their budgets on `kamenz_rxp_place_5` (estimates on views without a clock tree): engine 3's outputs by up to 238.3 ps, since the merge chain carries them about 600 um to the merged beat register in one cycle, the receive buffer's crossbar and AHB-Lite pins by 87.9 ps and 45.4 ps, and the link reset by 139.0 ps at engine 3. Flat timing on routed levels is to judge them; no fix has been tried.
+- The receive buffer is over the size check's 1.5 times its ceiling (60,734 cells without buffers against 54,000).
+- The top's early run counts none of the configuration bound's 2,117 endpoints as covered when the bound is written through the receive buffer's cfg pins; the same bound written from its clock pin is counted. This is listed as a tool fault (`kamenz_rxp:exceptions:paths`), tried again with signoff 1.6d, and the flow's timer, which applies the bound to the same 2,117 endpoints, stands in.
 - The locked goal `bench_x16_latency_cycles <= 20` is measured at the crossbar port, because a class-buffer write cannot be seen from the ports. That figure includes the clock crossing and the read side and is 28.89; the specified pin-to-class-buffer latency is 15 to 17 cycles by count of the RTL's stages.
 - The x4 rate prints 8.05 against 8, within the run's tolerance on every link.
-- Mutant survivors 26 and 95 (engine terms that no port can show at any width the specification allows), 103 and 108 (read-allocator cover terms in bank copies that no queue head position can reach) stand without a catching test. The engine partition's own mutant draw (`signoff/flit_engine.toml`, the top bench with its instance) leaves three survivors: `header_decode.sv:60` (flit_credit[15]), `sequence_tracker.sv:297` (release_blocked) and `sequence_tracker.sv:158` (entry_free), not yet examined. One branch of `status_counters.sv` cannot be reached from any input (its flag is cleared only by the reset that also clears the request).
-- The twelve testbench runs took 43 s of CPU on a loaded machine against the 40 s aim (39.7 s on a quieter one).
-- Clock trees of the receive buffer and the top, routing, GDS and views of every level, flat timing on routed levels, IR drop, every sign-off check beyond function and early constraints, and the RTL freeze.
+- Mutant survivors and the reasoning for each are listed in specification section 19.2; one branch of `status_counters.sv` cannot be reached from any input (its flag is cleared only by the reset that also clears the request).
+- The twelve testbench runs take about 42 s of CPU on a loaded machine against the 40 s aim.
+- The top's clock tree and routing, routed views of the receive buffer, flat timing on routed levels, IR drop, sign-off runs of the receive buffer and the top, and the RTL freeze.
 
 Nothing is signed off: no level has a `signoff run` that ends in SIGNOFF PASS.
 
@@ -65,9 +73,9 @@ Nothing is signed off: no level has a `signoff run` that ends in SIGNOFF PASS.
 make ci
 ```
 
-`make ci` runs, on a clean checkout: `signoff run` on the top level for the lock, the design file, the twelve testbench runs and the mutants, and for line and branch coverage; the Verilator lint of the whole design; the lock and design checks of both partitions; the flow of `flit_engine` through placement with its constraint, macro and supply checks; `signoff run --early` on every level (the placed engine, the synthesized netlists of the others); and the floorplan and scan-target check. It ends with a line `N passed, N failed`, and took 45 minutes on a clean clone of commit 95afa1b (12 passed, 0 failed) on a 15-core machine that was running other flows.
+`make ci` runs, on a clean checkout: `signoff run` on the top level for the lock, the design file, the twelve testbench runs and the mutants, and for line and branch coverage; the Verilator lint of the whole design; the lock and design checks of both partitions; the flow of `flit_engine` through placement with its constraint, macro and supply checks; `signoff run --early` on every level (the placed engine, the synthesized netlists of the others); and the floorplan and scan-target check. It ends with a line `N passed, N failed`, and took 51 minutes on a clean clone of commit 564fc95 (12 passed, 0 failed) on a 15-core machine that was running other flows.
 
-Other entry points: `make model` (protocol model checks, outside CI), `make lint`, the flow stages `make synth-LEVEL`, `place-LEVEL`, `cts-LEVEL`, `grt-LEVEL`, `route-LEVEL`, `views-LEVEL` and `signoff-LEVEL`, the own checks `make targets-test`, `reset-x-test` and `scan-shift-test`, and `make signoff`, which builds every level to GDS and runs `signoff` and the own checks (hours, outside CI; its flat-timing step fails until every level is routed).
+Other entry points: `make model` (protocol model checks, outside CI), `make lint`, the flow stages `make synth-LEVEL`, `place-LEVEL`, `cts-LEVEL`, `grt-LEVEL`, `route-LEVEL`, `eco-flit_engine` (the ECO stage on the routed engine), `views-LEVEL` and `signoff-LEVEL`, the own checks `make targets-test`, `reset-x-test` and `scan-shift-test`, and `make signoff`, which builds every level to GDS and runs `signoff` and the own checks (hours, outside CI; its flat-timing step fails until every level is routed).
 
 ## Tools
 
