@@ -63,16 +63,43 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 
 remove_fillers
+
+# Buffering moves take their trees from global routes, which a routed
+# database holds only as wires (RSZ-0074), so every net is routed globally
+# once before the incremental session
+global_route -allow_congestion
 global_route -start_incremental
+
+# Scan input buffers
+# The chains start on the scan_in ports' own nets, and every port that
+# switches needs a buffer, so each such port gets one inside the core edge
+set core [$block getCoreArea]
+set micron [$block getDbUnitsPerMicron]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {![string match scan_in* [$bterm getName]] || $net eq "NULL"} {
+    continue
+  }
+  set loads [$net getITerms]
+  if {[llength $loads] == 1 && [regexp {^(BUF|HB)} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax]) / double($micron)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax]) / double($micron)}]
+  regexp {\[([0-9]+)\]} [$bterm getName] -> bit
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets [$net getName]] -location [list $x $y] \
+    -buffer_name scan_in_buffer_$bit -net_name scan_in_buffered_$bit
+  utl::info FLW 809 "eco: buffer on [$bterm getName] at ($x, $y)"
+}
 
 # Only the wires of new and moved cells are estimated from here on, so the
 # margins are smaller than those of the flow's repairs from placement
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 
-# Setup is repaired without buffering, because its moves take their trees
-# from global routes, which a routed database has only as wires, and stop
-# with RSZ-0074
-repair_timing -setup -setup_margin 15 -skip_buffering -skip_buffer_removal -verbose
+# The changed nets lost about 50 ps against their placement estimate once
+# routed (flit_engine_eco_1), so setup is repaired with that margin
+repair_timing -setup -setup_margin 50 -verbose
 
 # The platform bars every *xp* cell, the HB delay cells too
 unset_dont_use [get_lib_cells HB*]
@@ -114,6 +141,16 @@ check_placement -verbose
 # cell only had a pin moved to another net (the loads of a new buffer),
 # only that pin's old and new nets are, since the cell's other wires still
 # end on the same pins.
+# A cell swapped to another threshold voltage in place keeps its wires,
+# because the flavours share one layout
+proc vt_twins {now old} {
+  if {[llength $old] == 0 || [lrange $now 1 end] ne [lrange $old 1 end]} {
+    return 0
+  }
+  set pattern {_(L|R|SL)$}
+  expr {[regsub $pattern [lindex $now 0] {}] eq [regsub $pattern [lindex $old 0] {}]}
+}
+
 set touched [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -123,7 +160,7 @@ foreach inst [$block getInsts] {
     set old [dict get $before $name]
     dict unset before $name
   }
-  if {$now eq $old} {
+  if {$now eq $old || [vt_twins $now $old]} {
     continue
   }
   if {[lrange $now 0 2] ne [lrange $old 0 2]} {
