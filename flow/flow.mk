@@ -95,7 +95,7 @@ skew-$(1): cts-$(1)
 	  SKEW_STAGE=$$$$(if [ -f $(call flow_results,$(1))/6_final.odb ]; then echo 6_final; else echo 4_cts; fi)
 
 signoff-$(1): views-$(1)
-	signoff run signoff/$(1).toml -j $(FLOW_CORES) --out build/signoff/$(1)
+	signoff run signoff/$(1).toml -j $(FLOW_CORES) $(SIGNOFF_ARGS) --out build/signoff/$(1)
 
 # Constraints, placement and supplies, in the flow's mode and both of the
 # specification's modes
