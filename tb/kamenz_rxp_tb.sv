@@ -120,6 +120,7 @@ module kamenz_rxp_tb;
   real      fabric_period;
   int       error_count;
   string    first_error;
+  bit       checks_armed;
   longint   link_cycle;
   longint   fabric_cycle;
   logic [63:0] random_state;
@@ -965,6 +966,8 @@ module kamenz_rxp_tb;
   endfunction
 
   function automatic void monitor_transmit();
+    if (!checks_armed)
+      return;
     for (int link = 0; link < 4; link++) begin
       bit any;
       any = tx_ack_valid[link] | tx_nak_valid[link] | tx_replay_valid[link] |
@@ -1235,7 +1238,7 @@ module kamenz_rxp_tb;
 
     // Slots offered
     for (int lane = 0; lane < 8; lane++) begin
-      if (!xbar_slot_valid[lane])
+      if (!checks_armed || !xbar_slot_valid[lane])
         continue;
       link        = int'(xbar_slot_link[2*lane +: 2]);
       class_index = int'(xbar_slot_class[2*lane +: 2]);
@@ -1274,7 +1277,7 @@ module kamenz_rxp_tb;
 
     // Flush closes a link's port and ends its old epoch
     for (int l = 0; l < 4; l++)
-      if (xbar_flush[l]) begin
+      if (checks_armed && xbar_flush[l]) begin
         flush_seen[l] = 1;
         purge_epoch(l);
         if (partial_owed[l] > 0)
@@ -1426,6 +1429,12 @@ module kamenz_rxp_tb;
     @(posedge fabric_clk);
     fabric_rst_n    <= 1'b1;
     fabric_in_reset  = 0;
+
+    // Both domains have now held their reset for more than ten cycles, and
+    // the synchronizers keep it for two more, so every register judged from
+    // here on has taken its reset value.
+    checks_armed = 1;
+    $asserton;
     repeat (8) @(posedge fabric_clk);
     for (int i = 0; i < 12; i++) begin
       xbar_credit[i] = 0;
@@ -2576,6 +2585,12 @@ module kamenz_rxp_tb;
     string model_fault;
     real   period_ns;
 
+    // A gate-level run starts every flop and memory at random or at all
+    // ones, so the RTL assertions and the port checks stay off until the
+    // power-on reset has acted.
+    $assertoff;
+    checks_armed = 0;
+
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))
@@ -2606,6 +2621,8 @@ module kamenz_rxp_tb;
     flushed_partial    = 0;
     boundary_losses    = 0;
     for (int link = 0; link < 4; link++) begin
+      for (int phase = 0; phase < 4; phase++)
+        arrival_phase[link][phase] = 0;
       partial_owed[link]      = 0;
       reference_owed[link]    = 0;
       boundary_reported[link] = 0;
@@ -2645,6 +2662,7 @@ module kamenz_rxp_tb;
     fabric_reset_request = 0;
     fabric_reset_left    = 0;
     fabric_reset_pending = 0;
+    fabric_reset_age     = 0;
 
     scan_en           = 1'b0;
     test_mode         = 1'b0;
