@@ -1604,6 +1604,16 @@ The received credit return of each flit is its link's serial number multiplied
 by 0x9E3B, modulo 2^16. The values of one link stay distinct, the links keep
 apart, and every bit of tx_rx_credit toggles.
 
+Every run begins with a power-on reset. Both reset pins are low from time
+zero. link_rst_n is released on the first link edge after 16 fabric cycles,
+and fabric_rst_n on the fabric edge that follows. Until that fabric edge the
+testbench judges no port and holds the RTL assertions off ($assertoff),
+because a gate-level run starts the flops, the macros and the testbench's own
+variables at random or at all ones, and the registers hold defined values only
+once the synchronized resets of section 12.2 have acted. All checks and
+assertions are armed from that edge on, including those that judge the later
+resets of runs link_reset and fabric_reset.
+
 19.1 Runs
 ---------
 
