@@ -81,3 +81,47 @@ This is what the corrupted bits beat_data[127] and [913] of that database
 would cause through the CRC check, as in the workload run of its power check.
 It was not traced to those bits here. The final items are to be run again on
 the next routed database.
+
+5. Receive buffer and top
+=========================
+
+The same check was run on the synthesized netlists of the receive buffer and
+of the top, made in this worktree by ``make synth-rx_buffer`` and
+``make synth-kamenz_rxp`` at 454b114 (3 threads). The receive buffer used
+signoff/rx_buffer.toml as it stands. The top used signoff/kamenz_rxp.toml with
+the Liberty and LEF views of both partitions taken from their placed
+abstracts, because neither partition has routed views yet, and the top's
+netlist simulates both partitions as RTL. Neither level is routed, so their
+final items could not run and fail. The results are listed below.
+
+==========  ===========  ===========  ===========================
+Level       Synthesized  Final        Simulations
+==========  ===========  ===========  ===========================
+rx_buffer   12 of 12     not run      48 pass, figures as on RTL
+kamenz_rxp  12 of 12     not run      48 pass, figures as on RTL
+==========  ===========  ===========  ===========================
+
+6. RTL checks
+=============
+
+The RTL bench, mutants and coverage of the top were run again at 454b114
+with 3 threads. Every figure is that of 564fc95. The results are compared
+below.
+
+=====================  ================  ================
+Figure                 564fc95           454b114
+=====================  ================  ================
+bench runs             12 pass           12 pass
+x16 cycles per flit    2.00              2.00
+x8 cycles per flit     3.99              3.99
+x4 cycles per flit     8.05              8.05
+x16 latency (cycles)   28.89             28.89
+mutants, all           29 of 30          29 of 30
+mutants, control       17 of 20          17 of 20
+line coverage          100%              100% (1,413)
+branch coverage        99.8%             99.8% (492 of 493)
+=====================  ================  ================
+
+The survivors are the four of section 19.2 of the specification, under the
+numbers 28, 95, 102 and 109 of this draw. The lock check did not run, because
+the worktree has no lock folder beside it.
