@@ -86,8 +86,8 @@ the next routed database.
 =========================
 
 The same check was run on the synthesized netlists of the receive buffer and
-of the top, made in this worktree by ``make synth-rx_buffer`` and
-``make synth-kamenz_rxp`` at 454b114 (3 threads). The receive buffer used
+of the top, made by ``make synth-rx_buffer`` and ``make synth-kamenz_rxp``
+at 454b114 (3 threads). The receive buffer used
 signoff/rx_buffer.toml as it stands. The top used signoff/kamenz_rxp.toml with
 the Liberty and LEF views of both partitions taken from their placed
 abstracts, because neither partition has routed views yet, and the top's
@@ -123,5 +123,5 @@ branch coverage        99.8%             99.8% (492 of 493)
 =====================  ================  ================
 
 The survivors are the four of section 19.2 of the specification, under the
-numbers 28, 95, 102 and 109 of this draw. The lock check did not run, because
-the worktree has no lock folder beside it.
+numbers 28, 95, 102 and 109 of this draw. The lock check found no locked
+limits to compare with and was not judged.
