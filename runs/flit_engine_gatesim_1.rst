@@ -56,7 +56,7 @@ start at zero. Section 19 of the specification describes the power-on reset.
 The items before and after the fix are compared below.
 
 ==================  =====================  =====================
-Netlist             Before (route_4 run)  After (454b114)
+Netlist             Before (route_4 run)   After (454b114)
 ==================  =====================  =====================
 synthesized         0 of 12                12 of 12
 final               0 of 12                0 of 12
@@ -108,9 +108,9 @@ The RTL bench, mutants and coverage of the top were run again at 454b114
 with 3 threads. Every figure is that of 564fc95. The results are compared
 below.
 
-=====================  ================  ================
+=====================  ================  ====================
 Figure                 564fc95           454b114
-=====================  ================  ================
+=====================  ================  ====================
 bench runs             12 pass           12 pass
 x16 cycles per flit    2.00              2.00
 x8 cycles per flit     3.99              3.99
@@ -120,7 +120,7 @@ mutants, all           29 of 30          29 of 30
 mutants, control       17 of 20          17 of 20
 line coverage          100%              100% (1,413)
 branch coverage        99.8%             99.8% (492 of 493)
-=====================  ================  ================
+=====================  ================  ====================
 
 The survivors are the four of section 19.2 of the specification, under the
 numbers 28, 95, 102 and 109 of this draw. The lock check found no locked
