@@ -73,6 +73,8 @@ flit_engine_route_4        1aa3c44   detailed route,  -41.1       -187        +7
                                      sign-off
 flit_engine_eco_1          0e26034   ECO, final       -34.4       -68.8       met         --          0      8,537 (55%)
                                      report
+flit_engine_gatesim_1      454b114   gate-level       --          --          --          --          --     --
+                                     simulation
 =========================  ========  ===============  ==========  ==========  ==========  ==========  =====  ===================
 
 The figures of flit_engine_route_1 come from the flow's final report after
