@@ -75,6 +75,8 @@ flit_engine_eco_1          0e26034   ECO, final       -34.4       -68.8       me
                                      report
 flit_engine_gatesim_1      454b114   gate-level       --          --          --          --          --     --
                                      simulation
+flit_engine_route_5        2e15430   detailed route,  -21.6       -78.3       +5.9        0 (grt)     0      8,533 (55%)
+                                     fill, GDS
 =========================  ========  ===============  ==========  ==========  ==========  ==========  =====  ===================
 
 The figures of flit_engine_route_1 come from the flow's final report after
