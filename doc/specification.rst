@@ -1071,9 +1071,18 @@ with over 450 ps of slack, and the output keeps its 409 ps budget with over
 both sides of such a register are two-pin nets, many registers stood half
 way to the pin and missed the budget by up to 92.6 ps.
 
-Global routing derates M2 to M6 by 0.30, 0.25, 0.20, 0.10 and 0.10 in place of
+Global routing derates M2 to M6 by 0.30, 0.15, 0.20, 0 and 0.10 in place of
 the platform's 0.25 on every layer. M5 and M6 are the only free layers over
-the macro rows and carry no pin access.
+the macro rows and carry no pin access. The global router counts only about
+half of M5's tracks in a tile over a register file, although the macros
+block nothing above M4, so M5 is not derated at all. The pin channels hold
+no cells, so M3 is derated less than the platform's setting. As the router
+counts them, a pair then offers about
+4.0 x (27.8 x 0.85 + 20.8) + 16.72 x 20.8 / 2 = 352 vertical tracks at its
+band end, and its nets take 82% of them. With these values the overflow
+fell from 1,161 to 135 tracks after 20 extra iterations, most of it within
+a tile or two of the rows' band ends, but it did not reach zero (run
+rx_buffer_route_5).
 
 Each macro input needs 50 ps of hold at every corner (the register files'
 Liberty). The clock pins of a register file lie at the end of its pin edge
@@ -1255,7 +1264,9 @@ at FF, over both clocks, so some macros are still clocked after the mean.
 These figures rest on the register files' typical-only timing model and
 are estimates. Hold repair after this tree added 1,880 delay cells, against
 2,725 when each pair of macros had one buffer tapped one stage above the
-leaves (run rx_buffer_route_3).
+leaves (run rx_buffer_route_3). The tree was built again with the corrected
+scan restitch (run rx_buffer_route_5, commit 5a4e1ce), with the same macro
+arrivals and 1,881 delay cells.
 
 14.8 Cells per level
 --------------------
