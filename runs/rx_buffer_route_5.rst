@@ -116,11 +116,37 @@ violet horizontal) over the macros (grey).
 
 The adjustments took the overflow from 1,161 to between 135 and 155, but
 not to zero. The capacity that the router misses lies over the macros,
-where no adjustment can raise it above its halved count. Two ways are
-left, and both restart the flow before the tree. The M5 straps can stop
-short of the macros' data-pin ends, which frees the strap tiles there (a
-floorplan change, whose effect on the macros' supply must be checked), or
-the pin channels can widen at the cost of the strips at the rows' ends.
+where no adjustment can raise it above its halved count. Two further
+sessions on this run's tree database, without pin access and at the new
+adjustments, tried the M5 straps. In one the strap pieces over the data-pin
+end of every macro (the 14 um next to the band for a window macro, 19 um
+for a credit macro) were removed, and in the other they were kept. After
+15 extra iterations the overflow read as follows.
+
+=============================  ============  ==============
+Overflow (tracks)              Straps kept   Straps removed
+=============================  ============  ==============
+Window row, vertical           36            11
+Credit row, vertical           36            35
+Band, horizontal               4             5
+Other                          13            7
+Total, summed from the report  89            58
+Total, the router's own count  108           67
+=============================  ============  ==============
+
+These sessions route the clock nets like any other net and skip pin
+access, so their figures compare with each other and not with section 5.
+
+Stopping the straps short of the window macros' pin ends would therefore
+remove most of the window row's share. That is a floorplan change, which
+restarts the flow before placement, and the register files would then meet
+the straps only over the rest of their M4 supply pins, so its effect on IR
+drop must be checked. The credit row keeps its share either way. It sits
+at x = 115 to 150 um, on the two pairs nearest the crossbar, where the
+credit read data (bank_read_data) and the buffers on the macro pins crowd
+the channel mouths and the tiles over the macros' band ends, and it needs a
+placement change there, or wider pin channels at the cost of the strips at
+the rows' ends.
 
 7. Not done
 ===========
