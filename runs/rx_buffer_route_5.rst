@@ -28,7 +28,20 @@ rx_buffer_route_4, with one delay cell more:
        final |       3 |     352 |       19 |      8 |    43 |    +0.0% |  -19.324 |   -43134.2 |     -148.0 |     25 | u_repack_crossbar/bank_arrival\[20\]$_SDFF_PN0_/D
    [INFO RSZ-0032] Inserted 1881 hold buffers.
 
-The design area is 18,786 um2 (66%) with 79,460 instances. The functional
+The design area is 18,786 um2 (66%) with 79,460 instances. In a separate
+session with the flow's clock wire model and placement parasitics, setup at
+SS and hold at FF read exactly as in rx_buffer_route_4:
+
+================  ==========  ==========
+Clock             WNS (ps)    TNS (ps)
+================  ==========  ==========
+link_clk setup    -21.1       -192.3
+fabric_clk setup  +0.7        0
+link_clk hold     +7.6        0
+fabric_clk hold   +8.1        0
+================  ==========  ==========
+
+The functional
 connections of the tree's database were compared with those of the placed
 database in a separate session. Every one of the 149,062 functional cell
 inputs (scan and clock pins aside) is driven, through buffers and delay
