@@ -7,9 +7,10 @@ rx_buffer routing 5
 
 The clock tree was built again at commit 5a4e1ce, whose scan restitch no
 longer hands a buffer's functional loads to a chain's new last flop
-(a36db7c), and global routing ran at commit 7d203c7 with new layer
-adjustments. Both ran from clean working trees at 4 threads, from the
-placed database of rx_buffer_place_10. Global routing was stopped at its
+(a36db7c), from a clean working tree. Global routing then ran with new
+layer adjustments, in a working tree that held exactly the content of
+commit 7d203c7. Both ran at 4 threads, from the placed database of
+rx_buffer_place_10. Global routing was stopped at its
 31st extra iteration because the overflow had stopped falling, so there is
 no global-routed database, no repair at global route and no detailed route.
 
@@ -41,13 +42,13 @@ link_clk hold     +7.6        0
 fabric_clk hold   +8.1        0
 ================  ==========  ==========
 
-The functional
-connections of the tree's database were compared with those of the placed
-database in a separate session. Every one of the 149,062 functional cell
-inputs (scan and clock pins aside) is driven, through buffers and delay
-cells, by the same cell output as after placement, apart from 84 inputs on
-swapped commutative pins and 55 on gate clones made by timing repair. This
-is a comparison of connections, not an equivalence check.
+The functional connections of the tree's database were compared with those
+of the placed database in a separate session. Every one of the 149,062
+functional cell inputs (scan and clock pins aside) is driven, through
+buffers and delay cells, by the same cell output as after placement, apart
+from 84 inputs on swapped commutative pins and 55 on gate clones made by
+timing repair. This is a comparison of connections, not an equivalence
+check.
 
 3. Diagnosis
 ============
