@@ -155,7 +155,9 @@ Stopping the straps short of the window macros' pin ends would therefore
 remove most of the window row's share. That is a floorplan change, which
 restarts the flow before placement, and the register files would then meet
 the straps only over the rest of their M4 supply pins, so its effect on IR
-drop must be checked. The credit row keeps its share either way. It sits
+drop must be checked. The credit row keeps its share either way, and a third session with the
+straps removed and M3 at 0.10 left 63 (32 over the credit row), so M3 in
+the channels does not hold it either. It sits
 at x = 115 to 150 um, on the two pairs nearest the crossbar, where the
 credit read data (bank_read_data) and the buffers on the macro pins crowd
 the channel mouths and the tiles over the macros' band ends, and it needs a
