@@ -77,6 +77,9 @@ flit_engine_gatesim_1      454b114   gate-level       --          --          --
                                      simulation
 flit_engine_route_5        2e15430   detailed route,  -21.6       -78.3       +5.9        0 (grt)     0      8,533 (55%)
                                      fill, GDS
+rx_buffer_route_5          7d203c7   clock tree,      -21.1       -192.3      +7.6        155         --     18,786 (66%)
+                           (tree at  global route                                         (grt, it.
+                           5a4e1ce)  stopped                                              30)
 =========================  ========  ===============  ==========  ==========  ==========  ==========  =====  ===================
 
 The figures of flit_engine_route_1 come from the flow's final report after
