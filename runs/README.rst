@@ -77,6 +77,8 @@ flit_engine_gatesim_1      454b114   gate-level       --          --          --
                                      simulation
 flit_engine_route_5        2e15430   detailed route,  -21.6       -78.3       +5.9        0 (grt)     0      8,533 (55%)
                                      fill, GDS
+flit_engine_eco_2          6350b0c   ECO, final       +9.7        0           +8.3        --          0      8,547 (55%)
+                                     report
 rx_buffer_route_5          7d203c7   clock tree,      -21.1       -192.3      +7.6        155         --     18,786 (66%)
                            (tree at  global route                                         (grt, it.
                            5a4e1ce)  stopped                                              30)
