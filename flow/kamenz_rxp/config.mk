@@ -96,7 +96,6 @@ export GPL_ROUTABILITY_DRIVEN = 0
 # ----------------------------------------------------------------------------
 
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = flow/scripts/post_cts.tcl
 export FLOW_SDC               = constraints/kamenz_rxp.sdc
 
 # ----------------------------------------------------------------------------
@@ -108,3 +107,10 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(macro_timing) \
                         $(wildcard $(engine_results)/flit_engine_slow.lib $(buffer_results)/rx_buffer_slow.lib)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(macro_timing) \
                         $(wildcard $(engine_results)/flit_engine_fast.lib $(buffer_results)/rx_buffer_fast.lib)
+
+# ----------------------------------------------------------------------------
+# Clock tree, routing and GDS
+# ----------------------------------------------------------------------------
+
+# Kept apart, so that a change there restarts the flow at the clock tree
+include flow/kamenz_rxp/route.mk
