@@ -3,123 +3,122 @@
 # ============================================================================
 
 set block [ord::get_db_block]
-set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 
 # Until the receive buffer has routed views, its insertion delay is that
 # of its own tree in run rx_buffer_route_4 at SS (placement parasitics).
-# Each clock pin then gets a buffer of its own, tapped from the tree net
-# that clocks the receive buffer's registers nearest the mean of the top's.
+# Each of its clock pins is driven from the clock port by a chain of
+# buffers. The pins lie 95 um (fabric) and 490 um (link) from the ports,
+# and with that delay the receive buffer's registers came 159 ps (link)
+# and 406 ps (fabric) after the top's mean even from the earliest taps.
+# The rest of each tree is therefore moved later by buffers at its root
+# until the two meet.
 set buffer_insertion {link_clk 387.0 fabric_clk 395.0}
-# New buffer and its stub to the pin, SS
-set pin_drive 30.0
-set reach [ord::microns_to_dbu 150]
+# Chain stage length and its delay at SS, BUFx12 on M5
+set stage_length [ord::microns_to_dbu 80]
+set stage_delay 43.0
 set clearance [ord::microns_to_dbu 3.0]
 
 set ::clock_tree_built 1
 source /opt/signoff/sdc.tcl
-estimate_parasitics -placement
 
-proc slow_arrival {term clock} {
-  set pin [get_pins -of_objects [get_cells [[$term getInst] getName]] -filter "direction == output"]
+proc slow_arrival {inst direction clock} {
+  set pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == $direction"]
   set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
   return [expr {[dict get $times $clock slow] * 1e12}]
 }
 
-# Buffer outputs of a clock's tree, without the gated trees
-proc tree_outputs {net} {
-  set outputs {}
-  set pending [list $net]
-  while {[llength $pending]} {
-    set pending [lassign $pending current]
-    foreach term [$current getITerms] {
-      if {![$term isInputSignal]} {
-        continue
-      }
-      set inst [$term getInst]
-      if {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
-        continue
-      }
-      set output [$inst findITerm Y]
-      if {[$output getNet] ne "NULL"} {
-        lappend outputs $output
-        lappend pending [$output getNet]
-      }
-    }
+# Engine row, where no cell stands
+set row_south ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "flit_engine"} {
+    set box [$inst getBBox]
+    set row_south [$box yMin]
+    set row_north [$box yMax]
   }
-  return $outputs
+}
+
+proc new_buffer {name x y input} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+  set buffer [odb::dbInst_create $block $master $name]
+  $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $input
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  return $net
 }
 
 # ----------------------------------------------------------------------------
-# Taps
+# Chains from the ports
 # ----------------------------------------------------------------------------
 
-set plan {}
 foreach held $::buffer_clock_pins {
   lassign $held inst_name pin_name clock
   set inst [$block findInst $inst_name]
   set term [$inst findITerm $pin_name]
   set source [lindex [get_property [get_clocks $clock] sources] 0]
-  set outputs [tree_outputs [[$block findBTerm [get_full_name $source]] getNet]]
-  if {![llength $outputs]} {
-    utl::error FLW 802 "receive buffer clocks: $clock has no tree"
-  }
-  set target [expr {[mean_clock_arrival $clock slow] - [dict get $buffer_insertion $clock] - $pin_drive}]
+  set port [$block findBTerm [get_full_name $source]]
+  set port_net [$port getNet]
+  set port_box [$port getBBox]
+  set core [$block getCoreArea]
+  set start_x [expr {min(max(([$port_box xMin] + [$port_box xMax]) / 2, [$core xMin]), [$core xMax])}]
+  set start_y [expr {min(max(([$port_box yMin] + [$port_box yMax]) / 2, [$core yMin]), [$core yMax])}]
 
+  # Chain end beside the pin, outside the partition's edge
   set pin_box [$term getBBox]
-  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  set near {}
-  foreach output $outputs {
-    lassign [[$output getInst] getLocation] x y
-    if {abs($x - $pin_x) + abs($y - $pin_y) <= $reach} {
-      lappend near $output
-    }
-  }
-  if {![llength $near]} {
-    set near $outputs
-  }
-  set choice ""
-  foreach output $near {
-    set arrival [slow_arrival $output $clock]
-    set miss [expr {abs($arrival - $target)}]
-    if {$choice eq "" || $miss < $error} {
-      set choice $output
-      set error $miss
-      set chosen_arrival $arrival
-    }
-  }
-
-  # Beside the pin, outside the partition's edge
+  set end_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set end_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
   set outline [$inst getBBox]
-  set x [expr {$pin_x - [$buffer_master getWidth] / 2}]
-  set y [expr {$pin_y - [$buffer_master getHeight] / 2}]
-  if {$pin_x <= [$outline xMin]} {
-    set x [expr {[$outline xMin] - $clearance - [$buffer_master getWidth]}]
-  } elseif {$pin_x >= [$outline xMax]} {
-    set x [expr {[$outline xMax] + $clearance}]
-  } elseif {$pin_y <= [$outline yMin]} {
-    set y [expr {[$outline yMin] - $clearance - [$buffer_master getHeight]}]
+  if {$end_x <= [$outline xMin]} {
+    set end_x [expr {[$outline xMin] - $clearance}]
+  } elseif {$end_x >= [$outline xMax]} {
+    set end_x [expr {[$outline xMax] + $clearance}]
+  } elseif {$end_y <= [$outline yMin]} {
+    set end_y [expr {[$outline yMin] - $clearance}]
   } else {
-    set y [expr {[$outline yMax] + $clearance}]
+    set end_y [expr {[$outline yMax] + $clearance}]
   }
-  lappend plan [list $term $clock $choice $x $y]
-  utl::info FLW 803 [format "receive buffer clocks: %s tapped at %s, %.1f ps at SS against %.1f ps" \
-    $clock [[$choice getNet] getName] $chosen_arrival $target]
-}
 
-# Buffers placed once every tap is chosen
-foreach item $plan {
-  lassign $item term clock tap x y
-  set buffer [odb::dbInst_create $block $buffer_master "receive_buffer_${clock}_buffer"]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block "receive_buffer_${clock}"]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect [$tap getNet]
-  [$buffer findITerm Y] connect $net
+  # Buffers that would fall on the engine row go to the nearer band
+  set stages [expr {max(1, int(ceil((abs($start_x - $end_x) + abs($start_y - $end_y)) / double($stage_length))))}]
+  set root_loads [$port_net getITerms]
+  set net $port_net
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    set x [expr {round($start_x + ($end_x - $start_x) * $stage / double($stages))}]
+    set y [expr {round($start_y + ($end_y - $start_y) * $stage / double($stages))}]
+    if {$row_south ne "" && $y > $row_south && $y < $row_north} {
+      set y [expr {$y - $row_south < $row_north - $y ? $row_south - $clearance : $row_north + $clearance}]
+    }
+    set net [new_buffer "receive_buffer_${clock}_$stage" $x $y $net]
+  }
   $term connect $net
+  global_connect
+  set last [$block findInst "receive_buffer_${clock}_$stages"]
+
+  # Root delay of the rest of the tree
+  set delays 0
+  set tree_net $port_net
+  while {1} {
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set reached [slow_arrival $last input $clock]
+    set behind [expr {$reached + $stage_delay + [dict get $buffer_insertion $clock] - [mean_clock_arrival $clock slow]}]
+    if {$behind <= $stage_delay / 2 || $delays == 20} {
+      break
+    }
+    incr delays
+    set tree_net [new_buffer "${clock}_root_delay_$delays" $start_x $start_y $tree_net]
+    foreach load $root_loads {
+      $load disconnect
+      $load connect $tree_net
+    }
+    global_connect
+  }
+  utl::info FLW 803 [format "receive buffer clocks: %s, %d buffers to the pin, %d at the root, last buffer at %.1f ps at SS, registers %.1f ps after the top's mean" \
+    $clock $stages $delays $reached $behind]
 }
-global_connect
 
 # ----------------------------------------------------------------------------
 # Chains and repairs
