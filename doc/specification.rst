@@ -1257,6 +1257,19 @@ are estimates. Hold repair after this tree added 1,880 delay cells, against
 2,725 when each pair of macros had one buffer tapped one stage above the
 leaves (run rx_buffer_route_3).
 
+At the top the tree builder reads the engines' routed views. It gives the
+four engine clock pins and the 17 clock gates a macro tree and pads the
+register tree to their insertion delay, which the views of
+flit_engine_eco_1 give as 232.8 to 304.6 ps at SS. The receive buffer's
+placed view has no tree and gives 3.4 to 14.0 ns, so its two clock pins
+are held out of the tree. Once the tree is built, each of them is driven
+from its clock port by a chain of BUFx12 buffers, one every 80 um, and
+buffers are added at the root of the rest of the tree until the receive
+buffer's registers meet the mean of the top's. Their arrival is taken as
+the chain's plus the delay of the receive buffer's own tree in run
+rx_buffer_route_4 (387 ps link, 395 ps fabric at SS), an estimate that
+its routed views will replace.
+
 14.8 Cells per level
 --------------------
 
