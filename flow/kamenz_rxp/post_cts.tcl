@@ -97,25 +97,35 @@ foreach held $::buffer_clock_pins {
   global_connect
   set last [$block findInst "receive_buffer_${clock}_$stages"]
 
-  # Root delay of the rest of the tree
+  # Root delay of the rest of the tree. Each round adds as many buffers as
+  # the last round's delay per buffer asks for.
   set delays 0
   set tree_net $port_net
+  set per_buffer 20.0
   while {1} {
     estimate_parasitics -placement
     sta::worst_slack_cmd max
     set reached [slow_arrival $last input $clock]
     set behind [expr {$reached + $stage_delay + [dict get $buffer_insertion $clock] - [mean_clock_arrival $clock slow]}]
-    if {$behind <= $stage_delay / 2 || $delays == 20} {
+    if {$delays && [info exists previous]} {
+      set per_buffer [expr {max(5.0, ($previous - $behind) / double($added))}]
+    }
+    if {$behind <= $per_buffer / 2 || $delays >= 40} {
       break
     }
-    incr delays
-    set tree_net [new_buffer "${clock}_root_delay_$delays" $start_x $start_y $tree_net]
+    set added [expr {max(1, int(round($behind / $per_buffer)))}]
+    set previous $behind
+    for {set count 0} {$count < $added} {incr count} {
+      incr delays
+      set tree_net [new_buffer "${clock}_root_delay_$delays" $start_x $start_y $tree_net]
+    }
     foreach load $root_loads {
       $load disconnect
       $load connect $tree_net
     }
     global_connect
   }
+  unset -nocomplain previous
   utl::info FLW 803 [format "receive buffer clocks: %s, %d buffers to the pin, %d at the root, last buffer at %.1f ps at SS, registers %.1f ps after the top's mean" \
     $clock $stages $delays $reached $behind]
 }
