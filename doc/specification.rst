@@ -1257,18 +1257,25 @@ are estimates. Hold repair after this tree added 1,880 delay cells, against
 2,725 when each pair of macros had one buffer tapped one stage above the
 leaves (run rx_buffer_route_3).
 
-At the top the tree builder reads the engines' routed views. It gives the
-four engine clock pins and the 17 clock gates a macro tree and pads the
-register tree to their insertion delay, which the views of
-flit_engine_eco_1 give as 232.8 to 304.6 ps at SS. The receive buffer's
-placed view has no tree and gives 3.4 to 14.0 ns, so its two clock pins
-are held out of the tree. Once the tree is built, each of them is driven
-from its clock port by a chain of BUFx12 buffers, one every 80 um, and
-buffers are added at the root of the rest of the tree until the receive
-buffer's registers meet the mean of the top's. Their arrival is taken as
-the chain's plus the delay of the receive buffer's own tree in run
-rx_buffer_route_4 (387 ps link, 395 ps fabric at SS), an estimate that
-its routed views will replace.
+At the top the tree builder reads the engines' routed views, which give
+their clock pins 232.8 to 304.6 ps of insertion delay at SS (views of
+flit_engine_eco_1). The link clock's ungated registers lie in both bands,
+and each band's registers are put behind a buffer of their own at the
+port, so that each band gets a tree of its own. A single tree over both
+bands drove north-band leaves from the south edge of the engine row, with
+slews near 900 ps at global route (run kamenz_rxp_route_2). The tree
+builder takes the two band buffers for plain sinks, so the band trees
+still run about 700 ps behind the engines' pins and the clock gates on
+the root net (run kamenz_rxp_route_3). That balance is open.
+
+The receive buffer's placed view has no tree and gives 3.4 to 14.0 ns, so
+its two clock pins are held out of the tree. Once the tree is built, each
+of them is driven from its clock port by a chain of BUFx12 buffers, one
+every 80 um, and buffers are added at the root of the rest of the tree
+until the receive buffer's registers meet the mean of the top's. Their
+arrival is taken as the chain's plus the delay of the receive buffer's
+own tree in run rx_buffer_route_4 (387 ps link, 395 ps fabric at SS), an
+estimate that its routed views will replace.
 
 14.8 Cells per level
 --------------------

@@ -138,7 +138,24 @@ read with the global-route parasitics in this run. Routing 2 routes
 globally again without the repair and reads them: most of the loss is in
 the clock tree's own wires (section 3 of kamenz_rxp_route_2).
 
-5. Figures
+5. Clock skew
+=============
+
+The skew script of ``make skew-kamenz_rxp`` was run on a copy of this
+run's 4_cts.odb (kept aside before routing 3 wrote its own), with
+placement parasitics, at the top's own registers. These are estimates
+before routing.
+
+============  ======  =========  =========  ==========  =========  =========
+Clock         Corner  Registers  Min (ps)   Mean (ps)   Max (ps)   Skew (ps)
+============  ======  =========  =========  ==========  =========  =========
+link_clk      SS      6,579      725.6      823.4       1,279.1    553.4
+link_clk      FF      6,579      453.5      527.8       960.4      506.9
+fabric_clk    SS      2          537.0      537.0       537.0      0.0
+fabric_clk    FF      2          326.2      326.2       326.2      0.0
+============  ======  =========  =========  ==========  =========  =========
+
+6. Figures
 ==========
 
 The table compares the placed top with this run after the tree. Setup is
@@ -156,10 +173,10 @@ Global route overflow      0                    0
 Wirelength (um)            1,946,149            2,066,101
 =========================  ===================  ===================
 
-6. Not done
+7. Not done
 ===========
 
-The clock skew report, the global-route timing, detailed routing and every
+The global-route timing, detailed routing and every
 check on a routed top wait for routing 2. The receive buffer's clock pins
 are balanced to an estimate of its inside delay, and its paths are left
 out of every repair.

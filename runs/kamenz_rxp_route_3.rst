@@ -125,27 +125,27 @@ The table compares the three routes. Setup is at SS and hold at FF, with
 the receive buffer set aside (its view has no tree). The global-route
 figures are the flow's own report before any repair at that stage.
 
-==========================  =============  =============  =============
-Figure                      Routing 1      Routing 2      Routing 3
-==========================  =============  =============  =============
-Commit                      0b11047        0b11047        759c870
-Setup WNS after tree (ps)   -83.9          (routing 1)    -182.2
-Hold after tree, FF (ps)    +8.1           (routing 1)    +8.0
-Hold buffers                2,268          (routing 1)    3,359
-Global route overflow       0              0              0
-Wirelength (um)             2,066,101      2,066,101      2,085,592
-Setup WNS at global         -618.7         -877.7         -767.0
-route (ps)                  (in repair)
-Setup TNS at global         -248,780       -264,463       -434,538
-route (ps)
-Hold WNS at global          --             -182.1         -192.7
-route, FF (ps)
-Failing hold endpoints      --             1,257          449
-Slew violations             1,118 (with    855            727
-                            20% margin)
-Leaf buffers over the       --             53             0
-slew limit
-==========================  =============  =============  =============
+==============================  ================  ==============  ==============
+Figure                          Routing 1         Routing 2       Routing 3
+==============================  ================  ==============  ==============
+Commit                          0b11047           0b11047         759c870
+Setup WNS after tree (ps)       -83.9             as routing 1    -182.2
+Hold WNS after tree, FF (ps)    +8.1              as routing 1    +8.0
+Hold buffers                    2,268             as routing 1    3,359
+Link skew after tree, SS (ps)   553.4             as routing 1    370.1
+Link mean insertion, SS (ps)    823.4             as routing 1    892.3
+Global route overflow           0                 0               0
+Wirelength (um)                 2,066,101         2,066,101       2,085,592
+Setup WNS, global route (ps)    -618.7 (repair)   -877.7          -767.0
+Setup TNS, global route (ps)    -248,780          -264,463        -434,538
+Hold WNS, global route (ps)     --                -182.1          -192.7
+Failing hold endpoints          --                1,257           449
+Slew violations                 1,118 (margin)    855             727
+Leaf buffers over slew limit    --                53              0
+==============================  ================  ==============  ==============
+
+In routing 1 the global-route figures are those at the start of its
+repair, with the slew count taken inside the 20% margin.
 
 6. Clock skew
 =============
@@ -170,7 +170,26 @@ trees and the gated trees of section 4. The fabric clock's two registers
 are the fabric reset synchronizer, behind the 21 root buffers that wait
 for the receive buffer's estimated tree.
 
-7. Not done
+7. Exceptions
+=============
+
+The configuration bound (``kamenz_rxp:exceptions:paths``) was tried
+again. ``--only exceptions`` needs the routed database that the
+configuration names, and ``--early`` takes no ``--only``, so the early
+run was used on this run's 4_cts.odb (signoff 1.6d, ``signoff run
+signoff/kamenz_rxp.toml --early 4_cts.odb -j 3 --out
+build/signoff/early_route_3``), with the engine's routed views in place of
+its placed ones. The result is the same as on the placed top:
+
+.. code-block:: text
+
+   FAIL  exceptions   2 of 3 items passed, 186 s
+         fail paths: 2 of 11 exceptions match no path in any mode: set_max_delay at constraints/kamenz_rxp.sdc:182, set_false_path at constraints/kamenz_rxp.sdc:183
+   PASS  constrained  19 of 19 items passed, 187 s
+   PASS  sdc          21 of 21 items passed, 190 s
+   PASS  placement    2 of 2 items passed, 28 s
+
+8. Not done
 ===========
 
 Detailed routing, fill, the final report, the GDS merge, the scan flush
