@@ -30,13 +30,13 @@ if {[llength $::buffer_clock_pins] != 2} {
 utl::info FLW 801 "clock tree: receive buffer clock pins [join [lmap pin $::buffer_clock_pins {lindex $pin 1}] {, }] held out of the tree"
 
 # Band trees
-# The link clock's ungated registers lie in both bands. The tree builder
+# The link clock's registers and clock gates lie in both bands. The tree builder
 # placed its branch buffers at the south edge of the engine row and drove
 # north-band leaves from there, over 150 um across the row (295 ps of wire
 # and slews near 900 ps at global route, run kamenz_rxp_route_2). Each
-# band's registers are put behind a buffer of their own at the port, so
-# that the tree builder gives each band a tree and balances the two at the
-# root like gated trees. The port lies in the channel between engines 1
+# band's registers and clock gates are put behind a buffer of their own at
+# the port, so that the tree builder gives each band a tree and balances
+# the gated trees inside it. The port lies in the channel between engines 1
 # and 2, which carries the north band's root wire.
 set row_south ""
 foreach inst [$block getInsts] {
@@ -58,7 +58,7 @@ set band_sinks {south {} north {}}
 foreach term [[$port getNet] getITerms] {
   set inst [$term getInst]
   set master [$inst getMaster]
-  if {![$term isInputSignal] || ![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} {
+  if {![$term isInputSignal] || ![$master isSequential] || [$master isBlock]} {
     continue
   }
   lassign [$inst getLocation] x y
@@ -76,6 +76,6 @@ foreach band {south north} {
     $term disconnect
     $term connect $net
   }
-  utl::info FLW 810 "clock tree: link_clk $band band, [llength [dict get $band_sinks $band]] registers behind [$buffer getName]"
+  utl::info FLW 810 "clock tree: link_clk $band band, [llength [dict get $band_sinks $band]] registers and gates behind [$buffer getName]"
 }
 global_connect

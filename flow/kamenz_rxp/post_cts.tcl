@@ -51,6 +51,56 @@ proc new_buffer {name x y input} {
 }
 
 # ----------------------------------------------------------------------------
+# Engine pins against the band trees
+# ----------------------------------------------------------------------------
+
+# The tree builder takes the band buffers for plain sinks and balances the
+# engines' pins against them, so the engines' registers came about 460 ps
+# before the band trees' (kamenz_rxp_route_3). Each engine pin gets buffers
+# ahead of it, in rounds, until the pin's arrival plus the engine's
+# insertion delay meets the top's mean. The insertion delay is the middle
+# of the clock-tree path that the engine's views give at SS (232.8 to
+# 304.6 ps, flit_engine_eco_1).
+set engine_insertion 268.7
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "flit_engine"} {
+    continue
+  }
+  set term [$inst findITerm link_clk]
+  set pin_box [$term getBBox]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set y [expr {[$pin_box yMin] - $clearance}]
+  set pin [get_pins [$inst getName]/link_clk]
+  set delays 0
+  set per_buffer 20.0
+  while {1} {
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    set early [expr {[mean_clock_arrival link_clk slow] - [dict get $times link_clk slow] * 1e12 - $engine_insertion}]
+    if {$delays && [info exists previous]} {
+      set per_buffer [expr {max(5.0, ($previous - $early) / double($added))}]
+    }
+    if {$early <= $per_buffer / 2 || $delays >= 40} {
+      break
+    }
+    set added [expr {max(1, int(round($early / $per_buffer)))}]
+    set previous $early
+    set net [$term getNet]
+    $term disconnect
+    for {set count 0} {$count < $added} {incr count} {
+      incr delays
+      set net [new_buffer "[$inst getName]_clock_delay_$delays" $x $y $net]
+    }
+    $term connect $net
+    global_connect
+  }
+  unset -nocomplain previous
+  utl::info FLW 811 [format "engine clocks: %s, %d buffers ahead of its pin, registers %.1f ps before the top's mean" \
+    [$inst getName] $delays $early]
+}
+
+# ----------------------------------------------------------------------------
 # Chains from the ports
 # ----------------------------------------------------------------------------
 
