@@ -1259,14 +1259,18 @@ leaves (run rx_buffer_route_3).
 
 At the top the tree builder reads the engines' routed views, which give
 their clock pins 232.8 to 304.6 ps of insertion delay at SS (views of
-flit_engine_eco_1). The link clock's ungated registers lie in both bands,
-and each band's registers are put behind a buffer of their own at the
-port, so that each band gets a tree of its own. A single tree over both
+flit_engine_eco_1). The link clock's registers and clock gates lie in both
+bands, and each band's are put behind a buffer of their own at the port,
+so that each band gets a tree of its own, in which the tree builder
+balances the gated trees against the registers. A single tree over both
 bands drove north-band leaves from the south edge of the engine row, with
 slews near 900 ps at global route (run kamenz_rxp_route_2). The tree
-builder takes the two band buffers for plain sinks, so the band trees
-still run about 700 ps behind the engines' pins and the clock gates on
-the root net (run kamenz_rxp_route_3). That balance is open.
+builder takes the band buffers for plain sinks, so once the tree is built
+each engine pin gets delay buffers until the pin's arrival plus 268.7 ps,
+the middle of the views' clock-tree path, meets the mean of the top's
+registers. Run kamenz_rxp_route_4 measured this tree with placement
+parasitics at 284.3 ps of skew and 1,042.8 ps of mean insertion at SS.
+These are estimates before routing.
 
 The receive buffer's placed view has no tree and gives 3.4 to 14.0 ns, so
 its two clock pins are held out of the tree. Once the tree is built, each

@@ -84,7 +84,7 @@ fabric_clk    FF      2          366.9      366.9       366.9      0.0
 4. Figures
 ==========
 
-The table compares the trees of the four routes after the repair that
+The table compares the trees of routings 1, 3 and 4 after the repair that
 follows them, at SS for setup and FF for hold, with placement parasitics
 and the receive buffer set aside.
 
