@@ -27,13 +27,13 @@ of rx_buffer_place_10 (e11313f), which has no clock tree.
 
 The two views give the tree builder these clock-pin insertion delays at SS:
 
-==============  ===============  ===============
-View            Min (ps)         Max (ps)
-==============  ===============  ===============
-flit_engine     232.8            304.6
-rx_buffer       6,962.8 (link)   14,004.0 (link)
-                3,443.9 (fabric) 4,269.6 (fabric)
-==============  ===============  ===============
+========================  ==========  ==========
+View and pin              Min (ps)    Max (ps)
+========================  ==========  ==========
+flit_engine link_clk      232.8       304.6
+rx_buffer link_clk        6,962.8     14,004.0
+rx_buffer fabric_clk      3,443.9     4,269.6
+========================  ==========  ==========
 
 2. Clock tree
 =============
