@@ -100,6 +100,12 @@ Link skew, SS (ps)              553.4         370.1         284.3
 Link mean insertion, SS (ps)    823.4         892.3         1,042.8
 ==============================  ============  ============  ============
 
+The picture shows the tree's database (4_cts.odb of this run): the
+engines 3 to 0 and the receive buffer between the bands, with the top's
+cells, clock buffers and hold buffers in the bands.
+
+.. image:: images/kamenz_rxp_route_4_tree.png
+
 5. Open
 =======
 
