@@ -109,8 +109,10 @@ cells, clock buffers and hold buffers in the bands.
 5. Open
 =======
 
-This tree has not been routed globally, so whether its wires hold up
-with routed layers is not known. The clock gate of the merge stage is
+A global route of this tree (``do-5_1_grt`` with SKIP_INCREMENTAL_REPAIR=1)
+was started after the record above and stopped before it ended, at the
+time limit of this work, so whether the tree's wires hold up with routed
+layers is not known. The clock gate of the merge stage is
 clocked ahead of the registers that drive its enable, the insertion delay
 is now about 1 ns at SS, and hold repair doubled. The receive buffer's
 link registers come 158 ps early, and the engines 1 and 2 up to 69 ps
