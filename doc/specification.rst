@@ -1268,6 +1268,30 @@ leaves (run rx_buffer_route_3). The tree was built again with the corrected
 scan restitch (run rx_buffer_route_5, commit 5a4e1ce), with the same macro
 arrivals and 1,881 delay cells.
 
+At the top the tree builder reads the engines' routed views, which give
+their clock pins 232.8 to 304.6 ps of insertion delay at SS (views of
+flit_engine_eco_1). The link clock's registers and clock gates lie in both
+bands, and each band's are put behind a buffer of their own at the port,
+so that each band gets a tree of its own, in which the tree builder
+balances the gated trees against the registers. A single tree over both
+bands drove north-band leaves from the south edge of the engine row, with
+slews near 900 ps at global route (run kamenz_rxp_route_2). The tree
+builder takes the band buffers for plain sinks, so once the tree is built
+each engine pin gets delay buffers until the pin's arrival plus 268.7 ps,
+the middle of the views' clock-tree path, meets the mean of the top's
+registers. Run kamenz_rxp_route_4 measured this tree with placement
+parasitics at 284.3 ps of skew and 1,042.8 ps of mean insertion at SS.
+These are estimates before routing.
+
+The receive buffer's placed view has no tree and gives 3.4 to 14.0 ns, so
+its two clock pins are held out of the tree. Once the tree is built, each
+of them is driven from its clock port by a chain of BUFx12 buffers, one
+every 80 um, and buffers are added at the root of the rest of the tree
+until the receive buffer's registers meet the mean of the top's. Their
+arrival is taken as the chain's plus the delay of the receive buffer's
+own tree in run rx_buffer_route_4 (387 ps link, 395 ps fabric at SS), an
+estimate that its routed views will replace.
+
 14.8 Cells per level
 --------------------
 

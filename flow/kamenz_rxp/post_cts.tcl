@@ -1,0 +1,189 @@
+# ============================================================================
+# post_cts.tcl : receive buffer clocks on the built tree, then repair
+# ============================================================================
+
+set block [ord::get_db_block]
+
+# Until the receive buffer has routed views, its insertion delay is that
+# of its own tree in run rx_buffer_route_4 at SS (placement parasitics).
+# Each of its clock pins is driven from the clock port by a chain of
+# buffers. The pins lie 95 um (fabric) and 490 um (link) from the ports,
+# and with that delay the receive buffer's registers came 159 ps (link)
+# and 406 ps (fabric) after the top's mean even from the earliest taps.
+# The rest of each tree is therefore moved later by buffers at its root
+# until the two meet.
+set buffer_insertion {link_clk 387.0 fabric_clk 395.0}
+# Chain stage length and its delay at SS, BUFx12 on M5
+set stage_length [ord::microns_to_dbu 80]
+set stage_delay 43.0
+set clearance [ord::microns_to_dbu 3.0]
+
+set ::clock_tree_built 1
+source /opt/signoff/sdc.tcl
+
+proc slow_arrival {inst direction clock} {
+  set pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == $direction"]
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  return [expr {[dict get $times $clock slow] * 1e12}]
+}
+
+# Engine row, where no cell stands
+set row_south ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "flit_engine"} {
+    set box [$inst getBBox]
+    set row_south [$box yMin]
+    set row_north [$box yMax]
+  }
+}
+
+proc new_buffer {name x y input} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+  set buffer [odb::dbInst_create $block $master $name]
+  $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $input
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  return $net
+}
+
+# ----------------------------------------------------------------------------
+# Engine pins against the band trees
+# ----------------------------------------------------------------------------
+
+# The tree builder takes the band buffers for plain sinks and balances the
+# engines' pins against them, so the engines' registers came about 460 ps
+# before the band trees' (kamenz_rxp_route_3). Each engine pin gets buffers
+# ahead of it, in rounds, until the pin's arrival plus the engine's
+# insertion delay meets the top's mean. The insertion delay is the middle
+# of the clock-tree path that the engine's views give at SS (232.8 to
+# 304.6 ps, flit_engine_eco_1).
+set engine_insertion 268.7
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "flit_engine"} {
+    continue
+  }
+  set term [$inst findITerm link_clk]
+  set pin_box [$term getBBox]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set y [expr {[$pin_box yMin] - $clearance}]
+  set pin [get_pins [$inst getName]/link_clk]
+  set delays 0
+  set per_buffer 20.0
+  while {1} {
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    set early [expr {[mean_clock_arrival link_clk slow] - [dict get $times link_clk slow] * 1e12 - $engine_insertion}]
+    if {$delays && [info exists previous]} {
+      set per_buffer [expr {max(5.0, ($previous - $early) / double($added))}]
+    }
+    if {$early <= $per_buffer / 2 || $delays >= 40} {
+      break
+    }
+    set added [expr {max(1, int(round($early / $per_buffer)))}]
+    set previous $early
+    set net [$term getNet]
+    $term disconnect
+    for {set count 0} {$count < $added} {incr count} {
+      incr delays
+      set net [new_buffer "[$inst getName]_clock_delay_$delays" $x $y $net]
+    }
+    $term connect $net
+    global_connect
+  }
+  unset -nocomplain previous
+  utl::info FLW 811 [format "engine clocks: %s, %d buffers ahead of its pin, registers %.1f ps before the top's mean" \
+    [$inst getName] $delays $early]
+}
+
+# ----------------------------------------------------------------------------
+# Chains from the ports
+# ----------------------------------------------------------------------------
+
+foreach held $::buffer_clock_pins {
+  lassign $held inst_name pin_name clock
+  set inst [$block findInst $inst_name]
+  set term [$inst findITerm $pin_name]
+  set source [lindex [get_property [get_clocks $clock] sources] 0]
+  set port [$block findBTerm [get_full_name $source]]
+  set port_net [$port getNet]
+  set port_box [$port getBBox]
+  set core [$block getCoreArea]
+  set start_x [expr {min(max(([$port_box xMin] + [$port_box xMax]) / 2, [$core xMin]), [$core xMax])}]
+  set start_y [expr {min(max(([$port_box yMin] + [$port_box yMax]) / 2, [$core yMin]), [$core yMax])}]
+
+  # Chain end beside the pin, outside the partition's edge
+  set pin_box [$term getBBox]
+  set end_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set end_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set outline [$inst getBBox]
+  if {$end_x <= [$outline xMin]} {
+    set end_x [expr {[$outline xMin] - $clearance}]
+  } elseif {$end_x >= [$outline xMax]} {
+    set end_x [expr {[$outline xMax] + $clearance}]
+  } elseif {$end_y <= [$outline yMin]} {
+    set end_y [expr {[$outline yMin] - $clearance}]
+  } else {
+    set end_y [expr {[$outline yMax] + $clearance}]
+  }
+
+  # Buffers that would fall on the engine row go to the nearer band
+  set stages [expr {max(1, int(ceil((abs($start_x - $end_x) + abs($start_y - $end_y)) / double($stage_length))))}]
+  set root_loads [$port_net getITerms]
+  set net $port_net
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    set x [expr {round($start_x + ($end_x - $start_x) * $stage / double($stages))}]
+    set y [expr {round($start_y + ($end_y - $start_y) * $stage / double($stages))}]
+    if {$row_south ne "" && $y > $row_south && $y < $row_north} {
+      set y [expr {$y - $row_south < $row_north - $y ? $row_south - $clearance : $row_north + $clearance}]
+    }
+    set net [new_buffer "receive_buffer_${clock}_$stage" $x $y $net]
+  }
+  $term connect $net
+  global_connect
+  set last [$block findInst "receive_buffer_${clock}_$stages"]
+
+  # Root delay of the rest of the tree. Each round adds as many buffers as
+  # the last round's delay per buffer asks for.
+  set delays 0
+  set tree_net $port_net
+  set per_buffer 20.0
+  while {1} {
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set reached [slow_arrival $last input $clock]
+    set behind [expr {$reached + $stage_delay + [dict get $buffer_insertion $clock] - [mean_clock_arrival $clock slow]}]
+    if {$delays && [info exists previous]} {
+      set per_buffer [expr {max(5.0, ($previous - $behind) / double($added))}]
+    }
+    if {$behind <= $per_buffer / 2 || $delays >= 40} {
+      break
+    }
+    set added [expr {max(1, int(round($behind / $per_buffer)))}]
+    set previous $behind
+    for {set count 0} {$count < $added} {incr count} {
+      incr delays
+      set tree_net [new_buffer "${clock}_root_delay_$delays" $start_x $start_y $tree_net]
+    }
+    foreach load $root_loads {
+      $load disconnect
+      $load connect $tree_net
+    }
+    global_connect
+  }
+  unset -nocomplain previous
+  utl::info FLW 803 [format "receive buffer clocks: %s, %d buffers to the pin, %d at the root, last buffer at %.1f ps at SS, registers %.1f ps after the top's mean" \
+    $clock $stages $delays $reached $behind]
+}
+
+# ----------------------------------------------------------------------------
+# Chains and repairs
+# ----------------------------------------------------------------------------
+
+source flow/kamenz_rxp/buffer_aside.tcl
+source flow/scripts/post_cts.tcl
+source flow/kamenz_rxp/buffer_restore.tcl
