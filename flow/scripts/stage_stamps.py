@@ -52,9 +52,9 @@ OWN = {
     "synth": ["config.mk", "blackboxes.tcl"],
     "floorplan": ["pins.tcl", "macros.tcl", "pdn.tcl", "post_pdn.tcl"],
     "place": ["post_place.tcl", "spares.tcl"],
-    "cts": ["route.mk", "clock_tree.tcl", "post_cts.tcl"],
-    "grt": ["global_route.tcl"],
-    "route": [],
+    "cts": ["route.mk", "clock_tree.tcl", "post_cts.tcl", "buffer_aside.tcl", "buffer_restore.tcl"],
+    "grt": ["global_route.tcl", "buffer_aside.tcl", "buffer_restore.tcl"],
+    "route": ["final_report.tcl"],
     "eco": ["eco.tcl", "eco_timing.tcl"],
     "views": [],
 }
