@@ -82,6 +82,15 @@ flit_engine_eco_2          6350b0c   ECO, final       +9.7        0           +8
 rx_buffer_route_5          7d203c7   clock tree,      -21.1       -192.3      +7.6        155         --     18,786 (66%)
                            (tree at  global route                                         (grt, it.
                            5a4e1ce)  stopped                                              30)
+kamenz_rxp_route_1         0b11047   clock tree,      -83.9       -7,484      +8.1        0 (grt)     --     --
+                                     global route
+                                     stopped
+kamenz_rxp_route_2         0b11047   global route,    -877.7      -264,463    -182.1      0 (grt)     --     --
+                                     detailed route   (grt)       (grt)       (grt)
+                                     stopped
+kamenz_rxp_route_3         759c870   clock tree,      -767.0      -434,538    -192.7      0 (grt)     --     --
+                                     global route     (grt)       (grt)       (grt)
+kamenz_rxp_route_4         35ebdd8   clock tree       -100.0      -100        +8.0        --          --     --
 =========================  ========  ===============  ==========  ==========  ==========  ==========  =====  ===================
 
 The figures of flit_engine_route_1 come from the flow's final report after
