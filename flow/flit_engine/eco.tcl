@@ -93,6 +93,35 @@ foreach bterm [$block getBTerms] {
   utl::info FLW 809 "eco: buffer on [$bterm getName] at ($x, $y)"
 }
 
+# Scan output buffers
+# The restitch ends a chain on a flop whose output may also feed logic, so
+# each scan_out port that is not driven by a buffer of its own gets one
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {![string match scan_out* [$bterm getName]] || $net eq "NULL"} {
+    continue
+  }
+  set driver ""
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } else {
+      incr loads
+    }
+  }
+  if {$driver ne "" && $loads == 0 && [regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax]) / double($micron)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax]) / double($micron)}]
+  regexp {\[([0-9]+)\]} [$bterm getName] -> bit
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_ports [$bterm getName]] -location [list $x $y] \
+    -buffer_name scan_out_buffer_$bit
+  utl::info FLW 810 "eco: buffer on [$bterm getName] at ($x, $y)"
+}
+
 # Only the wires of new and moved cells are estimated from here on, so the
 # margins are smaller than those of the flow's repairs from placement
 repair_design -slew_margin 10 -cap_margin 10 -verbose

@@ -17,24 +17,26 @@ The table compares the specification's targets with the latest measured figures.
 | x4 sustained rate | at most 8 link cycles per flit per link | 8.05 (every link within its tolerance of 8) | `+test=x4_phases`, 564fc95 |
 | x16 latency, pins to class buffer | at most 20 link cycles | 15 to 17 by count of RTL stages (not measured) | specification section 13 |
 | x16 latency, pins to crossbar port | (the locked goal's figure) at most 20 | 28.89 | `+test=workload`, 564fc95 |
-| Testbench | every run passes on the RTL | 12 of 12 | 564fc95 |
+| Testbench | every run passes on the RTL | 12 of 12 | 564fc95, bench of 454b114 unchanged in figures |
+| Gate-level runs, synthesized netlists | every run passes from three random starts and all ones | 12 of 12 items (48 simulations) at each level | `flit_engine_gatesim_1`, 454b114 |
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30 (96.7%), 17 of 20 in control (85%) | 564fc95 |
 | Code coverage | 90% of lines and branches | 100% of lines, 99.8% of branches (the one missed branch cannot be reached) | 564fc95 |
 | flit_engine cells | 22,000 planned, 44,000 ceiling | 45,472 | `flit_engine_route_4`, 1aa3c44 |
 | rx_buffer cells | 18,000 planned, 36,000 ceiling | 66,268 (60,734 without buffers) | `rx_buffer_place_10`, e11313f |
 | kamenz_rxp own cells | 14,000 planned, 28,000 ceiling | 21,242 | synthesis in CI, 564fc95 |
 | flit_engine placed setup slack, SS | no worse than -50 ps | +1.5 ps | CI placement, 564fc95 |
-| flit_engine hold cells after the tree (DR-11) | recorded | 36 | `flit_engine_route_4`, 1aa3c44 |
-| flit_engine global route | no overflow | 0 overflow, setup +29.3 ps | `flit_engine_route_4`, 1aa3c44 |
-| flit_engine detailed route | no violations | 0 router violations after six iterations | `flit_engine_route_4`, 1aa3c44 |
-| flit_engine routed timing, SS, flow's extraction | 0 violations | -41.1 ps setup (12 endpoints), 10 slew violations, no hold violation | `flit_engine_route_4`, 1aa3c44 |
-| flit_engine ECO on the routed database | setup met, no slew violation | -34.4 ps setup (4 endpoints), no slew, capacitance or hold violation, 0 router violations, in the flow's final report | `flit_engine_eco_1`, 0e26034 |
+| flit_engine hold cells after the tree (DR-11) | recorded | 36 | `flit_engine_route_5`, 2e15430 |
+| flit_engine global route | no overflow | 0 overflow, setup +40.3 ps | `flit_engine_route_5`, 2e15430 |
+| flit_engine detailed route | no violations | 0 router violations after eight iterations | `flit_engine_route_5`, 2e15430 |
+| flit_engine routed timing, SS, flow's extraction | 0 violations | -21.6 ps setup (15 endpoints), 24 slew violations, hold +5.9 ps (FF) | `flit_engine_route_5`, 2e15430 |
+| flit_engine ECO on the routed database | setup met, no slew violation | +9.7 ps setup, hold +9.0 ps (SS) and +8.3 ps (FF), no slew, capacitance or fanout violation, 0 router violations, 5 scan_in port buffers added | `flit_engine_eco_2`, 6350b0c |
 | flit_engine sign-off | SIGNOFF PASS | SIGNOFF FAIL (18 checks passed) on the database of `flit_engine_route_4` before its ECO: equivalence and the RTL comparison (48 registers), the gate-level runs (all stop before the first reset), slew (10 pins), unbuffered scan_in ports (6) and setup (-41.1 ps) fail, and power and IR drop did not run | `flit_engine_route_4`, 1aa3c44 |
 | rx_buffer placed setup slack, SS | no worse than -50 ps (link), -45 ps (fabric) | +0.1 ps (link), -4.4 ps (fabric) | `rx_buffer_place_10`, e11313f |
-| rx_buffer clock tree | skew and insertion recorded | 117 ps (link) and 118 ps (fabric) skew at SS, hold met with 1,880 delay cells, link_clk -21.1 ps after the tree (placement parasitics) | `rx_buffer_route_4`, 6761e68 |
-| rx_buffer global route | no overflow | 1,161 after 20 extra iterations (stopped), over the band ends of both macro rows | `rx_buffer_route_4`, 6761e68 |
+| rx_buffer clock tree | skew and insertion recorded | 117 ps (link) and 118 ps (fabric) skew at SS, hold met with 1,881 delay cells, link_clk -21.1 ps after the tree (placement parasitics) | `rx_buffer_route_5`, 5a4e1ce |
+| rx_buffer global route | no overflow | 155 after 30 extra iterations (stopped; 135 at 20), at the band ends of both macro rows | `rx_buffer_route_5`, 7d203c7 |
 | kamenz_rxp placed setup slack, SS (own paths) | no worse than -50 ps (link), -45 ps (fabric) | -0.1 ps (link), +767.4 ps (fabric) | `kamenz_rxp_place_5`, ba942bb |
 | Top global route | no overflow in the bands | 0 overflow | `kamenz_rxp_place_5`, ba942bb |
+| Top clock tree | skew and insertion recorded | 284.3 ps skew, mean insertion 1,042.8 ps, 6,923 hold buffers, -100.0 ps setup at one endpoint after the tree (engine views of `flit_engine_eco_1`, receive buffer estimated from its placed view) | `kamenz_rxp_route_4`, 35ebdd8 |
 | Partition pins at the top | within the partition budgets | engine 3 outputs -238.3 ps, receive buffer -87.9 ps (inputs) and -45.4 ps (outputs), link_rst_n -139.0 ps (estimates, views without a clock tree) | `kamenz_rxp_place_5`, ba942bb |
 | Flat timing across the levels | 0 at sign-off | -2,402.0 ps setup (func, SS), +1.6 ps hold (FF), on placed levels with placement-estimate parasitics | `flat_timing_place_1`, 2f7841c |
 | Outline | 5:1 strip | 999.0 x 199.8 um | `kamenz_rxp_place_5`, ba942bb |
@@ -46,8 +48,9 @@ Closed:
 - Protocol model checks (`make model`): the message model, the window pipeline at x16, x8 and x4, and the credit-queue flush, each with seeded faults that must be caught.
 - Full RTL of every unit and all 32 macros at full size. The twelve testbench runs pass on it. The return merge is a chain of kept stages, one per engine and 65-bit slice, each with its own copy of the engine's owner bit.
 - Milestone "trial netlist": every level is placed within the placed timing targets (`flit_engine` +1.5 ps in CI placement, `rx_buffer` +0.1 ps and -4.4 ps in `rx_buffer_place_10`, the top's own paths -0.1 ps and +767.4 ps in `kamenz_rxp_place_5`), and the top routes globally without overflow in its bands.
-- `flit_engine` is routed to GDS with zero router violations (`flit_engine_route_4`). Its repairs keep a slew and setup margin for the growth of routed wires, which took the final report from -78.8 ps and 323 slew violations (`flit_engine_route_3`) to -41.1 ps and 10.
-- The ECO stage (`make eco-flit_engine`) repairs a routed level on its extracted parasitics, legalizes only the changed cells and reroutes only the touched nets. On the database of `flit_engine_route_4` it removed every slew violation and took setup from -41.1 ps (12 endpoints) to -34.4 ps (4) with zero router violations (`flit_engine_eco_1`).
+- `flit_engine` is routed to GDS with zero router violations (`flit_engine_route_5`), rebuilt with the corrected scan restitch, whose chains keep every functional driver. Its repairs keep a slew and setup margin for the growth of routed wires.
+- The ECO stage (`make eco-flit_engine`) repairs a routed level on its extracted parasitics with buffering, legalizes only the changed cells, keeps the wires of cells swapped in place to another threshold voltage and reroutes only the touched nets. It adds a buffer at each scan_in port that lacks one. On the database of `flit_engine_route_5` it took setup from -21.6 ps to +9.7 ps and 24 slew violations to none, with zero router violations (`flit_engine_eco_2`).
+- The testbench arms its checks and the RTL assertions once the power-on reset of both domains is released, so the gate-level runs from random and all-ones starts pass on the synthesized netlist of every level (`flit_engine_gatesim_1`).
 - Constraints for both modes at every level. The func mode cuts setup at the top's scan ports, which carry data only in the shift mode; the floorplan check holds each scan_in port to its chain's first scan input and every scan enable to scan_en, and fails on the committed case `scan_port_reach`.
 - Scan chains of every level are stitched again by clock leaf once the tree is built (specification section 14.7); the engine needed 36 hold cells after its tree.
 - Own checks of the targets that `signoff` does not measure (`make targets`, `make reset-x`, `make scan-shift-LEVEL`), each seen to fail on a committed bad input; the scan flush passes through all 92 chains of `kamenz_rxp_place_5`. Flat timing (`make flat-timing`, four sessions of mode and corner) and the IR-drop feed points of every level (`make power-sources`, from the top's bump sites) are written; flat timing fails on each of five committed bad inputs (`make flat-timing-test`).
@@ -55,7 +58,7 @@ Closed:
 
 Open (misses of the checks that CI runs, and the partition-pin budgets, stand in `signoff/pending` with their figures):
 - Milestone "first full pass" is not closed. The first full `signoff run` of `flit_engine` (on the database of `flit_engine_route_4`, before the ECO) ends in SIGNOFF FAIL (18 checks passed). Placement, structure, grid, DRC, the LVS trace, routing, crossings, parasitics, constraints, clocks, mutants and the bench on its netlist pass. Every gate-level run stops in its first cycles, because RTL assertions and a bench check are armed before the first reset. Equivalence fails on 48 registers because the scan restitch after the tree handed the functional loads of two beat bits to the chains' new last flops. The restitch is fixed (a36db7c) and checked on the tree's database, but the engine has not been routed again with the fix, so neither the routed database nor its ECO is usable. Setup misses by 41.1 ps (34.4 ps after the ECO, whose database has not been through sign-off), 6 scan_in ports have no buffer, and power and IR drop did not run because the configuration named the corner 'slow' (now SS).
-- The receive buffer's global route keeps 1,161 tracks of overflow after 20 extra iterations (`rx_buffer_route_4`), all vertical, within 3.4 um of the macro rows' band-facing ends where the data pins are; its cause is not settled and the buffer has no routed database. After its tree the repack crossbar misses setup by 21.1 ps at 33 endpoints, and some macros are clocked up to 17.4 ps after the registers' mean.
+- The receive buffer's global route keeps 135 to 155 tracks of overflow after 20 to 30 extra iterations (`rx_buffer_route_5`), within a tile or two of the macro rows' band ends, where the global router counts about half of M5 over a macro. Cutting the M5 straps over the macros' data-pin ends removed most of the window row's share in trials. The credit row's share near the crossbar needs a placement change. The buffer has no routed database, and after its tree the repack crossbar misses setup by 21.1 ps at 33 endpoints.
 - The top's partition pins miss their budgets on `kamenz_rxp_place_5` (estimates on views without a clock tree): engine 3's outputs by up to 238.3 ps, since the merge chain carries them about 600 um to the merged beat register in one cycle, the receive buffer's crossbar and AHB-Lite pins by 87.9 ps and 45.4 ps, and the link reset by 139.0 ps at engine 3. Flat timing on routed levels is to judge them; no fix has been tried.
 - The receive buffer is over the size check's 1.5 times its ceiling (60,734 cells without buffers against 54,000).
 - The top's early run counts none of the configuration bound's 2,117 endpoints as covered when the bound is written through the receive buffer's cfg pins; the same bound written from its clock pin is counted. This is listed as a tool fault (`kamenz_rxp:exceptions:paths`), tried again with signoff 1.6d, and the flow's timer, which applies the bound to the same 2,117 endpoints, stands in.
@@ -63,7 +66,9 @@ Open (misses of the checks that CI runs, and the partition-pin budgets, stand in
 - The x4 rate prints 8.05 against 8, within the run's tolerance on every link.
 - Mutant survivors and the reasoning for each are listed in specification section 19.2; one branch of `status_counters.sv` cannot be reached from any input (its flag is cleared only by the reset that also clears the request).
 - The twelve testbench runs take about 42 s of CPU on a loaded machine against the 40 s aim.
-- The top's clock tree and routing, routed views of the receive buffer, flat timing on routed levels, IR drop, sign-off runs of the receive buffer and the top, and the RTL freeze.
+- The top's tree is built with one tree per band and the engines balanced to their routed views (`kamenz_rxp_route_4`: 284.3 ps of skew, 6,923 hold buffers, -100.0 ps at one endpoint after the tree). The top has not been routed, and it has no GDS or sign-off run. Its trees of `kamenz_rxp_route_2` and 3 drove north-band leaves from the engine row's south edge and missed by -877.7 and -767.0 ps at global route.
+- Routed views of the receive buffer, flat timing on routed levels, IR drop and sign-off runs of the receive buffer and the top, and the RTL freeze. The freeze waits for flat timing on routed levels, which is to decide whether the merge chain needs another stage (the partition-pin budgets above).
+- Every make target that runs after a stamp check redoes the route stage's final report once (about 8 minutes), because the check dates the results again but not the flow's logs.
 
 Nothing is signed off: no level has a `signoff run` that ends in SIGNOFF PASS.
 
