@@ -93,6 +93,23 @@ foreach bterm [$block getBTerms] {
   utl::info FLW 809 "eco: buffer on [$bterm getName] at ($x, $y)"
 }
 
+# Port names on other nets
+# The scan restitch moves a scan_out port to the new chain end and leaves
+# the port's name on its old net, which the written netlist then joins to
+# the port. Such nets are renamed, so that each port name stays on its own
+# net.
+set renamed 0
+foreach net [$block getNets] {
+  set port [$block findBTerm [$net getName]]
+  if {$port eq "NULL" || [$port getNet] eq $net} {
+    continue
+  }
+  set name [$net getName]
+  $net rename "[$net getName]_chain"
+  incr renamed
+  utl::info FLW 811 "eco: net $name renamed [$net getName], since port $name lies on [[$port getNet] getName]"
+}
+
 # Scan output buffers
 # The restitch ends a chain on a flop whose output may also feed logic, so
 # each scan_out port that is not driven by a buffer of its own gets one
