@@ -95,3 +95,58 @@ run destroyed the wires of 135 nets, against 639 in flit_engine_eco_1.
 
 These are the flow's figures. Sign-off's run on this database is given
 in section 5.
+
+5. Sign-off
+===========
+
+``make signoff-flit_engine FLOW_CORES=8 SIGNOFF_ARGS=--record`` wrote the
+views, one corner per session, and ran ``signoff run`` on this database in
+36 minutes. It ended in SIGNOFF FAIL with 17 checks passed, and it wrote
+the engine's figures to runs/signoff.csv:
+
+.. code-block:: text
+
+   SIGNOFF FAIL flit_engine (not signed off): 17 passed; failed: equiv, structure, slack, electrical, record; open: gatesim, rtl, power, ir; not applicable: lock, frozen, macros, antenna, rebuilt, levels, goals, faults
+
+The verdicts are listed below against those of flit_engine_route_4.
+
+==============  ==================  ================================================
+Check           route_4             eco_2
+==============  ==================  ================================================
+slack           FAIL, -41.1 ps      setup +9.7 ps (SS), hold +8.3 ps (FF); fails
+                                    only on the two pending rows that no longer
+                                    match a miss
+electrical      FAIL                no slew miss; scan_out[14] and [1] meet logic
+                                    with no buffer between
+structure       PASS                FAIL, scan_out[14] and [1] have two drivers
+equiv, rtl      FAIL, 48 registers  FAIL, 50 registers and out_beat[1001]
+gatesim         0 of 24             12 of 24, every synthesized-netlist item
+power, ir       not run             the workload fails on the final netlist
+drc, mutants,   PASS                PASS
+routing, clocks
+==============  ==================  ================================================
+
+Every remaining failure has one cause. The scan restitch after the tree
+moves each scan_out port to its chain's new last flop, and the old net
+keeps the port's name. In this database a buffer drives that old net,
+named ``scan_out[14]``, towards the loads of ``beat_data[127]``, while the
+port itself lies on the net of ``out_beat[1001]``. The written netlist
+joins the two by name:
+
+.. code-block:: text
+
+   BUFx2_ASAP7_75t_R load_slew12090 (.A(scan_out[14]),
+       .Y(scan_out[14]));                      (wire12091, input beat_data[127])
+   assign scan_out[14] = \u_output_stage/_0032_ ;
+
+The same holds for ``scan_out[1]`` and ``beat_data[913]``. The database's
+own connections are those of placement (8 commutative pin swaps aside),
+which is why the earlier comparison of functional drivers found no
+fault. This is also the cause of the 48 registers of flit_engine_route_4,
+which the restitch fix of a36db7c therefore did not remove. From commit
+e0b6daf the ECO renames every net that carries a port's name without
+the port, and from e5e87d2 it adds a buffer at each scan_out port that
+also feeds logic. Written from this database with the rename, the
+netlist has one driver on each port. Neither change has run through
+sign-off; the ECO run with both (on flit_engine_route_5, 6 threads) was
+started after this run.
