@@ -141,9 +141,10 @@ joins the two by name:
 
 The same holds for ``scan_out[1]`` and ``beat_data[913]``. The database's
 own connections are those of placement (8 commutative pin swaps aside),
-which is why the earlier comparison of functional drivers found no
-fault. This is also the cause of the 48 registers of flit_engine_route_4,
-which the restitch fix of a36db7c therefore did not remove. From commit
+which is why the comparison of functional drivers after the fix of
+a36db7c found no fault. In flit_engine_route_4 the database itself joined
+the nets (section 5 of that record); the stale name is what remains after
+that fix. From commit
 e0b6daf the ECO renames every net that carries a port's name without
 the port, and from e5e87d2 it adds a buffer at each scan_out port that
 also feeds logic. Written from this database with the rename, the
