@@ -30,7 +30,7 @@ The table compares the specification's targets with the latest measured figures.
 | flit_engine detailed route | no violations | 0 router violations after eight iterations | `flit_engine_route_5`, 2e15430 |
 | flit_engine routed timing, SS, flow's extraction | 0 violations | -21.6 ps setup (15 endpoints), 24 slew violations, hold +5.9 ps (FF) | `flit_engine_route_5`, 2e15430 |
 | flit_engine ECO on the routed database | setup met, no slew violation | +9.7 ps setup, hold +9.0 ps (SS) and +8.3 ps (FF), no slew, capacitance or fanout violation, 0 router violations, 5 scan_in port buffers added | `flit_engine_eco_2`, 6350b0c |
-| flit_engine sign-off | SIGNOFF PASS | SIGNOFF FAIL (18 checks passed) on the database of `flit_engine_route_4` before its ECO: equivalence and the RTL comparison (48 registers), the gate-level runs (all stop before the first reset), slew (10 pins), unbuffered scan_in ports (6) and setup (-41.1 ps) fail, and power and IR drop did not run | `flit_engine_route_4`, 1aa3c44 |
+| flit_engine sign-off | SIGNOFF PASS | SIGNOFF FAIL (17 checks passed) on the database of `flit_engine_eco_2`: setup +9.7 ps (SS) and hold +8.3 ps (FF), slew, DRC, routing, clocks, crossings, bench and mutants pass; equivalence (50 registers, out_beat[1001]), structure (two drivers on scan_out[14] and [1]), port buffers at those ports and the final-netlist runs (gate-level, power, IR) fail on one cause, stale port names on old chain-end nets | `flit_engine_eco_2`, 6350b0c |
 | rx_buffer placed setup slack, SS | no worse than -50 ps (link), -45 ps (fabric) | +0.1 ps (link), -4.4 ps (fabric) | `rx_buffer_place_10`, e11313f |
 | rx_buffer clock tree | skew and insertion recorded | 117 ps (link) and 118 ps (fabric) skew at SS, hold met with 1,881 delay cells, link_clk -21.1 ps after the tree (placement parasitics) | `rx_buffer_route_5`, 5a4e1ce |
 | rx_buffer global route | no overflow | 155 after 30 extra iterations (stopped; 135 at 20), at the band ends of both macro rows | `rx_buffer_route_5`, 7d203c7 |
@@ -57,7 +57,7 @@ Closed:
 - CI on a clean checkout (`make ci`), 12 passed, 0 failed on a clean clone of commit 564fc95, coverage among them.
 
 Open (misses of the checks that CI runs, and the partition-pin budgets, stand in `signoff/pending` with their figures):
-- Milestone "first full pass" is not closed. The first full `signoff run` of `flit_engine` (on the database of `flit_engine_route_4`, before the ECO) ends in SIGNOFF FAIL (18 checks passed). Placement, structure, grid, DRC, the LVS trace, routing, crossings, parasitics, constraints, clocks, mutants and the bench on its netlist pass. Every gate-level run stops in its first cycles, because RTL assertions and a bench check are armed before the first reset. Equivalence fails on 48 registers because the scan restitch after the tree handed the functional loads of two beat bits to the chains' new last flops. The restitch is fixed (a36db7c) and checked on the tree's database, but the engine has not been routed again with the fix, so neither the routed database nor its ECO is usable. Setup misses by 41.1 ps (34.4 ps after the ECO, whose database has not been through sign-off), 6 scan_in ports have no buffer, and power and IR drop did not run because the configuration named the corner 'slow' (now SS).
+- Milestone "first full pass" is not closed. The full `signoff run` of `flit_engine` on the database of `flit_engine_eco_2` ends in SIGNOFF FAIL with 17 checks passed. Timing is met at sign-off (setup +9.7 ps, hold +8.3 ps), and slew, DRC, routing, clocks and mutants pass. Every remaining miss has one cause: the scan restitch after the tree moves each scan_out port to its chain's new last flop and leaves the port's name on the old net, which the written netlist then joins to the port. The database's own connections are those of placement, but the netlist gives scan_out[14] and [1] two drivers, so equivalence fails on 50 registers and out_beat[1001], and every run on the final netlist (gate-level, power and IR drop) stops on an early NAK. The ECO renames such nets and buffers those ports from e0b6daf; that ECO was started on `flit_engine_route_5` and has not been through sign-off. The restitch itself still leaves the name, so the receive buffer and the top, which have no ECO stage, need the rename at their tree (a change to the shared restitch also restarts the engine at its tree).
 - The receive buffer's global route keeps 135 to 155 tracks of overflow after 20 to 30 extra iterations (`rx_buffer_route_5`), within a tile or two of the macro rows' band ends, where the global router counts about half of M5 over a macro. Cutting the M5 straps over the macros' data-pin ends removed most of the window row's share in trials. The credit row's share near the crossbar needs a placement change. The buffer has no routed database, and after its tree the repack crossbar misses setup by 21.1 ps at 33 endpoints.
 - The top's partition pins miss their budgets on `kamenz_rxp_place_5` (estimates on views without a clock tree): engine 3's outputs by up to 238.3 ps, since the merge chain carries them about 600 um to the merged beat register in one cycle, the receive buffer's crossbar and AHB-Lite pins by 87.9 ps and 45.4 ps, and the link reset by 139.0 ps at engine 3. Flat timing on routed levels is to judge them; no fix has been tried.
 - The receive buffer is over the size check's 1.5 times its ceiling (60,734 cells without buffers against 54,000).
