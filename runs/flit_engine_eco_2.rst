@@ -90,6 +90,11 @@ The repair kept 40 ps of its 50 ps estimate once the touched nets were
 routed, where flit_engine_eco_1 lost all of its 16 ps and 50 ps more. This
 run destroyed the wires of 135 nets, against 639 in flit_engine_eco_1.
 
+The picture shows the routed block after the ECO without its supply
+nets (``save_image.tcl`` with ``IMAGE_ROUTED`` on ``6_final``).
+
+.. image:: images/flit_engine_eco_2_routed.png
+
 4. Not checked
 ==============
 
