@@ -53,11 +53,12 @@ export CORE_AREA           = 1.08 1.08 191.16 151.47
 export FOOTPRINT_TCL       = flow/rx_buffer/pins.tcl
 export POST_FLOORPLAN_TCL  = flow/scripts/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = flow/rx_buffer/macros.tcl
-# Rows stop 1.5 um beside a macro, so none stand in the 3.0 um pin
-# channels, where rails that short would meet no supply strap
-export MACRO_ROWS_HALO_X   = 1.5
+# Rows stop 2.0 um beside a macro. A 4 um window channel then holds no row
+# and a 5 um credit channel a 1 um row that its two endcaps fill, so that no
+# logic stands in a pin channel.
+export MACRO_ROWS_HALO_X   = 2.0
 export MACRO_ROWS_HALO_Y   = 1.0
-export PDN_TCL             = flow/scripts/partition_pdn.tcl
+export PDN_TCL             = flow/rx_buffer/pdn.tcl
 
 # One tie cell of each module drives all the write-mask pins of its macros.
 # Split into a tie cell per pin, 2,048 short nets each entered a pin channel
@@ -65,7 +66,7 @@ export PDN_TCL             = flow/scripts/partition_pdn.tcl
 # net instead, the masks' fanout was buffered into a chain of eight buffers
 # per macro, 413 ps late (run rx_buffer_place_7).
 export SKIP_REPAIR_TIE_FANOUT = 1
-export POST_PDN_TCL        = flow/scripts/check_grid.tcl
+export POST_PDN_TCL        = flow/rx_buffer/post_pdn.tcl
 
 export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
@@ -93,7 +94,6 @@ export POST_DETAIL_PLACE_TCL = flow/scripts/supplies.tcl
 # ----------------------------------------------------------------------------
 
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = flow/scripts/post_cts.tcl
 export FLOW_SDC               = constraints/rx_buffer.sdc
 
 # ----------------------------------------------------------------------------

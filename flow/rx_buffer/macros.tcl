@@ -28,8 +28,15 @@ set row_height 0.27
 # every one of their 290 nets enters, so the channel takes the width that
 # the pairs' backs can spare, and the strips at the rows' ends gain the
 # rest.
+# The credit channels are 1 um wider than the window channels. At 4 um,
+# about 35 tracks of vertical overflow stayed in the credit channels' mouths
+# and over the macros' band ends at x = 115 to 150 um, where the credit
+# read data turn north beside the crossbar, whether or not the M5 straps
+# stood there (run rx_buffer_route_5). The extra 8 um comes out of the east
+# strip, which keeps 11.8 um for the crossbar output lanes.
 set halo 1.0
-set pin_channel 4.0
+set window_channel 4.0
+set credit_channel 5.0
 set back_gap 0.5
 
 proc snap {value origin step} {
@@ -40,8 +47,8 @@ proc snap {value origin step} {
 # the other. The window row leaves it at the west end, where the link-side
 # pins beside the row escape southward, and the credit row at the east end
 # for the crossbar pins beside it.
-proc place_macro_row {master_name edge flush orientations} {
-  global block core_west core_east core_south core_north site_width row_height halo pin_channel back_gap
+proc place_macro_row {master_name edge flush orientations pin_channel} {
+  global block core_west core_east core_south core_north site_width row_height halo back_gap
   set insts {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $master_name} {
@@ -87,8 +94,8 @@ proc place_macro_row {master_name edge flush orientations} {
   utl::info FLW 752 "macro rows: [llength $insts] $master_name along the $edge edge"
 }
 
-place_macro_row fakeregfile_64x64 north east {MY R0}
-place_macro_row fakeregfile_128x64 south west {R180 MX}
+place_macro_row fakeregfile_64x64 north east {MY R0} $window_channel
+place_macro_row fakeregfile_128x64 south west {R180 MX} $credit_channel
 
 # Keep cells out of the west strip beside the window row. The merged beat's
 # input register otherwise stands there beside its pins, and its 1,024
