@@ -53,10 +53,11 @@ export CORE_AREA           = 1.08 1.08 191.16 151.47
 export FOOTPRINT_TCL       = flow/rx_buffer/pins.tcl
 export POST_FLOORPLAN_TCL  = flow/scripts/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = flow/rx_buffer/macros.tcl
-# Rows stop 2.0 um beside a macro. A 4 um window channel then holds no row
-# and a 5 um credit channel a 1 um row that its two endcaps fill, so that no
-# logic stands in a pin channel.
-export MACRO_ROWS_HALO_X   = 2.0
+# Rows stop 2.5 um beside a macro, so that no row stands in a pin channel.
+# With shorter halos the 1 um channel rows took buffers and tie cells on the
+# macro pins, 81 in the window channels and 136 in the credit channels (run
+# rx_buffer_route_5), where every pin net already crowds the tracks.
+export MACRO_ROWS_HALO_X   = 2.5
 export MACRO_ROWS_HALO_Y   = 1.0
 export PDN_TCL             = flow/rx_buffer/pdn.tcl
 
