@@ -1000,11 +1000,14 @@ are placed beside the sequence tracker (section 17).
 The receive buffer is 192.24 x 152.55 um, with a core of 190.08 x 150.39 um
 (28,586 um2). The 16 window macros (8.36 x 28.0 um each) stand in one row along
 its north edge and the 16 credit macros (8.36 x 33.6 um each) in one row along
-its south edge. Each macro has a keep-out of 1.5 um at its sides and 1 um
-above and below, so no rows stand in the pin channels, whose short rails
-would meet no supply strap. Within a pair the pins of both macros face a
-shared 4.0 um pin channel, and pairs stand 0.5 um apart. A row is
-16 x 8.36 + 8 x 4.0 + 7 x 0.5 = 169.26 um long. All signal pins are on M4 at
+its south edge. Rows stop 2.5 um beside a macro and 1 um above and below
+it. Within a pair the pins of both macros face a shared pin channel, 4.0 um
+wide in the window row and 5.0 um in the credit row, and pairs stand 0.5 um
+apart. No row therefore stands in a channel, which every pin net of the pair
+crowds. With shorter halos the 1 um channel rows took 217 buffers and tie
+cells (run rx_buffer_route_5). The window row is
+16 x 8.36 + 8 x 4.0 + 7 x 0.5 = 169.26 um long and the credit row
+16 x 8.36 + 8 x 5.0 + 7 x 0.5 = 177.26 um. All signal pins are on M4 at
 the macro's side, with the read data at one end of the pin edge and the
 write data next to them (0.05 to 18.7 um of the credit macro's 33.6 um, and
 0.1 to 13.4 um of the window macro's 28.0 um). Both rows turn that end
@@ -1020,29 +1023,36 @@ tie cells, each of which would bring a net of its own into the channel. At
 pitches of 36 nm on M3 and 48 nm on M5, a pair offers
 4.0 x 27.8 + 20.72 x 20.8 = 542 vertical tracks, so its nets take 54% of them.
 The channel alone offers 4.0 x (27.8 + 20.8) = 194, which is why the pairs'
-backs are only 0.5 um apart.
+backs are only 0.5 um apart. The credit channels are 1 um wider, because
+with 4.0 um about 35 tracks of vertical overflow stayed in their mouths and
+over the credit macros' band ends at x = 115 to 150 um, where the credit
+read data turn north towards the crossbar, with or without the M5 straps over
+the macros (run rx_buffer_route_5).
 
 The window row stands 1 um from the east end of the core and the credit row
-1 um from the west end. Each row therefore leaves a strip of
-190.08 - 169.26 - 1.0 = 19.82 um between its last macro and the core's other
-end (19.77 um beside the window row, which keeps one site of margin for
-snapping). The west strip carries the link-side pins that lie beside the
-window row south into the band, and the east strip does the same for the
-crossbar pins beside the credit row. A strip offers 19.8 x (27.8 + 20.8) = 962
-vertical tracks on M3 and M5. Beside the window row the west strip is a
+1 um from the west end. The window row therefore leaves a strip of
+190.08 - 169.26 - 1.0 - 0.05 = 19.77 um at the west end (one site of margin
+is kept for snapping), and the credit row one of
+190.08 - 177.26 - 1.0 = 11.82 um at the east end. The west strip carries the
+link-side pins that lie beside the window row south into the band, and the
+east strip does the same for the crossbar pins beside the credit row. The
+west strip offers 19.77 x (27.8 + 20.8) = 961 vertical tracks on M3 and M5,
+and the east strip 11.82 x 48.6 = 574. Beside the window row the west strip is a
 placement blockage, except for a 3.24 um column along the west edge for the
 port buffers and a 1.0 um column for the rows' endcaps. Without it, the
 merged beat's input register stands there beside its pins, and its 1,024
 outputs run east over the window row, where only M5 and M6 are free. The east
-strip holds standard cells in rows 18.3 um long.
+strip holds standard cells in rows 9.3 um long, which the crossbar output
+lanes described below nearly fill.
 
 The rows leave a band of about 84.5 um between their keep-outs for the
 classifier, repack crossbar, bank write logic, read side and register block,
 so no net crosses a macro. With their keep-outs the rows take
-(169.26 + 2 x 1.5) x (30.0 + 35.6) = 11,301 um2, and the remaining 17,285 um2
-of core hold about 8,990 um2 of cells at 52%. The synthesis of section 14.8
-with its flops swapped to scan flops gives 8,703 + 10,878 x 0.073 = 9,497 um2,
-or 54.9%, so the receive buffer starts above the specification's 52%. Runs
+(169.26 + 2 x 2.5) x 30.0 + (177.26 + 2 x 2.5) x 35.6 = 11,716 um2, and the
+remaining 16,870 um2 of core hold about 8,772 um2 of cells at 52%. The
+synthesis of section 14.8 with its flops swapped to scan flops gives
+8,703 + 10,878 x 0.073 = 9,497 um2, or 56.3%, so the receive buffer starts
+above the specification's 52%. Runs
 rx_buffer_place_2 to rx_buffer_place_4 placed an earlier RTL at 52.8% to
 53.3% of the free core by the floorplan check, with placement's buffers and
 resizing included.
@@ -1113,6 +1123,32 @@ where the supply is 0.63 V, so the shares are 3.2 mV in a partition and
 64 mW on about 0.02 mm2 of the receive buffer. Straps are to be widened or
 bumps added over it if the IR-drop analysis shows the need, and the grid as
 built has neither.
+
+In the receive buffer the M5 straps stop short of the data-pin end of every
+window macro (its lower 14.0 um, the data pins and 0.5 um), apart from the
+strap pair nearest the macro's back. The router counts M5 as the only free
+vertical layer over a macro, and the nets of the data pins turn north there
+(run rx_buffer_route_5). The lower supply pins of a window macro therefore
+meet one strap pair in place of three, and the upper pins keep all three.
+The credit macros keep every strap. A static analysis with OpenROAD's
+analyze_power_grid estimated the effect at SS with 2 mW per macro, the
+cells' default activity and sources on the M6 straps (not the feed points
+of section 14.6.1), on the placed cells of run rx_buffer_route_5. The table
+below gives the worst drop at a macro. These are estimates, because the
+register files are abstract models whose current enters at one point.
+
+====================================  ==========  ==========  ===========
+Grid                                  Window VDD  Window VSS  Credit
+                                      (mV)        (mV)        (mV)
+====================================  ==========  ==========  ===========
+Every strap                           5.96        5.96        3.26
+Window data-pin ends without straps   11.51       12.88       3.26
+As built, back pair kept              9.15        9.50        3.26
+====================================  ==========  ==========  ===========
+
+Every figure exceeds the partition's share of 3.2 mV, the full grid's as
+well, so the window macros need more supply vias over their upper half or a
+wider strap pair at their backs before sign-off.
 
 The top's grid has M1 and M2 rails in the band rows and M7 strap pairs
 (0.544 um straps, 0.224 um apart) every 11.85 um, which also meet the
