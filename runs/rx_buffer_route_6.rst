@@ -10,10 +10,10 @@ ran again from synthesis, because the level's config.mk changed. The run is
 of commit 98737a0 at 4 threads, in a working tree that held exactly that
 commit's flow inputs. Synthesis ran first on its own (make
 synth-rx_buffer), and make grt-rx_buffer then went on from the floorplan.
-The tree was built by 20:57 UTC, when global routing started. Its extra
-iterations were still running when this record was written, so the stage
-reached here is the global route's 18th extra iteration, with no
-global-routed database, no repair at global route and no detailed route.
+The tree was built by 20:57 UTC, when global routing started. The global
+route ended without overflow after 19 extra iterations. Its repair with
+global-route parasitics was still running when this record was written, so
+there is no global-routed database yet and no detailed route.
 
 2. Changes
 ==========
@@ -146,13 +146,13 @@ it as other, and its split is recomputed here from the same reports.
 =============================  ======  ======  ======  ======
 Overflow (tracks)              route_5         route_6
 -----------------------------  --------------  --------------
-Extra iteration                10      20      10      20
+Extra iteration                10      20      10      19
 =============================  ======  ======  ======  ======
-Window row, vertical           78      62      7       --
-Credit row, vertical           95      39      16      --
-Credit row, horizontal         43      15      28      --
-Band, horizontal               29      19      11      --
-Total                          245     135     62      --
+Window row, vertical           78      62      7       0
+Credit row, vertical           95      39      16      0
+Credit row, horizontal         43      15      28      0
+Band, horizontal               29      19      11      0
+Total                          245     135     62      0
 =============================  ======  ======  ======  ======
 
 At the 10th iteration the overflow was a quarter of route_5's. The window
@@ -160,8 +160,18 @@ row kept 7 tracks, all in the first tile row over the macros' band ends at
 x = 100 to 160 um, so the strap gaps removed nearly all of its share. The
 credit row kept 16 vertical and 28 horizontal tracks, in the tiles over its
 band end at x = 75 to 150 um, where the credit read data turn east towards
-the crossbar. The 20th iteration had not been reached when this record was
-written. The picture marks each overflowed tile at the 10th iteration
+the crossbar. All of it was gone by the 19th iteration, and the router's
+final report reads:
+
+.. code-block:: text
+
+   [INFO GRT-0096] Final congestion report:
+   M3              760947        460408           60.50%             0 /  0 /  0
+   M5              808256        334131           41.34%             0 /  0 /  0
+   Total          3234656       1781607           55.08%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 1224248 um
+
+The picture marks each overflowed tile at the 10th iteration
 (orange vertical, violet horizontal) over the macros (grey).
 
 .. image:: images/rx_buffer_route_6_congestion.png
@@ -169,9 +179,9 @@ written. The picture marks each overflowed tile at the 10th iteration
 6. Not done
 ===========
 
-The global route had not ended when this record was written, so there is
-no overflow from the router's own final count, no global-routed database,
-no repair or timing with global-route parasitics and no antenna check. No
+The global route's repair and antenna passes had not ended when this record
+was written, so there is no global-routed database, no timing with
+global-route parasitics and no antenna count. No
 detailed route, DRC count, views, skew, IR drop on this run's cells or
 sign-off run was made. The IR-drop figures of section 2 come from route_5's
 placed cells with the strap gaps applied, from an abstract macro model and
