@@ -1092,7 +1092,9 @@ counts them, a pair then offers about
 band end, and its nets take 82% of them. With these values the overflow
 fell from 1,161 to 135 tracks after 20 extra iterations, most of it within
 a tile or two of the rows' band ends, but it did not reach zero (run
-rx_buffer_route_5).
+rx_buffer_route_5). With the window strap gaps of section 14.6 and the
+5.0 um credit channels it reached zero after 19 extra iterations (run
+rx_buffer_route_6, commit 98737a0).
 
 Each macro input needs 50 ps of hold at every corner (the register files'
 Liberty). The clock pins of a register file lie at the end of its pin edge
