@@ -82,6 +82,8 @@ flit_engine_eco_2          6350b0c   ECO, final       +9.7        0           +8
 rx_buffer_route_5          7d203c7   clock tree,      -21.1       -192.3      +7.6        155         --     18,786 (66%)
                            (tree at  global route                                         (grt, it.
                            5a4e1ce)  stopped                                              30)
+rx_buffer_route_6          98737a0   clock tree,      -13.3       -136.2      +5.1        0 (grt,     --     18,680 (65%)
+                                     global route                                         it. 19)
 kamenz_rxp_route_1         0b11047   clock tree,      -83.9       -7,484      +8.1        0 (grt)     --     --
                                      global route
                                      stopped

@@ -32,8 +32,8 @@ The table compares the specification's targets with the latest measured figures.
 | flit_engine ECO on the routed database | setup met, no slew violation | +9.7 ps setup, hold +9.0 ps (SS) and +8.3 ps (FF), no slew, capacitance or fanout violation, 0 router violations, 5 scan_in port buffers added | `flit_engine_eco_2`, 6350b0c |
 | flit_engine sign-off | SIGNOFF PASS | SIGNOFF FAIL (17 checks passed) on the database of `flit_engine_eco_2`: setup +9.7 ps (SS) and hold +8.3 ps (FF), slew, DRC, routing, clocks, crossings, bench and mutants pass; equivalence (50 registers, out_beat[1001]), structure (two drivers on scan_out[14] and [1]), port buffers at those ports and the final-netlist runs (gate-level, power, IR) fail on one cause, stale port names on old chain-end nets | `flit_engine_eco_2`, 6350b0c |
 | rx_buffer placed setup slack, SS | no worse than -50 ps (link), -45 ps (fabric) | +0.1 ps (link), -4.4 ps (fabric) | `rx_buffer_place_10`, e11313f |
-| rx_buffer clock tree | skew and insertion recorded | 117 ps (link) and 118 ps (fabric) skew at SS, hold met with 1,881 delay cells, link_clk -21.1 ps after the tree (placement parasitics) | `rx_buffer_route_5`, 5a4e1ce |
-| rx_buffer global route | no overflow | 155 after 30 extra iterations (stopped; 135 at 20), at the band ends of both macro rows | `rx_buffer_route_5`, 7d203c7 |
+| rx_buffer clock tree | skew and insertion recorded | link_clk -13.3 ps after the tree (32 repack-crossbar endpoints), fabric_clk -0.3 ps, hold +5.1/+8.4 ps at FF with 70 delay cells; macro clock arrivals -40.0 to +97.2 ps from the registers' mean (placement parasitics) | `rx_buffer_route_6`, 98737a0 |
+| rx_buffer global route | no overflow | 0 overflow after 19 extra iterations, with the M5 strap gaps over the window macros' pin ends and rows kept out of the pin channels (repair after global route not finished) | `rx_buffer_route_6`, 98737a0 |
 | kamenz_rxp placed setup slack, SS (own paths) | no worse than -50 ps (link), -45 ps (fabric) | -0.1 ps (link), +767.4 ps (fabric) | `kamenz_rxp_place_5`, ba942bb |
 | Top global route | no overflow in the bands | 0 overflow | `kamenz_rxp_place_5`, ba942bb |
 | Top clock tree | skew and insertion recorded | 284.3 ps skew, mean insertion 1,042.8 ps, 6,923 hold buffers, -100.0 ps setup at one endpoint after the tree (engine views of `flit_engine_eco_1`, receive buffer estimated from its placed view) | `kamenz_rxp_route_4`, 35ebdd8 |
@@ -58,7 +58,7 @@ Closed:
 
 Open (misses of the checks that CI runs, and the partition-pin budgets, stand in `signoff/pending` with their figures):
 - Milestone "first full pass" is not closed. The full `signoff run` of `flit_engine` on the database of `flit_engine_eco_2` ends in SIGNOFF FAIL with 17 checks passed. Timing is met at sign-off (setup +9.7 ps, hold +8.3 ps), and slew, DRC, routing, clocks and mutants pass. Every remaining miss has one cause: the scan restitch after the tree moves each scan_out port to its chain's new last flop and leaves the port's name on the old net, which the written netlist then joins to the port. The database's own connections are those of placement, but the netlist gives scan_out[14] and [1] two drivers, so equivalence fails on 50 registers and out_beat[1001], and every run on the final netlist (gate-level, power and IR drop) stops on an early NAK. The ECO renames such nets and buffers those ports from e0b6daf; that ECO was started on `flit_engine_route_5` and has not been through sign-off. The restitch itself still leaves the name, so the receive buffer and the top, which have no ECO stage, need the rename at their tree (a change to the shared restitch also restarts the engine at its tree).
-- The receive buffer's global route keeps 135 to 155 tracks of overflow after 20 to 30 extra iterations (`rx_buffer_route_5`), within a tile or two of the macro rows' band ends, where the global router counts about half of M5 over a macro. Cutting the M5 straps over the macros' data-pin ends removed most of the window row's share in trials. The credit row's share near the crossbar needs a placement change. The buffer has no routed database, and after its tree the repack crossbar misses setup by 21.1 ps at 33 endpoints.
+- The receive buffer routes globally with zero overflow (`rx_buffer_route_6`) since the M5 straps stop short of the window macros' data-pin ends and no row stands in a pin channel. Its repair after global route had not ended, and it has no detailed route, views or GDS. The strap gaps raise the estimated IR drop at a window macro to 9.2 and 9.5 mV (6.0 mV with every strap) against the partition's 3.2 mV share, so the window macros need more supply vias. After its tree the repack crossbar misses setup by 13.3 ps at 32 endpoints, and the macros' clock arrivals spread from -40.0 to +97.2 ps around the registers' mean.
 - The top's partition pins miss their budgets on `kamenz_rxp_place_5` (estimates on views without a clock tree): engine 3's outputs by up to 238.3 ps, since the merge chain carries them about 600 um to the merged beat register in one cycle, the receive buffer's crossbar and AHB-Lite pins by 87.9 ps and 45.4 ps, and the link reset by 139.0 ps at engine 3. Flat timing on routed levels is to judge them; no fix has been tried.
 - The receive buffer is over the size check's 1.5 times its ceiling (60,734 cells without buffers against 54,000).
 - The top's early run counts none of the configuration bound's 2,117 endpoints as covered when the bound is written through the receive buffer's cfg pins; the same bound written from its clock pin is counted. This is listed as a tool fault (`kamenz_rxp:exceptions:paths`), tried again with signoff 1.6d, and the flow's timer, which applies the bound to the same 2,117 endpoints, stands in.
