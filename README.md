@@ -65,7 +65,7 @@ Open (misses of the checks that CI runs, and the partition-pin budgets, stand in
 - The locked goal `bench_x16_latency_cycles <= 20` is measured at the crossbar port, because a class-buffer write cannot be seen from the ports. That figure includes the clock crossing and the read side and is 28.89; the specified pin-to-class-buffer latency is 15 to 17 cycles by count of the RTL's stages.
 - The x4 rate prints 8.05 against 8, within the run's tolerance on every link.
 - Mutant survivors and the reasoning for each are listed in specification section 19.2; one branch of `status_counters.sv` cannot be reached from any input (its flag is cleared only by the reset that also clears the request).
-- The twelve testbench runs take about 42 s of CPU on a loaded machine against the 40 s aim.
+- The twelve testbench runs took 36.1 s in the clean-clone CI of b35c2fc and 40.5 s in the engine's sign-off run on a loaded machine, against the 40 s aim.
 - The top's tree is built with one tree per band and the engines balanced to their routed views (`kamenz_rxp_route_4`: 284.3 ps of skew, 6,923 hold buffers, -100.0 ps at one endpoint after the tree). The top has not been routed, and it has no GDS or sign-off run. Its trees of `kamenz_rxp_route_2` and 3 drove north-band leaves from the engine row's south edge and missed by -877.7 and -767.0 ps at global route.
 - Routed views of the receive buffer, flat timing on routed levels, IR drop and sign-off runs of the receive buffer and the top, and the RTL freeze. The freeze waits for flat timing on routed levels, which is to decide whether the merge chain needs another stage (the partition-pin budgets above).
 - Every make target that runs after a stamp check redoes the route stage's final report once (about 8 minutes), because the check dates the results again but not the flow's logs.
