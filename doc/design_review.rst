@@ -366,6 +366,9 @@ pin channels 4.0 um, pair backs   fbfed1e     section 14.5
 beside the window row, one tie
 cell per module for the write
 masks
+credit pin channels 5.0 um, rows  98737a0     sections 14.5 and 14.6, from the
+2.5 um beside a macro, M5 strap               global-route overflow of run
+gaps over the window pin ends                 rx_buffer_route_5
 ================================  ==========  ========================================
 
 The twelve bench runs pass on the RTL at commit d87e975, which includes every
