@@ -1,6 +1,97 @@
 # ============================================================================
-# global_route.tcl : receive buffer layer adjustments for global routing
+# global_route.tcl : receive buffer port nets and layer adjustments ahead
+#                    of global routing
 # ============================================================================
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set micron [$block getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------------
+# Port names on other nets
+# ----------------------------------------------------------------------------
+
+# The scan restitch at the tree moves a scan_out port to the new chain end
+# and leaves the port's name on its old net, which the written netlist then
+# joins to the port: two drivers on one port (the engine's sign-off run of
+# flit_engine_eco_2). Such nets are renamed, so that each port name stays on
+# its own net.
+foreach net [$block getNets] {
+  set port [$block findBTerm [$net getName]]
+  if {$port eq "NULL" || [$port getNet] eq $net} {
+    continue
+  }
+  set name [$net getName]
+  $net rename "${name}_chain"
+  utl::info FLW 811 "grt: net $name renamed [$net getName], since port $name lies on [[$port getNet] getName]"
+}
+
+# ----------------------------------------------------------------------------
+# Scan port buffers
+# ----------------------------------------------------------------------------
+
+# Every port that switches needs a buffer of its own at its pin. The
+# restitch joins a scan_in port straight to a chain's first flop and ends a
+# chain on a flop whose output may also feed logic, so such ports get one
+# inside the core edge, the same cell as the engine's ECO uses.
+proc port_point {bterm core micron} {
+  set box [$bterm getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax]) / double($micron)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax]) / double($micron)}]
+  list $x $y
+}
+
+set buffered 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || ![regexp {^scan_(in|out)\[([0-9]+)\]$} [$bterm getName] -> side bit]} {
+    continue
+  }
+  set loads {}
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } else {
+      lappend loads $iterm
+    }
+  }
+  if {$side eq "in"} {
+    if {[llength $loads] == 1 && [regexp {^(BUF|HB)} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+      continue
+    }
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets [$net getName]] \
+      -location [port_point $bterm $core $micron] \
+      -buffer_name scan_in_buffer_$bit -net_name scan_in_buffered_$bit
+  } else {
+    if {$driver ne "" && [llength $loads] == 0 && [regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_ports [$bterm getName]] \
+      -location [port_point $bterm $core $micron] -buffer_name scan_out_buffer_$bit
+  }
+  incr buffered
+  utl::info FLW 812 "grt: buffer on [$bterm getName] at [port_point $bterm $core $micron]"
+}
+if {$buffered > 0} {
+  detailed_placement
+  check_placement
+}
+
+# ----------------------------------------------------------------------------
+# Repair at global route
+# ----------------------------------------------------------------------------
+
+# The repair passes after global routing took over an hour on this level and
+# had not ended when run rx_buffer_route_6 was stopped: repair_design alone
+# covered 26,000 of 76,606 nets in 18 minutes and had placed 10 buffers.
+# They are left out. Setup and hold are repaired on the routed database by
+# the level's ECO stage instead, from extracted parasitics.
+set ::env(SKIP_INCREMENTAL_REPAIR) 1
+
+# ----------------------------------------------------------------------------
+# Layer adjustments
+# ----------------------------------------------------------------------------
 
 # The platform derates M2 to M6 by 25% alike. Over the macro rows only M5
 # and M6 are free, they carry every net between the macros' pins and the
