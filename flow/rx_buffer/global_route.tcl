@@ -79,17 +79,6 @@ if {$buffered > 0} {
 }
 
 # ----------------------------------------------------------------------------
-# Repair at global route
-# ----------------------------------------------------------------------------
-
-# The repair passes after global routing took over an hour on this level and
-# had not ended when run rx_buffer_route_6 was stopped: repair_design alone
-# covered 26,000 of 76,606 nets in 18 minutes and had placed 10 buffers.
-# They are left out. Setup and hold are repaired on the routed database by
-# the level's ECO stage instead, from extracted parasitics.
-set ::env(SKIP_INCREMENTAL_REPAIR) 1
-
-# ----------------------------------------------------------------------------
 # Layer adjustments
 # ----------------------------------------------------------------------------
 
