@@ -3,6 +3,26 @@
 #                    of global routing
 # ============================================================================
 
+# ----------------------------------------------------------------------------
+# Legalization with the level's displacement
+# ----------------------------------------------------------------------------
+
+# The flow's repairs after global routing legalize with detailed_placement
+# and no arguments. Repair of the long nets over the macro rows then left
+# 25 wire buffers without a site within the default reach (DPL-0036, run
+# rx_buffer_route_8), as placement did before DETAIL_PLACEMENT_ARGS was set
+# (run rx_buffer_place_8). Every legalization of this stage therefore takes
+# the level's DETAIL_PLACEMENT_ARGS.
+if {[info commands ::flow_detailed_placement] eq ""} {
+  rename ::detailed_placement ::flow_detailed_placement
+  proc ::detailed_placement {args} {
+    if {[lsearch -exact $args -max_displacement] < 0 && [info exists ::env(DETAIL_PLACEMENT_ARGS)]} {
+      lappend args {*}$::env(DETAIL_PLACEMENT_ARGS)
+    }
+    ::flow_detailed_placement {*}$args
+  }
+}
+
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set micron [$block getDbUnitsPerMicron]
