@@ -11,13 +11,15 @@
 # and no arguments. Repair of the long nets over the macro rows then left
 # 25 wire buffers without a site within the default reach (DPL-0036, run
 # rx_buffer_route_8), as placement did before DETAIL_PLACEMENT_ARGS was set
-# (run rx_buffer_place_8). Every legalization of this stage therefore takes
-# the level's DETAIL_PLACEMENT_ARGS.
+# (run rx_buffer_place_8). The flow erases that variable ahead of this
+# stage, so every legalization of the stage is given the same reach here,
+# the -max_displacement of DETAIL_PLACEMENT_ARGS in config.mk.
+set ::rx_buffer_displacement {500 300}
 if {[info commands ::flow_detailed_placement] eq ""} {
   rename ::detailed_placement ::flow_detailed_placement
   proc ::detailed_placement {args} {
-    if {[lsearch -exact $args -max_displacement] < 0 && [info exists ::env(DETAIL_PLACEMENT_ARGS)]} {
-      lappend args {*}$::env(DETAIL_PLACEMENT_ARGS)
+    if {[lsearch -exact $args -max_displacement] < 0} {
+      lappend args -max_displacement $::rx_buffer_displacement
     }
     ::flow_detailed_placement {*}$args
   }
