@@ -47,5 +47,12 @@ were not read in this run.
 ======
 
 From commit c51a916 the level's global-route hook wraps detailed_placement
-for the stage, so that every legalization in it takes
-DETAIL_PLACEMENT_ARGS. That run is rx_buffer_route_9.
+for the stage. A first start of that run showed that the flow erases
+DETAIL_PLACEMENT_ARGS ahead of the stage, so that its legalization still
+had the default reach (DPL-0005 below); it was stopped, and from commit
+618486b the hook gives the reach itself. That run is rx_buffer_route_9.
+
+.. code-block:: text
+
+   [INFO DPL-0005] Max displacement: +/- 500 sites horizontally, +/- 100 rows vertically.     (c51a916)
+   [INFO DPL-0005] Max displacement: +/- 9259 sites horizontally, +/- 1111 rows vertically.   (618486b)
