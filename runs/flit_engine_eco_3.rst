@@ -71,6 +71,14 @@ link_clk      SS      285.2      314.4      343.1      57.9
 link_clk      FF      155.6      173.9      192.9      37.3
 ============  ======  =========  =========  =========  =========
 
+``make scan-shift-flit_engine SCAN_STAGE=6_final`` flushed patterns
+through every chain of the netlist written from this database, in 4.4
+minutes of Icarus:
+
+.. code-block:: text
+
+   SCAN_SHIFT PASS: flit_engine, 16 chains of 546 to 546 flops, 8736 scan flops, each pattern seen for 128 or more cycles
+
 .. image:: images/flit_engine_eco_3_routed.png
 
 4. Sign-off

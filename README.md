@@ -29,8 +29,12 @@ The table compares the specification's targets with the latest measured figures.
 | flit_engine global route | no overflow | 0 overflow, setup +40.3 ps | `flit_engine_route_5`, 2e15430 |
 | flit_engine detailed route | no violations | 0 router violations after eight iterations | `flit_engine_route_5`, 2e15430 |
 | flit_engine routed timing, SS, flow's extraction | 0 violations | -21.6 ps setup (15 endpoints), 24 slew violations, hold +5.9 ps (FF) | `flit_engine_route_5`, 2e15430 |
-| flit_engine ECO on the routed database | setup met, no slew violation | +9.7 ps setup, hold +9.0 ps (SS) and +8.3 ps (FF), no slew, capacitance or fanout violation, 0 router violations, 5 scan_in port buffers added | `flit_engine_eco_2`, 6350b0c |
-| flit_engine sign-off | SIGNOFF PASS | SIGNOFF FAIL (17 checks passed) on the database of `flit_engine_eco_2`: setup +9.7 ps (SS) and hold +8.3 ps (FF), slew, DRC, routing, clocks, crossings, bench and mutants pass; equivalence (50 registers, out_beat[1001]), structure (two drivers on scan_out[14] and [1]), port buffers at those ports and the final-netlist runs (gate-level, power, IR) fail on one cause, stale port names on old chain-end nets | `flit_engine_eco_2`, 6350b0c |
+| flit_engine ECO on the routed database | setup met, no slew violation | +9.7 ps setup, hold +9.0 ps (SS) and +8.3 ps (FF), no slew, capacitance or fanout violation, 0 router violations; 5 scan_in and 2 scan_out port buffers added, 2 nets with stale port names renamed | `flit_engine_eco_3`, a20c7f2 |
+| flit_engine sign-off | SIGNOFF PASS | SIGNOFF FAIL (18 checks passed) on the database of `flit_engine_eco_3`: setup +9.7 ps (SS), hold +8.3 ps (FF), DRC, LVS trace, routing, clocks, crossings, equivalence, structure, port buffers, bench 15/15, the 24 gate-level runs, mutants and coverage pass; the six failed checks failed only on pending rows under which nothing failed any more, since removed; IR drop open | `flit_engine_eco_3`, a20c7f2 |
+| flit_engine IR drop, static, SS | at most 0.5% per rail (the partition's share of 3%) | 0.554% on VDD (3.49 mV), 0.552% on VSS (3.48 mV) | `flit_engine_eco_3`, a20c7f2 |
+| flit_engine power, SS | recorded | 27.4 mW with the workload's activity | `flit_engine_eco_3`, a20c7f2 |
+| flit_engine routed clock tree | skew and insertion recorded | link_clk skew 57.9 ps, mean insertion 314.4 ps (SS); 37.3 ps, 173.9 ps (FF), over 8,740 registers, extracted parasitics | `flit_engine_eco_3`, a20c7f2 |
+| flit_engine scan flush, routed netlist | every chain shifts | 16 chains of 546 flops pass | `flit_engine_eco_3`, a20c7f2 |
 | rx_buffer placed setup slack, SS | no worse than -50 ps (link), -45 ps (fabric) | +0.1 ps (link), -4.4 ps (fabric) | `rx_buffer_place_10`, e11313f |
 | rx_buffer clock tree | skew and insertion recorded | link_clk -13.3 ps after the tree (32 repack-crossbar endpoints), fabric_clk -0.3 ps, hold +5.1/+8.4 ps at FF with 70 delay cells; macro clock arrivals -40.0 to +97.2 ps from the registers' mean (placement parasitics) | `rx_buffer_route_6`, 98737a0 |
 | rx_buffer global route | no overflow | 0 overflow after 19 extra iterations, with the M5 strap gaps over the window macros' pin ends and rows kept out of the pin channels (repair after global route not finished) | `rx_buffer_route_6`, 98737a0 |
