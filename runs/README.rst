@@ -94,7 +94,8 @@ kamenz_rxp_route_3         759c870   clock tree,      -767.0      -434,538    -1
                                      global route     (grt)       (grt)       (grt)
 kamenz_rxp_route_4         35ebdd8   clock tree       -100.0      -100        +8.0        --          --     --
 flit_engine_eco_3          a20c7f2   ECO, final       +9.7        0           +8.3        --          0      8,547 (55%)
-                                     report, sign-off
+                                     report,
+                                     sign-off
 rx_buffer_route_7          3f04386   global route,    -196.4      -92,580     -197.3      0 (grt,     --     --
                                      no repair        (grt)       (grt)       (grt)       it. 17)
 rx_buffer_route_8          8433882   global route,    --          --          --          --          --     --
@@ -103,6 +104,9 @@ rx_buffer_route_8          8433882   global route,    --          --          --
 kamenz_rxp_route_5         2156721   global route,    -393.5      -140,579    -85.5       0 (grt)     --     --
                                      detailed route   (grt)       (grt)       (grt)
                                      killed
+kamenz_rxp_route_6         2156721   detailed route,  --          --          --          --          18936  --
+                                     stopped after
+                                     one iteration
 =========================  ========  ===============  ==========  ==========  ==========  ==========  =====  ===================
 
 The figures of flit_engine_route_1 come from the flow's final report after
