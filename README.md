@@ -38,9 +38,12 @@ The table compares the specification's targets with the latest measured figures.
 | rx_buffer placed setup slack, SS | no worse than -50 ps (link), -45 ps (fabric) | +0.1 ps (link), -4.4 ps (fabric) | `rx_buffer_place_10`, e11313f |
 | rx_buffer clock tree | skew and insertion recorded | link_clk -13.3 ps after the tree (32 repack-crossbar endpoints), fabric_clk -0.3 ps, hold +5.1/+8.4 ps at FF with 70 delay cells; macro clock arrivals -40.0 to +97.2 ps from the registers' mean (placement parasitics) | `rx_buffer_route_6`, 98737a0 |
 | rx_buffer global route | no overflow | 0 overflow after 19 extra iterations, with the M5 strap gaps over the window macros' pin ends and rows kept out of the pin channels (repair after global route not finished) | `rx_buffer_route_6`, 98737a0 |
+| rx_buffer global route of the tree, new hook | no overflow, timing nearly met | 0 overflow after 17 extra iterations; without the repair passes -196.4 ps setup, -197.3 ps hold, 1,220 slew violations | `rx_buffer_route_7`, 3f04386 |
 | kamenz_rxp placed setup slack, SS (own paths) | no worse than -50 ps (link), -45 ps (fabric) | -0.1 ps (link), +767.4 ps (fabric) | `kamenz_rxp_place_5`, ba942bb |
 | Top global route | no overflow in the bands | 0 overflow | `kamenz_rxp_place_5`, ba942bb |
 | Top clock tree | skew and insertion recorded | 284.3 ps skew, mean insertion 1,042.8 ps, 6,923 hold buffers, -100.0 ps setup at one endpoint after the tree (engine views of `flit_engine_eco_1`, receive buffer estimated from its placed view) | `kamenz_rxp_route_4`, 35ebdd8 |
+| Top global route of the tree | no overflow, timing nearly met | 0 overflow; -393.5 ps setup (SS) in the return merge chain, -85.5 ps hold (FF), before repair, engine views of `flit_engine_eco_1` | `kamenz_rxp_route_5`, 2156721 |
+| Top detailed route | no violations | not routed: stopped after the first iteration with 18,936 violations (60 minutes on 8 threads, 24.2 GB) | `kamenz_rxp_route_6`, 2156721 |
 | Partition pins at the top | within the partition budgets | engine 3 outputs -238.3 ps, receive buffer -87.9 ps (inputs) and -45.4 ps (outputs), link_rst_n -139.0 ps (estimates, views without a clock tree) | `kamenz_rxp_place_5`, ba942bb |
 | Flat timing across the levels | 0 at sign-off | -2,402.0 ps setup (func, SS), +1.6 ps hold (FF), on placed levels with placement-estimate parasitics | `flat_timing_place_1`, 2f7841c |
 | Outline | 5:1 strip | 999.0 x 199.8 um | `kamenz_rxp_place_5`, ba942bb |
@@ -53,26 +56,30 @@ Closed:
 - Full RTL of every unit and all 32 macros at full size. The twelve testbench runs pass on it. The return merge is a chain of kept stages, one per engine and 65-bit slice, each with its own copy of the engine's owner bit.
 - Milestone "trial netlist": every level is placed within the placed timing targets (`flit_engine` +1.5 ps in CI placement, `rx_buffer` +0.1 ps and -4.4 ps in `rx_buffer_place_10`, the top's own paths -0.1 ps and +767.4 ps in `kamenz_rxp_place_5`), and the top routes globally without overflow in its bands.
 - `flit_engine` is routed to GDS with zero router violations (`flit_engine_route_5`), rebuilt with the corrected scan restitch, whose chains keep every functional driver. Its repairs keep a slew and setup margin for the growth of routed wires.
-- The ECO stage (`make eco-flit_engine`) repairs a routed level on its extracted parasitics with buffering, legalizes only the changed cells, keeps the wires of cells swapped in place to another threshold voltage and reroutes only the touched nets. It adds a buffer at each scan_in port that lacks one. On the database of `flit_engine_route_5` it took setup from -21.6 ps to +9.7 ps and 24 slew violations to none, with zero router violations (`flit_engine_eco_2`).
+- The ECO stage (`make eco-flit_engine`) repairs a routed level on its extracted parasitics with buffering, legalizes only the changed cells, keeps the wires of cells swapped in place to another threshold voltage and reroutes only the touched nets. It adds a buffer at each scan port that lacks one and renames nets that keep a moved scan_out port's name. On the database of `flit_engine_route_5` it took setup from -21.6 ps to +9.7 ps and 24 slew violations to none, with zero router violations (`flit_engine_eco_3`). The engine's sign-off run of that database passes timing (setup +9.7 ps, hold +8.3 ps), DRC, LVS trace, routing, clocks, crossings, equivalence, structure, electrical, power, the 24 gate-level runs, the RTL comparison, bench, mutants and coverage; its only measured miss is the IR drop.
 - The testbench arms its checks and the RTL assertions once the power-on reset of both domains is released, so the gate-level runs from random and all-ones starts pass on the synthesized netlist of every level (`flit_engine_gatesim_1`).
 - Constraints for both modes at every level. The func mode cuts setup at the top's scan ports, which carry data only in the shift mode; the floorplan check holds each scan_in port to its chain's first scan input and every scan enable to scan_en, and fails on the committed case `scan_port_reach`.
-- Scan chains of every level are stitched again by clock leaf once the tree is built (specification section 14.7); the engine needed 36 hold cells after its tree.
+- Scan chains of every level are stitched again by clock leaf once the tree is built (specification section 14.7); the engine needed 36 hold cells after its tree. The global-route hooks of the receive buffer and the top rename nets that the restitch leaves with a moved scan_out port's name and buffer scan ports without a buffer, as the engine's ECO does. The engine's routed netlist passes the scan flush (16 chains of 546 flops, `flit_engine_eco_3`).
 - Own checks of the targets that `signoff` does not measure (`make targets`, `make reset-x`, `make scan-shift-LEVEL`), each seen to fail on a committed bad input; the scan flush passes through all 92 chains of `kamenz_rxp_place_5`. Flat timing (`make flat-timing`, four sessions of mode and corner) and the IR-drop feed points of every level (`make power-sources`, from the top's bump sites) are written; flat timing fails on each of five committed bad inputs (`make flat-timing-test`).
 - CI on a clean checkout (`make ci`), 12 passed, 0 failed on clean clones of commits b35c2fc and 421bcf7, coverage among them.
 
 Open (misses of the checks that CI runs, and the partition-pin budgets, stand in `signoff/pending` with their figures):
-- Milestone "first full pass" is not closed. The full `signoff run` of `flit_engine` on the database of `flit_engine_eco_2` ends in SIGNOFF FAIL with 17 checks passed. Timing is met at sign-off (setup +9.7 ps, hold +8.3 ps), and slew, DRC, routing, clocks and mutants pass. Every remaining miss has one cause: the scan restitch after the tree moves each scan_out port to its chain's new last flop and leaves the port's name on the old net, which the written netlist then joins to the port. The database's own connections are those of placement, but the netlist gives scan_out[14] and [1] two drivers, so equivalence fails on 50 registers and out_beat[1001], and every run on the final netlist (gate-level, power and IR drop) stops on an early NAK. The ECO renames such nets and buffers those ports from e0b6daf; that ECO was started on `flit_engine_route_5` and has not been through sign-off. The restitch itself still leaves the name, so the receive buffer and the top, which have no ECO stage, need the rename at their tree (a change to the shared restitch also restarts the engine at its tree).
-- The receive buffer routes globally with zero overflow (`rx_buffer_route_6`) since the M5 straps stop short of the window macros' data-pin ends and no row stands in a pin channel. Its repair after global route had not ended, and it has no detailed route, views or GDS. The strap gaps raise the estimated IR drop at a window macro to 9.2 and 9.5 mV (6.0 mV with every strap) against the partition's 3.2 mV share, so the window macros need more supply vias. After its tree the repack crossbar misses setup by 13.3 ps at 32 endpoints, and the macros' clock arrivals spread from -40.0 to +97.2 ps around the registers' mean.
-- The top's partition pins miss their budgets on `kamenz_rxp_place_5` (estimates on views without a clock tree): engine 3's outputs by up to 238.3 ps, since the merge chain carries them about 600 um to the merged beat register in one cycle, the receive buffer's crossbar and AHB-Lite pins by 87.9 ps and 45.4 ps, and the link reset by 139.0 ps at engine 3. Flat timing on routed levels is to judge them; no fix has been tried.
+- Milestone "first full pass" is not closed. Only the engine has a routed database, GDS and a full `signoff run`.
+- `flit_engine` (`flit_engine_eco_3`): SIGNOFF FAIL with 18 checks passed. Six checks failed only because their pending rows no longer matched a miss; those rows are removed. The one measured miss is the static IR drop: 0.554% on VDD and 0.552% on VSS against the partition's 0.5% share (worst points at the core's south and north edges, not yet analysed; `flit_engine:ir`). No run has shown the verdict with the trimmed pending list.
+- The receive buffer's global route reaches zero overflow (`rx_buffer_route_6` and 7), but without the repair passes after it the database misses setup by 196.4 ps and hold by 197.3 ps with 1,220 slew violations (`rx_buffer_route_7`), too far to route in detail. With the repair passes, legalization failed on 25 long-wire buffers (`rx_buffer_route_8`); the hook now gives the stage the level's legalization reach (618486b), and that run (`rx_buffer_route_9`) is described in its record. The receive buffer has no detailed route, views, GDS or sign-off run. The strap gaps raise the estimated IR drop at a window macro to 9.2 and 9.5 mV (6.0 mV with every strap) against the partition's 3.2 mV share, so the window macros need more supply vias. The macros' clock arrivals spread from -40.0 to +97.2 ps around the registers' mean after the tree.
+- The top routes globally with zero overflow (`kamenz_rxp_route_5`), but the return merge chain misses setup by 393.5 ps there: 1,288 ps of data path from engine 2's owner copy through the stages of engines 2, 1 and 0 to `merge_beat[1008]` in a 1,000 ps cycle, in the top's own cells. Routing cannot mend that; the chain needs another register stage, an RTL change to the top (design review AR-3 and AR-4). The detailed route of that global route was stopped after its first iteration with 18,936 violations (`kamenz_rxp_route_6`). The top has no routed database, GDS or sign-off run.
+- RTL freeze is not declared: it waits for the merge chain's register stage, after which the top starts again at synthesis.
+- The top's partition pins miss their budgets on `kamenz_rxp_place_5` (estimates on views without a clock tree): engine 3's outputs by up to 238.3 ps (the merge chain above), the receive buffer's crossbar and AHB-Lite pins by 87.9 ps and 45.4 ps, and the link reset by 139.0 ps at engine 3.
+- Flat timing on routed levels, the top's scan flush on a routed netlist and IR drop at the receive buffer and the top are not run, since those levels are not routed.
 - The receive buffer is over the size check's 1.5 times its ceiling (60,734 cells without buffers against 54,000).
 - The top's early run counts none of the configuration bound's 2,117 endpoints as covered when the bound is written through the receive buffer's cfg pins; the same bound written from its clock pin is counted. This is listed as a tool fault (`kamenz_rxp:exceptions:paths`), tried again with signoff 1.6d, and the flow's timer, which applies the bound to the same 2,117 endpoints, stands in.
-- The locked goal `bench_x16_latency_cycles <= 20` is measured at the crossbar port, because a class-buffer write cannot be seen from the ports. That figure includes the clock crossing and the read side and is 28.89; the specified pin-to-class-buffer latency is 15 to 17 cycles by count of the RTL's stages.
+- The locked goal `bench_x16_latency_cycles <= 20` is measured at the crossbar port, because a class-buffer write cannot be seen from the ports. That figure includes the clock crossing and the read side and is 28.89; the specified pin-to-class-buffer latency is 15 to 17 cycles by count of the RTL's stages. The merge chain's register stage will add one cycle to it.
 - The x4 rate prints 8.05 against 8, within the run's tolerance on every link.
 - Mutant survivors and the reasoning for each are listed in specification section 19.2; one branch of `status_counters.sv` cannot be reached from any input (its flag is cleared only by the reset that also clears the request).
 - The twelve testbench runs took 36.1 s in the clean-clone CI of b35c2fc and 40.5 s in the engine's sign-off run on a loaded machine, against the 40 s aim.
-- The top's tree is built with one tree per band and the engines balanced to their routed views (`kamenz_rxp_route_4`: 284.3 ps of skew, 6,923 hold buffers, -100.0 ps at one endpoint after the tree). The top has not been routed, and it has no GDS or sign-off run. Its trees of `kamenz_rxp_route_2` and 3 drove north-band leaves from the engine row's south edge and missed by -877.7 and -767.0 ps at global route.
-- Routed views of the receive buffer, flat timing on routed levels, IR drop and sign-off runs of the receive buffer and the top, and the RTL freeze. The freeze waits for flat timing on routed levels, which is to decide whether the merge chain needs another stage (the partition-pin budgets above).
+- The shared scan restitch still leaves a moved scan_out port's name on the old net; each level's later hook renames it. A change to the shared script would restart the engine at its tree.
 - Every make target that runs after a stamp check redoes the route stage's final report once (about 8 minutes), because the check dates the results again but not the flow's logs.
+- The detailed router's first pass on the top took 24.2 GB; with other flows beside it the machine's 47 GB ran out once (`kamenz_rxp_route_5`), so the top's and the engine's detailed routes do not run side by side.
 
 Nothing is signed off: no level has a `signoff run` that ends in SIGNOFF PASS.
 
