@@ -124,6 +124,18 @@ VSS against the partition's 0.5% share (section 14.6 of the
 specification), now with the workload's activity. The worst points lie at
 the core's south edge (a clock buffer at y = 3.5 um) and north edge (an
 output-stage flop at y = 91.8 um); why the drop peaks there has not been
-analysed. It stands in ``signoff/pending`` as ``flit_engine:ir``. The
-run was not repeated with the trimmed pending list, so no run shows the
-verdict that list gives.
+analysed. It stands in ``signoff/pending`` as ``flit_engine:ir``.
+
+``signoff run signoff/flit_engine.toml -j 4`` was then run again on the
+same database and views with the trimmed pending list of commit a15a9b4
+(without ``--record``, 83 minutes on a loaded machine, paused once for
+memory):
+
+.. code-block:: text
+
+   OPEN  ir           0 of 2 items passed, 4476 s
+   PASS  mutants      2 of 2 items passed, 4996 s
+   SIGNOFF OPEN flit_engine (not signed off): 25 passed; open: ir; not applicable: lock, frozen, macros, antenna, rebuilt, levels, goals, faults
+
+Every check but the IR drop passes; the engine is not signed off until
+that miss is mended.

@@ -30,7 +30,7 @@ The table compares the specification's targets with the latest measured figures.
 | flit_engine detailed route | no violations | 0 router violations after eight iterations | `flit_engine_route_5`, 2e15430 |
 | flit_engine routed timing, SS, flow's extraction | 0 violations | -21.6 ps setup (15 endpoints), 24 slew violations, hold +5.9 ps (FF) | `flit_engine_route_5`, 2e15430 |
 | flit_engine ECO on the routed database | setup met, no slew violation | +9.7 ps setup, hold +9.0 ps (SS) and +8.3 ps (FF), no slew, capacitance or fanout violation, 0 router violations; 5 scan_in and 2 scan_out port buffers added, 2 nets with stale port names renamed | `flit_engine_eco_3`, a20c7f2 |
-| flit_engine sign-off | SIGNOFF PASS | SIGNOFF FAIL (18 checks passed) on the database of `flit_engine_eco_3`: setup +9.7 ps (SS), hold +8.3 ps (FF), DRC, LVS trace, routing, clocks, crossings, equivalence, structure, port buffers, bench 15/15, the 24 gate-level runs, mutants and coverage pass; the six failed checks failed only on pending rows under which nothing failed any more, since removed; IR drop open | `flit_engine_eco_3`, a20c7f2 |
+| flit_engine sign-off | SIGNOFF PASS | SIGNOFF OPEN, 25 checks passed, IR drop open: setup +9.7 ps (SS), hold +8.3 ps (FF), DRC, LVS trace, routing, clocks, crossings, equivalence, structure, electrical, power, bench 15/15, the 24 gate-level runs, the RTL comparison, mutants and coverage pass (second run, with the pending rows that no longer matched a miss removed; the first, with `--record`, ended SIGNOFF FAIL on those rows alone) | `flit_engine_eco_3`, a15a9b4 (database of a20c7f2) |
 | flit_engine IR drop, static, SS | at most 0.5% per rail (the partition's share of 3%) | 0.554% on VDD (3.49 mV), 0.552% on VSS (3.48 mV) | `flit_engine_eco_3`, a20c7f2 |
 | flit_engine power, SS | recorded | 27.4 mW with the workload's activity | `flit_engine_eco_3`, a20c7f2 |
 | flit_engine routed clock tree | skew and insertion recorded | link_clk skew 57.9 ps, mean insertion 314.4 ps (SS); 37.3 ps, 173.9 ps (FF), over 8,740 registers, extracted parasitics | `flit_engine_eco_3`, a20c7f2 |
@@ -65,7 +65,7 @@ Closed:
 
 Open (misses of the checks that CI runs, and the partition-pin budgets, stand in `signoff/pending` with their figures):
 - Milestone "first full pass" is not closed. Only the engine has a routed database, GDS and a full `signoff run`.
-- `flit_engine` (`flit_engine_eco_3`): SIGNOFF FAIL with 18 checks passed. Six checks failed only because their pending rows no longer matched a miss; those rows are removed. The one measured miss is the static IR drop: 0.554% on VDD and 0.552% on VSS against the partition's 0.5% share (worst points at the core's south and north edges, not yet analysed; `flit_engine:ir`). No run has shown the verdict with the trimmed pending list.
+- `flit_engine` (`flit_engine_eco_3`): SIGNOFF OPEN with 25 checks passed. The one miss is the static IR drop: 0.554% on VDD and 0.552% on VSS against the partition's 0.5% share (worst points at the core's south and north edges, not yet analysed; `flit_engine:ir`).
 - The receive buffer's global route reaches zero overflow (`rx_buffer_route_6` and 7), but without the repair passes after it the database misses setup by 196.4 ps and hold by 197.3 ps with 1,220 slew violations (`rx_buffer_route_7`), too far to route in detail. With the repair passes, legalization failed on 25 long-wire buffers (`rx_buffer_route_8`); the hook now gives the stage the level's legalization reach (618486b), and that run (`rx_buffer_route_9`) is described in its record. The receive buffer has no detailed route, views, GDS or sign-off run. The strap gaps raise the estimated IR drop at a window macro to 9.2 and 9.5 mV (6.0 mV with every strap) against the partition's 3.2 mV share, so the window macros need more supply vias. The macros' clock arrivals spread from -40.0 to +97.2 ps around the registers' mean after the tree.
 - The top routes globally with zero overflow (`kamenz_rxp_route_5`), but the return merge chain misses setup by 393.5 ps there: 1,288 ps of data path from engine 2's owner copy through the stages of engines 2, 1 and 0 to `merge_beat[1008]` in a 1,000 ps cycle, in the top's own cells. Routing cannot mend that; the chain needs another register stage, an RTL change to the top (design review AR-3 and AR-4). The detailed route of that global route was stopped after its first iteration with 18,936 violations (`kamenz_rxp_route_6`). The top has no routed database, GDS or sign-off run.
 - RTL freeze is not declared: it waits for the merge chain's register stage, after which the top starts again at synthesis.
