@@ -123,8 +123,13 @@ The one measured miss is the static IR drop, 0.554% on VDD and 0.552% on
 VSS against the partition's 0.5% share (section 14.6 of the
 specification), now with the workload's activity. The worst points lie at
 the core's south edge (a clock buffer at y = 3.5 um) and north edge (an
-output-stage flop at y = 91.8 um); why the drop peaks there has not been
-analysed. It stands in ``signoff/pending`` as ``flit_engine:ir``.
+output-stage flop at y = 91.8 um). Sign-off's voltage lists of the second
+run below, read per 10 um band of height, give a worst drop of 1.4 to
+2.9 mV between y = 10 and 90 um, against 3.49 mV (VDD) in the south band
+and 3.48 mV (VSS) in the north band. The M6 straps run the full height at
+a 5.4 um pitch, so the peaks follow the current drawn at the edges (the
+input clock's buffers in the south, the output stage's flops in the
+north) rather than a gap in the grid; no grid change has been tried. It stands in ``signoff/pending`` as ``flit_engine:ir``.
 
 ``signoff run signoff/flit_engine.toml -j 4`` was then run again on the
 same database and views with the trimmed pending list of commit a15a9b4
