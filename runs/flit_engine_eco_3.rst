@@ -126,10 +126,12 @@ the core's south edge (a clock buffer at y = 3.5 um) and north edge (an
 output-stage flop at y = 91.8 um). Sign-off's voltage lists of the second
 run below, read per 10 um band of height, give a worst drop of 1.4 to
 2.9 mV between y = 10 and 90 um, against 3.49 mV (VDD) in the south band
-and 3.48 mV (VSS) in the north band. The M6 straps run the full height at
-a 5.4 um pitch, so the peaks follow the current drawn at the edges (the
-input clock's buffers in the south, the output stage's flops in the
-north) rather than a gap in the grid; no grid change has been tried. It stands in ``signoff/pending`` as ``flit_engine:ir``.
+and 3.48 mV (VSS) in the north band. The engine's M6 strap pairs repeat
+every 5.4 um over the whole height, the first 0.5 um inside the core, so
+the grid has no gap at the edges; the peaks more likely follow the
+current drawn there (the input clock's buffers in the south, the output
+stage's flops in the north), which was not measured. No grid change has
+been tried. It stands in ``signoff/pending`` as ``flit_engine:ir``.
 
 ``signoff run signoff/flit_engine.toml -j 4`` was then run again on the
 same database and views with the trimmed pending list of commit a15a9b4
