@@ -60,7 +60,9 @@ them, and ends at ``merge_beat[1008]``:
 The data path takes 1,288 ps for the length of two engines and a third
 engine's stage, against a 1,000 ps cycle. No repair of the top's own cells
 can close this: the chain needs another register stage, which is the RTL
-question that the freeze waits for (design review AR-3 and AR-4).
+question that the freeze waits for. The placed estimate of the same chain
+stands in ``signoff/pending`` as the engine 3 outputs' miss of the
+partition-pin budgets (-238.3 ps on kamenz_rxp_place_5).
 
 3. Detailed route
 =================
