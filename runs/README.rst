@@ -107,6 +107,8 @@ kamenz_rxp_route_5         2156721   global route,    -393.5      -140,579    -8
 kamenz_rxp_route_6         2156721   detailed route,  --          --          --          --          18936  --
                                      stopped after
                                      one iteration
+rx_buffer_route_9          618486b   global route,    --          --          --          0 (grt)     --     --
+                                     repair stopped
 =========================  ========  ===============  ==========  ==========  ==========  ==========  =====  ===================
 
 The figures of flit_engine_route_1 come from the flow's final report after
@@ -119,5 +121,6 @@ with extracted parasitics by the ECO stage's timing script. Overflow marked (gp)
 tiles overflowed. Overflow marked (grt) is the total of a global route of
 the placed database. The top's timing covers only paths between its own
 registers and ports, because the partitions' placed abstracts have no clock
-trees. The flat run's figures come from the placed netlists of every level
+trees. WNS, TNS and hold marked (grt) come from the flow's report after
+global routing, before any repair of that stage. The flat run's figures come from the placed netlists of every level
 linked at the top with placement-estimate parasitics and ideal clocks.

@@ -66,7 +66,7 @@ Closed:
 Open (misses of the checks that CI runs, and the partition-pin budgets, stand in `signoff/pending` with their figures):
 - Milestone "first full pass" is not closed. Only the engine has a routed database, GDS and a full `signoff run`.
 - `flit_engine` (`flit_engine_eco_3`): SIGNOFF OPEN with 25 checks passed. The one miss is the static IR drop: 0.554% on VDD and 0.552% on VSS against the partition's 0.5% share (the drop stays at 1.4 to 2.9 mV per 10 um band between y = 10 and 90 um and peaks at the south edge, 3.49 mV beside the input clock's buffers, and at the north edge, 3.48 mV among the output stage's flops; no grid change tried; `flit_engine:ir`).
-- The receive buffer's global route reaches zero overflow (`rx_buffer_route_6` and 7), but without the repair passes after it the database misses setup by 196.4 ps and hold by 197.3 ps with 1,220 slew violations (`rx_buffer_route_7`), too far to route in detail. With the repair passes, legalization failed on 25 long-wire buffers (`rx_buffer_route_8`); the hook now gives the stage the level's legalization reach (618486b), and that run (`rx_buffer_route_9`) is described in its record. The receive buffer has no detailed route, views, GDS or sign-off run. The strap gaps raise the estimated IR drop at a window macro to 9.2 and 9.5 mV (6.0 mV with every strap) against the partition's 3.2 mV share, so the window macros need more supply vias. The macros' clock arrivals spread from -40.0 to +97.2 ps around the registers' mean after the tree.
+- The receive buffer's global route reaches zero overflow (`rx_buffer_route_6` and 7), but without the repair passes after it the database misses setup by 196.4 ps and hold by 197.3 ps with 1,220 slew violations (`rx_buffer_route_7`), too far to route in detail. With the repair passes, legalization failed on 25 long-wire buffers (`rx_buffer_route_8`); the hook now gives the stage the level's legalization reach (618486b), with which every cell was placed, but the incremental global route after the repair ran 67 minutes without ending and was stopped (`rx_buffer_route_9`), so the tree of `rx_buffer_route_6` remains the level's latest database. The receive buffer has no detailed route, views, GDS or sign-off run. The strap gaps raise the estimated IR drop at a window macro to 9.2 and 9.5 mV (6.0 mV with every strap) against the partition's 3.2 mV share, so the window macros need more supply vias. The macros' clock arrivals spread from -40.0 to +97.2 ps around the registers' mean after the tree.
 - The top routes globally with zero overflow (`kamenz_rxp_route_5`), but the return merge chain misses setup by 393.5 ps there: 1,288 ps of data path from engine 2's owner copy through the stages of engines 2, 1 and 0 to `merge_beat[1008]` in a 1,000 ps cycle, in the top's own cells. Routing cannot mend that; the chain needs another register stage, an RTL change to the top, which is the question the freeze was waiting for (the partition-pin budgets below). The detailed route of that global route was stopped after its first iteration with 18,936 violations (`kamenz_rxp_route_6`). The top has no routed database, GDS or sign-off run.
 - RTL freeze is not declared: it waits for the merge chain's register stage, after which the top starts again at synthesis.
 - The top's partition pins miss their budgets on `kamenz_rxp_place_5` (estimates on views without a clock tree): engine 3's outputs by up to 238.3 ps (the merge chain above), the receive buffer's crossbar and AHB-Lite pins by 87.9 ps and 45.4 ps, and the link reset by 139.0 ps at engine 3.
