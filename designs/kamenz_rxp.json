@@ -36,6 +36,7 @@
     "rtl/top/beat_gather.sv",
     "rtl/top/kamenz_rxp.sv",
     "rtl/top/link_outputs.sv",
+    "rtl/top/merge_hold.sv",
     "rtl/top/merge_stage.sv",
     "rtl/top/return_merge.sv"
   ],

@@ -67,6 +67,7 @@
       "rtl/top/beat_gather.sv",
       "rtl/top/kamenz_rxp.sv",
       "rtl/top/link_outputs.sv",
+      "rtl/top/merge_hold.sv",
       "rtl/top/merge_stage.sv",
       "rtl/top/return_merge.sv",
       "tb/rxp_ref_pkg.sv",

@@ -8,21 +8,24 @@ module merge_stage #(
 ) (
   input  logic             link_clk,
   input  logic             link_rst_n,
-  input  logic             owner_next,
+  input  logic             owner_load,
   input  logic [WIDTH-1:0] chain_in,
   input  logic [WIDTH-1:0] engine_part,
   output logic             engine_owner,
   output logic [WIDTH-1:0] chain_out
 );
 
-  // Own copy of the engine's slot owner bit, equal to the return merge's
-  // owner register in every cycle, so that the select fans out beside the
-  // engine instead of from the owner register in the east.
+  // Own copy of the engine's slot owner bit, so that the select fans out
+  // beside the engine instead of from the owner register in the east.
+  // Engines 3 and 2 load the owner's next value, so that the copy equals
+  // the return merge's owner register in every cycle. Engines 1 and 0,
+  // behind the hold register, load the owner register, so that the copy is
+  // the owner of the cycle before.
   always_ff @(posedge link_clk) begin
     if (!link_rst_n) begin
       engine_owner <= 1'b0;
     end else begin
-      engine_owner <= owner_next;
+      engine_owner <= owner_load;
     end
   end
 
