@@ -769,7 +769,9 @@ Total                                                               15 to 17
 ====================================================  ============  ==========
 
 The bound therefore holds with at least 3 cycles of margin. The top uses 3 of
-the cycles, the engine 8 and the receive buffer at most 6. The order of
+the cycles, the engine 8 and the receive buffer at most 6. Only engine 0 runs
+at x16. The beats of engines 3 and 2, at x8 and x4, also pass the merge
+select's hold register (section 14.2), one cycle more. The order of
 section 10.6 is decided within the bank select stage and adds no cycle.
 
 The write into a class buffer cannot be seen at the ports. The testbench
@@ -964,6 +966,21 @@ six nets cross the engine row (the link reset, scan_en, test_mode and the
 three width decodes). Its global route with 30 iterations leaves no overflow
 anywhere, with 1,946,149 um of wire against 2,720,864 um in run
 kamenz_rxp_place_4.
+
+The chain is registered once, between the stages of engines 2 and 1, in a
+kept hold module for each slice (merge_hold). On the global route of run
+kamenz_rxp_route_5, with the chain unregistered, the path from engine 2's
+owner copy through the stages of engines 2, 1 and 0 to merge_beat[1008]
+took 1,288 ps of data path in the 1,000 ps cycle (slack -393.5 ps), which
+no routing can mend. Engines 3 and 2 take their turn in the owner's cycle,
+and their beat waits one cycle in the hold register. Engines 1 and 0 take
+their turn one cycle after the owner's cycle, since their owner copies load
+the owner register rather than its next value. Each merged beat therefore
+still comes from the one engine that owned its cycle. The hold register's
+clock is gated: it runs in a cycle owned by engine 3 or 2 and in the cycle
+after one, when it loads zero, so that it holds zero in the turns of
+engines 1 and 0, and it is cleared while the link reset lasts. At x16 only
+engine 0 runs, and its path keeps its latency.
 
 14.3 Lanes
 ----------
@@ -1382,9 +1399,9 @@ and the stub to the pin. The top keeps 600 ps for its own register, the band
 wire and the repeaters. Every path between partitions on the link clock passes
 a top register (merge, release, status and transmit-layer registers), because
 an engine output budget and a receive-buffer input budget of 600 ps each would
-leave the wire nothing. The longest such wire runs from u_engine3's north edge
-along the merge select to the merge register beside the receive buffer, up to
-about 710 um.
+leave the wire nothing. The merge select is registered between engines 2 and
+1 (section 14.2), so that its longest wire runs from u_engine1's stages to
+the merge register beside the receive buffer.
 
 On the fabric clock the receive buffer sits against the east edge, and the top
 adds only its port buffer and a short wire, for which it keeps 60 ps of the
