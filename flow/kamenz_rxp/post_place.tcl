@@ -230,6 +230,32 @@ dict for {stage inst} $owners {
 }
 utl::info FLW 782 "merge stages: [dict size $owners] owner copies moved to the centre of their stages"
 
+# ----------------------------------------------------------------------------
+# Merge hold register gate
+# ----------------------------------------------------------------------------
+
+# The hold register's clock gate is an ICGx1 beside the owner logic in the
+# east, up to 237 um from the 1,038 registers it clocks, and it drove the
+# gated tree's root over that wire at 528 ps of slew on the global route
+# of run kamenz_rxp_route_7. The gate and its enable register are moved to
+# the centre of the hold modules' cells.
+set hold_points {}
+foreach inst [$block getInsts] {
+  if {[string match {u_return_merge/g_hold*} [$inst getName]]} {
+    lappend hold_points [$inst getLocation]
+  }
+}
+set hold_gate [$block findInst u_return_merge/u_hold_gate/u_icg]
+set hold_enable [lsearch -inline -glob [lmap inst [$block getInsts] {$inst getName}] {u_return_merge/hold_enable*}]
+if {![llength $hold_points] || $hold_gate eq "NULL" || $hold_enable eq ""} {
+  utl::error FLW 784 "merge hold: registers, gate or enable register not found"
+}
+set x [expr {round([tcl::mathop::+ {*}[lmap point $hold_points {lindex $point 0}]] / double([llength $hold_points]))}]
+set y [expr {round([tcl::mathop::+ {*}[lmap point $hold_points {lindex $point 1}]] / double([llength $hold_points]))}]
+$hold_gate setLocation $x $y
+[$block findInst $hold_enable] setLocation $x $y
+utl::info FLW 785 "merge hold: gate and enable register moved to the centre of the hold modules' [llength $hold_points] cells, ([expr {$x / 1000.0}], [expr {$y / 1000.0}]) um"
+
 # Pin centre, or the cell centre where a pin has no shape
 proc term_location {term} {
   if {[string match *dbBTerm* $term]} {
