@@ -48,6 +48,10 @@ once in the top on their way to the receive buffer, like the merged beat. The
 receive buffer commits a flit's slots only on a good verdict, either straight
 from the merge (bypass) or from the replay window in sequence order.
 
+The RTL is frozen at commit 6ebc567, which registers the merge select once
+(section 14.2). From that commit on, an RTL change needs a reason from a
+report, a review or a failing test, given in its commit message.
+
 2 Flit format
 =============
 
@@ -842,7 +846,9 @@ floorplan was sized from the planned cell counts and the engine's beat-hold
 flops and redrawn from the first synthesis (section 14.8). The bands were
 then sized again from the tracks that the power grid leaves and from the
 crossings of the placed top (section 14.2). The outline is fixed at RTL
-freeze. The regions are listed below.
+freeze: the die is 999.0 um wide and 199.8 um high (5:1), 199,600.2 um2,
+which the top's sign-off configuration bounds as a goal on die_area_um2.
+The regions are listed below.
 
 ================  ===========  =======================================  ==================
 Region            Level        Place                                    Size (um)

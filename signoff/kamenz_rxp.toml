@@ -6,6 +6,11 @@ include = "signoff/kamenz_rxp.limits.toml"
 design  = "designs/kamenz_rxp.json"
 patience = 6
 
+# Outline fixed at RTL freeze, 999.0 x 199.8 um (specification section 14.1)
+[[goal]]
+figure = "die_area_um2"
+max    = 199600.2
+
 [files]
 synth = "build/flow/kamenz_rxp/results/asap7/kamenz_rxp/base/1_2_yosys.v"
 odb   = "build/flow/kamenz_rxp/results/asap7/kamenz_rxp/base/6_final.odb"
