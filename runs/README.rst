@@ -109,6 +109,8 @@ kamenz_rxp_route_6         2156721   detailed route,  --          --          --
                                      one iteration
 rx_buffer_route_9          618486b   global route,    --          --          --          0 (grt)     --     --
                                      repair stopped
+kamenz_rxp_route_7         6ebc567   global route     -233.3      -1,503      -64.0       0 (grt,     --     --
+                                                      (grt)       (grt)       (grt)       it. 17)
 =========================  ========  ===============  ==========  ==========  ==========  ==========  =====  ===================
 
 The figures of flit_engine_route_1 come from the flow's final report after
