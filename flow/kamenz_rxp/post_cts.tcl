@@ -181,6 +181,72 @@ foreach held $::buffer_clock_pins {
 }
 
 # ----------------------------------------------------------------------------
+# Link reset synchronizer clock
+# ----------------------------------------------------------------------------
+
+# The synchronized link reset leaves the middle of the die for engine 3 and
+# link 3's output registers at the west end. On the north band's tree the
+# synchronizer was clocked 436 ps after engine 3's clock pin, and those
+# paths missed by up to 68.7 ps after repair (run kamenz_rxp_route_7). Both
+# stages are hung on a buffer of their own, fed from the nearest net of
+# their tree whose driver's input arrives sync_lead earlier, so that they
+# are clocked about 110 ps earlier. Their inputs come from the asynchronous
+# pin and the configuration enable, and from each other.
+set sync_lead 250.0
+set sync_flops {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_link_reset_sync/stage[12]} [$inst getName]]} {
+    lappend sync_flops $inst
+  }
+}
+if {[llength $sync_flops] != 2} {
+  utl::error FLW 830 "reset synchronizer: [llength $sync_flops] stages found, expected 2"
+}
+proc clock_pin_arrival {pin_name} {
+  set times [::clock_arrival::at_vertex [lindex [[get_pins $pin_name] vertices] 0] rise 1]
+  return [expr {[dict get $times link_clk slow] * 1e12}]
+}
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set sync_clock [[[lindex $sync_flops 1] findITerm CLK] getNet]
+set sync_arrival [clock_pin_arrival "[[lindex $sync_flops 1] getName]/CLK"]
+set tap_net ""
+set net $sync_clock
+while {$tap_net eq ""} {
+  set driver ""
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      set driver [$term getInst]
+    }
+  }
+  if {$driver eq "" || ![regexp {^(BUF|CKINV|INV)} [[$driver getMaster] getName]]} {
+    utl::error FLW 831 "reset synchronizer: no tree buffer arrives $sync_lead ps ahead of [$net getName]"
+  }
+  foreach term [$driver getITerms] {
+    if {[$term isInputSignal]} {
+      set input $term
+    }
+  }
+  set input_arrival [clock_pin_arrival "[$driver getName]/[[$input getMTerm] getName]"]
+  if {$input_arrival <= $sync_arrival - $sync_lead} {
+    set tap_net [$input getNet]
+  }
+  set net [$input getNet]
+}
+lassign [[lindex $sync_flops 1] getLocation] sync_x sync_y
+set sync_net [new_buffer link_reset_sync_clock $sync_x $sync_y $tap_net]
+foreach inst $sync_flops {
+  set term [$inst findITerm CLK]
+  $term disconnect
+  $term connect $sync_net
+}
+global_connect
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+utl::info FLW 832 [format "reset synchronizer: tapped at %s, clocked %.1f ps at SS, was %.1f ps" \
+  [$tap_net getName] [clock_pin_arrival "[[lindex $sync_flops 1] getName]/CLK"] $sync_arrival]
+
+# ----------------------------------------------------------------------------
 # Chains and repairs
 # ----------------------------------------------------------------------------
 
