@@ -97,6 +97,11 @@ in the placement hook.
 
 The run stopped at global route. The top must be placed again with the
 receive buffer's routed views and the hold-gate placement of 99479b3, so
-its detailed route waits for them. The link reset's fanout to the west
-end is open: the synchronizer's place, an earlier clock tap for it or a
-change of the reset timing in the specification are the candidates.
+its detailed route waits for them. For the link reset's fanout to the
+west end, commit 4223d4b clocks the synchronizer from an earlier net of its
+tree in the clock-tree hook. Tried on this run's tree database, it clocks
+both stages at 1,050.5 ps instead of 1,162.5 ps (SS, placement
+parasitics) and takes engine 3's reset pin from -116.8 ps to +30.8 ps
+ahead of the tree's repairs, with hold paths from the reset to nearby
+owner copies at -94.6 ps (FF) for the hold repair. It has not run in the
+flow yet.
