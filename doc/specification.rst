@@ -1455,29 +1455,29 @@ buffers.
 
 The top's own timing script compares the top's share of every path through a
 partition pin with these budgets, on the placed top with its placement
-parasitics and ideal clocks. The figures of run kamenz_rxp_place_5 at SS are
-estimates and are listed below.
+parasitics and ideal clocks. The figures of run kamenz_rxp_route_7 at SS,
+with the merge select's hold register, are estimates and are listed below.
 
 ========================  ==========  =======  ===========================
 Partition pins            Worst (ps)  Failing  Worst pin
 ========================  ==========  =======  ===========================
-u_engine0, u_engine1      +165.4      0
-u_engine2 inputs          -25.0       1        link_rst_n
-u_engine2 outputs         -10.2       6        out_beat[635]
-u_engine3 inputs          -139.0      1        link_rst_n
-u_engine3 outputs         -238.3      994      out_beat[524]
-u_rx_buffer inputs        -87.9       97       xbar_credit_count[7]
-u_rx_buffer outputs       -45.4       1,096    ahb_hrdata[30]
+u_engine0 to u_engine3    +162.2      0
+outputs
+u_engine0, u_engine1      +207.9      0
+inputs
+u_engine2 inputs          +41.2       0
+u_engine3 inputs          -65.2       1        link_rst_n
+u_rx_buffer inputs        -88.6       97       xbar_credit_count[5]
+u_rx_buffer outputs       -45.4       1,096    ahb_hreadyout
 ========================  ==========  =======  ===========================
 
-Engine 3's beat leaves its north edge and passes the merge stages of engines
-2, 1 and 0 on its way to the merged beat register beside the receive buffer,
-about 600 um in one link cycle, which the 600 ps left to the top cannot hold.
-The receive buffer's crossbar and AHB-Lite budgets leave the top 60 ps
-(909 - 30 - 410 - 409) for the wire across the east margin with its two
-buffers, and those wires take about 100 ps. The link reset reaches engines 2
-and 3 from its synchronizer in the east. These paths are judged again by flat
-timing.
+On run kamenz_rxp_place_5, before the hold register, engine 3's beat passed
+the merge stages of engines 2, 1 and 0 in one link cycle and its outputs
+missed by 238.3 ps. The receive buffer's crossbar and AHB-Lite budgets
+leave the top 60 ps (909 - 30 - 410 - 409) for the wire across the east
+margin with its two buffers, and those wires take about 100 ps. The link
+reset reaches engine 3 from its synchronizer in the middle of the die.
+These paths are judged again by flat timing.
 
 15.1 Flat timing
 ----------------
