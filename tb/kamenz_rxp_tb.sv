@@ -397,14 +397,36 @@ module kamenz_rxp_tb;
   // Flit building
   // ==========================================================================
 
+  // The tag {link, slot, uid} is masked with random bits [87:48] of its own
+  // slot. Bare, its upper bits would be zero in every slot sent, and a stuck
+  // bit there anywhere in the datapath would pass unseen.
   function automatic slot_t tagged_slot(int uid, int slot, int link);
-    slot_t value;
+    slot_t       value;
+    logic [39:0] tag;
 
-    value = random_slot();
-    value[31:8]  = uid[23:0];
-    value[39:32] = slot[7:0];
-    value[47:40] = link[7:0];
+    value       = random_slot();
+    tag         = {link[7:0], slot[7:0], uid[23:0]};
+    value[47:8] = tag ^ value[87:48];
     return value;
+  endfunction
+
+  // Tag fields of a received slot
+  function automatic logic [39:0] slot_tag(slot_t value);
+    return value[47:8] ^ value[87:48];
+  endfunction
+
+  function automatic int tag_uid(slot_t value);
+    logic [39:0] tag;
+
+    tag = slot_tag(value);
+    return int'(tag[23:0]);
+  endfunction
+
+  function automatic int tag_position(slot_t value);
+    logic [39:0] tag;
+
+    tag = slot_tag(value);
+    return int'(tag[31:24]);
   endfunction
 
   function automatic int choose_format(int link);
@@ -1109,7 +1131,8 @@ module kamenz_rxp_tb;
       if (head.epoch == epoch[link]) begin
         fail($sformatf("link %0d class %0d slot differs: expected flit %0d slot %0d, got %s flit %0d slot %0d",
                        link, class_index, head.uid % (1 << 24), head.slot,
-                       (head.data[47:8] == data[47:8]) ? "corrupted" : "tag of", data[31:8], data[39:32]));
+                       (slot_tag(head.data) == slot_tag(data)) ? "corrupted" : "tag of", tag_uid(data),
+                       tag_position(data)));
         expected_queue[link][class_index].pop_front();
         return;
       end
@@ -1117,21 +1140,21 @@ module kamenz_rxp_tb;
     end
     if (expected_queue[link][class_index].size() == 0 && !out_of_order) begin
       fail($sformatf("link %0d class %0d unexpected slot (flit %0d slot %0d)", link, class_index,
-                     data[31:8], data[39:32]));
+                     tag_uid(data), tag_position(data)));
       return;
     end
     if (!out_of_order)
       head = expected_queue[link][class_index].pop_front();
 
     // Slot 0 is a header of its own format, whatever data is owed
-    if (data[39:32] == 8'd0 && class_index != int'(data[1:0]) - 1)
+    if (tag_position(data) == 0 && class_index != int'(data[1:0]) - 1)
       fail($sformatf("link %0d slot 0 of flit %0d delivered in class %0d, its format is %0d", link,
-                     data[31:8], class_index, data[1:0]));
+                     tag_uid(data), class_index, data[1:0]));
 
     // A reset link sends nothing new until the crossbar has seen its flush
     if (head.epoch == epoch[link] && flush_needed[link] && !flush_seen[link])
       fail($sformatf("link %0d slot of flit %0d sent after a link reset before any flush", link,
-                     data[31:8]));
+                     tag_uid(data)));
 
     if (head.epoch == epoch[link]) begin
       delivered[link][class_index]++;
@@ -1261,7 +1284,8 @@ module kamenz_rxp_tb;
       return_due[3*link + class_index]++;
       if (trace)
         $display("TRACE %0.1f xbar lane %0d link %0d class %0d flit %0d slot %0d", $realtime, lane,
-                 link, class_index, xbar_slot_data[128*lane + 8 +: 24], xbar_slot_data[128*lane + 32 +: 8]);
+                 link, class_index, tag_uid(xbar_slot_data[128*lane +: 128]),
+                 tag_position(xbar_slot_data[128*lane +: 128]));
       match_slot(link, class_index, xbar_slot_data[128*lane +: 128]);
     end
 
