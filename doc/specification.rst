@@ -1760,14 +1760,25 @@ whole design. Each draw is named below: engine for the engine partition's, top
 for the top's, and seed 2 for the top's draw with seed 2. Mutants proved
 equivalent, or set aside by the check's rule for register-file pins, are
 replaced by new draws and not counted. The table below gives the mutants
-caught at commit 739dc4e.
+caught at commit 739dc4e for the engine and at the frozen RTL with the
+testbench of commit 9899388 for the top. The frozen RTL renumbers the top's
+draw: its 28, 95, 102 and 109 are the 26, 95, 103 and 109 of the earlier
+draw, with the same text.
 
 ======  =========  =========  ==============================
 Draw    All        Control    Survivors
 ======  =========  =========  ==============================
 engine  29 of 30   20 of 20   16
-top     29 of 30   17 of 20   26, 95, 103 and 109
+top     29 of 30   17 of 20   28, 95, 102 and 109
 ======  =========  =========  ==============================
+
+The top's draw at the frozen RTL first left mutant 21 alive
+(merge_stage.sv:35, an OR output of engine 0's merge stage stuck at 0, beat
+bit 410). The testbench then wrote each slot's tag (uid, slot and link) into
+bits 8 to 47 as plain values, and uid stays below 2^16, so slot bits 24 to
+47 never took both values. The tag is now masked with the slot's own
+random bits 48 to 87, which leaves no bit of slots 1 to 14 constant in any
+run, and the x8_stream run catches mutant 21.
 
 The mutants listed below survive the twelve runs. For each, the change was
 traced through the RTL by hand, and every run passes with and without it on
@@ -1790,18 +1801,18 @@ engine 16      sequence_tracker.sv:297,   release_valid can then rise one cycle 
 seed 2, 96     sequence_tracker.sv:298,   As engine 16, with the release one or two
                handed term stuck at 0 in  cycles earlier and after beat 1.
                engine 1
-top 26         header_decode.sv:39,       The register's output is inverted on its own
+top 28         header_decode.sv:39,       The register's output is inverted on its own
                credit_raw[3] output       hold path too, so it toggles every cycle
                inverted in engine 2       after its load. Its one reader samples it
                                           two cycles after the load, which sees the
                                           loaded value.
-seed 2, 92     sequence_tracker.sv:190,   As top 26. The reader samples it 2 or 4
+seed 2, 92     sequence_tracker.sv:190,   As top 28. The reader samples it 2 or 4
                flit_is_payload output     cycles after the load at x8 and x4, and
                inverted in engine 3       engine 3 never runs at x16.
 top 95         sequence_tracker.sv:164,   window_empty is used only to bypass at x16,
                window_empty inverted in   which engine 2 never runs.
                engine 2
-top 103, 109   read_allocator.sv:158, a   The term matters only when one queue has a
+top 102, 109   read_allocator.sv:158, a   The term matters only when one queue has a
                cover term stuck           head both at or before the bank it serves
                                           and after it, or a head before bank 0. A
                                           queue has one head bank among its link's
