@@ -1775,8 +1775,8 @@ top     29 of 30   17 of 20   28, 95, 102 and 109
 The top's draw at the frozen RTL first left mutant 21 alive
 (merge_stage.sv:35, an OR output of engine 0's merge stage stuck at 0, beat
 bit 410). The testbench then wrote each slot's tag (uid, slot and link) into
-bits 8 to 47 as plain values, and uid stays below 2^16, so slot bits 24 to
-47 never took both values. The tag is now masked with the slot's own
+bits 8 to 47 as plain values, and uid stays small, so slot bits 17 to 47
+never took both values in the workload and x8_stream runs. The tag is now masked with the slot's own
 random bits 48 to 87, which leaves no bit of slots 1 to 14 constant in any
 run, and the x8_stream run catches mutant 21.
 
