@@ -25,6 +25,19 @@ if {[info commands ::flow_detailed_placement] eq ""} {
   }
 }
 
+# ----------------------------------------------------------------------------
+# Repair passes
+# ----------------------------------------------------------------------------
+
+# The flow's repair passes after global routing end with an incremental
+# route of the nets that legalization moved, which did not end within 67
+# minutes on this level (run rx_buffer_route_9). They are skipped here and
+# global_route_repair.tcl runs after the flow's route instead: the repairs
+# on its parasitics, then a second full route. Both settings are made here
+# because route.mk is an input of the clock tree stage.
+set ::env(SKIP_INCREMENTAL_REPAIR) 1
+set ::env(POST_GLOBAL_ROUTE_TCL) flow/rx_buffer/global_route_repair.tcl
+
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set micron [$block getDbUnitsPerMicron]
