@@ -46,3 +46,32 @@ foreach inst [find_macros] {
   incr strap_gaps
 }
 utl::info FLW 742 "power grid: $strap_gaps window macros with M5 strap gaps over their data pins"
+
+# Extra M6 pairs over the window row
+# The sixteen window macros draw 32 mW in a row along the north edge. With
+# the M5 gaps, the estimated drop at a window macro was 4.3 mV against the
+# partition's 3.2 mV share, nearly half of it on the M6 straps between the
+# top's feed columns (run partition_grid_1). One more pair halfway between
+# each two shared pairs, from the row's south edge to the core's north edge,
+# halves that part. The new straps are supply pins like the rest, so the top
+# feeds them too and the level's feed points must be written again.
+set m6_pitch 5.4
+set m6_halfway [expr {0.513 + $m6_pitch / 2}]
+set pair_height [expr {2 * 0.288 + 0.096}]
+set window_edges {}
+foreach inst [find_macros] {
+  if {[[$inst getMaster] getName] eq "fakeregfile_64x64"} {
+    lappend window_edges [ord::dbu_to_microns [[$inst getBBox] yMin]]
+  }
+}
+set window_south [tcl::mathfunc::min {*}$window_edges]
+set core [$block getCoreArea]
+set core_south [ord::dbu_to_microns [$core yMin]]
+set core_north [ord::dbu_to_microns [$core yMax]]
+set first [expr {int(ceil(($window_south - $core_south - $m6_halfway) / $m6_pitch))}]
+set last [expr {int(floor(($core_north - $core_south - $m6_halfway - $pair_height) / $m6_pitch))}]
+set extra_offset [expr {$m6_halfway + $first * $m6_pitch}]
+set extra_pairs [expr {$last - $first + 1}]
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_pitch \
+  -offset $extra_offset -number_of_straps $extra_pairs
+utl::info FLW 744 "power grid: $extra_pairs extra M6 pairs over the window row from y = [format %.3f [expr {$core_south + $extra_offset}]]"
