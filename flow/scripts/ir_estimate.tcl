@@ -138,6 +138,12 @@ foreach {net_name volts} {VDD 0.63 VSS 0.0} {
   set currents [expr {[info exists ::env(IR_CURRENTS)] ? [list -enable_em -em_outfile $output/$net_name.current.csv] : {}}]
   analyze_power_grid -net $net_name -vsrc $sources -voltage_file $output/$net_name.voltage.csv {*}$currents
 
+  # Resistor list for ir_path.py. write_pg_spice stops with an error after
+  # the resistors, when it comes to the cells' currents, so that is caught.
+  if {[info exists ::env(IR_CURRENTS)]} {
+    catch {write_pg_spice -net $net_name -vsrc $sources $output/$net_name.sp}
+  }
+
   # Worst drop, per 10 um band of height and at each macro master
   set worst 0.0
   set bands {}
