@@ -220,3 +220,24 @@ foreach layer_name {M5 M6} {
 }
 close $report
 puts [read [open $output/ir_estimate.rpt]]
+
+# ----------------------------------------------------------------------------
+# Picture
+# ----------------------------------------------------------------------------
+
+# The drop on M1 of the net that IR_IMAGE names, each picture on its own scale
+if {[info exists ::env(IR_IMAGE)]} {
+  gui::show "
+    gui::fit
+    gui::set_display_controls * visible false
+    gui::set_display_controls {Misc/Scale bar} visible true
+    gui::set_heatmap IRDrop Net $::env(IR_IMAGE)
+    gui::set_heatmap IRDrop Layer M1
+    gui::set_heatmap IRDrop GridX 2
+    gui::set_heatmap IRDrop GridY 2
+    gui::set_heatmap IRDrop ShowLegend 1
+    gui::set_heatmap IRDrop rebuild
+    gui::set_display_controls {Heat Maps/IR Drop} visible true
+    save_image -width 700 $output/$::env(IR_IMAGE)_drop.png
+  " false
+}
