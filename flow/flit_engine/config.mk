@@ -49,7 +49,7 @@ export DIE_AREA           = 0 0 171.72 93.15
 export CORE_AREA          = 1.08 1.08 170.64 92.07
 export FOOTPRINT_TCL      = flow/flit_engine/pins.tcl
 export POST_FLOORPLAN_TCL = flow/scripts/scan_swap.tcl
-export PDN_TCL            = flow/scripts/partition_pdn.tcl
+export PDN_TCL            = flow/flit_engine/pdn.tcl
 export POST_PDN_TCL       = flow/scripts/check_grid.tcl
 
 export MIN_ROUTING_LAYER     = M2
