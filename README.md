@@ -42,9 +42,9 @@ The table compares the specification's targets with the latest measured figures.
 | kamenz_rxp placed setup slack, SS (own paths) | no worse than -50 ps (link), -45 ps (fabric) | -0.1 ps (link), +767.4 ps (fabric) | `kamenz_rxp_place_5`, ba942bb |
 | Top global route | no overflow in the bands | 0 overflow | `kamenz_rxp_place_5`, ba942bb |
 | Top clock tree | skew and insertion recorded | 284.3 ps skew, mean insertion 1,042.8 ps, 6,923 hold buffers, -100.0 ps setup at one endpoint after the tree (engine views of `flit_engine_eco_1`, receive buffer estimated from its placed view) | `kamenz_rxp_route_4`, 35ebdd8 |
-| Top global route of the tree | no overflow, timing nearly met | 0 overflow; -393.5 ps setup (SS) in the return merge chain, -85.5 ps hold (FF), before repair, engine views of `flit_engine_eco_1` | `kamenz_rxp_route_5`, 2156721 |
+| Top global route of the tree | no overflow, timing nearly met | 0 overflow; with the merge hold register, -233.3 ps setup (SS, link reset to link 3's outputs) and -64.0 ps hold (FF) before repair, the merge chain at -2.7 ps (it was -393.5 ps in `kamenz_rxp_route_5`); after repair on the router's parasitics -68.7 ps setup at engine 3's link_rst_n (8 endpoints, -159.1 ps TNS) and +8.0 ps hold, an estimate not routed again | `kamenz_rxp_route_7`, 6ebc567 |
 | Top detailed route | no violations | not routed: stopped after the first iteration with 18,936 violations (60 minutes on 8 threads, 24.2 GB) | `kamenz_rxp_route_6`, 2156721 |
-| Partition pins at the top | within the partition budgets | engine 3 outputs -238.3 ps, receive buffer -87.9 ps (inputs) and -45.4 ps (outputs), link_rst_n -139.0 ps (estimates, views without a clock tree) | `kamenz_rxp_place_5`, ba942bb |
+| Partition pins at the top | within the partition budgets | every engine output met (engine 3 +162.2 ps, was -238.3 ps), receive buffer -88.6 ps (inputs) and -45.4 ps (outputs), engine 3 link_rst_n -65.2 ps (estimates, receive buffer view without a clock tree) | `kamenz_rxp_route_7`, 6ebc567 |
 | Flat timing across the levels | 0 at sign-off | -2,402.0 ps setup (func, SS), +1.6 ps hold (FF), on placed levels with placement-estimate parasitics | `flat_timing_place_1`, 2f7841c |
 | Outline | 5:1 strip | 999.0 x 199.8 um | `kamenz_rxp_place_5`, ba942bb |
 
@@ -53,7 +53,8 @@ The table compares the specification's targets with the latest measured figures.
 Closed:
 - Specification, interface, integration notes and design review in `doc/`. All findings of the review of the departures (AR-1 to AR-7) and the integration finding AR-8 are fixed; AR-3 and AR-4 wait for flat timing on routed levels as their covering run.
 - Protocol model checks (`make model`): the message model, the window pipeline at x16, x8 and x4, and the credit-queue flush, each with seeded faults that must be caught.
-- Full RTL of every unit and all 32 macros at full size. The twelve testbench runs pass on it. The return merge is a chain of kept stages, one per engine and 65-bit slice, each with its own copy of the engine's owner bit.
+- Full RTL of every unit and all 32 macros at full size. The twelve testbench runs pass on it. The return merge is a chain of kept stages, one per engine and 65-bit slice, each with its own copy of the engine's owner bit, registered once between engines 2 and 1 (6ebc567, called for by the -393.5 ps of `kamenz_rxp_route_5`).
+- RTL freeze is declared at commit 6ebc567 (specification section 1), with the outline of 999.0 x 199.8 um stated in section 14.1 and bounded as a goal on die_area_um2. Later RTL changes need a reason from a report, a review or a failing test in their commit message.
 - Milestone "trial netlist": every level is placed within the placed timing targets (`flit_engine` +1.5 ps in CI placement, `rx_buffer` +0.1 ps and -4.4 ps in `rx_buffer_place_10`, the top's own paths -0.1 ps and +767.4 ps in `kamenz_rxp_place_5`), and the top routes globally without overflow in its bands.
 - `flit_engine` is routed to GDS with zero router violations (`flit_engine_route_5`), rebuilt with the corrected scan restitch, whose chains keep every functional driver. Its repairs keep a slew and setup margin for the growth of routed wires.
 - The ECO stage (`make eco-flit_engine`) repairs a routed level on its extracted parasitics with buffering, legalizes only the changed cells, keeps the wires of cells swapped in place to another threshold voltage and reroutes only the touched nets. It adds a buffer at each scan port that lacks one and renames nets that keep a moved scan_out port's name. On the database of `flit_engine_route_5` it took setup from -21.6 ps to +9.7 ps and 24 slew violations to none, with zero router violations (`flit_engine_eco_3`). The engine's sign-off run of that database passes timing (setup +9.7 ps, hold +8.3 ps), DRC, LVS trace, routing, clocks, crossings, equivalence, structure, electrical, power, the 24 gate-level runs, the RTL comparison, bench, mutants and coverage; its only measured miss is the IR drop.
@@ -67,13 +68,12 @@ Open (misses of the checks that CI runs, and the partition-pin budgets, stand in
 - Milestone "first full pass" is not closed. Only the engine has a routed database, GDS and a full `signoff run`.
 - `flit_engine` (`flit_engine_eco_3`): SIGNOFF OPEN with 25 checks passed. The one miss is the static IR drop: 0.554% on VDD and 0.552% on VSS against the partition's 0.5% share (the drop stays at 1.4 to 2.9 mV per 10 um band between y = 10 and 90 um and peaks at the south edge, 3.49 mV beside the input clock's buffers, and at the north edge, 3.48 mV among the output stage's flops; no grid change tried; `flit_engine:ir`).
 - The receive buffer's global route reaches zero overflow (`rx_buffer_route_6` and 7), but without the repair passes after it the database misses setup by 196.4 ps and hold by 197.3 ps with 1,220 slew violations (`rx_buffer_route_7`), too far to route in detail. With the repair passes, legalization failed on 25 long-wire buffers (`rx_buffer_route_8`); the hook now gives the stage the level's legalization reach (618486b), with which every cell was placed, but the incremental global route after the repair ran 67 minutes without ending and was stopped (`rx_buffer_route_9`), so the tree of `rx_buffer_route_6` remains the level's latest database. The receive buffer has no detailed route, views, GDS or sign-off run. The strap gaps raise the estimated IR drop at a window macro to 9.2 and 9.5 mV (6.0 mV with every strap) against the partition's 3.2 mV share, so the window macros need more supply vias. The macros' clock arrivals spread from -40.0 to +97.2 ps around the registers' mean after the tree.
-- The top routes globally with zero overflow (`kamenz_rxp_route_5`), but the return merge chain misses setup by 393.5 ps there: 1,288 ps of data path from engine 2's owner copy through the stages of engines 2, 1 and 0 to `merge_beat[1008]` in a 1,000 ps cycle, in the top's own cells. Routing cannot mend that; the chain needs another register stage, an RTL change to the top, which is the question the freeze was waiting for (the partition-pin budgets below). The detailed route of that global route was stopped after its first iteration with 18,936 violations (`kamenz_rxp_route_6`). The top has no routed database, GDS or sign-off run.
-- RTL freeze is not declared: it waits for the merge chain's register stage, after which the top starts again at synthesis.
-- The top's partition pins miss their budgets on `kamenz_rxp_place_5` (estimates on views without a clock tree): engine 3's outputs by up to 238.3 ps (the merge chain above), the receive buffer's crossbar and AHB-Lite pins by 87.9 ps and 45.4 ps, and the link reset by 139.0 ps at engine 3.
+- The top, rebuilt from synthesis with the merge hold register (`kamenz_rxp_route_7`), routes globally with zero overflow. Its worst path is now the link reset's fanout from the synchronizer in the middle of the die to engine 3 and link 3's outputs (-233.3 ps before repair, -68.7 ps after repair on the router's parasitics). Commit 4223d4b clocks the synchronizer from an earlier net of its tree (tried on the run's tree database only: engine 3's reset pin from -116.8 to +30.8 ps before the tree's repairs), and 99479b3 places the hold register's clock gate at the centre of its registers (its root wire had 528 ps of slew). Neither has run in the flow. A registered copy of the reset for each region was tried in the RTL and withdrawn, since the testbench's reset runs failed on its extra cycle. The top waits for the receive buffer's routed views before it is placed again; it has no routed database, GDS or sign-off run.
+- The top's partition pins on the placement of `kamenz_rxp_route_7` (estimates): the receive buffer's crossbar and AHB-Lite pins miss by 88.6 ps and 45.4 ps and engine 3's link reset by 65.2 ps; every engine output meets its budget.
 - Flat timing on routed levels, the top's scan flush on a routed netlist and IR drop at the receive buffer and the top are not run, since those levels are not routed.
 - The receive buffer is over the size check's 1.5 times its ceiling (60,734 cells without buffers against 54,000).
 - The top's early run counts none of the configuration bound's 2,117 endpoints as covered when the bound is written through the receive buffer's cfg pins; the same bound written from its clock pin is counted. This is listed as a tool fault (`kamenz_rxp:exceptions:paths`), tried again with signoff 1.6d, and the flow's timer, which applies the bound to the same 2,117 endpoints, stands in.
-- The locked goal `bench_x16_latency_cycles <= 20` is measured at the crossbar port, because a class-buffer write cannot be seen from the ports. That figure includes the clock crossing and the read side and is 28.89; the specified pin-to-class-buffer latency is 15 to 17 cycles by count of the RTL's stages. The merge chain's register stage will add one cycle to it.
+- The locked goal `bench_x16_latency_cycles <= 20` is measured at the crossbar port, because a class-buffer write cannot be seen from the ports. That figure includes the clock crossing and the read side and is 28.89; the specified pin-to-class-buffer latency is 15 to 17 cycles by count of the RTL's stages. The merge hold register lies off the x16 path and left it unchanged.
 - The x4 rate prints 8.05 against 8, within the run's tolerance on every link.
 - Mutant survivors and the reasoning for each are listed in specification section 19.2; one branch of `status_counters.sv` cannot be reached from any input (its flag is cleared only by the reset that also clears the request).
 - The twelve testbench runs took 36.1 s in the clean-clone CI of b35c2fc and 40.5 s in the engine's sign-off run on a loaded machine, against the 40 s aim.
