@@ -111,6 +111,12 @@ rx_buffer_route_9          618486b   global route,    --          --          --
                                      repair stopped
 kamenz_rxp_route_7         6ebc567   global route     -233.3      -1,503      -64.0       0 (grt,     --     --
                                                       (grt)       (grt)       (grt)       it. 17)
+rx_buffer_route_10         6630739   global route,    -28.6       --          --          0 (first    --     --
+                                     repair, second   (repair)                            route)
+                                     route; database
+                                     lost
+partition_grid_1           bb3dc0a   floorplan,       --          --          --          --          --     --
+                                     IR estimate
 =========================  ========  ===============  ==========  ==========  ==========  ==========  =====  ===================
 
 The figures of flit_engine_route_1 come from the flow's final report after
