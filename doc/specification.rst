@@ -1175,6 +1175,28 @@ Every figure exceeds the partition's share of 3.2 mV, the full grid's as
 well, so the window macros need more supply vias over their upper half or a
 wider strap pair at their backs before sign-off.
 
+The receive buffer's grid therefore has six more M6 strap pairs over the
+window row, each halfway between two pairs of the shared pitch, and keeps
+the M5 gaps over the data pins. The same estimate on the placed cells of
+rx_buffer_route_5, with sources where the top's M7 straps cross the M6
+straps, gives 2.92 mV (VDD) and 2.89 mV (VSS) at a window macro, against
+4.32 and 4.52 mV with the same sources and no extra pairs (run
+partition_grid_1, estimates on the abstract macro model). The extra pairs
+take 80 more M6 tracks. The level's feed points change with them and are
+written again from the top's floorplan.
+
+The engine's grid differs from the shared partition grid in its M5
+straps, which are 0.216 um wide in place of 0.12 um at the same 5.4 um
+pitch. Its sign-off run on flit_engine_eco_3 read 3.49 mV (VDD) and
+3.48 mV (VSS) against the 3.15 mV share, at the input clock's buffers on
+the south edge and the output stage's flops on the north edge. The same
+analysis of the wider straps on the cells of that run gives 2.66 and
+2.40 mV, and 2.33 and 2.52 mV with the straps half a pitch east, so the
+choice keeps its margin wherever the cells fall between two straps (run
+partition_grid_1, estimates until the engine is routed with that grid).
+They take 128 more M5 tracks and add no via stack. The M6 straps, the
+engine's supply pins, and its feed points are unchanged.
+
 The top's grid has M1 and M2 rails in the band rows and M7 strap pairs
 (0.544 um straps, 0.224 um apart) every 11.85 um, which also meet the
 partitions' M6 supply pins. The M7 pitch puts the first pair into the west
@@ -1232,9 +1254,10 @@ rx_buffer    M6     448              16 M7 straps over u_rx_buffer, 28 M6 straps
 ===========  =====  ===============  =============================================
 
 Sign-off computes the drop at the power of a workload simulated on the final
-netlist with extracted parasitics, so it can be run only on a routed level,
-and no level has been routed through to its final database. The drop has not
-been analysed at any level. The grid check alone was run with these feed
+netlist with extracted parasitics, so it can be run only on a routed level.
+It has run on the engine (flit_engine_eco_3, on the shared grid, with the
+figures above); the receive buffer and the top have no final database, and
+their drop has not been analysed by sign-off. The grid check alone was run with these feed
 points, from copies of the configurations that name earlier databases of
 commit 7b60383. It passed on the placed receive buffer and the placed top.
 On the engine's clock-tree database it found both rails fed and without
