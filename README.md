@@ -62,12 +62,12 @@ Closed:
 - Constraints for both modes at every level. The func mode cuts setup at the top's scan ports, which carry data only in the shift mode; the floorplan check holds each scan_in port to its chain's first scan input and every scan enable to scan_en, and fails on the committed case `scan_port_reach`.
 - Scan chains of every level are stitched again by clock leaf once the tree is built (specification section 14.7); the engine needed 36 hold cells after its tree. The global-route hooks of the receive buffer and the top rename nets that the restitch leaves with a moved scan_out port's name and buffer scan ports without a buffer, as the engine's ECO does. The engine's routed netlist passes the scan flush (16 chains of 546 flops, `flit_engine_eco_3`).
 - Own checks of the targets that `signoff` does not measure (`make targets`, `make reset-x`, `make scan-shift-LEVEL`), each seen to fail on a committed bad input; the scan flush passes through all 92 chains of `kamenz_rxp_place_5`. Flat timing (`make flat-timing`, four sessions of mode and corner) and the IR-drop feed points of every level (`make power-sources`, from the top's bump sites) are written; flat timing fails on each of five committed bad inputs (`make flat-timing-test`).
-- CI on a clean checkout (`make ci`), 12 passed, 0 failed on clean clones of commits b35c2fc, 421bcf7, 9fd935d and 46263a6, coverage among them.
+- CI on a clean checkout (`make ci`), 12 passed, 0 failed on clean clones of commits b35c2fc, 421bcf7, 9fd935d, 46263a6 and 6385613, coverage among them.
 
 Open (misses of the checks that CI runs, and the partition-pin budgets, stand in `signoff/pending` with their figures):
 - Milestone "first full pass" is not closed. Only the engine has a routed database, GDS and a full `signoff run`.
-- `flit_engine` (`flit_engine_eco_3`): SIGNOFF OPEN with 25 checks passed. The one miss is the static IR drop: 0.554% on VDD and 0.552% on VSS against the partition's 0.5% share (the drop stays at 1.4 to 2.9 mV per 10 um band between y = 10 and 90 um and peaks at the south edge, 3.49 mV beside the input clock's buffers, and at the north edge, 3.48 mV among the output stage's flops; no grid change tried; `flit_engine:ir`).
-- The receive buffer's global route reaches zero overflow (`rx_buffer_route_6` and 7), but without the repair passes after it the database misses setup by 196.4 ps and hold by 197.3 ps with 1,220 slew violations (`rx_buffer_route_7`), too far to route in detail. With the repair passes, legalization failed on 25 long-wire buffers (`rx_buffer_route_8`); the hook now gives the stage the level's legalization reach (618486b), with which every cell was placed, but the incremental global route after the repair ran 67 minutes without ending and was stopped (`rx_buffer_route_9`), so the tree of `rx_buffer_route_6` remains the level's latest database. The receive buffer has no detailed route, views, GDS or sign-off run. The strap gaps raise the estimated IR drop at a window macro to 9.2 and 9.5 mV (6.0 mV with every strap) against the partition's 3.2 mV share, so the window macros need more supply vias. The macros' clock arrivals spread from -40.0 to +97.2 ps around the registers' mean after the tree.
+- `flit_engine` (`flit_engine_eco_3`): SIGNOFF OPEN with 25 checks passed. The one miss is the static IR drop: 0.554% on VDD and 0.552% on VSS against the partition's 0.5% share (the drop stays at 1.4 to 2.9 mV per 10 um band between y = 10 and 90 um and peaks at the south edge, 3.49 mV beside the input clock's buffers, and at the north edge, 3.48 mV among the output stage's flops; `flit_engine:ir`). The engine's flow now names a grid of its own with M5 straps 0.216 um wide (commit bb3dc0a, named in the engine's configuration by 38c355a), which estimates 2.66 and 2.40 mV on the cells of that run (`partition_grid_1`, an estimate); the engine has not been rebuilt with it, so no sign-off figure exists for it.
+- The receive buffer's global route reaches zero overflow (`rx_buffer_route_6` and 7), but without the repair passes after it the database misses setup by 196.4 ps and hold by 197.3 ps with 1,220 slew violations (`rx_buffer_route_7`), too far to route in detail. With the repair passes, legalization failed on 25 long-wire buffers (`rx_buffer_route_8`); the hook now gives the stage the level's legalization reach (618486b), with which every cell was placed, but the incremental global route after the repair ran 67 minutes without ending and was stopped (`rx_buffer_route_9`), so the tree of `rx_buffer_route_6` remains the level's latest database. The stage now repairs on the first global route's parasitics and routes every net a second time (6630739): in `rx_buffer_route_10` the repair reached -28.6 ps setup at 107 endpoints, legalization placed every cell and the second global route ended in 60 minutes, but its overflow and timing were lost with the machine's build folder before they were read. The receive buffer has no detailed route, views, GDS or sign-off run. The strap gaps raise the estimated IR drop at a window macro to 9.2 and 9.5 mV (6.0 mV with every strap) against the partition's 3.2 mV share, so the window macros need more supply vias. Six extra M6 strap pairs over the window row (1e9eca1) estimate 2.92 and 2.89 mV there (`partition_grid_1`, an estimate on the abstract macro model); the level has not been rebuilt with them, and its feed points must be written again. The macros' clock arrivals spread from -40.0 to +97.2 ps around the registers' mean after the tree.
 - The top, rebuilt from synthesis with the merge hold register (`kamenz_rxp_route_7`), routes globally with zero overflow. Its worst path is now the link reset's fanout from the synchronizer in the middle of the die to engine 3 and link 3's outputs (-233.3 ps before repair, -68.7 ps after repair on the router's parasitics). Commit 4223d4b clocks the synchronizer from an earlier net of its tree (tried on the run's tree database only: engine 3's reset pin from -116.8 to +30.8 ps before the tree's repairs), and 99479b3 places the hold register's clock gate at the centre of its registers (its root wire had 528 ps of slew). Neither has run in the flow. A registered copy of the reset for each region was tried in the RTL and withdrawn, since the testbench's reset runs failed on its extra cycle. The top waits for the receive buffer's routed views before it is placed again; it has no routed database, GDS or sign-off run.
 - The top's partition pins on the placement of `kamenz_rxp_route_7` (estimates): the receive buffer's crossbar and AHB-Lite pins miss by 88.6 ps and 45.4 ps and engine 3's link reset by 65.2 ps; every engine output meets its budget.
 - Flat timing on routed levels, the top's scan flush on a routed netlist and IR drop at the receive buffer and the top are not run, since those levels are not routed.
