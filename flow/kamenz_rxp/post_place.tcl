@@ -454,7 +454,17 @@ foreach net [$block getNets] {
     set driver_y [expr {[llength $north] >= [llength $south] ? $row_north : $row_south}]
     set driver [list $term $driver_x $driver_y]
   }
-  set far_loads [expr {$driver_y > $row_middle ? $south : $north}]
+  # Scan inputs stay on the net: the restitch after the tree rebuilds every
+  # hop and removes the buffers on it, which a crossing's dont_touch net
+  # forbids (ODB-0372 on the placement of kamenz_rxp_route_8, a hop from
+  # u_link_outputs to one SI pin across the row)
+  set far_loads {}
+  foreach load [expr {$driver_y > $row_middle ? $south : $north}] {
+    if {[string match *dbITerm* $load] && [[$load getMTerm] getName] eq "SI"} {
+      continue
+    }
+    lappend far_loads $load
+  }
   if {[llength $far_loads]} {
     lappend crossings [list $net $driver $far_loads]
   }
