@@ -246,6 +246,73 @@ sta::worst_slack_cmd max
 utl::info FLW 832 [format "reset synchronizer: tapped at %s, clocked %.1f ps at SS, was %.1f ps" \
   [$tap_net getName] [clock_pin_arrival "[[lindex $sync_flops 1] getName]/CLK"] $sync_arrival]
 
+# The earlier clock leaves the reset's hold paths to nearby registers short.
+# In run kamenz_rxp_route_8 the hold repair fixed them with delay cells on
+# the trunk from stage2, which every far load shares: three cells behind
+# stage2 (341 ps at SS) left link 3's output registers 276.1 ps short on the
+# global route, and with stage2's two nets kept whole, two cells behind the
+# next buffer still left 181.0 ps. The whole buffer tree of the
+# synchronized reset, from stage2 through the gate after it and every
+# buffer and inverter behind that, is therefore kept whole through the
+# repairs, so that delay cells can go only between the tree and the
+# registers that need them. It is marked once the chains are stitched
+# again, since the restitch moves the scan input on stage2's output net,
+# just ahead of the first repair.
+proc sync_trunk_nets {sync_flops} {
+  set trunk {}
+  set pending {}
+  foreach inst $sync_flops {
+    if {![string match *stage2* [$inst getName]]} {
+      continue
+    }
+    foreach term [$inst getITerms] {
+      if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+        lappend pending [list [$term getNet] 1]
+      }
+    }
+  }
+  while {[llength $pending]} {
+    set pending [lassign $pending item]
+    lassign $item net first
+    if {[lsearch -exact $trunk $net] >= 0} {
+      continue
+    }
+    lappend trunk $net
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal] || [[$load getMTerm] getName] eq "SI"} {
+        continue
+      }
+      set inst [$load getInst]
+      set master [[$inst getMaster] getName]
+      if {!$first && ![regexp {^(BUF|INV|HB)} $master]} {
+        continue
+      }
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend pending [list [$out getNet] 0]
+        }
+      }
+    }
+  }
+  if {[llength $trunk] < 2} {
+    utl::error FLW 833 "reset synchronizer: no trunk found behind stage2"
+  }
+  return $trunk
+}
+# The flow sources this file inside a procedure, so the wrapper reads the
+# stages and leaves the trunk in the global namespace.
+set ::sync_trunk_flops $sync_flops
+set ::sync_trunk {}
+rename repair_design_helper repair_design_helper_flow
+proc repair_design_helper {args} {
+  set ::sync_trunk [sync_trunk_nets $::sync_trunk_flops]
+  foreach net $::sync_trunk {
+    $net setDoNotTouch 1
+  }
+  utl::info FLW 834 "reset synchronizer: [llength $::sync_trunk] nets of the reset tree kept whole through the repairs"
+  repair_design_helper_flow {*}$args
+}
+
 # ----------------------------------------------------------------------------
 # Chains and repairs
 # ----------------------------------------------------------------------------
@@ -253,3 +320,11 @@ utl::info FLW 832 [format "reset synchronizer: tapped at %s, clocked %.1f ps at 
 source flow/kamenz_rxp/buffer_aside.tcl
 source flow/scripts/post_cts.tcl
 source flow/kamenz_rxp/buffer_restore.tcl
+rename repair_design_helper ""
+rename repair_design_helper_flow repair_design_helper
+if {![llength $::sync_trunk]} {
+  utl::error FLW 835 "reset synchronizer: the repairs ran without the trunk kept whole"
+}
+foreach net $::sync_trunk {
+  $net setDoNotTouch 0
+}
