@@ -39,10 +39,12 @@ The table compares the specification's targets with the latest measured figures.
 | rx_buffer clock tree | skew and insertion recorded | link_clk -13.3 ps after the tree (32 repack-crossbar endpoints), fabric_clk -0.3 ps, hold +5.1/+8.4 ps at FF with 70 delay cells; macro clock arrivals -40.0 to +97.2 ps from the registers' mean (placement parasitics) | `rx_buffer_route_6`, 98737a0 |
 | rx_buffer global route | no overflow | 0 overflow after 19 extra iterations, with the M5 strap gaps over the window macros' pin ends and rows kept out of the pin channels (repair after global route not finished) | `rx_buffer_route_6`, 98737a0 |
 | rx_buffer global route of the tree, new hook | no overflow, timing nearly met | 0 overflow after 17 extra iterations; without the repair passes -196.4 ps setup, -197.3 ps hold, 1,220 slew violations | `rx_buffer_route_7`, 3f04386 |
+| rx_buffer global route, repair and second route, new grid | no overflow, timing nearly met | 0 overflow on both routes; repair on the first route's parasitics to -49.7 ps setup at 53 endpoints; on the second route's parasitics -246.7 ps setup, -178.4 ps hold and 1,144 slew violations (placement parasitics on the same database: -44.1 ps, -66.2 ps, 2) | `rx_buffer_route_11`, 831ad51 |
 | kamenz_rxp placed setup slack, SS (own paths) | no worse than -50 ps (link), -45 ps (fabric) | -0.1 ps (link), +767.4 ps (fabric) | `kamenz_rxp_place_5`, ba942bb |
 | Top global route | no overflow in the bands | 0 overflow | `kamenz_rxp_place_5`, ba942bb |
 | Top clock tree | skew and insertion recorded | 284.3 ps skew, mean insertion 1,042.8 ps, 6,923 hold buffers, -100.0 ps setup at one endpoint after the tree (engine views of `flit_engine_eco_1`, receive buffer estimated from its placed view) | `kamenz_rxp_route_4`, 35ebdd8 |
 | Top global route of the tree | no overflow, timing nearly met | 0 overflow; with the merge hold register, -233.3 ps setup (SS, link reset to link 3's outputs) and -64.0 ps hold (FF) before repair, the merge chain at -2.7 ps (it was -393.5 ps in `kamenz_rxp_route_5`); after repair on the router's parasitics -68.7 ps setup at engine 3's link_rst_n (8 endpoints, -159.1 ps TNS) and +8.0 ps hold, an estimate not routed again | `kamenz_rxp_route_7`, 6ebc567 |
+| Top global route of the tree, reset tree kept whole | no overflow, timing nearly met | 0 overflow; -105.4 ps setup (SS, merge chain to the hold register), -3,012.4 ps TNS, -58.9 ps hold (FF) before any repair after the route; the link reset reaches engine 3's pin at -13.3 ps (placement parasitics; partition views from their clock-tree databases, estimates) | `kamenz_rxp_route_8`, b571d97 |
 | Top detailed route | no violations | not routed: stopped after the first iteration with 18,936 violations (60 minutes on 8 threads, 24.2 GB) | `kamenz_rxp_route_6`, 2156721 |
 | Partition pins at the top | within the partition budgets | every engine output met (engine 3 +162.2 ps, was -238.3 ps), receive buffer -88.6 ps (inputs) and -45.4 ps (outputs), engine 3 link_rst_n -65.2 ps (estimates, receive buffer view without a clock tree) | `kamenz_rxp_route_7`, 6ebc567 |
 | Flat timing across the levels | 0 at sign-off | -2,402.0 ps setup (func, SS), +1.6 ps hold (FF), on placed levels with placement-estimate parasitics | `flat_timing_place_1`, 2f7841c |
@@ -62,7 +64,7 @@ Closed:
 - Constraints for both modes at every level. The func mode cuts setup at the top's scan ports, which carry data only in the shift mode; the floorplan check holds each scan_in port to its chain's first scan input and every scan enable to scan_en, and fails on the committed case `scan_port_reach`.
 - Scan chains of every level are stitched again by clock leaf once the tree is built (specification section 14.7); the engine needed 36 hold cells after its tree. The global-route hooks of the receive buffer and the top rename nets that the restitch leaves with a moved scan_out port's name and buffer scan ports without a buffer, as the engine's ECO does. The engine's routed netlist passes the scan flush (16 chains of 546 flops, `flit_engine_eco_3`).
 - Own checks of the targets that `signoff` does not measure (`make targets`, `make reset-x`, `make scan-shift-LEVEL`), each seen to fail on a committed bad input; the scan flush passes through all 92 chains of `kamenz_rxp_place_5`. Flat timing (`make flat-timing`, four sessions of mode and corner) and the IR-drop feed points of every level (`make power-sources`, from the top's bump sites) are written; flat timing fails on each of five committed bad inputs (`make flat-timing-test`).
-- CI on a clean checkout (`make ci`), 12 passed, 0 failed on clean clones of commits b35c2fc, 421bcf7, 9fd935d, 46263a6 and 6385613, coverage among them.
+- CI on a clean checkout (`make ci`), 12 passed, 0 failed on clean clones of commits b35c2fc, 421bcf7, 9fd935d, 46263a6, 6385613 and b571d97, coverage among them.
 
 Open (misses of the checks that CI runs, and the partition-pin budgets, stand in `signoff/pending` with their figures):
 - Milestone "first full pass" is not closed. Only the engine has a routed database, GDS and a full `signoff run`.
@@ -89,7 +91,7 @@ Nothing is signed off: no level has a `signoff run` that ends in SIGNOFF PASS.
 make ci
 ```
 
-`make ci` runs, on a clean checkout: `signoff run` on the top level for the lock, the design file, the twelve testbench runs and the mutants, and for line and branch coverage; the Verilator lint of the whole design; the lock and design checks of both partitions; the flow of `flit_engine` through placement with its constraint, macro and supply checks; `signoff run --early` on every level (the placed engine, the synthesized netlists of the others); and the floorplan and scan-target check. It ends with a line `N passed, N failed`, and took 39 minutes on a clean clone of commit 46263a6 (12 passed, 0 failed) on a 15-core machine that was running other flows.
+`make ci` runs, on a clean checkout: `signoff run` on the top level for the lock, the design file, the twelve testbench runs and the mutants, and for line and branch coverage; the Verilator lint of the whole design; the lock and design checks of both partitions; the flow of `flit_engine` through placement with its constraint, macro and supply checks; `signoff run --early` on every level (the placed engine, the synthesized netlists of the others); and the floorplan and scan-target check. It ends with a line `N passed, N failed`, and took 16 minutes on a clean clone of commit b571d97 (12 passed, 0 failed) on a 15-core machine that was running other flows.
 
 Other entry points: `make model` (protocol model checks, outside CI), `make lint`, the flow stages `make synth-LEVEL`, `place-LEVEL`, `cts-LEVEL`, `grt-LEVEL`, `route-LEVEL`, `eco-flit_engine` (the ECO stage on the routed engine), `views-LEVEL` and `signoff-LEVEL` (with `SIGNOFF_ARGS=--record` to renew `runs/signoff.csv`), the own checks `make targets-test`, `reset-x-test` and `scan-shift-test`, and `make signoff`, which builds every level to GDS and runs `signoff` and the own checks (hours, outside CI; its flat-timing step fails until every level is routed).
 
