@@ -117,6 +117,11 @@ rx_buffer_route_10         6630739   global route,    -28.6       --          --
                                      lost
 partition_grid_1           bb3dc0a   floorplan,       --          --          --          --          --     --
                                      IR estimate
+kamenz_rxp_route_8         b571d97   global route     -105.4      -3,012      -58.9       0 (grt)     --     --
+                                                      (grt)       (grt)       (grt)
+rx_buffer_route_11         831ad51   global route,    -246.7      -97,132     -178.4      0 (second   --     18,666 (65%)
+                                     repair, second   (grt)       (grt)       (grt)       route)
+                                     route
 =========================  ========  ===============  ==========  ==========  ==========  ==========  =====  ===================
 
 The figures of flit_engine_route_1 come from the flow's final report after
