@@ -53,8 +53,8 @@ an SE pin in ``u_check_tree``), and each time the script destroyed the
 wires of the nets named and routed again, as it allows up to three times.
 The third route ran 64 iterations and ended with 441 router violations
 (209 metal spacing, 111 shorts, 85 end-of-line keep-outs; 195 of the 441
-against VDD or VSS, on M1 to M5, spread over the core); the first ECO of
-this engine on the shared grid ended with none. The stage took about 85
+against VDD or VSS, on M1 to M5, spread over the core); the ECO of
+flit_engine_eco_3 on the shared grid ended with none. The stage took about 85
 minutes.
 
 ``eco_timing.tcl`` before and after the stage:
