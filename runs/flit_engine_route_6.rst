@@ -114,3 +114,20 @@ TT. They stand in ``signoff/pending`` as ``flit_engine:slack:setup``,
 record items compare with the figures recorded from flit_engine_eco_3 on
 the shared grid; ``signoff run --record`` on this database renews them
 (section 5).
+
+``clock_skew.tcl`` on ``6_final`` with its extracted SPEF measured the tree
+at the engine's 8,740 registers:
+
+============  ======  =========  =========  =========  =========
+Clock         Corner  Min (ps)   Mean (ps)  Max (ps)   Skew (ps)
+============  ======  =========  =========  =========  =========
+link_clk      SS      292.7      325.8      364.9      72.2
+link_clk      FF      159.8      183.8      213.4      53.6
+============  ======  =========  =========  =========  =========
+
+``make scan-shift-flit_engine SCAN_STAGE=6_final`` flushed patterns
+through every chain of the netlist written from this database:
+
+.. code-block:: text
+
+   SCAN_SHIFT PASS: flit_engine, 16 chains of 546 to 546 flops, 8736 scan flops, each pattern seen for 128 or more cycles

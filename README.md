@@ -25,16 +25,16 @@ The table compares the specification's targets with the latest measured figures.
 | rx_buffer cells | 18,000 planned, 36,000 ceiling | 66,268 (60,734 without buffers) | `rx_buffer_place_10`, e11313f |
 | kamenz_rxp own cells | 14,000 planned, 28,000 ceiling | 21,242 | synthesis in CI, 564fc95 |
 | flit_engine placed setup slack, SS | no worse than -50 ps | +1.5 ps | CI placement, 564fc95 |
-| flit_engine hold cells after the tree (DR-11) | recorded | 36 | `flit_engine_route_5`, 2e15430 |
-| flit_engine global route | no overflow | 0 overflow, setup +40.3 ps | `flit_engine_route_5`, 2e15430 |
-| flit_engine detailed route | no violations | 0 router violations after eight iterations | `flit_engine_route_5`, 2e15430 |
-| flit_engine routed timing, SS, flow's extraction | 0 violations | -21.6 ps setup (15 endpoints), 24 slew violations, hold +5.9 ps (FF) | `flit_engine_route_5`, 2e15430 |
-| flit_engine ECO on the routed database | setup met, no slew violation | +9.7 ps setup, hold +9.0 ps (SS) and +8.3 ps (FF), no slew, capacitance or fanout violation, 0 router violations; 5 scan_in and 2 scan_out port buffers added, 2 nets with stale port names renamed | `flit_engine_eco_3`, a20c7f2 |
-| flit_engine sign-off | SIGNOFF PASS | SIGNOFF OPEN, 25 checks passed, IR drop open: setup +9.7 ps (SS), hold +8.3 ps (FF), DRC, LVS trace, routing, clocks, crossings, equivalence, structure, electrical, power, bench 15/15, the 24 gate-level runs, the RTL comparison, mutants and coverage pass (second run, with the pending rows that no longer matched a miss removed; the first, with `--record`, ended SIGNOFF FAIL on those rows alone) | `flit_engine_eco_3`, a15a9b4 (database of a20c7f2) |
-| flit_engine IR drop, static, SS | at most 0.5% per rail (the partition's share of 3%) | 0.554% on VDD (3.49 mV), 0.552% on VSS (3.48 mV) | `flit_engine_eco_3`, a20c7f2 |
-| flit_engine power, SS | recorded | 27.4 mW with the workload's activity | `flit_engine_eco_3`, a20c7f2 |
-| flit_engine routed clock tree | skew and insertion recorded | link_clk skew 57.9 ps, mean insertion 314.4 ps (SS); 37.3 ps, 173.9 ps (FF), over 8,740 registers, extracted parasitics | `flit_engine_eco_3`, a20c7f2 |
-| flit_engine scan flush, routed netlist | every chain shifts | 16 chains of 546 flops pass | `flit_engine_eco_3`, a20c7f2 |
+| flit_engine hold cells after the tree (DR-11) | recorded | 32 (own grid; 36 in `flit_engine_route_5`) | `flit_engine_route_6`, 831ad51 |
+| flit_engine global route | no overflow | 0 overflow, setup +41.2 ps | `flit_engine_route_6`, 831ad51 |
+| flit_engine detailed route | no violations | 0 router violations after eight iterations (72.9 minutes on 6 threads, 32.8 GB) | `flit_engine_route_6`, 831ad51 |
+| flit_engine routed timing, SS, flow's extraction | 0 violations | -18.7 ps setup (10 endpoints), 13 slew violations, hold +2.6 ps (FF) | `flit_engine_route_6`, 831ad51 |
+| flit_engine ECO on the routed database | setup met, no slew violation | -2.8 ps setup (3 endpoints), 9 slew violations (SS), hold +15.7 ps (SS) and +8.6 ps (FF); its detailed route stopped twice on DRT-1231 and ended with 441 router violations (the kit's DRC deck passes). On the shared grid (`flit_engine_eco_3`, a20c7f2): +9.7 ps, no slew violation, 0 router violations | `flit_engine_route_6`, 831ad51 |
+| flit_engine sign-off | SIGNOFF PASS | SIGNOFF FAIL, 21 checks passed: IR drop, DRC, LVS, routing, equivalence, structure, crossings, power, bench 15/15, the 24 gate-level runs, the RTL comparison, mutants and coverage pass; setup -2.8 ps at 3 endpoints, 9 pins over the slew limit and 4 clock pins over the clock-slew limit at TT miss (pending rows), and the record items compare with the figures of `flit_engine_eco_3` | `flit_engine_route_6`, 831ad51 (pending list of 47cb2d2) |
+| flit_engine IR drop, static, SS | at most 0.5% per rail (the partition's share of 3%) | 0.341% on VDD (2.15 mV), 0.352% on VSS (2.22 mV) with the engine's own grid (0.554% and 0.552% on the shared grid, `flit_engine_eco_3`) | `flit_engine_route_6`, 831ad51 |
+| flit_engine power, SS | recorded | 29.1 mW with the workload's activity | `flit_engine_route_6`, 831ad51 |
+| flit_engine routed clock tree | skew and insertion recorded | link_clk skew 72.2 ps, mean insertion 325.8 ps (SS); 53.6 ps, 183.8 ps (FF), over 8,740 registers, extracted parasitics | `flit_engine_route_6`, 831ad51 |
+| flit_engine scan flush, routed netlist | every chain shifts | 16 chains of 546 flops pass | `flit_engine_route_6`, 831ad51 (and `flit_engine_eco_3`) |
 | rx_buffer placed setup slack, SS | no worse than -50 ps (link), -45 ps (fabric) | +0.1 ps (link), -4.4 ps (fabric) | `rx_buffer_place_10`, e11313f |
 | rx_buffer clock tree | skew and insertion recorded | link_clk -13.3 ps after the tree (32 repack-crossbar endpoints), fabric_clk -0.3 ps, hold +5.1/+8.4 ps at FF with 70 delay cells; macro clock arrivals -40.0 to +97.2 ps from the registers' mean (placement parasitics) | `rx_buffer_route_6`, 98737a0 |
 | rx_buffer global route | no overflow | 0 overflow after 19 extra iterations, with the M5 strap gaps over the window macros' pin ends and rows kept out of the pin channels (repair after global route not finished) | `rx_buffer_route_6`, 98737a0 |
@@ -62,15 +62,15 @@ Closed:
 - The ECO stage (`make eco-flit_engine`) repairs a routed level on its extracted parasitics with buffering, legalizes only the changed cells, keeps the wires of cells swapped in place to another threshold voltage and reroutes only the touched nets. It adds a buffer at each scan port that lacks one and renames nets that keep a moved scan_out port's name. On the database of `flit_engine_route_5` it took setup from -21.6 ps to +9.7 ps and 24 slew violations to none, with zero router violations (`flit_engine_eco_3`). The engine's sign-off run of that database passes timing (setup +9.7 ps, hold +8.3 ps), DRC, LVS trace, routing, clocks, crossings, equivalence, structure, electrical, power, the 24 gate-level runs, the RTL comparison, bench, mutants and coverage; its only measured miss is the IR drop.
 - The testbench arms its checks and the RTL assertions once the power-on reset of both domains is released, so the gate-level runs from random and all-ones starts pass on the synthesized netlist of every level (`flit_engine_gatesim_1`).
 - Constraints for both modes at every level. The func mode cuts setup at the top's scan ports, which carry data only in the shift mode; the floorplan check holds each scan_in port to its chain's first scan input and every scan enable to scan_en, and fails on the committed case `scan_port_reach`.
-- Scan chains of every level are stitched again by clock leaf once the tree is built (specification section 14.7); the engine needed 36 hold cells after its tree. The global-route hooks of the receive buffer and the top rename nets that the restitch leaves with a moved scan_out port's name and buffer scan ports without a buffer, as the engine's ECO does. The engine's routed netlist passes the scan flush (16 chains of 546 flops, `flit_engine_eco_3`).
+- Scan chains of every level are stitched again by clock leaf once the tree is built (specification section 14.7); the engine needed 36 hold cells after its tree. The global-route hooks of the receive buffer and the top rename nets that the restitch leaves with a moved scan_out port's name and buffer scan ports without a buffer, as the engine's ECO does. The engine's routed netlist passes the scan flush (16 chains of 546 flops, `flit_engine_eco_3` and `flit_engine_route_6`).
 - Own checks of the targets that `signoff` does not measure (`make targets`, `make reset-x`, `make scan-shift-LEVEL`), each seen to fail on a committed bad input; the scan flush passes through all 92 chains of `kamenz_rxp_place_5`. Flat timing (`make flat-timing`, four sessions of mode and corner) and the IR-drop feed points of every level (`make power-sources`, from the top's bump sites) are written; flat timing fails on each of five committed bad inputs (`make flat-timing-test`).
 - CI on a clean checkout (`make ci`), 12 passed, 0 failed on clean clones of commits b35c2fc, 421bcf7, 9fd935d, 46263a6, 6385613 and b571d97, coverage among them.
 
 Open (misses of the checks that CI runs, and the partition-pin budgets, stand in `signoff/pending` with their figures):
 - Milestone "first full pass" is not closed. Only the engine has a routed database, GDS and a full `signoff run`.
-- `flit_engine` (`flit_engine_eco_3`): SIGNOFF OPEN with 25 checks passed. The one miss is the static IR drop: 0.554% on VDD and 0.552% on VSS against the partition's 0.5% share (the drop stays at 1.4 to 2.9 mV per 10 um band between y = 10 and 90 um and peaks at the south edge, 3.49 mV beside the input clock's buffers, and at the north edge, 3.48 mV among the output stage's flops; `flit_engine:ir`). The engine's flow now names a grid of its own with M5 straps 0.216 um wide (commit bb3dc0a, named in the engine's configuration by 38c355a), which estimates 2.66 and 2.40 mV on the cells of that run (`partition_grid_1`, an estimate); the engine has not been rebuilt with it, so no sign-off figure exists for it.
-- The receive buffer's global route reaches zero overflow (`rx_buffer_route_6` and 7), but without the repair passes after it the database misses setup by 196.4 ps and hold by 197.3 ps with 1,220 slew violations (`rx_buffer_route_7`), too far to route in detail. With the repair passes, legalization failed on 25 long-wire buffers (`rx_buffer_route_8`); the hook now gives the stage the level's legalization reach (618486b), with which every cell was placed, but the incremental global route after the repair ran 67 minutes without ending and was stopped (`rx_buffer_route_9`), so the tree of `rx_buffer_route_6` remains the level's latest database. The stage now repairs on the first global route's parasitics and routes every net a second time (6630739): in `rx_buffer_route_10` the repair reached -28.6 ps setup at 107 endpoints, legalization placed every cell and the second global route ended in 60 minutes, but its overflow and timing were lost with the machine's build folder before they were read. The receive buffer has no detailed route, views, GDS or sign-off run. The strap gaps raise the estimated IR drop at a window macro to 9.2 and 9.5 mV (6.0 mV with every strap) against the partition's 3.2 mV share, so the window macros need more supply vias. Six extra M6 strap pairs over the window row (1e9eca1) estimate 2.92 and 2.89 mV there (`partition_grid_1`, an estimate on the abstract macro model); the level has not been rebuilt with them, and its feed points must be written again. The macros' clock arrivals spread from -40.0 to +97.2 ps around the registers' mean after the tree.
-- The top, rebuilt from synthesis with the merge hold register (`kamenz_rxp_route_7`), routes globally with zero overflow. Its worst path is now the link reset's fanout from the synchronizer in the middle of the die to engine 3 and link 3's outputs (-233.3 ps before repair, -68.7 ps after repair on the router's parasitics). Commit 4223d4b clocks the synchronizer from an earlier net of its tree (tried on the run's tree database only: engine 3's reset pin from -116.8 to +30.8 ps before the tree's repairs), and 99479b3 places the hold register's clock gate at the centre of its registers (its root wire had 528 ps of slew). Neither has run in the flow. A registered copy of the reset for each region was tried in the RTL and withdrawn, since the testbench's reset runs failed on its extra cycle. The top waits for the receive buffer's routed views before it is placed again; it has no routed database, GDS or sign-off run.
+- `flit_engine`, rebuilt with its own power grid (`flit_engine_route_6`, M5 straps 0.216 um wide): the static IR drop now passes at 0.341% on VDD and 0.352% on VSS against the 0.5% share (it read 0.554% and 0.552% on the shared grid in `flit_engine_eco_3`, whose sign-off ended SIGNOFF OPEN on that miss alone). The rebuild routes with zero router violations (-18.7 ps setup before the ECO), but its ECO's detailed route stopped twice on DRT-1231 (a pin without access point), routed a third time after destroying the named nets' wires, and ended with 441 router violations, 195 of them against the supply nets; the kit's DRC deck and sign-off's routing check pass it. Its sign-off run ends SIGNOFF FAIL with 21 checks passed: setup -2.8 ps at 3 endpoints, 9 pins over the slew limit and 4 clock pins over the clock-slew limit at TT (`flit_engine:slack:setup`, `flit_engine:electrical:slew`, `flit_engine:clocks:slew`), and two record items that compare with the figures of `flit_engine_eco_3` until `signoff run --record` renews them.
+- The receive buffer was rebuilt with its extra M6 strap pairs and its new feed points (`rx_buffer_route_11`, 168f677). Both global routes reach zero overflow, and the repair on the first route's parasitics leaves -49.7 ps at 53 endpoints, but on the second route's parasitics the level reads -246.7 ps setup, -178.4 ps hold and 1,144 slew violations, against -44.1 ps, -66.2 ps and 2 with placement parasitics on the same database: some routes are much longer than their estimate (a clock net of five loads runs through 222 guide boxes across 133 by 55 um, with 665.6 ps of slew). The cause was not found. The detailed route of that database began with 121,022 violations after its first iteration and had not ended when this state was written; the receive buffer has no routed database, views, GDS or sign-off run (`rx_buffer:routing`). Its IR drop is only estimated (2.92 and 2.89 mV at a window macro with the new grid, `partition_grid_1`, on the abstract macro model). The macros' clock arrivals spread from -40.0 to +97.2 ps around the registers' mean after the tree (`rx_buffer_route_6`).
+- The top was rebuilt from synthesis on the partitions' clock-tree views (`kamenz_rxp_route_8`, estimates). The placement hook of 99479b3 and the clock-tree hook of 4223d4b ran in the flow for the first time; two faults they met were mended: a scan hop that crossed the engine row had been given a crossing pair, which the restitch could not remove (68c612c), and with the synchronizer clocked earlier the hold repair put delay cells on the reset's shared trunk (-276.1 ps at link 3's outputs), so the reset's buffer tree is now kept whole through the repairs (b571d97). Its global route has zero overflow at -105.4 ps setup in the merge chain and -58.9 ps hold in link 0's gather stage, before any repair after the route; the link reset reaches engine 3's pin at -13.3 ps on placement parasitics. The top has no routed database, GDS or sign-off run, and waits for the partitions' routed views.
 - The top's partition pins on the placement of `kamenz_rxp_route_7` (estimates): the receive buffer's crossbar and AHB-Lite pins miss by 88.6 ps and 45.4 ps and engine 3's link reset by 65.2 ps; every engine output meets its budget.
 - Flat timing on routed levels, the top's scan flush on a routed netlist and IR drop at the receive buffer and the top are not run, since those levels are not routed.
 - The receive buffer is over the size check's 1.5 times its ceiling (60,734 cells without buffers against 54,000).
