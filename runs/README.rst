@@ -119,6 +119,8 @@ partition_grid_1           bb3dc0a   floorplan,       --          --          --
                                      IR estimate
 kamenz_rxp_route_8         b571d97   global route     -105.4      -3,012      -58.9       0 (grt)     --     --
                                                       (grt)       (grt)       (grt)
+flit_engine_route_6        831ad51   ECO, final,      -2.8        -6.2        +8.6        0 (grt)     441    8,462 (55%)
+                                     sign-off
 rx_buffer_route_11         831ad51   global route,    -246.7      -97,132     -178.4      0 (second   --     18,666 (65%)
                                      repair, second   (grt)       (grt)       (grt)       route)
                                      route
