@@ -1193,9 +1193,15 @@ the south edge and the output stage's flops on the north edge. The same
 analysis of the wider straps on the cells of that run gives 2.66 and
 2.40 mV, and 2.33 and 2.52 mV with the straps half a pitch east, so the
 choice keeps its margin wherever the cells fall between two straps (run
-partition_grid_1, estimates until the engine is routed with that grid).
-They take 128 more M5 tracks and add no via stack. The M6 straps, the
-engine's supply pins, and its feed points are unchanged.
+partition_grid_1, estimates). They take 128 more M5 tracks and add no via
+stack. The M6 straps, the engine's supply pins, and its feed points are
+unchanged. The engine rebuilt with this grid (run flit_engine_route_6)
+signs off its static drop at 2.15 mV (0.341%) on VDD and 2.22 mV (0.352%)
+on VSS, both at the south edge.
+
+The receive buffer's feed points were written again from the top's
+floorplan of run kamenz_rxp_route_8 for its extra M6 pairs: 544 vias a
+rail, where there were 448.
 
 The top's grid has M1 and M2 rails in the band rows and M7 strap pairs
 (0.544 um straps, 0.224 um apart) every 11.85 um, which also meet the
