@@ -109,8 +109,8 @@ comparison, bench (15 of 15), mutants and coverage pass.
 
 The new misses are the ECO's: setup -2.8 ps at three endpoints, nine
 pins over the slew limit and four clock pins over the clock-slew limit at
-TT. They stand in ``signoff/pending`` as ``flit_engine:slack:setup``,
-``flit_engine:electrical:slew`` and ``flit_engine:clocks:slew``. The two
+TT. They stand in ``signoff/pending`` as ``flit_engine:slack:setup/*``,
+``flit_engine:electrical:slew/*`` and ``flit_engine:clocks:slew/*``. The two
 record items compare with the figures recorded from flit_engine_eco_3 on
 the shared grid; ``signoff run --record`` on this database renews them
 (section 5).
