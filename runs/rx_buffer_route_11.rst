@@ -54,3 +54,35 @@ across 133 by 55 um, mostly on M4 and M5. The second route's wires are
 thus much longer or more resistive than the placement estimate and the
 first route on which the repair ran; their cause was not found in this
 run.
+
+3. Detailed route
+=================
+
+The detailed route started at 18:38 after pin access and was held
+stopped until the engine's ECO had routed (resumed at 19:54). Its
+iterations on 8 threads, at up to 30 GB:
+
+============  ===========  ==========
+Iteration     Violations   Minutes
+============  ===========  ==========
+0             121,022      about 40
+1             76,177       about 50
+2             74,642 at    stopped after
+              60%          about 19
+============  ===========  ==========
+
+The engine's detailed route began at 20,742 violations and reached none
+in eight iterations; at this rate the receive buffer's would not end
+within the session, and it was stopped in its third iteration to free
+the machine for the engine's sign-off run. The violations were not
+read by layer or place, since the router writes its report only at the
+end. The level has no routed database, views, GDS or sign-off run.
+
+4. Next
+=======
+
+The routes of the second global route are far longer than their
+estimate in places, and the detailed router meets six times the engine's
+violations: the next run reads the second route's guides of the worst
+nets and the congestion map over the macro rows before routing again in
+detail, and judges the change at global route.
