@@ -105,6 +105,11 @@ this run (signoff 1.6d) again found that the two bounds at
 (the tool row ``kamenz_rxp:exceptions:paths``); its placement, constrained
 and sdc checks passed.
 
+The placement of this run (cells grey, the partitions' outlines; engines 3
+to 0 from west to east, the receive buffer at the east end):
+
+.. image:: images/kamenz_rxp_route_8_placed.png
+
 4. Next
 =======
 
