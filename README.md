@@ -81,7 +81,7 @@ Open (misses of the checks that CI runs, and the partition-pin budgets, stand in
 - The twelve testbench runs took 36.1 s in the clean-clone CI of b35c2fc and 40.5 s in the engine's sign-off run on a loaded machine, against the 40 s aim.
 - The shared scan restitch still leaves a moved scan_out port's name on the old net; each level's later hook renames it. A change to the shared script would restart the engine at its tree.
 - Every make target that runs after a stamp check redoes the route stage's final report once (about 8 minutes), because the check dates the results again but not the flow's logs.
-- The detailed router's first pass on the top took 24.2 GB; with other flows beside it the machine's 47 GB ran out once (`kamenz_rxp_route_5`), so the top's and the engine's detailed routes do not run side by side.
+- The detailed routers need most of the machine's 47 GB: 24.2 GB for the top's first pass (`kamenz_rxp_route_5`), 32.8 GB for the engine's route and 22 GB for its ECO (`flit_engine_route_6`), and 30 GB for the receive buffer's first iterations (`rx_buffer_route_11`). No two of them run side by side, and a sign-off run beside the receive buffer's route was stopped once for memory.
 
 Nothing is signed off: no level has a `signoff run` that ends in SIGNOFF PASS.
 
