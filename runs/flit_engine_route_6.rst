@@ -131,3 +131,25 @@ through every chain of the netlist written from this database:
 .. code-block:: text
 
    SCAN_SHIFT PASS: flit_engine, 16 chains of 546 to 546 flops, 8736 scan flops, each pattern seen for 128 or more cycles
+
+5. Sign-off with the record
+===========================
+
+A second ``signoff run signoff/flit_engine.toml --record`` on the same
+database, with the narrower pending rows of commit c67f836, was stopped
+once for memory beside the receive buffer's detailed route and then ran
+alone on 8 threads in 24 minutes. It renewed the engine's figures in
+``runs/signoff.csv`` (power 29.1 mW, wire length 593,610 um):
+
+.. code-block:: text
+
+   OPEN  electrical   7 of 13 items passed, 134 s
+   OPEN  slack        29 of 30 items passed, 135 s
+   OPEN  clocks       8 of 10 items passed, 910 s
+   PASS  routing      5 of 5 items passed, 973 s
+   PASS  drc          3 of 3 items passed, 1052 s
+   PASS  ir           2 of 2 items passed, 1360 s
+   SIGNOFF OPEN flit_engine (not signed off): 22 passed; open: slack, clocks, electrical; not applicable: lock, frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+Every miss is on the pending list; the engine is not signed off until the
+ECO's setup, slew and clock-slew misses are mended.

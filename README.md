@@ -30,7 +30,7 @@ The table compares the specification's targets with the latest measured figures.
 | flit_engine detailed route | no violations | 0 router violations after eight iterations (72.9 minutes on 6 threads, 32.8 GB) | `flit_engine_route_6`, 831ad51 |
 | flit_engine routed timing, SS, flow's extraction | 0 violations | -18.7 ps setup (10 endpoints), 13 slew violations, hold +2.6 ps (FF) | `flit_engine_route_6`, 831ad51 |
 | flit_engine ECO on the routed database | setup met, no slew violation | -2.8 ps setup (3 endpoints), 9 slew violations (SS), hold +15.7 ps (SS) and +8.6 ps (FF); its detailed route stopped twice on DRT-1231 and ended with 441 router violations (the kit's DRC deck passes). On the shared grid (`flit_engine_eco_3`, a20c7f2): +9.7 ps, no slew violation, 0 router violations | `flit_engine_route_6`, 831ad51 |
-| flit_engine sign-off | SIGNOFF PASS | SIGNOFF FAIL, 21 checks passed: IR drop, DRC, LVS, routing, equivalence, structure, crossings, power, bench 15/15, the 24 gate-level runs, the RTL comparison, mutants and coverage pass; setup -2.8 ps at 3 endpoints, 9 pins over the slew limit and 4 clock pins over the clock-slew limit at TT miss (pending rows), and the record items compare with the figures of `flit_engine_eco_3` | `flit_engine_route_6`, 831ad51 (pending list of 47cb2d2) |
+| flit_engine sign-off | SIGNOFF PASS | SIGNOFF OPEN, 22 checks passed: IR drop, DRC, LVS, routing, equivalence, structure, crossings, power, bench 15/15, the 24 gate-level runs, the RTL comparison, mutants and coverage pass; open: setup -2.8 ps at 3 endpoints, 9 pins over the slew limit, 4 clock pins over the clock-slew limit at TT (the ECO's misses, on the pending list). Run with `--record`, which renewed `runs/signoff.csv` | `flit_engine_route_6`, 831ad51 (pending list of c67f836) |
 | flit_engine IR drop, static, SS | at most 0.5% per rail (the partition's share of 3%) | 0.341% on VDD (2.15 mV), 0.352% on VSS (2.22 mV) with the engine's own grid (0.554% and 0.552% on the shared grid, `flit_engine_eco_3`) | `flit_engine_route_6`, 831ad51 |
 | flit_engine power, SS | recorded | 29.1 mW with the workload's activity | `flit_engine_route_6`, 831ad51 |
 | flit_engine routed clock tree | skew and insertion recorded | link_clk skew 72.2 ps, mean insertion 325.8 ps (SS); 53.6 ps, 183.8 ps (FF), over 8,740 registers, extracted parasitics | `flit_engine_route_6`, 831ad51 |
@@ -68,7 +68,7 @@ Closed:
 
 Open (misses of the checks that CI runs, and the partition-pin budgets, stand in `signoff/pending` with their figures):
 - Milestone "first full pass" is not closed. Only the engine has a routed database, GDS and a full `signoff run`.
-- `flit_engine`, rebuilt with its own power grid (`flit_engine_route_6`, M5 straps 0.216 um wide): the static IR drop now passes at 0.341% on VDD and 0.352% on VSS against the 0.5% share (it read 0.554% and 0.552% on the shared grid in `flit_engine_eco_3`, whose sign-off ended SIGNOFF OPEN on that miss alone). The rebuild routes with zero router violations (-18.7 ps setup before the ECO), but its ECO's detailed route stopped twice on DRT-1231 (a pin without access point), routed a third time after destroying the named nets' wires, and ended with 441 router violations, 195 of them against the supply nets; the kit's DRC deck and sign-off's routing check pass it. Its sign-off run ends SIGNOFF FAIL with 21 checks passed: setup -2.8 ps at 3 endpoints, 9 pins over the slew limit and 4 clock pins over the clock-slew limit at TT (`flit_engine:slack:setup/*`, `flit_engine:electrical:slew/*`, `flit_engine:clocks:slew/*`), and two record items that compare with the figures of `flit_engine_eco_3` until `signoff run --record` renews them.
+- `flit_engine`, rebuilt with its own power grid (`flit_engine_route_6`, M5 straps 0.216 um wide): the static IR drop now passes at 0.341% on VDD and 0.352% on VSS against the 0.5% share (it read 0.554% and 0.552% on the shared grid in `flit_engine_eco_3`, whose sign-off ended SIGNOFF OPEN on that miss alone). The rebuild routes with zero router violations (-18.7 ps setup before the ECO), but its ECO's detailed route stopped twice on DRT-1231 (a pin without access point), routed a third time after destroying the named nets' wires, and ended with 441 router violations, 195 of them against the supply nets; the kit's DRC deck and sign-off's routing check pass it. Its sign-off run with `--record` ends SIGNOFF OPEN with 22 checks passed; the open ones are the ECO's misses: setup -2.8 ps at 3 endpoints, 9 pins over the slew limit and 4 clock pins over the clock-slew limit at TT (`flit_engine:slack:setup/*`, `flit_engine:electrical:slew/*`, `flit_engine:clocks:slew/*`).
 - The receive buffer was rebuilt with its extra M6 strap pairs and its new feed points (`rx_buffer_route_11`, 168f677). Both global routes reach zero overflow, and the repair on the first route's parasitics leaves -49.7 ps at 53 endpoints, but on the second route's parasitics the level reads -246.7 ps setup, -178.4 ps hold and 1,144 slew violations, against -44.1 ps, -66.2 ps and 2 with placement parasitics on the same database: some routes are much longer than their estimate (a clock net of five loads runs through 222 guide boxes across 133 by 55 um, with 665.6 ps of slew). The cause was not found. The detailed route of that database went from 121,022 violations after its first iteration to 76,177 after its second and was stopped in its third, since it would not have ended within the session; the receive buffer has no routed database, views, GDS or sign-off run (`rx_buffer:routing`). Its IR drop is only estimated (2.92 and 2.89 mV at a window macro with the new grid, `partition_grid_1`, on the abstract macro model). The macros' clock arrivals spread from -40.0 to +97.2 ps around the registers' mean after the tree (`rx_buffer_route_6`).
 - The top was rebuilt from synthesis on the partitions' clock-tree views (`kamenz_rxp_route_8`, estimates). The placement hook of 99479b3 and the clock-tree hook of 4223d4b ran in the flow for the first time; two faults they met were mended: a scan hop that crossed the engine row had been given a crossing pair, which the restitch could not remove (68c612c), and with the synchronizer clocked earlier the hold repair put delay cells on the reset's shared trunk (-276.1 ps at link 3's outputs), so the reset's buffer tree is now kept whole through the repairs (b571d97). Its global route has zero overflow at -105.4 ps setup in the merge chain and -58.9 ps hold in link 0's gather stage, before any repair after the route; the link reset reaches engine 3's pin at -13.3 ps on placement parasitics. The top has no routed database, GDS or sign-off run, and waits for the partitions' routed views.
 - The top's partition pins on the placement of `kamenz_rxp_route_7` (estimates): the receive buffer's crossbar and AHB-Lite pins miss by 88.6 ps and 45.4 ps and engine 3's link reset by 65.2 ps; every engine output meets its budget.
