@@ -64,7 +64,7 @@ Closed:
 - Constraints for both modes at every level. The func mode cuts setup at the top's scan ports, which carry data only in the shift mode; the floorplan check holds each scan_in port to its chain's first scan input and every scan enable to scan_en, and fails on the committed case `scan_port_reach`.
 - Scan chains of every level are stitched again by clock leaf once the tree is built (specification section 14.7); the engine needed 36 hold cells after its tree. The global-route hooks of the receive buffer and the top rename nets that the restitch leaves with a moved scan_out port's name and buffer scan ports without a buffer, as the engine's ECO does. The engine's routed netlist passes the scan flush (16 chains of 546 flops, `flit_engine_eco_3` and `flit_engine_route_6`).
 - Own checks of the targets that `signoff` does not measure (`make targets`, `make reset-x`, `make scan-shift-LEVEL`), each seen to fail on a committed bad input; the scan flush passes through all 92 chains of `kamenz_rxp_place_5`. Flat timing (`make flat-timing`, four sessions of mode and corner) and the IR-drop feed points of every level (`make power-sources`, from the top's bump sites) are written; flat timing fails on each of five committed bad inputs (`make flat-timing-test`).
-- CI on a clean checkout (`make ci`), 12 passed, 0 failed on clean clones of commits b35c2fc, 421bcf7, 9fd935d, 46263a6, 6385613 and b571d97, coverage among them.
+- CI on a clean checkout (`make ci`), 12 passed, 0 failed on clean clones of commits b35c2fc, 421bcf7, 9fd935d, 46263a6, 6385613, b571d97 and fe55c77, coverage among them.
 
 Open (misses of the checks that CI runs, and the partition-pin budgets, stand in `signoff/pending` with their figures):
 - Milestone "first full pass" is not closed. Only the engine has a routed database, GDS and a full `signoff run`.
