@@ -63,7 +63,7 @@ grt-$(1): cts-$(1)
 	$(flow_stamps) record $(1) grt
 
 route-$(1): grt-$(1)
-	$(call flow_orfs,$(1)) finish
+	$(call flow_orfs,$(1)) finish $(flow_$(1)_route)
 	$(flow_stamps) record $(1) route
 
 # Routed views for the level above, one corner per session, from the ECO's
@@ -143,6 +143,11 @@ eco-$(1): route-$(1)
 	    ECO_SOURCE=6_final ECO_TITLE=after && \
 	  $(flow_stamps) record $(1) eco; }
 endef
+
+# A level's detailed-route settings lie in its own detail_route.mk, an input
+# of the route stage alone, so that a change there restarts the level at the
+# detailed route and not at the clock tree, as route.mk would
+-include $(wildcard flow/*/detail_route.mk)
 
 # The top places the partitions by their placed abstracts
 flow_kamenz_rxp_needs = abstract-flit_engine abstract-rx_buffer

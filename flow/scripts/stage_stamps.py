@@ -54,7 +54,7 @@ OWN = {
     "place": ["post_place.tcl", "spares.tcl"],
     "cts": ["route.mk", "clock_tree.tcl", "post_cts.tcl", "buffer_aside.tcl", "buffer_restore.tcl"],
     "grt": ["global_route.tcl", "global_route_repair.tcl", "buffer_aside.tcl", "buffer_restore.tcl"],
-    "route": ["final_report.tcl"],
+    "route": ["detail_route.mk", "final_report.tcl"],
     "eco": ["eco.tcl", "eco_timing.tcl"],
     "views": [],
 }
