@@ -23,7 +23,7 @@ The port's place in the chip is summarized in the table below.
 =====================  =====================================================
 Item                   Value
 =====================  =====================================================
-Outline                911.25 x 182.25 um, fixed at RTL freeze
+Outline                999.0 x 199.8 um (5:1), fixed at RTL freeze
 South edge             PHY lanes, link_clk between engines 1 and 2
 North edge             transmit-layer outputs
 East edge              crossbar port, AHB-Lite, fabric_clk, fabric_rst_n
