@@ -72,7 +72,7 @@ views-$(1): route-$(1) $(if $(wildcard flow/$(1)/eco.tcl),eco-$(1))
 	$(flow_stamps) current $(1) views || { \
 	  for corner in slow fast typical; do \
 	    $(call flow_orfs,$(1)) run RUN_LOG_NAME_STEM=views_$$$$corner RUN_SCRIPT=flow/scripts/write_views.tcl \
-	      CORNERS=$$$$corner || exit 1; \
+	      CORNERS=$$$$corner VIEWS_SDC=constraints/$(1).views.sdc || exit 1; \
 	  done; \
 	  $(flow_stamps) record $(1) views; }
 
