@@ -44,7 +44,10 @@ proc new_buffer {name x y input} {
   $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $input
-  set net [odb::dbNet_create $block $name]
+  # The net takes the buffer's name with _out: a net and a cell of one name
+  # make the written netlist unreadable (Yosys: a cell with the name of a
+  # signal), which stopped the top's sign-off run of kamenz_rxp_route_9
+  set net [odb::dbNet_create $block ${name}_out]
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
   return $net
