@@ -47,6 +47,49 @@ stage  = "layout"
 reason = "scan flops are swapped in after floorplan and chains are stitched after placement"
 
 # ----------------------------------------------------------------------------
+# Clock-domain crossings (specification sections 11 and 12.3)
+# ----------------------------------------------------------------------------
+
+# Gray write counts, link to fabric: each bank's count steps by at most one
+# per link cycle (section 11). The synchronizer is cleared while the read
+# side sees the link in reset (section 12), by the synchronized status
+# u_rx_control.link_in_reset beside the fabric reset.
+[[crossing]]
+scheme   = "synchroniser"
+from     = ["g_bank[*].u_credit_write_bank.write_count_gray"]
+gated_by = ["u_rx_control.link_in_reset"]
+reason   = "Gray write counts, one step per link cycle at most, two flops (specification section 11)"
+
+# Gray read counts and the counter handshake (section 11)
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_credit_read_side.g_queue[*].u_pointer.read_count_gray",
+          "u_rx_control.u_ahb_registers.command_request",
+          "u_rx_control.u_ahb_registers.command_read",
+          "u_rx_control.u_ahb_registers.command_mask",
+          "u_rx_control.u_status_counters.command_acknowledge",
+          "u_rx_control.u_status_counters.counter_value"]
+reason = "Gray read counts, two flops; counter command by request and acknowledge through two flops, its mask and the counter value held until the other side's acknowledge (specification section 11)"
+
+# Link-reset status to the fabric side and its echo back (sections 11, 12)
+[[crossing]]
+scheme = "reset"
+from   = ["u_rx_control.link_reset_flag", "u_rx_control.reset_echo"]
+reason = "link-reset status and its echo, each through two flops (specification section 11)"
+
+# Configuration fields, fabric to link: written only while the link domain
+# is held in reset, and crossed through one register stage beside their
+# users; the cfg_* outputs leave through fabric-clock registers of their
+# own and are static at the engines in the same way (sections 11 and 12.3)
+[[crossing]]
+scheme = "static"
+from   = ["u_rx_control.u_ahb_registers.cfg_width",
+          "u_rx_control.u_ahb_registers.cfg_req_rows",
+          "u_rx_control.u_ahb_registers.cfg_rwd_rows",
+          "cfg_width", "cfg_replay_threshold", "cfg_link_enable"]
+reason = "configuration fields change only while the link domain is held in reset (specification section 12.3), bounded at 909 ps with no hold check (section 11)"
+
+# ----------------------------------------------------------------------------
 # Partition port budgets
 # ----------------------------------------------------------------------------
 

@@ -280,9 +280,20 @@ dict for {root list} $chains {
     set last [scan_nearest $members $exit_at]
     set members [concat [list $first] [lsearch -all -inline -not -exact $members $last] [list $last]]
 
-    # A synchronizer's first stage never ends a chain
-    if {[llength $members] > 1 && [string match *stage1* [[lindex $members end] getName]]} {
-      set members [lreplace $members end-1 end [lindex $members end] [lindex $members end-1]]
+    # A synchronizer's first stage never ends a chain. The nearest flop
+    # that is not one moves to the end: one swap with the flop before left
+    # a first stage at the end where several stand together (the receive
+    # buffer's write-count synchronizer ended chain 12 in its sign-off run
+    # of rx_buffer_route_12)
+    set keep [llength $members]
+    while {$keep > 0 && [string match *stage1* [[lindex $members [expr {$keep - 1}]] getName]]} {
+      incr keep -1
+    }
+    if {$keep > 0 && $keep < [llength $members]} {
+      set moved [lindex $members [expr {$keep - 1}]]
+      set members [concat [lreplace $members [expr {$keep - 1}] [expr {$keep - 1}]] [list $moved]]
+    } elseif {$keep == 0} {
+      utl::error FLW 836 "scan restitch: a chain of $root holds only synchronizer first stages"
     }
 
     # Stitch
