@@ -47,6 +47,45 @@ stage  = "layout"
 reason = "scan flops are swapped in after floorplan and chains are stitched after placement"
 
 # ----------------------------------------------------------------------------
+# Structure: constant outputs and unread inputs by design
+# ----------------------------------------------------------------------------
+
+# The link of each bank's slot (credit_read_side.sv, bank_link): banks 0 and
+# 1 belong to link 0 at every width, banks 2 and 3 to link 0 or 1, so these
+# bits of their two-bit link numbers never change
+[[allow]]
+what   = "constant_output"
+names  = ["xbar_slot_link[0]", "xbar_slot_link[1]", "xbar_slot_link[2]",
+          "xbar_slot_link[3]", "xbar_slot_link[5]", "xbar_slot_link[7]"]
+reason = "banks 0 to 3 belong to links 0 and 1 at every width, so these link-number bits are constant"
+
+# Only word transfers are served (Kamenz-RXP Interface, section 5.1); bit 1
+# of HTRANS alone tells a transfer from IDLE and BUSY; no register field
+# lies above bit 19 (sections 5.2 to 5.6)
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]",
+          "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]",
+          "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]",
+          "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "word transfers only, HTRANS[1] tells a transfer, and no register field above bit 19 (Kamenz-RXP Interface, section 5)"
+
+# The replay window holds 32 flits for link 0, 16 for link 1 and 8 each for
+# links 2 and 3, so only the low 5, 4, 3 and 3 bits of a sequence number
+# name a slot (specification sections 8 and 9: entry s mod N, N = 32, 16, 8)
+[[allow]]
+what   = "unread_input"
+names  = ["merge_seq[5]", "merge_seq[6]", "merge_seq[7]", "merge_seq[8]", "merge_seq[9]",
+          "release_seq[5]", "release_seq[6]", "release_seq[7]", "release_seq[8]", "release_seq[9]",
+          "release_seq[14]", "release_seq[15]", "release_seq[16]", "release_seq[17]",
+          "release_seq[18]", "release_seq[19]",
+          "release_seq[23]", "release_seq[24]", "release_seq[25]", "release_seq[26]",
+          "release_seq[27]", "release_seq[28]", "release_seq[29]",
+          "release_seq[33]", "release_seq[34]", "release_seq[35]", "release_seq[36]",
+          "release_seq[37]", "release_seq[38]", "release_seq[39]"]
+reason = "a window entry is the sequence number mod 32, 16 or 8 (specification sections 8 and 9): link 0 reads 5 bits, link 1 four, links 2 and 3 three"
+
+# ----------------------------------------------------------------------------
 # Clock-domain crossings (specification sections 11 and 12.3)
 # ----------------------------------------------------------------------------
 
