@@ -64,6 +64,58 @@ stage  = "layout"
 reason = "scan flops are swapped in after floorplan and chains are stitched after placement"
 
 # ----------------------------------------------------------------------------
+# Structure: unread inputs by design
+# ----------------------------------------------------------------------------
+
+# The lanes of one link arrive deskewed, so only the valid and flit start of
+# lanes 0, 4, 8 and 12 are read (specification section 3)
+[[allow]]
+what   = "unread_input"
+names  = ["phy_rx_flit_start[1]", "phy_rx_flit_start[2]", "phy_rx_flit_start[3]", "phy_rx_flit_start[5]",
+          "phy_rx_flit_start[6]", "phy_rx_flit_start[7]", "phy_rx_flit_start[9]", "phy_rx_flit_start[10]",
+          "phy_rx_flit_start[11]", "phy_rx_flit_start[13]", "phy_rx_flit_start[14]", "phy_rx_flit_start[15]",
+          "phy_rx_valid[1]", "phy_rx_valid[2]", "phy_rx_valid[3]", "phy_rx_valid[5]",
+          "phy_rx_valid[6]", "phy_rx_valid[7]", "phy_rx_valid[9]", "phy_rx_valid[10]",
+          "phy_rx_valid[11]", "phy_rx_valid[13]", "phy_rx_valid[14]", "phy_rx_valid[15]"]
+reason = "the valid and flit start of lanes other than 0, 4, 8 and 12 are never read, since a link's lanes arrive deskewed (specification section 3)"
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings (specification sections 11, 12 and 12.3)
+# ----------------------------------------------------------------------------
+
+# The link-domain reset is the two-flop synchronized AND of link_rst_n and
+# LINK_ENABLE; the fabric-domain reset the synchronized fabric_rst_n
+[[crossing]]
+scheme = "reset"
+from   = ["link_rst_n"]
+to     = ["u_link_reset_sync.stage1"]
+reason = "link reset synchronizer, two flops (specification section 12)"
+
+[[crossing]]
+scheme = "reset"
+from   = ["fabric_rst_n"]
+to     = ["u_fabric_reset_sync.stage1"]
+reason = "fabric reset synchronizer, two flops (specification section 12)"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_rx_buffer.cfg_link_enable"]
+reason = "LINK_ENABLE enters the link reset synchronizer (specification sections 11 and 12)"
+
+# Configuration fields: written only while the link domain is held in reset
+[[crossing]]
+scheme = "static"
+from   = ["u_rx_buffer.cfg_width", "u_rx_buffer.cfg_replay_threshold"]
+reason = "WIDTH and REPLAY_THRESHOLD change only while the link domain is held in reset (specification section 12.3), bounded with no hold check (section 11)"
+
+# Scan data: the scan inputs carry data only in the shift mode, and the func
+# mode cuts them (constraints/kamenz_rxp.func.sdc)
+[[crossing]]
+scheme = "other"
+from   = ["scan_in"]
+reason = "scan data moves only in the shift mode, where scan_en holds the functional paths; the func mode cuts the scan inputs"
+
+# ----------------------------------------------------------------------------
 # Port budgets beyond the locked ones
 # ----------------------------------------------------------------------------
 

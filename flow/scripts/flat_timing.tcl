@@ -203,6 +203,16 @@ foreach list {unannotated partial} {
       continue
     }
     set net [get_nets -quiet -of_objects $driver]
+    # A tie cell's output is a constant, and no path starts or passes there.
+    # Where one tie net inside a partition reaches several of its output
+    # ports, the top's SPEF holds each port's own net and the loads beyond
+    # the pins count as left out (the receive buffer's constant
+    # xbar_slot_link bits, on the routed levels of rx_buffer_route_12)
+    set cell [get_cells -quiet -of_objects $driver]
+    if {$cell ne "" && ![llength [get_lib_pins -quiet -of_objects [get_lib_cells -quiet -of_objects $cell] -filter "direction == input"]]
+        && [llength [get_lib_cells -quiet -of_objects $cell]]} {
+      continue
+    }
     if {$list eq "unannotated" && ($net in {"" NULL} || ![llength [get_pins -quiet -of_objects $net -filter "direction == input"]])} {
       continue
     }
