@@ -124,6 +124,15 @@ flit_engine_route_6        831ad51   ECO, final,      -2.8        -6.2        +8
 rx_buffer_route_11         831ad51   global route,    -246.7      -97,132     -178.4      0 (second   --     18,666 (65%)
                                      repair, second   (grt)       (grt)       (grt)       route)
                                      route
+rx_buffer_route_12         f2e523a   detailed route   -385.4      -126,411    -101.1      0 (grt)     73415  18,911 (66%)
+                                     (bounded), GDS,  (final)     (final)     (final)
+                                     sign-off
+kamenz_rxp_route_9         f2e523a   detailed route   -893.2      -993,823    -22.3       0 (grt)     21075  101,415 (51%)
+                                     (bounded), GDS,  (final)     (final)     (final)
+                                     sign-off
+                                     stopped
+flat_timing_route_1        8bf7745   flat timing,     -536.8      -114,235    -104.0      --          --     --
+                                     routed levels
 =========================  ========  ===============  ==========  ==========  ==========  ==========  =====  ===================
 
 The figures of flit_engine_route_1 come from the flow's final report after

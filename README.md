@@ -40,14 +40,25 @@ The table compares the specification's targets with the latest measured figures.
 | rx_buffer global route | no overflow | 0 overflow after 19 extra iterations, with the M5 strap gaps over the window macros' pin ends and rows kept out of the pin channels (repair after global route not finished) | `rx_buffer_route_6`, 98737a0 |
 | rx_buffer global route of the tree, new hook | no overflow, timing nearly met | 0 overflow after 17 extra iterations; without the repair passes -196.4 ps setup, -197.3 ps hold, 1,220 slew violations | `rx_buffer_route_7`, 3f04386 |
 | rx_buffer global route, repair and second route, new grid | no overflow, timing nearly met | 0 overflow on both routes; repair on the first route's parasitics to -49.7 ps setup at 53 endpoints; on the second route's parasitics -246.7 ps setup, -178.4 ps hold and 1,144 slew violations (placement parasitics on the same database: -44.1 ps, -66.2 ps, 2) | `rx_buffer_route_11`, 831ad51 |
+| rx_buffer detailed route | no violations | 73,415 router violations after three iterations (bounded; 121,022, 76,177, 73,415), 90% of them on M2 to M4 in the logic band between the macro rows | `rx_buffer_route_12`, f2e523a |
+| rx_buffer routed timing, flow's extraction | 0 violations | -385.4 ps setup (SS, 2,108 endpoints), -101.1 ps hold (FF), 2,072 slew violations | `rx_buffer_route_12`, f2e523a |
+| rx_buffer sign-off | SIGNOFF PASS | SIGNOFF FAIL, 16 checks passed (placement, design, grid, equiv, parasitics, corners, power, bench 16/16, macros, exceptions, clocks, constrained, sdc, coverage, 24 gate-level runs, mutants); failed: rtl, structure, crossings, drc, lvs, slack, electrical; open: size, routing, ir. Structure and crossings then got their entries (55f797f, 63f21e7): `--only structure,crossings` passes structure and leaves one crossing miss, a scan chain ending on a synchronizer's first stage | `rx_buffer_route_12`, c6dedfd |
+| rx_buffer IR drop, static, SS | at most 0.5% per rail | 1.72% on VDD, 1.71% on VSS (10.8 mV at window macros 6 and 9) on a route with VDD and VSS among its shorts; estimate (abstract register files) | `rx_buffer_route_12`, c6dedfd |
+| rx_buffer power, SS | recorded | 285.2 mW with the workload's activity; estimate (the register files count only what their Liberty states) | `rx_buffer_route_12`, c6dedfd |
+| rx_buffer routed clock trees | skew and insertion recorded | link_clk skew 102.7 ps, mean insertion 378.9 ps (SS), 76.1 ps (FF), 8,010 registers; fabric_clk 232.6 ps, 325.6 ps (SS), 196.4 ps (FF), 2,774 registers; extracted parasitics | `rx_buffer_route_12`, f2e523a |
 | kamenz_rxp placed setup slack, SS (own paths) | no worse than -50 ps (link), -45 ps (fabric) | -0.1 ps (link), +767.4 ps (fabric) | `kamenz_rxp_place_5`, ba942bb |
 | Top global route | no overflow in the bands | 0 overflow | `kamenz_rxp_place_5`, ba942bb |
 | Top clock tree | skew and insertion recorded | 284.3 ps skew, mean insertion 1,042.8 ps, 6,923 hold buffers, -100.0 ps setup at one endpoint after the tree (engine views of `flit_engine_eco_1`, receive buffer estimated from its placed view) | `kamenz_rxp_route_4`, 35ebdd8 |
 | Top global route of the tree | no overflow, timing nearly met | 0 overflow; with the merge hold register, -233.3 ps setup (SS, link reset to link 3's outputs) and -64.0 ps hold (FF) before repair, the merge chain at -2.7 ps (it was -393.5 ps in `kamenz_rxp_route_5`); after repair on the router's parasitics -68.7 ps setup at engine 3's link_rst_n (8 endpoints, -159.1 ps TNS) and +8.0 ps hold, an estimate not routed again | `kamenz_rxp_route_7`, 6ebc567 |
 | Top global route of the tree, reset tree kept whole | no overflow, timing nearly met | 0 overflow; -105.4 ps setup (SS, merge chain to the hold register), -3,012.4 ps TNS, -58.9 ps hold (FF) before any repair after the route; the link reset reaches engine 3's pin at -13.3 ps (placement parasitics; partition views from their clock-tree databases, estimates) | `kamenz_rxp_route_8`, b571d97 |
-| Top detailed route | no violations | not routed: stopped after the first iteration with 18,936 violations (60 minutes on 8 threads, 24.2 GB) | `kamenz_rxp_route_6`, 2156721 |
+| Top global route with repair after it | no overflow, timing nearly met | 0 overflow; after the flow's repair on the router's parasitics +2.45 ps setup (SS), +7.51 ps hold (FF), 18 slew violations (engine views of `flit_engine_route_6`, receive buffer's clock-tree views, estimates) | `kamenz_rxp_route_9`, f2e523a |
+| Top detailed route | no violations | 21,075 router violations after one iteration (bounded; 19.5 minutes, 24.9 GB) | `kamenz_rxp_route_9`, f2e523a |
+| Top routed timing, flow's extraction | 0 violations | -893.2 ps setup (the configuration bound from the receive buffer's cfg_width[0] across the strip to engine 3's merge slice), 2,209 setup and 896 hold violations (worst hold -22.3 ps), 57 slew violations, with the receive buffer's routed views | `kamenz_rxp_route_9`, f2e523a |
+| Top routed clock tree | skew and insertion recorded | link_clk skew 377.9 ps, mean insertion 915.1 ps (SS), 201.6 ps (FF), over the top's own 7,623 registers | `kamenz_rxp_route_9`, f2e523a |
+| Top scan flush, routed netlists | every chain shifts | 92 chains, 53,353 scan flops pass | `kamenz_rxp_route_9`, f2e523a |
+| Top sign-off | SIGNOFF PASS | not finished: sign-off's own process was stopped by the kernel for memory twice (46.8 and 47.2 GB) after 26 checks. Of those, 14 passed (size, placement, design, grid, parasitics, corners, equiv, rtl, bench 16/16, power, coverage, constrained, sdc, 24 gate-level runs); failed: structure and crossings (configuration gaps, now listed; `--only structure,crossings` passes both), electrical, slack, macros (the receive buffer's LEF), clocks, IR drop (24.0% on VDD); open: exceptions (tool row). LVS, DRC, routing and mutants were started one by one with `--only` (LVS alone was stopped by the kernel the same way at 46.6 GB, the tool row `kamenz_rxp:lvs`; DRC, routing and mutants had not ended when this was written) | `kamenz_rxp_route_9`, f2e523a |
 | Partition pins at the top | within the partition budgets | every engine output met (engine 3 +162.2 ps, was -238.3 ps), receive buffer -88.6 ps (inputs) and -45.4 ps (outputs), engine 3 link_rst_n -65.2 ps (estimates, receive buffer view without a clock tree) | `kamenz_rxp_route_7`, 6ebc567 |
-| Flat timing across the levels | 0 at sign-off | -2,402.0 ps setup (func, SS), +1.6 ps hold (FF), on placed levels with placement-estimate parasitics | `flat_timing_place_1`, 2f7841c |
+| Flat timing across the levels | 0 at sign-off | -536.8 ps setup (func and shift, SS; the configuration bound from the receive buffer to engine 3's merge slice), -104.0 ps hold (FF; the receive buffer's queue pointers), every level routed with its own extraction (the receive buffer's and the top's routes unconverged first passes) | `flat_timing_route_1`, 8bf7745 |
 | Outline | 5:1 strip | 999.0 x 199.8 um | `kamenz_rxp_place_5`, ba942bb |
 
 ## Status
@@ -64,15 +75,15 @@ Closed:
 - Constraints for both modes at every level. The func mode cuts setup at the top's scan ports, which carry data only in the shift mode; the floorplan check holds each scan_in port to its chain's first scan input and every scan enable to scan_en, and fails on the committed case `scan_port_reach`.
 - Scan chains of every level are stitched again by clock leaf once the tree is built (specification section 14.7); the engine needed 36 hold cells after its tree. The global-route hooks of the receive buffer and the top rename nets that the restitch leaves with a moved scan_out port's name and buffer scan ports without a buffer, as the engine's ECO does. The engine's routed netlist passes the scan flush (16 chains of 546 flops, `flit_engine_eco_3` and `flit_engine_route_6`).
 - Own checks of the targets that `signoff` does not measure (`make targets`, `make reset-x`, `make scan-shift-LEVEL`), each seen to fail on a committed bad input; the scan flush passes through all 92 chains of `kamenz_rxp_place_5`. Flat timing (`make flat-timing`, four sessions of mode and corner) and the IR-drop feed points of every level (`make power-sources`, from the top's bump sites) are written; flat timing fails on each of five committed bad inputs (`make flat-timing-test`).
-- CI on a clean checkout (`make ci`), 12 passed, 0 failed on clean clones of commits b35c2fc, 421bcf7, 9fd935d, 46263a6, 6385613, b571d97 and fe55c77, coverage among them.
+- CI on a clean checkout (`make ci`), 12 passed, 0 failed on clean clones of commits b35c2fc, 421bcf7, 9fd935d, 46263a6, 6385613, b571d97, fe55c77 and 8bf7745, coverage among them.
 
 Open (misses of the checks that CI runs, and the partition-pin budgets, stand in `signoff/pending` with their figures):
-- Milestone "first full pass" is not closed. Only the engine has a routed database, GDS and a full `signoff run`.
+- Milestone "first full pass" is not closed. Every level now has a routed database, GDS and a full `signoff run`, but the receive buffer's and the top's detailed routes were bounded (three and one iterations) and end with 73,415 and 21,075 router violations, and the top's full run did not finish: sign-off's own process was stopped by the kernel for memory twice (46.8 and 47.2 GB) after 26 of its checks had run.
 - `flit_engine`, rebuilt with its own power grid (`flit_engine_route_6`, M5 straps 0.216 um wide): the static IR drop now passes at 0.341% on VDD and 0.352% on VSS against the 0.5% share (it read 0.554% and 0.552% on the shared grid in `flit_engine_eco_3`, whose sign-off ended SIGNOFF OPEN on that miss alone). The rebuild routes with zero router violations (-18.7 ps setup before the ECO), but its ECO's detailed route stopped twice on DRT-1231 (a pin without access point), routed a third time after destroying the named nets' wires, and ended with 441 router violations, 195 of them against the supply nets; the kit's DRC deck and sign-off's routing check pass it. Its sign-off run with `--record` ends SIGNOFF OPEN with 22 checks passed; the open ones are the ECO's misses: setup -2.8 ps at 3 endpoints, 9 pins over the slew limit and 4 clock pins over the clock-slew limit at TT (`flit_engine:slack:setup/*`, `flit_engine:electrical:slew/*`, `flit_engine:clocks:slew/*`).
-- The receive buffer was rebuilt with its extra M6 strap pairs and its new feed points (`rx_buffer_route_11`, 168f677). Both global routes reach zero overflow, and the repair on the first route's parasitics leaves -49.7 ps at 53 endpoints, but on the second route's parasitics the level reads -246.7 ps setup, -178.4 ps hold and 1,144 slew violations, against -44.1 ps, -66.2 ps and 2 with placement parasitics on the same database: some routes are much longer than their estimate (a clock net of five loads runs through 222 guide boxes across 133 by 55 um, with 665.6 ps of slew). The cause was not found. The detailed route of that database went from 121,022 violations after its first iteration to 76,177 after its second and was stopped in its third, since it would not have ended within the session; the receive buffer has no routed database, views, GDS or sign-off run (`rx_buffer:routing`). Its IR drop is only estimated (2.92 and 2.89 mV at a window macro with the new grid, `partition_grid_1`, on the abstract macro model). The macros' clock arrivals spread from -40.0 to +97.2 ps around the registers' mean after the tree (`rx_buffer_route_6`).
-- The top was rebuilt from synthesis on the partitions' clock-tree views (`kamenz_rxp_route_8`, estimates). The placement hook of 99479b3 and the clock-tree hook of 4223d4b ran in the flow for the first time; two faults they met were mended: a scan hop that crossed the engine row had been given a crossing pair, which the restitch could not remove (68c612c), and with the synchronizer clocked earlier the hold repair put delay cells on the reset's shared trunk (-276.1 ps at link 3's outputs), so the reset's buffer tree is now kept whole through the repairs (b571d97). Its global route has zero overflow at -105.4 ps setup in the merge chain and -58.9 ps hold in link 0's gather stage, before any repair after the route; the link reset reaches engine 3's pin at -13.3 ps on placement parasitics. The top has no routed database, GDS or sign-off run, and waits for the partitions' routed views.
-- The top's partition pins on the placement of `kamenz_rxp_route_7` (estimates): the receive buffer's crossbar and AHB-Lite pins miss by 88.6 ps and 45.4 ps and engine 3's link reset by 65.2 ps; every engine output meets its budget.
-- Flat timing on routed levels, the top's scan flush on a routed netlist and IR drop at the receive buffer and the top are not run, since those levels are not routed.
+- The receive buffer (`rx_buffer_route_12`, f2e523a) was routed from the global route of `rx_buffer_route_11` with its detailed route bounded at three iterations (`flow/rx_buffer/detail_route.mk`): 121,022, 76,177 and 73,415 violations, 90% of them on M2 to M4 in the logic band between the macro rows, where the classifier, crossbar and credit write banks stand; the band's density is the cause found, and the level is 12% over its size bound. Its GDS and routed views were written (the views with a clock-only SDC of their own, c6dedfd), and its first full sign-off ends SIGNOFF FAIL with 16 checks passed; the misses (routing, DRC, LVS shorts, setup -385.4 ps, hold -104.0 ps, 2,072 slew pins, IR 1.72% on a route with VDD and VSS shorted, size) stand in `signoff/pending`. The configuration lacked crossing entries and the lists of constant and unread ports, which it now has (63f21e7, 55f797f); one scan chain still ends on a synchronizer's first stage, which the corrected restitch (63f21e7) removes when the level is built again from its tree. The rtl comparison reads 13 outputs and 2,495 registers different from the RTL while equiv and the 24 gate-level runs pass; not traced. The earlier question of the second global route's long wires (`rx_buffer_route_11`) is not settled.
+- The top (`kamenz_rxp_route_9`, f2e523a) was placed, clock-tree built and routed on the engine's routed views and the receive buffer's clock-tree views. With the flow's repair after the global route its global route meets setup (+2.45 ps) and hold (+7.51 ps); the detailed route was bounded at one iteration (21,075 violations in 19.5 minutes). With the receive buffer's routed views the final report reads -893.2 ps, in the configuration bound from the receive buffer's cfg_width pins across the strip, which the repairs never saw since they set the receive buffer's arcs aside. A delay buffer and its output net shared one name in the top's clock-tree hook, which made the routed netlist unreadable to sign-off; the hook now names the nets apart (158c8ee), and the 37 nets of this database were renamed the same way before sign-off. Its sign-off run did not finish (see the table above and `kamenz_rxp_route_9`), and its misses stand in `signoff/pending`.
+- The top's partition pins, by flat timing on the routed levels (`flat_timing_route_1`): the receive buffer's configuration outputs miss the 1,000 ps bound by up to 536.8 ps at engine 3's merge slice, and the engines' replay_threshold inputs from them by 104.4 ps (engine 2) and 232.3 ps (engine 3); the receive buffer's status-event inputs miss setup by 126.3 ps and its merge-beat inputs hold by 73.2 ps; engine 3's outputs miss by 8.2 ps. The configuration fields fan out from the east end to every engine within one bound, which the placement of their registers (specification section 11) has not yet met.
+- Flat timing ran on the routed levels for the first time (`flat_timing_route_1`): -536.8 ps setup and -104.0 ps hold in both modes (`flat_timing`). It accepts a tie cell's partially annotated net, since none is timed through it (8bf7745); its five bad-input cases, run again on the routed levels after that change, each fail as they must (`make flat-timing-test FLAT_STAGE=6_final`). The own target checks pass on the routed databases (utilization 50.57% and 51.25%, SLVT 0.00%, widest channel 5.40 um, outline 5.0000:1), and the reset simulation passes (RESET_X PASS over 413 link and 454 fabric cycles). The scan flush passes through all 92 chains of the top's routed netlist with the partitions' routed netlists (53,353 scan flops, SCAN_SHIFT PASS, `kamenz_rxp_route_9`).
 - The receive buffer is over the size check's 1.5 times its ceiling (60,734 cells without buffers against 54,000).
 - The top's early run counts none of the configuration bound's 2,117 endpoints as covered when the bound is written through the receive buffer's cfg pins; the same bound written from its clock pin is counted. This is listed as a tool fault (`kamenz_rxp:exceptions:paths`), tried again with signoff 1.6d, and the flow's timer, which applies the bound to the same 2,117 endpoints, stands in.
 - The locked goal `bench_x16_latency_cycles <= 20` is measured at the crossbar port, because a class-buffer write cannot be seen from the ports. That figure includes the clock crossing and the read side and is 28.89; the specified pin-to-class-buffer latency is 15 to 17 cycles by count of the RTL's stages. The merge hold register lies off the x16 path and left it unchanged.
@@ -81,7 +92,7 @@ Open (misses of the checks that CI runs, and the partition-pin budgets, stand in
 - The twelve testbench runs took 36.1 s in the clean-clone CI of b35c2fc and 40.5 s in the engine's sign-off run on a loaded machine, against the 40 s aim.
 - The shared scan restitch still leaves a moved scan_out port's name on the old net; each level's later hook renames it. A change to the shared script would restart the engine at its tree.
 - Every make target that runs after a stamp check redoes the route stage's final report once (about 8 minutes), because the check dates the results again but not the flow's logs.
-- The detailed routers need most of the machine's 47 GB: 24.2 GB for the top's first pass (`kamenz_rxp_route_5`), 32.8 GB for the engine's route and 22 GB for its ECO (`flit_engine_route_6`), and 30 GB for the receive buffer's first iterations (`rx_buffer_route_11`). No two of them run side by side, and a sign-off run beside the receive buffer's route was stopped once for memory.
+- The detailed routers need most of the machine's 47 GB: 24.9 GB for the top's first pass (`kamenz_rxp_route_9`), 32.8 GB for the engine's route and 22 GB for its ECO (`flit_engine_route_6`), and 30.7 GB for the receive buffer's (`rx_buffer_route_12`). No two of them run side by side. `signoff run` on the top needs more than the machine has (stopped by the kernel at 47.2 GB of its own), and flat timing was stopped twice for memory while it ran.
 
 Nothing is signed off: no level has a `signoff run` that ends in SIGNOFF PASS.
 
@@ -91,7 +102,7 @@ Nothing is signed off: no level has a `signoff run` that ends in SIGNOFF PASS.
 make ci
 ```
 
-`make ci` runs, on a clean checkout: `signoff run` on the top level for the lock, the design file, the twelve testbench runs and the mutants, and for line and branch coverage; the Verilator lint of the whole design; the lock and design checks of both partitions; the flow of `flit_engine` through placement with its constraint, macro and supply checks; `signoff run --early` on every level (the placed engine, the synthesized netlists of the others); and the floorplan and scan-target check. It ends with a line `N passed, N failed`, and took 16 minutes on a clean clone of commit b571d97 (12 passed, 0 failed) on a 15-core machine that was running other flows.
+`make ci` runs, on a clean checkout: `signoff run` on the top level for the lock, the design file, the twelve testbench runs and the mutants, and for line and branch coverage; the Verilator lint of the whole design; the lock and design checks of both partitions; the flow of `flit_engine` through placement with its constraint, macro and supply checks; `signoff run --early` on every level (the placed engine, the synthesized netlists of the others); and the floorplan and scan-target check. It ends with a line `N passed, N failed`, and took 17 minutes on a clean clone of commit 8bf7745 (12 passed, 0 failed) on a 15-core machine that was running other flows.
 
 Other entry points: `make model` (protocol model checks, outside CI), `make lint`, the flow stages `make synth-LEVEL`, `place-LEVEL`, `cts-LEVEL`, `grt-LEVEL`, `route-LEVEL`, `eco-flit_engine` (the ECO stage on the routed engine), `views-LEVEL` and `signoff-LEVEL` (with `SIGNOFF_ARGS=--record` to renew `runs/signoff.csv`), the own checks `make targets-test`, `reset-x-test` and `scan-shift-test`, and `make signoff`, which builds every level to GDS and runs `signoff` and the own checks (hours, outside CI; its flat-timing step fails until every level is routed).
 
