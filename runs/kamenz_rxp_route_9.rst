@@ -145,8 +145,11 @@ was stopped (lvs, drc, routing, mutants and the records) were started one
 by one with ``--only``. ``--only lvs`` ran 27 minutes, then sign-off's
 own process grew from 8 GB to 46.6 GB within half a minute and the kernel
 stopped it: the top's LVS trace needs more than this machine has (the
-tool row ``kamenz_rxp:lvs``). ``--only drc,mutants`` and ``--only
-routing`` had not ended when this record was written.
+tool row ``kamenz_rxp:lvs``). ``--only routing`` ended OPEN after 18
+minutes (3 of 42 items passed): 3,336 shorts, VDD among the shorted nets,
+none of 54,024 signal nets open, and the rule misses per layer (M2 shorts
+2,254, M3 1,825, M4 596). ``--only drc,mutants`` had not ended when this
+record was written.
 
 Own scripts on the routed levels (``build/flow/*/results/.../6_final``):
 
