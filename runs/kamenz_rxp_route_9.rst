@@ -148,8 +148,10 @@ stopped it: the top's LVS trace needs more than this machine has (the
 tool row ``kamenz_rxp:lvs``). ``--only routing`` ended OPEN after 18
 minutes (3 of 42 items passed): 3,336 shorts, VDD among the shorted nets,
 none of 54,024 signal nets open, and the rule misses per layer (M2 shorts
-2,254, M3 1,825, M4 596). ``--only drc,mutants`` had not ended when this
-record was written.
+2,254, M3 1,825, M4 596). ``--only drc,mutants`` passed mutants (2 of 2
+items, survivors 28, 95, 102 and 109 as before); its DRC deck cuts the
+top's GDS into 400 windows and had checked 54 of them 14 minutes in, when
+this record was written, so the top has no DRC result.
 
 Own scripts on the routed levels (``build/flow/*/results/.../6_final``):
 

@@ -56,7 +56,7 @@ The table compares the specification's targets with the latest measured figures.
 | Top routed timing, flow's extraction | 0 violations | -893.2 ps setup (the configuration bound from the receive buffer's cfg_width[0] across the strip to engine 3's merge slice), 2,209 setup and 896 hold violations (worst hold -22.3 ps), 57 slew violations, with the receive buffer's routed views | `kamenz_rxp_route_9`, f2e523a |
 | Top routed clock tree | skew and insertion recorded | link_clk skew 377.9 ps, mean insertion 915.1 ps (SS), 201.6 ps (FF), over the top's own 7,623 registers | `kamenz_rxp_route_9`, f2e523a |
 | Top scan flush, routed netlists | every chain shifts | 92 chains, 53,353 scan flops pass | `kamenz_rxp_route_9`, f2e523a |
-| Top sign-off | SIGNOFF PASS | not finished: sign-off's own process was stopped by the kernel for memory twice (46.8 and 47.2 GB) after 26 checks. Of those, 14 passed (size, placement, design, grid, parasitics, corners, equiv, rtl, bench 16/16, power, coverage, constrained, sdc, 24 gate-level runs); failed: structure and crossings (configuration gaps, now listed; `--only structure,crossings` passes both), electrical, slack, macros (the receive buffer's LEF), clocks, IR drop (24.0% on VDD); open: exceptions (tool row). LVS, DRC, routing and mutants were started one by one with `--only` (LVS alone was stopped by the kernel the same way at 46.6 GB, the tool row `kamenz_rxp:lvs`; `--only routing`: 3,336 shorts, no open net of 54,024; DRC and mutants had not ended when this was written) | `kamenz_rxp_route_9`, f2e523a |
+| Top sign-off | SIGNOFF PASS | not finished: sign-off's own process was stopped by the kernel for memory twice (46.8 and 47.2 GB) after 26 checks. Of those, 14 passed (size, placement, design, grid, parasitics, corners, equiv, rtl, bench 16/16, power, coverage, constrained, sdc, 24 gate-level runs); failed: structure and crossings (configuration gaps, now listed; `--only structure,crossings` passes both), electrical, slack, macros (the receive buffer's LEF), clocks, IR drop (24.0% on VDD); open: exceptions (tool row). LVS, DRC, routing and mutants were started one by one with `--only` (LVS alone was stopped by the kernel the same way at 46.6 GB, the tool row `kamenz_rxp:lvs`; `--only routing`: 3,336 shorts, no open net of 54,024; `--only drc,mutants`: mutants pass (the same four survivors), and the DRC deck had checked 54 of its 400 windows of the top's GDS after 14 minutes, with no result when this was written) | `kamenz_rxp_route_9`, f2e523a |
 | Partition pins at the top | within the partition budgets | every engine output met (engine 3 +162.2 ps, was -238.3 ps), receive buffer -88.6 ps (inputs) and -45.4 ps (outputs), engine 3 link_rst_n -65.2 ps (estimates, receive buffer view without a clock tree) | `kamenz_rxp_route_7`, 6ebc567 |
 | Flat timing across the levels | 0 at sign-off | -536.8 ps setup (func and shift, SS; the configuration bound from the receive buffer to engine 3's merge slice), -104.0 ps hold (FF; the receive buffer's queue pointers), every level routed with its own extraction (the receive buffer's and the top's routes unconverged first passes) | `flat_timing_route_1`, 8bf7745 |
 | Outline | 5:1 strip | 999.0 x 199.8 um | `kamenz_rxp_place_5`, ba942bb |
