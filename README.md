@@ -90,7 +90,7 @@ Open (misses of the checks that CI runs, and the partition-pin budgets, stand in
 - The x4 rate prints 8.05 against 8, within the run's tolerance on every link.
 - Mutant survivors and the reasoning for each are listed in specification section 19.2; one branch of `status_counters.sv` cannot be reached from any input (its flag is cleared only by the reset that also clears the request).
 - The twelve testbench runs took 36.1 s in the clean-clone CI of b35c2fc and 40.5 s in the engine's sign-off run on a loaded machine, against the 40 s aim.
-- The shared scan restitch still leaves a moved scan_out port's name on the old net; each level's later hook renames it. A change to the shared script would restart the engine at its tree.
+- The shared scan restitch still leaves a moved scan_out port's name on the old net; each level's later hook renames it. The shared restitch changed in 63f21e7 (chain ends off synchronizer first stages), so the next build of every level, the engine too, starts again at its tree.
 - Every make target that runs after a stamp check redoes the route stage's final report once (about 8 minutes), because the check dates the results again but not the flow's logs.
 - The detailed routers need most of the machine's 47 GB: 24.9 GB for the top's first pass (`kamenz_rxp_route_9`), 32.8 GB for the engine's route and 22 GB for its ECO (`flit_engine_route_6`), and 30.7 GB for the receive buffer's (`rx_buffer_route_12`). No two of them run side by side. `signoff run` on the top needs more than the machine has (stopped by the kernel at 47.2 GB of its own), and flat timing was stopped twice for memory while it ran.
 
