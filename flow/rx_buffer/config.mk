@@ -48,8 +48,18 @@ export ADDER_MAP_FILE          =
 # Floorplan
 # ----------------------------------------------------------------------------
 
-export DIE_AREA            = 0 0 192.24 152.55
-export CORE_AREA           = 1.08 1.08 191.16 151.47
+# The outline was 192.24 um wide through run rx_buffer_route_12. Its
+# detailed route did not converge: 73,415 violations after three
+# iterations, 90% of them on M2 to M4 in the band between the macro rows,
+# where the cells stood at 53 to 95% of the row area in 20 um squares after
+# the tree and the repairs (66% over the level). The engine, at 55%, routes
+# clean. The width grows by 56.16 um (130 x 0.432 um, so that the top keeps
+# its engines' and the receive buffer's pins on its tracks), which adds
+# about 5,800 um2 of rows to the band and the credit row's east strip and
+# brings the level to about 55%. The top's die is unchanged: its east margin
+# gives the width up (92.66 to 36.50 um).
+export DIE_AREA            = 0 0 248.4 152.55
+export CORE_AREA           = 1.08 1.08 247.32 151.47
 export FOOTPRINT_TCL       = flow/rx_buffer/pins.tcl
 export POST_FLOORPLAN_TCL  = flow/scripts/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = flow/rx_buffer/macros.tcl
