@@ -858,16 +858,16 @@ u_engine3 to      flit_engine  west to east, above the south band       171.72 x
 u_engine0                                                               each
 North band        kamenz_rxp   north edge, west end to the receive      713.88 x 68.85
                                buffer
-u_rx_buffer       rx_buffer    east end, above the south band           192.24 x 152.55
-Top strip         kamenz_rxp   above the receive buffer                 192.24 x 9.45
-East margin       kamenz_rxp   east edge, above the south band          92.66 x 162.0
+u_rx_buffer       rx_buffer    east end, above the south band           248.4 x 152.55
+Top strip         kamenz_rxp   above the receive buffer                 248.4 x 9.45
+East margin       kamenz_rxp   east edge, above the south band          36.50 x 162.0
 Die               kamenz_rxp                                            999.0 x 199.8
 ================  ===========  =======================================  ==================
 
 From south to north the die holds the south band, an engine and the north
 band, 37.8 + 93.15 + 68.85 = 199.8 um, and the 5:1 ratio sets its width to
 999.0 um. From west to east it holds a 5.616 um margin, the four engines with
-a 5.4 um channel after each, the receive buffer and a 92.66 um east margin.
+a 5.4 um channel after each, the receive buffer and a 36.50 um east margin.
 The engines stand at multiples of 0.432 um, so that their M3 and M5 pins fall
 on the top's tracks and their edges on the site grid. The width beyond the
 partitions goes to the east margin, not between the lanes and engine 0, so
@@ -900,8 +900,9 @@ takes two tracks of each. A strap pair crosses the bands every 11.85 um, so
 an east-west wire passes the stacks of every strap column, and a band offers
 only the tracks that are free at a column. With a stack on every rail, a
 column kept 14.0 M4 and 7.1 M6 tracks per um of band height. Each rail now
-keeps one stack in three along its length (section 14.6), and a column keeps
-18.5 and 12.8. The global router derates every layer by 25%. The tracks per
+kept one stack in three along its length through run kamenz_rxp_route_9,
+and a column then kept 18.5 and 12.8; it now keeps one in two (section
+14.6), which leaves about 17.4 and 11.4 by interpolation (not counted). The global router derates every layer by 25%. The tracks per
 um of band height are given below, counted at one strap column of the placed
 databases of runs kamenz_rxp_place_2 and kamenz_rxp_place_3.
 
@@ -1020,8 +1021,15 @@ are placed beside the sequence tracker (section 17).
 14.5 Receive buffer
 -------------------
 
-The receive buffer is 192.24 x 152.55 um, with a core of 190.08 x 150.39 um
-(28,586 um2). The 16 window macros (8.36 x 28.0 um each) stand in one row along
+The receive buffer is 248.4 x 152.55 um, with a core of 246.24 x 150.39 um
+(37,032 um2). It was 192.24 um wide (core 190.08 um, 28,586 um2) through
+run rx_buffer_route_12, whose detailed route did not converge: 73,415
+violations after three iterations, 90% of them on M2 to M4 in the band,
+where the cells took 53 to 95% of the rows in 20 um squares after the tree
+and the global route's repairs (66% of the level's free core). The engine,
+at 55%, routes clean. The width grew by 130 x 0.432 = 56.16 um, so that the
+receive buffer's pins stay on the top's tracks, and the top's east margin
+gave it up (commit fddf685). The 16 window macros (8.36 x 28.0 um each) stand in one row along
 its north edge and the 16 credit macros (8.36 x 33.6 um each) in one row along
 its south edge. Rows stop 2.5 um beside a macro and 1 um above and below
 it. Within a pair the pins of both macros face a shared pin channel, 4.0 um
@@ -1054,25 +1062,30 @@ the macros (run rx_buffer_route_5).
 
 The window row stands 1 um from the east end of the core and the credit row
 1 um from the west end. The window row therefore leaves a strip of
-190.08 - 169.26 - 1.0 - 0.05 = 19.77 um at the west end (one site of margin
+246.24 - 169.26 - 1.0 - 0.05 = 75.93 um at the west end (one site of margin
 is kept for snapping), and the credit row one of
-190.08 - 177.26 - 1.0 = 11.82 um at the east end. The west strip carries the
+246.24 - 177.26 - 1.0 = 67.98 um at the east end. The west strip carries the
 link-side pins that lie beside the window row south into the band, and the
 east strip does the same for the crossbar pins beside the credit row. The
-west strip offers 19.77 x (27.8 + 20.8) = 961 vertical tracks on M3 and M5,
-and the east strip 11.82 x 48.6 = 574. Beside the window row the west strip is a
+west strip offers 75.93 x (27.8 + 20.8) = 3,690 vertical tracks on M3 and M5,
+and the east strip 67.98 x 48.6 = 3,304 (961 and 574 at the width of
+192.24 um). Beside the window row the west strip is a
 placement blockage, except for a 3.24 um column along the west edge for the
 port buffers and a 1.0 um column for the rows' endcaps. Without it, the
 merged beat's input register stands there beside its pins, and its 1,024
 outputs run east over the window row, where only M5 and M6 are free. The east
-strip holds standard cells in rows 9.3 um long, which the crossbar output
-lanes described below nearly fill.
+strip holds standard cells in rows about 65 um long; at the width of
+192.24 um they were 9.3 um long, and the crossbar output lanes described
+below nearly filled them.
 
 The rows leave a band of about 84.5 um between their keep-outs for the
 classifier, repack crossbar, bank write logic, read side and register block,
 so no net crosses a macro. With their keep-outs the rows take
 (169.26 + 2 x 2.5) x 30.0 + (177.26 + 2 x 2.5) x 35.6 = 11,716 um2, and the
-remaining 16,870 um2 of core hold about 8,772 um2 of cells at 52%. The
+remaining 25,316 um2 of core (16,870 um2 at the width of 192.24 um), less
+the west strip's blockage, hold the cells. The figures below up to run
+rx_buffer_route_12 are those of the width of 192.24 um, where the remaining
+16,870 um2 held about 8,772 um2 of cells at 52%. The
 synthesis of section 14.8 with its flops swapped to scan flops gives
 8,703 + 10,878 x 0.073 = 9,497 um2, or 56.3%, so the receive buffer starts
 above the specification's 52%. Runs
@@ -1209,11 +1222,19 @@ partitions' M6 supply pins. The M7 pitch puts the first pair into the west
 margin and the last into the east margin. A rail is tied to the straps of
 its net by via stacks from M2 to M7, and every stack blocks two M4 and two
 M6 tracks at its rail's height (section 14.2). Each rail keeps one stack in
-three along its length, and the columns kept are offset from rail to rail,
-so that a rail is fed every 35.6 um and a strap column blocks a third of the
-tracks that a stack on every rail would. Rails with three
-stacks or fewer keep them all. The rails' IR drop with this feed has not
-been analysed.
+two along its length and its first and last stack, and the columns kept are
+offset from rail to rail, so that a rail is fed every 23.7 um, its ends lie
+within 11.85 um of a stack, and a strap column blocks about half the tracks
+that a stack on every rail would. Rails with two stacks or fewer keep them
+all. Through run kamenz_rxp_route_9 each rail kept one stack in three
+(35.6 um) and no rule held its ends: sign-off's static drop on that route
+reached 150.9 mV (24.0%) at the east end of the rail at y = 190.35 um,
+whose last stack stood 34 um before the rail's end beside the receive
+buffer, and 20,552 cell pins on VDD stood over 2.5%, most of them in the
+middle of a span in the south band between x = 400 and 700 um. The drop in
+the middle of a span grows with the square of its length, so one stack in
+two is expected to bring the worst span from about 45 mV to about 20 mV (an
+estimate from that run's figures, not yet analysed).
 
 Above M7 the top has M8 strap pairs (1.6 um straps, 0.8 um apart) every
 25 um and M9 strap pairs of the same size every 50 um, the bump pitch. The

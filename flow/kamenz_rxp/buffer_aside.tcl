@@ -4,16 +4,24 @@
 
 # The receive buffer's placed view has no clock tree, so paths through its
 # pins are nanoseconds off in a way that no top cell can mend, and hold
-# repair would pad them with thousands of delay cells. Its arcs and checks
-# are set aside for the repairs, and buffer_restore.tcl restores them
-# before the constraints are written.
+# repair would pad them with thousands of delay cells. While the top reads
+# that view (BUFFER_ASIDE = 1, route.mk), its arcs and checks are set aside
+# for the repairs, and buffer_restore.tcl restores them before the
+# constraints are written. With views written after the receive buffer's
+# tree they are repaired like the engines' pins: set aside, the
+# configuration bound from the receive buffer to engine 3's merge slice was
+# never repaired and read -893.2 ps in run kamenz_rxp_route_9.
 set ::receive_buffer [get_cells -filter "ref_name == rx_buffer" *]
 if {![llength $::receive_buffer]} {
   utl::error FLW 805 "repairs: no receive buffer instance"
 }
-set_disable_timing $::receive_buffer
-set_false_path -to $::receive_buffer
-utl::info FLW 806 "repairs: [get_full_name $::receive_buffer] set aside"
+if {$::env(BUFFER_ASIDE)} {
+  set_disable_timing $::receive_buffer
+  set_false_path -to $::receive_buffer
+  utl::info FLW 806 "repairs: [get_full_name $::receive_buffer] set aside"
+} else {
+  utl::info FLW 806 "repairs: [get_full_name $::receive_buffer] timed, from views written after its tree"
+}
 
 # The same port-net steps as the receive buffer's global-route hook: the
 # restitch at the tree leaves a moved scan_out port's name on the old

@@ -5,12 +5,20 @@
 # Every stack from an M2 rail to an M7 strap puts pads on the M4 and M6
 # tracks at the rail's height, about two tracks of each per rail. With a
 # stack on every rail at every strap, the bands kept about half their M6
-# and two thirds of their M4 tracks through each strap column. Each rail now
-# keeps one stack in three along its length, taken in turn from rail to
-# rail, so that a column blocks a third of the tracks it did and a rail is
-# still fed every 32.4 um. Rails with fewer stacks than that keep them all.
-
-set stack_step 3
+# and two thirds of their M4 tracks through each strap column. Each rail
+# keeps one stack in two along its length, taken in turn from rail to rail,
+# and always its first and last stack, so that a rail is fed every 23.7 um
+# and its ends lie within one strap pitch (11.85 um) of a stack. Rails with
+# fewer stacks than that keep them all.
+#
+# With one stack in three and no rule for the ends (run kamenz_rxp_route_9),
+# sign-off's static drop reached 150.9 mV (24.0%) at the free east end of
+# the rail at y 190.35 um, whose last stack stood 34 um before the rail's
+# end beside the receive buffer, under the merge clock's leaf buffers, and
+# 20,552 cell pins on VDD stood over 15.75 mV (2.5%), most at the middle
+# of a 35.5 um span in the south band between x 400 and 700 um. The drop
+# at the middle of a span grows with the square of its length.
+set stack_step 2
 
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -71,8 +79,9 @@ foreach net_name {VDD VSS} {
     }
     set phase [expr {($y / $rail_pitch) % $stack_step}]
     set index 0
+    set last [expr {[llength $columns] - 1}]
     foreach x $columns {
-      if {($index + $phase) % $stack_step == 0} {
+      if {($index + $phase) % $stack_step == 0 || $index == 0 || $index == $last} {
         incr kept
       } else {
         foreach box [dict get $stacks $x] {

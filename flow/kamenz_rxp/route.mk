@@ -12,6 +12,13 @@
 # folder that holds the same files.
 ENGINE_VIEWS ?= $(engine_results)
 
+# The receive buffer's arcs are set aside for the repairs while its views
+# are the placed abstract, which has no clock tree (buffer_aside.tcl). Its
+# views stage, once stamped, writes them from the routed database; views
+# that a run takes from its clock-tree database are named by
+# BUFFER_ASIDE=0 on the command line.
+export BUFFER_ASIDE ?= $(if $(wildcard build/flow/rx_buffer/stamps/views),0,1)
+
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(macro_timing) \
                         $(wildcard $(ENGINE_VIEWS)/flit_engine_slow.lib $(buffer_results)/rx_buffer_slow.lib)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(macro_timing) \
