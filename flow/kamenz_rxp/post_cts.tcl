@@ -4,15 +4,20 @@
 
 set block [ord::get_db_block]
 
-# Until the receive buffer has routed views, its insertion delay is that
-# of its own tree in run rx_buffer_route_4 at SS (placement parasitics).
-# Each of its clock pins is driven from the clock port by a chain of
-# buffers. The pins lie 95 um (fabric) and 490 um (link) from the ports,
+# The receive buffer's insertion delay is the mean clock arrival at its
+# registers at SS that flow/scripts/clock_skew.tcl reads from its views'
+# database. Each of its clock pins is driven from the clock port by a chain
+# of buffers. The pins lie 95 um (fabric) and 490 um (link) from the ports,
 # and with that delay the receive buffer's registers came 159 ps (link)
 # and 406 ps (fabric) after the top's mean even from the earliest taps.
 # The rest of each tree is therefore moved later by buffers at its root
 # until the two meet.
-set buffer_insertion {link_clk 387.0 fabric_clk 395.0}
+#
+# Values: 479.2 ps (link) and 436.7 ps (fabric) from the clock-tree
+# database of rx_buffer_route_13 (placement parasitics, width 248.4 um).
+# Through kamenz_rxp_route_9 they were 387.0 and 395.0 ps, from
+# rx_buffer_route_4; the routed rx_buffer_route_12 read 378.9 and 325.6 ps.
+set buffer_insertion {link_clk 479.2 fabric_clk 436.7}
 # Chain stage length and its delay at SS, BUFx12 on M5
 set stage_length [ord::microns_to_dbu 80]
 set stage_delay 43.0
