@@ -292,7 +292,37 @@ sources.VDD = [
   ["M6", 188.464, 109.977], ["M6", 188.464, 115.377], ["M6", 188.464, 120.777], ["M6", 188.464, 123.477],
   ["M6", 188.464, 126.177], ["M6", 188.464, 128.877], ["M6", 188.464, 131.577], ["M6", 188.464, 134.277],
   ["M6", 188.464, 136.977], ["M6", 188.464, 139.677], ["M6", 188.464, 142.377], ["M6", 188.464, 145.077],
-  ["M6", 188.464, 147.777], ["M6", 188.464, 150.477],
+  ["M6", 188.464, 147.777], ["M6", 188.464, 150.477], ["M6", 200.316, 1.977], ["M6", 200.316, 7.377], ["M6", 200.316, 12.777],
+  ["M6", 200.316, 18.177], ["M6", 200.316, 23.577], ["M6", 200.316, 28.977], ["M6", 200.316, 34.377], ["M6", 200.316, 39.777],
+  ["M6", 200.316, 45.177], ["M6", 200.316, 50.577], ["M6", 200.316, 55.977], ["M6", 200.316, 61.377], ["M6", 200.316, 66.777],
+  ["M6", 200.316, 72.177], ["M6", 200.316, 77.577], ["M6", 200.316, 82.977], ["M6", 200.316, 88.377], ["M6", 200.316, 93.777],
+  ["M6", 200.316, 99.177], ["M6", 200.316, 104.577], ["M6", 200.316, 109.977], ["M6", 200.316, 115.377],
+  ["M6", 200.316, 120.777], ["M6", 200.316, 123.477], ["M6", 200.316, 126.177], ["M6", 200.316, 128.877],
+  ["M6", 200.316, 131.577], ["M6", 200.316, 134.277], ["M6", 200.316, 136.977], ["M6", 200.316, 139.677],
+  ["M6", 200.316, 142.377], ["M6", 200.316, 145.077], ["M6", 200.316, 147.777], ["M6", 200.316, 150.477],
+  ["M6", 212.168, 1.977], ["M6", 212.168, 7.377], ["M6", 212.168, 12.777], ["M6", 212.168, 18.177], ["M6", 212.168, 23.577],
+  ["M6", 212.168, 28.977], ["M6", 212.168, 34.377], ["M6", 212.168, 39.777], ["M6", 212.168, 45.177], ["M6", 212.168, 50.577],
+  ["M6", 212.168, 55.977], ["M6", 212.168, 61.377], ["M6", 212.168, 66.777], ["M6", 212.168, 72.177], ["M6", 212.168, 77.577],
+  ["M6", 212.168, 82.977], ["M6", 212.168, 88.377], ["M6", 212.168, 93.777], ["M6", 212.168, 99.177], ["M6", 212.168, 104.577],
+  ["M6", 212.168, 109.977], ["M6", 212.168, 115.377], ["M6", 212.168, 120.777], ["M6", 212.168, 123.477],
+  ["M6", 212.168, 126.177], ["M6", 212.168, 128.877], ["M6", 212.168, 131.577], ["M6", 212.168, 134.277],
+  ["M6", 212.168, 136.977], ["M6", 212.168, 139.677], ["M6", 212.168, 142.377], ["M6", 212.168, 145.077],
+  ["M6", 212.168, 147.777], ["M6", 212.168, 150.477], ["M6", 224.020, 1.977], ["M6", 224.020, 7.377], ["M6", 224.020, 12.777],
+  ["M6", 224.020, 18.177], ["M6", 224.020, 23.577], ["M6", 224.020, 28.977], ["M6", 224.020, 34.377], ["M6", 224.020, 39.777],
+  ["M6", 224.020, 45.177], ["M6", 224.020, 50.577], ["M6", 224.020, 55.977], ["M6", 224.020, 61.377], ["M6", 224.020, 66.777],
+  ["M6", 224.020, 72.177], ["M6", 224.020, 77.577], ["M6", 224.020, 82.977], ["M6", 224.020, 88.377], ["M6", 224.020, 93.777],
+  ["M6", 224.020, 99.177], ["M6", 224.020, 104.577], ["M6", 224.020, 109.977], ["M6", 224.020, 115.377],
+  ["M6", 224.020, 120.777], ["M6", 224.020, 123.477], ["M6", 224.020, 126.177], ["M6", 224.020, 128.877],
+  ["M6", 224.020, 131.577], ["M6", 224.020, 134.277], ["M6", 224.020, 136.977], ["M6", 224.020, 139.677],
+  ["M6", 224.020, 142.377], ["M6", 224.020, 145.077], ["M6", 224.020, 147.777], ["M6", 224.020, 150.477],
+  ["M6", 235.872, 1.977], ["M6", 235.872, 7.377], ["M6", 235.872, 12.777], ["M6", 235.872, 18.177], ["M6", 235.872, 23.577],
+  ["M6", 235.872, 28.977], ["M6", 235.872, 34.377], ["M6", 235.872, 39.777], ["M6", 235.872, 45.177], ["M6", 235.872, 50.577],
+  ["M6", 235.872, 55.977], ["M6", 235.872, 61.377], ["M6", 235.872, 66.777], ["M6", 235.872, 72.177], ["M6", 235.872, 77.577],
+  ["M6", 235.872, 82.977], ["M6", 235.872, 88.377], ["M6", 235.872, 93.777], ["M6", 235.872, 99.177], ["M6", 235.872, 104.577],
+  ["M6", 235.872, 109.977], ["M6", 235.872, 115.377], ["M6", 235.872, 120.777], ["M6", 235.872, 123.477],
+  ["M6", 235.872, 126.177], ["M6", 235.872, 128.877], ["M6", 235.872, 131.577], ["M6", 235.872, 134.277],
+  ["M6", 235.872, 136.977], ["M6", 235.872, 139.677], ["M6", 235.872, 142.377], ["M6", 235.872, 145.077],
+  ["M6", 235.872, 147.777], ["M6", 235.872, 150.477],
 ]
 sources.VSS = [
   ["M6", 9.916, 1.593], ["M6", 9.916, 6.993], ["M6", 9.916, 12.393], ["M6", 9.916, 17.793], ["M6", 9.916, 23.193],
@@ -409,5 +439,42 @@ sources.VSS = [
   ["M6", 187.696, 109.593], ["M6", 187.696, 114.993], ["M6", 187.696, 120.393], ["M6", 187.696, 123.093],
   ["M6", 187.696, 125.793], ["M6", 187.696, 128.493], ["M6", 187.696, 131.193], ["M6", 187.696, 133.893],
   ["M6", 187.696, 136.593], ["M6", 187.696, 139.293], ["M6", 187.696, 141.993], ["M6", 187.696, 144.693],
-  ["M6", 187.696, 147.393], ["M6", 187.696, 150.093],
+  ["M6", 187.696, 147.393], ["M6", 187.696, 150.093], ["M6", 199.548, 1.593], ["M6", 199.548, 6.993], ["M6", 199.548, 12.393],
+  ["M6", 199.548, 17.793], ["M6", 199.548, 23.193], ["M6", 199.548, 28.593], ["M6", 199.548, 33.993], ["M6", 199.548, 39.393],
+  ["M6", 199.548, 44.793], ["M6", 199.548, 50.193], ["M6", 199.548, 55.593], ["M6", 199.548, 60.993], ["M6", 199.548, 66.393],
+  ["M6", 199.548, 71.793], ["M6", 199.548, 77.193], ["M6", 199.548, 82.593], ["M6", 199.548, 87.993], ["M6", 199.548, 93.393],
+  ["M6", 199.548, 98.793], ["M6", 199.548, 104.193], ["M6", 199.548, 109.593], ["M6", 199.548, 114.993],
+  ["M6", 199.548, 120.393], ["M6", 199.548, 123.093], ["M6", 199.548, 125.793], ["M6", 199.548, 128.493],
+  ["M6", 199.548, 131.193], ["M6", 199.548, 133.893], ["M6", 199.548, 136.593], ["M6", 199.548, 139.293],
+  ["M6", 199.548, 141.993], ["M6", 199.548, 144.693], ["M6", 199.548, 147.393], ["M6", 199.548, 150.093],
+  ["M6", 211.400, 1.593], ["M6", 211.400, 6.993], ["M6", 211.400, 12.393], ["M6", 211.400, 17.793], ["M6", 211.400, 23.193],
+  ["M6", 211.400, 28.593], ["M6", 211.400, 33.993], ["M6", 211.400, 39.393], ["M6", 211.400, 44.793], ["M6", 211.400, 50.193],
+  ["M6", 211.400, 55.593], ["M6", 211.400, 60.993], ["M6", 211.400, 66.393], ["M6", 211.400, 71.793], ["M6", 211.400, 77.193],
+  ["M6", 211.400, 82.593], ["M6", 211.400, 87.993], ["M6", 211.400, 93.393], ["M6", 211.400, 98.793], ["M6", 211.400, 104.193],
+  ["M6", 211.400, 109.593], ["M6", 211.400, 114.993], ["M6", 211.400, 120.393], ["M6", 211.400, 123.093],
+  ["M6", 211.400, 125.793], ["M6", 211.400, 128.493], ["M6", 211.400, 131.193], ["M6", 211.400, 133.893],
+  ["M6", 211.400, 136.593], ["M6", 211.400, 139.293], ["M6", 211.400, 141.993], ["M6", 211.400, 144.693],
+  ["M6", 211.400, 147.393], ["M6", 211.400, 150.093], ["M6", 223.252, 1.593], ["M6", 223.252, 6.993], ["M6", 223.252, 12.393],
+  ["M6", 223.252, 17.793], ["M6", 223.252, 23.193], ["M6", 223.252, 28.593], ["M6", 223.252, 33.993], ["M6", 223.252, 39.393],
+  ["M6", 223.252, 44.793], ["M6", 223.252, 50.193], ["M6", 223.252, 55.593], ["M6", 223.252, 60.993], ["M6", 223.252, 66.393],
+  ["M6", 223.252, 71.793], ["M6", 223.252, 77.193], ["M6", 223.252, 82.593], ["M6", 223.252, 87.993], ["M6", 223.252, 93.393],
+  ["M6", 223.252, 98.793], ["M6", 223.252, 104.193], ["M6", 223.252, 109.593], ["M6", 223.252, 114.993],
+  ["M6", 223.252, 120.393], ["M6", 223.252, 123.093], ["M6", 223.252, 125.793], ["M6", 223.252, 128.493],
+  ["M6", 223.252, 131.193], ["M6", 223.252, 133.893], ["M6", 223.252, 136.593], ["M6", 223.252, 139.293],
+  ["M6", 223.252, 141.993], ["M6", 223.252, 144.693], ["M6", 223.252, 147.393], ["M6", 223.252, 150.093],
+  ["M6", 235.104, 1.593], ["M6", 235.104, 6.993], ["M6", 235.104, 12.393], ["M6", 235.104, 17.793], ["M6", 235.104, 23.193],
+  ["M6", 235.104, 28.593], ["M6", 235.104, 33.993], ["M6", 235.104, 39.393], ["M6", 235.104, 44.793], ["M6", 235.104, 50.193],
+  ["M6", 235.104, 55.593], ["M6", 235.104, 60.993], ["M6", 235.104, 66.393], ["M6", 235.104, 71.793], ["M6", 235.104, 77.193],
+  ["M6", 235.104, 82.593], ["M6", 235.104, 87.993], ["M6", 235.104, 93.393], ["M6", 235.104, 98.793], ["M6", 235.104, 104.193],
+  ["M6", 235.104, 109.593], ["M6", 235.104, 114.993], ["M6", 235.104, 120.393], ["M6", 235.104, 123.093],
+  ["M6", 235.104, 125.793], ["M6", 235.104, 128.493], ["M6", 235.104, 131.193], ["M6", 235.104, 133.893],
+  ["M6", 235.104, 136.593], ["M6", 235.104, 139.293], ["M6", 235.104, 141.993], ["M6", 235.104, 144.693],
+  ["M6", 235.104, 147.393], ["M6", 235.104, 150.093], ["M6", 246.956, 1.593], ["M6", 246.956, 6.993], ["M6", 246.956, 12.393],
+  ["M6", 246.956, 17.793], ["M6", 246.956, 23.193], ["M6", 246.956, 28.593], ["M6", 246.956, 33.993], ["M6", 246.956, 39.393],
+  ["M6", 246.956, 44.793], ["M6", 246.956, 50.193], ["M6", 246.956, 55.593], ["M6", 246.956, 60.993], ["M6", 246.956, 66.393],
+  ["M6", 246.956, 71.793], ["M6", 246.956, 77.193], ["M6", 246.956, 82.593], ["M6", 246.956, 87.993], ["M6", 246.956, 93.393],
+  ["M6", 246.956, 98.793], ["M6", 246.956, 104.193], ["M6", 246.956, 109.593], ["M6", 246.956, 114.993],
+  ["M6", 246.956, 120.393], ["M6", 246.956, 123.093], ["M6", 246.956, 125.793], ["M6", 246.956, 128.493],
+  ["M6", 246.956, 131.193], ["M6", 246.956, 133.893], ["M6", 246.956, 136.593], ["M6", 246.956, 139.293],
+  ["M6", 246.956, 141.993], ["M6", 246.956, 144.693], ["M6", 246.956, 147.393], ["M6", 246.956, 150.093],
 ]
