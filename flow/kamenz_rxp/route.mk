@@ -48,6 +48,13 @@ export SLEW_MARGIN        = 20
 export SETUP_SLACK_MARGIN = 20
 export HOLD_SLACK_MARGIN  = 8
 
+# The reset tree's nets are dont_touch through the repairs (post_cts.tcl).
+# With the receive buffer timed, setup repair after the tree cloned a gate
+# whose input lies on one of them and stopped with ODB-0373 (connect to a
+# dont_touch net, u_return_merge/net5425, run kamenz_rxp_route_10), so the
+# repairs do not clone gates.
+export SKIP_GATE_CLONING  = 1
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
