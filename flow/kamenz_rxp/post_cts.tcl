@@ -325,11 +325,34 @@ proc repair_design_helper {args} {
 # Chains and repairs
 # ----------------------------------------------------------------------------
 
+# Setup repair runs with the trunk free and hold repair with it kept
+# whole. With the receive buffer timed, a setup repair with the trunk kept
+# stopped with ODB-0373 (connect to a dont_touch net, u_return_merge/net5425,
+# a trunk net behind the buffer wire5425) after 110 iterations, whether or
+# not buffer removal and gate cloning were allowed (run kamenz_rxp_route_10).
+# Setup buffers on the trunk are wanted; only hold delay cells on it were
+# not (run kamenz_rxp_route_8).
+rename repair_timing_helper repair_timing_helper_flow
+proc repair_timing_helper {args} {
+  foreach net $::sync_trunk {
+    $net setDoNotTouch 0
+  }
+  repair_timing_helper_flow -setup {*}$args
+  set ::sync_trunk [sync_trunk_nets $::sync_trunk_flops]
+  foreach net $::sync_trunk {
+    $net setDoNotTouch 1
+  }
+  utl::info FLW 840 "reset synchronizer: [llength $::sync_trunk] nets of the reset tree kept whole for hold repair"
+  repair_timing_helper_flow -hold {*}$args
+}
+
 source flow/kamenz_rxp/buffer_aside.tcl
 source flow/scripts/post_cts.tcl
 source flow/kamenz_rxp/buffer_restore.tcl
 rename repair_design_helper ""
 rename repair_design_helper_flow repair_design_helper
+rename repair_timing_helper ""
+rename repair_timing_helper_flow repair_timing_helper
 if {![llength $::sync_trunk]} {
   utl::error FLW 835 "reset synchronizer: the repairs ran without the trunk kept whole"
 }

@@ -48,15 +48,6 @@ export SLEW_MARGIN        = 20
 export SETUP_SLACK_MARGIN = 20
 export HOLD_SLACK_MARGIN  = 8
 
-# The reset tree's nets are dont_touch through the repairs (post_cts.tcl).
-# With the receive buffer timed, setup repair after the tree stopped with
-# ODB-0373 (connect to a dont_touch net) on u_return_merge/net5425, a
-# reset-tree net that feeds the merge stages' AND gates and the buffer
-# wire5425 (run kamenz_rxp_route_10): removing that buffer joins its loads
-# to the kept net, as a clone joins its inputs to the original's nets. The
-# repairs therefore neither remove buffers nor clone gates.
-export SKIP_BUFFER_REMOVAL = 1
-export SKIP_GATE_CLONING   = 1
 
 # ----------------------------------------------------------------------------
 # Routing
