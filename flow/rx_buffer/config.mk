@@ -88,6 +88,16 @@ export MAX_ROUTING_LAYER     = M6
 # ----------------------------------------------------------------------------
 
 export PLACE_DENSITY         = 0.60
+# Global placement without its routability mode. On the outline of 248.4 um
+# (43% of the core), that mode inflated the cells by up to 42% on the
+# placer's own congestion estimate and spread them over the whole band: the
+# placed wirelength doubled (1,497k against 865k um of HPWL at the end of
+# global placement), placed setup fell to -179.5 ps after repair, and the
+# global route kept 57,765 tracks of overflow after 20 extra iterations
+# (run rx_buffer_route_13). Without it the same floorplan placed with
+# +0.1 ps of setup, and the first pass of the global route left the band
+# itself nearly free, with the overflow at the macro rows' band ends.
+export GPL_ROUTABILITY_DRIVEN = 0
 # Sourced on both sides of global placement, where the crossbar output
 # registers are held beside their pins while the rest is placed, and after
 # the resizer for setup repair
