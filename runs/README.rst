@@ -133,6 +133,9 @@ kamenz_rxp_route_9         f2e523a   detailed route   -893.2      -993,823    -2
                                      stopped
 flat_timing_route_1        8bf7745   flat timing,     -536.8      -114,235    -104.0      --          --     --
                                      routed levels
+rx_buffer_route_13         13e5a59   clock tree,      -154.4      --          --          57,765      --     18,890 (51%)
+                                     global route                                         (grt, it.
+                                     stopped                                              20)
 =========================  ========  ===============  ==========  ==========  ==========  ==========  =====  ===================
 
 The figures of flit_engine_route_1 come from the flow's final report after
