@@ -13,11 +13,13 @@ set block [ord::get_db_block]
 # The rest of each tree is therefore moved later by buffers at its root
 # until the two meet.
 #
-# Values: 479.2 ps (link) and 436.7 ps (fabric) from the clock-tree
-# database of rx_buffer_route_13 (placement parasitics, width 248.4 um).
-# Through kamenz_rxp_route_9 they were 387.0 and 395.0 ps, from
-# rx_buffer_route_4; the routed rx_buffer_route_12 read 378.9 and 325.6 ps.
-set buffer_insertion {link_clk 479.2 fabric_clk 436.7}
+# Values: 428.7 ps (link) and 466.2 ps (fabric) from the clock-tree
+# database of rx_buffer_route_14 (placement parasitics, width 248.4 um,
+# placed without the placer's routability mode). rx_buffer_route_13 read
+# 479.2 and 436.7 ps; through kamenz_rxp_route_9 they were 387.0 and
+# 395.0 ps, from rx_buffer_route_4; the routed rx_buffer_route_12 read
+# 378.9 and 325.6 ps.
+set buffer_insertion {link_clk 428.7 fabric_clk 466.2}
 # Chain stage length and its delay at SS, BUFx12 on M5
 set stage_length [ord::microns_to_dbu 80]
 set stage_delay 43.0
