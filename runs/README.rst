@@ -136,6 +136,10 @@ flat_timing_route_1        8bf7745   flat timing,     -536.8      -114,235    -1
 rx_buffer_route_13         13e5a59   clock tree,      -154.4      --          --          57,765      --     18,890 (51%)
                                      global route                                         (grt, it.
                                      stopped                                              20)
+kamenz_rxp_route_10        9dba079   clock tree,      -571.6      --          -53.6       0 (grt,     --     --
+                           (tree     global route;    (tree)                  (tree)      first
+                           hook)     machine shut                                         pass)
+                                     down
 =========================  ========  ===============  ==========  ==========  ==========  ==========  =====  ===================
 
 The figures of flit_engine_route_1 come from the flow's final report after
