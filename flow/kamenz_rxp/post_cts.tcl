@@ -292,6 +292,10 @@ proc sync_trunk_nets {sync_flops} {
       if {![$load isInputSignal] || [[$load getMTerm] getName] eq "SI"} {
         continue
       }
+      # A scan input's own buffer (scan_taps_off_trunk) is not the trunk
+      if {[string match sync_scan_tap_* [[$load getInst] getName]]} {
+        continue
+      }
       set inst [$load getInst]
       set master [[$inst getMaster] getName]
       if {!$first && ![regexp {^(BUF|INV|HB)} $master]} {
@@ -334,12 +338,41 @@ proc repair_design_helper {args} {
 # not buffer removal and gate cloning were allowed (run kamenz_rxp_route_10).
 # Setup buffers on the trunk are wanted; only hold delay cells on it were
 # not (run kamenz_rxp_route_8).
+#
+# A scan input that hangs on the trunk gets a buffer of its own before hold
+# repair, so that the repair can delay it without touching the trunk. In
+# kamenz_rxp_route_11 the chain ran from the link reset synchronizer's
+# stage2 to lane_data_q[548]/SI on the trunk's first net, and hold repair
+# left that pin at -125.8 ps (SS) with the net kept whole.
+proc scan_taps_off_trunk {trunk} {
+  set taps 0
+  foreach net $trunk {
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal] || [[$load getMTerm] getName] ne "SI"} {
+        continue
+      }
+      set pin [get_pins "[[$load getInst] getName]/SI"]
+      if {[llength $pin] != 1} {
+        utl::error FLW 842 "reset synchronizer: scan input [[$load getInst] getName]/SI not found in the timer"
+      }
+      incr ::sync_scan_taps
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin \
+        -buffer_name sync_scan_tap_$::sync_scan_taps -net_name sync_scan_tap_net_$::sync_scan_taps
+      incr taps
+    }
+  }
+  return $taps
+}
+set ::sync_scan_taps 0
+
 rename repair_timing_helper repair_timing_helper_flow
 proc repair_timing_helper {args} {
   foreach net $::sync_trunk {
     $net setDoNotTouch 0
   }
   repair_timing_helper_flow -setup {*}$args
+  set taps [scan_taps_off_trunk [sync_trunk_nets $::sync_trunk_flops]]
+  utl::info FLW 841 "reset synchronizer: $taps scan inputs on the reset tree given a buffer of their own"
   set ::sync_trunk [sync_trunk_nets $::sync_trunk_flops]
   foreach net $::sync_trunk {
     $net setDoNotTouch 1
