@@ -186,8 +186,41 @@ foreach held $::buffer_clock_pins {
     global_connect
   }
   unset -nocomplain previous
+
+  # Where the receive buffer's registers still come before the top's mean
+  # with no root delay, delay its own pin instead, as each engine's. In
+  # kamenz_rxp_route_11 its link registers came 84.8 ps before the top's
+  # mean with no buffer at the root. The arrival is read at the pin itself.
+  set pin [get_pins [$inst getName]/$pin_name]
+  set pin_delays 0
+  set per_buffer 15.0
+  while {1} {
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    set early [expr {[mean_clock_arrival $clock slow] - [dict get $times $clock slow] * 1e12 - [dict get $buffer_insertion $clock]}]
+    if {$pin_delays && [info exists previous]} {
+      set per_buffer [expr {max(5.0, ($previous - $early) / double($added))}]
+    }
+    if {$early <= $per_buffer / 2 || $pin_delays >= 40} {
+      break
+    }
+    set added [expr {max(1, int(round($early / $per_buffer)))}]
+    set previous $early
+    set net [$term getNet]
+    $term disconnect
+    for {set count 0} {$count < $added} {incr count} {
+      incr pin_delays
+      set net [new_buffer "receive_buffer_${clock}_pin_delay_$pin_delays" $end_x $end_y $net]
+    }
+    $term connect $net
+    global_connect
+  }
+  unset -nocomplain previous
   utl::info FLW 803 [format "receive buffer clocks: %s, %d buffers to the pin, %d at the root, last buffer at %.1f ps at SS, registers %.1f ps after the top's mean" \
     $clock $stages $delays $reached $behind]
+  utl::info FLW 843 [format "receive buffer clocks: %s, %d delay buffers ahead of its pin, registers %.1f ps before the top's mean" \
+    $clock $pin_delays $early]
 }
 
 # ----------------------------------------------------------------------------
