@@ -411,7 +411,13 @@ proc repair_timing_helper {args} {
     $net setDoNotTouch 1
   }
   utl::info FLW 840 "reset synchronizer: [llength $::sync_trunk] nets of the reset tree kept whole for hold repair"
-  repair_timing_helper_flow -hold {*}$args
+  # The top gives thousands of partition inputs their 50 ps of hold and its
+  # own ports, whose minimum input delay is 0, the top's tree latency (
+  # specification section 15): 9,490 hold cells in kamenz_rxp_route_11.
+  # With the receive buffer's pin delayed the repair stopped at the stock
+  # bound of 20% of the instances (RSZ-0060 after 9,819 in
+  # kamenz_rxp_route_12), so the bound is raised.
+  repair_timing_helper_flow -hold -max_buffer_percent 40 {*}$args
 }
 
 source flow/kamenz_rxp/buffer_aside.tcl
