@@ -36,14 +36,15 @@ if {[lsort [lmap strip $strips {lindex $strip 0}]] ne {east west}} {
   utl::error FLW 837 "strip rows: expected one west and one east placement blockage, found [llength $strips]"
 }
 set tap_master [[ord::get_db] findMaster $::env(TAP_CELL_NAME)]
-set taps {}
-foreach inst [$block getInsts] {
-  if {[$inst getMaster] eq $tap_master} {
-    lappend taps $inst
-  }
-}
 foreach strip $strips {
   lassign $strip side box_strip
+  # Listed again for each strip, since the last one destroyed some
+  set taps {}
+  foreach inst [$block getInsts] {
+    if {[$inst getMaster] eq $tap_master} {
+      lappend taps $inst
+    }
+  }
   set cut 0
   set removed 0
   foreach row [$block getRows] {
