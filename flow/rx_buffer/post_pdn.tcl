@@ -84,15 +84,20 @@ foreach strip $strips {
       set keep_max $x_max
       set tap_x $keep_min
     }
-    # Taps and end caps on the part under the blockage
+    # Taps and end caps on the part under the blockage. A destroyed
+    # instance leaves the list, since reading it again is undefined.
+    set kept {}
     foreach inst $taps {
       set inst_box [$inst getBBox]
       if {[$inst_box yMin] == $y && [$inst_box xMax] > $x_min && [$inst_box xMin] < $x_max
           && ([$inst_box xMax] <= $keep_min || [$inst_box xMin] >= $keep_max)} {
         odb::dbInst_destroy $inst
         incr removed
+      } else {
+        lappend kept $inst
       }
     }
+    set taps $kept
     odb::dbRow_destroy $row
     odb::dbRow_create $block $name $site $keep_min $y $orient $direction $sites $spacing
     set tap [odb::dbInst_create $block $tap_master "STRIP_END_TAP_$name"]
