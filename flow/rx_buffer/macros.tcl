@@ -123,29 +123,3 @@ odb::dbBlockage_create $block [ord::microns_to_dbu $strip_west] [ord::microns_to
   [ord::microns_to_dbu $strip_east] [ord::microns_to_dbu $core_north]
 utl::info FLW 754 [format "macro rows: placement blockage over the west strip, x %.2f to %.2f, y %.2f to %.2f" \
   $strip_west $strip_east $strip_south $core_north]
-
-# Keep cells out of the east strip beside the credit row, for the same
-# reason. At 248.4 um the strip is 67.98 um wide, and the placer set part
-# of the credit read side there: the read data of the eastern banks then
-# ran east over the row on M6, where the row leaves the only horizontal
-# layer, and the global route kept horizontal overflow over banks 6 and 7
-# after 40 extra iterations (run rx_buffer_route_14). Blocked, the strip
-# carries the crossbar pins' wires north into the band. A column along the
-# east edge stays open for those pins' port buffers, and the blockage
-# starts 1 um beyond the row's keep-out.
-set credit_east $core_west
-set credit_north $core_south
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "fakeregfile_128x64"} {
-    set box [$inst getBBox]
-    set credit_east [expr {max($credit_east, [ord::dbu_to_microns [$box xMax]])}]
-    set credit_north [expr {max($credit_north, [ord::dbu_to_microns [$box yMax]])}]
-  }
-}
-set east_strip_west [expr {$credit_east + $::env(MACRO_ROWS_HALO_X) + $endcap_column}]
-set east_strip_north [expr {$credit_north + $halo}]
-set east_strip_east [expr {$core_east - $port_column}]
-odb::dbBlockage_create $block [ord::microns_to_dbu $east_strip_west] [ord::microns_to_dbu $core_south] \
-  [ord::microns_to_dbu $east_strip_east] [ord::microns_to_dbu $east_strip_north]
-utl::info FLW 755 [format "macro rows: placement blockage over the east strip, x %.2f to %.2f, y %.2f to %.2f" \
-  $east_strip_west $east_strip_east $core_south $east_strip_north]
