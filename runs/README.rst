@@ -140,6 +140,20 @@ kamenz_rxp_route_10        9dba079   clock tree,      -571.6      --          -5
                            (tree     global route;    (tree)                  (tree)      first
                            hook)     machine shut                                         pass)
                                      down
+rx_buffer_route_14         0e82038   clock tree,      -4.8        -17.3       +8.0        1,271       --     18,721 (51%)
+                                     global route     (tree)      (tree)      (tree)      (grt, it.
+                                     stopped                                              50)
+flit_engine_route_7        0e82038   ECO, final,      -2.8        -6.2        +8.6        0 (grt)     441    8,479 (55%)
+                                     sign-off
+kamenz_rxp_route_11        07e2766   global route     -721.5      -1,181,985  -49.9       0 (grt,     --     --
+                                     with repair      (grt,       (grt,       (grt,       it. 16)
+                                                      repaired)   repaired)   repaired)
+kamenz_rxp_route_12        ba84ae4   global route     -780.8      -1,137,294  -56.7       0 (grt,     --     --
+                                     with repair      (grt,       (grt,       (grt,       it. 16)
+                                                      repaired)   repaired)   repaired)
+rx_buffer_route_15         49d1ea4   clock tree,      -65.0       -7,570      --          --          --     18,584 (50%)
+                                     legalization
+                                     failed
 =========================  ========  ===============  ==========  ==========  ==========  ==========  =====  ===================
 
 The figures of flit_engine_route_1 come from the flow's final report after
@@ -153,5 +167,5 @@ tiles overflowed. Overflow marked (grt) is the total of a global route of
 the placed database. The top's timing covers only paths between its own
 registers and ports, because the partitions' placed abstracts have no clock
 trees. WNS, TNS and hold marked (grt) come from the flow's report after
-global routing, before any repair of that stage. The flat run's figures come from the placed netlists of every level
+global routing, before any repair of that stage; those marked (grt, repaired) from the same report written after the stage's repair. The flat run's figures come from the placed netlists of every level
 linked at the top with placement-estimate parasitics and ideal clocks.
