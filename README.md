@@ -30,7 +30,7 @@ The table compares the specification's targets with the latest measured figures.
 | flit_engine detailed route | no violations | 0 router violations after eight iterations (72.9 minutes on 6 threads, 32.8 GB) | `flit_engine_route_6`, 831ad51 |
 | flit_engine routed timing, SS, flow's extraction | 0 violations | -18.7 ps setup (10 endpoints), 13 slew violations, hold +2.6 ps (FF) | `flit_engine_route_6`, 831ad51 |
 | flit_engine ECO on the routed database | setup met, no slew violation | -2.8 ps setup (3 endpoints), 9 slew violations (SS), hold +15.7 ps (SS) and +8.6 ps (FF); its detailed route stopped twice on DRT-1231 and ended with 441 router violations (the kit's DRC deck passes). On the shared grid (`flit_engine_eco_3`, a20c7f2): +9.7 ps, no slew violation, 0 router violations | `flit_engine_route_6`, 831ad51 |
-| flit_engine sign-off | SIGNOFF PASS | SIGNOFF OPEN, 22 checks passed: IR drop, DRC, LVS, routing, equivalence, structure, crossings, power, bench 15/15, the 24 gate-level runs, the RTL comparison, mutants and coverage pass; open: setup -2.8 ps at 3 endpoints, 9 pins over the slew limit, 4 clock pins over the clock-slew limit at TT (the ECO's misses, on the pending list). Run with `--record`, which renewed `runs/signoff.csv` | `flit_engine_route_6`, 831ad51 (pending list of c67f836) |
+| flit_engine sign-off | SIGNOFF PASS | SIGNOFF OPEN, 22 checks passed, repeated figure for figure by the rebuild of `flit_engine_route_7` (0e82038) on a new machine: IR drop, DRC, LVS, routing, equivalence, structure, crossings, power, bench 15/15, the 24 gate-level runs, the RTL comparison, mutants and coverage pass; open: setup -2.8 ps at 3 endpoints, 9 pins over the slew limit, 4 clock pins over the clock-slew limit at TT (the ECO's misses, on the pending list). Run with `--record`, which renewed `runs/signoff.csv` | `flit_engine_route_6`, 831ad51 (pending list of c67f836) |
 | flit_engine IR drop, static, SS | at most 0.5% per rail (the partition's share of 3%) | 0.341% on VDD (2.15 mV), 0.352% on VSS (2.22 mV) with the engine's own grid (0.554% and 0.552% on the shared grid, `flit_engine_eco_3`) | `flit_engine_route_6`, 831ad51 |
 | flit_engine power, SS | recorded | 29.1 mW with the workload's activity | `flit_engine_route_6`, 831ad51 |
 | flit_engine routed clock tree | skew and insertion recorded | link_clk skew 72.2 ps, mean insertion 325.8 ps (SS); 53.6 ps, 183.8 ps (FF), over 8,740 registers, extracted parasitics | `flit_engine_route_6`, 831ad51 |
@@ -46,6 +46,10 @@ The table compares the specification's targets with the latest measured figures.
 | rx_buffer IR drop, static, SS | at most 0.5% per rail | 1.72% on VDD, 1.71% on VSS (10.8 mV at window macros 6 and 9) on a route with VDD and VSS among its shorts; estimate (abstract register files) | `rx_buffer_route_12`, c6dedfd |
 | rx_buffer power, SS | recorded | 285.2 mW with the workload's activity; estimate (the register files count only what their Liberty states) | `rx_buffer_route_12`, c6dedfd |
 | rx_buffer routed clock trees | skew and insertion recorded | link_clk skew 102.7 ps, mean insertion 378.9 ps (SS), 76.1 ps (FF), 8,010 registers; fabric_clk 232.6 ps, 325.6 ps (SS), 196.4 ps (FF), 2,774 registers; extracted parasitics | `rx_buffer_route_12`, f2e523a |
+| rx_buffer outline | within the top's 5:1 strip | 248.4 x 152.55 um since fddf685 (was 192.24 um wide), so that the band holds fewer cells per area; 50% of the free core after placement | `rx_buffer_route_14`, 0e82038 |
+| rx_buffer placement at 248.4 um | no worse than -50 ps (link), -45 ps (fabric) | +0.141 ps after placement repair without the placer's routability mode (with it: -179.5 ps and twice the wirelength, `rx_buffer_route_13`, 13e5a59) | `rx_buffer_route_14`, 0e82038 |
+| rx_buffer clock tree at 248.4 um (DR-11) | skew, insertion and hold cells recorded | -4.8 ps setup after the tree's repair (10 endpoints), hold met with 297 delay cells; link_clk skew 97.4 ps, mean insertion 428.7 ps (SS), fabric_clk 135.2 ps, 466.2 ps (SS); placement parasitics, estimates | `rx_buffer_route_14`, 0e82038 |
+| rx_buffer global route at 248.4 um | no overflow | not converged: 2,410, 2,588, 1,506, 1,343 and 1,271 tracks of overflow after 10 to 50 extra iterations, 1,638 after 30 of a second round, then stopped; horizontal congestion over the east half of the credit row and below the window row's middle. A placement density of 0.52 (4,270 at the 10th iteration) and a blockage over the east strip (`rx_buffer_route_15`, 49d1ea4: -65.0 ps placed, legalization failed) were worse | `rx_buffer_route_14`, 0e82038 |
 | kamenz_rxp placed setup slack, SS (own paths) | no worse than -50 ps (link), -45 ps (fabric) | -0.1 ps (link), +767.4 ps (fabric) | `kamenz_rxp_place_5`, ba942bb |
 | Top global route | no overflow in the bands | 0 overflow | `kamenz_rxp_place_5`, ba942bb |
 | Top clock tree | skew and insertion recorded | 284.3 ps skew, mean insertion 1,042.8 ps, 6,923 hold buffers, -100.0 ps setup at one endpoint after the tree (engine views of `flit_engine_eco_1`, receive buffer estimated from its placed view) | `kamenz_rxp_route_4`, 35ebdd8 |
@@ -56,6 +60,8 @@ The table compares the specification's targets with the latest measured figures.
 | Top routed timing, flow's extraction | 0 violations | -893.2 ps setup (the configuration bound from the receive buffer's cfg_width[0] across the strip to engine 3's merge slice), 2,209 setup and 896 hold violations (worst hold -22.3 ps), 57 slew violations, with the receive buffer's routed views | `kamenz_rxp_route_9`, f2e523a |
 | Top routed clock tree | skew and insertion recorded | link_clk skew 377.9 ps, mean insertion 915.1 ps (SS), 201.6 ps (FF), over the top's own 7,623 registers | `kamenz_rxp_route_9`, f2e523a |
 | Top scan flush, routed netlists | every chain shifts | 92 chains, 53,353 scan flops pass | `kamenz_rxp_route_9`, f2e523a |
+| Top clock tree and global route, receive buffer timed | no overflow, timing nearly met | 0 overflow after 16 extra iterations (2,021,950 um); after the flow's repair -721.5 ps setup (SS, 2,150 endpoints, all under the configuration bound), -49.9 ps hold (FF, 90 endpoints), 6 slew violations; 9,490 hold cells after the tree (partition views from their clock-tree databases, estimates) | `kamenz_rxp_route_11`, 07e2766 |
+| Top tree and global route with the scan-input and pin-delay fixes | no overflow, timing nearly met | receive buffer registers 21.3 ps (link) and 6.9 ps (fabric) after the top's mean, were 84.8 and 42.9 ps before it; 10,181 hold cells after the tree (hold repair bound raised to 40% of the instances after RSZ-0060); 0 overflow after 16 extra iterations; after the flow's repair -780.8 ps setup (2,140 endpoints, the configuration bound), -56.7 ps hold (43 endpoints, worst `u_rx_buffer/ahb_hsel`, whose setup slack leaves no room), 6 slew violations; estimates | `kamenz_rxp_route_12`, ba84ae4 |
 | Top sign-off | SIGNOFF PASS | not finished: sign-off's own process was stopped by the kernel for memory twice (46.8 and 47.2 GB) after 26 checks. Of those, 14 passed (size, placement, design, grid, parasitics, corners, equiv, rtl, bench 16/16, power, coverage, constrained, sdc, 24 gate-level runs); failed: structure and crossings (configuration gaps, now listed; `--only structure,crossings` passes both), electrical, slack, macros (the receive buffer's LEF), clocks, IR drop (24.0% on VDD); open: exceptions (tool row). LVS, DRC, routing and mutants were started one by one with `--only` (LVS alone was stopped by the kernel the same way at 46.6 GB, the tool row `kamenz_rxp:lvs`; `--only routing`: 3,336 shorts, no open net of 54,024; `--only drc,mutants`: mutants pass (the same four survivors), and the DRC deck had checked 54 of its 400 windows of the top's GDS after 14 minutes, with no result when this was written) | `kamenz_rxp_route_9`, f2e523a |
 | Partition pins at the top | within the partition budgets | every engine output met (engine 3 +162.2 ps, was -238.3 ps), receive buffer -88.6 ps (inputs) and -45.4 ps (outputs), engine 3 link_rst_n -65.2 ps (estimates, receive buffer view without a clock tree) | `kamenz_rxp_route_7`, 6ebc567 |
 | Flat timing across the levels | 0 at sign-off | -536.8 ps setup (func and shift, SS; the configuration bound from the receive buffer to engine 3's merge slice), -104.0 ps hold (FF; the receive buffer's queue pointers), every level routed with its own extraction (the receive buffer's and the top's routes unconverged first passes) | `flat_timing_route_1`, 8bf7745 |
@@ -78,21 +84,23 @@ Closed:
 - CI on a clean checkout (`make ci`), 12 passed, 0 failed on clean clones of commits b35c2fc, 421bcf7, 9fd935d, 46263a6, 6385613, b571d97, fe55c77 and 8bf7745, coverage among them.
 
 Open (misses of the checks that CI runs, and the partition-pin budgets, stand in `signoff/pending` with their figures):
-- Milestone "first full pass" is not closed. Every level now has a routed database, GDS and a full `signoff run`, but the receive buffer's and the top's detailed routes were bounded (three and one iterations) and end with 73,415 and 21,075 router violations, and the top's full run did not finish: sign-off's own process was stopped by the kernel for memory twice (46.8 and 47.2 GB) after 26 of its checks had run.
+- Milestone "first full pass" is not closed. Every level has had a routed database, GDS and a full `signoff run` (`flit_engine_route_6` and its rebuild `flit_engine_route_7`, `rx_buffer_route_12`, `kamenz_rxp_route_9`), but the receive buffer's and the top's detailed routes were bounded (three and one iterations) and ended with 73,415 and 21,075 router violations, and the top's full run did not finish: sign-off's own process was stopped by the kernel for memory twice (46.8 and 47.2 GB) after 26 of its checks had run. Since then the receive buffer was widened to 248.4 um (fddf685) so that its band holds fewer cells; at that width it has no routed database yet, because its global route did not converge (`rx_buffer_route_14`), and the top has been rebuilt only to global route on both partitions' clock-tree views (`kamenz_rxp_route_11` and `kamenz_rxp_route_12`).
 - `flit_engine`, rebuilt with its own power grid (`flit_engine_route_6`, M5 straps 0.216 um wide): the static IR drop now passes at 0.341% on VDD and 0.352% on VSS against the 0.5% share (it read 0.554% and 0.552% on the shared grid in `flit_engine_eco_3`, whose sign-off ended SIGNOFF OPEN on that miss alone). The rebuild routes with zero router violations (-18.7 ps setup before the ECO), but its ECO's detailed route stopped twice on DRT-1231 (a pin without access point), routed a third time after destroying the named nets' wires, and ended with 441 router violations, 195 of them against the supply nets; the kit's DRC deck and sign-off's routing check pass it. Its sign-off run with `--record` ends SIGNOFF OPEN with 22 checks passed; the open ones are the ECO's misses: setup -2.8 ps at 3 endpoints, 9 pins over the slew limit and 4 clock pins over the clock-slew limit at TT (`flit_engine:slack:setup/*`, `flit_engine:electrical:slew/*`, `flit_engine:clocks:slew/*`).
-- The receive buffer (`rx_buffer_route_12`, f2e523a) was routed from the global route of `rx_buffer_route_11` with its detailed route bounded at three iterations (`flow/rx_buffer/detail_route.mk`): 121,022, 76,177 and 73,415 violations, 90% of them on M2 to M4 in the logic band between the macro rows, where the classifier, crossbar and credit write banks stand; the band's density is the cause found, and the level is 12% over its size bound. Its GDS and routed views were written (the views with a clock-only SDC of their own, c6dedfd), and its first full sign-off ends SIGNOFF FAIL with 16 checks passed; the misses (routing, DRC, LVS shorts, setup -385.4 ps, hold -104.0 ps, 2,072 slew pins, IR 1.72% on a route with VDD and VSS shorted, size) stand in `signoff/pending`. The configuration lacked crossing entries and the lists of constant and unread ports, which it now has (63f21e7, 55f797f); one scan chain still ends on a synchronizer's first stage, which the corrected restitch (63f21e7) removes when the level is built again from its tree. The rtl comparison reads 13 outputs and 2,495 registers different from the RTL while equiv and the 24 gate-level runs pass; not traced. The earlier question of the second global route's long wires (`rx_buffer_route_11`) is not settled.
+- The receive buffer (`rx_buffer_route_12`, f2e523a) was routed from the global route of `rx_buffer_route_11` with its detailed route bounded at three iterations (`flow/rx_buffer/detail_route.mk`): 121,022, 76,177 and 73,415 violations, 90% of them on M2 to M4 in the logic band between the macro rows, where the classifier, crossbar and credit write banks stand; the band's density is the cause found, and the level is 12% over its size bound. Its GDS and routed views were written (the views with a clock-only SDC of their own, c6dedfd), and its first full sign-off ends SIGNOFF FAIL with 16 checks passed; the misses (routing, DRC, LVS shorts, setup -385.4 ps, hold -104.0 ps, 2,072 slew pins, IR 1.72% on a route with VDD and VSS shorted, size) stand in `signoff/pending`. The configuration lacked crossing entries and the lists of constant and unread ports, which it now has (63f21e7, 55f797f); one scan chain still ends on a synchronizer's first stage, which the corrected restitch (63f21e7) removes when the level is built again from its tree. The rtl comparison reads 13 outputs and 2,495 registers different from the RTL while equiv and the 24 gate-level runs pass; in its point list the registers of the two-dimensional arrays (crossbar credits, credit release, status counters) stand under one flattened word index in the netlist, so 468 RTL and 313 netlist registers find no partner and what they feed compares as different (`rx_buffer:rtl:*`); whether the comparison or the naming is at fault is not settled. The earlier question of the second global route's long wires (`rx_buffer_route_11`) is not settled.
+- The receive buffer at 248.4 um: the placer's routability mode inflated cells on its own congestion estimate and doubled the placed wirelength (`rx_buffer_route_13`: 1,497k against 865k um, -179.5 ps after placement, 57,765 tracks of global-route overflow), so it is off (0e82038). Without it the level places at +0.141 ps and 50% of the free core, and after the tree reads -4.8 ps with 297 hold cells (`rx_buffer_route_14`), but the global route kept 1,271 to 2,588 tracks of horizontal overflow through 50 extra iterations and a second round, in a column over the east half of the credit row (the eastern banks' read data on M6, the only horizontal layer over the macros, towards the read side and the crossbar pins on the east edge) and below the window row's middle (classifier, merged beat and window read data). A lower placement density made it worse, and a placement blockage over the east strip pushed the crossbar output registers away from their pins (-65.0 ps, legalization failed, `rx_buffer_route_15`) and was taken out again (4746556). The level is not routed at this width.
 - The top (`kamenz_rxp_route_9`, f2e523a) was placed, clock-tree built and routed on the engine's routed views and the receive buffer's clock-tree views. With the flow's repair after the global route its global route meets setup (+2.45 ps) and hold (+7.51 ps); the detailed route was bounded at one iteration (21,075 violations in 19.5 minutes). With the receive buffer's routed views the final report reads -893.2 ps, in the configuration bound from the receive buffer's cfg_width pins across the strip, which the repairs never saw since they set the receive buffer's arcs aside. A delay buffer and its output net shared one name in the top's clock-tree hook, which made the routed netlist unreadable to sign-off; the hook now names the nets apart (158c8ee), and the 37 nets of this database were renamed the same way before sign-off. Its sign-off run did not finish (see the table above and `kamenz_rxp_route_9`), and its misses stand in `signoff/pending`.
+- The top with the receive buffer timed in its repairs (`kamenz_rxp_route_10` to `12`, BUFFER_ASIDE=0, 77c773d): setup repair with the reset trunk kept whole stopped on ODB-0373 and now runs with the trunk free and hold repair with it kept (9dba079); a scan input on the trunk gets a buffer of its own (aa77ee2); the receive buffer's pins get delay buffers when its registers come before the top's mean (b28dfd3); hold repair may insert up to 40% of the instances (ba84ae4). The global route has no overflow, but setup ends at -780.8 ps after the flow's repair, all of it the configuration bound from the receive buffer's cfg_* pins: the view's arc to cfg_width[0] carries 758.9 ps, of which 150 ps is the receive buffer's own data path and the rest its fabric-tree insertion, which the bound's -ignore_clock_latency cannot strip from a view, and the top's own 757.7 ps exceed its 600 ps share (specification section 15). Hold ends at -56.7 ps at the AHB select input, whose setup slack leaves no room for a delay cell. The band rails' via-stack rule (one stack in two and each rail's end stacks) took the own IR estimate from 138 mV to 27.8 mV, still over 15.75 mV (`kamenz_rxp_route_10`).
 - The top's partition pins, by flat timing on the routed levels (`flat_timing_route_1`): the receive buffer's configuration outputs miss the 1,000 ps bound by up to 536.8 ps at engine 3's merge slice, and the engines' replay_threshold inputs from them by 104.4 ps (engine 2) and 232.3 ps (engine 3); the receive buffer's status-event inputs miss setup by 126.3 ps and its merge-beat inputs hold by 73.2 ps; engine 3's outputs miss by 8.2 ps. The configuration fields fan out from the east end to every engine within one bound, which the placement of their registers (specification section 11) has not yet met.
 - Flat timing ran on the routed levels for the first time (`flat_timing_route_1`): -536.8 ps setup and -104.0 ps hold in both modes (`flat_timing`). It accepts a tie cell's partially annotated net, since none is timed through it (8bf7745); its five bad-input cases, run again on the routed levels after that change, each fail as they must (`make flat-timing-test FLAT_STAGE=6_final`). The own target checks pass on the routed databases (utilization 50.57% and 51.25%, SLVT 0.00%, widest channel 5.40 um, outline 5.0000:1), and the reset simulation passes (RESET_X PASS over 413 link and 454 fabric cycles). The scan flush passes through all 92 chains of the top's routed netlist with the partitions' routed netlists (53,353 scan flops, SCAN_SHIFT PASS, `kamenz_rxp_route_9`).
 - The receive buffer is over the size check's 1.5 times its ceiling (60,734 cells without buffers against 54,000).
-- The top's early run counts none of the configuration bound's 2,117 endpoints as covered when the bound is written through the receive buffer's cfg pins; the same bound written from its clock pin is counted. This is listed as a tool fault (`kamenz_rxp:exceptions:paths`), tried again with signoff 1.6d, and the flow's timer, which applies the bound to the same 2,117 endpoints, stands in.
+- The top's early run counts none of the configuration bound's 2,117 endpoints as covered when the bound is written through the receive buffer's cfg pins; the same bound written from its clock pin is counted. This is listed as a tool fault (`kamenz_rxp:exceptions:paths`), tried again with signoff 1.6d (last on the placement of `kamenz_rxp_route_11`, same result), and the flow's timer, which applies the bound to the same 2,117 endpoints, stands in.
 - The locked goal `bench_x16_latency_cycles <= 20` is measured at the crossbar port, because a class-buffer write cannot be seen from the ports. That figure includes the clock crossing and the read side and is 28.89; the specified pin-to-class-buffer latency is 15 to 17 cycles by count of the RTL's stages. The merge hold register lies off the x16 path and left it unchanged.
 - The x4 rate prints 8.05 against 8, within the run's tolerance on every link.
 - Mutant survivors and the reasoning for each are listed in specification section 19.2; one branch of `status_counters.sv` cannot be reached from any input (its flag is cleared only by the reset that also clears the request).
 - The twelve testbench runs took 36.1 s in the clean-clone CI of b35c2fc and 40.5 s in the engine's sign-off run on a loaded machine, against the 40 s aim.
 - The shared scan restitch still leaves a moved scan_out port's name on the old net; each level's later hook renames it. The shared restitch changed in 63f21e7 (chain ends off synchronizer first stages), so the next build of every level, the engine too, starts again at its tree.
 - Every make target that runs after a stamp check redoes the route stage's final report once (about 8 minutes), because the check dates the results again but not the flow's logs.
-- The detailed routers need most of the machine's 47 GB: 24.9 GB for the top's first pass (`kamenz_rxp_route_9`), 32.8 GB for the engine's route and 22 GB for its ECO (`flit_engine_route_6`), and 30.7 GB for the receive buffer's (`rx_buffer_route_12`). No two of them run side by side. `signoff run` on the top needs more than the machine has (stopped by the kernel at 47.2 GB of its own), and flat timing was stopped twice for memory while it ran.
+- The detailed routers need most of the machine's 47 GB: 24.9 GB for the top's first pass (`kamenz_rxp_route_9`), 32.8 GB for the engine's route and 22 GB for its ECO (`flit_engine_route_6`), and 30.7 GB for the receive buffer's (`rx_buffer_route_12`). No two of them run side by side. `signoff run` on the top needs more than the machine has (stopped by the kernel at 47.2 GB of its own), and flat timing was stopped twice for memory while it ran. The top's LVS tool row (`kamenz_rxp:lvs`) was not tried again in this pass, since the top has no GDS at the receive buffer's new width.
 
 Nothing is signed off: no level has a `signoff run` that ends in SIGNOFF PASS.
 
