@@ -11,17 +11,17 @@
 # same figures (6_eco_after). Its detailed route also ended with 441
 # violations that eight further iterations did not change.
 #
-# This round reads 6_final.odb, the first round's routed database, with
-# that extraction (6_eco_after.spef), moves clock sinks that stand far from
-# their leaf buffer, repairs slew, setup and hold again, and routes the
-# changed nets together with the nets of the first round's violations.
-# Its database, 6_eco2.odb, is handed to the flow's final report as
-# 6_1_fill.odb.
+# This round reads 6_eco.odb, the first round's routed database, with the
+# extraction of its final report (6_eco_after.spef), moves clock sinks that
+# stand far from their leaf buffer, splits the long nets over the slew
+# limit, repairs slew, setup and hold again, and routes the changed nets
+# together with the nets of the first round's violations. Its database,
+# 6_eco2.odb, is handed to the flow's final report as 6_1_fill.odb.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_final.odb 6_final.sdc
+load_design 6_eco.odb 5_route.sdc
 set block [ord::get_db_block]
 if {![design_is_routed]} {
-  utl::error FLW 821 "eco2: 6_final.odb is not routed"
+  utl::error FLW 821 "eco2: 6_eco.odb is not routed"
 }
 set_dont_use $::env(DONT_USE_CELLS)
 global_connect
@@ -188,6 +188,80 @@ foreach leaf $leaves {
   }
 }
 utl::info FLW 826 "eco2: $moved clock sinks moved to a nearer leaf"
+
+# ----------------------------------------------------------------------------
+# Long nets over the slew limit
+# ----------------------------------------------------------------------------
+
+# The pins over the slew limit sit on long nets that the router laid mostly
+# on M2 and M3: net11331, from a BUFx16f long-wire buffer to 11 loads up to
+# 50 um away, 127 um of wire on M2 and M3 alone, 371 ps at the flops'
+# inputs; net11317, from a BUFx12f to an XNOR 70 um away, 384 ps. The
+# resizer estimates a net that it changes from placement, which reads
+# such a net short, and a first try of this round that left the split to
+# repair_design ended with the same pins over the limit (382.6 ps). Each
+# net with a pin over the limit on the extraction is therefore split by
+# hand: its loads more than 25 um from the driver get a buffer of their
+# own, halfway between the driver and their centre.
+set far_reach 25.0
+set split_cell BUFx6f_ASAP7_75t_R
+set over {}
+foreach corner $::env(CORNERS) {
+  set report $::env(REPORTS_DIR)/6_eco2_${corner}_slew_before.rpt
+  report_check_types -scenes $corner -max_slew -violators > $report
+  set stream [open $report]
+  foreach line [split [read $stream] "\n"] {
+    if {[string match "*(VIOLATED)*" $line]} {
+      lappend over [lindex $line 0]
+    }
+  }
+  close $stream
+}
+set split_nets {}
+foreach name [lsort -unique $over] {
+  set pin [get_pins $name]
+  if {[llength $pin] != 1} {
+    utl::error FLW 849 "eco2: slew report names $name, which is not one pin"
+  }
+  set net [get_nets -of_objects $pin]
+  if {[lsearch -exact $split_nets [get_full_name $net]] < 0} {
+    lappend split_nets [get_full_name $net]
+  }
+}
+set split 0
+foreach net_name $split_nets {
+  set net [get_nets $net_name]
+  set db_net [sta::sta_to_db_net $net]
+  set driver [output_iterm $db_net]
+  if {$driver eq ""} {
+    utl::warn FLW 850 "eco2: $net_name is over the slew limit and has no cell driver"
+    continue
+  }
+  set origin [center [$driver getInst]]
+  set far {}
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    set place [center [[sta::sta_to_db_pin $pin] getInst]]
+    if {[distance $place $origin] > $far_reach} {
+      lappend far $pin
+      set sum_x [expr {$sum_x + [lindex $place 0]}]
+      set sum_y [expr {$sum_y + [lindex $place 1]}]
+    }
+  }
+  if {![llength $far]} {
+    utl::warn FLW 851 "eco2: $net_name is over the slew limit with every load within $far_reach um"
+    continue
+  }
+  set x [expr {([lindex $origin 0] + $sum_x / [llength $far]) / 2.0}]
+  set y [expr {([lindex $origin 1] + $sum_y / [llength $far]) / 2.0}]
+  insert_buffer -buffer_cell $split_cell -load_pins $far -location [list $x $y] \
+    -buffer_name eco2_split_$split -net_name eco2_split_net_$split
+  utl::info FLW 852 [format "eco2: %s split, %d of its loads behind eco2_split_%d at (%.1f, %.1f)" \
+    $net_name [llength $far] $split $x $y]
+  incr split
+}
+utl::info FLW 853 "eco2: [llength $split_nets] nets over the slew limit, $split split"
 
 # ----------------------------------------------------------------------------
 # Repair
