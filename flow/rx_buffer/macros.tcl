@@ -43,11 +43,20 @@ proc snap {value origin step} {
   return [expr {$origin + round(($value - $origin) / $step) * $step}]
 }
 
-# A row stands against one end of the core and leaves a routing strip at
-# the other. The window row leaves it at the west end, where the link-side
-# pins beside the row escape southward, and the credit row at the east end
-# for the crossbar pins beside it.
-proc place_macro_row {master_name edge flush orientations pin_channel} {
+# A row stands against one end of the core, or a given strip short of it,
+# and leaves the rest at the other end. The window row stands against the
+# east end and leaves the west strip, where the link-side pins beside the
+# row escape southward.
+#
+# The credit row stands 12 um short of the east end, which keeps the
+# crossbar output lanes (post_place.tcl, 9.4 um with the edge strip) and
+# the rows' halo beside the crossbar pins, and leaves the rest at the west
+# end. Flush with the west end (through run rx_buffer_route_14) it put the
+# banks' 1,024 read-data wires 150 um on average from the east edge's
+# crossbar pins, and the global route kept 1,271 to 2,588 tracks of
+# horizontal overflow after 10 to 50 extra iterations, over the east half
+# of the credit row and in the band above it.
+proc place_macro_row {master_name edge flush orientations pin_channel {strip 0.0}} {
   global block core_west core_east core_south core_north site_width row_height halo back_gap
   set insts {}
   foreach inst [$block getInsts] {
@@ -78,7 +87,7 @@ proc place_macro_row {master_name edge flush orientations pin_channel} {
   set length [expr {$count * $width + $pairs * $pin_channel + ($pairs - 1) * $back_gap}]
   # One site of margin, because each macro snaps to the nearest site
   if {$flush eq "east"} {
-    set x [expr {$core_east - $halo - $length - $site_width}]
+    set x [expr {$core_east - $halo - $length - $site_width - $strip}]
   } else {
     set x [expr {$core_west + $halo}]
   }
@@ -95,7 +104,7 @@ proc place_macro_row {master_name edge flush orientations pin_channel} {
 }
 
 place_macro_row fakeregfile_64x64 north east {MY R0} $window_channel
-place_macro_row fakeregfile_128x64 south west {R180 MX} $credit_channel
+place_macro_row fakeregfile_128x64 south east {R180 MX} $credit_channel 12.0
 
 # Keep cells out of the west strip beside the window row. The merged beat's
 # input register otherwise stands there beside its pins, and its 1,024
