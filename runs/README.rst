@@ -154,6 +154,11 @@ kamenz_rxp_route_12        ba84ae4   global route     -780.8      -1,137,294  -5
 rx_buffer_route_15         49d1ea4   clock tree,      -65.0       -7,570      --          --          --     18,584 (50%)
                                      legalization
                                      failed
+flit_engine_eco_4          1d3dc28   second ECO,      +14.5       0           +8.6        --          0      8,480 (55%)
+                                     final, sign-off
+                                     (PASS)
+rx_buffer_route_16         380af5d   clock tree,      -39.6       -44,675     +8.0        2 (grt,     --     18,585 (50%)
+                                     global route     (tree)      (tree)      (tree)      it. 50)
 =========================  ========  ===============  ==========  ==========  ==========  ==========  =====  ===================
 
 The figures of flit_engine_route_1 come from the flow's final report after

@@ -30,11 +30,12 @@ The table compares the specification's targets with the latest measured figures.
 | flit_engine detailed route | no violations | 0 router violations after eight iterations (72.9 minutes on 6 threads, 32.8 GB) | `flit_engine_route_6`, 831ad51 |
 | flit_engine routed timing, SS, flow's extraction | 0 violations | -18.7 ps setup (10 endpoints), 13 slew violations, hold +2.6 ps (FF) | `flit_engine_route_6`, 831ad51 |
 | flit_engine ECO on the routed database | setup met, no slew violation | -2.8 ps setup (3 endpoints), 9 slew violations (SS), hold +15.7 ps (SS) and +8.6 ps (FF); its detailed route stopped twice on DRT-1231 and ended with 441 router violations (the kit's DRC deck passes). On the shared grid (`flit_engine_eco_3`, a20c7f2): +9.7 ps, no slew violation, 0 router violations | `flit_engine_route_6`, 831ad51 |
-| flit_engine sign-off | SIGNOFF PASS | SIGNOFF OPEN, 22 checks passed, repeated figure for figure by the rebuild of `flit_engine_route_7` (0e82038) on a new machine: IR drop, DRC, LVS, routing, equivalence, structure, crossings, power, bench 15/15, the 24 gate-level runs, the RTL comparison, mutants and coverage pass; open: setup -2.8 ps at 3 endpoints, 9 pins over the slew limit, 4 clock pins over the clock-slew limit at TT (the ECO's misses, on the pending list). Run with `--record`, which renewed `runs/signoff.csv` | `flit_engine_route_6`, 831ad51 (pending list of c67f836) |
-| flit_engine IR drop, static, SS | at most 0.5% per rail (the partition's share of 3%) | 0.341% on VDD (2.15 mV), 0.352% on VSS (2.22 mV) with the engine's own grid (0.554% and 0.552% on the shared grid, `flit_engine_eco_3`) | `flit_engine_route_6`, 831ad51 |
+| flit_engine second ECO round on the first round's routed database | setup met, no slew violation, no route violation | +14.5 ps setup (SS), hold +16.9 ps (SS) and +8.6 ps (FF), 0 slew violations, 0 router violations after 6 iterations (21.7 minutes, 24.8 GB), flow's extraction; 5 register clock pins moved to a nearer leaf, 3 long nets split, 7 cells new or resized | `flit_engine_eco_4`, 830aa97 |
+| flit_engine sign-off | SIGNOFF PASS | SIGNOFF PASS, 25 checks passed (setup +14.5 ps, hold +8.6 ps, worst slew 319.4 ps against 320 ps, clock slew 36.6 ps at TT, port skew 32.7 ps, IR 0.352%, DRC on 36 of 180 windows, LVS by metal trace); `--record` renewed `runs/signoff.csv`. Before the second ECO round: SIGNOFF OPEN with 22 passed (`flit_engine_route_6` and its rebuild `flit_engine_route_7`) | `flit_engine_eco_4`, 1d3dc28 |
+| flit_engine IR drop, static, SS | at most 0.5% per rail (the partition's share of 3%) | 0.341% on VDD (2.15 mV), 0.352% on VSS (2.22 mV) with the engine's own grid (0.554% and 0.552% on the shared grid, `flit_engine_eco_3`) | `flit_engine_route_6`, 831ad51; the same figures in the sign-off of `flit_engine_eco_4`, 1d3dc28 |
 | flit_engine power, SS | recorded | 29.1 mW with the workload's activity | `flit_engine_route_6`, 831ad51 |
-| flit_engine routed clock tree | skew and insertion recorded | link_clk skew 72.2 ps, mean insertion 325.8 ps (SS); 53.6 ps, 183.8 ps (FF), over 8,740 registers, extracted parasitics | `flit_engine_route_6`, 831ad51 |
-| flit_engine scan flush, routed netlist | every chain shifts | 16 chains of 546 flops pass | `flit_engine_route_6`, 831ad51 (and `flit_engine_eco_3`) |
+| flit_engine routed clock tree | skew and insertion recorded | link_clk skew 66.5 ps, mean insertion 326.1 ps (SS); 48.6 ps, 184.1 ps (FF), over 8,740 registers, extracted parasitics | `flit_engine_eco_4`, 1d3dc28 |
+| flit_engine scan flush, routed netlist | every chain shifts | 16 chains of 546 flops pass | `flit_engine_eco_4`, 1d3dc28 (and `flit_engine_route_6`) |
 | rx_buffer placed setup slack, SS | no worse than -50 ps (link), -45 ps (fabric) | +0.1 ps (link), -4.4 ps (fabric) | `rx_buffer_place_10`, e11313f |
 | rx_buffer clock tree | skew and insertion recorded | link_clk -13.3 ps after the tree (32 repack-crossbar endpoints), fabric_clk -0.3 ps, hold +5.1/+8.4 ps at FF with 70 delay cells; macro clock arrivals -40.0 to +97.2 ps from the registers' mean (placement parasitics) | `rx_buffer_route_6`, 98737a0 |
 | rx_buffer global route | no overflow | 0 overflow after 19 extra iterations, with the M5 strap gaps over the window macros' pin ends and rows kept out of the pin channels (repair after global route not finished) | `rx_buffer_route_6`, 98737a0 |
@@ -85,7 +86,7 @@ Closed:
 
 Open (misses of the checks that CI runs, and the partition-pin budgets, stand in `signoff/pending` with their figures):
 - Milestone "first full pass" is not closed. Every level has had a routed database, GDS and a full `signoff run` (`flit_engine_route_6` and its rebuild `flit_engine_route_7`, `rx_buffer_route_12`, `kamenz_rxp_route_9`), but the receive buffer's and the top's detailed routes were bounded (three and one iterations) and ended with 73,415 and 21,075 router violations, and the top's full run did not finish: sign-off's own process was stopped by the kernel for memory twice (46.8 and 47.2 GB) after 26 of its checks had run. Since then the receive buffer was widened to 248.4 um (fddf685) so that its band holds fewer cells; at that width it has no routed database yet, because its global route did not converge (`rx_buffer_route_14`), and the top has been rebuilt only to global route on both partitions' clock-tree views (`kamenz_rxp_route_11` and `kamenz_rxp_route_12`).
-- `flit_engine`, rebuilt with its own power grid (`flit_engine_route_6`, M5 straps 0.216 um wide): the static IR drop now passes at 0.341% on VDD and 0.352% on VSS against the 0.5% share (it read 0.554% and 0.552% on the shared grid in `flit_engine_eco_3`, whose sign-off ended SIGNOFF OPEN on that miss alone). The rebuild routes with zero router violations (-18.7 ps setup before the ECO), but its ECO's detailed route stopped twice on DRT-1231 (a pin without access point), routed a third time after destroying the named nets' wires, and ended with 441 router violations, 195 of them against the supply nets; the kit's DRC deck and sign-off's routing check pass it. Its sign-off run with `--record` ends SIGNOFF OPEN with 22 checks passed; the open ones are the ECO's misses: setup -2.8 ps at 3 endpoints, 9 pins over the slew limit and 4 clock pins over the clock-slew limit at TT (`flit_engine:slack:setup/*`, `flit_engine:electrical:slew/*`, `flit_engine:clocks:slew/*`).
+- `flit_engine` is signed off: `signoff run` ends SIGNOFF PASS with 25 checks passed on the database of its second ECO round (`flit_engine_eco_4`, commit 1d3dc28). The rebuild with its own power grid (`flit_engine_route_6`, repeated figure for figure by `flit_engine_route_7`) routed with zero router violations, but its first ECO round ended with 441 router violations and sign-off OPEN on -2.8 ps of setup, 9 slew pins and 4 clock-slew pins at TT. The second round (`flow/flit_engine/eco2.tcl`, run by `make eco-flit_engine` after the first) repairs on the extraction of the first round's routed database: it moved the one register whose clock pin stood 68 um from its leaf buffer (which gave its whole leaf 84.5 ps of clock slew) and four others to nearer leaves of the same gated clock, split the three long nets that the router had laid on M2 and M3 (a first try that left them to the resizer's estimate kept the same pins over the limit), and routed the changed nets and the first round's 160 violating nets again to zero violations. The worst slew now passes by 0.6 ps (319.4 ps against 320 ps at SS, on a net of the CRC tree). The engine's own scan flush and clock-tree figures were taken on the same database.
 - The receive buffer (`rx_buffer_route_12`, f2e523a) was routed from the global route of `rx_buffer_route_11` with its detailed route bounded at three iterations (`flow/rx_buffer/detail_route.mk`): 121,022, 76,177 and 73,415 violations, 90% of them on M2 to M4 in the logic band between the macro rows, where the classifier, crossbar and credit write banks stand; the band's density is the cause found, and the level is 12% over its size bound. Its GDS and routed views were written (the views with a clock-only SDC of their own, c6dedfd), and its first full sign-off ends SIGNOFF FAIL with 16 checks passed; the misses (routing, DRC, LVS shorts, setup -385.4 ps, hold -104.0 ps, 2,072 slew pins, IR 1.72% on a route with VDD and VSS shorted, size) stand in `signoff/pending`. The configuration lacked crossing entries and the lists of constant and unread ports, which it now has (63f21e7, 55f797f); one scan chain still ends on a synchronizer's first stage, which the corrected restitch (63f21e7) removes when the level is built again from its tree. The rtl comparison reads 13 outputs and 2,495 registers different from the RTL while equiv and the 24 gate-level runs pass; in its point list the registers of the two-dimensional arrays (crossbar credits, credit release, status counters) stand under one flattened word index in the netlist, so 468 RTL and 313 netlist registers find no partner and what they feed compares as different (`rx_buffer:rtl:*`); whether the comparison or the naming is at fault is not settled. The earlier question of the second global route's long wires (`rx_buffer_route_11`) is not settled.
 - The receive buffer at 248.4 um: the placer's routability mode inflated cells on its own congestion estimate and doubled the placed wirelength (`rx_buffer_route_13`: 1,497k against 865k um, -179.5 ps after placement, 57,765 tracks of global-route overflow), so it is off (0e82038). Without it the level places at +0.141 ps and 50% of the free core, and after the tree reads -4.8 ps with 297 hold cells (`rx_buffer_route_14`), but the global route kept 1,271 to 2,588 tracks of horizontal overflow through 50 extra iterations and a second round, in a column over the east half of the credit row (the eastern banks' read data on M6, the only horizontal layer over the macros, towards the read side and the crossbar pins on the east edge) and below the window row's middle (classifier, merged beat and window read data). A lower placement density made it worse, and a placement blockage over the east strip pushed the crossbar output registers away from their pins (-65.0 ps, legalization failed, `rx_buffer_route_15`) and was taken out again (4746556). The level is not routed at this width.
 - The top (`kamenz_rxp_route_9`, f2e523a) was placed, clock-tree built and routed on the engine's routed views and the receive buffer's clock-tree views. With the flow's repair after the global route its global route meets setup (+2.45 ps) and hold (+7.51 ps); the detailed route was bounded at one iteration (21,075 violations in 19.5 minutes). With the receive buffer's routed views the final report reads -893.2 ps, in the configuration bound from the receive buffer's cfg_width pins across the strip, which the repairs never saw since they set the receive buffer's arcs aside. A delay buffer and its output net shared one name in the top's clock-tree hook, which made the routed netlist unreadable to sign-off; the hook now names the nets apart (158c8ee), and the 37 nets of this database were renamed the same way before sign-off. Its sign-off run did not finish (see the table above and `kamenz_rxp_route_9`), and its misses stand in `signoff/pending`.
@@ -102,7 +103,7 @@ Open (misses of the checks that CI runs, and the partition-pin budgets, stand in
 - Every make target that runs after a stamp check redoes the route stage's final report once (about 8 minutes), because the check dates the results again but not the flow's logs.
 - The detailed routers need most of the machine's 47 GB: 24.9 GB for the top's first pass (`kamenz_rxp_route_9`), 32.8 GB for the engine's route and 22 GB for its ECO (`flit_engine_route_6`), and 30.7 GB for the receive buffer's (`rx_buffer_route_12`). No two of them run side by side. `signoff run` on the top needs more than the machine has (stopped by the kernel at 47.2 GB of its own), and flat timing was stopped twice for memory while it ran. The top's LVS tool row (`kamenz_rxp:lvs`) was not tried again in this pass, since the top has no GDS at the receive buffer's new width.
 
-Nothing is signed off: no level has a `signoff run` that ends in SIGNOFF PASS.
+Signed off: `flit_engine` (SIGNOFF PASS, `flit_engine_eco_4`, commit 1d3dc28). Not signed off: `rx_buffer` and `kamenz_rxp`.
 
 ## Test command
 
