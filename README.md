@@ -102,7 +102,7 @@ Open (misses of the checks that CI runs, and the partition-pin budgets, stand in
 - The twelve testbench runs took 36.1 s in the clean-clone CI of b35c2fc and 40.5 s in the engine's sign-off run on a loaded machine, against the 40 s aim.
 - The shared scan restitch still leaves a moved scan_out port's name on the old net; each level's later hook renames it. The shared restitch changed in 63f21e7 (chain ends off synchronizer first stages), so the next build of every level, the engine too, starts again at its tree.
 - Every make target that runs after a stamp check redoes the route stage's final report once (about 8 minutes), because the check dates the results again but not the flow's logs.
-- The detailed routers need most of the machine's 47 GB: 24.9 GB for the top's first pass (`kamenz_rxp_route_9`), 32.8 GB for the engine's route and 22 GB for its ECO (`flit_engine_route_6`), and 30.7 GB for the receive buffer's (`rx_buffer_route_12`). No two of them run side by side. `signoff run` on the top needs more than the machine has (stopped by the kernel at 47.2 GB of its own), and flat timing was stopped twice for memory while it ran. The top's LVS tool row (`kamenz_rxp:lvs`) was not tried again in this pass, since the top has no GDS at the receive buffer's new width.
+- The detailed routers need most of the machine's 47 GB: 24.9 GB for the top's first pass (`kamenz_rxp_route_9`), 32.8 GB for the engine's route and 22 GB for its ECO (`flit_engine_route_6`), 24.8 GB for the ECO's second round (`flit_engine_eco_4`), and 30.7 GB for the receive buffer's (`rx_buffer_route_12`). No two of them run side by side. `signoff run` on the top needs more than the machine has (stopped by the kernel at 47.2 GB of its own), and flat timing was stopped twice for memory while it ran. The top's LVS tool row (`kamenz_rxp:lvs`) was not tried again in this pass, since the top has no GDS at the receive buffer's new width.
 
 Signed off: `flit_engine` (SIGNOFF PASS, `flit_engine_eco_4`, commit 1d3dc28). Not signed off: `rx_buffer` and `kamenz_rxp`.
 
@@ -114,7 +114,7 @@ make ci
 
 `make ci` runs, on a clean checkout: `signoff run` on the top level for the lock, the design file, the twelve testbench runs and the mutants, and for line and branch coverage; the Verilator lint of the whole design; the lock and design checks of both partitions; the flow of `flit_engine` through placement with its constraint, macro and supply checks; `signoff run --early` on every level (the placed engine, the synthesized netlists of the others); and the floorplan and scan-target check. It ends with a line `N passed, N failed`, and took 17 minutes on a clean clone of commit 8bf7745 and 15 minutes on one of 662267e (12 passed, 0 failed each) on a 15-core machine that was running other flows.
 
-Other entry points: `make model` (protocol model checks, outside CI), `make lint`, the flow stages `make synth-LEVEL`, `place-LEVEL`, `cts-LEVEL`, `grt-LEVEL`, `route-LEVEL`, `eco-flit_engine` (the ECO stage on the routed engine), `views-LEVEL` and `signoff-LEVEL` (with `SIGNOFF_ARGS=--record` to renew `runs/signoff.csv`), the own checks `make targets-test`, `reset-x-test` and `scan-shift-test`, and `make signoff`, which builds every level to GDS and runs `signoff` and the own checks (hours, outside CI; its flat-timing step fails until every level is routed).
+Other entry points: `make model` (protocol model checks, outside CI), `make lint`, the flow stages `make synth-LEVEL`, `place-LEVEL`, `cts-LEVEL`, `grt-LEVEL`, `route-LEVEL`, `eco-flit_engine` (the ECO stage on the routed engine, in two rounds), `views-LEVEL` and `signoff-LEVEL` (with `SIGNOFF_ARGS=--record` to renew `runs/signoff.csv`), the own checks `make targets-test`, `reset-x-test` and `scan-shift-test`, and `make signoff`, which builds every level to GDS and runs `signoff` and the own checks (hours, outside CI; its flat-timing step fails until every level is routed).
 
 ## Tools
 
