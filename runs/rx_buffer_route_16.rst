@@ -72,8 +72,9 @@ reduce congestion) for net: clknet_0_u_repack_crossbar\/g_held\[1\].held_clk``)
 and began a second round of extra iterations: 231, 52, 23, 90 and 7 tracks
 at its 10th to 50th. After that round's 60th iteration it took the rule off
 a second clock net (``clknet_0_g_bank\[6\].u_credit_write_bank\/spare_clk``)
-and began a third round, which was still running, about two and a half
-hours into the stage, when this record was written. At the 10th iteration of the first round the
+and began a third round, which rose again to 324 and 359 tracks at its
+10th and 20th iterations. The run was stopped at the 29th iteration of that
+round, about three hours into the stage, since it was not converging. At the 10th iteration of the first round the
 remaining overflow lay over the window row's middle (x = 100 to 140 um),
 horizontal on M6, where the window macros' read data and the merged beat's
 write data run to the classifier and the window macros, and along the

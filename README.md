@@ -51,7 +51,7 @@ The table compares the specification's targets with the latest measured figures.
 | rx_buffer placement at 248.4 um | no worse than -50 ps (link), -45 ps (fabric) | +0.141 ps after placement repair without the placer's routability mode (with it: -179.5 ps and twice the wirelength, `rx_buffer_route_13`, 13e5a59) | `rx_buffer_route_14`, 0e82038 |
 | rx_buffer clock tree at 248.4 um (DR-11) | skew, insertion and hold cells recorded | -4.8 ps setup after the tree's repair (10 endpoints), hold met with 297 delay cells; link_clk skew 97.4 ps, mean insertion 428.7 ps (SS), fabric_clk 135.2 ps, 466.2 ps (SS); placement parasitics, estimates | `rx_buffer_route_14`, 0e82038 |
 | rx_buffer global route at 248.4 um | no overflow | not converged: 2,410, 2,588, 1,506, 1,343 and 1,271 tracks of overflow after 10 to 50 extra iterations, 1,638 after 30 of a second round, then stopped; horizontal congestion over the east half of the credit row and below the window row's middle. A placement density of 0.52 (4,270 at the 10th iteration) and a blockage over the east strip (`rx_buffer_route_15`, 49d1ea4: -65.0 ps placed, legalization failed) were worse | `rx_buffer_route_14`, 0e82038 |
-| rx_buffer global route, credit row at the east end | no overflow | 383, 422, 144, 10 and 2 tracks of overflow after 10 to 50 extra iterations (first round), 7 after 50 of a second round, a third round running when this was written; the rest over the window row's west middle. Global placement HPWL 793k um (was 861k); after the tree -39.6 ps setup (81 endpoints) with 90 hold cells; estimates | `rx_buffer_route_16`, 380af5d |
+| rx_buffer global route, credit row at the east end | no overflow | 383, 422, 144, 10 and 2 tracks of overflow after 10 to 50 extra iterations (first round), 7 after 50 of a second round, 324 and 359 after 10 and 20 of a third, then stopped; the rest over the window row's west middle. Global placement HPWL 793k um (was 861k); after the tree -39.6 ps setup (81 endpoints) with 90 hold cells; estimates | `rx_buffer_route_16`, 380af5d |
 | kamenz_rxp placed setup slack, SS (own paths) | no worse than -50 ps (link), -45 ps (fabric) | -0.1 ps (link), +767.4 ps (fabric) | `kamenz_rxp_place_5`, ba942bb |
 | Top global route | no overflow in the bands | 0 overflow | `kamenz_rxp_place_5`, ba942bb |
 | Top clock tree | skew and insertion recorded | 284.3 ps skew, mean insertion 1,042.8 ps, 6,923 hold buffers, -100.0 ps setup at one endpoint after the tree (engine views of `flit_engine_eco_1`, receive buffer estimated from its placed view) | `kamenz_rxp_route_4`, 35ebdd8 |
@@ -83,13 +83,13 @@ Closed:
 - Constraints for both modes at every level. The func mode cuts setup at the top's scan ports, which carry data only in the shift mode; the floorplan check holds each scan_in port to its chain's first scan input and every scan enable to scan_en, and fails on the committed case `scan_port_reach`.
 - Scan chains of every level are stitched again by clock leaf once the tree is built (specification section 14.7); the engine needed 36 hold cells after its tree. The global-route hooks of the receive buffer and the top rename nets that the restitch leaves with a moved scan_out port's name and buffer scan ports without a buffer, as the engine's ECO does. The engine's routed netlist passes the scan flush (16 chains of 546 flops, `flit_engine_eco_3` and `flit_engine_route_6`).
 - Own checks of the targets that `signoff` does not measure (`make targets`, `make reset-x`, `make scan-shift-LEVEL`), each seen to fail on a committed bad input; the scan flush passes through all 92 chains of `kamenz_rxp_place_5`. Flat timing (`make flat-timing`, four sessions of mode and corner) and the IR-drop feed points of every level (`make power-sources`, from the top's bump sites) are written; flat timing fails on each of five committed bad inputs (`make flat-timing-test`).
-- CI on a clean checkout (`make ci`), 12 passed, 0 failed on clean clones of commits b35c2fc, 421bcf7, 9fd935d, 46263a6, 6385613, b571d97, fe55c77, 8bf7745 and 662267e, coverage among them.
+- CI on a clean checkout (`make ci`), 12 passed, 0 failed on clean clones of commits b35c2fc, 421bcf7, 9fd935d, 46263a6, 6385613, b571d97, fe55c77, 8bf7745, 662267e and 50ba6ad, coverage among them.
 
 Open (misses of the checks that CI runs, and the partition-pin budgets, stand in `signoff/pending` with their figures):
 - Milestone "first full pass" is not closed. Every level has had a routed database, GDS and a full `signoff run` (`flit_engine_route_6` and its rebuild `flit_engine_route_7`, `rx_buffer_route_12`, `kamenz_rxp_route_9`), but the receive buffer's and the top's detailed routes were bounded (three and one iterations) and ended with 73,415 and 21,075 router violations, and the top's full run did not finish: sign-off's own process was stopped by the kernel for memory twice (46.8 and 47.2 GB) after 26 of its checks had run. Since then the receive buffer was widened to 248.4 um (fddf685) so that its band holds fewer cells; at that width it has no routed database yet, because its global route did not converge (`rx_buffer_route_14`), and the top has been rebuilt only to global route on both partitions' clock-tree views (`kamenz_rxp_route_11` and `kamenz_rxp_route_12`).
 - `flit_engine` is signed off: `signoff run` ends SIGNOFF PASS with 25 checks passed on the database of its second ECO round (`flit_engine_eco_4`, commit 1d3dc28). The rebuild with its own power grid (`flit_engine_route_6`, repeated figure for figure by `flit_engine_route_7`) routed with zero router violations, but its first ECO round ended with 441 router violations and sign-off OPEN on -2.8 ps of setup, 9 slew pins and 4 clock-slew pins at TT. The second round (`flow/flit_engine/eco2.tcl`, run by `make eco-flit_engine` after the first) repairs on the extraction of the first round's routed database: it moved the one register whose clock pin stood 68 um from its leaf buffer (which gave its whole leaf 84.5 ps of clock slew) and four others to nearer leaves of the same gated clock, split the three long nets that the router had laid on M2 and M3 (a first try that left them to the resizer's estimate kept the same pins over the limit), and routed the changed nets and the first round's 160 violating nets again to zero violations. The worst slew now passes by 0.6 ps (319.4 ps against 320 ps at SS, on a net of the CRC tree). The engine's own scan flush and clock-tree figures were taken on the same database.
 - The receive buffer (`rx_buffer_route_12`, f2e523a) was routed from the global route of `rx_buffer_route_11` with its detailed route bounded at three iterations (`flow/rx_buffer/detail_route.mk`): 121,022, 76,177 and 73,415 violations, 90% of them on M2 to M4 in the logic band between the macro rows, where the classifier, crossbar and credit write banks stand; the band's density is the cause found, and the level is 12% over its size bound. Its GDS and routed views were written (the views with a clock-only SDC of their own, c6dedfd), and its first full sign-off ends SIGNOFF FAIL with 16 checks passed; the misses (routing, DRC, LVS shorts, setup -385.4 ps, hold -104.0 ps, 2,072 slew pins, IR 1.72% on a route with VDD and VSS shorted, size) stand in `signoff/pending`. The configuration lacked crossing entries and the lists of constant and unread ports, which it now has (63f21e7, 55f797f); one scan chain still ends on a synchronizer's first stage, which the corrected restitch (63f21e7) removes when the level is built again from its tree. The rtl comparison reads 13 outputs and 2,495 registers different from the RTL while equiv and the 24 gate-level runs pass; in its point list the registers of the two-dimensional arrays (crossbar credits, credit release, status counters) stand under one flattened word index in the netlist, so 468 RTL and 313 netlist registers find no partner and what they feed compares as different (`rx_buffer:rtl:*`); whether the comparison or the naming is at fault is not settled. The earlier question of the second global route's long wires (`rx_buffer_route_11`) is not settled.
-- The receive buffer at 248.4 um: the placer's routability mode inflated cells on its own congestion estimate and doubled the placed wirelength (`rx_buffer_route_13`: 1,497k against 865k um, -179.5 ps after placement, 57,765 tracks of global-route overflow), so it is off (0e82038). Without it the level places at +0.141 ps and 50% of the free core, and after the tree reads -4.8 ps with 297 hold cells (`rx_buffer_route_14`), but the global route kept 1,271 to 2,588 tracks of horizontal overflow through 50 extra iterations and a second round, in a column over the east half of the credit row (the eastern banks' read data on M6, the only horizontal layer over the macros, towards the read side and the crossbar pins on the east edge) and below the window row's middle (classifier, merged beat and window read data). A lower placement density made it worse, and a placement blockage over the east strip pushed the crossbar output registers away from their pins (-65.0 ps, legalization failed, `rx_buffer_route_15`) and was taken out again (4746556). A count of the nets across vertical cut lines on that run's tree showed up to 3,920 nets across the middle, a third of them the credit banks' own: the banks stood under the repack crossbar, which deals each the whole beat, far from their macros at the west end, and their read data ran 150 um on average to the east edge. With the credit row moved 12 um short of the east end (380af5d, `rx_buffer_route_16`) the placed wirelength fell by 8% and the global route's overflow to 2 tracks after 50 extra iterations, but not to zero: the router's second and third rounds (after it took the non-default rule off clock nets) left 7 and were still running when this was written, over the window row's west middle, and setup after the tree fell to -39.6 ps. The level is not routed at this width.
+- The receive buffer at 248.4 um: the placer's routability mode inflated cells on its own congestion estimate and doubled the placed wirelength (`rx_buffer_route_13`: 1,497k against 865k um, -179.5 ps after placement, 57,765 tracks of global-route overflow), so it is off (0e82038). Without it the level places at +0.141 ps and 50% of the free core, and after the tree reads -4.8 ps with 297 hold cells (`rx_buffer_route_14`), but the global route kept 1,271 to 2,588 tracks of horizontal overflow through 50 extra iterations and a second round, in a column over the east half of the credit row (the eastern banks' read data on M6, the only horizontal layer over the macros, towards the read side and the crossbar pins on the east edge) and below the window row's middle (classifier, merged beat and window read data). A lower placement density made it worse, and a placement blockage over the east strip pushed the crossbar output registers away from their pins (-65.0 ps, legalization failed, `rx_buffer_route_15`) and was taken out again (4746556). A count of the nets across vertical cut lines on that run's tree showed up to 3,920 nets across the middle, a third of them the credit banks' own: the banks stood under the repack crossbar, which deals each the whole beat, far from their macros at the west end, and their read data ran 150 um on average to the east edge. With the credit row moved 12 um short of the east end (380af5d, `rx_buffer_route_16`) the placed wirelength fell by 8% and the global route's overflow to 2 tracks after 50 extra iterations, but not to zero: the router's second round (after it took the non-default rule off a clock net) ended at 7 tracks and its third rose again to 359, when the run was stopped, over the window row's west middle, and setup after the tree fell to -39.6 ps. The level is not routed at this width.
 - The top (`kamenz_rxp_route_9`, f2e523a) was placed, clock-tree built and routed on the engine's routed views and the receive buffer's clock-tree views. With the flow's repair after the global route its global route meets setup (+2.45 ps) and hold (+7.51 ps); the detailed route was bounded at one iteration (21,075 violations in 19.5 minutes). With the receive buffer's routed views the final report reads -893.2 ps, in the configuration bound from the receive buffer's cfg_width pins across the strip, which the repairs never saw since they set the receive buffer's arcs aside. A delay buffer and its output net shared one name in the top's clock-tree hook, which made the routed netlist unreadable to sign-off; the hook now names the nets apart (158c8ee), and the 37 nets of this database were renamed the same way before sign-off. Its sign-off run did not finish (see the table above and `kamenz_rxp_route_9`), and its misses stand in `signoff/pending`.
 - The top with the receive buffer timed in its repairs (`kamenz_rxp_route_10` to `12`, BUFFER_ASIDE=0, 77c773d): setup repair with the reset trunk kept whole stopped on ODB-0373 and now runs with the trunk free and hold repair with it kept (9dba079); a scan input on the trunk gets a buffer of its own (aa77ee2); the receive buffer's pins get delay buffers when its registers come before the top's mean (b28dfd3); hold repair may insert up to 40% of the instances (ba84ae4). The global route has no overflow, but setup ends at -780.8 ps after the flow's repair, all of it the configuration bound from the receive buffer's cfg_* pins: the view's arc to cfg_width[0] carries 758.9 ps, of which 150 ps is the receive buffer's own data path and the rest its fabric-tree insertion, which the bound's -ignore_clock_latency cannot strip from a view, and the top's own 757.7 ps exceed its 600 ps share (specification section 15). Hold ends at -56.7 ps at the AHB select input, whose setup slack leaves no room for a delay cell. The band rails' via-stack rule (one stack in two and each rail's end stacks) took the own IR estimate from 138 mV to 27.8 mV, still over 15.75 mV (`kamenz_rxp_route_10`).
 - The top's partition pins, by flat timing on the routed levels (`flat_timing_route_1`): the receive buffer's configuration outputs miss the 1,000 ps bound by up to 536.8 ps at engine 3's merge slice, and the engines' replay_threshold inputs from them by 104.4 ps (engine 2) and 232.3 ps (engine 3); the receive buffer's status-event inputs miss setup by 126.3 ps and its merge-beat inputs hold by 73.2 ps; engine 3's outputs miss by 8.2 ps. The configuration fields fan out from the east end to every engine within one bound, which the placement of their registers (specification section 11) has not yet met.
@@ -112,7 +112,7 @@ Signed off: `flit_engine` (SIGNOFF PASS, `flit_engine_eco_4`, commit 1d3dc28). N
 make ci
 ```
 
-`make ci` runs, on a clean checkout: `signoff run` on the top level for the lock, the design file, the twelve testbench runs and the mutants, and for line and branch coverage; the Verilator lint of the whole design; the lock and design checks of both partitions; the flow of `flit_engine` through placement with its constraint, macro and supply checks; `signoff run --early` on every level (the placed engine, the synthesized netlists of the others); and the floorplan and scan-target check. It ends with a line `N passed, N failed`, and took 17 minutes on a clean clone of commit 8bf7745 and 15 minutes on one of 662267e (12 passed, 0 failed each) on a 15-core machine that was running other flows.
+`make ci` runs, on a clean checkout: `signoff run` on the top level for the lock, the design file, the twelve testbench runs and the mutants, and for line and branch coverage; the Verilator lint of the whole design; the lock and design checks of both partitions; the flow of `flit_engine` through placement with its constraint, macro and supply checks; `signoff run --early` on every level (the placed engine, the synthesized netlists of the others); and the floorplan and scan-target check. It ends with a line `N passed, N failed`, and took 17 minutes on a clean clone of commit 8bf7745 and 15 minutes on one of 662267e and 13 minutes on one of 50ba6ad (12 passed, 0 failed each) on a 15-core machine that was running other flows.
 
 Other entry points: `make model` (protocol model checks, outside CI), `make lint`, the flow stages `make synth-LEVEL`, `place-LEVEL`, `cts-LEVEL`, `grt-LEVEL`, `route-LEVEL`, `eco-flit_engine` (the ECO stage on the routed engine, in two rounds), `views-LEVEL` and `signoff-LEVEL` (with `SIGNOFF_ARGS=--record` to renew `runs/signoff.csv`), the own checks `make targets-test`, `reset-x-test` and `scan-shift-test`, and `make signoff`, which builds every level to GDS and runs `signoff` and the own checks (hours, outside CI; its flat-timing step fails until every level is routed).
 
