@@ -159,6 +159,8 @@ flit_engine_eco_4          1d3dc28   second ECO,      +14.5       0           +8
                                      (PASS)
 rx_buffer_route_16         380af5d   clock tree,      -39.6       -44,675     +8.0        2 (grt,     --     18,585 (50%)
                                      global route     (tree)      (tree)      (tree)      it. 50)
+rx_buffer_route_17         see       global route     -39.6       -44,675     +8.0        57 (grt,    --     18,585 (50%)
+                           record    stopped          (tree)      (tree)      (tree)      it. 50)
 =========================  ========  ===============  ==========  ==========  ==========  ==========  =====  ===================
 
 The figures of flit_engine_route_1 come from the flow's final report after

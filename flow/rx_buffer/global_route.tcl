@@ -137,4 +137,12 @@ set_global_routing_layer_adjustment M2 0.30
 set_global_routing_layer_adjustment M3 0.15
 set_global_routing_layer_adjustment M4 0.20
 set_global_routing_layer_adjustment M5 0.00
-set_global_routing_layer_adjustment M6 0.10
+#
+# M6 is not derated either. It reaches no cell or macro pin, so all its
+# tracks carry long straight wires, as M5's do, and over the window row it
+# is the only horizontal layer. With 0.10 the global route of run
+# rx_buffer_route_16 came down to 2 tracks of overflow after 50 extra
+# iterations but not to zero, and the tiles left over were horizontal ones
+# over the window row's west half and in the band just below it, where the
+# window read data and the merged beat's write data detour over the macros.
+set_global_routing_layer_adjustment M6 0.00
