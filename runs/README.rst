@@ -159,8 +159,11 @@ flit_engine_eco_4          1d3dc28   second ECO,      +14.5       0           +8
                                      (PASS)
 rx_buffer_route_16         380af5d   clock tree,      -39.6       -44,675     +8.0        2 (grt,     --     18,585 (50%)
                                      global route     (tree)      (tree)      (tree)      it. 50)
-rx_buffer_route_17         see       global route     -39.6       -44,675     +8.0        57 (grt,    --     18,585 (50%)
-                           record    stopped          (tree)      (tree)      (tree)      it. 50)
+rx_buffer_route_17         2104e5d   global route     -39.6       -44,675     +8.0        57 (grt,    --     18,585 (50%)
+                                     stopped          (tree)      (tree)      (tree)      it. 50)
+rx_buffer_route_18         see       global route     -80.2       -12,475     -11.7       0 (grt)     --     18,607 (50%)
+                           record    (detailed        (grt)       (grt)       (grt)                          (tree)
+                                     route running)
 =========================  ========  ===============  ==========  ==========  ==========  ==========  =====  ===================
 
 The figures of flit_engine_route_1 come from the flow's final report after

@@ -34,8 +34,15 @@ set row_height 0.27
 # read data turn north beside the crossbar, whether or not the M5 straps
 # stood there (run rx_buffer_route_5). The extra 8 um comes out of the east
 # strip, which keeps 11.8 um for the crossbar output lanes.
+# The window channels are 5 um wide too. At 4 um, the global route's last
+# overflow (128 tracks after 10 extra iterations, 92 after 20, run
+# rx_buffer_route_17) stood in the mouths of the two pairs nearest the
+# classifier, vertical in the tiles over the macros' band edge beside the
+# channels (x = 101 to 106 um and 123 to 127 um, 5 to 7 tracks each), where
+# the pairs' read and write data climb to their pins. The extra 8 um comes
+# out of the blocked west strip beside the row.
 set halo 1.0
-set window_channel 4.0
+set window_channel 5.0
 set credit_channel 5.0
 set back_gap 0.5
 
