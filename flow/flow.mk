@@ -125,7 +125,8 @@ endef
 # ECO on the routed database
 # ----------------------------------------------------------------------------
 
-# Timing is extracted from 5_route.odb, the repair runs on it, and the
+# Timing is extracted from 5_route.odb, the repair runs on it with the
+# level's detailed-route settings (detail_route.mk), and the
 # result goes through the flow's final report and GDS as 6_1_fill.odb, so
 # that 6_final.* come from the ECO. The stage counts as built only while
 # 6_1_fill.odb is still the ECO's database.
@@ -136,7 +137,7 @@ eco-$(1): route-$(1)
 	  rm -f $(call flow_results,$(1))/6_eco.odb $(call flow_results,$(1))/6_eco2.odb && \
 	  $(call flow_orfs,$(1)) run RUN_LOG_NAME_STEM=6_eco_before RUN_SCRIPT=flow/$(1)/eco_timing.tcl \
 	    ECO_SOURCE=5_route ECO_TITLE=before && \
-	  $(call flow_orfs,$(1)) run RUN_LOG_NAME_STEM=6_eco RUN_SCRIPT=flow/$(1)/eco.tcl && \
+	  $(call flow_orfs,$(1)) run RUN_LOG_NAME_STEM=6_eco RUN_SCRIPT=flow/$(1)/eco.tcl $(flow_$(1)_route) && \
 	  cp $(call flow_results,$(1))/6_eco.odb $(call flow_results,$(1))/6_1_fill.odb && \
 	  $(call flow_orfs,$(1)) do-6_report do-gds && \
 	  $(call flow_orfs,$(1)) run RUN_LOG_NAME_STEM=6_eco_after RUN_SCRIPT=flow/$(1)/eco_timing.tcl \
