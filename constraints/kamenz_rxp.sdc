@@ -177,9 +177,12 @@ set_false_path -hold -from [get_ports fabric_rst_n]
 # The software enable and the width and threshold fields are fabric-clock
 # registers that change only while the link domain is held in reset. They
 # reach link registers, the link reset synchronizer among them, as static
-# signals within one link period. Hold has no meaning between the clocks.
+# signals, bounded as the specification's table of crossings (section 11)
+# and its configuration lock (section 12.3) give: 909 ps, the shorter
+# period, as every other crossing of the receive buffer. Hold has no
+# meaning between the clocks.
 set configuration [get_pins {u_rx_buffer/cfg_*}]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks fabric_clk] -through $configuration -to [get_clocks link_clk]
+set_max_delay 909 -ignore_clock_latency -from [get_clocks fabric_clk] -through $configuration -to [get_clocks link_clk]
 set_false_path -hold -from [get_clocks fabric_clk] -through $configuration -to [get_clocks link_clk]
 
 # The receive buffer's own crossings are bounded by clock pair, as in its
