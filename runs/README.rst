@@ -161,9 +161,10 @@ rx_buffer_route_16         380af5d   clock tree,      -39.6       -44,675     +8
                                      global route     (tree)      (tree)      (tree)      it. 50)
 rx_buffer_route_17         2104e5d   global route     -39.6       -44,675     +8.0        57 (grt,    --     18,585 (50%)
                                      stopped          (tree)      (tree)      (tree)      it. 50)
-rx_buffer_route_18         see       global route     -80.2       -12,475     -11.7       0 (grt)     --     18,607 (50%)
-                           record    (detailed        (grt)       (grt)       (grt)                          (tree)
-                                     route running)
+rx_buffer_route_18         1422865   detailed route,  -80.2       -12,475     -11.7       0 (grt)     2,819  18,607 (50%)
+                                     stopped in       (grt)       (grt)       (grt)                          (tree)
+                                     iteration 7
+                                     (memory)
 =========================  ========  ===============  ==========  ==========  ==========  ==========  =====  ===================
 
 The figures of flit_engine_route_1 come from the flow's final report after

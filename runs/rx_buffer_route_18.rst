@@ -77,14 +77,54 @@ repair leaves tie nets alone.
 4. Detailed route
 =================
 
-Started on the second global route with 12 threads; see the run table.
+Started on the second global route with 12 threads (``make
+route-rx_buffer FLOW_CORES=12``), the first detailed route at this width:
+
+============  ===========  ========  =========
+Iteration     Violations   Minutes   Peak GB
+============  ===========  ========  =========
+0             81,585       19.7      30.9
+1             37,427       25.9      34.5
+2             35,163       22.9      34.5
+3             10,700       21.1      34.5
+4             5,698        12.2      34.5
+5             3,886        10.1      34.5
+6             2,819        9.2       34.5
+============  ===========  ========  =========
+
+Unlike the routes at 192.24 um (rx_buffer_route_12: 121,022, 76,177 and
+73,415 after three iterations), the count fell by a quarter to a half in
+every iteration from the third on. After the 6th iteration 2,819 were left
+(369 shorts on M2, 213 on M3, 540 end-of-line keep-outs on M2, 289 on M4),
+and the 7th iteration stood at 2,632 after 30% of its work.
+
+The kernel then stopped the router for memory (``Out of memory: Killed
+process 11841 (openroad.bin) total-vm:32546340kB``), at 22:17 by the
+machine's own memory log: a continuous-integration run had been started
+beside it on the same machine, and its two syntheses grew to 5.7 GB each
+while the router held 27.5 to 30.8 GB, so that less than 1.2 GB was left.
+No routed database was written. The route was started again from the
+same global route with the same thread count, alone on the machine.
 
 5. Open
 =======
 
+- The detailed route has not ended: its restart repeats the stopped run
+  from the global route.
 - Setup -80.2 ps and hold -11.7 ps after the global route are left for a
-  repair on the routed database's extraction.
-- The tie net of ``xbar_slot_link[0]`` needs tie cells beside its loads.
+  repair on the routed database's extraction (``flow/rx_buffer/eco.tcl``,
+  cde1161, not yet run). The worst paths, read in an own session on the
+  second global route's database and parasitics (worst -93.8 ps there,
+  against -80.2 ps in the flow's report, since that session's constraints
+  took the budgets' mean arrival again from its own estimate): AHB write data to ``ahb_hrdata[6]`` (-80.5 ps),
+  whose register is clocked 136.8 ps before the fabric clock's mean
+  arrival from which the input budget counts; the repack crossbar's
+  ``bank_arrival[20]`` (-80.2 ps, 20 cells deep, launched 70.9 ps after
+  its capture); merge-beat inputs (-93.8 ps with an estimate of
+  ``merge_beat[986]``'s long input wire, 439.3 ps of slew at the
+  register).
+- The tie net of ``xbar_slot_link[0]`` needs tie cells beside its loads;
+  the ECO stage (cde1161) adds them, not yet run on a routed database.
 - The crossbar output registers are clocked before the mean arrival, which
   costs 1,024 hold cells at the outputs; a later clock on their leaf would
   spare them, since their data inputs come from the macros' read data with

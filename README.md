@@ -52,6 +52,9 @@ The table compares the specification's targets with the latest measured figures.
 | rx_buffer clock tree at 248.4 um (DR-11) | skew, insertion and hold cells recorded | -4.8 ps setup after the tree's repair (10 endpoints), hold met with 297 delay cells; link_clk skew 97.4 ps, mean insertion 428.7 ps (SS), fabric_clk 135.2 ps, 466.2 ps (SS); placement parasitics, estimates | `rx_buffer_route_14`, 0e82038 |
 | rx_buffer global route at 248.4 um | no overflow | not converged: 2,410, 2,588, 1,506, 1,343 and 1,271 tracks of overflow after 10 to 50 extra iterations, 1,638 after 30 of a second round, then stopped; horizontal congestion over the east half of the credit row and below the window row's middle. A placement density of 0.52 (4,270 at the 10th iteration) and a blockage over the east strip (`rx_buffer_route_15`, 49d1ea4: -65.0 ps placed, legalization failed) were worse | `rx_buffer_route_14`, 0e82038 |
 | rx_buffer global route, credit row at the east end | no overflow | 383, 422, 144, 10 and 2 tracks of overflow after 10 to 50 extra iterations (first round), 7 after 50 of a second round, 324 and 359 after 10 and 20 of a third, then stopped; the rest over the window row's west middle. Global placement HPWL 793k um (was 861k); after the tree -39.6 ps setup (81 endpoints) with 90 hold cells; estimates | `rx_buffer_route_16`, 380af5d |
+| rx_buffer global route, M6 not derated | no overflow | 128, 92, 56, 50 and 57 tracks after 10 to 50 extra iterations, then stopped; the horizontal overflow over the window row was gone, and what stayed was vertical at the mouths of the two window pin channels nearest the classifier | `rx_buffer_route_17`, 2104e5d |
+| rx_buffer global route, window pin channels 5 um | no overflow, timing nearly met | 0 overflow after 14 extra iterations on the first route and on the second route after the repairs; after the tree -35.9 ps setup (45 endpoints) with 129 hold cells; after the repairs on the global route -80.2 ps setup (TNS -12.5 ns), -11.7 ps hold, 2,078 hold cells (most at the crossbar slot data outputs), 699 pins over the slew limit (worst 1,146.8 ps on one tie net); estimates | `rx_buffer_route_18`, 1422865 |
+| rx_buffer detailed route at 248.4 um | no violations | 81,585, 37,427, 35,163, 10,700, 5,698, 3,886 and 2,819 violations after iterations 0 to 6 (12 threads, up to 34.5 GB), 2,632 a third into the 7th, when the kernel stopped the router for memory (a CI run beside it); started again from the same global route | `rx_buffer_route_18`, 1422865 |
 | kamenz_rxp placed setup slack, SS (own paths) | no worse than -50 ps (link), -45 ps (fabric) | -0.1 ps (link), +767.4 ps (fabric) | `kamenz_rxp_place_5`, ba942bb |
 | Top global route | no overflow in the bands | 0 overflow | `kamenz_rxp_place_5`, ba942bb |
 | Top clock tree | skew and insertion recorded | 284.3 ps skew, mean insertion 1,042.8 ps, 6,923 hold buffers, -100.0 ps setup at one endpoint after the tree (engine views of `flit_engine_eco_1`, receive buffer estimated from its placed view) | `kamenz_rxp_route_4`, 35ebdd8 |
@@ -83,16 +86,16 @@ Closed:
 - Constraints for both modes at every level. The func mode cuts setup at the top's scan ports, which carry data only in the shift mode; the floorplan check holds each scan_in port to its chain's first scan input and every scan enable to scan_en, and fails on the committed case `scan_port_reach`.
 - Scan chains of every level are stitched again by clock leaf once the tree is built (specification section 14.7); the engine needed 36 hold cells after its tree. The global-route hooks of the receive buffer and the top rename nets that the restitch leaves with a moved scan_out port's name and buffer scan ports without a buffer, as the engine's ECO does. The engine's routed netlist passes the scan flush (16 chains of 546 flops, `flit_engine_eco_3` and `flit_engine_route_6`).
 - Own checks of the targets that `signoff` does not measure (`make targets`, `make reset-x`, `make scan-shift-LEVEL`), each seen to fail on a committed bad input; the scan flush passes through all 92 chains of `kamenz_rxp_place_5`. Flat timing (`make flat-timing`, four sessions of mode and corner) and the IR-drop feed points of every level (`make power-sources`, from the top's bump sites) are written; flat timing fails on each of five committed bad inputs (`make flat-timing-test`).
-- CI on a clean checkout (`make ci`), 12 passed, 0 failed on clean clones of commits b35c2fc, 421bcf7, 9fd935d, 46263a6, 6385613, b571d97, fe55c77, 8bf7745, 662267e and 50ba6ad, coverage among them.
+- CI on a clean checkout (`make ci`), 12 passed, 0 failed on clean clones of commits b35c2fc, 421bcf7, 9fd935d, 46263a6, 6385613, b571d97, fe55c77, 8bf7745, 662267e, 50ba6ad and a9c55ca, coverage among them.
 
 Open (misses of the checks that CI runs, and the partition-pin budgets, stand in `signoff/pending` with their figures):
 - Milestone "first full pass" is not closed. Every level has had a routed database, GDS and a full `signoff run` (`flit_engine_route_6` and its rebuild `flit_engine_route_7`, `rx_buffer_route_12`, `kamenz_rxp_route_9`), but the receive buffer's and the top's detailed routes were bounded (three and one iterations) and ended with 73,415 and 21,075 router violations, and the top's full run did not finish: sign-off's own process was stopped by the kernel for memory twice (46.8 and 47.2 GB) after 26 of its checks had run. Since then the receive buffer was widened to 248.4 um (fddf685) so that its band holds fewer cells; at that width it has no routed database yet, because its global route did not converge (`rx_buffer_route_14`), and the top has been rebuilt only to global route on both partitions' clock-tree views (`kamenz_rxp_route_11` and `kamenz_rxp_route_12`).
 - `flit_engine` is signed off: `signoff run` ends SIGNOFF PASS with 25 checks passed on the database of its second ECO round (`flit_engine_eco_4`, commit 1d3dc28). The rebuild with its own power grid (`flit_engine_route_6`, repeated figure for figure by `flit_engine_route_7`) routed with zero router violations, but its first ECO round ended with 441 router violations and sign-off OPEN on -2.8 ps of setup, 9 slew pins and 4 clock-slew pins at TT. The second round (`flow/flit_engine/eco2.tcl`, run by `make eco-flit_engine` after the first) repairs on the extraction of the first round's routed database: it moved the one register whose clock pin stood 68 um from its leaf buffer (which gave its whole leaf 84.5 ps of clock slew) and four others to nearer leaves of the same gated clock, split the three long nets that the router had laid on M2 and M3 (a first try that left them to the resizer's estimate kept the same pins over the limit), and routed the changed nets and the first round's 160 violating nets again to zero violations. The worst slew now passes by 0.6 ps (319.4 ps against 320 ps at SS, on a net of the CRC tree). The engine's own scan flush and clock-tree figures were taken on the same database.
 - The receive buffer (`rx_buffer_route_12`, f2e523a) was routed from the global route of `rx_buffer_route_11` with its detailed route bounded at three iterations (`flow/rx_buffer/detail_route.mk`): 121,022, 76,177 and 73,415 violations, 90% of them on M2 to M4 in the logic band between the macro rows, where the classifier, crossbar and credit write banks stand; the band's density is the cause found, and the level is 12% over its size bound. Its GDS and routed views were written (the views with a clock-only SDC of their own, c6dedfd), and its first full sign-off ends SIGNOFF FAIL with 16 checks passed; the misses (routing, DRC, LVS shorts, setup -385.4 ps, hold -104.0 ps, 2,072 slew pins, IR 1.72% on a route with VDD and VSS shorted, size) stand in `signoff/pending`. The configuration lacked crossing entries and the lists of constant and unread ports, which it now has (63f21e7, 55f797f); one scan chain still ends on a synchronizer's first stage, which the corrected restitch (63f21e7) removes when the level is built again from its tree. The rtl comparison reads 13 outputs and 2,495 registers different from the RTL while equiv and the 24 gate-level runs pass; in its point list the registers of the two-dimensional arrays (crossbar credits, credit release, status counters) stand under one flattened word index in the netlist, so 468 RTL and 313 netlist registers find no partner and what they feed compares as different (`rx_buffer:rtl:*`); whether the comparison or the naming is at fault is not settled. The earlier question of the second global route's long wires (`rx_buffer_route_11`) is not settled.
-- The receive buffer at 248.4 um: the placer's routability mode inflated cells on its own congestion estimate and doubled the placed wirelength (`rx_buffer_route_13`: 1,497k against 865k um, -179.5 ps after placement, 57,765 tracks of global-route overflow), so it is off (0e82038). Without it the level places at +0.141 ps and 50% of the free core, and after the tree reads -4.8 ps with 297 hold cells (`rx_buffer_route_14`), but the global route kept 1,271 to 2,588 tracks of horizontal overflow through 50 extra iterations and a second round, in a column over the east half of the credit row (the eastern banks' read data on M6, the only horizontal layer over the macros, towards the read side and the crossbar pins on the east edge) and below the window row's middle (classifier, merged beat and window read data). A lower placement density made it worse, and a placement blockage over the east strip pushed the crossbar output registers away from their pins (-65.0 ps, legalization failed, `rx_buffer_route_15`) and was taken out again (4746556). A count of the nets across vertical cut lines on that run's tree showed up to 3,920 nets across the middle, a third of them the credit banks' own: the banks stood under the repack crossbar, which deals each the whole beat, far from their macros at the west end, and their read data ran 150 um on average to the east edge. With the credit row moved 12 um short of the east end (380af5d, `rx_buffer_route_16`) the placed wirelength fell by 8% and the global route's overflow to 2 tracks after 50 extra iterations, but not to zero: the router's second round (after it took the non-default rule off a clock net) ended at 7 tracks and its third rose again to 359, when the run was stopped, over the window row's west middle, and setup after the tree fell to -39.6 ps. The level is not routed at this width.
+- The receive buffer at 248.4 um: the placer's routability mode inflated cells on its own congestion estimate and doubled the placed wirelength (`rx_buffer_route_13`: 1,497k against 865k um, -179.5 ps after placement, 57,765 tracks of global-route overflow), so it is off (0e82038). Without it the level places at +0.141 ps and 50% of the free core, and after the tree reads -4.8 ps with 297 hold cells (`rx_buffer_route_14`), but the global route kept 1,271 to 2,588 tracks of horizontal overflow through 50 extra iterations and a second round, in a column over the east half of the credit row (the eastern banks' read data on M6, the only horizontal layer over the macros, towards the read side and the crossbar pins on the east edge) and below the window row's middle (classifier, merged beat and window read data). A lower placement density made it worse, and a placement blockage over the east strip pushed the crossbar output registers away from their pins (-65.0 ps, legalization failed, `rx_buffer_route_15`) and was taken out again (4746556). A count of the nets across vertical cut lines on that run's tree showed up to 3,920 nets across the middle, a third of them the credit banks' own: the banks stood under the repack crossbar, which deals each the whole beat, far from their macros at the west end, and their read data ran 150 um on average to the east edge. With the credit row moved 12 um short of the east end (380af5d, `rx_buffer_route_16`) the placed wirelength fell by 8% and the global route's overflow to 2 tracks after 50 extra iterations, but not to zero: the router's second round (after it took the non-default rule off a clock net) ended at 7 tracks and its third rose again to 359, when the run was stopped, over the window row's west middle, and setup after the tree fell to -39.6 ps. With M6 no longer derated (2104e5d, `rx_buffer_route_17`) the horizontal overflow over the window row went, and what stayed was vertical at the mouths of the two window pin channels nearest the classifier; with the window channels 5 um wide, as the credit channels (1422865, `rx_buffer_route_18`), both global routes end without overflow after 14 extra iterations. The repairs on the global route leave -80.2 ps setup and -11.7 ps hold (worst at the AHB read data register, clocked 136.8 ps before the mean arrival from which the AHB input budget counts, and at the repack crossbar's bank arrivals, launched 70.9 ps after their capture), and the first detailed route at this width converged (2,819 violations after its 6th iteration, each iteration from the 3rd cutting the count by a quarter to a half) until the kernel stopped it for memory in its 7th. It was started again from the same global route. An ECO stage for the level (`flow/rx_buffer/eco.tcl`, cde1161, from the engine's first round) adds tie cells beside the loads of the four shared tie nets and repairs on the routed extraction; it has not yet run. The level is not routed at this width.
 - The top (`kamenz_rxp_route_9`, f2e523a) was placed, clock-tree built and routed on the engine's routed views and the receive buffer's clock-tree views. With the flow's repair after the global route its global route meets setup (+2.45 ps) and hold (+7.51 ps); the detailed route was bounded at one iteration (21,075 violations in 19.5 minutes). With the receive buffer's routed views the final report reads -893.2 ps, in the configuration bound from the receive buffer's cfg_width pins across the strip, which the repairs never saw since they set the receive buffer's arcs aside. A delay buffer and its output net shared one name in the top's clock-tree hook, which made the routed netlist unreadable to sign-off; the hook now names the nets apart (158c8ee), and the 37 nets of this database were renamed the same way before sign-off. Its sign-off run did not finish (see the table above and `kamenz_rxp_route_9`), and its misses stand in `signoff/pending`.
 - The top with the receive buffer timed in its repairs (`kamenz_rxp_route_10` to `12`, BUFFER_ASIDE=0, 77c773d): setup repair with the reset trunk kept whole stopped on ODB-0373 and now runs with the trunk free and hold repair with it kept (9dba079); a scan input on the trunk gets a buffer of its own (aa77ee2); the receive buffer's pins get delay buffers when its registers come before the top's mean (b28dfd3); hold repair may insert up to 40% of the instances (ba84ae4). The global route has no overflow, but setup ends at -780.8 ps after the flow's repair, all of it the configuration bound from the receive buffer's cfg_* pins: the view's arc to cfg_width[0] carries 758.9 ps, of which 150 ps is the receive buffer's own data path and the rest its fabric-tree insertion, which the bound's -ignore_clock_latency cannot strip from a view, and the top's own 757.7 ps exceed its 600 ps share (specification section 15). Hold ends at -56.7 ps at the AHB select input, whose setup slack leaves no room for a delay cell. The band rails' via-stack rule (one stack in two and each rail's end stacks) took the own IR estimate from 138 mV to 27.8 mV, still over 15.75 mV (`kamenz_rxp_route_10`).
-- The top's partition pins, by flat timing on the routed levels (`flat_timing_route_1`): the receive buffer's configuration outputs miss the 1,000 ps bound by up to 536.8 ps at engine 3's merge slice, and the engines' replay_threshold inputs from them by 104.4 ps (engine 2) and 232.3 ps (engine 3); the receive buffer's status-event inputs miss setup by 126.3 ps and its merge-beat inputs hold by 73.2 ps; engine 3's outputs miss by 8.2 ps. The configuration fields fan out from the east end to every engine within one bound, which the placement of their registers (specification section 11) has not yet met.
+- The top's partition pins, by flat timing on the routed levels (`flat_timing_route_1`): the receive buffer's configuration outputs miss the 1,000 ps bound by up to 536.8 ps at engine 3's merge slice, and the engines' replay_threshold inputs from them by 104.4 ps (engine 2) and 232.3 ps (engine 3); the receive buffer's status-event inputs miss setup by 126.3 ps and its merge-beat inputs hold by 73.2 ps; engine 3's outputs miss by 8.2 ps. The configuration fields fan out from the east end to every engine within one bound, which the placement of their registers (specification section 11) has not yet met. These figures were taken with the top's constraints bounding the crossing at 1,000 ps; since a9c55ca they bound it at 909 ps, as the specification's table of crossings and its configuration lock (sections 11 and 12.3) give, so the miss grows by 91 ps at the top's next build. A link-clock register beside each user of the fields, as the receive buffer has for its own users (section 11), would end the crossing a short wire from the receive buffer's pins; it is not in the RTL.
 - Flat timing ran on the routed levels for the first time (`flat_timing_route_1`): -536.8 ps setup and -104.0 ps hold in both modes (`flat_timing`). It accepts a tie cell's partially annotated net, since none is timed through it (8bf7745); its five bad-input cases, run again on the routed levels after that change, each fail as they must (`make flat-timing-test FLAT_STAGE=6_final`). The own target checks pass on the routed databases (utilization 50.57% and 51.25%, SLVT 0.00%, widest channel 5.40 um, outline 5.0000:1), and the reset simulation passes (RESET_X PASS over 413 link and 454 fabric cycles). The scan flush passes through all 92 chains of the top's routed netlist with the partitions' routed netlists (53,353 scan flops, SCAN_SHIFT PASS, `kamenz_rxp_route_9`).
 - The receive buffer is over the size check's 1.5 times its ceiling (60,734 cells without buffers against 54,000).
 - The top's early run counts none of the configuration bound's 2,117 endpoints as covered when the bound is written through the receive buffer's cfg pins; the same bound written from its clock pin is counted. This is listed as a tool fault (`kamenz_rxp:exceptions:paths`), tried again with signoff 1.6d (last on the placement of `kamenz_rxp_route_11`, same result), and the flow's timer, which applies the bound to the same 2,117 endpoints, stands in.
@@ -102,7 +105,7 @@ Open (misses of the checks that CI runs, and the partition-pin budgets, stand in
 - The twelve testbench runs took 36.1 s in the clean-clone CI of b35c2fc and 40.5 s in the engine's sign-off run on a loaded machine, against the 40 s aim.
 - The shared scan restitch still leaves a moved scan_out port's name on the old net; each level's later hook renames it. The shared restitch changed in 63f21e7 (chain ends off synchronizer first stages), so the next build of every level, the engine too, starts again at its tree.
 - Every make target that runs after a stamp check redoes the route stage's final report once (about 8 minutes), because the check dates the results again but not the flow's logs.
-- The detailed routers need most of the machine's 47 GB: 24.9 GB for the top's first pass (`kamenz_rxp_route_9`), 32.8 GB for the engine's route and 22 GB for its ECO (`flit_engine_route_6`), 24.8 GB for the ECO's second round (`flit_engine_eco_4`), and 30.7 GB for the receive buffer's (`rx_buffer_route_12`). No two of them run side by side. `signoff run` on the top needs more than the machine has (stopped by the kernel at 47.2 GB of its own), and flat timing was stopped twice for memory while it ran. The top's LVS tool row (`kamenz_rxp:lvs`) was not tried again in this pass, since the top has no GDS at the receive buffer's new width.
+- The detailed routers need most of the machine's 47 GB: 24.9 GB for the top's first pass (`kamenz_rxp_route_9`), 32.8 GB for the engine's route and 22 GB for its ECO (`flit_engine_route_6`), 24.8 GB for the ECO's second round (`flit_engine_eco_4`), and 30.7 GB for the receive buffer's (`rx_buffer_route_12`), 34.5 GB at 12 threads (`rx_buffer_route_18`). No two of them run side by side, and nothing else of size beside them: the CI run's two syntheses (5.7 GB each) beside the receive buffer's router left under 1.2 GB, and the kernel stopped the router (`rx_buffer_route_18`). `signoff run` on the top needs more than the machine has (stopped by the kernel at 47.2 GB of its own), and flat timing was stopped twice for memory while it ran. The top's LVS tool row (`kamenz_rxp:lvs`) was not tried again in this pass, since the top has no GDS at the receive buffer's new width.
 
 Signed off: `flit_engine` (SIGNOFF PASS, `flit_engine_eco_4`, commit 1d3dc28). Not signed off: `rx_buffer` and `kamenz_rxp`.
 
@@ -112,7 +115,7 @@ Signed off: `flit_engine` (SIGNOFF PASS, `flit_engine_eco_4`, commit 1d3dc28). N
 make ci
 ```
 
-`make ci` runs, on a clean checkout: `signoff run` on the top level for the lock, the design file, the twelve testbench runs and the mutants, and for line and branch coverage; the Verilator lint of the whole design; the lock and design checks of both partitions; the flow of `flit_engine` through placement with its constraint, macro and supply checks; `signoff run --early` on every level (the placed engine, the synthesized netlists of the others); and the floorplan and scan-target check. It ends with a line `N passed, N failed`, and took 17 minutes on a clean clone of commit 8bf7745 and 15 minutes on one of 662267e and 13 minutes on one of 50ba6ad (12 passed, 0 failed each) on a 15-core machine that was running other flows.
+`make ci` runs, on a clean checkout: `signoff run` on the top level for the lock, the design file, the twelve testbench runs and the mutants, and for line and branch coverage; the Verilator lint of the whole design; the lock and design checks of both partitions; the flow of `flit_engine` through placement with its constraint, macro and supply checks; `signoff run --early` on every level (the placed engine, the synthesized netlists of the others); and the floorplan and scan-target check. It ends with a line `N passed, N failed`, and took 17 minutes on a clean clone of commit 8bf7745 and 15 minutes on one of 662267e and 13 minutes on one of 50ba6ad and 16 minutes on one of a9c55ca (12 passed, 0 failed each) on a 15-core machine that was running other flows.
 
 Other entry points: `make model` (protocol model checks, outside CI), `make lint`, the flow stages `make synth-LEVEL`, `place-LEVEL`, `cts-LEVEL`, `grt-LEVEL`, `route-LEVEL`, `eco-flit_engine` (the ECO stage on the routed engine, in two rounds), `views-LEVEL` and `signoff-LEVEL` (with `SIGNOFF_ARGS=--record` to renew `runs/signoff.csv`), the own checks `make targets-test`, `reset-x-test` and `scan-shift-test`, and `make signoff`, which builds every level to GDS and runs `signoff` and the own checks (hours, outside CI; its flat-timing step fails until every level is routed).
 
