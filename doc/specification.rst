@@ -559,6 +559,17 @@ together with the fields, so a new WIDTH still reaches the engines before
 LINK_ENABLE can release them. A link-clock stage there would not keep that
 order.
 
+At the top level the fields end the same way. The engines register WIDTH and
+REPLAY_THRESHOLD at their pins, and WIDTH has one link-clock register stage
+in each beat gather, one in the return merge beside the slot owner and one in
+the link outputs, each decoded after its register. The decoded width's
+fan-out to the gathers' byte selects and to the merge slices' owner copies
+then has a whole link period, and the bound covers only the wire from the
+receive buffer's pins to these registers. With the width decoded once at
+the top and fanned out within the bound, flat timing of the routed levels
+(run flat_timing_route_1) had read 536.8 ps over the bound at engine 3's
+merge slice.
+
 ==========================  ===============  =======================  =======
 Signals                     Direction        Scheme                   Bound
 ==========================  ===============  =======================  =======

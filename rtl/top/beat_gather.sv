@@ -9,10 +9,8 @@ module beat_gather
 ) (
   input  logic                    link_clk,
   input  logic                    link_rst_n,
+  input  logic [1:0]              cfg_width,
   input  logic                    test_mode,
-  input  logic                    width_x16,
-  input  logic                    width_x8,
-  input  logic                    width_x4,
   input  logic [LANES*LANE_W-1:0] lane_data,
   input  logic                    lane_valid,
   input  logic                    lane_flit_start,
@@ -25,6 +23,28 @@ module beat_gather
   localparam bit RUNS_X16  = (ENGINE == 0);
   localparam bit RUNS_X8   = (ENGINE % 2 == 0);
   localparam int QUARTER_W = BEAT_W / 4;
+
+  // ==========================================================================
+  // Width
+  // ==========================================================================
+
+  // WIDTH crosses from the fabric clock into this register, a short wire
+  // from its users, as in the receive buffer (specification section 11). It
+  // changes only while the link domain is held in reset (section 12.3), and
+  // that domain leaves reset at least two link cycles after the field has
+  // crossed, so one stage is enough.
+  logic [1:0] width_q;
+  logic       width_x16;
+  logic       width_x8;
+  logic       width_x4;
+
+  always_ff @(posedge link_clk) begin
+    width_q <= cfg_width;
+  end
+
+  assign width_x16 = (width_q == WIDTH_X16);
+  assign width_x8  = (width_q == WIDTH_X8);
+  assign width_x4  = (width_q == WIDTH_X4);
 
   // ==========================================================================
   // Flit-start alignment

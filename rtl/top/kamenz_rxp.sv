@@ -58,9 +58,6 @@ module kamenz_rxp
   logic       link_reset_request_n;
   logic       link_reset_n;
   logic       fabric_reset_n;
-  logic       width_x16;
-  logic       width_x8;
-  logic       width_x4;
 
   // The enable is a fabric-clock register, so it enters the link reset
   // synchronizer as an asynchronous input just like the pin.
@@ -81,9 +78,9 @@ module kamenz_rxp
   );
 
   // Width and threshold change only while the link domain is held in reset
-  assign width_x16 = (cfg_width == WIDTH_X16);
-  assign width_x8  = (cfg_width == WIDTH_X8);
-  assign width_x4  = (cfg_width == WIDTH_X4);
+  // (specification section 12.3). Each user registers them on the link clock
+  // beside itself: the engines at their pins, and here each beat gather, the
+  // return merge and the link outputs (section 11).
 
   // ==========================================================================
   // Lane input registers
@@ -125,10 +122,8 @@ module kamenz_rxp
     ) u_gather (
       .link_clk        (link_clk),
       .link_rst_n      (link_reset_n),
+      .cfg_width       (cfg_width),
       .test_mode       (test_mode),
-      .width_x16       (width_x16),
-      .width_x8        (width_x8),
-      .width_x4        (width_x4),
       .lane_data       (lane_data_q),
       .lane_valid      (lane_valid_q[e]),
       .lane_flit_start (lane_start_q[e]),
@@ -304,9 +299,8 @@ module kamenz_rxp
   return_merge u_return_merge (
     .link_clk      (link_clk),
     .link_rst_n    (link_reset_n),
+    .cfg_width     (cfg_width),
     .test_mode     (test_mode),
-    .width_x8      (width_x8),
-    .width_x4      (width_x4),
     .engine_valid  (engine_out_valid),
     .engine_last   (engine_out_last),
     .engine_beat   (engine_out_beat),
@@ -336,8 +330,7 @@ module kamenz_rxp
   link_outputs u_link_outputs (
     .link_clk               (link_clk),
     .link_rst_n             (link_reset_n),
-    .width_x8               (width_x8),
-    .width_x4               (width_x4),
+    .cfg_width              (cfg_width),
     .engine_release_valid   (engine_release_valid),
     .engine_release_seq     (engine_release_seq),
     .engine_ack_valid       (engine_ack_valid),

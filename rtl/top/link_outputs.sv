@@ -7,8 +7,7 @@ module link_outputs
 (
   input  logic                   link_clk,
   input  logic                   link_rst_n,
-  input  logic                   width_x8,
-  input  logic                   width_x4,
+  input  logic [1:0]             cfg_width,
   input  logic [3:0]             engine_release_valid,
   input  logic [3:0][SEQ_W-1:0]  engine_release_seq,
   input  logic [3:0]             engine_ack_valid,
@@ -36,6 +35,26 @@ module link_outputs
   output logic [3:0]             tx_credit_valid,
   output logic [3:0][11:0]       tx_credit_count
 );
+
+  // ==========================================================================
+  // Width
+  // ==========================================================================
+
+  // WIDTH crosses from the fabric clock into this register, a short wire
+  // from its users, as in the receive buffer (specification section 11). It
+  // changes only while the link domain is held in reset (section 12.3), and
+  // that domain leaves reset at least two link cycles after the field has
+  // crossed, so one stage is enough.
+  logic [1:0] width_q;
+  logic       width_x8;
+  logic       width_x4;
+
+  always_ff @(posedge link_clk) begin
+    width_q <= cfg_width;
+  end
+
+  assign width_x8  = (width_q == WIDTH_X8);
+  assign width_x4  = (width_q == WIDTH_X4);
 
   // Pulses are forced low on links that the width leaves unused, while words
   // only follow the same select.

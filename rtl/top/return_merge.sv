@@ -7,9 +7,8 @@ module return_merge
 (
   input  logic                   link_clk,
   input  logic                   link_rst_n,
+  input  logic [1:0]             cfg_width,
   input  logic                   test_mode,
-  input  logic                   width_x8,
-  input  logic                   width_x4,
   input  logic [3:0]             engine_valid,
   input  logic [3:0]             engine_last,
   input  logic [3:0][BEAT_W-1:0] engine_beat,
@@ -25,6 +24,26 @@ module return_merge
   output logic [1:0]             merge_action,
   output logic                   merge_good
 );
+
+  // ==========================================================================
+  // Width
+  // ==========================================================================
+
+  // WIDTH crosses from the fabric clock into this register, a short wire
+  // from its users, as in the receive buffer (specification section 11). It
+  // changes only while the link domain is held in reset (section 12.3), and
+  // that domain leaves reset at least two link cycles after the field has
+  // crossed, so one stage is enough.
+  logic [1:0] width_q;
+  logic       width_x8;
+  logic       width_x4;
+
+  always_ff @(posedge link_clk) begin
+    width_q <= cfg_width;
+  end
+
+  assign width_x8  = (width_q == WIDTH_X8);
+  assign width_x4  = (width_q == WIDTH_X4);
 
   // ==========================================================================
   // Slot owner
