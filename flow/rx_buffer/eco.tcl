@@ -225,6 +225,174 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 815 "eco: $tie_cells tie cells added on $tie_nets tie nets"
 
+# ----------------------------------------------------------------------------
+# Useful skew: late leaves for early capture registers
+# ----------------------------------------------------------------------------
+
+# Most setup misses left by the repairs after global routing are registers
+# clocked before the registers that launch into them, with room on their
+# own output paths: on the second global route of rx_buffer_route_18 (read
+# again with placement parasitics) the AHB read-data registers of bits 3, 5
+# to 8 and 10 to 15 hang on a leaf at 476 ps while the other read-data bits
+# hang on one at 548 ps (mean fabric-clock arrival 490 ps), and the repack
+# crossbar's bank_arrival and bank_select registers are clocked at 448 to
+# 454 ps while link_width, which launches into them, is clocked at 462 ps;
+# each has 25 to 500 ps of setup slack on the paths it launches. Gate sizing
+# cannot recover a skew. Each such register's clock pin therefore moves to
+# a nearby leaf of the same clock tree that arrives later, by no more than
+# its launch paths' slack allows, so that its capture moves towards the
+# launch. Only leaves that reach the same root through buffers and the same
+# number of inverters are taken, and each leaf takes a bounded number of new
+# sinks. Hold on the moved registers' inputs is repaired below.
+proc clock_root {net} {
+  set inverters 0
+  for {set depth 0} {$depth < 40} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return [list port [$net getName] $inverters]
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF|INV|HB)} $master]} {
+      return [list cell [$inst getName] $inverters]
+    }
+    if {[string match INV* $master]} {
+      incr inverters
+    }
+    set input ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set input [$iterm getNet]
+      }
+    }
+    if {$input eq ""} {
+      return [list cell [$inst getName] $inverters]
+    }
+    set net $input
+  }
+  return [list deep [$net getName] $inverters]
+}
+
+proc leaf_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# Leaves: every net that drives register clock pins, with its driver's
+# place, the mean arrival at its registers and its root
+set skew_leaves [dict create]
+foreach inst [$block getInsts] {
+  set clk [$inst findITerm CLK]
+  if {$clk eq "NULL" || [[$inst getMaster] isBlock] || [$clk getNet] eq "NULL"} {
+    continue
+  }
+  set net [$clk getNet]
+  set arrival [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+  if {$arrival eq "" || $arrival eq "INF"} {
+    continue
+  }
+  dict lappend skew_leaves [$net getName] $arrival
+}
+set leaf_info [dict create]
+dict for {name arrivals} $skew_leaves {
+  set net [$block findNet $name]
+  set driver [leaf_driver $net]
+  if {$driver eq ""} {
+    continue
+  }
+  set sum 0.0
+  foreach arrival $arrivals {
+    set sum [expr {$sum + $arrival}]
+  }
+  lassign [$driver getLocation] x y
+  dict set leaf_info $name [list $x $y [expr {$sum / [llength $arrivals]}] [clock_root $net] 0]
+}
+
+set skew_reach [expr {25 * $micron}]
+set skew_leaf_limit 8
+set candidates {}
+# Endpoints are kept by their database terminals, since the database
+# escapes the brackets of hierarchical names and the timer does not
+foreach path [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max 0] {
+  set iterm [sta::sta_to_db_pin [get_property $path endpoint]]
+  if {$iterm ne "" && $iterm ne "NULL"} {
+    lappend candidates [list $iterm [get_property $path slack]]
+  }
+}
+set skew_moves 0
+foreach candidate $candidates {
+  lassign $candidate iterm slack
+  if {[[$iterm getMTerm] getName] ne "D"} {
+    continue
+  }
+  set inst [$iterm getInst]
+  set name [$inst getName]
+  if {[$inst findITerm CLK] eq "NULL" || [$inst findITerm QN] eq "NULL"} {
+    continue
+  }
+  set clk [$inst findITerm CLK]
+  set here [[$clk getNet] getName]
+  if {![dict exists $leaf_info $here]} {
+    continue
+  }
+  set arrival [get_property [get_pins $name/CLK] arrival_max_rise]
+  set room [expr {[get_property [get_pins $name/QN] slack_max] - 10.0}]
+  set need [expr {-$slack + 5.0}]
+  if {$room < 5.0} {
+    continue
+  }
+  set root [lindex [dict get $leaf_info $here] 3]
+  lassign [$inst getLocation] x y
+  set best ""
+  set best_gain 0.0
+  set best_distance 0
+  dict for {leaf info} $leaf_info {
+    lassign $info lx ly leaf_arrival leaf_root added
+    set shift [expr {$leaf_arrival - $arrival}]
+    if {$leaf eq $here || $leaf_root ne $root || $added >= $skew_leaf_limit || $shift <= 5.0 || $shift > $room} {
+      continue
+    }
+    set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+    if {$distance > $skew_reach} {
+      continue
+    }
+    set gain [expr {min($shift, $need)}]
+    if {$gain > $best_gain + 2.0 || ($gain > $best_gain - 2.0 && $distance < $best_distance)} {
+      set best $leaf
+      set best_gain $gain
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    continue
+  }
+  $clk disconnect
+  $clk connect [$block findNet $best]
+  # Both leaves lose their extracted values for the moved pin, so both are
+  # estimated from placement, as every net that the repair changes
+  est::estimate_parasitic_net [get_nets $here]
+  est::estimate_parasitic_net [get_nets $best]
+  dict set leaf_info $best [lreplace [dict get $leaf_info $best] 4 4 [expr {[lindex [dict get $leaf_info $best] 4] + 1}]]
+  incr skew_moves
+  utl::info FLW 816 [format "eco: %s (setup %.1f ps) from %s to %s, clock %.1f ps later" \
+    $name $slack $here $best [expr {[lindex [dict get $leaf_info $best] 2] - $arrival}]]
+}
+utl::info FLW 817 "eco: $skew_moves register clock pins moved to later leaves"
+# The estimates of the moved leaves reach the timer only once its delays
+# are computed again
+sta::delays_invalid
+report_worst_slack -max
+report_worst_slack -min
+
 # Only the wires of new and moved cells are estimated from here on, so the
 # margins are smaller than those of the flow's repairs from placement
 repair_design -slew_margin 10 -cap_margin 10 -verbose
