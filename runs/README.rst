@@ -165,6 +165,7 @@ rx_buffer_route_18         1422865   detailed route,  -80.2       -12,475     -1
                                      stopped in       (grt)       (grt)       (grt)                          (tree)
                                      iteration 7
                                      (memory)
+flit_engine_route_8        4408d0b   detailed route   -18.7       -107.5      +0.6        0 (grt)     0      8,462 (55%)
 =========================  ========  ===============  ==========  ==========  ==========  ==========  =====  ===================
 
 The figures of flit_engine_route_1 come from the flow's final report after
