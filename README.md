@@ -8,19 +8,19 @@ The placed top level (999.0 x 199.8 um, run `kamenz_rxp_place_5`): engines 3 to 
 
 ## Targets and results
 
-The table compares the specification's targets with the latest measured figures. Bench, mutant and coverage figures come from `signoff run signoff/kamenz_rxp.toml` (`--only lock,design,bench,mutants` and `--only coverage`) in the clean-checkout run of `make ci` on commit b35c2fc, which holds the RTL and testbench of this state. Layout figures come from the runs recorded in `runs/`, and the engine's sign-off figures also stand in `runs/signoff.csv`, which `signoff run --record` writes. Every figure before detailed routing has ideal clocks and placement parasitics and is an estimate. The engine holds no register file; every layout figure of the receive buffer and the top rests on the register files' abstract views and is an estimate too.
+The table compares the specification's targets with the latest measured figures. Bench, mutant and coverage figures come from `signoff run signoff/kamenz_rxp.toml` (`--only lock,design,bench,mutants` and `--only coverage`) in the clean-checkout run of `make ci` on commit b35c2fc; the top's RTL changed since in e8285c8 (a width register beside each user), and `signoff run signoff/kamenz_rxp.toml --only lock,design,bench` and `--only mutants,coverage` on e8285c8 gave the same figures, survivors included. Layout figures come from the runs recorded in `runs/`, and the engine's sign-off figures also stand in `runs/signoff.csv`, which `signoff run --record` writes. Every figure before detailed routing has ideal clocks and placement parasitics and is an estimate. The engine holds no register file; every layout figure of the receive buffer and the top rests on the register files' abstract views and is an estimate too.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| x16 sustained rate | at most 2 link cycles per flit | 2.00 | `+test=workload`, b35c2fc |
-| x8 sustained rate | 4 link cycles per flit per link | 3.99 | `+test=x8_stream`, b35c2fc |
-| x4 sustained rate | at most 8 link cycles per flit per link | 8.05 (every link within its tolerance of 8) | `+test=x4_phases`, b35c2fc |
+| x16 sustained rate | at most 2 link cycles per flit | 2.00 | `+test=workload`, b35c2fc and e8285c8 |
+| x8 sustained rate | 4 link cycles per flit per link | 3.99 | `+test=x8_stream`, b35c2fc and e8285c8 |
+| x4 sustained rate | at most 8 link cycles per flit per link | 8.05 (every link within its tolerance of 8) | `+test=x4_phases`, b35c2fc and e8285c8 |
 | x16 latency, pins to class buffer | at most 20 link cycles | 15 to 17 by count of RTL stages (not measured) | specification section 13 |
-| x16 latency, pins to crossbar port | (the locked goal's figure) at most 20 | 28.89 | `+test=workload`, b35c2fc |
-| Testbench | every run passes on the RTL | 12 of 12 | b35c2fc |
+| x16 latency, pins to crossbar port | (the locked goal's figure) at most 20 | 28.89 | `+test=workload`, b35c2fc and e8285c8 |
+| Testbench | every run passes on the RTL | 12 of 12 | b35c2fc and e8285c8 |
 | Gate-level runs, synthesized netlists | every run passes from three random starts and all ones | 12 of 12 items (48 simulations) at each level | `flit_engine_gatesim_1`, 454b114 |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30 (96.7%), 17 of 20 in control (85%) | b35c2fc |
-| Code coverage | 90% of lines and branches | 100% of lines, 99.8% of branches (the one missed branch cannot be reached) | b35c2fc |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30 (96.7%), 17 of 20 in control (85%) | b35c2fc and e8285c8 |
+| Code coverage | 90% of lines and branches | 100% of lines, 99.8% of branches (the one missed branch cannot be reached) | b35c2fc and e8285c8 |
 | flit_engine cells | 22,000 planned, 44,000 ceiling | 45,472 | `flit_engine_route_4`, 1aa3c44 |
 | rx_buffer cells | 18,000 planned, 36,000 ceiling | 66,268 (60,734 without buffers) | `rx_buffer_place_10`, e11313f |
 | kamenz_rxp own cells | 14,000 planned, 28,000 ceiling | 21,242 | synthesis in CI, 564fc95 |
@@ -95,7 +95,7 @@ Open (misses of the checks that CI runs, and the partition-pin budgets, stand in
 - The receive buffer at 248.4 um: the placer's routability mode inflated cells on its own congestion estimate and doubled the placed wirelength (`rx_buffer_route_13`: 1,497k against 865k um, -179.5 ps after placement, 57,765 tracks of global-route overflow), so it is off (0e82038). Without it the level places at +0.141 ps and 50% of the free core, and after the tree reads -4.8 ps with 297 hold cells (`rx_buffer_route_14`), but the global route kept 1,271 to 2,588 tracks of horizontal overflow through 50 extra iterations and a second round, in a column over the east half of the credit row (the eastern banks' read data on M6, the only horizontal layer over the macros, towards the read side and the crossbar pins on the east edge) and below the window row's middle (classifier, merged beat and window read data). A lower placement density made it worse, and a placement blockage over the east strip pushed the crossbar output registers away from their pins (-65.0 ps, legalization failed, `rx_buffer_route_15`) and was taken out again (4746556). A count of the nets across vertical cut lines on that run's tree showed up to 3,920 nets across the middle, a third of them the credit banks' own: the banks stood under the repack crossbar, which deals each the whole beat, far from their macros at the west end, and their read data ran 150 um on average to the east edge. With the credit row moved 12 um short of the east end (380af5d, `rx_buffer_route_16`) the placed wirelength fell by 8% and the global route's overflow to 2 tracks after 50 extra iterations, but not to zero: the router's second round (after it took the non-default rule off a clock net) ended at 7 tracks and its third rose again to 359, when the run was stopped, over the window row's west middle, and setup after the tree fell to -39.6 ps. With M6 no longer derated (2104e5d, `rx_buffer_route_17`) the horizontal overflow over the window row went, and what stayed was vertical at the mouths of the two window pin channels nearest the classifier; with the window channels 5 um wide, as the credit channels (1422865, `rx_buffer_route_18`), both global routes end without overflow after 14 extra iterations. The repairs on the global route leave -80.2 ps setup and -11.7 ps hold (worst at the AHB read data register, clocked 136.8 ps before the mean arrival from which the AHB input budget counts, and at the repack crossbar's bank arrivals, launched 70.9 ps after their capture), and the first detailed route at this width converged (2,819 violations after its 6th iteration, each iteration from the 3rd cutting the count by a quarter to a half) until the kernel stopped it for memory in its 7th. It was started again from the same global route. An ECO stage for the level (`flow/rx_buffer/eco.tcl`, cde1161, from the engine's first round) adds tie cells beside the loads of the four shared tie nets and repairs on the routed extraction; it has not yet run. The level is not routed at this width.
 - The top (`kamenz_rxp_route_9`, f2e523a) was placed, clock-tree built and routed on the engine's routed views and the receive buffer's clock-tree views. With the flow's repair after the global route its global route meets setup (+2.45 ps) and hold (+7.51 ps); the detailed route was bounded at one iteration (21,075 violations in 19.5 minutes). With the receive buffer's routed views the final report reads -893.2 ps, in the configuration bound from the receive buffer's cfg_width pins across the strip, which the repairs never saw since they set the receive buffer's arcs aside. A delay buffer and its output net shared one name in the top's clock-tree hook, which made the routed netlist unreadable to sign-off; the hook now names the nets apart (158c8ee), and the 37 nets of this database were renamed the same way before sign-off. Its sign-off run did not finish (see the table above and `kamenz_rxp_route_9`), and its misses stand in `signoff/pending`.
 - The top with the receive buffer timed in its repairs (`kamenz_rxp_route_10` to `12`, BUFFER_ASIDE=0, 77c773d): setup repair with the reset trunk kept whole stopped on ODB-0373 and now runs with the trunk free and hold repair with it kept (9dba079); a scan input on the trunk gets a buffer of its own (aa77ee2); the receive buffer's pins get delay buffers when its registers come before the top's mean (b28dfd3); hold repair may insert up to 40% of the instances (ba84ae4). The global route has no overflow, but setup ends at -780.8 ps after the flow's repair, all of it the configuration bound from the receive buffer's cfg_* pins: the view's arc to cfg_width[0] carries 758.9 ps, of which 150 ps is the receive buffer's own data path and the rest its fabric-tree insertion, which the bound's -ignore_clock_latency cannot strip from a view, and the top's own 757.7 ps exceed its 600 ps share (specification section 15). Hold ends at -56.7 ps at the AHB select input, whose setup slack leaves no room for a delay cell. The band rails' via-stack rule (one stack in two and each rail's end stacks) took the own IR estimate from 138 mV to 27.8 mV, still over 15.75 mV (`kamenz_rxp_route_10`).
-- The top's partition pins, by flat timing on the routed levels (`flat_timing_route_1`): the receive buffer's configuration outputs miss the 1,000 ps bound by up to 536.8 ps at engine 3's merge slice, and the engines' replay_threshold inputs from them by 104.4 ps (engine 2) and 232.3 ps (engine 3); the receive buffer's status-event inputs miss setup by 126.3 ps and its merge-beat inputs hold by 73.2 ps; engine 3's outputs miss by 8.2 ps. The configuration fields fan out from the east end to every engine within one bound, which the placement of their registers (specification section 11) has not yet met. These figures were taken with the top's constraints bounding the crossing at 1,000 ps; since a9c55ca they bound it at 909 ps, as the specification's table of crossings and its configuration lock (sections 11 and 12.3) give, so the miss grows by 91 ps at the top's next build. Since the commit that follows 4408d0b, WIDTH crosses into a link-clock register in each beat gather, in the return merge beside the slot owner and in the link outputs, decoded after it (specification section 11), as the engines already registered both fields at their pins; the bound then ends in a register and the decoded width's fan-out has a whole link period. The bench (16 of 16), coverage (100% of lines, 99.8% of branches) and mutants (29 of 30, 17 of 20 in control, the same survivors) gave the same figures on that RTL (`signoff run signoff/kamenz_rxp.toml --only lock,design,bench` and `--only mutants,coverage`), and the four-state reset simulation passes; no level has been built from it yet.
+- The top's partition pins, by flat timing on the routed levels (`flat_timing_route_1`): the receive buffer's configuration outputs miss the 1,000 ps bound by up to 536.8 ps at engine 3's merge slice, and the engines' replay_threshold inputs from them by 104.4 ps (engine 2) and 232.3 ps (engine 3); the receive buffer's status-event inputs miss setup by 126.3 ps and its merge-beat inputs hold by 73.2 ps; engine 3's outputs miss by 8.2 ps. The configuration fields fan out from the east end to every engine within one bound, which the placement of their registers (specification section 11) has not yet met. These figures were taken with the top's constraints bounding the crossing at 1,000 ps; since a9c55ca they bound it at 909 ps, as the specification's table of crossings and its configuration lock (sections 11 and 12.3) give, so the miss grows by 91 ps at the top's next build. Since e8285c8, WIDTH crosses into a link-clock register in each beat gather, in the return merge beside the slot owner and in the link outputs, decoded after it (specification section 11), as the engines already registered both fields at their pins; the bound then ends in a register and the decoded width's fan-out has a whole link period. The bench (16 of 16), coverage (100% of lines, 99.8% of branches) and mutants (29 of 30, 17 of 20 in control, the same survivors) gave the same figures on that RTL (`signoff run signoff/kamenz_rxp.toml --only lock,design,bench` and `--only mutants,coverage`), and the four-state reset simulation passes; no level has been built from it yet.
 - Flat timing ran on the routed levels for the first time (`flat_timing_route_1`): -536.8 ps setup and -104.0 ps hold in both modes (`flat_timing`). It accepts a tie cell's partially annotated net, since none is timed through it (8bf7745); its five bad-input cases, run again on the routed levels after that change, each fail as they must (`make flat-timing-test FLAT_STAGE=6_final`). The own target checks pass on the routed databases (utilization 50.57% and 51.25%, SLVT 0.00%, widest channel 5.40 um, outline 5.0000:1), and the reset simulation passes (RESET_X PASS over 413 link and 454 fabric cycles). The scan flush passes through all 92 chains of the top's routed netlist with the partitions' routed netlists (53,353 scan flops, SCAN_SHIFT PASS, `kamenz_rxp_route_9`).
 - The receive buffer is over the size check's 1.5 times its ceiling (60,734 cells without buffers against 54,000).
 - The top's early run counts none of the configuration bound's 2,117 endpoints as covered when the bound is written through the receive buffer's cfg pins; the same bound written from its clock pin is counted. This is listed as a tool fault (`kamenz_rxp:exceptions:paths`), tried again with signoff 1.6d (last on the placement of `kamenz_rxp_route_11`, same result), and the flow's timer, which applies the bound to the same 2,117 endpoints, stands in.
