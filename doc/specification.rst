@@ -50,7 +50,10 @@ from the merge (bypass) or from the replay window in sequence order.
 
 The RTL is frozen at commit 6ebc567, which registers the merge select once
 (section 14.2). From that commit on, an RTL change needs a reason from a
-report, a review or a failing test, given in its commit message.
+report, a review or a failing test, given in its commit message. Commit
+e8285c8 is such a change: WIDTH is registered at the top beside each of its
+users (section 11), called for by flat timing of the routed levels (run
+flat_timing_route_1).
 
 2 Flit format
 =============
