@@ -166,9 +166,9 @@ rx_buffer_route_18         1422865   detailed route,  -80.2       -12,475     -1
                                      iteration 7
                                      (memory)
 flit_engine_route_8        4408d0b   detailed route   -18.7       -107.5      +0.6        0 (grt)     0      8,462 (55%)
-rx_buffer_route_19         4408d0b   detailed route,  -80.2       -12,475     -11.7       0 (grt)     366    18,607 (50%)
+rx_buffer_route_19         4408d0b   detailed route,  -80.2       -12,475     -11.7       0 (grt)     300    18,607 (50%)
                                      not ended        (grt)       (grt)       (grt)                   (it.   (tree)
-                                     (it. 14)                                                         13)
+                                     (it. 15)                                                         14)
 =========================  ========  ===============  ==========  ==========  ==========  ==========  =====  ===================
 
 The figures of flit_engine_route_1 come from the flow's final report after

@@ -78,6 +78,7 @@ Iteration     Violations   Minutes
 11            577          9.6
 12            446          11.8
 13            366          16.5
+14            300          23.5
 ============  ===========  ========
 
 The process held 26 to 34 GB. From the 11th iteration on, each iteration
@@ -93,8 +94,8 @@ and the repack crossbar stand.
 4. Open
 =======
 
-- The detailed route had not ended when this record was written (14th
-  iteration, 366 violations after the 13th); no routed database of this
+- The detailed route had not ended when this record was written (15th
+  iteration, 300 violations after the 14th); no routed database of this
   width exists yet. The ECO stage with its useful-skew step (0579141), the
   route's own sign-off and the views wait for it.
 - The column at x = 100 to 125 um needs fewer wires per area: a placement
