@@ -78,7 +78,7 @@ Iteration     Violations   Minutes
 11            577          9.6
 12            446          11.8
 13            366          16.5
-14            300          23.5
+14            300          25.4
 ============  ===========  ========
 
 The process held 26 to 34 GB. From the 11th iteration on, each iteration
