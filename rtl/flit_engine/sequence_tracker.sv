@@ -81,16 +81,18 @@ module sequence_tracker
   // ==========================================================================
 
   // received is indexed by distance from the expected number, so
-  // accepting in order shifts it down. pending, held and nop_taken are
-  // indexed by entry, sequence number modulo the window size. A NOP taken
-  // out of order keeps its entry until the release pointer passes it.
+  // accepting in order shifts it down. pending, held and skip_taken are
+  // indexed by entry, sequence number modulo the window size. A flit that
+  // stores nothing (a NOP, or a bypassed PAYLOAD) keeps its entry in
+  // skip_taken until the release pointer skips it.
   logic [SEQ_W-1:0]        expected;
   logic [ENTRIES-1:0]      received;
-  logic [ENTRIES-1:0]      nop_taken;
+  logic [ENTRIES-1:0]      skip_taken;
   logic [ENTRIES-1:0]      pending;
   logic [ENTRIES-1:0]      held;
   logic                    request_outstanding;
   logic [ENTRY_W-1:0]      run_length;
+  logic [ENTRIES-1:0]      taken;
   logic [5:0]              busy_entries;
   logic [5:0]              free_entries;
 
@@ -309,9 +311,7 @@ module sequence_tracker
   logic [ENTRIES-1:0] release_bit;
   logic [ENTRIES-1:0] expire_bit;
   logic [ENTRIES-1:0] skip_bit;
-  logic               occupy;
-  logic               vacate_hold;
-  logic               vacate_nop;
+  logic               skip_set;
 
   assign distance_bit = ENTRIES'(1) << flit_distance;
   assign entry_bit    = ENTRIES'(1) << flit_entry;
@@ -340,29 +340,31 @@ module sequence_tracker
     end
   end
 
+  // Every flit that E passes without a store takes its entry, as does a NOP
+  // received out of order
+  assign skip_set = second_load && ((received_set && flit_is_nop) || nop_in_order || (payload_in_order && flit_bypass));
+
   always_ff @(posedge link_clk) begin
     if (!link_rst_n) begin
-      pending   <= '0;
-      held      <= '0;
-      nop_taken <= '0;
+      pending    <= '0;
+      held       <= '0;
+      skip_taken <= '0;
     end else begin
-      pending   <= (pending & ~release_bit) | (entry_bit & {ENTRIES{second_load && store_tag}});
-      held      <= (held & ~expire_bit) | release_bit;
-      nop_taken <= (nop_taken & ~skip_bit) | (entry_bit & {ENTRIES{second_load && received_set && flit_is_nop}});
+      pending    <= (pending & ~release_bit) | (entry_bit & {ENTRIES{second_load && store_tag}});
+      held       <= (held & ~expire_bit) | release_bit;
+      skip_taken <= (skip_taken & ~skip_bit) | (entry_bit & {ENTRIES{skip_set}});
     end
   end
 
-  // Taken entries, counted as they change. Pending, held and NOP entries
-  // are disjoint, and a release moves an entry from pending to held.
-  assign occupy      = second_load && (store_tag || (received_set && flit_is_nop));
-  assign vacate_hold = hold_valid[RELEASE_HOLD-1];
-  assign vacate_nop  = release_skip && |(nop_taken & release_slot);
+  // Free entries follow the entry rule itself. An entry is taken while it
+  // is stored, held, or used by a flit that the release pointer has not yet
+  // passed, and an entry shared by two such flits counts once.
+  assign taken = pending | held | skip_taken;
 
-  always_ff @(posedge link_clk) begin
-    if (!link_rst_n) begin
-      busy_entries <= '0;
-    end else begin
-      busy_entries <= busy_entries + 6'(occupy) - 6'(vacate_hold) - 6'(vacate_nop);
+  always_comb begin
+    busy_entries = '0;
+    for (int index = 0; index < ENTRIES; index++) begin
+      busy_entries = busy_entries + 6'(taken[index]);
     end
   end
 

@@ -143,21 +143,13 @@ module ahb_registers
   assign qsplit_sum   = 9'(ahb_hwdata[6:0]) + 9'(ahb_hwdata[14:8]) + 9'd7;
   assign qsplit_valid = (ahb_hwdata[7:2] != 6'd0) && (ahb_hwdata[15:10] != 6'd0) && !ahb_hwdata[7] && !ahb_hwdata[15] && (qsplit_sum[8:7] == 2'd0);
 
-  // A fabric reset clears LINK_ENABLE at once but leaves the link domain
-  // running for a few more cycles. The fields that reach it therefore keep
-  // their values until the link reset is seen and take their defaults then.
-  logic defaults_pending;
+  // A fabric reset that finds the link domain running keeps the fields, so
+  // they never change behind software's read-back or under a running link.
+  // The defaults load only while the link-reset status is set during the
+  // fabric reset, as at power-on.
   logic load_defaults;
 
-  always_ff @(posedge fabric_clk) begin
-    if (!fabric_rst_n) begin
-      defaults_pending <= 1'b1;
-    end else if (link_in_reset) begin
-      defaults_pending <= 1'b0;
-    end
-  end
-
-  assign load_defaults = (!fabric_rst_n || defaults_pending) && link_in_reset;
+  assign load_defaults = !fabric_rst_n && link_in_reset;
 
   always_comb begin
     enable_next    = cfg_link_enable;
