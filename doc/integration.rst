@@ -163,8 +163,9 @@ Configuration and status sit behind AHB-Lite on fabric_clk. WIDTH,
 REPLAY_THRESHOLD and QSPLIT can be written only while LINK_ENABLE is 0 and
 the port has seen its link domain in reset. After a fabric reset that status
 arrives a few cycles after LINK_ENABLE has cleared, and a field write made
-before it is ignored, so the sequence reads the fields back. The sequence to
-bring a link up is given below.
+before it is ignored, so the sequence reads the fields back. No field
+changes after the read-back of step 2, so the link runs with the fields read
+back. The sequence to bring a link up is given below.
 
 ======  ====================================================================
 Step    Action
@@ -191,9 +192,9 @@ Item                       Fabric reset                        Link reset alone
 LINK_ENABLE                cleared, and the link domain        kept
                            enters reset within three link
                            cycles
-Configuration fields       kept until the link-reset status    kept
-                           is seen, then the defaults (x16,
-                           6, 32 and 64 rows)
+Configuration fields       kept, or the defaults (x16, 6, 32   kept
+                           and 64 rows) if the link-reset
+                           status is set during the reset
 Event counters             cleared by the link reset that      cleared
                            follows
 Credit queues              flushed on every link               flushed on every link

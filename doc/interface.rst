@@ -297,9 +297,9 @@ ahb_* outputs                 out  fabric_clk  515/0   as at the top
 
 The cfg_* outputs come from fabric_clk registers and are static in the link
 domain, which is held in reset whenever they can change. Their budget is
-therefore against link_clk. All three follow a CTRL write one fabric
-cycle after it takes effect in the register block, and cfg_link_enable clears
-in the first cycle of a fabric reset.
+therefore against link_clk. All three follow the register block one fabric
+cycle later, and cfg_link_enable clears in the first cycle of a fabric reset.
+cfg_width and cfg_replay_threshold change only while cfg_link_enable is 0.
 
 The receive buffer acts on link_rst_n and fabric_rst_n on the edge that
 samples them, and an input transfer in the first cycle after either ends is
@@ -353,20 +353,23 @@ Bits     Field               Default  Meaning
 [13:8]   REPLAY_THRESHOLD    6        fewest free window entries for a selective NAK
 =======  ==================  =======  ==================================================
 
-LINK_ENABLE is written by every CTRL write and cleared by a fabric reset.
-WIDTH and REPLAY_THRESHOLD are written only while the lock is open, which is
-while LINK_ENABLE is 0 and the synchronized link-reset status is set before
-the write. A CTRL write that opens the link and changes the fields in one
-transfer takes the fields, because the lock was open, and closes the lock in
-the same cycle. A threshold above the window entries per link (32, 16 or 8)
-turns every NAK into a standard replay.
+LINK_ENABLE is written by every CTRL write and cleared in the first cycle of a
+fabric reset. WIDTH and REPLAY_THRESHOLD are written only while the lock is
+open, which is while LINK_ENABLE is 0 and the synchronized link-reset status
+is set before the write. A CTRL write that opens the link and changes the
+fields in one transfer takes the fields, because the lock was open, and closes
+the lock in the same cycle. A threshold above the window entries per link (32,
+16 or 8) turns every NAK into a standard replay.
 
-A fabric reset does not change WIDTH, REPLAY_THRESHOLD or QSPLIT at once. They
-take their defaults in the fabric cycle in which the link-reset status is
-first seen after the reset, or in the first cycle of the reset when the status
-is already set. STATUS.LINK_IN_RESET reads 1 from the fabric reset on, before
-that status arrives, so a field write made in that gap is ignored. Software
-can confirm a field write by reading CTRL or QSPLIT back.
+WIDTH, REPLAY_THRESHOLD and QSPLIT take their defaults only in a cycle of a
+fabric reset in which the link-reset status is set, as at power-on or in a
+fabric reset that begins while the link domain is in reset or lasts until the
+status arrives. A fabric reset that ends before the status arrives keeps them.
+After a fabric reset no field changes except by a write with the lock open,
+and no field changes while LINK_ENABLE is 1. STATUS.LINK_IN_RESET reads 1 from
+the fabric reset on, before that status arrives, so a field write made in that
+gap is ignored. Software can confirm a field write by reading CTRL or QSPLIT
+back, and the link runs with the fields read back before LINK_ENABLE is set.
 
 5.3 QSPLIT
 ----------
@@ -384,8 +387,8 @@ Bits     Field       Default  Meaning
 RSP takes the remaining 128 - REQ_ROWS - RWD_ROWS rows. A write whose
 REQ_ROWS + RWD_ROWS exceeds 120, or with either field below 4, is refused and
 leaves both fields unchanged, so every queue keeps at least 4 rows and RSP at
-least 8. QSPLIT is written only while the lock of section 5.2 is open, and it
-takes its defaults after a fabric reset as CTRL does.
+least 8. QSPLIT is written only while the lock of section 5.2 is open, and a
+fabric reset keeps it or loads its defaults as it does WIDTH.
 
 5.4 STATUS
 ----------
@@ -460,9 +463,10 @@ xbar_flush          1 on every link                      1 on every link
 xbar_credit_*       counted                              ignored, counters cleared
 AHB-Lite            served, COUNTER reads give 0         HREADYOUT 1 and HRESP OKAY,
                     at once, COUNTER_CLEAR ignored       transfers ignored, LINK_ENABLE
-                                                         cleared, other fields to
-                                                         defaults once the link-reset
-                                                         status is seen (section 5.2)
+                                                         cleared, other fields kept
+                                                         unless the link-reset status
+                                                         is set during the reset
+                                                         (section 5.2)
 ==================  ===================================  ===================================
 
 After a fabric reset, the link domain enters reset within three link cycles
@@ -487,8 +491,9 @@ write to WIDTH, REPLAY_THRESHOLD or        the fields are unchanged, while LINK_
 QSPLIT while the lock is closed            same CTRL write is taken. This includes a write
                                            after a fabric reset made before the link-reset
                                            status arrives.
-loading of the defaults after a fabric     the write is taken, and the defaults are not
-reset and a field write in one cycle       loaded again
+loading of the defaults in a fabric        the write is taken if the lock is open, and the
+reset and a field write in one cycle       defaults load again in any later cycle of the
+                                           reset
 slots of several classes of one link       all are written, one per link cycle, the
 for one bank in one cycle                  older slot first and REQ, RWD, RSP within one
                                            age. Order within a queue is kept, and order

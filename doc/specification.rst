@@ -668,8 +668,8 @@ AHB-Lite port therefore never waits on a domain in reset.
 
 A fabric reset alone clears LINK_ENABLE, which puts the link domain in reset
 within three link cycles and holds it there until software sets LINK_ENABLE
-again. WIDTH, REPLAY_THRESHOLD and QSPLIT keep their values until the
-link-reset status is seen and then take their defaults (section 12.3). The
+again. WIDTH, REPLAY_THRESHOLD and QSPLIT keep their values unless the
+link-reset status is set during the fabric reset (section 12.3). The
 crossbar credit counters, the read side's queue rows and the rest of the
 register block are cleared. The read counts are kept until the link reset
 that follows, so that the link side never samples them in mid-jump while it
@@ -745,14 +745,18 @@ the link clock as static signals, and their crossing is timed against the
 909 ps bound of section 11 with no hold check. A WIDTH of 3 cannot be
 written, and the link side would decode it as x4.
 
-A fabric reset clears LINK_ENABLE at once, but the link domain runs on until
-its reset synchronizer acts, which takes up to three link cycles. The fields
-are therefore not reset by the fabric reset. They keep their values until the
-link-reset status is seen, and take their defaults in that cycle. The lock
-also opens on that status and not on STATUS.LINK_IN_RESET, which reads 1 from
-the fabric reset on. A field write made after a fabric reset but before the
-status arrives is ignored. A fabric reset that begins while the status is
-already set loads the defaults in its first cycle.
+A fabric reset clears LINK_ENABLE in its first cycle, but the link domain
+runs on until its reset synchronizer acts, which takes up to three link
+cycles. The fields therefore take their defaults only in a cycle of the fabric
+reset in which the link-reset status is set, as at power-on or in a fabric
+reset that begins while the link domain is in reset or lasts until the status
+arrives, and a fabric reset that ends before the status arrives keeps them.
+After a fabric reset no field changes except by a write with the lock open,
+and no field changes while LINK_ENABLE is 1, so the link runs with the
+configuration that software read back before it set LINK_ENABLE. The lock
+opens on the status and not on STATUS.LINK_IN_RESET, which reads 1 from the
+fabric reset on. A CTRL write made after a fabric reset but before the status
+arrives therefore takes LINK_ENABLE and leaves the fields unchanged.
 
 A QSPLIT write is refused unless REQ_ROWS and RWD_ROWS are each at least 4
 and their sum is at most 120. The register block checks this as bit 7 of both
