@@ -86,6 +86,12 @@ x8       128    256    128
 x4       64     128    64
 =======  =====  =====  =====
 
+Flits of mixed classes reach the crossbar at the flit rate. A class alone does
+so only while its queue holds the slots of one credit round trip, which
+includes the partner's return of tx_credit_count (specification, section 13).
+With the default split only RWD does so at x8 and x4, and REQ or RSP alone
+keeps up with 112 slots per link at x4 and 192 at x8.
+
 3 Crossbar
 ==========
 
@@ -96,11 +102,13 @@ only flow control. The rules that the crossbar must follow are listed below.
 ====  ========================================  ==========================================
 Rule  Requirement                               Reason
 ====  ========================================  ==========================================
-X1    Grant at least 32 credits per link and    A credit comes back to the port's
-      class, and return each credit in the      allocator 5 fabric cycles after the grant
-      fabric cycle after its slot arrives.      that used it, and the x16 rate is
-                                                measured with this pool (specification,
-                                                section 10.3).
+X1    Grant at least 32 and at most 1,023       A credit comes back to the port's
+      credits per link and class, and return    allocator 5 fabric cycles after the grant
+      each credit in the fabric cycle after     that used it. The x16 rate of flits of
+      its slot arrives.                         mixed classes is measured with 32, and
+                                                flits full of one class need 40
+                                                (specification, section 13). The port's
+                                                credit counters are 10 bits wide.
 X2    Return at most 8 credits per link and     xbar_credit_count carries 1 to 8 for each
       class in one cycle.                       asserted bit of xbar_credit_valid.
 X3    After a fabric reset, grant the whole     The port's credit counters are cleared by

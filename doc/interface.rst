@@ -64,7 +64,8 @@ phy_rx_flit_start   16     in   link_clk  350/0   first lane word of a flit
 
 The byte order within a link is given in the specification, section 3. A flit
 start inside a flit discards the partial flit, and nothing of it reaches the
-credit buffers.
+credit buffers. Valid lane words outside a flit, from a reset or a flit's last
+word until the next flit start, are ignored.
 
 2.3 Transmit layer
 ------------------
@@ -133,7 +134,10 @@ crossbar credit pool of the specification, section 10.3. The slots of one
 (link, class) queue leave in the order in which the flits were accepted and
 the slots stood in them, with the one exception below. Within one cycle they
 are on increasing lanes in that order, and slots of a later cycle follow those
-of an earlier one. Slots of different queues have no order between them.
+of an earlier one. Slots of different queues have no order between them. In
+each cycle the read side first serves the queue of a link whose head bank
+comes first among the link's banks, the lower class on a tie, and keeps no
+other share between them.
 
 Every RWD message leaves its queue as the header followed by its own four data
 slots, with no other slot of the queue between them. After a reset or a flush
@@ -513,8 +517,9 @@ crossbar credit return and slot send on    both are counted, so the credit count
 one queue in one cycle                     the returned count and falls by the slots sent
 status read while LINK_IN_RESET = 1        answered at once with the reset value (STATUS
                                            gives its live state, a COUNTER gives 0)
-counter read pending when a link reset     ends at once with OKAY and data 0
-starts
+counter read pending when a link reset     ends with OKAY and data 0 once LINK_IN_RESET is
+starts                                     seen, or with the count taken before the reset
+                                           if that arrives first
 credit return while a link's port is       counted, and the credits are used when the
 closed                                     port reopens
 two links releasing in one cycle           each reads its own macro pairs, which never

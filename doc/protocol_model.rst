@@ -358,8 +358,9 @@ models were written.
   protects them by its own replay.
 * A beat-0 store is undone for the window's bookkeeping when beat 1 is bad.
   The row is not cleared, and the entry stays free.
-* Bypass requires every entry to be free, including entries in their hold
-  (pipeline_bug3 shows a bypass meeting a release read otherwise).
+* Bypass requires that no entry is received, stored or within its hold after
+  a release (section 9). pipeline_bug3 shows a bypass meeting a release read
+  otherwise.
 
 18.7 What the models leave out
 ------------------------------

@@ -92,11 +92,12 @@ the word. Byte 0 of a lane word is the earliest in time.
 
 The lanes of one link arrive deskewed, so the top registers the valid and flit
 start of lanes 0, 4, 8 and 12 only and uses those of the active base lanes. The
-valid and flit start inputs of the other twelve lanes are never read. A flit
-start inside a flit restarts the link's word count at 0, which discards the
-partial flit. When the partial flit's beat 0 has already been handed on, the
-engine receives a second beat 0 with no beat 1 between them and keeps the newer
-one.
+valid and flit start inputs of the other twelve lanes are never read. Valid
+lane words outside a flit, from a reset or a flit's last word until the next
+flit start, are ignored. A flit start inside a flit restarts the link's word
+count at 0, which discards the partial flit. When the partial flit's beat 0 has
+already been handed on, the engine receives a second beat 0 with no beat 1
+between them and keeps the newer one.
 
 Lanes are registered at the pins and unstriped straight into one beat register
 per engine, with no pipeline station between them. Each beat register is
@@ -326,7 +327,9 @@ obeys these rules:
   a received, unreleased entry. Its row is left as written, and the entry
   stays free.
 * Entries are released in sequence order, at most one per flit time
-  (2 cycles at x16, 4 at x8, 8 at x4), as E advances.
+  (2 cycles at x16, 4 at x8, 8 at x4), as E advances. Each release is sent in
+  the first cycle that these rules and the timing below allow, and the release
+  pointer takes one cycle to pass each flit that stored nothing.
 * An entry stays busy for RELEASE_HOLD = 12 link cycles after its release.
   A new store into the entry therefore cannot meet an unfinished read.
 
@@ -440,8 +443,9 @@ fabric reset alone, because the crossbar grants its credits again after a
 fabric reset, and they keep counting while a link's port is closed.
 
 The crossbar port carries 8 slots per fabric cycle, or 8.8 slots per ns. At x16
-a full load is 15 slots every 2 ns, or 7.5 slots per ns, so the port has a
-margin of 17%.
+a full load is 15 slots every 2 ns, or 7.5 slots per ns (6.82 per fabric
+cycle), so the port as a whole has a margin of 17%. One queue has less, as
+given below.
 
 A credit comes back to the allocator 5 fabric cycles after the grant that used
 it when the crossbar returns it in the cycle after the slot. The grant, the
@@ -449,8 +453,10 @@ read register, the port register, the crossbar's answer and the return
 register take one cycle each. One queue with C credits therefore sends at
 most C/5 slots per fabric cycle. The sustained rates of section 13 assume a
 pool of 32 credits per link and class, which gives one queue up to 6.4 slots
-per fabric cycle. Fewer credits lower the x16 rate, as the runs of
-+test=workload in the table below show.
+per fabric cycle. That is enough for flits of mixed classes, but not for flits
+full of one class at x16, which need 6.82 (section 13). Fewer than 32 credits
+lower the x16 rate of mixed flits, as the runs of +test=workload in the table
+below show.
 
 =======================  ====================  ============================
 Credits per link         x16_cycles_per_flit   Result of the run
@@ -662,9 +668,10 @@ A link reset alone (link_rst_n low, or LINK_ENABLE cleared) keeps all
 registers and the crossbar credit counters, clears the engines, the window, the
 owed counts, the write side and the status counters, and closes the crossbar
 port until after the link domain leaves reset. While the link-reset status is
-set, the register block answers a counter read at once with 0, and a counter
-read already pending when a link reset starts ends at once with 0. The
-AHB-Lite port therefore never waits on a domain in reset.
+set, the register block answers a counter read at once with 0. A counter read
+already pending when a link reset starts ends with OKAY and data 0 once
+LINK_IN_RESET is seen, or with the count taken before the reset if that
+arrives first. The AHB-Lite port therefore never waits on a domain in reset.
 
 A fabric reset alone clears LINK_ENABLE, which puts the link domain in reset
 within three link cycles and holds it there until software sets LINK_ENABLE
@@ -699,8 +706,9 @@ status seen set, 3 cycles on   fabric      xbar_flush asserted, after the
 status seen clear              fabric      grants resume REOPEN_CYCLES = 6
                                            fabric cycles later, flush_active
                                            falls a cycle after, and
-                                           xbar_flush falls with the first
-                                           slot sent
+                                           xbar_flush falls in the cycle in
+                                           which the first new slot can
+                                           appear
 fabric reset                   fabric      port closed until the status has
                                            been seen set and then clear
 link-reset echo seen set and   link        credit release restarts, with the
@@ -759,10 +767,10 @@ fabric reset on. A CTRL write made after a fabric reset but before the status
 arrives therefore takes LINK_ENABLE and leaves the fields unchanged.
 
 A QSPLIT write is refused unless REQ_ROWS and RWD_ROWS are each at least 4
-and their sum is at most 120. The register block checks this as bit 7 of both
-fields zero and no carry into bit 7 when the low seven bits of the two fields
-and 7 are added, which is the same rule and keeps the write-data to read-data
-path short.
+and their sum is at most 120. The register block checks this as bits [7:2] of
+each field nonzero, bit 7 of both fields zero and no carry into bit 7 when the
+low seven bits of the two fields and 7 are added. Together these are the same
+rule, and this form keeps the write-data to read-data path short.
 
 13 Latency and throughput
 =========================
@@ -819,6 +827,14 @@ x4       8 link cycles               2                          1 beat/cycle
 =======  ==========================  =========================  =============
 
 One beat per link cycle is 1,024 Gb/s, the rate of sixteen lanes at 64 GT/s.
+
+These are flit rates. Full flits of mixed classes reach the crossbar at them.
+A class alone does so only while its queue holds the slots of one credit round
+trip (about ROUNDTRIP_X16, ROUNDTRIP_X8 and ROUNDTRIP_X4 link cycles inside
+the port at x16, x8 and x4, plus the partner's share), which the default split
+gives only RWD at x8 and x4, and at x16 only with 40 crossbar credits per link
+and class, because one queue drains at most C/5 slots per fabric cycle
+(section 10.3).
 
 The bench measures the rate at the crossbar port, with a crossbar that grants
 32 credits per link and class and returns each credit in the cycle after its
