@@ -86,6 +86,12 @@ x8       128    256    128
 x4       64     128    64
 =======  =====  =====  =====
 
+Flits of mixed classes reach the crossbar at the flit rate. A class alone does
+so only while its queue holds the slots of one credit round trip, which
+includes the partner's return of tx_credit_count (specification, section 13).
+With the default split only RWD does so at x8 and x4, and REQ or RSP alone
+keeps up with 112 slots per link at x4 and 192 at x8.
+
 3 Crossbar
 ==========
 
@@ -96,11 +102,13 @@ only flow control. The rules that the crossbar must follow are listed below.
 ====  ========================================  ==========================================
 Rule  Requirement                               Reason
 ====  ========================================  ==========================================
-X1    Grant at least 32 credits per link and    A credit comes back to the port's
-      class, and return each credit in the      allocator 5 fabric cycles after the grant
-      fabric cycle after its slot arrives.      that used it, and the x16 rate is
-                                                measured with this pool (specification,
-                                                section 10.3).
+X1    Grant at least 32 and at most 1,023       A credit comes back to the port's
+      credits per link and class, and return    allocator 5 fabric cycles after the grant
+      each credit in the fabric cycle after     that used it. The x16 rate of flits of
+      its slot arrives.                         mixed classes is measured with 32, and
+                                                flits full of one class need 40
+                                                (specification, section 13). The port's
+                                                credit counters are 10 bits wide.
 X2    Return at most 8 credits per link and     xbar_credit_count carries 1 to 8 for each
       class in one cycle.                       asserted bit of xbar_credit_valid.
 X3    After a fabric reset, grant the whole     The port's credit counters are cleared by
@@ -163,8 +171,9 @@ Configuration and status sit behind AHB-Lite on fabric_clk. WIDTH,
 REPLAY_THRESHOLD and QSPLIT can be written only while LINK_ENABLE is 0 and
 the port has seen its link domain in reset. After a fabric reset that status
 arrives a few cycles after LINK_ENABLE has cleared, and a field write made
-before it is ignored, so the sequence reads the fields back. The sequence to
-bring a link up is given below.
+before it is ignored, so the sequence reads the fields back. No field
+changes after the read-back of step 2, so the link runs with the fields read
+back. The sequence to bring a link up is given below.
 
 ======  ====================================================================
 Step    Action
@@ -191,9 +200,9 @@ Item                       Fabric reset                        Link reset alone
 LINK_ENABLE                cleared, and the link domain        kept
                            enters reset within three link
                            cycles
-Configuration fields       kept until the link-reset status    kept
-                           is seen, then the defaults (x16,
-                           6, 32 and 64 rows)
+Configuration fields       kept, or the defaults (x16, 6, 32   kept
+                           and 64 rows) if the link-reset
+                           status is set during the reset
 Event counters             cleared by the link reset that      cleared
                            follows
 Credit queues              flushed on every link               flushed on every link
