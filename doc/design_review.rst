@@ -275,13 +275,13 @@ run yet, because flat timing across the levels has not been run.
 |        |          | setup by its clock-to-output and setup time plus the 30  |                                          |            |                                |
 |        |          | ps uncertainty.                                          |                                          |            |                                |
 +--------+----------+----------------------------------------------------------+------------------------------------------+------------+--------------------------------+
-| AR-5   | low      | A fabric reset returns WIDTH, REPLAY_THRESHOLD and       | Keep the three fields through a fabric   | fixed in   | ``+test=fabric_reset`` and     |
-|        |          | QSPLIT to their defaults in the same fabric edge that    | reset and load their defaults only once  | dfb33fd    | ``+test=registers`` pass on    |
-|        |          | clears LINK_ENABLE, while the link domain runs on for up | STATUS.LINK_IN_RESET has been seen, as   |            | the RTL at bcb84ec. Neither    |
-|        |          | to three link cycles until its reset synchronizer acts.  | the read counts are kept.                |            | changes a field value across a |
-|        |          | With two x8 links running, WIDTH goes from 01 to 10      |                                          |            | fabric reset in x8 traffic, so |
-|        |          | under running logic. The engines' pin registers can      |                                          |            | the failing case itself is not |
-|        |          | capture 00 or 11 for a cycle, which is the case of SR-5, |                                          |            | run                            |
+| AR-5   | low      | A fabric reset returns WIDTH, REPLAY_THRESHOLD and       | Keep the three fields through a fabric   | fixed in   | ``+test=fabric_reset`` (cases  |
+|        |          | QSPLIT to their defaults in the same fabric edge that    | reset that finds the link domain         | dfb33fd    | with one CTRL write in the gap |
+|        |          | clears LINK_ENABLE, while the link domain runs on for up | running, and load their defaults only    | and        | and with the bring-up sequence |
+|        |          | to three link cycles until its reset synchronizer acts.  | while the link-reset status is set       | 8619e22    | of the integration notes)      |
+|        |          | With two x8 links running, WIDTH goes from 01 to 10      | during the fabric reset (power-on, or a  |            | fails on the RTL before        |
+|        |          | under running logic. The engines' pin registers can      | reset that finds the link domain in      |            | 8619e22 and passes on it.      |
+|        |          | capture 00 or 11 for a cycle, which is the case of SR-5, | reset).                                  |            |                                |
 |        |          | and the credit release, now decoding x16, sums the slots |                                          |            |                                |
 |        |          | drained from link 1's banks 4 to 7 into link 0's         |                                          |            |                                |
 |        |          | tx_credit_count until the reset lands. The fields are    |                                          |            |                                |
@@ -332,6 +332,12 @@ watch delay removed                           echo
 configuration fields kept         dfb33fd     section 12.3, fix of AR-5
 through a fabric reset, lock
 opened on the link-reset status
+configuration defaults loaded     8619e22     section 12.3, fix of AR-5 after a
+only while the link-reset                     fabric reset
+status is set during a fabric
+reset
+tracker's free entries counted    8619e22     section 8
+from the entry rule
 crossbar credit return joins the  79139e8     section 10.3, credit round trip of 5
 read limit in the cycle after it              fabric cycles
 arrives

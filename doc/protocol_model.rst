@@ -300,8 +300,10 @@ status seen (fabric)           port closed in the same cycle, read counts and
                                the next cycle
 status seen clear (fabric)     port reopens after 6 more fabric cycles, echo
                                cleared one cycle after the status
-fabric reset                   registers to defaults, port closed until the
-                               status has been seen, read counts kept
+fabric reset                   registers cleared, configuration fields kept
+                               unless the status is set during the reset,
+                               port closed until the status has been seen,
+                               read counts kept
 echo seen set, then clear      credit release starts from read count 0
 (link)
 =============================  ==============================================

@@ -766,6 +766,12 @@ opens on the status and not on STATUS.LINK_IN_RESET, which reads 1 from the
 fabric reset on. A CTRL write made after a fabric reset but before the status
 arrives therefore takes LINK_ENABLE and leaves the fields unchanged.
 
+One case is left. The status stays set for about two link cycles and the
+synchronizer after the link domain leaves reset, so a fabric reset that
+begins in that time, after a link_rst_n pulse with LINK_ENABLE 1, loads the
+defaults while the link domain runs. The link domain then runs with them for
+up to three link cycles, until the cleared LINK_ENABLE resets it again.
+
 A QSPLIT write is refused unless REQ_ROWS and RWD_ROWS are each at least 4
 and their sum is at most 120. The register block checks this as bits [7:2] of
 each field nonzero, bit 7 of both fields zero and no carry into bit 7 when the
