@@ -364,8 +364,9 @@ their flit times. Release cannot outrun arrival at line rate.
 The credit buffers are 16 two-port 128x64 macros arranged as 8 banks of one
 macro pair. A bank row holds one 128-bit slot, so the buffers hold 1,024 slots.
 The write port runs on the link clock and the read port on the fabric clock.
-The depth is the parameter CREDIT_DEPTH, 128 rows as built, and 64 to 128 rows
-are acceptable after trial synthesis without change to the sustained rate.
+The depth is the parameter CREDIT_DEPTH, 128 rows as built. The QSPLIT check
+(sum at most 120) and the RSP queue of 128 - REQ_ROWS - RWD_ROWS rows assume
+128 rows, so a smaller depth also needs a smaller default split and check.
 
 Each link owns 8/L banks, listed below.
 
@@ -820,8 +821,8 @@ the specified latency itself. +test=workload prints 28.89 cycles, which
 exceeds the 20-cycle goal and does not show whether the bound above is met.
 The bench does not judge this figure against the goal.
 
-The sustained throughput is given below. It holds for any CREDIT_DEPTH from
-64 to 128 with the credit pool of section 10.3.
+The sustained throughput is given below, with the credit pool of section
+10.3.
 
 =======  ==========================  =========================  =============
 Width    Flit time per link          Slot positions read per    Port total
