@@ -17,3 +17,17 @@ set_global_routing_layer_adjustment M3 0.30
 set_global_routing_layer_adjustment M4 0.20
 set_global_routing_layer_adjustment M5 0.10
 set_global_routing_layer_adjustment M6 0.10
+
+# ----------------------------------------------------------------------------
+# Repair passes
+# ----------------------------------------------------------------------------
+
+# With the tracker's free-entry count taken from the entry rule (8619e22),
+# the first route still ended without overflow after 7 extra iterations,
+# but the flow's incremental route of the 338 buffers that repair_design
+# then added stopped on GRT-0116 (congestion), since it runs no extra
+# iterations of its own. The repairs therefore run on the first route's
+# parasitics and the database is routed again in full with the level's
+# settings, as the receive buffer does (global_route_repair.tcl).
+set ::env(SKIP_INCREMENTAL_REPAIR) 1
+set ::env(POST_GLOBAL_ROUTE_TCL) flow/flit_engine/global_route_repair.tcl
