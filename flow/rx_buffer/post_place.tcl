@@ -176,6 +176,16 @@ if {$status eq "NONE"} {
   }
   utl::info FLW 765 "output registers: $released cells released to legalization"
 
+  # The legalizer takes a partial blockage for a full one and fails its
+  # row check on the 238 tap cells under the crossbar column (DPL-0004), so
+  # the cap ends with global placement
+  foreach blockage [$block getBlockages] {
+    if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} {
+      odb::dbBlockage_destroy $blockage
+      utl::info FLW 767 "crossbar column: density cap removed after global placement"
+    }
+  }
+
   # --------------------------------------------------------------------------
   # Scan chains
   # --------------------------------------------------------------------------
