@@ -225,6 +225,11 @@ module kamenz_rxp_tb;
     int     abs;
   } response_t;
 
+  typedef struct {
+    int kind;
+    int seq;
+  } request_record_t;
+
   bit               partner_up      [4];
   int               epoch           [4];
   int               next_abs        [4];
@@ -256,6 +261,7 @@ module kamenz_rxp_tb;
   int               expected_events [4][EVENTS];
   int               observed_naks   [4];
   int               observed_replays[4];
+  request_record_t  request_log     [4][$];
   int               returned        [4][4];
   int               delivered       [4][4];
   longint           down_cycle      [4];
@@ -363,6 +369,7 @@ module kamenz_rxp_tb;
     observed_naks[link]    = 0;
     observed_replays[link] = 0;
     credit_reports[link]   = 0;
+    request_log[link].delete();
     for (int e = 0; e < EVENTS; e++)
       expected_events[link][e] = 0;
     for (int c = 0; c < 3; c++) begin
@@ -920,9 +927,13 @@ module kamenz_rxp_tb;
   endfunction
 
   function automatic void take_request(int link, int kind, logic [9:0] seq);
-    int    expected_kind_value;
-    string name;
+    int              expected_kind_value;
+    string           name;
+    request_record_t record;
 
+    record.kind = kind;
+    record.seq  = int'(seq);
+    request_log[link].push_back(record);
     if (kind == 0)
       name = "NAK";
     else
@@ -2049,6 +2060,83 @@ module kamenz_rxp_tb;
     drain(8000, "window_full threshold");
     check_drained("window_full");
     check_counters("window_full");
+
+    run_nak_room();
+  endtask
+
+  // ==========================================================================
+  // NAK or standard replay after E jumps
+  // ==========================================================================
+
+  // Flit s is held back while the next PAYLOAD flits are stored, then s
+  // takes E past all of them, NOP flits follow in order and the next flit
+  // fails FEC. The stored entries are still waiting or within their hold,
+  // and each NOP keeps its entry until the release pointer skips it, so
+  // fewer entries than the threshold are free and a standard replay is due.
+  task automatic nak_room(int width, int stored, int nops, int threshold);
+    copy_t hole   [4];
+    copy_t copy;
+    int    failed [4];
+    string what;
+    string answer;
+
+    what = $sformatf("nak_room x%0d", 16 >> (2 - width));
+    disable_link();
+    enable_link(width, threshold);
+    set_all_profiles();
+    for (int link = 0; link < link_count; link++) begin
+      mix_data[link]      = 0;
+      flits_to_send[link] = window_entries + 3;
+    end
+    wait_quiet(2000, what);
+
+    @(posedge link_clk);
+    for (int link = 0; link < link_count; link++) begin
+      flits_to_send[link] = stored + 2;
+      hole[link] = new_sequenced(link, 1);
+      for (int i = 0; i < stored; i++)
+        inject_queue[link].push_back(new_sequenced(link, 1));
+      inject_queue[link].push_back(hole[link]);
+      for (int i = 0; i < nops; i++)
+        inject_queue[link].push_back(new_sequenced(link, 0));
+      copy = new_sequenced(link, 1);
+      copy.bytes = damage_fec_bad(copy.bytes);
+      inject_queue[link].push_back(copy);
+      failed[link]        = copy.abs;
+      flits_to_send[link] = 0;
+      request_log[link].delete();
+      for (int abs = hole[link].abs; abs <= hole[link].abs + stored; abs++)
+        if (flit_type(sent_flit[link][abs]) != FLIT_PAYLOAD)
+          fail($sformatf("bench: %s built a NOP where it needs a PAYLOAD flit", what));
+    end
+    drain(3000, what);
+
+    for (int link = 0; link < link_count; link++) begin
+      if (request_log[link].size() == 0 || request_log[link][0].kind != 0 ||
+          request_log[link][0].seq != hole[link].abs % 1024) begin
+        fail($sformatf("%s: link %0d sent no NAK for the flit %0d held back", what, link,
+                       hole[link].abs % 1024));
+        continue;
+      end
+      if (request_log[link].size() == 2 && request_log[link][1].kind == 1 &&
+          request_log[link][1].seq == failed[link] % 1024)
+        continue;
+      if (request_log[link].size() < 2)
+        answer = "nothing";
+      else if (request_log[link][1].kind == 0)
+        answer = $sformatf("a NAK for %0d", request_log[link][1].seq);
+      else
+        answer = $sformatf("a standard replay from %0d", request_log[link][1].seq);
+      fail($sformatf("%s: link %0d answered the bad flit %0d after %0d stored and %0d NOP flits with %s (%0d requests in all), threshold %0d of %0d entries; a standard replay from %0d is due",
+                     what, link, failed[link] % 1024, stored + 1, nops, answer, request_log[link].size(),
+                     threshold, window_entries, failed[link] % 1024));
+    end
+    check_drained(what);
+  endtask
+
+  task automatic run_nak_room();
+    nak_room(1, 5, 3, 10);
+    nak_room(2, 9, 5, 22);
   endtask
 
   task automatic run_rwd_cross();
@@ -2722,6 +2810,7 @@ module kamenz_rxp_tb;
       "fabric_reset": run_fabric_reset();
       "registers":    run_registers();
       "random":       run_random();
+      "nak_room":     run_nak_room();
       default:        fail($sformatf("unknown run %s", test_name));
     endcase
 
