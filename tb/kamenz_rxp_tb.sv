@@ -19,6 +19,10 @@ module kamenz_rxp_tb;
   localparam logic [11:0] REG_COUNTER_CLEAR = 12'h00C;
   localparam logic [11:0] REG_COUNTER       = 12'h040;
 
+  localparam logic [31:0] KEPT_CTRL         = 32'h0000_0903;
+  localparam logic [31:0] KEPT_QSPLIT       = 32'h0000_3010;
+  localparam logic [31:0] FIELD_MASK        = 32'h0000_3F07;
+
   localparam int MAX_ERRORS    = 12;
   localparam int AHB_TIMEOUT   = 200;
 
@@ -1402,6 +1406,32 @@ module kamenz_rxp_tb;
       fail($sformatf("AHB error response at %03h lacks its first cycle", address));
   endtask
 
+  // Four word transfers, each address phase in the data phase of the one
+  // before. Only registers that answer without wait states may be named.
+  // Read data come back in place of the write data.
+  task automatic ahb_back_to_back(input bit write [4], input logic [11:0] address [4],
+                                  inout logic [31:0] value [4]);
+    for (int i = 0; i <= 4; i++) begin
+      if (i < 4) begin
+        ahb_hsel   <= 1'b1;
+        ahb_htrans <= 2'b10;
+        ahb_haddr  <= address[i];
+        ahb_hwrite <= write[i];
+        ahb_hsize  <= 3'd2;
+      end else begin
+        ahb_hsel   <= 1'b0;
+        ahb_htrans <= 2'b00;
+      end
+      if (i > 0)
+        ahb_hwdata <= value[i - 1];
+      @(posedge fabric_clk);
+      if (!ahb_hreadyout || ahb_hresp)
+        fail($sformatf("AHB transfer %0d of a back-to-back sequence was not answered at once", i));
+      if (i > 0 && !write[i - 1])
+        value[i - 1] = ahb_hrdata;
+    end
+  endtask
+
   task automatic ahb_write(logic [11:0] address, logic [31:0] value);
     @(posedge fabric_clk);
     ahb_transfer(1'b1, address, value, 3'd2);
@@ -1484,6 +1514,11 @@ module kamenz_rxp_tb;
     replay_threshold = threshold;
     ahb_write(REG_CTRL, ctrl_value(1'b1, width, threshold));
     wait_status(1'b0);
+    partners_up();
+  endtask
+
+  // Partners start from sequence 0 a few link cycles after STATUS shows the link running
+  task automatic partners_up();
     wait_link_cycles(4);
     @(posedge link_clk);
     for (int link = 0; link < 4; link++) begin
@@ -2364,30 +2399,9 @@ module kamenz_rxp_tb;
     check_drained("fabric_reset");
     check_counters("fabric_reset");
 
-    // A one-cycle fabric reset leaves the link domain running for a few
-    // cycles, and field writes in that time must not reach it
-    disable_link();
-    ahb_write(REG_QSPLIT, 32'h0000_5010);
-    queue_rows[0] = 16;
-    queue_rows[1] = 80;
-    queue_rows[2] = CREDIT_DEPTH - 96;
-    enable_link(1, 6);
-    set_all_profiles();
-    for (int link = 0; link < link_count; link++)
-      flits_to_send[link] = 400;
-    wait_link_cycles(150);
-    fabric_reset_request = 1;
-    @(fabric_reset_released);
-    ahb_transfer(1'b1, REG_QSPLIT, 32'h0000_3030, 3'd2);
-    ahb_transfer(1'b0, REG_QSPLIT, 32'd0, 3'd2);
-    if (ahb_read_data[15:0] == 16'h3030)
-      fail("fabric_reset: QSPLIT write in the first cycle after a short fabric reset was taken");
-    repeat (20) @(posedge fabric_clk);
-    expect_register(REG_CTRL, 32'h0000_3F07, 32'h0000_0604, "fabric_reset CTRL default after the short reset");
-    expect_register(REG_QSPLIT, 32'h0000_FFFF, 32'h0000_4020, "fabric_reset QSPLIT default after the short reset");
-    queue_rows[0] = 32;
-    queue_rows[1] = 64;
-    queue_rows[2] = CREDIT_DEPTH - 96;
+    // Short fabric resets that find the link running keep the fields, and
+    // the last one leaves the defaults with the link held in reset
+    config_hold();
     enable_link(2, 6);
     set_all_profiles();
     flits_to_send[0] = 60;
@@ -2407,6 +2421,193 @@ module kamenz_rxp_tb;
     ahb_transfer(1'b0, REG_STATUS, 32'd0, 3'd2);
     if (ahb_read_data[0] !== 1'b1)
       fail($sformatf("fabric_reset: STATUS reads %08h just after a short reset", ahb_read_data));
+  endtask
+
+  // ==========================================================================
+  // Configuration through a fabric reset
+  // ==========================================================================
+
+  // x8 links, threshold 9, 16 REQ and 48 RWD rows, written with the lock open
+  task automatic kept_bring_up();
+    disable_link();
+    ahb_write(REG_QSPLIT, KEPT_QSPLIT);
+    queue_rows[0] = 16;
+    queue_rows[1] = 48;
+    queue_rows[2] = CREDIT_DEPTH - 64;
+    enable_link(1, 9);
+  endtask
+
+  task automatic expect_kept(string what, output bit kept);
+    logic [31:0] ctrl;
+    logic [31:0] qsplit;
+
+    ahb_read(REG_CTRL, ctrl);
+    ahb_read(REG_QSPLIT, qsplit);
+    kept = ((ctrl & FIELD_MASK) == KEPT_CTRL) && (qsplit[15:0] == KEPT_QSPLIT[15:0]);
+    if (!kept)
+      fail($sformatf("%s: CTRL reads %08h and QSPLIT %08h with the link enabled, expected %08h and %08h",
+                     what, ctrl, qsplit, KEPT_CTRL, KEPT_QSPLIT));
+  endtask
+
+  // The link domain has passed through its own reset. A link found with
+  // other fields is brought up again with the kept ones, so that each case
+  // that follows is judged on its own.
+  task automatic kept_link_up(string what);
+    bit kept;
+
+    wait_status(1'b0);
+    expect_kept(what, kept);
+    if (kept)
+      partners_up();
+    else
+      kept_bring_up();
+    kept_traffic(what);
+  endtask
+
+  task automatic kept_traffic(string what);
+    bit kept;
+
+    for (int link = 0; link < link_count; link++)
+      flits_to_send[link] = 4;
+    drain(3000, what);
+    check_flushes(what);
+    check_drained(what);
+    expect_kept($sformatf("%s, after traffic", what), kept);
+  endtask
+
+  task automatic start_kept_traffic();
+    set_all_profiles();
+    for (int link = 0; link < link_count; link++)
+      flits_to_send[link] = 400;
+    wait_link_cycles(30);
+  endtask
+
+  // Software sets LINK_ENABLE again, with the same fields, before the
+  // link-reset status of a short fabric reset has arrived
+  task automatic enable_in_gap(int reset_cycles, int delay);
+    string what;
+
+    what = $sformatf("config_hold enable %0d cycles after a %0d-cycle fabric reset", delay, reset_cycles);
+    start_kept_traffic();
+    fabric_reset_request = reset_cycles;
+    @(fabric_reset_released);
+    repeat (delay) @(posedge fabric_clk);
+    ahb_transfer(1'b1, REG_CTRL, KEPT_CTRL, 3'd2);
+    ahb_transfer(1'b0, REG_CTRL, 32'd0, 3'd2);
+    if ((ahb_read_data & FIELD_MASK) != KEPT_CTRL)
+      fail($sformatf("%s: CTRL reads back %08h", what, ahb_read_data));
+    kept_link_up(what);
+  endtask
+
+  // Software runs the whole enable sequence while the status is still on
+  // its way, with back-to-back transfers. The field writes are ignored, but
+  // they equal the kept values, so the read-back matches and nothing may
+  // change after it.
+  task automatic sequence_in_gap(int reset_cycles, int delay);
+    string       what;
+    bit          write    [4] = '{1'b1, 1'b1, 1'b0, 1'b0};
+    logic [11:0] address  [4] = '{REG_CTRL, REG_QSPLIT, REG_CTRL, REG_QSPLIT};
+    logic [31:0] value    [4];
+
+    what = $sformatf("config_hold sequence %0d cycles after a %0d-cycle fabric reset", delay, reset_cycles);
+    start_kept_traffic();
+    fabric_reset_request = reset_cycles;
+    @(fabric_reset_released);
+    repeat (delay) @(posedge fabric_clk);
+    value[0] = KEPT_CTRL & ~32'd1;
+    value[1] = KEPT_QSPLIT;
+    value[2] = 32'd0;
+    value[3] = 32'd0;
+    ahb_back_to_back(write, address, value);
+    if ((value[2] & FIELD_MASK) != (KEPT_CTRL & ~32'd1) || value[3][15:0] != KEPT_QSPLIT[15:0])
+      fail($sformatf("%s: CTRL and QSPLIT read back %08h and %08h", what, value[2], value[3]));
+    ahb_transfer(1'b1, REG_CTRL, KEPT_CTRL, 3'd2);
+    kept_link_up(what);
+  endtask
+
+  // Another split written in the first cycle after a one-cycle fabric reset
+  // is refused, and once the status has arrived the fields are still kept
+  task automatic refused_in_gap();
+    string what;
+
+    what = "config_hold write in the first cycle after a one-cycle fabric reset";
+    start_kept_traffic();
+    fabric_reset_request = 1;
+    @(fabric_reset_released);
+    ahb_transfer(1'b1, REG_QSPLIT, 32'h0000_3030, 3'd2);
+    ahb_transfer(1'b0, REG_QSPLIT, 32'd0, 3'd2);
+    if (ahb_read_data[15:0] != KEPT_QSPLIT[15:0])
+      fail($sformatf("%s: QSPLIT reads %08h", what, ahb_read_data));
+    repeat (20) @(posedge fabric_clk);
+    expect_register(REG_CTRL, FIELD_MASK, KEPT_CTRL & ~32'd1, what);
+    expect_register(REG_QSPLIT, 32'h0000_FFFF, KEPT_QSPLIT, what);
+    enable_link(1, 9);
+    kept_traffic(what);
+  endtask
+
+  // RSP held at the crossbar while the partners spend every RSP credit. The
+  // default split gives RSP half the rows of the kept one, so a port left at
+  // the defaults would overrun the waiting slots.
+  task automatic split_fill(string what);
+    bit spent;
+
+    set_all_profiles();
+    for (int link = 0; link < link_count; link++) begin
+      hold_class[3*link + int'(CLASS_RSP)] = 1;
+      mix_request[link]   = 0;
+      mix_data[link]      = 0;
+      flits_to_send[link] = queue_capacity(int'(CLASS_RSP)) / SLOTS_PER_FLIT + 4;
+    end
+    for (int cycle = 0; cycle < 2000; cycle++) begin
+      @(posedge link_clk);
+      spent = 1;
+      for (int link = 0; link < link_count; link++)
+        spent &= credits[link][int'(CLASS_RSP)] == 0;
+      if (spent)
+        break;
+    end
+    wait_link_cycles(60);
+    for (int link = 0; link < link_count; link++) begin
+      if (expected_queue[link][int'(CLASS_RSP)].size() <= (CREDIT_DEPTH - 96) * banks_per_link)
+        fail($sformatf("bench: %s left only %0d RSP slots waiting on link %0d", what,
+                       expected_queue[link][int'(CLASS_RSP)].size(), link));
+      hold_class[3*link + int'(CLASS_RSP)] = 0;
+      flits_to_send[link] = 0;
+    end
+    drain(4000, what);
+    check_drained(what);
+  endtask
+
+  // A fabric reset that finds the link domain in reset loads the defaults
+  task automatic defaults_in_reset();
+    string what;
+
+    what = "config_hold fabric reset with the link domain in reset";
+    disable_link();
+    fabric_reset_request = 1;
+    @(fabric_reset_released);
+    expect_register(REG_CTRL, FIELD_MASK, 32'h0000_0604, what);
+    expect_register(REG_QSPLIT, 32'h0000_FFFF, 32'h0000_4020, what);
+    queue_rows[0] = 32;
+    queue_rows[1] = 64;
+    queue_rows[2] = CREDIT_DEPTH - 96;
+  endtask
+
+  task automatic config_hold();
+    int enable_reset   [] = '{1, 2, 1};
+    int enable_delay   [] = '{0, 1, 2};
+    int sequence_reset [] = '{1, 2, 1};
+    int sequence_delay [] = '{0, 2, 4};
+
+    kept_bring_up();
+    foreach (enable_delay[i])
+      enable_in_gap(enable_reset[i], enable_delay[i]);
+    split_fill("config_hold enable in the gap");
+    foreach (sequence_delay[i])
+      sequence_in_gap(sequence_reset[i], sequence_delay[i]);
+    split_fill("config_hold sequence in the gap");
+    refused_in_gap();
+    defaults_in_reset();
   endtask
 
   // Hold every class and send more: a queue with slots still waiting must
@@ -2810,6 +3011,7 @@ module kamenz_rxp_tb;
       "fabric_reset": run_fabric_reset();
       "registers":    run_registers();
       "random":       run_random();
+      "config_hold":  config_hold();
       "nak_room":     run_nak_room();
       default:        fail($sformatf("unknown run %s", test_name));
     endcase
