@@ -308,6 +308,12 @@ module kamenz_rxp_tb;
   int     arrivals_at_replay;
   int     measure_count [4];
 
+  // Credit round trip, by queue position of each flit's last slot per class
+  int     queued_slots  [4][4];
+  int     credit_mark   [3][int];
+  real    credit_time   [int];
+  int     credit_wait   [4][$];
+
   // Stimulus coverage counts
   int     rwd_header_at [4][16];
   int     rwd_slot0_owed[4];
@@ -374,12 +380,14 @@ module kamenz_rxp_tb;
     observed_replays[link] = 0;
     credit_reports[link]   = 0;
     request_log[link].delete();
+    credit_wait[link].delete();
     for (int e = 0; e < EVENTS; e++)
       expected_events[link][e] = 0;
     for (int c = 0; c < 3; c++) begin
-      credits[link][c]   = queue_capacity(c);
-      returned[link][c]  = 0;
-      delivered[link][c] = 0;
+      credits[link][c]      = queue_capacity(c);
+      returned[link][c]     = 0;
+      delivered[link][c]    = 0;
+      queued_slots[link][c] = 0;
     end
     max_outstanding[link] = window_entries + window_entries / 2;
     replay_timeout[link]  = 80 * flit_cycles;
@@ -529,6 +537,7 @@ module kamenz_rxp_tb;
     int abs;
     int count;
     int slot;
+    int class_slots [3];
     expected_slot_t entry;
 
     abs = next_abs[link];
@@ -540,6 +549,7 @@ module kamenz_rxp_tb;
     credit_owner[link][int'(flit_credit(flit))] = abs + (epoch[link] << 20);
     uid_link[uid] = link;
     count = 0;
+    class_slots = '{0, 0, 0};
     if (flit_type(flit) == FLIT_PAYLOAD) begin
       classifier[link].classify(flit);
       foreach (classifier[link].queue_order[i]) begin
@@ -550,6 +560,7 @@ module kamenz_rxp_tb;
         entry.slot  = slot;
         entry.header = classifier[link].slot_header[slot];
         expected_queue[link][classifier[link].slot_class[slot]].push_back(entry);
+        class_slots[classifier[link].slot_class[slot]]++;
         count++;
       end
       if (classifier[link].owed != generator_owed[link])
@@ -557,12 +568,18 @@ module kamenz_rxp_tb;
     end
     slots_left[uid] = count;
     measured[uid]   = 0;
+    for (int c = 0; c < 3; c++) begin
+      queued_slots[link][c] += class_slots[c];
+      credit_mark[c][uid]    = (class_slots[c] > 0) ? queued_slots[link][c] : 0;
+    end
     if (flit_type(flit) == FLIT_PAYLOAD) begin
       if (measure_from[link] >= 0 && new_flit_count[link] >= measure_from[link] &&
           new_flit_count[link] < measure_from[link] + measure_count[link])
         measured[uid] = 1;
       new_flit_count[link]++;
     end
+    if (measured[uid] && count > 0)
+      credit_wait[link].push_back(uid);
   endfunction
 
   // The serial is multiplied by an odd constant, which keeps the values of
@@ -999,6 +1016,21 @@ module kamenz_rxp_tb;
                        returned[link][c], delivered[link][c]));
       if (credits[link][c] > queue_capacity(c))
         fail($sformatf("link %0d class %0d credits exceed the queue", link, c));
+    end
+
+    // A measured flit's round trip ends with the count that frees its last slot
+    for (int i = credit_wait[link].size() - 1; i >= 0; i--) begin
+      int  uid;
+      bit  freed;
+
+      uid   = credit_wait[link][i];
+      freed = 1;
+      for (int c = 0; c < 3; c++)
+        freed &= returned[link][c] >= credit_mark[c][uid];
+      if (freed) begin
+        credit_time[uid] = $realtime;
+        credit_wait[link].delete(i);
+      end
     end
   endfunction
 
@@ -1694,6 +1726,42 @@ module kamenz_rxp_tb;
         measured[uid] = 0;
     measure_from[link]  = new_flit_count[link] + skip;
     measure_count[link] = count;
+    credit_wait[link].delete();
+  endfunction
+
+  // Port's own part of the credit round trip, from the first lane word of a
+  // measured flit at the pins to the tx_credit_count that frees its last slot
+  function automatic void report_round_trip();
+    real trip;
+    real total;
+    real least;
+    real most;
+    int  count;
+
+    for (int link = 0; link < link_count; link++) begin
+      total = 0.0;
+      least = 1.0e9;
+      most  = 0.0;
+      count = 0;
+      foreach (measured[uid]) begin
+        if (!measured[uid] || uid_link[uid] != link || slots_left[uid] != 0 || !done_time.exists(uid))
+          continue;
+        if (!credit_time.exists(uid)) begin
+          fail($sformatf("credit round trip: link %0d never freed the slots of flit %0d", link, uid));
+          continue;
+        end
+        trip   = (credit_time[uid] - pin_time[uid]) / link_period;
+        total += trip;
+        count++;
+        if (trip < least)
+          least = trip;
+        if (trip > most)
+          most = trip;
+      end
+      if (count > 0)
+        $display("credit_round_trip x%0d link %0d: mean %0.2f, least %0.2f, most %0.2f link cycles over %0d flits",
+                 LANES / link_count, link, total / count, least, most, count);
+    end
   endfunction
 
   function automatic void set_all_profiles();
@@ -1728,6 +1796,7 @@ module kamenz_rxp_tb;
         worst = rate;
     end
     $display("FIGURE %s %0.2f", figure, worst);
+    report_round_trip();
   endtask
 
   // ==========================================================================
@@ -1757,6 +1826,7 @@ module kamenz_rxp_tb;
       fail("workload: measured flits incomplete");
     $display("FIGURE x16_cycles_per_flit %0.2f", rate);
     $display("FIGURE x16_latency_cycles %0.2f", worst_latency);
+    report_round_trip();
     // A backlog that grows means the port falls behind the line. The goals on
     // both figures are judged by sign-off from the printed values.
     if (rate > 2.0 + tolerance)
