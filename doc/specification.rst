@@ -1774,6 +1774,55 @@ once the synchronized resets of section 12.2 have acted. All checks and
 assertions are armed from that edge on, including those that judge the later
 resets of runs link_reset and fabric_reset.
 
+Run window_full also judges the choice between a NAK and a standard replay
+exactly in one case. A PAYLOAD flit s is held back while the next PAYLOAD
+flits are stored out of order, and a NAK for s is sent. The good copy of s
+then takes E past all of them, NOP flits follow in order at one per flit
+time, and the next flit fails FEC. The stored entries are still waiting for
+the release pointer or within their hold, and the NOP entries have not yet
+been passed by it, so fewer entries than REPLAY_THRESHOLD are free. Without
+the NOP entries the count would reach the threshold. The run requires exactly
+the NAK for s and then a standard replay from the failed flit. The cases are
+listed below. At x8 both links run the case at once.
+
+=======  =======  =============  ====  ================
+Width    Entries  Stored flits   NOPs  REPLAY_THRESHOLD
+=======  =======  =============  ====  ================
+x8       16       s to s+5       3     10
+x16      32       s to s+9       5     22
+=======  =======  =============  ====  ================
+
+Run fabric_reset checks that a fabric reset that finds the link domain
+running keeps WIDTH, REPLAY_THRESHOLD and QSPLIT. The links run at x8 with
+REPLAY_THRESHOLD 9 and QSPLIT 0x3010 (CTRL 0x0903) when a fabric reset of one
+or two cycles arrives in traffic. Software then does one of the following
+before the link-reset status has arrived:
+
+* it writes CTRL 0x0903 up to 2 fabric cycles after the reset ends and
+  reads it back at once,
+* up to 4 cycles after the reset ends, it writes CTRL 0x0902 and QSPLIT
+  0x3010 and reads both back with back-to-back transfers, and then writes
+  CTRL 0x0903,
+* it writes QSPLIT 0x3030 in the first cycle after a one-cycle reset, reads
+  it back, and enables the link in the usual way once the status has arrived.
+
+Every read-back must give the kept values. Once STATUS shows the link
+running, and again after traffic, CTRL and QSPLIT must read 0x0903 and
+0x3010. After the first two kinds, the RSP class is held at the crossbar
+while the partners spend all their RSP credits. More slots then wait than the
+default split gives RSP, and every slot must arrive intact once the class is
+released. A fabric reset that finds the link domain already in reset must
+load the defaults.
+
+Either check can be run alone (+test=nak_room or +test=config_hold). Neither
+is among the twelve runs.
+
+Runs workload, x8_stream and x4_phases print, for each link, the port's own
+part of the credit round trip over their measured flits. It is counted in
+link cycles from a flit's first lane word at the pins to the tx_credit_count
+that returns its last slot, with the crossbar of section 13 returning each
+credit in the cycle after its slot. The bench does not judge these values.
+
 19.1 Runs
 ---------
 
@@ -1783,30 +1832,39 @@ The twelve runs are selected by +test and listed below.
 Run                Width   Stimulus
 =================  ======  ======================================================
 workload           x16     NOP and IDLE fillers, then 352 full flits (figures
-                           x16_cycles_per_flit and x16_latency_cycles)
+                           x16_cycles_per_flit and x16_latency_cycles, credit
+                           round trip)
 x8_stream          x8      gaps that start flits in every merge phase, then 80
-                           flits per link (figure x8_cycles_per_flit)
+                           flits per link (figure x8_cycles_per_flit, credit
+                           round trip)
 x4_phases          x4      every merge phase, 44 flits per link (figure
-                           x4_cycles_per_flit), then four rounds of a corrected,
-                           an uncorrectable and a CRC-failed flit and a lost
-                           window on every link, with no PHY word between flits,
-                           and a link reset that clears the counters
+                           x4_cycles_per_flit, credit round trip), then four
+                           rounds of a corrected, an uncorrectable and a
+                           CRC-failed flit and a lost window on every link,
+                           with no PHY word between flits, and a link reset
+                           that clears the counters
 fec_crc            x16     one to three corrected bytes, uncorrectable and
                            CRC-failed flits, corrections in the header and the
                            CRC bytes, a replay that is bad again
 replay_load        x16     flit 100 fails under full load, with order and
                            latency after the replay (figures replay_*)
-window_full        x16     a lost window, a window stored behind a hole with the
-                           next flit on an entry within its hold, a late NAK
-                           that fills the window, a threshold above the window
+window_full        x16,    a lost window, a window stored behind a hole with the
+                   x8      next flit on an entry within its hold, a late NAK
+                           that fills the window, a threshold above the window,
+                           a failure after E jumps with NOP entries taken
+                           (nak_room)
 rwd_cross          all     request-with-data lines across beats and flits, and
                            slot-0 headers with data owed
 class_hold         x4      two classes held at the crossbar while the rest flow
 link_reset         x16     link resets of 10 and 1 cycles in traffic, pairs of
                            one-cycle resets, counter reads across them, credit
                            audit
-fabric_reset       all     fabric resets of 10 and 1 cycles in traffic, field
-                           writes just after them, credit audit
+fabric_reset       all     fabric resets of 10, 2 and 1 cycles in traffic,
+                           fields kept through the short ones with software's
+                           writes and read-backs just after them, RSP queues
+                           filled at the kept split, defaults after a reset
+                           with the link domain in reset, credit audit
+                           (config_hold)
 registers          all     register map, refused writes, the lock, a counter
                            clear in traffic, width changes, a loss with the
                            threshold at the window size
