@@ -19,6 +19,10 @@ module kamenz_rxp_tb;
   localparam logic [11:0] REG_COUNTER_CLEAR = 12'h00C;
   localparam logic [11:0] REG_COUNTER       = 12'h040;
 
+  localparam logic [31:0] KEPT_CTRL         = 32'h0000_0903;
+  localparam logic [31:0] KEPT_QSPLIT       = 32'h0000_3010;
+  localparam logic [31:0] FIELD_MASK        = 32'h0000_3F07;
+
   localparam int MAX_ERRORS    = 12;
   localparam int AHB_TIMEOUT   = 200;
 
@@ -225,6 +229,11 @@ module kamenz_rxp_tb;
     int     abs;
   } response_t;
 
+  typedef struct {
+    int kind;
+    int seq;
+  } request_record_t;
+
   bit               partner_up      [4];
   int               epoch           [4];
   int               next_abs        [4];
@@ -256,6 +265,7 @@ module kamenz_rxp_tb;
   int               expected_events [4][EVENTS];
   int               observed_naks   [4];
   int               observed_replays[4];
+  request_record_t  request_log     [4][$];
   int               returned        [4][4];
   int               delivered       [4][4];
   longint           down_cycle      [4];
@@ -297,6 +307,12 @@ module kamenz_rxp_tb;
   int     arrivals_at_failure;
   int     arrivals_at_replay;
   int     measure_count [4];
+
+  // Credit round trip, by queue position of each flit's last slot per class
+  int     queued_slots  [4][4];
+  int     credit_mark   [3][int];
+  real    credit_time   [int];
+  int     credit_wait   [4][$];
 
   // Stimulus coverage counts
   int     rwd_header_at [4][16];
@@ -363,12 +379,15 @@ module kamenz_rxp_tb;
     observed_naks[link]    = 0;
     observed_replays[link] = 0;
     credit_reports[link]   = 0;
+    request_log[link].delete();
+    credit_wait[link].delete();
     for (int e = 0; e < EVENTS; e++)
       expected_events[link][e] = 0;
     for (int c = 0; c < 3; c++) begin
-      credits[link][c]   = queue_capacity(c);
-      returned[link][c]  = 0;
-      delivered[link][c] = 0;
+      credits[link][c]      = queue_capacity(c);
+      returned[link][c]     = 0;
+      delivered[link][c]    = 0;
+      queued_slots[link][c] = 0;
     end
     max_outstanding[link] = window_entries + window_entries / 2;
     replay_timeout[link]  = 80 * flit_cycles;
@@ -518,6 +537,7 @@ module kamenz_rxp_tb;
     int abs;
     int count;
     int slot;
+    int class_slots [3];
     expected_slot_t entry;
 
     abs = next_abs[link];
@@ -529,6 +549,7 @@ module kamenz_rxp_tb;
     credit_owner[link][int'(flit_credit(flit))] = abs + (epoch[link] << 20);
     uid_link[uid] = link;
     count = 0;
+    class_slots = '{0, 0, 0};
     if (flit_type(flit) == FLIT_PAYLOAD) begin
       classifier[link].classify(flit);
       foreach (classifier[link].queue_order[i]) begin
@@ -539,6 +560,7 @@ module kamenz_rxp_tb;
         entry.slot  = slot;
         entry.header = classifier[link].slot_header[slot];
         expected_queue[link][classifier[link].slot_class[slot]].push_back(entry);
+        class_slots[classifier[link].slot_class[slot]]++;
         count++;
       end
       if (classifier[link].owed != generator_owed[link])
@@ -546,12 +568,18 @@ module kamenz_rxp_tb;
     end
     slots_left[uid] = count;
     measured[uid]   = 0;
+    for (int c = 0; c < 3; c++) begin
+      queued_slots[link][c] += class_slots[c];
+      credit_mark[c][uid]    = (class_slots[c] > 0) ? queued_slots[link][c] : 0;
+    end
     if (flit_type(flit) == FLIT_PAYLOAD) begin
       if (measure_from[link] >= 0 && new_flit_count[link] >= measure_from[link] &&
           new_flit_count[link] < measure_from[link] + measure_count[link])
         measured[uid] = 1;
       new_flit_count[link]++;
     end
+    if (measured[uid] && count > 0)
+      credit_wait[link].push_back(uid);
   endfunction
 
   // The serial is multiplied by an odd constant, which keeps the values of
@@ -920,9 +948,13 @@ module kamenz_rxp_tb;
   endfunction
 
   function automatic void take_request(int link, int kind, logic [9:0] seq);
-    int    expected_kind_value;
-    string name;
+    int              expected_kind_value;
+    string           name;
+    request_record_t record;
 
+    record.kind = kind;
+    record.seq  = int'(seq);
+    request_log[link].push_back(record);
     if (kind == 0)
       name = "NAK";
     else
@@ -984,6 +1016,21 @@ module kamenz_rxp_tb;
                        returned[link][c], delivered[link][c]));
       if (credits[link][c] > queue_capacity(c))
         fail($sformatf("link %0d class %0d credits exceed the queue", link, c));
+    end
+
+    // A measured flit's round trip ends with the count that frees its last slot
+    for (int i = credit_wait[link].size() - 1; i >= 0; i--) begin
+      int  uid;
+      bit  freed;
+
+      uid   = credit_wait[link][i];
+      freed = 1;
+      for (int c = 0; c < 3; c++)
+        freed &= returned[link][c] >= credit_mark[c][uid];
+      if (freed) begin
+        credit_time[uid] = $realtime;
+        credit_wait[link].delete(i);
+      end
     end
   endfunction
 
@@ -1391,6 +1438,32 @@ module kamenz_rxp_tb;
       fail($sformatf("AHB error response at %03h lacks its first cycle", address));
   endtask
 
+  // Four word transfers, each address phase in the data phase of the one
+  // before. Only registers that answer without wait states may be named.
+  // Read data come back in place of the write data.
+  task automatic ahb_back_to_back(input bit write [4], input logic [11:0] address [4],
+                                  inout logic [31:0] value [4]);
+    for (int i = 0; i <= 4; i++) begin
+      if (i < 4) begin
+        ahb_hsel   <= 1'b1;
+        ahb_htrans <= 2'b10;
+        ahb_haddr  <= address[i];
+        ahb_hwrite <= write[i];
+        ahb_hsize  <= 3'd2;
+      end else begin
+        ahb_hsel   <= 1'b0;
+        ahb_htrans <= 2'b00;
+      end
+      if (i > 0)
+        ahb_hwdata <= value[i - 1];
+      @(posedge fabric_clk);
+      if (!ahb_hreadyout || ahb_hresp)
+        fail($sformatf("AHB transfer %0d of a back-to-back sequence was not answered at once", i));
+      if (i > 0 && !write[i - 1])
+        value[i - 1] = ahb_hrdata;
+    end
+  endtask
+
   task automatic ahb_write(logic [11:0] address, logic [31:0] value);
     @(posedge fabric_clk);
     ahb_transfer(1'b1, address, value, 3'd2);
@@ -1473,6 +1546,11 @@ module kamenz_rxp_tb;
     replay_threshold = threshold;
     ahb_write(REG_CTRL, ctrl_value(1'b1, width, threshold));
     wait_status(1'b0);
+    partners_up();
+  endtask
+
+  // Partners start from sequence 0 a few link cycles after STATUS shows the link running
+  task automatic partners_up();
     wait_link_cycles(4);
     @(posedge link_clk);
     for (int link = 0; link < 4; link++) begin
@@ -1648,6 +1726,42 @@ module kamenz_rxp_tb;
         measured[uid] = 0;
     measure_from[link]  = new_flit_count[link] + skip;
     measure_count[link] = count;
+    credit_wait[link].delete();
+  endfunction
+
+  // Port's own part of the credit round trip, from the first lane word of a
+  // measured flit at the pins to the tx_credit_count that frees its last slot
+  function automatic void report_round_trip();
+    real trip;
+    real total;
+    real least;
+    real most;
+    int  count;
+
+    for (int link = 0; link < link_count; link++) begin
+      total = 0.0;
+      least = 1.0e9;
+      most  = 0.0;
+      count = 0;
+      foreach (measured[uid]) begin
+        if (!measured[uid] || uid_link[uid] != link || slots_left[uid] != 0 || !done_time.exists(uid))
+          continue;
+        if (!credit_time.exists(uid)) begin
+          fail($sformatf("credit round trip: link %0d never freed the slots of flit %0d", link, uid));
+          continue;
+        end
+        trip   = (credit_time[uid] - pin_time[uid]) / link_period;
+        total += trip;
+        count++;
+        if (trip < least)
+          least = trip;
+        if (trip > most)
+          most = trip;
+      end
+      if (count > 0)
+        $display("credit_round_trip x%0d link %0d: mean %0.2f, least %0.2f, most %0.2f link cycles over %0d flits",
+                 LANES / link_count, link, total / count, least, most, count);
+    end
   endfunction
 
   function automatic void set_all_profiles();
@@ -1682,6 +1796,7 @@ module kamenz_rxp_tb;
         worst = rate;
     end
     $display("FIGURE %s %0.2f", figure, worst);
+    report_round_trip();
   endtask
 
   // ==========================================================================
@@ -1711,6 +1826,7 @@ module kamenz_rxp_tb;
       fail("workload: measured flits incomplete");
     $display("FIGURE x16_cycles_per_flit %0.2f", rate);
     $display("FIGURE x16_latency_cycles %0.2f", worst_latency);
+    report_round_trip();
     // A backlog that grows means the port falls behind the line. The goals on
     // both figures are judged by sign-off from the printed values.
     if (rate > 2.0 + tolerance)
@@ -2049,6 +2165,83 @@ module kamenz_rxp_tb;
     drain(8000, "window_full threshold");
     check_drained("window_full");
     check_counters("window_full");
+
+    run_nak_room();
+  endtask
+
+  // ==========================================================================
+  // NAK or standard replay after E jumps
+  // ==========================================================================
+
+  // Flit s is held back while the next PAYLOAD flits are stored, then s
+  // takes E past all of them, NOP flits follow in order and the next flit
+  // fails FEC. The stored entries are still waiting or within their hold,
+  // and each NOP keeps its entry until the release pointer skips it, so
+  // fewer entries than the threshold are free and a standard replay is due.
+  task automatic nak_room(int width, int stored, int nops, int threshold);
+    copy_t hole   [4];
+    copy_t copy;
+    int    failed [4];
+    string what;
+    string answer;
+
+    what = $sformatf("nak_room x%0d", 16 >> (2 - width));
+    disable_link();
+    enable_link(width, threshold);
+    set_all_profiles();
+    for (int link = 0; link < link_count; link++) begin
+      mix_data[link]      = 0;
+      flits_to_send[link] = window_entries + 3;
+    end
+    wait_quiet(2000, what);
+
+    @(posedge link_clk);
+    for (int link = 0; link < link_count; link++) begin
+      flits_to_send[link] = stored + 2;
+      hole[link] = new_sequenced(link, 1);
+      for (int i = 0; i < stored; i++)
+        inject_queue[link].push_back(new_sequenced(link, 1));
+      inject_queue[link].push_back(hole[link]);
+      for (int i = 0; i < nops; i++)
+        inject_queue[link].push_back(new_sequenced(link, 0));
+      copy = new_sequenced(link, 1);
+      copy.bytes = damage_fec_bad(copy.bytes);
+      inject_queue[link].push_back(copy);
+      failed[link]        = copy.abs;
+      flits_to_send[link] = 0;
+      request_log[link].delete();
+      for (int abs = hole[link].abs; abs <= hole[link].abs + stored; abs++)
+        if (flit_type(sent_flit[link][abs]) != FLIT_PAYLOAD)
+          fail($sformatf("bench: %s built a NOP where it needs a PAYLOAD flit", what));
+    end
+    drain(3000, what);
+
+    for (int link = 0; link < link_count; link++) begin
+      if (request_log[link].size() == 0 || request_log[link][0].kind != 0 ||
+          request_log[link][0].seq != hole[link].abs % 1024) begin
+        fail($sformatf("%s: link %0d sent no NAK for the flit %0d held back", what, link,
+                       hole[link].abs % 1024));
+        continue;
+      end
+      if (request_log[link].size() == 2 && request_log[link][1].kind == 1 &&
+          request_log[link][1].seq == failed[link] % 1024)
+        continue;
+      if (request_log[link].size() < 2)
+        answer = "nothing";
+      else if (request_log[link][1].kind == 0)
+        answer = $sformatf("a NAK for %0d", request_log[link][1].seq);
+      else
+        answer = $sformatf("a standard replay from %0d", request_log[link][1].seq);
+      fail($sformatf("%s: link %0d answered the bad flit %0d after %0d stored and %0d NOP flits with %s (%0d requests in all), threshold %0d of %0d entries; a standard replay from %0d is due",
+                     what, link, failed[link] % 1024, stored + 1, nops, answer, request_log[link].size(),
+                     threshold, window_entries, failed[link] % 1024));
+    end
+    check_drained(what);
+  endtask
+
+  task automatic run_nak_room();
+    nak_room(1, 5, 3, 10);
+    nak_room(2, 9, 5, 22);
   endtask
 
   task automatic run_rwd_cross();
@@ -2276,30 +2469,9 @@ module kamenz_rxp_tb;
     check_drained("fabric_reset");
     check_counters("fabric_reset");
 
-    // A one-cycle fabric reset leaves the link domain running for a few
-    // cycles, and field writes in that time must not reach it
-    disable_link();
-    ahb_write(REG_QSPLIT, 32'h0000_5010);
-    queue_rows[0] = 16;
-    queue_rows[1] = 80;
-    queue_rows[2] = CREDIT_DEPTH - 96;
-    enable_link(1, 6);
-    set_all_profiles();
-    for (int link = 0; link < link_count; link++)
-      flits_to_send[link] = 400;
-    wait_link_cycles(150);
-    fabric_reset_request = 1;
-    @(fabric_reset_released);
-    ahb_transfer(1'b1, REG_QSPLIT, 32'h0000_3030, 3'd2);
-    ahb_transfer(1'b0, REG_QSPLIT, 32'd0, 3'd2);
-    if (ahb_read_data[15:0] == 16'h3030)
-      fail("fabric_reset: QSPLIT write in the first cycle after a short fabric reset was taken");
-    repeat (20) @(posedge fabric_clk);
-    expect_register(REG_CTRL, 32'h0000_3F07, 32'h0000_0604, "fabric_reset CTRL default after the short reset");
-    expect_register(REG_QSPLIT, 32'h0000_FFFF, 32'h0000_4020, "fabric_reset QSPLIT default after the short reset");
-    queue_rows[0] = 32;
-    queue_rows[1] = 64;
-    queue_rows[2] = CREDIT_DEPTH - 96;
+    // Short fabric resets that find the link running keep the fields, and
+    // the last one leaves the defaults with the link held in reset
+    config_hold();
     enable_link(2, 6);
     set_all_profiles();
     flits_to_send[0] = 60;
@@ -2319,6 +2491,193 @@ module kamenz_rxp_tb;
     ahb_transfer(1'b0, REG_STATUS, 32'd0, 3'd2);
     if (ahb_read_data[0] !== 1'b1)
       fail($sformatf("fabric_reset: STATUS reads %08h just after a short reset", ahb_read_data));
+  endtask
+
+  // ==========================================================================
+  // Configuration through a fabric reset
+  // ==========================================================================
+
+  // x8 links, threshold 9, 16 REQ and 48 RWD rows, written with the lock open
+  task automatic kept_bring_up();
+    disable_link();
+    ahb_write(REG_QSPLIT, KEPT_QSPLIT);
+    queue_rows[0] = 16;
+    queue_rows[1] = 48;
+    queue_rows[2] = CREDIT_DEPTH - 64;
+    enable_link(1, 9);
+  endtask
+
+  task automatic expect_kept(string what, output bit kept);
+    logic [31:0] ctrl;
+    logic [31:0] qsplit;
+
+    ahb_read(REG_CTRL, ctrl);
+    ahb_read(REG_QSPLIT, qsplit);
+    kept = ((ctrl & FIELD_MASK) == KEPT_CTRL) && (qsplit[15:0] == KEPT_QSPLIT[15:0]);
+    if (!kept)
+      fail($sformatf("%s: CTRL reads %08h and QSPLIT %08h with the link enabled, expected %08h and %08h",
+                     what, ctrl, qsplit, KEPT_CTRL, KEPT_QSPLIT));
+  endtask
+
+  // The link domain has passed through its own reset. A link found with
+  // other fields is brought up again with the kept ones, so that each case
+  // that follows is judged on its own.
+  task automatic kept_link_up(string what);
+    bit kept;
+
+    wait_status(1'b0);
+    expect_kept(what, kept);
+    if (kept)
+      partners_up();
+    else
+      kept_bring_up();
+    kept_traffic(what);
+  endtask
+
+  task automatic kept_traffic(string what);
+    bit kept;
+
+    for (int link = 0; link < link_count; link++)
+      flits_to_send[link] = 4;
+    drain(3000, what);
+    check_flushes(what);
+    check_drained(what);
+    expect_kept($sformatf("%s, after traffic", what), kept);
+  endtask
+
+  task automatic start_kept_traffic();
+    set_all_profiles();
+    for (int link = 0; link < link_count; link++)
+      flits_to_send[link] = 400;
+    wait_link_cycles(30);
+  endtask
+
+  // Software sets LINK_ENABLE again, with the same fields, before the
+  // link-reset status of a short fabric reset has arrived
+  task automatic enable_in_gap(int reset_cycles, int delay);
+    string what;
+
+    what = $sformatf("config_hold enable %0d cycles after a %0d-cycle fabric reset", delay, reset_cycles);
+    start_kept_traffic();
+    fabric_reset_request = reset_cycles;
+    @(fabric_reset_released);
+    repeat (delay) @(posedge fabric_clk);
+    ahb_transfer(1'b1, REG_CTRL, KEPT_CTRL, 3'd2);
+    ahb_transfer(1'b0, REG_CTRL, 32'd0, 3'd2);
+    if ((ahb_read_data & FIELD_MASK) != KEPT_CTRL)
+      fail($sformatf("%s: CTRL reads back %08h", what, ahb_read_data));
+    kept_link_up(what);
+  endtask
+
+  // Software runs the whole enable sequence while the status is still on
+  // its way, with back-to-back transfers. The field writes are ignored, but
+  // they equal the kept values, so the read-back matches and nothing may
+  // change after it.
+  task automatic sequence_in_gap(int reset_cycles, int delay);
+    string       what;
+    bit          write    [4] = '{1'b1, 1'b1, 1'b0, 1'b0};
+    logic [11:0] address  [4] = '{REG_CTRL, REG_QSPLIT, REG_CTRL, REG_QSPLIT};
+    logic [31:0] value    [4];
+
+    what = $sformatf("config_hold sequence %0d cycles after a %0d-cycle fabric reset", delay, reset_cycles);
+    start_kept_traffic();
+    fabric_reset_request = reset_cycles;
+    @(fabric_reset_released);
+    repeat (delay) @(posedge fabric_clk);
+    value[0] = KEPT_CTRL & ~32'd1;
+    value[1] = KEPT_QSPLIT;
+    value[2] = 32'd0;
+    value[3] = 32'd0;
+    ahb_back_to_back(write, address, value);
+    if ((value[2] & FIELD_MASK) != (KEPT_CTRL & ~32'd1) || value[3][15:0] != KEPT_QSPLIT[15:0])
+      fail($sformatf("%s: CTRL and QSPLIT read back %08h and %08h", what, value[2], value[3]));
+    ahb_transfer(1'b1, REG_CTRL, KEPT_CTRL, 3'd2);
+    kept_link_up(what);
+  endtask
+
+  // Another split written in the first cycle after a one-cycle fabric reset
+  // is refused, and once the status has arrived the fields are still kept
+  task automatic refused_in_gap();
+    string what;
+
+    what = "config_hold write in the first cycle after a one-cycle fabric reset";
+    start_kept_traffic();
+    fabric_reset_request = 1;
+    @(fabric_reset_released);
+    ahb_transfer(1'b1, REG_QSPLIT, 32'h0000_3030, 3'd2);
+    ahb_transfer(1'b0, REG_QSPLIT, 32'd0, 3'd2);
+    if (ahb_read_data[15:0] != KEPT_QSPLIT[15:0])
+      fail($sformatf("%s: QSPLIT reads %08h", what, ahb_read_data));
+    repeat (20) @(posedge fabric_clk);
+    expect_register(REG_CTRL, FIELD_MASK, KEPT_CTRL & ~32'd1, what);
+    expect_register(REG_QSPLIT, 32'h0000_FFFF, KEPT_QSPLIT, what);
+    enable_link(1, 9);
+    kept_traffic(what);
+  endtask
+
+  // RSP held at the crossbar while the partners spend every RSP credit. The
+  // default split gives RSP half the rows of the kept one, so a port left at
+  // the defaults would overrun the waiting slots.
+  task automatic split_fill(string what);
+    bit spent;
+
+    set_all_profiles();
+    for (int link = 0; link < link_count; link++) begin
+      hold_class[3*link + int'(CLASS_RSP)] = 1;
+      mix_request[link]   = 0;
+      mix_data[link]      = 0;
+      flits_to_send[link] = queue_capacity(int'(CLASS_RSP)) / SLOTS_PER_FLIT + 4;
+    end
+    for (int cycle = 0; cycle < 2000; cycle++) begin
+      @(posedge link_clk);
+      spent = 1;
+      for (int link = 0; link < link_count; link++)
+        spent &= credits[link][int'(CLASS_RSP)] == 0;
+      if (spent)
+        break;
+    end
+    wait_link_cycles(60);
+    for (int link = 0; link < link_count; link++) begin
+      if (expected_queue[link][int'(CLASS_RSP)].size() <= (CREDIT_DEPTH - 96) * banks_per_link)
+        fail($sformatf("bench: %s left only %0d RSP slots waiting on link %0d", what,
+                       expected_queue[link][int'(CLASS_RSP)].size(), link));
+      hold_class[3*link + int'(CLASS_RSP)] = 0;
+      flits_to_send[link] = 0;
+    end
+    drain(4000, what);
+    check_drained(what);
+  endtask
+
+  // A fabric reset that finds the link domain in reset loads the defaults
+  task automatic defaults_in_reset();
+    string what;
+
+    what = "config_hold fabric reset with the link domain in reset";
+    disable_link();
+    fabric_reset_request = 1;
+    @(fabric_reset_released);
+    expect_register(REG_CTRL, FIELD_MASK, 32'h0000_0604, what);
+    expect_register(REG_QSPLIT, 32'h0000_FFFF, 32'h0000_4020, what);
+    queue_rows[0] = 32;
+    queue_rows[1] = 64;
+    queue_rows[2] = CREDIT_DEPTH - 96;
+  endtask
+
+  task automatic config_hold();
+    int enable_reset   [] = '{1, 2, 1};
+    int enable_delay   [] = '{0, 1, 2};
+    int sequence_reset [] = '{1, 2, 1};
+    int sequence_delay [] = '{0, 2, 4};
+
+    kept_bring_up();
+    foreach (enable_delay[i])
+      enable_in_gap(enable_reset[i], enable_delay[i]);
+    split_fill("config_hold enable in the gap");
+    foreach (sequence_delay[i])
+      sequence_in_gap(sequence_reset[i], sequence_delay[i]);
+    split_fill("config_hold sequence in the gap");
+    refused_in_gap();
+    defaults_in_reset();
   endtask
 
   // Hold every class and send more: a queue with slots still waiting must
@@ -2722,6 +3081,8 @@ module kamenz_rxp_tb;
       "fabric_reset": run_fabric_reset();
       "registers":    run_registers();
       "random":       run_random();
+      "config_hold":  config_hold();
+      "nak_room":     run_nak_room();
       default:        fail($sformatf("unknown run %s", test_name));
     endcase
 
