@@ -837,7 +837,7 @@ One beat per link cycle is 1,024 Gb/s, the rate of sixteen lanes at 64 GT/s.
 
 These are flit rates. Full flits of mixed classes reach the crossbar at them.
 A class alone does so only while its queue holds the slots of one credit round
-trip (about ROUNDTRIP_X16, ROUNDTRIP_X8 and ROUNDTRIP_X4 link cycles inside
+trip (about 28, 39 and 50 link cycles inside
 the port at x16, x8 and x4, plus the partner's share), which the default split
 gives only RWD at x8 and x4, and at x16 only with 40 crossbar credits per link
 and class, because one queue drains at most C/5 slots per fabric cycle
