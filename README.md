@@ -8,16 +8,17 @@ The placed top level (999.0 x 199.8 um, run `kamenz_rxp_place_5`): engines 3 to 
 
 ## Targets and results
 
-The table compares the specification's targets with the latest measured figures. Bench, mutant and coverage figures come from `signoff run signoff/kamenz_rxp.toml` (`--only lock,design,bench,mutants` and `--only coverage`) in the clean-checkout run of `make ci` on commit b35c2fc; the top's RTL changed since in e8285c8 (a width register beside each user), and `signoff run signoff/kamenz_rxp.toml --only lock,design,bench` and `--only mutants,coverage` on e8285c8 gave the same figures, survivors included. Layout figures come from the runs recorded in `runs/`, and the engine's sign-off figures also stand in `runs/signoff.csv`, which `signoff run --record` writes. Every figure before detailed routing has ideal clocks and placement parasitics and is an estimate. The engine holds no register file; every layout figure of the receive buffer and the top rests on the register files' abstract views and is an estimate too.
+The table compares the specification's targets with the latest measured figures. Bench, mutant and coverage figures come from `signoff run signoff/kamenz_rxp.toml` (`--only lock,design,bench,mutants` and `--only coverage`) in the clean-checkout run of `make ci` on commit b35c2fc; the top's RTL changed since in e8285c8 (a width register beside each user), and `signoff run signoff/kamenz_rxp.toml --only lock,design,bench` and `--only mutants,coverage` on e8285c8 gave the same figures, survivors included. The RTL changed again in 8619e22 (the configuration fields kept through a fabric reset that finds the link domain running, and the tracker's free-entry count), and the bench gained checks of both; `--only lock,design,bench,mutants,coverage` on e2be655 gave the rate figures below unchanged. Layout figures come from the runs recorded in `runs/`, and the engine's sign-off figures also stand in `runs/signoff.csv`, which `signoff run --record` writes. Every figure before detailed routing has ideal clocks and placement parasitics and is an estimate. The engine holds no register file; every layout figure of the receive buffer and the top rests on the register files' abstract views and is an estimate too.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| x16 sustained rate | at most 2 link cycles per flit | 2.00 | `+test=workload`, b35c2fc and e8285c8 |
-| x8 sustained rate | 4 link cycles per flit per link | 3.99 | `+test=x8_stream`, b35c2fc and e8285c8 |
-| x4 sustained rate | at most 8 link cycles per flit per link | 8.05 (every link within its tolerance of 8) | `+test=x4_phases`, b35c2fc and e8285c8 |
+| x16 sustained rate | at most 2 link cycles per flit | 2.00 with flits of mixed classes (a class alone keeps up only with 40 crossbar credits per link and class, specification section 13) | `+test=workload`, b35c2fc and e8285c8 |
+| x8 sustained rate | 4 link cycles per flit per link | 3.99 with flits of mixed classes (at the default split only RWD keeps up alone, specification section 13) | `+test=x8_stream`, b35c2fc and e8285c8 |
+| x4 sustained rate | at most 8 link cycles per flit per link | 8.05 with flits of mixed classes (every link within its tolerance of 8; at the default split only RWD keeps up alone, specification section 13) | `+test=x4_phases`, b35c2fc and e8285c8 |
 | x16 latency, pins to class buffer | at most 20 link cycles | 15 to 17 by count of RTL stages (not measured) | specification section 13 |
 | x16 latency, pins to crossbar port | (the locked goal's figure) at most 20 | 28.89 | `+test=workload`, b35c2fc and e8285c8 |
-| Testbench | every run passes on the RTL | 12 of 12 | b35c2fc and e8285c8 |
+| Testbench | every run passes on the RTL | 12 of 12; the new checks of `window_full` (`+test=nak_room`) and `fabric_reset` (`+test=config_hold`) fail on the RTL of 727222c (3 and 11 errors) and pass on 8619e22 | b35c2fc, e8285c8 and e2be655 |
+| Port's part of the credit round trip, first lane word to the returning tx_credit_count | recorded | mean 28.2 link cycles at x16, 39.5 and 38.5 at x8, 46.7 to 52.6 at x4, per link | `+test=workload`, `x8_stream`, `x4_phases`, e2be655 |
 | Gate-level runs, synthesized netlists | every run passes from three random starts and all ones | 12 of 12 items (48 simulations) at each level | `flit_engine_gatesim_1`, 454b114 |
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30 (96.7%), 17 of 20 in control (85%) | b35c2fc and e8285c8 |
 | Code coverage | 90% of lines and branches | 100% of lines, 99.8% of branches (the one missed branch cannot be reached) | b35c2fc and e8285c8 |
@@ -81,6 +82,7 @@ Closed:
 - Protocol model checks (`make model`): the message model, the window pipeline at x16, x8 and x4, and the credit-queue flush, each with seeded faults that must be caught.
 - Full RTL of every unit and all 32 macros at full size. The twelve testbench runs pass on it. The return merge is a chain of kept stages, one per engine and 65-bit slice, each with its own copy of the engine's owner bit, registered once between engines 2 and 1 (6ebc567, called for by the -393.5 ps of `kamenz_rxp_route_5`).
 - RTL freeze is declared at commit 6ebc567 (specification section 1), with the outline of 999.0 x 199.8 um stated in section 14.1 and bounded as a goal on die_area_um2. Later RTL changes need a reason from a report, a review or a failing test in their commit message.
+- Two RTL faults seen at the ports are mended in 8619e22. A fabric reset no longer loads the configuration defaults when the link-reset status first arrives after it: a fabric reset that finds the link domain running keeps WIDTH, REPLAY_THRESHOLD and QSPLIT, and the defaults load only while the status is set during the reset itself (as at power-on), so no field changes after software's read-back or while LINK_ENABLE is 1 (specification section 12.3, interface sections 5.2 and 7, integration notes section 5). The sequence tracker's free-entry count now follows the entry rule of specification section 8, so an in-order NOP or a bypassed flit holds its entry until the release pointer passes it and the NAK-or-replay choice counts it. The bench checks both (`fabric_reset` with `+test=config_hold`, `window_full` with `+test=nak_room`): they fail on the RTL of 727222c and pass on 8619e22, and all twelve runs pass on e2be655.
 - Milestone "trial netlist": every level is placed within the placed timing targets (`flit_engine` +1.5 ps in CI placement, `rx_buffer` +0.1 ps and -4.4 ps in `rx_buffer_place_10`, the top's own paths -0.1 ps and +767.4 ps in `kamenz_rxp_place_5`), and the top routes globally without overflow in its bands.
 - `flit_engine` is routed to GDS with zero router violations (`flit_engine_route_5`), rebuilt with the corrected scan restitch, whose chains keep every functional driver. Its repairs keep a slew and setup margin for the growth of routed wires.
 - The ECO stage (`make eco-flit_engine`) repairs a routed level on its extracted parasitics with buffering, legalizes only the changed cells, keeps the wires of cells swapped in place to another threshold voltage and reroutes only the touched nets. It adds a buffer at each scan port that lacks one and renames nets that keep a moved scan_out port's name. On the database of `flit_engine_route_5` it took setup from -21.6 ps to +9.7 ps and 24 slew violations to none, with zero router violations (`flit_engine_eco_3`). The engine's sign-off run of that database passes timing (setup +9.7 ps, hold +8.3 ps), DRC, LVS trace, routing, clocks, crossings, equivalence, structure, electrical, power, the 24 gate-level runs, the RTL comparison, bench, mutants and coverage; its only measured miss is the IR drop.
@@ -94,7 +96,7 @@ Open (misses of the checks that CI runs, and the partition-pin budgets, stand in
 - Milestone "first full pass" is not closed. Every level has had a routed database, GDS and a full `signoff run` (`flit_engine_route_6` and its rebuild `flit_engine_route_7`, `rx_buffer_route_12`, `kamenz_rxp_route_9`), but the receive buffer's and the top's detailed routes were bounded (three and one iterations) and ended with 73,415 and 21,075 router violations, and the top's full run did not finish: sign-off's own process was stopped by the kernel for memory twice (46.8 and 47.2 GB) after 26 of its checks had run. Since then the receive buffer was widened to 248.4 um (fddf685) so that its band holds fewer cells; at that width it has no routed database yet, because its global route did not converge (`rx_buffer_route_14`), and the top has been rebuilt only to global route on both partitions' clock-tree views (`kamenz_rxp_route_11` and `kamenz_rxp_route_12`).
 - `flit_engine` is signed off: `signoff run` ends SIGNOFF PASS with 25 checks passed on the database of its second ECO round (`flit_engine_eco_4`, commit 1d3dc28). On a new machine the level was built again to its routed database (`flit_engine_route_8`, 4408d0b) and repeated `flit_engine_route_6` figure for figure; its ECO rounds, views and sign-off were not run again, because the engine's ECO routes (22 to 25 GB) and the receive buffer's detailed route (34.5 GB) do not fit the machine together. The rebuild with its own power grid (`flit_engine_route_6`, repeated figure for figure by `flit_engine_route_7`) routed with zero router violations, but its first ECO round ended with 441 router violations and sign-off OPEN on -2.8 ps of setup, 9 slew pins and 4 clock-slew pins at TT. The second round (`flow/flit_engine/eco2.tcl`, run by `make eco-flit_engine` after the first) repairs on the extraction of the first round's routed database: it moved the one register whose clock pin stood 68 um from its leaf buffer (which gave its whole leaf 84.5 ps of clock slew) and four others to nearer leaves of the same gated clock, split the three long nets that the router had laid on M2 and M3 (a first try that left them to the resizer's estimate kept the same pins over the limit), and routed the changed nets and the first round's 160 violating nets again to zero violations. The worst slew now passes by 0.6 ps (319.4 ps against 320 ps at SS, on a net of the CRC tree). The engine's own scan flush and clock-tree figures were taken on the same database.
 - The receive buffer (`rx_buffer_route_12`, f2e523a) was routed from the global route of `rx_buffer_route_11` with its detailed route bounded at three iterations (`flow/rx_buffer/detail_route.mk`): 121,022, 76,177 and 73,415 violations, 90% of them on M2 to M4 in the logic band between the macro rows, where the classifier, crossbar and credit write banks stand; the band's density is the cause found, and the level is 12% over its size bound. Its GDS and routed views were written (the views with a clock-only SDC of their own, c6dedfd), and its first full sign-off ends SIGNOFF FAIL with 16 checks passed; the misses (routing, DRC, LVS shorts, setup -385.4 ps, hold -104.0 ps, 2,072 slew pins, IR 1.72% on a route with VDD and VSS shorted, size) stand in `signoff/pending`. The configuration lacked crossing entries and the lists of constant and unread ports, which it now has (63f21e7, 55f797f); one scan chain still ends on a synchronizer's first stage, which the corrected restitch (63f21e7) removes when the level is built again from its tree. The rtl comparison reads 13 outputs and 2,495 registers different from the RTL while equiv and the 24 gate-level runs pass; in its point list the registers of the two-dimensional arrays (crossbar credits, credit release, status counters) stand under one flattened word index in the netlist, so 468 RTL and 313 netlist registers find no partner and what they feed compares as different (`rx_buffer:rtl:*`); whether the comparison or the naming is at fault is not settled. The earlier question of the second global route's long wires (`rx_buffer_route_11`) is not settled.
-- The receive buffer at 248.4 um: the placer's routability mode inflated cells on its own congestion estimate and doubled the placed wirelength (`rx_buffer_route_13`: 1,497k against 865k um, -179.5 ps after placement, 57,765 tracks of global-route overflow), so it is off (0e82038). Without it the level places at +0.141 ps and 50% of the free core, and after the tree reads -4.8 ps with 297 hold cells (`rx_buffer_route_14`), but the global route kept 1,271 to 2,588 tracks of horizontal overflow through 50 extra iterations and a second round, in a column over the east half of the credit row (the eastern banks' read data on M6, the only horizontal layer over the macros, towards the read side and the crossbar pins on the east edge) and below the window row's middle (classifier, merged beat and window read data). A lower placement density made it worse, and a placement blockage over the east strip pushed the crossbar output registers away from their pins (-65.0 ps, legalization failed, `rx_buffer_route_15`) and was taken out again (4746556). A count of the nets across vertical cut lines on that run's tree showed up to 3,920 nets across the middle, a third of them the credit banks' own: the banks stood under the repack crossbar, which deals each the whole beat, far from their macros at the west end, and their read data ran 150 um on average to the east edge. With the credit row moved 12 um short of the east end (380af5d, `rx_buffer_route_16`) the placed wirelength fell by 8% and the global route's overflow to 2 tracks after 50 extra iterations, but not to zero: the router's second round (after it took the non-default rule off a clock net) ended at 7 tracks and its third rose again to 359, when the run was stopped, over the window row's west middle, and setup after the tree fell to -39.6 ps. With M6 no longer derated (2104e5d, `rx_buffer_route_17`) the horizontal overflow over the window row went, and what stayed was vertical at the mouths of the two window pin channels nearest the classifier; with the window channels 5 um wide, as the credit channels (1422865, `rx_buffer_route_18`), both global routes end without overflow after 14 extra iterations. The repairs on the global route leave -80.2 ps setup and -11.7 ps hold (worst at the AHB read data register, clocked 136.8 ps before the mean arrival from which the AHB input budget counts, and at the repack crossbar's bank arrivals, launched 70.9 ps after their capture), and the first detailed route at this width converged (2,819 violations after its 6th iteration, each iteration from the 3rd cutting the count by a quarter to a half) until the kernel stopped it for memory in its 7th. Its restart was lost with the machine's build folder; the level was built again from synthesis (`rx_buffer_route_19`), which repeated every figure to the global route and the detailed route's counts to its 6th iteration, and went on to 300 violations after its 14th, each iteration from the 11th slower and cutting the count by a fifth or less; it had not ended when this state was written. The router's report after the 10th iteration puts 494 of its 791 violations between x = 100 and 125 um in the logic band (M2 to M4), below the middle of the window row, where the classifier and the repack crossbar stand; a density bound or padding over that column is the next change to judge. The ECO stage for the level (`flow/rx_buffer/eco.tcl`, cde1161) adds tie cells beside the loads of the four shared tie nets and repairs on the routed extraction; since 0579141 it first moves the clock pins of early-clocked capture registers to a nearby later leaf of the same tree where their own launch paths have room (useful skew: on the global route of `rx_buffer_route_19` with placement parasitics 69 pins moved and TNS went from -1,881.5 to -830.5 ps, the AHB read-data registers from a leaf at 476 ps to the other read-data bits' leaf at 548 ps). It has not yet run on a routed database. The level is not routed at this width.
+- The receive buffer at 248.4 um: the placer's routability mode inflated cells on its own congestion estimate and doubled the placed wirelength (`rx_buffer_route_13`: 1,497k against 865k um, -179.5 ps after placement, 57,765 tracks of global-route overflow), so it is off (0e82038). Without it the level places at +0.141 ps and 50% of the free core, and after the tree reads -4.8 ps with 297 hold cells (`rx_buffer_route_14`), but the global route kept 1,271 to 2,588 tracks of horizontal overflow through 50 extra iterations and a second round, in a column over the east half of the credit row (the eastern banks' read data on M6, the only horizontal layer over the macros, towards the read side and the crossbar pins on the east edge) and below the window row's middle (classifier, merged beat and window read data). A lower placement density made it worse, and a placement blockage over the east strip pushed the crossbar output registers away from their pins (-65.0 ps, legalization failed, `rx_buffer_route_15`) and was taken out again (4746556). A count of the nets across vertical cut lines on that run's tree showed up to 3,920 nets across the middle, a third of them the credit banks' own: the banks stood under the repack crossbar, which deals each the whole beat, far from their macros at the west end, and their read data ran 150 um on average to the east edge. With the credit row moved 12 um short of the east end (380af5d, `rx_buffer_route_16`) the placed wirelength fell by 8% and the global route's overflow to 2 tracks after 50 extra iterations, but not to zero: the router's second round (after it took the non-default rule off a clock net) ended at 7 tracks and its third rose again to 359, when the run was stopped, over the window row's west middle, and setup after the tree fell to -39.6 ps. With M6 no longer derated (2104e5d, `rx_buffer_route_17`) the horizontal overflow over the window row went, and what stayed was vertical at the mouths of the two window pin channels nearest the classifier; with the window channels 5 um wide, as the credit channels (1422865, `rx_buffer_route_18`), both global routes end without overflow after 14 extra iterations. The repairs on the global route leave -80.2 ps setup and -11.7 ps hold (worst at the AHB read data register, clocked 136.8 ps before the mean arrival from which the AHB input budget counts, and at the repack crossbar's bank arrivals, launched 70.9 ps after their capture), and the first detailed route at this width converged (2,819 violations after its 6th iteration, each iteration from the 3rd cutting the count by a quarter to a half) until the kernel stopped it for memory in its 7th. Its restart was lost with the machine's build folder; the level was built again from synthesis (`rx_buffer_route_19`), which repeated every figure to the global route and the detailed route's counts to its 6th iteration, and went on to 300 violations after its 14th, each iteration from the 11th slower and cutting the count by a fifth or less; it had not ended when this state was written. The router's report after the 10th iteration puts 494 of its 791 violations between x = 100 and 125 um in the logic band (M2 to M4), below the middle of the window row, where the classifier and the repack crossbar stand; a density bound or padding over that column is the next change to judge. The ECO stage for the level (`flow/rx_buffer/eco.tcl`, cde1161) adds tie cells beside the loads of the four shared tie nets and repairs on the routed extraction; since 0579141 it first moves the clock pins of early-clocked capture registers to a nearby later leaf of the same tree where their own launch paths have room (useful skew: on the global route of `rx_buffer_route_19` with placement parasitics 69 pins moved and TNS went from -1,881.5 to -830.5 ps, the AHB read-data registers from a leaf at 476 ps to the other read-data bits' leaf at 548 ps). It has not yet run on a routed database. The level is not routed at this width. With the mended register block (8619e22) the level was built again with the cell density over that column capped at 80% of the target during global placement (`rx_buffer_route_20`, 9e1bc37): the column's density fell from about 0.53 to 0.43 and both global routes ended without overflow, but setup at the global route fell to -225.5 ps (TNS -55.9 ns) and hold to -52.9 ps, against -80.2 ps and -11.7 ps in `rx_buffer_route_19`, because the crossbar's registers moved away from the banks they drive and 1,043 hold cells were needed after the tree (129 before). Its detailed route was not run. The cap is therefore not kept as it stands; the next change over the column must keep the crossbar's registers beside their banks.
 - The top (`kamenz_rxp_route_9`, f2e523a) was placed, clock-tree built and routed on the engine's routed views and the receive buffer's clock-tree views. With the flow's repair after the global route its global route meets setup (+2.45 ps) and hold (+7.51 ps); the detailed route was bounded at one iteration (21,075 violations in 19.5 minutes). With the receive buffer's routed views the final report reads -893.2 ps, in the configuration bound from the receive buffer's cfg_width pins across the strip, which the repairs never saw since they set the receive buffer's arcs aside. A delay buffer and its output net shared one name in the top's clock-tree hook, which made the routed netlist unreadable to sign-off; the hook now names the nets apart (158c8ee), and the 37 nets of this database were renamed the same way before sign-off. Its sign-off run did not finish (see the table above and `kamenz_rxp_route_9`), and its misses stand in `signoff/pending`.
 - The top with the receive buffer timed in its repairs (`kamenz_rxp_route_10` to `12`, BUFFER_ASIDE=0, 77c773d): setup repair with the reset trunk kept whole stopped on ODB-0373 and now runs with the trunk free and hold repair with it kept (9dba079); a scan input on the trunk gets a buffer of its own (aa77ee2); the receive buffer's pins get delay buffers when its registers come before the top's mean (b28dfd3); hold repair may insert up to 40% of the instances (ba84ae4). The global route has no overflow, but setup ends at -780.8 ps after the flow's repair, all of it the configuration bound from the receive buffer's cfg_* pins: the view's arc to cfg_width[0] carries 758.9 ps, of which 150 ps is the receive buffer's own data path and the rest its fabric-tree insertion, which the bound's -ignore_clock_latency cannot strip from a view, and the top's own 757.7 ps exceed its 600 ps share (specification section 15). Hold ends at -56.7 ps at the AHB select input, whose setup slack leaves no room for a delay cell. The band rails' via-stack rule (one stack in two and each rail's end stacks) took the own IR estimate from 138 mV to 27.8 mV, still over 15.75 mV (`kamenz_rxp_route_10`).
 - The top's partition pins, by flat timing on the routed levels (`flat_timing_route_1`): the receive buffer's configuration outputs miss the 1,000 ps bound by up to 536.8 ps at engine 3's merge slice, and the engines' replay_threshold inputs from them by 104.4 ps (engine 2) and 232.3 ps (engine 3); the receive buffer's status-event inputs miss setup by 126.3 ps and its merge-beat inputs hold by 73.2 ps; engine 3's outputs miss by 8.2 ps. The configuration fields fan out from the east end to every engine within one bound, which the placement of their registers (specification section 11) has not yet met. These figures were taken with the top's constraints bounding the crossing at 1,000 ps; since a9c55ca they bound it at 909 ps, as the specification's table of crossings and its configuration lock (sections 11 and 12.3) give, so the miss grows by 91 ps at the top's next build. Since e8285c8, WIDTH crosses into a link-clock register in each beat gather, in the return merge beside the slot owner and in the link outputs, decoded after it (specification section 11), as the engines already registered both fields at their pins; the bound then ends in a register and the decoded width's fan-out has a whole link period. The bench (16 of 16), coverage (100% of lines, 99.8% of branches) and mutants (29 of 30, 17 of 20 in control, the same survivors) gave the same figures on that RTL (`signoff run signoff/kamenz_rxp.toml --only lock,design,bench` and `--only mutants,coverage`), and the four-state reset simulation passes; no level has been built from it yet.
@@ -105,6 +107,8 @@ Open (misses of the checks that CI runs, and the partition-pin budgets, stand in
 - The x4 rate prints 8.05 against 8, within the run's tolerance on every link.
 - Mutant survivors and the reasoning for each are listed in specification section 19.2; one branch of `status_counters.sv` cannot be reached from any input (its flag is cleared only by the reset that also clears the request).
 - The twelve testbench runs took 36.1 s in the clean-clone CI of b35c2fc and 40.5 s in the engine's sign-off run on a loaded machine, against the 40 s aim.
+- The checks added in e2be655's bench have these known limits. The RSP fill of `config_hold` does not fail on the old RTL by itself, because the register read-backs fail first and the run brings the link up again (a copy without the second bring-up showed the overrun). The exact order of the second case (read-back matching, defaults after it) occurs only when software starts at once after the reset; with later starts the old RTL fails in the read-back instead. The boundary of a fabric reset just long enough for the link-reset status to arrive during it is not tested, and there either outcome is legal. The two checks added about 7% to the bench's run time (best of four serial runs of the two runs), which was not measured on a clean machine.
+- One case of the configuration lock remains (specification section 12.3): a fabric reset that begins while the link-reset status still reads set after a link_rst_n pulse loads the defaults while the link domain runs for up to three link cycles, until the cleared LINK_ENABLE resets it again. It was so before 8619e22 and is not mended.
 - The shared scan restitch still leaves a moved scan_out port's name on the old net; each level's later hook renames it. The shared restitch changed in 63f21e7 (chain ends off synchronizer first stages), so the next build of every level, the engine too, starts again at its tree.
 - Every make target that runs after a stamp check redoes the route stage's final report once (about 8 minutes), because the check dates the results again but not the flow's logs.
 - The detailed routers need most of the machine's 47 GB: 24.9 GB for the top's first pass (`kamenz_rxp_route_9`), 32.8 GB for the engine's route and 22 GB for its ECO (`flit_engine_route_6`), 24.8 GB for the ECO's second round (`flit_engine_eco_4`), and 30.7 GB for the receive buffer's (`rx_buffer_route_12`), 34.5 GB at 12 threads (`rx_buffer_route_18`). No two of them run side by side, and nothing else of size beside them: the CI run's two syntheses (5.7 GB each) beside the receive buffer's router left under 1.2 GB, and the kernel stopped the router (`rx_buffer_route_18`). `signoff run` on the top needs more than the machine has (stopped by the kernel at 47.2 GB of its own), and flat timing was stopped twice for memory while it ran. The top's LVS tool row (`kamenz_rxp:lvs`) was not tried again in this pass, since the top has no GDS at the receive buffer's new width.
