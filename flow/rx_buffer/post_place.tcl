@@ -145,20 +145,6 @@ if {$status eq "NONE"} {
   }
   utl::info FLW 764 "output registers: [llength $outputs] held beside the crossbar slot data pins"
 
-  # --------------------------------------------------------------------------
-  # Crossbar column density
-  # --------------------------------------------------------------------------
-
-  # The detailed route of run rx_buffer_route_19 still had 300 violations
-  # after 14 iterations, each iteration from the 11th taking longer. After
-  # the 10th, 494 of its 791 violations stood in one column of the logic
-  # band below the window row's middle, where the classifier and the repack
-  # crossbar meet (M2 to M4). A partial blockage caps the cell density
-  # there at 80% of the placement target, so that the column keeps tracks
-  # and pin access for its nets.
-  create_blockage -region {98 38 127 102} -max_density 80
-  utl::info FLW 766 "crossbar column: placement density capped at 80% over x 98-127, y 38-102 um"
-
 } elseif {$status eq "FIRM"} {
 
   # --------------------------------------------------------------------------
@@ -175,16 +161,6 @@ if {$status eq "NONE"} {
     }
   }
   utl::info FLW 765 "output registers: $released cells released to legalization"
-
-  # The legalizer takes a partial blockage for a full one and fails its
-  # row check on the 238 tap cells under the crossbar column (DPL-0004), so
-  # the cap ends with global placement
-  foreach blockage [$block getBlockages] {
-    if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} {
-      odb::dbBlockage_destroy $blockage
-      utl::info FLW 767 "crossbar column: density cap removed after global placement"
-    }
-  }
 
   # --------------------------------------------------------------------------
   # Scan chains
