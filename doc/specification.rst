@@ -1909,16 +1909,17 @@ whole design. Each draw is named below: engine for the engine partition's, top
 for the top's, and seed 2 for the top's draw with seed 2. Mutants proved
 equivalent, or set aside by the check's rule for register-file pins, are
 replaced by new draws and not counted. The table below gives the mutants
-caught at commit 739dc4e for the engine and at the frozen RTL with the
-testbench of commit 9899388 for the top. The frozen RTL renumbers the top's
-draw: its 28, 95, 102 and 109 are the 26, 95, 103 and 109 of the earlier
-draw, with the same text.
+caught at commit 739dc4e for the engine and at commit e2be655 for the top,
+whose draw changed with the sequence tracker's text in 8619e22 and then
+holds mutant 94. The frozen RTL had renumbered the top's draw: its 28, 95,
+102 and 109 are the 26, 95, 103 and 109 of the earlier draw, with the same
+text.
 
 ======  =========  =========  ==============================
 Draw    All        Control    Survivors
 ======  =========  =========  ==============================
 engine  29 of 30   20 of 20   16
-top     29 of 30   17 of 20   28, 95, 102 and 109
+top     29 of 30   16 of 20   28, 94, 95, 102 and 109
 ======  =========  =========  ==============================
 
 The top's draw at the frozen RTL first left mutant 21 alive
@@ -1958,7 +1959,17 @@ top 28         header_decode.sv:39,       The register's output is inverted on i
 seed 2, 92     sequence_tracker.sv:190,   As top 28. The reader samples it 2 or 4
                flit_is_payload output     cycles after the load at x8 and x4, and
                inverted in engine 3       engine 3 never runs at x16.
-top 95         sequence_tracker.sv:164,   window_empty is used only to bypass at x16,
+top 94         sequence_tracker.sv:374,   Under the mutant hold_valid shifts through a
+               hold_valid not cleared by  link reset and drains within RELEASE_HOLD
+               the link reset in engine   cycles of its start, while held is cleared.
+               1                          A stale bit could only clear a held bit set
+                                          by a release after the reset, and the first
+                                          release comes later than that, since its
+                                          flit must first pass the lanes, the engine's
+                                          pipeline and the three cycles after beat 1
+                                          (section 9). Before 8619e22 the busy count
+                                          took each expiry, and the mutant changed it.
+top 95         sequence_tracker.sv:166,   window_empty is used only to bypass at x16,
                window_empty inverted in   which engine 2 never runs.
                engine 2
 top 102, 109   read_allocator.sv:158, a   The term matters only when one queue has a

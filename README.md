@@ -8,7 +8,7 @@ The placed top level (999.0 x 199.8 um, run `kamenz_rxp_place_5`): engines 3 to 
 
 ## Targets and results
 
-The table compares the specification's targets with the latest measured figures. Bench, mutant and coverage figures come from `signoff run signoff/kamenz_rxp.toml` (`--only lock,design,bench,mutants` and `--only coverage`) in the clean-checkout run of `make ci` on commit b35c2fc; the top's RTL changed since in e8285c8 (a width register beside each user), and `signoff run signoff/kamenz_rxp.toml --only lock,design,bench` and `--only mutants,coverage` on e8285c8 gave the same figures, survivors included. The RTL changed again in 8619e22 (the configuration fields kept through a fabric reset that finds the link domain running, and the tracker's free-entry count), and the bench gained checks of both; `--only lock,design,bench,mutants,coverage` on e2be655 gave the rate figures below unchanged. Layout figures come from the runs recorded in `runs/`, and the engine's sign-off figures also stand in `runs/signoff.csv`, which `signoff run --record` writes. Every figure before detailed routing has ideal clocks and placement parasitics and is an estimate. The engine holds no register file; every layout figure of the receive buffer and the top rests on the register files' abstract views and is an estimate too.
+The table compares the specification's targets with the latest measured figures. Bench, mutant and coverage figures come from `signoff run signoff/kamenz_rxp.toml` (`--only lock,design,bench,mutants` and `--only coverage`) in the clean-checkout run of `make ci` on commit b35c2fc; the top's RTL changed since in e8285c8 (a width register beside each user), and `signoff run signoff/kamenz_rxp.toml --only lock,design,bench` and `--only mutants,coverage` on e8285c8 gave the same figures, survivors included. The RTL changed again in 8619e22 (the configuration fields kept through a fabric reset that finds the link domain running, and the tracker's free-entry count), and the bench gained checks of both; `--only lock,design,bench,mutants,coverage` on e2be655 passed with the rate figures below unchanged. Layout figures come from the runs recorded in `runs/`, and the engine's sign-off figures also stand in `runs/signoff.csv`, which `signoff run --record` writes. Every figure before detailed routing has ideal clocks and placement parasitics and is an estimate. The engine holds no register file; every layout figure of the receive buffer and the top rests on the register files' abstract views and is an estimate too.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -20,8 +20,8 @@ The table compares the specification's targets with the latest measured figures.
 | Testbench | every run passes on the RTL | 12 of 12; the new checks of `window_full` (`+test=nak_room`) and `fabric_reset` (`+test=config_hold`) fail on the RTL of 727222c (3 and 11 errors) and pass on 8619e22 | b35c2fc, e8285c8 and e2be655 |
 | Port's part of the credit round trip, first lane word to the returning tx_credit_count | recorded | mean 28.2 link cycles at x16, 39.5 and 38.5 at x8, 46.7 to 52.6 at x4, per link | `+test=workload`, `x8_stream`, `x4_phases`, e2be655 |
 | Gate-level runs, synthesized netlists | every run passes from three random starts and all ones | 12 of 12 items (48 simulations) at each level | `flit_engine_gatesim_1`, 454b114 |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30 (96.7%), 17 of 20 in control (85%) | b35c2fc and e8285c8 |
-| Code coverage | 90% of lines and branches | 100% of lines, 99.8% of branches (the one missed branch cannot be reached) | b35c2fc and e8285c8 |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30 (96.7%), 16 of 20 in control (80%); the draw changed with the tracker's text, and its new survivor 94 (hold_valid not cleared by a link reset) is reasoned in specification section 19.2 | e2be655 (17 of 20 at b35c2fc and e8285c8) |
+| Code coverage | 90% of lines and branches | 100% of lines, 99.8% of branches (the one missed branch cannot be reached) | b35c2fc and e8285c8; e2be655 passes with the same missed branch |
 | flit_engine cells | 22,000 planned, 44,000 ceiling | 45,472 | `flit_engine_route_4`, 1aa3c44 |
 | rx_buffer cells | 18,000 planned, 36,000 ceiling | 66,268 (60,734 without buffers) | `rx_buffer_place_10`, e11313f |
 | kamenz_rxp own cells | 14,000 planned, 28,000 ceiling | 21,242 | synthesis in CI, 564fc95 |
