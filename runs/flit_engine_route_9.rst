@@ -60,3 +60,46 @@ The detailed route's counts after iterations 0 to 4 were 15,274, 3,418,
 2,954, 154 and 9, and it ended with none. The worst routed paths end at
 the check tree's ``crc_marginals`` registers, as in the earlier routes of
 the level.
+
+3. ECO rounds
+=============
+
+``make eco-flit_engine FLOW_CORES=6`` on the routed database. The first
+round repaired on the route's extraction (120 buffers on 131 nets over the
+slew limit, 49 cells resized, 6 hold cells, 183 cells new or resized in
+all, 316 nets touched). Its detailed route stopped twice on DRT-1231 at
+scan-enable pins of the output registers (``beat_data[834]`` and
+``beat_data[448]``), and the third attempt, after the wires of those nets
+were destroyed too, ended its 64 iterations with 3,650 violations (2,032
+shorts, 1,001 end-of-line keep-outs), most on M2 to M4 and lined up on the
+router's 4 um tile edges, on nets that the round had not touched:
+
+::
+
+  [INFO FLW-0808] eco: 3650 violations after detailed routing
+  [INFO FLW-0812] eco after  slow setup WNS    -38.1 ps  TNS     -466.4 ps     34 endpoints
+  [INFO FLW-0812] eco after  fast hold  WNS      8.7 ps  TNS        0.0 ps      0 endpoints
+  [INFO FLW-0813] eco after  slow max slew   37  max capacitance    0  max fanout    0
+
+The second round (``eco2.tcl``) moved 3 clock sinks to nearer leaves, split
+the 13 nets still over the slew limit, and routed again the 1,999 signal
+nets of the first round's violations with its own changes (2,034 nets).
+Its detailed route went from 14,870 violations after the first iteration
+to 543, 242, 14 and then 0 to 3 in its stubborn-tile iterations.
+
+4. Open
+=======
+
+- The second round's route had not ended when this record was written, so
+  the ECO's final timing, the views and the sign-off of this database are
+  not yet known. The signed-off figures of the engine (flit_engine_eco_4,
+  1d3dc28) belong to the RTL before 8619e22.
+- The first round's route breaks up on repeated DRT-1231 restarts within
+  one session: the router's third start left violations along its tile
+  edges on nets it was not asked to route. Running each retry in a session
+  of its own, or destroying every wire and keeping the guides, are the
+  changes to judge.
+- Setup after the global route (-11.3 ps) and routed (-100.2 ps) is worse
+  than flit_engine_route_8 (+41.22 and -18.70 ps) at the same worst
+  endpoints of the check tree; the tracker's population count is not on
+  those paths.
