@@ -171,7 +171,8 @@ rx_buffer_route_19         4408d0b   detailed route,  -80.2       -12,475     -1
                                      (it. 15)                                                         14)
 rx_buffer_route_20         9e1bc37   global route     -225.5      -55,885     -52.9       0 (grt)     --     18,705 (51%)
                                                       (grt)       (grt)       (grt)
-flit_engine_route_9        e453872   detailed route   -100.2      -1,307.3    +5.4        0 (grt)     0      8,567 (56%)
+flit_engine_route_9        e453872   ECO, two         -35.7       -323.6      +8.3        0 (grt)     0      8,598 (56%)
+                                     rounds
 =========================  ========  ===============  ==========  ==========  ==========  ==========  =====  ===================
 
 The figures of flit_engine_route_1 come from the flow's final report after

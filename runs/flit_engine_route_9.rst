@@ -87,13 +87,32 @@ nets of the first round's violations with its own changes (2,034 nets).
 Its detailed route went from 14,870 violations after the first iteration
 to 543, 242, 14 and then 0 to 3 in its stubborn-tile iterations.
 
+The second round ended its route with 0 violations after 11 stubborn-tile
+iterations, and the flow's final report and GDS were written from it:
+
+::
+
+  [INFO FLW-0848] eco2: 0 violations after detailed routing
+  [INFO FLW-0812] eco final  slow setup WNS    -35.7 ps  TNS     -323.6 ps     25 endpoints
+  [INFO FLW-0812] eco final  slow hold  WNS     21.0 ps  TNS        0.0 ps      0 endpoints
+  [INFO FLW-0813] eco final  slow max slew    2  max capacitance    0  max fanout    0
+  [INFO FLW-0812] eco final  fast hold  WNS      8.3 ps  TNS        0.0 ps      0 endpoints
+
+Read in an own session on ``6_final.odb`` with that extraction, all 25
+failing endpoints are the check tree's ``crc_marginals`` registers of CRC
+block 7 and others, launched from ``beat_last`` at a clock arrival of 337.6
+ps and captured at 287.7 ps: the capture leaf comes 49.9 ps before the
+launch, and the path carries two repair buffers on long wires (145.3 and
+142.8 ps). Moving those registers' clock pins to a later leaf of the same
+tree, as the receive buffer's ECO does for its early capture registers
+(0579141), is the change to judge in a third round.
+
 4. Open
 =======
 
-- The second round's route had not ended when this record was written, so
-  the ECO's final timing, the views and the sign-off of this database are
-  not yet known. The signed-off figures of the engine (flit_engine_eco_4,
-  1d3dc28) belong to the RTL before 8619e22.
+- Setup misses by 35.7 ps at 25 endpoints after both ECO rounds, so the
+  database does not meet the engine's limits. The signed-off figures of the
+  engine (flit_engine_eco_4, 1d3dc28) belong to the RTL before 8619e22.
 - The first round's route breaks up on repeated DRT-1231 restarts within
   one session: the router's third start left violations along its tile
   edges on nets it was not asked to route. Running each retry in a session
