@@ -110,6 +110,13 @@ tree, as the receive buffer's ECO does for its early capture registers
 4. Open
 =======
 
+- ``signoff run signoff/flit_engine.toml -j 6`` on this database, in the
+  worktree of e453872: slack fails (-35.7 ps, 25 of 17,470 endpoints) and
+  electrical fails (2 pins at 327.7 ps against 320 ps, CRC block 0); drc,
+  lvs, equiv, rtl, routing, ir and the other layout checks pass. Its bench,
+  coverage, mutants and gatesim failures come from the fabric_reset run of
+  e453872's older bench, which expected the defaults after a short fabric
+  reset; the bench of e2be655 passes on the same RTL.
 - Setup misses by 35.7 ps at 25 endpoints after both ECO rounds, so the
   database does not meet the engine's limits. The signed-off figures of the
   engine (flit_engine_eco_4, 1d3dc28) belong to the RTL before 8619e22.

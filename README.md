@@ -96,7 +96,7 @@ Closed:
 
 Open (misses of the checks that CI runs, and the partition-pin budgets, stand in `signoff/pending` with their figures):
 - Milestone "first full pass" is not closed. Every level has had a routed database, GDS and a full `signoff run` (`flit_engine_route_6` and its rebuild `flit_engine_route_7`, `rx_buffer_route_12`, `kamenz_rxp_route_9`), but the receive buffer's and the top's detailed routes were bounded (three and one iterations) and ended with 73,415 and 21,075 router violations, and the top's full run did not finish: sign-off's own process was stopped by the kernel for memory twice (46.8 and 47.2 GB) after 26 of its checks had run. Since then the receive buffer was widened to 248.4 um (fddf685) so that its band holds fewer cells; at that width it has no routed database yet, because its global route did not converge (`rx_buffer_route_14`), and the top has been rebuilt only to global route on both partitions' clock-tree views (`kamenz_rxp_route_11` and `kamenz_rxp_route_12`).
-- `flit_engine` with the tracker's mend (8619e22) is not signed off again yet. Built from synthesis (`flit_engine_route_9`, e453872), it needed the repairs after global routing on the first route's parasitics and a second full route (the flow's incremental route of 338 repair buffers stopped on GRT-0116), and then routed with 0 violations (83 minutes, 21.1 GB) at -100.2 ps setup. Its first ECO round's route stopped twice on DRT-1231 and ended with 3,650 violations at -38.1 ps; the second round rerouted those nets to 0 violations and ends at -35.7 ps setup at 25 check-tree registers whose clock leaf comes 49.9 ps before their launch register's, so the level misses its setup limit until a third round moves those clock pins to a later leaf.
+- `flit_engine` with the tracker's mend (8619e22) is not signed off again yet. Built from synthesis (`flit_engine_route_9`, e453872), it needed the repairs after global routing on the first route's parasitics and a second full route (the flow's incremental route of 338 repair buffers stopped on GRT-0116), and then routed with 0 violations (83 minutes, 21.1 GB) at -100.2 ps setup. Its first ECO round's route stopped twice on DRT-1231 and ended with 3,650 violations at -38.1 ps; the second round rerouted those nets to 0 violations and ends at -35.7 ps setup at 25 check-tree registers whose clock leaf comes 49.9 ps before their launch register's, so the level misses its setup limit until a third round moves those clock pins to a later leaf. A `signoff run signoff/flit_engine.toml` of this database in the worktree of e453872 passed placement, size, structure, grid, crossings, design, lvs, equiv, power, routing, ir, parasitics, corners, drc and rtl, and failed slack (-35.7 ps, 25 endpoints) and electrical (2 pins at 327.7 ps against 320 ps); its bench, coverage, mutants and gatesim misses come from the fabric_reset run of that commit's older bench, which still expected the defaults after a short fabric reset (the bench of e2be655 passes on the same RTL).
 - `flit_engine` is signed off: `signoff run` ends SIGNOFF PASS with 25 checks passed on the database of its second ECO round (`flit_engine_eco_4`, commit 1d3dc28). On a new machine the level was built again to its routed database (`flit_engine_route_8`, 4408d0b) and repeated `flit_engine_route_6` figure for figure; its ECO rounds, views and sign-off were not run again, because the engine's ECO routes (22 to 25 GB) and the receive buffer's detailed route (34.5 GB) do not fit the machine together. The rebuild with its own power grid (`flit_engine_route_6`, repeated figure for figure by `flit_engine_route_7`) routed with zero router violations, but its first ECO round ended with 441 router violations and sign-off OPEN on -2.8 ps of setup, 9 slew pins and 4 clock-slew pins at TT. The second round (`flow/flit_engine/eco2.tcl`, run by `make eco-flit_engine` after the first) repairs on the extraction of the first round's routed database: it moved the one register whose clock pin stood 68 um from its leaf buffer (which gave its whole leaf 84.5 ps of clock slew) and four others to nearer leaves of the same gated clock, split the three long nets that the router had laid on M2 and M3 (a first try that left them to the resizer's estimate kept the same pins over the limit), and routed the changed nets and the first round's 160 violating nets again to zero violations. The worst slew now passes by 0.6 ps (319.4 ps against 320 ps at SS, on a net of the CRC tree). The engine's own scan flush and clock-tree figures were taken on the same database.
 - The receive buffer (`rx_buffer_route_12`, f2e523a) was routed from the global route of `rx_buffer_route_11` with its detailed route bounded at three iterations (`flow/rx_buffer/detail_route.mk`): 121,022, 76,177 and 73,415 violations, 90% of them on M2 to M4 in the logic band between the macro rows, where the classifier, crossbar and credit write banks stand; the band's density is the cause found, and the level is 12% over its size bound. Its GDS and routed views were written (the views with a clock-only SDC of their own, c6dedfd), and its first full sign-off ends SIGNOFF FAIL with 16 checks passed; the misses (routing, DRC, LVS shorts, setup -385.4 ps, hold -104.0 ps, 2,072 slew pins, IR 1.72% on a route with VDD and VSS shorted, size) stand in `signoff/pending`. The configuration lacked crossing entries and the lists of constant and unread ports, which it now has (63f21e7, 55f797f); one scan chain still ends on a synchronizer's first stage, which the corrected restitch (63f21e7) removes when the level is built again from its tree. The rtl comparison reads 13 outputs and 2,495 registers different from the RTL while equiv and the 24 gate-level runs pass; in its point list the registers of the two-dimensional arrays (crossbar credits, credit release, status counters) stand under one flattened word index in the netlist, so 468 RTL and 313 netlist registers find no partner and what they feed compares as different (`rx_buffer:rtl:*`); whether the comparison or the naming is at fault is not settled. The earlier question of the second global route's long wires (`rx_buffer_route_11`) is not settled.
 - The receive buffer at 248.4 um: the placer's routability mode inflated cells on its own congestion estimate and doubled the placed wirelength (`rx_buffer_route_13`: 1,497k against 865k um, -179.5 ps after placement, 57,765 tracks of global-route overflow), so it is off (0e82038). Without it the level places at +0.141 ps and 50% of the free core, and after the tree reads -4.8 ps with 297 hold cells (`rx_buffer_route_14`), but the global route kept 1,271 to 2,588 tracks of horizontal overflow through 50 extra iterations and a second round, in a column over the east half of the credit row (the eastern banks' read data on M6, the only horizontal layer over the macros, towards the read side and the crossbar pins on the east edge) and below the window row's middle (classifier, merged beat and window read data). A lower placement density made it worse, and a placement blockage over the east strip pushed the crossbar output registers away from their pins (-65.0 ps, legalization failed, `rx_buffer_route_15`) and was taken out again (4746556). A count of the nets across vertical cut lines on that run's tree showed up to 3,920 nets across the middle, a third of them the credit banks' own: the banks stood under the repack crossbar, which deals each the whole beat, far from their macros at the west end, and their read data ran 150 um on average to the east edge. With the credit row moved 12 um short of the east end (380af5d, `rx_buffer_route_16`) the placed wirelength fell by 8% and the global route's overflow to 2 tracks after 50 extra iterations, but not to zero: the router's second round (after it took the non-default rule off a clock net) ended at 7 tracks and its third rose again to 359, when the run was stopped, over the window row's west middle, and setup after the tree fell to -39.6 ps. With M6 no longer derated (2104e5d, `rx_buffer_route_17`) the horizontal overflow over the window row went, and what stayed was vertical at the mouths of the two window pin channels nearest the classifier; with the window channels 5 um wide, as the credit channels (1422865, `rx_buffer_route_18`), both global routes end without overflow after 14 extra iterations. The repairs on the global route leave -80.2 ps setup and -11.7 ps hold (worst at the AHB read data register, clocked 136.8 ps before the mean arrival from which the AHB input budget counts, and at the repack crossbar's bank arrivals, launched 70.9 ps after their capture), and the first detailed route at this width converged (2,819 violations after its 6th iteration, each iteration from the 3rd cutting the count by a quarter to a half) until the kernel stopped it for memory in its 7th. Its restart was lost with the machine's build folder; the level was built again from synthesis (`rx_buffer_route_19`), which repeated every figure to the global route and the detailed route's counts to its 6th iteration, and went on to 300 violations after its 14th, each iteration from the 11th slower and cutting the count by a fifth or less; it had not ended when this state was written. The router's report after the 10th iteration puts 494 of its 791 violations between x = 100 and 125 um in the logic band (M2 to M4), below the middle of the window row, where the classifier and the repack crossbar stand; a density bound or padding over that column is the next change to judge. The ECO stage for the level (`flow/rx_buffer/eco.tcl`, cde1161) adds tie cells beside the loads of the four shared tie nets and repairs on the routed extraction; since 0579141 it first moves the clock pins of early-clocked capture registers to a nearby later leaf of the same tree where their own launch paths have room (useful skew: on the global route of `rx_buffer_route_19` with placement parasitics 69 pins moved and TNS went from -1,881.5 to -830.5 ps, the AHB read-data registers from a leaf at 476 ps to the other read-data bits' leaf at 548 ps). It has not yet run on a routed database. The level is not routed at this width. With the mended register block (8619e22) the level was built again with the cell density over that column capped at 80% of the target during global placement (`rx_buffer_route_20`, 9e1bc37): the column's density fell from about 0.53 to 0.43 and both global routes ended without overflow, but setup at the global route fell to -225.5 ps (TNS -55.9 ns) and hold to -52.9 ps, against -80.2 ps and -11.7 ps in `rx_buffer_route_19`, because the crossbar's registers moved away from the banks they drive and 1,043 hold cells were needed after the tree (129 before). Its detailed route was not run. The cap is therefore not kept as it stands; the next change over the column must keep the crossbar's registers beside their banks.
