@@ -134,7 +134,7 @@ define flow_eco
 .PHONY: eco-$(1)
 eco-$(1): route-$(1)
 	$(flow_stamps) current $(1) eco && cmp -s $(call flow_results,$(1))/$(call flow_eco_last,$(1)) $(call flow_results,$(1))/6_1_fill.odb || { \
-	  rm -f $(call flow_results,$(1))/6_eco.odb $(call flow_results,$(1))/6_eco2.odb $(call flow_results,$(1))/6_eco3.odb && \
+	  rm -f $(call flow_results,$(1))/6_eco.odb $(call flow_results,$(1))/6_eco2.odb $(call flow_results,$(1))/6_eco3.odb $(call flow_results,$(1))/6_eco4.odb && \
 	  $(call flow_orfs,$(1)) run RUN_LOG_NAME_STEM=6_eco_before RUN_SCRIPT=flow/$(1)/eco_timing.tcl \
 	    ECO_SOURCE=5_route ECO_TITLE=before && \
 	  $(call flow_orfs,$(1)) run RUN_LOG_NAME_STEM=6_eco RUN_SCRIPT=flow/$(1)/eco.tcl $(flow_$(1)_route) && \
@@ -143,17 +143,20 @@ eco-$(1): route-$(1)
 	  $(call flow_orfs,$(1)) run RUN_LOG_NAME_STEM=6_eco_after RUN_SCRIPT=flow/$(1)/eco_timing.tcl \
 	    ECO_SOURCE=6_final ECO_TITLE=after && \
 	  $(if $(wildcard flow/$(1)/eco2.tcl),$(call flow_eco2,$(1)) && ) \
-	  $(if $(wildcard flow/$(1)/eco3.tcl),$(call flow_eco3,$(1)) && ) \
+	  $(if $(wildcard flow/$(1)/eco_skew.tcl),$(call flow_eco_skew,$(1),6_eco2,final,6_eco3,third,0) && \
+	    $(call flow_eco_skew,$(1),6_eco3,third,6_eco4,fourth,5) && ) \
 	  $(flow_stamps) record $(1) eco; }
 endef
 
 # A second round, where the level has one (eco2.tcl), repairs on the
 # extraction of the first round's routed database and hands its own
-# database to the final report in the same way; a third (eco3.tcl) does the
-# same on the second round's. All are defined as macros, which the stage
+# database to the final report in the same way. Where the level has
+# eco_skew.tcl, a third and a fourth round run it, each on the database of
+# the round before, with the setup slack below which registers are
+# captured later (0 and +5 ps). All are defined as macros, which the stage
 # stamps do not count among flow.mk's settings.
 define flow_eco_last
-$(if $(wildcard flow/$(1)/eco3.tcl),6_eco3.odb,$(if $(wildcard flow/$(1)/eco2.tcl),6_eco2.odb,6_eco.odb))
+$(if $(wildcard flow/$(1)/eco_skew.tcl),6_eco4.odb,$(if $(wildcard flow/$(1)/eco2.tcl),6_eco2.odb,6_eco.odb))
 endef
 define flow_eco2
 $(call flow_orfs,$(1)) run RUN_LOG_NAME_STEM=6_eco2 RUN_SCRIPT=flow/$(1)/eco2.tcl && \
@@ -162,12 +165,13 @@ $(call flow_orfs,$(1)) run RUN_LOG_NAME_STEM=6_eco2 RUN_SCRIPT=flow/$(1)/eco2.tc
 	  $(call flow_orfs,$(1)) run RUN_LOG_NAME_STEM=6_eco_final RUN_SCRIPT=flow/$(1)/eco_timing.tcl \
 	    ECO_SOURCE=6_final ECO_TITLE=final
 endef
-define flow_eco3
-$(call flow_orfs,$(1)) run RUN_LOG_NAME_STEM=6_eco3 RUN_SCRIPT=flow/$(1)/eco3.tcl && \
-	  cp $(call flow_results,$(1))/6_eco3.odb $(call flow_results,$(1))/6_1_fill.odb && \
+define flow_eco_skew
+$(call flow_orfs,$(1)) run RUN_LOG_NAME_STEM=$(4) RUN_SCRIPT=flow/$(1)/eco_skew.tcl \
+	    ECO_INPUT=$(2) ECO_INPUT_TITLE=$(3) ECO_OUTPUT=$(4) ECO_SKEW_BELOW=$(6) && \
+	  cp $(call flow_results,$(1))/$(4).odb $(call flow_results,$(1))/6_1_fill.odb && \
 	  $(call flow_orfs,$(1)) do-6_report do-gds && \
-	  $(call flow_orfs,$(1)) run RUN_LOG_NAME_STEM=6_eco_third RUN_SCRIPT=flow/$(1)/eco_timing.tcl \
-	    ECO_SOURCE=6_final ECO_TITLE=third
+	  $(call flow_orfs,$(1)) run RUN_LOG_NAME_STEM=6_eco_$(5) RUN_SCRIPT=flow/$(1)/eco_timing.tcl \
+	    ECO_SOURCE=6_final ECO_TITLE=$(5)
 endef
 
 # A level's detailed-route settings lie in its own detail_route.mk, an input

@@ -55,7 +55,7 @@ OWN = {
     "cts": ["route.mk", "clock_tree.tcl", "post_cts.tcl", "buffer_aside.tcl", "buffer_restore.tcl"],
     "grt": ["global_route.tcl", "global_route_repair.tcl", "buffer_aside.tcl", "buffer_restore.tcl"],
     "route": ["detail_route.mk", "final_report.tcl"],
-    "eco": ["eco.tcl", "eco2.tcl", "eco3.tcl", "eco_timing.tcl"],
+    "eco": ["eco.tcl", "eco2.tcl", "eco_skew.tcl", "eco_timing.tcl"],
     "views": [],
 }
 

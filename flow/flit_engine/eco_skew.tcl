@@ -1,5 +1,6 @@
 # ============================================================================
-# eco3.tcl : flit engine third repair, on the second ECO's routed database
+# eco_skew.tcl : flit engine third and later repairs, each on the routed
+#                database of the round before
 # ============================================================================
 
 # The second round (eco2.tcl) of flit_engine_route_9 ended with 0 router
@@ -13,18 +14,29 @@
 # resized the long-wire buffers on those paths and read +22.0 ps on the
 # resized nets' placement estimates, which the routed wires did not keep.
 #
-# This round therefore moves clock edges, which no wire estimate misleads:
-# each failing register's clock pin is taken off its leaf net behind a
+# A round of this script therefore moves clock edges, which no wire
+# estimate misleads: each register whose setup slack is below
+# ECO_SKEW_BELOW (ps) has its clock pin taken off its leaf net behind a
 # buffer of its own leaf, as far as the paths that the register launches
-# and the hold of the paths that it captures allow. It then splits the
-# nets over the slew limit, repairs slew, setup and hold as the second
-# round does, and routes the changed nets. Its database, 6_eco3.odb, is
-# handed to the flow's final report as 6_1_fill.odb.
+# and the hold of the paths that it captures allow. It then splits the nets
+# over the slew limit, repairs slew, setup and hold as the second round
+# does, and routes the changed nets. It reads ECO_INPUT.odb with the
+# extraction 6_eco_ECO_INPUT_TITLE.spef and writes ECO_OUTPUT.odb, which
+# flow.mk hands to the flow's final report as 6_1_fill.odb. The third round
+# (6_eco2 to 6_eco3) takes the endpoints below 0 ps; the rerouting of its
+# changes left one endpoint of the same family at -2.9 ps
+# (flit_engine_route_9), so the fourth (6_eco3 to 6_eco4) takes those below
+# +5 ps.
+set input $::env(ECO_INPUT)
+set input_title $::env(ECO_INPUT_TITLE)
+set output $::env(ECO_OUTPUT)
+set skew_below $::env(ECO_SKEW_BELOW)
+set prefix [string map {6_ ""} $output]
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_eco2.odb 5_route.sdc
+load_design $input.odb 5_route.sdc
 set block [ord::get_db_block]
 if {![design_is_routed]} {
-  utl::error FLW 861 "eco3: 6_eco2.odb is not routed"
+  utl::error FLW 861 "$prefix: $input.odb is not routed"
 }
 set_dont_use $::env(DONT_USE_CELLS)
 global_connect
@@ -34,11 +46,11 @@ global_connect
 # ----------------------------------------------------------------------------
 
 # As in the earlier rounds: the SPEF comes from a session of its own (the
-# second round's final timing), and the nets that this round changes are
+# previous round's timing), and the nets that this round changes are
 # estimated from placement
-set spef $::env(OBJECTS_DIR)/6_eco_final.spef
+set spef $::env(OBJECTS_DIR)/6_eco_$input_title.spef
 if {![file exists $spef]} {
-  utl::error FLW 862 "eco3: no extraction of the second round's database ($spef)"
+  utl::error FLW 862 "$prefix: no extraction of $input.odb ($spef)"
 }
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
@@ -107,7 +119,8 @@ proc worst_slack {kind pin min_max scene} {
   get_property [lindex $paths 0] slack
 }
 
-# Each failing register is to be captured skew_margin after its data. The
+# Each register below skew_below is to be captured skew_margin after its
+# data. The
 # delay is bounded so that the paths it launches keep keep_margin of setup,
 # and the paths it captures keep keep_margin of hold at both corners. The
 # registers of one leaf net share one buffer chain, up to three buffers
@@ -120,19 +133,19 @@ set fast [lindex $::env(CORNERS) end]
 
 set failing [dict create]
 foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
-                -slack_max 0 -scenes $slow] {
+                -slack_max $skew_below -scenes $slow] {
   set endpoint [get_property $path endpoint]
   set cell [get_cells -of_objects $endpoint]
   set inst [sta::sta_to_db_inst $cell]
   set clock [$inst findITerm CLK]
   if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
-    utl::warn FLW 863 "eco3: [get_full_name $endpoint] fails setup and has no clocked register"
+    utl::warn FLW 863 "$::prefix: [get_full_name $endpoint] is below the skew threshold and has no clocked register"
     continue
   }
   set leaf [$clock getNet]
   set driver [output_iterm $leaf]
   if {$driver eq "" || ![string match clkbuf_leaf_* [[$driver getInst] getName]]} {
-    utl::warn FLW 864 "eco3: [get_full_name $endpoint] fails setup and its clock pin is on no leaf net"
+    utl::warn FLW 864 "$::prefix: [get_full_name $endpoint] is below the skew threshold and its clock pin is on no leaf net"
     continue
   }
   dict lappend failing [$leaf getName] [list [get_full_name $cell] [get_property $path slack] $inst]
@@ -167,7 +180,7 @@ dict for {leaf members} $failing {
   }
   set location [list [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]]
   if {$room < $need + $skew_margin} {
-    utl::warn FLW 865 [format "eco3: %s: %d registers need %.1f ps and their paths leave %.1f ps" \
+    utl::warn FLW 865 [format "$::prefix: %s: %d registers need %.1f ps and their paths leave %.1f ps" \
       $leaf [llength $pins] [expr {$need + $skew_margin}] $room]
   }
   for {set stage 0} {$stage < 3} {incr stage} {
@@ -181,9 +194,9 @@ dict for {leaf members} $failing {
       break
     }
     insert_buffer -buffer_cell $skew_cell -load_pins $pins -location $location \
-      -buffer_name eco3_skew_$chain -net_name eco3_skew_net_$chain
-    utl::info FLW 866 [format "eco3: eco3_skew_%d at (%.1f, %.1f) ahead of %d registers of %s" \
-      $chain [lindex $location 0] [lindex $location 1] [llength $pins] $leaf]
+      -buffer_name ${prefix}_skew_$chain -net_name ${prefix}_skew_net_$chain
+    utl::info FLW 866 [format "%s: %s_skew_%d at (%.1f, %.1f) ahead of %d registers of %s" \
+      $prefix $prefix $chain [lindex $location 0] [lindex $location 1] [llength $pins] $leaf]
     incr chain
   }
   set worst 1e6
@@ -191,11 +204,11 @@ dict for {leaf members} $failing {
     set worst [expr {min($worst, [worst_slack to [lindex $member 0]/D max $slow])}]
   }
   lassign [group_bounds $members $fast $slow $keep_margin] ignored left
-  utl::info FLW 867 [format "eco3: %s: %d registers from %.1f to %.1f ps of setup, %.1f ps left beyond the margins" \
+  utl::info FLW 867 [format "$::prefix: %s: %d registers from %.1f to %.1f ps of setup, %.1f ps left beyond the margins" \
     $leaf [llength $pins] [expr {-$need}] $worst $left]
   incr skewed [llength $pins]
 }
-utl::info FLW 868 "eco3: $skewed registers on [dict size $failing] leaf nets behind $chain skew buffers"
+utl::info FLW 868 "$::prefix: $skewed registers on [dict size $failing] leaf nets behind $chain skew buffers"
 report_worst_slack -max
 report_worst_slack -min
 
@@ -217,7 +230,7 @@ set far_reach 25.0
 set split_cell BUFx6f_ASAP7_75t_R
 set over {}
 foreach corner $::env(CORNERS) {
-  set report $::env(REPORTS_DIR)/6_eco3_${corner}_slew_before.rpt
+  set report $::env(REPORTS_DIR)/${output}_${corner}_slew_before.rpt
   report_check_types -scenes $corner -max_slew -violators > $report
   set stream [open $report]
   foreach line [split [read $stream] "\n"] {
@@ -231,7 +244,7 @@ set split_nets {}
 foreach name [lsort -unique $over] {
   set pin [get_pins $name]
   if {[llength $pin] != 1} {
-    utl::error FLW 869 "eco3: slew report names $name, which is not one pin"
+    utl::error FLW 869 "$::prefix: slew report names $name, which is not one pin"
   }
   set net [get_nets -of_objects $pin]
   if {[lsearch -exact $split_nets [get_full_name $net]] < 0} {
@@ -244,7 +257,7 @@ foreach net_name $split_nets {
   set db_net [sta::sta_to_db_net $net]
   set driver [output_iterm $db_net]
   if {$driver eq ""} {
-    utl::warn FLW 870 "eco3: $net_name is over the slew limit and has no cell driver"
+    utl::warn FLW 870 "$::prefix: $net_name is over the slew limit and has no cell driver"
     continue
   }
   set origin [center [$driver getInst]]
@@ -274,12 +287,12 @@ foreach net_name $split_nets {
     set y [expr {$sum_y / [llength $far]}]
   }
   insert_buffer -buffer_cell $split_cell -load_pins $far -location [list $x $y] \
-    -buffer_name eco3_split_$split -net_name eco3_split_net_$split
-  utl::info FLW 872 [format "eco3: %s split, %d of its loads behind eco3_split_%d at (%.1f, %.1f)" \
+    -buffer_name ${prefix}_split_$split -net_name ${prefix}_split_net_$split
+  utl::info FLW 872 [format "$::prefix: %s split, %d of its loads behind ${prefix}_split_%d at (%.1f, %.1f)" \
     $net_name [llength $far] $split $x $y]
   incr split
 }
-utl::info FLW 873 "eco3: [llength $split_nets] nets over the slew limit, $split split"
+utl::info FLW 873 "$::prefix: [llength $split_nets] nets over the slew limit, $split split"
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -308,7 +321,7 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-utl::info FLW 874 "eco3: $changed new or resized cells, [llength $locked] locked"
+utl::info FLW 874 "$::prefix: $changed new or resized cells, [llength $locked] locked"
 
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
@@ -374,7 +387,7 @@ dict for {name old} $before {
 # keep their wires: the signal wire beside them is routed again.
 proc violation_nets {report} {
   if {![file exists $report]} {
-    utl::error FLW 875 "eco3: no violation report $report"
+    utl::error FLW 875 "$::prefix: no violation report $report"
   }
   set stream [open $report]
   set text [read $stream]
@@ -405,21 +418,21 @@ proc destroy_wires {names} {
   return $destroyed
 }
 
-set second_round [violation_nets $::env(REPORTS_DIR)/6_eco2_drc.rpt]
-utl::info FLW 876 "eco3: [llength $second_round] signal nets in the second round's route violations"
-foreach name $second_round {
+set previous_round [violation_nets $::env(REPORTS_DIR)/${input}_drc.rpt]
+utl::info FLW 876 "$::prefix: [llength $previous_round] signal nets in the previous round's route violations"
+foreach name $previous_round {
   dict set touched $name 1
 }
 set destroyed [destroy_wires [dict keys $touched]]
-utl::info FLW 877 "eco3: [dict size $touched] touched nets, wires of $destroyed destroyed"
+utl::info FLW 877 "$::prefix: [dict size $touched] touched nets, wires of $destroyed destroyed"
 
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_eco3_congestion.rpt
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/${output}_congestion.rpt
 
-set drc_report $::env(REPORTS_DIR)/6_eco3_drc.rpt
+set drc_report $::env(REPORTS_DIR)/${output}_drc.rpt
 set route_args [list -output_drc $drc_report -verbose 1]
 append_env_var route_args dbProcessNode -db_process_node 1
 append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
@@ -428,7 +441,7 @@ append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 # DRT-1231 (a pin without access point, on a net this round need not have
 # touched) carries only its number; the pins are read from this run's log
 proc unreachable_nets {} {
-  set log $::env(LOG_DIR)/6_eco3.log
+  set log $::env(LOG_DIR)/$::env(ECO_OUTPUT).log
   if {![file exists $log]} {
     return {}
   }
@@ -454,7 +467,7 @@ proc route_touched {route_args} {
     if {$message ne "DRT-1231" || $attempt == 5 || ![llength $nets]} {
       error $message
     }
-    utl::warn FLW 878 "eco3: no access point on nets $nets, routed again after destroying their wires"
+    utl::warn FLW 878 "$::prefix: no access point on nets $nets, routed again after destroying their wires"
     destroy_wires $nets
   }
 }
@@ -465,7 +478,7 @@ route_touched $route_args
 set left [drt::detailed_route_num_drvs]
 if {$left > 0} {
   set nets [violation_nets $drc_report]
-  utl::info FLW 879 "eco3: $left violations, wires of [destroy_wires $nets] of their [llength $nets] signal nets destroyed and routed again"
+  utl::info FLW 879 "$::prefix: $left violations, wires of [destroy_wires $nets] of their [llength $nets] signal nets destroyed and routed again"
   route_touched $route_args
 }
 
@@ -475,11 +488,11 @@ if {!$::env(SKIP_ANTENNA_REPAIR_POST_DRT)} {
     route_touched $route_args
   }
 }
-check_antennas -report_file $::env(REPORTS_DIR)/6_eco3_antennas.log
+check_antennas -report_file $::env(REPORTS_DIR)/${output}_antennas.log
 if {![design_is_routed]} {
-  utl::error FLW 880 "eco3: nets are left unrouted after detailed routing"
+  utl::error FLW 880 "$::prefix: nets are left unrouted after detailed routing"
 }
-utl::info FLW 881 "eco3: [drt::detailed_route_num_drvs] violations after detailed routing"
+utl::info FLW 881 "$::prefix: [drt::detailed_route_num_drvs] violations after detailed routing"
 
 # ----------------------------------------------------------------------------
 # Fill and write
@@ -488,4 +501,4 @@ utl::info FLW 881 "eco3: [drt::detailed_route_num_drvs] violations after detaile
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
-write_db $::env(RESULTS_DIR)/6_eco3.odb
+write_db $::env(RESULTS_DIR)/$output.odb
