@@ -25,3 +25,7 @@ foreach clock [all_clocks] {
   }
 }
 utl::info FLW 770 "macro clocks: [llength $::macro_clock_pins] macro clock pins held out of the tree"
+
+# The legalizations of this stage keep the padding of detailed placement
+# over the classifier and crossbar column
+source flow/rx_buffer/column_padding.tcl

@@ -108,6 +108,9 @@ export POST_RESIZE_TCL       = flow/rx_buffer/post_place.tcl
 # Three long-wire buffers beside the window row find no site within the
 # default displacement (DPL-0036, run rx_buffer_place_8)
 export DETAIL_PLACEMENT_ARGS = -max_displacement {500 300}
+# Two free sites beside each cell of the classifier and crossbar column,
+# where the detailed route of rx_buffer_route_19 left most of its violations
+export PRE_DETAIL_PLACE_TCL  = flow/rx_buffer/column_padding.tcl
 export POST_DETAIL_PLACE_TCL = flow/scripts/supplies.tcl
 
 # ----------------------------------------------------------------------------

@@ -148,23 +148,9 @@ set_global_routing_layer_adjustment M5 0.00
 set_global_routing_layer_adjustment M6 0.00
 
 # ----------------------------------------------------------------------------
-# The classifier and crossbar column
+# Cell padding over the classifier and crossbar column
 # ----------------------------------------------------------------------------
 
-# The global route of run rx_buffer_route_19 ended with no overflow, but its
-# detailed route did not converge: after 14 iterations 300 violations were
-# left, and of the 791 after the 10th iteration 494 lay between x = 100 and
-# 125 um in the band between the macro rows, on M2 (293 in the whole
-# level), M3 (255) and M4 (131). The cells there fill about 53% of the rows,
-# as the band does elsewhere, so it is the wiring of the classifier and the
-# repack crossbar that is too dense for the detailed router, not the cells.
-# A density cap over the column (run rx_buffer_route_20) spread the cells
-# and pulled the crossbar registers away from the banks, for 145 ps of
-# setup at the global route. Here the cells stay and the global router
-# offers fewer tracks of M2 to M4 over the column, so that wires that only
-# cross it climb to M5 and M6 or go round, and the detailed router finds
-# room for those that end in it.
-set column {98.0 38.0 127.0 102.0}
-set_global_routing_region_adjustment $column -layer M2 -adjustment 0.50
-set_global_routing_region_adjustment $column -layer M3 -adjustment 0.40
-set_global_routing_region_adjustment $column -layer M4 -adjustment 0.35
+# The repairs of this stage legalize new cells there with the same padding
+# as placement (column_padding.tcl)
+source flow/rx_buffer/column_padding.tcl

@@ -51,7 +51,7 @@ SHARED = {
 OWN = {
     "synth": ["config.mk", "blackboxes.tcl"],
     "floorplan": ["pins.tcl", "macros.tcl", "pdn.tcl", "post_pdn.tcl"],
-    "place": ["post_place.tcl", "spares.tcl"],
+    "place": ["post_place.tcl", "spares.tcl", "column_padding.tcl"],
     "cts": ["route.mk", "clock_tree.tcl", "post_cts.tcl", "buffer_aside.tcl", "buffer_restore.tcl"],
     "grt": ["global_route.tcl", "global_route_repair.tcl", "buffer_aside.tcl", "buffer_restore.tcl"],
     "route": ["detail_route.mk", "final_report.tcl"],
