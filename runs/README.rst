@@ -173,6 +173,9 @@ rx_buffer_route_20         9e1bc37   global route     -225.5      -55,885     -5
                                                       (grt)       (grt)       (grt)
 flit_engine_route_9        e453872   ECO, two         -35.7       -323.6      +8.3        0 (grt)     0      8,598 (56%)
                                      rounds
+rx_buffer_route_21         10fafb6   global route,    -18.8       --          +8.0        4,459       --     --
+                                     stopped          (tree)                  (tree)      (grt it.
+                                                                                          20)
 =========================  ========  ===============  ==========  ==========  ==========  ==========  =====  ===================
 
 The figures of flit_engine_route_1 come from the flow's final report after
