@@ -151,6 +151,5 @@ set_global_routing_layer_adjustment M6 0.00
 # Cell padding over the classifier and crossbar column
 # ----------------------------------------------------------------------------
 
-# The repairs of this stage legalize new cells there with the same padding
-# as placement (column_padding.tcl)
-source flow/rx_buffer/column_padding.tcl
+# The repairs of this stage keep the free sites that placement left there
+source flow/rx_buffer/column_gaps.tcl

@@ -53,7 +53,7 @@ OWN = {
     "floorplan": ["pins.tcl", "macros.tcl", "pdn.tcl", "post_pdn.tcl"],
     "place": ["post_place.tcl", "spares.tcl", "column_padding.tcl"],
     "cts": ["route.mk", "clock_tree.tcl", "post_cts.tcl", "buffer_aside.tcl", "buffer_restore.tcl"],
-    "grt": ["global_route.tcl", "global_route_repair.tcl", "buffer_aside.tcl", "buffer_restore.tcl"],
+    "grt": ["global_route.tcl", "global_route_repair.tcl", "column_gaps.tcl", "buffer_aside.tcl", "buffer_restore.tcl"],
     "route": ["detail_route.mk", "final_report.tcl"],
     "eco": ["eco.tcl", "eco2.tcl", "eco_skew.tcl", "eco_timing.tcl"],
     "views": [],
