@@ -171,11 +171,15 @@ rx_buffer_route_19         4408d0b   detailed route,  -80.2       -12,475     -1
                                      (it. 15)                                                         14)
 rx_buffer_route_20         9e1bc37   global route     -225.5      -55,885     -52.9       0 (grt)     --     18,705 (51%)
                                                       (grt)       (grt)       (grt)
-flit_engine_route_9        e453872   ECO, two         -35.7       -323.6      +8.3        0 (grt)     0      8,598 (56%)
-                                     rounds
+flit_engine_route_9        e453872,  ECO, four        +1.7        0           +8.5        0 (grt)     0      8,604 (56%)
+                           862e8bc   rounds, signed
+                                     off
 rx_buffer_route_21         10fafb6   global route,    -18.8       --          +8.0        4,459       --     --
                                      stopped          (tree)                  (tree)      (grt it.
                                                                                           20)
+rx_buffer_route_22         031f536,  global route     -30.3       --          +8.0        0 (first    --     --
+                           0912587   (running)        (tree)                  (tree)      grt, first
+                                                                                          try)
 =========================  ========  ===============  ==========  ==========  ==========  ==========  =====  ===================
 
 The figures of flit_engine_route_1 come from the flow's final report after

@@ -7,18 +7,18 @@ flit_engine,bench_x16_cycles_per_flit,2
 flit_engine,bench_x16_latency_cycles,28.89
 flit_engine,bench_x4_cycles_per_flit,8.05
 flit_engine,bench_x8_cycles_per_flit,3.99
-flit_engine,cell_area_um2,8431.03
+flit_engine,cell_area_um2,8554.57
 flit_engine,core_area_um2,15428.3
 flit_engine,die_area_um2,15995.7
 flit_engine,excepted_endpoints,0
 flit_engine,exceptions,2
-flit_engine,hold_slack_ns,0.008642
+flit_engine,hold_slack_ns,0.008494
 flit_engine,period_ns,1
-flit_engine,power_mw,29.0996
-flit_engine,setup_slack_ns,0.014537
-flit_engine,synth_cells,45472
-flit_engine,timed_endpoints,37206
-flit_engine,wire_length_um,593196
+flit_engine,power_mw,30.5669
+flit_engine,setup_slack_ns,0.001735
+flit_engine,synth_cells,45645
+flit_engine,timed_endpoints,37182
+flit_engine,wire_length_um,659761
 rx_buffer,bench_replay_held_flits,10
 rx_buffer,bench_replay_latency_cycles,55.42
 rx_buffer,bench_replay_probe_latency_cycles,27.7

@@ -33,10 +33,10 @@ The table compares the specification's targets with the latest measured figures.
 | flit_engine ECO on the routed database | setup met, no slew violation | -2.8 ps setup (3 endpoints), 9 slew violations (SS), hold +15.7 ps (SS) and +8.6 ps (FF); its detailed route stopped twice on DRT-1231 and ended with 441 router violations (the kit's DRC deck passes). On the shared grid (`flit_engine_eco_3`, a20c7f2): +9.7 ps, no slew violation, 0 router violations | `flit_engine_route_6`, 831ad51 |
 | flit_engine second ECO round on the first round's routed database | setup met, no slew violation, no route violation | +14.5 ps setup (SS), hold +16.9 ps (SS) and +8.6 ps (FF), 0 slew violations, 0 router violations after 6 iterations (21.7 minutes, 24.8 GB), flow's extraction; 5 register clock pins moved to a nearer leaf, 3 long nets split, 7 cells new or resized | `flit_engine_eco_4`, 830aa97 |
 | flit_engine sign-off | SIGNOFF PASS | SIGNOFF PASS, 25 checks passed (setup +14.5 ps, hold +8.6 ps, worst slew 319.4 ps against 320 ps, clock slew 36.6 ps at TT, port skew 32.7 ps, IR 0.352%, DRC on 36 of 180 windows, LVS by metal trace); `--record` renewed `runs/signoff.csv`. Before the second ECO round: SIGNOFF OPEN with 22 passed (`flit_engine_route_6` and its rebuild `flit_engine_route_7`) | `flit_engine_eco_4`, 1d3dc28 |
-| flit_engine IR drop, static, SS | at most 0.5% per rail (the partition's share of 3%) | 0.341% on VDD (2.15 mV), 0.352% on VSS (2.22 mV) with the engine's own grid (0.554% and 0.552% on the shared grid, `flit_engine_eco_3`) | `flit_engine_route_6`, 831ad51; the same figures in the sign-off of `flit_engine_eco_4`, 1d3dc28 |
-| flit_engine power, SS | recorded | 29.1 mW with the workload's activity | `flit_engine_route_6`, 831ad51 |
-| flit_engine routed clock tree | skew and insertion recorded | link_clk skew 66.5 ps, mean insertion 326.1 ps (SS); 48.6 ps, 184.1 ps (FF), over 8,740 registers, extracted parasitics | `flit_engine_eco_4`, 1d3dc28 |
-| flit_engine scan flush, routed netlist | every chain shifts | 16 chains of 546 flops pass | `flit_engine_eco_4`, 1d3dc28 (and `flit_engine_route_6`) |
+| flit_engine IR drop, static, SS | at most 0.5% per rail (the partition's share of 3%) | 0.422% on VDD (2.66 mV), 0.401% on VSS (2.53 mV), worst at an output-stage clock buffer, engine's own grid | sign-off of `flit_engine_route_9`, 862e8bc |
+| flit_engine power, SS | recorded | 30.6 mW with the workload's activity (3.8 mW of it in the clock tree) | sign-off of `flit_engine_route_9`, 862e8bc |
+| flit_engine routed clock tree | skew and insertion recorded | link_clk skew 98.8 ps, mean insertion 312.5 ps (SS), 179.6 ps (FF), port skew 23.6 ps (SS), over 8,734 clock pins, extracted parasitics; the skew includes the check-tree registers that the third and fourth ECO rounds capture later on purpose | sign-off of `flit_engine_route_9`, 862e8bc |
+| flit_engine scan flush, routed netlist | every chain shifts | 16 chains of 545 to 546 flops (8,730 scan flops) pass | `flit_engine_route_9` after its fourth ECO round, 862e8bc |
 | rx_buffer placed setup slack, SS | no worse than -50 ps (link), -45 ps (fabric) | +0.1 ps (link), -4.4 ps (fabric) | `rx_buffer_place_10`, e11313f |
 | rx_buffer clock tree | skew and insertion recorded | link_clk -13.3 ps after the tree (32 repack-crossbar endpoints), fabric_clk -0.3 ps, hold +5.1/+8.4 ps at FF with 70 delay cells; macro clock arrivals -40.0 to +97.2 ps from the registers' mean (placement parasitics) | `rx_buffer_route_6`, 98737a0 |
 | rx_buffer global route | no overflow | 0 overflow after 19 extra iterations, with the M5 strap gaps over the window macros' pin ends and rows kept out of the pin channels (repair after global route not finished) | `rx_buffer_route_6`, 98737a0 |
@@ -58,7 +58,8 @@ The table compares the specification's targets with the latest measured figures.
 | rx_buffer detailed route at 248.4 um | no violations | 81,585, 37,427, 35,163, 10,700, 5,698, 3,886 and 2,819 violations after iterations 0 to 6 (12 threads, up to 34.5 GB), 2,632 a third into the 7th, when the kernel stopped the router for memory (a CI run beside it); started again from the same global route | `rx_buffer_route_18`, 1422865 |
 | rx_buffer rebuild at 248.4 um, detailed route | no violations | the rebuild from synthesis repeats the global route figure for figure (0 overflow, -80.2 ps setup, -11.7 ps hold, 2,078 hold cells); the detailed route repeats the counts to the 6th iteration and goes on to 2,125, 1,766, 1,471, 791, 577, 446, 366 and 300 after iterations 7 to 14 (12 threads, 26 to 34 GB, each iteration from the 11th slower), not ended when this state was written; of the 791 left after the 10th, 494 lie between x = 100 and 125 um in the logic band (M2 to M4) | `rx_buffer_route_19`, 4408d0b |
 | flit_engine rebuild | repeats the signed-off route | 0 overflow, +41.22 ps at global route; 0 router violations after 8 iterations (73.3 minutes, 32.8 GB); -18.70 ps routed setup, as `flit_engine_route_6`; ECO, views and sign-off of the rebuild not run | `flit_engine_route_8`, 4408d0b |
-| flit_engine with the tracker's mend (8619e22) | SIGNOFF PASS again | 0 overflow on both global routes (-11.3 ps setup, +3.5 ps hold after the repairs); 0 router violations (83.0 minutes, 21.1 GB); -100.2 ps routed setup (39 endpoints), 162 slew violations; first ECO round -38.1 ps and 3,650 router violations after two DRT-1231 restarts; the second round routes them to 0 violations and ends at -35.7 ps setup (25 endpoints of the check tree, captured 49.9 ps before their launch), +8.3 ps hold (FF), 2 slew violations | `flit_engine_route_9`, e453872 |
+| flit_engine with the tracker's mend (8619e22), layout | no overflow, no route violation, timing met | 0 overflow on both global routes (-11.3 ps setup, +3.5 ps hold after the repairs); 0 router violations (83.0 minutes, 21.1 GB); -100.2 ps routed setup (39 endpoints), 162 slew violations; first ECO round -38.1 ps and 3,650 router violations after two DRT-1231 restarts; the second round routes them to 0 violations and ends at -35.7 ps setup (25 endpoints of the check tree, captured 49.9 ps before their launch), 2 slew violations; the third round puts those 25 registers' clock pins behind 28 buffers on their own leaves (-2.9 ps at one endpoint), and the fourth takes the registers below +5 ps (4 behind 3 buffers): +1.7 ps setup (SS), +8.5 ps hold (FF), no slew violation, 0 router violations (28 minutes and 24 GB a round), flow's extraction | `flit_engine_route_9`, e453872 (rounds 3 and 4: 4d5573e, 862e8bc) |
+| flit_engine sign-off with the tracker's mend | SIGNOFF PASS | SIGNOFF PASS, 25 checks passed (setup +1.7 ps, hold +8.5 ps, worst slew 304.8 ps against 320 ps, clock slew 30.7 ps at TT, port skew 23.6 ps, IR 0.422% on VDD and 0.401% on VSS, DRC on 36 of 180 windows, LVS by metal trace, 24 gate-level runs, mutants 28 of 30 and 20 of 20 in control with survivors 16 and 25 of the tracker, engine coverage 100% of lines and branches, 30.6 mW); `--record` renewed `runs/signoff.csv`; the lock was compared by `--only lock` in the repository's own checkout | `flit_engine_route_9`, 862e8bc |
 | rx_buffer with a density cap over the crossbar column | no overflow, timing nearly met | column density 0.43 (0.53 beside it); 0 overflow on both global routes; -225.5 ps setup (TNS -55.9 ns), -52.9 ps hold, 1,043 hold cells after the tree; cap taken out again (c7d628e) | `rx_buffer_route_20`, 9e1bc37 |
 | kamenz_rxp placed setup slack, SS (own paths) | no worse than -50 ps (link), -45 ps (fabric) | -0.1 ps (link), +767.4 ps (fabric) | `kamenz_rxp_place_5`, ba942bb |
 | Top global route | no overflow in the bands | 0 overflow | `kamenz_rxp_place_5`, ba942bb |
@@ -93,13 +94,12 @@ Closed:
 - Scan chains of every level are stitched again by clock leaf once the tree is built (specification section 14.7); the engine needed 36 hold cells after its tree. The global-route hooks of the receive buffer and the top rename nets that the restitch leaves with a moved scan_out port's name and buffer scan ports without a buffer, as the engine's ECO does. The engine's routed netlist passes the scan flush (16 chains of 546 flops, `flit_engine_eco_3` and `flit_engine_route_6`).
 - Own checks of the targets that `signoff` does not measure (`make targets`, `make reset-x`, `make scan-shift-LEVEL`), each seen to fail on a committed bad input; the scan flush passes through all 92 chains of `kamenz_rxp_place_5`. Flat timing (`make flat-timing`, four sessions of mode and corner) and the IR-drop feed points of every level (`make power-sources`, from the top's bump sites) are written; flat timing fails on each of five committed bad inputs (`make flat-timing-test`).
 - CI on a clean checkout (`make ci`), 12 passed, 0 failed on clean clones of commits b35c2fc, 421bcf7, 9fd935d, 46263a6, 6385613, b571d97, fe55c77, 8bf7745, 662267e, 50ba6ad and a9c55ca, coverage among them.
+- `flit_engine` is signed off again with the tracker's mend (8619e22): `signoff run` ends SIGNOFF PASS with 25 checks passed on the database of the fourth ECO round of `flit_engine_route_9` (commit 862e8bc; setup +1.7 ps, hold +8.5 ps). The level was built from synthesis (e453872). Its flow's incremental route after the global-route repairs stopped on GRT-0116, so the engine now repairs on the first global route's parasitics and routes again in full, and it routed with 0 violations (83 minutes, 21.1 GB) at -100.2 ps setup. The first ECO round's route stopped twice on DRT-1231 and ended with 3,650 violations, which the second round routed to none, at -35.7 ps setup at 25 check-tree registers captured on the gated `stage_clk` 49.9 ps before their launch register's leaf, and 2 slew pins over the limit. The setup repair had read those paths as met on the placement estimates of the nets that it resized, which the routed wires did not keep, so the third and fourth rounds (`flow/flit_engine/eco_skew.tcl`) capture such registers later instead: each one's clock pin goes behind a chain of buffers on its own leaf, bounded by the setup of the paths that it launches and the hold at its D input. The later edges moved hold misses to the registers' scan inputs (up to -36.9 ps), which that bound did not read and the rounds' hold repair mended with 20 hold cells. The third round left one endpoint at -2.9 ps that had not failed before, so the fourth takes every register below +5 ps. The engine's draw of mutants leaves two survivors in the tracker (16, release_blocked stuck at 0, and 25, one bit of the skip_taken update inverted), which the testbench does not yet catch.
 
 Open (misses of the checks that CI runs, and the partition-pin budgets, stand in `signoff/pending` with their figures):
 - Milestone "first full pass" is not closed. Every level has had a routed database, GDS and a full `signoff run` (`flit_engine_route_6` and its rebuild `flit_engine_route_7`, `rx_buffer_route_12`, `kamenz_rxp_route_9`), but the receive buffer's and the top's detailed routes were bounded (three and one iterations) and ended with 73,415 and 21,075 router violations, and the top's full run did not finish: sign-off's own process was stopped by the kernel for memory twice (46.8 and 47.2 GB) after 26 of its checks had run. Since then the receive buffer was widened to 248.4 um (fddf685) so that its band holds fewer cells; at that width it has no routed database yet, because its global route did not converge (`rx_buffer_route_14`), and the top has been rebuilt only to global route on both partitions' clock-tree views (`kamenz_rxp_route_11` and `kamenz_rxp_route_12`).
-- `flit_engine` with the tracker's mend (8619e22) is not signed off again yet. Built from synthesis (`flit_engine_route_9`, e453872), it needed the repairs after global routing on the first route's parasitics and a second full route (the flow's incremental route of 338 repair buffers stopped on GRT-0116), and then routed with 0 violations (83 minutes, 21.1 GB) at -100.2 ps setup. Its first ECO round's route stopped twice on DRT-1231 and ended with 3,650 violations at -38.1 ps; the second round rerouted those nets to 0 violations and ends at -35.7 ps setup at 25 check-tree registers whose clock leaf comes 49.9 ps before their launch register's, so the level misses its setup limit until a third round moves those clock pins to a later leaf. A `signoff run signoff/flit_engine.toml` of this database in the worktree of e453872 passed placement, size, structure, grid, crossings, design, lvs, equiv, power, routing, ir, parasitics, corners, drc and rtl, and failed slack (-35.7 ps, 25 endpoints) and electrical (2 pins at 327.7 ps against 320 ps); its bench, coverage, mutants and gatesim misses come from the fabric_reset run of that commit's older bench, which still expected the defaults after a short fabric reset (the bench of e2be655 passes on the same RTL).
-- `flit_engine` is signed off: `signoff run` ends SIGNOFF PASS with 25 checks passed on the database of its second ECO round (`flit_engine_eco_4`, commit 1d3dc28). On a new machine the level was built again to its routed database (`flit_engine_route_8`, 4408d0b) and repeated `flit_engine_route_6` figure for figure; its ECO rounds, views and sign-off were not run again, because the engine's ECO routes (22 to 25 GB) and the receive buffer's detailed route (34.5 GB) do not fit the machine together. The rebuild with its own power grid (`flit_engine_route_6`, repeated figure for figure by `flit_engine_route_7`) routed with zero router violations, but its first ECO round ended with 441 router violations and sign-off OPEN on -2.8 ps of setup, 9 slew pins and 4 clock-slew pins at TT. The second round (`flow/flit_engine/eco2.tcl`, run by `make eco-flit_engine` after the first) repairs on the extraction of the first round's routed database: it moved the one register whose clock pin stood 68 um from its leaf buffer (which gave its whole leaf 84.5 ps of clock slew) and four others to nearer leaves of the same gated clock, split the three long nets that the router had laid on M2 and M3 (a first try that left them to the resizer's estimate kept the same pins over the limit), and routed the changed nets and the first round's 160 violating nets again to zero violations. The worst slew now passes by 0.6 ps (319.4 ps against 320 ps at SS, on a net of the CRC tree). The engine's own scan flush and clock-tree figures were taken on the same database.
 - The receive buffer (`rx_buffer_route_12`, f2e523a) was routed from the global route of `rx_buffer_route_11` with its detailed route bounded at three iterations (`flow/rx_buffer/detail_route.mk`): 121,022, 76,177 and 73,415 violations, 90% of them on M2 to M4 in the logic band between the macro rows, where the classifier, crossbar and credit write banks stand; the band's density is the cause found, and the level is 12% over its size bound. Its GDS and routed views were written (the views with a clock-only SDC of their own, c6dedfd), and its first full sign-off ends SIGNOFF FAIL with 16 checks passed; the misses (routing, DRC, LVS shorts, setup -385.4 ps, hold -104.0 ps, 2,072 slew pins, IR 1.72% on a route with VDD and VSS shorted, size) stand in `signoff/pending`. The configuration lacked crossing entries and the lists of constant and unread ports, which it now has (63f21e7, 55f797f); one scan chain still ends on a synchronizer's first stage, which the corrected restitch (63f21e7) removes when the level is built again from its tree. The rtl comparison reads 13 outputs and 2,495 registers different from the RTL while equiv and the 24 gate-level runs pass; in its point list the registers of the two-dimensional arrays (crossbar credits, credit release, status counters) stand under one flattened word index in the netlist, so 468 RTL and 313 netlist registers find no partner and what they feed compares as different (`rx_buffer:rtl:*`); whether the comparison or the naming is at fault is not settled. The earlier question of the second global route's long wires (`rx_buffer_route_11`) is not settled.
-- The receive buffer at 248.4 um: the placer's routability mode inflated cells on its own congestion estimate and doubled the placed wirelength (`rx_buffer_route_13`: 1,497k against 865k um, -179.5 ps after placement, 57,765 tracks of global-route overflow), so it is off (0e82038). Without it the level places at +0.141 ps and 50% of the free core, and after the tree reads -4.8 ps with 297 hold cells (`rx_buffer_route_14`), but the global route kept 1,271 to 2,588 tracks of horizontal overflow through 50 extra iterations and a second round, in a column over the east half of the credit row (the eastern banks' read data on M6, the only horizontal layer over the macros, towards the read side and the crossbar pins on the east edge) and below the window row's middle (classifier, merged beat and window read data). A lower placement density made it worse, and a placement blockage over the east strip pushed the crossbar output registers away from their pins (-65.0 ps, legalization failed, `rx_buffer_route_15`) and was taken out again (4746556). A count of the nets across vertical cut lines on that run's tree showed up to 3,920 nets across the middle, a third of them the credit banks' own: the banks stood under the repack crossbar, which deals each the whole beat, far from their macros at the west end, and their read data ran 150 um on average to the east edge. With the credit row moved 12 um short of the east end (380af5d, `rx_buffer_route_16`) the placed wirelength fell by 8% and the global route's overflow to 2 tracks after 50 extra iterations, but not to zero: the router's second round (after it took the non-default rule off a clock net) ended at 7 tracks and its third rose again to 359, when the run was stopped, over the window row's west middle, and setup after the tree fell to -39.6 ps. With M6 no longer derated (2104e5d, `rx_buffer_route_17`) the horizontal overflow over the window row went, and what stayed was vertical at the mouths of the two window pin channels nearest the classifier; with the window channels 5 um wide, as the credit channels (1422865, `rx_buffer_route_18`), both global routes end without overflow after 14 extra iterations. The repairs on the global route leave -80.2 ps setup and -11.7 ps hold (worst at the AHB read data register, clocked 136.8 ps before the mean arrival from which the AHB input budget counts, and at the repack crossbar's bank arrivals, launched 70.9 ps after their capture), and the first detailed route at this width converged (2,819 violations after its 6th iteration, each iteration from the 3rd cutting the count by a quarter to a half) until the kernel stopped it for memory in its 7th. Its restart was lost with the machine's build folder; the level was built again from synthesis (`rx_buffer_route_19`), which repeated every figure to the global route and the detailed route's counts to its 6th iteration, and went on to 300 violations after its 14th, each iteration from the 11th slower and cutting the count by a fifth or less; it had not ended when this state was written. The router's report after the 10th iteration puts 494 of its 791 violations between x = 100 and 125 um in the logic band (M2 to M4), below the middle of the window row, where the classifier and the repack crossbar stand; a density bound or padding over that column is the next change to judge. The ECO stage for the level (`flow/rx_buffer/eco.tcl`, cde1161) adds tie cells beside the loads of the four shared tie nets and repairs on the routed extraction; since 0579141 it first moves the clock pins of early-clocked capture registers to a nearby later leaf of the same tree where their own launch paths have room (useful skew: on the global route of `rx_buffer_route_19` with placement parasitics 69 pins moved and TNS went from -1,881.5 to -830.5 ps, the AHB read-data registers from a leaf at 476 ps to the other read-data bits' leaf at 548 ps). It has not yet run on a routed database. The level is not routed at this width. With the mended register block (8619e22) the level was built again with the cell density over that column capped at 80% of the target during global placement (`rx_buffer_route_20`, 9e1bc37): the column's density fell from about 0.53 to 0.43 and both global routes ended without overflow, but setup at the global route fell to -225.5 ps (TNS -55.9 ns) and hold to -52.9 ps, against -80.2 ps and -11.7 ps in `rx_buffer_route_19`, because the crossbar's registers moved away from the banks they drive and 1,043 hold cells were needed after the tree (129 before). Its detailed route was not run. The cap is therefore not kept as it stands; the next change over the column must keep the crossbar's registers beside their banks.
+- The receive buffer at 248.4 um: the placer's routability mode inflated cells on its own congestion estimate and doubled the placed wirelength (`rx_buffer_route_13`: 1,497k against 865k um, -179.5 ps after placement, 57,765 tracks of global-route overflow), so it is off (0e82038). Without it the level places at +0.141 ps and 50% of the free core, and after the tree reads -4.8 ps with 297 hold cells (`rx_buffer_route_14`), but the global route kept 1,271 to 2,588 tracks of horizontal overflow through 50 extra iterations and a second round, in a column over the east half of the credit row (the eastern banks' read data on M6, the only horizontal layer over the macros, towards the read side and the crossbar pins on the east edge) and below the window row's middle (classifier, merged beat and window read data). A lower placement density made it worse, and a placement blockage over the east strip pushed the crossbar output registers away from their pins (-65.0 ps, legalization failed, `rx_buffer_route_15`) and was taken out again (4746556). A count of the nets across vertical cut lines on that run's tree showed up to 3,920 nets across the middle, a third of them the credit banks' own: the banks stood under the repack crossbar, which deals each the whole beat, far from their macros at the west end, and their read data ran 150 um on average to the east edge. With the credit row moved 12 um short of the east end (380af5d, `rx_buffer_route_16`) the placed wirelength fell by 8% and the global route's overflow to 2 tracks after 50 extra iterations, but not to zero: the router's second round (after it took the non-default rule off a clock net) ended at 7 tracks and its third rose again to 359, when the run was stopped, over the window row's west middle, and setup after the tree fell to -39.6 ps. With M6 no longer derated (2104e5d, `rx_buffer_route_17`) the horizontal overflow over the window row went, and what stayed was vertical at the mouths of the two window pin channels nearest the classifier; with the window channels 5 um wide, as the credit channels (1422865, `rx_buffer_route_18`), both global routes end without overflow after 14 extra iterations. The repairs on the global route leave -80.2 ps setup and -11.7 ps hold (worst at the AHB read data register, clocked 136.8 ps before the mean arrival from which the AHB input budget counts, and at the repack crossbar's bank arrivals, launched 70.9 ps after their capture), and the first detailed route at this width converged (2,819 violations after its 6th iteration, each iteration from the 3rd cutting the count by a quarter to a half) until the kernel stopped it for memory in its 7th. Its restart was lost with the machine's build folder; the level was built again from synthesis (`rx_buffer_route_19`), which repeated every figure to the global route and the detailed route's counts to its 6th iteration, and went on to 300 violations after its 14th, each iteration from the 11th slower and cutting the count by a fifth or less; it had not ended when this state was written. The router's report after the 10th iteration puts 494 of its 791 violations between x = 100 and 125 um in the logic band (M2 to M4), below the middle of the window row, where the classifier and the repack crossbar stand; a density bound or padding over that column is the next change to judge. The ECO stage for the level (`flow/rx_buffer/eco.tcl`, cde1161) adds tie cells beside the loads of the four shared tie nets and repairs on the routed extraction; since 0579141 it first moves the clock pins of early-clocked capture registers to a nearby later leaf of the same tree where their own launch paths have room (useful skew: on the global route of `rx_buffer_route_19` with placement parasitics 69 pins moved and TNS went from -1,881.5 to -830.5 ps, the AHB read-data registers from a leaf at 476 ps to the other read-data bits' leaf at 548 ps). It has not yet run on a routed database. The level is not routed at this width. With the mended register block (8619e22) the level was built again with the cell density over that column capped at 80% of the target during global placement (`rx_buffer_route_20`, 9e1bc37): the column's density fell from about 0.53 to 0.43 and both global routes ended without overflow, but setup at the global route fell to -225.5 ps (TNS -55.9 ns) and hold to -52.9 ps, against -80.2 ps and -11.7 ps in `rx_buffer_route_19`, because the crossbar's registers moved away from the banks they drive and 1,043 hold cells were needed after the tree (129 before). Its detailed route was not run. The cap is therefore not kept as it stands; the next change over the column must keep the crossbar's registers beside their banks. Offering the global router fewer M2 to M4 tracks over the column instead (`rx_buffer_route_21`, 10fafb6) left 4,701 and 4,459 tracks of overflow after 10 and 20 extra iterations, nearly all in the column, whose wires mostly end there; it was stopped and taken out. Since 031f536 the cells of the column keep two free sites on their right from detailed placement through the clock tree, and the global-route stage keeps the free sites that each cell has (0912587), so that the cells stay where global placement put them and no two of them abut (`rx_buffer_route_22`: -5.2 ps after detailed placement, -30.3 ps after the tree with 1,164 hold cells, and the first global route without overflow after some 22 extra iterations (1,253,417 um) in a first try that then stopped on the stage's placement check; global route, detailed route and ECO not finished when this state was written).
 - The top (`kamenz_rxp_route_9`, f2e523a) was placed, clock-tree built and routed on the engine's routed views and the receive buffer's clock-tree views. With the flow's repair after the global route its global route meets setup (+2.45 ps) and hold (+7.51 ps); the detailed route was bounded at one iteration (21,075 violations in 19.5 minutes). With the receive buffer's routed views the final report reads -893.2 ps, in the configuration bound from the receive buffer's cfg_width pins across the strip, which the repairs never saw since they set the receive buffer's arcs aside. A delay buffer and its output net shared one name in the top's clock-tree hook, which made the routed netlist unreadable to sign-off; the hook now names the nets apart (158c8ee), and the 37 nets of this database were renamed the same way before sign-off. Its sign-off run did not finish (see the table above and `kamenz_rxp_route_9`), and its misses stand in `signoff/pending`.
 - The top with the receive buffer timed in its repairs (`kamenz_rxp_route_10` to `12`, BUFFER_ASIDE=0, 77c773d): setup repair with the reset trunk kept whole stopped on ODB-0373 and now runs with the trunk free and hold repair with it kept (9dba079); a scan input on the trunk gets a buffer of its own (aa77ee2); the receive buffer's pins get delay buffers when its registers come before the top's mean (b28dfd3); hold repair may insert up to 40% of the instances (ba84ae4). The global route has no overflow, but setup ends at -780.8 ps after the flow's repair, all of it the configuration bound from the receive buffer's cfg_* pins: the view's arc to cfg_width[0] carries 758.9 ps, of which 150 ps is the receive buffer's own data path and the rest its fabric-tree insertion, which the bound's -ignore_clock_latency cannot strip from a view, and the top's own 757.7 ps exceed its 600 ps share (specification section 15). Hold ends at -56.7 ps at the AHB select input, whose setup slack leaves no room for a delay cell. The band rails' via-stack rule (one stack in two and each rail's end stacks) took the own IR estimate from 138 mV to 27.8 mV, still over 15.75 mV (`kamenz_rxp_route_10`).
 - The top's partition pins, by flat timing on the routed levels (`flat_timing_route_1`): the receive buffer's configuration outputs miss the 1,000 ps bound by up to 536.8 ps at engine 3's merge slice, and the engines' replay_threshold inputs from them by 104.4 ps (engine 2) and 232.3 ps (engine 3); the receive buffer's status-event inputs miss setup by 126.3 ps and its merge-beat inputs hold by 73.2 ps; engine 3's outputs miss by 8.2 ps. The configuration fields fan out from the east end to every engine within one bound, which the placement of their registers (specification section 11) has not yet met. These figures were taken with the top's constraints bounding the crossing at 1,000 ps; since a9c55ca they bound it at 909 ps, as the specification's table of crossings and its configuration lock (sections 11 and 12.3) give, so the miss grows by 91 ps at the top's next build. Since e8285c8, WIDTH crosses into a link-clock register in each beat gather, in the return merge beside the slot owner and in the link outputs, decoded after it (specification section 11), as the engines already registered both fields at their pins; the bound then ends in a register and the decoded width's fan-out has a whole link period. The bench (16 of 16), coverage (100% of lines, 99.8% of branches) and mutants (29 of 30, 17 of 20 in control, the same survivors) gave the same figures on that RTL (`signoff run signoff/kamenz_rxp.toml --only lock,design,bench` and `--only mutants,coverage`), and the four-state reset simulation passes; no level has been built from it yet.
@@ -116,7 +116,7 @@ Open (misses of the checks that CI runs, and the partition-pin budgets, stand in
 - Every make target that runs after a stamp check redoes the route stage's final report once (about 8 minutes), because the check dates the results again but not the flow's logs.
 - The detailed routers need most of the machine's 47 GB: 24.9 GB for the top's first pass (`kamenz_rxp_route_9`), 32.8 GB for the engine's route and 22 GB for its ECO (`flit_engine_route_6`), 24.8 GB for the ECO's second round (`flit_engine_eco_4`), and 30.7 GB for the receive buffer's (`rx_buffer_route_12`), 34.5 GB at 12 threads (`rx_buffer_route_18`). No two of them run side by side, and nothing else of size beside them: the CI run's two syntheses (5.7 GB each) beside the receive buffer's router left under 1.2 GB, and the kernel stopped the router (`rx_buffer_route_18`). `signoff run` on the top needs more than the machine has (stopped by the kernel at 47.2 GB of its own), and flat timing was stopped twice for memory while it ran. The top's LVS tool row (`kamenz_rxp:lvs`) was not tried again in this pass, since the top has no GDS at the receive buffer's new width.
 
-Signed off: `flit_engine` at the RTL before 8619e22 (SIGNOFF PASS, `flit_engine_eco_4`, commit 1d3dc28); not yet signed off again with the tracker's mend. Not signed off: `rx_buffer` and `kamenz_rxp`.
+Signed off: `flit_engine` with the RTL of 8619e22 (SIGNOFF PASS, `flit_engine_route_9` after its fourth ECO round, commit 862e8bc; earlier RTL: `flit_engine_eco_4`, 1d3dc28). Not signed off: `rx_buffer` (not routed at its new width) and `kamenz_rxp`.
 
 ## Test command
 
@@ -126,7 +126,7 @@ make ci
 
 `make ci` runs, on a clean checkout: `signoff run` on the top level for the lock, the design file, the twelve testbench runs and the mutants, and for line and branch coverage; the Verilator lint of the whole design; the lock and design checks of both partitions; the flow of `flit_engine` through placement with its constraint, macro and supply checks; `signoff run --early` on every level (the placed engine, the synthesized netlists of the others); and the floorplan and scan-target check. It ends with a line `N passed, N failed`, and took 17 minutes on a clean clone of commit 8bf7745 and 15 minutes on one of 662267e and 13 minutes on one of 50ba6ad and 16 minutes on one of a9c55ca (12 passed, 0 failed each) on a 15-core machine that was running other flows.
 
-Other entry points: `make model` (protocol model checks, outside CI), `make lint`, the flow stages `make synth-LEVEL`, `place-LEVEL`, `cts-LEVEL`, `grt-LEVEL`, `route-LEVEL`, `eco-flit_engine` (the ECO stage on the routed engine, in two rounds), `views-LEVEL` and `signoff-LEVEL` (with `SIGNOFF_ARGS=--record` to renew `runs/signoff.csv`), the own checks `make targets-test`, `reset-x-test` and `scan-shift-test`, and `make signoff`, which builds every level to GDS and runs `signoff` and the own checks (hours, outside CI; its flat-timing step fails until every level is routed).
+Other entry points: `make model` (protocol model checks, outside CI), `make lint`, the flow stages `make synth-LEVEL`, `place-LEVEL`, `cts-LEVEL`, `grt-LEVEL`, `route-LEVEL`, `eco-flit_engine` (the ECO stage on the routed engine, in four rounds), `views-LEVEL` and `signoff-LEVEL` (with `SIGNOFF_ARGS=--record` to renew `runs/signoff.csv`), the own checks `make targets-test`, `reset-x-test` and `scan-shift-test`, and `make signoff`, which builds every level to GDS and runs `signoff` and the own checks (hours, outside CI; its flat-timing step fails until every level is routed).
 
 ## Tools
 
