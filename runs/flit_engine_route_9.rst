@@ -213,6 +213,11 @@ Mutants                                 28 of 30, 20 of 20 in
                                         control
 ======================================  ====================
 
+The routed layout after the fourth round (``make image-routed-flit_engine``,
+supply nets hidden):
+
+.. image:: images/flit_engine_route_9_routed.png
+
 The scan flush of the routed netlist passes (``make scan-shift-flit_engine
 SCAN_STAGE=6_final``: 16 chains of 545 to 546 flops, 8,730 scan flops).
 
