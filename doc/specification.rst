@@ -1819,6 +1819,19 @@ x8       16       s to s+5       3     10
 x16      32       s to s+9       5     22
 =======  =======  =============  ====  ================
 
+The run then repeats the case with the free entries exactly at
+REPLAY_THRESHOLD, where the failed flit must draw a NAK, and one below it,
+where it must draw a standard replay. Entry 5 is free in the first case and
+holds the last NOP in the second, and each case runs with and without a
+one-cycle pause before the failed flit, at x8 (s to s+5, one NOP, thresholds
+9 and 10) and at x16 (s to s+9, three NOPs, thresholds 19 and 20).
+
+Run window_full also stores a PAYLOAD flit s in order behind 25 NOP flits
+received out of order, so that E jumps past them, and brings PAYLOAD flit s+32
+to the pins 15 cycles after s. Its beat 0 leaves the engine within the hold
+of the release of s (section 9), so the run requires it to be dropped with a
+standard replay from it.
+
 Run fabric_reset checks that a fabric reset that finds the link domain
 running keeps WIDTH, REPLAY_THRESHOLD and QSPLIT. The links run at x8 with
 REPLAY_THRESHOLD 9 and QSPLIT 0x3010 (CTRL 0x0903) when a fabric reset of one
@@ -1877,8 +1890,10 @@ replay_load        x16     flit 100 fails under full load, with order and
                            latency after the replay (figures replay_*)
 window_full        x16,    a lost window, a window stored behind a hole with the
                    x8      next flit on an entry within its hold, a late NAK
-                           that fills the window, a threshold above the window,
-                           a failure after E jumps with NOP entries taken
+                           that fills the window, an in-order flit within the
+                           hold after E jumps, a threshold above the window,
+                           a failure after E jumps with NOP entries taken, and
+                           free entries at and one below the threshold
                            (nak_room)
 rwd_cross          all     request-with-data lines across beats and flits, and
                            slot-0 headers with data owed
@@ -1930,6 +1945,14 @@ never took both values in the workload and x8_stream runs. The tag is now masked
 random bits 48 to 87, which leaves no bit of slots 1 to 14 constant in any
 run, and the x8_stream run catches mutant 21.
 
+Engine mutant 16 (release_blocked stuck at 0 in sequence_tracker.sv) lets
+release_valid rise one cycle after beat 1 enters the output register. The
+release still reaches the receive buffer no earlier than 16/W - 1 cycles before
+beat 1, which the receive buffer allows (interface, section 4), so the window
+data stay intact. The release and the end of its hold come two cycles early,
+however, and run window_full now catches the mutant with the in-order flit on
+a held entry after E jumps, which it accepts.
+
 The mutants listed below survive the twelve runs. For each, the change was
 traced through the RTL by hand, and every run passes with and without it on
 the mutant netlist of its draw. The reasons are reasoning from the RTL and
@@ -1938,19 +1961,10 @@ this specification, not proofs.
 =============  =========================  ============================================
 Mutant         Change                     Reason no port shows it
 =============  =========================  ============================================
-engine 16      sequence_tracker.sv:297,   release_valid can then rise one cycle after
-               release_blocked stuck at   beat 1 enters the output register, where
-               0                          beat 1 waits at most 16/W - 1 cycles for its
-                                          merge slot. The release reaches the receive
-                                          buffer at most 16/W - 2 cycles before beat
-                                          1, within the 16/W - 1 that the receive
-                                          buffer allows (interface, section 4). Only
-                                          the engine's own rule of three cycles after
-                                          the take, at a port inside the top, is
-                                          broken.
-seed 2, 96     sequence_tracker.sv:298,   As engine 16, with the release one or two
-               handed term stuck at 0 in  cycles earlier and after beat 1.
-               engine 1
+seed 2, 96     sequence_tracker.sv:298,   As engine 16 above, with the release one
+               handed term stuck at 0 in  or two cycles earlier and after beat 1.
+               engine 1                   Engine 1 runs only at x4, where no run
+                                          places a flit at the end of a hold.
 top 28         header_decode.sv:39,       The register's output is inverted on its own
                credit_raw[3] output       hold path too, so it toggles every cycle
                inverted in engine 2       after its load. Its one reader samples it

@@ -213,6 +213,7 @@ module kamenz_rxp_tb;
     flit_t bytes;
     int    abs;
     int    uid;
+    int    pause;
   } copy_t;
 
   typedef struct {
@@ -594,7 +595,8 @@ module kamenz_rxp_tb;
     flit_t flit;
     int    uid;
 
-    copy.abs = next_abs[link];
+    copy.abs   = next_abs[link];
+    copy.pause = 0;
     if (payload && build_payload(link, flit, uid)) begin
       copy.bytes = finish_flit(flit, FLIT_PAYLOAD, copy.abs, next_credit_value(link));
       copy.uid   = uid;
@@ -610,8 +612,9 @@ module kamenz_rxp_tb;
   function automatic copy_t idle_copy(int link);
     copy_t copy;
 
-    copy.abs = -1;
-    copy.uid = -1;
+    copy.abs   = -1;
+    copy.uid   = -1;
+    copy.pause = 0;
     copy.bytes = finish_flit('0, chance(type3_rate[link]) ? 2'd3 : FLIT_IDLE, 0, 16'hA5A5);
     return copy;
   endfunction
@@ -621,6 +624,7 @@ module kamenz_rxp_tb;
 
     copy.abs   = abs;
     copy.uid   = sent_uid[link][abs];
+    copy.pause = 0;
     copy.bytes = sent_flit[link][abs];
     return copy;
   endfunction
@@ -887,6 +891,12 @@ module kamenz_rxp_tb;
           gap_left[link]--;
           return;
         end
+      end
+
+      // Link cycles without a lane word before an injected flit
+      if (inject_queue[link].size() > 0 && inject_queue[link][0].pause > 0) begin
+        inject_queue[link][0].pause--;
+        return;
       end
       current[link] = choose_copy(link);
 
@@ -2122,6 +2132,59 @@ module kamenz_rxp_tb;
                      seen_jammed - jammed_before));
   endtask
 
+  // Flit s is stored in order behind 25 NOP flits received out of order, so
+  // E jumps past all of them and s is released no earlier than three cycles
+  // after its beat 1 leaves the engine. Six NOP flits in order and a
+  // one-cycle pause bring PAYLOAD flit s+32, on the same entry, to the pins
+  // 15 cycles after s. Its beat 0 then leaves the engine at most 14 cycles
+  // after beat 1 of s, within the hold of that release, so it must be
+  // dropped with a standard replay from it. The model cannot place the
+  // release in time, so the bench judges the answer itself.
+  task automatic hold_after_jump();
+    copy_t held;
+    copy_t copy;
+    int    data_share;
+    string answer;
+
+    data_share       = mix_data[0];
+    mix_data[0]      = 0;
+    nak_delay_min[0] = 2;
+    nak_delay_max[0] = 4;
+    wait_link_cycles(RELEASE_HOLD);
+    @(posedge link_clk);
+    flits_to_send[0] = 2;
+    held = new_sequenced(0, 1);
+    for (int i = 0; i < 25; i++)
+      inject_queue[0].push_back(new_sequenced(0, 0));
+    inject_queue[0].push_back(held);
+    for (int i = 0; i < 6; i++)
+      inject_queue[0].push_back(new_sequenced(0, 0));
+    copy = new_sequenced(0, 1);
+    copy.pause = 1;
+    inject_queue[0].push_back(copy);
+    flits_to_send[0] = 0;
+    mix_data[0]      = data_share;
+    request_log[0].delete();
+    tracker[0].exact = 0;
+    if (flit_type(held.bytes) != FLIT_PAYLOAD || flit_type(copy.bytes) != FLIT_PAYLOAD)
+      fail("bench: hold_after_jump built a NOP where it needs a PAYLOAD flit");
+    drain(3000, "window_full hold after jump");
+
+    if (request_log[0].size() == 2 && request_log[0][0].kind == 0 &&
+        request_log[0][0].seq == held.abs % 1024 && request_log[0][1].kind == 1 &&
+        request_log[0][1].seq == copy.abs % 1024)
+      return;
+    answer = "";
+    foreach (request_log[0][i]) begin
+      if (request_log[0][i].kind == 0)
+        answer = {answer, $sformatf(" NAK %0d", request_log[0][i].seq)};
+      else
+        answer = {answer, $sformatf(" replay %0d", request_log[0][i].seq)};
+    end
+    fail($sformatf("window_full: flit %0d on the entry of %0d, 15 cycles after it at the pins, drew%s; a NAK for %0d and then a standard replay from %0d are due",
+                   copy.abs % 1024, held.abs % 1024, answer, held.abs % 1024, copy.abs % 1024));
+  endtask
+
   task automatic run_window_full();
     copy_t copy;
     int    replays_before;
@@ -2155,6 +2218,7 @@ module kamenz_rxp_tb;
     drain(12000, "window_full");
     if (observed_replays[0] == replays_before)
       fail("window_full: no standard replay was requested");
+    hold_after_jump();
 
     // Every NAK turns into a standard replay above the window size
     disable_link();
@@ -2175,17 +2239,27 @@ module kamenz_rxp_tb;
 
   // Flit s is held back while the next PAYLOAD flits are stored, then s
   // takes E past all of them, NOP flits follow in order and the next flit
-  // fails FEC. The stored entries are still waiting or within their hold,
-  // and each NOP keeps its entry until the release pointer skips it, so
-  // fewer entries than the threshold are free and a standard replay is due.
-  task automatic nak_room(int width, int stored, int nops, int threshold);
+  // fails FEC. It is judged within a few flit times of s, so every stored
+  // entry is still waiting or within its hold, and each NOP keeps its entry
+  // until the release pointer skips it. The free entries are the window less
+  // the stored and NOP entries, and the answer to the failed flit follows.
+  //
+  // A case with first_entry at 0 or more puts s on that entry, behind one
+  // NOP in order whose entry the release pointer has passed long before the
+  // failure. The failed flit then waits pause link cycles after the last NOP.
+  task automatic nak_room(int width, int stored, int nops, int threshold, int first_entry, int pause);
     copy_t hole   [4];
+    copy_t lead   [4];
     copy_t copy;
     int    failed [4];
+    int    pads;
+    int    free_entries;
+    int    due_kind;
     string what;
     string answer;
+    string due;
 
-    what = $sformatf("nak_room x%0d", 16 >> (2 - width));
+    what = $sformatf("nak_room x%0d threshold %0d", 16 >> (2 - width), threshold);
     disable_link();
     enable_link(width, threshold);
     set_all_profiles();
@@ -2195,8 +2269,24 @@ module kamenz_rxp_tb;
     end
     wait_quiet(2000, what);
 
+    // NOP flits up to the entry before the lead NOP
+    if (first_entry >= 0) begin
+      @(posedge link_clk);
+      for (int link = 0; link < link_count; link++) begin
+        pads = (first_entry - 1 - next_abs[link] % window_entries + 2 * window_entries) % window_entries;
+        for (int i = 0; i < pads; i++)
+          inject_queue[link].push_back(new_sequenced(link, 0));
+      end
+      wait_quiet(2000, what);
+      wait_link_cycles(RELEASE_HOLD);
+    end
+
     @(posedge link_clk);
     for (int link = 0; link < link_count; link++) begin
+      if (first_entry >= 0) begin
+        lead[link] = new_sequenced(link, 0);
+        inject_queue[link].push_back(lead[link]);
+      end
       flits_to_send[link] = stored + 2;
       hole[link] = new_sequenced(link, 1);
       for (int i = 0; i < stored; i++)
@@ -2206,6 +2296,7 @@ module kamenz_rxp_tb;
         inject_queue[link].push_back(new_sequenced(link, 0));
       copy = new_sequenced(link, 1);
       copy.bytes = damage_fec_bad(copy.bytes);
+      copy.pause = pause;
       inject_queue[link].push_back(copy);
       failed[link]        = copy.abs;
       flits_to_send[link] = 0;
@@ -2213,9 +2304,14 @@ module kamenz_rxp_tb;
       for (int abs = hole[link].abs; abs <= hole[link].abs + stored; abs++)
         if (flit_type(sent_flit[link][abs]) != FLIT_PAYLOAD)
           fail($sformatf("bench: %s built a NOP where it needs a PAYLOAD flit", what));
+      if (first_entry >= 0 && hole[link].abs % window_entries != first_entry)
+        fail($sformatf("bench: %s put the held flit on entry %0d, not %0d", what,
+                       hole[link].abs % window_entries, first_entry));
     end
     drain(3000, what);
 
+    free_entries = window_entries - (stored + 1) - nops;
+    due_kind     = (free_entries >= threshold) ? 0 : 1;
     for (int link = 0; link < link_count; link++) begin
       if (request_log[link].size() == 0 || request_log[link][0].kind != 0 ||
           request_log[link][0].seq != hole[link].abs % 1024) begin
@@ -2223,7 +2319,7 @@ module kamenz_rxp_tb;
                        hole[link].abs % 1024));
         continue;
       end
-      if (request_log[link].size() == 2 && request_log[link][1].kind == 1 &&
+      if (request_log[link].size() == 2 && request_log[link][1].kind == due_kind &&
           request_log[link][1].seq == failed[link] % 1024)
         continue;
       if (request_log[link].size() < 2)
@@ -2232,16 +2328,30 @@ module kamenz_rxp_tb;
         answer = $sformatf("a NAK for %0d", request_log[link][1].seq);
       else
         answer = $sformatf("a standard replay from %0d", request_log[link][1].seq);
-      fail($sformatf("%s: link %0d answered the bad flit %0d after %0d stored and %0d NOP flits with %s (%0d requests in all), threshold %0d of %0d entries; a standard replay from %0d is due",
-                     what, link, failed[link] % 1024, stored + 1, nops, answer, request_log[link].size(),
-                     threshold, window_entries, failed[link] % 1024));
+      if (due_kind == 0)
+        due = $sformatf("a NAK for %0d", failed[link] % 1024);
+      else
+        due = $sformatf("a standard replay from %0d", failed[link] % 1024);
+      fail($sformatf("%s: link %0d answered the bad flit %0d (entry %0d, pause %0d) after %0d stored and %0d NOP flits with %s (%0d requests in all), %0d of %0d entries free; %s is due",
+                     what, link, failed[link] % 1024, failed[link] % window_entries, pause, stored + 1,
+                     nops, answer, request_log[link].size(), free_entries, window_entries, due));
     end
     check_drained(what);
   endtask
 
+  // Free entries exactly at the threshold and one below it. Entry 5 is free
+  // in the first case and the last NOP entry in the second. Each case runs
+  // again with a one-cycle pause before the failed flit, so that the count
+  // is also judged one cycle later against the flits before it.
   task automatic run_nak_room();
-    nak_room(1, 5, 3, 10);
-    nak_room(2, 9, 5, 22);
+    nak_room(1, 5, 3, 10, -1, 0);
+    nak_room(2, 9, 5, 22, -1, 0);
+    for (int pause = 0; pause < 2; pause++) begin
+      nak_room(1, 5, 1, 9, 6, pause);
+      nak_room(1, 5, 1, 10, 15, pause);
+      nak_room(2, 9, 3, 19, 6, pause);
+      nak_room(2, 9, 3, 20, 25, pause);
+    end
   endtask
 
   task automatic run_rwd_cross();
