@@ -94,7 +94,7 @@ Closed:
 - Scan chains of every level are stitched again by clock leaf once the tree is built (specification section 14.7); the engine needed 36 hold cells after its tree. The global-route hooks of the receive buffer and the top rename nets that the restitch leaves with a moved scan_out port's name and buffer scan ports without a buffer, as the engine's ECO does. The engine's routed netlist passes the scan flush (16 chains of 546 flops, `flit_engine_eco_3` and `flit_engine_route_6`).
 - Own checks of the targets that `signoff` does not measure (`make targets`, `make reset-x`, `make scan-shift-LEVEL`), each seen to fail on a committed bad input; the scan flush passes through all 92 chains of `kamenz_rxp_place_5`. Flat timing (`make flat-timing`, four sessions of mode and corner) and the IR-drop feed points of every level (`make power-sources`, from the top's bump sites) are written; flat timing fails on each of five committed bad inputs (`make flat-timing-test`).
 - CI on a clean checkout (`make ci`), 12 passed, 0 failed on clean clones of commits b35c2fc, 421bcf7, 9fd935d, 46263a6, 6385613, b571d97, fe55c77, 8bf7745, 662267e, 50ba6ad and a9c55ca, coverage among them.
-- `flit_engine` is signed off again with the tracker's mend (8619e22): `signoff run` ends SIGNOFF PASS with 25 checks passed on the database of the fourth ECO round of `flit_engine_route_9` (commit 862e8bc; setup +1.7 ps, hold +8.5 ps). The level was built from synthesis (e453872). Its flow's incremental route after the global-route repairs stopped on GRT-0116, so the engine now repairs on the first global route's parasitics and routes again in full, and it routed with 0 violations (83 minutes, 21.1 GB) at -100.2 ps setup. The first ECO round's route stopped twice on DRT-1231 and ended with 3,650 violations, which the second round routed to none, at -35.7 ps setup at 25 check-tree registers captured on the gated `stage_clk` 49.9 ps before their launch register's leaf, and 2 slew pins over the limit. The setup repair had read those paths as met on the placement estimates of the nets that it resized, which the routed wires did not keep, so the third and fourth rounds (`flow/flit_engine/eco_skew.tcl`) capture such registers later instead: each one's clock pin goes behind a chain of buffers on its own leaf, bounded by the setup of the paths that it launches and the hold at its D input. The later edges moved hold misses to the registers' scan inputs (up to -36.9 ps), which that bound did not read and the rounds' hold repair mended with 20 hold cells. The third round left one endpoint at -2.9 ps that had not failed before, so the fourth takes every register below +5 ps. The engine's draw of mutants leaves two survivors in the tracker (16, release_blocked stuck at 0, and 25, one bit of the skip_taken update inverted), which the testbench does not yet catch.
+- `flit_engine` is signed off again with the tracker's mend (8619e22): `signoff run` ends SIGNOFF PASS with 25 checks passed on the database of the fourth ECO round of `flit_engine_route_9` (commit 862e8bc; setup +1.7 ps, hold +8.5 ps). The level was built from synthesis (e453872). Its flow's incremental route after the global-route repairs stopped on GRT-0116, so the engine now repairs on the first global route's parasitics and routes again in full, and it routed with 0 violations (83 minutes, 21.1 GB) at -100.2 ps setup. The first ECO round's route stopped twice on DRT-1231 and ended with 3,650 violations, which the second round routed to none, at -35.7 ps setup at 25 check-tree registers captured on the gated `stage_clk` 49.9 ps before their launch register's leaf, and 2 slew pins over the limit. The setup repair had read those paths as met on the placement estimates of the nets that it resized, which the routed wires did not keep, so the third and fourth rounds (`flow/flit_engine/eco_skew.tcl`) capture such registers later instead: each one's clock pin goes behind a chain of buffers on its own leaf, bounded by the setup of the paths that it launches and the hold at its D input. The later edges moved hold misses to the registers' scan inputs (up to -36.9 ps), which that bound did not read and the rounds' hold repair mended with 20 hold cells. The third round left one endpoint at -2.9 ps that had not failed before, so the fourth takes every register below +5 ps. The engine's draw of mutants left two survivors in the tracker (16, release_blocked stuck at 0, and 25, one bit of the skip_taken update inverted). Since 3ebd798 the bench catches both on RTL copies with the change made by hand: `window_full` with `+test=nak_room` tests the free entries exactly at and one below REPLAY_THRESHOLD at x8 and x16 (8 errors on survivor 25), and `window_full` brings an in-order flit to the pins within the hold of a release after E jumps (1 error on survivor 16, whose release comes two cycles early). The tool's mutant check has not been run again on that bench.
 
 Open (misses of the checks that CI runs, and the partition-pin budgets, stand in `signoff/pending` with their figures):
 - Milestone "first full pass" is not closed. Every level has had a routed database, GDS and a full `signoff run` (`flit_engine_route_6` and its rebuild `flit_engine_route_7`, `rx_buffer_route_12`, `kamenz_rxp_route_9`), but the receive buffer's and the top's detailed routes were bounded (three and one iterations) and ended with 73,415 and 21,075 router violations, and the top's full run did not finish: sign-off's own process was stopped by the kernel for memory twice (46.8 and 47.2 GB) after 26 of its checks had run. Since then the receive buffer was widened to 248.4 um (fddf685) so that its band holds fewer cells; at that width it has no routed database yet, because its global route did not converge (`rx_buffer_route_14`), and the top has been rebuilt only to global route on both partitions' clock-tree views (`kamenz_rxp_route_11` and `kamenz_rxp_route_12`).
@@ -111,6 +111,7 @@ Open (misses of the checks that CI runs, and the partition-pin budgets, stand in
 - Mutant survivors and the reasoning for each are listed in specification section 19.2; one branch of `status_counters.sv` cannot be reached from any input (its flag is cleared only by the reset that also clears the request).
 - The twelve testbench runs took 36.1 s in the clean-clone CI of b35c2fc and 40.5 s in the engine's sign-off run on a loaded machine, against the 40 s aim.
 - The checks added in e2be655's bench have these known limits. The RSP fill of `config_hold` does not fail on the old RTL by itself, because the register read-backs fail first and the run brings the link up again (a copy without the second bring-up showed the overrun). The exact order of the second case (read-back matching, defaults after it) occurs only when software starts at once after the reset; with later starts the old RTL fails in the read-back instead. The boundary of a fabric reset just long enough for the link-reset status to arrive during it is not tested, and there either outcome is legal. The two checks added about 7% to the bench's run time (best of four serial runs of the two runs), which was not measured on a clean machine.
+- The reference model drops an in-order PAYLOAD flit only when it arrives less than 12 cycles after E passed the stored flit on its entry, while at x16 the release timing of specification section 9 keeps the entry held for up to 15 cycles. The new in-order case of `window_full` therefore turns off the model's exact checks until the next link reset and judges the replay requests itself; the model was not changed.
 - One case of the configuration lock remains (specification section 12.3): a fabric reset that begins while the link-reset status still reads set after a link_rst_n pulse loads the defaults while the link domain runs for up to three link cycles, until the cleared LINK_ENABLE resets it again. It was so before 8619e22 and is not mended.
 - The shared scan restitch still leaves a moved scan_out port's name on the old net; each level's later hook renames it. The shared restitch changed in 63f21e7 (chain ends off synchronizer first stages), so the next build of every level, the engine too, starts again at its tree.
 - Every make target that runs after a stamp check redoes the route stage's final report once (about 8 minutes), because the check dates the results again but not the flow's logs.
