@@ -17,7 +17,7 @@ The table compares the specification's targets with the latest measured figures.
 | x4 sustained rate | at most 8 link cycles per flit per link | 8.05 with flits of mixed classes (every link within its tolerance of 8; at the default split only RWD keeps up alone, specification section 13) | `+test=x4_phases`, b35c2fc and e8285c8 |
 | x16 latency, pins to class buffer | at most 20 link cycles | 15 to 17 by count of RTL stages (not measured) | specification section 13 |
 | x16 latency, pins to crossbar port | (the locked goal's figure) at most 20 | 28.89 | `+test=workload`, b35c2fc and e8285c8 |
-| Testbench | every run passes on the RTL | 12 of 12; the new checks of `window_full` (`+test=nak_room`) and `fabric_reset` (`+test=config_hold`) fail on the RTL of 727222c (3 and 11 errors) and pass on 8619e22 | b35c2fc, e8285c8 and e2be655 |
+| Testbench | every run passes on the RTL | 12 of 12; the new checks of `window_full` (`+test=nak_room`) and `fabric_reset` (`+test=config_hold`) fail on the RTL of 727222c (3 and 11 errors) and pass on 8619e22; with the threshold and hold checks of 3ebd798, `signoff run signoff/kamenz_rxp.toml --only lock,design,bench` passes 16 of 16 (55 minutes beside a detailed route) | b35c2fc, e8285c8, e2be655 and the bench of 3ebd798 (61c7c32 before it was merged) |
 | Port's part of the credit round trip, first lane word to the returning tx_credit_count | recorded | mean 28.2 link cycles at x16, 39.5 and 38.5 at x8, 46.7 to 52.6 at x4, per link | `+test=workload`, `x8_stream`, `x4_phases`, e2be655 |
 | Gate-level runs, synthesized netlists | every run passes from three random starts and all ones | 12 of 12 items (48 simulations) at each level | `flit_engine_gatesim_1`, 454b114 |
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30 (96.7%), 16 of 20 in control (80%); the draw changed with the tracker's text, and its new survivor 94 (hold_valid not cleared by a link reset) is reasoned in specification section 19.2 | e2be655 (17 of 20 at b35c2fc and e8285c8) |
