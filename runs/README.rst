@@ -177,9 +177,8 @@ flit_engine_route_9        e453872,  ECO, four        +1.7        0           +8
 rx_buffer_route_21         10fafb6   global route,    -18.8       --          +8.0        4,459       --     --
                                      stopped          (tree)                  (tree)      (grt it.
                                                                                           20)
-rx_buffer_route_22         031f536,  global route     -30.3       --          +8.0        0 (first    --     --
-                           0912587   (running)        (tree)                  (tree)      grt, first
-                                                                                          try)
+rx_buffer_route_22         031f536,  detailed route   -160.6      -10,334     -30.9       0 (grt)     --     --
+                           0912587   (running)        (grt)       (grt)       (grt)
 =========================  ========  ===============  ==========  ==========  ==========  ==========  =====  ===================
 
 The figures of flit_engine_route_1 come from the flow's final report after

@@ -62,3 +62,45 @@ each cell's free sites up to two (``flow/rx_buffer/column_gaps.tcl``),
 which the placement check passes on the same database; a first form of
 that script left 3 cells over, which stood before tap cells that it had
 not counted as neighbours.
+
+The second try (0912587) passed the check, and both global routes ended
+without overflow (1,262,188 um after the repairs):
+
+::
+
+  [INFO FLW-0893] column gaps: 7255 cells in the column 98.0 38.0 127.0 102.0 keep their free sites, 7232 of them all 2
+  worst slack max -160.6
+  worst slack min -30.9
+  tns max -10333.8
+
+The stage took 55 minutes at a peak of 3.5 GB. Read in an own session on
+``5_1_grt.odb`` with global-route parasitics (-134.5 ps there), the worst
+setup paths are the merge-beat input ``merge_beat[798]`` to its register,
+the merge register's ``bypass_second`` to the crossbar's ``slot_beat``
+registers (-115.1 ps) and the classifier's ``slot_link[15]`` to the
+crossbar's ``bank_arrival`` and ``bank_select`` registers (-83 to -97
+ps), the last two across the padded column; the credit read side's
+queue pointers and the configuration registers follow at -15 to -54 ps.
+
+4. Detailed route
+=================
+
+``make route-rx_buffer FLOW_CORES=12``, started after the global route,
+at up to 34 GB:
+
+============  ==================  ==================
+Iteration     rx_buffer_route_19  rx_buffer_route_22
+============  ==================  ==================
+0             81,585              82,502
+1             37,427              36,502
+============  ==================  ==================
+
+5. Open
+=======
+
+- The detailed route had not ended when this record was written; the
+  column's effect shows only in the later iterations, where
+  rx_buffer_route_19 kept its violations.
+- Setup at the global route is worse than in rx_buffer_route_19 (-160.6
+  against -80.2 ps, TNS -10.3 against -12.5 ns), and the ECO stage's
+  useful-skew step has yet to run on a routed database of the level.

@@ -99,7 +99,7 @@ Closed:
 Open (misses of the checks that CI runs, and the partition-pin budgets, stand in `signoff/pending` with their figures):
 - Milestone "first full pass" is not closed. Every level has had a routed database, GDS and a full `signoff run` (`flit_engine_route_6` and its rebuild `flit_engine_route_7`, `rx_buffer_route_12`, `kamenz_rxp_route_9`), but the receive buffer's and the top's detailed routes were bounded (three and one iterations) and ended with 73,415 and 21,075 router violations, and the top's full run did not finish: sign-off's own process was stopped by the kernel for memory twice (46.8 and 47.2 GB) after 26 of its checks had run. Since then the receive buffer was widened to 248.4 um (fddf685) so that its band holds fewer cells; at that width it has no routed database yet, because its global route did not converge (`rx_buffer_route_14`), and the top has been rebuilt only to global route on both partitions' clock-tree views (`kamenz_rxp_route_11` and `kamenz_rxp_route_12`).
 - The receive buffer (`rx_buffer_route_12`, f2e523a) was routed from the global route of `rx_buffer_route_11` with its detailed route bounded at three iterations (`flow/rx_buffer/detail_route.mk`): 121,022, 76,177 and 73,415 violations, 90% of them on M2 to M4 in the logic band between the macro rows, where the classifier, crossbar and credit write banks stand; the band's density is the cause found, and the level is 12% over its size bound. Its GDS and routed views were written (the views with a clock-only SDC of their own, c6dedfd), and its first full sign-off ends SIGNOFF FAIL with 16 checks passed; the misses (routing, DRC, LVS shorts, setup -385.4 ps, hold -104.0 ps, 2,072 slew pins, IR 1.72% on a route with VDD and VSS shorted, size) stand in `signoff/pending`. The configuration lacked crossing entries and the lists of constant and unread ports, which it now has (63f21e7, 55f797f); one scan chain still ends on a synchronizer's first stage, which the corrected restitch (63f21e7) removes when the level is built again from its tree. The rtl comparison reads 13 outputs and 2,495 registers different from the RTL while equiv and the 24 gate-level runs pass; in its point list the registers of the two-dimensional arrays (crossbar credits, credit release, status counters) stand under one flattened word index in the netlist, so 468 RTL and 313 netlist registers find no partner and what they feed compares as different (`rx_buffer:rtl:*`); whether the comparison or the naming is at fault is not settled. The earlier question of the second global route's long wires (`rx_buffer_route_11`) is not settled.
-- The receive buffer at 248.4 um: the placer's routability mode inflated cells on its own congestion estimate and doubled the placed wirelength (`rx_buffer_route_13`: 1,497k against 865k um, -179.5 ps after placement, 57,765 tracks of global-route overflow), so it is off (0e82038). Without it the level places at +0.141 ps and 50% of the free core, and after the tree reads -4.8 ps with 297 hold cells (`rx_buffer_route_14`), but the global route kept 1,271 to 2,588 tracks of horizontal overflow through 50 extra iterations and a second round, in a column over the east half of the credit row (the eastern banks' read data on M6, the only horizontal layer over the macros, towards the read side and the crossbar pins on the east edge) and below the window row's middle (classifier, merged beat and window read data). A lower placement density made it worse, and a placement blockage over the east strip pushed the crossbar output registers away from their pins (-65.0 ps, legalization failed, `rx_buffer_route_15`) and was taken out again (4746556). A count of the nets across vertical cut lines on that run's tree showed up to 3,920 nets across the middle, a third of them the credit banks' own: the banks stood under the repack crossbar, which deals each the whole beat, far from their macros at the west end, and their read data ran 150 um on average to the east edge. With the credit row moved 12 um short of the east end (380af5d, `rx_buffer_route_16`) the placed wirelength fell by 8% and the global route's overflow to 2 tracks after 50 extra iterations, but not to zero: the router's second round (after it took the non-default rule off a clock net) ended at 7 tracks and its third rose again to 359, when the run was stopped, over the window row's west middle, and setup after the tree fell to -39.6 ps. With M6 no longer derated (2104e5d, `rx_buffer_route_17`) the horizontal overflow over the window row went, and what stayed was vertical at the mouths of the two window pin channels nearest the classifier; with the window channels 5 um wide, as the credit channels (1422865, `rx_buffer_route_18`), both global routes end without overflow after 14 extra iterations. The repairs on the global route leave -80.2 ps setup and -11.7 ps hold (worst at the AHB read data register, clocked 136.8 ps before the mean arrival from which the AHB input budget counts, and at the repack crossbar's bank arrivals, launched 70.9 ps after their capture), and the first detailed route at this width converged (2,819 violations after its 6th iteration, each iteration from the 3rd cutting the count by a quarter to a half) until the kernel stopped it for memory in its 7th. Its restart was lost with the machine's build folder; the level was built again from synthesis (`rx_buffer_route_19`), which repeated every figure to the global route and the detailed route's counts to its 6th iteration, and went on to 300 violations after its 14th, each iteration from the 11th slower and cutting the count by a fifth or less; it had not ended when this state was written. The router's report after the 10th iteration puts 494 of its 791 violations between x = 100 and 125 um in the logic band (M2 to M4), below the middle of the window row, where the classifier and the repack crossbar stand; a density bound or padding over that column is the next change to judge. The ECO stage for the level (`flow/rx_buffer/eco.tcl`, cde1161) adds tie cells beside the loads of the four shared tie nets and repairs on the routed extraction; since 0579141 it first moves the clock pins of early-clocked capture registers to a nearby later leaf of the same tree where their own launch paths have room (useful skew: on the global route of `rx_buffer_route_19` with placement parasitics 69 pins moved and TNS went from -1,881.5 to -830.5 ps, the AHB read-data registers from a leaf at 476 ps to the other read-data bits' leaf at 548 ps). It has not yet run on a routed database. The level is not routed at this width. With the mended register block (8619e22) the level was built again with the cell density over that column capped at 80% of the target during global placement (`rx_buffer_route_20`, 9e1bc37): the column's density fell from about 0.53 to 0.43 and both global routes ended without overflow, but setup at the global route fell to -225.5 ps (TNS -55.9 ns) and hold to -52.9 ps, against -80.2 ps and -11.7 ps in `rx_buffer_route_19`, because the crossbar's registers moved away from the banks they drive and 1,043 hold cells were needed after the tree (129 before). Its detailed route was not run. The cap is therefore not kept as it stands; the next change over the column must keep the crossbar's registers beside their banks. Offering the global router fewer M2 to M4 tracks over the column instead (`rx_buffer_route_21`, 10fafb6) left 4,701 and 4,459 tracks of overflow after 10 and 20 extra iterations, nearly all in the column, whose wires mostly end there; it was stopped and taken out. Since 031f536 the cells of the column keep two free sites on their right from detailed placement through the clock tree, and the global-route stage keeps the free sites that each cell has (0912587), so that the cells stay where global placement put them and no two of them abut (`rx_buffer_route_22`: -5.2 ps after detailed placement, -30.3 ps after the tree with 1,164 hold cells, and the first global route without overflow after some 22 extra iterations (1,253,417 um) in a first try that then stopped on the stage's placement check; global route, detailed route and ECO not finished when this state was written).
+- The receive buffer at 248.4 um: the placer's routability mode inflated cells on its own congestion estimate and doubled the placed wirelength (`rx_buffer_route_13`: 1,497k against 865k um, -179.5 ps after placement, 57,765 tracks of global-route overflow), so it is off (0e82038). Without it the level places at +0.141 ps and 50% of the free core, and after the tree reads -4.8 ps with 297 hold cells (`rx_buffer_route_14`), but the global route kept 1,271 to 2,588 tracks of horizontal overflow through 50 extra iterations and a second round, in a column over the east half of the credit row (the eastern banks' read data on M6, the only horizontal layer over the macros, towards the read side and the crossbar pins on the east edge) and below the window row's middle (classifier, merged beat and window read data). A lower placement density made it worse, and a placement blockage over the east strip pushed the crossbar output registers away from their pins (-65.0 ps, legalization failed, `rx_buffer_route_15`) and was taken out again (4746556). A count of the nets across vertical cut lines on that run's tree showed up to 3,920 nets across the middle, a third of them the credit banks' own: the banks stood under the repack crossbar, which deals each the whole beat, far from their macros at the west end, and their read data ran 150 um on average to the east edge. With the credit row moved 12 um short of the east end (380af5d, `rx_buffer_route_16`) the placed wirelength fell by 8% and the global route's overflow to 2 tracks after 50 extra iterations, but not to zero: the router's second round (after it took the non-default rule off a clock net) ended at 7 tracks and its third rose again to 359, when the run was stopped, over the window row's west middle, and setup after the tree fell to -39.6 ps. With M6 no longer derated (2104e5d, `rx_buffer_route_17`) the horizontal overflow over the window row went, and what stayed was vertical at the mouths of the two window pin channels nearest the classifier; with the window channels 5 um wide, as the credit channels (1422865, `rx_buffer_route_18`), both global routes end without overflow after 14 extra iterations. The repairs on the global route leave -80.2 ps setup and -11.7 ps hold (worst at the AHB read data register, clocked 136.8 ps before the mean arrival from which the AHB input budget counts, and at the repack crossbar's bank arrivals, launched 70.9 ps after their capture), and the first detailed route at this width converged (2,819 violations after its 6th iteration, each iteration from the 3rd cutting the count by a quarter to a half) until the kernel stopped it for memory in its 7th. Its restart was lost with the machine's build folder; the level was built again from synthesis (`rx_buffer_route_19`), which repeated every figure to the global route and the detailed route's counts to its 6th iteration, and went on to 300 violations after its 14th, each iteration from the 11th slower and cutting the count by a fifth or less; it had not ended when this state was written. The router's report after the 10th iteration puts 494 of its 791 violations between x = 100 and 125 um in the logic band (M2 to M4), below the middle of the window row, where the classifier and the repack crossbar stand; a density bound or padding over that column is the next change to judge. The ECO stage for the level (`flow/rx_buffer/eco.tcl`, cde1161) adds tie cells beside the loads of the four shared tie nets and repairs on the routed extraction; since 0579141 it first moves the clock pins of early-clocked capture registers to a nearby later leaf of the same tree where their own launch paths have room (useful skew: on the global route of `rx_buffer_route_19` with placement parasitics 69 pins moved and TNS went from -1,881.5 to -830.5 ps, the AHB read-data registers from a leaf at 476 ps to the other read-data bits' leaf at 548 ps). It has not yet run on a routed database. The level is not routed at this width. With the mended register block (8619e22) the level was built again with the cell density over that column capped at 80% of the target during global placement (`rx_buffer_route_20`, 9e1bc37): the column's density fell from about 0.53 to 0.43 and both global routes ended without overflow, but setup at the global route fell to -225.5 ps (TNS -55.9 ns) and hold to -52.9 ps, against -80.2 ps and -11.7 ps in `rx_buffer_route_19`, because the crossbar's registers moved away from the banks they drive and 1,043 hold cells were needed after the tree (129 before). Its detailed route was not run. The cap is therefore not kept as it stands; the next change over the column must keep the crossbar's registers beside their banks. Offering the global router fewer M2 to M4 tracks over the column instead (`rx_buffer_route_21`, 10fafb6) left 4,701 and 4,459 tracks of overflow after 10 and 20 extra iterations, nearly all in the column, whose wires mostly end there; it was stopped and taken out. Since 031f536 the cells of the column keep two free sites on their right from detailed placement through the clock tree, and the global-route stage keeps the free sites that each cell has (0912587), so that the cells stay where global placement put them and no two of them abut (`rx_buffer_route_22`: -5.2 ps after detailed placement, -30.3 ps after the tree with 1,164 hold cells, and the first global route without overflow after some 22 extra iterations (1,253,417 um) in a first try that then stopped on the stage's placement check; then both global routes without overflow, -160.6 ps setup and -30.9 ps hold after the repairs; its detailed route, at 82,502 and 36,502 violations after iterations 0 and 1 as route_19 was, had not ended when this state was written).
 - The top (`kamenz_rxp_route_9`, f2e523a) was placed, clock-tree built and routed on the engine's routed views and the receive buffer's clock-tree views. With the flow's repair after the global route its global route meets setup (+2.45 ps) and hold (+7.51 ps); the detailed route was bounded at one iteration (21,075 violations in 19.5 minutes). With the receive buffer's routed views the final report reads -893.2 ps, in the configuration bound from the receive buffer's cfg_width pins across the strip, which the repairs never saw since they set the receive buffer's arcs aside. A delay buffer and its output net shared one name in the top's clock-tree hook, which made the routed netlist unreadable to sign-off; the hook now names the nets apart (158c8ee), and the 37 nets of this database were renamed the same way before sign-off. Its sign-off run did not finish (see the table above and `kamenz_rxp_route_9`), and its misses stand in `signoff/pending`.
 - The top with the receive buffer timed in its repairs (`kamenz_rxp_route_10` to `12`, BUFFER_ASIDE=0, 77c773d): setup repair with the reset trunk kept whole stopped on ODB-0373 and now runs with the trunk free and hold repair with it kept (9dba079); a scan input on the trunk gets a buffer of its own (aa77ee2); the receive buffer's pins get delay buffers when its registers come before the top's mean (b28dfd3); hold repair may insert up to 40% of the instances (ba84ae4). The global route has no overflow, but setup ends at -780.8 ps after the flow's repair, all of it the configuration bound from the receive buffer's cfg_* pins: the view's arc to cfg_width[0] carries 758.9 ps, of which 150 ps is the receive buffer's own data path and the rest its fabric-tree insertion, which the bound's -ignore_clock_latency cannot strip from a view, and the top's own 757.7 ps exceed its 600 ps share (specification section 15). Hold ends at -56.7 ps at the AHB select input, whose setup slack leaves no room for a delay cell. The band rails' via-stack rule (one stack in two and each rail's end stacks) took the own IR estimate from 138 mV to 27.8 mV, still over 15.75 mV (`kamenz_rxp_route_10`).
 - The top's partition pins, by flat timing on the routed levels (`flat_timing_route_1`): the receive buffer's configuration outputs miss the 1,000 ps bound by up to 536.8 ps at engine 3's merge slice, and the engines' replay_threshold inputs from them by 104.4 ps (engine 2) and 232.3 ps (engine 3); the receive buffer's status-event inputs miss setup by 126.3 ps and its merge-beat inputs hold by 73.2 ps; engine 3's outputs miss by 8.2 ps. The configuration fields fan out from the east end to every engine within one bound, which the placement of their registers (specification section 11) has not yet met. These figures were taken with the top's constraints bounding the crossing at 1,000 ps; since a9c55ca they bound it at 909 ps, as the specification's table of crossings and its configuration lock (sections 11 and 12.3) give, so the miss grows by 91 ps at the top's next build. Since e8285c8, WIDTH crosses into a link-clock register in each beat gather, in the return merge beside the slot owner and in the link outputs, decoded after it (specification section 11), as the engines already registered both fields at their pins; the bound then ends in a register and the decoded width's fan-out has a whole link period. The bench (16 of 16), coverage (100% of lines, 99.8% of branches) and mutants (29 of 30, 17 of 20 in control, the same survivors) gave the same figures on that RTL (`signoff run signoff/kamenz_rxp.toml --only lock,design,bench` and `--only mutants,coverage`), and the four-state reset simulation passes; no level has been built from it yet.
