@@ -231,7 +231,8 @@ fabric_clk     1.1 GHz, asynchronous to link_clk, 100 MHz scan clock in the
                shift mode
 link_rst_n     asynchronous, active low. The link domain is reset by it or by
                LINK_ENABLE = 0.
-fabric_rst_n   asynchronous, active low
+fabric_rst_n   asynchronous, active low. At power-on it stays low for the
+               least length of interface section 6.
 test_mode      1 in the shift mode. It holds the clock gates open and the
                synchronized resets inactive.
 scan_en        1 in the shift mode

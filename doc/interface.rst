@@ -300,7 +300,8 @@ ahb_* outputs                 out  fabric_clk  515/0   as at the top
 =====================  =====  ===  ==========  ======  ===============================
 
 The cfg_* outputs come from fabric_clk registers and are static in the link
-domain, which is held in reset whenever they can change. Their budget is
+domain, which is held in reset whenever they can change, except for up to
+three link cycles in the case of specification 12.3. Their budget is
 therefore against link_clk. All three follow the register block one fabric
 cycle later, and cfg_link_enable clears in the first cycle of a fabric reset.
 cfg_width and cfg_replay_threshold change only while cfg_link_enable is 0.
@@ -366,9 +367,9 @@ the lock in the same cycle. A threshold above the window entries per link (32,
 16 or 8) turns every NAK into a standard replay.
 
 WIDTH, REPLAY_THRESHOLD and QSPLIT take their defaults only in a cycle of a
-fabric reset in which the link-reset status is set, as at power-on or in a
-fabric reset that begins while the link domain is in reset or lasts until the
-status arrives. A fabric reset that ends before the status arrives keeps them.
+fabric reset in which the link-reset status is set, as at a power-on reset
+that meets section 6 or in a fabric reset that begins while the link domain
+is in reset or lasts until the status arrives. A fabric reset that ends before the status arrives keeps them.
 After a fabric reset no field changes except by a write with the lock open,
 and no field changes while LINK_ENABLE is 1. STATUS.LINK_IN_RESET reads 1 from
 the fabric reset on, before that status arrives, so a field write made in that
@@ -453,7 +454,10 @@ No port accepts a transfer while the logic behind it is in reset, and a transfer
 in the first cycle after a reset ends is taken normally. The link-domain reset
 is the AND of link_rst_n and LINK_ENABLE. Each domain's reset acts and releases
 on the second edge of its own clock after the first edge that samples the change
-of the pin or the enable. The table below gives what each interface does.
+of the pin or the enable. At power-on, fabric_rst_n must stay low, with both
+clocks running, until at least 8 fabric cycles after link_clk first samples
+link_rst_n low. A shorter power-on reset leaves WIDTH, REPLAY_THRESHOLD and
+QSPLIT undefined. The table below gives what each interface does.
 
 ==================  ===================================  ===================================
 Interface           Link-domain reset                    Fabric reset

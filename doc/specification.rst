@@ -558,8 +558,11 @@ Inside the receive buffer every crossing is bounded by the shorter period,
 WIDTH and QSPLIT enter the link domain through one register stage beside
 their users, one for the replay window, one for the credit release and one
 for the classifier, the repack crossbar and the bank rows. A field changes
-only while the link domain is held in reset, and that domain leaves reset at
-least two link cycles after the field has crossed, so one stage is enough.
+only while the link domain is held in reset, apart from the case at the end of
+section 12.3, and that domain leaves reset at least two link cycles after the
+field has crossed, so one stage is enough: in that case, too, a value caught
+while it changes is used only until the link domain's reset, which follows
+within three link cycles.
 The crossing then ends in a register a short wire away, and the fan-out to
 the 16 window macros' addresses and the bank rows has a whole link period.
 The cfg_* outputs leave through fabric-clock registers of their own, which
@@ -749,7 +752,8 @@ lock is open, which is while LINK_ENABLE is 0 and the synchronized link-reset
 status is set. A write to them at any other time is ignored. A CTRL write that
 sets LINK_ENABLE and new field values together takes the fields, because the
 lock was open before the write, and locks them in the same cycle. The fields
-therefore change only while the link domain is held in reset. They cross to
+therefore change only while the link domain is held in reset, apart from the
+case at the end of this section. They cross to
 the link clock as static signals, and their crossing is timed against the
 909 ps bound of section 11 with no hold check. A WIDTH of 3 cannot be
 written, and the link side would decode it as x4.
@@ -757,7 +761,8 @@ written, and the link side would decode it as x4.
 A fabric reset clears LINK_ENABLE in its first cycle, but the link domain
 runs on until its reset synchronizer acts, which takes up to three link
 cycles. The fields therefore take their defaults only in a cycle of the fabric
-reset in which the link-reset status is set, as at power-on or in a fabric
+reset in which the link-reset status is set, as at a power-on reset that
+meets interface section 6 or in a fabric
 reset that begins while the link domain is in reset or lasts until the status
 arrives, and a fabric reset that ends before the status arrives keeps them.
 After a fabric reset no field changes except by a write with the lock open,
