@@ -1929,7 +1929,7 @@ whole design. Each draw is named below: engine for the engine partition's, top
 for the top's, and seed 2 for the top's draw with seed 2. Mutants proved
 equivalent, or set aside by the check's rule for register-file pins, are
 replaced by new draws and not counted. The table below gives the mutants
-caught at commit 739dc4e for the engine and at commit e2be655 for the top,
+caught at commit 45218b5 for the engine and at commit e2be655 for the top,
 whose draw changed with the sequence tracker's text in 8619e22 and then
 holds mutant 94. The frozen RTL had renumbered the top's draw: its 28, 95,
 102 and 109 are the 26, 95, 103 and 109 of the earlier draw, with the same
@@ -1938,7 +1938,7 @@ text.
 ======  =========  =========  ==============================
 Draw    All        Control    Survivors
 ======  =========  =========  ==============================
-engine  29 of 30   20 of 20   16
+engine  30 of 30   20 of 20   none
 top     29 of 30   16 of 20   28, 94, 95, 102 and 109
 ======  =========  =========  ==============================
 

@@ -59,7 +59,7 @@ The table compares the specification's targets with the latest measured figures.
 | rx_buffer rebuild at 248.4 um, detailed route | no violations | the rebuild from synthesis repeats the global route figure for figure (0 overflow, -80.2 ps setup, -11.7 ps hold, 2,078 hold cells); the detailed route repeats the counts to the 6th iteration and goes on to 2,125, 1,766, 1,471, 791, 577, 446, 366 and 300 after iterations 7 to 14 (12 threads, 26 to 34 GB, each iteration from the 11th slower), not ended when this state was written; of the 791 left after the 10th, 494 lie between x = 100 and 125 um in the logic band (M2 to M4) | `rx_buffer_route_19`, 4408d0b |
 | flit_engine rebuild | repeats the signed-off route | 0 overflow, +41.22 ps at global route; 0 router violations after 8 iterations (73.3 minutes, 32.8 GB); -18.70 ps routed setup, as `flit_engine_route_6`; ECO, views and sign-off of the rebuild not run | `flit_engine_route_8`, 4408d0b |
 | flit_engine with the tracker's mend (8619e22), layout | no overflow, no route violation, timing met | 0 overflow on both global routes (-11.3 ps setup, +3.5 ps hold after the repairs); 0 router violations (83.0 minutes, 21.1 GB); -100.2 ps routed setup (39 endpoints), 162 slew violations; first ECO round -38.1 ps and 3,650 router violations after two DRT-1231 restarts; the second round routes them to 0 violations and ends at -35.7 ps setup (25 endpoints of the check tree, captured 49.9 ps before their launch), 2 slew violations; the third round puts those 25 registers' clock pins behind 28 buffers on their own leaves (-2.9 ps at one endpoint), and the fourth takes the registers below +5 ps (4 behind 3 buffers): +1.7 ps setup (SS), +8.5 ps hold (FF), no slew violation, 0 router violations (28 minutes and 24 GB a round), flow's extraction | `flit_engine_route_9`, e453872 (rounds 3 and 4: 4d5573e, 862e8bc) |
-| flit_engine sign-off with the tracker's mend | SIGNOFF PASS | SIGNOFF PASS, 25 checks passed (setup +1.7 ps, hold +8.5 ps, worst slew 304.8 ps against 320 ps, clock slew 30.7 ps at TT, port skew 23.6 ps, IR 0.422% on VDD and 0.401% on VSS, DRC on 36 of 180 windows, LVS by metal trace, 24 gate-level runs, mutants 28 of 30 and 20 of 20 in control with survivors 16 and 25 of the tracker, engine coverage 100% of lines and branches, 30.6 mW); `--record` renewed `runs/signoff.csv`; the lock was compared by `--only lock` in the repository's own checkout | `flit_engine_route_9`, 862e8bc |
+| flit_engine sign-off with the tracker's mend | SIGNOFF PASS | SIGNOFF PASS, 25 checks passed (setup +1.7 ps, hold +8.5 ps, worst slew 304.8 ps against 320 ps, clock slew 30.7 ps at TT, port skew 23.6 ps, IR 0.422% on VDD and 0.401% on VSS, DRC on 36 of 180 windows, LVS by metal trace, 24 gate-level runs, mutants 28 of 30 and 20 of 20 in control with survivors 16 and 25 of the tracker, which the bench of 3ebd798 catches: `--only lock,design,mutants` at 45218b5 gives 30 of 30 and 20 of 20, engine coverage 100% of lines and branches, 30.6 mW); `--record` renewed `runs/signoff.csv`; the lock was compared by `--only lock` in the repository's own checkout | `flit_engine_route_9`, 862e8bc |
 | rx_buffer with a density cap over the crossbar column | no overflow, timing nearly met | column density 0.43 (0.53 beside it); 0 overflow on both global routes; -225.5 ps setup (TNS -55.9 ns), -52.9 ps hold, 1,043 hold cells after the tree; cap taken out again (c7d628e) | `rx_buffer_route_20`, 9e1bc37 |
 | kamenz_rxp placed setup slack, SS (own paths) | no worse than -50 ps (link), -45 ps (fabric) | -0.1 ps (link), +767.4 ps (fabric) | `kamenz_rxp_place_5`, ba942bb |
 | Top global route | no overflow in the bands | 0 overflow | `kamenz_rxp_place_5`, ba942bb |
@@ -94,7 +94,7 @@ Closed:
 - Scan chains of every level are stitched again by clock leaf once the tree is built (specification section 14.7); the engine needed 36 hold cells after its tree. The global-route hooks of the receive buffer and the top rename nets that the restitch leaves with a moved scan_out port's name and buffer scan ports without a buffer, as the engine's ECO does. The engine's routed netlist passes the scan flush (16 chains of 546 flops, `flit_engine_eco_3` and `flit_engine_route_6`).
 - Own checks of the targets that `signoff` does not measure (`make targets`, `make reset-x`, `make scan-shift-LEVEL`), each seen to fail on a committed bad input; the scan flush passes through all 92 chains of `kamenz_rxp_place_5`. Flat timing (`make flat-timing`, four sessions of mode and corner) and the IR-drop feed points of every level (`make power-sources`, from the top's bump sites) are written; flat timing fails on each of five committed bad inputs (`make flat-timing-test`).
 - CI on a clean checkout (`make ci`), 12 passed, 0 failed on clean clones of commits b35c2fc, 421bcf7, 9fd935d, 46263a6, 6385613, b571d97, fe55c77, 8bf7745, 662267e, 50ba6ad and a9c55ca, coverage among them.
-- `flit_engine` is signed off again with the tracker's mend (8619e22): `signoff run` ends SIGNOFF PASS with 25 checks passed on the database of the fourth ECO round of `flit_engine_route_9` (commit 862e8bc; setup +1.7 ps, hold +8.5 ps). The level was built from synthesis (e453872). Its flow's incremental route after the global-route repairs stopped on GRT-0116, so the engine now repairs on the first global route's parasitics and routes again in full, and it routed with 0 violations (83 minutes, 21.1 GB) at -100.2 ps setup. The first ECO round's route stopped twice on DRT-1231 and ended with 3,650 violations, which the second round routed to none, at -35.7 ps setup at 25 check-tree registers captured on the gated `stage_clk` 49.9 ps before their launch register's leaf, and 2 slew pins over the limit. The setup repair had read those paths as met on the placement estimates of the nets that it resized, which the routed wires did not keep, so the third and fourth rounds (`flow/flit_engine/eco_skew.tcl`) capture such registers later instead: each one's clock pin goes behind a chain of buffers on its own leaf, bounded by the setup of the paths that it launches and the hold at its D input. The later edges moved hold misses to the registers' scan inputs (up to -36.9 ps), which that bound did not read and the rounds' hold repair mended with 20 hold cells. The third round left one endpoint at -2.9 ps that had not failed before, so the fourth takes every register below +5 ps. The engine's draw of mutants left two survivors in the tracker (16, release_blocked stuck at 0, and 25, one bit of the skip_taken update inverted). Since 3ebd798 the bench catches both on RTL copies with the change made by hand: `window_full` with `+test=nak_room` tests the free entries exactly at and one below REPLAY_THRESHOLD at x8 and x16 (8 errors on survivor 25), and `window_full` brings an in-order flit to the pins within the hold of a release after E jumps (1 error on survivor 16, whose release comes two cycles early). The tool's mutant check has not been run again on that bench.
+- `flit_engine` is signed off again with the tracker's mend (8619e22): `signoff run` ends SIGNOFF PASS with 25 checks passed on the database of the fourth ECO round of `flit_engine_route_9` (commit 862e8bc; setup +1.7 ps, hold +8.5 ps). The level was built from synthesis (e453872). Its flow's incremental route after the global-route repairs stopped on GRT-0116, so the engine now repairs on the first global route's parasitics and routes again in full, and it routed with 0 violations (83 minutes, 21.1 GB) at -100.2 ps setup. The first ECO round's route stopped twice on DRT-1231 and ended with 3,650 violations, which the second round routed to none, at -35.7 ps setup at 25 check-tree registers captured on the gated `stage_clk` 49.9 ps before their launch register's leaf, and 2 slew pins over the limit. The setup repair had read those paths as met on the placement estimates of the nets that it resized, which the routed wires did not keep, so the third and fourth rounds (`flow/flit_engine/eco_skew.tcl`) capture such registers later instead: each one's clock pin goes behind a chain of buffers on its own leaf, bounded by the setup of the paths that it launches and the hold at its D input. The later edges moved hold misses to the registers' scan inputs (up to -36.9 ps), which that bound did not read and the rounds' hold repair mended with 20 hold cells. The third round left one endpoint at -2.9 ps that had not failed before, so the fourth takes every register below +5 ps. The engine's draw of mutants left two survivors in the tracker (16, release_blocked stuck at 0, and 25, one bit of the skip_taken update inverted). Since 3ebd798 the bench catches both on RTL copies with the change made by hand: `window_full` with `+test=nak_room` tests the free entries exactly at and one below REPLAY_THRESHOLD at x8 and x16 (8 errors on survivor 25), and `window_full` brings an in-order flit to the pins within the hold of a release after E jumps (1 error on survivor 16, whose release comes two cycles early). The tool's mutant check on that bench (`signoff run signoff/flit_engine.toml --only lock,design,mutants` at 45218b5, 76 minutes) catches 30 of 30 and 20 of 20 in control, 16 and 25 by `window_full`.
 
 Open (misses of the checks that CI runs, and the partition-pin budgets, stand in `signoff/pending` with their figures):
 - Milestone "first full pass" is not closed. Every level has had a routed database, GDS and a full `signoff run` (`flit_engine_route_6` and its rebuild `flit_engine_route_7`, `rx_buffer_route_12`, `kamenz_rxp_route_9`), but the receive buffer's and the top's detailed routes were bounded (three and one iterations) and ended with 73,415 and 21,075 router violations, and the top's full run did not finish: sign-off's own process was stopped by the kernel for memory twice (46.8 and 47.2 GB) after 26 of its checks had run. Since then the receive buffer was widened to 248.4 um (fddf685) so that its band holds fewer cells; at that width it has no routed database yet, because its global route did not converge (`rx_buffer_route_14`), and the top has been rebuilt only to global route on both partitions' clock-tree views (`kamenz_rxp_route_11` and `kamenz_rxp_route_12`).
