@@ -177,8 +177,11 @@ flit_engine_route_9        e453872,  ECO, four        +1.7        0           +8
 rx_buffer_route_21         10fafb6   global route,    -18.8       --          +8.0        4,459       --     --
                                      stopped          (tree)                  (tree)      (grt it.
                                                                                           20)
-rx_buffer_route_22         031f536,  detailed route   -160.6      -10,334     -30.9       0 (grt)     --     --
-                           0912587   (running)        (grt)       (grt)       (grt)
+rx_buffer_route_22         031f536,  detailed route,  -160.6      -10,334     -30.9       0 (grt)     --     --
+                           0912587   lost with the    (grt)       (grt)       (grt)
+                                     machine
+rx_buffer_route_23         45218b5   detailed route   -160.6      -10,334     -30.9       0 (grt)     --     --
+                                     (running)        (grt)       (grt)       (grt)
 =========================  ========  ===============  ==========  ==========  ==========  ==========  =====  ===================
 
 The figures of flit_engine_route_1 come from the flow's final report after

@@ -98,9 +98,9 @@ Iteration     rx_buffer_route_19  rx_buffer_route_22
 5. Open
 =======
 
-- The detailed route had not ended when this record was written; the
-  column's effect shows only in the later iterations, where
-  rx_buffer_route_19 kept its violations.
+- The detailed route did not end: the machine was replaced while it ran,
+  after the iterations above, and its build folder was lost with it. The
+  level was built again from the same flow inputs in rx_buffer_route_23.
 - Setup at the global route is worse than in rx_buffer_route_19 (-160.6
   against -80.2 ps, TNS -10.3 against -12.5 ns), and the ECO stage's
   useful-skew step has yet to run on a routed database of the level.
