@@ -179,6 +179,29 @@ endef
 # detailed route and not at the clock tree, as route.mk would
 -include $(wildcard flow/*/detail_route.mk)
 
+# Further rounds of the receive buffer's detailed route, each on the saved
+# database of the round before (flow/rx_buffer/route_round.tcl): ROUND=2
+# reads the route stage's own database and violation report, ROUND=N those
+# of round N-1. Once a round ends without violations,
+# route-rounds-finish-rx_buffer ROUND=N hands its database to the flow's
+# fill, final report and GDS. The rounds are not stage-stamped: after a
+# change of route_round.tcl they are run again by hand.
+ROUND               ?= 2
+ROUND_END_ITERATION ?= 3
+route_round_input  = $(if $(filter 2,$(ROUND)),5_2_route,5_2_route_round$(shell expr $(ROUND) - 1))
+route_round_drc    = $(if $(filter 2,$(ROUND)),5_route_drc.rpt,5_2_route_round$(shell expr $(ROUND) - 1)_drc.rpt)
+.PHONY: route-round-rx_buffer route-rounds-finish-rx_buffer
+route-round-rx_buffer:
+	$(call flow_orfs,rx_buffer) run RUN_LOG_NAME_STEM=5_2_route_round$(ROUND) RUN_SCRIPT=flow/rx_buffer/route_round.tcl \
+	  ROUND_INPUT=$(route_round_input) ROUND_INPUT_DRC=$(call flow_reports,rx_buffer)/$(route_round_drc) \
+	  ROUND_OUTPUT=5_2_route_round$(ROUND) ROUND_END_ITERATION=$(ROUND_END_ITERATION)
+
+route-rounds-finish-rx_buffer:
+	grep -q "FLW-0907\] route round: 0 violations" build/flow/rx_buffer/logs/asap7/rx_buffer/base/5_2_route_round$(ROUND).log
+	cp $(call flow_results,rx_buffer)/5_2_route_round$(ROUND).odb $(call flow_results,rx_buffer)/5_2_route.odb
+	cp $(call flow_reports,rx_buffer)/5_2_route_round$(ROUND)_drc.rpt $(call flow_reports,rx_buffer)/5_route_drc.rpt
+	$(call flow_orfs,rx_buffer) finish $(flow_rx_buffer_route)
+
 # The top places the partitions by their placed abstracts
 flow_kamenz_rxp_needs = abstract-flit_engine abstract-rx_buffer
 
