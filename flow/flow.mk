@@ -185,15 +185,17 @@ endef
 # of round N-1. Once a round ends without violations,
 # route-rounds-finish-rx_buffer ROUND=N hands its database to the flow's
 # fill, final report and GDS. The rounds are not stage-stamped: after a
-# change of route_round.tcl they are run again by hand.
-ROUND               ?= 2
-ROUND_END_ITERATION ?= 3
-route_round_input  = $(if $(filter 2,$(ROUND)),5_2_route,5_2_route_round$(shell expr $(ROUND) - 1))
-route_round_drc    = $(if $(filter 2,$(ROUND)),5_route_drc.rpt,5_2_route_round$(shell expr $(ROUND) - 1)_drc.rpt)
+# change of route_round.tcl they are run again by hand. The round's
+# variables are the targets' own, so that they stay out of the settings
+# that the stage stamps read.
 .PHONY: route-round-rx_buffer route-rounds-finish-rx_buffer
+route-round-rx_buffer route-rounds-finish-rx_buffer: ROUND ?= 2
+route-round-rx_buffer: ROUND_END_ITERATION ?= 3
 route-round-rx_buffer:
+	previous=$$(if [ $(ROUND) = 2 ]; then echo 5_2_route; else echo 5_2_route_round$$(($(ROUND) - 1)); fi); \
+	report=$$(if [ $(ROUND) = 2 ]; then echo 5_route_drc.rpt; else echo $${previous}_drc.rpt; fi); \
 	$(call flow_orfs,rx_buffer) run RUN_LOG_NAME_STEM=5_2_route_round$(ROUND) RUN_SCRIPT=flow/rx_buffer/route_round.tcl \
-	  ROUND_INPUT=$(route_round_input) ROUND_INPUT_DRC=$(call flow_reports,rx_buffer)/$(route_round_drc) \
+	  ROUND_INPUT=$$previous ROUND_INPUT_DRC=$(call flow_reports,rx_buffer)/$$report \
 	  ROUND_OUTPUT=5_2_route_round$(ROUND) ROUND_END_ITERATION=$(ROUND_END_ITERATION)
 
 route-rounds-finish-rx_buffer:
