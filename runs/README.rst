@@ -180,8 +180,9 @@ rx_buffer_route_21         10fafb6   global route,    -18.8       --          +8
 rx_buffer_route_22         031f536,  detailed route,  -160.6      -10,334     -30.9       0 (grt)     --     --
                            0912587   lost with the    (grt)       (grt)       (grt)
                                      machine
-rx_buffer_route_23         45218b5   detailed route   -160.6      -10,334     -30.9       0 (grt)     --     --
-                                     (running)        (grt)       (grt)       (grt)
+rx_buffer_route_23         45218b5,  detailed route,  -160.6      -10,334     -30.9       0 (grt)     --     --
+                           491f7cf   first round      (grt)       (grt)       (grt)
+                                     (running)
 =========================  ========  ===============  ==========  ==========  ==========  ==========  =====  ===================
 
 The figures of flit_engine_route_1 come from the flow's final report after

@@ -40,7 +40,7 @@ The table compares the specification's targets with the latest measured figures.
 | rx_buffer placement at 248.4 um | no worse than -50 ps (link), -45 ps (fabric) | -5.17 ps after detailed placement (TNS -52.7 ps), with two free sites beside each of 7,139 cells of the classifier and crossbar column; estimate | `rx_buffer_route_23`, 45218b5 |
 | rx_buffer clock tree at 248.4 um (DR-11) | skew, insertion and hold cells recorded | -30.3 ps setup after the tree's repair (64 endpoints), 1,164 hold cells at 994 endpoints; placement parasitics, estimates | `rx_buffer_route_22`, 0912587 (repeated by `rx_buffer_route_23`) |
 | rx_buffer global route at 248.4 um | no overflow, timing nearly met | 0 overflow on both routes (1,262,188 um); after the repairs -160.6 ps setup (TNS -10.3 ns), -30.9 ps hold; worst at the merge-beat input `merge_beat[798]`, the merge register's `bypass_second` to the crossbar's `slot_beat` and the classifier's `slot_link` to the crossbar's `bank_arrival`; estimates | `rx_buffer_route_23`, 45218b5 (the same figures in `rx_buffer_route_22`) |
-| rx_buffer detailed route at 248.4 um | no violations | running at 12 threads from the global route above (started 10:10 on the day of the run; `rx_buffer_route_22`'s route, lost with its machine, read 82,502 and 36,502 violations after iterations 0 and 1) | `rx_buffer_route_23`, 45218b5 |
+| rx_buffer detailed route at 248.4 um | no violations | 82,502 and 36,502 violations after iterations 0 and 1 (as in `rx_buffer_route_22`), 36.6 and 51.7 minutes at 14 threads, up to 36.8 GB; the route stage's first round (iterations 0 to 3) running when this state was written | `rx_buffer_route_23`, 45218b5 (first try) and 491f7cf |
 | rx_buffer detailed route, former 192.24 um outline | no violations | 73,415 router violations after three iterations (bounded; 121,022, 76,177, 73,415), 90% of them on M2 to M4 in the logic band between the macro rows | `rx_buffer_route_12`, f2e523a |
 | rx_buffer routed timing, former outline, flow's extraction | 0 violations | -385.4 ps setup (SS, 2,108 endpoints), -101.1 ps hold (FF), 2,072 slew violations | `rx_buffer_route_12`, f2e523a |
 | rx_buffer sign-off, former outline | SIGNOFF PASS | SIGNOFF FAIL, 16 checks passed (placement, design, grid, equiv, parasitics, corners, power, bench 16/16, macros, exceptions, clocks, constrained, sdc, coverage, 24 gate-level runs, mutants); failed: rtl, structure, crossings, drc, lvs, slack, electrical; open: size, routing, ir. Structure and crossings then got their entries (55f797f, 63f21e7): `--only structure,crossings` passes structure and leaves one crossing miss, a scan chain ending on a synchronizer's first stage | `rx_buffer_route_12`, c6dedfd |
@@ -78,9 +78,9 @@ Closed:
 - CI on a clean checkout (`make ci`): 12 passed, 0 failed on each clean clone listed under the test command.
 
 Open (the misses of the checks that `signoff` runs, and the partition-pin budgets, stand in `signoff/pending` with their figures):
-- `rx_buffer` is not signed off with the register block's mend (8619e22). At its outline of 248.4 x 152.55 um the level's detailed routes left most of their late violations in the column of the logic band where the classifier and the repack crossbar stand (x = 100 to 125 um, M2 to M4, `rx_buffer_route_19`). Each column cell now keeps two free sites on its right from detailed placement through the global route (`flow/rx_buffer/column_padding.tcl`, `column_gaps.tcl`); a density cap (`rx_buffer_route_20`) and fewer global-route tracks over the column (`rx_buffer_route_21`) were worse and are taken out. The rebuild `rx_buffer_route_23` (45218b5) repeats `rx_buffer_route_22` to the global route, figure for figure (0 overflow, -160.6 ps setup and -30.9 ps hold after the repairs), and its detailed route is running. The level's ECO stage (`flow/rx_buffer/eco.tcl`: tie cells beside the loads of the shared tie nets, useful skew for early-clocked capture registers since 0579141, repair on the routed extraction) has not yet run on a routed database. The level's last routed database is that of the former 192.24 um outline (`rx_buffer_route_12`, detailed route bounded at three iterations, SIGNOFF FAIL); the pending rows of the level give its misses.
+- `rx_buffer` is not signed off with the register block's mend (8619e22). At its outline of 248.4 x 152.55 um the level's detailed routes left most of their late violations in the column of the logic band where the classifier and the repack crossbar stand (x = 100 to 125 um, M2 to M4, `rx_buffer_route_19`). Each column cell now keeps two free sites on its right from detailed placement through the global route (`flow/rx_buffer/column_padding.tcl`, `column_gaps.tcl`); a density cap (`rx_buffer_route_20`) and fewer global-route tracks over the column (`rx_buffer_route_21`) were worse and are taken out. The rebuild `rx_buffer_route_23` (45218b5) repeats `rx_buffer_route_22` to the global route, figure for figure (0 overflow, -160.6 ps setup and -30.9 ps hold after the repairs). On this machine the router took 43.4 minutes for iteration 0 (18.6 in `rx_buffer_route_19`), so a full route would outlast the machine's working window, and a stopped router keeps nothing. The route stage therefore ends after iteration 3 and saves its database (491f7cf), and further rounds (`make route-round-rx_buffer ROUND=N`, `flow/rx_buffer/route_round.tcl`) route again the nets of the violations left, each on the saved database of the round before; `make route-rounds-finish-rx_buffer ROUND=N` hands a round without violations to the flow's fill, final report and GDS. The rounds have been run only dry (on the global-route database) so far. The first round, at 14 threads, left 82,502 and 36,502 violations after iterations 0 and 1 and was in iteration 2 when this state was written. The level's ECO stage (`flow/rx_buffer/eco.tcl`: tie cells beside the loads of the shared tie nets, useful skew for early-clocked capture registers since 0579141, repair on the routed extraction) has not yet run on a routed database. The level's last routed database is that of the former 192.24 um outline (`rx_buffer_route_12`, detailed route bounded at three iterations, SIGNOFF FAIL); the pending rows of the level give its misses.
 - The receive buffer is over the size check's 1.5 times its ceiling (60,734 cells without buffers against 54,000).
-- The top has not been built at the receive buffer's new width. Its last routed database (`kamenz_rxp_route_9`, f2e523a, detailed route bounded at one iteration, 21,075 router violations) read -893.2 ps in the configuration bound from the receive buffer's cfg_width pins across the strip; its sign-off run did not finish (the kernel stopped sign-off's own process for memory at 46.8 and 47.2 GB). Its last tree and global route (`kamenz_rxp_route_12`, ba84ae4) end at -780.8 ps setup, all of it in that bound: the view's arc to cfg_width[0] carries 758.9 ps, 150 ps of it the receive buffer's own data path and the rest its fabric-tree insertion, which the bound's -ignore_clock_latency cannot strip from a view, and the top's own 757.7 ps exceed its 600 ps share (specification section 15); hold ends at -56.7 ps at the AHB select input, whose setup slack leaves no room for a delay cell; the band rails' via-stack rule took the own IR estimate to 27.8 mV, still over 15.75 mV (`kamenz_rxp_route_10`). Since e8285c8, WIDTH crosses into a link-clock register beside each user (specification section 11), so the bound ends in a register; no level has been built from that RTL yet, and the top's constraints bound the crossing at 909 ps since a9c55ca.
+- The top has not been routed at the receive buffer's new width, where it was built only to global route on both partitions' clock-tree views (`kamenz_rxp_route_11` and `12`). Its last routed database (`kamenz_rxp_route_9`, f2e523a, detailed route bounded at one iteration, 21,075 router violations) read -893.2 ps in the configuration bound from the receive buffer's cfg_width pins across the strip; its sign-off run did not finish (the kernel stopped sign-off's own process for memory at 46.8 and 47.2 GB). Its last global route (`kamenz_rxp_route_12`, ba84ae4) ends at -780.8 ps setup, all of it in that bound: the view's arc to cfg_width[0] carries 758.9 ps, 150 ps of it the receive buffer's own data path and the rest its fabric-tree insertion, which the bound's -ignore_clock_latency cannot strip from a view, and the top's own 757.7 ps exceed its 600 ps share (specification section 15); hold ends at -56.7 ps at the AHB select input, whose setup slack leaves no room for a delay cell; the band rails' via-stack rule took the own IR estimate to 27.8 mV, still over 15.75 mV (`kamenz_rxp_route_10`). Since e8285c8, WIDTH crosses into a link-clock register beside each user (specification section 11), so the bound ends in a register; no level has been built from that RTL yet, and the top's constraints bound the crossing at 909 ps since a9c55ca.
 - Flat timing on the routed levels (`flat_timing_route_1`, 8bf7745, with the receive buffer's and the top's unconverged routes): -536.8 ps setup in both modes (the configuration bound from u_rx_buffer/cfg_width[0] to engine 3's merge slice; the engines' replay_threshold inputs -104.4 and -232.3 ps, the receive buffer's status-event inputs -126.3 ps setup, its merge-beat inputs -73.2 ps hold, engine 3's outputs -8.2 ps) and -104.0 ps hold (the receive buffer's queue pointers). The own target checks pass on those databases (utilization 50.57% and 51.25%, SLVT 0.00%, widest channel 5.40 um, outline 5.0000:1), as do the reset simulation (RESET_X PASS over 413 link and 454 fabric cycles) and the scan flush of the top's 92 chains with the partitions' routed netlists (53,353 scan flops, `kamenz_rxp_route_9`).
 - Milestone "first full pass" is not closed: the receive buffer and the top have no converged detailed route.
 - Tool row `kamenz_rxp:exceptions:paths`: the top's early runs count none of the configuration bound's 2,117 endpoints as covered when the bound is written through the receive buffer's cfg pins, while the same bound written from its clock pin is counted; the flow's timer, which applies the bound to the same 2,117 endpoints, stands in. Last tried with signoff 1.6d on the global route of `kamenz_rxp_route_12`. In this pass an early run on the synthesized top (45218b5) matched no path of those lines either, but without the partitions' Liberty views, which this machine did not have, so it decides nothing.
@@ -107,7 +107,7 @@ make ci
 
 `make ci` runs, on a clean checkout: `signoff run` on the top level for the lock, the design file, the twelve testbench runs and the mutants, and for line and branch coverage; the Verilator lint of the whole design; the lock and design checks of both partitions; the flow of `flit_engine` through placement with its constraint, macro and supply checks; `signoff run --early` on every level (the placed engine, the synthesized netlists of the others); and the floorplan and scan-target check. It ends with a line `N passed, N failed`. On a 15-core machine that was running other flows it took 13 to 17 minutes on clean clones of commits 8bf7745, 662267e, 50ba6ad and a9c55ca, and 40 minutes on one of 8a08f79 beside a global route and a sign-off run; 12 passed and 0 failed on each, and on the earlier clean clones of b35c2fc, 421bcf7, 9fd935d, 46263a6, 6385613, b571d97 and fe55c77.
 
-Other entry points: `make model` (protocol model checks, outside CI), `make lint`, the flow stages `make synth-LEVEL`, `place-LEVEL`, `cts-LEVEL`, `grt-LEVEL`, `route-LEVEL`, `eco-flit_engine` and `eco-rx_buffer` (the ECO stage on the routed level, four rounds for the engine and one for the receive buffer), `views-LEVEL` and `signoff-LEVEL` (with `SIGNOFF_ARGS=--record` to renew `runs/signoff.csv`), the own checks `make targets-test`, `reset-x-test` and `scan-shift-test`, and `make signoff`, which builds every level to GDS and runs `signoff` and the own checks (hours, outside CI; its flat-timing step fails until every level is routed).
+Other entry points: `make model` (protocol model checks, outside CI), `make lint`, the flow stages `make synth-LEVEL`, `place-LEVEL`, `cts-LEVEL`, `grt-LEVEL`, `route-LEVEL`, `route-round-rx_buffer ROUND=N` and `route-rounds-finish-rx_buffer ROUND=N` (further rounds of the receive buffer's detailed route), `eco-flit_engine` and `eco-rx_buffer` (the ECO stage on the routed level, four rounds for the engine and one for the receive buffer), `views-LEVEL` and `signoff-LEVEL` (with `SIGNOFF_ARGS=--record` to renew `runs/signoff.csv`), the own checks `make targets-test`, `reset-x-test` and `scan-shift-test`, and `make signoff`, which builds every level to GDS and runs `signoff` and the own checks (hours, outside CI; its flat-timing step fails until every level is routed).
 
 ## Tools
 
