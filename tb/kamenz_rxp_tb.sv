@@ -480,6 +480,8 @@ module kamenz_rxp_tb;
     placed = 0;
     spend  = '{0, 0, 0, 0};
 
+    // Kept rolled in the simulator, as the byte loops of rxp_ref_pkg are
+    /* verilator unroll_disable */
     for (int slot = 0; slot < SLOTS_PER_FLIT; slot++) begin
       if (slot != 0 && owed > 0) begin
         flit = set_slot(flit, slot, tagged_slot(uid, slot, link));

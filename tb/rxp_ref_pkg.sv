@@ -129,6 +129,12 @@ package rxp_ref_pkg;
     return 3 * (codeword_length(codeword) - 1 - position) + codeword;
   endfunction
 
+  // The loops over a flit's bytes carry 'verilator unroll_disable'. The
+  // simulator inlines these functions into every caller, about 90 copies in
+  // the test sequence. Unrolled there, these loops and the slot loop of the
+  // bench's build_payload made the bench's C++ 253 MB and its compile 71
+  // minutes on a 2.0 GHz core; kept rolled, 48 MB and 41 minutes, and every
+  // run prints the same lines.
   function automatic void syndromes(flit_t flit, int codeword,
                                     output logic [7:0] s0, output logic [7:0] s1);
     logic [7:0] value;
@@ -137,6 +143,7 @@ package rxp_ref_pkg;
     s0 = 8'd0;
     s1 = 8'd0;
     position = codeword_length(codeword) - 1;
+    /* verilator unroll_disable */
     for (int index = codeword; index < FLIT_BYTES; index += 3) begin
       value = flit[8*index +: 8];
       s0 ^= value;
@@ -155,6 +162,7 @@ package rxp_ref_pkg;
 
     for (int index = 250; index < FLIT_BYTES; index++)
       flit[8*index +: 8] = 8'd0;
+    /* verilator unroll_disable */
     for (int codeword = 0; codeword < 3; codeword++) begin
       syndromes(flit, codeword, s0, s1);
       c1 = gf_div(s0 ^ s1, 8'd3);
@@ -173,6 +181,7 @@ package rxp_ref_pkg;
     int         corrected;
 
     corrected = 0;
+    /* verilator unroll_disable */
     for (int codeword = 0; codeword < 3; codeword++) begin
       syndromes(flit, codeword, s0, s1);
       if (s0 == 0 && s1 == 0)
@@ -199,6 +208,7 @@ package rxp_ref_pkg;
     logic [7:0]  value;
 
     crc = 64'd0;
+    /* verilator unroll_disable */
     for (int index = 0; index < FLIT_BYTES; index++) begin
       value = (index < 242) ? flit[8*index +: 8] : 8'd0;
       crc = (crc << 8) ^ crc_table[crc[63:56] ^ value];
@@ -211,6 +221,7 @@ package rxp_ref_pkg;
     logic        feedback;
 
     crc = 64'd0;
+    /* verilator unroll_disable */
     for (int index = 0; index < length; index++) begin
       for (int bit_index = 7; bit_index >= 0; bit_index--) begin
         feedback = crc[63] ^ ((index < 242) ? flit[8*index + bit_index] : 1'b0);
