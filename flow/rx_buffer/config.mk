@@ -87,15 +87,7 @@ export MAX_ROUTING_LAYER     = M6
 # Placement
 # ----------------------------------------------------------------------------
 
-# The placer's target density. At 0.60 the logic filled the band between
-# the macro rows from x = 40 um east and left its west end and the core's
-# south-west corner nearly empty, while the band's middle, where the
-# classifier and the repack crossbar stand, was the most congested part of
-# the global route and held most of the detailed route's late violations
-# (runs rx_buffer_route_19 and rx_buffer_route_23). 0.50 spreads the logic
-# over that free area, so that each cell of the column has more tracks
-# around it.
-export PLACE_DENSITY         = 0.50
+export PLACE_DENSITY         = 0.60
 # Global placement without its routability mode. On the outline of 248.4 um
 # (43% of the core), that mode inflated the cells by up to 42% on the
 # placer's own congestion estimate and spread them over the whole band: the
