@@ -182,7 +182,13 @@ rx_buffer_route_22         031f536,  detailed route,  -160.6      -10,334     -3
                                      machine
 rx_buffer_route_23         45218b5,  detailed route,  -160.6      -10,334     -30.9       0 (grt)     --     --
                            491f7cf   first round      (grt)       (grt)       (grt)
-                                     (running)
+                                     lost with the
+                                     machine
+rx_buffer_route_24         a951bf6   global route     -160.6      -10,334     -30.9       0 (grt)     --     --
+                                                      (grt)       (grt)       (grt)
+rx_buffer_route_25         2bd478b   global route     -35.2       --          --          0 (grt)     --     --
+                                     (repairs         (tree)
+                                     running)
 =========================  ========  ===============  ==========  ==========  ==========  ==========  =====  ===================
 
 The figures of flit_engine_route_1 come from the flow's final report after

@@ -101,15 +101,18 @@ The counts of the second try equal those of rx_buffer_route_22 (82,502 and
 36,502, 12 threads) and its CPU time that of the first try; the thread
 count changed the time alone.
 
-4. Open
-=======
+The working window ended while the second try ran, and the next window
+began on a new machine with an empty build folder. Whether iterations 2
+and 3 ended, and the counts they left, was not read; nothing of the try
+was kept.
 
-- The route stage's first round was in iteration 2 when this record was
-  written; at its rate iteration 3 and the saved database follow about 90
-  minutes later. Its violation
-  report, the later rounds and the stage's stamp wait for it. If the
-  working window ends first, the route stage starts again from the global
-  route.
+4. Outcome
+==========
+
+- The route stage's first round left no figure beyond iteration 1. The
+  level was built again to the global route in rx_buffer_route_24, which
+  repeats this run's figures, and rx_buffer_route_25 tries a lower
+  placement density.
 - The further rounds have run only dry, on the global-route database: they
   read two signal nets from a two-marker report and stop on a report of
   supply nets only (FLW-0903).
