@@ -64,6 +64,14 @@ First global route                      0 overflow after    0 overflow after
                                         1,253,417 um        1,365,702 um
 ======================================  ==================  ==================
 
+The placed database (``flow/scripts/save_image.tcl`` with IMAGE_STAGE=3_place,
+in an own session):
+
+.. image:: images/rx_buffer_route_25_placed.png
+
+Against rx_buffer_route_23's picture of the tree's database, the logic now
+reaches the band's west end and most of the core's south-west corner.
+
 The first global route used 55.0% of M2's derated tracks (50.0% in
 rx_buffer_route_24), 44.8% of M3's (40.5%), 54.5% of M4's (51.2%), 28.0%
 of M5's (25.4%) and 48.5% of M6's (44.8%): the spread logic needs 9% more
