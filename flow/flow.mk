@@ -185,18 +185,19 @@ endef
 # of round N-1. Once a round ends without violations,
 # route-rounds-finish-rx_buffer ROUND=N hands its database to the flow's
 # fill, final report and GDS. The rounds are not stage-stamped: after a
-# change of route_round.tcl they are run again by hand. The round's
-# variables are the targets' own, so that they stay out of the settings
-# that the stage stamps read.
+# change of route_round.tcl they are run again by hand. ROUND_STEPS bounds
+# a round's repair steps, and ROUND_UNTIL (seconds since 1970) lets no step
+# start after that time. The round's variables are the targets' own, so
+# that they stay out of the settings that the stage stamps read.
 .PHONY: route-round-rx_buffer route-rounds-finish-rx_buffer
 route-round-rx_buffer route-rounds-finish-rx_buffer: ROUND ?= 2
-route-round-rx_buffer: ROUND_END_ITERATION ?= 3
+route-round-rx_buffer: ROUND_STEPS ?= 14
 route-round-rx_buffer:
 	previous=$$(if [ $(ROUND) = 2 ]; then echo 5_2_route; else echo 5_2_route_round$$(($(ROUND) - 1)); fi); \
 	report=$$(if [ $(ROUND) = 2 ]; then echo 5_route_drc.rpt; else echo $${previous}_drc.rpt; fi); \
 	$(call flow_orfs,rx_buffer) run RUN_LOG_NAME_STEM=5_2_route_round$(ROUND) RUN_SCRIPT=flow/rx_buffer/route_round.tcl \
 	  ROUND_INPUT=$$previous ROUND_INPUT_DRC=$(call flow_reports,rx_buffer)/$$report \
-	  ROUND_OUTPUT=5_2_route_round$(ROUND) ROUND_END_ITERATION=$(ROUND_END_ITERATION)
+	  ROUND_OUTPUT=5_2_route_round$(ROUND) ROUND_STEPS=$(ROUND_STEPS) ROUND_UNTIL=$(ROUND_UNTIL)
 
 route-rounds-finish-rx_buffer:
 	grep -q "FLW-0907\] route round: 0 violations" build/flow/rx_buffer/logs/asap7/rx_buffer/base/5_2_route_round$(ROUND).log

@@ -10,15 +10,36 @@
 # writes its own database and violation report, so that a round that is
 # stopped costs only itself.
 #
+# The round drives the router step by step. A plain detailed_route on a
+# routed database starts its own schedule from the first iteration again,
+# whose early iterations visit every part of the layout; on a small block
+# (the platform's gcd, 40 nets' wires destroyed) its iterations 0 to 3 took
+# 51 s at one thread, while one incremental step and one repair step took
+# 29 s. A step that rips up every net in its window (mode 1) turned that
+# block's 0 violations into 170. So the round takes one incremental step
+# (mode 3), which routes only the nets without wires and finds the
+# violations around them, and then repair steps (mode 0), which work only
+# in windows that hold a violation. The repair steps shift their windows
+# by one to six gcells in turn, and every seventh step the maze search
+# grows and the costs of violations and of the marked places double, so
+# that a violation that resists one setting meets another.
+#
 # ROUND_INPUT         database of the round before (stem in RESULTS_DIR)
 # ROUND_INPUT_DRC     violation report of the round before
 # ROUND_OUTPUT        stem of this round's database and report
-# ROUND_END_ITERATION last iteration of this round's router
+# ROUND_STEPS         most repair steps after the incremental one; the
+#                     round ends earlier once a step leaves no violation
+# ROUND_UNTIL         optional: a time (seconds since 1970) after which no
+#                     further step starts; the log names the steps run, and
+#                     ROUND_STEPS set to that count repeats the round
 # ROUND_DRY           when 1, stop after destroying the wires (no routing)
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ROUND_INPUT).odb 5_1_grt.sdc
 
+if {![string is integer -strict $::env(ROUND_STEPS)] || $::env(ROUND_STEPS) < 0} {
+  utl::error FLW 908 "route round: ROUND_STEPS '$::env(ROUND_STEPS)' is not a count"
+}
 if {![grt::have_routes]} {
   utl::error FLW 901 "route round: $::env(ROUND_INPUT).odb keeps no global-route guides"
 }
@@ -73,18 +94,47 @@ if {[info exists ::env(ROUND_DRY)] && $::env(ROUND_DRY) == 1} {
 }
 
 set drc_report $::env(REPORTS_DIR)/$::env(ROUND_OUTPUT)_drc.rpt
-set route_args [list -output_drc $drc_report -verbose 1 \
-  -droute_end_iter $::env(ROUND_END_ITERATION) -drc_report_iter_step 5]
+set route_args [list -output_drc $drc_report -verbose 1 -single_step_dr]
 append_env_var route_args dbProcessNode -db_process_node 1
 append_env_var route_args OR_SEED -or_seed 1
 append_env_var route_args OR_K -or_k 1
 append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+
+# Pin access, track assignment and the router's data; no routing yet
 detailed_route {*}$route_args
+
+# Arguments of a step: window size in gcells, window offset, maze search
+# iterations, cost of a violation, cost of a marked place, cost of a fixed
+# shape, decay of the marks, rip-up mode, whether to follow the guides
+set start [clock seconds]
+drt::detailed_route_step_drt 7 0 3 8 0 0 1.0 3 true
+set left [drt::detailed_route_num_drvs]
+utl::info FLW 909 "route round: incremental step, $left violations, [expr {([clock seconds] - $start) / 60}] minutes"
+
+set offsets {-1 -2 -3 -4 -5 -6 0}
+set until [expr {[info exists ::env(ROUND_UNTIL)] && $::env(ROUND_UNTIL) ne "" ? $::env(ROUND_UNTIL) : 0}]
+if {![string is integer -strict $until]} {
+  utl::error FLW 911 "route round: ROUND_UNTIL '$until' is not a time in seconds"
+}
+for {set step 0} {$step < $::env(ROUND_STEPS) && $left > 0} {incr step} {
+  if {$until > 0 && [clock seconds] >= $until} {
+    utl::info FLW 912 "route round: ROUND_UNTIL reached, $step repair steps run"
+    break
+  }
+  set scale [expr {1 << ($step / 7)}]
+  set offset [lindex $offsets [expr {$step % 7}]]
+  drt::detailed_route_step_drt 7 $offset [expr {8 * $scale}] [expr {8 * $scale}] [expr {32 * $scale}] 8 0.95 0 false
+  set left [drt::detailed_route_num_drvs]
+  utl::info FLW 910 "route round: repair step [expr {$step + 1}] (offset $offset, costs x$scale), $left violations, [expr {([clock seconds] - $start) / 60}] minutes"
+}
+
+# Writes the routes back to the database and the violation report
+drt::step_end
 
 if {![design_is_routed]} {
   utl::error FLW 906 "route round: nets are left unrouted"
 }
-utl::info FLW 907 "route round: [drt::detailed_route_num_drvs] violations after this round"
+utl::info FLW 907 "route round: $left violations after this round"
 orfs_write_db $::env(RESULTS_DIR)/$::env(ROUND_OUTPUT).odb
