@@ -4,11 +4,9 @@
 
 # The route stage of this level ends after a bounded number of iterations
 # and saves its database (detail_route.mk). Each round here loads the
-# database of the round before, destroys the wires of the signal nets that
-# its violation report names, and routes them again on the guides that the
-# database keeps from the global route, with every other wire in place. It
-# writes its own database and violation report, so that a round that is
-# stopped costs only itself.
+# database of the round before, with every wire in place, and repairs the
+# violations left. It writes its own database and violation report, so
+# that a round that is stopped costs only itself.
 #
 # The round drives the router step by step. A plain detailed_route on a
 # routed database starts its own schedule from the first iteration again,
@@ -17,12 +15,19 @@
 # 51 s at one thread, while one incremental step and one repair step took
 # 29 s. A step that rips up every net in its window (mode 1) turned that
 # block's 0 violations into 170. So the round takes one incremental step
-# (mode 3), which routes only the nets without wires and finds the
-# violations around them, and then repair steps (mode 0), which work only
-# in windows that hold a violation. The repair steps shift their windows
-# by one to six gcells in turn, and every seventh step the maze search
-# grows and the costs of violations and of the marked places double, so
-# that a violation that resists one setting meets another.
+# (mode 3), which routes only nets without wires and finds the violations
+# of every window, and then repair steps (mode 0), which work only in
+# windows that hold a violation. The repair steps shift their windows by
+# one to six gcells in turn, and every seventh step the maze search grows
+# and the costs of violations and of the marked places double, so that a
+# violation that resists one setting meets another.
+#
+# The wires of the nets that the report names are kept by default. On the
+# route of rx_buffer_route_24 (10,063 violations after iteration 3),
+# destroying those of its 3,621 signal nets let the incremental step route
+# them afresh with the first iteration's costs, and 30% of the way through
+# it the count stood at 31,379. With the wires kept, the incremental step
+# found the gcd block's 4 violations again and one repair step cleared them.
 #
 # ROUND_INPUT         database of the round before (stem in RESULTS_DIR)
 # ROUND_INPUT_DRC     violation report of the round before
@@ -32,7 +37,9 @@
 # ROUND_UNTIL         optional: a time (seconds since 1970) after which no
 #                     further step starts; the log names the steps run, and
 #                     ROUND_STEPS set to that count repeats the round
-# ROUND_DRY           when 1, stop after destroying the wires (no routing)
+# ROUND_DESTROY       when 1, destroy the wires of the report's signal nets
+#                     before routing
+# ROUND_DRY           when 1, stop before routing
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ROUND_INPUT).odb 5_1_grt.sdc
@@ -85,8 +92,11 @@ proc destroy_wires {names} {
 }
 
 lassign [violation_nets $::env(ROUND_INPUT_DRC)] markers nets
-set destroyed [destroy_wires $nets]
-utl::info FLW 904 "route round: $markers violations in the round before, wires of $destroyed of their [llength $nets] signal nets destroyed"
+set destroyed 0
+if {[info exists ::env(ROUND_DESTROY)] && $::env(ROUND_DESTROY) == 1} {
+  set destroyed [destroy_wires $nets]
+}
+utl::info FLW 904 "route round: $markers violations in the round before, on [llength $nets] signal nets; wires of $destroyed nets destroyed"
 
 if {[info exists ::env(ROUND_DRY)] && $::env(ROUND_DRY) == 1} {
   utl::info FLW 905 "route round: dry run, nothing routed or written"
