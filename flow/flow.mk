@@ -197,7 +197,8 @@ route-round-rx_buffer:
 	report=$$(if [ $(ROUND) = 2 ]; then echo 5_route_drc.rpt; else echo $${previous}_drc.rpt; fi); \
 	$(call flow_orfs,rx_buffer) run RUN_LOG_NAME_STEM=5_2_route_round$(ROUND) RUN_SCRIPT=flow/rx_buffer/route_round.tcl \
 	  ROUND_INPUT=$$previous ROUND_INPUT_DRC=$(call flow_reports,rx_buffer)/$$report \
-	  ROUND_OUTPUT=5_2_route_round$(ROUND) ROUND_STEPS=$(ROUND_STEPS) ROUND_UNTIL=$(ROUND_UNTIL)
+	  ROUND_OUTPUT=5_2_route_round$(ROUND) ROUND_STEPS=$(ROUND_STEPS) ROUND_UNTIL=$(ROUND_UNTIL) \
+	  ROUND_DESTROY_PINS=$(ROUND_DESTROY_PINS)
 
 route-rounds-finish-rx_buffer:
 	grep -q "FLW-0907\] route round: 0 violations" build/flow/rx_buffer/logs/asap7/rx_buffer/base/5_2_route_round$(ROUND).log

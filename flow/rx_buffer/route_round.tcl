@@ -39,6 +39,12 @@
 #                     ROUND_STEPS set to that count repeats the round
 # ROUND_DESTROY       when 1, destroy the wires of the report's signal nets
 #                     before routing
+# ROUND_DESTROY_PINS  a file of instance pins (inst/pin, one a line) whose
+#                     nets' wires are destroyed before routing: the router
+#                     stops a step
+#                     with DRT-1231 where a kept wire meets a pin at a
+#                     place that the pin's access points no longer offer,
+#                     and routing such a net afresh gives it one
 # ROUND_DRY           when 1, stop before routing
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -97,6 +103,24 @@ if {[info exists ::env(ROUND_DESTROY)] && $::env(ROUND_DESTROY) == 1} {
   set destroyed [destroy_wires $nets]
 }
 utl::info FLW 904 "route round: $markers violations in the round before, on [llength $nets] signal nets; wires of $destroyed nets destroyed"
+
+if {[info exists ::env(ROUND_DESTROY_PINS)] && $::env(ROUND_DESTROY_PINS) ne ""} {
+  set stream [open $::env(ROUND_DESTROY_PINS)]
+  set names [split [string trim [read $stream]] "\n"]
+  close $stream
+  set pin_nets {}
+  foreach name $names {
+    set name [string trim $name]
+    set iterm [[ord::get_db_block] findITerm $name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      utl::error FLW 913 "route round: no connected pin $name"
+    }
+    lappend pin_nets [[$iterm getNet] getName]
+  }
+  set pin_nets [lsort -unique $pin_nets]
+  set count [destroy_wires $pin_nets]
+  utl::info FLW 914 "route round: wires of $count nets destroyed at the named pins ([join $pin_nets {, }])"
+}
 
 if {[info exists ::env(ROUND_DRY)] && $::env(ROUND_DRY) == 1} {
   utl::info FLW 905 "route round: dry run, nothing routed or written"
