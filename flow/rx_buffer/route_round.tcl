@@ -39,7 +39,8 @@
 #                     ROUND_STEPS set to that count repeats the round
 # ROUND_DESTROY       when 1, destroy the wires of the report's signal nets
 #                     before routing
-# ROUND_DESTROY_PINS  a file of instance pins (inst/pin, one a line) whose
+# ROUND_DESTROY_PINS  a file of instance pins (inst/pin, one a line, named
+#                     as the router names them) whose
 #                     nets' wires are destroyed before routing: the router
 #                     stops a step
 #                     with DRT-1231 where a kept wire meets a pin at a
