@@ -40,12 +40,11 @@
 # ROUND_DESTROY       when 1, destroy the wires of the report's signal nets
 #                     before routing
 # ROUND_DESTROY_PINS  a file of instance pins (inst/pin, one a line, named
-#                     as the router names them) whose
-#                     nets' wires are destroyed before routing: the router
-#                     stops a step
-#                     with DRT-1231 where a kept wire meets a pin at a
-#                     place that the pin's access points no longer offer,
-#                     and routing such a net afresh gives it one
+#                     as the router names them) whose nets' wires are
+#                     destroyed before routing: a step can stop with
+#                     DRT-1231 (a pin without access point) at a pin whose
+#                     net kept its wires, and such a net is then routed
+#                     afresh; a line */PIN names that pin of every cell
 # ROUND_DRY           when 1, stop before routing
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -112,6 +111,19 @@ if {[info exists ::env(ROUND_DESTROY_PINS)] && $::env(ROUND_DESTROY_PINS) ne ""}
   set pin_nets {}
   foreach name $names {
     set name [string trim $name]
+    if {[string match {\*/*} $name]} {
+      set pin [string range $name 2 end]
+      set found 0
+      foreach inst [[ord::get_db_block] getInsts] {
+        set iterm [$inst findITerm $pin]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+          lappend pin_nets [[$iterm getNet] getName]
+          incr found
+        }
+      }
+      utl::info FLW 915 "route round: $found connected pins $pin"
+      continue
+    }
     set iterm [[ord::get_db_block] findITerm $name]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
       utl::error FLW 913 "route round: no connected pin $name"
@@ -120,7 +132,7 @@ if {[info exists ::env(ROUND_DESTROY_PINS)] && $::env(ROUND_DESTROY_PINS) ne ""}
   }
   set pin_nets [lsort -unique $pin_nets]
   set count [destroy_wires $pin_nets]
-  utl::info FLW 914 "route round: wires of $count nets destroyed at the named pins ([join $pin_nets {, }])"
+  utl::info FLW 914 "route round: wires of $count nets destroyed at the named pins ([join [lrange $pin_nets 0 9] {, }][expr {[llength $pin_nets] > 10 ? ", ..." : ""}])"
 }
 
 if {[info exists ::env(ROUND_DRY)] && $::env(ROUND_DRY) == 1} {
