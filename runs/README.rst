@@ -184,8 +184,10 @@ rx_buffer_route_23         45218b5,  detailed route,  -160.6      -10,334     -3
                            491f7cf   first round      (grt)       (grt)       (grt)
                                      lost with the
                                      machine
-rx_buffer_route_24         a951bf6   global route     -160.6      -10,334     -30.9       0 (grt)     --     --
-                                                      (grt)       (grt)       (grt)
+rx_buffer_route_24         a951bf6   detailed route,  -225.1      -52,303     -33.0       0 (grt)     6791   --
+                           (route    first round      (routed,    (routed,    (routed,                (rd.
+                           4d8b3b5)  (it. 0 to 3),    first       first       first                   2)
+                                     round 2          round)      round)      round)
 rx_buffer_route_25         2bd478b   global route     -35.2       --          --          0 (grt)     --     --
                                      (repairs         (tree)
                                      running)
@@ -202,5 +204,5 @@ tiles overflowed. Overflow marked (grt) is the total of a global route of
 the placed database. The top's timing covers only paths between its own
 registers and ports, because the partitions' placed abstracts have no clock
 trees. WNS, TNS and hold marked (grt) come from the flow's report after
-global routing, before any repair of that stage; those marked (grt, repaired) from the same report written after the stage's repair. The flat run's figures come from the placed netlists of every level
+global routing, before any repair of that stage; those marked (grt, repaired) from the same report written after the stage's repair. Those marked (routed) come from the flow's final report on a detailed route that still has violations, shorts among them, and are estimates. The flat run's figures come from the placed netlists of every level
 linked at the top with placement-estimate parasitics and ideal clocks.
