@@ -179,10 +179,12 @@ endef
 # detailed route and not at the clock tree, as route.mk would
 -include $(wildcard flow/*/detail_route.mk)
 
-# Further rounds of the receive buffer's detailed route, each on the saved
-# database of the round before (flow/rx_buffer/route_round.tcl): ROUND=2
-# reads the route stage's own database and violation report, ROUND=N those
-# of round N-1. Once a round ends without violations,
+# Rounds of the receive buffer's detailed route, each on the saved database
+# of the round before (flow/rx_buffer/route_round.tcl): ROUND=1 routes the
+# global route (5_1_grt) step by step in place of the route stage, ROUND=2
+# reads round 1's database and violation report (ROUND_AFTER=5_2_route:
+# the route stage's), ROUND=N those of round N-1. Once a round ends without
+# violations,
 # route-rounds-finish-rx_buffer ROUND=N hands its database to the flow's
 # fill, final report and GDS. The rounds are not stage-stamped: after a
 # change of route_round.tcl they are run again by hand. ROUND_STEPS bounds
@@ -192,11 +194,13 @@ endef
 .PHONY: route-round-rx_buffer route-rounds-finish-rx_buffer
 route-round-rx_buffer route-rounds-finish-rx_buffer: ROUND ?= 2
 route-round-rx_buffer: ROUND_STEPS ?= 14
+route-round-rx_buffer: ROUND_AFTER ?= 5_2_route_round1
 route-round-rx_buffer:
-	previous=$$(if [ $(ROUND) = 2 ]; then echo 5_2_route; else echo 5_2_route_round$$(($(ROUND) - 1)); fi); \
-	report=$$(if [ $(ROUND) = 2 ]; then echo 5_route_drc.rpt; else echo $${previous}_drc.rpt; fi); \
+	previous=$$(case $(ROUND) in 1) echo 5_1_grt;; 2) echo $(ROUND_AFTER);; *) echo 5_2_route_round$$(($(ROUND) - 1));; esac); \
+	report=$$(case $(ROUND) in 1) ;; 2) echo $(call flow_reports,rx_buffer)/$$(if [ $(ROUND_AFTER) = 5_2_route ]; then echo 5_route_drc.rpt; else echo $(ROUND_AFTER)_drc.rpt; fi);; \
+	  *) echo $(call flow_reports,rx_buffer)/$${previous}_drc.rpt;; esac); \
 	$(call flow_orfs,rx_buffer) run RUN_LOG_NAME_STEM=5_2_route_round$(ROUND) RUN_SCRIPT=flow/rx_buffer/route_round.tcl \
-	  ROUND_INPUT=$$previous ROUND_INPUT_DRC=$(call flow_reports,rx_buffer)/$$report \
+	  ROUND_INPUT=$$previous ROUND_INPUT_DRC="$$report" \
 	  ROUND_OUTPUT=5_2_route_round$(ROUND) ROUND_STEPS=$(ROUND_STEPS) ROUND_UNTIL=$(ROUND_UNTIL) \
 	  ROUND_DESTROY_PINS=$(ROUND_DESTROY_PINS)
 

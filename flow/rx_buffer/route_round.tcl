@@ -29,8 +29,21 @@
 # it the count stood at 31,379. With the wires kept, the incremental step
 # found the gcd block's 4 violations again and one repair step cleared them.
 #
+# Round 1 starts from the global route (5_1_grt) in place of the route
+# stage, with no wires and no report. Its first step is the router's own
+# first iteration, which routes every net along its guides; repair steps
+# follow at once, in the same session. On the route of rx_buffer_route_24
+# the route stage's iterations 1 and 2, which rip up and route again every
+# net of every window, took 98 minutes for 82,502 to 33,585 violations,
+# while its iteration 3, which works only in windows holding a violation,
+# took 42 minutes for 33,585 to 10,063, and the first repair step of round
+# 2 39 minutes for 23,358 to 6,791. Round 1 also keeps the pin access and
+# track assignment of its own session: round 2 of that run, on a reloaded
+# database, stopped twice with DRT-1231 at pins whose nets kept their wires.
+#
 # ROUND_INPUT         database of the round before (stem in RESULTS_DIR)
-# ROUND_INPUT_DRC     violation report of the round before
+# ROUND_INPUT_DRC     violation report of the round before; empty for round
+#                     1, which reads the global route
 # ROUND_OUTPUT        stem of this round's database and report
 # ROUND_STEPS         most repair steps after the incremental one; the
 #                     round ends earlier once a step leaves no violation
@@ -97,7 +110,16 @@ proc destroy_wires {names} {
   return $destroyed
 }
 
-lassign [violation_nets $::env(ROUND_INPUT_DRC)] markers nets
+set from_global_route [expr {$::env(ROUND_INPUT_DRC) eq ""}]
+if {$from_global_route} {
+  if {[design_is_routed]} {
+    utl::error FLW 916 "route round: $::env(ROUND_INPUT).odb is routed, but no violation report is named"
+  }
+  set markers 0
+  set nets {}
+} else {
+  lassign [violation_nets $::env(ROUND_INPUT_DRC)] markers nets
+}
 set destroyed 0
 if {[info exists ::env(ROUND_DESTROY)] && $::env(ROUND_DESTROY) == 1} {
   set destroyed [destroy_wires $nets]
@@ -156,9 +178,16 @@ detailed_route {*}$route_args
 # iterations, cost of a violation, cost of a marked place, cost of a fixed
 # shape, decay of the marks, rip-up mode, whether to follow the guides
 set start [clock seconds]
-drt::detailed_route_step_drt 7 0 3 8 0 0 1.0 3 true
-set left [drt::detailed_route_num_drvs]
-utl::info FLW 909 "route round: incremental step, $left violations, [expr {([clock seconds] - $start) / 60}] minutes"
+if {$from_global_route} {
+  # The router's first iteration: every net of every window (mode 1)
+  drt::detailed_route_step_drt 7 0 3 8 0 8 1.0 1 true
+  set left [drt::detailed_route_num_drvs]
+  utl::info FLW 909 "route round: first step, $left violations, [expr {([clock seconds] - $start) / 60}] minutes"
+} else {
+  drt::detailed_route_step_drt 7 0 3 8 0 8 1.0 3 true
+  set left [drt::detailed_route_num_drvs]
+  utl::info FLW 909 "route round: incremental step, $left violations, [expr {([clock seconds] - $start) / 60}] minutes"
+}
 
 set offsets {-1 -2 -3 -4 -5 -6 0}
 set until [expr {[info exists ::env(ROUND_UNTIL)] && $::env(ROUND_UNTIL) ne "" ? $::env(ROUND_UNTIL) : 0}]
