@@ -186,7 +186,9 @@ endef
 # the route stage's), ROUND=N those of round N-1. Once a round ends without
 # violations,
 # route-rounds-finish-rx_buffer ROUND=N hands its database to the flow's
-# fill, final report and GDS. The rounds are not stage-stamped: after a
+# fill, final report and GDS and stamps the route stage as built. Until
+# then a stage target's stamp check counts the route stage as not built
+# and deletes the rounds' databases with its results. The rounds are not stage-stamped: after a
 # change of route_round.tcl they are run again by hand. ROUND_STEPS bounds
 # a round's repair steps, and ROUND_UNTIL (seconds since 1970) lets no step
 # start after that time. The round's variables are the targets' own, so
@@ -209,6 +211,7 @@ route-rounds-finish-rx_buffer:
 	cp $(call flow_results,rx_buffer)/5_2_route_round$(ROUND).odb $(call flow_results,rx_buffer)/5_2_route.odb
 	cp $(call flow_reports,rx_buffer)/5_2_route_round$(ROUND)_drc.rpt $(call flow_reports,rx_buffer)/5_route_drc.rpt
 	$(call flow_orfs,rx_buffer) finish $(flow_rx_buffer_route)
+	$(flow_stamps) record rx_buffer route
 
 # The top places the partitions by their placed abstracts
 flow_kamenz_rxp_needs = abstract-flit_engine abstract-rx_buffer
