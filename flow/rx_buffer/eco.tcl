@@ -549,27 +549,57 @@ proc unreachable_nets {} {
   lsort -unique $nets
 }
 
-for {set attempt 1} {[catch {detailed_route {*}$route_args} message]} {incr attempt} {
+# A plain detailed_route starts the router's schedule from its first
+# iteration, which rips up and routes again every net of every window, as
+# do the next two: on this level's global route those three iterations
+# alone left 33,585 violations (rx_buffer_route_24). The router is
+# therefore driven step by step, as in the route rounds
+# (route_round.tcl): one incremental step routes the nets without wires,
+# the touched ones, and finds the violations of every window; repair steps
+# then work only in windows that hold a violation, shifting their windows
+# and doubling their costs every seventh step, until none is left or
+# ECO_ROUTE_STEPS have run.
+set eco_route_steps [expr {[info exists ::env(ECO_ROUTE_STEPS)] ? $::env(ECO_ROUTE_STEPS) : 28}]
+proc eco_route {route_args steps} {
+  detailed_route {*}$route_args -single_step_dr
+  drt::detailed_route_step_drt 7 0 3 8 0 8 1.0 3 true
+  set left [drt::detailed_route_num_drvs]
+  utl::info FLW 818 "eco: incremental step, $left violations"
+  set offsets {-1 -2 -3 -4 -5 -6 0}
+  for {set step 0} {$step < $steps && $left > 0} {incr step} {
+    set scale [expr {1 << ($step / 7)}]
+    drt::detailed_route_step_drt 7 [lindex $offsets [expr {$step % 7}]] \
+      [expr {8 * $scale}] [expr {8 * $scale}] [expr {32 * $scale}] 8 0.95 0 false
+    set left [drt::detailed_route_num_drvs]
+    utl::info FLW 819 "eco: repair step [expr {$step + 1}], $left violations"
+  }
+  drt::step_end
+  set ::eco_route_left $left
+}
+
+for {set attempt 1} {[catch {eco_route $route_args $eco_route_steps} message]} {incr attempt} {
   set nets [unreachable_nets]
   if {$message ne "DRT-1231" || $attempt == 3 || ![llength $nets]} {
     error $message
   }
   utl::warn FLW 806 "eco: no access point on nets $nets, routed again after destroying their wires"
+  catch {drt::step_end}
   destroy_wires $nets
 }
 
-# Rerouted long nets can break the antenna rules again
+# Rerouted long nets can break the antenna rules again; the level's route
+# stage leaves this repair out (detail_route.mk), and so does the ECO
 if {!$::env(SKIP_ANTENNA_REPAIR_POST_DRT)} {
   for {set round 0} {$round < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) && [check_antennas]} {incr round} {
     repair_antennas
-    detailed_route {*}$route_args
+    eco_route $route_args $eco_route_steps
   }
 }
 check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
 if {![design_is_routed]} {
   utl::error FLW 807 "eco: nets are left unrouted after detailed routing"
 }
-utl::info FLW 808 "eco: [drt::detailed_route_num_drvs] violations after detailed routing"
+utl::info FLW 808 "eco: $::eco_route_left violations after detailed routing"
 
 # ----------------------------------------------------------------------------
 # Fill and write
