@@ -113,6 +113,21 @@ flat-timing-test:
 	@$(call flat_expect,no_parasitics,timed drivers lack parasitics,FLAT_SPEF_rx_buffer=$(FLAT_CASES)/bare_rx_buffer.spef)
 
 # ---------------------------------------------------------------------------
+# Violation report counts
+# ---------------------------------------------------------------------------
+
+# flow/scripts/drc_columns.py counts a detailed-route violation report by
+# type, layer and column of the receive buffer's logic band for the run
+# records; it must read a whole report and refuse one with a line it
+# cannot read
+.PHONY: drc-columns-test
+drc-columns-test:
+	python3 flow/scripts/drc_columns.py tests/cases/flow/drc_report.rpt | grep -qx 'band 38 to 102 um: 2'
+	status=0; python3 flow/scripts/drc_columns.py tests/cases/flow/drc_report_unread.rpt || status=$$?; \
+	  if [ $$status -ne 1 ]; then echo "FAIL: case drc_report_unread was read"; exit 1; fi; \
+	  echo "case drc_report_unread: refused as it must"
+
+# ---------------------------------------------------------------------------
 # IR-drop feed points
 # ---------------------------------------------------------------------------
 
