@@ -191,6 +191,9 @@ rx_buffer_route_24         a951bf6   detailed route,  -225.1      -52,303     -3
 rx_buffer_route_25         2bd478b   global route     -35.2       --          --          0 (grt)     --     --
                                      (repairs         (tree)
                                      running)
+rx_buffer_route_26         590d4fc,  detailed route,  -160.6      -10,334     -30.9       0 (grt)     547    --
+                           838bf98   round 1 (not     (grt,       (grt,       (grt,                   (rd.
+                                     finished)        repaired)   repaired)   repaired)               1)
 =========================  ========  ===============  ==========  ==========  ==========  ==========  =====  ===================
 
 The figures of flit_engine_route_1 come from the flow's final report after

@@ -181,3 +181,6 @@ database keeps in its names, and the round stopped at once (FLW-0913).
 - The ECO stage has not run on a routed database of the level; the
   flow's final report on the first round reads -225.1 ps setup and
   -33.0 ps hold, an estimate on a route with shorts.
+- The build folder with these databases did not outlast the machine;
+  rx_buffer_route_26 repeats the global route from synthesis and routes
+  it in rounds from round 1.

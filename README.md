@@ -39,9 +39,10 @@ The table compares the specification's targets with the latest measured figures.
 | rx_buffer outline | within the top's 5:1 strip | 248.4 x 152.55 um since fddf685 (was 192.24 um wide), so that the band holds fewer cells per area; 50% of the free core after placement | `rx_buffer_route_14`, 0e82038 |
 | rx_buffer placement at 248.4 um | no worse than -50 ps (link), -45 ps (fabric) | -5.17 ps after detailed placement (TNS -52.7 ps), with two free sites beside each of 7,139 cells of the classifier and crossbar column; estimate | `rx_buffer_route_23`, 45218b5 |
 | rx_buffer clock tree at 248.4 um (DR-11) | skew, insertion and hold cells recorded | -30.3 ps setup after the tree's repair (64 endpoints), 1,164 hold cells at 994 endpoints; placement parasitics, estimates | `rx_buffer_route_22`, 0912587 (repeated by `rx_buffer_route_23`) |
-| rx_buffer global route at 248.4 um | no overflow, timing nearly met | 0 overflow on both routes (1,262,188 um); after the repairs -160.6 ps setup (TNS -10.3 ns), -30.9 ps hold; worst at the merge-beat input `merge_beat[798]`, the merge register's `bypass_second` to the crossbar's `slot_beat` and the classifier's `slot_link` to the crossbar's `bank_arrival`; estimates | `rx_buffer_route_23`, 45218b5, and `rx_buffer_route_24`, a951bf6 (the same figures in `rx_buffer_route_22`) |
+| rx_buffer global route at 248.4 um | no overflow, timing nearly met | 0 overflow on both routes (1,262,188 um); after the repairs -160.6 ps setup (TNS -10.3 ns), -30.9 ps hold, 1,561 slew violations (1,122 of them at scan-enable pins); worst at the merge-beat input `merge_beat[798]`, the merge register's `bypass_second` to the crossbar's `slot_beat` and the classifier's `slot_link` to the crossbar's `bank_arrival`; estimates | `rx_buffer_route_26`, 590d4fc (the same figures in `rx_buffer_route_22` to `24`) |
 | rx_buffer at placement density 0.50 (experiment, 2bd478b, reverted on main in 7dda833) | no overflow, timing nearly met | the band at 0.43 to 0.47 of its row area over its whole length (0.52 to 0.55 from x = 60 to 180 um at 0.60, its west end at 0.18 to 0.30); first global route 0 overflow after 38 extra iterations, 1,365,702 um (9% more wire); -35.2 ps setup and 2,285 hold cells after the tree (-30.3 ps and 1,164 at 0.60); the global-route stage's hold repair was still running at landing; estimates | `rx_buffer_route_25`, 2bd478b |
-| rx_buffer detailed route at 248.4 um | no violations | first round (the route stage, iterations 0 to 3): 82,502, 36,502, 33,585 and 10,063 violations (3 h 2 min at 14 threads, up to 36.1 GB), 8,780 of the 10,063 in the logic band between the macro rows and 98% of them between x = 80 and 180 um; the flow's final report on that route (shorts included, estimate): -225.1 ps setup (TNS -52.3 ns, the merge register's `bypass_second` to the crossbar's `slot_beat`), -33.0 ps hold, 1,507 slew violations; round 2 (step by step since 90d8490, every scan-enable net routed afresh): 23,358 violations after its incremental step (24 min), 6,791 after one repair step (39 min); its database is saved for round 3 | `rx_buffer_route_24`, a951bf6 (route stage at 4d8b3b5, rounds at 90d8490 to 34dd3c5) |
+| rx_buffer detailed route at 248.4 um | no violations | not finished: round 1 (the global route routed step by step) left 547 violations after its first step and 13 repair steps (82,502 after the first step; 17,007, 7,184, 3,802, 1,328 and 547 after repair steps 1, 2, 3, 6 and 13; 3 h 32 min at 14 threads, up to 38.6 GB, stopped by its time bound), 538 of them in the logic band between the macro rows, 248 at x = 140 to 160 um and 141 at x = 100 to 120 um, on M2 to M4 (464) | `rx_buffer_route_26`, 590d4fc (rounds at 838bf98) |
+| rx_buffer routed timing at 248.4 um, flow's extraction | 0 violations | on a route with 10,063 router violations, shorts among them (estimate): -225.1 ps setup at SS (TNS -52.3 ns, the merge register's `bypass_second` to the crossbar's `slot_beat`), -33.0 ps hold at FF, 1,507 slew violations | `rx_buffer_route_24`, a951bf6 (route stage at 4d8b3b5) |
 | rx_buffer detailed route, former 192.24 um outline | no violations | 73,415 router violations after three iterations (bounded; 121,022, 76,177, 73,415), 90% of them on M2 to M4 in the logic band between the macro rows | `rx_buffer_route_12`, f2e523a |
 | rx_buffer routed timing, former outline, flow's extraction | 0 violations | -385.4 ps setup (SS, 2,108 endpoints), -101.1 ps hold (FF), 2,072 slew violations | `rx_buffer_route_12`, f2e523a |
 | rx_buffer sign-off, former outline | SIGNOFF PASS | SIGNOFF FAIL, 16 checks passed (placement, design, grid, equiv, parasitics, corners, power, bench 16/16, macros, exceptions, clocks, constrained, sdc, coverage, 24 gate-level runs, mutants); failed: rtl, structure, crossings, drc, lvs, slack, electrical; open: size, routing, ir. Structure and crossings then got their entries (55f797f, 63f21e7): `--only structure,crossings` passes structure and leaves one crossing miss, a scan chain ending on a synchronizer's first stage | `rx_buffer_route_12`, c6dedfd |
@@ -64,7 +65,7 @@ Earlier runs of every level, and what each decided, are in `runs/README.rst` and
 
 ## Status
 
-Signed off: `flit_engine` with the RTL of 8619e22 (SIGNOFF PASS, `flit_engine_route_9` after its fourth ECO round, commit 862e8bc). Not signed off: `rx_buffer` (no routed database at its outline of 248.4 um yet) and `kamenz_rxp`.
+Signed off: `flit_engine` with the RTL of 8619e22 (SIGNOFF PASS, `flit_engine_route_9` after its fourth ECO round, commit 862e8bc). Not signed off: `rx_buffer`, whose layout with the register block's mend has not finished (no detailed route without violations), and `kamenz_rxp`. The last finished layout of each level: `flit_engine` `flit_engine_route_9` (862e8bc); `rx_buffer` `rx_buffer_route_12` (f2e523a: the former 192.24 um outline, the RTL before the mend, detailed route bounded at three iterations, SIGNOFF FAIL); `kamenz_rxp` `kamenz_rxp_route_9` (f2e523a, detailed route bounded at one iteration, sign-off not finished).
 
 Closed:
 - Specification, interface, integration notes and design review in `doc/`. All findings of the review of the departures (AR-1 to AR-7) and the integration finding AR-8 are fixed; AR-3 and AR-4 wait for flat timing on routed levels as their covering run.
@@ -79,7 +80,7 @@ Closed:
 - CI on a clean checkout (`make ci`): 12 passed, 0 failed on each clean clone listed under the test command, the latest dca0319.
 
 Open (the misses of the checks that `signoff` runs, and the partition-pin budgets, stand in `signoff/pending` with their figures):
-- `rx_buffer` is not signed off with the register block's mend (8619e22). At its outline of 248.4 x 152.55 um the level's detailed routes left most of their late violations in the column of the logic band where the classifier and the repack crossbar stand (x = 100 to 125 um, M2 to M4, `rx_buffer_route_19`). Each column cell now keeps two free sites on its right from detailed placement through the global route (`flow/rx_buffer/column_padding.tcl`, `column_gaps.tcl`); a density cap (`rx_buffer_route_20`) and fewer global-route tracks over the column (`rx_buffer_route_21`) were worse and are taken out. The rebuilds `rx_buffer_route_23` (45218b5) and `rx_buffer_route_24` (a951bf6) repeat `rx_buffer_route_22` to the global route, figure for figure (0 overflow, -160.6 ps setup and -30.9 ps hold after the repairs), in 2.5 to 3 hours from synthesis. On the 15-core 2.0 GHz machines of these runs the router took 36.6 to 43.4 minutes for iteration 0 (18.6 in `rx_buffer_route_19`), and `rx_buffer_route_19` needed more than four hours for 15 iterations on its faster machine, so a full route from synthesis does not fit in one working window, and each window so far began on a new machine with an empty build folder. The route stage therefore ends after iteration 3 and saves its database (491f7cf); on `rx_buffer_route_24`'s global route it left 10,063 violations after 3 hours (first round), and its final report reads -225.1 ps setup and -33.0 ps hold on that unfinished route. Further rounds (`make route-round-rx_buffer ROUND=N`, `flow/rx_buffer/route_round.tcl`) load the saved database of the round before and drive the router step by step since 90d8490: one incremental step, which finds the violations left, then repair steps in the windows that hold one, bounded by `ROUND_STEPS` and `ROUND_UNTIL`; `make route-rounds-finish-rx_buffer ROUND=N` hands a round without violations to the flow's fill, final report and GDS. Round 2 stopped twice with the router's DRT-1231 (a pin without access point) at scan-enable pins whose nets kept their wires, and now routes every scan-enable net afresh (`flow/rx_buffer/route_rounds/round2.pins`): it left 6,791 violations after its incremental step and one repair step (1 h 3 min), and round 3 starts from that database. `rx_buffer_route_25` (2bd478b, reverted on main in 7dda833) tries a placement density of 0.50, which spreads the logic over the band's empty west end; main keeps 0.60 until its detailed route is judged. The level's ECO stage (`flow/rx_buffer/eco.tcl`: tie cells beside the loads of the shared tie nets, useful skew for early-clocked capture registers since 0579141, repair on the routed extraction) has not yet run on a routed database. The level's last routed database is that of the former 192.24 um outline (`rx_buffer_route_12`, detailed route bounded at three iterations, SIGNOFF FAIL); the pending rows of the level give its misses.
+- `rx_buffer` is not signed off with the register block's mend (8619e22), so the port as laid out still has the configuration fault that the mend repairs (interface section 7, specification section 12.3); the RTL, the bench's check (`fabric_reset`, `+test=config_hold`) and the documents carry the mend. The layout did not finish. The furthest run is `rx_buffer_route_26`: from synthesis to the global route in 1 h 26 min (590d4fc; 0 overflow, -160.6 ps setup and -30.9 ps hold after the repairs, estimates), then round 1 of the detailed route (838bf98), which left 547 router violations after 3 h 32 min at 14 threads (stopped by its time bound; its last steps removed 6 to 9% of what was left each), 538 of them in the logic band where the classifier and the repack crossbar stand. Its database lies in the build folder only, for round 2 (`make route-round-rx_buffer ROUND=2`). The detailed route runs in rounds (`flow/rx_buffer/route_round.tcl`), each saving its database and violation report: round 1 routes the global route step by step (the router's first iteration, then repair steps only in windows that hold a violation), each later round loads the one before, and `make route-rounds-finish-rx_buffer ROUND=N` hands a round without violations to the flow's fill, final report and GDS and stamps the route stage. The ECO stage (`make eco-rx_buffer`: tie cells beside the loads of the shared tie nets, useful skew for early-clocked capture registers, repair on the routed extraction, the touched nets routed step by step) and sign-off have not run on a routed database at this outline. The routed-timing estimate of the table (-225.1 ps setup, -33.0 ps hold, 1,507 slew violations) comes from `rx_buffer_route_24`'s unfinished route.
 - The receive buffer is over the size check's 1.5 times its ceiling (60,734 cells without buffers against 54,000).
 - The top has not been routed at the receive buffer's new width, where it was built only to global route on both partitions' clock-tree views (`kamenz_rxp_route_11` and `12`). Its last routed database (`kamenz_rxp_route_9`, f2e523a, detailed route bounded at one iteration, 21,075 router violations) read -893.2 ps in the configuration bound from the receive buffer's cfg_width pins across the strip; its sign-off run did not finish (the kernel stopped sign-off's own process for memory at 46.8 and 47.2 GB). Its last global route (`kamenz_rxp_route_12`, ba84ae4) ends at -780.8 ps setup, all of it in that bound: the view's arc to cfg_width[0] carries 758.9 ps, 150 ps of it the receive buffer's own data path and the rest its fabric-tree insertion, which the bound's -ignore_clock_latency cannot strip from a view, and the top's own 757.7 ps exceed its 600 ps share (specification section 15); hold ends at -56.7 ps at the AHB select input, whose setup slack leaves no room for a delay cell; the band rails' via-stack rule took the own IR estimate to 27.8 mV, still over 15.75 mV (`kamenz_rxp_route_10`). Since e8285c8, WIDTH crosses into a link-clock register beside each user (specification section 11), so the bound ends in a register; no level has been built from that RTL yet, and the top's constraints bound the crossing at 909 ps since a9c55ca.
 - Flat timing on the routed levels (`flat_timing_route_1`, 8bf7745, with the receive buffer's and the top's unconverged routes): -536.8 ps setup in both modes (the configuration bound from u_rx_buffer/cfg_width[0] to engine 3's merge slice; the engines' replay_threshold inputs -104.4 and -232.3 ps, the receive buffer's status-event inputs -126.3 ps setup, its merge-beat inputs -73.2 ps hold, engine 3's outputs -8.2 ps) and -104.0 ps hold (the receive buffer's queue pointers). The own target checks pass on those databases (utilization 50.57% and 51.25%, SLVT 0.00%, widest channel 5.40 um, outline 5.0000:1), as do the reset simulation (RESET_X PASS over 413 link and 454 fabric cycles) and the scan flush of the top's 92 chains with the partitions' routed netlists (53,353 scan flops, `kamenz_rxp_route_9`).
@@ -98,7 +99,7 @@ Known limits:
 - The rtl comparison of `rx_buffer_route_12` reads 13 outputs and 2,495 registers different from the RTL while equiv and the 24 gate-level runs pass; the registers of two-dimensional arrays stand under one flattened word index in the netlist, so 468 RTL and 313 netlist registers find no partner (`rx_buffer:rtl:*`). Whether the comparison or the naming is at fault is not settled.
 - The shared scan restitch leaves a moved scan_out port's name on the old net; each level's later hook renames it.
 - Every make target that runs after a stamp check redoes the route stage's final report once (about 8 minutes), because the check dates the results again but not the flow's logs.
-- The detailed routers need most of the machine's 47 GB: 21 to 33 GB for the engine's route and 24 GB for each of its ECO rounds, 26 to 34.5 GB for the receive buffer's at 12 threads, 24.9 GB for the top's first pass. Nothing else of size runs beside them: the CI run's two syntheses beside the receive buffer's router once left under 1.2 GB, and the kernel stopped the router (`rx_buffer_route_18`). `signoff run` on the top needs more than the machine has.
+- The detailed routers need most of the machine's 47 GB: 21 to 33 GB for the engine's route and 24 GB for each of its ECO rounds, 26 to 36 GB for the receive buffer's at 12 to 14 threads, 24.9 GB for the top's first pass. Nothing else of size runs beside them: the CI run's two syntheses beside the receive buffer's router once left under 1.2 GB, and the kernel stopped the router (`rx_buffer_route_18`). `signoff run` on the top needs more than the machine has.
 
 ## Test command
 
@@ -108,7 +109,7 @@ make ci
 
 `make ci` runs, on a clean checkout: `signoff run` on the top level for the lock, the design file, the twelve testbench runs and the mutants, and for line and branch coverage; the Verilator lint of the whole design; the lock and design checks of both partitions; the flow of `flit_engine` through placement with its constraint, macro and supply checks; `signoff run --early` on every level (the placed engine, the synthesized netlists of the others); and the floorplan and scan-target check. It ends with a line `N passed, N failed`. On a 15-core machine that was running other flows it took 13 to 17 minutes on clean clones of commits 8bf7745, 662267e, 50ba6ad and a9c55ca, and 40 minutes on one of 8a08f79 beside a global route and a sign-off run; 12 passed and 0 failed on each, and on a clean clone of dca0319 in 90 minutes beside two flows on a 2.0 GHz machine (bench 16 of 16, mutants 29 of 30 and 16 of 20 with the survivors of specification section 19.2, coverage passed). Most of the time goes to the three compiles of the bench (its own, coverage's and the mutants'): since dca0319 the bench's byte and slot loops stay rolled in the simulator, and its C++ is 48 MB instead of 253 MB (41 instead of 71 minutes to compile on one 2.0 GHz core), with every run printing the same lines, and on the earlier clean clones of b35c2fc, 421bcf7, 9fd935d, 46263a6, 6385613, b571d97 and fe55c77.
 
-Other entry points: `make model` (protocol model checks, outside CI), `make lint`, the flow stages `make synth-LEVEL`, `place-LEVEL`, `cts-LEVEL`, `grt-LEVEL`, `route-LEVEL`, `route-round-rx_buffer ROUND=N` (with `ROUND_STEPS`, `ROUND_UNTIL` and `ROUND_DESTROY_PINS`) and `route-rounds-finish-rx_buffer ROUND=N` (further rounds of the receive buffer's detailed route), `eco-flit_engine` and `eco-rx_buffer` (the ECO stage on the routed level, four rounds for the engine and one for the receive buffer), `views-LEVEL` and `signoff-LEVEL` (with `SIGNOFF_ARGS=--record` to renew `runs/signoff.csv`), the own checks `make targets-test`, `reset-x-test` and `scan-shift-test`, and `make signoff`, which builds every level to GDS and runs `signoff` and the own checks (hours, outside CI; its flat-timing step fails until every level is routed).
+Other entry points: `make model` (protocol model checks, outside CI), `make lint`, the flow stages `make synth-LEVEL`, `place-LEVEL`, `cts-LEVEL`, `grt-LEVEL`, `route-LEVEL`, `route-round-rx_buffer ROUND=N` (with `ROUND_STEPS`, `ROUND_UNTIL` and `ROUND_DESTROY_PINS`; round 1 from the global route) and `route-rounds-finish-rx_buffer ROUND=N` (the receive buffer's detailed route in rounds), `drc-columns-test` (the violation-report counter's own case), `eco-flit_engine` and `eco-rx_buffer` (the ECO stage on the routed level, four rounds for the engine and one for the receive buffer), `views-LEVEL` and `signoff-LEVEL` (with `SIGNOFF_ARGS=--record` to renew `runs/signoff.csv`), the own checks `make targets-test`, `reset-x-test` and `scan-shift-test`, and `make signoff`, which builds every level to GDS and runs `signoff` and the own checks (hours, outside CI; its flat-timing step fails until every level is routed).
 
 ## Tools
 
