@@ -140,6 +140,19 @@ cover most of the view, as in rx_buffer_route_24's:
 
 .. image:: images/rx_buffer_route_26_round1.png
 
+Round 2 (``make route-round-rx_buffer ROUND=2 ROUND_STEPS=14
+ROUND_UNTIL=1798313880 FLOW_CORES=14`` at 1f01c22, on round 1's database
+and report, no wire destroyed) found 783 violations in its incremental
+step (13 minutes after loading and pin access) and stopped 1 minute into
+its first repair step with DRT-1231 (a pin without access point) at
+``u_slot_classifier/payload_flit[2]`` SE and
+``u_repack_crossbar/slot_beat[653]`` D, as round 2 of rx_buffer_route_24
+stopped at scan-enable pins. It wrote nothing; round 1's database stands.
+Since then a round that stops with DRT-1231 writes its routes back,
+destroys the wires of the nets at the pins that the log names and starts
+again with an incremental step, at most twice (``route_round.tcl``); that
+path has not yet met a DRT-1231 on this level.
+
 4. Outcome
 ==========
 

@@ -171,43 +171,84 @@ append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
 
-# Pin access, track assignment and the router's data; no routing yet
-detailed_route {*}$route_args
-
-# Arguments of a step: window size in gcells, window offset, maze search
-# iterations, cost of a violation, cost of a marked place, cost of a fixed
-# shape, decay of the marks, rip-up mode, whether to follow the guides
-set start [clock seconds]
-if {$from_global_route} {
-  # The router's first iteration: every net of every window (mode 1)
-  drt::detailed_route_step_drt 7 0 3 8 0 8 1.0 1 true
-  set left [drt::detailed_route_num_drvs]
-  utl::info FLW 909 "route round: first step, $left violations, [expr {([clock seconds] - $start) / 60}] minutes"
-} else {
-  drt::detailed_route_step_drt 7 0 3 8 0 8 1.0 3 true
-  set left [drt::detailed_route_num_drvs]
-  utl::info FLW 909 "route round: incremental step, $left violations, [expr {([clock seconds] - $start) / 60}] minutes"
-}
-
-set offsets {-1 -2 -3 -4 -5 -6 0}
 set until [expr {[info exists ::env(ROUND_UNTIL)] && $::env(ROUND_UNTIL) ne "" ? $::env(ROUND_UNTIL) : 0}]
 if {![string is integer -strict $until]} {
   utl::error FLW 911 "route round: ROUND_UNTIL '$until' is not a time in seconds"
 }
-for {set step 0} {$step < $::env(ROUND_STEPS) && $left > 0} {incr step} {
-  if {$until > 0 && [clock seconds] >= $until} {
-    utl::info FLW 912 "route round: ROUND_UNTIL reached, $step repair steps run"
-    break
+
+# Arguments of a step: window size in gcells, window offset, maze search
+# iterations, cost of a violation, cost of a marked place, cost of a fixed
+# shape, decay of the marks, rip-up mode, whether to follow the guides
+proc round_steps {route_args first until} {
+  # Pin access, track assignment and the router's data; no routing yet
+  detailed_route {*}$route_args
+  set start [clock seconds]
+  if {$first} {
+    # The router's first iteration: every net of every window (mode 1)
+    drt::detailed_route_step_drt 7 0 3 8 0 8 1.0 1 true
+    set left [drt::detailed_route_num_drvs]
+    utl::info FLW 909 "route round: first step, $left violations, [expr {([clock seconds] - $start) / 60}] minutes"
+  } else {
+    drt::detailed_route_step_drt 7 0 3 8 0 8 1.0 3 true
+    set left [drt::detailed_route_num_drvs]
+    utl::info FLW 909 "route round: incremental step, $left violations, [expr {([clock seconds] - $start) / 60}] minutes"
   }
-  set scale [expr {1 << ($step / 7)}]
-  set offset [lindex $offsets [expr {$step % 7}]]
-  drt::detailed_route_step_drt 7 $offset [expr {8 * $scale}] [expr {8 * $scale}] [expr {32 * $scale}] 8 0.95 0 false
-  set left [drt::detailed_route_num_drvs]
-  utl::info FLW 910 "route round: repair step [expr {$step + 1}] (offset $offset, costs x$scale), $left violations, [expr {([clock seconds] - $start) / 60}] minutes"
+  set offsets {-1 -2 -3 -4 -5 -6 0}
+  for {set step 0} {$step < $::env(ROUND_STEPS) && $left > 0} {incr step} {
+    if {$until > 0 && [clock seconds] >= $until} {
+      utl::info FLW 912 "route round: ROUND_UNTIL reached, $step repair steps run"
+      break
+    }
+    set scale [expr {1 << ($step / 7)}]
+    set offset [lindex $offsets [expr {$step % 7}]]
+    drt::detailed_route_step_drt 7 $offset [expr {8 * $scale}] [expr {8 * $scale}] [expr {32 * $scale}] 8 0.95 0 false
+    set left [drt::detailed_route_num_drvs]
+    utl::info FLW 910 "route round: repair step [expr {$step + 1}] (offset $offset, costs x$scale), $left violations, [expr {([clock seconds] - $start) / 60}] minutes"
+  }
+  # Writes the routes back to the database and the violation report
+  drt::step_end
+  return $left
 }
 
-# Writes the routes back to the database and the violation report
-drt::step_end
+# A step on a reloaded route can stop with DRT-1231 (a pin without access
+# point) at pins whose nets kept their wires: round 2 of rx_buffer_route_26
+# met it in its first repair step at u_slot_classifier/payload_flit[2]/SE
+# and u_repack_crossbar/slot_beat[653]/D, after an incremental step that
+# found 783 violations. The error carries only its number, so the pins are
+# read from this round's log; the routes so far are written back, those
+# nets' wires destroyed, and the round starts again with an incremental
+# step, at most twice.
+proc unreachable_nets {} {
+  set log $::env(LOG_DIR)/$::env(ROUND_OUTPUT).log
+  if {![file exists $log]} {
+    return {}
+  }
+  set stream [open $log]
+  set text [read $stream]
+  close $stream
+  set nets {}
+  foreach line [split $text "\n"] {
+    if {[string match "*DRT-1231*" $line] && [regexp {Pin (\S+)/([^/\s]+) does not} $line -> inst_name pin_name]} {
+      set iterm [[ord::get_db_block] findITerm $inst_name/$pin_name]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        lappend nets [[$iterm getNet] getName]
+      }
+    }
+  }
+  lsort -unique $nets
+}
+
+set first $from_global_route
+for {set attempt 1} {[catch {round_steps $route_args $first $until} result]} {incr attempt} {
+  set again [unreachable_nets]
+  if {$result ne "DRT-1231" || $attempt == 3 || ![llength $again]} {
+    error $result
+  }
+  catch {drt::step_end}
+  utl::warn FLW 917 "route round: DRT-1231, wires of [destroy_wires $again] nets destroyed at pins without access point ([join [lrange $again 0 9] {, }]), round started again"
+  set first 0
+}
+set left $result
 
 if {![design_is_routed]} {
   utl::error FLW 906 "route round: nets are left unrouted"
