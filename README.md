@@ -80,7 +80,7 @@ Closed:
 - CI on a clean checkout (`make ci`): 12 passed, 0 failed on each clean clone listed under the test command, the latest dca0319.
 
 Open (the misses of the checks that `signoff` runs, and the partition-pin budgets, stand in `signoff/pending` with their figures):
-- `rx_buffer` is not signed off with the register block's mend (8619e22), so the port as laid out still has the configuration fault that the mend repairs (interface section 7, specification section 12.3); the RTL, the bench's check (`fabric_reset`, `+test=config_hold`) and the documents carry the mend. The layout did not finish. The furthest run is `rx_buffer_route_26`: from synthesis to the global route in 1 h 26 min (590d4fc; 0 overflow, -160.6 ps setup and -30.9 ps hold after the repairs, estimates), then round 1 of the detailed route (838bf98), which left 547 router violations after 3 h 32 min at 14 threads (stopped by its time bound; its last steps removed 6 to 9% of what was left each), 538 of them in the logic band where the classifier and the repack crossbar stand. Its database lies in the build folder only, for round 2 (`make route-round-rx_buffer ROUND=2`). The detailed route runs in rounds (`flow/rx_buffer/route_round.tcl`), each saving its database and violation report: round 1 routes the global route step by step (the router's first iteration, then repair steps only in windows that hold a violation), each later round loads the one before, and `make route-rounds-finish-rx_buffer ROUND=N` hands a round without violations to the flow's fill, final report and GDS and stamps the route stage. The ECO stage (`make eco-rx_buffer`: tie cells beside the loads of the shared tie nets, useful skew for early-clocked capture registers, repair on the routed extraction, the touched nets routed step by step) and sign-off have not run on a routed database at this outline. The routed-timing estimate of the table (-225.1 ps setup, -33.0 ps hold, 1,507 slew violations) comes from `rx_buffer_route_24`'s unfinished route.
+- `rx_buffer` is not signed off with the register block's mend (8619e22), so the port as laid out still has the configuration fault that the mend repairs (interface section 7, specification section 12.3); the RTL, the bench's check (`fabric_reset`, `+test=config_hold`) and the documents carry the mend. The layout did not finish. The furthest run is `rx_buffer_route_26`: from synthesis to the global route in 1 h 26 min (590d4fc; 0 overflow, -160.6 ps setup and -30.9 ps hold after the repairs, estimates), then round 1 of the detailed route (838bf98), which left 547 router violations after 3 h 32 min at 14 threads (stopped by its time bound; its last steps removed 6 to 9% of what was left each), 538 of them in the logic band where the classifier and the repack crossbar stand. Its database lies in the build folder only, for round 2 (`make route-round-rx_buffer ROUND=2`); a first round 2 on it stopped with the router's DRT-1231 (a pin without access point) at two pins in its first repair step, and a round now writes its routes back, routes those pins' nets afresh and starts again (not yet tried on that error). The detailed route runs in rounds (`flow/rx_buffer/route_round.tcl`), each saving its database and violation report: round 1 routes the global route step by step (the router's first iteration, then repair steps only in windows that hold a violation), each later round loads the one before, and `make route-rounds-finish-rx_buffer ROUND=N` hands a round without violations to the flow's fill, final report and GDS and stamps the route stage. The ECO stage (`make eco-rx_buffer`: tie cells beside the loads of the shared tie nets, useful skew for early-clocked capture registers, repair on the routed extraction, the touched nets routed step by step) and sign-off have not run on a routed database at this outline. The routed-timing estimate of the table (-225.1 ps setup, -33.0 ps hold, 1,507 slew violations) comes from `rx_buffer_route_24`'s unfinished route.
 - The receive buffer is over the size check's 1.5 times its ceiling (60,734 cells without buffers against 54,000).
 - The top has not been routed at the receive buffer's new width, where it was built only to global route on both partitions' clock-tree views (`kamenz_rxp_route_11` and `12`). Its last routed database (`kamenz_rxp_route_9`, f2e523a, detailed route bounded at one iteration, 21,075 router violations) read -893.2 ps in the configuration bound from the receive buffer's cfg_width pins across the strip; its sign-off run did not finish (the kernel stopped sign-off's own process for memory at 46.8 and 47.2 GB). Its last global route (`kamenz_rxp_route_12`, ba84ae4) ends at -780.8 ps setup, all of it in that bound: the view's arc to cfg_width[0] carries 758.9 ps, 150 ps of it the receive buffer's own data path and the rest its fabric-tree insertion, which the bound's -ignore_clock_latency cannot strip from a view, and the top's own 757.7 ps exceed its 600 ps share (specification section 15); hold ends at -56.7 ps at the AHB select input, whose setup slack leaves no room for a delay cell; the band rails' via-stack rule took the own IR estimate to 27.8 mV, still over 15.75 mV (`kamenz_rxp_route_10`). Since e8285c8, WIDTH crosses into a link-clock register beside each user (specification section 11), so the bound ends in a register; no level has been built from that RTL yet, and the top's constraints bound the crossing at 909 ps since a9c55ca.
 - Flat timing on the routed levels (`flat_timing_route_1`, 8bf7745, with the receive buffer's and the top's unconverged routes): -536.8 ps setup in both modes (the configuration bound from u_rx_buffer/cfg_width[0] to engine 3's merge slice; the engines' replay_threshold inputs -104.4 and -232.3 ps, the receive buffer's status-event inputs -126.3 ps setup, its merge-beat inputs -73.2 ps hold, engine 3's outputs -8.2 ps) and -104.0 ps hold (the receive buffer's queue pointers). The own target checks pass on those databases (utilization 50.57% and 51.25%, SLVT 0.00%, widest channel 5.40 um, outline 5.0000:1), as do the reset simulation (RESET_X PASS over 413 link and 454 fabric cycles) and the scan flush of the top's 92 chains with the partitions' routed netlists (53,353 scan flops, `kamenz_rxp_route_9`).
